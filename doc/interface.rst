@@ -1,0 +1,551 @@
+Totana-PSX interface
+====================
+
+Totana-PSX takes host packets on a 128-bit AXI4-Stream, sends packets and training frames on four
+32-bit transmit lanes, receives packets and feedback frames on four return lanes, and reports on a
+64-bit AXI4-Stream. This document gives everything that can be seen at the ports: the host packet
+formats, the registers, the lane format, the status records, the training handshake and the
+resets. A testbench written from this document alone must be able to check the block.
+
+Bits are numbered from 0 at the least significant end. A beat is one transfer of a stream, or one
+32-bit word on each of the four lanes in the same lane clock cycle.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 14 50
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``core_clk``
+     - in
+     -
+     - Core clock, 1.125 GHz
+   * - ``core_rst_n``
+     - in
+     - async
+     - Core reset, active low
+   * - ``tx_clk``
+     - in
+     -
+     - Transmit clock, 625 MHz, asynchronous to ``core_clk``
+   * - ``tx_rst_n``
+     - in
+     - async
+     - Transmit reset, active low
+   * - ``s_axis_tdata[127:0]``
+     - in
+     - core
+     - Host packet data
+   * - ``s_axis_tkeep[15:0]``
+     - in
+     - core
+     - Byte enables, checked on template body beats
+   * - ``s_axis_tlast``, ``s_axis_tvalid``
+     - in
+     - core
+     - Host stream control
+   * - ``s_axis_tready``
+     - out
+     - core
+     - Host stream ready, from a flop
+   * - ``m_axis_tdata[63:0]``, ``m_axis_tlast``, ``m_axis_tvalid``
+     - out
+     - core
+     - Status records, from flops; ``m_axis_tlast`` is high on every record
+   * - ``m_axis_tready``
+     - in
+     - core
+     - Status stream ready
+   * - ``tx_laneN_data[31:0]``
+     - out
+     - tx
+     - Transmit lane N (N = 0 to 3), from a flop
+   * - ``rx_laneN_data[31:0]``
+     - in
+     - rx N
+     - Return lane N, registered at the pin
+   * - ``rx_clkN``
+     - in
+     -
+     - Recovered clock of lane N, 625 MHz +/-300 ppm
+   * - ``rx_rst_nN``
+     - in
+     - async
+     - Reset of return lane N, active low
+   * - ``scan_en``, ``scan_mode``
+     - in
+     -
+     - Scan shift enable and test mode; low in functional use
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - per chain
+     - Scan chains 0 to 10 on ``core_clk``, 11 on ``tx_clk``, 12 to 15 on ``rx_clk0`` to ``rx_clk3``
+
+The host streams follow AXI4-Stream: a beat moves in a ``core_clk`` cycle in which both valid and
+ready are high. ``s_axis_tready`` may depend on earlier beats but not on ``s_axis_tvalid`` in the
+same cycle. ``m_axis_tvalid`` stays high with stable data until the record is taken.
+
+Host packets
+------------
+
+A host packet is one or more beats ending with ``s_axis_tlast``. Its first beat, the command beat,
+holds the packet type in ``tdata[127:120]``. Fields not listed below are reserved, sent as zero
+and ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Type
+     - Name
+     - Command beat fields and the beats that follow
+   * - 0x01
+     - Template
+     - ``[9:0]`` payload bytes minus 1 (1 to 1024 bytes), ``[15:10]`` tag, ``[18:16]`` kind,
+       ``[31:24]`` repeat. Followed by exactly B = (bytes + 15) / 16 body beats, the last one with
+       ``tlast``.
+   * - 0x02
+     - Pattern
+     - ``[7:0]`` start address. Followed by 1 to 256 pattern beats, the last one with ``tlast``,
+       written to the pattern memory at the start address and up, wrapping at 256.
+   * - 0x03
+     - Configuration
+     - A single beat with ``tlast``. ``[31:0]`` value, ``[107:104]`` register, ``[108]`` write
+       (1) or read (0), ``[119:112]`` tag.
+
+A template is sent repeat + 1 times, each time as a packet with the next packet number. On body
+beats ``s_axis_tkeep`` must be all ones, except on the last beat, where it must have exactly the
+K = bytes - 16 (B - 1) low bits set. ``s_axis_tkeep`` is not checked on command beats.
+
+A packet is malformed when its type is unknown, when ``tlast`` comes earlier or later than its
+format says, or when a body beat's ``tkeep`` is wrong. Ingress then discards the beats through
+``tlast``, writes nothing that becomes visible (a template is not sent, a configuration is not
+applied; pattern beats already written stay written) and sends a host error record.
+
+Capacity and backpressure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Templates wait in two rings: 128 descriptors and 512 body beats. A template holds its body beats
+until its last play has been read from the body memory. ``s_axis_tready`` is low while a body
+beat finds no free place, while a command beat finds the descriptor ring full, and while a
+configuration packet is held (below). Ingress writes a template's descriptor after all its body
+beats, so a template becomes eligible for sending only once its whole body is in memory.
+
+Ordering
+~~~~~~~~
+
+Host packets take effect in the order in which they arrive. The cases in which requests meet on
+one resource are settled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Host body writes against expander reads of a body bank
+     - The expander's read goes first, and the write waits a cycle. A template's body is never
+       read before it is written, and a body beat is never overwritten before its template's last
+       play has read it.
+   * - Descriptor writes against descriptor prefetch
+     - The prefetch goes first, and the write waits. The prefetch reads only descriptors that
+       have been written.
+   * - Pattern writes against playback
+     - Playback goes first, and the write waits. A pattern word that is played while the host
+       rewrites it is sent either old or new; the host must not rewrite a pattern while it plays,
+       and the order is otherwise free.
+   * - Configuration against traffic in flight
+     - A configuration packet (read or write) is held until every template accepted before it
+       has completely left the transmit FIFO, then applied, and only then acknowledged. Values
+       used on ``tx_clk`` are in force before the acknowledgement is sent. While ``TRAIN_MODE`` is
+       1 no template is sent, and a configuration packet does not wait for templates.
+   * - Acknowledgements against receive reports in the status FIFO
+     - A configuration packet is taken only when a status entry is reserved for its
+       acknowledgement, so acknowledgements are never dropped. Receive reports, lane events and
+       host errors never wait. When they find no room they are dropped and counted, and the next
+       one delivered carries the count.
+
+A held configuration packet has a timed exit. If the traffic ahead of it has not drained, or the
+transmit side has not confirmed the new values, within ``DRAIN_TIMEOUT`` core cycles, the access
+is applied anyway and its acknowledgement has the timeout bit set.
+
+Registers
+---------
+
+Sixteen 32-bit registers are reached by configuration packets. Every access returns the register's
+value after the access in its acknowledgement. Writes to read-only registers and to reserved bits
+are ignored. Counters wrap unless marked saturating.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 8 12 58
+
+   * - No.
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0
+     - ``CTRL``
+     - RW
+     - 0x000000F0
+     - ``[0]`` TRAIN_MODE, ``[7:4]`` TX_LANE_EN (lane N sends when bit 4+N is 1, and drives
+       zero on its pins otherwise)
+   * - 1
+     - ``IDLE_LEVEL``
+     - RW
+     - 0x00000010
+     - ``[5:0]`` idle beats are written while the transmit FIFO holds fewer beats than this
+   * - 2
+     - ``TRAIN_PATTERN``
+     - RW
+     - 0x00000F00
+     - ``[7:0]`` BASE address, ``[15:8]`` LENGTH minus 1 (words per frame)
+   * - 3
+     - ``TRAIN_TIMER``
+     - RW
+     - 0x00041000
+     - ``[15:0]`` FEEDBACK_TIMEOUT in core cycles, ``[19:16]`` MAX_TIMEOUTS (0 counts as 1)
+   * - 4
+     - ``TRAIN_CMD``
+     - RW
+     - 0
+     - Write: ``[0]`` START, ``[1]`` STOP. Read: ``[2:0]`` state (0 idle, 1 playing, 2 done,
+       3 failed), ``[11:8]`` consecutive timeouts, ``[31:16]`` feedback frames taken
+   * - 5
+     - ``EQ_LIMITS``
+     - RW
+     - 0x00003F00
+     - ``[7:0]`` EQ_INIT, ``[15:8]`` EQ_MAX
+   * - 6
+     - ``DRAIN_TIMEOUT``
+     - RW
+     - 0x0000FFFF
+     - ``[15:0]`` core cycles
+   * - 7
+     - ``EQ_STATE``
+     - RO
+     - EQ_INIT
+     - Lane N's equalization setting in ``[8N+7:8N]``
+   * - 8
+     - ``TX_PACKETS``
+     - RO
+     - 0
+     - Packets whose last beat was written to the transmit FIFO
+   * - 9
+     - ``RX_GOOD``
+     - RO
+     - 0
+     - Packets received with a good CRC and four matching headers
+   * - 10
+     - ``RX_BAD``
+     - RO
+     - 0
+     - Packets received with any error, and invalid feedback frames
+   * - 11
+     - ``LANE_EVENTS``
+     - RO
+     - 0
+     - ``[15:0]`` lane events, ``[19:16]`` lane mask of the latest one
+   * - 12
+     - ``TX_UNDERFLOW``
+     - RO
+     - 0
+     - ``[7:0]`` transmit underflows, saturating
+   * - 13
+     - ``DROPPED``
+     - RO
+     - 0
+     - ``[15:0]`` status records dropped, saturating
+   * - 14
+     - ``SCRATCH``
+     - RW
+     - 0
+     - Free for the host
+   * - 15
+     - ``ID``
+     - RO
+     - 0x5053xx01
+     - ``[31:16]`` 0x5053, ``[15:8]`` DESKEW_DEPTH, ``[7:0]`` version 1
+
+``TRAIN_CMD`` START is ignored while ``TRAIN_MODE`` is 0. A write of ``CTRL`` that clears
+``TRAIN_MODE`` also stops the trainer.
+
+Lane format
+-----------
+
+Every lane carries one 32-bit word per ``tx_clk`` cycle. The same format is used on the return
+lanes, one word per ``rx_clkN`` cycle.
+
+Markers
+~~~~~~~
+
+A marker is sent unscrambled as ``{code[23:0], 3'b000, number[4:0]}``. A word is a marker when
+bits ``[31:5]`` equal ``{code, 3'b000}``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Marker
+     - Code
+     - Use
+   * - START
+     - 0x5CB5E1
+     - First beat of a packet, on all four lanes; number = packet number modulo 32
+   * - TRAIN
+     - 0x5C7A2D
+     - First beat of a training frame, on all four lanes; number = frame count modulo 32
+   * - FEEDBACK
+     - 0x5CFB33
+     - First beat of a feedback frame from the device, on all four lanes, with one number
+   * - ALIGN
+     - 0x5CA1C6
+     - Sent on one lane in place of an idle word (number 0)
+
+Packets
+~~~~~~~
+
+A packet of B payload beats takes B + 3 beats, sent back to back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Beat
+     - Each lane
+   * - 0
+     - START marker with the packet number
+   * - 1
+     - Header word ``{2'b00, ecc[5:0], header[23:0]}``, the same on all four lanes, scrambled
+   * - 2 to B + 1
+     - Payload: lane N carries ``tdata[32N+31:32N]`` of each body beat, scrambled. Bytes past the
+       payload in the last beat are zero.
+   * - B + 2
+     - CRC beat: lane 0 ``[15:0]`` holds the CRC, all other bits are zero, scrambled
+
+The header is ``{kind[2:0], tag[5:0], number[4:0], bytes_m1[9:0]}``, where number equals the
+marker's number and bytes_m1 is the payload length in bytes minus 1. Packet numbers count every
+packet sent, from 0 after a core reset.
+
+Header ECC
+~~~~~~~~~~
+
+The header is protected by an extended Hamming code that corrects one error and detects two.
+Data bit d\ :sub:`j` (j = 0 to 23) takes position 3, 5, 6, 7, 9, ..., 29 in turn (every position
+from 3 to 29 that is not a power of two). Check bit c\ :sub:`i` (i = 0 to 4) is the XOR of the
+data bits whose position has bit i set. c\ :sub:`5` is the XOR of all data bits and
+c\ :sub:`0` to c\ :sub:`4`. The word carries c\ :sub:`5` in bit 29 and c\ :sub:`4` to
+c\ :sub:`0` in bits 28 to 24.
+
+On receipt the syndrome s is the received check bits c\ :sub:`0` to c\ :sub:`4` XOR those
+recomputed from the received data, and p is the XOR of bits 29 to 0. With p = 0 and s = 0 the
+header is good. With p = 1 and s = 0, or s a power of two, a check bit is wrong and the header is
+corrected (unchanged). With p = 1 and s another value from 3 to 29, the data bit at position s is
+flipped and the header is corrected. Every other case (p = 0 with s not 0, or s of 30 or 31) is
+uncorrectable. Bits 31 and 30 are ignored.
+
+CRC
+~~~
+
+The CRC-16 uses the polynomial 0x1021, starts at 0xFFFF, and has no reflection and no final XOR
+(the CCITT-FALSE form, whose check value for the ASCII string ``123456789`` is 0x29B1). It covers
+the payload bytes in order, byte k of a body beat being ``tdata[8k+7:8k]``, most significant bit
+first, and only the payload's own bytes of the last beat.
+
+Scrambler
+~~~~~~~~~
+
+Each lane N has an additive scrambler, a 31-bit register s with the polynomial x\ :sup:`31` +
+x\ :sup:`28` + 1. For each scrambled word, 32 bits are made in turn: bit i (i = 0 first) is
+b = s[30] XOR s[27], after which s becomes ``{s[29:0], b}``. The word is XORed with these 32 bits.
+After every marker s is loaded with the seed ``{4'(N+1), 27'h5A5A5A5}`` of its lane, so the first
+word after a marker uses the first 32 bits from the seed. Headers, payload, CRC beats and idle
+words are scrambled and advance s. Markers and the words of training and feedback frames are
+neither scrambled nor advance s.
+
+Idle words and ALIGN
+~~~~~~~~~~~~~~~~~~~~
+
+An idle word is 0x00000000 before scrambling. Idle beats fill the time between packets and
+training frames. If a lane's scrambled idle word would be a marker, that lane sends ALIGN instead,
+and its scrambler is loaded with the seed. No marker pattern therefore appears on a lane outside
+the frames. A transmitted idle word never counts as a packet beat.
+
+If no beat is ready when the transmit side reads, every lane sends the filler word 0x0F0F0F0F
+(not scrambled) and ``TX_UNDERFLOW`` counts one. A lane whose ``TX_LANE_EN`` bit is 0 drives
+zero.
+
+Receiving
+~~~~~~~~~
+
+Each return lane is framed on its own. Outside a frame, a START or FEEDBACK marker begins a frame,
+and every other word, ALIGN and TRAIN included, is discarded unread. A START frame is the marker,
+the header word, B payload words and the CRC word, where B comes from that lane's own decoded
+header (corrected where it can be, as received where it cannot). A FEEDBACK frame is the marker
+and one feedback word. The lanes may carry different numbers of idle words, so the device or a
+lane model may add or drop idle words between frames to match rates.
+
+Frames are aligned across the lanes on their markers. The first lane to show a marker opens a
+window of ``DESKEW_DEPTH`` words (16 in this build, 25.6 ns), counted on that lane. Every lane
+must show a marker of the same kind and number inside the window, and the four frames are then
+released in lockstep. A lane event is reported and all four lanes are flushed, followed by a new
+hunt for markers, when:
+
+- a lane shows no marker inside the window (cause lost);
+- the markers differ in kind or number, or the lanes' frames do not end in the same beat (cause
+  mismatch);
+- a lane's elastic buffer is in reset or has overflowed (cause lane down).
+
+A flush discards everything buffered on all four lanes. The hunt that follows takes the first
+marker seen, which may lie inside a frame that was cut. Its frame is then confirmed by the four
+markers agreeing and by the header check.
+
+Each lane's elastic buffer holds 8 words. It overflows when the core side cannot take the lane's
+words, for example while a lane waits for a marker that never comes. An overflow loses the
+buffer's words and is reported as lane down with the overflow mask.
+
+Each released START frame gives one receive report: its header copies are decoded, compared and
+checked against the marker number, and its CRC is checked. Each released FEEDBACK frame goes to
+the trainer.
+
+Status records
+--------------
+
+Each record is one 64-bit beat with ``m_axis_tlast`` high. ``[63:60]`` gives its type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 76
+
+   * - Type
+     - Record
+     - Fields
+   * - 1
+     - Acknowledgement
+     - ``[59:52]`` tag, ``[51:48]`` register, ``[47]`` write, ``[46]`` timeout, ``[31:0]`` value
+       after the access
+   * - 2
+     - Receive report
+     - ``[59:55]`` marker number, ``[54:52]`` kind, ``[51:46]`` tag, ``[45:36]`` bytes minus 1,
+       ``[35]`` CRC good, ``[34]`` headers good (no uncorrectable copy, four equal corrected
+       copies, number equal to the marker's), ``[33:30]`` lanes corrected, ``[29:26]`` lanes
+       uncorrectable, ``[15:0]`` records dropped before this one. Kind, tag and length are lane
+       0's corrected header.
+   * - 3
+     - Lane event
+     - ``[59:56]`` cause (1 lost, 2 mismatch, 3 lane down), ``[55:52]`` lanes (lost: the lanes
+       without a marker; mismatch: the lanes that differ from lane 0, or all four when lane 0
+       alone differs; lane down: the lanes down), ``[51:48]`` lanes down by overflow,
+       ``[15:0]`` records dropped before this one
+   * - 4
+     - Training event
+     - ``[59:56]`` event (1 started, 2 done, 3 timeout, 4 failed, 5 stopped), ``[51:48]``
+       consecutive timeouts, ``[31:0]`` equalization settings as in ``EQ_STATE``
+   * - 5
+     - Host error
+     - ``[59:56]`` cause (1 unknown type, 2 tlast early or late, 3 tkeep), ``[55:48]`` type
+       byte, ``[15:0]`` records dropped before this one
+
+The status FIFO holds 16 records. Receive reports, lane events and host errors enter only while
+fewer than 12 records are queued. Acknowledgements and training events may use any free entry,
+and one entry is always kept for the acknowledgement of the configuration packet being applied.
+A receive report, lane event or host error that finds no room is dropped. The dropped count in
+the next such record that is queued tells how many were dropped since the last one (saturating
+at 65535), and ``DROPPED`` counts them all. A training event that finds the FIFO full is dropped
+and counted the same way.
+
+Training
+--------
+
+Training runs while ``TRAIN_MODE`` is 1. The transmit side then sends training frames instead of
+packets, and the device answers with feedback frames.
+
+A START command sets every lane's equalization setting to EQ_INIT, clears the timeout count,
+reports the event started and begins playing. While playing, the trainer sends frames back to
+back: a TRAIN marker beat, then LENGTH words, word k being pattern memory address BASE + k
+(modulo 256). Lane N of each word is ``{eq_N[7:0], pattern[32N+23:32N]}``; pattern bits
+``[32N+31:32N+24]`` are not sent.
+
+A feedback frame is a FEEDBACK marker beat followed by one word per lane,
+``{8'hFB, 8'h00, eq_seen[7:0], 6'b0, request[1:0]}``, unscrambled. Requests are 0 hold,
+1 increase, 2 decrease and 3 done. A frame in which any lane's top byte is not 0xFB is invalid,
+is counted in ``RX_BAD`` and is otherwise ignored, as are feedback frames while the trainer is not
+playing.
+
+On a valid feedback frame each lane's setting rises or falls by one, held between 0 and EQ_MAX,
+and the timeout count is cleared. Every training word that the trainer sends from then on carries
+the new settings, in mid-frame too. The first beat with the new settings leaves the transmit pins
+within 36 ns of the feedback word's arrival at the pins of the latest lane, on all four lanes in
+the same beat. When all four requests are done, the trainer reports done, stops playing, and the
+lanes carry idle beats.
+
+Each state that waits on the device has a timed exit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Wait
+     - Exit
+   * - Playing, for feedback
+     - After FEEDBACK_TIMEOUT core cycles without a valid feedback frame, a timeout is reported
+       and the count rises. At MAX_TIMEOUTS the trainer reports failed and stops. The timer
+       restarts at every valid feedback frame and every timeout.
+   * - Alignment of a frame across the lanes
+     - ``DESKEW_DEPTH`` words on the first lane, then a lane event and a new hunt.
+   * - Held configuration packet
+     - ``DRAIN_TIMEOUT`` core cycles, then applied with the timeout bit set.
+   * - Two-clock FIFO reset handshake
+     - None by design: a partner whose clock has stopped delays the release (below).
+
+A STOP command, or clearing ``TRAIN_MODE``, stops playing and reports stopped. While playing, the
+transmit FIFO holds at most eight beats, counting the training beats already on their way
+through the trainer and distributor, so that an adapted word has at most seven ahead of it.
+
+Resets
+------
+
+Each reset pin is active low and asserts asynchronously. Its domain leaves reset through a
+synchronizer, two cycles of its own clock after the pin rises, and the logic behind a port leaves
+reset one cycle before the port's handshake flop. Each pin must stay low for at least four cycles
+of its own clock (3.6 ns for ``core_rst_n``, 6.4 ns for the others). No port accepts or offers a
+transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low
+from one cycle before the core logic enters reset until one cycle after it leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - What a reset of this domain alone does
+   * - ``core_rst_n``
+     - Clears the registers, the template rings (queued templates are lost; memory contents are
+       kept), the status FIFO, the trainer and the deskew. The transmit FIFO and the four elastic
+       buffers restart empty through their handshakes. Packet numbers restart at 0.
+   * - ``tx_rst_n``
+     - Clears the transmit side. The transmit FIFO restarts empty, losing the beats it held. The
+       distributor discards the rest of the packet or training frame that it was writing, so that
+       the lanes resume at a frame boundary. Until the FIFO runs again the lanes send the filler
+       word, which is not counted as an underflow.
+   * - ``rx_rst_nN``
+     - Clears lane N's input register and its elastic buffer, which restarts empty. The deskew
+       reports lane down for lane N, flushes all four lanes and hunts again once the lane is up.
+
+Two-clock FIFO reset handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit FIFO and each elastic buffer have a write side and a read side in different clocks.
+Both pointers always restart together. A side that enters reset stops, raises its request flag and
+keeps its pointer. The partner sees the flag, stops, clears its pointer and raises its own flag as
+the answer. The first side then clears its pointer. The answering side resumes only when the first
+side's flag is low and its synchronized copy of the first side's pointer reads zero, and the first
+side resumes only when the answer is low. While either side is in reset or in the handshake the
+FIFO accepts no write and offers no read. A partner whose clock has stopped, such as a lane whose
+CDR has lost lock, therefore delays the release. An elastic buffer overflow restarts its buffer by
+the same handshake.
