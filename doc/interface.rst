@@ -112,7 +112,8 @@ and ignored.
    * - 0x02
      - Pattern
      - ``[7:0]`` start address. Followed by 1 to 256 pattern beats, the last one with ``tlast``,
-       written to the pattern memory at the start address and up, wrapping at 256.
+       written to the pattern memory at the start address and up, wrapping at 256. A 256th beat
+       without ``tlast`` is malformed and is not written.
    * - 0x03
      - Configuration
      - A single beat with ``tlast``. ``[31:0]`` value, ``[107:104]`` register, ``[108]`` write
@@ -170,7 +171,8 @@ one resource are settled as follows.
        host errors never wait. When they find no room they are dropped and counted, and the next
        one delivered carries the count.
 
-A held configuration packet has a timed exit. If the traffic ahead of it has not drained, or the
+The traffic counts as drained when the condition has held for four core cycles in a row. A held
+configuration packet has a timed exit. If the traffic ahead of it has not drained, or the
 transmit side has not confirmed the new values, within ``DRAIN_TIMEOUT`` core cycles, the access
 is applied anyway and its acknowledgement has the timeout bit set.
 
@@ -478,12 +480,17 @@ A feedback frame is a FEEDBACK marker beat followed by one word per lane,
 is counted in ``RX_BAD`` and is otherwise ignored, as are feedback frames while the trainer is not
 playing.
 
-On a valid feedback frame each lane's setting rises or falls by one, held between 0 and EQ_MAX,
-and the timeout count is cleared. Every training word that the trainer sends from then on carries
+A valid feedback frame is applied only when every lane's eq_seen equals that lane's current
+setting. Any other frame answers a word sent before the last change, and is ignored: it changes
+no setting, is not counted and does not restart the timer. A device can therefore never step a
+lane twice for one request, even when it answers every frame.
+
+On an applied feedback frame each lane's setting rises or falls by one, held between 0 and EQ_MAX
+(a decrease from above EQ_MAX gives EQ_MAX), and the timeout count is cleared. Every training word that the trainer sends from then on carries
 the new settings, in mid-frame too. The first beat with the new settings leaves the transmit pins
 within 36 ns of the feedback word's arrival at the pins of the latest lane, on all four lanes in
-the same beat. When all four requests are done, the trainer reports done, stops playing, and the
-lanes carry idle beats.
+the same beat. When all four requests are done, the trainer reports done and stops playing, and the
+lanes then carry idle beats.
 
 Each state that waits on the device has a timed exit:
 
@@ -504,7 +511,19 @@ Each state that waits on the device has a timed exit:
    * - Two-clock FIFO reset handshake
      - None by design: a partner whose clock has stopped delays the release (below).
 
-A STOP command, or clearing ``TRAIN_MODE``, stops playing and reports stopped. While playing, the
+A STOP command, or clearing ``TRAIN_MODE``, stops playing and reports stopped. STOP, done and
+failed end playing at a frame boundary: the frame on its way is sent whole, and so is the next
+one if its marker is already in the trainer's output register. Clearing ``TRAIN_MODE`` cuts the
+frame at once. START while playing starts again without a break in the frames: the settings
+return to EQ_INIT and the counts are cleared. A START that follows a STOP within a few cycles
+may leave one gap of idle beats between the first two frames.
+
+When several causes meet in one cycle, clearing ``TRAIN_MODE`` goes first, then STOP, START,
+feedback and the timeout, so a ``TRAIN_CMD`` write with both bits set stops, and a feedback frame
+applied in the cycle in which the timer expires wins. The timeout that brings the count to
+MAX_TIMEOUTS reports failed only. FEEDBACK_TIMEOUT counts from START, from every applied feedback
+frame and from every timeout, and 0 acts as 1. BASE and LENGTH are read as each frame starts.
+TRAIN marker numbers count the training frames sent since the core reset. While playing, the
 transmit FIFO holds at most eight beats, counting the training beats already on their way
 through the trainer and distributor, so that an adapted word has at most seven ahead of it.
 
