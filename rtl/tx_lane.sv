@@ -1,0 +1,147 @@
+// Transmit lanes
+// The FIFO is read in every tx_clk cycle in which it holds a beat, and the beat reaches the lane
+// output registers three cycles later. A cycle without a beat sends the filler word, counted as an
+// underflow once the restarted FIFO has delivered its first beat. Lane enables cross from the core
+// as held data, taken when the synchronized update toggle differs from the echo.
+module tx_lane (
+  input  logic         tx_clk,
+  input  logic         tx_rst_n,
+
+  output logic         txf_re,
+  output logic [5:0]   txf_raddr,
+  input  logic [127:0] txf_rdata,
+  input  logic [6:0]   txf_wr_gray,
+  input  logic         txf_wr_flag,
+  output logic [6:0]   txf_rd_gray,
+  output logic         txf_rd_flag,
+
+  input  logic [3:0]   cfg_lane_en,
+  input  logic         cfg_toggle,
+  output logic         cfg_echo,
+  output logic [7:0]   underflow_gray,
+
+  output logic [31:0]  tx_lane0_data,
+  output logic [31:0]  tx_lane1_data,
+  output logic [31:0]  tx_lane2_data,
+  output logic [31:0]  tx_lane3_data
+);
+
+  localparam logic [31:0] FILLER = 32'h0F0F0F0F;
+
+  function automatic logic [7:0] gray_to_binary(input logic [7:0] gray);
+    logic [7:0] binary;
+    binary[7] = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  // Reset
+  logic rst;
+
+  // The lanes have no handshake, so the port reset is not used
+  /* verilator lint_off PINCONNECTEMPTY */
+  reset_sync u_reset (
+    .clk      (tx_clk),
+    .rst_n_in (tx_rst_n),
+    .rst      (rst),
+    .rst_port ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // FIFO read side
+  logic empty;
+  logic running;
+
+  fifo_rd_ctrl #(
+    .AW (6)
+  ) u_read (
+    .clk     (tx_clk),
+    .rst     (rst),
+    .pop     (txf_re),
+    .empty   (empty),
+    .raddr   (txf_raddr),
+    .running (running),
+    .rd_gray (txf_rd_gray),
+    .rd_flag (txf_rd_flag),
+    .wr_gray (txf_wr_gray),
+    .wr_flag (txf_wr_flag)
+  );
+
+  assign txf_re = running && !empty;
+
+  // Read slots, aligned with txf_rdata at stage 3
+  logic [3:1] read_pipe;
+
+  always_ff @(posedge tx_clk) begin
+    if (rst) begin
+      read_pipe <= '0;
+    end else begin
+      read_pipe <= {read_pipe[2:1], txf_re};
+    end
+  end
+
+  // Underflow count in Gray code
+  logic       primed;
+  logic [7:0] underflow_count;
+  logic [7:0] underflow_next;
+
+  assign underflow_count = gray_to_binary(underflow_gray);
+  assign underflow_next = underflow_count + 8'd1;
+
+  // Counting starts with the first beat after a restart, because the FIFO is still empty in the
+  // first slots while that beat's write pointer crosses.
+  always_ff @(posedge tx_clk) begin
+    if (rst) begin
+      primed <= 1'b0;
+      underflow_gray <= '0;
+    end else begin
+      primed <= running && (primed || txf_re);
+      if (running && primed && empty && underflow_count != 8'hFF) begin
+        underflow_gray <= underflow_next ^ (underflow_next >> 1);
+      end
+    end
+  end
+
+  // Lane enables
+  logic       toggle_sync;
+  logic [3:0] lane_en;
+
+  bit_sync u_toggle_sync (
+    .clk (tx_clk),
+    .d   (cfg_toggle),
+    .q   (toggle_sync)
+  );
+
+  // Reset takes the core's current value, since the core holds it between updates
+  always_ff @(posedge tx_clk) begin
+    if (rst || toggle_sync != cfg_echo) begin
+      lane_en <= cfg_lane_en;
+      cfg_echo <= toggle_sync;
+    end
+  end
+
+  // Output registers
+  logic [31:0] lane_word [4];
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!lane_en[lane]) begin
+        lane_word[lane] = '0;
+      end else if (read_pipe[3]) begin
+        lane_word[lane] = txf_rdata[32 * lane +: 32];
+      end else begin
+        lane_word[lane] = FILLER;
+      end
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    tx_lane0_data <= lane_word[0];
+    tx_lane1_data <= lane_word[1];
+    tx_lane2_data <= lane_word[2];
+    tx_lane3_data <= lane_word[3];
+  end
+
+endmodule
