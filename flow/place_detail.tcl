@@ -1,0 +1,34 @@
+# Port buffers, electrical and timing repair, and legal placement
+
+source [file join [file dirname [info script]] settings.tcl]
+read_libraries
+read_db $build_dir/5_scan_stitch.odb
+read_sdc $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+estimate_parasitics -placement
+
+# Repair
+# Every switching port gets a buffer of its own, as sign-off asks. scan_en is held by case
+# analysis here and already ends in the one buffer at the root of its tree.
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -skip_pin_swap
+
+# Legal placement
+# The density caps on the pin channels are meant for global placement. The legalizer reads
+# them as hard and would push the wrapper registers out of the channels, so they become soft
+# blockages first (DEF allows no blockage that is both soft and partial).
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        $blockage setMaxDensity 0
+        $blockage setSoft
+    }
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build_dir/6_place_detail.odb
+write_def $build_dir/6_place_detail.def
