@@ -1,0 +1,54 @@
+// Training pattern memory, 256 x 128 bits, read latency 3
+module pattern_mem (
+  input  logic         clk,
+  input  logic         req,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // Macro input registers
+  logic         req_q;
+  logic         we_q;
+  logic [7:0]   addr_q;
+  logic [127:0] wdata_q;
+
+  always_ff @(posedge clk) begin
+    req_q   <= req;
+    we_q    <= we;
+    addr_q  <= addr;
+    wdata_q <= wdata;
+  end
+
+  logic [127:0] ram_rdata;
+
+  fakeram_256x64 u_pattern_ram0 (
+    .clk     (clk),
+    .ce_in   (req_q),
+    .we_in   (we_q),
+    .addr_in (addr_q),
+    .wd_in   (wdata_q[63:0]),
+    .rd_out  (ram_rdata[63:0])
+  );
+
+  fakeram_256x64 u_pattern_ram1 (
+    .clk     (clk),
+    .ce_in   (req_q),
+    .we_in   (we_q),
+    .addr_in (addr_q),
+    .wd_in   (wdata_q[127:64]),
+    .rd_out  (ram_rdata[127:64])
+  );
+
+  // Output register, loaded only by a read
+  logic read_q;
+
+  always_ff @(posedge clk) begin
+    read_q <= req_q & ~we_q;
+    if (read_q) begin
+      rdata <= ram_rdata;
+    end
+  end
+
+endmodule

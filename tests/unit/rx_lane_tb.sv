@@ -1,0 +1,310 @@
+// Return lane under random clock ratios, resets, stopped lane clock and backpressure
+module rx_lane_tb;
+
+  parameter int EVENTS = 300;
+
+  // Random stream, the same in every simulator for a given seed
+  int unsigned state = 32'h2468_ACE1;
+
+  function automatic int unsigned random_word();
+    state ^= state << 13;
+    state ^= state >> 17;
+    state ^= state << 5;
+    return state;
+  endfunction
+
+  function automatic int unsigned random_range(int unsigned low, int unsigned high);
+    return low + random_word() % (high - low + 1);
+  endfunction
+
+  // Clocks
+  logic rx_clk = 1'b0;
+  logic core_clk = 1'b0;
+  bit   rx_on = 1'b1;
+  real  rx_half = 0.8;
+  real  core_half = 0.4444;
+
+  always begin
+    #(rx_half);
+    if (rx_on) rx_clk = ~rx_clk;
+  end
+
+  always begin
+    #(core_half);
+    core_clk = ~core_clk;
+  end
+
+  // Resets: the lane reset is asynchronous, the core reset comes from its own synchronizer
+  logic rx_rst_n = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic core_rst;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  reset_sync u_core_reset (.clk(core_clk), .rst_n_in(core_rst_n), .rst(core_rst), .rst_port());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Lane words count up by one every lane cycle
+  logic [31:0] rx_data = '0;
+  logic        rd_valid;
+  logic [31:0] rd_data;
+  logic        rd_ready = 1'b1;
+  logic        lane_down;
+  logic        lane_overflow;
+
+  rx_lane u_dut (
+    .rx_clk        (rx_clk),
+    .rx_rst_n      (rx_rst_n),
+    .rx_data       (rx_data),
+    .core_clk      (core_clk),
+    .core_rst      (core_rst),
+    .rd_valid      (rd_valid),
+    .rd_data       (rd_data),
+    .rd_ready      (rd_ready),
+    .lane_down     (lane_down),
+    .lane_overflow (lane_overflow)
+  );
+
+  // Capture time of every word at the pin register
+  real captured [int unsigned];
+
+  always @(posedge rx_clk) begin
+    captured[rx_data] = $realtime;
+    rx_data <= rx_data + 1;
+  end
+
+  int unsigned errors = 0;
+  bit          checking = 1'b0;
+
+  task automatic fail(string text);
+    errors++;
+    $display("%t ERROR %s", $realtime, text);
+    if (errors >= 5) $fatal(1, "rx_lane_tb: too many errors");
+  endtask
+
+  // Backpressure: mostly ready, with stalls of chosen length
+  int unsigned stall_rate = 5;
+
+  always @(posedge core_clk) begin
+    rd_ready <= random_range(0, 99) >= stall_rate;
+  end
+
+  // Scoreboard on words taken by the core
+  bit          have_last = 1'b0;
+  int unsigned last_word = 0;
+  real         down_since = 0.0;
+  real         gap_floor = 0.0;
+  bit          was_down = 1'b1;
+  real         ratio_since = 0.0;
+  bit          down_between = 1'b0;
+  int unsigned taken = 0;
+  int unsigned gaps = 0;
+  int unsigned ready_run = 0;
+  int unsigned up_run = 0;
+  real         worst_latency = 0.0;
+  int unsigned latency_checks = 0;
+  real         budget;
+
+  always @(posedge core_clk) begin
+    // One lane cycle from the pin register to the write, five core cycles to rd_valid, and one
+    // more because the word is seen here at the edge after rd_valid rises
+    budget = 2.0 * rx_half + 6.0 * 2.0 * core_half + 0.05;
+    if (lane_down && !was_down) down_since = $realtime;
+    if (!lane_down && was_down) gap_floor = down_since;
+    if (rd_valid && rd_ready) begin
+      if (checking) begin
+        if (!captured.exists(rd_data)) begin
+          fail($sformatf("word %0d was never at the pins", rd_data));
+        end else if (have_last && rd_data <= last_word) begin
+          fail($sformatf("word %0d after %0d", rd_data, last_word));
+        end else if (have_last && rd_data != last_word + 1 && !down_between) begin
+          fail($sformatf("word %0d after %0d with the lane up in between", rd_data, last_word));
+        end else if (have_last && rd_data != last_word + 1 && captured[rd_data] < gap_floor) begin
+          fail($sformatf("word %0d captured before the lane went down, after %0d", rd_data, last_word));
+        end
+        // Latency, in steady traffic only: lane slower than the core and no backlog left
+        if (ready_run > 64 && up_run > 64 && rx_half > 1.5 * core_half && $realtime - ratio_since > 200.0 * rx_half) begin
+          if ($realtime - captured[rd_data] > budget) begin
+            fail($sformatf("word %0d took %f ns, budget %f", rd_data, $realtime - captured[rd_data], budget));
+          end
+          if ($realtime - captured[rd_data] > worst_latency) worst_latency = $realtime - captured[rd_data];
+          latency_checks++;
+        end
+      end
+      if (have_last && rd_data != last_word + 1) gaps++;
+      have_last = 1'b1;
+      last_word = rd_data;
+      down_between = 1'b0;
+      taken++;
+    end
+    if (lane_down) down_between = 1'b1;
+    if (checking && lane_down && was_down && rd_valid) fail("word offered while the lane is down");
+    ready_run = rd_ready ? ready_run + 1 : 0;
+    up_run    = lane_down ? 0 : up_run + 1;
+    was_down  = lane_down;
+  end
+
+  // Overflow bookkeeping: a lane that goes down with no reset applied must say overflow
+  real last_reset = 0.0;
+  int unsigned downs_unexplained = 0;
+  int unsigned overflows = 0;
+  bit          down_seen = 1'b0;
+
+  always @(negedge rx_rst_n or negedge core_rst_n) begin
+    last_reset = $realtime;
+  end
+
+  always @(posedge core_clk) begin
+    if (!rx_rst_n || !core_rst_n) last_reset = $realtime;
+    if (lane_down && !down_seen) begin
+      fork
+        begin
+          automatic real start = $realtime;
+          #(4.0 * core_half + 4.0 * rx_half);
+          if (checking && start - last_reset > 40.0 * rx_half && rx_on) begin
+            if (!lane_overflow) fail("lane went down with no reset and no overflow");
+            else overflows++;
+          end
+        end
+      join_none
+    end
+    down_seen <= lane_down;
+  end
+
+  // Recovery watchdog
+  real quiet_since = 0.0;
+
+  always @(posedge core_clk) begin
+    if (!rx_rst_n || !core_rst_n || !rx_on || stall_rate > 50) begin
+      quiet_since = $realtime;
+    end else if (!lane_down) begin
+      quiet_since = $realtime;
+    end else if (checking && $realtime - quiet_since > 200.0 * rx_half) begin
+      fail("lane did not come back");
+      quiet_since = $realtime;
+    end
+  end
+
+  // Events
+  real nominal_rx_half = 0.8;
+
+  task automatic wait_any(int unsigned low, int unsigned high);
+    #(real'(random_range(low, high)) * rx_half / 5.0);
+  endtask
+
+  task automatic lane_reset();
+    wait_any(0, 10);
+    rx_rst_n = 1'b0;
+    wait_any(1, 200);
+    rx_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset();
+    wait_any(0, 10);
+    core_rst_n = 1'b0;
+    wait_any(1, 200);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_up();
+    real start;
+    start = $realtime;
+    while (lane_down) begin
+      #(rx_half);
+      if ($realtime - start > 300.0 * rx_half) begin
+        fail("lane did not come back after event");
+        return;
+      end
+    end
+  endtask
+
+  int unsigned count [8];
+  bit          quiet_check_failed = 1'b0;
+
+  initial begin
+    int unsigned seed;
+    int unsigned kind;
+
+    if ($value$plusargs("seed=%d", seed)) state = seed * 32'h9E37_79B9 + 7;
+    void'(random_word());
+
+    // Power-up: both resets together, every clock running
+    #(40.0 * rx_half);
+    rx_rst_n   = 1'b1;
+    core_rst_n = 1'b1;
+    wait_up();
+    if ($isunknown({lane_down, lane_overflow, rd_valid})) fail("control unknown after reset");
+    #(20.0 * rx_half);
+    checking = 1'b1;
+
+    for (int event_index = 0; event_index < EVENTS; event_index++) begin
+      wait_any(20, 300);
+      kind = random_range(0, 7);
+      count[kind]++;
+      case (kind)
+        0: lane_reset();
+        1: core_reset();
+        2: begin
+          fork
+            lane_reset();
+            core_reset();
+          join
+        end
+        3: begin
+          // The lane clock stops (lost lock) while the core resets; the lane stays down
+          rx_on = 1'b0;
+          core_reset();
+          #(20.0 * core_half);
+          if (!lane_down) fail("lane came up while its clock was stopped");
+          wait_any(10, 200);
+          rx_on = 1'b1;
+        end
+        4: begin
+          // Long backpressure overflows the buffer
+          stall_rate = 100;
+          wait_any(40, 200);
+          stall_rate = 5;
+        end
+        5: begin
+          // The lane runs faster than the core for a while
+          rx_half = core_half * real'(random_range(50, 95)) / 100.0;
+          wait_any(100, 400);
+          rx_half = nominal_rx_half;
+          ratio_since = $realtime;
+        end
+        6: begin
+          // Nominal ratio within +/-300 ppm, no backpressure, a core reset: no overflow may be reported
+          rx_half = nominal_rx_half * (1.0 + (real'(random_range(0, 600)) - 300.0) * 1.0e-6);
+          stall_rate = 0;
+          #(40.0 * rx_half);
+          fork
+            core_reset();
+            begin
+              repeat (400) begin
+                @(posedge core_clk);
+                if (lane_overflow) quiet_check_failed = 1'b1;
+              end
+            end
+          join
+          if (quiet_check_failed) fail("overflow reported with no backpressure");
+          quiet_check_failed = 1'b0;
+          stall_rate = 5;
+        end
+        default: begin
+          // New clock periods around the nominal ones
+          nominal_rx_half = 0.8 * real'(random_range(80, 150)) / 100.0;
+          core_half = 0.4444 * real'(random_range(90, 110)) / 100.0;
+          rx_half = nominal_rx_half;
+          ratio_since = $realtime;
+        end
+      endcase
+      wait_up();
+    end
+
+    $display("rx_lane_tb: %0d words taken, %0d outages, %0d overflows, worst latency %f ns over %0d words, events %p",
+             taken, gaps, overflows, worst_latency, latency_checks, count);
+    if (errors != 0 || taken < 1000 || overflows == 0 || latency_checks == 0) $fatal(1, "rx_lane_tb FAIL");
+    $display("rx_lane_tb PASS");
+    $finish;
+  end
+
+endmodule
