@@ -374,11 +374,16 @@ module totana_psx #(
   assign rx_pin_clk      = {rx_clk3, rx_clk2, rx_clk1, rx_clk0};
   assign rx_pin_rst_n    = {rx_rst_n3, rx_rst_n2, rx_rst_n1, rx_rst_n0};
 
-  logic         dsk_valid [4];
-  logic [35:0]  dsk_word [4];
-  logic [3:0]   dsk_pop;
-  logic [3:0]   dsk_marker;
-  logic [3:0]   dsk_flush;
+  // Deskew lanes toward rx_check
+  // rx_check holds five words of each lane, which covers the credit loop between them, so a lane
+  // can send a word in every cycle.
+  localparam int RX_QUEUE_DEPTH = 5;
+
+  logic [3:0]       dsk_valid;
+  logic [3:0][33:0] dsk_word;
+  logic [3:0][5:0]  dsk_arrivals;
+  logic [3:0]       dsk_credit;
+  logic [3:0]       dsk_flush;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     rx_lane u_rx_lane (
@@ -396,23 +401,25 @@ module totana_psx #(
 
     deskew #(
       .LANE         (lane),
-      .DESKEW_DEPTH (DESKEW_DEPTH)
+      .DESKEW_DEPTH (DESKEW_DEPTH),
+      .CREDITS      (RX_QUEUE_DEPTH)
     ) u_deskew (
-      .clk        (core_clk),
-      .rst        (core_rst),
-      .in_valid   (lane_valid[lane]),
-      .in_data    (lane_data[lane]),
-      .in_ready   (lane_ready[lane]),
-      .flush      (dsk_flush[lane]),
-      .out_valid  (dsk_valid[lane]),
-      .out_word   (dsk_word[lane]),
-      .out_marker (dsk_marker[lane]),
-      .out_pop    (dsk_pop[lane])
+      .clk          (core_clk),
+      .rst          (core_rst),
+      .in_valid     (lane_valid[lane]),
+      .in_data      (lane_data[lane]),
+      .in_ready     (lane_ready[lane]),
+      .flush        (dsk_flush[lane]),
+      .credit       (dsk_credit[lane]),
+      .out_valid    (dsk_valid[lane]),
+      .out_word     (dsk_word[lane]),
+      .out_arrivals (dsk_arrivals[lane])
     );
   end
 
   rx_check #(
-    .DESKEW_DEPTH (DESKEW_DEPTH)
+    .DESKEW_DEPTH (DESKEW_DEPTH),
+    .QUEUE_DEPTH  (RX_QUEUE_DEPTH)
   ) u_rx_check (
     .clk             (core_clk),
     .rst             (core_rst),
@@ -421,8 +428,8 @@ module totana_psx #(
     .lane_overflow   (lane_overflow),
     .dsk_valid       (dsk_valid),
     .dsk_word        (dsk_word),
-    .dsk_marker      (dsk_marker),
-    .dsk_pop         (dsk_pop),
+    .dsk_arrivals    (dsk_arrivals),
+    .dsk_credit      (dsk_credit),
     .dsk_flush       (dsk_flush),
     .fb_valid        (fb_valid),
     .fb_words        (fb_words),
