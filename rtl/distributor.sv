@@ -182,6 +182,19 @@ module distributor (
     end
   end
 
+  // Realignment after a restart
+  // The beats lost in the FIFO leave the far end's descramblers behind, so the first idle beat
+  // after a restart is ALIGN on every lane, which reseeds them all.
+  logic realign;
+
+  always_ff @(posedge clk) begin
+    if (rst || !running) begin
+      realign <= 1'b1;
+    end else if (enter && (make_idle || source_marker)) begin
+      realign <= 1'b0;
+    end
+  end
+
   // Scramblers
   // The source word and the idle word are formed side by side, and the valid inputs only pick
   // one of them, to keep the valids off the lane logic.
@@ -198,7 +211,7 @@ module distributor (
       logic [30:0] source_state;
 
       key = scrambler_key(scrambler[lane]);
-      if (is_marker(key[31:5])) begin
+      if (realign || is_marker(key[31:5])) begin
         idle_word = ALIGN_WORD;
         idle_state = lane_seed(lane);
       end else begin

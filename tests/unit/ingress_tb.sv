@@ -287,7 +287,8 @@ module ingress_tb;
       check(ack_credit, "reserved without credit");
       reserves++;
     end
-    if (host_rec_valid) begin
+    // Outputs count only once reset has acted on a random start state
+    if (host_rec_valid && !rst) begin
       host_records.push_back(host_rec_data);
     end
   end
@@ -483,8 +484,8 @@ module ingress_tb;
   int stop_pulses = 0;
 
   always @(posedge clk) begin
-    if (train_start) start_pulses++;
-    if (train_stop) stop_pulses++;
+    if (train_start && !rst) start_pulses++;
+    if (train_stop && !rst) stop_pulses++;
   end
 
   initial begin
@@ -754,6 +755,7 @@ module ingress_tb;
     if (failures != 0) begin
       $fatal(1, "ingress_tb failed");
     end
+    $display("ingress_tb PASS");
     $finish;
   end
 

@@ -309,6 +309,7 @@ module status_tb;
     if (failures != 0) begin
       $fatal(1, "status_tb failed");
     end
+    $display("status_tb PASS");
     $finish;
   end
 

@@ -205,7 +205,7 @@ module trainer_tb;
   int          record_cycles [$];
 
   task automatic capture_record();
-    if (trn_rec_valid) begin
+    if (trn_rec_valid && !rst) begin
       records.push_back(trn_rec_data);
       record_cycles.push_back(cycle);
     end
@@ -522,6 +522,7 @@ module trainer_tb;
     if (failures != 0) begin
       $fatal(1, "trainer_tb failed");
     end
+    $display("trainer_tb PASS");
     $finish;
   end
 

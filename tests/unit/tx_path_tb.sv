@@ -292,7 +292,7 @@ module tx_path_tb;
 
   logic [30:0]  model [4];
   frame_t       frame = FRAME_NONE;
-  logic         idle_resync = 1'b0;
+  logic         idle_resync = 1'b1;
   logic         frame_resync = 1'b0;
   logic         restarted = 1'b0;
   int           packets_written = 0;
@@ -329,25 +329,23 @@ module tx_path_tb;
     is_packet = 1'b0;
     saved = model;
 
-    // Idle beat expected from the model. After a restart up to three beats may have been dropped
-    // after they moved the scramblers, and a dropped marker may have reseeded them.
-    idle_match = 1'b0;
-    for (int base = 0; base < (idle_resync ? 2 : 1) && !idle_match; base++) begin
-      for (int skip = 0; skip < (idle_resync ? 4 : 1) && !idle_match; skip++) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          model[lane] = (base == 0) ? saved[lane] : scrambler_seed(lane);
-          for (int k = 0; k < skip; k++) begin
-            void'(scramble_word(model[lane], 32'd0));
-          end
-          idle[32 * lane +: 32] = scramble_word(model[lane], 32'd0);
-          if (is_marker_word(idle[32 * lane +: 32])) begin
-            idle[32 * lane +: 32] = marker_word(ALIGN_CODE, 5'd0);
-            model[lane] = scrambler_seed(lane);
-          end
+    // Idle beat expected from the model. The first idle beat after a reset or a restart is ALIGN
+    // on every lane, which reseeds all four scramblers.
+    if (idle_resync) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        idle[32 * lane +: 32] = marker_word(ALIGN_CODE, 5'd0);
+        model[lane] = scrambler_seed(lane);
+      end
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        idle[32 * lane +: 32] = scramble_word(model[lane], 32'd0);
+        if (is_marker_word(idle[32 * lane +: 32])) begin
+          idle[32 * lane +: 32] = marker_word(ALIGN_CODE, 5'd0);
+          model[lane] = scrambler_seed(lane);
         end
-        idle_match = beat == idle;
       end
     end
+    idle_match = beat == idle;
 
     if (frame == FRAME_NONE && idle_match) begin
       idle_resync = 1'b0;
@@ -676,7 +674,7 @@ module tx_path_tb;
   int aligns = 0;
 
   always @(posedge core_clk) begin
-    if (txf_we && u_dist.running) begin
+    if (txf_we && u_dist.running && !all_lanes(txf_wdata, ALIGN_CODE)) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (txf_wdata[32 * lane +: 32] == marker_word(ALIGN_CODE, 5'd0) && frame == FRAME_NONE) begin
           aligns++;

@@ -1,0 +1,117 @@
+# Unit testbenches, run from the repository root: make -f tests/unit/unit.mk unit
+#
+# Each bench runs once per seed in Verilator from a random start state, and in the simulator
+# from an unknown start state. The simulator's command line comes from the tools include as
+# $(call unit_sim,FILES,TOP,PARAMETERS,PLUSARGS), with PARAMETERS as NAME=VALUE words. A bench
+# passes when its run exits 0 and its last report line ends in PASS.
+#
+# A bench is added by naming it in UNIT_BENCHES and setting unit_top_NAME, unit_files_NAME and,
+# where needed, unit_params_NAME and unit_cells_NAME (library files for cells in the RTL).
+
+UNIT_BUILD  ?= build/unit
+UNIT_SEEDS  ?= 1 2 3 4 5 6 7 8
+UNIT_RTL    ?= rtl
+UNIT_MACROS ?= macros
+UNIT_CELLS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+VERILATOR   ?= verilator
+
+UNIT_FIFO = $(addprefix $(UNIT_RTL)/,fifo_wr_ctrl.sv fifo_rd_ctrl.sv bit_sync.sv reset_sync.sv)
+
+UNIT_BENCHES += fifo3 fifo6 rx_lane mem primitives
+
+unit_top_fifo3    = fifo_ctrl_tb
+unit_params_fifo3 = AW=3
+unit_files_fifo3  = $(UNIT_FIFO) tests/unit/fifo_ctrl_tb.sv
+
+unit_top_fifo6    = fifo_ctrl_tb
+unit_params_fifo6 = AW=6
+unit_files_fifo6  = $(UNIT_FIFO) tests/unit/fifo_ctrl_tb.sv
+
+unit_top_rx_lane   = rx_lane_tb
+unit_files_rx_lane = $(UNIT_RTL)/rx_lane.sv $(UNIT_FIFO) tests/unit/rx_lane_tb.sv
+
+unit_top_mem   = mem_tb
+unit_files_mem = $(addprefix $(UNIT_RTL)/,desc_mem.sv pattern_mem.sv body_mem.sv tx_fifo_mem.sv) \
+                 $(addprefix $(UNIT_MACROS)/,fakeram7_128x64.v fakeram_256x64.v fakeregfile_64x64.v) \
+                 tests/unit/mem_tb.sv
+
+unit_top_primitives   = primitives_tb
+unit_files_primitives = $(addprefix $(UNIT_RTL)/,reset_sync.sv bit_sync.sv) tests/unit/primitives_tb.sv
+
+# One line of a result file per run
+unit_record = if $(1) > $(2) 2>&1 && grep -q ' PASS$$' $(2); then echo "pass $(3)" >> $(4); \
+              else echo "fail $(3)" | tee -a $(4); fi;
+
+.PHONY: unit unit-verilator unit-sim
+
+unit: unit-verilator unit-sim
+	@passed=$$(cat $(UNIT_BUILD)/verilator.result $(UNIT_BUILD)/sim.result | grep -c '^pass'); \
+	failed=$$(cat $(UNIT_BUILD)/verilator.result $(UNIT_BUILD)/sim.result | grep -c '^fail'); \
+	echo "unit: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+unit-verilator:
+	@mkdir -p $(UNIT_BUILD)
+	@rm -f $(UNIT_BUILD)/verilator.result
+	@touch $(UNIT_BUILD)/verilator.result
+	@$(foreach bench,$(UNIT_BENCHES), \
+	  if $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
+	      --build-jobs 4 -Mdir $(UNIT_BUILD)/verilator_$(bench) --top-module $(unit_top_$(bench)) \
+	      $(addprefix -G,$(unit_params_$(bench))) $(unit_files_$(bench)) $(unit_cells_$(bench)) -o sim \
+	      > $(UNIT_BUILD)/verilator_$(bench).build.log 2>&1; then \
+	    $(foreach seed,$(UNIT_SEEDS),$(call unit_record, \
+	      $(UNIT_BUILD)/verilator_$(bench)/sim +seed=$(seed) +verilator+seed+$(seed) +verilator+rand+reset+2, \
+	      $(UNIT_BUILD)/verilator_$(bench).$(seed).log,verilator $(bench) $(seed),$(UNIT_BUILD)/verilator.result)) \
+	  else \
+	    echo "fail verilator $(bench) build" | tee -a $(UNIT_BUILD)/verilator.result; \
+	  fi;)
+
+# Without the simulator's command line from the tools include this records a failure
+unit-sim:
+	@mkdir -p $(UNIT_BUILD)
+	@rm -f $(UNIT_BUILD)/sim.result
+	@touch $(UNIT_BUILD)/sim.result
+ifeq ($(strip $(call unit_sim,x,x,,)),)
+	@echo "fail sim: unit_sim is not defined" | tee -a $(UNIT_BUILD)/sim.result
+else
+	@$(foreach bench,$(UNIT_BENCHES),$(foreach seed,$(UNIT_SEEDS),$(call unit_record, \
+	  $(call unit_sim,$(unit_files_$(bench)) $(unit_cells_$(bench)),$(unit_top_$(bench)),$(unit_params_$(bench)),+seed=$(seed)), \
+	  $(UNIT_BUILD)/sim_$(bench).$(seed).log,sim $(bench) $(seed),$(UNIT_BUILD)/sim.result)))
+endif
+
+# Transmit path: the expander alone, and the expander, distributor, transmit FIFO and lanes together
+UNIT_BENCHES += expander tx_path
+
+unit_top_expander   = expander_tb
+unit_files_expander = tests/unit/tx_reference_pkg.sv $(UNIT_RTL)/expander.sv tests/unit/expander_tb.sv
+
+unit_top_tx_path   = tx_path_tb
+unit_files_tx_path = tests/unit/tx_reference_pkg.sv \
+                     $(addprefix $(UNIT_RTL)/,expander.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
+                     $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/tx_path_tb.sv
+
+# Receive path: four deskew lanes and rx_check, at the planned depth and at both ends of its range
+UNIT_BENCHES += rx_check rx_check_d8 rx_check_d32
+
+unit_top_rx_check   = rx_check_tb
+unit_files_rx_check = $(addprefix $(UNIT_RTL)/,deskew.sv rx_check.sv) tests/unit/rx_check_tb.sv
+
+unit_top_rx_check_d8    = rx_check_tb
+unit_params_rx_check_d8 = DESKEW_DEPTH=8
+unit_files_rx_check_d8  = $(unit_files_rx_check)
+
+unit_top_rx_check_d32    = rx_check_tb
+unit_params_rx_check_d32 = DESKEW_DEPTH=32
+unit_files_rx_check_d32  = $(unit_files_rx_check)
+
+# Control: trainer, ingress and status, each alone
+UNIT_BENCHES += trainer ingress status
+
+unit_top_trainer   = trainer_tb
+unit_files_trainer = $(UNIT_RTL)/trainer.sv tests/unit/trainer_tb.sv
+
+unit_top_ingress   = ingress_tb
+unit_files_ingress = $(addprefix $(UNIT_RTL)/,ingress.sv bit_sync.sv) tests/unit/ingress_tb.sv
+
+unit_top_status   = status_tb
+unit_files_status = $(UNIT_RTL)/status.sv tests/unit/status_tb.sv
