@@ -70,3 +70,6 @@ $(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/stamps/equivalence $(FLOW_DIR)/5_sca
 
 comma := ,
 space := $() $()
+
+# Unit testbenches in the four-state simulator
+unit_sim = poppy sim $(1) --top $(2) $(foreach p,$(3),-G $(p)) --timescale 1ns/1ps $(4)
