@@ -379,8 +379,13 @@ training frames. If a lane's scrambled idle word would be a marker, that lane se
 and its scrambler is loaded with the seed. No marker pattern therefore appears on a lane outside
 the frames. A transmitted idle word never counts as a packet beat.
 
+After every restart of the transmit FIFO, and after a core reset, the first idle beat is ALIGN
+on all four lanes, so that a receiver can follow the scramblers again. In training mode idle
+beats are held to the same fill cap as training beats (below).
+
 If no beat is ready when the transmit side reads, every lane sends the filler word 0x0F0F0F0F
-(not scrambled) and ``TX_UNDERFLOW`` counts one. A lane whose ``TX_LANE_EN`` bit is 0 drives
+(not scrambled) and ``TX_UNDERFLOW`` counts one. Filler sent while the FIFO restarts, and before
+the first beat after a restart, is not counted. A lane whose ``TX_LANE_EN`` bit is 0 drives
 zero.
 
 Receiving
@@ -394,7 +399,7 @@ and one feedback word. The lanes may carry different numbers of idle words, so t
 lane model may add or drop idle words between frames to match rates.
 
 Frames are aligned across the lanes on their markers. The first lane to show a marker opens a
-window of ``DESKEW_DEPTH`` words (16 in this build, 25.6 ns), counted on that lane. Every lane
+window of ``DESKEW_DEPTH`` words (25 in this build, 40 ns), counted on that lane. Every lane
 must show a marker of the same kind and number inside the window, and the four frames are then
 released in lockstep. A lane event is reported and all four lanes are flushed, followed by a new
 hunt for markers, when:
@@ -406,7 +411,17 @@ hunt for markers, when:
 
 A flush discards everything buffered on all four lanes. The hunt that follows takes the first
 marker seen, which may lie inside a frame that was cut. Its frame is then confirmed by the four
-markers agreeing and by the header check.
+markers agreeing and by the header check. From a flush until the first frame is released, two
+rules let the hunt lock onto skewed lanes in back-to-back traffic: a lane whose marker number is
+1 to 15 behind another lane's drops that frame without an event, and when the window runs out
+the lost event is reported but the lanes that hold a marker drop only that frame. Once a frame
+has been released, every rule above applies as stated.
+
+If the release stalls inside a frame because a lane stops delivering words, the other lanes wait
+``DESKEW_DEPTH`` + 1 words, and a lost event is then reported for the missing lanes. A lane down
+event is reported three cycles after the first lane goes down, so that lanes which follow it and
+the overflow flag are included. Lanes that are down as the core leaves reset give no event.
+Feedback frames reach the trainer only while ``TRAIN_MODE`` is 1.
 
 Each lane's elastic buffer holds 8 words. It overflows when the core side cannot take the lane's
 words, for example while a lane waits for a marker that never comes. An overflow loses the
@@ -533,7 +548,10 @@ Resets
 Each reset pin is active low and asserts asynchronously. Its domain leaves reset through a
 synchronizer, two cycles of its own clock after the pin rises, and the logic behind a port leaves
 reset one cycle before the port's handshake flop. Each pin must stay low for at least four cycles
-of its own clock (3.6 ns for ``core_rst_n``, 6.4 ns for the others). No port accepts or offers a
+of its own clock (3.6 ns for ``core_rst_n``, 6.4 ns for the others). At power-up, when the flops
+hold arbitrary values, all six pins must be low together, with all clocks running, for at least
+16 cycles of the slowest clock (25.6 ns), so that every two-clock FIFO starts its handshake from
+both sides. No port accepts or offers a
 transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low
 from one cycle before the core logic enters reset until one cycle after it leaves.
 
@@ -546,7 +564,9 @@ from one cycle before the core logic enters reset until one cycle after it leave
    * - ``core_rst_n``
      - Clears the registers, the template rings (queued templates are lost; memory contents are
        kept), the status FIFO, the trainer and the deskew. The transmit FIFO and the four elastic
-       buffers restart empty through their handshakes. Packet numbers restart at 0.
+       buffers restart empty through their handshakes. The frame on the lanes is cut: the
+       transmit side sends what it had read, then the filler until the FIFO runs again. Packet
+       numbers restart at 0.
    * - ``tx_rst_n``
      - Clears the transmit side. The transmit FIFO restarts empty, losing the beats it held. The
        distributor discards the rest of the packet or training frame that it was writing, so that
@@ -560,11 +580,21 @@ Two-clock FIFO reset handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The transmit FIFO and each elastic buffer have a write side and a read side in different clocks.
-Both pointers always restart together. A side that enters reset stops, raises its request flag and
-keeps its pointer. The partner sees the flag, stops, clears its pointer and raises its own flag as
-the answer. The first side then clears its pointer. The answering side resumes only when the first
-side's flag is low and its synchronized copy of the first side's pointer reads zero, and the first
-side resumes only when the answer is low. While either side is in reset or in the handshake the
-FIFO accepts no write and offers no read. A partner whose clock has stopped, such as a lane whose
-CDR has lost lock, therefore delays the release. An elastic buffer overflow restarts its buffer by
-the same handshake.
+Both pointers always restart together, through a handshake with fixed roles whichever side starts
+it:
+
+1. A side that enters reset, or sees the other side's request flag, stops and raises its own
+   flag. Its pointer stays where it is.
+2. The reader answers by setting its pointer to the writer's pointer plus one, a value that no
+   running reader can hold. It takes the writer's pointer only from a synchronized view that has
+   held for two cycles, so a half-changed pointer never becomes an answer.
+3. The writer, once out of reset and shown that answer, clears its pointer, and then waits until
+   the reader's pointer reads one, the answer to the cleared pointer.
+4. The writer lowers its flag. The reader, once out of reset, resumes at zero when it sees that
+   flag low.
+5. The writer resumes once the reader's pointer has read zero for two cycles.
+
+While either side is in reset or in the handshake the FIFO accepts no write and offers no read.
+A side whose partner clock has stopped, such as a lane whose CDR has lost lock, waits for it
+instead of leaving a stale pointer behind. An elastic buffer overflow restarts its buffer by the
+same handshake.

@@ -1,6 +1,6 @@
 // Totana-PSX port engine top level
 module totana_psx #(
-  parameter int DESKEW_DEPTH = 16
+  parameter int DESKEW_DEPTH = 25
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
