@@ -4,6 +4,12 @@
 SYNTHESIS := gatesyn
 LAYOUT := laypnr
 EQUIVALENCE := eqcheck
+SIMULATOR := poppy
+
+# The tool commands, for the landing checks
+.PHONY: print-tools
+print-tools:
+	@echo $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) $(SIMULATOR)
 
 ASAP7_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
 CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
@@ -72,4 +78,4 @@ comma := ,
 space := $() $()
 
 # Unit testbenches in the four-state simulator
-unit_sim = poppy sim $(1) --top $(2) $(foreach p,$(3),-G $(p)) --timescale 1ns/1ps $(4)
+unit_sim = $(SIMULATOR) sim $(1) --top $(2) $(foreach p,$(3),-G $(p)) --timescale 1ns/1ps $(4)
