@@ -89,3 +89,4 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include tools/tools.mk
+include verify.mk

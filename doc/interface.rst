@@ -545,15 +545,20 @@ through the trainer and distributor, so that an adapted word has at most seven a
 Resets
 ------
 
-Each reset pin is active low and asserts asynchronously. Its domain leaves reset through a
-synchronizer, two cycles of its own clock after the pin rises, and the logic behind a port leaves
-reset one cycle before the port's handshake flop. Each pin must stay low for at least four cycles
+Each reset pin is active low. Its fall is caught at once by the domain's reset synchronizer,
+whose two flops clear asynchronously, and reaches the rest of the domain through two plain flops,
+so that every flop of the domain enters and leaves reset on the same edge. Counting the rising
+edges of the domain's clock after the pin falls, the handshake flop of a port is cleared at the
+second edge and all other flops at the third. Counting after the pin rises, all other flops run
+again from the fifth edge and the handshake flops from the sixth. Each pin must stay low for at least four cycles
 of its own clock (3.6 ns for ``core_rst_n``, 6.4 ns for the others). At power-up, when the flops
 hold arbitrary values, all six pins must be low together, with all clocks running, for at least
 16 cycles of the slowest clock (25.6 ns), so that every two-clock FIFO starts its handshake from
 both sides. No port accepts or offers a
 transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low
-from one cycle before the core logic enters reset until one cycle after it leaves.
+from one cycle before the core logic enters reset until one cycle after it leaves. A beat that
+moves at the second edge after ``core_rst_n`` falls is taken by logic that is not yet in reset,
+and is then cleared with everything else queued.
 
 .. list-table::
    :header-rows: 1
@@ -563,7 +568,8 @@ from one cycle before the core logic enters reset until one cycle after it leave
      - What a reset of this domain alone does
    * - ``core_rst_n``
      - Clears the registers, the template rings (queued templates are lost; memory contents are
-       kept), the status FIFO, the trainer and the deskew. The transmit FIFO and the four elastic
+       kept), the host packet parser (the next beat taken is a command beat, so the rest of a
+       packet cut by the reset is taken as a new packet and is usually malformed), the status FIFO, the trainer and the deskew. The transmit FIFO and the four elastic
        buffers restart empty through their handshakes. The frame on the lanes is cut: the
        transmit side sends what it had read, then the filler until the FIFO runs again. Packet
        numbers restart at 0.

@@ -1,0 +1,229 @@
+Verification
+============
+
+Totana-PSX is verified by one self-checking testbench, ``totana_psx_tb`` in ``tb/totana_psx_tb.sv``, and a
+reference model in Python. Both were written from the interface specification (``doc/interface.rst``) and see
+the design only at its ports. The testbench instantiates ``totana_psx`` as ``dut`` with its default
+``DESKEW_DEPTH`` of 16, uses a timescale of 1ns/1ps, and needs neither DPI nor file writes. Every run ends with
+``BENCH PASS`` or ``BENCH FAIL`` and reports each failed check with ``$error``.
+
+Reference model
+---------------
+
+``model/psx_model.py`` holds the lane format as the specification gives it: the CRC-16 (CCITT-FALSE), the
+extended Hamming code of the header with its decoder, the per-lane scrambler, the markers, the packet words of a
+template for any packet number, the receive check of a frame and the status records. ``model/test_model.py``
+checks it against known values: the CRC check value 0x29B1 of ``123456789``, correction of a single error at
+each of the 30 header bit positions, detection of every double error, and the continuity of the scrambler across
+words. Run it with ``python3 model/test_model.py``.
+
+``model/gen_cases.py`` writes the test cases into ``tests/cases/``. They are committed together with the
+generator and must be written again whenever the model changes (``python3 model/gen_cases.py``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - File
+     - Contents
+   * - ``template_index.hex``
+     - One line per template: offsets into the other files, CRC, length, tag and kind
+   * - ``templates.hex``
+     - Body beats of the 56 templates, 1 to 1024 bytes
+   * - ``lane_words.hex``
+     - Transmitted payload and CRC beats of each template, scrambled, lanes 3 to 0
+   * - ``headers.hex``
+     - Transmitted header beat of each template for each of the 32 packet numbers
+   * - ``reports.hex``
+     - Receive report of each template as sent
+   * - ``rx_errors.hex``
+     - 49 receive cases with header and payload bit errors, and the report that each must give
+   * - ``patterns.hex``
+     - 256 training pattern words
+   * - ``keystream.hex``
+     - First 72 scrambler words of each lane, which the testbench compares with its own scrambler
+
+Templates 24 to 27 carry payload words that leave the scrambler as marker patterns, and templates 37 and 38
+carry all-zero and all-ones payloads. Every template has its own tag, so a report can be traced to its template.
+
+How the testbench works
+-----------------------
+
+The testbench drives the clocks as follows. ``core_clk`` takes its period from ``+period_ns`` (0.889 ns when
+it is absent). ``tx_clk`` runs at 1.6 ns. Each recovered clock runs at 1.6 ns with its own offset between -300
+and +300 ppm and a random phase. Edges are placed from an accumulated real time, so the offsets hold on
+average although the simulator resolves 1 ps. A run is chosen with ``+test=NAME`` and ``+seed=N``, and the
+seed sets every random choice of the run.
+
+The host driver sends templates, pattern packets, configuration packets and malformed packets on
+``s_axis``. It keeps ``s_axis_tvalid`` high through a core reset, so that the first beat after the reset is taken
+in the first cycle that ``s_axis_tready`` allows. The status side drives ``m_axis_tready`` high, low or at a
+random duty, and sorts each record by type into the checks below.
+
+The transmit monitor reads the four lanes in every ``tx_clk`` cycle. It descrambles every word with a
+scrambler of its own and follows the frames. Packets must arrive in the order in which their templates were
+accepted, numbered from 0 after each core reset, with the header, payload and CRC words of the model, on exactly
+the lanes that ``TX_LANE_EN`` gave when the template was accepted. Training frames must carry the pattern
+memory's words at BASE and up, with the equalization settings that the trainer must be using. An idle word must
+descramble to zero, and an ALIGN word may appear only where the scrambled idle would have been a marker. After a
+reset, and when a lane is enabled again, the monitor takes up the scrambler from the first idle word, because
+the register holds the last 31 bits that it made.
+
+A device model drives the return lanes. In loopback it returns every packet that left the transmit lanes
+whole on all four lanes, with each lane delayed by its own skew in words, and fills the gaps with random words
+that are no START or FEEDBACK marker (ALIGN and TRAIN words among them). Because each lane runs on its own clock,
+the number of idle words between frames differs between lanes, which the specification allows. It can also send
+frames of its own: templates with the header and payload errors of ``rx_errors.hex``, frames with a destroyed
+START marker, and frames held back on one lane by an exact number of words. In training it answers with
+feedback frames, each word carrying the setting that the lane showed and a request.
+
+Checks in every run
+-------------------
+
+* Every transmit lane word, as described above, and no unknown value on any output once its domain has left
+  reset.
+* Every status record: acknowledgements in order, with tag, register, write and timeout bits and the value after
+  the access; receive reports against the frames that the device sent; lane events against the faults that the
+  run injects; training events against the trainer's model; host errors against the malformed packets sent.
+* ``m_axis_tvalid`` stays high with unchanged data until the record is taken, and ``m_axis_tlast`` is high on
+  every record.
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low in every ``core_clk`` cycle in which ``core_rst_n`` is low and in
+  the three cycles after it rises. The logic behind the ports leaves reset two cycles after the pin and the
+  handshake flop one cycle later, so no handshake may complete before the fourth edge.
+* The dropped count in a report, lane event or host error is zero, except in runs that hold ``m_axis_tready``
+  low. There the count must equal the number of frames whose reports are missing.
+* The bounded responses in the table below.
+
+Bounds
+------
+
+Every wait in the design has a timed exit, so the testbench asserts a bound on each instead of waiting for
+progress.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Response
+     - Bound
+     - Measured from
+   * - Acknowledgement of a configuration packet (``m_axis_tready`` high)
+     - 48 core cycles
+     - The later of the packet's first cycle on ``s_axis`` and the last beat of the packets ahead of it at the
+       transmit pins
+   * - Packets ahead of a configuration packet
+     - 3 ``tx_clk`` cycles
+     - Its acknowledgement, by which they must have left the pins
+   * - Adapted training word at the transmit pins
+     - 36 ns
+     - The feedback word at the pins of the latest return lane
+   * - Trainer timeout event
+     - FEEDBACK_TIMEOUT - 2 to FEEDBACK_TIMEOUT + 48 core cycles
+     - The START, the last valid feedback frame or the last timeout
+   * - Lost-lane event after a missing marker
+     - 17 words + 40 ns
+     - The first lane's marker at its pins
+   * - Acknowledgement with the timeout bit
+     - DRAIN_TIMEOUT - 2 to DRAIN_TIMEOUT + 96 core cycles
+     - The packet's first cycle on ``s_axis``
+   * - Receive reports after a disturbance
+     - 300 ns
+     - The end of a reset, or the restart of a stopped lane; later frames must all be reported, unchanged
+
+The figures are measured as follows. ``tx_beats_per_9_cycles`` counts packet beats (marker, header, payload and
+CRC) at the transmit pins over 10,000 consecutive ``tx_clk`` cycles, scaled to nine core cycles. A full lane gives
+5.000 at a core period of 0.88889 ns. ``rx_beats_per_9_cycles`` takes the frames whose START marker left the
+slowest return lane inside a 15 us window. It adds the words of those that were reported with a good CRC and
+good headers, and divides by the time between the first and the last marker on that lane. In the workload the
+recovered clocks run between 100 and 300 ppm fast, so that a device can offer a full lane. A lane slower than
+``tx_clk`` could not carry the transmit rate back. ``train_response_ns`` is the worst response over the handshake
+run.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Plusargs
+     - What it checks
+     - Review findings
+   * - ``+test=workload``
+     - Back-to-back templates from 1 to 1024 bytes, with repeats, looped back at full rate. Prints the
+       transmit and receive figures (each at least 5.0). ``TX_UNDERFLOW`` and ``DROPPED`` read zero, and the
+       counters agree with what was seen. Marker patterns in payloads arrive intact. This run gives the
+       activity for power.
+     - R7, case (a)
+   * - ``+test=training``
+     - START ignored while ``TRAIN_MODE`` is 0. The handshake over 44 feedback frames with increase, decrease,
+       hold and done requests, settings held at 0 and EQ_MAX, and invalid frames counted in ``RX_BAD``. No filler
+       while playing. Prints ``train_response_ns`` (at most 36). Timeouts up to MAX_TIMEOUTS and then failed, a
+       MAX_TIMEOUTS of zero, the count cleared by a valid frame, STOP, clearing ``TRAIN_MODE``, and feedback
+       while stopped.
+     - R2
+   * - ``+test=registers``
+     - Reset values of all sixteen registers, writes and reads of each, read-only registers and reserved bits.
+       Malformed host packets (unknown type, tlast early and late, wrong tkeep, a configuration without tlast,
+       a pattern packet without beats) give host errors and change nothing else. ``TX_UNDERFLOW`` counts every
+       filler beat with an IDLE_LEVEL of 0. A configuration behind packets that cannot drain is acknowledged
+       with the timeout bit after DRAIN_TIMEOUT.
+     -
+   * - ``+test=ordering``
+     - ``TX_LANE_EN`` and ``TRAIN_MODE`` changed between back-to-back packets. Descriptors waiting behind a long
+       packet while more templates fill both rings. Templates written into the banks being played, with gaps
+       on ``s_axis``.
+     - R6, R9, case (c)
+   * - ``+test=rx_errors``
+     - The 49 cases of single header errors at every bit position, errors on all four lanes at once, double
+       errors, unequal copies, a number that differs from the marker's, and payload and CRC errors, mixed with
+       clean frames and marker patterns in payloads, at skews of up to 12 words.
+     - case (a)
+   * - ``+test=lane_faults``
+     - A destroyed START marker on each lane, a stopped lane, and an overflow. Each gives its lane event within
+       the bound, and the frames after it are reported. A skew of exactly DESKEW_DEPTH words at -300 and
+       +300 ppm passes, and one word more gives the lost-lane event.
+     - R3, R8
+   * - ``+test=backpressure``
+     - ``m_axis_tready`` held low while 180 short frames return. The dropped count in the next report equals
+       the reports lost, and ``DROPPED`` agrees. An acknowledgement is never dropped. Random backpressure
+       follows.
+     - R5
+   * - ``+test=reset_core``
+     - Sixteen core resets in mid-traffic, most at the minimum length, swept in 0.53 ns steps after a packet
+       starts at the transmit pins. After each, registers read their reset values and packet numbers restart
+       at 0.
+     - R1, R4, case (e)
+   * - ``+test=reset_tx``
+     - Twenty transmit resets in mid-traffic, swept in 0.61 ns steps, then resets while training frames play.
+       The lanes resume with whole frames and no stale words.
+     - R1, R2, case (d)
+   * - ``+test=reset_rx``
+     - Sixteen return-lane resets, each lane alone, swept in 0.53 ns steps across a marker, with the next marker
+       reaching the lane in its first cycle out of reset. A lane whose clock stops during its reset stays down
+       until the clock returns and then resumes cleanly. A hunt after the reset of a lane that runs about ten
+       words late, with twenty-word packets back to back.
+     - R1, R3, case (b), case (d)
+   * - ``+test=reset_all``
+     - All six resets together at their minimum lengths, from random states in mid-traffic, ten times.
+     - R1, R4, case (e)
+
+The runs that test resets also check the first access after each reset: the host beat held on ``s_axis``,
+a record taken with ``m_axis_tready`` held high, and a word on the return lane.
+
+Running
+-------
+
+The sign-off command builds the testbench with Verilator and runs every entry of ``bench.plusargs`` in
+``design.json``, adding ``+period_ns`` last. To run one test directly from the project's root:
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module totana_psx_tb -Mdir build/tb/obj \
+       tb/psx_tb_pkg.sv tb/totana_psx_tb.sv rtl/*.sv macros/*.v
+   build/tb/obj/Vtotana_psx_tb +test=workload +seed=1 +period_ns=0.88889
+
+Verilator stops at the first ``$error``, so a failing run ends with that message instead of ``BENCH FAIL``.
+The four-state simulator runs the same files and plusargs, and it also starts the design from a random state.
+Its command line is given in ``tools/README.rst``. A test that fails against the RTL and is kept open stands
+in ``tb/pending`` with its reason.
