@@ -79,3 +79,32 @@ space := $() $()
 
 # Unit testbenches in the four-state simulator
 unit_sim = $(SIMULATOR) sim $(1) --top $(2) $(foreach p,$(3),-G $(p)) --timescale 1ns/1ps $(4)
+
+# Clock tree, routing and the final database
+# Each stage reads the database of the one before and writes its own, pinned to ROUTE_CPUS. The
+# log ends with the stage's wall time.
+define route_logged
+	@mkdir -p $(ROUTE_DIR)/logs
+	@echo "$(1): log in $(ROUTE_DIR)/logs/$(1).log"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(FLOW_DIR) ROUTE_DIR=$(ROUTE_DIR) THREADS=$(ROUTE_THREADS) $(3) taskset -c $(ROUTE_CPUS) \
+	    $(LAYOUT) -exit $(2) > $(ROUTE_DIR)/logs/$(1).log 2>&1 || { tail -25 $(ROUTE_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(ROUTE_DIR)/logs/$(1).log
+endef
+
+$(addprefix $(ROUTE_DIR)/,$(addsuffix .odb,$(ROUTE_STAGES))): $(ROUTE_DIR)/%.odb: $(ROUTE_DIR)/stamps/%
+	$(call route_logged,$*,flow/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl)
+
+$(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/stamps/final
+	$(call route_logged,final,flow/final.tcl)
+
+# Hand-off views
+# One session for each corner, so that each Liberty model holds only its own corner's delays.
+$(HANDOFF_DIR)/totana_psx.lef $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/totana_psx_$(corner).lib): \
+        $(HANDOFF_DIR)/stamps/abstract $(HANDOFF_DIR)/constraints/func.sdc
+	$(call route_logged,abstract_slow,flow/abstract.tcl,HANDOFF_DIR=$(HANDOFF_DIR) CORNER=slow)
+	$(call route_logged,abstract_fast,flow/abstract.tcl,HANDOFF_DIR=$(HANDOFF_DIR) CORNER=fast)
+
+# Scan shift and reset checks
+# Specify blocks are off, so the netlist runs on the functions of the kit's cells.
+check_sim = $(SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --top $(1)$(if $(2), +incdir+$(2))
