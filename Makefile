@@ -14,16 +14,43 @@ RTL_FILES := $(filter-out macros/%,$(RTL_FILES))
 CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail
 
-.PHONY: all synth place ci-flow signoff check-floorplan count-cells clean-flow FORCE
+# Clock tree, routing and hand-off
+# The long stages run pinned to ROUTE_CPUS with ROUTE_THREADS threads. final.tcl reads the last
+# routed database that settings.tcl names.
+ROUTE_DIR := build/route
+ROUTE_THREADS ?= 8
+ROUTE_CPUS ?= 0-$(shell expr $(ROUTE_THREADS) - 1)
+ROUTE_STAGES := 1_cts 2_global_route 3_detail_route
+FINAL_SOURCE := $(shell sed -n 's/^set final_source //p' flow/settings.tcl)
+HANDOFF_DIR := build/handoff
+CORNERS := slow fast
+PROJECT_CHECKS := gray_buses clock_tree slvt_share
+
+.PHONY: all synth place ci-flow route signoff handoff project-checks check-floorplan count-cells clean-flow FORCE
 all: place
 
 synth: $(FLOW_DIR)/synth/totana_psx.v
 place: $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR)/placed.png
 ci-flow: $(FLOW_DIR)/checks/shift.txt $(FLOW_DIR)/checks/pin_order.txt check-floorplan $(FLOW_DIR)/equivalence/passed
+route: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/routed.png
 
-signoff:
-	@echo "make signoff: clock tree, routing and the hand-off views are not in the flow yet" >&2
-	@exit 1
+# Sign-off: the whole layout from this checkout, the sign-off command, then the project's own
+# checks of what the command does not measure. Every part runs, and any failure fails the target.
+signoff: route
+	@status=0; \
+	signoff run signoff/totana_psx.toml || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+project-checks: $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final.def
+	@mkdir -p $(ROUTE_DIR)/checks
+	@status=0; for check in $(PROJECT_CHECKS); do \
+	    python3 scripts/$$check --dir $(ROUTE_DIR) > $(ROUTE_DIR)/checks/$$check.txt 2>&1 || status=1; \
+	    cat $(ROUTE_DIR)/checks/$$check.txt; \
+	done; exit $$status
+
+handoff: $(addprefix $(HANDOFF_DIR)/totana_psx,.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
+         $(HANDOFF_DIR)/constraints/func.sdc $(HANDOFF_DIR)/pin_order.txt
 
 # Stamps
 # A stamp lists the hashes of a step's inputs and is rewritten only when one of them changes,
@@ -59,7 +86,23 @@ $(FLOW_DIR)/stamps/equivalence: $(RTL_FILES) $(FLOW_DIR)/5_scan_stitch.odb FORCE
 $(FLOW_DIR)/stamps/picture: flow/picture.tcl $(FLOW_DIR)/6_place_detail.def FORCE
 	$(stamp)
 
+$(ROUTE_DIR)/stamps/1_cts: flow/cts.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/6_place_detail.odb FORCE
+	$(stamp)
+$(ROUTE_DIR)/stamps/2_global_route: flow/global_route.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/1_cts.odb FORCE
+	$(stamp)
+$(ROUTE_DIR)/stamps/3_detail_route: flow/detail_route.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/2_global_route.odb FORCE
+	$(stamp)
+$(ROUTE_DIR)/stamps/final: flow/final.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/$(FINAL_SOURCE).odb FORCE
+	$(stamp)
+$(ROUTE_DIR)/stamps/gds: flow/gds.py $(ROUTE_DIR)/final.def FORCE
+	$(stamp)
+$(ROUTE_DIR)/stamps/picture: flow/picture.tcl $(ROUTE_DIR)/final.def FORCE
+	$(stamp)
+$(HANDOFF_DIR)/stamps/abstract: flow/abstract.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef FORCE
+	$(stamp)
+
 $(FLOW_DIR)/5_scan_stitch.v $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_scan_stitch.odb
+$(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final.sdc: $(ROUTE_DIR)/final.odb
 $(FLOW_DIR)/6_place_detail.def: $(FLOW_DIR)/6_place_detail.odb
 
 # Pin order
@@ -74,6 +117,37 @@ $(FLOW_DIR)/checks/pin_order.txt: $(FLOW_DIR)/pin_order.txt constraints/pin_orde
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/stamps/picture
 	QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/6_place_detail.def PNG=$@ \
 	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/logs/picture.log 2>&1
+
+# GDS and picture of the routed layout
+$(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/stamps/gds
+	python3 flow/gds.py --def $(ROUTE_DIR)/final.def --out $@ > $(ROUTE_DIR)/logs/gds.log 2>&1 \
+	    || { tail -5 $(ROUTE_DIR)/logs/gds.log; exit 1; }
+
+$(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/stamps/picture
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTE_DIR)/final.def PNG=$@ \
+	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1
+
+# Hand-off views
+# The timing models are written from constraints without the driving cells of the inputs, which
+# would count the port's own driver into every arc.
+$(HANDOFF_DIR)/constraints/func.sdc: $(CONSTRAINTS)
+	@mkdir -p $(dir $@)
+	for file in $(CONSTRAINTS); do cp $$file $(dir $@); done
+	@mkdir -p $(HANDOFF_DIR)/model_constraints
+	for file in $(CONSTRAINTS); do sed '/^set_driving_cell/d' $$file > $(HANDOFF_DIR)/model_constraints/$$(basename $$file); done
+
+$(HANDOFF_DIR)/totana_psx.gds: $(ROUTE_DIR)/final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(HANDOFF_DIR)/totana_psx.v: $(ROUTE_DIR)/final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(HANDOFF_DIR)/pin_order.txt: $(FLOW_DIR)/pin_order.txt
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(foreach corner,$(CORNERS),$(HANDOFF_DIR)/totana_psx_$(corner).spef): $(ROUTE_DIR)/final.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
 
 # Floorplan and scan targets, on the stitched design after global placement
 check-floorplan: $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/synth/totana_psx.v
@@ -90,3 +164,29 @@ clean-flow:
 
 include tools/tools.mk
 include verify.mk
+
+# ---------------------------------------------------------------------------------------------
+# Scan shift and reset checks
+# Both run in the four-state simulator. NETLIST defaults to the stitched netlist of the flow, and
+# the scan shift takes each chain's clock, length and flops from SCAN_CHAINS. Inputs that the flow
+# makes are brought up to date first.
+
+DFT_DIR := build/dft
+NETLIST ?= $(FLOW_DIR)/5_scan_stitch.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SRAM_MODELS := macros/fakeram7_128x64.v macros/fakeram_256x64.v macros/fakeregfile_64x64.v
+
+.PHONY: scan-shift xcheck
+
+$(DFT_DIR)/asap7_cells.v: scripts/cell_models
+	python3 scripts/cell_models $@
+
+scan-shift: $(DFT_DIR)/asap7_cells.v $(filter $(FLOW_DIR)/%,$(NETLIST) $(SCAN_CHAINS))
+	@python3 scripts/scan_shift --netlist $(NETLIST) --chains $(SCAN_CHAINS) --cells $(DFT_DIR)/asap7_cells.v \
+	    --macros $(SRAM_MODELS) --bench tb/scan_shift_tb.sv --work $(DFT_DIR)/scan_shift \
+	    --simulator "$(call check_sim,scan_shift_tb,$(DFT_DIR)/scan_shift)"
+
+xcheck: $(DFT_DIR)/asap7_cells.v $(filter $(FLOW_DIR)/%,$(NETLIST))
+	@python3 scripts/xcheck_reset --rtl $(RTL_FILES) --netlist $(NETLIST) --cells $(DFT_DIR)/asap7_cells.v \
+	    --macros $(SRAM_MODELS) --bench tb/xcheck_reset_tb.sv --work $(DFT_DIR)/xcheck \
+	    --simulator "$(call check_sim,xcheck_reset_tb)"

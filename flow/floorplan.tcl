@@ -117,10 +117,12 @@ foreach entry [place_pair $fifo $fifo_start ""] {
 }
 
 # Snap each macro to the placement grid and fix it
+# The SRAM pins are M4 bars, which the router reaches only on an M4 track, so a macro's height
+# is snapped down to a whole multiple of both the row height and the M4 track pitch.
 foreach entry $layout {
     lassign $entry name x y orient
     set x [expr {$core_x0 + round(($x - $core_x0) / $site_width) * $site_width}]
-    set y [expr {$core_y0 + round(($y - $core_y0) / $row_height) * $row_height}]
+    set y [expr {$core_y0 + floor(($y - $core_y0) / $macro_y_grid + 1e-6) * $macro_y_grid}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     set inst [$block findInst $name]
     $inst setPlacementStatus FIRM

@@ -4,12 +4,16 @@
 set platform_dir /opt/orfs/flow/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64}
+# The constraints set a macro_masters of their own, so the stages after the tree use this list.
+set macro_libraries [lmap macro $macro_masters { file join $lib_dir $macro.lib }]
 set flavours {R L SL}
 
-# Build folder, netlist, constraints and threads, from the Makefile
+# Build folders, netlist, constraints and threads, from the Makefile
 set build_dir [expr {[info exists ::env(FLOW_DIR)] ? $::env(FLOW_DIR) : "build/flow"}]
+set route_dir [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "build/route"}]
 set synth_netlist [expr {[info exists ::env(SYNTH_NETLIST)] ? $::env(SYNTH_NETLIST) : "$build_dir/synth/totana_psx.v"}]
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/shift.sdc
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Floorplan
@@ -17,6 +21,8 @@ set utilization 0.52
 set aspect_ratio 4.0
 set core_margin 2.16
 set macro_halo 1.08
+# 8 rows of 0.270 um, and 45 M4 tracks of 0.048 um
+set macro_y_grid 2.16
 # Pins of two macros face each other across this channel, which holds their wrapper registers.
 set pin_channel 10.8
 set channel_density 60
@@ -44,19 +50,67 @@ set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk
                   core_clk core_clk core_clk tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
 set scan_en_fanout 24
 
+# Clock tree
+# core_clk runs from mid-north into a trunk of three levels along the strip, which ends in one tap
+# buffer for each eighth of the registers, taken in order along the strip. The tree builder
+# balances the registers below each tap, and the lane clocks get stock trees of their own.
+set trunk_taps 8
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tree_max_skew 40
+set tree_cluster_size 32
+set tree_cluster_diameter 30
+# Sizes that a tap may take to even out the trees below the taps, from the fastest to the hold
+# buffers, which repair may not use but which give a tap up to about 40 ps more. A tap never
+# ends more than 3 ps after the latest one.
+set tap_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+                 BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+                 BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
+                 HB1xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
+                 HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+set clock_layers M6-M7
+# The trunk's rule. The width table of M6 and M7 allows 32, 160, 288 nm and up, and the deck
+# forbids even multiples of 32 nm, so the trunk is 160 nm wide rather than twice the minimum,
+# at twice the 72 nm spacing of wide wires.
+set trunk_width 0.160
+set trunk_spacing 0.144
+
+# Timing repair after the tree
+# Margins are in ps and apply at both corners.
+set setup_margin 5
+set hold_margin 12
+
+# Routing
+# Adjustments cut each layer's global routing capacity, from the congestion map of the first route.
+# M6 is the only horizontal layer over the SRAMs, which block M1 to M4, and holds no pins, so it
+# keeps its full capacity.
+set routing_adjustments {M2 0.40 M3 0.30 M4 0.20 M5 0.10 M6 0.0 M7 0.10}
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*
+                DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# Final database
+# The last routed stage, which final.tcl reads.
+set final_source 3_detail_route
+
 # Libraries
-# The SS views of all three flavours, then the SRAMs' typical views.
-proc read_libraries {} {
-    global lib_dir flavours macro_masters
+# The SS views of all three flavours (or those of another corner), then the SRAMs' typical views.
+proc corner_library_files {{stem SS}} {
+    global lib_dir flavours macro_libraries
+    set files {}
     foreach flavour $flavours {
         set vt [dict get {R RVT L LVT SL SLVT} $flavour]
-        foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                       SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-            read_liberty $lib_dir/asap7sc7p5t_[format $group $vt]
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+            lappend files $lib_dir/asap7sc7p5t_[format $group $vt $stem]
         }
     }
-    foreach macro $macro_masters {
-        read_liberty $lib_dir/$macro.lib
+    concat $files $macro_libraries
+}
+
+proc read_libraries {{stem SS}} {
+    foreach file [corner_library_files $stem] {
+        read_liberty $file
     }
 }
 
@@ -69,4 +123,28 @@ proc read_physical {} {
     foreach macro $macro_masters {
         read_lef $platform_dir/lef/$macro.lef
     }
+}
+
+# Both corners and both modes after the tree
+# The functional constraints time the scenes slow and fast, and the shift constraints two more, so
+# that repair also mends hold on the scan paths, which the functional mode leaves untimed.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach corner {slow fast} {
+        foreach file [corner_library_files [dict get {slow SS fast FF} $corner]] {
+            read_liberty -corner $corner $file
+        }
+    }
+}
+
+proc read_mode_constraints {} {
+    global func_sdc shift_sdc
+    set libraries [dict create slow [corner_library_files SS] fast [corner_library_files FF]]
+    set ::clock_tree_built 1
+    read_sdc -mode func $func_sdc
+    read_sdc -mode shift $shift_sdc
+    dict for {corner files} $libraries {
+        define_scene shift_$corner -mode shift -liberty $files
+    }
+    set_mode func
 }

@@ -1,0 +1,75 @@
+# Final database: DEF, netlist, parasitics, and timing at both corners
+
+source [file join [file dirname [info script]] settings.tcl]
+read_corner_libraries
+read_db $route_dir/$final_source.odb
+read_mode_constraints
+
+# Outputs
+# Extraction drops the router's patches from the database, so the DEF and the database are
+# written before it.
+write_db $route_dir/final.odb
+write_def $route_dir/final.def
+write_verilog $route_dir/final.v
+write_sdc $route_dir/final.sdc
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $route_dir/final.spef
+read_spef $route_dir/final.spef
+
+# Timing by mode, corner and clock
+set reports $route_dir/reports
+file mkdir $reports
+set summary [open $reports/final_timing.txt w]
+proc say {text} {
+    global summary
+    puts $text
+    puts $summary $text
+}
+
+say "Timing on extracted parasitics with propagated clocks (ps)"
+say [format "%-6s %-6s %-14s %10s %12s %8s %10s %12s %8s" mode corner group "setup WNS" "setup TNS" failing \
+    "hold WNS" "hold TNS" failing]
+foreach {mode corner scene} {func slow slow func fast fast shift slow shift_slow shift fast shift_fast} {
+    set groups {}
+    foreach side {max min} {
+        foreach end [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1000000 \
+                         -endpoint_path_count 1 -unique_paths_to_endpoint] {
+            set group [$end path_group_name]
+            set slack [sta::time_sta_ui [$end slack]]
+            if {![dict exists $groups $group $side]} {
+                dict set groups $group $side [list $slack 0.0 0]
+            }
+            lassign [dict get $groups $group $side] worst total failing
+            if {$slack < 0} {
+                set total [expr {$total + $slack}]
+                incr failing
+            }
+            dict set groups $group $side [list [expr {min($worst, $slack)}] $total $failing]
+        }
+    }
+    foreach group [lsort [dict keys $groups]] {
+        set row [list $mode $corner $group]
+        foreach side {max min} {
+            if {[dict exists $groups $group $side]} {
+                lappend row {*}[dict get $groups $group $side]
+            } else {
+                lappend row - - -
+            }
+        }
+        say [format "%-6s %-6s %-14s %10s %12s %8s %10s %12s %8s" {*}[lmap value $row {
+            expr {[string is double -strict $value] && ![string is integer -strict $value] ? [format %.1f $value] : $value}
+        }]]
+    }
+}
+close $summary
+
+with_output_to_variable paths {
+    foreach scene {slow fast shift_slow shift_fast} {
+        report_checks -path_delay max -scenes $scene -group_path_count 3 -fields {slew cap fanout} -digits 1
+        report_checks -path_delay min -scenes $scene -group_path_count 3 -fields {slew cap fanout} -digits 1
+    }
+}
+set file [open $reports/final_paths.txt w]
+puts $file $paths
+close $file

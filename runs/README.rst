@@ -1,0 +1,75 @@
+Runs
+====
+
+Each run that decided something has a record of its own here. Setup WNS and TNS are at SS for
+core_clk, the tightest clock, and hold is the worst over every clock at FF. Before run 004 the
+figures come from placement or global-route estimates; from run 004 on they are on extracted
+parasitics (the router's own in 004 and 005, the sign-off command's in 006). DRC counts the
+router's violations, and area is the core with its final utilization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - `001 <001-trial-placement.rst>`_
+     - 2026-12-25
+     - detailed placement, depth 16
+     - +12.6
+     - 0
+     - ideal clocks
+     - not routed
+     - not routed
+     - 22,927 um2, 57.4%
+   * - `002 <002-depth25-placement.rst>`_
+     - 2026-12-25
+     - detailed placement, depth 25
+     - +32.8
+     - 0
+     - ideal clocks
+     - not routed
+     - not routed
+     - 24,258 um2, 57.5%
+   * - `003 <003-sram-pin-access.rst>`_
+     - 2026-12-25
+     - global route; detailed route stopped (DRT-0073)
+     - +50.6
+     - 0
+     - +11.6 (SS)
+     - 0 edges
+     - not routed
+     - 23,029 um2
+   * - `004 <004-first-route.rst>`_
+     - 2026-12-25
+     - GDS
+     - +18.1
+     - 0
+     - +6.9
+     - 0 edges
+     - 0
+     - 24,258 um2, 59.0%
+   * - `005 <005-shift-hold.rst>`_
+     - 2026-12-25
+     - GDS, sign-off timing
+     - +31.5
+     - 0
+     - +9.9
+     - 0 edges
+     - 0
+     - 24,258 um2, 59.0%
+   * - `006 <006-signoff.rst>`_
+     - 2026-12-25
+     - full sign-off (layout checks pass)
+     - +36.2
+     - 0
+     - +10.1
+     - 0 edges
+     - 0
+     - 24,258 um2, 59.0%
