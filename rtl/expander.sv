@@ -14,7 +14,7 @@ module expander (
   output logic [7:0]   desc_head,
   output logic         exp_desc_req,
   output logic [6:0]   exp_desc_addr,
-  // Bits 127:42 and 23:19 of a descriptor are reserved
+  // Descriptor: header fields in bits 18:0 (low macro), repeat and body start in bits 81:64 (high macro)
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [127:0] desc_rdata,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -156,8 +156,8 @@ module expander (
   logic [1:0]  claims_next;
 
   assign fetched = '{
-    repeats:  desc_rdata[31:24],
-    start:    desc_rdata[41:32],
+    repeats:  desc_rdata[71:64],
+    start:    desc_rdata[81:72],
     kind:     desc_rdata[18:16],
     tag:      desc_rdata[15:10],
     bytes_m1: desc_rdata[9:0]

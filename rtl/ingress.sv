@@ -223,7 +223,7 @@ module ingress #(
   // Descriptor ring
   logic [7:0]  desc_tail_q;
   logic        desc_pending_q;
-  logic [41:0] desc_word_q;
+  logic [36:0] desc_word_q;
   logic        desc_full;
   logic        desc_write;
 
@@ -428,7 +428,7 @@ module ingress #(
     end
 
     if (body_write && body_last) begin
-      desc_word_q <= {tpl_start_q, tpl_repeat_q, 5'b00000, tpl_kind_q, tpl_tag_q, tpl_bytes_m1_q};
+      desc_word_q <= {tpl_start_q, tpl_repeat_q, tpl_kind_q, tpl_tag_q, tpl_bytes_m1_q};
     end
 
     if (parse_q == PARSE_COMMAND && head_valid_q && pattern_ok) begin
@@ -457,7 +457,8 @@ module ingress #(
   assign desc_req   = exp_desc_req || desc_write;
   assign desc_we    = desc_write;
   assign desc_addr  = exp_desc_req ? exp_desc_addr : desc_tail_q[6:0];
-  assign desc_wdata = {86'd0, desc_word_q};
+  // Header fields in the low macro, play fields in the high one
+  assign desc_wdata = {46'd0, desc_word_q[36:19], 45'd0, desc_word_q[18:0]};
   assign desc_tail  = desc_tail_q;
 
   assign pat_req   = trn_pat_req || pattern_write;

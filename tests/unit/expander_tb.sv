@@ -107,7 +107,7 @@ module expander_tb;
     free_expected.push_back(body_write);
     crc = crc16(payload);
 
-    desc_mem[desc_tail[6:0]] = {86'd0, start, 8'(repeats), 5'd0, kind, tag, 10'(bytes - 1)};
+    desc_mem[desc_tail[6:0]] = {46'd0, start, 8'(repeats), 45'd0, kind, tag, 10'(bytes - 1)};
     desc_tail = desc_tail + 8'd1;
 
     for (int play = 0; play <= repeats; play++) begin

@@ -223,7 +223,7 @@ module ingress_tb;
           if (desc_wait == 0) begin
             check(templates.size() > 0, "descriptor with no template sent");
             current = templates.pop_front();
-            check(desc_rdata == {86'd0, current.start, current.repeats, 5'd0, current.kind, current.tag,
+            check(desc_rdata == {46'd0, current.start, current.repeats, 45'd0, current.kind, current.tag,
                                  current.bytes_m1},
                   $sformatf("descriptor %h", desc_rdata));
             play = 0;
