@@ -423,9 +423,11 @@ event is reported three cycles after the first lane goes down, so that lanes whi
 the overflow flag are included. Lanes that are down as the core leaves reset give no event.
 Feedback frames reach the trainer only while ``TRAIN_MODE`` is 1.
 
-Each lane's elastic buffer holds 8 words. It overflows when the core side cannot take the lane's
-words, for example while a lane waits for a marker that never comes. An overflow loses the
-buffer's words and is reported as lane down with the overflow mask.
+Each lane's elastic buffer holds 8 words. It overflows only when the core side stops taking the
+lane's words. The deskew holds ``DESKEW_DEPTH`` + 3 words of each lane and its window runs out
+first, so a lane that stops, or waits for a marker that never comes, gives a lost event and not an
+overflow. Overflow is a backstop: it loses the buffer's words and is reported as lane down with the
+overflow mask.
 
 Each released START frame gives one receive report: its header copies are decoded, compared and
 checked against the marker number, and its CRC is checked. Each released FEEDBACK frame goes to

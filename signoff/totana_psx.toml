@@ -56,3 +56,47 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# Netlist structure
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tlast"]
+reason = "every status record is one beat, so tlast is high on every record (interface document, Status records)"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "test mode pin of the port; every flop has a synchronous reset and there is no clock gate, so shift needs only scan_en"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx_lane.u_wr_ctrl.gray_q", "g_lane[*].u_rx_lane.u_rd_ctrl.gray_q", "u_distributor.u_write.gray_q", "u_tx_lane.u_read.gray_q", "u_tx_lane.underflow_gray"]
+reason = "Gray-coded pointers and the underflow count: one bit changes per step, each bit through a two-flop synchronizer next to its FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_rx_lane.u_wr_ctrl.flag_q", "g_lane[*].u_rx_lane.u_rd_ctrl.flag_q", "u_distributor.u_write.flag_q", "u_tx_lane.u_read.flag_q", "g_lane[*].u_rx_lane.overflow_q"]
+reason = "restart request and answer flags of each FIFO side, and the elastic buffers' sticky overflow bits: levels held until answered"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.toggle_q", "u_tx_lane.cfg_echo"]
+reason = "update toggle of the lane enables toward tx_clk, and its echo back: a level that changes once per update"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.lane_en_q"]
+to = ["u_tx_lane.lane_en"]
+reason = "lane enables held still on core_clk and loaded on tx_clk when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_rx_lane.store_q"]
+to = ["g_lane[*].u_rx_lane.middle_data_q"]
+reason = "elastic buffer words, read on core_clk only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
+reason = "each reset pin reaches only the asynchronous clears of its domain's two-flop reset synchronizer"
