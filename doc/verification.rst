@@ -5,7 +5,8 @@ Totana-PSX is verified by one self-checking testbench, ``totana_psx_tb`` in ``tb
 reference model in Python. Both were written from the interface specification (``doc/interface.rst``) and see
 the design only at its ports. The testbench instantiates ``totana_psx`` as ``dut`` with its default
 ``DESKEW_DEPTH`` of 16, uses a timescale of 1ns/1ps, and needs neither DPI nor file writes. Every run ends with
-``BENCH PASS`` or ``BENCH FAIL`` and reports each failed check with ``$error``.
+``BENCH PASS`` or ``BENCH FAIL``. Each failed check prints an ``ERROR`` line, and a failing run ends with
+``$error``.
 
 Reference model
 ---------------
@@ -45,6 +46,8 @@ generator and must be written again whenever the model changes (``python3 model/
 
 Templates 24 to 27 carry payload words that leave the scrambler as marker patterns, and templates 37 and 38
 carry all-zero and all-ones payloads. Every template has its own tag, so a report can be traced to its template.
+The reset runs leave templates 24 to 27 out, because after a flush the hunt may take their payload words for
+markers and report a frame that was never sent.
 
 How the testbench works
 -----------------------
@@ -127,7 +130,7 @@ progress.
      - DRAIN_TIMEOUT - 2 to DRAIN_TIMEOUT + 96 core cycles
      - The packet's first cycle on ``s_axis``
    * - Receive reports after a disturbance
-     - 300 ns
+     - 300 ns (1000 ns in the skewed-lane hunts)
      - The end of a reset, or the restart of a stopped lane; later frames must all be reported, unchanged
 
 The figures are measured as follows. ``tx_beats_per_9_cycles`` counts packet beats (marker, header, payload and
@@ -201,8 +204,9 @@ Runs
    * - ``+test=reset_rx``
      - Sixteen return-lane resets, each lane alone, swept in 0.53 ns steps across a marker, with the next marker
        reaching the lane in its first cycle out of reset. A lane whose clock stops during its reset stays down
-       until the clock returns and then resumes cleanly. A hunt after the reset of a lane that runs about ten
-       words late, with twenty-word packets back to back.
+       until the clock returns and then resumes cleanly, with one lane-down event and no other. Hunts after four
+       resets of a lane that runs about ten words late, with twenty-word packets back to back, at four phases
+       across a packet.
      - R1, R3, case (b), case (d)
    * - ``+test=reset_all``
      - All six resets together at their minimum lengths, from random states in mid-traffic, ten times.
@@ -210,6 +214,29 @@ Runs
 
 The runs that test resets also check the first access after each reset: the host beat held on ``s_axis``,
 a record taken with ``m_axis_tready`` held high, and a word on the return lane.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the testbench takes the following readings.
+
+* At the MAX_TIMEOUTS-th timeout the trainer reports the timeout and then failed, both with the count at
+  MAX_TIMEOUTS.
+* After a core reset the deskew may report lanes down while the elastic buffers finish their handshakes, and
+  lost or mismatch events during the first hunt. Such events are accepted for 300 ns after the reset ends.
+* During a transmit reset the lane pins are not checked. From its end until the first word of content the
+  lanes may carry the filler word or zero, and that filler is not counted in ``TX_UNDERFLOW``. Packets held in
+  the transmit FIFO at the reset may be lost, and the first packet after it may skip their numbers.
+* A STOP, a cleared ``TRAIN_MODE``, a done request and a failed trainer may cut the training frame in progress.
+  Frames that had reached the transmit FIFO still leave, so a frame may start up to 46 ns (the response bound
+  and one beat) after the stop.
+* Training frame numbers count on from frame to frame and start again at every START and after a transmit
+  reset, because frames lost in the FIFO were counted.
+* Feedback frames that arrive while the trainer is not playing are ignored and not counted. Invalid feedback
+  frames are counted in ``RX_BAD``.
+* ``TRAIN_CMD`` bits 31 to 16 are checked only as a difference between two reads in one training session.
+* A template's packets take the ``TX_LANE_EN`` in force when the template was accepted, and a lane that is
+  off drives zero for the whole packet. Only packets sent on all four lanes are looped back.
 
 Running
 -------
@@ -223,7 +250,10 @@ The sign-off command builds the testbench with Verilator and runs every entry of
        tb/psx_tb_pkg.sv tb/totana_psx_tb.sv rtl/*.sv macros/*.v
    build/tb/obj/Vtotana_psx_tb +test=workload +seed=1 +period_ns=0.88889
 
-Verilator stops at the first ``$error``, so a failing run ends with that message instead of ``BENCH FAIL``.
-The four-state simulator runs the same files and plusargs, and it also starts the design from a random state.
-Its command line is given in ``tools/README.rst``. A test that fails against the RTL and is kept open stands
-in ``tb/pending`` with its reason.
+Each failed check prints a line with ``ERROR``, and the run ends with one ``$error`` that gives their count.
+Verilator stops at that ``$error``, so a failing run ends with its message instead of ``BENCH FAIL``.
+``+shown_errors=N`` prints more than the first 60 failures, and ``+trace_from_ns=T1 +trace_to_ns=T2`` prints
+the lane words, host beats and status records of a window. The four-state simulator runs the same files and
+plusargs, and it can also start the design from a random state. Its command line is given in
+``tools/README.rst``. A test that fails against the RTL and is kept open stands in ``tb/pending`` with its
+reason.

@@ -1,0 +1,3162 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of Totana-PSX
+module totana_psx_tb;
+  import psx_tb_pkg::*;
+
+  // Run options
+  string       test_name = "workload";
+  int unsigned seed = 1;
+  real         core_period = 0.889;
+  real         watchdog_ns = 100000.0;
+
+  localparam real TX_PERIOD  = 1.6;
+  localparam real RX_NOMINAL = 1.6;
+
+  // Bounds of the checks, in core cycles or ns
+  localparam int  ACK_CYCLES         = 48;
+  localparam int  DRAIN_CYCLES       = 48;
+  localparam int  TIMER_SLACK_CYCLES = 48;
+  localparam real RESPONSE_NS        = 36.0;
+  localparam real WINDOW_SLACK_NS    = 40.0;
+  localparam real REPORT_LATENCY_NS  = 120.0;
+  localparam real RECOVERY_NS        = 300.0;
+  localparam real OLD_PACKET_NS      = 12 * TX_PERIOD;
+  localparam real STOP_DRAIN_NS      = RESPONSE_NS + 10.0;
+  localparam real TRAIN_DRAIN_NS     = 2 * 257 * TX_PERIOD + STOP_DRAIN_NS;
+  localparam real STALE_NS           = 3000.0;
+  localparam int  ANY_CAUSE          = (1 << 1) | (1 << 2) | (1 << 3);
+
+  // ---------------------------------------------------------------
+  // Design under test
+
+  logic         core_clk = 0;
+  logic         core_rst_n = 0;
+  logic         tx_clk = 0;
+  logic         tx_rst_n = 0;
+  logic [127:0] s_axis_tdata = '0;
+  logic [15:0]  s_axis_tkeep = '0;
+  logic         s_axis_tlast = 0;
+  logic         s_axis_tvalid = 0;
+  wire          s_axis_tready;
+  wire  [63:0]  m_axis_tdata;
+  wire          m_axis_tlast;
+  wire          m_axis_tvalid;
+  logic         m_axis_tready = 0;
+  wire  [31:0]  tx_lane0_data;
+  wire  [31:0]  tx_lane1_data;
+  wire  [31:0]  tx_lane2_data;
+  wire  [31:0]  tx_lane3_data;
+  logic [3:0]   rx_clk = '0;
+  logic [3:0]   rx_rst_n = '0;
+  logic         scan_en = 0;
+  logic         scan_mode = 0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+
+  totana_psx dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .tx_clk        (tx_clk),
+    .tx_rst_n      (tx_rst_n),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tkeep  (s_axis_tkeep),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .tx_lane0_data (tx_lane0_data),
+    .tx_lane1_data (tx_lane1_data),
+    .tx_lane2_data (tx_lane2_data),
+    .tx_lane3_data (tx_lane3_data),
+    .rx_lane0_data (device_lane[0].word),
+    .rx_lane1_data (device_lane[1].word),
+    .rx_lane2_data (device_lane[2].word),
+    .rx_lane3_data (device_lane[3].word),
+    .rx_clk0       (rx_clk[0]),
+    .rx_clk1       (rx_clk[1]),
+    .rx_clk2       (rx_clk[2]),
+    .rx_clk3       (rx_clk[3]),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .rx_rst_n3     (rx_rst_n[3]),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ---------------------------------------------------------------
+  // Types
+
+  // Host stream
+  localparam int HOST_TEMPLATE_PACKET = 0;
+  localparam int HOST_PATTERN_PACKET  = 1;
+  localparam int HOST_CONFIG_PACKET   = 2;
+  localparam int HOST_BAD_PACKET      = 3;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  keep;
+    bit           last;
+    int           packet;
+    int           gap;
+  } host_beat_t;
+
+  typedef struct {
+    int          kind;
+    int          template_id;
+    int          repeat_count;
+    int          cause;
+    logic [7:0]  type_byte;
+    int          pattern_address;
+    int          tag;
+    int          register;
+    bit          write;
+    logic [31:0] value;
+    bit          drain_timeout;
+    int          beats_taken;
+    real         present_time;
+  } host_packet_t;
+
+  // Transmit packets in the order in which they must leave
+  typedef struct {
+    int         serial;
+    int         template_id;
+    int         number;
+    logic [3:0] lanes;
+    bit         held;            // accepted while TRAIN_MODE was 1
+  } tx_packet_t;
+
+  // Status records
+  typedef struct {
+    int          tag;
+    int          register;
+    bit          write;
+    int          timeout;
+    logic [31:0] value;
+    logic [31:0] mask;
+    real         present_time;
+    real         accept_time;
+    int          last_serial;    // last packet accepted ahead of it
+    bit          drains;         // waits for the packets ahead
+  } ack_expect_t;
+
+  typedef struct {
+    int          event_code;
+    int          timeouts;
+    logic [31:0] eq;
+  } train_expect_t;
+
+  typedef struct {
+    int         cause;
+    logic [7:0] type_byte;
+  } host_error_t;
+
+  // A lane event that a disturbance must give, and the others that it may bring
+  typedef struct {
+    real        opens;
+    real        closes;
+    int         cause;
+    logic [3:0] lanes;
+    bit         subset;          // any non-empty subset of the lanes
+    int         overflow_rule;   // 0 none, 1 equal to the lanes, 2 any
+    bit         required;
+    bit         seen;
+    int         extra_causes;    // bit per cause accepted in the window
+    logic [3:0] extra_lanes;
+    string      what;
+  } lane_rule_t;
+
+  typedef struct {
+    real due;
+    int  last_serial;
+    int  tag;
+    int  epoch;
+  } drain_check_t;
+
+  // Frames that the device sends on the return lanes
+  typedef struct {
+    int          serial;
+    bit          feedback;
+    int          template_id;
+    int          number;
+    int          error_case;
+    logic [31:0] feedback_words [4];
+    real         ready;
+    int          length;
+    logic [3:0]  started;
+    logic [3:0]  done;
+    logic [3:0]  skipped;
+    real         start_time [4];
+    real         end_time [4];
+    real         capture_time [4];
+    logic [3:0]  destroy_marker;
+    int          lag_lane;
+    int          lag_mode;       // 1 latest slot within lag_words, 2 first slot after them, 3 first slot after a time
+    real         lag_words;
+    bit          may_lose;
+    real         first_start;
+    real         last_end;
+  } device_frame_t;
+
+  // ---------------------------------------------------------------
+  // State
+
+  // Failures
+  int failures = 0;
+  int shown_failures = 60;
+  real trace_from = 1.0e12;
+  real trace_to = 0.0;
+  bit finishing = 0;
+
+  // Random numbers
+  logic [63:0] random_state = 64'h9E3779B97F4A7C15;
+
+  // Cases from the reference model
+  int           template_count;
+  int           error_case_count;
+  logic [127:0] template_index   [64];
+  logic [127:0] template_body    [2048];
+  logic [127:0] template_lanes   [2048];
+  logic [127:0] template_headers [2048];
+  logic [63:0]  template_reports [64];
+  logic [255:0] error_cases      [64];
+  logic [127:0] pattern_file     [256];
+  logic [127:0] keystream_file   [72];
+  logic [31:0]  summary          [4];
+  logic [31:0]  key_word  [4][72];
+  logic [30:0]  key_state [4][73];
+
+  // Clocks
+  bit  clocks_go = 0;
+  real core_phase = 0.2;
+  real tx_phase = 0.3;
+  real rx_phase   [4];
+  real rx_ppm     [4];
+  real rx_period  [4];
+  bit  rx_running [4];
+  real core_next_edge = 0;
+  real tx_next_edge = 0;
+  real rx_next_edge [4];
+  real core_last_edge = 0;
+  real tx_last_edge = 0;
+  real rx_last_edge [4];
+
+  // Resets: domain 0 core, 1 tx, 2 to 5 the return lanes
+  real reset_fall [6];
+  real reset_rise [6];
+  int  edges_after_rise [6];
+  bit  released_once [6];
+  int  reset_disturbance [6];
+  int  reset_rule [6];
+  int  core_epoch = 0;
+  bit  tx_reset_in_epoch = 0;
+
+  // Register and trainer model
+  localparam int TRAIN_IDLE    = 0;
+  localparam int TRAIN_PLAYING = 1;
+  localparam int TRAIN_DONE    = 2;
+  localparam int TRAIN_FAILED  = 3;
+
+  logic [31:0] reg_model [16];
+  int          train_state = TRAIN_IDLE;
+  logic [7:0]  eq_current [4];
+  logic [7:0]  eq_next    [4];
+  bit          eq_pending = 0;
+  real         eq_arrival = 0;
+  int          train_timeouts = 0;
+  int          feedback_taken = 0;
+  real         train_stop_time = -1.0e9;
+  real         train_play_since = 0;
+  int          train_frame_number = -1;
+  real         timer_low = 0;
+  real         timer_high = 0;
+  bit          train_cut_allowed = 0;
+  int          train_markers_left = 0;
+  real         response_worst = 0.0;
+  int          response_count = 0;
+  bit          response_late_flagged = 0;
+  bit          idle_while_playing_flagged = 0;
+  int          invalid_feedback = 0;
+  int          feedback_number = 0;
+
+  // Expected status records
+  ack_expect_t   ack_expect [$];
+  train_expect_t train_expect [$];
+  host_error_t   host_error_expect [$];
+  lane_rule_t    lane_rules [$];
+  drain_check_t  drain_checks [$];
+  logic [31:0]   ack_value [256];
+  bit            ack_arrived [256];
+  int            next_tag = 0;
+  real           disturbance_from [$];
+  real           disturbance_until [$];
+  real           disturbance_margin [$];
+
+  // Counts since the last core reset, for the counter registers
+  int         tx_packets_seen = 0;
+  int         rx_good_seen = 0;
+  int         rx_bad_seen = 0;
+  int         reports_seen = 0;
+  int         lane_events_seen = 0;
+  logic [3:0] last_event_lanes = 0;
+  int         dropped_seen = 0;
+  int         fillers_seen = 0;
+
+  // Status stream policy
+  localparam int READY_HIGH   = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_LOW    = 2;
+
+  int  ready_mode = READY_HIGH;
+  int  ready_duty = 100;
+  real ready_high_since = 0;
+  bit  drops_expected = 0;
+  bit  stale_check = 1;
+  int  core_edges = 0;
+  int  core_edges_low = 0;
+  logic        last_valid = 0;
+  logic        last_ready = 0;
+  logic [63:0] last_data = '0;
+  logic        last_tlast = 0;
+
+  // Host stream
+  host_beat_t   host_queue [$];
+  host_packet_t host_packets [int];
+  int           host_next_packet = 0;
+  bit           host_head_loaded = 0;
+  int           host_gap_left = 0;
+  bit           host_gaps = 0;
+  logic [127:0] pattern_model [256];
+  bit           host_feeding = 0;
+  int           feed_set [$];
+  int           feed_repeat_max = 1;
+
+  // Transmit side
+  localparam int TX_IDLE   = 0;
+  localparam int TX_PACKET = 1;
+  localparam int TX_TRAIN  = 2;
+
+  tx_packet_t  tx_expect [$];
+  tx_packet_t  tx_old [$];
+  real         tx_end_time [int];
+  int          tx_next_number = 0;
+  int          tx_next_serial = 0;
+  int          tx_last_serial = -1;
+  bit          loopback = 0;
+  int          tx_mode = TX_IDLE;
+  int          tx_word = 0;
+  tx_packet_t  tx_current;
+  bit          tx_current_old = 0;
+  logic [30:0] lane_state [4];
+  bit          lane_synced [4];
+  logic [3:0]  tx_enable_now = 4'hF;
+  logic [3:0]  tx_may_on = 4'hF;
+  logic [3:0]  tx_may_off = 4'h0;
+  bit          tx_lanes_changing = 0;
+  real         lanes_settle_at = 0;
+  int          lanes_change_tag = -1;
+  bit          tx_relaxed = 1;
+  real         tx_relaxed_after = 0;
+  bit          tx_skip_allowed = 1;
+  bit          align_due = 0;
+  bit          align_armed = 1;
+  real         tx_old_until = -1.0;
+  real         tx_prev_edge = 0;
+  bit          tx_monitor_on = 0;
+  int          tx_starts = 0;
+  int          train_base = 0;
+  int          train_length = 16;
+  bit          measuring = 0;
+  bit          measure_request = 0;
+  int          measure_slots = 0;
+  int          measure_beats = 0;
+  int          measure_slots_wanted = 0;
+
+  // Device on the return lanes
+  device_frame_t device_frames [$];
+  device_frame_t rx_expect [$];
+  int            device_base = 0;
+  int            device_next = 0;
+  int            lane_frame [4];
+  int            lane_word_index [4];
+  real           lane_skew [4];
+  bit            lane_hold [4];
+  bit            lane_resync [4];
+  real           lane_resync_before [4];
+  bit            device_noise = 0;
+  bit            device_feeding = 0;
+  int            device_feed_set [$];
+  int            device_feed_depth = 4;
+  int            device_number = 0;
+  int            rx_measure_lane = 0;
+  real           rx_measure_from = 1.0e12;
+  real           rx_measure_to = 0;
+  real           rx_frame_start [int];
+  int            rx_frame_words [int];
+  bit            rx_frame_good [int];
+
+  // ---------------------------------------------------------------
+  // Failures and the verdict
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= shown_failures) $display("%0.3f ns: ERROR %s", $realtime, message);
+    if (failures == shown_failures) $display("%0.3f ns: further errors are counted only", $realtime);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%0.3f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_bench();
+    if (finishing) return;
+    finishing = 1;
+    $display("%0.3f ns: test %s seed %0d finished with %0d errors", $realtime, test_name, seed, failures);
+    if (failures != 0) begin
+      $error("%0d checks failed in test %s", failures, test_name);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Random numbers
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int n);
+    return n <= 0 ? 0 : int'(random32() % n);
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * (real'(random32()) / 4294967296.0);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Cases from the reference model
+
+  function automatic int t_bytes_m1(int t);
+    return int'(template_index[t][73:64]);
+  endfunction
+
+  function automatic int t_tag(int t);
+    return int'(template_index[t][79:74]);
+  endfunction
+
+  function automatic int t_kind(int t);
+    return int'(template_index[t][82:80]);
+  endfunction
+
+  function automatic int t_beats(int t);
+    return t_bytes_m1(t) / 16 + 1;
+  endfunction
+
+  function automatic int t_words(int t);
+    return t_beats(t) + 3;
+  endfunction
+
+  function automatic logic [31:0] packet_word(int t, int number, int k, int lane);
+    if (k == 0) return marker(START_CODE, number);
+    if (k == 1) return template_headers[int'(template_index[t][47:32]) + number][32 * lane +: 32];
+    return template_lanes[int'(template_index[t][31:16]) + k - 2][32 * lane +: 32];
+  endfunction
+
+  function automatic logic [63:0] clean_report(int t, int number);
+    logic [63:0] report = template_reports[t];
+    report[59:55] = 5'(number);
+    return report;
+  endfunction
+
+  task automatic load_cases();
+    $readmemh("tests/cases/summary.hex", summary);
+    $readmemh("tests/cases/template_index.hex", template_index);
+    $readmemh("tests/cases/templates.hex", template_body);
+    $readmemh("tests/cases/lane_words.hex", template_lanes);
+    $readmemh("tests/cases/headers.hex", template_headers);
+    $readmemh("tests/cases/reports.hex", template_reports);
+    $readmemh("tests/cases/rx_errors.hex", error_cases);
+    $readmemh("tests/cases/patterns.hex", pattern_file);
+    $readmemh("tests/cases/keystream.hex", keystream_file);
+    template_count = int'(summary[0]);
+    error_case_count = int'(summary[1]);
+    if (template_count < 40 || template_count > 64 || error_case_count < 1 || error_case_count > 64) begin
+      fail($sformatf("case files not read (%0d templates, %0d error cases)", template_count, error_case_count));
+      finish_bench();
+    end
+
+    // The bench's scrambler must agree with the model's keystream
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [30:0] state = lane_seed(lane);
+      key_state[lane][0] = state;
+      for (int k = 0; k < 72; k++) begin
+        key_word[lane][k] = scramble_next(state);
+        key_state[lane][k + 1] = state;
+        if (key_word[lane][k] !== keystream_file[k][32 * lane +: 32])
+          fail($sformatf("keystream lane %0d word %0d: bench %h, model %h", lane, k,
+                         key_word[lane][k], keystream_file[k][32 * lane +: 32]));
+      end
+    end
+    for (int t = 0; t < template_count; t++) begin
+      if (t_tag(t) != t) fail($sformatf("template %0d has tag %0d", t, t_tag(t)));
+      if (template_reports[t][45:36] != 10'(t_bytes_m1(t))) fail($sformatf("template %0d report length", t));
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // Clocks
+
+  function automatic void set_rx_ppm(int lane, real ppm);
+    rx_ppm[lane] = ppm;
+    rx_period[lane] = RX_NOMINAL * (1.0 + ppm * 1.0e-6);
+  endfunction
+
+  initial begin : core_clock
+    real next;
+    wait (clocks_go);
+    next = $realtime + core_phase;
+    forever begin
+      core_next_edge = next;
+      #(next - $realtime);
+      core_clk = ~core_clk;
+      core_last_edge = $realtime;
+      next += core_period / 2.0;
+    end
+  end
+
+  initial begin : tx_clock
+    real next;
+    wait (clocks_go);
+    next = $realtime + tx_phase;
+    forever begin
+      tx_next_edge = next;
+      #(next - $realtime);
+      tx_clk = ~tx_clk;
+      tx_last_edge = $realtime;
+      next += TX_PERIOD / 2.0;
+    end
+  end
+
+  // A stopped recovered clock rests low and restarts with a full low half period
+  for (genvar lane = 0; lane < 4; lane++) begin : rx_clock
+    initial begin
+      real next;
+      wait (clocks_go);
+      next = $realtime + rx_phase[lane];
+      forever begin
+        rx_next_edge[lane] = next;
+        #(next - $realtime);
+        if (!rx_running[lane] && !rx_clk[lane]) begin
+          wait (rx_running[lane]);
+          next = $realtime + rx_period[lane] / 2.0;
+        end else begin
+          rx_clk[lane] = ~rx_clk[lane];
+          rx_last_edge[lane] = $realtime;
+          next += rx_period[lane] / 2.0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Resets
+
+  function automatic real domain_period(int domain);
+    if (domain == 0) return core_period;
+    if (domain == 1) return TX_PERIOD;
+    return rx_period[domain - 2];
+  endfunction
+
+  function automatic real next_edge(int domain);
+    if (domain == 0) return core_next_edge;
+    if (domain == 1) return tx_next_edge;
+    return rx_next_edge[domain - 2];
+  endfunction
+
+  function automatic real last_edge(int domain);
+    if (domain == 0) return core_last_edge;
+    if (domain == 1) return tx_last_edge;
+    return rx_last_edge[domain - 2];
+  endfunction
+
+  // Four cycles of the domain's own clock, and never less than the listed time
+  function automatic real minimum_reset(int domain);
+    real listed = domain == 0 ? 3.6 : 6.4;
+    real cycles = 4.0 * domain_period(domain);
+    return (cycles > listed ? cycles : listed) + 0.002;
+  endfunction
+
+  // A pin change on an edge of its own clock is a race, so it moves by a few ps
+  task automatic avoid_edge(int domain);
+    real ahead = next_edge(domain) - $realtime;
+    real behind = $realtime - last_edge(domain);
+    if ((ahead >= 0.0 && ahead < 0.003) || behind < 0.003) #0.005;
+  endtask
+
+  task automatic set_reset(int domain, bit level);
+    avoid_edge(domain);
+    if (domain == 0) core_rst_n = level;
+    else if (domain == 1) tx_rst_n = level;
+    else rx_rst_n[domain - 2] = level;
+    edges_after_rise[domain] = 0;
+    if (!level) begin
+      reset_fall[domain] = $realtime;
+      reset_asserted(domain);
+    end else begin
+      reset_rise[domain] = $realtime;
+      released_once[domain] = 1;
+      reset_released(domain);
+    end
+  endtask
+
+  task automatic pulse_reset(int domain, real width);
+    set_reset(domain, 0);
+    #(width);
+    set_reset(domain, 1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Register and trainer model
+
+  function automatic logic [3:0] ctrl_lanes();
+    return reg_model[REG_CTRL][7:4];
+  endfunction
+
+  function automatic bit train_mode();
+    return reg_model[REG_CTRL][0];
+  endfunction
+
+  function automatic logic [31:0] eq_packed();
+    return {eq_current[3], eq_current[2], eq_current[1], eq_current[0]};
+  endfunction
+
+  function automatic int feedback_timeout();
+    return int'(reg_model[REG_TRAIN_TIMER][15:0]);
+  endfunction
+
+  function automatic int max_timeouts();
+    int value = int'(reg_model[REG_TRAIN_TIMER][19:16]);
+    return value == 0 ? 1 : value;
+  endfunction
+
+  // The trainer may stop on its own once its last allowed timeout is due
+  function automatic bit train_may_stop();
+    if (train_state != TRAIN_PLAYING) return 1;
+    return train_timeouts + 1 >= max_timeouts()
+        && $realtime >= timer_low + (feedback_timeout() - 2) * core_period;
+  endfunction
+
+  function automatic bit trainer_stable();
+    return !eq_pending;
+  endfunction
+
+  function automatic void reset_models();
+    logic [31:0] limits = reset_value(REG_EQ_LIMITS);
+    for (int r = 0; r < 16; r++) reg_model[r] = reset_value(r);
+    train_state = TRAIN_IDLE;
+    for (int lane = 0; lane < 4; lane++) begin
+      eq_current[lane] = limits[7:0];
+      eq_next[lane] = limits[7:0];
+    end
+    eq_pending = 0;
+    train_timeouts = 0;
+    train_frame_number = 31;
+  endfunction
+
+  // STOP, done and failed end playing at a frame boundary, with at most the frame on its way and the next
+  // one still to leave; clearing TRAIN_MODE cuts the frame, and only what the FIFO holds still leaves
+  function automatic void train_ended(real now, bit cut);
+    train_stop_time = now;
+    train_cut_allowed = cut;
+    train_markers_left = cut ? 1 : 2;
+    eq_pending = 0;
+  endfunction
+
+  function automatic void stop_playing(real now, bit cut);
+    train_expect_t expected;
+    expected.event_code = EVENT_STOPPED;
+    expected.timeouts = train_timeouts;
+    expected.eq = eq_packed();
+    train_expect.push_back(expected);
+    train_state = TRAIN_IDLE;
+    train_ended(now, cut);
+  endfunction
+
+  function automatic void start_playing(real now);
+    train_expect_t expected;
+    logic [31:0] limits = reg_model[REG_EQ_LIMITS];
+    train_state = TRAIN_PLAYING;
+    train_play_since = now;
+    for (int lane = 0; lane < 4; lane++) eq_current[lane] = limits[7:0];
+    eq_pending = 0;
+    train_timeouts = 0;
+    train_cut_allowed = 0;
+    timer_low = now;
+    timer_high = now + ACK_CYCLES * core_period;
+    expected.event_code = EVENT_STARTED;
+    expected.timeouts = 0;
+    expected.eq = eq_packed();
+    train_expect.push_back(expected);
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Host stream
+
+  function automatic int new_host_packet(int kind);
+    host_packet_t packet;
+    packet.kind = kind;
+    packet.template_id = -1;
+    packet.repeat_count = 0;
+    packet.cause = 0;
+    packet.type_byte = 0;
+    packet.pattern_address = 0;
+    packet.tag = 0;
+    packet.register = 0;
+    packet.write = 0;
+    packet.value = 0;
+    packet.drain_timeout = 0;
+    packet.beats_taken = 0;
+    packet.present_time = -1.0;
+    host_packets[host_next_packet] = packet;
+    return host_next_packet++;
+  endfunction
+
+  function automatic void push_beat(int packet, logic [127:0] data, logic [15:0] keep, bit last);
+    host_beat_t beat;
+    beat.data = data;
+    beat.keep = keep;
+    beat.last = last;
+    beat.packet = packet;
+    beat.gap = host_gaps && random_below(4) == 0 ? 1 + random_below(3) : 0;
+    host_queue.push_back(beat);
+  endfunction
+
+  function automatic logic [127:0] random128();
+    return {random32(), random32(), random32(), random32()};
+  endfunction
+
+  function automatic logic [15:0] last_keep(int t);
+    int bytes = t_bytes_m1(t) + 1 - 16 * (t_beats(t) - 1);
+    return 16'((32'd1 << bytes) - 1);
+  endfunction
+
+  function automatic logic [127:0] template_command(int t, int repeat_count);
+    logic [127:0] command = '0;
+    command[127:120] = TYPE_TEMPLATE;
+    command[9:0] = 10'(t_bytes_m1(t));
+    command[15:10] = 6'(t_tag(t));
+    command[18:16] = 3'(t_kind(t));
+    command[31:24] = 8'(repeat_count);
+    return command;
+  endfunction
+
+  function automatic logic [127:0] body_beat(int t, int b);
+    return template_body[int'(template_index[t][15:0]) + b];
+  endfunction
+
+  function automatic void send_template(int t, int repeat_count);
+    int packet = new_host_packet(HOST_TEMPLATE_PACKET);
+    int beats = t_beats(t);
+    host_packets[packet].template_id = t;
+    host_packets[packet].repeat_count = repeat_count;
+    push_beat(packet, template_command(t, repeat_count), 16'(random32()), 0);
+    for (int b = 0; b < beats; b++)
+      push_beat(packet, body_beat(t, b), b == beats - 1 ? last_keep(t) : 16'hFFFF, b == beats - 1);
+  endfunction
+
+  function automatic void send_pattern(int address, int count);
+    int packet = new_host_packet(HOST_PATTERN_PACKET);
+    logic [127:0] command = '0;
+    host_packets[packet].pattern_address = address;
+    command[127:120] = TYPE_PATTERN;
+    command[7:0] = 8'(address);
+    push_beat(packet, command, 16'(random32()), 0);
+    for (int b = 0; b < count; b++)
+      push_beat(packet, pattern_file[(address + b) % 256], 16'(random32()), b == count - 1);
+  endfunction
+
+  function automatic logic [127:0] config_command(int tag, int register, bit write, logic [31:0] value);
+    logic [127:0] command = '0;
+    command[127:120] = TYPE_CONFIG;
+    command[119:112] = 8'(tag);
+    command[108] = write;
+    command[107:104] = 4'(register);
+    command[31:0] = value;
+    return command;
+  endfunction
+
+  function automatic int send_config(int register, bit write, logic [31:0] value, bit drain_timeout = 0);
+    int packet = new_host_packet(HOST_CONFIG_PACKET);
+    int tag = next_tag;
+    next_tag = (next_tag + 1) % 256;
+    ack_arrived[tag] = 0;
+    host_packets[packet].tag = tag;
+    host_packets[packet].register = register;
+    host_packets[packet].write = write;
+    host_packets[packet].value = value;
+    host_packets[packet].drain_timeout = drain_timeout;
+    push_beat(packet, config_command(tag, register, write, value), 16'(random32()), 1);
+    return tag;
+  endfunction
+
+  function automatic int new_bad_packet(int cause, logic [7:0] type_byte);
+    int packet = new_host_packet(HOST_BAD_PACKET);
+    host_packets[packet].cause = cause;
+    host_packets[packet].type_byte = type_byte;
+    return packet;
+  endfunction
+
+  task automatic wait_ack(int tag, output logic [31:0] value, output bit ok, input real timeout = 30000.0);
+    real limit = $realtime + timeout;
+    int epoch = core_epoch;
+    while (!ack_arrived[tag] && $realtime < limit && core_epoch == epoch) @(posedge core_clk);
+    ok = ack_arrived[tag] && core_epoch == epoch;
+    value = ack_value[tag];
+    if (!ok && core_epoch == epoch) fail($sformatf("no acknowledgement for tag %0d within %0.0f ns", tag, timeout));
+  endtask
+
+  task automatic reg_write(int register, logic [31:0] value);
+    logic [31:0] ignored;
+    bit ok;
+    int tag = send_config(register, 1, value);
+    wait_ack(tag, ignored, ok);
+  endtask
+
+  task automatic reg_read(int register, output logic [31:0] value);
+    bit ok;
+    int tag = send_config(register, 0, 32'h0);
+    wait_ack(tag, value, ok);
+  endtask
+
+  task automatic reg_expect(int register, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] value;
+    reg_read(register, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register %0d reads %h, expected %h (mask %h)", what, register, value, expected, mask));
+  endtask
+
+  // Accepted host packets take effect in order
+  function automatic void template_accepted(int id);
+    int t = host_packets[id].template_id;
+    for (int play = 0; play <= host_packets[id].repeat_count; play++) begin
+      tx_packet_t packet;
+      packet.serial = tx_next_serial++;
+      packet.template_id = t;
+      packet.number = tx_next_number;
+      packet.lanes = ctrl_lanes();
+      packet.held = train_mode();
+      tx_next_number = (tx_next_number + 1) % 32;
+      tx_last_serial = packet.serial;
+      tx_expect.push_back(packet);
+    end
+  endfunction
+
+  function automatic void config_accepted(int id);
+    ack_expect_t ack;
+    int          register = host_packets[id].register;
+    logic [31:0] value = host_packets[id].value;
+    logic [3:0]  old_lanes = ctrl_lanes();
+    bit          old_mode = train_mode();
+    ack.tag = host_packets[id].tag;
+    ack.register = register;
+    ack.write = host_packets[id].write;
+    ack.timeout = host_packets[id].drain_timeout ? 1 : 0;
+    ack.present_time = host_packets[id].present_time;
+    ack.accept_time = $realtime;
+    ack.last_serial = tx_last_serial;
+    ack.drains = !old_mode && !host_packets[id].drain_timeout;
+
+    if (ack.write) begin
+      reg_model[register] = (reg_model[register] & ~write_mask(register)) | (value & write_mask(register));
+      if (register == REG_CTRL) begin
+        if (ctrl_lanes() != old_lanes) begin
+          lanes_changing(ctrl_lanes());
+          lanes_settle_at = 0;
+          lanes_change_tag = host_packets[id].tag;
+        end
+        if (old_mode && !train_mode() && train_state == TRAIN_PLAYING) stop_playing($realtime, 1);
+      end
+      if (register == REG_TRAIN_CMD && value[0] && !value[1] && train_mode()) start_playing($realtime);
+      if (register == REG_TRAIN_CMD && value[1] && !value[0] && train_state == TRAIN_PLAYING) stop_playing($realtime, 0);
+    end
+
+    ack.mask = 32'hFFFFFFFF;
+    case (register)
+      REG_ID:        ack.value = ID_VALUE;
+      REG_TRAIN_CMD: begin
+        ack.value = {16'h0, 4'h0, 4'(train_timeouts), 5'h0, 3'(train_state)};
+        ack.mask = trainer_stable() ? 32'h00000F07 : 32'h0;
+      end
+      REG_EQ_STATE: begin
+        ack.value = eq_packed();
+        ack.mask = trainer_stable() ? 32'hFFFFFFFF : 32'h0;
+      end
+      REG_TX_PACKETS, REG_RX_GOOD, REG_RX_BAD, REG_LANE_EVENTS, REG_TX_UNDERFLOW, REG_DROPPED: begin
+        ack.value = 0;
+        ack.mask = 0;
+      end
+      default: ack.value = reg_model[register];
+    endcase
+    ack_expect.push_back(ack);
+  endfunction
+
+  function automatic void host_packet_accepted(int id);
+    int kind = host_packets[id].kind;
+    case (kind)
+      HOST_TEMPLATE_PACKET: template_accepted(id);
+      HOST_CONFIG_PACKET:   config_accepted(id);
+      default: ;
+    endcase
+    host_packets.delete(id);
+  endfunction
+
+  function automatic void host_beat_taken();
+    host_beat_t beat = host_queue.pop_front();
+    int id = beat.packet;
+    if ($realtime >= trace_from && $realtime <= trace_to)
+      note($sformatf("host beat %h keep %h last %b (packet %0d)", beat.data, beat.keep, beat.last, id));
+    if (host_packets[id].kind == HOST_BAD_PACKET && host_packets[id].beats_taken == 0) begin
+      host_error_t expected;
+      expected.cause = host_packets[id].cause;
+      expected.type_byte = host_packets[id].type_byte;
+      host_error_expect.push_back(expected);
+    end
+    // Pattern beats are written as they come; a 256th beat without tlast is not
+    if ((host_packets[id].kind == HOST_PATTERN_PACKET || host_packets[id].type_byte == TYPE_PATTERN)
+        && host_packets[id].beats_taken > 0
+        && (host_packets[id].beats_taken < 256 || (host_packets[id].beats_taken == 256 && beat.last)))
+      pattern_model[(host_packets[id].pattern_address + host_packets[id].beats_taken - 1) % 256] = beat.data;
+    host_packets[id].beats_taken++;
+    host_head_loaded = 0;
+    if (beat.last) host_packet_accepted(id);
+  endfunction
+
+  function automatic void host_beat_lost();
+    host_packets[host_queue[0].packet].beats_taken++;
+    host_abort_partial();
+  endfunction
+
+  // A core reset ends the host packet in progress; the rest of its beats are dropped
+  function automatic void host_abort_partial();
+    int id;
+    if (host_queue.size() == 0) return;
+    id = host_queue[0].packet;
+    if (host_packets[id].beats_taken == 0) return;
+    while (host_queue.size() != 0 && host_queue[0].packet == id) void'(host_queue.pop_front());
+    host_packets.delete(id);
+    host_head_loaded = 0;
+  endfunction
+
+  // A beat taken at the first two edges after core_rst_n falls is cleared with the rest, so its packet is
+  // given up. A beat that the design takes later in the reset is flagged by the status monitor and
+  // presented again, so that one fault does not also misalign every later packet.
+  function automatic bit port_in_reset();
+    if (!core_rst_n) return $realtime > reset_fall[0] + 2.0 * core_period + 0.001;
+    return released_once[0] && $realtime < reset_rise[0] + 6.0 * core_period + 0.001;
+  endfunction
+
+  always @(posedge core_clk) begin : host_driver
+    if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && !port_in_reset()) begin
+      if (core_rst_n) host_beat_taken();
+      else host_beat_lost();
+    end
+    if (host_queue.size() != 0 && !host_head_loaded) begin
+      host_head_loaded = 1;
+      host_gap_left = host_queue[0].gap;
+    end
+    if (host_queue.size() == 0) begin
+      s_axis_tvalid <= 0;
+    end else if (host_gap_left > 0) begin
+      host_gap_left--;
+      s_axis_tvalid <= 0;
+    end else begin
+      s_axis_tvalid <= 1;
+      s_axis_tdata <= host_queue[0].data;
+      s_axis_tkeep <= host_queue[0].keep;
+      s_axis_tlast <= host_queue[0].last;
+      if (host_packets[host_queue[0].packet].present_time < 0.0)
+        host_packets[host_queue[0].packet].present_time = $realtime + core_period;
+    end
+  end
+
+  // ---------------------------------------------------------------
+  // Status records
+
+  function automatic bit ready_steady();
+    return ready_mode == READY_HIGH && $realtime - ready_high_since > 200.0;
+  endfunction
+
+  function automatic bit frame_may_lose(int index);
+    real first = rx_expect[index].first_start;
+    if (rx_expect[index].may_lose) return 1;
+    for (int d = 0; d < disturbance_from.size(); d++)
+      if (first <= disturbance_until[d] && rx_expect[index].last_end + disturbance_margin[d] >= disturbance_from[d])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic logic [63:0] expected_report(int index);
+    logic [63:0] report;
+    if (rx_expect[index].error_case >= 0) begin
+      report = error_cases[rx_expect[index].error_case][255:192];
+      report[59:55] = 5'(rx_expect[index].number);
+    end else begin
+      report = clean_report(rx_expect[index].template_id, rx_expect[index].number);
+    end
+    return report;
+  endfunction
+
+  function automatic void check_dropped(logic [15:0] dropped, string what);
+    dropped_seen += int'(dropped);
+    if (dropped != 0 && !drops_expected) fail($sformatf("%s carries %0d dropped records", what, dropped));
+  endfunction
+
+  function automatic void rx_reported(int serial, bit good);
+    if (rx_frame_good.exists(serial)) rx_frame_good[serial] = good;
+  endfunction
+
+  function automatic void take_report(logic [63:0] record);
+    int skip = drops_expected ? int'(record[15:0]) : 0;
+    check_dropped(record[15:0], "receive report");
+    reports_seen++;
+    if (record[35] && record[34]) rx_good_seen++;
+    else rx_bad_seen++;
+
+    // The dropped count says how many reports were lost just before this one
+    while (skip > 0 && rx_expect.size() != 0) begin
+      skip--;
+      void'(rx_expect.pop_front());
+    end
+    while (rx_expect.size() != 0) begin
+      logic [63:0] expected = expected_report(0);
+      if (record[63:16] == expected[63:16]) begin
+        rx_reported(rx_expect[0].serial, record[35] && record[34]);
+        void'(rx_expect.pop_front());
+        return;
+      end
+      if (frame_may_lose(0)) begin
+        void'(rx_expect.pop_front());
+      end else begin
+        fail($sformatf("receive report %h, expected %h (frame %0d, template %0d)", record, expected,
+                       rx_expect[0].serial, rx_expect[0].template_id));
+        for (int i = 1; i < rx_expect.size() && i < 32; i++) begin
+          expected = expected_report(i);
+          if (record[63:16] == expected[63:16]) begin
+            for (int j = 0; j <= i; j++) void'(rx_expect.pop_front());
+            return;
+          end
+        end
+        return;
+      end
+    end
+    fail($sformatf("receive report %h with no frame sent", record));
+  endfunction
+
+  function automatic void add_lane_rule(real opens, real closes, int cause, logic [3:0] lanes, bit subset,
+                                        int overflow_rule, bit required, int extra_causes,
+                                        logic [3:0] extra_lanes, string what);
+    lane_rule_t rule;
+    rule.opens = opens;
+    rule.closes = closes;
+    rule.cause = cause;
+    rule.lanes = lanes;
+    rule.subset = subset;
+    rule.overflow_rule = overflow_rule;
+    rule.required = required;
+    rule.seen = 0;
+    rule.extra_causes = extra_causes;
+    rule.extra_lanes = extra_lanes;
+    rule.what = what;
+    lane_rules.push_back(rule);
+  endfunction
+
+  function automatic void check_lane_rules(bit all);
+    for (int i = 0; i < lane_rules.size(); i++)
+      if (lane_rules[i].required && !lane_rules[i].seen && (all || $realtime > lane_rules[i].closes + 10.0)) begin
+        fail($sformatf("no lane event for %s (cause %0d, lanes %b) between %0.1f and %0.1f ns",
+                       lane_rules[i].what, lane_rules[i].cause, lane_rules[i].lanes,
+                       lane_rules[i].opens, lane_rules[i].closes));
+        lane_rules[i].seen = 1;
+      end
+  endfunction
+
+  function automatic void take_lane_event(logic [63:0] record);
+    int         cause = int'(record[59:56]);
+    logic [3:0] lanes = record[55:52];
+    logic [3:0] overflow = record[51:48];
+    real        now = $realtime;
+    check_dropped(record[15:0], "lane event");
+    lane_events_seen++;
+    last_event_lanes = lanes;
+    note($sformatf("lane event cause %0d lanes %b overflow %b", cause, lanes, overflow));
+    for (int i = 0; i < lane_rules.size(); i++) begin
+      bit lanes_ok;
+      bit overflow_ok;
+      lanes_ok = lane_rules[i].subset ? (lanes != 0 && (lanes & ~lane_rules[i].lanes) == 0)
+                                      : lanes == lane_rules[i].lanes;
+      overflow_ok = lane_rules[i].overflow_rule == 2
+                 || (lane_rules[i].overflow_rule == 1 ? overflow == lanes : overflow == 0);
+      if (lane_rules[i].required && !lane_rules[i].seen && now >= lane_rules[i].opens && now <= lane_rules[i].closes
+          && cause == lane_rules[i].cause && lanes_ok && overflow_ok) begin
+        lane_rules[i].seen = 1;
+        return;
+      end
+    end
+    for (int i = 0; i < lane_rules.size(); i++)
+      if (now >= lane_rules[i].opens && now <= lane_rules[i].closes && cause >= 1 && cause <= 3
+          && lane_rules[i].extra_causes[cause] && lanes != 0 && (lanes & ~lane_rules[i].extra_lanes) == 0
+          && (overflow & ~lanes) == 0 && (cause == CAUSE_DOWN || overflow == 0))
+        return;
+    fail($sformatf("unexpected lane event %h", record));
+    for (int i = 0; i < lane_rules.size(); i++)
+      if (now >= lane_rules[i].opens && now <= lane_rules[i].closes)
+        note($sformatf("  open rule: %s, cause %0d lanes %b, from %0.1f to %0.1f ns", lane_rules[i].what,
+                       lane_rules[i].cause, lane_rules[i].lanes, lane_rules[i].opens, lane_rules[i].closes));
+  endfunction
+
+  // The timeout that brings the count to MAX_TIMEOUTS is reported as failed alone
+  function automatic void take_training_event(logic [63:0] record);
+    int          code = int'(record[59:56]);
+    int          count = int'(record[51:48]);
+    logic [31:0] eq = record[31:0];
+    real         now = $realtime;
+    real         earliest = timer_low + (feedback_timeout() - 2) * core_period;
+    real         latest = timer_high + (feedback_timeout() + TIMER_SLACK_CYCLES) * core_period;
+    if (code == EVENT_TIMEOUT || code == EVENT_FAILED) begin
+      timer_event(code, count, eq, record, earliest, latest);
+      return;
+    end
+    if (train_expect.size() == 0) begin
+      fail($sformatf("unexpected training event %h", record));
+      return;
+    end
+    if (code != train_expect[0].event_code || count != train_expect[0].timeouts % 16 || eq != train_expect[0].eq)
+      fail($sformatf("training event %h, expected event %0d count %0d settings %h", record,
+                     train_expect[0].event_code, train_expect[0].timeouts, train_expect[0].eq));
+    void'(train_expect.pop_front());
+  endfunction
+
+  function automatic void timer_event(int code, int count, logic [31:0] eq, logic [63:0] record, real earliest,
+                                           real latest);
+    real now = $realtime;
+    bit  last = train_timeouts + 1 >= max_timeouts();
+    if (train_state != TRAIN_PLAYING) fail($sformatf("trainer event %h while not waiting", record));
+    else if (now < earliest || (ready_steady() && now > latest))
+      fail($sformatf("trainer event %h at %0.1f ns, expected between %0.1f and %0.1f ns", record, now, earliest, latest));
+    if (code == EVENT_TIMEOUT && last) fail($sformatf("timeout event %h where failed was due", record));
+    if (code == EVENT_FAILED && !last) fail($sformatf("failed event %h after %0d timeouts of %0d", record,
+                                                      train_timeouts + 1, max_timeouts()));
+    train_timeouts++;
+    if (count != train_timeouts % 16) fail($sformatf("trainer event %h: count %0d, expected %0d", record, count,
+                                                     train_timeouts));
+    if (eq != eq_packed()) fail($sformatf("trainer event %h: settings %h, expected %h", record, eq, eq_packed()));
+    timer_low = now - TIMER_SLACK_CYCLES * core_period;
+    timer_high = now;
+    if (code == EVENT_FAILED) begin
+      train_state = TRAIN_FAILED;
+      train_ended(now, 0);
+    end
+  endfunction
+
+  function automatic void take_host_error(logic [63:0] record);
+    check_dropped(record[15:0], "host error");
+    if (host_error_expect.size() == 0) begin
+      fail($sformatf("unexpected host error record %h", record));
+      return;
+    end
+    if (int'(record[59:56]) != host_error_expect[0].cause || record[55:48] != host_error_expect[0].type_byte)
+      fail($sformatf("host error %h, expected cause %0d type %h", record, host_error_expect[0].cause,
+                     host_error_expect[0].type_byte));
+    void'(host_error_expect.pop_front());
+  endfunction
+
+  function automatic void take_ack(logic [63:0] record);
+    ack_expect_t expected;
+    real         now = $realtime;
+    real         base;
+    real         waited;
+    real         limit;
+    if (ack_expect.size() == 0) begin
+      fail($sformatf("unexpected acknowledgement %h", record));
+      return;
+    end
+    expected = ack_expect.pop_front();
+    if (int'(record[59:52]) != expected.tag || int'(record[51:48]) != expected.register
+        || record[47] != expected.write || int'(record[46]) != expected.timeout
+        || (record[31:0] & expected.mask) != (expected.value & expected.mask))
+      fail($sformatf("acknowledgement %h, expected tag %0d register %0d write %0d timeout %0d value %h mask %h",
+                     record, expected.tag, expected.register, expected.write, expected.timeout,
+                     expected.value, expected.mask));
+    ack_value[expected.tag] = record[31:0];
+    ack_arrived[expected.tag] = 1;
+    if (expected.tag == lanes_change_tag) begin
+      lanes_settle_at = now + 4 * TX_PERIOD;
+      lanes_change_tag = -1;
+    end
+
+    // Bounded response: the acknowledgement follows the drain of the packets ahead
+    if (expected.timeout != 0) begin
+      waited = now - expected.present_time;
+      limit = reg_model[REG_DRAIN_TIMEOUT][15:0] * core_period;
+      if (waited < limit - 2 * core_period || waited > limit + (ACK_CYCLES + DRAIN_CYCLES) * core_period)
+        fail($sformatf("drain timeout acknowledged %0.1f ns after the packet, DRAIN_TIMEOUT is %0.1f ns",
+                       waited, limit));
+      return;
+    end
+    base = expected.present_time;
+    if (expected.drains && expected.last_serial >= 0) begin
+      if (!tx_end_time.exists(expected.last_serial)) base = now;
+      else if (tx_end_time[expected.last_serial] > base) base = tx_end_time[expected.last_serial];
+    end
+    if (ready_steady() && now - base > ACK_CYCLES * core_period)
+      fail($sformatf("acknowledgement of tag %0d came %0.1f ns after its packet could be applied",
+                     expected.tag, now - base));
+    if (expected.drains) begin
+      drain_check_t check;
+      check.due = now + 3 * TX_PERIOD;
+      check.last_serial = expected.last_serial;
+      check.tag = expected.tag;
+      check.epoch = core_epoch;
+      drain_checks.push_back(check);
+    end
+  endfunction
+
+  function automatic void take_record(logic [63:0] record, logic last);
+    if ($realtime >= trace_from && $realtime <= trace_to)
+      note($sformatf("status record %h, %0d frames waiting, %0d with the device", record, rx_expect.size(),
+                     device_frames.size()));
+    if (last !== 1'b1) fail($sformatf("status record %h without m_axis_tlast", record));
+    case (int'(record[63:60]))
+      RECORD_ACK:      take_ack(record);
+      RECORD_REPORT:   take_report(record);
+      RECORD_LANE:     take_lane_event(record);
+      RECORD_TRAINING: take_training_event(record);
+      RECORD_HOST:     take_host_error(record);
+      default:         fail($sformatf("status record of unknown type %h", record));
+    endcase
+  endfunction
+
+  // A trainer wait must end in a reported timeout
+  function automatic void timer_watch();
+    real latest;
+    if (train_state != TRAIN_PLAYING || !ready_steady()) return;
+    latest = timer_high + (feedback_timeout() + TIMER_SLACK_CYCLES + 8) * core_period;
+    if ($realtime > latest) begin
+      fail("trainer wait ended without a timeout or failed event");
+      timer_high = $realtime;
+      timer_low = $realtime;
+    end
+  endfunction
+
+  // A frame sent long ago must have its report
+  function automatic void stale_watch();
+    if (!stale_check || !ready_steady()) return;
+    while (rx_expect.size() != 0 && rx_expect[0].last_end + STALE_NS < $realtime) begin
+      if (!frame_may_lose(0))
+        fail($sformatf("no receive report for frame %0d (template %0d, number %0d) sent at %0.1f ns",
+                       rx_expect[0].serial, rx_expect[0].template_id, rx_expect[0].number, rx_expect[0].first_start));
+      void'(rx_expect.pop_front());
+    end
+  endfunction
+
+  // Counting core_clk edges after the pin falls, the handshake flops clear at the second and the other
+  // flops at the third; after it rises, the other flops run from the fifth and the handshake flops from
+  // the sixth. A port may therefore move a beat at the first two edges after the fall, and no other
+  // edge until the seventh after the rise.
+  always @(posedge core_clk) begin : status_monitor
+    bit blocked;
+    if (core_rst_n) begin
+      core_edges++;
+      core_edges_low = 0;
+    end else begin
+      core_edges = 0;
+      core_edges_low++;
+    end
+    edges_after_rise[0] = core_edges;
+
+    blocked = core_rst_n ? core_edges <= 6 : core_edges_low >= 3;
+    if (blocked && released_once[0]) begin
+      if (s_axis_tready !== 1'b0)
+        fail($sformatf("s_axis_tready is %b %s (core_rst_n fell at %0.3f ns, rose at %0.3f ns)", s_axis_tready,
+                       core_rst_n ? $sformatf("at edge %0d after core_rst_n rose", core_edges) : "while core_rst_n is low",
+                       reset_fall[0], reset_rise[0]));
+      if (m_axis_tvalid !== 1'b0)
+        fail($sformatf("m_axis_tvalid is %b %s (core_rst_n fell at %0.3f ns, rose at %0.3f ns)", m_axis_tvalid,
+                       core_rst_n ? $sformatf("at edge %0d after core_rst_n rose", core_edges) : "while core_rst_n is low",
+                       reset_fall[0], reset_rise[0]));
+    end
+
+    // Nothing unknown once the core has left reset
+    if (core_rst_n && released_once[0] && core_edges > 6) begin
+      if ($isunknown({s_axis_tready, m_axis_tvalid}))
+        fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b", s_axis_tready, m_axis_tvalid));
+      if ($isunknown(scan_out)) fail($sformatf("unknown scan output %b", scan_out));
+      if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tlast})) fail("unknown status record");
+    end
+
+    // A record offered and not taken stays, unchanged
+    if (last_valid && !last_ready && core_rst_n && core_edges > 1) begin
+      if (m_axis_tvalid !== 1'b1) fail("m_axis_tvalid fell before the record was taken");
+      else if (m_axis_tdata !== last_data || m_axis_tlast !== last_tlast)
+        fail($sformatf("status record changed from %h to %h while waiting", last_data, m_axis_tdata));
+    end
+    // A record taken just after the pin falls belongs to the state that the reset clears
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1 && core_rst_n) take_record(m_axis_tdata, m_axis_tlast);
+    last_valid = m_axis_tvalid === 1'b1;
+    last_ready = m_axis_tready === 1'b1;
+    last_data = m_axis_tdata;
+    last_tlast = m_axis_tlast;
+
+    case (ready_mode)
+      READY_HIGH: m_axis_tready <= 1;
+      READY_LOW:  m_axis_tready <= 0;
+      default:    m_axis_tready <= random_below(100) < ready_duty;
+    endcase
+
+    timer_watch();
+    if (core_edges % 256 == 0) stale_watch();
+  end
+
+  task automatic set_ready(int mode, int duty = 100);
+    if (mode == READY_HIGH && ready_mode != READY_HIGH) ready_high_since = $realtime;
+    ready_mode = mode;
+    ready_duty = duty;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Transmit lane monitor
+
+  function automatic int oldest_open_serial();
+    int oldest = tx_next_serial;
+    if (tx_expect.size() != 0) oldest = tx_expect[0].serial;
+    if (tx_mode == TX_PACKET && !tx_current_old && tx_current.serial < oldest) oldest = tx_current.serial;
+    return oldest;
+  endfunction
+
+  // While a change of TX_LANE_EN travels to the transmit side, a lane may show either setting
+  function automatic void lanes_changing(logic [3:0] lanes);
+    if (!tx_lanes_changing) begin
+      tx_may_on = tx_enable_now;
+      tx_may_off = ~tx_enable_now;
+    end
+    tx_enable_now = lanes;
+    tx_may_on |= lanes;
+    tx_may_off |= ~lanes;
+    tx_lanes_changing = 1;
+  endfunction
+
+  function automatic void lanes_settled();
+    tx_may_on = tx_enable_now;
+    tx_may_off = ~tx_enable_now;
+    tx_lanes_changing = 0;
+    lanes_settle_at = 0;
+  endfunction
+
+  function automatic void unsync_lanes();
+    for (int lane = 0; lane < 4; lane++) lane_synced[lane] = 0;
+  endfunction
+
+  function automatic void tx_abort();
+    tx_mode = TX_IDLE;
+    unsync_lanes();
+  endfunction
+
+  function automatic string lane_words(logic [31:0] words [4]);
+    return $sformatf("%h %h %h %h", words[0], words[1], words[2], words[3]);
+  endfunction
+
+  function automatic void tx_packet_done(real launched);
+    tx_mode = TX_IDLE;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_synced[lane] = tx_current.lanes[lane];
+      lane_state[lane] = key_state[lane][t_words(tx_current.template_id) - 1];
+    end
+    if (tx_current_old) return;
+    tx_end_time[tx_current.serial] = launched;
+    tx_packets_seen++;
+    if (loopback && tx_current.lanes == 4'hF)
+      void'(device_push(0, tx_current.template_id, tx_current.number, -1, launched + TX_PERIOD));
+  endfunction
+
+  function automatic void tx_start_packet(logic [31:0] words [4], logic [3:0] starts, real launched);
+    int         number = -1;
+    int         found = -1;
+    tx_packet_t packet;
+    for (int lane = 0; lane < 4; lane++)
+      if (starts[lane]) begin
+        if (number < 0) number = int'(words[lane][4:0]);
+        else if (int'(words[lane][4:0]) != number) fail($sformatf("START markers disagree: %s", lane_words(words)));
+      end
+
+    // Packets of the epoch before a core reset may still leave just after it
+    tx_current_old = 0;
+    if ($realtime < tx_old_until && tx_old.size() != 0 && tx_old[0].number == number) begin
+      packet = tx_old.pop_front();
+      tx_current_old = 1;
+    end else if (tx_expect.size() != 0 && tx_expect[0].number == number) begin
+      packet = tx_expect.pop_front();
+    end else begin
+      for (int i = 1; i < tx_expect.size() && i < 32; i++)
+        if (tx_expect[i].number == number) begin
+          found = i;
+          break;
+        end
+      if (found < 0) begin
+        fail($sformatf("START number %0d, no such packet expected (%0d waiting, next %0d): %s", number,
+                       tx_expect.size(), tx_expect.size() != 0 ? tx_expect[0].number : -1, lane_words(words)));
+        tx_abort();
+        return;
+      end
+      if (!tx_skip_allowed)
+        fail($sformatf("START number %0d, expected %0d: %0d packets missing", number, tx_expect[0].number, found));
+      for (int i = 0; i < found; i++) begin
+        packet = tx_expect.pop_front();
+        tx_end_time[packet.serial] = launched;
+      end
+      packet = tx_expect.pop_front();
+    end
+    tx_skip_allowed = tx_relaxed;
+    tx_starts++;
+
+    if (starts != packet.lanes)
+      fail($sformatf("packet %0d starts on lanes %b, TX_LANE_EN gives %b", number, starts, packet.lanes));
+    if (packet.held && train_mode() && !tx_current_old)
+      fail($sformatf("packet %0d sent while TRAIN_MODE is 1", number));
+    tx_current = packet;
+    tx_mode = TX_PACKET;
+    tx_word = 1;
+    if (measuring) measure_beats++;
+  endfunction
+
+  function automatic void tx_packet_beat(logic [31:0] words [4], logic [3:0] zero, logic [3:0] filler,
+                                         bit relaxed, real launched);
+    logic [3:0]  wrong = 0;
+    logic [31:0] expected [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      expected[lane] = tx_current.lanes[lane]
+                     ? packet_word(tx_current.template_id, tx_current.number, tx_word, lane) : 32'h0;
+      wrong[lane] = words[lane] !== expected[lane];
+    end
+    if (wrong != 0) begin
+      if ((relaxed || tx_current_old) && ((zero | filler) & wrong) == wrong) begin
+        if (!tx_current_old) tx_end_time[tx_current.serial] = launched;
+        tx_abort();
+        return;
+      end
+      fail($sformatf("packet %0d (template %0d) beat %0d: seen %s, expected %s", tx_current.number,
+                     tx_current.template_id, tx_word, lane_words(words), lane_words(expected)));
+      tx_end_time[tx_current.serial] = launched;
+      tx_abort();
+      return;
+    end
+    if (measuring) measure_beats++;
+    tx_word++;
+    if (tx_word == t_words(tx_current.template_id)) tx_packet_done(launched);
+  endfunction
+
+  function automatic void tx_start_training(logic [31:0] words [4], logic [3:0] trains, real launched);
+    int number = -1;
+    for (int lane = 0; lane < 4; lane++)
+      if (trains[lane]) begin
+        if (number < 0) number = int'(words[lane][4:0]);
+        else if (int'(words[lane][4:0]) != number) fail($sformatf("TRAIN markers disagree: %s", lane_words(words)));
+      end
+    if ((trains & ~tx_may_on) != 4'h0 || (~trains & ~tx_may_off) != 4'h0)
+      fail($sformatf("TRAIN marker on lanes %b, TX_LANE_EN %b (may be on %b, off %b)", trains, tx_enable_now,
+                     tx_may_on, tx_may_off));
+    if (train_state != TRAIN_PLAYING) begin
+      train_markers_left--;
+      if (train_markers_left < 0 || launched > train_stop_time + TRAIN_DRAIN_NS)
+        fail($sformatf("training frame %0d starts after the trainer stopped", number));
+    end
+    if (train_frame_number >= 0 && number != (train_frame_number + 1) % 32)
+      fail($sformatf("training frame number %0d after %0d", number, train_frame_number));
+    train_frame_number = number;
+    train_base = int'(reg_model[REG_TRAIN_PATTERN][7:0]);
+    train_length = int'(reg_model[REG_TRAIN_PATTERN][15:8]) + 1;
+    tx_mode = TX_TRAIN;
+    tx_word = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_state[lane] = lane_seed(lane);
+      lane_synced[lane] = trains[lane];
+    end
+  endfunction
+
+  // An adapted word that never came: report once, then follow the trainer
+  function automatic void response_late();
+    bit changes = 0;
+    for (int lane = 0; lane < 4; lane++) if (eq_next[lane] != eq_current[lane]) changes = 1;
+    eq_pending = 0;
+    if (!changes) return;
+    if (!response_late_flagged) fail($sformatf("no adapted word %0.1f ns after the feedback", RESPONSE_NS));
+    response_late_flagged = 1;
+    response_worst = $realtime - eq_arrival;
+    for (int lane = 0; lane < 4; lane++) eq_current[lane] = eq_next[lane];
+  endfunction
+
+  // Returns 0 where the beat is no training word and the frame may end there
+  function automatic bit tx_training_beat(logic [31:0] words [4], logic [3:0] zero, logic [3:0] filler,
+                                          bit relaxed, real launched);
+    logic [3:0] on = tx_may_on;
+    bit         pattern_ok = 1;
+    bit         old_ok = 1;
+    bit         new_ok = 1;
+    int         address = (train_base + tx_word) % 256;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!on[lane] || (zero[lane] && tx_may_off[lane])) continue;
+      if (words[lane][23:0] !== pattern_model[address][32 * lane +: 24]) pattern_ok = 0;
+      if (words[lane][31:24] !== eq_current[lane]) old_ok = 0;
+      if (!eq_pending || words[lane][31:24] !== eq_next[lane]) new_ok = 0;
+    end
+    if (filler != 0) begin
+      if (!relaxed) fail($sformatf("underflow filler in training frame %0d word %0d", train_frame_number, tx_word));
+      tx_abort();
+      return 1;
+    end
+    if (!pattern_ok) begin
+      if (relaxed || (train_cut_allowed && train_state != TRAIN_PLAYING)) begin
+        tx_mode = TX_IDLE;
+        return 0;
+      end
+      fail($sformatf("training frame %0d word %0d (address %0d): seen %s, pattern %h", train_frame_number,
+                     tx_word, address, lane_words(words), pattern_model[address]));
+      tx_abort();
+      return 1;
+    end
+
+    // Adapted settings appear on every lane in the same beat, within the response bound
+    if (new_ok && !old_ok) begin
+      real response = launched - eq_arrival;
+      response_count++;
+      if (response > response_worst) response_worst = response;
+      if (response < 0.0) fail($sformatf("settings adapted %0.3f ns before the feedback arrived", -response));
+      if (response > RESPONSE_NS) fail($sformatf("adapted word left %0.3f ns after the feedback", response));
+      for (int lane = 0; lane < 4; lane++) eq_current[lane] = eq_next[lane];
+      eq_pending = 0;
+    end else if (!old_ok) begin
+      fail($sformatf("training word %0d settings: seen %s, expected %h%s", tx_word, lane_words(words),
+                     eq_packed(), eq_pending ? " or the adapted ones" : ""));
+    end else if (eq_pending && launched - eq_arrival > RESPONSE_NS) begin
+      response_late();
+    end
+    tx_word++;
+    if (tx_word == train_length) tx_mode = TX_IDLE;
+    return 1;
+  endfunction
+
+  function automatic void tx_idle_beat(logic [31:0] words [4], logic [3:0] zero, logic [3:0] filler, bit relaxed);
+    logic [3:0] may_on = tx_may_on;
+    logic [3:0] may_off = tx_may_off;
+
+    // After a restart of the transmit FIFO an idle beat that comes before any marker is ALIGN on every lane
+    if (align_due && filler == 0) begin
+      bit aligned = 1;
+      for (int lane = 0; lane < 4; lane++) if (!zero[lane] && words[lane] !== marker(ALIGN_CODE, 0)) aligned = 0;
+      if (!aligned) fail($sformatf("first idle beat after a restart is %s, not ALIGN", lane_words(words)));
+      align_due = 0;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [31:0] key;
+      logic [31:0] expected;
+      logic [30:0] state;
+      if (zero[lane]) begin
+        if (!may_off[lane] && !relaxed) fail($sformatf("lane %0d sends zero while enabled", lane));
+        lane_synced[lane] = 0;
+        continue;
+      end
+      if (!may_on[lane] && !relaxed) begin
+        fail($sformatf("lane %0d sends %h while TX_LANE_EN clears it", lane, words[lane]));
+        continue;
+      end
+      if (filler[lane]) continue;
+      if (lane_synced[lane]) begin
+        state = lane_state[lane];
+        key = scramble_next(state);
+        lane_state[lane] = state;
+        expected = key;
+        if (is_any_marker(key)) begin
+          expected = marker(ALIGN_CODE, 0);
+          lane_state[lane] = lane_seed(lane);
+        end
+        if (words[lane] !== expected) begin
+          fail($sformatf("lane %0d idle word %h, expected %h", lane, words[lane], expected));
+          lane_synced[lane] = 0;
+        end
+      end else if (words[lane] === marker(ALIGN_CODE, 0)) begin
+        lane_state[lane] = lane_seed(lane);
+        lane_synced[lane] = 1;
+      end else if (is_any_marker(words[lane])) begin
+        fail($sformatf("lane %0d shows marker %h outside a frame", lane, words[lane]));
+      end else if (!scrambled_idle_shape(words[lane])) begin
+        if (!relaxed) fail($sformatf("lane %0d word %h is not a scrambled idle word", lane, words[lane]));
+      end else begin
+        lane_state[lane] = state_after(words[lane]);
+        lane_synced[lane] = 1;
+      end
+    end
+    if (filler != 0 && !relaxed) begin
+      if ((filler | zero) != 4'hF) fail($sformatf("filler on some lanes only: %s", lane_words(words)));
+      fillers_seen++;
+      if (train_state == TRAIN_PLAYING) fail("underflow filler while the trainer plays");
+    end
+
+    // Playing frames follow one another with no idle beat, once the idle words queued before have left
+    if (filler == 0 && !relaxed && !train_may_stop()
+        && $realtime > train_play_since + (reg_model[REG_IDLE_LEVEL][5:0] + 8) * TX_PERIOD + STOP_DRAIN_NS) begin
+      if (!idle_while_playing_flagged) fail("idle word while the trainer plays");
+      idle_while_playing_flagged = 1;
+    end
+  endfunction
+
+  function automatic void tx_check_beat(logic [31:0] words [4], real launched);
+    logic [3:0] zero;
+    logic [3:0] filler;
+    logic [3:0] starts;
+    logic [3:0] trains;
+    bit         relaxed;
+    if ($isunknown({words[0], words[1], words[2], words[3]})) begin
+      if (tx_rst_n && released_once[1] && edges_after_rise[1] > 3)
+        fail($sformatf("unknown transmit lane word: %s", lane_words(words)));
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      zero[lane] = words[lane] == 32'h0;
+      filler[lane] = words[lane] == FILLER;
+      starts[lane] = is_marker(words[lane], START_CODE);
+      trains[lane] = is_marker(words[lane], TRAIN_CODE);
+    end
+    if (lanes_settle_at > 0.0 && $realtime >= lanes_settle_at) lanes_settled();
+    if (eq_pending && launched - eq_arrival > RESPONSE_NS + 2 * TX_PERIOD) response_late();
+
+    // While tx_rst_n is low the lanes carry the output register's reset value, which is not specified
+    if (!tx_rst_n || !released_once[1]) begin
+      if (align_armed) begin
+        align_armed = 0;
+        align_due = 1;
+      end
+      if (tx_mode == TX_PACKET && !tx_current_old) tx_end_time[tx_current.serial] = launched;
+      if (tx_mode != TX_IDLE) tx_abort();
+      unsync_lanes();
+      return;
+    end
+
+    // Around a reset only the filler or zero may leave, until the FIFO runs again
+    relaxed = tx_relaxed;
+    if (relaxed && (zero | filler) == 4'hF) begin
+      if (tx_mode == TX_PACKET && !tx_current_old) tx_end_time[tx_current.serial] = launched;
+      if (tx_mode != TX_IDLE) tx_abort();
+      unsync_lanes();
+      return;
+    end
+    if (align_armed && (zero | filler) == 4'hF) begin
+      align_armed = 0;
+      align_due = 1;
+    end
+    if (tx_relaxed && tx_rst_n && core_rst_n && launched > tx_relaxed_after && filler == 0) begin
+      tx_relaxed = 0;
+      if (tx_lanes_changing && lanes_settle_at == 0.0 && lanes_change_tag < 0) lanes_settled();
+    end
+
+    if (tx_mode == TX_PACKET) begin
+      tx_packet_beat(words, zero, filler, relaxed, launched);
+      return;
+    end
+    if (tx_mode == TX_TRAIN) begin
+      if (starts != 0 || trains != 0) begin
+        if (!relaxed && !(train_cut_allowed && train_state != TRAIN_PLAYING))
+          fail($sformatf("training frame %0d cut after %0d words", train_frame_number, tx_word));
+        tx_mode = TX_IDLE;
+      end else if (tx_training_beat(words, zero, filler, relaxed, launched)) begin
+        return;
+      end
+    end
+    if (starts != 0 || trains != 0) align_due = 0;
+    if (starts != 0) tx_start_packet(words, starts, launched);
+    else if (trains != 0) tx_start_training(words, trains, launched);
+    else tx_idle_beat(words, zero, filler, relaxed);
+  endfunction
+
+  // Every packet accepted ahead of a configuration has left by its acknowledgement
+  function automatic void drain_watch();
+    while (drain_checks.size() != 0 && $realtime >= drain_checks[0].due) begin
+      drain_check_t check = drain_checks.pop_front();
+      if (check.epoch == core_epoch && oldest_open_serial() <= check.last_serial)
+        fail($sformatf("acknowledgement of tag %0d came before packet serial %0d had left", check.tag,
+                       oldest_open_serial()));
+    end
+  endfunction
+
+  always @(posedge tx_clk) begin : tx_monitor
+    logic [31:0] words [4];
+    real launched;
+    launched = tx_prev_edge;
+    tx_prev_edge = $realtime;
+    if (tx_rst_n) edges_after_rise[1]++;
+    else edges_after_rise[1] = 0;
+    words[0] = tx_lane0_data;
+    words[1] = tx_lane1_data;
+    words[2] = tx_lane2_data;
+    words[3] = tx_lane3_data;
+    if (measure_request) begin
+      measure_request = 0;
+      measure_slots = 0;
+      measure_beats = 0;
+      measuring = 1;
+    end
+    if ($realtime >= trace_from && $realtime <= trace_to)
+      note($sformatf("tx %s mode %0d word %0d", lane_words(words), tx_mode, tx_word));
+    if (tx_monitor_on) tx_check_beat(words, launched);
+    if (measuring) begin
+      measure_slots++;
+      if (measure_slots == measure_slots_wanted) measuring = 0;
+    end
+    drain_watch();
+  end
+
+  // ---------------------------------------------------------------
+  // Device model on the return lanes
+
+  function automatic int device_push(bit feedback, int t, int number, int error_case, real ready);
+    device_frame_t frame;
+    frame.serial = device_next++;
+    frame.feedback = feedback;
+    frame.template_id = t;
+    frame.number = number;
+    frame.error_case = error_case;
+    frame.ready = ready;
+    frame.length = feedback ? 2 : t_words(t);
+    frame.started = 0;
+    frame.done = 0;
+    frame.skipped = 0;
+    frame.destroy_marker = 0;
+    frame.lag_lane = -1;
+    frame.lag_mode = 0;
+    frame.lag_words = 0;
+    frame.may_lose = 0;
+    frame.first_start = 0;
+    frame.last_end = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      frame.feedback_words[lane] = 0;
+      frame.start_time[lane] = 0;
+      frame.end_time[lane] = 0;
+      frame.capture_time[lane] = 0;
+    end
+    device_frames.push_back(frame);
+    return frame.serial;
+  endfunction
+
+  function automatic int device_index(int serial);
+    return serial - device_base;
+  endfunction
+
+  function automatic logic [31:0] device_frame_word(int index, int lane, int k);
+    logic [31:0]  word;
+    logic [255:0] error;
+    if (device_frames[index].feedback)
+      return k == 0 ? marker(FEEDBACK_CODE, device_frames[index].number) : device_frames[index].feedback_words[lane];
+    word = packet_word(device_frames[index].template_id, device_frames[index].number, k, lane);
+    if (k == 0 && device_frames[index].destroy_marker[lane]) word = word ^ 32'h00010000;
+    if (device_frames[index].error_case >= 0) begin
+      error = error_cases[device_frames[index].error_case];
+      if (k == 1) word = word ^ error[32 * lane +: 32];
+      if (k == int'(error[175:168]) && lane == int'(error[183:176])) word = word ^ error[159:128];
+    end
+    return word;
+  endfunction
+
+  function automatic logic [31:0] device_idle_word();
+    logic [31:0] word = random32();
+    if (device_noise && random_below(64) == 0) return marker(ALIGN_CODE, 0);
+    if (device_noise && random_below(64) == 0) return marker(TRAIN_CODE, random_below(32));
+    if (is_marker(word, START_CODE) || is_marker(word, FEEDBACK_CODE)) word[31] = ~word[31];
+    return word;
+  endfunction
+
+  // A lane back from a stopped clock skips the frames that the others have begun
+  function automatic bit device_skip(int lane, int index);
+    if (!lane_resync[lane]) return 0;
+    for (int other = 0; other < 4; other++)
+      if (other != lane && device_frames[index].started[other]
+          && device_frames[index].start_time[other] < lane_resync_before[lane]) return 1;
+    return 0;
+  endfunction
+
+  // A lane with more skew than the reference lane follows that lane's start of the same frame
+  function automatic bit device_may_start(int lane, int index, real now);
+    real first = 1.0e12;
+    real period = RX_NOMINAL;
+    int  reference = lane == 0 ? 1 : 0;
+    if (lane_hold[lane]) return 0;
+    if (now < device_frames[index].ready + lane_skew[lane]) return 0;
+    for (int other = 0; other < 4; other++)
+      if (other != lane && lane_skew[other] < lane_skew[reference]) reference = other;
+    if (lane_skew[lane] > lane_skew[reference] && rx_running[reference] && !device_frames[index].skipped[reference]) begin
+      if (!device_frames[index].started[reference]) return 0;
+      if (now < device_frames[index].start_time[reference] + lane_skew[lane] - lane_skew[reference]) return 0;
+    end
+    if (device_frames[index].lag_lane != lane) return 1;
+    if (device_frames[index].lag_mode == 3) return now >= device_frames[index].lag_words;
+    for (int other = 0; other < 4; other++)
+      if (other != lane && device_frames[index].started[other] && device_frames[index].start_time[other] < first) begin
+        first = device_frames[index].start_time[other];
+        period = rx_period[other];
+      end
+    if (first > 1.0e11) return 0;
+    if (device_frames[index].lag_mode == 1)
+      return now + rx_period[lane] > first + device_frames[index].lag_words * period;
+    return now >= first + device_frames[index].lag_words * period;
+  endfunction
+
+  function automatic void device_retire();
+    while (device_frames.size() != 0 && (device_frames[0].done | device_frames[0].skipped) == 4'hF) begin
+      device_frame_t frame = device_frames.pop_front();
+      device_base++;
+      frame.first_start = 1.0e12;
+      frame.last_end = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        if (frame.done[lane] && frame.start_time[lane] < frame.first_start) frame.first_start = frame.start_time[lane];
+        if (frame.done[lane] && frame.end_time[lane] > frame.last_end) frame.last_end = frame.end_time[lane];
+      end
+      if (frame.feedback) begin
+        feedback_sent(frame);
+      end else if (frame.skipped == 0) begin
+        rx_expect.push_back(frame);
+        if (frame.start_time[rx_measure_lane] >= rx_measure_from && frame.start_time[rx_measure_lane] <= rx_measure_to) begin
+          rx_frame_start[frame.serial] = frame.start_time[rx_measure_lane];
+          rx_frame_words[frame.serial] = frame.length;
+          rx_frame_good[frame.serial] = 0;
+        end
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] device_next_word(int lane);
+    real         now = $realtime;
+    int          index;
+    logic [31:0] word;
+    if (lane_word_index[lane] < 0) begin
+      index = device_index(lane_frame[lane]);
+      while (index < device_frames.size() && device_skip(lane, index)) begin
+        device_frames[index].skipped[lane] = 1;
+        lane_frame[lane]++;
+        device_retire();
+        index = device_index(lane_frame[lane]);
+      end
+      if (index < device_frames.size() && device_may_start(lane, index, now)) begin
+        lane_word_index[lane] = 0;
+        lane_resync[lane] = 0;
+        device_frames[index].started[lane] = 1;
+        device_frames[index].start_time[lane] = now;
+      end
+    end
+    if (lane_word_index[lane] < 0) return device_idle_word();
+    index = device_index(lane_frame[lane]);
+    word = device_frame_word(index, lane, lane_word_index[lane]);
+    if (lane_word_index[lane] == 1) device_frames[index].capture_time[lane] = now + rx_period[lane];
+    lane_word_index[lane]++;
+    if (lane_word_index[lane] == device_frames[index].length) begin
+      device_frames[index].done[lane] = 1;
+      device_frames[index].end_time[lane] = now;
+      lane_word_index[lane] = -1;
+      lane_frame[lane]++;
+      device_retire();
+    end
+    return word;
+  endfunction
+
+  for (genvar lane = 0; lane < 4; lane++) begin : device_lane
+    logic [31:0] word = '0;
+    always @(posedge rx_clk[lane]) begin
+      if (rx_rst_n[lane]) edges_after_rise[2 + lane]++;
+      else edges_after_rise[2 + lane] = 0;
+      word <= device_next_word(lane);
+    end
+  end
+
+  function automatic void set_lane_pins(int lane, logic [31:0] word);
+    case (lane)
+      0: device_lane[0].word = word;
+      1: device_lane[1].word = word;
+      2: device_lane[2].word = word;
+      default: device_lane[3].word = word;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Trainer side of the device
+
+  function automatic int send_feedback(int requests [4], int invalid_lane);
+    int serial = device_push(1, 0, feedback_number, -1, $realtime);
+    int index = device_index(serial);
+    feedback_number = (feedback_number + 1) % 32;
+    for (int lane = 0; lane < 4; lane++) begin
+      device_frames[index].feedback_words[lane] = feedback_word(eq_current[lane], requests[lane]);
+      if (lane == invalid_lane) device_frames[index].feedback_words[lane][31:24] = 8'hFA;
+    end
+    return serial;
+  endfunction
+
+  // The trainer takes a feedback frame once its word has reached the pins of every lane. It applies the
+  // frame only where every lane's eq_seen is that lane's current setting.
+  function automatic void feedback_sent(device_frame_t frame);
+    bit  valid = 1;
+    bit  current = 1;
+    bit  all_done = 1;
+    real arrival = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (frame.feedback_words[lane][31:24] != 8'hFB) valid = 0;
+      if (frame.feedback_words[lane][15:8] != eq_current[lane]) current = 0;
+      if (frame.feedback_words[lane][1:0] != 2'd3) all_done = 0;
+      if (frame.capture_time[lane] > arrival) arrival = frame.capture_time[lane];
+    end
+    if (!valid) begin
+      if (train_mode()) invalid_feedback++;
+      return;
+    end
+    if (train_state != TRAIN_PLAYING || !current) return;
+    feedback_taken++;
+    train_timeouts = 0;
+    timer_low = arrival;
+    timer_high = arrival + TIMER_SLACK_CYCLES * core_period;
+    if (all_done) begin
+      train_expect_t expected;
+      expected.event_code = EVENT_DONE;
+      expected.timeouts = 0;
+      expected.eq = eq_packed();
+      train_expect.push_back(expected);
+      train_state = TRAIN_DONE;
+      train_ended(arrival, 0);
+      return;
+    end
+    for (int lane = 0; lane < 4; lane++)
+      eq_next[lane] = adapt(eq_current[lane], int'(frame.feedback_words[lane][1:0]), reg_model[REG_EQ_LIMITS][15:8]);
+    eq_arrival = arrival;
+    eq_pending = 1;
+    response_late_flagged = 0;
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Reset hooks
+
+  // Frames that overlap a disturbance may be lost; a reset also takes the frames still in the pipeline
+  function automatic void add_disturbance(real opens, real closes, real margin = 0.0);
+    disturbance_from.push_back(opens);
+    disturbance_until.push_back(closes);
+    disturbance_margin.push_back(margin);
+  endfunction
+
+  function automatic void reset_asserted(int domain);
+    real now = $realtime;
+    if (domain == 0) begin
+      core_epoch++;
+      host_abort_partial();
+      tx_old = tx_expect;
+      tx_expect.delete();
+      tx_old_until = now + OLD_PACKET_NS;
+      align_armed = 1;
+      if (tx_mode == TX_PACKET) tx_current_old = 1;
+      tx_next_number = 0;
+      tx_last_serial = -1;
+      tx_relaxed = 1;
+      tx_relaxed_after = 1.0e12;
+      tx_skip_allowed = 1;
+      tx_reset_in_epoch = 0;
+      ack_expect.delete();
+      train_expect.delete();
+      host_error_expect.delete();
+      drain_checks.delete();
+      reset_models();
+      lanes_change_tag = -1;
+      lanes_changing(4'hF);
+      lanes_settle_at = 0;
+      train_stop_time = now;
+      train_cut_allowed = 1;
+      train_markers_left = 1;
+      for (int i = 0; i < rx_expect.size(); i++) rx_expect[i].may_lose = 1;
+      for (int i = 0; i < device_frames.size(); i++) device_frames[i].may_lose = 1;
+      reset_disturbance[0] = disturbance_from.size();
+      add_disturbance(now, 1.0e12, REPORT_LATENCY_NS);
+      tx_packets_seen = 0;
+      rx_good_seen = 0;
+      rx_bad_seen = 0;
+      reports_seen = 0;
+      lane_events_seen = 0;
+      last_event_lanes = 0;
+      dropped_seen = 0;
+      fillers_seen = 0;
+      invalid_feedback = 0;
+      feedback_taken = 0;
+    end else if (domain == 1) begin
+      align_armed = 1;
+      train_frame_number = -1;
+      tx_relaxed = 1;
+      tx_relaxed_after = 1.0e12;
+      tx_skip_allowed = 1;
+      tx_reset_in_epoch = 1;
+    end else begin
+      reset_disturbance[domain] = disturbance_from.size();
+      add_disturbance(now, 1.0e12, REPORT_LATENCY_NS);
+      reset_rule[domain] = lane_rules.size();
+      add_lane_rule(now, 1.0e12, CAUSE_DOWN, 4'b1 << (domain - 2), 1, 0, 0, ANY_CAUSE, 4'hF, "return lane reset");
+    end
+  endfunction
+
+  function automatic void reset_released(int domain);
+    real now = $realtime;
+    int  last = reset_disturbance[domain];
+    if (domain == 0) begin
+      tx_relaxed_after = now > reset_fall[0] + OLD_PACKET_NS ? now : reset_fall[0] + OLD_PACKET_NS;
+      if (!tx_rst_n) tx_relaxed_after = 1.0e12;
+      if (last >= 0) disturbance_until[last] = now + RECOVERY_NS;
+      // Lanes down as the core leaves reset give no event, but the first hunt may lose a frame
+      add_lane_rule(now, now + RECOVERY_NS, CAUSE_LOST, 4'hF, 1, 0, 0, (1 << CAUSE_LOST) | (1 << CAUSE_MISMATCH), 4'hF,
+                    "core reset");
+    end else if (domain == 1) begin
+      if (core_rst_n && tx_relaxed_after > 1.0e11) tx_relaxed_after = now;
+      else if (core_rst_n && now > tx_relaxed_after) tx_relaxed_after = now;
+    end else begin
+      if (last >= 0) disturbance_until[last] = now + RECOVERY_NS;
+      if (reset_rule[domain] >= 0) lane_rules[reset_rule[domain]].closes = now + RECOVERY_NS;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------
+  // Common steps
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic configure_lanes(real ppm_low, real ppm_high, int skew_max);
+    for (int lane = 0; lane < 4; lane++) begin
+      set_rx_ppm(lane, random_real(ppm_low, ppm_high));
+      rx_phase[lane] = random_real(0.05, 1.55);
+      lane_skew[lane] = random_below(skew_max + 1) * RX_NOMINAL;
+    end
+  endtask
+
+  task automatic bring_up();
+    core_phase = random_real(0.05, 0.8);
+    tx_phase = random_real(0.05, 1.5);
+    for (int lane = 0; lane < 4; lane++) begin
+      rx_running[lane] = 1;
+      lane_frame[lane] = 0;
+      lane_word_index[lane] = -1;
+      lane_resync[lane] = 0;
+    end
+    reset_models();
+    for (int a = 0; a < 256; a++) pattern_model[a] = 'x;
+    ready_high_since = 0;
+    clocks_go = 1;
+    tx_monitor_on = 1;
+
+    // At power-up all six pins stay low together for 16 cycles of the slowest clock
+    #(random_real(30.0, 40.0));
+    fork
+      begin
+        #(random_real(0.0, 10.0));
+        set_reset(1, 1);
+      end
+      begin
+        #(random_real(0.0, 10.0));
+        set_reset(2, 1);
+      end
+      begin
+        #(random_real(0.0, 10.0));
+        set_reset(3, 1);
+      end
+      begin
+        #(random_real(0.0, 10.0));
+        set_reset(4, 1);
+      end
+      begin
+        #(random_real(0.0, 10.0));
+        set_reset(5, 1);
+      end
+    join
+    #(random_real(0.0, 10.0));
+    set_reset(0, 1);
+    add_disturbance(0.0, $realtime + RECOVERY_NS);
+    cycles(8);
+    if (s_axis_tready !== 1'b1) begin
+      real limit = $realtime + 500.0;
+      while (s_axis_tready !== 1'b1 && $realtime < limit) @(posedge core_clk);
+      if (s_axis_tready !== 1'b1) fail("s_axis_tready not high 500 ns after reset");
+    end
+    while ($realtime < disturbance_until[0]) cycles(8);
+  endtask
+
+  task automatic wait_host_idle(real timeout = 50000.0);
+    real limit = $realtime + timeout;
+    while (host_queue.size() != 0 && $realtime < limit) @(posedge core_clk);
+    if (host_queue.size() != 0) fail($sformatf("host stream stalled with %0d beats queued", host_queue.size()));
+  endtask
+
+  task automatic wait_tx_drained(real timeout = 50000.0);
+    real limit = $realtime + timeout;
+    wait_host_idle(timeout);
+    while ((tx_expect.size() != 0 || tx_mode == TX_PACKET) && $realtime < limit) @(posedge tx_clk);
+    if (tx_expect.size() != 0)
+      fail($sformatf("%0d packets not sent, next number %0d template %0d", tx_expect.size(), tx_expect[0].number,
+                     tx_expect[0].template_id));
+  endtask
+
+  task automatic wait_rx_drained(real timeout = 30000.0);
+    real limit = $realtime + timeout;
+    while (device_frames.size() != 0 && $realtime < limit) @(posedge core_clk);
+    if (device_frames.size() != 0) fail($sformatf("device still holds %0d frames", device_frames.size()));
+    limit = $realtime + REPORT_LATENCY_NS + 400.0;
+    while (rx_expect.size() != 0 && $realtime < limit) begin
+      @(posedge core_clk);
+      while (!drops_expected && rx_expect.size() != 0 && frame_may_lose(0)
+             && rx_expect[0].last_end + REPORT_LATENCY_NS + 200.0 < $realtime)
+        void'(rx_expect.pop_front());
+    end
+    while (rx_expect.size() != 0) begin
+      if (!frame_may_lose(0))
+        fail($sformatf("no receive report for frame %0d (template %0d, number %0d, sent %0.1f to %0.1f ns)",
+                       rx_expect[0].serial, rx_expect[0].template_id, rx_expect[0].number,
+                       rx_expect[0].first_start, rx_expect[0].last_end));
+      void'(rx_expect.pop_front());
+    end
+  endtask
+
+  task automatic wait_status_drained(real timeout = 5000.0);
+    real limit = $realtime + timeout;
+    while ((ack_expect.size() != 0 || train_expect.size() != 0 || host_error_expect.size() != 0) && $realtime < limit)
+      @(posedge core_clk);
+    if (ack_expect.size() != 0) fail($sformatf("%0d acknowledgements missing, next tag %0d", ack_expect.size(),
+                                               ack_expect[0].tag));
+    if (train_expect.size() != 0) fail($sformatf("training event %0d missing", train_expect[0].event_code));
+    if (host_error_expect.size() != 0) fail($sformatf("host error cause %0d missing", host_error_expect[0].cause));
+    ack_expect.delete();
+    train_expect.delete();
+    host_error_expect.delete();
+  endtask
+
+  task automatic wait_quiet(real timeout = 50000.0);
+    wait_tx_drained(timeout);
+    wait_rx_drained(timeout);
+    cycles(64);
+    wait_status_drained();
+  endtask
+
+  // Counter registers against what the bench saw since the last core reset
+  task automatic check_counters(bit underflow_exact);
+    logic [31:0] value;
+    reg_read(REG_TX_PACKETS, value);
+    if (!tx_reset_in_epoch && value != tx_packets_seen)
+      fail($sformatf("TX_PACKETS %0d, %0d packets seen", value, tx_packets_seen));
+    if (dropped_seen == 0) begin
+      reg_read(REG_RX_GOOD, value);
+      if (value != rx_good_seen) fail($sformatf("RX_GOOD %0d, %0d good reports seen", value, rx_good_seen));
+      reg_read(REG_RX_BAD, value);
+      if (value != rx_bad_seen + invalid_feedback)
+        fail($sformatf("RX_BAD %0d, %0d bad reports and %0d invalid feedback frames seen", value, rx_bad_seen,
+                       invalid_feedback));
+      reg_read(REG_LANE_EVENTS, value);
+      if (value[15:0] != 16'(lane_events_seen) || (lane_events_seen != 0 && value[19:16] != last_event_lanes))
+        fail($sformatf("LANE_EVENTS %h, %0d events seen, latest lanes %b", value, lane_events_seen, last_event_lanes));
+    end
+    reg_read(REG_DROPPED, value);
+    if (value[15:0] != 16'(dropped_seen > 65535 ? 65535 : dropped_seen))
+      fail($sformatf("DROPPED %0d, records carry %0d", value[15:0], dropped_seen));
+    if (underflow_exact) begin
+      reg_read(REG_TX_UNDERFLOW, value);
+      if (value[7:0] != 8'(fillers_seen > 255 ? 255 : fillers_seen))
+        fail($sformatf("TX_UNDERFLOW %0d, %0d filler beats seen", value[7:0], fillers_seen));
+    end
+  endtask
+
+  // Keeps the host stream full of templates from a set
+  task automatic host_feeder();
+    while (host_feeding) begin
+      while (host_feeding && host_queue.size() < 96)
+        send_template(feed_set[random_below(feed_set.size())], random_below(feed_repeat_max + 1));
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Template sets; the reset runs leave out payloads with marker patterns, whose words a hunt in a
+  // cut frame may take for markers
+  localparam int MIXED_TEMPLATES       = 0;
+  localparam int PLAIN_TEMPLATES       = 1;
+  localparam int WORKLOAD_TEMPLATES    = 2;
+  localparam int LONG_TEMPLATES        = 3;
+  localparam int TWENTY_WORD_TEMPLATES = 4;
+
+  function automatic void use_feed_set(int set);
+    feed_set.delete();
+    for (int t = 0; t < template_count; t++)
+      case (set)
+        MIXED_TEMPLATES:       if (t < 24) feed_set.push_back(t);
+        PLAIN_TEMPLATES:       if (t < 24 || (t >= 28 && t < 34)) feed_set.push_back(t);
+        WORKLOAD_TEMPLATES:    if (t < 28 || t >= 37) feed_set.push_back(t);
+        LONG_TEMPLATES:        if (t >= 34 && t < 37) feed_set.push_back(t);
+        default:               if (t >= 28 && t < 31) feed_set.push_back(t);
+      endcase
+  endfunction
+
+  // Keeps the device sending frames of its own, back to back
+  task automatic device_feeder();
+    while (device_feeding) begin
+      while (device_feeding && device_frames.size() < device_feed_depth) begin
+        void'(device_push(0, device_feed_set[random_below(device_feed_set.size())], device_number, -1, $realtime));
+        device_number = (device_number + 1) % 32;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic start_host_feeder(int set, int repeat_max);
+    use_feed_set(set);
+    feed_repeat_max = repeat_max;
+    host_feeding = 1;
+    fork
+      host_feeder();
+    join_none
+  endtask
+
+  task automatic start_device_feeder(int set, int depth);
+    use_feed_set(set);
+    device_feed_set = feed_set;
+    device_feed_depth = depth;
+    device_feeding = 1;
+    fork
+      device_feeder();
+    join_none
+  endtask
+
+  task automatic wait_device_frame_started(int serial, int lane, real timeout = 5000.0);
+    real limit = $realtime + timeout;
+    while ($realtime < limit) begin
+      int index = device_index(serial);
+      if (index < 0) return;
+      if (index < device_frames.size() && device_frames[index].started[lane]) return;
+      @(posedge core_clk);
+    end
+    fail($sformatf("device frame %0d never started on lane %0d", serial, lane));
+  endtask
+
+  function automatic real device_frame_first_start(int serial);
+    int index = device_index(serial);
+    real first = 1.0e12;
+    if (index < 0 || index >= device_frames.size()) return $realtime;
+    for (int lane = 0; lane < 4; lane++)
+      if (device_frames[index].started[lane] && device_frames[index].start_time[lane] < first)
+        first = device_frames[index].start_time[lane];
+    return first;
+  endfunction
+
+  task automatic stop_rx_clock(int lane);
+    rx_running[lane] = 0;
+    if (rx_clk[lane]) @(negedge rx_clk[lane]);
+  endtask
+
+  // The device pauses every lane while a stopped one comes back, and that lane leaves out the frames begun
+  task automatic restart_rx_clock(int lane);
+    real limit = $realtime + 500.0;
+    bit  busy = 1;
+    for (int other = 0; other < 4; other++) lane_hold[other] = 1;
+    while (busy && $realtime < limit) begin
+      busy = 0;
+      for (int other = 0; other < 4; other++) if (other != lane && lane_word_index[other] >= 0) busy = 1;
+      @(posedge core_clk);
+    end
+    // The frame cut by the stop is given up, and the pins show an idle word for the first edge
+    if (lane_word_index[lane] >= 0) begin
+      device_frames[device_index(lane_frame[lane])].skipped[lane] = 1;
+      lane_word_index[lane] = -1;
+      lane_frame[lane]++;
+      device_retire();
+    end
+    set_lane_pins(lane, device_idle_word());
+    lane_resync[lane] = 1;
+    lane_resync_before[lane] = 1.0e12;
+    rx_running[lane] = 1;
+    #(24 * RX_NOMINAL);
+    lane_resync_before[lane] = $realtime;
+    for (int other = 0; other < 4; other++) lane_hold[other] = 0;
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: sustained workload and its figures
+
+  task automatic test_workload();
+    int  slowest = 0;
+    real tx_figure;
+    real rx_figure;
+    int  first;
+    int  last;
+    int  words = 0;
+    bit  any = 0;
+    watchdog_ns = 60000.0;
+    configure_lanes(-300.0, -100.0, 0);
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_hold[lane] = 1;
+      if (rx_period[lane] > rx_period[slowest]) slowest = lane;
+    end
+    device_noise = 1;
+    bring_up();
+    loopback = 1;
+    use_feed_set(WORKLOAD_TEMPLATES);
+    feed_repeat_max = 2;
+    host_feeding = 1;
+    fork
+      host_feeder();
+    join_none
+
+    // The return lanes start with a backlog, each at its own skew, so that they run full
+    wait (tx_packets_seen > 0);
+    #300.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      automatic real delay = random_below(7) * RX_NOMINAL;
+      fork
+        begin
+          #(delay);
+          lane_hold[l] = 0;
+        end
+      join_none
+    end
+    #1500.0;
+
+    rx_measure_lane = slowest;
+    rx_measure_from = $realtime + 200.0;
+    rx_measure_to = rx_measure_from + 15000.0;
+    measure_slots_wanted = 10000;
+    measure_request = 1;
+    wait (measuring);
+    wait (!measuring);
+    while ($realtime < rx_measure_to + 100.0) cycles(16);
+    host_feeding = 0;
+    wait_quiet();
+
+    tx_figure = 9.0 * measure_beats * core_period / (measure_slots_wanted * TX_PERIOD);
+    foreach (rx_frame_start[serial]) begin
+      if (!any) first = serial;
+      last = serial;
+      any = 1;
+    end
+    if (any && last > first) begin
+      for (int serial = first; serial < last; serial++)
+        if (rx_frame_good.exists(serial) && rx_frame_good[serial]) words += rx_frame_words[serial];
+      rx_figure = 9.0 * words * core_period / (rx_frame_start[last] - rx_frame_start[first]);
+    end else begin
+      rx_figure = 0.0;
+    end
+    $display("FIGURE tx_beats_per_9_cycles %0.3f", tx_figure);
+    $display("FIGURE rx_beats_per_9_cycles %0.3f", rx_figure);
+    note($sformatf("transmit: %0d packet beats in %0d beats; receive: %0d words over %0d frames on lane %0d",
+                   measure_beats, measure_slots_wanted, words, last - first, slowest));
+    if (tx_figure < 5.0) fail($sformatf("transmit rate %0.4f beats per 9 cycles", tx_figure));
+    if (rx_figure < 5.0) fail($sformatf("receive rate %0.4f beats per 9 cycles", rx_figure));
+    if (fillers_seen != 0) fail($sformatf("%0d underflow filler beats in the workload", fillers_seen));
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: training handshake
+
+  localparam int EXCHANGE_RANDOM  = 0;
+  localparam int EXCHANGE_HOLD    = 1;
+  localparam int EXCHANGE_INVALID = 2;
+  localparam int EXCHANGE_DONE    = 3;
+
+  task automatic train_exchange(int kind);
+    int  requests [4];
+    int  serial;
+    real limit;
+    bit  any_change = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      case (kind)
+        EXCHANGE_HOLD: requests[lane] = 0;
+        EXCHANGE_DONE: requests[lane] = 3;
+        default: begin
+          int draw = random_below(8);
+          requests[lane] = draw < 3 ? 1 : draw < 6 ? 2 : draw == 6 ? 0 : 3;
+        end
+      endcase
+    end
+    if (kind == EXCHANGE_RANDOM && requests[0] == 3 && requests[1] == 3 && requests[2] == 3 && requests[3] == 3)
+      requests[random_below(4)] = 1;
+    #(random_real(0.0, 40.0));
+    serial = send_feedback(requests, kind == EXCHANGE_INVALID ? random_below(4) : -1);
+    limit = $realtime + 2000.0;
+    while (device_base <= serial && $realtime < limit) @(posedge core_clk);
+    if (device_base <= serial) fail("feedback frame not sent");
+    limit = $realtime + RESPONSE_NS + 40.0;
+    while (eq_pending && $realtime < limit) @(posedge tx_clk);
+    if (kind == EXCHANGE_INVALID || kind == EXCHANGE_HOLD) #(RESPONSE_NS + 20.0);
+  endtask
+
+  task automatic wait_timeouts(int count, real timeout);
+    real limit = $realtime + timeout;
+    while (train_timeouts < count && $realtime < limit) @(posedge core_clk);
+    if (train_timeouts < count) fail($sformatf("no %0d trainer timeouts", count));
+  endtask
+
+  task automatic wait_train_state(int state, real timeout);
+    real limit = $realtime + timeout;
+    while (train_state != state && $realtime < limit) @(posedge core_clk);
+    if (train_state != state) fail($sformatf("trainer did not reach state %0d", state));
+  endtask
+
+  task automatic test_training();
+    logic [31:0] earlier;
+    int          eq_init;
+    int          eq_max;
+    int          base;
+    int          length;
+    int          taken_before;
+    int          model_taken_before;
+    logic [31:0] value;
+    watchdog_ns = 80000.0;
+    configure_lanes(-300.0, 300.0, 4);
+    device_noise = 1;
+    bring_up();
+
+    // Pattern memory and frame shape
+    send_pattern(0, 256);
+    base = random_below(256);
+    length = 8 + random_below(33);
+    eq_init = 2 + random_below(5);
+    eq_max = eq_init + 3 + random_below(6);
+    reg_write(REG_TRAIN_PATTERN, {16'h0, 8'(length - 1), 8'(base)});
+    reg_write(REG_EQ_LIMITS, {16'h0, 8'(eq_max), 8'(eq_init)});
+    reg_write(REG_TRAIN_TIMER, 32'h0003_3000);
+
+    // START is ignored while TRAIN_MODE is 0
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    reg_expect(REG_TRAIN_CMD, 32'h0, 32'h7, "START with TRAIN_MODE 0");
+
+    // Handshake over many clock phases
+    reg_write(REG_CTRL, 32'hF1);
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    reg_read(REG_TRAIN_CMD, value);
+    taken_before = int'(value[31:16]);
+    model_taken_before = feedback_taken;
+    for (int i = 0; i < 44; i++) train_exchange(i % 11 == 5 ? EXCHANGE_HOLD : i % 17 == 8 ? EXCHANGE_INVALID
+                                                : EXCHANGE_RANDOM);
+    reg_expect(REG_EQ_STATE, eq_packed(), 32'hFFFFFFFF, "settings after the handshake");
+    reg_read(REG_TRAIN_CMD, value);
+    if (16'(int'(value[31:16]) - taken_before) != 16'(feedback_taken - model_taken_before))
+      fail($sformatf("TRAIN_CMD counts %0d feedback frames taken, %0d were sent",
+                     16'(int'(value[31:16]) - taken_before), feedback_taken - model_taken_before));
+    train_exchange(EXCHANGE_DONE);
+    #200.0;
+    reg_expect(REG_TRAIN_CMD, {16'h0, 8'h0, 8'(TRAIN_DONE)}, 32'h0F07, "state after done");
+    if (response_count < 20) fail($sformatf("only %0d responses measured", response_count));
+    $display("FIGURE train_response_ns %0.3f", response_worst);
+    note($sformatf("%0d responses measured, worst %0.3f ns", response_count, response_worst));
+
+    // Timeouts up to MAX_TIMEOUTS, then failed
+    note("timeouts");
+    reg_write(REG_TRAIN_TIMER, {12'h0, 4'd3, 16'd300});
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    wait_train_state(TRAIN_FAILED, 3000.0);
+    reg_expect(REG_TRAIN_CMD, {16'h0, 4'h0, 4'd3, 8'(TRAIN_FAILED)}, 32'h0F07, "state after failing");
+    #100.0;
+
+    // A MAX_TIMEOUTS of zero counts as one
+    note("one timeout");
+    reg_write(REG_TRAIN_TIMER, {12'h0, 4'd0, 16'd200});
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    wait_train_state(TRAIN_FAILED, 2000.0);
+    #100.0;
+
+    // A valid frame clears the count and restarts the timer
+    note("count cleared");
+    reg_write(REG_TRAIN_TIMER, {12'h0, 4'd2, 16'd600});
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    wait_timeouts(1, 2000.0);
+    train_exchange(EXCHANGE_RANDOM);
+    if (train_timeouts != 0) fail("a valid feedback frame did not clear the timeout count");
+    wait_train_state(TRAIN_FAILED, 3000.0);
+    #100.0;
+
+    // STOP ends playing
+    note("STOP");
+    reg_write(REG_TRAIN_TIMER, 32'h0003_FFFF);
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    for (int i = 0; i < 3; i++) train_exchange(EXCHANGE_RANDOM);
+    reg_write(REG_TRAIN_CMD, 32'h2);
+    #200.0;
+    reg_expect(REG_TRAIN_CMD, 32'h0, 32'h0F07, "state after STOP");
+    #100.0;
+
+    // Clearing TRAIN_MODE also stops the trainer
+    note("TRAIN_MODE cleared");
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    train_exchange(EXCHANGE_RANDOM);
+    reg_write(REG_CTRL, 32'hF0);
+    #200.0;
+
+    // Feedback while not playing is ignored
+    note("feedback while stopped");
+    earlier = eq_packed();
+    train_exchange(EXCHANGE_RANDOM);
+    #100.0;
+    reg_expect(REG_EQ_STATE, earlier, 32'hFFFFFFFF, "settings after feedback while stopped");
+
+    // Packets flow again once training is over
+    loopback = 1;
+    for (int i = 0; i < 6; i++) send_template(random_below(24), random_below(2));
+    wait_quiet();
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: registers, malformed host packets, drain timeout and underflow
+
+  task automatic send_bad_packets();
+    int           packet;
+    logic [127:0] command;
+
+    // Unknown types, one of them followed by a beat shaped like a configuration write
+    packet = new_bad_packet(HOST_UNKNOWN, 8'h00);
+    command = random128();
+    command[127:120] = 8'h00;
+    push_beat(packet, command, 16'hFFFF, 1);
+    packet = new_bad_packet(HOST_UNKNOWN, 8'h7E);
+    command[127:120] = 8'h7E;
+    push_beat(packet, command, 16'hFFFF, 0);
+    push_beat(packet, config_command(200, REG_SCRATCH, 1, 32'hDEAD0001), 16'hFFFF, 0);
+    push_beat(packet, random128(), 16'hFFFF, 1);
+
+    // Templates ending early and late
+    packet = new_bad_packet(HOST_TLAST, TYPE_TEMPLATE);
+    push_beat(packet, template_command(4, 0), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 0), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 1), 16'hFFFF, 1);
+    packet = new_bad_packet(HOST_TLAST, TYPE_TEMPLATE);
+    push_beat(packet, template_command(1, 0), 16'hFFFF, 0);
+    push_beat(packet, body_beat(1, 0), last_keep(1), 0);
+    push_beat(packet, random128(), 16'hFFFF, 1);
+
+    // Wrong tkeep: a middle beat, too many bits, and the right count in the wrong place
+    packet = new_bad_packet(HOST_TKEEP, TYPE_TEMPLATE);
+    push_beat(packet, template_command(4, 0), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 0), 16'hFFFE, 0);
+    push_beat(packet, body_beat(4, 1), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 2), last_keep(4), 1);
+    packet = new_bad_packet(HOST_TKEEP, TYPE_TEMPLATE);
+    push_beat(packet, template_command(4, 0), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 0), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 1), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 2), (last_keep(4) << 1) | 16'h1, 1);
+    packet = new_bad_packet(HOST_TKEEP, TYPE_TEMPLATE);
+    push_beat(packet, template_command(4, 0), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 0), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 1), 16'hFFFF, 0);
+    push_beat(packet, body_beat(4, 2), last_keep(4) << 1, 1);
+
+    // A configuration without tlast, and a pattern packet without pattern beats
+    packet = new_bad_packet(HOST_TLAST, TYPE_CONFIG);
+    push_beat(packet, config_command(201, REG_SCRATCH, 1, 32'hDEAD0002), 16'hFFFF, 0);
+    push_beat(packet, config_command(202, REG_SCRATCH, 1, 32'hDEAD0003), 16'hFFFF, 1);
+    packet = new_bad_packet(HOST_TLAST, TYPE_PATTERN);
+    command = '0;
+    command[127:120] = TYPE_PATTERN;
+    push_beat(packet, command, 16'hFFFF, 1);
+
+    // A pattern packet whose 256th beat has no tlast
+    packet = new_bad_packet(HOST_TLAST, TYPE_PATTERN);
+    host_packets[packet].pattern_address = 17;
+    command[7:0] = 8'd17;
+    push_beat(packet, command, 16'hFFFF, 0);
+    for (int b = 0; b < 257; b++) push_beat(packet, random128(), 16'hFFFF, b == 256);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] earlier;
+    watchdog_ns = 40000.0;
+    configure_lanes(-300.0, 300.0, 8);
+    bring_up();
+    loopback = 1;
+
+    // Reset values of all sixteen registers
+    for (int r = 0; r < 16; r++) begin
+      reg_read(r, value);
+      if (r == REG_LANE_EVENTS) begin
+        if (value[15:0] != 16'(lane_events_seen)) fail($sformatf("LANE_EVENTS %h after reset", value));
+      end else if (value != reset_value(r)) begin
+        fail($sformatf("register %0d resets to %h, expected %h", r, value, reset_value(r)));
+      end
+    end
+
+    // Writes and reads of every register; read-only ones and reserved bits keep their values
+    for (int pass = 0; pass < 2; pass++)
+      for (int r = 0; r < 16; r++) begin
+        written = random32();
+        if (r == REG_TRAIN_CMD) written[1:0] = 2'b00;
+        if (r == REG_IDLE_LEVEL) written[5:4] = 2'b11;
+        if (r == REG_CTRL) written[0] = 1'b0;
+        reg_read(r, earlier);
+        reg_write(r, written);
+        reg_read(r, value);
+        if (write_mask(r) != 0 && value != ((earlier & ~write_mask(r)) | (written & write_mask(r))))
+          fail($sformatf("register %0d reads %h after writing %h over %h", r, value, written, earlier));
+        if (write_mask(r) == 0 && r != REG_LANE_EVENTS && value != earlier)
+          fail($sformatf("read-only register %0d changed from %h to %h", r, earlier, value));
+      end
+    reg_write(REG_CTRL, 32'hF0);
+    reg_write(REG_IDLE_LEVEL, 32'h10);
+    reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
+    reg_write(REG_TRAIN_TIMER, reset_value(REG_TRAIN_TIMER));
+
+    // Malformed host packets give host errors and change nothing else
+    reg_write(REG_SCRATCH, 32'h5A5A1234);
+    send_template(2, 0);
+    send_bad_packets();
+    send_template(3, 1);
+    reg_expect(REG_SCRATCH, 32'h5A5A1234, 32'hFFFFFFFF, "SCRATCH after malformed packets");
+    wait_quiet();
+    check_counters(1);
+
+    // With no idle level the FIFO runs dry, and every filler beat is counted
+    reg_write(REG_IDLE_LEVEL, 32'h0);
+    #100.0;
+    reg_write(REG_IDLE_LEVEL, 32'h10);
+    #200.0;
+    if (fillers_seen == 0) fail("IDLE_LEVEL 0 gave no underflow");
+    check_counters(1);
+
+    // A configuration held behind packets that cannot drain times out
+    reg_write(REG_DRAIN_TIMEOUT, 32'd200);
+    set_reset(1, 0);
+    send_template(40, 0);
+    send_template(2, 0);
+    begin
+      bit ok;
+      int tag = send_config(REG_SCRATCH, 1, 32'h0BAD0BAD, 1);
+      wait_ack(tag, value, ok);
+    end
+    #(random_real(5.0, 50.0));
+    set_reset(1, 1);
+    reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
+    reg_expect(REG_SCRATCH, 32'h0BAD0BAD, 32'hFFFFFFFF, "SCRATCH after drain timeout");
+    wait_quiet();
+    check_counters(0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: ordering of configuration with traffic, and the template rings
+
+  task automatic test_ordering();
+    watchdog_ns = 60000.0;
+    configure_lanes(-300.0, 300.0, 6);
+    device_noise = 1;
+    bring_up();
+    loopback = 1;
+
+    // Lane enables and mode change between back-to-back packets
+    send_template(35, 1);
+    void'(send_config(REG_CTRL, 1, 32'h30));
+    send_template(2, 0);
+    send_template(7, 1);
+    void'(send_config(REG_CTRL, 1, 32'hC0));
+    send_template(8, 0);
+    void'(send_config(REG_CTRL, 1, 32'hA0));
+    send_template(12, 0);
+    void'(send_config(REG_CTRL, 1, 32'hF1));
+    send_template(9, 0);
+    send_template(3, 0);
+    #600.0;
+    void'(send_config(REG_CTRL, 1, 32'hF0));
+    send_template(10, 0);
+    wait_quiet();
+
+    // Descriptors waiting behind a long packet, then more templates than the rings hold
+    send_template(34, 7);
+    for (int i = 0; i < 140; i++) send_template(31 + random_below(3), 0);
+    for (int i = 0; i < 40; i++) send_template(39 + random_below(17), random_below(2));
+    wait_quiet();
+
+    // Bodies written into the banks while the expander plays from them
+    host_gaps = 1;
+    start_host_feeder(MIXED_TEMPLATES, 3);
+    #5000.0;
+    host_feeding = 0;
+    host_gaps = 0;
+    wait_quiet();
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: header and CRC errors on the return lanes
+
+  task automatic test_rx_errors();
+    int order [$];
+    watchdog_ns = 40000.0;
+    configure_lanes(-300.0, 300.0, 12);
+    device_noise = 1;
+    bring_up();
+    for (int c = 0; c < error_case_count; c++) order.push_back(c);
+    order.shuffle();
+    foreach (order[i]) begin
+      int c = order[i];
+      void'(device_push(0, int'(error_cases[c][191:184]), random_below(32), c, $realtime));
+      if (random_below(3) == 0) void'(device_push(0, 24 + random_below(4), random_below(32), -1, $realtime));
+      if (random_below(3) == 0) void'(device_push(0, random_below(template_count), random_below(32), -1, $realtime));
+      if (random_below(5) == 0) wait_rx_drained();
+    end
+    wait_rx_drained();
+    cycles(64);
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: lane faults and the deskew depth
+
+  task automatic lane_fault_destroyed_marker(int lane);
+    int  serial;
+    real first;
+    for (int i = 0; i < 2; i++) void'(device_push(0, 34 + random_below(3), random_below(32), -1, $realtime));
+    serial = device_push(0, 35, random_below(32), -1, $realtime);
+    device_frames[device_index(serial)].destroy_marker = 4'b1 << lane;
+    for (int i = 0; i < 2; i++) void'(device_push(0, 34 + random_below(3), random_below(32), -1, $realtime));
+    wait_device_frame_started(serial, (lane + 1) % 4);
+    first = device_frame_first_start(serial);
+    add_disturbance(first - 1.0, first + DESKEW_DEPTH * RX_NOMINAL + WINDOW_SLACK_NS);
+    add_lane_rule(first, first + (DESKEW_DEPTH + 1) * RX_NOMINAL + WINDOW_SLACK_NS, CAUSE_LOST, 4'b1 << lane, 0, 0, 1,
+                  0, 4'h0, $sformatf("destroyed START marker on lane %0d", lane));
+    wait_rx_drained();
+    check_lane_rules(0);
+  endtask
+
+  // A lane that stops between frames misses the next markers; one that stops inside a frame stalls the
+  // release, and the others wait DESKEW_DEPTH + 1 words before the lost event
+  task automatic lane_fault_stopped(int lane, bit mid_frame);
+    real stopped;
+    int  last;
+    real bound = (DESKEW_DEPTH + 2) * RX_NOMINAL + WINDOW_SLACK_NS;
+    start_device_feeder(LONG_TEMPLATES, 3);
+    #400.0;
+    if (mid_frame) begin
+      while (lane_word_index[lane] < 20) @(posedge rx_clk[lane]);
+    end else begin
+      lane_hold[lane] = 1;
+      while (lane_word_index[lane] >= 0) @(posedge rx_clk[lane]);
+      repeat (4) @(posedge rx_clk[lane]);
+    end
+    stop_rx_clock(lane);
+    stopped = $realtime;
+    last = disturbance_until.size();
+    add_disturbance(stopped, 1.0e12);
+    add_lane_rule(stopped, mid_frame ? stopped + bound : 1.0e12, CAUSE_LOST, 4'b1 << lane, 0, 0, 1, 0, 4'h0,
+                  $sformatf("lane %0d stopped %s", lane, mid_frame ? "inside a frame" : "between frames"));
+    add_lane_rule(stopped, 1.0e12, CAUSE_LOST, 4'b1 << lane, 0, 0, 0, 1 << CAUSE_LOST, 4'b1 << lane,
+                  "frames missed by the stopped lane");
+    #600.0;
+    restart_rx_clock(lane);
+    disturbance_until[last] = $realtime + RECOVERY_NS;
+    lane_rules[lane_rules.size() - 1].closes = $realtime + RECOVERY_NS;
+    #1000.0;
+    device_feeding = 0;
+    wait_rx_drained();
+    check_lane_rules(0);
+  endtask
+
+  // Overflow is a backstop that no lane within its rate can reach, so one lane's clock runs at three
+  // times its rate, as a CDR fault would give, until its elastic buffer overflows
+  task automatic lane_fault_overflow(int lane);
+    real fast;
+    int  last;
+    real nominal = rx_period[lane];
+    wait_rx_drained();
+    fast = $realtime;
+    last = disturbance_until.size();
+    add_disturbance(fast, 1.0e12);
+    add_lane_rule(fast, 1.0e12, CAUSE_DOWN, 4'b1 << lane, 0, 1, 1, 1 << CAUSE_DOWN, 4'b1 << lane,
+                  $sformatf("overflow of lane %0d", lane));
+    rx_period[lane] = nominal / 3.0;
+    #100.0;
+    rx_period[lane] = nominal;
+    for (int other = 0; other < 4; other++) lane_hold[other] = 1;
+    #(48 * RX_NOMINAL);
+    for (int other = 0; other < 4; other++) lane_hold[other] = 0;
+    disturbance_until[last] = $realtime + RECOVERY_NS;
+    lane_rules[lane_rules.size() - 1].closes = $realtime + RECOVERY_NS;
+    for (int i = 0; i < 4; i++) void'(device_push(0, random_below(24), random_below(32), -1, $realtime + RECOVERY_NS));
+    wait_rx_drained();
+    check_lane_rules(0);
+  endtask
+
+  task automatic lane_fault_deskew_depth();
+    int  serial;
+    real first;
+    set_rx_ppm(0, -300.0);
+    set_rx_ppm(1, -300.0);
+    set_rx_ppm(2, -300.0);
+    set_rx_ppm(3, 300.0);
+    for (int lane = 0; lane < 4; lane++) lane_skew[lane] = 0;
+    #200.0;
+
+    // Exactly DESKEW_DEPTH words behind the first lane's marker passes
+    for (int i = 0; i < 6; i++) begin
+      serial = device_push(0, 34 + random_below(3), random_below(32), -1, $realtime);
+      device_frames[device_index(serial)].lag_lane = 3;
+      device_frames[device_index(serial)].lag_mode = 1;
+      device_frames[device_index(serial)].lag_words = DESKEW_DEPTH;
+      wait_device_frame_started(serial, 3);
+      if (device_index(serial) < device_frames.size())
+        note($sformatf("lane 3 marker %0.3f ns after the first lane's",
+                       device_frames[device_index(serial)].start_time[3] - device_frame_first_start(serial)));
+      wait_rx_drained();
+      #(random_real(10.0, 60.0));
+    end
+
+    // A word more, and a synchronizer cycle, gives the lost-lane event
+    for (int i = 0; i < 3; i++) begin
+      serial = device_push(0, 34 + random_below(3), random_below(32), -1, $realtime);
+      device_frames[device_index(serial)].lag_lane = 3;
+      device_frames[device_index(serial)].lag_mode = 2;
+      device_frames[device_index(serial)].lag_words = DESKEW_DEPTH + 1.0 + core_period / RX_NOMINAL;
+      wait_device_frame_started(serial, 0);
+      first = device_frame_first_start(serial);
+      add_disturbance(first - 1.0, first + 200.0);
+      add_lane_rule(first, first + (DESKEW_DEPTH + 1) * RX_NOMINAL + WINDOW_SLACK_NS, CAUSE_LOST, 4'b1000, 0, 0, 1,
+                    0, 4'h0, "lane 3 more than DESKEW_DEPTH words late");
+
+      // The late marker then opens a window of its own, which runs out on the other lanes
+      add_lane_rule(first, first + 200.0, CAUSE_LOST, 4'b0111, 0, 0, 0, 1 << CAUSE_LOST, 4'b0111,
+                    "window of the late marker");
+      wait_rx_drained();
+      #300.0;
+      check_lane_rules(0);
+    end
+    for (int i = 0; i < 3; i++) void'(device_push(0, random_below(24), random_below(32), -1, $realtime));
+    wait_rx_drained();
+  endtask
+
+  task automatic test_lane_faults();
+    watchdog_ns = 60000.0;
+    configure_lanes(-300.0, 300.0, 2);
+    bring_up();
+    for (int lane = 0; lane < 4; lane++) lane_fault_destroyed_marker(lane);
+    lane_fault_stopped(random_below(4), 0);
+    lane_fault_stopped(random_below(4), 1);
+    lane_fault_overflow(random_below(4));
+    lane_fault_deskew_depth();
+    cycles(64);
+    check_counters(1);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: status backpressure and dropped records
+
+  task automatic test_backpressure();
+    int          sent = 0;
+    int          reports_before;
+    int          tag;
+    bit          ok;
+    logic [31:0] value;
+    watchdog_ns = 40000.0;
+    configure_lanes(-300.0, 300.0, 3);
+    bring_up();
+    reg_write(REG_SCRATCH, 32'h600DF00D);
+    drops_expected = 1;
+    stale_check = 0;
+
+    // Reports queue up to their share of the FIFO, the rest are dropped and counted
+    reports_before = reports_seen;
+    set_ready(READY_LOW);
+    for (int i = 0; i < 180; i++) begin
+      void'(device_push(0, 31 + random_below(3), i % 32, -1, $realtime));
+      sent++;
+      if (i == 60) tag = send_config(REG_SCRATCH, 0, 32'h0);
+    end
+    while (device_frames.size() != 0) cycles(8);
+    #200.0;
+    set_ready(READY_HIGH);
+    for (int i = 0; i < 3; i++) begin
+      void'(device_push(0, 31, i, -1, $realtime));
+      sent++;
+    end
+    wait_ack(tag, value, ok);
+    if (ok && value != 32'h600DF00D) fail($sformatf("SCRATCH read %h under backpressure", value));
+    wait_rx_drained();
+    cycles(64);
+    if (dropped_seen == 0) fail("no report dropped while m_axis_tready was low");
+    if (reports_seen - reports_before + dropped_seen != sent)
+      fail($sformatf("%0d reports and %0d dropped for %0d frames", reports_seen - reports_before, dropped_seen, sent));
+
+    // Random backpressure
+    set_ready(READY_RANDOM, 30);
+    for (int i = 0; i < 100; i++) begin
+      void'(device_push(0, 28 + random_below(6), random_below(32), -1, $realtime));
+      sent++;
+    end
+    while (device_frames.size() != 0) cycles(8);
+    #200.0;
+    set_ready(READY_HIGH);
+    for (int i = 0; i < 3; i++) begin
+      void'(device_push(0, 31, i, -1, $realtime));
+      sent++;
+    end
+    wait_rx_drained();
+    cycles(64);
+    if (reports_seen - reports_before + dropped_seen != sent)
+      fail($sformatf("%0d reports and %0d dropped for %0d frames", reports_seen - reports_before, dropped_seen, sent));
+    reg_read(REG_DROPPED, value);
+    if (value[15:0] != 16'(dropped_seen)) fail($sformatf("DROPPED %0d, records carry %0d", value[15:0], dropped_seen));
+    reg_read(REG_RX_GOOD, value);
+    if (value != sent) fail($sformatf("RX_GOOD %0d after %0d good frames", value, sent));
+  endtask
+
+  // ---------------------------------------------------------------
+  // Tests: resets in mid-traffic
+
+  // Waits for a packet to start at the transmit pins and returns that time
+  task automatic wait_tx_start(output real when);
+    int earlier = tx_starts;
+    real limit = $realtime + 5000.0;
+    while (tx_starts == earlier && $realtime < limit) @(posedge tx_clk);
+    when = $realtime;
+  endtask
+
+  task automatic core_reset_checks();
+    reg_expect(REG_SCRATCH, 32'h0, 32'hFFFFFFFF, "SCRATCH after core reset");
+    reg_expect(REG_CTRL, 32'hF0, 32'hFFFFFFFF, "CTRL after core reset");
+    reg_write(REG_SCRATCH, random32() | 32'h1);
+  endtask
+
+  task automatic test_reset_core();
+    real reference;
+    watchdog_ns = 80000.0;
+    configure_lanes(-300.0, 300.0, 4);
+    device_noise = 1;
+    bring_up();
+    loopback = 1;
+    reg_write(REG_SCRATCH, 32'h1234);
+    start_host_feeder(PLAIN_TEMPLATES, 1);
+    for (int i = 0; i < 16; i++) begin
+      #(random_real(300.0, 700.0));
+      wait_tx_start(reference);
+      #(i * 0.53);
+      pulse_reset(0, i % 3 == 2 ? random_real(3.6, 30.0) : minimum_reset(0));
+      core_reset_checks();
+    end
+    host_feeding = 0;
+    wait_quiet();
+    check_counters(0);
+  endtask
+
+  task automatic test_reset_tx();
+    real reference;
+    watchdog_ns = 80000.0;
+    configure_lanes(-300.0, 300.0, 4);
+    device_noise = 1;
+    bring_up();
+    loopback = 1;
+    start_host_feeder(PLAIN_TEMPLATES, 1);
+    for (int i = 0; i < 20; i++) begin
+      #(random_real(200.0, 500.0));
+      wait_tx_start(reference);
+      #(i * 0.61);
+      pulse_reset(1, i % 4 == 3 ? random_real(6.4, 40.0) : minimum_reset(1));
+    end
+    host_feeding = 0;
+    wait_quiet();
+
+    // A transmit reset while training frames play
+    send_pattern(0, 256);
+    reg_write(REG_TRAIN_TIMER, 32'h0003FFFF);
+    reg_write(REG_CTRL, 32'hF1);
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    for (int i = 0; i < 4; i++) begin
+      #(random_real(100.0, 300.0));
+      pulse_reset(1, minimum_reset(1));
+      train_exchange(EXCHANGE_RANDOM);
+    end
+    reg_write(REG_TRAIN_CMD, 32'h2);
+    reg_write(REG_CTRL, 32'hF0);
+    wait_quiet();
+    check_counters(0);
+  endtask
+
+  // One lane's reset across the crossing of a marker; the next marker meets its first cycle out of reset
+  task automatic rx_reset_alone(int lane, real offset, real width);
+    int  serial;
+    real settle = $realtime + 5000.0;
+    device_feeding = 0;
+    while (device_frames.size() != 0 && $realtime < settle) @(posedge core_clk);
+    serial = device_push(0, 31 + random_below(3), device_number, -1, $realtime);
+    device_number = (device_number + 1) % 32;
+    wait_device_frame_started(serial, lane);
+    #(offset);
+    add_lane_rule($realtime, $realtime + width + RECOVERY_NS, CAUSE_DOWN, 4'b1 << lane, 0, 0, 1, ANY_CAUSE, 4'hF,
+                  $sformatf("reset of lane %0d", lane));
+    pulse_reset(2 + lane, width);
+    serial = device_push(0, random_below(24), device_number, -1, $realtime);
+    device_number = (device_number + 1) % 32;
+    device_frames[device_index(serial)].lag_lane = lane;
+    device_frames[device_index(serial)].lag_mode = 3;
+    device_frames[device_index(serial)].lag_words = reset_rise[2 + lane] + rx_period[lane] + 0.01;
+    start_device_feeder(PLAIN_TEMPLATES, 4);
+    #(RECOVERY_NS + 300.0);
+    check_lane_rules(0);
+  endtask
+
+  task automatic test_reset_rx();
+    int  lane;
+    real released;
+    watchdog_ns = 80000.0;
+    configure_lanes(-300.0, 300.0, 4);
+    device_noise = 1;
+    bring_up();
+    start_device_feeder(PLAIN_TEMPLATES, 4);
+    #500.0;
+
+    // Each lane alone, swept across the crossing of a marker
+    for (int i = 0; i < 16; i++)
+      rx_reset_alone(i % 4, i * 0.53, i % 4 == 1 ? random_real(6.4, 40.0) : minimum_reset(2 + i % 4));
+
+    // A lane whose clock stops during its reset: the release waits for the clock
+    lane = random_below(4);
+    add_lane_rule($realtime, $realtime + 2000.0, CAUSE_DOWN, 4'b1 << lane, 0, 0, 1, 0, 4'h0,
+                  $sformatf("reset of lane %0d with its clock stopped", lane));
+    set_reset(2 + lane, 0);
+    #(2.0 * RX_NOMINAL);
+    stop_rx_clock(lane);
+    #(minimum_reset(2 + lane));
+    set_reset(2 + lane, 1);
+    #800.0;
+    restart_rx_clock(lane);
+    disturbance_until[reset_disturbance[2 + lane]] = $realtime + RECOVERY_NS;
+    lane_rules[lane_rules.size() - 1].closes = $realtime + RECOVERY_NS;
+    #(RECOVERY_NS + 500.0);
+    check_lane_rules(0);
+    device_feeding = 0;
+    wait_rx_drained();
+
+    // Hunts after one lane's reset, that lane about ten words late, twenty-word packets back to back,
+    // at four phases across a packet
+    lane = random_below(4);
+    for (int other = 0; other < 4; other++) lane_skew[other] = other == lane ? (9 + random_below(3)) * RX_NOMINAL : 0.0;
+    start_device_feeder(TWENTY_WORD_TEMPLATES, 6);
+    #600.0;
+    for (int i = 0; i < 4; i++) begin
+      wait_device_frame_started(device_next - 1, lane);
+      #(i * 8.0 + random_real(0.0, 2.0));
+      add_lane_rule($realtime, $realtime + 1000.0, CAUSE_DOWN, 4'b1 << lane, 0, 0, 1,
+                    (1 << CAUSE_LOST) | (1 << CAUSE_MISMATCH), 4'hF, $sformatf("reset of skewed lane %0d", lane));
+      pulse_reset(2 + lane, minimum_reset(2 + lane));
+      released = $realtime;
+      disturbance_until[reset_disturbance[2 + lane]] = released + 1000.0;
+      lane_rules[reset_rule[2 + lane]].closes = released + 1000.0;
+      #1500.0;
+    end
+    device_feeding = 0;
+    wait_rx_drained();
+    check_lane_rules(0);
+    check_counters(1);
+  endtask
+
+  task automatic test_reset_all();
+    real reference;
+    real spread [6];
+    watchdog_ns = 80000.0;
+    configure_lanes(-300.0, 300.0, 4);
+    device_noise = 1;
+    bring_up();
+    loopback = 1;
+    start_host_feeder(PLAIN_TEMPLATES, 1);
+    for (int i = 0; i < 10; i++) begin
+      #(random_real(300.0, 800.0));
+      wait_tx_start(reference);
+      #(i * 0.71);
+      for (int domain = 0; domain < 6; domain++) begin
+        automatic int d = domain;
+        automatic real delay = random_real(0.0, 2.0);
+        fork
+          begin
+            #(delay);
+            pulse_reset(d, minimum_reset(d));
+          end
+        join_none
+      end
+      #(12.0);
+      core_reset_checks();
+    end
+    host_feeding = 0;
+    wait_quiet();
+    check_counters(0);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload":     test_workload();
+      "training":     test_training();
+      "registers":    test_registers();
+      "ordering":     test_ordering();
+      "rx_errors":    test_rx_errors();
+      "lane_faults":  test_lane_faults();
+      "backpressure": test_backpressure();
+      "reset_core":   test_reset_core();
+      "reset_tx":     test_reset_tx();
+      "reset_rx":     test_reset_rx();
+      "reset_all":    test_reset_all();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------
+  // Run
+
+  initial begin : run
+    if ($value$plusargs("test=%s", test_name)) ;
+    if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("period_ns=%f", core_period)) ;
+    if ($value$plusargs("shown_errors=%d", shown_failures)) ;
+    if ($value$plusargs("trace_from_ns=%f", trace_from)) ;
+    if ($value$plusargs("trace_to_ns=%f", trace_to)) ;
+    random_state = {32'h9E3779B9, seed} ^ 64'h5851F42D4C957F2D;
+    repeat (8) void'(random32());
+    note($sformatf("test %s seed %0d core period %0.5f ns", test_name, seed, core_period));
+    load_cases();
+    for (int lane = 0; lane < 4; lane++) begin
+      set_rx_ppm(lane, 0.0);
+      rx_phase[lane] = 0.5;
+      lane_skew[lane] = 0;
+      lane_hold[lane] = 0;
+      rx_next_edge[lane] = 0;
+      rx_last_edge[lane] = -1.0;
+      lane_synced[lane] = 0;
+    end
+    for (int d = 0; d < 6; d++) begin
+      reset_disturbance[d] = -1;
+      reset_rule[d] = -1;
+      reset_fall[d] = 0;
+      reset_rise[d] = 0;
+      edges_after_rise[d] = 0;
+      released_once[d] = 0;
+    end
+    run_test();
+    check_lane_rules(1);
+    finish_bench();
+  end
+
+  initial begin : watchdog
+    #1;
+    while ($realtime < watchdog_ns) #(1000.0);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_bench();
+  end
+
+endmodule
