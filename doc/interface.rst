@@ -380,7 +380,8 @@ and its scrambler is loaded with the seed. No marker pattern therefore appears o
 the frames. A transmitted idle word never counts as a packet beat.
 
 After every restart of the transmit FIFO, and after a core reset, the first idle beat is ALIGN
-on all four lanes, so that a receiver can follow the scramblers again. In training mode idle
+on all four lanes, so that a receiver can follow the scramblers again, unless a frame's marker
+comes first and reseeds them. In training mode idle
 beats are held to the same fill cap as training beats (below).
 
 If no beat is ready when the transmit side reads, every lane sends the filler word 0x0F0F0F0F

@@ -4,7 +4,7 @@ Verification
 Totana-PSX is verified by one self-checking testbench, ``totana_psx_tb`` in ``tb/totana_psx_tb.sv``, and a
 reference model in Python. Both were written from the interface specification (``doc/interface.rst``) and see
 the design only at its ports. The testbench instantiates ``totana_psx`` as ``dut`` with its default
-``DESKEW_DEPTH`` of 16, uses a timescale of 1ns/1ps, and needs neither DPI nor file writes. Every run ends with
+``DESKEW_DEPTH`` of 25, uses a timescale of 1ns/1ps, and needs neither DPI nor file writes. Every run ends with
 ``BENCH PASS`` or ``BENCH FAIL``. Each failed check prints an ``ERROR`` line, and a failing run ends with
 ``$error``.
 
@@ -90,9 +90,12 @@ Checks in every run
   run injects; training events against the trainer's model; host errors against the malformed packets sent.
 * ``m_axis_tvalid`` stays high with unchanged data until the record is taken, and ``m_axis_tlast`` is high on
   every record.
-* ``s_axis_tready`` and ``m_axis_tvalid`` are low in every ``core_clk`` cycle in which ``core_rst_n`` is low and in
-  the three cycles after it rises. The logic behind the ports leaves reset two cycles after the pin and the
-  handshake flop one cycle later, so no handshake may complete before the fourth edge.
+* ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third ``core_clk`` edge after ``core_rst_n`` falls
+  until the sixth edge after it rises. A beat that moves at the first two edges after the fall is cleared with
+  the rest, so the host driver gives up that packet. The driver presents a beat taken later in the reset again,
+  so that a fault there shows once and does not also misalign the packets after it.
+* After a restart of the transmit FIFO (a reset of either side, and power-up), an idle beat that comes before
+  any marker is ALIGN on every enabled lane.
 * The dropped count in a report, lane event or host error is zero, except in runs that hold ``m_axis_tready``
   low. There the count must equal the number of frames whose reports are missing.
 * The bounded responses in the table below.
@@ -122,10 +125,16 @@ progress.
      - The feedback word at the pins of the latest return lane
    * - Trainer timeout event
      - FEEDBACK_TIMEOUT - 2 to FEEDBACK_TIMEOUT + 48 core cycles
-     - The START, the last valid feedback frame or the last timeout
+     - The START, the last applied feedback frame or the last timeout
+   * - Training frames after the trainer stops
+     - Two whole frames after STOP, done or failed; one after ``TRAIN_MODE`` is cleared
+     - The stop
    * - Lost-lane event after a missing marker
-     - 17 words + 40 ns
+     - DESKEW_DEPTH + 1 words + 40 ns
      - The first lane's marker at its pins
+   * - Lost-lane event after a lane stops inside a frame
+     - DESKEW_DEPTH + 2 words + 40 ns
+     - The stop of the lane's clock
    * - Acknowledgement with the timeout bit
      - DRAIN_TIMEOUT - 2 to DRAIN_TIMEOUT + 96 core cycles
      - The packet's first cycle on ``s_axis``
@@ -159,16 +168,18 @@ Runs
        activity for power.
      - R7, case (a)
    * - ``+test=training``
-     - START ignored while ``TRAIN_MODE`` is 0. The handshake over 44 feedback frames with increase, decrease,
-       hold and done requests, settings held at 0 and EQ_MAX, and invalid frames counted in ``RX_BAD``. No filler
-       while playing. Prints ``train_response_ns`` (at most 36). Timeouts up to MAX_TIMEOUTS and then failed, a
-       MAX_TIMEOUTS of zero, the count cleared by a valid frame, STOP, clearing ``TRAIN_MODE``, and feedback
-       while stopped.
+     - START ignored while ``TRAIN_MODE`` is 0. The handshake over 48 feedback frames with increase, decrease,
+       hold and done requests, settings held at 0 and EQ_MAX, invalid frames counted in ``RX_BAD``, and frames
+       whose eq_seen is not the current setting left unapplied. No filler and no idle beat while playing.
+       Prints ``train_response_ns`` (at most 36). Timeouts up to MAX_TIMEOUTS, the last one reported as failed,
+       a MAX_TIMEOUTS of zero, the count cleared by an applied frame, STOP and done at a frame boundary,
+       clearing ``TRAIN_MODE``, and feedback while stopped.
      - R2
    * - ``+test=registers``
      - Reset values of all sixteen registers, writes and reads of each, read-only registers and reserved bits.
        Malformed host packets (unknown type, tlast early and late, wrong tkeep, a configuration without tlast,
-       a pattern packet without beats) give host errors and change nothing else. ``TX_UNDERFLOW`` counts every
+       a pattern packet without beats and one whose 256th beat has no tlast) give host errors and change
+       nothing else. ``TX_UNDERFLOW`` counts every
        filler beat with an IDLE_LEVEL of 0. A configuration behind packets that cannot drain is acknowledged
        with the timeout bit after DRAIN_TIMEOUT.
      -
@@ -183,9 +194,11 @@ Runs
        clean frames and marker patterns in payloads, at skews of up to 12 words.
      - case (a)
    * - ``+test=lane_faults``
-     - A destroyed START marker on each lane, a stopped lane, and an overflow. Each gives its lane event within
-       the bound, and the frames after it are reported. A skew of exactly DESKEW_DEPTH words at -300 and
-       +300 ppm passes, and one word more gives the lost-lane event.
+     - A destroyed START marker on each lane, a lane that stops between frames and one that stops inside a
+       frame, each giving lost events within the bound. An overflow, which no lane within its rate can reach,
+       is forced by running one lane's clock at three times its rate, as a CDR fault would, and must give a
+       lane-down event with the overflow mask. The frames after each fault are reported. A skew of exactly
+       DESKEW_DEPTH words at -300 and +300 ppm passes, and one word more gives the lost-lane event.
      - R3, R8
    * - ``+test=backpressure``
      - ``m_axis_tready`` held low while 180 short frames return. The dropped count in the next report equals
@@ -220,20 +233,14 @@ Readings of the specification
 
 Where the specification leaves a choice, the testbench takes the following readings.
 
-* At the MAX_TIMEOUTS-th timeout the trainer reports the timeout and then failed, both with the count at
-  MAX_TIMEOUTS.
-* After a core reset the deskew may report lanes down while the elastic buffers finish their handshakes, and
-  lost or mismatch events during the first hunt. Such events are accepted for 300 ns after the reset ends.
-* During a transmit reset the lane pins are not checked. From its end until the first word of content the
-  lanes may carry the filler word or zero, and that filler is not counted in ``TX_UNDERFLOW``. Packets held in
-  the transmit FIFO at the reset may be lost, and the first packet after it may skip their numbers.
-* A STOP, a cleared ``TRAIN_MODE``, a done request and a failed trainer may cut the training frame in progress.
-  Frames that had reached the transmit FIFO still leave, so a frame may start up to 46 ns (the response bound
-  and one beat) after the stop.
-* Training frame numbers count on from frame to frame and start again at every START and after a transmit
-  reset, because frames lost in the FIFO were counted.
-* Feedback frames that arrive while the trainer is not playing are ignored and not counted. Invalid feedback
-  frames are counted in ``RX_BAD``.
+* After a core reset the lanes give no lane-down event, but the first hunt may report lost or mismatch events.
+  These are accepted for 300 ns after the reset ends.
+* During a transmit reset the lane pins are not checked. Packets held in the transmit FIFO at the reset may be
+  lost, and the first packet after it may skip their numbers. Training frame numbers may jump there too.
+* The ALIGN beat after a restart is required only where an idle beat comes before the first marker, because a
+  marker loads the scramblers as well.
+* Invalid feedback frames are counted in ``RX_BAD`` only while ``TRAIN_MODE`` is 1, since only then do feedback
+  frames reach the trainer.
 * ``TRAIN_CMD`` bits 31 to 16 are checked only as a difference between two reads in one training session.
 * A template's packets take the ``TX_LANE_EN`` in force when the template was accepted, and a lane that is
   off drives zero for the whole packet. Only packets sent on all four lanes are looped back.

@@ -1897,13 +1897,14 @@ module totana_psx_tb;
   // ---------------------------------------------------------------
   // Trainer side of the device
 
-  function automatic int send_feedback(int requests [4], int invalid_lane);
+  function automatic int send_feedback(int requests [4], int invalid_lane, int stale_lane);
     int serial = device_push(1, 0, feedback_number, -1, $realtime);
     int index = device_index(serial);
     feedback_number = (feedback_number + 1) % 32;
     for (int lane = 0; lane < 4; lane++) begin
       device_frames[index].feedback_words[lane] = feedback_word(eq_current[lane], requests[lane]);
       if (lane == invalid_lane) device_frames[index].feedback_words[lane][31:24] = 8'hFA;
+      if (lane == stale_lane) device_frames[index].feedback_words[lane][15:8] = eq_current[lane] ^ 8'h01;
     end
     return serial;
   endfunction
@@ -2374,6 +2375,7 @@ module totana_psx_tb;
   localparam int EXCHANGE_HOLD    = 1;
   localparam int EXCHANGE_INVALID = 2;
   localparam int EXCHANGE_DONE    = 3;
+  localparam int EXCHANGE_STALE   = 4;
 
   task automatic train_exchange(int kind);
     int  requests [4];
@@ -2384,22 +2386,25 @@ module totana_psx_tb;
       case (kind)
         EXCHANGE_HOLD: requests[lane] = 0;
         EXCHANGE_DONE: requests[lane] = 3;
+        EXCHANGE_STALE: requests[lane] = eq_current[lane] < reg_model[REG_EQ_LIMITS][15:8] ? 1 : 2;
         default: begin
           int draw = random_below(8);
           requests[lane] = draw < 3 ? 1 : draw < 6 ? 2 : draw == 6 ? 0 : 3;
         end
       endcase
     end
-    if (kind == EXCHANGE_RANDOM && requests[0] == 3 && requests[1] == 3 && requests[2] == 3 && requests[3] == 3)
+    if ((kind == EXCHANGE_RANDOM || kind == EXCHANGE_STALE) && requests[0] == 3 && requests[1] == 3 && requests[2] == 3
+        && requests[3] == 3)
       requests[random_below(4)] = 1;
     #(random_real(0.0, 40.0));
-    serial = send_feedback(requests, kind == EXCHANGE_INVALID ? random_below(4) : -1);
+    serial = send_feedback(requests, kind == EXCHANGE_INVALID ? random_below(4) : -1,
+                           kind == EXCHANGE_STALE ? random_below(4) : -1);
     limit = $realtime + 2000.0;
     while (device_base <= serial && $realtime < limit) @(posedge core_clk);
     if (device_base <= serial) fail("feedback frame not sent");
     limit = $realtime + RESPONSE_NS + 40.0;
     while (eq_pending && $realtime < limit) @(posedge tx_clk);
-    if (kind == EXCHANGE_INVALID || kind == EXCHANGE_HOLD) #(RESPONSE_NS + 20.0);
+    if (kind == EXCHANGE_INVALID || kind == EXCHANGE_HOLD || kind == EXCHANGE_STALE) #(RESPONSE_NS + 20.0);
   endtask
 
   task automatic wait_timeouts(int count, real timeout);
@@ -2448,8 +2453,8 @@ module totana_psx_tb;
     reg_read(REG_TRAIN_CMD, value);
     taken_before = int'(value[31:16]);
     model_taken_before = feedback_taken;
-    for (int i = 0; i < 44; i++) train_exchange(i % 11 == 5 ? EXCHANGE_HOLD : i % 17 == 8 ? EXCHANGE_INVALID
-                                                : EXCHANGE_RANDOM);
+    for (int i = 0; i < 48; i++) train_exchange(i % 11 == 5 ? EXCHANGE_HOLD : i % 17 == 8 ? EXCHANGE_INVALID
+                                                : i % 13 == 3 ? EXCHANGE_STALE : EXCHANGE_RANDOM);
     reg_expect(REG_EQ_STATE, eq_packed(), 32'hFFFFFFFF, "settings after the handshake");
     reg_read(REG_TRAIN_CMD, value);
     if (16'(int'(value[31:16]) - taken_before) != 16'(feedback_taken - model_taken_before))
