@@ -284,6 +284,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+buffer_ports -inputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -27,6 +27,7 @@ report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
+buffer_ports -inputs
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $reports/congestion_repaired.rpt -verbose

@@ -16,6 +16,10 @@ buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -skip_pin_swap
 
+# Repair can fold an input's buffer into its loads (rx_rst_n0 lost its buffer so), so the inputs
+# are buffered again where one is missing.
+buffer_ports -inputs
+
 # Legal placement
 # The density caps on the pin channels are meant for global placement. The legalizer reads
 # them as hard and would push the wrapper registers out of the channels, so they become soft
