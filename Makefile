@@ -35,11 +35,14 @@ ci-flow: $(FLOW_DIR)/checks/shift.txt $(FLOW_DIR)/checks/pin_order.txt check-flo
 route: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/routed.png
 
 # Sign-off: the whole layout from this checkout, the sign-off command, then the project's own
-# checks of what the command does not measure. Every part runs, and any failure fails the target.
+# checks of what the command does not measure, and the scan and reset simulations of the final
+# netlist. Every part runs, and any failure fails the target.
 signoff: route
 	@status=0; \
 	signoff run signoff/totana_psx.toml || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ROUTE_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory xcheck NETLIST=$(ROUTE_DIR)/final.v || status=1; \
 	exit $$status
 
 project-checks: $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final.def

@@ -264,3 +264,45 @@ the lane words, host beats and status records of a window. The four-state simula
 plusargs, and it can also start the design from a random state. Its command line is given in
 ``tools/README.rst``. A test that fails against the RTL and is kept open stands in ``tb/pending`` with its
 reason.
+
+Mutants and open weaknesses
+---------------------------
+
+The sign-off command's mutant check passes (run 007 of ``runs/``), and its coverage check reaches
+90% of lines and branches over the eleven runs. Seven mutants survived that draw. Each needs a
+better test, and none has one yet:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - What a test would need
+   * - ``rx_check.sv``: bit 18 of ``wait_start`` inverted
+     - A stall inside a frame long enough for the high bits of the wait count to matter
+   * - ``ingress.sv``: the echo comparison stuck, in the logic of ``timeout_q``
+     - A configuration whose echo never returns (``tx_clk`` stopped), acknowledged with the
+       timeout bit after ``DRAIN_TIMEOUT``
+   * - ``fifo_rd_ctrl.sv``: the step-back condition inverted
+     - The power-up state that the step-back leaves, which only a random start reaches
+   * - ``rx_lane.sv``: a write of lane 1's buffer stuck
+     - A return-lane word pattern that shows the one stuck store
+   * - ``ingress.sv``: the spare configuration buffer's select stuck
+     - A configuration beat taken into the spare entry behind a template command that waits for
+       a full descriptor ring
+   * - ``fifo_wr_ctrl.sv``: ``resumed_q`` inverted in lane 3's writer
+     - A second restart of lane 3's buffer while the writer waits to resume
+   * - ``deskew.sv``: lane 0's flush stuck in lane 3's send path
+     - A flush on lane 0 while lane 3 is sending its first word of a frame
+
+Other weaknesses, found while the tests were written and not yet covered:
+
+* The fill cap in training mode is checked only through the 36 ns response and the rule of no filler
+  or idle while playing.
+* START while playing, a change of BASE or LENGTH while playing, a ``TRAIN_CMD`` write with both bits
+  set, and playback after a malformed 257-beat pattern packet are not tested.
+* The filter that takes the writer's pointer only from a view that held two cycles (the two-clock FIFO
+  handshake) is needed by the exhaustive model of the protocol, but no simulation reaches its failure:
+  the unit bench with that filter removed still passes.
+* The receive figure is measured with the recovered clocks 100 to 300 ppm fast, because a lane slower than
+  ``tx_clk`` cannot carry the full transmit rate back.
