@@ -262,8 +262,7 @@ Verilator stops at that ``$error``, so a failing run ends with its message inste
 ``+shown_errors=N`` prints more than the first 60 failures, and ``+trace_from_ns=T1 +trace_to_ns=T2`` prints
 the lane words, host beats and status records of a window. The four-state simulator runs the same files and
 plusargs, and it can also start the design from a random state. Its command line is given in
-``tools/README.rst``. A test that fails against the RTL and is kept open stands in ``tb/pending`` with its
-reason.
+``tools/README.rst``. A test that fails against the RTL and is kept open stands in ``signoff/pending`` with its reason.
 
 Mutants and open weaknesses
 ---------------------------
