@@ -90,6 +90,8 @@ Checks in every run
   run injects; training events against the trainer's model; host errors against the malformed packets sent.
 * ``m_axis_tvalid`` stays high with unchanged data until the record is taken, and ``m_axis_tlast`` is high on
   every record.
+* ``s_axis_tready`` is low at the first ``core_clk`` edge after a configuration packet is taken, because
+  the packet is still held then.
 * ``s_axis_tready`` and ``m_axis_tvalid`` are low from the third ``core_clk`` edge after ``core_rst_n`` falls
   until the sixth edge after it rises. A beat that moves at the first two edges after the fall is cleared with
   the rest, so the host driver gives up that packet. The driver presents a beat taken later in the reset again,
@@ -181,11 +183,13 @@ Runs
        a pattern packet without beats and one whose 256th beat has no tlast) give host errors and change
        nothing else. ``TX_UNDERFLOW`` counts every
        filler beat with an IDLE_LEVEL of 0. A configuration behind packets that cannot drain is acknowledged
-       with the timeout bit after DRAIN_TIMEOUT.
+       with the timeout bit after DRAIN_TIMEOUT, and so is one with nothing ahead of it while ``tx_clk`` is
+       stopped, since the transmit side never confirms it.
      -
    * - ``+test=ordering``
      - ``TX_LANE_EN`` and ``TRAIN_MODE`` changed between back-to-back packets. Descriptors waiting behind a long
-       packet while more templates fill both rings. Templates written into the banks being played, with gaps
+       packet while more templates fill both rings, with configuration packets among the templates that wait
+       for the full descriptor ring. Templates written into the banks being played, with gaps
        on ``s_axis``.
      - R6, R9, case (c)
    * - ``+test=rx_errors``
@@ -268,8 +272,12 @@ Mutants and open weaknesses
 ---------------------------
 
 The sign-off command's mutant check passes (run 007 of ``runs/``), and its coverage check reaches
-90% of lines and branches over the eleven runs. Seven mutants survived that draw. Each needs a
-better test, and none has one yet:
+90% of lines and branches over the eleven runs. Seven mutants survived that draw. Two of them are
+now caught, the echo comparison stuck in the logic of ``timeout_q`` in ``ingress.sv`` by the
+configuration that ``+test=registers`` sends while ``tx_clk`` is stopped, and the spare configuration
+buffer's select stuck in ``ingress.sv`` by the check of ``s_axis_tready`` after a configuration packet,
+which every run makes (``+test=rx_errors`` is the first to fail). The other five still need a better
+test:
 
 .. list-table::
    :header-rows: 1
@@ -277,22 +285,19 @@ better test, and none has one yet:
 
    * - Survivor
      - What a test would need
-   * - ``rx_check.sv``: bit 18 of ``wait_start`` inverted
-     - A stall inside a frame long enough for the high bits of the wait count to matter
-   * - ``ingress.sv``: the echo comparison stuck, in the logic of ``timeout_q``
-     - A configuration whose echo never returns (``tx_clk`` stopped), acknowledged with the
-       timeout bit after ``DRAIN_TIMEOUT``
+   * - ``rx_check.sv``: bit 18 of ``wait_start`` (bit 0 of lane 3's count) inverted
+     - Another lane that stalls inside a frame for exactly DESKEW_DEPTH words and must give no lost
+       event, because the mutant makes lane 3's window one word shorter or longer
    * - ``fifo_rd_ctrl.sv``: the step-back condition inverted
      - The power-up state that the step-back leaves, which only a random start reaches
    * - ``rx_lane.sv``: a write of lane 1's buffer stuck
-     - A return-lane word pattern that shows the one stuck store
-   * - ``ingress.sv``: the spare configuration buffer's select stuck
-     - A configuration beat taken into the spare entry behind a template command that waits for
-       a full descriptor ring
+     - The mutant also writes while the buffer is full, which happens only at an overflow just
+       before the buffer restarts, so a test would have to see the overwritten word
    * - ``fifo_wr_ctrl.sv``: ``resumed_q`` inverted in lane 3's writer
      - A second restart of lane 3's buffer while the writer waits to resume
    * - ``deskew.sv``: lane 0's flush stuck in lane 3's send path
-     - A flush on lane 0 while lane 3 is sending its first word of a frame
+     - Probably none at the ports. During a flush the mutant only loads lane 3's output word while
+       its valid flag is held low, and the next send loads the word again before the flag rises.
 
 Other weaknesses, found while the tests were written and not yet covered:
 

@@ -240,6 +240,7 @@ module totana_psx_tb;
   real rx_ppm     [4];
   real rx_period  [4];
   bit  rx_running [4];
+  bit  tx_running = 1;
   real core_next_edge = 0;
   real tx_next_edge = 0;
   real rx_next_edge [4];
@@ -331,6 +332,7 @@ module totana_psx_tb;
   int           host_next_packet = 0;
   bit           host_head_loaded = 0;
   int           host_gap_left = 0;
+  bit           config_taken = 0;
   bit           host_gaps = 0;
   logic [127:0] pattern_model [256];
   bit           host_feeding = 0;
@@ -543,13 +545,18 @@ module totana_psx_tb;
     forever begin
       tx_next_edge = next;
       #(next - $realtime);
-      tx_clk = ~tx_clk;
-      tx_last_edge = $realtime;
-      next += TX_PERIOD / 2.0;
+      if (!tx_running && !tx_clk) begin
+        wait (tx_running);
+        next = $realtime + TX_PERIOD / 2.0;
+      end else begin
+        tx_clk = ~tx_clk;
+        tx_last_edge = $realtime;
+        next += TX_PERIOD / 2.0;
+      end
     end
   end
 
-  // A stopped recovered clock rests low and restarts with a full low half period
+  // A stopped clock rests low and restarts with a full low half period
   for (genvar lane = 0; lane < 4; lane++) begin : rx_clock
     initial begin
       real next;
@@ -940,6 +947,7 @@ module totana_psx_tb;
       pattern_model[(host_packets[id].pattern_address + host_packets[id].beats_taken - 1) % 256] = beat.data;
     host_packets[id].beats_taken++;
     host_head_loaded = 0;
+    if (beat.last && host_packets[id].kind == HOST_CONFIG_PACKET) config_taken = 1;
     if (beat.last) host_packet_accepted(id);
   endfunction
 
@@ -967,7 +975,12 @@ module totana_psx_tb;
     return released_once[0] && $realtime < reset_rise[0] + 6.0 * core_period + 0.001;
   endfunction
 
+  // A configuration packet is held at least until the edge after it was taken, and the port stays closed
+  // while it is held
   always @(posedge core_clk) begin : host_driver
+    if (config_taken && core_rst_n && !port_in_reset() && s_axis_tready !== 1'b0)
+      fail("s_axis_tready high at the edge after a configuration packet was taken");
+    config_taken = 0;
     if (s_axis_tvalid === 1'b1 && s_axis_tready === 1'b1 && !port_in_reset()) begin
       if (core_rst_n) host_beat_taken();
       else host_beat_lost();
@@ -2656,6 +2669,21 @@ module totana_psx_tb;
     reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
     reg_expect(REG_SCRATCH, 32'h0BAD0BAD, 32'hFFFFFFFF, "SCRATCH after drain timeout");
     wait_quiet();
+
+    // Nothing is queued, but with tx_clk stopped the transmit side never confirms the access
+    reg_write(REG_DRAIN_TIMEOUT, 32'd150 + 32'(random_below(100)));
+    tx_running = 0;
+    if (tx_clk) @(negedge tx_clk);
+    begin
+      bit ok;
+      int tag = send_config(REG_SCRATCH, 1, 32'h0EC40BAD, 1);
+      wait_ack(tag, value, ok);
+    end
+    #(random_real(5.0, 50.0));
+    tx_running = 1;
+    reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
+    reg_expect(REG_SCRATCH, 32'h0EC40BAD, 32'hFFFFFFFF, "SCRATCH after a transmit side that did not answer");
+    wait_quiet();
     check_counters(0);
   endtask
 
@@ -2688,7 +2716,10 @@ module totana_psx_tb;
 
     // Descriptors waiting behind a long packet, then more templates than the rings hold
     send_template(34, 7);
-    for (int i = 0; i < 140; i++) send_template(31 + random_below(3), 0);
+    for (int i = 0; i < 140; i++) begin
+      send_template(31 + random_below(3), 0);
+      if (i == 129 || i == 135) void'(send_config(REG_SCRATCH, 1, random32()));
+    end
     for (int i = 0; i < 40; i++) send_template(39 + random_below(17), random_below(2));
     wait_quiet();
 
