@@ -73,3 +73,21 @@ router's violations, and area is the core with its final utilization.
      - 0 edges
      - 0
      - 24,258 um2, 59.0%
+   * - `007 <007-signoff-depth25.rst>`_
+     - 2026-12-25
+     - full sign-off, electrical fails on one port buffer
+     - +50.3
+     - 0
+     - +11.6
+     - 0 edges
+     - 0
+     - 24,237 um2, 59.1%
+   * - `008 <008-signoff-pass.rst>`_
+     - 2026-12-25
+     - full sign-off, SIGNOFF PASS; netlist reset check open
+     - +51.6
+     - 0
+     - +11.6
+     - 0 edges
+     - 0
+     - 24,237 um2, 59.1%
