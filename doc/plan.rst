@@ -301,7 +301,8 @@ training word within 36 ns.
    * - Total
      - 31.9
 
-The testbench measures the response with the clocks at random phases and reports the worst case.
+The testbench measures the response with the clocks at random phases and reports the worst case:
+25.9 ns in run 008.
 
 Floorplan
 ---------
@@ -309,7 +310,9 @@ Floorplan
 The block is a strip with an aspect ratio of 4:1, long side east to west, between the PHY to the
 south and the tester fabric to the north. The macros take 5,403 um\ :sup:`2`. At 52% starting
 utilization with about 7,700 um\ :sup:`2` of cells, the core needs about 25,200 um\ :sup:`2`,
-that is about 320 x 80 um. The outline is set from the first synthesis and frozen at RTL freeze.
+that is about 320 x 80 um. The outline is set from the synthesized area at 52% and was frozen at
+RTL freeze (run 008) at a core of 311.688 x 77.76 um inside a die of 316.008 x 82.08 um, with
+8,836 um\ :sup:`2` of cells routed at 59.1%.
 
 .. list-table::
    :header-rows: 1
