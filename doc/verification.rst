@@ -310,3 +310,40 @@ Other weaknesses, found while the tests were written and not yet covered:
   the unit bench with that filter removed still passes.
 * The receive figure is measured with the recovered clocks 100 to 300 ppm fast, because a lane slower than
   ``tx_clk`` cannot carry the full transmit rate back.
+
+Project checks and their failure cases
+--------------------------------------
+
+Each check that the project writes was run once on a bad input and seen to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Bad input and result
+   * - ``model/test_model.py``
+     - The CRC check value changed to 0x29B2 in a copy: the self-test fails (10673 != 10674)
+   * - ``scripts/check_floorplan``
+     - A DEF with ``u_pattern_ram1`` turned to S (R180): "FAIL ... turned S", exit 1
+   * - ``scripts/gray_buses``
+     - One bit of the underflow count's first stage renamed in a copy of the DEF: "bits [0..6]
+       where 8 are expected", exit 1
+   * - ``scripts/clock_tree``
+     - Three trunk buffers swapped to ``HB1xp67``: skew 193.3 ps and insertion 444.8 ps at SS,
+       exit 1; a clock-path transition limit of 45 ps added to a copy of the constraints fails on
+       core_clk and tx_clk pins
+   * - ``scripts/slvt_share``
+     - 20,000 RVT cells turned to SLVT in a copy: 39.1%, exit 1
+   * - ``scripts/scan_shift``
+     - Two SI nets swapped, one SI tied off, three SI nets rotated, two scan outputs swapped, and a
+       chain list one flop short: each fails the chains concerned
+   * - ``scripts/xcheck_reset``
+     - A netlist copy with the reset of ``u_ingress.head_valid_q`` tied off, and an RTL copy with
+       that reset removed: ``s_axis_tready`` unknown from 31.08 ns
+   * - ``scripts/check_tools``
+     - A PATH without the tool folder: every missing command is named, exit 1
+   * - The unit benches
+     - Broken copies of each unit, among them a CRC that starts at 0, a scrambler not reseeded
+       after a marker, a one-stage synchronizer, a writer that lowers its flag without the answer,
+       a window one word late and feedback settings taken a cycle late: each was caught
