@@ -1,6 +1,7 @@
 {
   "top": "totana_psx",
   "files": [
+    "rtl/lane_code_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/bit_sync.sv",
     "rtl/fifo_wr_ctrl.sv",

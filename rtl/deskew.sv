@@ -24,6 +24,8 @@ module deskew #(
   output logic [5:0]  out_arrivals
 );
 
+  import lane_code_pkg::*;
+
   localparam int STORE_DEPTH  = DESKEW_DEPTH + 3 - CREDITS;
   localparam int POINTER_BITS = $clog2(STORE_DEPTH);
   localparam int STORED_BITS  = $clog2(STORE_DEPTH + 1);
@@ -38,98 +40,26 @@ module deskew #(
   localparam logic [1:0] TAG_LAST   = 2'd2;
   localparam logic [1:0] TAG_FINAL  = 2'd3;
 
-  localparam logic [26:0] START_PREFIX    = {24'h5CB5E1, 3'b000};
-  localparam logic [26:0] FEEDBACK_PREFIX = {24'h5CFB33, 3'b000};
+  localparam logic [26:0] START_PREFIX    = {START_CODE, 3'b000};
+  localparam logic [26:0] FEEDBACK_PREFIX = {FEEDBACK_CODE, 3'b000};
 
-  // Scrambler bits for one word, bit 0 first
-  function automatic logic [31:0] scrambler_bits(input logic [30:0] state);
-    logic [30:0] s;
-    logic [31:0] bits;
-    s = state;
-    for (int i = 0; i < 32; i++) begin
-      bits[i] = s[30] ^ s[27];
-      s = {s[29:0], bits[i]};
-    end
-    return bits;
-  endfunction
-
-  function automatic logic [30:0] scrambler_after(input logic [30:0] state);
-    logic [30:0] s;
-    s = state;
-    for (int i = 0; i < 32; i++) begin
-      s = {s[29:0], s[30] ^ s[27]};
-    end
-    return s;
-  endfunction
-
-  // Hamming positions of the 24 header bits, five bits each
-  function automatic logic [119:0] header_positions();
-    logic [119:0] table_bits;
-    int           bit_index;
-    table_bits = '0;
-    bit_index = 0;
-    for (int position = 3; position < 30; position++) begin
-      if ((position & (position - 1)) != 0) begin
-        table_bits[5*bit_index +: 5] = 5'(position);
-        bit_index++;
-      end
-    end
-    return table_bits;
-  endfunction
-
-  // Both scrambler steps are linear: row i of a matrix selects the state bits that make bit i.
-  function automatic logic [991:0] key_matrix();
-    logic [991:0] matrix;
-    logic [31:0]  column;
-    matrix = '0;
-    for (int j = 0; j < 31; j++) begin
-      column = scrambler_bits(31'd1 << j);
-      for (int i = 0; i < 32; i++) begin
-        matrix[31*i + j] = column[i];
-      end
-    end
-    return matrix;
-  endfunction
-
-  function automatic logic [960:0] next_matrix();
-    logic [960:0] matrix;
-    logic [30:0]  column;
-    matrix = '0;
-    for (int j = 0; j < 31; j++) begin
-      column = scrambler_after(31'd1 << j);
-      for (int i = 0; i < 31; i++) begin
-        matrix[31*i + j] = column[i];
-      end
-    end
-    return matrix;
-  endfunction
-
-  localparam logic [991:0] KEY          = key_matrix();
-  localparam logic [960:0] NEXT         = next_matrix();
-  localparam logic [30:0]  SEED         = {4'(LANE + 1), 27'h5A5A5A5};
-  localparam logic [31:0]  HEADER_KEY   = scrambler_bits(SEED);
-  localparam logic [30:0]  PAYLOAD_SEED = scrambler_after(SEED);
-  localparam logic [119:0] POSITIONS    = header_positions();
+  localparam logic [30:0] SEED         = lane_seed(LANE);
+  localparam logic [31:0] HEADER_KEY   = scrambler_key(SEED);
+  localparam logic [30:0] PAYLOAD_SEED = scrambler_next(SEED);
 
   // Input word
   // Every word is decoded as a header with the first key after a marker, because only the framing
   // stage knows which word is the header.
   logic        take;
-  logic [31:0] header_word;
+  logic [29:0] header_word;
   logic [4:0]  syndrome;
   logic        parity;
   logic [5:0]  arrivals;
 
   assign take = in_valid && in_ready;
-  assign header_word = in_data ^ HEADER_KEY;
-  assign parity = ^header_word[29:0];
-
-  always_comb begin
-    syndrome = header_word[28:24];
-    for (int j = 0; j < 24; j++) begin
-      syndrome = syndrome ^ (POSITIONS[5*j +: 5] & {5{header_word[j]}});
-    end
-  end
+  assign header_word = in_data[29:0] ^ HEADER_KEY[29:0];
+  assign parity = ^header_word;
+  assign syndrome = header_word[28:24] ^ header_check(header_word[23:0]);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,7 +104,7 @@ module deskew #(
 
   always_comb begin
     for (int j = 0; j < 24; j++) begin
-      header[j] = word_data[j] ^ HEADER_KEY[j] ^ (word_parity && word_syndrome == POSITIONS[5*j +: 5]);
+      header[j] = word_data[j] ^ HEADER_KEY[j] ^ (word_parity && word_syndrome == HEADER_POSITIONS[j]);
     end
   end
 
@@ -200,7 +130,7 @@ module deskew #(
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
-      descrambled[i] = word_data[i] ^ (^(KEY[31*i +: 31] & scrambler));
+      descrambled[i] = word_data[i] ^ (^(SCRAMBLER_KEY_ROWS[i] & scrambler));
     end
   end
 
@@ -263,7 +193,7 @@ module deskew #(
         scrambler <= PAYLOAD_SEED;
       end else if (frame != HEADER) begin
         for (int i = 0; i < 31; i++) begin
-          scrambler[i] <= ^(NEXT[31*i +: 31] & scrambler);
+          scrambler[i] <= ^(SCRAMBLER_NEXT_ROWS[i] & scrambler);
         end
       end
     end

@@ -35,42 +35,15 @@ module distributor (
   output logic         tx_packet_done
 );
 
+  import lane_code_pkg::*;
+
   // A beat taken in cycle c is written in c + 1, so the ready for c + 1 must leave room for the
   // fill, the beat in the write stage and the beat entering it. In training mode one more place
   // goes to the beat that refills the trainer's output register.
   localparam logic [7:0] NORMAL_LIMIT = 8'd63;
   localparam logic [7:0] TRAIN_LIMIT = 8'd6;
 
-  localparam logic [23:0] START_CODE = 24'h5CB5E1;
-  localparam logic [23:0] TRAIN_CODE = 24'h5C7A2D;
-  localparam logic [23:0] FEEDBACK_CODE = 24'h5CFB33;
-  localparam logic [23:0] ALIGN_CODE = 24'h5CA1C6;
   localparam logic [31:0] ALIGN_WORD = {ALIGN_CODE, 8'h00};
-
-  function automatic logic [30:0] lane_seed(input int lane);
-    return {4'(lane + 1), 27'h5A5A5A5};
-  endfunction
-
-  // 32 bits of x^31 + x^28 + 1, bit 0 first
-  function automatic logic [31:0] scrambler_key(input logic [30:0] state);
-    logic [30:0] s;
-    logic [31:0] key;
-    s = state;
-    for (int i = 0; i < 32; i++) begin
-      key[i] = s[30] ^ s[27];
-      s = {s[29:0], key[i]};
-    end
-    return key;
-  endfunction
-
-  function automatic logic [30:0] scrambler_next(input logic [30:0] state);
-    logic [30:0] s;
-    s = state;
-    for (int i = 0; i < 32; i++) begin
-      s = {s[29:0], s[30] ^ s[27]};
-    end
-    return s;
-  endfunction
 
   // Marker pattern in bits 31:5 of a lane word
   function automatic logic is_marker(input logic [31:5] word);

@@ -33,19 +33,12 @@ module expander (
   output logic         pkt_last
 );
 
+  import lane_code_pkg::*;
+
   // A slot reaches pkt_valid six cycles after it is issued, so seven credits keep one slot a cycle
   // moving, and the store behind the output register holds the other six.
   localparam int CREDITS = 7;
   localparam int STORE = CREDITS - 1;
-
-  localparam logic [23:0] START_CODE = 24'h5CB5E1;
-
-  // Header ECC positions of data bits 0 to 23
-  localparam logic [4:0] POSITION [24] = '{
-    5'd3,  5'd5,  5'd6,  5'd7,  5'd9,  5'd10, 5'd11, 5'd12,
-    5'd13, 5'd14, 5'd15, 5'd17, 5'd18, 5'd19, 5'd20, 5'd21,
-    5'd22, 5'd23, 5'd24, 5'd25, 5'd26, 5'd27, 5'd28, 5'd29
-  };
 
   typedef enum logic [1:0] {
     SLOT_START,
@@ -61,88 +54,6 @@ module expander (
     logic [5:0] tag;
     logic [9:0] bytes_m1;
   } descriptor_t;
-
-  // CRC-16 0x1021, one bit
-  function automatic logic [15:0] crc_bit(input logic [15:0] state, input logic data);
-    return {state[14:0], 1'b0} ^ ({16{state[15] ^ data}} & 16'h1021);
-  endfunction
-
-  // Inverse of one zero bit
-  function automatic logic [15:0] crc_unbit(input logic [15:0] state);
-    return {state[0], state[15:1] ^ ({15{state[0]}} & 15'h0810)};
-  endfunction
-
-  // One beat, byte 0 first, each byte most significant bit first
-  function automatic logic [15:0] crc_beat(input logic [15:0] state, input logic [127:0] data);
-    logic [15:0] result;
-    result = state;
-    for (int k = 0; k < 16; k++) begin
-      for (int b = 7; b >= 0; b--) begin
-        result = crc_bit(result, data[8 * k + b]);
-      end
-    end
-    return result;
-  endfunction
-
-  // Row i: state bits that reach bit i after one beat
-  function automatic logic [15:0][15:0] state_rows();
-    logic [15:0][15:0] rows;
-    logic [15:0] column;
-    rows = '0;
-    for (int j = 0; j < 16; j++) begin
-      column = crc_beat(16'd1 << j, 128'd0);
-      for (int i = 0; i < 16; i++) begin
-        rows[i][j] = column[i];
-      end
-    end
-    return rows;
-  endfunction
-
-  // Row i: data bits that reach bit i after one beat from a zero state
-  function automatic logic [15:0][127:0] data_rows();
-    logic [15:0][127:0] rows;
-    logic [15:0] column;
-    rows = '0;
-    for (int j = 0; j < 128; j++) begin
-      column = crc_beat(16'd0, 128'd1 << j);
-      for (int i = 0; i < 16; i++) begin
-        rows[i][j] = column[i];
-      end
-    end
-    return rows;
-  endfunction
-
-  // Entry t, row i: state bits that reach bit i when the zero bytes after byte t are taken back out
-  function automatic logic [15:0][15:0][15:0] unwind_rows();
-    logic [15:0][15:0][15:0] rows;
-    logic [15:0] column;
-    rows = '0;
-    for (int t = 0; t < 16; t++) begin
-      for (int j = 0; j < 16; j++) begin
-        column = 16'd1 << j;
-        for (int b = 0; b < 8 * (15 - t); b++) begin
-          column = crc_unbit(column);
-        end
-        for (int i = 0; i < 16; i++) begin
-          rows[t][i][j] = column[i];
-        end
-      end
-    end
-    return rows;
-  endfunction
-
-  localparam logic [15:0][15:0] STATE_ROWS = state_rows();
-  localparam logic [15:0][127:0] DATA_ROWS = data_rows();
-  localparam logic [15:0][15:0][15:0] UNWIND_ROWS = unwind_rows();
-
-  function automatic logic [5:0] header_ecc(input logic [23:0] header);
-    logic [4:0] check;
-    check = '0;
-    for (int j = 0; j < 24; j++) begin
-      check = check ^ ({5{header[j]}} & POSITION[j]);
-    end
-    return {^{header, check}, check};
-  endfunction
 
   // Descriptor prefetch
   logic [7:0]  tail_q;
@@ -358,7 +269,7 @@ module expander (
       payload[8 * k +: 8] = (slot_final[4] && 4'(k) > slot_tail[4]) ? 8'h00 : body[8 * k +: 8];
     end
     for (int i = 0; i < 16; i++) begin
-      data_term[i] = ^(payload & DATA_ROWS[i]);
+      data_term[i] = ^(payload & CRC_DATA_ROWS[i]);
     end
   end
 
@@ -395,14 +306,14 @@ module expander (
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      state_term[i] = ^(crc_state & STATE_ROWS[i]);
-      crc_value[i] = ^(crc_state & UNWIND_ROWS[beat_tail][i]);
+      state_term[i] = ^(crc_state & CRC_STATE_ROWS[i]);
+      crc_value[i] = ^(crc_state & CRC_UNWIND_ROWS[beat_tail][i]);
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_valid && beat_kind == SLOT_START) begin
-      crc_state <= 16'hFFFF;
+      crc_state <= CRC_SEED;
     end else if (beat_valid && beat_kind == SLOT_PAYLOAD) begin
       crc_state <= state_term ^ beat_term;
     end

@@ -32,6 +32,8 @@ module rx_check #(
   output logic [3:0]       lane_event_mask
 );
 
+  import lane_code_pkg::*;
+
   localparam logic [1:0] TAG_MARKER = 2'd1;
   localparam logic [1:0] TAG_LAST   = 2'd2;
   localparam logic [1:0] TAG_FINAL  = 2'd3;
@@ -40,80 +42,28 @@ module rx_check #(
   localparam logic [1:0] CAUSE_MISMATCH = 2'd2;
   localparam logic [1:0] CAUSE_DOWN     = 2'd3;
 
-  // CRC-16 over bytes 0 to 15 of a beat, most significant bit of each byte first
-  function automatic logic [15:0] crc_beat(input logic [15:0] crc, input logic [127:0] beat);
-    logic [15:0] state;
-    logic        feedback;
-    state = crc;
-    for (int k = 0; k < 16; k++) begin
-      for (int b = 7; b >= 0; b--) begin
-        feedback = state[15] ^ beat[8*k + b];
-        state = {state[14:0], 1'b0} ^ ({16{feedback}} & 16'h1021);
-      end
-    end
-    return state;
-  endfunction
-
-  function automatic logic [15:0] crc_zeros(input logic [15:0] crc, input int bytes);
-    logic [15:0] state;
-    state = crc;
-    for (int i = 0; i < 8 * bytes; i++) begin
-      state = {state[14:0], 1'b0} ^ ({16{state[15]}} & 16'h1021);
-    end
-    return state;
-  endfunction
-
-  // The CRC steps are linear, so each is kept as a matrix whose row i selects the bits that make
-  // output bit i.
-  function automatic logic [2047:0] beat_matrix();
-    logic [2047:0] matrix;
-    logic [15:0]   column;
-    matrix = '0;
-    for (int j = 0; j < 128; j++) begin
-      column = crc_beat(16'd0, 128'd1 << j);
-      for (int i = 0; i < 16; i++) begin
-        matrix[128*i + j] = column[i];
-      end
-    end
-    return matrix;
-  endfunction
-
-  function automatic logic [255:0] zeros_matrix(input int bytes);
-    logic [255:0] matrix;
-    logic [15:0]  column;
-    matrix = '0;
-    for (int j = 0; j < 16; j++) begin
-      column = crc_zeros(16'd1 << j, bytes);
-      for (int i = 0; i < 16; i++) begin
-        matrix[16*i + j] = column[i];
-      end
-    end
-    return matrix;
-  endfunction
-
-  function automatic logic [15:0] times_beat(input logic [2047:0] matrix, input logic [127:0] value);
+  // CRC matrix products
+  function automatic logic [15:0] times_beat(input logic [15:0][127:0] rows, input logic [127:0] value);
     logic [15:0] result;
     for (int i = 0; i < 16; i++) begin
-      result[i] = ^(matrix[128*i +: 128] & value);
+      result[i] = ^(rows[i] & value);
     end
     return result;
   endfunction
 
-  function automatic logic [15:0] times_state(input logic [255:0] matrix, input logic [15:0] value);
+  function automatic logic [15:0] times_state(input logic [15:0][15:0] rows, input logic [15:0] value);
     logic [15:0] result;
     for (int i = 0; i < 16; i++) begin
-      result[i] = ^(matrix[16*i +: 16] & value);
+      result[i] = ^(rows[i] & value);
     end
     return result;
   endfunction
 
-  localparam logic [15:0]   CRC_START = crc_zeros(16'hFFFF, 16);
-  localparam logic [2047:0] BEAT      = beat_matrix();
-  localparam logic [255:0]  ZEROS_16  = zeros_matrix(16);
-  localparam logic [255:0]  ZEROS_8   = zeros_matrix(8);
-  localparam logic [255:0]  ZEROS_4   = zeros_matrix(4);
-  localparam logic [255:0]  ZEROS_2   = zeros_matrix(2);
-  localparam logic [255:0]  ZEROS_1   = zeros_matrix(1);
+  localparam logic [15:0]       CRC_START = crc_zeros(CRC_SEED, 16);
+  localparam logic [15:0][15:0] ZEROS_8   = crc_zeros_rows(8);
+  localparam logic [15:0][15:0] ZEROS_4   = crc_zeros_rows(4);
+  localparam logic [15:0][15:0] ZEROS_2   = crc_zeros_rows(2);
+  localparam logic [15:0][15:0] ZEROS_1   = crc_zeros_rows(1);
 
   // Inputs from the lanes
   // These registers are the pipeline stage across the strip.
@@ -588,13 +538,13 @@ module rx_check #(
   always_ff @(posedge clk) begin
     if (masked_valid) begin
       term_first <= masked_first;
-      term <= times_beat(BEAT, masked);
+      term <= times_beat(CRC_DATA_ROWS, masked);
     end
   end
 
   always_ff @(posedge clk) begin
     if (term_valid) begin
-      crc <= (term_first ? CRC_START : times_state(ZEROS_16, crc)) ^ term;
+      crc <= (term_first ? CRC_START : times_state(CRC_STATE_ROWS, crc)) ^ term;
     end
   end
 

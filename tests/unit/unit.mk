@@ -83,11 +83,12 @@ endif
 UNIT_BENCHES += expander tx_path
 
 unit_top_expander   = expander_tb
-unit_files_expander = tests/unit/tx_reference_pkg.sv $(UNIT_RTL)/expander.sv tests/unit/expander_tb.sv
+unit_files_expander = tests/unit/tx_reference_pkg.sv $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv expander.sv) \
+                      tests/unit/expander_tb.sv
 
 unit_top_tx_path   = tx_path_tb
 unit_files_tx_path = tests/unit/tx_reference_pkg.sv \
-                     $(addprefix $(UNIT_RTL)/,expander.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
+                     $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv expander.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
                      $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/tx_path_tb.sv
 
 # Receive path: four deskew lanes and rx_check, at the planned and the built depth and at both ends
@@ -95,7 +96,7 @@ unit_files_tx_path = tests/unit/tx_reference_pkg.sv \
 UNIT_BENCHES += rx_check rx_check_d25 rx_check_d8 rx_check_d32
 
 unit_top_rx_check   = rx_check_tb
-unit_files_rx_check = $(addprefix $(UNIT_RTL)/,deskew.sv rx_check.sv) tests/unit/rx_check_tb.sv
+unit_files_rx_check = $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv deskew.sv rx_check.sv) tests/unit/rx_check_tb.sv
 
 unit_top_rx_check_d25    = rx_check_tb
 unit_params_rx_check_d25 = DESKEW_DEPTH=25
