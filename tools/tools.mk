@@ -99,11 +99,28 @@ $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/stamps/final
 	$(call route_logged,final,flow/final.tcl)
 
 # Hand-off views
-# One session for each corner, so that each Liberty model holds only its own corner's delays.
-$(HANDOFF_DIR)/totana_psx.lef $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/totana_psx_$(corner).lib): \
-        $(HANDOFF_DIR)/stamps/abstract $(HANDOFF_DIR)/constraints/func.sdc
-	$(call route_logged,abstract_slow,flow/abstract.tcl,HANDOFF_DIR=$(HANDOFF_DIR) CORNER=slow)
-	$(call route_logged,abstract_fast,flow/abstract.tcl,HANDOFF_DIR=$(HANDOFF_DIR) CORNER=fast)
+# One laypnr session for each mode's constraints, and one for each corner and mode's model, each
+# pinned to HANDOFF_CPUS. The models run through tools/laypnr/abstract.tcl, and the log of every
+# session ends with its wall time.
+define handoff_logged
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "$(1): log in $(HANDOFF_DIR)/logs/$(1).log"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(FLOW_DIR) ROUTE_DIR=$(ROUTE_DIR) HANDOFF_DIR=$(HANDOFF_DIR) THREADS=$(HANDOFF_THREADS) $(3) \
+	    taskset -c $(HANDOFF_CPUS) $(LAYOUT) -exit $(2) > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -25 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee -a $(HANDOFF_DIR)/logs/$(1).log
+endef
+
+$(HANDOFF_RAW)/resolved_%.sdc: $(HANDOFF_DIR)/stamps/constraints
+	$(call handoff_logged,constraints_$*,flow/handoff_sdc.tcl,MODE=$*)
+
+$(HANDOFF_DIR)/stamps/abstract: tools/laypnr/abstract.tcl
+
+$(HANDOFF_RAW)/totana_psx_%.lib: $(HANDOFF_DIR)/stamps/abstract
+	$(call handoff_logged,model_$*,tools/laypnr/abstract.tcl,CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)))
+
+$(HANDOFF_RAW)/totana_psx.lef: $(HANDOFF_RAW)/totana_psx_slow_func.lib
 
 # Scan shift and reset checks
 # Specify blocks are off, so the netlist runs on the functions of the kit's cells.
