@@ -23,6 +23,8 @@ ROUTE_CPUS ?= 0-$(shell expr $(ROUTE_THREADS) - 1)
 ROUTE_STAGES := 1_cts 2_global_route 3_detail_route
 FINAL_SOURCE := $(shell sed -n 's/^set final_source //p' flow/settings.tcl)
 HANDOFF_DIR := build/handoff
+HANDOFF_RAW := $(HANDOFF_DIR)/raw
+HANDOFF_MODES := func shift
 CORNERS := slow fast
 PROJECT_CHECKS := gray_buses clock_tree slvt_share
 
@@ -53,7 +55,7 @@ project-checks: $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final.
 	done; exit $$status
 
 handoff: $(addprefix $(HANDOFF_DIR)/totana_psx,.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
-         $(HANDOFF_DIR)/constraints/func.sdc $(HANDOFF_DIR)/pin_order.txt
+         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc) $(HANDOFF_DIR)/pin_order.txt
 
 # Stamps
 # A stamp lists the hashes of a step's inputs and is rewritten only when one of them changes,
@@ -101,7 +103,11 @@ $(ROUTE_DIR)/stamps/gds: flow/gds.py $(ROUTE_DIR)/final.def FORCE
 	$(stamp)
 $(ROUTE_DIR)/stamps/picture: flow/picture.tcl $(ROUTE_DIR)/final.def FORCE
 	$(stamp)
-$(HANDOFF_DIR)/stamps/abstract: flow/abstract.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef FORCE
+$(HANDOFF_DIR)/stamps/constraints: flow/handoff_sdc.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/final.odb \
+        $(ROUTE_DIR)/final.spef FORCE
+	$(stamp)
+$(HANDOFF_DIR)/stamps/abstract: flow/abstract.tcl flow/settings.tcl $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_RAW)/model_$(mode).sdc) \
+        $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_scan_stitch.v $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/scan_chains.txt: $(FLOW_DIR)/5_scan_stitch.odb
@@ -131,13 +137,30 @@ $(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/stamps/picture
 	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1
 
 # Hand-off views
-# The timing models are written from constraints without the driving cells of the inputs, which
-# would count the port's own driver into every arc.
-$(HANDOFF_DIR)/constraints/func.sdc: $(CONSTRAINTS)
-	@mkdir -p $(dir $@)
-	for file in $(CONSTRAINTS); do cp $$file $(dir $@); done
-	@mkdir -p $(HANDOFF_DIR)/model_constraints
-	for file in $(CONSTRAINTS); do sed '/^set_driving_cell/d' $$file > $(HANDOFF_DIR)/model_constraints/$$(basename $$file); done
+# The constraints are read on the routed layout and written out with the port budgets resolved,
+# one file a mode, so that they need nothing but the netlist and the libraries. The timing models
+# come from those files without the input drivers, one session a corner and mode, and each
+# corner's model takes the scan ports' arcs from shift mode and the rest from functional mode.
+# Supply pins are the straps on SUPPLY_LAYER, which the abstract leaves open over the block.
+HANDOFF_THREADS ?= 4
+HANDOFF_CPUS ?= 0-$(shell expr $(HANDOFF_THREADS) - 1)
+SHIFT_PORTS := scan_in scan_out
+SUPPLY_LAYER := M9
+VIEWS_DIR := views
+
+.PHONY: handoff-checks handoff-views
+.SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_RAW)/resolved_$(mode).sdc $(HANDOFF_RAW)/model_$(mode).sdc \
+              $(foreach corner,$(CORNERS),$(HANDOFF_RAW)/totana_psx_$(corner)_$(mode).lib))
+
+$(HANDOFF_DIR)/constraints/%.sdc $(HANDOFF_RAW)/model_%.sdc: $(HANDOFF_RAW)/resolved_%.sdc flow/handoff.py
+	python3 flow/handoff.py sdc --mode $* $< $(HANDOFF_DIR)/constraints/$*.sdc $(HANDOFF_RAW)/model_$*.sdc
+
+$(HANDOFF_DIR)/totana_psx_%.lib: $(HANDOFF_RAW)/totana_psx_%_func.lib $(HANDOFF_RAW)/totana_psx_%_shift.lib flow/handoff.py
+	python3 flow/handoff.py liberty --corner $(if $(filter slow,$*),SS,FF) $(addprefix --shift-port ,$(SHIFT_PORTS)) \
+	    $(word 1,$^) $(word 2,$^) $@
+
+$(HANDOFF_DIR)/totana_psx.lef: $(HANDOFF_RAW)/totana_psx.lef flow/handoff.py
+	python3 flow/handoff.py lef --open $(SUPPLY_LAYER) $< $@
 
 $(HANDOFF_DIR)/totana_psx.gds: $(ROUTE_DIR)/final.gds
 	@mkdir -p $(dir $@)
@@ -151,6 +174,34 @@ $(HANDOFF_DIR)/pin_order.txt: $(FLOW_DIR)/pin_order.txt
 $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/totana_psx_$(corner).spef): $(ROUTE_DIR)/final.spef
 	@mkdir -p $(dir $@)
 	cp $< $@
+
+# The committed LEF and models in views/ are copies of the built ones, which sign-off compares
+# with each rebuild ([[rebuilt]]). handoff-views renews them.
+handoff-views: $(HANDOFF_DIR)/totana_psx.lef $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/totana_psx_$(corner).lib)
+	@mkdir -p $(VIEWS_DIR)
+	cp $^ $(VIEWS_DIR)/
+
+# Sign-off holds the committed views to the ones built from its layout.
+signoff: handoff
+
+# Checks of the views alone, after make handoff: the constraints read cleanly, the abstract has
+# its pins and obstructions where they belong, and the models agree with the block's own timing.
+# Every check runs, and its report goes to build/handoff/checks.
+PIN_LAYERS := north=M5 south=M5 west=M4 east=M4
+OBSTRUCTED_LAYERS := M1 M2 M3 M4 M5 M6 M7 M8
+handoff_check = start=$$(date +%s); \
+    taskset -c $(HANDOFF_CPUS) python3 $(2) > $(HANDOFF_DIR)/checks/$(1).txt 2>&1 || status=1; \
+    cat $(HANDOFF_DIR)/checks/$(1).txt; echo "$(1): $$(( $$(date +%s) - start )) s";
+
+handoff-checks: handoff
+	@mkdir -p $(HANDOFF_DIR)/checks
+	@status=0; \
+	$(call handoff_check,handoff_sdc,scripts/check_handoff_sdc --dir $(HANDOFF_DIR)) \
+	$(call handoff_check,abstract,scripts/check_abstract --lef $(HANDOFF_DIR)/totana_psx.lef \
+	    --pin-order constraints/pin_order.txt --pin-layers $(PIN_LAYERS) --obstructed $(OBSTRUCTED_LAYERS) \
+	    --supply-layer $(SUPPLY_LAYER)) \
+	$(call handoff_check,models,scripts/check_models --dir $(HANDOFF_DIR) --route $(ROUTE_DIR)) \
+	exit $$status
 
 # Floorplan and scan targets, on the stitched design after global placement
 check-floorplan: $(FLOW_DIR)/5_scan_stitch.def $(FLOW_DIR)/synth/totana_psx.v

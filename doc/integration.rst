@@ -10,33 +10,73 @@ Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/`` from the routed database of the same
-build.
+build, and ``make handoff-checks`` checks them, after it, on the views alone. The LEF and both
+models are also committed in ``views/``, and the sign-off compares them with every rebuild
+(``make handoff-views`` renews them).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 30 38 32
 
    * - File
      - Contents
+     - Made by
    * - ``totana_psx.gds``
      - Layout with the kit's cells; the SRAMs are the kit's abstract macros
+     - ``flow/gds.py`` from the final DEF
    * - ``totana_psx.lef``
-     - Abstract: outline, pins and obstructions, supply pins on the top straps
+     - Abstract: outline, pins, supply straps, and M1 to M8 blocked over the whole block
+     - ``write_abstract_lef`` in ``flow/abstract.tcl``, M9 left open by ``flow/handoff.py``
    * - ``totana_psx_slow.lib``, ``totana_psx_fast.lib``
-     - Timing models at SS and FF, each written in a session of its own corner and from
-       constraints without a driving cell, so that the clock port's driver is not counted twice
+     - Timing models at SS and FF
+     - ``write_timing_model`` in ``flow/abstract.tcl``, one session for each corner and mode,
+       joined by ``flow/handoff.py``
    * - ``totana_psx.v``
      - Final netlist, scan chains stitched
+     - ``flow/final.tcl``
    * - ``totana_psx_slow.spef``, ``totana_psx_fast.spef``
      - Parasitics of the routed block (ASAP7 has one set of RC rules, so both are the same
        extraction)
+     - ``flow/final.tcl``
    * - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - The block's constraints by mode (ps and fF)
+     - The block's constraints by mode (ps and fF), plain SDC that needs only the netlist and
+       the libraries
+     - ``flow/handoff_sdc.tcl`` and ``flow/handoff.py``
    * - ``pin_order.txt``
-     - Every pin with its edge and position, in order along each edge
+     - Every pin with its edge, in order along each edge
+     - ``flow/floorplan.tcl``
+
+In the hand-off constraints the port budgets are resolved: each ``set_input_delay`` and
+``set_output_delay`` counts from the clock pin of one register (``-reference_pin``), the one
+nearest the mean clock arrival at the port registers at both corners. The driving cells name no
+library, so that the files read at either corner.
+
+The models are written from the hand-off constraints without their driving cells, which would
+otherwise count a port's own driver into every arc. Each corner's model takes the arcs of the
+scan ports from shift mode and those of every other port from functional mode. The setup and hold
+tables hold the block's own derates. The clock-to-output tables do not, because the chip's timer
+derates them as it derates its own cells (5% early and late, as in the block), and the groups
+with an ``sdf_cond`` hold the early delays. Reset inputs carry only a setup arc, as their paths are bounded by ``set_max_delay`` in
+the block, and ``m_axis_tlast``, which is constant, carries none.
+
+The model writer leaves out paths that pass from one output of a cell to another, the full
+adder's carry to its sum. ``m_axis_tready`` reaches the status credit counter through such
+adders, so its setup in the models is optimistic. ``make handoff-checks`` fails on it and prints
+the difference at each corner. Until the writer is mended, the chip must add that difference to
+the port's input delay.
 
 Every figure that involves the SRAMs rests on their typical-only views, derated by 10%, and is an
 estimate.
+
+Power connection
+----------------
+
+The block's supply pins are its top straps on M9, the kit's top routing layer. ``VDD`` and
+``VSS`` straps alternate across the whole block, 1.6 um wide, run from south to north across
+the core, and repeat every 21.6 um for each net. The abstract blocks M1 to M8 over the whole
+outline and leaves M9 open, so that the chip's M9 straps can be laid exactly onto the block's
+straps, at the positions that the LEF gives. Every strap must be joined, because the block's
+grid below M9 is fed only from them.
 
 Pins and floorplan
 ------------------
@@ -49,8 +89,8 @@ the north edge, the clock in the middle. The scan inputs are on the west edge an
 outputs on the east edge. The pin order file is written by the floorplan script and checked
 against the committed copy in ``constraints/pin_order.txt`` on every build.
 
-Signals are routed on M1 to M7. The power grid continues above M7 to straps on M8 and M9, which
-are the block's supply pins.
+Signals are routed on M1 to M7. The power grid continues above M7 to straps on M8 and M9, of
+which the M9 straps are the block's supply pins.
 
 Timing at the boundary
 ----------------------

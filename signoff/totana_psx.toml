@@ -100,3 +100,13 @@ reason = "elastic buffer words, read on core_clk only once the synchronized writ
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
 reason = "each reset pin reaches only the asynchronous clears of its domain's two-flop reset synchronizer"
+
+# Hand-off views: the committed LEF and models equal the ones that make handoff builds from this
+# layout (make handoff-views renews them).
+[[rebuilt]]
+committed = "views/totana_psx.lef"
+built = "build/handoff/totana_psx.lef"
+
+[[rebuilt]]
+committed = "views/totana_psx_*.lib"
+built = "build/handoff/totana_psx_*.lib"
