@@ -113,7 +113,8 @@ and ignored.
      - Pattern
      - ``[7:0]`` start address. Followed by 1 to 256 pattern beats, the last one with ``tlast``,
        written to the pattern memory at the start address and up, wrapping at 256. A 256th beat
-       without ``tlast`` is malformed and is not written.
+       without ``tlast`` makes the packet malformed: it is not written, nor is any beat after it,
+       and the 255 beats before it stay written.
    * - 0x03
      - Configuration
      - A single beat with ``tlast``. ``[31:0]`` value, ``[107:104]`` register, ``[108]`` write
@@ -419,7 +420,11 @@ the lost event is reported but the lanes that hold a marker drop only that frame
 has been released, every rule above applies as stated.
 
 If the release stalls inside a frame because a lane stops delivering words, the other lanes wait
-``DESKEW_DEPTH`` + 1 words, and a lost event is then reported for the missing lanes. A lane down
+``DESKEW_DEPTH`` + 1 words, and a lost event is then reported for the missing lanes. The words are
+counted from the release of the last beat, which can come up to two of their words after that
+beat reaches the pins. Counted at the pins, a lane that misses ``DESKEW_DEPTH`` words or fewer
+inside a frame therefore gives no event, and one that misses more than ``DESKEW_DEPTH`` + 2 words
+while the others deliver theirs gives the lost event. A lane down
 event is reported three cycles after the first lane goes down, so that lanes which follow it and
 the overflow flag are included. Lanes that are down as the core leaves reset give no event.
 Feedback frames reach the trainer only while ``TRAIN_MODE`` is 1.
@@ -532,18 +537,31 @@ Each state that waits on the device has a timed exit:
 A STOP command, or clearing ``TRAIN_MODE``, stops playing and reports stopped. STOP, done and
 failed end playing at a frame boundary: the frame on its way is sent whole, and so is the next
 one if its marker is already in the trainer's output register. Clearing ``TRAIN_MODE`` cuts the
-frame at once. START while playing starts again without a break in the frames: the settings
-return to EQ_INIT and the counts are cleared. A START that follows a STOP within a few cycles
-may leave one gap of idle beats between the first two frames.
+frame at once. START while playing starts again without a break in the frames: the frame on its
+way goes on, the settings return to EQ_INIT, the counts of timeouts and feedback frames taken are
+cleared, and the event started is reported. The words change to EQ_INIT as after an applied
+feedback frame, on all four lanes in the same beat, and the first of them leaves the pins within
+36 ns of the acknowledgement of the START. A START that follows a STOP within a few cycles may
+leave one gap of idle beats between the first two frames.
 
 When several causes meet in one cycle, clearing ``TRAIN_MODE`` goes first, then STOP, START,
 feedback and the timeout, so a ``TRAIN_CMD`` write with both bits set stops, and a feedback frame
-applied in the cycle in which the timer expires wins. The timeout that brings the count to
-MAX_TIMEOUTS reports failed only. FEEDBACK_TIMEOUT counts from START, from every applied feedback
-frame and from every timeout, and 0 acts as 1. BASE and LENGTH are read as each frame starts.
-TRAIN marker numbers count the training frames sent since the core reset. While playing, the
-transmit FIFO holds at most eight beats, counting the training beats already on their way
-through the trainer and distributor, so that an adapted word has at most seven ahead of it.
+applied in the cycle in which the timer expires wins. While not playing, a write with both bits
+set does nothing. The timeout that brings the count to MAX_TIMEOUTS reports failed only.
+FEEDBACK_TIMEOUT counts from START, from every applied feedback frame and from every timeout,
+and 0 acts as 1.
+
+BASE and LENGTH are read as each frame starts, which the trainer does ahead of the frame leaving,
+so a write while playing never changes a frame in progress. Every frame has either the old or
+the new values throughout, no frame with the old values follows one with the new values, and
+every frame whose TRAIN marker leaves the pins 36 ns or more after the acknowledgement of the
+write has the new values. TRAIN marker numbers count the training frames sent since the core
+reset.
+
+While playing, the transmit FIFO holds at most eight beats, counting the training beats already
+on their way through the trainer and distributor: the beats written to the FIFO and not yet
+read, the beat being written and the word waiting in the trainer's output register together
+never exceed eight. An adapted word therefore has at most seven ahead of it.
 
 Resets
 ------

@@ -137,6 +137,15 @@ progress.
    * - Lost-lane event after a lane stops inside a frame
      - DESKEW_DEPTH + 2 words + 40 ns
      - The stop of the lane's clock
+   * - Lanes that miss words inside a frame and resume
+     - No event after DESKEW_DEPTH words missed, the lost event after DESKEW_DEPTH + 2.5
+     - Words of the lane that runs on, at the pins
+   * - First word with EQ_INIT after START while playing
+     - 36 ns
+     - The acknowledgement of the START
+   * - Frames with the old BASE and LENGTH after a write while playing
+     - TRAIN marker less than 36 ns after the acknowledgement
+     - The acknowledgement of the write
    * - Acknowledgement with the timeout bit
      - DRAIN_TIMEOUT - 2 to DRAIN_TIMEOUT + 96 core cycles
      - The packet's first cycle on ``s_axis``
@@ -175,7 +184,12 @@ Runs
        whose eq_seen is not the current setting left unapplied. No filler and no idle beat while playing.
        Prints ``train_response_ns`` (at most 36). Timeouts up to MAX_TIMEOUTS, the last one reported as failed,
        a MAX_TIMEOUTS of zero, the count cleared by an applied frame, STOP and done at a frame boundary,
-       clearing ``TRAIN_MODE``, and feedback while stopped.
+       clearing ``TRAIN_MODE``, and feedback while stopped. START while playing, after a timeout and with
+       the settings away from EQ_INIT: the frames go on, the change to EQ_INIT comes in one beat within
+       the bound, and ``TRAIN_CMD`` reads zero counts. ``TRAIN_CMD`` with both bits set, while playing
+       and while idle. Eight writes of BASE and LENGTH while playing, with frames of 2 to 257 beats,
+       each frame whole with the old or the new values. A pattern packet whose 256th beat has no
+       tlast, then frames of 256 words that play every address.
      - R2
    * - ``+test=registers``
      - Reset values of all sixteen registers, writes and reads of each, read-only registers and reserved bits.
@@ -203,6 +217,9 @@ Runs
        is forced by running one lane's clock at three times its rate, as a CDR fault would, and must give a
        lane-down event with the overflow mask. The frames after each fault are reported. A skew of exactly
        DESKEW_DEPTH words at -300 and +300 ppm passes, and one word more gives the lost-lane event.
+       Twenty-four frames in which lanes stop inside the frame and resume, most with lane 3 alone running
+       on: DESKEW_DEPTH words missed give no event and a clean report, DESKEW_DEPTH + 2.5 words give the
+       lost event for exactly the stopped lanes.
      - R3, R8
    * - ``+test=backpressure``
      - ``m_axis_tready`` held low while 180 short frames return. The dropped count in the next report equals
@@ -245,7 +262,8 @@ Where the specification leaves a choice, the testbench takes the following readi
   marker loads the scramblers as well.
 * Invalid feedback frames are counted in ``RX_BAD`` only while ``TRAIN_MODE`` is 1, since only then do feedback
   frames reach the trainer.
-* ``TRAIN_CMD`` bits 31 to 16 are checked only as a difference between two reads in one training session.
+* ``TRAIN_CMD`` bits 31 to 16 are checked as a difference between two reads in one training session, and as
+  zero right after a START while playing, with no feedback frame since.
 * A template's packets take the ``TX_LANE_EN`` in force when the template was accepted, and a lane that is
   off drives zero for the whole packet. Only packets sent on all four lanes are looped back.
 
@@ -272,39 +290,62 @@ Mutants and open weaknesses
 ---------------------------
 
 The sign-off command's mutant check passes (run 007 of ``runs/``), and its coverage check reaches
-90% of lines and branches over the eleven runs. Seven mutants survived that draw. Two of them are
-now caught, the echo comparison stuck in the logic of ``timeout_q`` in ``ingress.sv`` by the
-configuration that ``+test=registers`` sends while ``tx_clk`` is stopped, and the spare configuration
-buffer's select stuck in ``ingress.sv`` by the check of ``s_axis_tready`` after a configuration packet,
-which every run makes (``+test=rx_errors`` is the first to fail). The other five still need a better
-test:
+90% of lines and branches over the eleven runs. Seven mutants survived that draw. In the mutant run of
+this change, on the same draw (the refactor into a package moved only its numbering), 30 of 30 mutants
+over all modules and 16 of 20 in control logic are caught, and coverage reaches 98.5% of lines and
+98.2% of branches. Three of the seven survivors are now caught:
+
+* The echo comparison stuck in the logic of ``timeout_q`` in ``ingress.sv``, by the configuration that
+  ``+test=registers`` sends while ``tx_clk`` is stopped.
+* The spare configuration buffer's select stuck in ``ingress.sv``, by the check of ``s_axis_tready``
+  after a configuration packet, which every run makes (``+test=rx_errors`` is the first to fail).
+* Bit 18 of ``wait_start`` in ``rx_check.sv`` (bit 0 of lane 3's count) inverted, by the frames in
+  ``+test=lane_faults`` in which lanes 0 to 2 miss DESKEW_DEPTH words while lane 3 runs on alone. Where
+  the count's parity makes lane 3's window one word shorter, the mutant reports a lost event that must not
+  come. The run catches it at seed 1 and at three of seeds 2 to 5.
+
+The other four survive:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Survivor
-     - What a test would need
-   * - ``rx_check.sv``: bit 18 of ``wait_start`` (bit 0 of lane 3's count) inverted
-     - Another lane that stalls inside a frame for exactly DESKEW_DEPTH words and must give no lost
-       event, because the mutant makes lane 3's window one word shorter or longer
+     - Reason
    * - ``fifo_rd_ctrl.sv``: the step-back condition inverted
-     - The power-up state that the step-back leaves, which only a random start reaches
-   * - ``rx_lane.sv``: a write of lane 1's buffer stuck
-     - The mutant also writes while the buffer is full, which happens only at an overflow just
-       before the buffer restarts, so a test would have to see the overwritten word
+     - The power-up state that the step-back leaves, which only a random start reaches. Not yet
+       retested, as this FIFO control is being changed.
    * - ``fifo_wr_ctrl.sv``: ``resumed_q`` inverted in lane 3's writer
-     - A second restart of lane 3's buffer while the writer waits to resume
+     - Needs a second restart of lane 3's buffer while the writer waits to resume. Not yet retested,
+       for the same reason.
+   * - ``rx_lane.sv``: a write of lane 1's buffer stuck
+     - Not visible at the ports. The mutant writes while the buffer is full, and the word it
+       overwrites is the oldest unread one only when the core side has stopped reading. The core side
+       stops only when the lane's deskew store is full, so at least DESKEW_DEPTH + 3 words of the lane
+       wait ahead of the overwritten word. The lane goes down about eight core cycles after the
+       overflow, and the flush then discards every one of those words, since the release moves at most
+       one word per cycle. In the forced overflow of ``+test=lane_faults`` the core side never stops,
+       and the writer sees the buffer full only through the delay of its pointer view, when the slot it
+       would overwrite has already been read. The unit bench ``rx_lane`` does see the overwritten word:
+       its random overflows already caught a copy with this change at seven of eight seeds, and a sweep
+       that resumes the reads at the moment of the overflow now catches it at all eight.
    * - ``deskew.sv``: lane 0's flush stuck in lane 3's send path
-     - Probably none at the ports. During a flush the mutant only loads lane 3's output word while
-       its valid flag is held low, and the next send loads the word again before the flag rises.
+     - Equivalent at the ports. The flush bits of the four lanes are one signal, so the mutant only
+       lets ``send`` rise in lane 3 during a flush. In those cycles the flush overrides every use of
+       ``send`` (``out_valid`` is cleared, the credits are reloaded, the store does not move) except the
+       load of ``out_word``. ``rx_check`` uses that word only in the cycle after ``out_valid`` was set,
+       and ``out_valid`` rises only together with a new load of ``out_word`` by the same ``send``, so
+       the word loaded during the flush is always replaced before it is used. The proof needs this
+       invariant over several cycles, which is why the mutant check leaves it undecided.
 
 Other weaknesses, found while the tests were written and not yet covered:
 
-* The fill cap in training mode is checked only through the 36 ns response and the rule of no filler
-  or idle while playing.
-* START while playing, a change of BASE or LENGTH while playing, a ``TRAIN_CMD`` write with both bits
-  set, and playback after a malformed 257-beat pattern packet are not tested.
+* The fill cap in training mode is asserted directly only in the unit bench ``tx_path``, on the beats
+  counted at the transmit FIFO's memory ports, the beat being written and the word in the output register
+  of the bench's own trainer. The top-level bench cannot see the FIFO and checks the cap only through the
+  36 ns response and the rule of no filler or idle while playing.
+* Between DESKEW_DEPTH and DESKEW_DEPTH + 2.5 missed words inside a frame the outcome is left open, so a
+  window one word longer on one lane is caught only where the phases fall right.
 * The filter that takes the writer's pointer only from a view that held two cycles (the two-clock FIFO
   handshake) is needed by the exhaustive model of the protocol, but no simulation reaches its failure:
   the unit bench with that filter removed still passes.
@@ -343,6 +384,26 @@ Each check that the project writes was run once on a bad input and seen to fail:
        that reset removed: ``s_axis_tready`` unknown from 31.08 ns
    * - ``scripts/check_tools``
      - A PATH without the tool folder: every missing command is named, exit 1
+   * - ``scripts/check_handoff_sdc``
+     - A copy of the functional hand-off constraints with ``s_axis_tvalid`` renamed
+       ``s_axis_valid``: "get_ports s_axis_valid matches nothing" at SS and FF, exit 1
+   * - ``scripts/check_abstract``
+     - A copy of the abstract with ``core_clk`` on M6 and the M3 obstruction taken out: "core_clk
+       is on M6, not on M5" and "M3 is open over 25937.937 um2", exit 1. The abstract as written,
+       before M9 is opened: all 30 supply straps "lie under an obstruction"
+   * - ``scripts/check_models``
+     - A copy of the SS model with one setup table of ``rx_lane2_data[7]`` raised by 20 ps:
+       return lane 2 "+19.99", exit 1. A hand-off folder without the FF model, and an SS model
+       with the colon taken out of one line ("syntax error"): "the comparison could not run", exit 2
+   * - The testbench's training and window checks
+     - Broken copies of the RTL: a START ignored while playing ("no word with EQ_INIT 36.0 ns after the
+       acknowledgement of START"), a START taken with both bits set (training event 4 where 5 was
+       due), BASE read again for every word (training frame 13 word 8), and a pattern packet's 256th
+       beat written without tlast (training frame 29 word 55, the address left unwritten). The
+       mutant of lane 3's window: "unexpected lane event" in ``+test=lane_faults``
+   * - The fill cap in ``tx_path`` and the overflow sweep in ``rx_lane``
+     - A distributor with a training limit one higher: "training beats 7 in the FIFO + 1 + 1 over 8".
+       A buffer that is written while full: "word 11788 after 11779 with the lane up in between"
    * - The unit benches
      - Broken copies of each unit, among them a CRC that starts at 0, a scrambler not reseeded
        after a marker, a one-stage synchronizer, a writer that lowers its flag without the answer,

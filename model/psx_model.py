@@ -282,8 +282,47 @@ def feedback_word(eq_seen, request):
 
 
 def adapt(eq, request, eq_max):
+    """A step held between 0 and EQ_MAX; a decrease from above EQ_MAX gives EQ_MAX."""
     if request == 1:
         return min(eq + 1, eq_max)
     if request == 2:
-        return max(eq - 1, 0)
+        return eq_max if eq > eq_max else max(eq - 1, 0)
     return eq
+
+
+# Trainer commands
+
+IDLE, PLAYING, DONE, FAILED = range(4)
+EVENT_STARTED, EVENT_STOPPED = 1, 5
+
+
+def train_command(state, value, train_mode=True):
+    """State and event after a TRAIN_CMD write of value; the event is None where there is none.
+
+    STOP goes before START, so both bits set only stop, and STOP while not playing does nothing.
+    START while playing starts again: the settings return to EQ_INIT and the counts are cleared."""
+    start, stop = bool(value & 1), bool(value & 2)
+    if stop:
+        return (IDLE, EVENT_STOPPED) if state == PLAYING else (state, None)
+    if start and train_mode:
+        return PLAYING, EVENT_STARTED
+    return state, None
+
+
+def frame_addresses(base, length_m1):
+    """Pattern memory addresses of the words of one training frame."""
+    return [(base + k) % 256 for k in range(length_m1 + 1)]
+
+
+# Host pattern packets
+
+def pattern_writes(address, beats, last_at_end=True):
+    """Addresses that a pattern packet of the given number of pattern beats writes, in order.
+
+    Up to 256 beats ending with tlast are written. A 256th beat without tlast makes the packet
+    malformed: that beat and the ones after it are not written, the 255 before it stay written."""
+    if beats == 0:
+        return []
+    if beats <= 256 and last_at_end:
+        return [(address + b) % 256 for b in range(beats)]
+    return [(address + b) % 256 for b in range(min(beats, 255))]

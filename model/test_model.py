@@ -156,6 +156,42 @@ class Frames(unittest.TestCase):
         self.assertEqual(m.adapt(63, 1, 63), 63)
         self.assertEqual(m.adapt(0, 2, 63), 0)
         self.assertEqual(m.adapt(5, 3, 63), 5)
+        self.assertEqual(m.adapt(40, 2, 20), 20)
+        self.assertEqual(m.adapt(40, 1, 20), 20)
+
+
+class Training(unittest.TestCase):
+    def test_start_while_playing_starts_again(self):
+        self.assertEqual(m.train_command(m.PLAYING, 1), (m.PLAYING, m.EVENT_STARTED))
+
+    def test_start_ignored_without_train_mode(self):
+        self.assertEqual(m.train_command(m.IDLE, 1, train_mode=False), (m.IDLE, None))
+
+    def test_both_bits_only_stop(self):
+        self.assertEqual(m.train_command(m.PLAYING, 3), (m.IDLE, m.EVENT_STOPPED))
+        for state in (m.IDLE, m.DONE, m.FAILED):
+            self.assertEqual(m.train_command(state, 3), (state, None))
+            self.assertEqual(m.train_command(state, 2), (state, None))
+
+    def test_frame_wraps(self):
+        self.assertEqual(m.frame_addresses(254, 3), [254, 255, 0, 1])
+        self.assertEqual(len(m.frame_addresses(7, 255)), 256)
+
+
+class Patterns(unittest.TestCase):
+    def test_whole_packets(self):
+        self.assertEqual(m.pattern_writes(250, 8), [250, 251, 252, 253, 254, 255, 0, 1])
+        self.assertEqual(len(set(m.pattern_writes(17, 256))), 256)
+
+    def test_256th_beat_without_tlast(self):
+        written = m.pattern_writes(17, 257, last_at_end=True)
+        self.assertEqual(len(written), 255)
+        self.assertEqual(written[0], 17)
+        self.assertEqual(written[-1], 15)
+        self.assertNotIn(16, written)
+
+    def test_no_beats(self):
+        self.assertEqual(m.pattern_writes(3, 0), [])
 
 
 if __name__ == "__main__":

@@ -18,6 +18,7 @@ module totana_psx_tb;
   localparam int  DRAIN_CYCLES       = 48;
   localparam int  TIMER_SLACK_CYCLES = 48;
   localparam real RESPONSE_NS        = 36.0;
+  localparam real PATTERN_NS         = 36.0;
   localparam real WINDOW_SLACK_NS    = 40.0;
   localparam real REPORT_LATENCY_NS  = 120.0;
   localparam real RECOVERY_NS        = 300.0;
@@ -270,6 +271,11 @@ module totana_psx_tb;
   logic [7:0]  eq_next    [4];
   bit          eq_pending = 0;
   real         eq_arrival = 0;
+  real         eq_deadline = 0;
+  bit          eq_from_start = 0;
+  int          restart_tag = -1;
+  real         restart_lag_worst = -1.0e12;
+  int          restart_changes = 0;
   int          train_timeouts = 0;
   int          feedback_taken = 0;
   real         train_stop_time = -1.0e9;
@@ -372,8 +378,16 @@ module totana_psx_tb;
   real         tx_prev_edge = 0;
   bit          tx_monitor_on = 0;
   int          tx_starts = 0;
-  int          train_base = 0;
-  int          train_length = 16;
+  int          frame_base [2];
+  int          frame_length [2];
+  bit          frame_viable [2];
+  real         frame_marker_time = 0;
+  bit          frame_during_change = 0;
+  logic [31:0] pattern_old_value = 0;
+  bit          pattern_changing = 0;
+  int          pattern_tag = -1;
+  real         pattern_deadline = 1.0e12;
+  real         pattern_lag_worst = -1.0e12;
   bit          measuring = 0;
   bit          measure_request = 0;
   int          measure_slots = 0;
@@ -678,6 +692,9 @@ module totana_psx_tb;
       eq_next[lane] = limits[7:0];
     end
     eq_pending = 0;
+    restart_tag = -1;
+    pattern_changing = 0;
+    pattern_tag = -1;
     train_timeouts = 0;
     train_frame_number = 31;
   endfunction
@@ -715,6 +732,32 @@ module totana_psx_tb;
     expected.event_code = EVENT_STARTED;
     expected.timeouts = 0;
     expected.eq = eq_packed();
+    train_expect.push_back(expected);
+  endfunction
+
+  // START while playing keeps the frames going; the words change to EQ_INIT in one beat on all lanes,
+  // at the latest RESPONSE_NS after the acknowledgement
+  function automatic void restart_playing(real now, int tag);
+    train_expect_t expected;
+    logic [7:0] init = reg_model[REG_EQ_LIMITS][7:0];
+    bit changes = 0;
+    if (eq_pending) for (int lane = 0; lane < 4; lane++) eq_current[lane] = eq_next[lane];
+    for (int lane = 0; lane < 4; lane++) begin
+      eq_next[lane] = init;
+      if (eq_current[lane] != init) changes = 1;
+    end
+    eq_pending = changes;
+    eq_arrival = now;
+    eq_deadline = 1.0e12;
+    eq_from_start = 1;
+    restart_tag = tag;
+    response_late_flagged = 0;
+    train_timeouts = 0;
+    timer_low = now;
+    timer_high = now + ACK_CYCLES * core_period;
+    expected.event_code = EVENT_STARTED;
+    expected.timeouts = 0;
+    expected.eq = {4{init}};
     train_expect.push_back(expected);
   endfunction
 
@@ -876,6 +919,7 @@ module totana_psx_tb;
     logic [31:0] value = host_packets[id].value;
     logic [3:0]  old_lanes = ctrl_lanes();
     bit          old_mode = train_mode();
+    logic [31:0] old_pattern = reg_model[REG_TRAIN_PATTERN];
     ack.tag = host_packets[id].tag;
     ack.register = register;
     ack.write = host_packets[id].write;
@@ -895,8 +939,19 @@ module totana_psx_tb;
         end
         if (old_mode && !train_mode() && train_state == TRAIN_PLAYING) stop_playing($realtime, 1);
       end
-      if (register == REG_TRAIN_CMD && value[0] && !value[1] && train_mode()) start_playing($realtime);
-      if (register == REG_TRAIN_CMD && value[1] && !value[0] && train_state == TRAIN_PLAYING) stop_playing($realtime, 0);
+      // STOP goes before START, so a write with both bits set only stops
+      if (register == REG_TRAIN_CMD && value[1] && train_state == TRAIN_PLAYING) begin
+        stop_playing($realtime, 0);
+      end else if (register == REG_TRAIN_CMD && value[0] && !value[1] && train_mode()) begin
+        if (train_state == TRAIN_PLAYING) restart_playing($realtime, ack.tag);
+        else start_playing($realtime);
+      end
+      if (register == REG_TRAIN_PATTERN && (value & write_mask(register)) != (old_pattern & write_mask(register))) begin
+        pattern_old_value = pattern_changing ? pattern_old_value : old_pattern;
+        pattern_changing = 1;
+        pattern_tag = ack.tag;
+        pattern_deadline = 1.0e12;
+      end
     end
 
     ack.mask = 32'hFFFFFFFF;
@@ -1214,6 +1269,14 @@ module totana_psx_tb;
                      expected.value, expected.mask));
     ack_value[expected.tag] = record[31:0];
     ack_arrived[expected.tag] = 1;
+    if (expected.tag == restart_tag) begin
+      eq_deadline = now + RESPONSE_NS;
+      restart_tag = -1;
+    end
+    if (expected.tag == pattern_tag) begin
+      pattern_deadline = now + PATTERN_NS;
+      pattern_tag = -1;
+    end
     if (expected.tag == lanes_change_tag) begin
       lanes_settle_at = now + 4 * TX_PERIOD;
       lanes_change_tag = -1;
@@ -1497,8 +1560,16 @@ module totana_psx_tb;
     if (train_frame_number >= 0 && number != (train_frame_number + 1) % 32)
       fail($sformatf("training frame number %0d after %0d", number, train_frame_number));
     train_frame_number = number;
-    train_base = int'(reg_model[REG_TRAIN_PATTERN][7:0]);
-    train_length = int'(reg_model[REG_TRAIN_PATTERN][15:8]) + 1;
+    // A frame takes BASE and LENGTH of one moment, the old ones only until the bound after the acknowledgement
+    if (pattern_changing && launched > pattern_deadline) pattern_changing = 0;
+    frame_base[1] = int'(reg_model[REG_TRAIN_PATTERN][7:0]);
+    frame_length[1] = int'(reg_model[REG_TRAIN_PATTERN][15:8]) + 1;
+    frame_viable[1] = 1;
+    frame_base[0] = int'(pattern_old_value[7:0]);
+    frame_length[0] = int'(pattern_old_value[15:8]) + 1;
+    frame_viable[0] = pattern_changing && (frame_base[0] != frame_base[1] || frame_length[0] != frame_length[1]);
+    frame_during_change = frame_viable[0];
+    frame_marker_time = launched;
     tx_mode = TX_TRAIN;
     tx_word = 0;
     for (int lane = 0; lane < 4; lane++) begin
@@ -1513,9 +1584,11 @@ module totana_psx_tb;
     for (int lane = 0; lane < 4; lane++) if (eq_next[lane] != eq_current[lane]) changes = 1;
     eq_pending = 0;
     if (!changes) return;
-    if (!response_late_flagged) fail($sformatf("no adapted word %0.1f ns after the feedback", RESPONSE_NS));
+    if (!response_late_flagged)
+      fail(eq_from_start ? $sformatf("no word with EQ_INIT %0.1f ns after the acknowledgement of START", RESPONSE_NS)
+                         : $sformatf("no adapted word %0.1f ns after the feedback", RESPONSE_NS));
     response_late_flagged = 1;
-    response_worst = $realtime - eq_arrival;
+    if (!eq_from_start) response_worst = $realtime - eq_arrival;
     for (int lane = 0; lane < 4; lane++) eq_current[lane] = eq_next[lane];
   endfunction
 
@@ -1526,10 +1599,18 @@ module totana_psx_tb;
     bit         pattern_ok = 1;
     bit         old_ok = 1;
     bit         new_ok = 1;
-    int         address = (train_base + tx_word) % 256;
+    bit         match [2];
+    int         address = (frame_base[1] + tx_word) % 256;
+    for (int c = 0; c < 2; c++) begin
+      int at = (frame_base[c] + tx_word) % 256;
+      match[c] = frame_viable[c] && tx_word < frame_length[c];
+      for (int lane = 0; lane < 4; lane++)
+        if (on[lane] && !(zero[lane] && tx_may_off[lane]) && words[lane][23:0] !== pattern_model[at][32 * lane +: 24])
+          match[c] = 0;
+    end
+    pattern_ok = match[0] || match[1];
     for (int lane = 0; lane < 4; lane++) begin
       if (!on[lane] || (zero[lane] && tx_may_off[lane])) continue;
-      if (words[lane][23:0] !== pattern_model[address][32 * lane +: 24]) pattern_ok = 0;
       if (words[lane][31:24] !== eq_current[lane]) old_ok = 0;
       if (!eq_pending || words[lane][31:24] !== eq_next[lane]) new_ok = 0;
     end
@@ -1539,6 +1620,10 @@ module totana_psx_tb;
       return 1;
     end
     if (!pattern_ok) begin
+      if (train_frame_may_end()) begin
+        train_frame_ended();
+        return 0;
+      end
       if (relaxed || (train_cut_allowed && train_state != TRAIN_PLAYING)) begin
         tx_mode = TX_IDLE;
         return 0;
@@ -1552,21 +1637,53 @@ module totana_psx_tb;
     // Adapted settings appear on every lane in the same beat, within the response bound
     if (new_ok && !old_ok) begin
       real response = launched - eq_arrival;
-      response_count++;
-      if (response > response_worst) response_worst = response;
-      if (response < 0.0) fail($sformatf("settings adapted %0.3f ns before the feedback arrived", -response));
-      if (response > RESPONSE_NS) fail($sformatf("adapted word left %0.3f ns after the feedback", response));
+      if (eq_from_start) begin
+        if (response < 0.0) fail($sformatf("EQ_INIT on the lanes %0.3f ns before the START was taken", -response));
+        if (launched > eq_deadline)
+          fail($sformatf("EQ_INIT left %0.3f ns after the acknowledgement of START", launched - eq_deadline + RESPONSE_NS));
+        if (eq_deadline < 1.0e11 && launched - eq_deadline + RESPONSE_NS > restart_lag_worst)
+          restart_lag_worst = launched - eq_deadline + RESPONSE_NS;
+        restart_changes++;
+      end else begin
+        response_count++;
+        if (response > response_worst) response_worst = response;
+        if (response < 0.0) fail($sformatf("settings adapted %0.3f ns before the feedback arrived", -response));
+        if (response > RESPONSE_NS) fail($sformatf("adapted word left %0.3f ns after the feedback", response));
+      end
       for (int lane = 0; lane < 4; lane++) eq_current[lane] = eq_next[lane];
       eq_pending = 0;
     end else if (!old_ok) begin
       fail($sformatf("training word %0d settings: seen %s, expected %h%s", tx_word, lane_words(words),
                      eq_packed(), eq_pending ? " or the adapted ones" : ""));
-    end else if (eq_pending && launched - eq_arrival > RESPONSE_NS) begin
+    end else if (eq_pending && launched > eq_deadline) begin
       response_late();
     end
+    frame_viable[0] = match[0];
+    frame_viable[1] = match[1];
     tx_word++;
-    if (tx_word == train_length) tx_mode = TX_IDLE;
+    if ((!frame_viable[0] || tx_word == frame_length[0]) && (!frame_viable[1] || tx_word == frame_length[1]))
+      train_frame_ended();
     return 1;
+  endfunction
+
+  // Where the two lengths differ the frame may end at the shorter one, which the next beat tells
+  function automatic bit train_frame_may_end();
+    for (int c = 0; c < 2; c++) if (frame_viable[c] && tx_word == frame_length[c]) return 1;
+    return 0;
+  endfunction
+
+  function automatic void train_frame_ended();
+    bit old_ended = frame_viable[0] && tx_word == frame_length[0];
+    bit new_ended = frame_viable[1] && tx_word == frame_length[1];
+    tx_mode = TX_IDLE;
+    if (!frame_during_change) return;
+    if (new_ended && !old_ended) begin
+      // Once a frame has the new values, no later frame may have the old ones
+      pattern_changing = 0;
+    end else if (old_ended && !new_ended && pattern_deadline < 1.0e11) begin
+      if (frame_marker_time - (pattern_deadline - PATTERN_NS) > pattern_lag_worst)
+        pattern_lag_worst = frame_marker_time - (pattern_deadline - PATTERN_NS);
+    end
   endfunction
 
   function automatic void tx_idle_beat(logic [31:0] words [4], logic [3:0] zero, logic [3:0] filler, bit relaxed);
@@ -1651,7 +1768,7 @@ module totana_psx_tb;
       trains[lane] = is_marker(words[lane], TRAIN_CODE);
     end
     if (lanes_settle_at > 0.0 && $realtime >= lanes_settle_at) lanes_settled();
-    if (eq_pending && launched - eq_arrival > RESPONSE_NS + 2 * TX_PERIOD) response_late();
+    if (eq_pending && launched > eq_deadline + 2 * TX_PERIOD) response_late();
 
     // While tx_rst_n is low the lanes carry the output register's reset value, which is not specified
     if (!tx_rst_n || !released_once[1]) begin
@@ -1688,7 +1805,9 @@ module totana_psx_tb;
     end
     if (tx_mode == TX_TRAIN) begin
       if (starts != 0 || trains != 0) begin
-        if (!relaxed && !(train_cut_allowed && train_state != TRAIN_PLAYING))
+        if (train_frame_may_end())
+          train_frame_ended();
+        else if (!relaxed && !(train_cut_allowed && train_state != TRAIN_PLAYING))
           fail($sformatf("training frame %0d cut after %0d words", train_frame_number, tx_word));
         tx_mode = TX_IDLE;
       end else if (tx_training_beat(words, zero, filler, relaxed, launched)) begin
@@ -1957,6 +2076,8 @@ module totana_psx_tb;
     for (int lane = 0; lane < 4; lane++)
       eq_next[lane] = adapt(eq_current[lane], int'(frame.feedback_words[lane][1:0]), reg_model[REG_EQ_LIMITS][15:8]);
     eq_arrival = arrival;
+    eq_deadline = arrival + RESPONSE_NS;
+    eq_from_start = 0;
     eq_pending = 1;
     response_late_flagged = 0;
   endfunction
@@ -2389,6 +2510,7 @@ module totana_psx_tb;
   localparam int EXCHANGE_INVALID = 2;
   localparam int EXCHANGE_DONE    = 3;
   localparam int EXCHANGE_STALE   = 4;
+  localparam int EXCHANGE_UP      = 5;
 
   task automatic train_exchange(int kind);
     int  requests [4];
@@ -2398,6 +2520,7 @@ module totana_psx_tb;
     for (int lane = 0; lane < 4; lane++) begin
       case (kind)
         EXCHANGE_HOLD: requests[lane] = 0;
+        EXCHANGE_UP: requests[lane] = 1;
         EXCHANGE_DONE: requests[lane] = 3;
         EXCHANGE_STALE: requests[lane] = eq_current[lane] < reg_model[REG_EQ_LIMITS][15:8] ? 1 : 2;
         default: begin
@@ -2430,6 +2553,80 @@ module totana_psx_tb;
     real limit = $realtime + timeout;
     while (train_state != state && $realtime < limit) @(posedge core_clk);
     if (train_state != state) fail($sformatf("trainer did not reach state %0d", state));
+  endtask
+
+  task automatic wait_settings(real timeout = 300.0);
+    real limit = $realtime + timeout;
+    while (eq_pending && $realtime < limit) @(posedge tx_clk);
+  endtask
+
+  task automatic wait_pattern_settled(real timeout = 3000.0);
+    real limit = $realtime + timeout;
+    while (pattern_changing && $realtime < limit) @(posedge tx_clk);
+    if (pattern_changing) fail("no training frame with the new BASE and LENGTH");
+  endtask
+
+  // START while playing, BASE and LENGTH changed while playing, both TRAIN_CMD bits, and playback after a
+  // pattern packet whose 256th beat has no tlast
+  task automatic training_commands();
+    int address;
+
+    // START again while playing, with a timeout counted and the settings away from EQ_INIT
+    note("START while playing");
+    reg_write(REG_TRAIN_TIMER, {12'h0, 4'd8, 16'd500});
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    train_exchange(EXCHANGE_UP);
+    train_exchange(EXCHANGE_UP);
+    wait_timeouts(1, 2000.0);
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    wait_settings();
+    reg_expect(REG_TRAIN_CMD, {16'h0, 4'h0, 4'd0, 8'(TRAIN_PLAYING)}, 32'hFFFF0F07, "TRAIN_CMD after START while playing");
+    reg_expect(REG_EQ_STATE, {4{reg_model[REG_EQ_LIMITS][7:0]}}, 32'hFFFFFFFF, "settings after START while playing");
+    train_exchange(EXCHANGE_UP);
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    wait_settings();
+    train_exchange(EXCHANGE_RANDOM);
+    if (restart_changes != 2) fail($sformatf("%0d changes to EQ_INIT seen after two STARTs while playing", restart_changes));
+    note($sformatf("EQ_INIT left at most %0.3f ns after the acknowledgement of START", restart_lag_worst));
+
+    // Both bits stop while playing and do nothing otherwise
+    note("TRAIN_CMD with both bits");
+    reg_write(REG_TRAIN_CMD, 32'h3);
+    #200.0;
+    reg_expect(REG_TRAIN_CMD, {16'h0, 4'h0, 4'h0, 8'(TRAIN_IDLE)}, 32'h0007, "state after both bits while playing");
+    reg_write(REG_TRAIN_CMD, 32'h3);
+    #100.0;
+    reg_expect(REG_TRAIN_CMD, {16'h0, 4'h0, 4'h0, 8'(TRAIN_IDLE)}, 32'h0007, "state after both bits while idle");
+
+    // BASE and LENGTH while playing, each frame whole with the old or the new values
+    note("BASE and LENGTH while playing");
+    reg_write(REG_TRAIN_TIMER, 32'h0003FFFF);
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    for (int i = 0; i < 8; i++) begin
+      int length = i % 4 == 0 ? 1 + random_below(3) : i % 4 == 1 ? 100 + random_below(157) : 4 + random_below(40);
+      #(random_real(5.0, 120.0));
+      reg_write(REG_TRAIN_PATTERN, {16'h0, 8'(length - 1), 8'(random_below(256))});
+      if (i % 2 == 0) wait_pattern_settled();
+      else train_exchange(EXCHANGE_RANDOM);
+    end
+    wait_pattern_settled();
+    reg_write(REG_TRAIN_CMD, 32'h2);
+    #(TRAIN_DRAIN_NS);
+    if (pattern_lag_worst > -1.0e11)
+      note($sformatf("latest frame with the old BASE and LENGTH left %0.3f ns after the acknowledgement",
+                     pattern_lag_worst));
+
+    // Frames of 256 words play the 255 beats written before the malformed one, and the two places that
+    // the 256th and 257th beats would have taken
+    note("playback after a malformed pattern packet");
+    address = random_below(256);
+    send_long_pattern(address);
+    reg_write(REG_TRAIN_PATTERN, {16'h0, 8'd255, 8'(address + 200)});
+    reg_write(REG_TRAIN_CMD, 32'h1);
+    #(2 * 257 * TX_PERIOD + 100.0);
+    reg_write(REG_TRAIN_CMD, 32'h2);
+    #(TRAIN_DRAIN_NS);
+    reg_write(REG_TRAIN_PATTERN, {16'h0, 8'(8 + random_below(24)), 8'(random_below(256))});
   endtask
 
   task automatic test_training();
@@ -2515,6 +2712,8 @@ module totana_psx_tb;
     reg_expect(REG_TRAIN_CMD, 32'h0, 32'h0F07, "state after STOP");
     #100.0;
 
+    training_commands();
+
     // Clearing TRAIN_MODE also stops the trainer
     note("TRAIN_MODE cleared");
     reg_write(REG_TRAIN_CMD, 32'h1);
@@ -2538,6 +2737,17 @@ module totana_psx_tb;
 
   // ---------------------------------------------------------------
   // Test: registers, malformed host packets, drain timeout and underflow
+
+  // A pattern packet whose 256th beat has no tlast: beats 1 to 255 are written, the 256th and 257th are not
+  function automatic void send_long_pattern(int address);
+    int           packet = new_bad_packet(HOST_TLAST, TYPE_PATTERN);
+    logic [127:0] command = '0;
+    host_packets[packet].pattern_address = address;
+    command[127:120] = TYPE_PATTERN;
+    command[7:0] = 8'(address);
+    push_beat(packet, command, 16'hFFFF, 0);
+    for (int b = 0; b < 257; b++) push_beat(packet, random128(), 16'hFFFF, b == 256);
+  endfunction
 
   task automatic send_bad_packets();
     int           packet;
@@ -2590,12 +2800,7 @@ module totana_psx_tb;
     command[127:120] = TYPE_PATTERN;
     push_beat(packet, command, 16'hFFFF, 1);
 
-    // A pattern packet whose 256th beat has no tlast
-    packet = new_bad_packet(HOST_TLAST, TYPE_PATTERN);
-    host_packets[packet].pattern_address = 17;
-    command[7:0] = 8'd17;
-    push_beat(packet, command, 16'hFFFF, 0);
-    for (int b = 0; b < 257; b++) push_beat(packet, random128(), 16'hFFFF, b == 256);
+    send_long_pattern(17);
   endtask
 
   task automatic test_registers();
@@ -2833,6 +3038,76 @@ module totana_psx_tb;
     check_lane_rules(0);
   endtask
 
+  // A stalled lane stops inside a frame after word 19, and its word 20 reaches the pins the given number
+  // of words after word 19 of the lane that runs on, which delivers that many words alone
+  real runner_edge = 0;
+  int  stalls_left = 0;
+
+  task automatic stall_lane(int lane, int serial, int runner, real words);
+    while (!(lane_frame[lane] == serial && lane_word_index[lane] >= 20)) #0.05;
+    rx_running[lane] = 0;
+    wait (runner_edge > 0.0);
+    #(runner_edge + (words + 1.0) * rx_period[runner] - rx_period[lane] / 2.0 - $realtime);
+    rx_running[lane] = 1;
+    stalls_left--;
+  endtask
+
+  // One frame in which the stalled lanes miss the given number of words; with lost set, the lost event for
+  // exactly those lanes must come, and without it no event may come and the frame must be reported
+  task automatic stall_inside_frame(logic [3:0] stalled, real words, bit lost);
+    int  serial;
+    int  runner = 0;
+    real stopped;
+    for (int lane = 3; lane >= 0; lane--) if (!stalled[lane]) runner = lane;
+    wait_rx_drained();
+    #(random_real(10.0, 60.0));
+    serial = device_push(0, 34 + random_below(3), random_below(32), -1, $realtime);
+    device_frames[device_index(serial)].may_lose = lost;
+    wait_device_frame_started(serial, runner);
+    stopped = $realtime + 20 * RX_NOMINAL;
+    if (lost)
+      add_lane_rule(stopped, stopped + (DESKEW_DEPTH + 4) * RX_NOMINAL + WINDOW_SLACK_NS, CAUSE_LOST, stalled, 0, 0, 1,
+                    0, 4'h0, $sformatf("lanes %b missing %0.1f words inside a frame", stalled, words));
+    stalls_left = 0;
+    runner_edge = 0;
+    fork
+      begin
+        while (!(lane_frame[runner] == serial && lane_word_index[runner] >= 20)) #0.05;
+        runner_edge = rx_last_edge[runner];
+      end
+    join_none
+    for (int lane = 0; lane < 4; lane++) begin
+      automatic int l = lane;
+      if (stalled[lane]) begin
+        stalls_left++;
+        fork
+          stall_lane(l, serial, runner, words);
+        join_none
+      end
+    end
+    wait (stalls_left == 0);
+    wait_rx_drained();
+    #100.0;
+    check_lane_rules(0);
+  endtask
+
+  // The lanes that run on deliver the window alone: DESKEW_DEPTH words missed give no event, and
+  // DESKEW_DEPTH + 2.5 give the lost event. Lane 3 runs alone in most frames, so that its own count
+  // decides.
+  task automatic lane_fault_stall_window();
+    real skew [4];
+    for (int lane = 0; lane < 4; lane++) begin
+      skew[lane] = lane_skew[lane];
+      lane_skew[lane] = 0;
+    end
+    for (int i = 0; i < 12; i++) begin
+      logic [3:0] stalled = i % 4 == 3 ? 4'b1110 : 4'b0111;
+      stall_inside_frame(stalled, DESKEW_DEPTH, 0);
+      stall_inside_frame(stalled, DESKEW_DEPTH + 2.5, 1);
+    end
+    for (int lane = 0; lane < 4; lane++) lane_skew[lane] = skew[lane];
+  endtask
+
   task automatic lane_fault_deskew_depth();
     int  serial;
     real first;
@@ -2881,7 +3156,7 @@ module totana_psx_tb;
   endtask
 
   task automatic test_lane_faults();
-    watchdog_ns = 60000.0;
+    watchdog_ns = 80000.0;
     configure_lanes(-300.0, 300.0, 2);
     bring_up();
     for (int lane = 0; lane < 4; lane++) lane_fault_destroyed_marker(lane);
@@ -2889,6 +3164,7 @@ module totana_psx_tb;
     lane_fault_stopped(random_below(4), 1);
     lane_fault_overflow(random_below(4));
     lane_fault_deskew_depth();
+    lane_fault_stall_window();
     cycles(64);
     check_counters(1);
   endtask

@@ -218,6 +218,7 @@ module rx_lane_tb;
   endtask
 
   int unsigned count [8];
+  int unsigned sweep_start;
   bit          quiet_check_failed = 1'b0;
 
   initial begin
@@ -299,6 +300,23 @@ module rx_lane_tb;
       endcase
       wait_up();
     end
+
+    // The core side resumes just as the full buffer overflows. The word that the writer would place next
+    // sits where the oldest unread word is, and that word must still be read before the lane goes down.
+    rx_half = nominal_rx_half;
+    core_half = 0.4444;
+    #(40.0 * rx_half);
+    sweep_start = overflows;
+    for (int step = 0; step < 32; step++) begin
+      stall_rate = 100;
+      #((8.0 + 0.25 * real'(step)) * 2.0 * rx_half);
+      stall_rate = 0;
+      wait_up();
+      #(40.0 * rx_half);
+      stall_rate = 5;
+      #(10.0 * rx_half);
+    end
+    if (overflows - sweep_start < 8) fail($sformatf("only %0d overflows in the sweep", overflows - sweep_start));
 
     $display("rx_lane_tb: %0d words taken, %0d outages, %0d overflows, worst latency %f ns over %0d words, events %p",
              taken, gaps, overflows, worst_latency, latency_checks, count);

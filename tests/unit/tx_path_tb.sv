@@ -306,6 +306,8 @@ module tx_path_tb;
   logic         train_phase_started = 1'b0;
   logic         train_cut = 1'b0;
   int           ahead_seen;
+  int           fifo_writes = 0;
+  int           fifo_reads = 0;
   int           cap_seen = 0;
 
   function automatic logic [127:0] scramble_beat(input logic [127:0] beat);
@@ -462,15 +464,22 @@ module tx_path_tb;
       last_accept <= train_accepted && !u_dist.discard;
       last_accept_data <= trn_data;
 
-      // Training fill cap
+      // Training fill cap: the beats that the FIFO holds, counted at its memory ports, the beat being
+      // written and the word waiting in the trainer's output register
       if (cfg_train_mode && trainer_on && train_phase_started) begin
-        ahead_seen = 32'(u_dist.fill) + 32'(u_dist.write_valid) + 32'(trn_valid);
+        ahead_seen = fifo_writes - fifo_reads + 32'(txf_we) + 32'(trn_valid);
         if (ahead_seen > 8) begin
-          fail($sformatf("training fill %0d + %0d + %0d over 8", u_dist.fill, u_dist.write_valid, trn_valid));
+          fail($sformatf("training beats %0d in the FIFO + %0d + %0d over 8", fifo_writes - fifo_reads, txf_we,
+                         trn_valid));
         end
         if (ahead_seen > cap_seen) begin
           cap_seen = ahead_seen;
         end
+      end
+      if (!u_dist.running) begin
+        fifo_writes = fifo_reads;
+      end else if (txf_we) begin
+        fifo_writes++;
       end
 
       // Drained means every packet beat has left the FIFO, or was lost in a restart
@@ -489,6 +498,12 @@ module tx_path_tb;
       train_phase_started <= 1'b0;
     end else if (train_accepted) begin
       train_phase_started <= 1'b1;
+    end
+  end
+
+  always @(posedge tx_clk) begin
+    if (txf_re) begin
+      fifo_reads++;
     end
   end
 
