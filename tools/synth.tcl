@@ -10,7 +10,7 @@ file mkdir $out_dir/reports
 # Libraries
 # SS corner in three flavours. The standard cells come first because the first library sets
 # the units (ps, fF). The SRAM views are typical only and come last.
-set lib_dir /opt/orfs/flow/platforms/asap7/lib/NLDM
+set lib_dir $::env(ASAP7_PLATFORM)/lib/NLDM
 set vts {RVT LVT SLVT}
 foreach vt $vts {
     foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
@@ -22,12 +22,12 @@ set macro_masters {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64}
 foreach macro $macro_masters {
     read_liberty $lib_dir/$macro.lib
 }
-read_lef /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef
+read_lef $::env(ASAP7_PLATFORM)/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
-    read_lef /opt/orfs/flow/platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    read_lef $::env(ASAP7_PLATFORM)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro $macro_masters {
-    read_lef /opt/orfs/flow/platforms/asap7/lef/$macro.lef
+    read_lef $::env(ASAP7_PLATFORM)/lef/$macro.lef
 }
 
 # Cells kept out
@@ -35,8 +35,10 @@ foreach macro $macro_masters {
 # to SDFL), so the Q-output flops and the scan flops themselves are barred. The asynchronous-
 # clear flop stays usable for the reset synchronizers only, which the flop check at the end
 # enforces. Latches and clock gates come only from the RTL's own instances. The weak xp cells
-# are barred as in the platform, to ease routing.
-set_dont_use {*DFFHQx4_* *DFFLQx4_* *SDFH* *SDFL* *DHLx* *DLLx* *ICGx* *x1p*_ASAP7* *xp*_ASAP7*}
+# are barred as in the platform, to ease routing. The full adder is barred because the timing
+# model writer drops its arcs from CON to SN, which made the hand-off models 11 ps optimistic
+# on m_axis_tready.
+set_dont_use {*DFFHQx4_* *DFFLQx4_* *SDFH* *SDFL* *DHLx* *DLLx* *ICGx* *x1p*_ASAP7* *xp*_ASAP7* *FAx1_*}
 
 # Registers and macros
 # Registers keep their RTL names and polarity, and none is merged or dropped as constant, so

@@ -11,7 +11,7 @@ SIMULATOR := poppy
 print-tools:
 	@echo $(SYNTHESIS) $(LAYOUT) $(EQUIVALENCE) $(SIMULATOR)
 
-ASAP7_LIB := /opt/orfs/flow/platforms/asap7/lib/NLDM
+ASAP7_LIB := $(ASAP7_PLATFORM)/lib/NLDM
 CELL_GROUPS := AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
                SIMPLE_%_SS_nldm_211120.lib.gz SEQ_%_SS_nldm_220123.lib
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,$(CELL_GROUPS),$(ASAP7_LIB)/asap7sc7p5t_$(subst %,$(vt),$(group))))
