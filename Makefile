@@ -3,6 +3,10 @@
 FLOW_DIR := build/flow
 THREADS := 4
 
+# The kit's ASAP7 platform folder, for every script and tool
+ASAP7_PLATFORM ?= /opt/orfs/flow/platforms/asap7
+export ASAP7_PLATFORM
+
 # RTL: design.json's file list where there is one, else every file in rtl/. The SRAM models
 # in macros/ are for simulation only; synthesis takes the macros from their Liberty views.
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

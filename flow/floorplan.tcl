@@ -11,8 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
 # Outline
-# The core holds cells and macros at the starting utilization, as a strip four times as wide
-# as it is tall. Scan flops, taps and repair buffers come on top of this figure.
+# The outline was fixed at RTL freeze (see the plan), so that no change of the netlist moves it.
+# The cell and macro area is only reported here, as the starting utilization of the fixed core.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -24,14 +24,15 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set row_height 0.270
 set site_width 0.054
-set rows [expr {2 * round(sqrt($core_area / $aspect_ratio) / $row_height / 2)}]
-set sites [expr {round($core_area / ($rows * $row_height) / $site_width)}]
-puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.1f x %.1f um (%d rows of %d sites)" \
-    $cell_area $macro_area [expr {$sites * $site_width}] [expr {$rows * $row_height}] $rows $sites]
-initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site asap7sc7p5t
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    $die_width $die_height $core_width $core_height $cell_area $macro_area \
+    [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
+    -site asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 

@@ -2,13 +2,14 @@
 """Streams the routed DEF to GDS, with the cells' own layouts merged in (KLayout)."""
 
 import argparse
+import os
 import pathlib
 import re
 import sys
 
 import klayout.db as db
 
-PLATFORM = pathlib.Path("/opt/orfs/flow/platforms/asap7")
+PLATFORM = pathlib.Path(os.environ["ASAP7_PLATFORM"])
 MACROS = ("fakeram7_128x64", "fakeram_256x64", "fakeregfile_64x64")
 
 

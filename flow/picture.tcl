@@ -1,6 +1,6 @@
 # Picture of the placed layout, drawn by OpenROAD from the DEF
 
-set platform_dir /opt/orfs/flow/platforms/asap7
+set platform_dir $::env(ASAP7_PLATFORM)
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef

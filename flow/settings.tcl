@@ -1,7 +1,8 @@
 # Flow settings for totana_psx by stage, sourced by every stage script
 
 # Platform
-set platform_dir /opt/orfs/flow/platforms/asap7
+# The kit's platform folder comes from ASAP7_PLATFORM, which the Makefile sets.
+set platform_dir $::env(ASAP7_PLATFORM)
 set lib_dir $platform_dir/lib/NLDM
 set macro_masters {fakeram7_128x64 fakeram_256x64 fakeregfile_64x64}
 # The constraints set a macro_masters of their own, so the stages after the tree use this list.
@@ -17,9 +18,12 @@ set shift_sdc constraints/shift.sdc
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Floorplan
-set utilization 0.52
-set aspect_ratio 4.0
+# The outline, fixed at RTL freeze: a 4:1 die at 52% starting utilization of its core. The die is
+# a whole number of rows and sites plus the core margin on each side (317.52 x 76.14 um core).
+set die_width 321.84
+set die_height 80.46
 set core_margin 2.16
+set utilization 0.52
 set macro_halo 1.08
 # 8 rows of 0.270 um, and 45 M4 tracks of 0.048 um
 set macro_y_grid 2.16
@@ -41,8 +45,8 @@ set sram_strap_pitch 2.7
 
 # Placement
 # Repairs keep to the cells that synthesis may use: no weak xp cells, latches, clock gates or
-# flops without a scan twin.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DHLx* *DLLx* *ICGx* *DFFHQx4_* *DFFLQx4_*}
+# flops without a scan twin, and no full adder (see the synthesis script).
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DHLx* *DLLx* *ICGx* *DFFHQx4_* *DFFLQx4_* *FAx1_*}
 set place_density 0.60
 
 # Scan

@@ -9,7 +9,7 @@ import pathlib
 import subprocess
 import tempfile
 
-PLATFORM = pathlib.Path("/opt/orfs/flow/platforms/asap7")
+PLATFORM = pathlib.Path(os.environ["ASAP7_PLATFORM"])
 MACROS = ("fakeram7_128x64", "fakeram_256x64", "fakeregfile_64x64")
 GROUPS = ("AO_{vt}_{stem}_nldm_211120.lib.gz", "INVBUF_{vt}_{stem}_nldm_220122.lib.gz",
           "OA_{vt}_{stem}_nldm_211120.lib.gz", "SIMPLE_{vt}_{stem}_nldm_211120.lib.gz",

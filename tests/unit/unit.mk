@@ -12,7 +12,7 @@ UNIT_BUILD  ?= build/unit
 UNIT_SEEDS  ?= 1 2 3 4 5 6 7 8
 UNIT_RTL    ?= rtl
 UNIT_MACROS ?= macros
-UNIT_CELLS  ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_CELLS  ?= $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR   ?= verilator
 
 UNIT_FIFO = $(addprefix $(UNIT_RTL)/,fifo_wr_ctrl.sv fifo_rd_ctrl.sv bit_sync.sv reset_sync.sv)
