@@ -41,6 +41,9 @@ set min_routing_layer M2
 set rail_width 0.018
 set strap_pitch 5.4
 set top_strap_pitch 21.6
+# M8 and M9 carry no signals, so they run at half the M7 pitch: twice the pins for the chip's grid
+# and twice the feeds along each M7 strap, which took the static drop under 3% (run 009).
+set feed_strap_pitch 10.8
 set sram_strap_pitch 2.7
 
 # Placement
@@ -80,9 +83,12 @@ set trunk_width 0.160
 set trunk_spacing 0.144
 
 # Timing repair after the tree
-# Margins are in ps and apply at both corners.
+# Margins are in ps and apply at both corners. Slew and capacitance are repaired with a margin in
+# percent at global route, because sign-off's extraction gave a few long nets 5% more slew than
+# the router's estimate (run 009: 336 ps against the 320 ps limit).
 set setup_margin 5
 set hold_margin 12
+set design_margin 10
 
 # Routing
 # Adjustments cut each layer's global routing capacity, from the congestion map of the first route.

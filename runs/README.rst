@@ -91,3 +91,12 @@ router's violations, and area is the core with its final utilization.
      - 0 edges
      - 0
      - 24,237 um2, 59.1%
+   * - `009 <009-outline-4to1.rst>`_
+     - 2026-12-25
+     - full sign-off on the fixed 4:1 outline; IR drop, slew and record fail
+     - +28.7
+     - 0
+     - +10.8
+     - 0 edges
+     - 0
+     - 24,176 um2, 59.4%
