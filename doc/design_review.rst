@@ -173,3 +173,18 @@ Found since
      - minor
      - ``DESKEW_DEPTH`` set to 25 from the measured count.
      - the plan's count table
+   * - F6
+     - After power-up the handshake registers of both FIFO kinds hold random values, so the
+       four-state simulation of the netlist keeps ``m_axis_tvalid``, ``m_axis_tdata`` and the
+       four transmit lanes unknown. The protocol settles from any start once all pins have been
+       low for the specification's 16 cycles, but no simulation of gates can show it.
+     - moderate
+     - Open. A clear of each side while it sees its own reset and the partner's pin was modelled
+       in five forms before any RTL change: at once, after 2 to 8 edges of both resets, with a
+       two-cycle filter on the writer's confirmation, on the writer alone, and with a fast view
+       of the partner's release. Each fails, because the two sides see the overlap of the resets
+       at different times: a writer cleared while the reader still runs takes the reader's old
+       pointer one as its confirmation, and a reader cleared after answering takes back an answer
+       that the writer has already used. The design is unchanged.
+     - ``model/fifo_restart.cpp`` (``--clear-on-both`` and its variants give the traces);
+       listed as ``xcheck_netlist`` in ``signoff/pending``

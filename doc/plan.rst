@@ -310,9 +310,15 @@ Floorplan
 The block is a strip with an aspect ratio of 4:1, long side east to west, between the PHY to the
 south and the tester fabric to the north. The macros take 5,403 um\ :sup:`2`. At 52% starting
 utilization with about 7,700 um\ :sup:`2` of cells, the core needs about 25,200 um\ :sup:`2`,
-that is about 320 x 80 um. The outline is set from the synthesized area at 52% and was frozen at
-RTL freeze (run 008) at a core of 311.688 x 77.76 um inside a die of 316.008 x 82.08 um, with
-8,836 um\ :sup:`2` of cells routed at 59.1%.
+that is about 320 x 80 um.
+
+The outline is fixed, in the flow settings, and no change of the netlist moves it. It was derived
+once at RTL freeze from the synthesized area of run 008, about 12,600 um\ :sup:`2` of cells and
+macros, which at 52% needs a core of about 24,240 um\ :sup:`2`. The die is made exactly 4:1,
+because the integrator places the die: a core of 282 rows of 0.27 um (76.14 um) and 5,880 sites
+of 0.054 um (317.52 um) with the 2.16 um core margin on each side gives a die of 321.84 x 80.46 um (25,895 um\ :sup:`2`, within the specification's
+25,940). That core is 24,176 um\ :sup:`2`, and the netlist of run 009 (7,266 um\ :sup:`2` of
+cells and 5,404 um\ :sup:`2` of macros) starts at 52.4% of it.
 
 .. list-table::
    :header-rows: 1

@@ -19,3 +19,22 @@ model:
 	    echo "model $$name: FAILED, see $(MODEL_DIR)/$$name.log" >&2; exit 1; \
 	  fi; \
 	done
+
+# Explicit-state model of the two-clock FIFO restart handshake, in C++ because it follows every
+# bit of the crossing buses. Each configuration must pass within five minutes.
+FIFO_MODEL_RUNS := "--aw 1 --ratio 2 --resets 1" "--aw 1 --ratio 0 --resets 1" \
+                   "--aw 1 --ratio 2 --resets 1 --overflow-restart"
+
+.PHONY: fifo-model
+model: fifo-model
+fifo-model:
+	@mkdir -p $(MODEL_DIR)
+	@$(CXX) -O2 -std=c++17 -o $(MODEL_DIR)/fifo_restart model/fifo_restart.cpp
+	@for run in $(FIFO_MODEL_RUNS); do \
+	  if timeout 300 $(MODEL_DIR)/fifo_restart $$run > $(MODEL_DIR)/fifo_restart.log 2>&1 \
+	     && tail -1 $(MODEL_DIR)/fifo_restart.log | grep -qx PASS; then \
+	    echo "model fifo_restart $$run: passed, $$(grep '^reachable' $(MODEL_DIR)/fifo_restart.log)"; \
+	  else \
+	    echo "model fifo_restart $$run: FAILED, see $(MODEL_DIR)/fifo_restart.log" >&2; exit 1; \
+	  fi; \
+	done
