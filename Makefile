@@ -42,10 +42,12 @@ route: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/routed.png
 
 # Sign-off: the whole layout from this checkout, the sign-off command, then the project's own
 # checks of what the command does not measure, and the scan and reset simulations of the final
-# netlist. Every part runs, and any failure fails the target.
+# netlist. Every part runs, and any failure fails the target. SIGNOFF_FLAGS passes --record or
+# --release to the sign-off command.
+SIGNOFF_FLAGS ?=
 signoff: route
 	@status=0; \
-	signoff run signoff/totana_psx.toml || status=1; \
+	signoff run signoff/totana_psx.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ROUTE_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ROUTE_DIR)/final.v || status=1; \
