@@ -281,7 +281,7 @@ foreach net $trunk_nets {
 read_mode_constraints
 estimate_parasitics -placement
 
-repair_design
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 buffer_ports -inputs

@@ -24,7 +24,7 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design -slew_margin $design_margin -cap_margin $design_margin
+repair_design_all_nets
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin
 buffer_ports -inputs

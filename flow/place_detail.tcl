@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # Every switching port gets a buffer of its own, as sign-off asks. scan_en is held by case
 # analysis here and already ends in the one buffer at the root of its tree.
 buffer_ports -inputs -outputs
-repair_design
+repair_design_all_nets
 repair_timing -setup -skip_pin_swap
 
 # Repair can fold an input's buffer into its loads (rx_rst_n0 lost its buffer so), so the inputs

@@ -83,12 +83,9 @@ set trunk_width 0.160
 set trunk_spacing 0.144
 
 # Timing repair after the tree
-# Margins are in ps and apply at both corners. Slew and capacitance are repaired with a margin in
-# percent at global route, because sign-off's extraction gave a few long nets 5% more slew than
-# the router's estimate (run 009: 336 ps against the 320 ps limit).
+# Margins are in ps and apply at both corners.
 set setup_margin 5
 set hold_margin 12
-set design_margin 10
 
 # Routing
 # Adjustments cut each layer's global routing capacity, from the congestion map of the first route.
@@ -133,6 +130,17 @@ proc read_physical {} {
     foreach macro $macro_masters {
         read_lef $platform_dir/lef/$macro.lef
     }
+}
+
+# Slew and capacitance repair
+# Sign-off judges every net, the scan enable's tree too, but both modes hold scan_en and scan_mode
+# by case analysis, which hides that tree from repair (run 009: 375 ps on one of its nets). Repair
+# runs with the two ports free, and the functional mode's values are set again after it.
+proc repair_design_all_nets {} {
+    set scan_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $scan_ports
+    repair_design
+    set_case_analysis 0 $scan_ports
 }
 
 # Both corners and both modes after the tree
