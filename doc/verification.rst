@@ -49,6 +49,59 @@ carry all-zero and all-ones payloads. Every template has its own tag, so a repor
 The reset runs leave templates 24 to 27 out, because after a flush the hunt may take their payload words for
 markers and report a frame that was never sent.
 
+FIFO restart handshake model
+----------------------------
+
+``model/fifo_restart.cpp`` checks the two-clock FIFO restart handshake exhaustively, edge by edge as
+``fifo_wr_ctrl`` and ``fifo_rd_ctrl`` build it, with the reset synchronizer of each side's own pin and of
+the partner's pin. The two clocks step in any order, or with at most two edges of one between two of the
+other, which covers every ratio from 1:2 to 2:1 (the design's clocks are 1.8:1 at most). A crossing bit
+that changed at the sender's last edge may be sampled either way by the receiver's next edge, and a reset
+pin released since a side's last edge may be sampled either way by its first synchronizer flop. Each pin
+may fall once at any moment and rise at any moment after, so one-sided, overlapping, nested and staggered
+resets are all covered, in every order. The model checks that no word is written over an unread one, no
+slot is read without an unread word in it, the writer does not move before the reader resumes at zero,
+and that from every state with both pins released both sides can run again. ``make model`` builds it
+and runs three configurations:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 15 15
+
+   * - Configuration (address bits, clocks, start)
+     - Options
+     - States
+     - Result
+   * - 1 address bit, ratio up to 2:1, running start
+     - ``--aw 1 --ratio 2``
+     - 7,064,786
+     - pass, 33 s
+   * - 1 address bit, clocks in any order
+     - ``--aw 1 --ratio 0``
+     - 5,526,679
+     - pass, 33 s
+   * - as the first, with the overflow restart of an elastic buffer
+     - ``--overflow-restart``
+     - 10,870,778
+     - pass, 54 s
+   * - 2 address bits, ratio up to 2:1, running start
+     - ``--aw 2 --ratio 2``
+     - 50,423,771
+     - pass, 314 s and 7 GB, run outside ``make model``
+   * - 1 address bit, power-up start from 64 random register sets, pins low for 15 edges of each clock
+     - ``--powerup --powerup-edges 15 --any-powerup-state``
+     - 9,423,489
+     - pass, 41 s
+
+The model was seen to fail on bad inputs. Without the two-cycle filter on the writer's pointer
+(``--no-settle-filter``) it passes at one address bit but fails at two, with a 35-step trace in which the
+reader answers from a half-changed pointer and later resumes while the writer has moved. With the
+power-up reset held for only 6 edges of each clock, the random start fails the same way, so the
+specification's 16 cycles of the slowest clock are needed. With ``--powerup`` alone it also checks that
+every handshake register holds one value at the end of the power-up reset. The RTL as built fails that
+check, since no handshake register has a reset, which is why the four-state simulation of the netlist
+keeps the FIFO outputs unknown (see the design review, F6).
+
 How the testbench works
 -----------------------
 
@@ -286,6 +339,52 @@ the lane words, host beats and status records of a window. The four-state simula
 plusargs, and it can also start the design from a random state. Its command line is given in
 ``tools/README.rst``. A test that fails against the RTL and is kept open stands in ``signoff/pending`` with its reason.
 
+Unit testbenches of the two-clock FIFO
+--------------------------------------
+
+The reset handshake of ``fifo_wr_ctrl`` and ``fifo_rd_ctrl`` has three unit benches in ``tests/unit``.
+``make unit`` runs each at eight seeds in Verilator, from a random start, and in the four-state
+simulator, from an unknown start. The three take about 25 s of the 2.5 minutes that ``make unit``
+needs on four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bench
+     - What it drives and checks
+   * - ``fifo3``, ``fifo6`` (``fifo_ctrl_tb``, 3 and 6 address bits)
+     - Free-running clocks at a random ratio, with a partner now and then ten times slower, and a
+       random skew of up to 0.27 ns on every crossing bit, fixed for the run. First 400 random events:
+       resets of either pin or both lasting 0.1 to 30 cycles of the slower clock, one-cycle pulses on
+       the synchronized resets, a clock stopped during a reset or in mid-traffic, and power cycles
+       with every handshake register random. Then 96 resets at the minimum length, four cycles of
+       the pin's own clock, of the writer alone, the reader alone and both together. Each starts
+       from the state that random traffic leaves and follows a push (a read for the reader alone) by
+       0 to 3.75 cycles of the slower clock in quarter steps, so that the reset falls in every cycle
+       of the pointer's crossing, at two clock ratios. Last, eight power-ups at the minimum of 16
+       cycles of the slower clock, with every register random from the fall of the pins (the plain
+       flops of the reset synchronizers included), and eight power-ups in the state that needs the
+       reader's step back.
+   * - ``fifo_replay`` (``fifo_replay_tb``, 2 address bits)
+     - Both clocks and both pins move one step at a time, and for each change of a crossing bus the
+       script names the bits that reach the other side only after its next edge. The first replay is
+       the model's 35-step counterexample for a reader without the two-cycle view filter (a writer
+       reset from a running start at pointer 3). With that filter removed, the bench's registers
+       match the model's at every step (``+trace`` prints them in the model's format), and the RTL
+       parts from it at step 19, where the filter refuses the half-cleared pointer. The second is
+       a minimum writer reset at pointers 0, 3 and 6, after which the reader's flag reaches the
+       writer one edge after its pointer bits at every reader edge, as a slow flag wire does when
+       the reader's edge comes just before the writer's. Each replay goes on with random traffic
+       and a drain.
+
+Both benches check that no word is written over an unread word of the same writer run, no slot is read
+without a word in it, no word of an earlier run is read, words come out in order, the fill stays within
+the depth, no side transfers while it is not running, and both sides run again within 60 cycles of the
+slower clock after every event. ``fifo_replay`` also checks that every word pushed in a writer run
+that began after the last pin change is read, and that neither side stops running without a pin
+change.
+
 Mutants and open weaknesses
 ---------------------------
 
@@ -313,11 +412,18 @@ The other four survive:
    * - Survivor
      - Reason
    * - ``fifo_rd_ctrl.sv``: the step-back condition inverted
-     - The power-up state that the step-back leaves, which only a random start reaches. Not yet
-       retested, as this FIFO control is being changed.
+     - Needs the power-up state in which the writer waits at zero with the reader's flag and
+       pointer one in view, while the reader asks with pointer one, has no answer and sees the
+       writer at zero. Every top-level run starts from a reset, so it cannot reach that state. The
+       unit benches ``fifo3`` and ``fifo6`` now start from it eight times a run, and a copy with
+       this change never restarts there, in all 32 runs.
    * - ``fifo_wr_ctrl.sv``: ``resumed_q`` inverted in lane 3's writer
-     - Needs a second restart of lane 3's buffer while the writer waits to resume. Not yet retested,
-       for the same reason.
+     - The mutant resumes in the first cycle that the reader's pointer reads zero, instead of the
+       second. In the top-level simulation every bit of a bus arrives at once, so the writer sees
+       the reader's flag fall together with the zero and the mutant only resumes a cycle early.
+       In ``fifo_replay`` the flag reaches the writer one edge after the zero. A copy with this
+       change then asks again at every restart and never runs, at all 16 runs. The random skew
+       of ``fifo3`` and ``fifo6`` catches it in 12 of 32 runs.
    * - ``rx_lane.sv``: a write of lane 1's buffer stuck
      - Not visible at the ports. The mutant writes while the buffer is full, and the word it
        overwrites is the oldest unread one only when the core side has stopped reading. The core side
@@ -346,9 +452,6 @@ Other weaknesses, found while the tests were written and not yet covered:
   36 ns response and the rule of no filler or idle while playing.
 * Between DESKEW_DEPTH and DESKEW_DEPTH + 2.5 missed words inside a frame the outcome is left open, so a
   window one word longer on one lane is caught only where the phases fall right.
-* The filter that takes the writer's pointer only from a view that held two cycles (the two-clock FIFO
-  handshake) is needed by the exhaustive model of the protocol, but no simulation reaches its failure:
-  the unit bench with that filter removed still passes.
 * The receive figure is measured with the recovered clocks 100 to 300 ppm fast, because a lane slower than
   ``tx_clk`` cannot carry the full transmit rate back.
 
@@ -404,6 +507,13 @@ Each check that the project writes was run once on a bad input and seen to fail:
    * - The fill cap in ``tx_path`` and the overflow sweep in ``rx_lane``
      - A distributor with a training limit one higher: "training beats 7 in the FIFO + 1 + 1 over 8".
        A buffer that is written while full: "word 11788 after 11779 with the lane up in between"
+   * - The FIFO unit benches
+     - A reader with ``settled`` forced to 1: "writer stopped with no reset", "reader stopped with
+       no reset" and "word 6 read where 5 was owed" in ``fifo_replay`` at all 16 runs, while
+       ``fifo3`` and ``fifo6`` pass. The step-back condition inverted: "handshake did not finish
+       (power-up that needs the step back)" in all 32 runs of ``fifo3`` and ``fifo6``.
+       ``resumed_q`` inverted: "both sides not running 120 edges after the replay" in
+       ``fifo_replay`` at all 16 runs
    * - The unit benches
      - Broken copies of each unit, among them a CRC that starts at 0, a scrambler not reseeded
        after a marker, a one-stage synchronizer, a writer that lowers its flag without the answer,

@@ -1,4 +1,5 @@
-// Two-clock FIFO control under random clock ratios, resets and stopped clocks
+// Two-clock FIFO control under random clock ratios, resets and stopped clocks, then minimum-length
+// resets across a crossing and power-ups from random states
 module fifo_ctrl_tb;
 
   parameter int AW = 3;
@@ -146,10 +147,11 @@ module fifo_ctrl_tb;
   int unsigned pops = 0;
   int unsigned errors = 0;
   bit          checking = 1'b0;
+  string       stage = "power-up";
 
   task automatic fail(string text);
     errors++;
-    $display("%t ERROR %s", $realtime, text);
+    $display("%t ERROR %s (%s)", $realtime, text, stage);
     $display("  writer flag %b cleared %b gray %h sees %h/%b rst %b clk_on %b half %f | reader flag %b answer %b gray %h sees %h/%b rst %b clk_on %b half %f",
              u_wr.flag_q, u_wr.cleared_q, wr_gray, u_wr.rd_gray_sync, u_wr.rd_flag_sync, wrst, wclk_on, whalf,
              u_rd.flag_q, u_rd.answer_q, rd_gray, u_rd.wr_gray_sync, u_rd.wr_flag_sync, rrst, rclk_on, rhalf);
@@ -302,7 +304,103 @@ module fifo_ctrl_tb;
     rrst_n = 1'b1;
   endtask
 
+  // Power-up at the minimum length: all pins low for 16 cycles of the slower clock, with every
+  // register of both sides and of both reset synchronizers at a random value from the fall
+  task automatic power_up_minimum();
+    checking = 1'b0;
+    wrst_n = 1'b0;
+    rrst_n = 1'b0;
+    u_wr_reset.stage1_q           = random_word() % 2 == 0;
+    u_wr_reset.stage2_q           = random_word() % 2 == 0;
+    u_wr_reset.stage3_q           = random_word() % 2 == 0;
+    u_rd_reset.stage1_q           = random_word() % 2 == 0;
+    u_rd_reset.stage2_q           = random_word() % 2 == 0;
+    u_rd_reset.stage3_q           = random_word() % 2 == 0;
+    u_wr.flag_q                   = random_word() % 2 == 0;
+    u_wr.cleared_q                = random_word() % 2 == 0;
+    u_wr.resumed_q                = random_word() % 2 == 0;
+    u_wr.gray_q                   = random_pointer();
+    u_wr.u_rd_gray_sync.stage1_q  = random_pointer();
+    u_wr.u_rd_gray_sync.stage2_q  = random_pointer();
+    u_wr.u_rd_flag_sync.stage1_q  = random_word() % 2 == 0;
+    u_wr.u_rd_flag_sync.stage2_q  = random_word() % 2 == 0;
+    u_rd.flag_q                   = random_word() % 2 == 0;
+    u_rd.answer_q                 = random_word() % 2 == 0;
+    u_rd.binary_q                 = random_pointer();
+    u_rd.gray_q                   = random_pointer();
+    u_rd.wr_gray_last_q           = random_pointer();
+    u_rd.u_wr_gray_sync.stage1_q  = random_pointer();
+    u_rd.u_wr_gray_sync.stage2_q  = random_pointer();
+    u_rd.u_wr_flag_sync.stage1_q  = random_word() % 2 == 0;
+    u_rd.u_wr_flag_sync.stage2_q  = random_word() % 2 == 0;
+    // The random state runs until the reset reaches every flop at the third edge
+    #(3.0 * slowest);
+    checking = 1'b1;
+    #(13.0 * slowest);
+    wrst_n = 1'b1;
+    rrst_n = 1'b1;
+  endtask
+
+  // Power-up in the one state that needs the reader's step back: the writer waits at zero and
+  // sees the reader's flag with pointer one, while the reader asks with pointer one and no answer
+  // and sees the writer at zero with its flag down. Without the step back neither side moves.
+  task automatic power_up_step_back();
+    wrst_n = 1'b0;
+    rrst_n = 1'b0;
+    #(3.0 * slowest);
+    u_wr.flag_q                   = 1'b0;
+    u_wr.cleared_q                = 1'b1;
+    u_wr.resumed_q                = 1'b0;
+    u_wr.gray_q                   = '0;
+    u_wr.u_rd_gray_sync.stage1_q  = (AW + 1)'(1);
+    u_wr.u_rd_gray_sync.stage2_q  = (AW + 1)'(1);
+    u_wr.u_rd_flag_sync.stage1_q  = 1'b1;
+    u_wr.u_rd_flag_sync.stage2_q  = 1'b1;
+    u_rd.flag_q                   = 1'b1;
+    u_rd.answer_q                 = 1'b0;
+    u_rd.binary_q                 = (AW + 1)'(1);
+    u_rd.gray_q                   = (AW + 1)'(1);
+    u_rd.wr_gray_last_q           = '0;
+    u_rd.u_wr_gray_sync.stage1_q  = '0;
+    u_rd.u_wr_gray_sync.stage2_q  = '0;
+    u_rd.u_wr_flag_sync.stage1_q  = 1'b0;
+    u_rd.u_wr_flag_sync.stage2_q  = 1'b0;
+    #(16.0 * slowest);
+    wrst_n = 1'b1;
+    rrst_n = 1'b1;
+  endtask
+
+  // Minimum-length resets across a crossing
+  // From a random running state, wait for a push (a read for the reader's reset alone), so that a
+  // pointer starts to cross, then pull the pin low PHASE quarters of the slower clock's period
+  // later for exactly four cycles of its own clock. Sixteen phases cover the launch, both
+  // synchronizer flops and the reader's second look.
+  task automatic minimum_reset(int unsigned sides, int unsigned phase);
+    push_rate = random_range(30, 95);
+    pop_rate  = random_range(30, 95);
+    wait_any(20, 200);
+    if (sides == 1) begin
+      do @(posedge rclk); while (!(pop && !empty));
+    end else begin
+      do @(posedge wclk); while (!(push && !full));
+    end
+    #(real'(phase) * slowest / 4.0);
+    fork
+      if (sides != 1) begin
+        wrst_n = 1'b0;
+        #(8.0 * whalf);
+        wrst_n = 1'b1;
+      end
+      if (sides != 0) begin
+        rrst_n = 1'b0;
+        #(8.0 * rhalf);
+        rrst_n = 1'b1;
+      end
+    join
+  endtask
+
   int unsigned count [11];
+  int unsigned directed = 0;
 
   initial begin
     int unsigned seed;
@@ -325,6 +423,7 @@ module fifo_ctrl_tb;
     wait_recovered();
     if ($isunknown({wr_running, rd_running, full, empty, wr_flag, rd_flag})) fail("control unknown after reset");
     checking = 1'b1;
+    stage = "random events";
 
     for (int event_index = 0; event_index < EVENTS; event_index++) begin
       wait_any(20, 400);
@@ -395,7 +494,33 @@ module fifo_ctrl_tb;
       wait_recovered();
     end
 
-    $display("fifo_ctrl_tb AW=%0d: %0d pushes, %0d pops, %0d epochs, events %p", AW, pushes, pops, wr_epoch, count);
+    // Writer alone, reader alone and both, each swept at two clock ratios
+    for (int sides = 0; sides < 3; sides++) begin
+      for (int ratio = 0; ratio < 2; ratio++) begin
+        new_ratio();
+        for (int phase = 0; phase < 16; phase++) begin
+          stage = $sformatf("minimum reset of %s at phase %0d", sides == 0 ? "the writer" : sides == 1 ? "the reader" : "both", phase);
+          minimum_reset(sides, phase);
+          wait_recovered();
+          directed++;
+        end
+      end
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      new_ratio();
+      wait_any(20, 200);
+      stage = "power-up at the minimum length";
+      power_up_minimum();
+      wait_recovered();
+      wait_any(20, 200);
+      stage = "power-up that needs the step back";
+      power_up_step_back();
+      wait_recovered();
+      directed += 2;
+    end
+
+    $display("fifo_ctrl_tb AW=%0d: %0d pushes, %0d pops, %0d epochs, events %p, %0d directed", AW, pushes, pops, wr_epoch, count, directed);
     if (errors != 0 || pops < 100 || wr_epoch < EVENTS / 4) $fatal(1, "fifo_ctrl_tb FAIL");
     $display("fifo_ctrl_tb PASS");
     $finish;

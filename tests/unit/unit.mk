@@ -27,6 +27,13 @@ unit_top_fifo6    = fifo_ctrl_tb
 unit_params_fifo6 = AW=6
 unit_files_fifo6  = $(UNIT_FIFO) tests/unit/fifo_ctrl_tb.sv
 
+# Edge-by-edge replays of handshake sequences that random clocks do not reach
+UNIT_BENCHES += fifo_replay
+
+unit_top_fifo_replay    = fifo_replay_tb
+unit_params_fifo_replay = AW=2
+unit_files_fifo_replay  = $(UNIT_FIFO) tests/unit/fifo_replay_tb.sv
+
 unit_top_rx_lane   = rx_lane_tb
 unit_files_rx_lane = $(UNIT_RTL)/rx_lane.sv $(UNIT_FIFO) tests/unit/rx_lane_tb.sv
 
