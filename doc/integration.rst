@@ -59,11 +59,10 @@ derates them as it derates its own cells (5% early and late, as in the block), a
 with an ``sdf_cond`` hold the early delays. Reset inputs carry only a setup arc, as their paths are bounded by ``set_max_delay`` in
 the block, and ``m_axis_tlast``, which is constant, carries none.
 
-The model writer leaves out paths that pass from one output of a cell to another, the full
-adder's carry to its sum. ``m_axis_tready`` reaches the status credit counter through such
-adders, so its setup in the models is optimistic. ``make handoff-checks`` fails on it and prints
-the difference at each corner. Until the writer is mended, the chip must add that difference to
-the port's input delay.
+The model writer leaves out paths that pass from one output of a cell to another. The only such
+cell in the kit's libraries that synthesis would use is the full adder (carry to sum), so
+synthesis leaves it out, and the models agree with the block's own timing within 2 ps at every
+port (``make handoff-checks``).
 
 Every figure that involves the SRAMs rests on their typical-only views, derated by 10%, and is an
 estimate.
@@ -73,7 +72,7 @@ Power connection
 
 The block's supply pins are its top straps on M9, the kit's top routing layer. ``VDD`` and
 ``VSS`` straps alternate across the whole block, 1.6 um wide, run from south to north across
-the core, and repeat every 21.6 um for each net. The abstract blocks M1 to M8 over the whole
+the core, and repeat every 10.8 um for each net. The abstract blocks M1 to M8 over the whole
 outline and leaves M9 open, so that the chip's M9 straps can be laid exactly onto the block's
 straps, at the positions that the LEF gives. Every strap must be joined, because the block's
 grid below M9 is fed only from them.

@@ -64,6 +64,30 @@ foreach {mode corner scene} {func slow slow func fast fast shift slow shift_slow
 }
 close $summary
 
+# Port budgets by group of ports, functional mode
+set budgets [open $reports/port_budgets.txt w]
+puts $budgets "Worst slack of the paths through each group of ports, functional mode (ps)"
+puts $budgets [format "%-22s %-6s %10s %10s" group corner setup hold]
+set port_groups [list \
+    "host inputs" from {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast m_axis_tready} \
+    "host outputs" to {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast} \
+    "transmit lanes" to {tx_lane*_data*}]
+foreach lane {0 1 2 3} {
+    lappend port_groups "return lane $lane" from [list rx_lane${lane}_data*]
+}
+foreach {group direction patterns} $port_groups {
+    foreach {corner scene} {slow slow fast fast} {
+        set row [list $group $corner]
+        foreach side {max min} {
+            set paths [find_timing_paths -$direction [get_ports $patterns] -path_delay $side -scenes $scene \
+                           -group_path_count 1]
+            lappend row [expr {[llength $paths] ? [format %.1f [sta::time_sta_ui [[lindex $paths 0] slack]]] : "-"}]
+        }
+        puts $budgets [format "%-22s %-6s %10s %10s" {*}$row]
+    }
+}
+close $budgets
+
 with_output_to_variable paths {
     foreach scene {slow fast shift_slow shift_fast} {
         report_checks -path_delay max -scenes $scene -group_path_count 3 -fields {slew cap fanout} -digits 1
