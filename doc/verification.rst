@@ -389,10 +389,10 @@ Mutants and open weaknesses
 ---------------------------
 
 The sign-off command's mutant check passes (run 007 of ``runs/``), and its coverage check reaches
-90% of lines and branches over the eleven runs. Seven mutants survived that draw. In the mutant run of
-this change, on the same draw (the refactor into a package moved only its numbering), 30 of 30 mutants
-over all modules and 16 of 20 in control logic are caught, and coverage reaches 98.5% of lines and
-98.2% of branches. Three of the seven survivors are now caught:
+90% of lines and branches over the eleven runs. Seven mutants survived that draw. In run 010, on the
+same draw (the refactor into a package moved only its numbering), 30 of 30 mutants over all modules
+and 16 of 20 in control logic are caught, and coverage reaches 98.5% of lines and 98.2% of
+branches. Three of the seven survivors are now caught:
 
 * The echo comparison stuck in the logic of ``timeout_q`` in ``ingress.sv``, by the configuration that
   ``+test=registers`` sends while ``tx_clk`` is stopped.

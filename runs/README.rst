@@ -100,3 +100,12 @@ router's violations, and area is the core with its final utilization.
      - 0 edges
      - 0
      - 24,176 um2, 59.4%
+   * - `010 <010-clean-rebuild.rst>`_
+     - 2026-12-26
+     - clean rebuild, full sign-off; only the renewed views and the netlist reset check fail
+     - +67.0
+     - 0
+     - +8.6
+     - 0 edges
+     - 0
+     - 24,176 um2, 59.4%

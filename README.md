@@ -10,46 +10,69 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-The block is **not signed off**. The sign-off command gives SIGNOFF PASS on the routed layout
-(run 008), but one of the project's own checks fails: the four-state reset simulation of the
-routed netlist leaves `m_axis_tvalid`, `m_axis_tdata` and the lanes unknown, because the
-registers of the two-clock FIFO handshakes have no reset (see `signoff/pending`).
+The block is **not signed off**. On the clean rebuild of run 010 every check of the sign-off
+command passes except the comparison of the committed timing models, which that run renewed, and
+every project check passes except one: in the four-state reset simulation of the routed netlist,
+`m_axis_tvalid`, `m_axis_tdata` and the four transmit lanes stay unknown, because the registers of
+the two-clock FIFO handshakes have no reset. Five forms of a power-up clear were model-checked and
+each fails, so the design is unchanged and the item stays in `signoff/pending` (design review F6).
 
-**RTL freeze** is declared at run 008: die 316.008 x 82.08 um, core 311.688 x 77.76 um, 52.0%
-starting and 59.1% final utilization. Any later RTL change needs a reason from a report, a review
-or a failing test.
+The outline is fixed at RTL freeze: die 321.84 x 80.46 um (4:1), core 317.52 x 76.14 um. Any later
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from the run named in each row (records in `runs/`, commit in the record).
+Every figure comes from run 010, the clean rebuild of commit 8dd4ebe (record in
+`runs/010-clean-rebuild.rst`), unless the row says otherwise. Setup and hold are the worst over
+each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
+the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
+extraction, within a few ps of sign-off). The port budget rows come from
+`build/route/reports/port_budgets.txt`, which `flow/final.tcl` writes; for run 010 that report
+was made by the next commit's `flow/final.tcl` on run 010's routed database.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk, SS, setup / hold | 888.89 ps, 3% + 5% OCV | +51.6 ps / +30.5 ps | 008, commit d9b6ad1 |
-| Hold, all clocks and modes, FF | >= 0 | +11.6 ps (func and shift) | 008 |
-| Insertion delay per clock, SS / FF | 350 ps | core_clk 276.2 / 160.9 ps, tx_clk 152.4 / 91.1 ps, rx clocks at most 119.0 / 68.5 ps | 008 |
-| Skew per clock, SS / FF | 80 ps | core_clk 16.2 / 14.8 ps, tx_clk 18.2 / 10.1 ps, rx clocks at most 2.7 / 2.4 ps | 008 |
-| Gray buses, delay / spread | 700 ps / 120 ps | all 11 buses; worst 189.5 ps / 60.4 ps at SS | 008 |
-| SLVT share | 35% of cells | 2.3% of 53,511 cells | 008 |
-| Starting utilization | 52% | 52.0% (59.1% routed) | 008 |
-| Static IR drop | 3% | 2.83% (SRAMs at 1.5 mW, estimate) | 008 |
-| Router violations, DRC beyond stock | 0 | 0, 0 | 008 |
-| Transmit beats per 9 core cycles | >= 5.0 | 5.000 | 008 |
-| Receive beats per 9 core cycles | >= 5.0 | 5.001 | 008 |
-| Training response | <= 36 ns | 25.9 ns | 008 |
-| Instances after scan insertion | about 50,000 | 49,639 | run 002 |
+| Setup, worst of all clocks, func SS | >= 0 (3% uncertainty, 5% OCV) | +67.0 ps | sign-off |
+| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +8.6 ps | sign-off |
+| Setup / hold, core_clk, func | >= 0 | SS +64.0 / +33.6 ps, FF +230.6 / +9.9 ps | final report |
+| Setup / hold, tx_clk, func | >= 0 | SS +640.8 / +50.7 ps, FF +791.2 / +13.3 ps | final report |
+| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +739.2 / +31.9 ps, FF at least +830.6 / +9.2 ps | final report |
+| Setup / hold, shift (200 MHz), all clocks | >= 0 | SS at least +3503.6 / +31.9 ps, FF at least +3692.9 / +9.2 ps | final report |
+| Host inputs, 400 ps input delay | >= 0 | setup +64.0 ps, hold +53.3 ps at SS | port budgets |
+| Host outputs, 400 ps output delay | >= 0 | setup +163.5 ps, hold +106.2 ps at SS | port budgets |
+| Transmit lanes, 640 ps output delay | >= 0 | setup +640.8 ps, hold +102.0 ps at SS | port budgets |
+| Return lanes, 640 ps input delay | >= 0 | setup at least +739.2 ps, hold at least +31.9 ps at SS | port budgets |
+| Insertion delay, SS / FF | 350 ps | core_clk 263.1 / 153.4 ps, tx_clk 135.8 / 81.5 ps, rx clocks at most 117.1 / 67.7 ps | `scripts/clock_tree` |
+| Skew, SS / FF | 80 ps | core_clk 15.3 / 12.5 ps, tx_clk 17.2 / 11.9 ps, rx clocks at most 3.7 / 3.0 ps | `scripts/clock_tree` |
+| Gray buses, worst delay / spread | 700 ps / 120 ps | all 11 pass; worst 184.0 ps (elastic buffer 2 write pointer) and 81.4 ps (transmit FIFO write pointer), SS | `scripts/gray_buses` |
+| SLVT share | 35% of cells | 1.5% of 54,112 cells | `scripts/slvt_share` |
+| Starting utilization | 52% | 52.4% (59.4% routed) | `scripts/slvt_share` |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 2.13%, VSS 2.75% (estimate: typical-only SRAM views) | sign-off |
+| Instances after scan insertion | about 50,000 | 50,495 (`DESKEW_DEPTH` 25) | `make count-cells` |
+| Transmit beats per 9 core cycles | >= 5 | 5.000 | sign-off bench |
+| Receive beats per 9 core cycles | >= 5 | 5.001 | sign-off bench |
+| Training response | <= 36 ns | 25.9 ns | sign-off bench |
+| Die area (outline) | <= 25,940 um2, 4:1 | 25,895 um2, 321.84 x 80.46 um | sign-off |
+| Router violations, DRC beyond stock | 0 | 0, 0 | sign-off |
+| LVS (opens, shorts, ports) | 0 | 0 opens of 55,059 nets, 0 shorts | sign-off |
+| Power at TT, sustained workload | - | 83.1 mW (estimate: typical-only SRAM views) | sign-off |
+| Coverage, mutants | 90%, 85% / 70% | 98.5% lines, 98.2% branches; 100% of the draw, 80% of the control draw | sign-off |
+| Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
+| Four-state reset simulation of the netlist | no control output unknown | FAIL: 7 of 18 rows unknown | `make xcheck` |
+| Verdict | SIGNOFF PASS and every own check | not signed off (above) | |
 
 ## Status
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table
-(`doc/design_review.rst`), the training handshake models (`make model`), the full RTL with all
-ten macros, the testbench (eleven runs, all passing on the RTL), both constraint modes, and the
-layout from synthesis to GDS.
+(`doc/design_review.rst`), the training handshake models and the FIFO restart model
+(`make model`), the full RTL with all ten macros, the testbench (eleven runs) and the unit
+benches, both constraint modes, the layout from synthesis to GDS on the fixed outline, and the
+hand-off views with their checks (`make handoff-checks`).
 
-Open: the four-state reset check of the netlist (above); five mutants that survived the
-testbench, and the cases that it does not yet reach (listed in `doc/verification.rst`); hold
-margin at FF is only 11.6 ps; every figure that rests on the SRAMs' typical-only views is an
-estimate.
+Open: the four-state reset check of the netlist (above); four mutants of the control draw that
+the top-level testbench does not kill (two are killed by the FIFO unit benches, two are shown
+unobservable at the ports; `doc/verification.rst`); hold margin at FF is 8.6 ps; every figure
+that rests on the SRAMs' typical-only views is an estimate.
 
 ## Building and testing
 
@@ -62,9 +85,15 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 | `make ci` | The landing checks (the test command): model self-test, generated cases, the bench and mutants through the sign-off command, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
 | `make place` | Synthesis to detailed placement, with a timing report and picture |
 | `make route` | Clock trees, routing, fill and GDS |
-| `make signoff` | Everything from a clean checkout to GDS, the sign-off command, and the project's own checks (clock trees, Gray buses, SLVT share, scan shift and four-state reset simulations) |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and pin order in `build/handoff/` |
-| `make model` | The Murphi models of the training handshake (outside CI) |
+| `make signoff` | Everything from a clean checkout to GDS, the hand-off views, the sign-off command, and the project's own checks (clock trees, Gray buses, SLVT share, scan shift and four-state reset simulations); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode and pin order in `build/handoff/` |
+| `make handoff-checks` | The hand-off views alone: each SDC read in a session of its own, the abstract's pins, obstructions and straps, and the models against the block's timing |
+| `make handoff-views` | Copies the built LEF and models into `views/`, which the sign-off holds to every rebuild |
+| `make unit` | The unit testbenches, at several seeds in both simulators |
+| `make model` | The Murphi models of the training handshake and the FIFO restart model (outside CI) |
+
+The kit's ASAP7 platform folder is taken from `ASAP7_PLATFORM`, which defaults to the installed
+`/opt/orfs/flow/platforms/asap7`.
 
 `build/` is a working folder and is never committed.
 
