@@ -109,3 +109,12 @@ router's violations, and area is the core with its final utilization.
      - 0 edges
      - 0
      - 24,176 um2, 59.4%
+   * - `011 <011-release.rst>`_
+     - 2026-12-26
+     - release 1.0 rebuild; SIGNOFF PASS with the release bars, netlist reset check open
+     - +67.0
+     - 0
+     - +8.6
+     - 0 edges
+     - 0
+     - 24,176 um2, 59.4%

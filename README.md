@@ -10,9 +10,8 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-The block is **not signed off**. On the clean rebuild of run 010 every check of the sign-off
-command passes except the comparison of the committed timing models, which that run renewed, and
-every project check passes except one: in the four-state reset simulation of the routed netlist,
+The block is **not signed off**. On the release rebuild (run 011) the sign-off command gives
+SIGNOFF PASS with its release bars, and every project check passes except one: in the four-state reset simulation of the routed netlist,
 `m_axis_tvalid`, `m_axis_tdata` and the four transmit lanes stay unknown, because the registers of
 the two-clock FIFO handshakes have no reset. Five forms of a power-up clear were model-checked and
 each fails, so the design is unchanged and the item stays in `signoff/pending` (design review F6).
@@ -23,12 +22,13 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Every figure comes from run 010, the clean rebuild of commit 8dd4ebe (record in
-`runs/010-clean-rebuild.rst`), unless the row says otherwise. Setup and hold are the worst over
+`runs/010-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 011, the
+release rebuild of commit 6017b44 (`runs/011-release.rst`). Setup and hold are the worst over
 each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
 the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
 extraction, within a few ps of sign-off). The port budget rows come from
-`build/route/reports/port_budgets.txt`, which `flow/final.tcl` writes; for run 010 that report
-was made by the next commit's `flow/final.tcl` on run 010's routed database.
+`build/route/reports/port_budgets.txt`, which `flow/final.tcl` writes (in run 011; for run 010
+the same figures came from that script run afterwards on run 010's routed database).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -59,7 +59,24 @@ was made by the next commit's `flow/final.tcl` on run 010's routed database.
 | Coverage, mutants | 90%, 85% / 70% | 98.5% lines, 98.2% branches; 100% of the draw, 80% of the control draw | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation of the netlist | no control output unknown | FAIL: 7 of 18 rows unknown | `make xcheck` |
-| Verdict | SIGNOFF PASS and every own check | not signed off (above) | |
+| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 0.51 ps | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars); not signed off, netlist reset check open | |
+
+## Release 1.0
+
+Release 1.0 is commit 6017b44. A fresh clone of it with an empty `build/` rebuilt the block in
+run 011: `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS (30 checks, the record check
+comparing every figure with run 010), and `make handoff handoff-checks` passed. The chip team
+receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode
+and the pin order (`build/handoff/`, described in `doc/integration.rst`); the LEF and models are
+also committed in `views/`. Every exit criterion holds on that rebuild: the Gray buses bus by bus
+on the extracted database, both throughputs and the 25.9 ns training response in simulation, and
+skew and insertion per domain at both corners.
+
+What is open at the release: the block is not signed off, because the four-state reset
+simulation of the netlist leaves `m_axis_tvalid`, `m_axis_tdata` and the lanes unknown (listed in
+`signoff/pending` with its figure and cause). Figures that rest on the SRAMs' typical-only views
+are estimates.
 
 ## Status
 
