@@ -62,7 +62,7 @@ the block, and ``m_axis_tlast``, which is constant, carries none.
 The model writer leaves out paths that pass from one output of a cell to another. The only such
 cell in the kit's libraries that synthesis would use is the full adder (carry to sum), so
 synthesis leaves it out, and the models agree with the block's own timing within 0.51 ps at
-every port group, at SS and FF (``make handoff-checks`` on run 010, against a tolerance of 2 ps).
+every port group, at SS and FF (``make handoff-checks`` on run 011, against a tolerance of 2 ps).
 
 Every figure that involves the SRAMs rests on their typical-only views, derated by 10%, and is an
 estimate.
@@ -104,7 +104,7 @@ arrival at the port registers, so the block's insertion delay is not part of a p
    * - Ports
      - Clock
      - Budget outside the block
-     - Worst slack at SS, setup and hold (run 010)
+     - Worst slack at SS, setup and hold (run 011, the release, equal to run 010)
    * - ``s_axis_*`` in, ``m_axis_tready``
      - ``core_clk``
      - 400 ps input delay
@@ -122,15 +122,16 @@ arrival at the port registers, so the block's insertion delay is not part of a p
      - 640 ps input delay
      - +739.2 ps, +31.9 ps (lane 1, the worst of the four)
 
-The slack figures are those of ``build/route/reports/port_budgets.txt`` on run 010's routed
+The slack figures are those of ``build/route/reports/port_budgets.txt`` on the routed
 database, on the router's extraction. The ``m_axis_tready`` input, which feeds the status unit's
 credit count, is the block's critical path at SS.
 
 The constraints take every input as driven by a ``BUFx4`` cell and every output as loaded with
 4 fF, one flop input and about 20 um of wire. The insertion delay of each clock is held to 350 ps,
 to match the other port engines on ``core_clk`` and ``tx_clk`` and to fit the PHY's receive budget
-on the recovered clocks. The figures of run 010 (``scripts/clock_tree``, mean arrival at the
-registers and macros on the sign-off command's extraction):
+on the recovered clocks. The figures of the release run 011, equal to run 010
+(``scripts/clock_tree``, mean arrival at the registers and macros on the sign-off command's
+extraction):
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +172,8 @@ pins must be low together, with all clocks running, for at least 16 cycles of th
 Power
 -----
 
-On the sustained workload run (``+test=workload``) the block draws 83.1 mW at TT (run 010), of
-which 50.2 mW is the SRAMs' and 1.3 mW leakage. The static IR drop, with each SRAM taken at 1.5 mW
+On the sustained workload run (``+test=workload``) the block draws 83.1 mW at TT (run 011, the
+release, equal to run 010), of which 50.2 mW is the SRAMs' and 1.3 mW leakage. The static IR drop, with each SRAM taken at 1.5 mW
 and the supply taken at the M9 straps, is 2.13% on VDD and 2.75% on VSS, against 3% per rail.
 Both figures are estimates, because the SRAMs have typical views only and their power is what
 Liberty and the sign-off configuration state. The drop inside the block adds to the chip grid's
