@@ -1,21 +1,35 @@
-// Two-clock FIFO restart handshake with both reset pins, explicit-state check
+// Two-clock FIFO restart with paired resets, explicit-state check
 //
-// The writer and reader follow fifo_wr_ctrl and fifo_rd_ctrl edge by edge, each with the reset
-// synchronizer of its own pin and the one that watches the partner's pin. The clocks step in any
-// order (--ratio 0), or with at most RATIO edges of one between two of the other. A bit that
-// changed at the sender's latest edge may be sampled either way by the receiver's next edge, and
-// a pin released since a side's last edge may be sampled either way by that side's first
-// synchronizer flop. Each pin may fall RESETS times at any moment and rise at any moment after.
+// The writer and reader follow fifo_wr_ctrl, fifo_rd_ctrl and fifo_phase edge by edge. Each side
+// has the reset synchronizer of its own pin and one of the partner's pin, and is held in reset
+// while either shows a reset. Reset clears the side's restart phase, its views of the partner
+// (pointer and overflow bit zero, phase 3) and the writer's overflow bit, and the pointer one
+// edge after the phase leaves 3. Out of reset the writer steps from phase k to k + 1 when it sees
+// the reader at k, and the reader from k to k + 1 when it sees the writer at k + 1. A side at
+// phase 3 runs while it sees the partner at 3; once it has run, or for the reader at once,
+// seeing the partner anywhere else restarts it, which clears like a reset. Before running, a
+// side that sees the partner behind where it can be steps back one phase. An elastic buffer
+// overflow sets the writer's overflow bit, and the running reader restarts on seeing it.
 //
-// Checked: no write into a slot that holds an unread word, no read of a slot that holds none,
-// no writer moving before the reader resumes at zero, and from every reachable state with both
-// pins released, a way back to both sides running. With --powerup the registers start at random
-// values with both pins low, and every handshake register must hold one value once both sides
-// have seen POWERUP edges of that reset.
+// The clocks step in any order (--ratio 0, which includes a clock stopped for any time), or with
+// at most RATIO edges of one between two of the other, where --stops N lets each clock stop N
+// times for any time. A bit that changed at the sender's latest edge may be sampled either way by
+// the receiver's next edge, and a pin released since a side's last edge may be sampled either
+// way by that side's first synchronizer flop. Each pin may fall RESETS times at any moment and
+// rise at any moment after, with no minimum length, so one-sided, overlapping, nested and
+// staggered resets of every length are covered, in every order of assertion and release.
 //
-// Without options the model is the RTL as built. --clear-on-both and the options after it in
-// main() model the power-up clear rules that were tried; --no-settle-filter and
-// --no-resume-filter remove the two filters of the RTL to show that each is needed.
+// Checked once both pins have been low together for POWERUP edges of each clock:
+//  - every word read is the one written at the reader's pointer, since the reader's last clear,
+//    by one generation of the writer (the words written between two clears of the writer);
+//  - from every reachable state with both pins released and both clocks running, a way to both
+//    sides running;
+//  - with --powerup (random register values at the start, both pins low), every register of
+//    the crossing holds one value while the power-up reset lasts, once POWERUP edges of each
+//    clock have passed.
+//
+// The options after --no-partner-reset in main() each take one part of the rule out, to show
+// which parts the checks need.
 
 #include <cstdint>
 #include <cstdio>
@@ -27,22 +41,19 @@
 namespace {
 
 int AW = 1;
-int N, D, FLAG, MASK;
+int N, D, MASK, WOB, ROB;
 int RATIO = 2;
 int RESETS = 2;
+int STOPS = 0;
 int POWERUP = 6;
 bool POWERUP_START = false;
 bool OVERFLOW_RESTART = false;
-bool BOTH_RULE = false;
-bool CONFIRM_FILTER = false;
-bool READER_CLEARS = true;
-bool WRITER_TO_STOP = false;
-bool READER_TO_SEEN = false;
-bool FAST_VIEW = false;
-bool SETTLE_FILTER = true;
-bool DETERMINISM = true;
-bool RESUME_FILTER = true;
-int HOLD = 0;
+bool PARTNER_RESET = true;
+bool STEP_BACK = true;
+bool ONE_WIRE = true;
+bool LATE_POINTER = true;
+bool CLEAR_VIEWS = true;
+bool VIEW_AT_3 = true;
 uint64_t MAX_STATES = 300000000ULL;
 
 struct Sync {
@@ -50,15 +61,22 @@ struct Sync {
 };
 
 struct State {
-  // writer
-  uint8_t w_flag, w_cleared, w_ptr, w_resumed, w_confirmed, w_s1, w_s2, w_restart, w_held;
+  // writer: phase, pointer, overflow bit, two stages of the reader's outputs
+  uint8_t w_phase, w_ran, w_ptr, w_ovf, w_v1, w_v2;
   Sync w_own, w_part;
-  // reader
-  uint8_t r_flag, r_answer, r_ptr, r_last, r_s1, r_s2, r_held;
+  // reader: phase, pointer, two stages of the writer's outputs
+  uint8_t r_phase, r_ran, r_ptr, r_v1, r_v2;
   Sync r_own, r_part;
-  // words, changed output bits, pins and budgets
-  uint8_t valid, w_chg, r_chg;
+  // checker: for each slot whether it was written since the reader's last clear, and the
+  // writer's pointer and generation at the write; the writer's generation, and the generation
+  // that the reader has read from since its last clear
+  uint8_t valid, w_gen, w_wrote, r_gen, r_locked;
+  uint8_t seq[8], gen[8];
+  // changed output bits, pins and budgets
+  uint8_t w_chg, r_chg;
   uint8_t w_pin, r_pin, w_fresh, r_fresh, w_budget, r_budget, pu_w, pu_r;
+  // clocks stopped, and stops left
+  uint8_t w_stop, r_stop, w_stops, r_stops;
   int8_t run;
 };
 
@@ -101,17 +119,20 @@ Sync get_sync(Unpacker &u) {
 
 Key pack(const State &s) {
   Packer p;
-  int pb = AW + 1, ob = AW + 2;
-  p.put(s.w_flag, 1); p.put(s.w_cleared, 1); p.put(s.w_ptr, pb); p.put(s.w_resumed, 1);
-  p.put(s.w_confirmed, 1); p.put(s.w_held, 4); p.put(s.r_held, 4);
-  p.put(s.w_s1, ob); p.put(s.w_s2, ob); p.put(s.w_restart, 1);
+  int pb = AW + 1;
+  p.put(s.w_phase, 2); p.put(s.w_ran, 1); p.put(s.w_ptr, pb); p.put(s.w_ovf, 1); p.put(s.w_v1, ROB); p.put(s.w_v2, ROB);
   put_sync(p, s.w_own); put_sync(p, s.w_part);
-  p.put(s.r_flag, 1); p.put(s.r_answer, 1); p.put(s.r_ptr, pb); p.put(s.r_last, pb);
-  p.put(s.r_s1, ob); p.put(s.r_s2, ob);
+  p.put(s.r_phase, 2); p.put(s.r_ran, 1); p.put(s.r_ptr, pb); p.put(s.r_v1, WOB); p.put(s.r_v2, WOB);
   put_sync(p, s.r_own); put_sync(p, s.r_part);
-  p.put(s.valid, D); p.put(s.w_chg, ob); p.put(s.r_chg, ob);
+  p.put(s.valid, D); p.put(s.w_gen, 2); p.put(s.w_wrote, 1); p.put(s.r_gen, 2); p.put(s.r_locked, 1);
+  for (int i = 0; i < D; i++) {
+    p.put(s.seq[i], pb);
+    p.put(s.gen[i], 2);
+  }
+  p.put(s.w_chg, WOB); p.put(s.r_chg, ROB);
   p.put(s.w_pin, 1); p.put(s.r_pin, 1); p.put(s.w_fresh, 2); p.put(s.r_fresh, 2);
   p.put(s.w_budget, 2); p.put(s.r_budget, 2); p.put(s.pu_w, 4); p.put(s.pu_r, 4);
+  p.put(s.w_stop, 1); p.put(s.r_stop, 1); p.put(s.w_stops, 2); p.put(s.r_stops, 2);
   p.put((unsigned)(s.run + 4), 4);
   if (p.at > 128) {
     fprintf(stderr, "state does not fit\n");
@@ -123,17 +144,21 @@ Key pack(const State &s) {
 State unpack(Key key) {
   Unpacker u{key};
   State s;
-  int pb = AW + 1, ob = AW + 2;
-  s.w_flag = u.get(1); s.w_cleared = u.get(1); s.w_ptr = u.get(pb); s.w_resumed = u.get(1);
-  s.w_confirmed = u.get(1); s.w_held = u.get(4); s.r_held = u.get(4);
-  s.w_s1 = u.get(ob); s.w_s2 = u.get(ob); s.w_restart = u.get(1);
+  int pb = AW + 1;
+  s.w_phase = u.get(2); s.w_ran = u.get(1); s.w_ptr = u.get(pb); s.w_ovf = u.get(1); s.w_v1 = u.get(ROB); s.w_v2 = u.get(ROB);
   s.w_own = get_sync(u); s.w_part = get_sync(u);
-  s.r_flag = u.get(1); s.r_answer = u.get(1); s.r_ptr = u.get(pb); s.r_last = u.get(pb);
-  s.r_s1 = u.get(ob); s.r_s2 = u.get(ob);
+  s.r_phase = u.get(2); s.r_ran = u.get(1); s.r_ptr = u.get(pb); s.r_v1 = u.get(WOB); s.r_v2 = u.get(WOB);
   s.r_own = get_sync(u); s.r_part = get_sync(u);
-  s.valid = u.get(D); s.w_chg = u.get(ob); s.r_chg = u.get(ob);
+  s.valid = u.get(D); s.w_gen = u.get(2); s.w_wrote = u.get(1); s.r_gen = u.get(2); s.r_locked = u.get(1);
+  for (int i = 0; i < 8; i++) s.seq[i] = s.gen[i] = 0;
+  for (int i = 0; i < D; i++) {
+    s.seq[i] = u.get(pb);
+    s.gen[i] = u.get(2);
+  }
+  s.w_chg = u.get(WOB); s.r_chg = u.get(ROB);
   s.w_pin = u.get(1); s.r_pin = u.get(1); s.w_fresh = u.get(2); s.r_fresh = u.get(2);
   s.w_budget = u.get(2); s.r_budget = u.get(2); s.pu_w = u.get(4); s.pu_r = u.get(4);
+  s.w_stop = u.get(1); s.r_stop = u.get(1); s.w_stops = u.get(2); s.r_stops = u.get(2);
   s.run = (int8_t)((int)u.get(4) - 4);
   return s;
 }
@@ -146,8 +171,19 @@ int ungray(int g) {
   return b;
 }
 
-int w_out(const State &s) { return (s.w_flag << FLAG) | gray(s.w_ptr); }
-int r_out(const State &s) { return (s.r_flag << FLAG) | gray(s.r_ptr); }
+// Phase 0..3 on two wires in Gray code, so that every step changes one wire
+int phase_wires(int phase) { return gray(phase); }
+int phase_of(int wires) { return wires == 0 ? 0 : wires == 1 ? 1 : wires == 3 ? 2 : 3; }
+
+// Outputs: pointer in Gray code, phase wires above it, and the writer's overflow bit on top
+int w_out(const State &s) {
+  return gray(s.w_ptr) | (phase_wires(s.w_phase) << (AW + 1)) | (s.w_ovf << (AW + 3));
+}
+int r_out(const State &s) { return gray(s.r_ptr) | (phase_wires(s.r_phase) << (AW + 1)); }
+
+// Reset value of the views of the partner: pointer and overflow bit zero, phase wires showing
+// phase 3, so that no step is taken on a view that has not yet been filled from the partner
+int view_reset() { return VIEW_AT_3 ? phase_wires(3) << (AW + 1) : 0; }
 
 // Reset synchronizer: asynchronous clear while the pin is low, then two plain flops
 int sync_edges(const Sync &in, bool pin_low, bool fresh, Sync out[2]) {
@@ -161,13 +197,13 @@ int sync_edges(const Sync &in, bool pin_low, bool fresh, Sync out[2]) {
   return 2;
 }
 
-int samples(int sent, int changed, int out[64]) {
-  int n = 0;
-  for (int m = 0; m < (1 << (AW + 2)); m++) {
+std::vector<int> samples(int sent, int changed, int bits) {
+  std::vector<int> out;
+  for (int m = 0; m < (1 << bits); m++) {
     if ((m & ~changed) != 0) continue;
-    out[n++] = sent ^ m;
+    out.push_back(sent ^ m);
   }
-  return n;
+  return out;
 }
 
 struct Step {
@@ -175,71 +211,92 @@ struct Step {
   const char *error;
 };
 
+// While the partner's clock is stopped a side steps freely
 bool step_run(const State &s, int side, State &t) {
   if (!RATIO) return true;
+  if (side > 0 ? s.r_stop : s.w_stop) {
+    t.run = 0;
+    return true;
+  }
   int run = side > 0 ? (s.run > 0 ? s.run + 1 : 1) : (s.run < 0 ? s.run - 1 : -1);
   if (run > RATIO || -run > RATIO) return false;
   t.run = run;
   return true;
 }
 
-void writer_edge(const State &s, std::vector<Step> &out) {
-  int rf = (s.w_s2 >> FLAG) & 1;
-  int rg = s.w_s2 & MASK;
-  int rb = ungray(rg);
-  int own_rst = s.w_own.s2;
-  int rst = own_rst | s.w_restart;
-  bool both = own_rst && (FAST_VIEW ? !s.w_part.q2 : s.w_part.s2);
-  bool clear = BOTH_RULE && both && s.w_held >= HOLD;
-  int flag = s.w_flag, cleared = s.w_cleared, ptr = s.w_ptr;
+// The exchange of one side: the next phase, whether the side restarts, and whether it runs.
+// The writer leads and the reader follows: the writer steps from phase k to k + 1 when it sees
+// the reader at k, and the reader steps from k to k + 1 when it sees the writer at k + 1, so
+// that each step answers one of the partner's. A side at phase 3 runs while it sees the partner
+// at 3. A side that has run restarts, and clears like a reset, once it sees the partner
+// anywhere else. Before running, a side that sees the partner behind where it should be steps
+// back one phase, which needs no clear, since nothing has run.
+struct Exchange {
+  int next;
+  bool restart;
+  bool running;
+  bool ran;
+};
 
-  bool answered = rg == gray((ptr + 1) % N);
-  bool confirmed = rg == gray(1);
-  bool resumed = rg == 0;
-  bool running = !flag && !cleared && !rst && !rf;
-  bool full = ((ptr - rb + N) % N) == D;
+Exchange exchange(bool writer, int phase, bool ran, int seen, bool rst) {
+  Exchange e{phase, false, false, ran};
+  if (rst) {
+    // Phase 2 goes back through 1, so that every step changes one wire
+    e.next = phase == 2 && ONE_WIRE ? 1 : 0;
+    e.ran = false;
+    return e;
+  }
+  if (phase == 3) {
+    if (seen == 3) {
+      e.running = true;
+      e.ran = true;
+    } else if (ran || seen <= 1 || !writer) {
+      e.restart = true;
+      e.next = 0;
+      e.ran = false;
+    }
+    return e;
+  }
+  // The writer steps on seeing the reader at its own phase, and finds the reader there or one
+  // behind; the reader steps on seeing the writer one ahead, and finds the writer there or at
+  // its own phase
+  int step_at = writer ? phase : phase + 1;
+  int lowest = writer ? phase - 1 : phase;
+  if (seen == step_at) e.next = phase + 1;
+  else if (seen < lowest && STEP_BACK) e.next = phase - 1;
+  return e;
+}
+
+void writer_edge(const State &s, std::vector<Step> &out) {
+  if (s.w_stop) return;
+  int view = s.w_v2;
+  int seen = phase_of((view >> (AW + 1)) & 3);
+  int rb = ungray(view & MASK);
+  bool rst = s.w_own.s2 || (PARTNER_RESET && s.w_part.s2);
+  Exchange e = exchange(true, s.w_phase, s.w_ran, seen, rst);
+  bool clear = rst || e.restart;
+  bool full = ((s.w_ptr - rb + N) % N) == D;
+  int slot = s.w_ptr % D;
 
   for (int push = 0; push < 2; push++) {
-    bool accept = push && running && !full;
+    bool accept = push && e.running && !full && !s.w_ovf;
     const char *error = nullptr;
-    int valid = s.valid;
-    if (accept) {
-      if ((valid >> (ptr % D)) & 1) error = "overwrite";
-      valid |= 1 << (ptr % D);
-    }
-
-    int n_flag = flag, n_cleared = cleared;
-    if (clear) {
-      n_flag = 1;
-      n_cleared = !WRITER_TO_STOP;
-    } else if (!flag && !cleared) {
-      if (rst || rf) n_flag = 1;
-    } else if (flag && !cleared) {
-      if (!rst && answered) n_cleared = 1;
-    } else if (flag && cleared) {
-      if (!rst && confirmed && (s.w_confirmed || !CONFIRM_FILTER)) n_flag = 0;
-    } else if (resumed) {
-      if (s.w_resumed || !RESUME_FILTER) {
-        n_flag = rst || rf;
-        n_cleared = 0;
-      }
-    } else if (rf && !confirmed) {
-      n_flag = 1;
-      n_cleared = 0;
-    }
-
-    bool clear_pointer = clear || cleared || (flag && !rst && answered);
-    int n_ptr = clear_pointer ? 0 : accept ? (ptr + 1) % N : ptr;
-
     State base = s;
-    base.w_flag = n_flag;
-    base.w_cleared = n_cleared;
-    base.w_ptr = n_ptr;
-    base.w_resumed = resumed;
-    base.w_confirmed = CONFIRM_FILTER && confirmed;
-    base.w_held = BOTH_RULE && both ? (s.w_held < HOLD ? s.w_held + 1 : HOLD) : 0;
-    base.w_restart = OVERFLOW_RESTART && running && full;
-    base.valid = valid;
+    if (accept) {
+      base.valid |= 1 << slot;
+      base.seq[slot] = s.w_ptr;
+      base.gen[slot] = s.w_gen;
+      base.w_wrote = 1;
+    }
+    // A new generation of words starts at a clear after a write
+    if (clear && base.w_wrote) {
+      base.w_gen = (s.w_gen + 1) & 3;
+      base.w_wrote = 0;
+    }
+    base.w_phase = e.next;
+    base.w_ran = e.ran;
+    base.w_ptr = (LATE_POINTER ? s.w_phase == 0 : clear) ? 0 : accept ? (s.w_ptr + 1) % N : s.w_ptr;
+    base.w_ovf = clear ? 0 : (s.w_ovf || (OVERFLOW_RESTART && e.running && full));
     base.w_chg = w_out(base) ^ w_out(s);
     base.r_chg = 0;
     base.w_fresh = 0;
@@ -249,79 +306,63 @@ void writer_edge(const State &s, std::vector<Step> &out) {
     Sync own[2], part[2];
     int n_own = sync_edges(s.w_own, s.w_pin, s.w_fresh & 1, own);
     int n_part = sync_edges(s.w_part, s.r_pin, s.w_fresh & 2, part);
-    int sampled[64];
-    int n_sampled = samples(r_out(s), s.r_chg, sampled);
+    std::vector<int> sampled = samples(r_out(s), s.r_chg, ROB);
     for (int i = 0; i < n_own; i++)
       for (int j = 0; j < n_part; j++)
-        for (int k = 0; k < n_sampled; k++) {
+        for (int v : sampled) {
           State t = base;
           t.w_own = own[i];
           t.w_part = part[j];
-          t.w_s1 = sampled[k];
-          t.w_s2 = s.w_s1;
+          t.w_v1 = clear && CLEAR_VIEWS ? view_reset() : v;
+          t.w_v2 = clear && CLEAR_VIEWS ? view_reset() : s.w_v1;
           out.push_back({t, error});
+          if (clear && CLEAR_VIEWS) break;
         }
   }
 }
 
 void reader_edge(const State &s, std::vector<Step> &out) {
-  int wf = (s.r_s2 >> FLAG) & 1;
-  int wg = s.r_s2 & MASK;
-  int wb = ungray(wg);
-  int rst = s.r_own.s2;
-  bool both = rst && (FAST_VIEW ? !s.r_part.q2 : s.r_part.s2);
-  bool clear = BOTH_RULE && READER_CLEARS && both && s.r_held >= HOLD;
-  int flag = s.r_flag, answer = s.r_answer, ptr = s.r_ptr;
-
-  bool settled = wg == s.r_last || !SETTLE_FILTER;
-  bool release = answer && !rst && !wf;
-  bool step_back = flag && !answer && !wf && wg == 0 && gray(ptr) == 1;
-  bool running = !flag && !answer && !rst && !wf;
-  bool empty = !running || wg == gray(ptr);
+  if (s.r_stop) return;
+  int view = s.r_v2;
+  int seen = phase_of((view >> (AW + 1)) & 3);
+  int wg = view & MASK;
+  int ovf = (view >> (AW + 3)) & 1;
+  bool rst = s.r_own.s2 || (PARTNER_RESET && s.r_part.s2);
+  Exchange e = exchange(false, s.r_phase, s.r_ran, seen, rst);
+  bool request = OVERFLOW_RESTART && e.running && ovf;
+  if (request) {
+    e.restart = true;
+    e.running = false;
+    e.ran = false;
+    e.next = 0;
+  }
+  bool running = e.running;
+  bool clear = rst || e.restart;
+  bool empty = !running || wg == gray(s.r_ptr);
+  int slot = s.r_ptr % D;
 
   for (int pop = 0; pop < 2; pop++) {
     bool accept = pop && !empty;
     const char *error = nullptr;
-    int valid = s.valid;
-    if (accept) {
-      if (!((valid >> (ptr % D)) & 1)) error = "read of a slot with no unread word";
-      valid &= ~(1 << (ptr % D));
-    }
-
-    int flag_next = rst || wf || (flag && !release);
-    int n_answer = flag_next && (answer || wf) && !release;
-    int n_flag = flag_next;
-    int n_ptr;
-    if (release) {
-      // Words left from before the restart are dropped
-      if (s.w_ptr != 0) error = "writer moved before the reader resumed";
-      valid = 0;
-      n_ptr = 0;
-    } else if (answer && settled) {
-      n_ptr = (wb + 1) % N;
-    } else if (step_back) {
-      n_ptr = 0;
-    } else if (accept) {
-      n_ptr = (ptr + 1) % N;
-    } else {
-      n_ptr = ptr;
-    }
-    if (clear && READER_TO_SEEN) {
-      n_flag = 1;
-      n_answer = 1;
-    } else if (clear) {
-      n_flag = 1;
-      n_answer = 0;
-      n_ptr = 0;
-    }
-
     State base = s;
-    base.r_flag = n_flag;
-    base.r_answer = n_answer;
-    base.r_ptr = n_ptr;
-    base.r_last = wg;
-    base.r_held = BOTH_RULE && both ? (s.r_held < HOLD ? s.r_held + 1 : HOLD) : 0;
-    base.valid = valid;
+    if (accept) {
+      // The word must be the one written at this pointer, since the reader's last clear, by
+      // the same generation of the writer as every word read since that clear
+      if (!((s.valid >> slot) & 1)) error = "read of a slot not written since the reader's clear";
+      else if (s.seq[slot] != s.r_ptr) error = "read of a word written at another pointer";
+      else if (s.r_locked && s.gen[slot] != s.r_gen) error = "read of words from two generations of the writer";
+      base.valid &= ~(1 << slot);
+      base.r_gen = s.gen[slot];
+      base.r_locked = 1;
+    }
+    if (clear) {
+      // Words left from before the restart are dropped
+      base.valid = 0;
+      base.r_locked = 0;
+    }
+    base.r_phase = e.next;
+    base.r_ran = e.ran;
+    base.r_ptr = (LATE_POINTER ? s.r_phase == 0 : clear) ? 0 : accept ? (s.r_ptr + 1) % N : s.r_ptr;
     base.r_chg = r_out(base) ^ r_out(s);
     base.w_chg = 0;
     base.r_fresh = 0;
@@ -331,17 +372,17 @@ void reader_edge(const State &s, std::vector<Step> &out) {
     Sync own[2], part[2];
     int n_own = sync_edges(s.r_own, s.r_pin, s.r_fresh & 1, own);
     int n_part = sync_edges(s.r_part, s.w_pin, s.r_fresh & 2, part);
-    int sampled[64];
-    int n_sampled = samples(w_out(s), s.w_chg, sampled);
+    std::vector<int> sampled = samples(w_out(s), s.w_chg, WOB);
     for (int i = 0; i < n_own; i++)
       for (int j = 0; j < n_part; j++)
-        for (int k = 0; k < n_sampled; k++) {
+        for (int v : sampled) {
           State t = base;
           t.r_own = own[i];
           t.r_part = part[j];
-          t.r_s1 = sampled[k];
-          t.r_s2 = s.r_s1;
+          t.r_v1 = clear && CLEAR_VIEWS ? view_reset() : v;
+          t.r_v2 = clear && CLEAR_VIEWS ? view_reset() : s.r_v1;
           out.push_back({t, error});
+          if (clear && CLEAR_VIEWS) break;
         }
   }
 }
@@ -367,6 +408,21 @@ void pin_events(const State &s, std::vector<Step> &out) {
       budget--;
       own.q1 = own.q2 = 0;
       part.q1 = part.q2 = 0;
+    }
+    out.push_back({t, nullptr});
+  }
+  // One clock stops at any time while its budget lasts, and runs again at any time
+  for (int side = 0; side < 2; side++) {
+    State t = s;
+    uint8_t &stop = side ? t.r_stop : t.w_stop;
+    uint8_t &stops = side ? t.r_stops : t.w_stops;
+    if (stop) {
+      stop = 0;
+      t.run = 0;
+    } else {
+      if (!stops || s.w_stop || s.r_stop || !powered(s)) continue;
+      stop = 1;
+      stops--;
     }
     out.push_back({t, nullptr});
   }
@@ -425,11 +481,11 @@ struct Table {
 };
 
 void print_state(const char *label, const State &s) {
-  printf("%s W flag=%d cleared=%d ptr=%d resumed=%d confirmed=%d sync=%d,%d rst=%d part=%d restart=%d | "
-         "R flag=%d answer=%d ptr=%d last=%d sync=%d,%d rst=%d part=%d | valid=%x pins=%d%d run=%d\n",
-         label, s.w_flag, s.w_cleared, s.w_ptr, s.w_resumed, s.w_confirmed, s.w_s1, s.w_s2, s.w_own.s2, s.w_part.s2,
-         s.w_restart, s.r_flag, s.r_answer, s.r_ptr, s.r_last, s.r_s1, s.r_s2, s.r_own.s2,
-         s.r_part.s2, s.valid, s.w_pin, s.r_pin, s.run);
+  printf("%s W phase=%d%s ptr=%d ovf=%d view=%x,%x rst=%d part=%d | R phase=%d%s ptr=%d view=%x,%x rst=%d part=%d | "
+         "valid=%x gen=%d,%d%s pins=%d%d run=%d\n",
+         label, s.w_phase, s.w_ran ? "r" : "", s.w_ptr, s.w_ovf, s.w_v1, s.w_v2, s.w_own.s2, s.w_part.s2, s.r_phase, s.r_ran ? "r" : "", s.r_ptr,
+         s.r_v1, s.r_v2, s.r_own.s2, s.r_part.s2, s.valid, s.w_gen, s.r_gen, s.r_locked ? " locked" : "",
+         s.w_pin, s.r_pin, s.run);
 }
 
 void print_trace(const Table &table, uint32_t index, int most) {
@@ -442,27 +498,29 @@ void print_trace(const Table &table, uint32_t index, int most) {
   for (int i = (int)path.size() - 1 - first; i >= 0; i--) print_state("  ", unpack(table.keys[path[i]]));
 }
 
-// Every handshake register, without the words, pins and counters
-std::vector<int> handshake(const State &s) {
-  return {s.w_flag, s.w_cleared, s.w_ptr, s.w_resumed, s.w_confirmed, s.w_s1, s.w_s2, s.w_restart,
+// Every register of the crossing, without the words, pins and counters
+std::vector<int> registers(const State &s) {
+  return {s.w_phase, s.w_ran, s.w_ptr, s.w_ovf, s.w_v1, s.w_v2,
           s.w_own.q1, s.w_own.q2, s.w_own.s1, s.w_own.s2, s.w_part.q1, s.w_part.q2, s.w_part.s1, s.w_part.s2,
-          s.r_flag, s.r_answer, s.r_ptr, s.r_last, s.r_s1, s.r_s2,
+          s.r_phase, s.r_ran, s.r_ptr, s.r_v1, s.r_v2,
           s.r_own.q1, s.r_own.q2, s.r_own.s1, s.r_own.s2, s.r_part.q1, s.r_part.q2, s.r_part.s1, s.r_part.s2};
 }
 
 std::vector<State> start_states(int samples_wanted, unsigned seed) {
   std::vector<State> starts;
   if (!POWERUP_START) {
+    // Both sides running at every pointer
     for (int p = 0; p < N; p++) {
       State s{};
       Sync idle{1, 1, 0, 0};
+      s.w_phase = s.r_phase = 3;
+      s.w_ran = s.r_ran = 1;
       s.w_ptr = s.r_ptr = p;
-      s.w_resumed = p == 0;
-      s.w_confirmed = CONFIRM_FILTER && p == 1;
-      s.w_s1 = s.w_s2 = s.r_s1 = s.r_s2 = gray(p);
-      s.r_last = gray(p);
+      s.w_v1 = s.w_v2 = r_out(s);
+      s.r_v1 = s.r_v2 = w_out(s);
       s.w_own = s.w_part = s.r_own = s.r_part = idle;
       s.w_budget = s.r_budget = RESETS;
+      s.w_stops = s.r_stops = STOPS;
       s.pu_w = s.pu_r = POWERUP;
       starts.push_back(s);
     }
@@ -473,17 +531,16 @@ std::vector<State> start_states(int samples_wanted, unsigned seed) {
   for (int i = 0; i < samples_wanted; i++) {
     State s{};
     auto sync = [&]() { return Sync{0, 0, (uint8_t)bits(1), (uint8_t)bits(1)}; };
-    s.w_flag = bits(1); s.w_cleared = bits(1); s.w_ptr = bits(AW + 1); s.w_resumed = bits(1);
-    s.w_confirmed = CONFIRM_FILTER ? bits(1) : 0;
-    s.w_s1 = bits(AW + 2); s.w_s2 = bits(AW + 2); s.w_restart = OVERFLOW_RESTART ? bits(1) : 0;
+    s.w_phase = bits(2); s.w_ran = bits(1); s.w_ptr = bits(AW + 1); s.w_ovf = OVERFLOW_RESTART ? bits(1) : 0;
+    s.w_v1 = bits(ROB); s.w_v2 = bits(ROB);
     s.w_own = sync(); s.w_part = sync();
-    s.r_flag = bits(1); s.r_answer = bits(1); s.r_ptr = bits(AW + 1); s.r_last = bits(AW + 1);
-    s.r_s1 = bits(AW + 2); s.r_s2 = bits(AW + 2);
+    s.r_phase = bits(2); s.r_ran = bits(1); s.r_ptr = bits(AW + 1); s.r_v1 = bits(WOB); s.r_v2 = bits(WOB);
     s.r_own = sync(); s.r_part = sync();
-    s.valid = 0;
-    s.w_chg = s.r_chg = (1 << (AW + 2)) - 1;
+    s.w_chg = (1 << WOB) - 1;
+    s.r_chg = (1 << ROB) - 1;
     s.w_pin = s.r_pin = 1;
     s.w_budget = s.r_budget = RESETS;
+    s.w_stops = s.r_stops = STOPS;
     starts.push_back(s);
   }
   return starts;
@@ -497,14 +554,15 @@ int run(int samples_wanted, unsigned seed) {
   std::vector<std::vector<int>> at_powerup;
   for (uint64_t head = 0; head < table.keys.size(); head++) {
     State s = unpack(table.keys[head]);
-    if (POWERUP_START && DETERMINISM && powered(s) && s.w_pin && s.r_pin) {
-      std::vector<int> regs = handshake(s);
+    // Judged while the first reset lasts, before either pin has risen
+    if (POWERUP_START && powered(s) && s.w_pin && s.r_pin && s.w_budget == RESETS && s.r_budget == RESETS) {
+      std::vector<int> regs = registers(s);
       bool known = false;
       for (auto &r : at_powerup) known = known || r == regs;
       if (!known) {
         at_powerup.push_back(regs);
         if (at_powerup.size() > 1) {
-          printf("FAIL: handshake registers differ at the end of the power-up reset\n");
+          printf("FAIL: registers of the crossing differ at the end of the power-up reset\n");
           print_trace(table, head, 40);
           return 1;
         }
@@ -527,7 +585,7 @@ int run(int samples_wanted, unsigned seed) {
     }
   }
   printf("reachable states %zu\n", table.keys.size());
-  if (POWERUP_START && DETERMINISM) printf("handshake registers at the end of the power-up reset: %zu value\n", at_powerup.size());
+  if (POWERUP_START) printf("registers of the crossing at the end of the power-up reset: %zu value\n", at_powerup.size());
 
   // Liveness: every state with both pins released reaches both sides running without resets.
   // States with both pins released are closed under the edges, so the reverse graph is built
@@ -538,7 +596,7 @@ int run(int samples_wanted, unsigned seed) {
   uint64_t quiet_states = 0;
   for (uint64_t i = 0; i < total; i++) {
     State s = unpack(table.keys[i]);
-    quiet[i] = !s.w_pin && !s.r_pin;
+    quiet[i] = !s.w_pin && !s.r_pin && !s.w_stop && !s.r_stop;
     quiet_states += quiet[i];
   }
   // Two passes: count predecessors, then fill them
@@ -569,8 +627,11 @@ int run(int samples_wanted, unsigned seed) {
       for (uint64_t i = 0; i < total; i++) {
         if (!quiet[i]) continue;
         State s = unpack(table.keys[i]);
-        bool good = !s.w_flag && !s.w_cleared && !s.r_flag && !s.r_answer && !s.w_own.s2 &&
-                    !s.r_own.s2 && !s.w_restart && !((s.w_s2 >> FLAG) & 1) && !((s.r_s2 >> FLAG) & 1);
+        int w_seen = phase_of((s.w_v2 >> (AW + 1)) & 3);
+        int r_seen = phase_of((s.r_v2 >> (AW + 1)) & 3);
+        bool good = s.w_phase == 3 && s.r_phase == 3 && w_seen == 3 && r_seen == 3 && !s.w_ovf &&
+                    !s.w_own.s2 && !s.w_part.s2 && !s.r_own.s2 && !s.r_part.s2 &&
+                    !((s.r_v2 >> (AW + 3)) & 1);
         if (good) {
           live[i] = 1;
           queue.push_back(i);
@@ -617,37 +678,34 @@ int main(int argc, char **argv) {
     if (a == "--aw") AW = value();
     else if (a == "--ratio") RATIO = value();
     else if (a == "--resets") RESETS = value();
+    else if (a == "--stops") STOPS = value();
     else if (a == "--powerup") POWERUP_START = true;
     else if (a == "--powerup-edges") POWERUP = value();
     else if (a == "--samples") samples_wanted = value();
     else if (a == "--seed") seed = value();
     else if (a == "--overflow-restart") OVERFLOW_RESTART = true;
-    else if (a == "--clear-on-both") BOTH_RULE = true;
-    else if (a == "--confirm-filter") CONFIRM_FILTER = true;
-    else if (a == "--hold") HOLD = value();
-    else if (a == "--writer-only") READER_CLEARS = false;
-    else if (a == "--writer-stop") WRITER_TO_STOP = true;
-    else if (a == "--reader-seen") READER_TO_SEEN = true;
-    else if (a == "--fast-view") FAST_VIEW = true;
-    else if (a == "--no-settle-filter") SETTLE_FILTER = false;
-    else if (a == "--any-powerup-state") DETERMINISM = false;
-    else if (a == "--no-resume-filter") RESUME_FILTER = false;
     else if (a == "--max-states") MAX_STATES = value();
+    else if (a == "--no-partner-reset") PARTNER_RESET = false;
+    else if (a == "--no-step-back") STEP_BACK = false;
+    else if (a == "--two-wire-reset") ONE_WIRE = false;
+    else if (a == "--early-pointer") LATE_POINTER = false;
+    else if (a == "--keep-views") CLEAR_VIEWS = false;
+    else if (a == "--views-at-0") VIEW_AT_3 = false;
     else {
       fprintf(stderr, "unknown option %s\n", a.c_str());
       return 2;
     }
   }
-  if (AW < 1 || AW > 3 || RESETS > 3 || POWERUP > 15 || RATIO > 3 || HOLD > 15) {
+  if (AW < 1 || AW > 2 || RESETS > 3 || STOPS > 3 || POWERUP > 15 || RATIO > 3) {
     fprintf(stderr, "option out of range\n");
     return 2;
   }
   N = 1 << (AW + 1);
   D = 1 << AW;
-  FLAG = AW + 1;
   MASK = N - 1;
-  printf("fifo_restart: AW %d, ratio %d, %d resets a pin, hold %d, %s start%s%s\n", AW, RATIO, RESETS, HOLD,
-         POWERUP_START ? "power-up" : "running", OVERFLOW_RESTART ? ", overflow restart" : "",
-         BOTH_RULE ? ", clear on both resets" : "");
+  WOB = AW + 4;
+  ROB = AW + 3;
+  printf("fifo_restart: AW %d, ratio %d, %d resets a pin, %d clock stops a side, %s start%s\n", AW, RATIO, RESETS, STOPS,
+         POWERUP_START ? "power-up" : "running", OVERFLOW_RESTART ? ", overflow restart" : "");
   return run(samples_wanted, seed);
 }

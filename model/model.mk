@@ -20,21 +20,44 @@ model:
 	  fi; \
 	done
 
-# Explicit-state model of the two-clock FIFO restart handshake, in C++ because it follows every
-# bit of the crossing buses. Each configuration must pass within five minutes.
+# Explicit-state model of the two-clock FIFO restart, in C++ because it follows every bit of the
+# crossing buses. Each configuration must pass within 20 minutes; the whole set takes about 25
+# minutes and 12 GB.
 FIFO_MODEL_RUNS := "--aw 1 --ratio 2 --resets 1" "--aw 1 --ratio 0 --resets 1" \
+                   "--aw 1 --ratio 2 --resets 1 --stops 1" "--aw 1 --ratio 2 --resets 1 --powerup" \
                    "--aw 1 --ratio 2 --resets 1 --overflow-restart"
+
+# Release 1.0's one-sided handshake, kept as the record of the power-up rules that failed on it:
+# it passes from a running start and must still fail the power-up check
+ONE_SIDED_RUNS := "--aw 1 --ratio 2 --resets 1"
 
 .PHONY: fifo-model
 model: fifo-model
 fifo-model:
 	@mkdir -p $(MODEL_DIR)
 	@$(CXX) -O2 -std=c++17 -o $(MODEL_DIR)/fifo_restart model/fifo_restart.cpp
+	@$(CXX) -O2 -std=c++17 -o $(MODEL_DIR)/one_sided_restart model/one_sided_restart.cpp
 	@for run in $(FIFO_MODEL_RUNS); do \
-	  if timeout 300 $(MODEL_DIR)/fifo_restart $$run > $(MODEL_DIR)/fifo_restart.log 2>&1 \
+	  if timeout 1200 $(MODEL_DIR)/fifo_restart $$run > $(MODEL_DIR)/fifo_restart.log 2>&1 \
 	     && tail -1 $(MODEL_DIR)/fifo_restart.log | grep -qx PASS; then \
 	    echo "model fifo_restart $$run: passed, $$(grep '^reachable' $(MODEL_DIR)/fifo_restart.log)"; \
 	  else \
 	    echo "model fifo_restart $$run: FAILED, see $(MODEL_DIR)/fifo_restart.log" >&2; exit 1; \
 	  fi; \
 	done
+	@for run in $(ONE_SIDED_RUNS); do \
+	  if timeout 600 $(MODEL_DIR)/one_sided_restart $$run > $(MODEL_DIR)/one_sided.log 2>&1 \
+	     && tail -1 $(MODEL_DIR)/one_sided.log | grep -qx PASS; then \
+	    echo "model one_sided_restart $$run: passed"; \
+	  else \
+	    echo "model one_sided_restart $$run: FAILED, see $(MODEL_DIR)/one_sided.log" >&2; exit 1; \
+	  fi; \
+	done
+	@timeout 600 $(MODEL_DIR)/one_sided_restart --aw 1 --ratio 2 --resets 1 --powerup \
+	    > $(MODEL_DIR)/one_sided_powerup.log 2>&1; \
+	if grep -q '^FAIL: handshake registers differ' $(MODEL_DIR)/one_sided_powerup.log; then \
+	  echo "model one_sided_restart --powerup: fails the power-up check, as recorded"; \
+	else \
+	  echo "model one_sided_restart --powerup: did not fail as recorded, see $(MODEL_DIR)/one_sided_powerup.log" >&2; \
+	  exit 1; \
+	fi
