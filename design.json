@@ -4,6 +4,8 @@
     "rtl/lane_code_pkg.sv",
     "rtl/reset_sync.sv",
     "rtl/bit_sync.sv",
+    "rtl/sync_clear.sv",
+    "rtl/fifo_phase.sv",
     "rtl/fifo_wr_ctrl.sv",
     "rtl/fifo_rd_ctrl.sv",
     "rtl/desc_mem.sv",

@@ -87,14 +87,42 @@ set_false_path -hold -from $reset_inputs
 
 # Synchronizer first stages
 # Every bit synchronizer (u_*_sync) names its first stage stage1_q. These stages sample the ten
-# Gray pointer buses, the reset request and answer flags of both FIFOs, the elastic buffers'
-# sticky overflow bits, the configuration toggle and its echo, and the transmit underflow count.
-# The reset synchronizers (u_*reset) name their plain release flops stage1_q too, but those
-# take their D inside one clock and are left out. Only D pins are named, because the scan path
-# into SI stays inside one clock and keeps its hold check.
-set first_stages [data_pins *_sync.stage1_q*]
-set_max_delay 700.0 -ignore_clock_latency -to $first_stages
-set_false_path -hold -to $first_stages
+# Gray pointer buses, the restart phases of both sides of each FIFO, the elastic buffers'
+# overflow bits, the configuration toggle and its echo, and the transmit underflow count. The
+# reset synchronizers (u_*reset) name their plain release flops stage1_q too, but those take
+# their D inside one clock and are left out. Only paths from the other clocks are bounded: the
+# FIFO synchronizers also take a clear from their own clock, which keeps its period and its hold
+# check, and so does the scan path into SI.
+proc first_stage_pins {capture} {
+    set pins {}
+    foreach cell [all_registers -clock $capture -cells] {
+        set name [get_full_name $cell]
+        if {[string match {*_sync.stage1_q*} $name]} {
+            lappend pins {*}[get_pins "$name/D"]
+        }
+    }
+    return $pins
+}
+
+set first_stage_count 0
+foreach capture [all_clocks] {
+    set pins [first_stage_pins $capture]
+    if {![llength $pins]} {
+        continue
+    }
+    set launch {}
+    foreach clock [all_clocks] {
+        if {[get_property $clock name] ne [get_property $capture name]} {
+            lappend launch $clock
+        }
+    }
+    set_max_delay 700.0 -ignore_clock_latency -from $launch -to $pins
+    set_false_path -hold -from $launch -to $pins
+    incr first_stage_count [llength $pins]
+}
+if {$first_stage_count != [llength [data_pins *_sync.stage1_q*]]} {
+    error "common.sdc: $first_stage_count of [llength [data_pins *_sync.stage1_q*]] first stages have a clock"
+}
 
 # Elastic buffer words
 # The core reads a lane's words only once the synchronized write pointer shows them, so the

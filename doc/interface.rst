@@ -531,8 +531,9 @@ Each state that waits on the device has a timed exit:
      - ``DESKEW_DEPTH`` words on the first lane, then a lane event and a new hunt.
    * - Held configuration packet
      - ``DRAIN_TIMEOUT`` core cycles, then applied with the timeout bit set.
-   * - Two-clock FIFO reset handshake
-     - None by design: a partner whose clock has stopped delays the release (below).
+   * - Two-clock FIFO restart exchange
+     - None by design: a partner whose clock has stopped delays the release (Two-clock FIFO
+       resets, below).
 
 A STOP command, or clearing ``TRAIN_MODE``, stops playing and reports stopped. STOP, done and
 failed end playing at a frame boundary: the frame on its way is sent whole, and so is the next
@@ -574,8 +575,8 @@ second edge and all other flops at the third. Counting after the pin rises, all 
 again from the fifth edge and the handshake flops from the sixth. Each pin must stay low for at least four cycles
 of its own clock (3.6 ns for ``core_rst_n``, 6.4 ns for the others). At power-up, when the flops
 hold arbitrary values, all six pins must be low together, with all clocks running, for at least
-16 cycles of the slowest clock (25.6 ns), so that every two-clock FIFO starts its handshake from
-both sides. No port accepts or offers a
+16 cycles of the slowest clock (25.6 ns), so that both sides of every two-clock FIFO are in reset
+together and every register of their crossings is set. No port accepts or offers a
 transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low
 from one cycle before the core logic enters reset until one cycle after it leaves. A beat that
 moves at the second edge after ``core_rst_n`` falls is taken by logic that is not yet in reset,
@@ -591,7 +592,7 @@ and is then cleared with everything else queued.
      - Clears the registers, the template rings (queued templates are lost; memory contents are
        kept), the host packet parser (the next beat taken is a command beat, so the rest of a
        packet cut by the reset is taken as a new packet and is usually malformed), the status FIFO, the trainer and the deskew. The transmit FIFO and the four elastic
-       buffers restart empty through their handshakes. The frame on the lanes is cut: the
+       buffers restart empty, both sides together. The frame on the lanes is cut: the
        transmit side sends what it had read, then the filler until the FIFO runs again. Packet
        numbers restart at 0.
    * - ``tx_rst_n``
@@ -603,25 +604,43 @@ and is then cleared with everything else queued.
      - Clears lane N's input register and its elastic buffer, which restarts empty. The deskew
        reports lane down for lane N, flushes all four lanes and hunts again once the lane is up.
 
-Two-clock FIFO reset handshake
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Two-clock FIFO resets
+~~~~~~~~~~~~~~~~~~~~~
 
 The transmit FIFO and each elastic buffer have a write side and a read side in different clocks.
-Both pointers always restart together, through a handshake with fixed roles whichever side starts
-it:
+Both sides always reset together, and restart through an exchange in which no pointer value
+serves as an answer:
 
-1. A side that enters reset, or sees the other side's request flag, stops and raises its own
-   flag. Its pointer stays where it is.
-2. The reader answers by setting its pointer to the writer's pointer plus one, a value that no
-   running reader can hold. It takes the writer's pointer only from a synchronized view that has
-   held for two cycles, so a half-changed pointer never becomes an answer.
-3. The writer, once out of reset and shown that answer, clears its pointer, and then waits until
-   the reader's pointer reads one, the answer to the cleared pointer.
-4. The writer lowers its flag. The reader, once out of reset, resumes at zero when it sees that
-   flag low.
-5. The writer resumes once the reader's pointer has read zero for two cycles.
+1. Each side is held in reset while its own domain is in reset, and while the other side's reset
+   pin is low, seen through a reset synchronizer of this side's clock that clears asynchronously
+   like the domain's own. A pulse of any length is therefore caught on both sides, even while a
+   clock is stopped. The reset clears every register of the crossing on that side: the restart
+   phase (below), the synchronizer stages that hold the other side's pointer, phase and overflow
+   bit, the elastic buffer's overflow bit, and the pointer. The pointer clears one cycle after
+   the phase leaves 3, so the other side always sees this side stop before its pointer changes.
+2. Each side shows a restart phase from 0 to 3 on two wires in Gray code (00, 01, 11, 10), so
+   that every step changes one wire. Reset takes the phase to 0, from 2 through 1. The
+   synchronizer stages of the other side's phase are set to phase 3 by the reset, so that no
+   step is taken before the view has been filled from the other side.
+3. Out of reset, the writer leads and the reader follows: the writer steps from phase k to k + 1
+   when it sees the reader at k, and the reader steps from k to k + 1 when it sees the writer at
+   k + 1. A side at phase 3 runs, writing or reading from pointer zero, while it sees the other
+   side at 3.
+4. A side at phase 3 restarts when it sees the other side anywhere but 3 once it has run, and
+   before it has run the reader restarts on anything but 3 and the writer on the reader at 0 or
+   1 (the reader at 2 has not yet answered, so the writer waits). A restart clears the side as a
+   reset does and takes its phase to 0. Below phase 3, a side that sees the other side behind
+   where it can be (the writer: the reader two phases behind; the reader: the writer behind its
+   own phase) steps back one phase, which needs no clear, since it has not run.
+5. An elastic buffer overflow is a restart that the core side asks for. The lane side, running,
+   that finds the buffer full sets its overflow bit and stops writing. The core side, running,
+   that sees the bit restarts, and ``lane_overflow`` of that lane shows the overflow from then
+   until the buffer runs again. The lane side then sees the core side leave phase 3 and restarts
+   too, which clears the bit.
 
-While either side is in reset or in the handshake the FIFO accepts no write and offers no read.
-A side whose partner clock has stopped, such as a lane whose CDR has lost lock, waits for it
-instead of leaving a stale pointer behind. An elastic buffer overflow restarts its buffer by the
-same handshake.
+While either side is not running the FIFO accepts no write and offers no read, and a restarted
+FIFO starts empty. Once the power-up reset has run, every register of the crossing holds a
+value set by reset, whatever it held at power-up. A side whose partner clock has stopped, such
+as a lane whose CDR has lost lock, waits where it is: the partner resets itself from the pin it
+caught when its clock returns, and the exchange completes after that. The exchange takes at most
+eight crossings of a two-flop synchronizer after the later side leaves reset.

@@ -64,9 +64,9 @@ of each host port takes a reset that starts one cycle before the domain's and en
 after it (the OR of the first and third plain flops), so that no beat is accepted or offered in
 a cycle in which the logic behind the port is in reset.
 
-Each pin must stay low for four cycles of its own clock. Nothing in the design needs more, since
-the FIFO handshakes below hold their own side stopped until they complete, however short the
-pulse.
+Each pin must stay low for four cycles of its own clock. Nothing in the design needs more: the
+two sides of each two-clock FIFO also watch each other's reset pin through a reset synchronizer
+of their own clock, whose asynchronous clear catches a pulse of any length.
 
 Two-clock FIFOs
 ~~~~~~~~~~~~~~~
@@ -74,11 +74,15 @@ Two-clock FIFOs
 The transmit FIFO (64 beats, written on ``core_clk`` and read on ``tx_clk``) and the four elastic
 buffers (8 words, written on ``rx_clkN`` and read on ``core_clk``) share one pointer scheme:
 Gray pointers of one bit more than the address, each launched from a flop and taken through a
-two-flop synchronizer next to the FIFO. Both pointers always restart together through a
-four-phase handshake, which the interface document describes. The side that answered a restart
-resumes only when the other side's request is low and its own copy of the other side's pointer
-reads zero. Each synchronized bit of a cleared pointer falls once and stays low, so an all-zero
-copy is final, and no side can resume on a half-cleared pointer.
+two-flop synchronizer next to the FIFO. Both sides reset together, each on its own reset and on
+the other side's pin, and the reset clears every register of the crossing, the synchronizer
+stages included, so the power-up reset defines them all. The sides then restart through an
+exchange of two-wire Gray phases in which the writer leads and the reader follows one step
+behind (interface document, Two-clock FIFO resets); no pointer value is an answer. Ten reset
+synchronizers serve the partner pins: ``core_rst_n`` on ``tx_clk`` and on each ``rx_clkN``,
+``tx_rst_n`` and each ``rx_rst_nN`` on ``core_clk``. The exchange is checked edge by edge, with
+every bit of the crossing buses sampled either way while it changes, in the FIFO restart model
+(``model/fifo_restart.cpp``).
 
 Crossings
 ~~~~~~~~~
@@ -115,10 +119,10 @@ Crossings
      - core
      - tx
      - held in the macro, qualified by the write pointer
-   * - Restart request and answer of each FIFO side
+   * - Restart phase of each FIFO side
      - each
      - partner
-     - two-flop synchronizer
+     - Gray bus (2 bits), two-flop synchronizer cleared by the side's reset
    * - Elastic buffer overflow x4
      - ``rx_clkN``
      - core
@@ -133,7 +137,7 @@ Crossings
      - Gray bus (8 bits, saturating)
    * - Resets
      - pins
-     - each domain
+     - each domain, and each FIFO's partner domain
      - reset synchronizer
 
 Each Gray bus must reach its first synchronizer within 700 ps of its launch flop, with at most

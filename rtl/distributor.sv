@@ -8,6 +8,7 @@
 module distributor (
   input  logic         clk,
   input  logic         rst,
+  input  logic         txf_rst,
   input  logic         cfg_train_mode,
   input  logic [5:0]   cfg_idle_level,
 
@@ -27,9 +28,9 @@ module distributor (
   output logic [5:0]   txf_waddr,
   output logic [127:0] txf_wdata,
   output logic [6:0]   txf_wr_gray,
-  output logic         txf_wr_flag,
+  output logic [1:0]   txf_wr_phase,
   input  logic [6:0]   txf_rd_gray,
-  input  logic         txf_rd_flag,
+  input  logic [1:0]   txf_rd_phase,
 
   output logic         dist_drained,
   output logic         tx_packet_done
@@ -62,17 +63,18 @@ module distributor (
   fifo_wr_ctrl #(
     .AW (6)
   ) u_write (
-    .clk     (clk),
-    .rst     (rst),
-    .push    (push),
-    .full    (),
-    .waddr   (txf_waddr),
-    .fill    (fill),
-    .running (running),
-    .wr_gray (txf_wr_gray),
-    .wr_flag (txf_wr_flag),
-    .rd_gray (txf_rd_gray),
-    .rd_flag (txf_rd_flag)
+    .clk         (clk),
+    .rst         (txf_rst),
+    .push        (push),
+    .full        (),
+    .waddr       (txf_waddr),
+    .fill        (fill),
+    .running     (running),
+    .wr_gray     (txf_wr_gray),
+    .wr_phase    (txf_wr_phase),
+    .wr_overflow (),
+    .rd_gray     (txf_rd_gray),
+    .rd_phase    (txf_rd_phase)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -1,10 +1,11 @@
-// Read side of a two-clock FIFO. It keeps the read pointer with its Gray copy for the writer, the
-// empty flag from the synchronized write pointer, and the reader's half of the reset handshake
-// described in fifo_wr_ctrl. While the writer's flag is up the reader answers with the writer's
-// pointer plus one, taken only from a view of that pointer that held for two cycles, so a pointer
-// caught halfway through being cleared never becomes an answer.
+// Read side of a two-clock FIFO. It keeps the read pointer with its Gray copy for the writer,
+// the empty flag from the synchronized write pointer, and the reader's half of the restart
+// exchange (fifo_phase), with the same reset rule as the write side (fifo_wr_ctrl). For an
+// elastic buffer the writer's overflow bit, once seen while running, restarts the buffer: the
+// reader clears and the writer follows, and overflow pulses for one cycle.
 module fifo_rd_ctrl #(
-  parameter int AW = 6
+  parameter int AW       = 6,
+  parameter bit OVERFLOW = 1'b0
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -12,91 +13,85 @@ module fifo_rd_ctrl #(
   output logic          empty,
   output logic [AW-1:0] raddr,
   output logic          running,
+  output logic          overflow,
   output logic [AW:0]   rd_gray,
-  output logic          rd_flag,
+  output logic [1:0]    rd_phase,
   input  logic [AW:0]   wr_gray,
-  input  logic          wr_flag
+  input  logic [1:0]    wr_phase,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic          wr_overflow
+  /* verilator lint_on UNUSEDSIGNAL */
 );
 
-  // Writer's pointer and flag
-  logic [AW:0] wr_gray_sync;
-  logic        wr_flag_sync;
-  logic [AW:0] wr_gray_last_q;
-  logic [AW:0] wr_binary;
+  logic clear;
+  logic at_zero;
 
-  bit_sync #(
+  // Writer's pointer, phase and overflow bit
+  logic [AW:0] wr_gray_sync;
+  logic [1:0]  wr_phase_sync;
+  logic        wr_overflow_sync;
+
+  sync_clear #(
     .WIDTH (AW + 1)
   ) u_wr_gray_sync (
-    .clk (clk),
-    .d   (wr_gray),
-    .q   (wr_gray_sync)
+    .clk   (clk),
+    .clear (clear),
+    .d     (wr_gray),
+    .q     (wr_gray_sync)
   );
 
-  bit_sync #(
-    .WIDTH (1)
-  ) u_wr_flag_sync (
-    .clk (clk),
-    .d   (wr_flag),
-    .q   (wr_flag_sync)
+  sync_clear #(
+    .WIDTH       (2),
+    .RESET_VALUE (2'b10)
+  ) u_wr_phase_sync (
+    .clk   (clk),
+    .clear (clear),
+    .d     (wr_phase),
+    .q     (wr_phase_sync)
   );
 
-  always_ff @(posedge clk) begin
-    wr_gray_last_q <= wr_gray_sync;
+  // Without overflow the bit and its synchronizer are left out
+  if (OVERFLOW) begin : g_overflow
+    sync_clear #(
+      .WIDTH (1)
+    ) u_overflow_sync (
+      .clk   (clk),
+      .clear (clear),
+      .d     (wr_overflow),
+      .q     (wr_overflow_sync)
+    );
+  end else begin : g_no_overflow
+    assign wr_overflow_sync = 1'b0;
   end
 
-  always_comb begin
-    for (int i = 0; i <= AW; i++) begin
-      wr_binary[i] = ^(wr_gray_sync >> i);
-    end
-  end
+  fifo_phase #(
+    .WRITER (1'b0)
+  ) u_phase (
+    .clk         (clk),
+    .rst         (rst),
+    .request     (wr_overflow_sync),
+    .seen_wires  (wr_phase_sync),
+    .phase_wires (rd_phase),
+    .clear       (clear),
+    .at_zero     (at_zero),
+    .running     (running)
+  );
 
-  // Flag up from a request until release, answer from the writer's flag on
-  logic        flag_q;
-  logic        answer_q;
+  assign overflow = !rst && wr_overflow_sync && rd_phase == 2'b10 && wr_phase_sync == 2'b10;
+
+  // Read pointer
   logic [AW:0] binary_q;
   logic [AW:0] gray_q;
   logic [AW:0] binary_next;
-  logic [AW:0] answer_binary;
-  logic        settled;
-  logic        release_now;
-  logic        step_back;
-  logic        flag_next;
-  logic        accept;
 
-  assign binary_next   = binary_q + 1'b1;
-  assign answer_binary = wr_binary + 1'b1;
-  assign settled       = wr_gray_sync == wr_gray_last_q;
-  assign release_now   = answer_q & ~rst & ~wr_flag_sync;
-
-  // A request that holds pointer one while the writer rests at zero would pass for an answer.
-  // Only a power-up state gives it, and stepping back to zero is safe even for a running writer,
-  // which then only sees less room.
-  assign step_back = flag_q & ~answer_q & ~wr_flag_sync & (wr_gray_sync == '0)
-                   & (gray_q == (AW + 1)'(1));
-
-  assign running = ~flag_q & ~answer_q & ~rst & ~wr_flag_sync;
-  assign empty   = ~running | (wr_gray_sync == gray_q);
-  assign accept  = pop & ~empty;
-
-  assign flag_next = rst | wr_flag_sync | (flag_q & ~release_now);
+  assign binary_next = binary_q + 1'b1;
+  assign empty       = ~running | (wr_gray_sync == gray_q);
 
   always_ff @(posedge clk) begin
-    flag_q   <= flag_next;
-    answer_q <= flag_next & (answer_q | wr_flag_sync) & ~release_now;
-  end
-
-  // Read pointer
-  always_ff @(posedge clk) begin
-    if (release_now) begin
+    if (at_zero) begin
       binary_q <= '0;
       gray_q   <= '0;
-    end else if (answer_q & settled) begin
-      binary_q <= answer_binary;
-      gray_q   <= answer_binary ^ (answer_binary >> 1);
-    end else if (step_back) begin
-      binary_q <= '0;
-      gray_q   <= '0;
-    end else if (accept) begin
+    end else if (pop && !empty) begin
       binary_q <= binary_next;
       gray_q   <= binary_next ^ (binary_next >> 1);
     end
@@ -104,6 +99,5 @@ module fifo_rd_ctrl #(
 
   assign raddr   = binary_q[AW-1:0];
   assign rd_gray = gray_q;
-  assign rd_flag = flag_q;
 
 endmodule

@@ -1,12 +1,15 @@
 // One return lane. The lane word is registered at the pins on the recovered clock and written
 // every cycle into an eight-word elastic buffer, which the core reads through two register
-// stages once the synchronized write pointer shows the word. A full buffer on the lane side is an
-// overflow, which sets a sticky bit and restarts the buffer through the reset handshake.
+// stages once the synchronized write pointer shows the word. Both sides of the buffer reset
+// together: the lane side on its own pin and on core_rst_n, the core side on core_rst and on
+// the lane's pin. A full buffer on the lane side is an overflow, which the core side answers by
+// restarting the buffer, and which lane_overflow shows until the buffer runs again.
 module rx_lane (
   input  logic        rx_clk,
   input  logic        rx_rst_n,
   input  logic [31:0] rx_data,
   input  logic        core_clk,
+  input  logic        core_rst_n,
   input  logic        core_rst,
   output logic        rd_valid,
   output logic [31:0] rd_data,
@@ -17,14 +20,30 @@ module rx_lane (
 
   localparam int AW = 3;
 
-  // Recovered clock reset
+  // Resets: the lane's own, and each side's view of the other side's pin
   logic rx_rst;
+  logic core_seen_rst;
+  logic lane_seen_rst;
 
   /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_rx_reset (
     .clk      (rx_clk),
     .rst_n_in (rx_rst_n),
     .rst      (rx_rst),
+    .rst_port ()
+  );
+
+  reset_sync u_core_pin_reset (
+    .clk      (rx_clk),
+    .rst_n_in (core_rst_n),
+    .rst      (core_seen_rst),
+    .rst_port ()
+  );
+
+  reset_sync u_lane_pin_reset (
+    .clk      (core_clk),
+    .rst_n_in (rx_rst_n),
+    .rst      (lane_seen_rst),
     .rst_port ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -37,30 +56,31 @@ module rx_lane (
   end
 
   // Write side
-  logic          restart_q;
   logic          wr_full;
-  logic          wr_running;
   logic [AW-1:0] waddr;
   logic [AW:0]   wr_gray;
-  logic          wr_flag;
+  logic [1:0]    wr_phase;
+  logic          wr_overflow;
   logic [AW:0]   rd_gray;
-  logic          rd_flag;
+  logic [1:0]    rd_phase;
 
   /* verilator lint_off PINCONNECTEMPTY */
   fifo_wr_ctrl #(
-    .AW (AW)
+    .AW       (AW),
+    .OVERFLOW (1'b1)
   ) u_wr_ctrl (
-    .clk     (rx_clk),
-    .rst     (rx_rst | restart_q),
-    .push    (1'b1),
-    .full    (wr_full),
-    .waddr   (waddr),
-    .fill    (),
-    .running (wr_running),
-    .wr_gray (wr_gray),
-    .wr_flag (wr_flag),
-    .rd_gray (rd_gray),
-    .rd_flag (rd_flag)
+    .clk         (rx_clk),
+    .rst         (rx_rst | core_seen_rst),
+    .push        (1'b1),
+    .full        (wr_full),
+    .waddr       (waddr),
+    .fill        (),
+    .running     (),
+    .wr_gray     (wr_gray),
+    .wr_phase    (wr_phase),
+    .wr_overflow (wr_overflow),
+    .rd_gray     (rd_gray),
+    .rd_phase    (rd_phase)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -73,46 +93,40 @@ module rx_lane (
     end
   end
 
-  // Overflow restarts the buffer one cycle after the sticky bit is set, so the core never sees
-  // the lane go down before the reason
-  logic overflow;
-  logic overflow_q;
-
-  assign overflow = wr_running & wr_full;
-
-  always_ff @(posedge rx_clk) begin
-    restart_q  <= overflow;
-    overflow_q <= ~rx_rst & (overflow | (overflow_q & ~wr_running));
-  end
-
   // Read side
   logic          rd_running;
+  logic          rd_overflow;
   logic          empty;
   logic          pop;
   logic [AW-1:0] raddr;
 
   fifo_rd_ctrl #(
-    .AW (AW)
+    .AW       (AW),
+    .OVERFLOW (1'b1)
   ) u_rd_ctrl (
-    .clk     (core_clk),
-    .rst     (core_rst),
-    .pop     (pop),
-    .empty   (empty),
-    .raddr   (raddr),
-    .running (rd_running),
-    .rd_gray (rd_gray),
-    .rd_flag (rd_flag),
-    .wr_gray (wr_gray),
-    .wr_flag (wr_flag)
+    .clk         (core_clk),
+    .rst         (core_rst | lane_seen_rst),
+    .pop         (pop),
+    .empty       (empty),
+    .raddr       (raddr),
+    .running     (rd_running),
+    .overflow    (rd_overflow),
+    .rd_gray     (rd_gray),
+    .rd_phase    (rd_phase),
+    .wr_gray     (wr_gray),
+    .wr_phase    (wr_phase),
+    .wr_overflow (wr_overflow)
   );
 
-  bit_sync #(
-    .WIDTH (1)
-  ) u_overflow_sync (
-    .clk (core_clk),
-    .d   (overflow_q),
-    .q   (lane_overflow)
-  );
+  // The overflow shows from the restart it causes until the buffer runs again, so the lane never
+  // goes down before the reason
+  logic overflow_q;
+
+  always_ff @(posedge core_clk) begin
+    overflow_q <= !core_rst && (rd_overflow || (overflow_q && !rd_running));
+  end
+
+  assign lane_overflow = rd_overflow || (overflow_q && !rd_running);
 
   assign lane_down = ~rd_running;
 

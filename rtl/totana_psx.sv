@@ -56,6 +56,19 @@ module totana_psx #(
     .rst_port (core_rst_port)
   );
 
+  // The transmit reset pin seen on the core clock, which resets the transmit FIFO's write side
+  // together with its read side
+  logic tx_seen_rst;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  reset_sync u_tx_pin_reset (
+    .clk      (core_clk),
+    .rst_n_in (tx_rst_n),
+    .rst      (tx_seen_rst),
+    .rst_port ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // Configuration
   logic         cfg_train_mode;
   logic [5:0]   cfg_idle_level;
@@ -126,9 +139,9 @@ module totana_psx #(
   logic [5:0]   txf_raddr;
   logic [127:0] txf_rdata;
   logic [6:0]   txf_wr_gray;
-  logic         txf_wr_flag;
+  logic [1:0]   txf_wr_phase;
   logic [6:0]   txf_rd_gray;
-  logic         txf_rd_flag;
+  logic [1:0]   txf_rd_phase;
 
   // Return lanes
   logic [3:0]   lane_valid;
@@ -312,6 +325,7 @@ module totana_psx #(
   distributor u_distributor (
     .clk            (core_clk),
     .rst            (core_rst),
+    .txf_rst        (core_rst | tx_seen_rst),
     .cfg_train_mode (cfg_train_mode),
     .cfg_idle_level (cfg_idle_level),
     .pkt_valid      (pkt_valid),
@@ -328,9 +342,9 @@ module totana_psx #(
     .txf_waddr      (txf_waddr),
     .txf_wdata      (txf_wdata),
     .txf_wr_gray    (txf_wr_gray),
-    .txf_wr_flag    (txf_wr_flag),
+    .txf_wr_phase   (txf_wr_phase),
     .txf_rd_gray    (txf_rd_gray),
-    .txf_rd_flag    (txf_rd_flag),
+    .txf_rd_phase   (txf_rd_phase),
     .dist_drained   (dist_drained),
     .tx_packet_done (tx_packet_done)
   );
@@ -349,13 +363,14 @@ module totana_psx #(
   tx_lane u_tx_lane (
     .tx_clk            (tx_clk),
     .tx_rst_n          (tx_rst_n),
+    .core_rst_n        (core_rst_n),
     .txf_re            (txf_re),
     .txf_raddr         (txf_raddr),
     .txf_rdata         (txf_rdata),
     .txf_wr_gray       (txf_wr_gray),
-    .txf_wr_flag       (txf_wr_flag),
+    .txf_wr_phase      (txf_wr_phase),
     .txf_rd_gray       (txf_rd_gray),
-    .txf_rd_flag       (txf_rd_flag),
+    .txf_rd_phase      (txf_rd_phase),
     .cfg_lane_en       (tx_cfg_lane_en),
     .cfg_toggle        (tx_cfg_toggle),
     .cfg_echo          (tx_cfg_echo),
@@ -391,6 +406,7 @@ module totana_psx #(
       .rx_rst_n      (rx_pin_rst_n[lane]),
       .rx_data       (rx_pin_data[lane]),
       .core_clk      (core_clk),
+      .core_rst_n    (core_rst_n),
       .core_rst      (core_rst),
       .rd_valid      (lane_valid[lane]),
       .rd_data       (lane_data[lane]),

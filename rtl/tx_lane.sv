@@ -6,14 +6,15 @@
 module tx_lane (
   input  logic         tx_clk,
   input  logic         tx_rst_n,
+  input  logic         core_rst_n,
 
   output logic         txf_re,
   output logic [5:0]   txf_raddr,
   input  logic [127:0] txf_rdata,
   input  logic [6:0]   txf_wr_gray,
-  input  logic         txf_wr_flag,
+  input  logic [1:0]   txf_wr_phase,
   output logic [6:0]   txf_rd_gray,
-  output logic         txf_rd_flag,
+  output logic [1:0]   txf_rd_phase,
 
   input  logic [3:0]   cfg_lane_en,
   input  logic         cfg_toggle,
@@ -37,8 +38,9 @@ module tx_lane (
     return binary;
   endfunction
 
-  // Reset
+  // Reset, and the core's reset pin seen on this clock, which resets the FIFO's read side too
   logic rst;
+  logic core_seen_rst;
 
   // The lanes have no handshake, so the port reset is not used
   /* verilator lint_off PINCONNECTEMPTY */
@@ -48,26 +50,37 @@ module tx_lane (
     .rst      (rst),
     .rst_port ()
   );
+
+  reset_sync u_core_pin_reset (
+    .clk      (tx_clk),
+    .rst_n_in (core_rst_n),
+    .rst      (core_seen_rst),
+    .rst_port ()
+  );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // FIFO read side
   logic empty;
   logic running;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   fifo_rd_ctrl #(
     .AW (6)
   ) u_read (
-    .clk     (tx_clk),
-    .rst     (rst),
-    .pop     (txf_re),
-    .empty   (empty),
-    .raddr   (txf_raddr),
-    .running (running),
-    .rd_gray (txf_rd_gray),
-    .rd_flag (txf_rd_flag),
-    .wr_gray (txf_wr_gray),
-    .wr_flag (txf_wr_flag)
+    .clk         (tx_clk),
+    .rst         (rst | core_seen_rst),
+    .pop         (txf_re),
+    .empty       (empty),
+    .raddr       (txf_raddr),
+    .running     (running),
+    .overflow    (),
+    .rd_gray     (txf_rd_gray),
+    .rd_phase    (txf_rd_phase),
+    .wr_gray     (txf_wr_gray),
+    .wr_phase    (txf_wr_phase),
+    .wr_overflow (1'b0)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign txf_re = running && !empty;
 
