@@ -718,6 +718,12 @@ module totana_psx_tb;
     train_ended(now, cut);
   endfunction
 
+  // After STOP, done or failed the frames still leaving are cut too, and no marker beyond what the FIFO holds follows
+  function automatic void cut_leaving_frames();
+    train_cut_allowed = 1;
+    if (train_markers_left > 1) train_markers_left = 1;
+  endfunction
+
   function automatic void start_playing(real now);
     train_expect_t expected;
     logic [31:0] limits = reg_model[REG_EQ_LIMITS];
@@ -937,7 +943,10 @@ module totana_psx_tb;
           lanes_settle_at = 0;
           lanes_change_tag = host_packets[id].tag;
         end
-        if (old_mode && !train_mode() && train_state == TRAIN_PLAYING) stop_playing($realtime, 1);
+        if (old_mode && !train_mode()) begin
+          if (train_state == TRAIN_PLAYING) stop_playing($realtime, 1);
+          else cut_leaving_frames();
+        end
       end
       // STOP goes before START, so a write with both bits set only stops
       if (register == REG_TRAIN_CMD && value[1] && train_state == TRAIN_PLAYING) begin

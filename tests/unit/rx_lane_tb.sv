@@ -1,4 +1,4 @@
-// Return lane under random clock ratios, resets, stopped lane clock and backpressure
+// Return lane under random clock ratios, resets, stopped lane clock, backpressure and overflow
 module rx_lane_tb;
 
   parameter int EVENTS = 300;
@@ -34,7 +34,8 @@ module rx_lane_tb;
     core_clk = ~core_clk;
   end
 
-  // Resets: the lane reset is asynchronous, the core reset comes from its own synchronizer
+  // Resets
+  // The lane takes both pins, and the core reset from the core's own synchronizer.
   logic rx_rst_n = 1'b0;
   logic core_rst_n = 1'b0;
   logic core_rst;
@@ -56,6 +57,7 @@ module rx_lane_tb;
     .rx_rst_n      (rx_rst_n),
     .rx_data       (rx_data),
     .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
     .core_rst      (core_rst),
     .rd_valid      (rd_valid),
     .rd_data       (rd_data),
@@ -143,7 +145,8 @@ module rx_lane_tb;
     was_down  = lane_down;
   end
 
-  // Overflow bookkeeping: a lane that goes down with no reset applied must say overflow
+  // Overflow bookkeeping: a lane that goes down with no reset applied must say overflow, from the
+  // cycle it goes down
   real last_reset = 0.0;
   int unsigned downs_unexplained = 0;
   int unsigned overflows = 0;
@@ -159,9 +162,11 @@ module rx_lane_tb;
       fork
         begin
           automatic real start = $realtime;
+          automatic bit  at_down = lane_overflow;
           #(4.0 * core_half + 4.0 * rx_half);
           if (checking && start - last_reset > 40.0 * rx_half && rx_on) begin
             if (!lane_overflow) fail("lane went down with no reset and no overflow");
+            else if (!at_down) fail("lane_overflow rose after the lane went down");
             else overflows++;
           end
         end
@@ -181,6 +186,63 @@ module rx_lane_tb;
     end else if (checking && $realtime - quiet_since > 200.0 * rx_half) begin
       fail("lane did not come back");
       quiet_since = $realtime;
+    end
+  end
+
+  // Overflow flag
+  // It may be high only while the lane is down, and stays high from its rise until the buffer
+  // runs again. A core reset clears it with the rest of the core registers. The first two cycles
+  // of each kind are reported and the rest counted.
+  bit          overflow_was = 1'b0;
+  bit          core_rst_was = 1'b0;
+  int unsigned flag_up = 0;
+  int unsigned flag_dropped = 0;
+
+  always @(posedge core_clk) begin
+    if (checking && lane_overflow && !lane_down) begin
+      flag_up++;
+      if (flag_up <= 2) fail("lane_overflow high with the lane up");
+    end
+    if (checking && overflow_was && !lane_overflow && lane_down && !core_rst && !core_rst_was) begin
+      flag_dropped++;
+      if (flag_dropped <= 2) fail("lane_overflow fell while the lane stayed down");
+    end
+    overflow_was = lane_overflow;
+    core_rst_was = core_rst;
+  end
+
+  // Restart after a pin
+  // The lane must go down within eight core cycles of the fall, and the first word taken after
+  // that must have reached the pins more than four lane cycles after the fall, so that none of
+  // the words held at the reset comes out.
+  real         pin_fell_at = 0.0;
+  real         pending_floor = 0.0;
+  real         restart_floor = 0.0;
+  bit          restart_pending = 1'b0;
+  bit          restart_first = 1'b0;
+  int unsigned restarts_checked = 0;
+
+  always @(negedge rx_rst_n or negedge core_rst_n) begin
+    pin_fell_at = $realtime;
+    pending_floor = $realtime + 8.0 * rx_half;
+    restart_pending = 1'b1;
+  end
+
+  always @(posedge core_clk) begin
+    if (restart_pending && lane_down) begin
+      restart_pending = 1'b0;
+      restart_first = 1'b1;
+      restart_floor = pending_floor;
+    end
+    if (checking && restart_pending && $realtime - pin_fell_at > 16.0 * core_half) begin
+      fail("lane not down eight core cycles after a reset pin fell");
+      restart_pending = 1'b0;
+    end
+    if (restart_first && !lane_down && rd_valid && rd_ready) begin
+      if (checking && captured.exists(rd_data) && captured[rd_data] <= restart_floor)
+        fail($sformatf("word %0d from before the restart read after it", rd_data));
+      restart_first = 1'b0;
+      restarts_checked++;
     end
   end
 
@@ -301,6 +363,47 @@ module rx_lane_tb;
       wait_up();
     end
 
+    // Overflow with the core stalled, which lane_overflow must show within 40 lane cycles
+    rx_half = nominal_rx_half;
+    core_half = 0.4444;
+    #(40.0 * rx_half);
+    for (int i = 0; i < 8; i++) begin
+      automatic real start = $realtime;
+      stall_rate = 100;
+      while (!lane_overflow && $realtime - start < 80.0 * rx_half) @(posedge core_clk);
+      if (!lane_overflow) fail("no overflow with the core stalled for 40 lane cycles");
+      #(real'(i) * rx_half);
+      stall_rate = 0;
+      wait_up();
+      #(20.0 * rx_half);
+      stall_rate = 5;
+      #(20.0 * rx_half);
+    end
+
+    // Each pin alone restarts the buffer empty. The core stalls for a few lane cycles so that the
+    // buffer holds words, and the pin falls for four cycles of its own clock.
+    for (int pin = 0; pin < 2; pin++) begin
+      for (int i = 0; i < 6; i++) begin
+        automatic int unsigned checked_before = restarts_checked;
+        stall_rate = 100;
+        #(real'(2 + i) * rx_half);
+        if (pin == 0) begin
+          rx_rst_n = 1'b0;
+          #(8.0 * rx_half);
+          rx_rst_n = 1'b1;
+        end else begin
+          core_rst_n = 1'b0;
+          #(8.0 * core_half);
+          core_rst_n = 1'b1;
+        end
+        stall_rate = 5;
+        wait_up();
+        #(40.0 * rx_half);
+        if (restarts_checked == checked_before) fail($sformatf("no word read after a restart by %s", pin == 0 ? "rx_rst_n" : "core_rst_n"));
+        #(20.0 * rx_half);
+      end
+    end
+
     // The core side resumes just as the full buffer overflows. The word that the writer would place next
     // sits where the oldest unread word is, and that word must still be read before the lane goes down.
     rx_half = nominal_rx_half;
@@ -318,9 +421,11 @@ module rx_lane_tb;
     end
     if (overflows - sweep_start < 8) fail($sformatf("only %0d overflows in the sweep", overflows - sweep_start));
 
-    $display("rx_lane_tb: %0d words taken, %0d outages, %0d overflows, worst latency %f ns over %0d words, events %p",
-             taken, gaps, overflows, worst_latency, latency_checks, count);
-    if (errors != 0 || taken < 1000 || overflows == 0 || latency_checks == 0) $fatal(1, "rx_lane_tb FAIL");
+    $display("rx_lane_tb: %0d words taken, %0d outages, %0d overflows, %0d restarts checked empty, worst latency %f ns over %0d words, events %p",
+             taken, gaps, overflows, restarts_checked, worst_latency, latency_checks, count);
+    if (flag_up != 0 || flag_dropped != 0)
+      $display("rx_lane_tb: lane_overflow high with the lane up in %0d core cycles, fallen with the lane still down in %0d", flag_up, flag_dropped);
+    if (errors != 0 || flag_up != 0 || flag_dropped != 0 || taken < 1000 || overflows == 0 || latency_checks == 0 || restarts_checked < 12) $fatal(1, "rx_lane_tb FAIL");
     $display("rx_lane_tb PASS");
     $finish;
   end

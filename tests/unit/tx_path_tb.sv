@@ -50,9 +50,9 @@ module tx_path_tb;
   logic [5:0]   txf_raddr;
   logic [127:0] txf_rdata;
   logic [6:0]   txf_wr_gray;
-  logic         txf_wr_flag;
+  logic [1:0]   txf_wr_phase;
   logic [6:0]   txf_rd_gray;
-  logic         txf_rd_flag;
+  logic [1:0]   txf_rd_phase;
   logic         dist_drained;
   logic         tx_packet_done;
   logic [31:0]  tx_lane0_data;
@@ -97,9 +97,17 @@ module tx_path_tb;
     .pkt_last       (pkt_last)
   );
 
+  // The transmit reset pin seen on the core clock, as the top level builds it
+  logic tx_seen_rst;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  reset_sync u_tx_pin_reset (.clk(core_clk), .rst_n_in(tx_rst_n), .rst(tx_seen_rst), .rst_port());
+  /* verilator lint_on PINCONNECTEMPTY */
+
   distributor u_dist (
     .clk            (core_clk),
     .rst            (core_rst),
+    .txf_rst        (core_rst | tx_seen_rst),
     .cfg_train_mode (cfg_train_mode),
     .cfg_idle_level (cfg_idle_level),
     .pkt_valid      (pkt_valid),
@@ -116,9 +124,9 @@ module tx_path_tb;
     .txf_waddr      (txf_waddr),
     .txf_wdata      (txf_wdata),
     .txf_wr_gray    (txf_wr_gray),
-    .txf_wr_flag    (txf_wr_flag),
+    .txf_wr_phase   (txf_wr_phase),
     .txf_rd_gray    (txf_rd_gray),
-    .txf_rd_flag    (txf_rd_flag),
+    .txf_rd_phase   (txf_rd_phase),
     .dist_drained   (dist_drained),
     .tx_packet_done (tx_packet_done)
   );
@@ -137,13 +145,14 @@ module tx_path_tb;
   tx_lane u_lane (
     .tx_clk         (tx_clk),
     .tx_rst_n       (tx_rst_n),
+    .core_rst_n     (~core_rst),
     .txf_re         (txf_re),
     .txf_raddr      (txf_raddr),
     .txf_rdata      (txf_rdata),
     .txf_wr_gray    (txf_wr_gray),
-    .txf_wr_flag    (txf_wr_flag),
+    .txf_wr_phase   (txf_wr_phase),
     .txf_rd_gray    (txf_rd_gray),
-    .txf_rd_flag    (txf_rd_flag),
+    .txf_rd_phase   (txf_rd_phase),
     .cfg_lane_en    (cfg_lane_en),
     .cfg_toggle     (cfg_toggle),
     .cfg_echo       (cfg_echo),
@@ -719,8 +728,8 @@ module tx_path_tb;
 
     // No control output is unknown after reset
     if ($isunknown({pkt_valid, pkt_ready, trn_ready, exp_desc_req, exp_body_req, exp_busy, desc_head,
-                    body_free, txf_we, txf_wr_flag, txf_wr_gray, dist_drained, tx_packet_done,
-                    txf_re, txf_rd_flag, txf_rd_gray, cfg_echo, underflow_gray})) begin
+                    body_free, txf_we, txf_wr_phase, txf_wr_gray, dist_drained, tx_packet_done,
+                    txf_re, txf_rd_phase, txf_rd_gray, cfg_echo, underflow_gray})) begin
       fail("control output unknown after reset");
     end
 

@@ -15,9 +15,10 @@ UNIT_MACROS ?= macros
 UNIT_CELLS  ?= $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR   ?= verilator
 
-UNIT_FIFO = $(addprefix $(UNIT_RTL)/,fifo_wr_ctrl.sv fifo_rd_ctrl.sv bit_sync.sv reset_sync.sv)
+UNIT_FIFO = $(addprefix $(UNIT_RTL)/,fifo_phase.sv sync_clear.sv fifo_wr_ctrl.sv fifo_rd_ctrl.sv bit_sync.sv \
+              reset_sync.sv)
 
-UNIT_BENCHES += fifo3 fifo6 rx_lane mem primitives
+UNIT_BENCHES += fifo3 fifo6 fifo3_overflow rx_lane mem primitives
 
 unit_top_fifo3    = fifo_ctrl_tb
 unit_params_fifo3 = AW=3
@@ -27,7 +28,12 @@ unit_top_fifo6    = fifo_ctrl_tb
 unit_params_fifo6 = AW=6
 unit_files_fifo6  = $(UNIT_FIFO) tests/unit/fifo_ctrl_tb.sv
 
-# Edge-by-edge replays of handshake sequences that random clocks do not reach
+# The elastic buffer's depth, with the overflow restart
+unit_top_fifo3_overflow    = fifo_ctrl_tb
+unit_params_fifo3_overflow = AW=3 OVERFLOW=1
+unit_files_fifo3_overflow  = $(UNIT_FIFO) tests/unit/fifo_ctrl_tb.sv
+
+# The restart exchange edge by edge, with chosen arrival of every crossing bit
 UNIT_BENCHES += fifo_replay
 
 unit_top_fifo_replay    = fifo_replay_tb
