@@ -116,7 +116,9 @@ foreach capture [all_clocks] {
             lappend launch $clock
         }
     }
+    # A first stage takes another clock's bit within 700 ps, so Gray words arrive whole
     set_max_delay 700.0 -ignore_clock_latency -from $launch -to $pins
+    # The launching and capturing edges have no fixed phase, so no hold check applies
     set_false_path -hold -from $launch -to $pins
     incr first_stage_count [llength $pins]
 }
