@@ -404,6 +404,100 @@ module fifo_ctrl_tb;
     pop <= random_range(0, 99) < pop_rate;
   end
 
+  // Both sides in reset
+  // Each side must take its reset state at every edge of its own clock from the third after
+  // either pin falls to the fourth after it rises, when its reset synchronizer lets go. An edge at
+  // the instant of a fall is not counted, because the synchronizer's plain flops take the old
+  // value at it. One at the instant of a rise is counted, as the synchronizer may see the rise.
+  // The pin level is taken from the edge handlers, not the pin, since an edge process may run
+  // between a pin change and its handler. The state is read 10 ps after the edge.
+  string       side_name [2] = '{"writer", "reader"};
+  string       pin_name [2] = '{"wr_rst_n", "rd_rst_n"};
+  real         pin_fell [2] = '{-1.0, -1.0};
+  bit          pin_armed [2] = '{1'b0, 1'b0};
+  bit          pin_low [2] = '{1'b1, 1'b1};
+  real         side_edge [2] = '{-1.0, -1.0};
+  int unsigned edges_since_fall [2][2];
+  int unsigned edges_since_rise [2][2];
+  int unsigned reset_edges [2][2];
+
+  task automatic pin_fall(int pin);
+    pin_fell[pin] = $realtime;
+    pin_armed[pin] = power_done;
+    pin_low[pin] = 1'b1;
+    for (int side = 0; side < 2; side++) edges_since_fall[side][pin] = 0;
+  endtask
+
+  task automatic pin_rise(int pin);
+    pin_low[pin] = 1'b0;
+    for (int side = 0; side < 2; side++) edges_since_rise[side][pin] = side_edge[side] == $realtime ? 1 : 0;
+  endtask
+
+  always @(negedge wr_rst_n) pin_fall(0);
+  always @(posedge wr_rst_n) pin_rise(0);
+  always @(negedge rd_rst_n) pin_fall(1);
+  always @(posedge rd_rst_n) pin_rise(1);
+
+  // Counts an edge of the side's clock and returns the pins that must hold the side in reset at it
+  function automatic logic [1:0] reset_due(int side);
+    logic [1:0] due;
+    side_edge[side] = $realtime;
+    for (int pin = 0; pin < 2; pin++) begin
+      if ($realtime > pin_fell[pin] && edges_since_fall[side][pin] < 100) edges_since_fall[side][pin]++;
+      if (!pin_low[pin] && edges_since_rise[side][pin] < 100) edges_since_rise[side][pin]++;
+      due[pin] = pin_armed[pin] && edges_since_fall[side][pin] >= 3 && (pin_low[pin] || edges_since_rise[side][pin] <= 4);
+    end
+    return due;
+  endfunction
+
+  // The reset state after an edge: phase 0, or 1 when it was 2, not running, the view of the
+  // other side's phase at 3, the other crossing registers clear, and the pointer clear once the
+  // phase was 0 before the edge
+  task automatic check_side_reset(int side, logic [1:0] due, logic [1:0] old_phase, logic [1:0] new_phase, logic running,
+                                  logic [3:0] view, logic others_clear, logic pointer_clear);
+    string wrong;
+    string when;
+    int    pin;
+    wrong = "";
+    if (new_phase !== (old_phase === 2'b11 ? 2'b01 : 2'b00))
+      wrong = {wrong, $sformatf(", phase %0d from %0d", phase_of(new_phase), phase_of(old_phase))};
+    if (running !== 1'b0) wrong = {wrong, ", running"};
+    if (view !== 4'b1010) wrong = {wrong, $sformatf(", view of the other phase %b", view)};
+    if (others_clear !== 1'b1) wrong = {wrong, ", other crossing registers not clear"};
+    if (old_phase === 2'b00 && pointer_clear !== 1'b1) wrong = {wrong, ", pointer not clear"};
+    for (int i = 0; i < 2; i++) if (due[i]) reset_edges[side][i]++;
+    if (wrong != "") begin
+      pin = due[0] ? 0 : 1;
+      when = $sformatf("edge %0d after %s fell", edges_since_fall[side][pin], pin_name[pin]);
+      if (!pin_low[pin]) when = {when, $sformatf(" and %0d after it rose", edges_since_rise[side][pin])};
+      fail($sformatf("%s not in reset at %s%s", side_name[side], when, wrong));
+    end
+  endtask
+
+  always @(posedge wclk) begin
+    automatic logic [1:0] due = reset_due(0);
+    automatic logic [1:0] old_phase = wr_phase;
+    if (due != 0) begin
+      #0.01;
+      check_side_reset(0, due, old_phase, wr_phase, wr_running,
+                       {u_wr.u_rd_phase_sync.stage1_q, u_wr.u_rd_phase_sync.stage2_q},
+                       {u_wr.u_rd_gray_sync.stage1_q, u_wr.u_rd_gray_sync.stage2_q, wr_overflow} == '0,
+                       wr_gray == '0);
+    end
+  end
+
+  always @(posedge rclk) begin
+    automatic logic [1:0] due = reset_due(1);
+    automatic logic [1:0] old_phase = rd_phase;
+    if (due != 0) begin
+      #0.01;
+      check_side_reset(1, due, old_phase, rd_phase, rd_running,
+                       {u_rd.u_wr_phase_sync.stage1_q, u_rd.u_wr_phase_sync.stage2_q},
+                       {u_rd.u_wr_gray_sync.stage1_q, u_rd.u_wr_gray_sync.stage2_q, u_rd.wr_overflow_sync} == '0,
+                       {u_rd.binary_q, rd_gray} == '0);
+    end
+  end
+
   // Stopped partner clock
   // A side reset while its partner's clock is stopped must wait until that clock returns.
   bit wr_held = 1'b0;
@@ -749,6 +843,7 @@ module fifo_ctrl_tb;
   int unsigned count [10];
   int unsigned swept = 0;
   int unsigned in_exchange = 0;
+  int unsigned sweep_edges [2][2];
 
   initial begin
     int unsigned seed;
@@ -808,6 +903,7 @@ module fifo_ctrl_tb;
 
     // Each pin alone and both, at the minimum length and longer, at two clock ratios, swept
     // across a crossing
+    sweep_edges = reset_edges;
     for (int sides = 0; sides < 3; sides++) begin
       for (int minimum = 1; minimum >= 0; minimum--) begin
         for (int ratio = 0; ratio < 2; ratio++) begin
@@ -844,6 +940,15 @@ module fifo_ctrl_tb;
       end
     end
 
+    // Reset edges checked in the sweeps
+    for (int side = 0; side < 2; side++) begin
+      for (int pin = 0; pin < 2; pin++) begin
+        sweep_edges[side][pin] = reset_edges[side][pin] - sweep_edges[side][pin];
+        if (sweep_edges[side][pin] < 100) fail($sformatf("only %0d edges of the %s checked in reset after %s fell in the sweeps",
+                                                         sweep_edges[side][pin], side_name[side], pin_name[pin]));
+      end
+    end
+
     // Overflow at four clock ratios
     for (int i = 0; i < 4; i++) begin
       new_ratio();
@@ -855,6 +960,9 @@ module fifo_ctrl_tb;
     $display("fifo_ctrl_tb AW=%0d OVERFLOW=%0d: %0d pushes, %0d pops, %0d writer runs, %0d reader runs, events %p, %0d swept, %0d in exchange, %0d overflow restarts, %0d flow checks, longest exchange %.2f ns and %.1f cycles of the slower clock",
              AW, OVERFLOW, pushes, pops, wr_epoch, rd_run, count, swept, in_exchange, overflow_restarts, flow_checks, exchange_worst,
              exchange_cycles);
+    $display("fifo_ctrl_tb: reset edges checked in the sweeps on the writer %0d after wr_rst_n and %0d after rd_rst_n, on the reader %0d and %0d; %0d, %0d, %0d and %0d in the whole run",
+             sweep_edges[0][0], sweep_edges[0][1], sweep_edges[1][0], sweep_edges[1][1],
+             reset_edges[0][0], reset_edges[0][1], reset_edges[1][0], reset_edges[1][1]);
     if (errors != 0 || pops < 1000 || wr_epoch < EVENTS / 4 || (OVERFLOW && overflow_restarts < 4)) $fatal(1, "fifo_ctrl_tb FAIL");
     $display("fifo_ctrl_tb PASS");
     $finish;

@@ -246,6 +246,113 @@ module rx_lane_tb;
     end
   end
 
+  // Both sides of the buffer in reset
+  // Each side must take its reset state at every edge of its own clock from the third after
+  // either pin falls to the fourth after it rises, when its reset synchronizer lets go. An edge at
+  // the instant of a fall is not counted, because the synchronizer's plain flops take the old
+  // value at it. One at the instant of a rise is counted, as the synchronizer may see the rise.
+  // The pin level is taken from the edge handlers, not the pin, since an edge process may run
+  // between a pin change and its handler. The state is read 10 ps after the edge.
+  string       side_name [2] = '{"lane", "core"};
+  string       pin_name [2] = '{"rx_rst_n", "core_rst_n"};
+  real         pin_fell [2] = '{-1.0, -1.0};
+  bit          pin_armed [2] = '{1'b0, 1'b0};
+  bit          pin_low [2] = '{1'b1, 1'b1};
+  real         side_edge [2] = '{-1.0, -1.0};
+  int unsigned edges_since_fall [2][2];
+  int unsigned edges_since_rise [2][2];
+  int unsigned reset_edges [2][2];
+
+  function automatic int phase_of(logic [1:0] wires);
+    case (wires)
+      2'b00:   return 0;
+      2'b01:   return 1;
+      2'b11:   return 2;
+      default: return 3;
+    endcase
+  endfunction
+
+  task automatic pin_fall(int pin);
+    pin_fell[pin] = $realtime;
+    pin_armed[pin] = checking;
+    pin_low[pin] = 1'b1;
+    for (int side = 0; side < 2; side++) edges_since_fall[side][pin] = 0;
+  endtask
+
+  task automatic pin_rise(int pin);
+    pin_low[pin] = 1'b0;
+    for (int side = 0; side < 2; side++) edges_since_rise[side][pin] = side_edge[side] == $realtime ? 1 : 0;
+  endtask
+
+  always @(negedge rx_rst_n) pin_fall(0);
+  always @(posedge rx_rst_n) pin_rise(0);
+  always @(negedge core_rst_n) pin_fall(1);
+  always @(posedge core_rst_n) pin_rise(1);
+
+  // Counts an edge of the side's clock and returns the pins that must hold the side in reset at it
+  function automatic logic [1:0] reset_due(int side);
+    logic [1:0] due;
+    side_edge[side] = $realtime;
+    for (int pin = 0; pin < 2; pin++) begin
+      if ($realtime > pin_fell[pin] && edges_since_fall[side][pin] < 100) edges_since_fall[side][pin]++;
+      if (!pin_low[pin] && edges_since_rise[side][pin] < 100) edges_since_rise[side][pin]++;
+      due[pin] = pin_armed[pin] && edges_since_fall[side][pin] >= 3 && (pin_low[pin] || edges_since_rise[side][pin] <= 4);
+    end
+    return due;
+  endfunction
+
+  // The reset state after an edge: phase 0, or 1 when it was 2, not running, the view of the
+  // other side's phase at 3, the other crossing registers clear, and the pointer clear once the
+  // phase was 0 before the edge
+  task automatic check_side_reset(int side, logic [1:0] due, logic [1:0] old_phase, logic [1:0] new_phase, logic running,
+                                  logic [3:0] view, logic others_clear, logic pointer_clear);
+    string wrong;
+    string when;
+    int    pin;
+    wrong = "";
+    if (new_phase !== (old_phase === 2'b11 ? 2'b01 : 2'b00))
+      wrong = {wrong, $sformatf(", phase %0d from %0d", phase_of(new_phase), phase_of(old_phase))};
+    if (running !== 1'b0) wrong = {wrong, ", running"};
+    if (view !== 4'b1010) wrong = {wrong, $sformatf(", view of the other phase %b", view)};
+    if (others_clear !== 1'b1) wrong = {wrong, ", other crossing registers not clear"};
+    if (old_phase === 2'b00 && pointer_clear !== 1'b1) wrong = {wrong, ", pointer not clear"};
+    for (int i = 0; i < 2; i++) if (due[i]) reset_edges[side][i]++;
+    if (wrong != "") begin
+      pin = due[0] ? 0 : 1;
+      when = $sformatf("edge %0d after %s fell", edges_since_fall[side][pin], pin_name[pin]);
+      if (!pin_low[pin])
+        when = {when, $sformatf(" and %0d after it rose", edges_since_rise[side][pin])};
+      fail($sformatf("%s side not in reset at %s%s", side_name[side], when, wrong));
+    end
+  endtask
+
+  always @(posedge rx_clk) begin
+    automatic logic [1:0] due = reset_due(0);
+    automatic logic [1:0] old_phase = u_dut.wr_phase;
+    if (due != 0) begin
+      #0.01;
+      check_side_reset(0, due, old_phase, u_dut.wr_phase, u_dut.u_wr_ctrl.running,
+                       {u_dut.u_wr_ctrl.u_rd_phase_sync.stage1_q, u_dut.u_wr_ctrl.u_rd_phase_sync.stage2_q},
+                       {u_dut.u_wr_ctrl.u_rd_gray_sync.stage1_q, u_dut.u_wr_ctrl.u_rd_gray_sync.stage2_q,
+                        u_dut.wr_overflow} == '0,
+                       u_dut.wr_gray == '0);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    automatic logic [1:0] due = reset_due(1);
+    automatic logic [1:0] old_phase = u_dut.rd_phase;
+    if (due != 0) begin
+      #0.01;
+      check_side_reset(1, due, old_phase, u_dut.rd_phase, u_dut.rd_running,
+                       {u_dut.u_rd_ctrl.u_wr_phase_sync.stage1_q, u_dut.u_rd_ctrl.u_wr_phase_sync.stage2_q},
+                       {u_dut.u_rd_ctrl.u_wr_gray_sync.stage1_q, u_dut.u_rd_ctrl.u_wr_gray_sync.stage2_q,
+                        u_dut.u_rd_ctrl.g_overflow.u_overflow_sync.stage1_q,
+                        u_dut.u_rd_ctrl.g_overflow.u_overflow_sync.stage2_q} == '0,
+                       {u_dut.u_rd_ctrl.binary_q, u_dut.u_rd_ctrl.gray_q} == '0);
+    end
+  end
+
   // Events
   real nominal_rx_half = 0.8;
 
@@ -404,6 +511,31 @@ module rx_lane_tb;
       end
     end
 
+    // Each pin at its minimum length and at two to six times it, falling at eight points of a
+    // cycle of the other clock
+    for (int pin = 0; pin < 2; pin++) begin
+      for (int longer = 0; longer < 2; longer++) begin
+        for (int offset = 0; offset < 8; offset++) begin
+          automatic real length = 8.0 * (pin == 0 ? rx_half : core_half) * (longer != 0 ? real'(random_range(2, 6)) : 1.0);
+          if (pin == 0) begin
+            @(posedge core_clk);
+            #(real'(offset) * core_half / 4.0);
+            rx_rst_n = 1'b0;
+            #(length);
+            rx_rst_n = 1'b1;
+          end else begin
+            @(posedge rx_clk);
+            #(real'(offset) * rx_half / 4.0);
+            core_rst_n = 1'b0;
+            #(length);
+            core_rst_n = 1'b1;
+          end
+          wait_up();
+          #(20.0 * rx_half);
+        end
+      end
+    end
+
     // The core side resumes just as the full buffer overflows. The word that the writer would place next
     // sits where the oldest unread word is, and that word must still be read before the lane goes down.
     rx_half = nominal_rx_half;
@@ -423,6 +555,14 @@ module rx_lane_tb;
 
     $display("rx_lane_tb: %0d words taken, %0d outages, %0d overflows, %0d restarts checked empty, worst latency %f ns over %0d words, events %p",
              taken, gaps, overflows, restarts_checked, worst_latency, latency_checks, count);
+    $display("rx_lane_tb: reset edges checked on the lane side %0d after rx_rst_n and %0d after core_rst_n, on the core side %0d and %0d",
+             reset_edges[0][0], reset_edges[0][1], reset_edges[1][0], reset_edges[1][1]);
+    for (int side = 0; side < 2; side++) begin
+      for (int pin = 0; pin < 2; pin++) begin
+        if (reset_edges[side][pin] < 100) fail($sformatf("only %0d edges of the %s side checked in reset after %s fell",
+                                                         reset_edges[side][pin], side_name[side], pin_name[pin]));
+      end
+    end
     if (flag_up != 0 || flag_dropped != 0)
       $display("rx_lane_tb: lane_overflow high with the lane up in %0d core cycles, fallen with the lane still down in %0d", flag_up, flag_dropped);
     if (errors != 0 || flag_up != 0 || flag_dropped != 0 || taken < 1000 || overflows == 0 || latency_checks == 0 || restarts_checked < 12) $fatal(1, "rx_lane_tb FAIL");
