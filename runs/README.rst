@@ -118,3 +118,21 @@ router's violations, and area is the core with its final utilization.
      - 0 edges
      - 0
      - 24,176 um2, 59.4%
+   * - `012 <012-paired-reset.rst>`_
+     - 2026-12-26
+     - paired FIFO reset, full sign-off in the working checkout; netlist reset check passes, exception reasons and the RTL comparison fail
+     - +70.3
+     - 0
+     - +7.8
+     - 0 edges
+     - 0
+     - 24,176 um2, 59.6%
+   * - `013 <013-clean-rebuild.rst>`_
+     - 2026-12-26
+     - clean rebuild of the paired FIFO reset, full sign-off; only the renewed views fail
+     - +41.6
+     - 0
+     - +10.0
+     - 0 edges
+     - 0
+     - 24,176 um2, 59.6%
