@@ -25,7 +25,7 @@ First review
        sees 91 words in a 64-entry FIFO.
      - serious
      - Both pointers restart together through a handshake (interface document, Resets). A stopped
-       partner clock delays the release.
+       partner clock delays the release. Since release 1.1 both sides reset together (F6).
      - ``reset_core``, ``reset_tx``, ``reset_rx``, ``reset_all``; unit benches ``fifo3``,
        ``fifo6``, ``rx_lane``
    * - R2
@@ -119,7 +119,8 @@ Second review
        stale words.
      - serious
      - The reader answers with the writer's pointer plus one, taken from a view that held two
-       cycles, and the writer clears only after that answer.
+       cycles, and the writer clears only after that answer. Since release 1.1 no pointer is an
+       answer, and a pointer clears one cycle after its side's phase shows the stop (F6).
      - unit benches ``fifo3``, ``fifo6`` (per-bit wire skew); ``reset_*`` sweeps
    * - S5
      - An asynchronously asserted reset reaches synchronous-reset flops unsynchronized, so the
@@ -146,7 +147,8 @@ Found since
        pointer is already zero and the partner clock is slow, as at power-up.
      - serious
      - The handshake with fixed roles above; all six resets overlap for 16 cycles of the
-       slowest clock at power-up. Found by an exhaustive model of the protocol.
+       slowest clock at power-up. Found by an exhaustive model of the protocol. Since release
+       1.1 the paired reset and its exchange (F6).
      - unit benches ``fifo3``, ``fifo6``; ``reset_all``
    * - F2
      - The device answers a frame, the host sends STOP and START, and the stale answer steps the
@@ -179,12 +181,35 @@ Found since
        four transmit lanes unknown. The protocol settles from any start once all pins have been
        low for the specification's 16 cycles, but no simulation of gates can show it.
      - moderate
-     - Open. A clear of each side while it sees its own reset and the partner's pin was modelled
-       in five forms before any RTL change: at once, after 2 to 8 edges of both resets, with a
-       two-cycle filter on the writer's confirmation, on the writer alone, and with a fast view
-       of the partner's release. Each fails, because the two sides see the overlap of the resets
-       at different times: a writer cleared while the reader still runs takes the reader's old
-       pointer one as its confirmation, and a reader cleared after answering takes back an answer
-       that the writer has already used. The design is unchanged.
-     - ``model/fifo_restart.cpp`` (``--clear-on-both`` and its variants give the traces);
-       listed as ``xcheck_netlist`` in ``signoff/pending``
+     - Fixed in release 1.1 by a reset rule of another kind. Five forms of a clear while both
+       resets are seen were first modelled on the one-sided handshake, and each failed, because
+       the two sides see the overlap of the resets at different times. Both sides of each FIFO
+       now reset together, on their own reset and on the partner's pin through a reset
+       synchronizer of their own clock, the reset clears every register of the crossing, and the
+       sides restart through a writer-led exchange of two-wire phases in which no pointer value
+       is an answer (interface document, Two-clock FIFO resets). The rule was model-checked
+       before the RTL changed, and the RTL's default branch that mended an unknown state is
+       gone.
+     - ``make model`` (``fifo_restart`` five configurations; ``one_sided_restart`` keeps the
+       failed clears); unit benches ``fifo3``, ``fifo6``, ``fifo3_overflow``, ``fifo_replay``,
+       ``rx_lane``; ``make xcheck`` on the RTL and the routed netlist
+   * - F7
+     - Rule 4 of the FIFO reset rule said that a writer at phase 3 that has not run steps back
+       when it sees the reader behind; the RTL and the model restart it when the reader shows 0
+       or 1, and wait while it shows 2. Found by the unit bench written from the text.
+     - minor
+     - The text now gives the RTL's rule, which the model checked.
+     - unit bench ``fifo_replay`` (scripted reader at 0, 1 and 2)
+   * - F8
+     - ``lane_overflow`` rose one core cycle after the lane went down and fell one cycle after it
+       came up. Harmless for the lane event, which waits three cycles, but not what the text says.
+     - minor
+     - ``lane_overflow`` is now high exactly while the restart that the overflow caused lasts.
+     - unit bench ``rx_lane``
+   * - F9
+     - The Gray bus check followed each first stage's fan-in through its new clear gate and so
+       also found registers of the capturing clock; a bus listed with such a register as its
+       launch passed.
+     - moderate
+     - Each bit keeps only a path that the crossings' bound times, and a wrong launch fails.
+     - the check's bad-input run (verification document, Project checks)

@@ -61,8 +61,8 @@ the block, and ``m_axis_tlast``, which is constant, carries none.
 
 The model writer leaves out paths that pass from one output of a cell to another. The only such
 cell in the kit's libraries that synthesis would use is the full adder (carry to sum), so
-synthesis leaves it out, and the models agree with the block's own timing within 0.51 ps at
-every port group, at SS and FF (``make handoff-checks`` on run 011, against a tolerance of 2 ps).
+synthesis leaves it out, and the models agree with the block's own timing within 0.85 ps at
+every port group, at SS and FF (``make handoff-checks`` on run 013, against a tolerance of 2 ps).
 
 Every figure that involves the SRAMs rests on their typical-only views, derated by 10%, and is an
 estimate.
@@ -104,23 +104,23 @@ arrival at the port registers, so the block's insertion delay is not part of a p
    * - Ports
      - Clock
      - Budget outside the block
-     - Worst slack at SS, setup and hold (run 011, the release, equal to run 010)
+     - Worst slack at SS, setup and hold (run 013, release 1.1)
    * - ``s_axis_*`` in, ``m_axis_tready``
      - ``core_clk``
      - 400 ps input delay
-     - +64.0 ps, +53.3 ps
+     - +39.1 ps, +44.1 ps
    * - ``s_axis_tready``, ``m_axis_*`` out
      - ``core_clk``
      - 400 ps output delay
-     - +163.5 ps, +106.2 ps
+     - +158.4 ps, +122.3 ps
    * - ``tx_laneN_data``
      - ``tx_clk``
      - 640 ps output delay
-     - +640.8 ps, +102.0 ps
+     - +713.5 ps, +102.1 ps
    * - ``rx_laneN_data``
      - ``rx_clkN``
      - 640 ps input delay
-     - +739.2 ps, +31.9 ps (lane 1, the worst of the four)
+     - +761.0 ps, +37.3 ps (lane 1, the worst of the four)
 
 The slack figures are those of ``build/route/reports/port_budgets.txt`` on the routed
 database, on the router's extraction. The ``m_axis_tready`` input, which feeds the status unit's
@@ -129,7 +129,7 @@ credit count, is the block's critical path at SS.
 The constraints take every input as driven by a ``BUFx4`` cell and every output as loaded with
 4 fF, one flop input and about 20 um of wire. The insertion delay of each clock is held to 350 ps,
 to match the other port engines on ``core_clk`` and ``tx_clk`` and to fit the PHY's receive budget
-on the recovered clocks. The figures of the release run 011, equal to run 010
+on the recovered clocks. The figures of run 013, release 1.1
 (``scripts/clock_tree``, mean arrival at the registers and macros on the sign-off command's
 extraction):
 
@@ -142,17 +142,17 @@ extraction):
      - Skew SS / FF
      - Sinks
    * - ``core_clk``
-     - 263.1 / 153.4 ps
-     - 15.3 / 12.5 ps
-     - 11,473
+     - 274.1 / 162.2 ps
+     - 15.7 / 14.4 ps
+     - 11,492
    * - ``tx_clk``
-     - 135.8 / 81.5 ps
-     - 17.2 / 11.9 ps
-     - 328
+     - 125.8 / 73.8 ps
+     - 9.4 / 5.1 ps
+     - 327
    * - ``rx_clk0`` to ``rx_clk3``
-     - 96.5 to 117.1 / 59.1 to 67.7 ps
-     - at most 3.7 / 3.0 ps
-     - 311 each
+     - 97.6 to 112.2 / 59.4 to 71.0 ps
+     - at most 4.2 / 4.8 ps
+     - 316 each
 
 The other port engines must balance their own ``core_clk`` and ``tx_clk`` trees to these
 insertion delays, or the chip's clock tree must delay the earlier engines, so that transfers
@@ -164,25 +164,36 @@ Clocks and resets
 
 All six clocks are asynchronous to one another and are not related at the chip level. Every
 crossing inside the block is synchronized and bounded at 700 ps. Each reset pin may be asserted
-at any time, asynchronously, for at least four cycles of its own clock. At power-up all six
-pins must be low together, with all clocks running, for at least 16 cycles of the slowest clock
-(25.6 ns), so that every two-clock FIFO starts cleanly. A return lane whose recovered clock stops
-(a CDR that has lost lock) holds its elastic buffer in reset until the clock returns.
+at any time, asynchronously, for at least four cycles of its own clock.
+
+Both sides of each two-clock FIFO reset together. ``core_rst_n`` also resets the read side of
+the transmit FIFO on ``tx_clk`` and the write side of each elastic buffer on its ``rx_clkN``;
+``tx_rst_n`` and each ``rx_rst_nN`` also reset their FIFO's side on ``core_clk``. Each of these
+crossings goes through a reset synchronizer of the receiving clock with an asynchronous clear,
+so a pulse of any length is caught even while that clock is stopped. ``core_rst_n`` therefore
+reaches six domains, and the chip's reset tree must bring it to all of them within the 700 ps
+bound of the reset inputs, like the other five pins. After a reset the two sides restart through
+an exchange of two-wire phases (interface document, Two-clock FIFO resets), which completes a
+few tens of nanoseconds after the later side leaves reset. A return lane whose recovered clock
+stops (a CDR that has lost lock) holds its elastic buffer stopped until the clock returns.
+
+At power-up all six pins must be low together, with all clocks running, for at least 16 cycles
+of the slowest clock (25.6 ns). Every register of the FIFO crossings, their synchronizer stages
+included, is then set by reset, so no output depends on the power-up state of a flop once the
+pins rise. The four-state simulation of the routed netlist shows this (``make xcheck``).
 
 Power
 -----
 
-On the sustained workload run (``+test=workload``) the block draws 83.1 mW at TT (run 011, the
-release, equal to run 010), of which 50.2 mW is the SRAMs' and 1.3 mW leakage. The static IR drop, with each SRAM taken at 1.5 mW
-and the supply taken at the M9 straps, is 2.13% on VDD and 2.75% on VSS, against 3% per rail.
-Both figures are estimates, because the SRAMs have typical views only and their power is what
-Liberty and the sign-off configuration state. The drop inside the block adds to the chip grid's
-drop down to the M9 straps.
+On the sustained workload run (``+test=workload``) the block draws 83.4 mW at TT (run 013,
+release 1.1), of which 50.2 mW is the SRAMs' and 1.3 mW leakage. The static IR drop, with each
+SRAM taken at 1.5 mW and the supply taken at the M9 straps, is 2.14% on VDD and 1.85% on VSS,
+against 3% per rail. Both figures are estimates, because the SRAMs have typical views only and
+their power is what Liberty and the sign-off configuration state. The drop inside the block adds
+to the chip grid's drop down to the M9 straps.
 
-What was not checked: timing of the SRAM paths other than on their typical views derated; the
-four-state reset simulation of the netlist, which fails (see the README); the power-up state of
-the FIFO handshakes in gates, which no simulation shows; glitch power; and DRC beyond the kit's
-flow deck.
+What was not checked: timing of the SRAM paths other than on their typical views derated; glitch
+power; and DRC beyond the kit's flow deck.
 
 Test
 ----

@@ -49,58 +49,67 @@ carry all-zero and all-ones payloads. Every template has its own tag, so a repor
 The reset runs leave templates 24 to 27 out, because after a flush the hunt may take their payload words for
 markers and report a frame that was never sent.
 
-FIFO restart handshake model
-----------------------------
+FIFO restart model
+------------------
 
-``model/fifo_restart.cpp`` checks the two-clock FIFO restart handshake exhaustively, edge by edge as
-``fifo_wr_ctrl`` and ``fifo_rd_ctrl`` build it, with the reset synchronizer of each side's own pin and of
-the partner's pin. The two clocks step in any order, or with at most two edges of one between two of the
-other, which covers every ratio from 1:2 to 2:1 (the design's clocks are 1.8:1 at most). A crossing bit
-that changed at the sender's last edge may be sampled either way by the receiver's next edge, and a reset
-pin released since a side's last edge may be sampled either way by its first synchronizer flop. Each pin
-may fall once at any moment and rise at any moment after, so one-sided, overlapping, nested and staggered
-resets are all covered, in every order. The model checks that no word is written over an unread one, no
-slot is read without an unread word in it, the writer does not move before the reader resumes at zero,
-and that from every state with both pins released both sides can run again. ``make model`` builds it
-and runs three configurations:
+``model/fifo_restart.cpp`` checks the reset rule of the two-clock FIFOs exhaustively, edge by edge as
+``fifo_wr_ctrl``, ``fifo_rd_ctrl`` and ``fifo_phase`` build it, with each side's reset synchronizers of
+its own pin and of the partner's pin. A crossing bit that changed at the sender's last edge may be
+sampled either way by the receiver's next edge, and a reset pin released since a side's last edge may be
+sampled either way by its first synchronizer flop. Each pin may fall once at any moment and rise at any
+moment after, with no minimum length, so one-sided, overlapping, nested and staggered resets of every
+length are covered, in every order of assertion and release. Every word read must be the one written at
+the reader's pointer since the reader's last clear, and all words read between two clears of the reader
+must come from one generation of the writer (the words it wrote between two of its own clears). From
+every state with both pins released and both clocks running, both sides must be able to run again. With
+``--powerup`` the registers start at random values with both pins low, and every register of the
+crossing, synchronizer stages included, must hold one value at the end of the power-up reset.
+``make model`` runs five configurations (1 address bit, each pin falling once):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 15 15
+   :widths: 46 30 12 12
 
-   * - Configuration (address bits, clocks, start)
+   * - Configuration
      - Options
      - States
      - Result
-   * - 1 address bit, ratio up to 2:1, running start
-     - ``--aw 1 --ratio 2``
-     - 7,064,786
-     - pass, 33 s
-   * - 1 address bit, clocks in any order
-     - ``--aw 1 --ratio 0``
-     - 5,526,679
-     - pass, 33 s
-   * - as the first, with the overflow restart of an elastic buffer
-     - ``--overflow-restart``
-     - 10,870,778
-     - pass, 54 s
-   * - 2 address bits, ratio up to 2:1, running start
-     - ``--aw 2 --ratio 2``
-     - 50,423,771
-     - pass, 314 s and 7 GB, run outside ``make model``
-   * - 1 address bit, power-up start from 64 random register sets, pins low for 15 edges of each clock
-     - ``--powerup --powerup-edges 15 --any-powerup-state``
-     - 9,423,489
-     - pass, 41 s
+   * - Clocks at any ratio from 1:2 to 2:1, running start
+     - ``--ratio 2``
+     - 3,863,947
+     - pass, 40 s
+   * - Clocks in any order, which includes either clock stopped for any time
+     - ``--ratio 0``
+     - 5,285,506
+     - pass, 43 s
+   * - 1:2 to 2:1, and each clock may stop once for any time
+     - ``--ratio 2 --stops 1``
+     - 75,538,295
+     - pass
+   * - 1:2 to 2:1, power-up from 64 random register sets
+     - ``--ratio 2 --powerup``
+     - 8,851,325
+     - pass
+   * - 1:2 to 2:1, with the elastic buffer's overflow restart
+     - ``--ratio 2 --overflow-restart``
+     - 80,230,376
+     - pass
 
-The model was seen to fail on bad inputs. Without the two-cycle filter on the writer's pointer
-(``--no-settle-filter``) it passes at one address bit but fails at two, with a 35-step trace in which the
-reader answers from a half-changed pointer and later resumes while the writer has moved. With the
-power-up reset held for only 6 edges of each clock, the random start fails the same way, so the
-specification's 16 cycles of the slowest clock are needed. With ``--powerup`` alone it also checks that
-every handshake register holds one value at the end of the power-up reset. The RTL as built fails that
-check, since no handshake register has a reset, which is why the four-state simulation of the netlist
-keeps the FIFO outputs unknown (see the design review, F6).
+Two address bits and two falls of each pin run past 300 million states and were not decided. The model
+was seen to fail when one part of the rule is taken out. A pointer that clears with its phase instead of
+one edge later (``--early-pointer``) lets the reader read a slot that was not written since its clear.
+Without the step back below phase 3 (``--no-step-back``) 2,114 states never run again. With the views of
+the partner left uncleared by a reset (``--keep-views``) a word written at another pointer is read, and
+with the phase views cleared to phase 0 instead of 3 (``--views-at-0``) the clocks in any order let a
+reader run on a stale view and read an unwritten slot. Two parts are not needed by these checks: the
+reset from the partner's pin (``--no-partner-reset`` passes at both ratios), because the exchange
+alone brings the partner into a restart, and the step from phase 2 through 1 in reset
+(``--two-wire-reset`` passes). The first is kept because it clears both sides at once on any pin, and
+the second because it keeps a half-changed phase from showing phase 3 for an edge.
+
+``model/one_sided_restart.cpp`` keeps release 1.0's one-sided handshake and the power-up clears that
+were tried on it (design review, F6). ``make model`` still runs it: it passes from a running start, and
+its power-up check fails as recorded.
 
 How the testbench works
 -----------------------
@@ -342,10 +351,11 @@ plusargs, and it can also start the design from a random state. Its command line
 Unit testbenches of the two-clock FIFO
 --------------------------------------
 
-The reset handshake of ``fifo_wr_ctrl`` and ``fifo_rd_ctrl`` has three unit benches in ``tests/unit``.
-``make unit`` runs each at eight seeds in Verilator, from a random start, and in the four-state
-simulator, from an unknown start. The three take about 25 s of the 2.5 minutes that ``make unit``
-needs on four threads.
+The reset rule of ``fifo_wr_ctrl``, ``fifo_rd_ctrl`` and ``fifo_phase`` has four unit benches in
+``tests/unit``, written from the interface document. ``make unit`` runs each at eight seeds in
+Verilator, from a random start, and in the four-state simulator, from an unknown start. Each side's
+reset is driven as the block drives it: its own reset synchronizer OR a synchronizer, on the same
+clock, of the partner's pin.
 
 .. list-table::
    :header-rows: 1
@@ -353,57 +363,55 @@ needs on four threads.
 
    * - Bench
      - What it drives and checks
-   * - ``fifo3``, ``fifo6`` (``fifo_ctrl_tb``, 3 and 6 address bits)
-     - Free-running clocks at a random ratio, with a partner now and then ten times slower, and a
-       random skew of up to 0.27 ns on every crossing bit, fixed for the run. First 400 random events:
-       resets of either pin or both lasting 0.1 to 30 cycles of the slower clock, one-cycle pulses on
-       the synchronized resets, a clock stopped during a reset or in mid-traffic, and power cycles
-       with every handshake register random. Then 96 resets at the minimum length, four cycles of
-       the pin's own clock, of the writer alone, the reader alone and both together. Each starts
-       from the state that random traffic leaves and follows a push (a read for the reader alone) by
-       0 to 3.75 cycles of the slower clock in quarter steps, so that the reset falls in every cycle
-       of the pointer's crossing, at two clock ratios. Last, eight power-ups at the minimum of 16
-       cycles of the slower clock, with every register random from the fall of the pins (the plain
-       flops of the reset synchronizers included), and eight power-ups in the state that needs the
-       reader's step back.
+   * - ``fifo3``, ``fifo6`` (``fifo_ctrl_tb``, 3 and 6 address bits), ``fifo3_overflow``
+       (``OVERFLOW`` set)
+     - Free-running clocks at random ratios up to 2:1, a random skew on every crossing bit and
+       random pushes and pops. A power-up at exactly 16 cycles of the slower clock, after which
+       no output of either side may be unknown. Then 300 random events: each pin alone and both,
+       at the minimum length and longer, clocks stopped during, after and between resets, pulses
+       while a clock is stopped, and overflows. Then 192 resets swept across the crossing of a
+       pointer update (minimum and longer, three pin choices, two ratios) and 112 minimum resets
+       swept through an exchange. The overflow bench also checks that the bit is set only while
+       the writer runs full, that no push is taken after it, that the reader pulses once and
+       that both sides come back running and empty.
    * - ``fifo_replay`` (``fifo_replay_tb``, 2 address bits)
-     - Both clocks and both pins move one step at a time, and for each change of a crossing bus the
-       script names the bits that reach the other side only after its next edge. The first replay is
-       the model's 35-step counterexample for a reader without the two-cycle view filter (a writer
-       reset from a running start at pointer 3). With that filter removed, the bench's registers
-       match the model's at every step (``+trace`` prints them in the model's format), and the RTL
-       parts from it at step 19, where the filter refuses the half-cleared pointer. The second is
-       a minimum writer reset at pointers 0, 3 and 6, after which the reader's flag reaches the
-       writer one edge after its pointer bits at every reader edge, as a slow flag wire does when
-       the reader's edge comes just before the writer's. Each replay goes on with random traffic
-       and a drain.
+     - Explicit edges and a reference of each side written from the rules, compared with the
+       phases and running outputs after every edge: a normal restart (phase pairs 0/0, 1/0, 1/1,
+       2/1, 2/2, 3/2, 3/3), restarts by each pin and both with 0 to 4 words queued, the writer's
+       reset seen 0 to 10 writer edges late, each phase change of the exchange arriving one edge
+       late in turn, 150 random orders of late bits, the reader clock stopped while the writer
+       resets and the reverse, and step-back scripts against a scripted partner.
+   * - ``rx_lane`` (``rx_lane_tb``)
+     - The lane with random overflows and resets: ``lane_overflow`` is high only while the lane
+       is down and stays high until it is up, a stalled core raises it within 40 lane cycles, and
+       ``rx_rst_n`` alone and ``core_rst_n`` alone each take the lane down with no word held at
+       the reset read afterwards.
 
-Both benches check that no word is written over an unread word of the same writer run, no slot is read
-without a word in it, no word of an earlier run is read, words come out in order, the fill stays within
-the depth, no side transfers while it is not running, and both sides run again within 60 cycles of the
-slower clock after every event. ``fifo_replay`` also checks that every word pushed in a writer run
-that began after the last pin change is read, and that neither side stops running without a pin
-change.
+The benches check that every word read is the next word written since both sides last restarted,
+in order and once, that both sides run again and a full drain comes out after every event, that the
+exchange ends within eight crossings of three cycles of the slower clock (about 20 cycles were
+seen), that no pointer changes before its side's phase has left 3, and that no side restarts
+without a reset or an overflow. ``fifo3``, ``fifo6``, ``fifo3_overflow`` and ``rx_lane`` also hold
+each side to rule 1 after every pin fall: from the third edge of its own clock after either pin
+falls until the fourth after it rises, the side's phase must step to 0 (from 2 through 1), it must
+not run, and its views of the partner must hold their reset values (about 1,000 to 4,000 such
+edges a run). Each bench was seen to fail on a bad input, on a copy: the
+partner's reset removed from both sides (``fifo3``: both sides not restarted by a pulse while a
+clock is stopped), a wrong next word in the scoreboard, the two phase wires crossed (the exchange
+never ends), a reference that steps the reader on the writer's own phase (``fifo_replay``, step 48
+of the first case), and the restart expected 1 us late (``rx_lane``). ``core_rst_n`` held high at
+one lane is not caught by ``rx_lane``, because the lane side then restarts through the exchange
+alone and nothing changes at the lane's ports.
 
 Mutants and open weaknesses
 ---------------------------
 
-The sign-off command's mutant check passes (run 007 of ``runs/``), and its coverage check reaches
-90% of lines and branches over the eleven runs. Seven mutants survived that draw. In run 010, on the
-same draw (the refactor into a package moved only its numbering), 30 of 30 mutants over all modules
-and 16 of 20 in control logic are caught, and coverage reaches 98.5% of lines and 98.2% of
-branches. Three of the seven survivors are now caught:
-
-* The echo comparison stuck in the logic of ``timeout_q`` in ``ingress.sv``, by the configuration that
-  ``+test=registers`` sends while ``tx_clk`` is stopped.
-* The spare configuration buffer's select stuck in ``ingress.sv``, by the check of ``s_axis_tready``
-  after a configuration packet, which every run makes (``+test=rx_errors`` is the first to fail).
-* Bit 18 of ``wait_start`` in ``rx_check.sv`` (bit 0 of lane 3's count) inverted, by the frames in
-  ``+test=lane_faults`` in which lanes 0 to 2 miss DESKEW_DEPTH words while lane 3 runs on alone. Where
-  the count's parity makes lane 3's window one word shorter, the mutant reports a lost event that must not
-  come. The run catches it at seed 1 and at three of seeds 2 to 5.
-
-The other four survive:
+The sign-off command's mutant check draws its mutants from the design as it stands, so the draw
+changed with the FIFO reset of release 1.1. On run 013 it catches 28 of 30 mutants over all
+modules and 17 of 20 in control logic (two more are proved equivalent), and coverage reaches
+98.7% of lines and 98.0% of branches. The uncovered lines include the step back of
+``fifo_phase.sv``, which no top-level run reaches, since every run starts from a reset of both
+sides; ``fifo_replay`` steps through it. Five mutants survive the top-level draw:
 
 .. list-table::
    :header-rows: 1
@@ -411,38 +419,33 @@ The other four survive:
 
    * - Survivor
      - Reason
-   * - ``fifo_rd_ctrl.sv``: the step-back condition inverted
-     - Needs the power-up state in which the writer waits at zero with the reader's flag and
-       pointer one in view, while the reader asks with pointer one, has no answer and sees the
-       writer at zero. Every top-level run starts from a reset, so it cannot reach that state. The
-       unit benches ``fifo3`` and ``fifo6`` now start from it eight times a run, and a copy with
-       this change never restarts there, in all 32 runs.
-   * - ``fifo_wr_ctrl.sv``: ``resumed_q`` inverted in lane 3's writer
-     - The mutant resumes in the first cycle that the reader's pointer reads zero, instead of the
-       second. In the top-level simulation every bit of a bus arrives at once, so the writer sees
-       the reader's flag fall together with the zero and the mutant only resumes a cycle early.
-       In ``fifo_replay`` the flag reaches the writer one edge after the zero. A copy with this
-       change then asks again at every restart and never runs, at all 16 runs. The random skew
-       of ``fifo3`` and ``fifo6`` catches it in 12 of 32 runs.
+   * - ``desc_mem.sv``: ``read_q`` stuck at 1
+     - Equivalent at its only use. The output register then takes the macro's output in every
+       cycle, not only after a read. The expander takes ``desc_rdata`` only in the cycle
+       ``fetch_pipe[2]``, three cycles after its request, when both versions hold the word just
+       read; in every other cycle its queue ignores the value.
+   * - ``reset_sync.sv``: lane 0's synchronizer of ``core_rst_n`` on ``rx_clk0`` stuck released
+     - The lane side then restarts through the exchange, when it sees the core side leave phase 3,
+       a few cycles later than through the reset, and nothing changes at the ports. The unit bench
+       ``rx_lane`` checks rule 1 of the reset section edge by edge and catches a copy with the
+       lane side deaf to ``core_rst_n`` at all 16 runs.
+   * - ``rx_lane.sv``: lane 1's core-side reset of the elastic buffer stuck at 0
+     - The same at the ports: the core side restarts when it sees the lane side stop. ``rx_lane``
+       catches a copy with this change at all 16 runs ("core side not in reset at edge 3").
    * - ``rx_lane.sv``: a write of lane 1's buffer stuck
      - Not visible at the ports. The mutant writes while the buffer is full, and the word it
        overwrites is the oldest unread one only when the core side has stopped reading. The core side
        stops only when the lane's deskew store is full, so at least DESKEW_DEPTH + 3 words of the lane
-       wait ahead of the overwritten word. The lane goes down about eight core cycles after the
-       overflow, and the flush then discards every one of those words, since the release moves at most
-       one word per cycle. In the forced overflow of ``+test=lane_faults`` the core side never stops,
-       and the writer sees the buffer full only through the delay of its pointer view, when the slot it
-       would overwrite has already been read. The unit bench ``rx_lane`` does see the overwritten word:
-       its random overflows already caught a copy with this change at seven of eight seeds, and a sweep
-       that resumes the reads at the moment of the overflow now catches it at all eight.
+       wait ahead of the overwritten word, and the flush after the overflow discards every one of
+       them. The unit bench ``rx_lane`` sees the overwritten word: a copy with this change fails
+       all 16 runs ("word 656 after 646 with the lane up in between").
    * - ``deskew.sv``: lane 0's flush stuck in lane 3's send path
      - Equivalent at the ports. The flush bits of the four lanes are one signal, so the mutant only
        lets ``send`` rise in lane 3 during a flush. In those cycles the flush overrides every use of
        ``send`` (``out_valid`` is cleared, the credits are reloaded, the store does not move) except the
        load of ``out_word``. ``rx_check`` uses that word only in the cycle after ``out_valid`` was set,
        and ``out_valid`` rises only together with a new load of ``out_word`` by the same ``send``, so
-       the word loaded during the flush is always replaced before it is used. The proof needs this
-       invariant over several cycles, which is why the mutant check leaves it undecided.
+       the word loaded during the flush is always replaced before it is used.
 
 Other weaknesses, found while the tests were written and not yet covered:
 
@@ -472,7 +475,10 @@ Each check that the project writes was run once on a bad input and seen to fail:
      - A DEF with ``u_pattern_ram1`` turned to S (R180): "FAIL ... turned S", exit 1
    * - ``scripts/gray_buses``
      - One bit of the underflow count's first stage renamed in a copy of the DEF: "bits [0..6]
-       where 8 are expected", exit 1
+       where 8 are expected", exit 1. A copy that names the reader's phase register as the launch
+       of the transmit FIFO's writer phase bus, which reaches the first stage through its clear
+       on the same clock: "bits [0, 1] are not launched from u_tx_lane.u_read.u_phase.phase_q",
+       exit 1
    * - ``scripts/clock_tree``
      - Three trunk buffers swapped to ``HB1xp67``: skew 193.3 ps and insertion 444.8 ps at SS,
        exit 1; a clock-path transition limit of 45 ps added to a copy of the constraints fails on
@@ -508,12 +514,13 @@ Each check that the project writes was run once on a bad input and seen to fail:
      - A distributor with a training limit one higher: "training beats 7 in the FIFO + 1 + 1 over 8".
        A buffer that is written while full: "word 11788 after 11779 with the lane up in between"
    * - The FIFO unit benches
-     - A reader with ``settled`` forced to 1: "writer stopped with no reset", "reader stopped with
-       no reset" and "word 6 read where 5 was owed" in ``fifo_replay`` at all 16 runs, while
-       ``fifo3`` and ``fifo6`` pass. The step-back condition inverted: "handshake did not finish
-       (power-up that needs the step back)" in all 32 runs of ``fifo3`` and ``fifo6``.
-       ``resumed_q`` inverted: "both sides not running 120 edges after the replay" in
-       ``fifo_replay`` at all 16 runs
+     - See the unit bench section above. Also copies of ``rx_lane.sv`` with the core side's reset
+       tied off and with the lane side deaf to ``core_rst_n``: "core side not in reset at edge 3"
+       and "lane side not in reset at edge 3 after core_rst_n fell" at all 16 runs of ``rx_lane``
+       each; copies of ``fifo_phase.sv`` in which the writer at phase 3 steps back instead of
+       restarting, and in which a restart leaves the view of the partner: ``fifo_replay`` fails at
+       all 6 runs of each; a reset synchronizer one edge late and one releasing one edge early:
+       ``rx_lane`` fails at all 16 runs of each
    * - The unit benches
      - Broken copies of each unit, among them a CRC that starts at 0, a scrambler not reseeded
        after a marker, a one-stage synchronizer, a writer that lowers its flag without the answer,

@@ -10,86 +10,95 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-The block is **not signed off**. On the release rebuild (run 011) the sign-off command gives
-SIGNOFF PASS with its release bars, and every project check passes except one: in the four-state reset simulation of the routed netlist,
-`m_axis_tvalid`, `m_axis_tdata` and the four transmit lanes stay unknown, because the registers of
-the two-clock FIFO handshakes have no reset. Five forms of a power-up clear were model-checked and
-each fails, so the design is unchanged and the item stays in `signoff/pending` (design review F6).
+Release 1.1 is ready for its release rebuild. On the clean rebuild (run 013) every check of the
+sign-off command passes but the comparison of the committed timing models, which that run renewed
+(`make handoff-views`), and every project check passes, the four-state reset simulation of the
+routed netlist included. `signoff/pending` is empty.
 
 The outline is fixed at RTL freeze: die 321.84 x 80.46 um (4:1), core 317.52 x 76.14 um. Any later
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from run 010, the clean rebuild of commit 8dd4ebe (record in
-`runs/010-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 011, the
-release rebuild of commit 6017b44 (`runs/011-release.rst`). Setup and hold are the worst over
+Every figure comes from run 013, the clean rebuild of commit 4ab5491 (record in
+`runs/013-clean-rebuild.rst`). Setup and hold are the worst over
 each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
 the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
 extraction, within a few ps of sign-off). The port budget rows come from
-`build/route/reports/port_budgets.txt`, which `flow/final.tcl` writes (in run 011; for run 010
-the same figures came from that script run afterwards on run 010's routed database).
+`build/route/reports/port_budgets.txt`, which `flow/final.tcl` writes.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, worst of all clocks, func SS | >= 0 (3% uncertainty, 5% OCV) | +67.0 ps | sign-off |
-| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +8.6 ps | sign-off |
-| Setup / hold, core_clk, func | >= 0 | SS +64.0 / +33.6 ps, FF +230.6 / +9.9 ps | final report |
-| Setup / hold, tx_clk, func | >= 0 | SS +640.8 / +50.7 ps, FF +791.2 / +13.3 ps | final report |
-| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +739.2 / +31.9 ps, FF at least +830.6 / +9.2 ps | final report |
-| Setup / hold, shift (200 MHz), all clocks | >= 0 | SS at least +3503.6 / +31.9 ps, FF at least +3692.9 / +9.2 ps | final report |
-| Host inputs, 400 ps input delay | >= 0 | setup +64.0 ps, hold +53.3 ps at SS | port budgets |
-| Host outputs, 400 ps output delay | >= 0 | setup +163.5 ps, hold +106.2 ps at SS | port budgets |
-| Transmit lanes, 640 ps output delay | >= 0 | setup +640.8 ps, hold +102.0 ps at SS | port budgets |
-| Return lanes, 640 ps input delay | >= 0 | setup at least +739.2 ps, hold at least +31.9 ps at SS | port budgets |
-| Insertion delay, SS / FF | 350 ps | core_clk 263.1 / 153.4 ps, tx_clk 135.8 / 81.5 ps, rx clocks at most 117.1 / 67.7 ps | `scripts/clock_tree` |
-| Skew, SS / FF | 80 ps | core_clk 15.3 / 12.5 ps, tx_clk 17.2 / 11.9 ps, rx clocks at most 3.7 / 3.0 ps | `scripts/clock_tree` |
-| Gray buses, worst delay / spread | 700 ps / 120 ps | all 11 pass; worst 184.0 ps (elastic buffer 2 write pointer) and 81.4 ps (transmit FIFO write pointer), SS | `scripts/gray_buses` |
-| SLVT share | 35% of cells | 1.5% of 54,112 cells | `scripts/slvt_share` |
-| Starting utilization | 52% | 52.4% (59.4% routed) | `scripts/slvt_share` |
-| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 2.13%, VSS 2.75% (estimate: typical-only SRAM views) | sign-off |
-| Instances after scan insertion | about 50,000 | 50,495 (`DESKEW_DEPTH` 25) | `make count-cells` |
+| Setup, worst of all clocks, func SS | >= 0 (3% uncertainty, 5% OCV) | +41.6 ps | sign-off |
+| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +10.0 ps | sign-off |
+| Setup / hold, core_clk, func | >= 0 | SS +39.1 / +34.9 ps, FF +214.9 / +11.2 ps | final report |
+| Setup / hold, tx_clk, func | >= 0 | SS +713.5 / +51.1 ps, FF +820.8 / +13.8 ps | final report |
+| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +761.0 / +37.3 ps, FF at least +838.5 / +11.3 ps | final report |
+| Setup / hold, shift (200 MHz), all clocks | >= 0 | SS at least +3393.1 / +34.9 ps, FF at least +3644.7 / +11.2 ps | final report |
+| Host inputs, 400 ps input delay | >= 0 | setup +39.1 ps, hold +44.1 ps at SS | port budgets |
+| Host outputs, 400 ps output delay | >= 0 | setup +158.4 ps, hold +122.3 ps at SS | port budgets |
+| Transmit lanes, 640 ps output delay | >= 0 | setup +713.5 ps, hold +102.1 ps at SS | port budgets |
+| Return lanes, 640 ps input delay | >= 0 | setup at least +761.0 ps, hold at least +37.3 ps at SS | port budgets |
+| Insertion delay, SS / FF | 350 ps | core_clk 274.1 / 162.2 ps, tx_clk 125.8 / 73.8 ps, rx clocks at most 112.2 / 71.0 ps | `scripts/clock_tree` |
+| Skew, SS / FF | 80 ps | core_clk 15.7 / 14.4 ps, tx_clk 9.4 / 5.1 ps, rx clocks at most 4.2 / 4.8 ps | `scripts/clock_tree` |
+| Gray buses, worst delay / spread | 700 ps / 120 ps | all 21 pass (11 pointer and count buses, 10 restart phases); worst 234.0 ps (transmit FIFO reader phase) and 68.3 ps (elastic buffer 3 reader phase), SS | `scripts/gray_buses` |
+| SLVT share | 35% of cells | 1.1% of 55,104 cells | `scripts/slvt_share` |
+| Starting utilization | 52% | 52.5% (59.6% routed) | `scripts/slvt_share` |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 2.14%, VSS 1.85% (estimate: typical-only SRAM views) | sign-off |
+| Instances after scan insertion | about 50,000 | 50,990 (`DESKEW_DEPTH` 25) | `make count-cells` |
 | Transmit beats per 9 core cycles | >= 5 | 5.000 | sign-off bench |
 | Receive beats per 9 core cycles | >= 5 | 5.001 | sign-off bench |
 | Training response | <= 36 ns | 25.9 ns | sign-off bench |
 | Die area (outline) | <= 25,940 um2, 4:1 | 25,895 um2, 321.84 x 80.46 um | sign-off |
 | Router violations, DRC beyond stock | 0 | 0, 0 | sign-off |
-| LVS (opens, shorts, ports) | 0 | 0 opens of 55,059 nets, 0 shorts | sign-off |
-| Power at TT, sustained workload | - | 83.1 mW (estimate: typical-only SRAM views) | sign-off |
-| Coverage, mutants | 90%, 85% / 70% | 98.5% lines, 98.2% branches; 100% of the draw, 80% of the control draw | sign-off |
+| LVS (opens, shorts, ports) | 0 | 0 opens of 56,051 nets, 0 shorts | sign-off |
+| Power at TT, sustained workload | - | 83.4 mW (estimate: typical-only SRAM views) | sign-off |
+| Coverage, mutants | 90%, 85% / 70% | 98.7% lines, 98.0% branches; 93.3% of the draw (28 of 30), 85% of the control draw (17 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
-| Four-state reset simulation of the netlist | no control output unknown | FAIL: 7 of 18 rows unknown | `make xcheck` |
-| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 0.51 ps | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars); not signed off, netlist reset check open | |
+| Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
+| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 0.85 ps | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | every check passes but the renewed models (run 013); the release rebuild decides | |
+
+## Release 1.1
+
+Release 1.1 carries one functional change against release 1.0: both sides
+of each two-clock FIFO now reset together, on their own reset and on the partner's pin, the reset
+clears every register of the crossing, and the sides restart through an exchange of two-wire
+phases in which no pointer value is an answer (interface document, Two-clock FIFO resets). The
+reason is the four-state reset simulation of the netlist, which failed on release 1.0 because
+the FIFO handshake registers had no reset (design review, F6). The rule was model-checked before
+the RTL changed (`make model`), reviewed again, and tested in the FIFO unit benches and the
+top-level bench; the block was implemented again on the frozen outline, floorplan and pin order
+with the same constraint budgets. At the ports each reset alone behaves as before. `core_rst_n`
+now also reaches a reset synchronizer in each return lane's and the transmit lanes' domain
+(integration notes, Clocks and resets).
+
+The release is rebuilt from a fresh clone of its commit with an empty `build/`:
+`make signoff SIGNOFF_FLAGS=--release`, with the record check comparing every figure with run 013,
+then `make handoff handoff-checks`. The chip team receives from that build the GDS, LEF, Liberty
+at SS and FF, netlist, SPEF, the SDC of each mode and the pin order (`build/handoff/`, described
+in `doc/integration.rst`); the LEF and models are also committed in `views/`. Figures that rest
+on the SRAMs' typical-only views are estimates.
 
 ## Release 1.0
 
-Release 1.0 is commit 6017b44. A fresh clone of it with an empty `build/` rebuilt the block in
-run 011: `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS (30 checks, the record check
-comparing every figure with run 010), and `make handoff handoff-checks` passed. The chip team
-receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode
-and the pin order (`build/handoff/`, described in `doc/integration.rst`); the LEF and models are
-also committed in `views/`. Every exit criterion holds on that rebuild: the Gray buses bus by bus
-on the extracted database, both throughputs and the 25.9 ns training response in simulation, and
-skew and insertion per domain at both corners.
-
-What is open at the release: the block is not signed off, because the four-state reset
-simulation of the netlist leaves `m_axis_tvalid`, `m_axis_tdata` and the lanes unknown (listed in
-`signoff/pending` with its figure and cause). Figures that rest on the SRAMs' typical-only views
-are estimates.
+Release 1.0 is commit 6017b44, rebuilt in run 011 (`runs/011-release.rst`) with SIGNOFF PASS and
+the release bars, but not signed off: its four-state reset simulation of the netlist left
+`m_axis_tvalid`, `m_axis_tdata` and the four transmit lanes unknown. Release 1.1 replaces it.
 
 ## Status
 
-Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review table
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review tables
 (`doc/design_review.rst`), the training handshake models and the FIFO restart model
 (`make model`), the full RTL with all ten macros, the testbench (eleven runs) and the unit
 benches, both constraint modes, the layout from synthesis to GDS on the fixed outline, and the
 hand-off views with their checks (`make handoff-checks`).
 
-Open: the four-state reset check of the netlist (above); four mutants of the control draw that
-the top-level testbench does not kill (two are killed by the FIFO unit benches, two are shown
-unobservable at the ports; `doc/verification.rst`); hold margin at FF is 8.6 ps; every figure
-that rests on the SRAMs' typical-only views is an estimate.
+Open: five mutants of the sign-off draw survive the top-level testbench (two are killed by the
+FIFO unit benches, one is equivalent at its only use, two are shown unobservable at the ports;
+`doc/verification.rst`); the ECO was carried out as a new implementation on the frozen outline
+rather than as a patch on release 1.0's database; every figure that rests on the SRAMs'
+typical-only views is an estimate.
 
 ## Building and testing
 
