@@ -136,3 +136,12 @@ router's violations, and area is the core with its final utilization.
      - 0 edges
      - 0
      - 24,176 um2, 59.6%
+   * - `014 <014-release.rst>`_
+     - 2026-12-26
+     - release 1.1 rebuild; SIGNOFF PASS with the release bars and every project check
+     - +41.6
+     - 0
+     - +10.0
+     - 0 edges
+     - 0
+     - 24,176 um2, 59.6%

@@ -10,10 +10,9 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-Release 1.1 is ready for its release rebuild. On the clean rebuild (run 013) every check of the
-sign-off command passes but the comparison of the committed timing models, which that run renewed
-(`make handoff-views`), and every project check passes, the four-state reset simulation of the
-routed netlist included. `signoff/pending` is empty.
+The block is signed off as release 1.1, commit 7962f22. On its release rebuild (run 014) the
+sign-off command gives SIGNOFF PASS with its release bars, and every project check passes, the
+four-state reset simulation of the routed netlist included. `signoff/pending` is empty.
 
 The outline is fixed at RTL freeze: die 321.84 x 80.46 um (4:1), core 317.52 x 76.14 um. Any later
 RTL change needs a reason from a report, a review or a failing test.
@@ -21,7 +20,9 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Every figure comes from run 013, the clean rebuild of commit 4ab5491 (record in
-`runs/013-clean-rebuild.rst`). Setup and hold are the worst over
+`runs/013-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 014, the
+release rebuild of commit 7962f22 (`runs/014-release.rst`), whose routed DEF is byte for byte
+run 013's. Setup and hold are the worst over
 each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
 the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
 extraction, within a few ps of sign-off). The port budget rows come from
@@ -57,11 +58,11 @@ extraction, within a few ps of sign-off). The port budget rows come from
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
 | Hand-off views | SDC alone, abstract, models against the block | all pass; models within 0.85 ps | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | every check passes but the renewed models (run 013); the release rebuild decides | |
+| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars) and every project check (run 014) | |
 
 ## Release 1.1
 
-Release 1.1 carries one functional change against release 1.0: both sides
+Release 1.1 is commit 7962f22. It carries one functional change against release 1.0: both sides
 of each two-clock FIFO now reset together, on their own reset and on the partner's pin, the reset
 clears every register of the crossing, and the sides restart through an exchange of two-wire
 phases in which no pointer value is an answer (interface document, Two-clock FIFO resets). The
@@ -73,9 +74,11 @@ with the same constraint budgets. At the ports each reset alone behaves as befor
 now also reaches a reset synchronizer in each return lane's and the transmit lanes' domain
 (integration notes, Clocks and resets).
 
-The release is rebuilt from a fresh clone of its commit with an empty `build/`:
-`make signoff SIGNOFF_FLAGS=--release`, with the record check comparing every figure with run 013,
-then `make handoff handoff-checks`. The chip team receives from that build the GDS, LEF, Liberty
+A fresh clone of 7962f22 with an empty `build/` rebuilt the block in run 014:
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS (30 checks, the record check comparing
+every figure with run 013), every project check passed, and `make handoff handoff-checks` passed.
+`make ci` on a fresh clone of the same commit with an empty `HOME` passed 7 of 7. The chip team
+receives from that build the GDS, LEF, Liberty
 at SS and FF, netlist, SPEF, the SDC of each mode and the pin order (`build/handoff/`, described
 in `doc/integration.rst`); the LEF and models are also committed in `views/`. Figures that rest
 on the SRAMs' typical-only views are estimates.
