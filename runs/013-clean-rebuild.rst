@@ -88,7 +88,10 @@ synchronizers of the partner pins, the phase and clear logic and the cleared syn
 Each FIFO synchronizer now has its clear gate in front of the first stage, which adds one gate to
 every Gray bit; the worst bus delay is still a third of the 700 ps bound and the spread about half
 of 120 ps. ``core_rst_n`` now also reaches the lane-side synchronizers at both ends of the strip,
-which costs 227 ps of the reset pins' bound and leaves 460.9 ps. Hold at FF improved by 1.4 ps.
+which costs 227 ps of the reset pins' bound and leaves 460.9 ps; that group is the recovery check
+of the synchronizers' asynchronous clears, and no removal check is reported, because the reset
+inputs' hold is a false path (each clear is released through the synchronizer). Hold at FF
+improved by 1.4 ps.
 
 The worst setup path is the same as in release 1.0, ``m_axis_tready`` into the status unit's output
 register, against its 400 ps input budget. It is 25 ps worse because synthesis now drives the
