@@ -642,5 +642,7 @@ While either side is not running the FIFO accepts no write and offers no read, a
 FIFO starts empty. Once the power-up reset has run, every register of the crossing holds a
 value set by reset, whatever it held at power-up. A side whose partner clock has stopped, such
 as a lane whose CDR has lost lock, waits where it is: the partner resets itself from the pin it
-caught when its clock returns, and the exchange completes after that. The exchange takes at most
-eight crossings of a two-flop synchronizer after the later side leaves reset.
+caught when its clock returns, and the exchange completes after that. The exchange normally ends
+within eight crossings of a two-flop synchronizer after the later side leaves reset. Some
+schedules of two clocks of different speeds can make it start again before both sides run, and
+from every state both sides can still come to run (design review, Review of the FIFO reset rule).

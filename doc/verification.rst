@@ -107,6 +107,18 @@ alone brings the partner into a restart, and the step from phase 2 through 1 in 
 (``--two-wire-reset`` passes). The first is kept because it clears both sides at once on any pin, and
 the second because it keeps a half-changed phase from showing phase 3 for an edge.
 
+The liveness check asks that both sides can come to run from every state, not that every schedule of
+the clocks brings them there. With ``--cycle-check`` the model also looks for a cycle among the
+states in which the sides restart, which an unlucky schedule could follow for ever. At equal clock
+speeds (``--ratio 1``, 559,695 such states) there is none. At up to 2:1 (``--ratio 2``) 4,352 of
+3,076,264 such states lie on or lead into cycles: in the one the model prints, the core side at
+1.75 times the other's rate steps up on views one round old, the writer restarts on seeing the
+reader step back, and the pattern repeats after seven writer and four reader edges. A fixed pattern
+of edges of this kind does not survive the drift between two unrelated clocks, nor the
+synchronizers' random resolution of a changing bit, but the model does not show how long it can
+last, so this stays open (design review, Review of the FIFO reset rule). A writer that steps back
+instead of restarting has cycles too (8,886 states).
+
 ``model/one_sided_restart.cpp`` keeps release 1.0's one-sided handshake and the power-up clears that
 were tried on it (design review, F6). ``make model`` still runs it: it passes from a running start, and
 its power-up check fails as recorded.

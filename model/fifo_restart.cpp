@@ -26,7 +26,8 @@
 //    sides running;
 //  - with --powerup (random register values at the start, both pins low), every register of
 //    the crossing holds one value while the power-up reset lasts, once POWERUP edges of each
-//    clock have passed.
+//    clock have passed;
+//  - with --cycle-check, that no schedule of the clocks keeps the sides restarting for ever.
 //
 // The options after --no-partner-reset in main() each take one part of the rule out, to show
 // which parts the checks need.
@@ -52,6 +53,7 @@ bool PARTNER_RESET = true;
 bool STEP_BACK = true;
 bool ONE_WIRE = true;
 bool LATE_POINTER = true;
+bool CYCLE_CHECK = false;
 bool CLEAR_VIEWS = true;
 bool VIEW_AT_3 = true;
 uint64_t MAX_STATES = 300000000ULL;
@@ -591,7 +593,7 @@ int run(int samples_wanted, unsigned seed) {
   // States with both pins released are closed under the edges, so the reverse graph is built
   // over them alone.
   uint64_t total = table.keys.size();
-  std::vector<uint8_t> quiet(total, 0), live(total, 0);
+  std::vector<uint8_t> quiet(total, 0), live(total, 0), good_state(total, 0);
   std::vector<uint32_t> count(total + 1, 0);
   uint64_t quiet_states = 0;
   for (uint64_t i = 0; i < total; i++) {
@@ -632,6 +634,7 @@ int run(int samples_wanted, unsigned seed) {
         bool good = s.w_phase == 3 && s.r_phase == 3 && w_seen == 3 && r_seen == 3 && !s.w_ovf &&
                     !s.w_own.s2 && !s.w_part.s2 && !s.r_own.s2 && !s.r_part.s2 &&
                     !((s.r_v2 >> (AW + 3)) & 1);
+        good_state[i] = good;
         if (good) {
           live[i] = 1;
           queue.push_back(i);
@@ -661,6 +664,68 @@ int run(int samples_wanted, unsigned seed) {
         print_trace(table, example, 40);
         return 1;
       }
+
+      // With --cycle-check, no cycle among the states outside both sides running, so that every
+      // schedule of the clocks, not only some, ends the restart: states are peeled off from the
+      // exit backwards, and whatever is left lies on a cycle or leads into one. Without it the
+      // count is only printed.
+      std::vector<uint8_t> inside(total, 0);
+      std::vector<uint32_t> outdeg(total, 0);
+      for (uint64_t i = 0; i < total; i++) inside[i] = quiet[i] && !good_state[i];
+      for (uint64_t j = 0; j < total; j++) {
+        if (!inside[j]) continue;
+        for (uint32_t e = count[j]; e < count[j + 1]; e++)
+          if (inside[preds[e]]) outdeg[preds[e]]++;
+      }
+      std::vector<uint32_t> peel;
+      for (uint64_t i = 0; i < total; i++)
+        if (inside[i] && !outdeg[i]) peel.push_back(i);
+      uint64_t peeled = 0;
+      for (size_t q = 0; q < peel.size(); q++) {
+        uint32_t t = peel[q];
+        peeled++;
+        for (uint32_t e = count[t]; e < count[t + 1]; e++) {
+          uint32_t p = preds[e];
+          if (inside[p] && outdeg[p] && --outdeg[p] == 0) peel.push_back(p);
+        }
+      }
+      uint64_t inside_states = 0, cyclic = 0;
+      int64_t loop = -1;
+      for (uint64_t i = 0; i < total; i++) {
+        if (!inside[i]) continue;
+        inside_states++;
+        if (outdeg[i]) {
+          cyclic++;
+          if (loop < 0) loop = i;
+        }
+      }
+      printf("states restarting %llu, on or into a cycle %llu\n", (unsigned long long)inside_states,
+             (unsigned long long)cyclic);
+      if (cyclic && CYCLE_CHECK) {
+        printf("FAIL: a schedule of the clocks that restarts for ever\n");
+        print_trace(table, loop, 40);
+        // Follow successors that stay on the cycle until one repeats
+        std::vector<uint32_t> walk{(uint32_t)loop};
+        std::vector<uint8_t> seen_walk(total, 0);
+        seen_walk[loop] = 1;
+        for (int k = 0; k < 64; k++) {
+          successors(unpack(table.keys[walk.back()]), false, next);
+          int64_t step_to = -1;
+          for (const Step &step : next) {
+            int64_t j = table.find(pack(step.state));
+            if (j >= 0 && inside[j] && outdeg[j]) {
+              step_to = j;
+              break;
+            }
+          }
+          if (step_to < 0) break;
+          print_state(" cycle", unpack(table.keys[step_to]));
+          if (seen_walk[step_to]) break;
+          seen_walk[step_to] = 1;
+          walk.push_back(step_to);
+        }
+        return 1;
+      }
     }
   }
   printf("PASS\n");
@@ -685,6 +750,7 @@ int main(int argc, char **argv) {
     else if (a == "--seed") seed = value();
     else if (a == "--overflow-restart") OVERFLOW_RESTART = true;
     else if (a == "--max-states") MAX_STATES = value();
+    else if (a == "--cycle-check") CYCLE_CHECK = true;
     else if (a == "--no-partner-reset") PARTNER_RESET = false;
     else if (a == "--no-step-back") STEP_BACK = false;
     else if (a == "--two-wire-reset") ONE_WIRE = false;
