@@ -213,3 +213,120 @@ Found since
      - moderate
      - Each bit keeps only a path that the crossings' bound times, and a wrong launch fails.
      - the check's bad-input run (verification document, Project checks)
+
+Review of the FIFO reset rule
+-----------------------------
+
+The paired reset was reviewed again before release 1.1, from the interface document and the plan
+alone, by a reader who had no part in it. The reader worked timelines by hand and with a small
+exhaustive model of the rule as written, with pulses of any length, runts, stopped clocks, a 2:1
+limit or any order of edges, and every crossing sample old or new. The text reviewed was the one
+before F7, so rule 4 still told a writer at phase 3 that had not run to step back. Each row gives
+what was done. Where the RTL already does what the finding asks, the row says how that was
+checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A writer that reaches phase 3 on out-of-date views, while the reader falls back to 0, had
+       no rule to leave 3 in the text, and both sides wait for ever. Reached with specified
+       pulses when a lane clock stops during the pulse.
+     - serious
+     - The text was wrong, not the RTL (F7): a writer at 3 that has not run restarts on the
+       reader at 0 or 1. From every state both sides can come to run.
+     - ``make model`` liveness, all five configurations; ``fifo_replay`` scripted reader at 0
+       and 1
+   * - N2
+     - A side leaving reset can step on phases from before the event (a frozen partner, the
+       partner's walk down, a second stage sampled before a clock stopped), so "waits where it
+       is" does not hold and the exchange has no fixed bound. Under a 2:1 limit some schedules
+       repeat for ever.
+     - moderate
+     - Open. The FIFO restart model confirms cycles at up to 2:1 and none at equal speeds
+       (verification document, FIFO restart model); the text now says the exchange normally ends
+       within eight crossings and can start again. The reader's proposed fix (a writer that
+       steps back, with equal latency on both reset paths) still has cycles in the model, whose
+       two reset paths already have equal latency.
+     - ``--cycle-check`` (fails at ``--ratio 2``, passes at ``--ratio 1``)
+   * - N3
+     - The partner-pin path was not defined: directly from the synchronizer the assertion lands
+       anywhere in the cycle, and with two plain flops its latency differs from the domain's.
+     - moderate
+     - The RTL uses the same synchronizer for both, two flops with asynchronous clear and two
+       plain flops, so both paths assert and release on the same edges and every flop of the
+       side takes the reset on one edge. The text now says so.
+     - ``rx_lane``, ``fifo3``: rule 1 window from the third edge after either pin falls
+   * - N4
+     - Whether a restart sets the view of the partner's phase to 3 decides whether the rule is
+       safe.
+     - moderate
+     - The RTL's restart clears exactly what a reset clears, the views included; the text now
+       says so. Keeping the views through a restart fails in the model (``--keep-views``).
+     - ``make model``; ``fifo_replay`` (a restart that keeps the view fails it)
+   * - N5
+     - After ``tx_rst_n`` with ``tx_clk`` stopped, the read side reads at its first edges on its
+       old views, and that beat could reach the lanes.
+     - minor
+     - Not in the RTL by reasoning: the read side's own reset reaches the three-stage read
+       pipeline at the third edge, before a beat read at the first two edges reaches the lane
+       registers, so the filler goes out. Not tested at the top level.
+     - open as a test
+   * - N6
+     - A writer that catches a one-cycle phase 3 of a reader climbing on stale views can run,
+       fill the buffer and overflow, and the reader later restarts on that overflow.
+     - minor
+     - Not reachable at the buffer's depth by reasoning: the writer sees the reader leave 3
+       within three of its own edges and writes at most three of the eight words, so it never
+       finds the buffer full. The model, at one address bit, does not show this.
+     - open as a model run at three address bits
+   * - N7
+     - The overflow report was defined by an internal name, with a vague end and no rule for an
+       overflow that meets a reset.
+     - minor
+     - The text now names the lane event's field, says it holds until the core side runs again
+       (a reset of the lane alone does not clear it, a core reset does), and that a reset of the
+       core side in the same cycle as the overflow wins.
+     - ``rx_lane``; ``lane_faults``
+   * - N8
+     - The phase-before-pointer order rests on a timing relation that nothing constrains.
+     - minor
+     - The 700 ps bound on every crossing keeps it: a phase wire arrives within 700 ps and a
+       pointer bit changes at the earliest one sender period (889 ps) after the phase, which
+       leaves 189 ps for skew and setup. The plan now states the relation, and
+       ``scripts/gray_buses`` holds both buses to the bound.
+     - ``scripts/gray_buses`` (worst 234.0 ps, run 013)
+   * - N9
+     - A pulse narrower than the clear pulse width of the synchronizer flops can be caught on
+       one side only.
+     - minor
+     - The text now says so; the exchange then restarts the partner, which the model checks
+       with the partner's reset removed (``--no-partner-reset`` passes).
+     - ``make model``
+   * - N10
+     - The list of what a reset clears left out the "has run" state, the pending pointer clear
+       and the overflow report.
+     - minor
+     - The text now lists every register of the rule with its reset value.
+     - ``make xcheck``; the power-up model
+   * - N11
+     - Outside the rule: ``TX_LANE_EN`` and ``TX_UNDERFLOW`` under each reset alone. A transmit
+       reset clears the underflow count, a jump of several bits on a Gray bus.
+     - moderate
+     - Open. A transmit reset takes the core's current ``TX_LANE_EN``, so the parity case does
+       not arise in the RTL; the underflow count's jump and its value after a core reset alone
+       are not yet specified.
+     - open
+   * - N12
+     - A lane clock that is absent at power-up.
+     - minor
+     - The text now says that the lane side is set by its synchronizers when its clock first
+       runs, and that the core side cannot run before, since it climbs only on phases that the
+       lane side shows in order.
+     - by reasoning; not modelled

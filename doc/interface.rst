@@ -612,12 +612,15 @@ Both sides always reset together, and restart through an exchange in which no po
 serves as an answer:
 
 1. Each side is held in reset while its own domain is in reset, and while the other side's reset
-   pin is low, seen through a reset synchronizer of this side's clock that clears asynchronously
-   like the domain's own. A pulse of any length is therefore caught on both sides, even while a
-   clock is stopped. The reset clears every register of the crossing on that side: the restart
-   phase (below), the synchronizer stages that hold the other side's pointer, phase and overflow
-   bit, the elastic buffer's overflow bit, and the pointer. The pointer clears one cycle after
-   the phase leaves 3, so the other side always sees this side stop before its pointer changes.
+   pin is low, seen through a reset synchronizer of this side's clock built like the domain's
+   own: two flops with an asynchronous clear and two plain flops. Both paths therefore assert and
+   release on the same edges of the side's clock (the third after the pin falls, the fifth after
+   it rises), and every flop of the side takes the reset on one edge. A pulse wider than the clear
+   pulse width of the synchronizer flops is caught on both sides, even while a clock is stopped;
+   a narrower one may be caught on one side only, and the exchange then restarts the other side.
+   The reset sets every register of the crossing on that side (table below). The pointer clears
+   one cycle after the phase leaves 3, so the other side always sees this side stop before its
+   pointer changes.
 2. Each side shows a restart phase from 0 to 3 on two wires in Gray code (00, 01, 11, 10), so
    that every step changes one wire. Reset takes the phase to 0, from 2 through 1. The
    synchronizer stages of the other side's phase are set to phase 3 by the reset, so that no
@@ -628,19 +631,52 @@ serves as an answer:
    side at 3.
 4. A side at phase 3 restarts when it sees the other side anywhere but 3 once it has run, and
    before it has run the reader restarts on anything but 3 and the writer on the reader at 0 or
-   1 (the reader at 2 has not yet answered, so the writer waits). A restart clears the side as a
-   reset does and takes its phase to 0. Below phase 3, a side that sees the other side behind
+   1 (the reader at 2 has not yet answered, so the writer waits). A restart sets the same
+   registers as a reset, the views of the other side's phase included, and takes the phase to 0
+   in one step. A side has run once it has spent one cycle at phase 3 seeing the other side at
+   3, whether or not it moved a word. Below phase 3, a side that sees the other side behind
    where it can be (the writer: the reader two phases behind; the reader: the writer behind its
    own phase) steps back one phase, which needs no clear, since it has not run.
 5. An elastic buffer overflow is a restart that the core side asks for. The lane side, running,
    that finds the buffer full sets its overflow bit and stops writing. The core side, running,
-   that sees the bit restarts, and ``lane_overflow`` of that lane shows the overflow from then
-   until the buffer runs again. The lane side then sees the core side leave phase 3 and restarts
-   too, which clears the bit.
+   that sees the bit restarts, and the lane counts as down by overflow (bits [51:48] of a lane
+   event) from that cycle until the core side runs again. A reset of the lane alone does not end
+   that, a core reset does, and a core-side reset in the same cycle as the overflow takes the
+   lane down without the overflow. The lane side then sees the core side leave phase 3 and
+   restarts too, which clears the bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Register of a FIFO side
+     - Set by reset and restart to
+     - Also changed by
+   * - Restart phase
+     - 0 (from 2 through 1 in reset)
+     - the steps and step-backs of the exchange
+   * - Has run
+     - 0
+     - set by a cycle at phase 3 seeing the other side at 3
+   * - Two stages of the other side's phase
+     - phase 3
+     - sampling
+   * - Two stages of the other side's pointer, and of the overflow bit on the core side
+     - 0
+     - sampling
+   * - Pointer
+     - 0, one cycle after the phase reaches 0
+     - each word written or read
+   * - Overflow bit (lane side of an elastic buffer)
+     - 0
+     - an overflow
 
 While either side is not running the FIFO accepts no write and offers no read, and a restarted
 FIFO starts empty. Once the power-up reset has run, every register of the crossing holds a
-value set by reset, whatever it held at power-up. A side whose partner clock has stopped, such
+value set by reset, whatever it held at power-up. A recovered clock that is absent at power-up
+leaves its lane side unset until it first runs; the lane side's synchronizers then hold it in
+reset for its first edges, and the core side cannot run before, since it climbs only on phases
+that the lane side shows in order. A side whose partner clock has stopped, such
 as a lane whose CDR has lost lock, waits where it is: the partner resets itself from the pin it
 caught when its clock returns, and the exchange completes after that. The exchange normally ends
 within eight crossings of a two-flop synchronizer after the later side leaves reset. Some

@@ -141,7 +141,9 @@ Crossings
      - reset synchronizer
 
 Each Gray bus must reach its first synchronizer within 700 ps of its launch flop, with at most
-120 ps of spread across its bits. Every other crossing is bounded by the same 700 ps, so that no
+120 ps of spread across its bits. The same bound keeps a FIFO side's phase ahead of its pointer:
+the pointer changes at the earliest one sender period after the phase, at least 889 ps, so a
+phase wire within 700 ps arrives before any pointer bit with 189 ps to spare for skew and setup. Every other crossing is bounded by the same 700 ps, so that no
 word arrives later than the pointer that qualifies it. All synchronizers of a FIFO are placed
 next to that FIFO, so no bus crosses the strip.
 
