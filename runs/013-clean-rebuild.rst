@@ -82,6 +82,12 @@ Against the release 1.0 rebuild (run 011):
    * - Four-state reset simulation of the netlist
      - 11 passed, 7 failed
      - 18 passed, 0 failed
+   * - Clock insertion / skew at SS, tx_clk and rx clocks
+     - 135.8 / 17.2 ps; at most 117.1 / 3.7 ps
+     - 125.8 / 9.4 ps; at most 112.2 / 4.2 ps
+   * - Hand-off checks (each SDC alone, abstract, models against the block)
+     - pass; models within 0.51 ps
+     - pass; models within 0.85 ps
 
 What the new crossing logic did to the layout. The 495 extra instances are the ten reset
 synchronizers of the partner pins, the phase and clear logic and the cleared synchronizer stages.
