@@ -271,13 +271,16 @@ checked.
        says so. Keeping the views through a restart fails in the model (``--keep-views``).
      - ``make model``; ``fifo_replay`` (a restart that keeps the view fails it)
    * - N5
-     - After ``tx_rst_n`` with ``tx_clk`` stopped, the read side reads at its first edges on its
-       old views, and that beat could reach the lanes.
-     - minor
-     - Not in the RTL by reasoning: the read side's own reset reaches the three-stage read
-       pipeline at the third edge, before a beat read at the first two edges reaches the lane
-       registers, so the filler goes out. Not tested at the top level.
-     - open as a test
+     - After ``tx_rst_n`` with ``tx_clk`` stopped, words from before the reset can reach the
+       lanes when the clock returns.
+     - moderate
+     - Open, and confirmed by a test: the words already in the transmit pipeline (three) leave
+       at the first three edges after the clock returns, because the reset reaches the pipeline
+       only at the third edge, as the Resets section counts; the third word matched no beat of
+       the packet in flight. Whether the text is to allow these words or the pipeline is to be
+       cleared sooner is not yet decided. Release 1.0 behaves the same.
+     - ``+test=reset_tx_stopped``, failing at seeds 1 to 4 (listed miss, not in the sign-off
+       draw)
    * - N6
      - A writer that catches a one-cycle phase 3 of a reader climbing on stale views can run,
        fill the buffer and overflow, and the reader later restarts on that overflow.

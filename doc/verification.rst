@@ -461,6 +461,13 @@ sides; ``fifo_replay`` steps through it. Five mutants survive the top-level draw
 
 Other weaknesses, found while the tests were written and not yet covered:
 
+* A failing test kept as a listed miss: ``+test=reset_tx_stopped`` stops ``tx_clk``, pulses
+  ``tx_rst_n`` while it is stopped and restarts it, four times, and expects only the filler or
+  zero until the restarted FIFO's ALIGN beat. At seeds 1 to 4 three words from before the reset
+  leave first, one of them matching no beat ("word launched at edge 3 after tx_clk restarted,
+  before the first ALIGN"; design review N5). It is not in ``bench.plusargs``, so the sign-off
+  command does not run it.
+
 * The fill cap in training mode is asserted directly only in the unit bench ``tx_path``, on the beats
   counted at the transmit FIFO's memory ports, the beat being written and the word in the output register
   of the bench's own trainer. The top-level bench cannot see the FIFO and checks the cap only through the

@@ -3278,6 +3278,61 @@ module totana_psx_tb;
     check_counters(0);
   endtask
 
+  // A transmit reset held entirely while tx_clk is stopped. No edge comes while the pin is low, so no
+  // beat held before the reset may leave: from the restart every launched word is the filler or zero
+  // until the restarted FIFO delivers ALIGN, or a frame marker, which cannot come before the fifth edge.
+  task automatic tx_reset_clock_stopped(real offset);
+    real        reference;
+    real        restarted;
+    real        limit;
+    int         launch_edge = -1;
+    bit         delivered = 0;
+    logic [3:0] zero;
+    logic [3:0] filler;
+    logic [3:0] aligns;
+    logic [3:0] frames;
+    logic [31:0] words [4];
+    wait_tx_start(reference);
+    #(offset);
+    tx_running = 0;
+    if (tx_clk) @(negedge tx_clk);
+    #(random_real(0.5, 5.0));
+    pulse_reset(1, minimum_reset(1) + random_real(0.0, 20.0));
+    #(random_real(5.0, 100.0));
+    tx_running = 1;
+    restarted = $realtime;
+
+    // The first sample after the restart shows the word launched before the stop
+    limit = restarted + 2000.0;
+    while (!delivered && $realtime < limit) begin
+      @(posedge tx_clk);
+      launch_edge++;
+      if (launch_edge == 0) continue;
+      words[0] = tx_lane0_data;
+      words[1] = tx_lane1_data;
+      words[2] = tx_lane2_data;
+      words[3] = tx_lane3_data;
+      for (int lane = 0; lane < 4; lane++) begin
+        zero[lane] = words[lane] === 32'h0;
+        filler[lane] = words[lane] === FILLER;
+        aligns[lane] = words[lane] === marker(ALIGN_CODE, 0);
+        frames[lane] = is_marker(words[lane], START_CODE) || is_marker(words[lane], TRAIN_CODE);
+      end
+      if ((zero | filler) == 4'hF) continue;
+      if (launch_edge >= 5 && ((aligns | zero) == 4'hF || (frames | zero) == 4'hF)) delivered = 1;
+      else fail($sformatf("word launched at edge %0d after tx_clk restarted, before the first ALIGN: %s", launch_edge,
+                          lane_words(words)));
+    end
+    if (!delivered) fail($sformatf("no ALIGN within %0.0f ns of tx_clk restarting after a transmit reset", limit - restarted));
+
+    // Packets flow again
+    begin
+      int earlier = tx_starts;
+      wait_tx_start(reference);
+      if (tx_starts == earlier) fail("no packet started after a transmit reset with tx_clk stopped");
+    end
+  endtask
+
   task automatic test_reset_tx();
     real reference;
     watchdog_ns = 80000.0;
@@ -3307,6 +3362,22 @@ module totana_psx_tb;
     end
     reg_write(REG_TRAIN_CMD, 32'h2);
     reg_write(REG_CTRL, 32'hF0);
+    wait_quiet();
+    check_counters(0);
+  endtask
+
+  task automatic test_reset_tx_stopped();
+    watchdog_ns = 40000.0;
+    configure_lanes(-300.0, 300.0, 4);
+    device_noise = 1;
+    bring_up();
+    loopback = 1;
+    start_host_feeder(PLAIN_TEMPLATES, 1);
+    for (int i = 0; i < 4; i++) begin
+      #(random_real(200.0, 500.0));
+      tx_reset_clock_stopped(i * 1.9 + random_real(0.0, 1.6));
+    end
+    host_feeding = 0;
     wait_quiet();
     check_counters(0);
   endtask
@@ -3422,18 +3493,19 @@ module totana_psx_tb;
 
   task automatic run_test();
     case (test_name)
-      "workload":     test_workload();
-      "training":     test_training();
-      "registers":    test_registers();
-      "ordering":     test_ordering();
-      "rx_errors":    test_rx_errors();
-      "lane_faults":  test_lane_faults();
-      "backpressure": test_backpressure();
-      "reset_core":   test_reset_core();
-      "reset_tx":     test_reset_tx();
-      "reset_rx":     test_reset_rx();
-      "reset_all":    test_reset_all();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "training":         test_training();
+      "registers":        test_registers();
+      "ordering":         test_ordering();
+      "rx_errors":        test_rx_errors();
+      "lane_faults":      test_lane_faults();
+      "backpressure":     test_backpressure();
+      "reset_core":       test_reset_core();
+      "reset_tx":         test_reset_tx();
+      "reset_tx_stopped": test_reset_tx_stopped();
+      "reset_rx":         test_reset_rx();
+      "reset_all":        test_reset_all();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
 

@@ -99,9 +99,11 @@ hand-off views with their checks (`make handoff-checks`).
 
 Open: the FIFO restart model finds schedules of two clocks at up to 2:1 in which the restart
 exchange starts again and again, although both sides can always still come to run (design
-review N2; none at equal speeds); three more findings of the review of the reset rule, a beat
-after a transmit reset with `tx_clk` stopped and an overflow on a stale session that are excluded
-only by reasoning, and `TX_UNDERFLOW` under each reset alone (N5, N6, N11); five mutants of the
+review N2; none at equal speeds); three more findings of the review of the reset rule: three words from
+before a transmit reset that leave the lanes when a stopped `tx_clk` returns, which the test
+`+test=reset_tx_stopped` shows and which stays a listed miss outside the sign-off draw, an overflow
+on a stale session that is excluded only by reasoning, and `TX_UNDERFLOW` under each reset alone
+(N5, N6, N11); five mutants of the
 sign-off draw survive the top-level testbench (three are killed by the unit benches, two are
 equivalent at their use; `doc/verification.rst`); the ECO was carried out as a new implementation
 on the frozen outline rather than as a patch on release 1.0's database; every figure that rests
