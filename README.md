@@ -12,7 +12,9 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 The block is signed off as release 1.1, commit 7962f22. On its release rebuild (run 014) the
 sign-off command gives SIGNOFF PASS with its release bars, and every project check passes, the
-four-state reset simulation of the routed netlist included. `signoff/pending` is empty.
+four-state reset simulation of the routed netlist included. `signoff/pending` is empty. Open items
+outside those checks remain: one failing test kept as a listed miss (a transmit reset while
+`tx_clk` is stopped) and findings of the review of the FIFO reset rule, listed under Status.
 
 The outline is fixed at RTL freeze: die 321.84 x 80.46 um (4:1), core 317.52 x 76.14 um. Any later
 RTL change needs a reason from a report, a review or a failing test.
@@ -78,9 +80,8 @@ A fresh clone of 7962f22 with an empty `build/` rebuilt the block in run 014:
 `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS (30 checks, the record check comparing
 every figure with run 013), every project check passed, and `make handoff handoff-checks` passed.
 `make ci` on a fresh clone of the same commit with an empty `HOME` passed 7 of 7. The chip team
-receives from that build the GDS, LEF, Liberty
-at SS and FF, netlist, SPEF, the SDC of each mode and the pin order (`build/handoff/`, described
-in `doc/integration.rst`); the LEF and models are also committed in `views/`. Figures that rest
+receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode
+and the pin order (`build/handoff/`, described in `doc/integration.rst`); the LEF and models are also committed in `views/`. Figures that rest
 on the SRAMs' typical-only views are estimates.
 
 ## Release 1.0
