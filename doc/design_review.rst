@@ -218,7 +218,7 @@ Review of the FIFO reset rule
 -----------------------------
 
 The paired reset was reviewed again before release 1.1, from the interface document and the plan
-alone, by a reader who had no part in it. The reader worked timelines by hand and with a small
+alone, by a reader who had no part in it, with thirteen findings. The reader worked timelines by hand and with a small
 exhaustive model of the rule as written, with pulses of any length, runts, stopped clocks, a 2:1
 limit or any order of edges, and every crossing sample old or new. The text reviewed was the one
 before F7, so rule 4 still told a writer at phase 3 that had not run to step back. Each row gives
@@ -327,6 +327,13 @@ checked.
        are not yet specified.
      - open
    * - N12
+     - Read as written, a pointer that powers up nonzero while the phase is at 0 to 2 is never
+       cleared, since the clear was tied to leaving phase 3.
+     - moderate
+     - The RTL holds the pointer at zero in every cycle at phase 0, which every side passes
+       before it can step up; the text now says so.
+     - ``make xcheck`` (18 of 18, runs 013 and 014); the power-up model
+   * - N13
      - A lane clock that is absent at power-up.
      - minor
      - The text now says that the lane side is set by its synchronizers when its clock first

@@ -619,7 +619,8 @@ serves as an answer:
    pulse width of the synchronizer flops is caught on both sides, even while a clock is stopped;
    a narrower one may be caught on one side only, and the exchange then restarts the other side.
    The reset sets every register of the crossing on that side (table below). The pointer clears
-   one cycle after the phase leaves 3, so the other side always sees this side stop before its
+   in every cycle in which the phase is 0, so one cycle after the phase leaves 3 and at least once
+   before it can leave 0; the other side therefore always sees this side stop before its
    pointer changes.
 2. Each side shows a restart phase from 0 to 3 on two wires in Gray code (00, 01, 11, 10), so
    that every step changes one wire. Reset takes the phase to 0, from 2 through 1. The
