@@ -638,7 +638,13 @@ serves as an answer:
    3, whether or not it moved a word. Below phase 3, a side that sees the other side behind
    where it can be (the writer: the reader two phases behind; the reader: the writer behind its
    own phase) steps back one phase, which needs no clear, since it has not run.
-5. An elastic buffer overflow is a restart that the core side asks for. The lane side, running,
+5. A side acts on its view of the other side's phase only once the view was sampled at or
+   after its own latest change. In the cycle after a step, a step back, a restart or a cycle of
+   reset, it takes no step, does not restart and does not run, and from the next cycle on it
+   follows rules 3 and 4. Without this wait a side can answer a phase that the other side showed
+   before it saw this side's change, and under some schedules of two clocks of different speeds
+   (7 edges of one against 4 of the other, for example) the sides then restart for ever.
+6. An elastic buffer overflow is a restart that the core side asks for. The lane side, running,
    that finds the buffer full sets its overflow bit and stops writing. The core side, running,
    that sees the bit restarts, and the lane counts as down by overflow (bits [51:48] of a lane
    event) from that cycle until the core side runs again. A reset of the lane alone does not end
@@ -659,6 +665,9 @@ serves as an answer:
    * - Has run
      - 0
      - set by a cycle at phase 3 seeing the other side at 3
+   * - Settled
+     - 0
+     - set one cycle after the phase last changed (rule 5)
    * - Two stages of the other side's phase
      - phase 3
      - sampling
@@ -679,7 +688,12 @@ leaves its lane side unset until it first runs; the lane side's synchronizers th
 reset for its first edges, and the core side cannot run before, since it climbs only on phases
 that the lane side shows in order. A side whose partner clock has stopped, such
 as a lane whose CDR has lost lock, waits where it is: the partner resets itself from the pin it
-caught when its clock returns, and the exchange completes after that. The exchange normally ends
-within eight crossings of a two-flop synchronizer after the later side leaves reset. Some
-schedules of two clocks of different speeds can make it start again before both sides run, and
-from every state both sides can still come to run (design review, Review of the FIFO reset rule).
+caught when its clock returns, and the exchange completes after that.
+
+The exchange has a bound. Counting from the later release of the two reset pins (the edge at
+which the later pin rises), or from the edge at which a running side restarts, both sides run
+within 70 cycles of the slower clock, for any pattern of edges in which neither clock makes more
+than two edges between two of the other (any ratio from 1:2 to 2:1, whether fixed such as 9:5 or
+7:4, or drifting), and within 46 where the clocks alternate. A clock that stops adds the time it
+is stopped. At 625 MHz the bound is 112 ns. The FIFO restart model proves the bound for every
+such pattern (verification document, FIFO restart model).

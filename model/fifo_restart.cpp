@@ -8,8 +8,10 @@
 // the reader at k, and the reader from k to k + 1 when it sees the writer at k + 1. A side at
 // phase 3 runs while it sees the partner at 3; once it has run, or for the reader at once,
 // seeing the partner anywhere else restarts it, which clears like a reset. Before running, a
-// side that sees the partner behind where it can be steps back one phase. An elastic buffer
-// overflow sets the writer's overflow bit, and the running reader restarts on seeing it.
+// side that sees the partner behind where it can be steps back one phase. A side acts only on a
+// view sampled since its own latest change of phase, so it waits one edge after every step,
+// restart and reset edge. An elastic buffer overflow sets the writer's overflow bit, and the
+// running reader restarts on seeing it.
 //
 // The clocks step in any order (--ratio 0, which includes a clock stopped for any time), or with
 // at most RATIO edges of one between two of the other, where --stops N lets each clock stop N
@@ -27,14 +29,19 @@
 //  - with --powerup (random register values at the start, both pins low), every register of
 //    the crossing holds one value while the power-up reset lasts, once POWERUP edges of each
 //    clock have passed;
-//  - with --cycle-check, that no schedule of the clocks keeps the sides restarting for ever.
+//  - with --cycle-check, that no schedule of the clocks keeps the sides restarting for ever, and
+//    the most edges of each clock before both sides run, from any restarting state, which
+//    --bound N holds to N edges of the slower clock;
+//  - with --stale-check, that the exchange and not the buffer's depth limits the words that the
+//    writer writes while the reader is not at phase 3.
 //
 // The options after --no-partner-reset in main() each take one part of the rule out, to show
-// which parts the checks need.
+// which parts the checks need; --no-settle gives release 1.1's rule.
 
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
+#include <algorithm>
 #include <cstring>
 #include <string>
 #include <vector>
@@ -56,6 +63,11 @@ bool LATE_POINTER = true;
 bool CYCLE_CHECK = false;
 bool CLEAR_VIEWS = true;
 bool VIEW_AT_3 = true;
+bool SETTLE = true;
+bool STALE_CHECK = false;
+unsigned most_stale = 0;
+bool SHOW_LONGEST = false;
+int BOUND = 0;
 uint64_t MAX_STATES = 300000000ULL;
 
 struct Sync {
@@ -64,10 +76,10 @@ struct Sync {
 
 struct State {
   // writer: phase, pointer, overflow bit, two stages of the reader's outputs
-  uint8_t w_phase, w_ran, w_ptr, w_ovf, w_v1, w_v2;
+  uint8_t w_phase, w_ran, w_ptr, w_ovf, w_v1, w_v2, w_settled, w_stale;
   Sync w_own, w_part;
   // reader: phase, pointer, two stages of the writer's outputs
-  uint8_t r_phase, r_ran, r_ptr, r_v1, r_v2;
+  uint8_t r_phase, r_ran, r_ptr, r_v1, r_v2, r_settled;
   Sync r_own, r_part;
   // checker: for each slot whether it was written since the reader's last clear, and the
   // writer's pointer and generation at the write; the writer's generation, and the generation
@@ -123,9 +135,9 @@ Key pack(const State &s) {
   Packer p;
   int pb = AW + 1;
   p.put(s.w_phase, 2); p.put(s.w_ran, 1); p.put(s.w_ptr, pb); p.put(s.w_ovf, 1); p.put(s.w_v1, ROB); p.put(s.w_v2, ROB);
-  put_sync(p, s.w_own); put_sync(p, s.w_part);
+  put_sync(p, s.w_own); put_sync(p, s.w_part); p.put(s.w_settled, 1); if (STALE_CHECK) p.put(s.w_stale, 3);
   p.put(s.r_phase, 2); p.put(s.r_ran, 1); p.put(s.r_ptr, pb); p.put(s.r_v1, WOB); p.put(s.r_v2, WOB);
-  put_sync(p, s.r_own); put_sync(p, s.r_part);
+  put_sync(p, s.r_own); put_sync(p, s.r_part); p.put(s.r_settled, 1);
   p.put(s.valid, D); p.put(s.w_gen, 2); p.put(s.w_wrote, 1); p.put(s.r_gen, 2); p.put(s.r_locked, 1);
   for (int i = 0; i < D; i++) {
     p.put(s.seq[i], pb);
@@ -148,9 +160,9 @@ State unpack(Key key) {
   State s;
   int pb = AW + 1;
   s.w_phase = u.get(2); s.w_ran = u.get(1); s.w_ptr = u.get(pb); s.w_ovf = u.get(1); s.w_v1 = u.get(ROB); s.w_v2 = u.get(ROB);
-  s.w_own = get_sync(u); s.w_part = get_sync(u);
+  s.w_own = get_sync(u); s.w_part = get_sync(u); s.w_settled = u.get(1); s.w_stale = STALE_CHECK ? u.get(3) : 0;
   s.r_phase = u.get(2); s.r_ran = u.get(1); s.r_ptr = u.get(pb); s.r_v1 = u.get(WOB); s.r_v2 = u.get(WOB);
-  s.r_own = get_sync(u); s.r_part = get_sync(u);
+  s.r_own = get_sync(u); s.r_part = get_sync(u); s.r_settled = u.get(1);
   s.valid = u.get(D); s.w_gen = u.get(2); s.w_wrote = u.get(1); s.r_gen = u.get(2); s.r_locked = u.get(1);
   for (int i = 0; i < 8; i++) s.seq[i] = s.gen[i] = 0;
   for (int i = 0; i < D; i++) {
@@ -269,6 +281,8 @@ Exchange exchange(bool writer, int phase, bool ran, int seen, bool rst) {
   return e;
 }
 
+bool powered(const State &s);
+
 void writer_edge(const State &s, std::vector<Step> &out) {
   if (s.w_stop) return;
   int view = s.w_v2;
@@ -276,6 +290,8 @@ void writer_edge(const State &s, std::vector<Step> &out) {
   int rb = ungray(view & MASK);
   bool rst = s.w_own.s2 || (PARTNER_RESET && s.w_part.s2);
   Exchange e = exchange(true, s.w_phase, s.w_ran, seen, rst);
+  // A side acts only on a view sampled since its own latest change
+  if (!rst && !s.w_settled) e = Exchange{s.w_phase, false, false, s.w_ran != 0};
   bool clear = rst || e.restart;
   bool full = ((s.w_ptr - rb + N) % N) == D;
   int slot = s.w_ptr % D;
@@ -297,6 +313,10 @@ void writer_edge(const State &s, std::vector<Step> &out) {
     }
     base.w_phase = e.next;
     base.w_ran = e.ran;
+    base.w_settled = !SETTLE || (!clear && e.next == s.w_phase);
+    // Words written while the reader is not at phase 3, since this side's last clear
+    base.w_stale = clear ? 0 : accept && s.r_phase != 3 && s.w_stale < 7 ? s.w_stale + 1 : s.w_stale;
+    if (base.w_stale > most_stale && powered(s)) most_stale = base.w_stale;
     base.w_ptr = (LATE_POINTER ? s.w_phase == 0 : clear) ? 0 : accept ? (s.w_ptr + 1) % N : s.w_ptr;
     base.w_ovf = clear ? 0 : (s.w_ovf || (OVERFLOW_RESTART && e.running && full));
     base.w_chg = w_out(base) ^ w_out(s);
@@ -331,6 +351,7 @@ void reader_edge(const State &s, std::vector<Step> &out) {
   int ovf = (view >> (AW + 3)) & 1;
   bool rst = s.r_own.s2 || (PARTNER_RESET && s.r_part.s2);
   Exchange e = exchange(false, s.r_phase, s.r_ran, seen, rst);
+  if (!rst && !s.r_settled) e = Exchange{s.r_phase, false, false, s.r_ran != 0};
   bool request = OVERFLOW_RESTART && e.running && ovf;
   if (request) {
     e.restart = true;
@@ -364,6 +385,7 @@ void reader_edge(const State &s, std::vector<Step> &out) {
     }
     base.r_phase = e.next;
     base.r_ran = e.ran;
+    base.r_settled = !SETTLE || (!clear && e.next == s.r_phase);
     base.r_ptr = (LATE_POINTER ? s.r_phase == 0 : clear) ? 0 : accept ? (s.r_ptr + 1) % N : s.r_ptr;
     base.r_chg = r_out(base) ^ r_out(s);
     base.w_chg = 0;
@@ -502,7 +524,7 @@ void print_trace(const Table &table, uint32_t index, int most) {
 
 // Every register of the crossing, without the words, pins and counters
 std::vector<int> registers(const State &s) {
-  return {s.w_phase, s.w_ran, s.w_ptr, s.w_ovf, s.w_v1, s.w_v2,
+  return {s.w_settled, s.r_settled, s.w_phase, s.w_ran, s.w_ptr, s.w_ovf, s.w_v1, s.w_v2,
           s.w_own.q1, s.w_own.q2, s.w_own.s1, s.w_own.s2, s.w_part.q1, s.w_part.q2, s.w_part.s1, s.w_part.s2,
           s.r_phase, s.r_ran, s.r_ptr, s.r_v1, s.r_v2,
           s.r_own.q1, s.r_own.q2, s.r_own.s1, s.r_own.s2, s.r_part.q1, s.r_part.q2, s.r_part.s1, s.r_part.s2};
@@ -517,6 +539,7 @@ std::vector<State> start_states(int samples_wanted, unsigned seed) {
       Sync idle{1, 1, 0, 0};
       s.w_phase = s.r_phase = 3;
       s.w_ran = s.r_ran = 1;
+      s.w_settled = s.r_settled = 1;
       s.w_ptr = s.r_ptr = p;
       s.w_v1 = s.w_v2 = r_out(s);
       s.r_v1 = s.r_v2 = w_out(s);
@@ -533,6 +556,7 @@ std::vector<State> start_states(int samples_wanted, unsigned seed) {
   for (int i = 0; i < samples_wanted; i++) {
     State s{};
     auto sync = [&]() { return Sync{0, 0, (uint8_t)bits(1), (uint8_t)bits(1)}; };
+    s.w_settled = bits(1); s.r_settled = bits(1);
     s.w_phase = bits(2); s.w_ran = bits(1); s.w_ptr = bits(AW + 1); s.w_ovf = OVERFLOW_RESTART ? bits(1) : 0;
     s.w_v1 = bits(ROB); s.w_v2 = bits(ROB);
     s.w_own = sync(); s.w_part = sync();
@@ -587,6 +611,13 @@ int run(int samples_wanted, unsigned seed) {
     }
   }
   printf("reachable states %zu\n", table.keys.size());
+  if (STALE_CHECK) {
+    printf("most words written while the reader is not at phase 3, in one session of the writer: %u\n", most_stale);
+    if (most_stale >= (unsigned)D) {
+      printf("FAIL: the buffer's depth, not the exchange, limits the words written into a stale session\n");
+      return 1;
+    }
+  }
   if (POWERUP_START) printf("registers of the crossing at the end of the power-up reset: %zu value\n", at_powerup.size());
 
   // Liveness: every state with both pins released reaches both sides running without resets.
@@ -701,7 +732,73 @@ int run(int samples_wanted, unsigned seed) {
       }
       printf("states restarting %llu, on or into a cycle %llu\n", (unsigned long long)inside_states,
              (unsigned long long)cyclic);
-      if (cyclic && CYCLE_CHECK) {
+
+      // Without cycles the peeling order is a reverse topological order, so the most edges of
+      // each clock on any way out of a restarting state follow from its successors
+      if (!cyclic) {
+        std::vector<uint16_t> most_w(total, 0), most_r(total, 0), most_all(total, 0);
+        uint32_t bound_w = 0, bound_r = 0, bound_all = 0;
+        int64_t longest = -1;
+        for (uint32_t t : peel) {
+          State s = unpack(table.keys[t]);
+          for (int side = 0; side < 2; side++) {
+            next.clear();
+            if (side == 0) writer_edge(s, next);
+            else reader_edge(s, next);
+            for (const Step &step : next) {
+              int64_t j = table.find(pack(step.state));
+              if (j < 0) {
+                printf("FAIL: a successor without resets was not reached\n");
+                return 1;
+              }
+              uint32_t w = inside[j] ? most_w[j] : 0, r = inside[j] ? most_r[j] : 0;
+              uint32_t all = inside[j] ? most_all[j] : 0;
+              most_w[t] = std::max<uint32_t>(most_w[t], w + (side == 0));
+              most_r[t] = std::max<uint32_t>(most_r[t], r + (side == 1));
+              most_all[t] = std::max<uint32_t>(most_all[t], all + 1);
+            }
+          }
+          bound_w = std::max<uint32_t>(bound_w, most_w[t]);
+          bound_r = std::max<uint32_t>(bound_r, most_r[t]);
+          if (most_all[t] > bound_all) {
+            bound_all = most_all[t];
+            longest = t;
+          }
+        }
+        printf("bound: both sides run within %u writer edges and %u reader edges, %u edges in all\n", bound_w,
+               bound_r, bound_all);
+        printf("bound in edges of the slower clock: %u\n", std::min(bound_w, bound_r));
+        if (BOUND && std::min(bound_w, bound_r) > (uint32_t)BOUND) {
+          printf("FAIL: the restart takes more than the %d edges of the slower clock that the text gives\n", BOUND);
+          return 1;
+        }
+        if (longest >= 0 && SHOW_LONGEST) {
+          printf("the way in:\n");
+          print_trace(table, longest, 60);
+          printf("the longest way out:\n");
+          int64_t at = longest;
+          while (at >= 0 && inside[at]) {
+            State s = unpack(table.keys[at]);
+            int64_t step_to = -1;
+            for (int side = 0; side < 2 && step_to < 0; side++) {
+              next.clear();
+              if (side == 0) writer_edge(s, next);
+              else reader_edge(s, next);
+              for (const Step &step : next) {
+                int64_t j = table.find(pack(step.state));
+                uint32_t all = inside[j] ? most_all[j] : 0;
+                if (all + 1 == most_all[at]) {
+                  step_to = j;
+                  break;
+                }
+              }
+            }
+            at = step_to;
+            if (at >= 0) print_state(step_to >= 0 && inside[at] ? " out" : " ran", unpack(table.keys[at]));
+          }
+        }
+      }
+      if (cyclic && (CYCLE_CHECK || BOUND)) {
         printf("FAIL: a schedule of the clocks that restarts for ever\n");
         print_trace(table, loop, 40);
         // Follow successors that stay on the cycle until one repeats
@@ -751,6 +848,10 @@ int main(int argc, char **argv) {
     else if (a == "--overflow-restart") OVERFLOW_RESTART = true;
     else if (a == "--max-states") MAX_STATES = value();
     else if (a == "--cycle-check") CYCLE_CHECK = true;
+    else if (a == "--no-settle") SETTLE = false;
+    else if (a == "--stale-check") STALE_CHECK = true;
+    else if (a == "--show-longest") SHOW_LONGEST = true;
+    else if (a == "--bound") BOUND = value();
     else if (a == "--no-partner-reset") PARTNER_RESET = false;
     else if (a == "--no-step-back") STEP_BACK = false;
     else if (a == "--two-wire-reset") ONE_WIRE = false;

@@ -21,11 +21,14 @@ model:
 	done
 
 # Explicit-state model of the two-clock FIFO restart, in C++ because it follows every bit of the
-# crossing buses. Each configuration must pass within 20 minutes; the whole set takes about 25
-# minutes and 12 GB.
-FIFO_MODEL_RUNS := "--aw 1 --ratio 2 --resets 1" "--aw 1 --ratio 0 --resets 1" \
-                   "--aw 1 --ratio 2 --resets 1 --stops 1" "--aw 1 --ratio 2 --resets 1 --powerup" \
-                   "--aw 1 --ratio 2 --resets 1 --overflow-restart"
+# crossing buses. Each configuration must pass within 20 minutes; the whole set takes about 30
+# minutes and 12 GB. --bound holds the restart to the interface document's bound in edges of the
+# slower clock: 70 for any pattern from 1:2 to 2:1, 46 where the clocks alternate.
+FIFO_MODEL_RUNS := "--aw 1 --ratio 2 --resets 1 --bound 70" "--aw 1 --ratio 1 --resets 1 --bound 46" \
+                   "--aw 1 --ratio 0 --resets 1" "--aw 1 --ratio 2 --resets 1 --stops 1 --bound 70" \
+                   "--aw 1 --ratio 2 --resets 1 --powerup --bound 70" \
+                   "--aw 1 --ratio 2 --resets 1 --overflow-restart --bound 70" \
+                   "--aw 2 --ratio 2 --resets 1 --stale-check --bound 70"
 
 # Release 1.0's one-sided handshake, kept as the record of the power-up rules that failed on it:
 # it passes from a running start and must still fail the power-up check
@@ -40,7 +43,7 @@ fifo-model:
 	@for run in $(FIFO_MODEL_RUNS); do \
 	  if timeout 1200 $(MODEL_DIR)/fifo_restart $$run > $(MODEL_DIR)/fifo_restart.log 2>&1 \
 	     && tail -1 $(MODEL_DIR)/fifo_restart.log | grep -qx PASS; then \
-	    echo "model fifo_restart $$run: passed, $$(grep '^reachable' $(MODEL_DIR)/fifo_restart.log)"; \
+	    echo "model fifo_restart $$run: passed, $$(grep '^reachable' $(MODEL_DIR)/fifo_restart.log)$$(grep '^bound in' $(MODEL_DIR)/fifo_restart.log | sed 's/^/, /')"; \
 	  else \
 	    echo "model fifo_restart $$run: FAILED, see $(MODEL_DIR)/fifo_restart.log" >&2; exit 1; \
 	  fi; \
@@ -53,6 +56,14 @@ fifo-model:
 	    echo "model one_sided_restart $$run: FAILED, see $(MODEL_DIR)/one_sided.log" >&2; exit 1; \
 	  fi; \
 	done
+	@timeout 600 $(MODEL_DIR)/fifo_restart --aw 1 --ratio 2 --resets 1 --cycle-check --no-settle \
+	    > $(MODEL_DIR)/release_1_1_rule.log 2>&1; \
+	if grep -q '^FAIL: a schedule of the clocks that restarts for ever' $(MODEL_DIR)/release_1_1_rule.log; then \
+	  echo "model fifo_restart --no-settle: release 1.1's rule restarts for ever, as recorded"; \
+	else \
+	  echo "model fifo_restart --no-settle: did not fail as recorded, see $(MODEL_DIR)/release_1_1_rule.log" >&2; \
+	  exit 1; \
+	fi
 	@timeout 600 $(MODEL_DIR)/one_sided_restart --aw 1 --ratio 2 --resets 1 --powerup \
 	    > $(MODEL_DIR)/one_sided_powerup.log 2>&1; \
 	if grep -q '^FAIL: handshake registers differ' $(MODEL_DIR)/one_sided_powerup.log; then \

@@ -9,8 +9,10 @@
 // asked to restart; a restart clears the side like a reset. Before running, a side that sees the
 // partner behind where it can be steps back one phase.
 //
-// The view of the partner's phase is the synchronizer output, which a clear sets to phase 3, so
-// that no step is taken before the view has been filled from the partner.
+// A side acts only on a view sampled since its own latest change of phase, so it waits one cycle
+// after every step, restart and reset cycle. Without that wait a side can answer a phase that the
+// partner showed before it saw this side's change, and some clock ratios then restart for ever.
+// The view of the partner's phase is the synchronizer output, which a clear sets to phase 3.
 module fifo_phase #(
   parameter bit WRITER = 1'b1
 ) (
@@ -21,6 +23,7 @@ module fifo_phase #(
   output logic [1:0] phase_wires,
   output logic       clear,
   output logic       at_zero,
+  output logic       settled,
   output logic       running
 );
 
@@ -36,6 +39,7 @@ module fifo_phase #(
 
   logic [1:0] phase_q;
   logic       ran_q;
+  logic       settled_q;
   logic [1:0] phase;
   logic [1:0] seen;
   logic [1:0] step_at;
@@ -51,8 +55,8 @@ module fifo_phase #(
   assign step_at = WRITER ? phase : phase + 2'd1;
   assign behind  = WRITER ? (phase >= 2'd2 && seen < phase - 2'd1) : (seen < phase);
 
-  assign running = !rst && phase == 2'd3 && seen == 2'd3 && !request;
-  assign restart = !rst && phase == 2'd3 && !running
+  assign running = !rst && settled_q && phase == 2'd3 && seen == 2'd3 && !request;
+  assign restart = !rst && settled_q && phase == 2'd3 && !running
                 && (ran_q || request || seen <= 2'd1 || !WRITER);
   assign clear   = rst || restart;
   assign at_zero = phase_q == WIRES_0;
@@ -65,7 +69,7 @@ module fifo_phase #(
       phase_next = {1'b0, phase_q[1] & phase_q[0]};
     end else if (restart) begin
       phase_next = WIRES_0;
-    end else if (phase != 2'd3) begin
+    end else if (settled_q && phase != 2'd3) begin
       if (seen == step_at) begin
         phase_next = wires_of(phase + 2'd1);
       end else if (behind && phase != 2'd0) begin
@@ -75,10 +79,12 @@ module fifo_phase #(
   end
 
   always_ff @(posedge clk) begin
-    phase_q <= phase_next;
-    ran_q   <= !clear && (ran_q || running);
+    phase_q   <= phase_next;
+    ran_q     <= !clear && (ran_q || running);
+    settled_q <= !clear && phase_next == phase_q;
   end
 
   assign phase_wires = phase_q;
+  assign settled     = settled_q;
 
 endmodule

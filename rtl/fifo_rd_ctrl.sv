@@ -13,6 +13,7 @@ module fifo_rd_ctrl #(
   output logic          empty,
   output logic [AW-1:0] raddr,
   output logic          running,
+  output logic          stopped,
   output logic          overflow,
   output logic [AW:0]   rd_gray,
   output logic [1:0]    rd_phase,
@@ -25,6 +26,7 @@ module fifo_rd_ctrl #(
 
   logic clear;
   logic at_zero;
+  logic settled;
 
   // Writer's pointer, phase and overflow bit
   logic [AW:0] wr_gray_sync;
@@ -74,10 +76,11 @@ module fifo_rd_ctrl #(
     .phase_wires (rd_phase),
     .clear       (clear),
     .at_zero     (at_zero),
+    .settled     (settled),
     .running     (running)
   );
 
-  assign overflow = !rst && wr_overflow_sync && rd_phase == 2'b10 && wr_phase_sync == 2'b10;
+  assign overflow = !rst && settled && wr_overflow_sync && rd_phase == 2'b10 && wr_phase_sync == 2'b10;
 
   // Read pointer
   logic [AW:0] binary_q;
@@ -97,6 +100,7 @@ module fifo_rd_ctrl #(
     end
   end
 
+  assign stopped = at_zero;
   assign raddr   = binary_q[AW-1:0];
   assign rd_gray = gray_q;
 

@@ -59,6 +59,7 @@ module fifo_wr_ctrl #(
     end
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   fifo_phase #(
     .WRITER (1'b1)
   ) u_phase (
@@ -69,8 +70,10 @@ module fifo_wr_ctrl #(
     .phase_wires (wr_phase),
     .clear       (clear),
     .at_zero     (at_zero),
+    .settled     (),
     .running     (running)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Write pointer
   logic [AW:0] gray_q;

@@ -100,6 +100,7 @@ module rx_lane (
   logic          pop;
   logic [AW-1:0] raddr;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   fifo_rd_ctrl #(
     .AW       (AW),
     .OVERFLOW (1'b1)
@@ -110,6 +111,7 @@ module rx_lane (
     .empty       (empty),
     .raddr       (raddr),
     .running     (rd_running),
+    .stopped     (),
     .overflow    (rd_overflow),
     .rd_gray     (rd_gray),
     .rd_phase    (rd_phase),
@@ -117,6 +119,7 @@ module rx_lane (
     .wr_phase    (wr_phase),
     .wr_overflow (wr_overflow)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The overflow shows from the restart it causes until the buffer runs again, so the lane never
   // goes down before the reason
