@@ -19,6 +19,7 @@
     "rtl/distributor.sv",
     "rtl/tx_lane.sv",
     "rtl/trainer.sv",
+    "rtl/tx_underflow_sync.sv",
     "rtl/ingress.sv",
     "rtl/status.sv",
     "rtl/totana_psx.sv"

@@ -80,7 +80,8 @@ proc data_pins {pattern} {
 
 # Asynchronous resets
 # core_rst_n, tx_rst_n and rx_rst_n0 to 3 reach only the asynchronous clears of their reset
-# synchronizers, which release on their own clock.
+# synchronizers, which release on their own clock. Through the clears of tx_rst_n and core_rst_n
+# on tx_clk they also reach the lanes' hold flop, which takes the fall within the same bound.
 set reset_inputs [get_ports {core_rst_n tx_rst_n rx_rst_n*}]
 set_max_delay 700.0 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs

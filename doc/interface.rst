@@ -1,3 +1,17 @@
+   * - ``core_rst_n``
+     - Clears the registers, the template rings (queued templates are lost; memory contents are
+       kept), the host packet parser (the next beat taken is a command beat, so the rest of a
+       packet cut by the reset is taken as a new packet and is usually malformed), the status FIFO, the trainer and the deskew. The transmit FIFO and the four elastic
+       buffers restart empty, both sides together. The frame on the lanes is cut at the first
+       ``tx_clk`` edge after the fall, and the beats already read from the FIFO are not sent.
+       From that edge the lanes send the filler word until the FIFO runs again. Packet numbers
+       restart at 0.
+   * - ``tx_rst_n``
+     - Clears the transmit side. The transmit FIFO restarts empty, losing the beats it held, and
+       the beats already read from it are not sent. From the first ``tx_clk`` edge after the fall
+       the lanes send the filler word until the FIFO runs again, and this filler is not counted
+       as an underflow. The distributor discards the rest of the packet or training frame that
+       it was writing, so that the lanes resume at a frame boundary.
 Totana-PSX interface
 ====================
 
@@ -64,7 +78,7 @@ Ports
    * - ``tx_laneN_data[31:0]``
      - out
      - tx
-     - Transmit lane N (N = 0 to 3), from a flop
+     - Transmit lane N (N = 0 to 3), from a flop through a select that a flop drives
    * - ``rx_laneN_data[31:0]``
      - in
      - rx N
@@ -259,7 +273,7 @@ are ignored. Counters wrap unless marked saturating.
      - ``TX_UNDERFLOW``
      - RO
      - 0
-     - ``[7:0]`` transmit underflows, saturating
+     - ``[7:0]`` transmit underflows, saturating at 255 (Transmitting)
    * - 13
      - ``DROPPED``
      - RO
@@ -389,6 +403,16 @@ If no beat is ready when the transmit side reads, every lane sends the filler wo
 (not scrambled) and ``TX_UNDERFLOW`` counts one. Filler sent while the FIFO restarts, and before
 the first beat after a restart, is not counted. A lane whose ``TX_LANE_EN`` bit is 0 drives
 zero.
+
+The count lives on ``tx_clk`` and crosses to the core in Gray code. The transmit side clears it
+in every cycle in which its side of the FIFO is at restart phase 0, so its jump to zero comes at
+least one cycle after that side has left phase 3. The register follows the count only while the
+core side of the FIFO runs, and holds its value while the FIFO restarts, so it never takes a
+value from the jump. After a transmit reset alone it keeps the value from before the reset until
+the FIFO runs again, and from then on it reads 0 and counts the new underflows. A core reset
+clears it, alone or together with a transmit reset, and it reads 0 until new underflows are
+counted after the FIFO runs again. For example, a register that reads 17 before a transmit reset
+still reads 17 while the FIFO restarts, and 0 once it runs.
 
 Receiving
 ~~~~~~~~~
@@ -603,6 +627,33 @@ and is then cleared with everything else queued.
    * - ``rx_rst_nN``
      - Clears lane N's input register and its elastic buffer, which restarts empty. The deskew
        reports lane down for lane N, flushes all four lanes and hunts again once the lane is up.
+
+Transmit lanes under resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Under every reset, in any order and overlap and with any clock running or stopped, each word on a
+transmit lane is one of three: a beat that the transmit FIFO delivered since it last restarted,
+the filler word 0x0F0F0F0F on an enabled lane, or zero on a lane whose ``TX_LANE_EN`` bit is 0. A
+lane changes between these only as a whole word, at a rising edge of ``tx_clk``.
+
+When ``tx_rst_n`` or ``core_rst_n`` falls, every enabled lane sends the filler word, and every
+disabled lane zero, from the first rising edge of ``tx_clk`` after the fall. No word read from the
+transmit FIFO before the fall leaves the lanes after that edge. This holds whether ``tx_clk`` runs
+at the fall or is stopped and returns later, so after a reset while ``tx_clk`` is stopped the first
+word on every lane is filler or zero.
+
+The lanes stay switched until the transmit side has left reset and its pipeline is empty. Counting
+the rising edges of ``tx_clk`` after the pin rises (the later pin, if both were low), the lanes
+show the pipeline's output again from the fifth edge, the same edge at which the other flops of
+the transmit side run again. The pipeline then sends the filler word until the transmit FIFO runs
+again, as after any restart. For example, a pulse on ``tx_rst_n`` while ``tx_clk`` is stopped gives
+filler at the first four edges after the clock returns, and the pipeline's own filler from the
+fifth, until the restarted FIFO delivers its first beat (an ALIGN beat, or a frame's marker).
+
+We switch the lanes after their output registers, with one ``tx_clk`` flop that samples the
+asynchronously cleared stage of the two reset synchronizers. Its sample can be metastable only
+when a pin falls within a flop's aperture of an edge, and it then settles to one value for the
+whole word well within the 1.6 ns cycle.
 
 Two-clock FIFO resets
 ~~~~~~~~~~~~~~~~~~~~~

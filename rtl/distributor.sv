@@ -31,6 +31,7 @@ module distributor (
   output logic [1:0]   txf_wr_phase,
   input  logic [6:0]   txf_rd_gray,
   input  logic [1:0]   txf_rd_phase,
+  output logic         txf_running,
 
   output logic         dist_drained,
   output logic         tx_packet_done
@@ -77,6 +78,8 @@ module distributor (
     .rd_phase    (txf_rd_phase)
   );
   /* verilator lint_on PINCONNECTEMPTY */
+
+  assign txf_running = running;
 
   // Frame state
   logic in_frame;

@@ -68,6 +68,7 @@ module ingress #(
   output logic         tx_cfg_toggle,
   input  logic         tx_cfg_echo,
   input  logic [7:0]   tx_underflow_gray,
+  input  logic         txf_running,
 
   input  logic         rx_good,
   input  logic         rx_bad,
@@ -614,27 +615,15 @@ module ingress #(
   end
 
   // Underflow count from the transmit clock, Gray coded
-  logic [7:0] underflow_gray;
-  logic [7:0] underflow_binary;
-  logic [7:0] underflow_q;
+  logic [7:0] underflow_count;
 
-  bit_sync #(
-    .WIDTH (8)
-  ) u_underflow_sync (
-    .clk (clk),
-    .d   (tx_underflow_gray),
-    .q   (underflow_gray)
+  tx_underflow_sync u_underflow_sync (
+    .clk     (clk),
+    .rst     (rst),
+    .running (txf_running),
+    .gray    (tx_underflow_gray),
+    .count   (underflow_count)
   );
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      underflow_binary[i] = ^(underflow_gray >> i);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    underflow_q <= underflow_binary;
-  end
 
   // Lane enables to the transmit clock, held while the toggle crosses
   logic echo;
@@ -690,7 +679,7 @@ module ingress #(
       4'd9:    read_value = rx_good_q;
       4'd10:   read_value = rx_bad_q;
       4'd11:   read_value = {12'd0, lane_mask_q, lane_events_q};
-      4'd12:   read_value = {24'd0, underflow_q};
+      4'd12:   read_value = {24'd0, underflow_count};
       4'd13:   read_value = {16'd0, dropped_total};
       4'd14:   read_value = scratch_q;
       default: read_value = {16'h5053, 8'(DESKEW_DEPTH), 8'h01};

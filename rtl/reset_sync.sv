@@ -1,9 +1,10 @@
-// Reset synchronizer with a widened copy for port handshake flops
+// Reset synchronizer with a widened copy for port handshake flops and an early one for output holds
 module reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   output logic rst,
-  output logic rst_port
+  output logic rst_port,
+  output logic rst_hold
 );
 
   logic sync_q1;
@@ -34,5 +35,9 @@ module reset_sync (
 
   // Port handshake flops enter reset a cycle early and leave it a cycle late
   assign rst_port = stage1_q | stage3_q;
+
+  // Output hold, high from the fall of the pin until rst releases. Its first term comes straight
+  // from the cleared stage, so it may only feed a flop whose metastable sample does no harm.
+  assign rst_hold = ~sync_q2 | stage1_q | stage2_q;
 
 endmodule

@@ -30,21 +30,24 @@ module rx_lane (
     .clk      (rx_clk),
     .rst_n_in (rx_rst_n),
     .rst      (rx_rst),
-    .rst_port ()
+    .rst_port (),
+    .rst_hold ()
   );
 
   reset_sync u_core_pin_reset (
     .clk      (rx_clk),
     .rst_n_in (core_rst_n),
     .rst      (core_seen_rst),
-    .rst_port ()
+    .rst_port (),
+    .rst_hold ()
   );
 
   reset_sync u_lane_pin_reset (
     .clk      (core_clk),
     .rst_n_in (rx_rst_n),
     .rst      (lane_seen_rst),
-    .rst_port ()
+    .rst_port (),
+    .rst_hold ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

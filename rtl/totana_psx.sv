@@ -49,12 +49,15 @@ module totana_psx #(
   logic core_rst;
   logic core_rst_port;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync u_core_reset (
     .clk      (core_clk),
     .rst_n_in (core_rst_n),
     .rst      (core_rst),
-    .rst_port (core_rst_port)
+    .rst_port (core_rst_port),
+    .rst_hold ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // The transmit reset pin seen on the core clock, which resets the transmit FIFO's write side
   // together with its read side
@@ -65,7 +68,8 @@ module totana_psx #(
     .clk      (core_clk),
     .rst_n_in (tx_rst_n),
     .rst      (tx_seen_rst),
-    .rst_port ()
+    .rst_port (),
+    .rst_hold ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -142,6 +146,7 @@ module totana_psx #(
   logic [1:0]   txf_wr_phase;
   logic [6:0]   txf_rd_gray;
   logic [1:0]   txf_rd_phase;
+  logic         txf_running;
 
   // Return lanes
   logic [3:0]   lane_valid;
@@ -229,6 +234,7 @@ module totana_psx #(
     .tx_cfg_toggle    (tx_cfg_toggle),
     .tx_cfg_echo      (tx_cfg_echo),
     .tx_underflow_gray(tx_underflow_gray),
+    .txf_running      (txf_running),
     .rx_good          (rx_good),
     .rx_bad           (rx_bad),
     .lane_event       (lane_event),
@@ -345,6 +351,7 @@ module totana_psx #(
     .txf_wr_phase   (txf_wr_phase),
     .txf_rd_gray    (txf_rd_gray),
     .txf_rd_phase   (txf_rd_phase),
+    .txf_running    (txf_running),
     .dist_drained   (dist_drained),
     .tx_packet_done (tx_packet_done)
   );
@@ -375,10 +382,10 @@ module totana_psx #(
     .cfg_toggle        (tx_cfg_toggle),
     .cfg_echo          (tx_cfg_echo),
     .underflow_gray    (tx_underflow_gray),
-    .tx_lane0_data     (tx_lane0_data),
-    .tx_lane1_data     (tx_lane1_data),
-    .tx_lane2_data     (tx_lane2_data),
-    .tx_lane3_data     (tx_lane3_data)
+    .lane0_word        (tx_lane0_data),
+    .lane1_word        (tx_lane1_data),
+    .lane2_word        (tx_lane2_data),
+    .lane3_word        (tx_lane3_data)
   );
 
   // Return lanes

@@ -2,7 +2,8 @@
 // The FIFO is read in every tx_clk cycle in which it holds a beat, and the beat reaches the lane
 // output registers three cycles later. A cycle without a beat sends the filler word, counted as an
 // underflow once the restarted FIFO has delivered its first beat. Lane enables cross from the core
-// as held data, taken when the synchronized update toggle differs from the echo.
+// as held data, taken when the synchronized update toggle differs from the echo. From the fall of
+// either reset pin until the pipeline has been cleared, the lanes send the filler word.
 module tx_lane (
   input  logic         tx_clk,
   input  logic         tx_rst_n,
@@ -21,10 +22,10 @@ module tx_lane (
   output logic         cfg_echo,
   output logic [7:0]   underflow_gray,
 
-  output logic [31:0]  tx_lane0_data,
-  output logic [31:0]  tx_lane1_data,
-  output logic [31:0]  tx_lane2_data,
-  output logic [31:0]  tx_lane3_data
+  output logic [31:0]  lane0_word,
+  output logic [31:0]  lane1_word,
+  output logic [31:0]  lane2_word,
+  output logic [31:0]  lane3_word
 );
 
   localparam logic [31:0] FILLER = 32'h0F0F0F0F;
@@ -41,6 +42,8 @@ module tx_lane (
   // Reset, and the core's reset pin seen on this clock, which resets the FIFO's read side too
   logic rst;
   logic core_seen_rst;
+  logic rst_hold;
+  logic core_seen_hold;
 
   // The lanes have no handshake, so the port reset is not used
   /* verilator lint_off PINCONNECTEMPTY */
@@ -48,20 +51,23 @@ module tx_lane (
     .clk      (tx_clk),
     .rst_n_in (tx_rst_n),
     .rst      (rst),
-    .rst_port ()
+    .rst_port (),
+    .rst_hold (rst_hold)
   );
 
   reset_sync u_core_pin_reset (
     .clk      (tx_clk),
     .rst_n_in (core_rst_n),
     .rst      (core_seen_rst),
-    .rst_port ()
+    .rst_port (),
+    .rst_hold (core_seen_hold)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   // FIFO read side
   logic empty;
   logic running;
+  logic stopped;
 
   /* verilator lint_off PINCONNECTEMPTY */
   fifo_rd_ctrl #(
@@ -73,6 +79,7 @@ module tx_lane (
     .empty       (empty),
     .raddr       (txf_raddr),
     .running     (running),
+    .stopped     (stopped),
     .overflow    (),
     .rd_gray     (txf_rd_gray),
     .rd_phase    (txf_rd_phase),
@@ -85,10 +92,12 @@ module tx_lane (
   assign txf_re = running && !empty;
 
   // Read slots, aligned with txf_rdata at stage 3
+  // The core's pin clears them too, because after a stopped tx_clk returns the read side can
+  // still pop beats of the old session at the first two edges, before that reset reaches it.
   logic [3:1] read_pipe;
 
   always_ff @(posedge tx_clk) begin
-    if (rst) begin
+    if (rst || core_seen_rst) begin
       read_pipe <= '0;
     end else begin
       read_pipe <= {read_pipe[2:1], txf_re};
@@ -108,12 +117,18 @@ module tx_lane (
   always_ff @(posedge tx_clk) begin
     if (rst) begin
       primed <= 1'b0;
-      underflow_gray <= '0;
     end else begin
       primed <= running && (primed || txf_re);
-      if (running && primed && empty && underflow_count != 8'hFF) begin
-        underflow_gray <= underflow_next ^ (underflow_next >> 1);
-      end
+    end
+  end
+
+  // The count clears at read phase 0 and not on reset, so that its jump to zero comes after the
+  // core has seen this side stop, and the core never takes a value from the jump.
+  always_ff @(posedge tx_clk) begin
+    if (stopped) begin
+      underflow_gray <= '0;
+    end else if (running && primed && empty && underflow_count != 8'hFF) begin
+      underflow_gray <= underflow_next ^ (underflow_next >> 1);
     end
   end
 
@@ -150,11 +165,31 @@ module tx_lane (
     end
   end
 
+  logic [31:0] tx_lane0_data;
+  logic [31:0] tx_lane1_data;
+  logic [31:0] tx_lane2_data;
+  logic [31:0] tx_lane3_data;
+
   always_ff @(posedge tx_clk) begin
     tx_lane0_data <= lane_word[0];
     tx_lane1_data <= lane_word[1];
     tx_lane2_data <= lane_word[2];
     tx_lane3_data <= lane_word[3];
   end
+
+  // Lane hold
+  // The reset reaches the pipeline only at the third edge after a pin falls, also when a stopped
+  // tx_clk returns, so the lanes are switched after their registers from the first edge. A
+  // metastable sample of the pin's fall settles within the cycle, and the word stays whole.
+  logic lane_hold;
+
+  always_ff @(posedge tx_clk) begin
+    lane_hold <= rst_hold || core_seen_hold;
+  end
+
+  assign lane0_word = lane_hold ? (lane_en[0] ? FILLER : '0) : tx_lane0_data;
+  assign lane1_word = lane_hold ? (lane_en[1] ? FILLER : '0) : tx_lane1_data;
+  assign lane2_word = lane_hold ? (lane_en[2] ? FILLER : '0) : tx_lane2_data;
+  assign lane3_word = lane_hold ? (lane_en[3] ? FILLER : '0) : tx_lane3_data;
 
 endmodule

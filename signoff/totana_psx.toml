@@ -72,13 +72,13 @@ reason = "test mode pin of the port; every flop has a synchronous reset and ther
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_rx_lane.u_wr_ctrl.gray_q", "g_lane[*].u_rx_lane.u_rd_ctrl.gray_q", "u_distributor.u_write.gray_q", "u_tx_lane.u_read.gray_q", "u_tx_lane.underflow_gray"]
-gated_by = ["*.u_phase.phase_q", "*.u_phase.ran_q", "*_phase_sync.stage2_q", "*.u_overflow_sync.stage2_q"]
+gated_by = ["*.u_phase.phase_q", "*.u_phase.ran_q", "*.u_phase.settled_q", "*_phase_sync.stage2_q", "*.u_overflow_sync.stage2_q"]
 reason = "Gray-coded pointers and the underflow count: one bit changes per step, each bit through a two-flop synchronizer next to its FIFO; the FIFO synchronizers are cleared on their own clock when their side resets or restarts, from the side's restart exchange"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["g_lane[*].u_rx_lane.u_wr_ctrl.u_phase.phase_q", "g_lane[*].u_rx_lane.u_rd_ctrl.u_phase.phase_q", "u_distributor.u_write.u_phase.phase_q", "u_tx_lane.u_read.u_phase.phase_q", "g_lane[*].u_rx_lane.u_wr_ctrl.overflow_q"]
-gated_by = ["*.u_phase.phase_q", "*.u_phase.ran_q", "*_phase_sync.stage2_q", "*.u_overflow_sync.stage2_q"]
+gated_by = ["*.u_phase.phase_q", "*.u_phase.ran_q", "*.u_phase.settled_q", "*_phase_sync.stage2_q", "*.u_overflow_sync.stage2_q"]
 reason = "restart phase of each FIFO side, two wires in Gray code that change one at a time, and the elastic buffers' overflow bits: levels held until the partner has answered; cleared on their own clock like the pointers' synchronizers"
 
 [[crossing]]
@@ -101,7 +101,7 @@ reason = "elastic buffer words, read on core_clk only once the synchronized writ
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
-reason = "each reset pin reaches only the asynchronous clears of two-flop reset synchronizers: its own domain's, and for a FIFO's two sides the partner domain's"
+reason = "each reset pin reaches only the asynchronous clears of two-flop reset synchronizers: its own domain's, and for a FIFO's two sides the partner domain's; the transmit lanes' hold flop samples the cleared stage of two of them on tx_clk"
 
 # Hand-off views: the committed LEF and models equal the ones that make handoff builds from this
 # layout (make handoff-views renews them).
