@@ -1,17 +1,3 @@
-   * - ``core_rst_n``
-     - Clears the registers, the template rings (queued templates are lost; memory contents are
-       kept), the host packet parser (the next beat taken is a command beat, so the rest of a
-       packet cut by the reset is taken as a new packet and is usually malformed), the status FIFO, the trainer and the deskew. The transmit FIFO and the four elastic
-       buffers restart empty, both sides together. The frame on the lanes is cut at the first
-       ``tx_clk`` edge after the fall, and the beats already read from the FIFO are not sent.
-       From that edge the lanes send the filler word until the FIFO runs again. Packet numbers
-       restart at 0.
-   * - ``tx_rst_n``
-     - Clears the transmit side. The transmit FIFO restarts empty, losing the beats it held, and
-       the beats already read from it are not sent. From the first ``tx_clk`` edge after the fall
-       the lanes send the filler word until the FIFO runs again, and this filler is not counted
-       as an underflow. The distributor discards the rest of the packet or training frame that
-       it was writing, so that the lanes resume at a frame boundary.
 Totana-PSX interface
 ====================
 
@@ -598,7 +584,7 @@ edges of the domain's clock after the pin falls, the handshake flop of a port is
 second edge and all other flops at the third. Counting after the pin rises, all other flops run
 again from the fifth edge and the handshake flops from the sixth. Each pin must stay low for at least four cycles
 of its own clock (3.6 ns for ``core_rst_n``, 6.4 ns for the others). At power-up, when the flops
-hold arbitrary values, all six pins must be low together, with all clocks running, for at least
+hold arbitrary values, all six pins must be low together, with every clock that is present running, for at least
 16 cycles of the slowest clock (25.6 ns), so that both sides of every two-clock FIFO are in reset
 together and every register of their crossings is set. No port accepts or offers a
 transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low
@@ -616,14 +602,16 @@ and is then cleared with everything else queued.
      - Clears the registers, the template rings (queued templates are lost; memory contents are
        kept), the host packet parser (the next beat taken is a command beat, so the rest of a
        packet cut by the reset is taken as a new packet and is usually malformed), the status FIFO, the trainer and the deskew. The transmit FIFO and the four elastic
-       buffers restart empty, both sides together. The frame on the lanes is cut: the
-       transmit side sends what it had read, then the filler until the FIFO runs again. Packet
-       numbers restart at 0.
+       buffers restart empty, both sides together. The frame on the lanes is cut at the first
+       ``tx_clk`` edge after the fall, and the beats already read from the FIFO are not sent.
+       From that edge the lanes send the filler word until the FIFO runs again. Packet numbers
+       restart at 0.
    * - ``tx_rst_n``
-     - Clears the transmit side. The transmit FIFO restarts empty, losing the beats it held. The
-       distributor discards the rest of the packet or training frame that it was writing, so that
-       the lanes resume at a frame boundary. Until the FIFO runs again the lanes send the filler
-       word, which is not counted as an underflow.
+     - Clears the transmit side. The transmit FIFO restarts empty, losing the beats it held, and
+       the beats already read from it are not sent. From the first ``tx_clk`` edge after the fall
+       the lanes send the filler word until the FIFO runs again, and this filler is not counted
+       as an underflow. The distributor discards the rest of the packet or training frame that
+       it was writing, so that the lanes resume at a frame boundary.
    * - ``rx_rst_nN``
      - Clears lane N's input register and its elastic buffer, which restarts empty. The deskew
        reports lane down for lane N, flushes all four lanes and hunts again once the lane is up.
@@ -659,8 +647,8 @@ Two-clock FIFO resets
 ~~~~~~~~~~~~~~~~~~~~~
 
 The transmit FIFO and each elastic buffer have a write side and a read side in different clocks.
-Both sides always reset together, and restart through an exchange in which no pointer value
-serves as an answer:
+Both sides reset together, or one side's restart brings the other into a restart, and they
+restart through an exchange in which no pointer value serves as an answer:
 
 1. Each side is held in reset while its own domain is in reset, and while the other side's reset
    pin is low, seen through a reset synchronizer of this side's clock built like the domain's
@@ -674,9 +662,11 @@ serves as an answer:
    before it can leave 0; the other side therefore always sees this side stop before its
    pointer changes.
 2. Each side shows a restart phase from 0 to 3 on two wires in Gray code (00, 01, 11, 10), so
-   that every step changes one wire. Reset takes the phase to 0, from 2 through 1. The
-   synchronizer stages of the other side's phase are set to phase 3 by the reset, so that no
-   step is taken before the view has been filled from the other side.
+   that every step changes one wire. Reset takes the phase to 0, from 2 through 1, so a reset
+   of one cycle (from a runt caught by one flop of a synchronizer) takes phase 2 only to 1,
+   which is safe because a side below phase 3 has not run since its pointer last cleared. The
+   synchronizer stages of the other side's phase are set to phase 3 (10) by the reset, not
+   cleared, so that no step is taken before the view has been filled from the other side.
 3. Out of reset, the writer leads and the reader follows: the writer steps from phase k to k + 1
    when it sees the reader at k, and the reader steps from k to k + 1 when it sees the writer at
    k + 1. A side at phase 3 runs, writing or reading from pointer zero, while it sees the other
@@ -689,18 +679,19 @@ serves as an answer:
    3, whether or not it moved a word. Below phase 3, a side that sees the other side behind
    where it can be (the writer: the reader two phases behind; the reader: the writer behind its
    own phase) steps back one phase, which needs no clear, since it has not run.
-5. A side acts on its view of the other side's phase only once the view was sampled at or
-   after its own latest change. In the cycle after a step, a step back, a restart or a cycle of
-   reset, it takes no step, does not restart and does not run, and from the next cycle on it
-   follows rules 3 and 4. Without this wait a side can answer a phase that the other side showed
-   before it saw this side's change, and under some schedules of two clocks of different speeds
-   (7 edges of one against 4 of the other, for example) the sides then restart for ever.
+5. In the cycle after a step, a step back, a restart or a cycle of reset, a side does nothing:
+   it takes no step, does not restart and does not run. From the next cycle on it follows rules
+   3 and 4 on the second stage of its view, which then holds a value sampled at or after its own
+   latest change, or the reset value 3, which causes no step at phases 0 and 1. Without this
+   wait a side can answer a phase that the other side showed before it saw this side's change,
+   and under some schedules of two clocks of different speeds (7 edges of one against 4 of the
+   other, for example) the sides then restart for ever.
 6. An elastic buffer overflow is a restart that the core side asks for. The lane side, running,
    that finds the buffer full sets its overflow bit and stops writing. The core side, running,
    that sees the bit restarts, and the lane counts as down by overflow (bits [51:48] of a lane
    event) from that cycle until the core side runs again. A reset of the lane alone does not end
-   that, a core reset does, and a core-side reset in the same cycle as the overflow takes the
-   lane down without the overflow. The lane side then sees the core side leave phase 3 and
+   that, a core reset does, and a core-side reset in or before the core cycle in which the core
+   side would act on the bit takes the lane down without the overflow. The lane side then sees the core side leave phase 3 and
    restarts too, which clears the bit.
 
 .. list-table::
@@ -715,10 +706,10 @@ serves as an answer:
      - the steps and step-backs of the exchange
    * - Has run
      - 0
-     - set by a cycle at phase 3 seeing the other side at 3
+     - set by a cycle in which the side runs (rule 3, once settled)
    * - Settled
      - 0
-     - set one cycle after the phase last changed (rule 5)
+     - set at the end of a cycle without reset, restart or change of phase (rule 5)
    * - Two stages of the other side's phase
      - phase 3
      - sampling
@@ -735,16 +726,19 @@ serves as an answer:
 While either side is not running the FIFO accepts no write and offers no read, and a restarted
 FIFO starts empty. Once the power-up reset has run, every register of the crossing holds a
 value set by reset, whatever it held at power-up. A recovered clock that is absent at power-up
-leaves its lane side unset until it first runs; the lane side's synchronizers then hold it in
-reset for its first edges, and the core side cannot run before, since it climbs only on phases
-that the lane side shows in order. A side whose partner clock has stopped, such
-as a lane whose CDR has lost lock, waits where it is: the partner resets itself from the pin it
-caught when its clock returns, and the exchange completes after that.
+leaves its lane side unset until it first runs. A side whose clock was stopped, or absent, while
+a pin pulsed first runs two edges on what it held, since the pulse cleared only the
+synchronizers' asynchronous stages, and is in reset from its third edge. Words that it moves in
+those two edges belong to the old session and are dropped by the restart, and the other side
+cannot run before, since it climbs only on phases that this side shows in order. A side whose
+partner clock has stopped, such as a lane whose CDR has lost lock, waits where it is: the partner
+resets itself from the pin it caught when its clock returns, and the exchange completes after
+that.
 
-The exchange has a bound. Counting from the later release of the two reset pins (the edge at
-which the later pin rises), or from the edge at which a running side restarts, both sides run
-within 70 cycles of the slower clock, for any pattern of edges in which neither clock makes more
-than two edges between two of the other (any ratio from 1:2 to 2:1, whether fixed such as 9:5 or
-7:4, or drifting), and within 46 where the clocks alternate. A clock that stops adds the time it
-is stopped. At 625 MHz the bound is 112 ns. The FIFO restart model proves the bound for every
+The exchange has a bound. Counting the edges of whichever clock makes fewer of them, from the
+moment the later of the two reset pins rises, or from the edge at which a running side restarts,
+until both sides have run, there are at most 70, for any pattern of edges in which neither clock
+makes more than two edges between two of the other (any ratio from 1:2 to 2:1, whether fixed
+such as 9:5 or 7:4, or drifting). A clock that stops adds the time it is stopped. At 625 MHz the
+bound is 112 ns. The FIFO restart model proves the bound for every
 such pattern (verification document, FIFO restart model).

@@ -57,8 +57,8 @@ Resets
 ~~~~~~
 
 Each reset pin asserts asynchronously and is released through a two-flop synchronizer with an
-asynchronous clear. Two plain flops follow it, and every synchronous reset of the domain comes
-from the second one. The assertion therefore reaches ordinary flops only through a synchronous
+asynchronous clear. Plain flops follow it, and every synchronous reset of the domain comes
+from the second one; a third serves only the port handshake below. The assertion therefore reaches ordinary flops only through a synchronous
 path, and every flop of the domain enters and leaves reset in the same cycle. The handshake flop
 of each host port takes a reset that starts one cycle before the domain's and ends one cycle
 after it (the OR of the first and third plain flops), so that no beat is accepted or offered in
@@ -75,14 +75,25 @@ The transmit FIFO (64 beats, written on ``core_clk`` and read on ``tx_clk``) and
 buffers (8 words, written on ``rx_clkN`` and read on ``core_clk``) share one pointer scheme:
 Gray pointers of one bit more than the address, each launched from a flop and taken through a
 two-flop synchronizer next to the FIFO. Both sides reset together, each on its own reset and on
-the other side's pin, and the reset clears every register of the crossing, the synchronizer
-stages included, so the power-up reset defines them all. The sides then restart through an
+the other side's pin, and the reset sets every register of the crossing, the synchronizer
+stages included (the phase stages to phase 3, the rest to zero), so the power-up reset defines
+them all. The sides then restart through an
 exchange of two-wire Gray phases in which the writer leads and the reader follows one step
-behind (interface document, Two-clock FIFO resets); no pointer value is an answer. Ten reset
+behind (interface document, Two-clock FIFO resets); no pointer value is an answer. A side acts
+only on a view of the other side's phase that was sampled after its own latest change, which
+costs one flop a side and one cycle a step, and which bounds the restart: both sides run within
+70 cycles of the slower clock for any pattern of edges from 1:2 to 2:1. Ten reset
 synchronizers serve the partner pins: ``core_rst_n`` on ``tx_clk`` and on each ``rx_clkN``,
-``tx_rst_n`` and each ``rx_rst_nN`` on ``core_clk``. The exchange is checked edge by edge, with
-every bit of the crossing buses sampled either way while it changes, in the FIFO restart model
-(``model/fifo_restart.cpp``).
+``tx_rst_n`` and each ``rx_rst_nN`` on ``core_clk``. The exchange and its bound are checked edge
+by edge, with every bit of the crossing buses sampled either way while it changes, in the FIFO
+restart model (``model/fifo_restart.cpp``).
+
+The transmit underflow count crosses like a pointer, and it clears with the transmit side's FIFO
+pointer, so the core side, which takes it only while its side of the FIFO runs, never samples
+the clear. The lanes are switched to filler after their output registers by one hold flop that
+samples the asynchronous stage of the transmit side's two reset synchronizers, so no word read
+before a reset leaves the lanes once ``tx_clk`` has seen the fall (interface document,
+Transmit lanes under resets).
 
 Crossings
 ~~~~~~~~~
@@ -122,7 +133,7 @@ Crossings
    * - Restart phase of each FIFO side
      - each
      - partner
-     - Gray bus (2 bits), two-flop synchronizer cleared by the side's reset
+     - Gray bus (2 bits), two-flop synchronizer set to phase 3 by the side's reset
    * - Elastic buffer overflow x4
      - ``rx_clkN``
      - core
