@@ -249,12 +249,14 @@ checked.
        is" does not hold and the exchange has no fixed bound. Under a 2:1 limit some schedules
        repeat for ever.
      - moderate
-     - Open. The FIFO restart model confirms cycles at up to 2:1 and none at equal speeds
-       (verification document, FIFO restart model); the text now says the exchange normally ends
-       within eight crossings and can start again. The reader's proposed fix (a writer that
-       steps back, with equal latency on both reset paths) still has cycles in the model, whose
-       two reset paths already have equal latency.
-     - ``--cycle-check`` (fails at ``--ratio 2``, passes at ``--ratio 1``)
+     - Fixed in release 1.2 by rule 5: a side waits one cycle after every change of its phase,
+       so it acts only on views sampled since. The model finds no cycle at any pattern of edges
+       from 1:2 to 2:1, with resets, stops and power-up, and proves that both sides run within
+       70 edges of the slower clock, which the text now states. Release 1.1's rule keeps its
+       cycle in the model (``--no-settle``). The reader's proposed fix for release 1.1 (a writer
+       that steps back, with equal latency on both reset paths) had cycles too.
+     - ``make model`` (``--bound 70`` in every configuration from 1:2 to 2:1, ``--no-settle``
+       fails as recorded); unit bench ``fifo_bound``
    * - N3
      - The partner-pin path was not defined: directly from the synchronizer the assertion lands
        anywhere in the cycle, and with two plain flops its latency differs from the domain's.
@@ -274,21 +276,23 @@ checked.
      - After ``tx_rst_n`` with ``tx_clk`` stopped, words from before the reset can reach the
        lanes when the clock returns.
      - moderate
-     - Open, and confirmed by a test: the words already in the transmit pipeline (three) leave
-       at the first three edges after the clock returns, because the reset reaches the pipeline
-       only at the third edge, as the Resets section counts; the third word matched no beat of
-       the packet in flight. Whether the text is to allow these words or the pipeline is to be
-       cleared sooner is not yet decided. Release 1.0 behaves the same.
-     - ``+test=reset_tx_stopped``, failing at seeds 1 to 4 (listed miss, not in the sign-off
-       draw)
+     - Fixed in release 1.2. The text now says that every lane word is a beat of the current
+       session, the filler or zero under every reset, and that no word read before a transmit or
+       core reset leaves the lanes after the first ``tx_clk`` edge that follows the fall (Resets,
+       Transmit lanes under resets). One hold flop switches the lanes after their output
+       registers from that edge, and a core reset now also clears the read pipeline.
+     - ``+test=reset_tx_stopped``, now in the sign-off runs; unit bench ``tx_lane``
    * - N6
      - A writer that catches a one-cycle phase 3 of a reader climbing on stale views can run,
        fill the buffer and overflow, and the reader later restarts on that overflow.
      - minor
-     - Not reachable at the buffer's depth by reasoning: the writer sees the reader leave 3
-       within three of its own edges and writes at most three of the eight words, so it never
-       finds the buffer full. The model, at one address bit, does not show this.
-     - open as a model run at three address bits
+     - Closed by a bound that the model checks. With ``--stale-check`` at two address bits the
+       model counts the words that the writer writes while the reader is not at phase 3, in one
+       session of the writer, and fails if the count reaches the buffer's depth of four; it
+       finds at most one, so the exchange and not the depth limits them, and the elastic
+       buffer's eight words are never filled by them. Three address bits do not fit the model's
+       state.
+     - ``make model`` (``--aw 2 --stale-check``)
    * - N7
      - The overflow report was defined by an internal name, with a vague end and no rule for an
        overflow that meets a reset.
@@ -322,10 +326,11 @@ checked.
      - Outside the rule: ``TX_LANE_EN`` and ``TX_UNDERFLOW`` under each reset alone. A transmit
        reset clears the underflow count, a jump of several bits on a Gray bus.
      - moderate
-     - Open. A transmit reset takes the core's current ``TX_LANE_EN``, so the parity case does
-       not arise in the RTL; the underflow count's jump and its value after a core reset alone
-       are not yet specified.
-     - open
+     - Fixed in release 1.2. A transmit reset takes the core's current ``TX_LANE_EN``, so the
+       parity case does not arise. The count now clears with the transmit side's FIFO pointer, at
+       read phase 0, and the core takes it only while its side of the FIFO runs, so it never
+       samples the jump. The text gives its value after each reset alone and both (Transmitting).
+     - unit benches ``tx_lane`` and ``ingress``; ``+test=underflow_resets``
    * - N12
      - Read as written, a pointer that powers up nonzero while the phase is at 0 to 2 is never
        cleared, since the clear was tied to leaving phase 3.
@@ -340,3 +345,89 @@ checked.
        runs, and that the core side cannot run before, since it climbs only on phases that the
        lane side shows in order.
      - by reasoning; not modelled
+
+Review of the release 1.2 restart rule
+--------------------------------------
+
+Rule 5 and the bound were reviewed from the interface document and the plan alone, by a reader
+who had no part in them, with an exhaustive model of the rule as written: every pattern of edges
+from 1:2 to 2:1, fixed or drifting, every crossing bit sampled old or new, resets and runts of any
+length on either side at any edge, clocks stopped or absent, and power-up from arbitrary values.
+It found no deadlock, no restart cycle and no word from an older session, and the bound held
+(at most 63 edges of the slower clock from a pin release, 43 from a restart, 66 from a runt in
+the middle of an exchange, counted as the reader defined it; 20 to 26 at the fixed ratios 9:5,
+7:4 and 2:1). With rule 5 removed its model found the cycles, and with the step back removed a
+deadlock. The findings are in the text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The plan said that the reset clears the phase synchronizers. With phase 0 as their reset
+       value the sides restart for ever under a steady 2:1 pattern.
+     - moderate
+     - The plan now says phase 3, as the interface document and the RTL do.
+     - ``make model`` (``--views-at-0`` fails as recorded)
+   * - P2
+     - The figure of 46 edges for alternating clocks can be exceeded by a runt in the middle of
+       an exchange (47, or 48 with metastability in the synchronizer's recovery).
+     - minor
+     - The text states only the bound of 70, which holds there (66).
+     - ``make model``
+   * - P3
+     - A side whose clock was stopped while a pin pulsed runs two edges on what it held before
+       its reset, which the text did not say.
+     - minor
+     - The text now says so, and that those words belong to the old session. The lanes are held
+       from the first edge (N5).
+     - unit benches ``fifo_bound`` (clock stopped during and after a reset) and ``tx_lane``
+   * - P4
+     - A reset of one cycle, from a runt, takes phase 2 only to 1, against "reset takes the
+       phase to 0".
+     - minor
+     - The text now allows for it and says why it is safe.
+     - ``make model`` (pins of any length)
+   * - P5
+     - Rule 5 said "sampled at or after" where the register waits one cycle and the first view
+       after a reset is the reset value.
+     - minor
+     - Rule 5 now says what the register does.
+     - ``make model``
+   * - P6
+     - The bound did not say how it is counted.
+     - minor
+     - Edges of whichever clock makes fewer, from the later pin rise or the restart edge, until
+       both sides have run.
+     - ``make model`` (``--bound``); unit bench ``fifo_bound``
+   * - P7
+     - "Both sides always reset together" against rule 1's runts caught on one side.
+     - minor
+     - Reworded.
+     - none needed
+   * - P8
+     - The plan's reset synchronizer had two plain flops and used a third.
+     - minor
+     - The third serves only the port handshake; the plan now says so.
+     - none needed
+   * - P9
+     - Rule 6 did not say which clock's cycle "the same cycle as the overflow" is.
+     - minor
+     - The core cycle in which the core side would act on the bit, or before.
+     - unit bench ``rx_lane`` (a core reset in that cycle); earlier cycles are not tested
+   * - P10
+     - The register table and rule 5 disagreed on when "has run" and "settled" are set.
+     - minor
+     - The table now follows rule 5.
+     - ``make model``
+   * - P11
+     - The interface document in the commit under review held two answers for the lanes under
+       a core reset, one of them above the title.
+     - moderate
+     - Corrected.
+     - none needed

@@ -64,60 +64,81 @@ must come from one generation of the writer (the words it wrote between two of i
 every state with both pins released and both clocks running, both sides must be able to run again. With
 ``--powerup`` the registers start at random values with both pins low, and every register of the
 crossing, synchronizer stages included, must hold one value at the end of the power-up reset.
-``make model`` runs five configurations (1 address bit, each pin falling once):
+With ``--cycle-check`` the model also asks that no schedule of the clocks keeps the sides
+restarting for ever: it peels the states in which the sides restart from the exit backwards, and
+whatever is left lies on a cycle or leads into one. Without cycles the peeling order is a
+topological order, so the model then counts the most edges of each clock on any way from a
+restarting state to both sides running, which ``--bound N`` holds to N edges of the slower clock
+(taken as the lesser of the two counts). With ``--stale-check`` it counts the words that the writer
+writes while the reader is not at phase 3, in one session of the writer, and fails if they reach
+the buffer's depth. ``make model`` runs seven configurations (each pin falling once), all with the
+wait of rule 5:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 30 12 12
+   :widths: 44 30 13 13
 
    * - Configuration
      - Options
      - States
-     - Result
-   * - Clocks at any ratio from 1:2 to 2:1, running start
-     - ``--ratio 2``
-     - 3,863,947
-     - pass, 40 s
-   * - Clocks in any order, which includes either clock stopped for any time
+     - Bound (edges)
+   * - Clocks at any pattern from 1:2 to 2:1, running start, 1 address bit
+     - ``--ratio 2 --bound 70``
+     - 3,883,557
+     - 69
+   * - Clocks alternating
+     - ``--ratio 1 --bound 46``
+     - 788,044
+     - 46
+   * - Clocks in any order, which includes either clock stopped for any time (liveness only)
      - ``--ratio 0``
-     - 5,285,506
-     - pass, 43 s
+     - 5,454,629
+     - -
    * - 1:2 to 2:1, and each clock may stop once for any time
-     - ``--ratio 2 --stops 1``
-     - 75,538,295
-     - pass
+     - ``--ratio 2 --stops 1 --bound 70``
+     - 77,102,086
+     - 69
    * - 1:2 to 2:1, power-up from 64 random register sets
-     - ``--ratio 2 --powerup``
-     - 8,851,325
-     - pass
+     - ``--ratio 2 --powerup --bound 70``
+     - 7,145,453
+     - 69
    * - 1:2 to 2:1, with the elastic buffer's overflow restart
-     - ``--ratio 2 --overflow-restart``
-     - 80,230,376
-     - pass
+     - ``--ratio 2 --overflow-restart --bound 70``
+     - 55,669,465
+     - 69
+   * - 1:2 to 2:1, 2 address bits, words written into a stale session
+     - ``--aw 2 --ratio 2 --stale-check --bound 70``
+     - 29,528,335
+     - 69
 
-Two address bits and two falls of each pin run past 300 million states and were not decided. The model
-was seen to fail when one part of the rule is taken out. A pointer that clears with its phase instead of
-one edge later (``--early-pointer``) lets the reader read a slot that was not written since its clear.
-Without the step back below phase 3 (``--no-step-back``) 2,114 states never run again. With the views of
-the partner left uncleared by a reset (``--keep-views``) a word written at another pointer is read, and
-with the phase views cleared to phase 0 instead of 3 (``--views-at-0``) the clocks in any order let a
-reader run on a stale view and read an unwritten slot. Two parts are not needed by these checks: the
-reset from the partner's pin (``--no-partner-reset`` passes at both ratios), because the exchange
-alone brings the partner into a restart, and the step from phase 2 through 1 in reset
-(``--two-wire-reset`` passes). The first is kept because it clears both sides at once on any pin, and
-the second because it keeps a half-changed phase from showing phase 3 for an edge.
+The whole set took 21 minutes. Every configuration finds no cycle, and the bound of 70 edges of the
+slower clock that the interface document states holds with one to spare (69 writer edges and 70
+reader edges at most). The count is an upper bound: on any way out the slower clock makes no more
+edges than either count. At two address bits the writer writes at most one word into a stale
+session, against the four that the model's buffer holds, so the exchange and not the depth limits
+them (design review N6). Two falls of each pin (``--resets 2``, 119,221,765 states) also pass with
+the same bound, outside ``make model``. A pulse that clears only one flop of a synchronizer, and
+metastability as a synchronizer leaves reset, are not modelled here; the review's own model of the
+rule as written covered them and counted at most 66 edges (design review, Review of the release 1.2
+restart rule).
 
-The liveness check asks that both sides can come to run from every state, not that every schedule of
-the clocks brings them there. With ``--cycle-check`` the model also looks for a cycle among the
-states in which the sides restart, which an unlucky schedule could follow for ever. At equal clock
-speeds (``--ratio 1``, 559,695 such states) there is none. At up to 2:1 (``--ratio 2``) 4,352 of
-3,076,264 such states lie on or lead into cycles: in the one the model prints, the core side at
-1.75 times the other's rate steps up on views one round old, the writer restarts on seeing the
-reader step back, and the pattern repeats after seven writer and four reader edges. A fixed pattern
-of edges of this kind does not survive the drift between two unrelated clocks, nor the
-synchronizers' random resolution of a changing bit, but the model does not show how long it can
-last, so this stays open (design review, Review of the FIFO reset rule). A writer that steps back
-instead of restarting has cycles too (8,886 states).
+``make model`` also runs three configurations that must fail with a given message, so each check is
+seen to fail on a bad input. Release 1.1's rule, without the wait of rule 5 (``--no-settle``), still
+restarts for ever: 4,352 of 3,076,264 restarting states lie on or lead into cycles, and the cycle
+that the model prints repeats after seven writer and four reader edges, the core side stepping up
+on views one round old. Phase views reset to phase 0 instead of 3 (``--views-at-0``) also cycle.
+``--bound 68`` fails, since the proved bound is 69.
+
+Each part of the rule was taken out once, at any order of edges (``--ratio 0``) and at up to 2:1
+with the cycle check (``--ratio 2 --cycle-check``). Without the step back below phase 3
+(``--no-step-back``) 13,357 and 1,939 states never run again, and with views reset to phase 0
+(``--views-at-0``) 212,074 states cycle at up to 2:1. Four parts are no longer needed by these
+checks once the sides wait after each change: the pointer clear one edge after the phase
+(``--early-pointer``), the clear of the views at a restart (``--keep-views``), the reset from the
+partner's pin (``--no-partner-reset``, whose bound is 68) and the step from phase 2 through 1 in
+reset (``--two-wire-reset``). Release 1.1 needed the first two. All four are kept: the RTL is
+unchanged there, the partner reset clears both sides at once on any pin, and the walk through
+phase 1 keeps a half-changed phase from showing phase 3 for an edge.
 
 ``model/one_sided_restart.cpp`` keeps release 1.0's one-sided handshake and the power-up clears that
 were tried on it (design review, F6). ``make model`` still runs it: it passes from a running start, and

@@ -30,6 +30,12 @@ FIFO_MODEL_RUNS := "--aw 1 --ratio 2 --resets 1 --bound 70" "--aw 1 --ratio 1 --
                    "--aw 1 --ratio 2 --resets 1 --overflow-restart --bound 70" \
                    "--aw 2 --ratio 2 --resets 1 --stale-check --bound 70"
 
+# Runs that must fail, each with the message it fails with: release 1.1's rule without the wait
+# of rule 5, phase views reset to phase 0 instead of 3, and a bound set below the proved one
+FIFO_MODEL_FAILS := "--aw 1 --ratio 2 --resets 1 --cycle-check --no-settle|a schedule of the clocks that restarts for ever" \
+                    "--aw 1 --ratio 2 --resets 1 --cycle-check --views-at-0|a schedule of the clocks that restarts for ever" \
+                    "--aw 1 --ratio 2 --resets 1 --bound 68|the restart takes more than the 68 edges"
+
 # Release 1.0's one-sided handshake, kept as the record of the power-up rules that failed on it:
 # it passes from a running start and must still fail the power-up check
 ONE_SIDED_RUNS := "--aw 1 --ratio 2 --resets 1"
@@ -56,14 +62,16 @@ fifo-model:
 	    echo "model one_sided_restart $$run: FAILED, see $(MODEL_DIR)/one_sided.log" >&2; exit 1; \
 	  fi; \
 	done
-	@timeout 600 $(MODEL_DIR)/fifo_restart --aw 1 --ratio 2 --resets 1 --cycle-check --no-settle \
-	    > $(MODEL_DIR)/release_1_1_rule.log 2>&1; \
-	if grep -q '^FAIL: a schedule of the clocks that restarts for ever' $(MODEL_DIR)/release_1_1_rule.log; then \
-	  echo "model fifo_restart --no-settle: release 1.1's rule restarts for ever, as recorded"; \
-	else \
-	  echo "model fifo_restart --no-settle: did not fail as recorded, see $(MODEL_DIR)/release_1_1_rule.log" >&2; \
-	  exit 1; \
-	fi
+	@for run in $(FIFO_MODEL_FAILS); do \
+	  options=$${run%%|*}; expected=$${run#*|}; \
+	  timeout 600 $(MODEL_DIR)/fifo_restart $$options > $(MODEL_DIR)/fifo_restart_fail.log 2>&1; \
+	  if grep -qF "FAIL: $$expected" $(MODEL_DIR)/fifo_restart_fail.log; then \
+	    echo "model fifo_restart $$options: fails as recorded ($$expected)"; \
+	  else \
+	    echo "model fifo_restart $$options: did not fail as recorded, see $(MODEL_DIR)/fifo_restart_fail.log" >&2; \
+	    exit 1; \
+	  fi; \
+	done
 	@timeout 600 $(MODEL_DIR)/one_sided_restart --aw 1 --ratio 2 --resets 1 --powerup \
 	    > $(MODEL_DIR)/one_sided_powerup.log 2>&1; \
 	if grep -q '^FAIL: handshake registers differ' $(MODEL_DIR)/one_sided_powerup.log; then \
