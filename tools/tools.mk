@@ -96,7 +96,7 @@ $(addprefix $(ROUTE_DIR)/,$(addsuffix .odb,$(ROUTE_STAGES))): $(ROUTE_DIR)/%.odb
 	$(call route_logged,$*,flow/$(subst $(firstword $(subst _, ,$*))_,,$*).tcl)
 
 $(ROUTE_DIR)/final.odb: $(ROUTE_DIR)/stamps/final
-	$(call route_logged,final,flow/final.tcl)
+	$(call route_logged,final,flow/final.tcl,FINAL_SOURCE=$(FINAL_SOURCE))
 
 # Hand-off views
 # One laypnr session for each mode's constraints, and one for each corner and mode's model, each
