@@ -25,7 +25,7 @@ ROUTE_DIR := build/route
 ROUTE_THREADS ?= 8
 ROUTE_CPUS ?= 0-$(shell expr $(ROUTE_THREADS) - 1)
 ROUTE_STAGES := 1_cts 2_global_route 3_detail_route
-FINAL_SOURCE := $(shell sed -n 's/^set final_source //p' flow/settings.tcl)
+FINAL_SOURCE ?= $(shell sed -n 's/^set final_source //p' flow/settings.tcl)
 HANDOFF_DIR := build/handoff
 HANDOFF_RAW := $(HANDOFF_DIR)/raw
 HANDOFF_MODES := func shift
@@ -49,7 +49,7 @@ signoff: route
 	@status=0; \
 	signoff run signoff/totana_psx.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(ROUTE_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ROUTE_DIR)/final.v SCAN_CHAINS=$(FINAL_SCAN_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ROUTE_DIR)/final.v || status=1; \
 	exit $$status
 
@@ -223,6 +223,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include tools/tools.mk
+include eco.mk
 include verify.mk
 
 # ---------------------------------------------------------------------------------------------

@@ -97,8 +97,13 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DEC
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Final database
-# The last routed stage, which final.tcl reads.
-set final_source 3_detail_route
+# The last routed stage, which final.tcl reads: the functional ECO on release 1.1's routed
+# block. FINAL_SOURCE=3_detail_route on make's command line takes the block routed from
+# synthesis instead.
+set final_source 4_eco
+if {[info exists ::env(FINAL_SOURCE)]} {
+    set final_source $::env(FINAL_SOURCE)
+}
 
 # Libraries
 # The SS views of all three flavours (or those of another corner), then the SRAMs' typical views.
