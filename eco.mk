@@ -68,7 +68,7 @@ $(ROUTE_DIR)/stamps/4_eco: flow/eco.tcl flow/settings.tcl $(CONSTRAINTS) $(START
         $(START_FLOW)/scan_chains.txt $(ECO_PATCH) FORCE
 	$(stamp)
 
-$(ROUTE_DIR)/scan_chains.txt $(ROUTE_DIR)/reports/eco.txt: $(ROUTE_DIR)/4_eco.odb
+$(ROUTE_DIR)/scan_chains.txt $(ROUTE_DIR)/reports/eco.txt $(ROUTE_DIR)/reports/eco_removed.txt: $(ROUTE_DIR)/4_eco.odb
 
 FINAL_SCAN_CHAINS := $(if $(filter 4_eco,$(FINAL_SOURCE)),$(ROUTE_DIR)/scan_chains.txt,$(FLOW_DIR)/scan_chains.txt)
 
@@ -86,3 +86,12 @@ route: $(ROUTE_DIR)/reports/eco_figures.txt
 endif
 
 include tools/eco.mk
+
+# Frozen list
+# The sign-off holds the ECO's result to its start; signoff/frozen.toml names the cells that the
+# change replaces, from the stage's own lists. frozen-list renews it after a change of the patch,
+# and the sign-off's frozen check fails until it is renewed.
+.PHONY: frozen-list
+frozen-list: $(ROUTE_DIR)/reports/eco_removed.txt $(ECO_PATCH)
+	python3 scripts/frozen_list --removed $(ROUTE_DIR)/reports/eco_removed.txt --patch $(ECO_PATCH) \
+	    --start $(START_ROUTE)/final.def --out signoff/frozen.toml

@@ -1,5 +1,5 @@
 # Totana-PSX sign-off configuration: the implementation's part.
-include = "signoff/totana_psx.limits.toml"
+include = ["signoff/totana_psx.limits.toml", "signoff/frozen.toml"]
 design = "design.json"
 patience = 3
 
