@@ -173,11 +173,23 @@ crossings goes through a reset synchronizer of the receiving clock with an async
 so a pulse of any length is caught even while that clock is stopped. ``core_rst_n`` therefore
 reaches six domains, and the chip's reset tree must bring it to all of them within the 700 ps
 bound of the reset inputs, like the other five pins. After a reset the two sides restart through
-an exchange of two-wire phases (interface document, Two-clock FIFO resets), which completes a
-few tens of nanoseconds after the later side leaves reset. A return lane whose recovered clock
-stops (a CDR that has lost lock) holds its elastic buffer stopped until the clock returns.
+an exchange of two-wire phases (interface document, Two-clock FIFO resets). From the rise of the
+later pin, or from a restart such as an elastic buffer's overflow, both sides run within 70
+cycles of the slower of the two clocks (112 ns at 625 MHz), for any pattern of edges from 1:2 to
+2:1, including the 9:5 of ``core_clk`` against the lane clocks; the restart model proves the
+bound, and the unit benches measured at most 39 cycles. Time during which a clock is stopped adds
+to it. A return lane whose recovered clock stops (a CDR that has lost lock) holds its elastic
+buffer stopped until the clock returns.
 
-At power-up all six pins must be low together, with all clocks running, for at least 16 cycles
+The transmit lanes carry only well-formed words under every reset (interface document, Transmit
+lanes under resets). From the first ``tx_clk`` edge after ``tx_rst_n`` or ``core_rst_n`` falls,
+every enabled lane sends the filler word and every disabled lane zero, also when ``tx_clk`` was
+stopped at the fall, until the FIFO runs again. A device under test therefore sees no word from
+before a transmit or core reset once ``tx_clk`` has seen the fall. ``TX_UNDERFLOW`` keeps its value
+through a transmit reset alone until the transmit FIFO runs again and then reads 0; a core reset
+clears it at once.
+
+At power-up all six pins must be low together, with every clock that is present running, for at least 16 cycles
 of the slowest clock (25.6 ns). Every register of the FIFO crossings, their synchronizer stages
 included, is then set by reset, so no output depends on the power-up state of a flop once the
 pins rise. The four-state simulation of the routed netlist shows this (``make xcheck``).
