@@ -112,7 +112,8 @@
       "+test=reset_core +seed=1",
       "+test=reset_tx +seed=1",
       "+test=reset_rx +seed=1",
-      "+test=reset_all +seed=1"
+      "+test=reset_all +seed=1",
+      "+test=reset_tx_stopped +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

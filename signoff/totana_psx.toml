@@ -36,6 +36,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
 
+# The bench's twelve runs are all in design.json; the transmit underflow count across each reset
+# runs as a thirteenth, which the sign-off counts except at a release.
+[[extra_bench]]
+top = "totana_psx_tb"
+files = ["tb/psx_tb_pkg.sv", "tb/totana_psx_tb.sv"]
+plusargs = ["+test=underflow_resets +seed=1"]
+
 # Port drivers and loads
 # Every input is taken as driven by a mid-size buffer in the fabric or the PHY beside the strip,
 # and every output sees one flop input and about 20 um of wire.

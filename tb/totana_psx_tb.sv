@@ -632,6 +632,7 @@ module totana_psx_tb;
     else if (domain == 1) tx_rst_n = level;
     else rx_rst_n[domain - 2] = level;
     edges_after_rise[domain] = 0;
+    if (level && domain < 2) hold_pin_rose = 1;
     if (!level) begin
       reset_fall[domain] = $realtime;
       reset_asserted(domain);
@@ -1779,7 +1780,7 @@ module totana_psx_tb;
     if (lanes_settle_at > 0.0 && $realtime >= lanes_settle_at) lanes_settled();
     if (eq_pending && launched > eq_deadline + 2 * TX_PERIOD) response_late();
 
-    // While tx_rst_n is low the lanes carry the output register's reset value, which is not specified
+    // While tx_rst_n is low no frame is followed, and check_hold judges the lanes
     if (!tx_rst_n || !released_once[1]) begin
       if (align_armed) begin
         align_armed = 0;
@@ -1791,6 +1792,12 @@ module totana_psx_tb;
       return;
     end
 
+    // The filler of a restart arms the ALIGN check, also while the checks are relaxed
+    if (align_armed && (zero | filler) == 4'hF) begin
+      align_armed = 0;
+      align_due = 1;
+    end
+
     // Around a reset only the filler or zero may leave, until the FIFO runs again
     relaxed = tx_relaxed;
     if (relaxed && (zero | filler) == 4'hF) begin
@@ -1798,10 +1805,6 @@ module totana_psx_tb;
       if (tx_mode != TX_IDLE) tx_abort();
       unsync_lanes();
       return;
-    end
-    if (align_armed && (zero | filler) == 4'hF) begin
-      align_armed = 0;
-      align_due = 1;
     end
     if (tx_relaxed && tx_rst_n && core_rst_n && launched > tx_relaxed_after && filler == 0) begin
       tx_relaxed = 0;
@@ -1839,6 +1842,23 @@ module totana_psx_tb;
     end
   endfunction
 
+  // Lane hold
+  // From the first tx_clk edge after tx_rst_n or core_rst_n falls to the fourth after the later
+  // pin rises, each lane sends the filler, or zero where TX_LANE_EN may be 0.
+  bit hold_pin_rose = 0;
+  int hold_edges = 0;
+  bit hold_launched = 0;
+
+  function automatic void check_hold(logic [31:0] words [4]);
+    logic [3:0] allowed;
+    for (int lane = 0; lane < 4; lane++)
+      allowed[lane] = (words[lane] === FILLER && tx_may_on[lane]) || (words[lane] === 32'h0 && tx_may_off[lane]);
+    if (allowed != 4'hF)
+      fail($sformatf("word launched %s: %s, filler or zero expected",
+                     hold_edges == 0 ? "in a reset" : $sformatf("at edge %0d after the later reset pin rose", hold_edges),
+                     lane_words(words)));
+  endfunction
+
   always @(posedge tx_clk) begin : tx_monitor
     logic [31:0] words [4];
     real launched;
@@ -1850,6 +1870,12 @@ module totana_psx_tb;
     words[1] = tx_lane1_data;
     words[2] = tx_lane2_data;
     words[3] = tx_lane3_data;
+    if (tx_monitor_on && hold_launched && released_once[0] && released_once[1]) check_hold(words);
+    if (!tx_rst_n || !core_rst_n) hold_edges = 0;
+    else if (hold_pin_rose) hold_edges = 1;
+    else if (hold_edges < 1000) hold_edges++;
+    hold_pin_rose = 0;
+    hold_launched = hold_edges <= 4;
     if (measure_request) begin
       measure_request = 0;
       measure_slots = 0;
@@ -3292,13 +3318,27 @@ module totana_psx_tb;
     logic [3:0] aligns;
     logic [3:0] frames;
     logic [31:0] words [4];
+    logic [31:0] stopped_words [4];
     wait_tx_start(reference);
     #(offset);
     tx_running = 0;
     if (tx_clk) @(negedge tx_clk);
+    stopped_words[0] = tx_lane0_data;
+    stopped_words[1] = tx_lane1_data;
+    stopped_words[2] = tx_lane2_data;
+    stopped_words[3] = tx_lane3_data;
     #(random_real(0.5, 5.0));
     pulse_reset(1, minimum_reset(1) + random_real(0.0, 20.0));
     #(random_real(5.0, 100.0));
+
+    // The lanes switch only at an edge of tx_clk, so the reset leaves them as they were
+    words[0] = tx_lane0_data;
+    words[1] = tx_lane1_data;
+    words[2] = tx_lane2_data;
+    words[3] = tx_lane3_data;
+    if (words != stopped_words)
+      fail($sformatf("lanes changed from %s to %s while tx_clk was stopped", lane_words(stopped_words),
+                     lane_words(words)));
     tx_running = 1;
     restarted = $realtime;
 
@@ -3318,7 +3358,7 @@ module totana_psx_tb;
         aligns[lane] = words[lane] === marker(ALIGN_CODE, 0);
         frames[lane] = is_marker(words[lane], START_CODE) || is_marker(words[lane], TRAIN_CODE);
       end
-      if ((zero | filler) == 4'hF) continue;
+      if ((filler | (zero & tx_may_off)) == 4'hF) continue;
       if (launch_edge >= 5 && ((aligns | zero) == 4'hF || (frames | zero) == 4'hF)) delivered = 1;
       else fail($sformatf("word launched at edge %0d after tx_clk restarted, before the first ALIGN: %s", launch_edge,
                           lane_words(words)));
@@ -3364,6 +3404,124 @@ module totana_psx_tb;
     reg_write(REG_CTRL, 32'hF0);
     wait_quiet();
     check_counters(0);
+  endtask
+
+  // ---------------------------------------------------------------
+  // Test: TX_UNDERFLOW across resets
+
+  // With IDLE_LEVEL at 0 the FIFO runs dry, and TX_UNDERFLOW must equal the filler beats seen
+  task automatic make_underflows(real dry, output logic [7:0] count);
+    logic [31:0] value;
+    reg_write(REG_IDLE_LEVEL, 32'h0);
+    #(dry);
+    reg_write(REG_IDLE_LEVEL, 32'h10);
+    #200.0;
+    reg_read(REG_TX_UNDERFLOW, value);
+    count = value[7:0];
+    if (fillers_seen == 0) fail("IDLE_LEVEL 0 gave no underflow");
+    if (value[7:0] != 8'(fillers_seen > 255 ? 255 : fillers_seen))
+      fail($sformatf("TX_UNDERFLOW %0d before the reset, %0d filler beats seen", value[7:0], fillers_seen));
+  endtask
+
+  // The count starts again from 0 once the FIFO runs, which the first beat at the lanes after the
+  // filler shows
+  task automatic wait_fifo_runs(string after);
+    real limit = $realtime + 3000.0;
+    while (tx_relaxed && $realtime < limit) @(posedge core_clk);
+    if (tx_relaxed) fail($sformatf("no beat at the lanes 3000 ns after %s", after));
+  endtask
+
+  task automatic expect_underflow(logic [7:0] expected, string when);
+    logic [31:0] value;
+    reg_read(REG_TX_UNDERFLOW, value);
+    if (value[7:0] != expected) fail($sformatf("TX_UNDERFLOW %0d %s, expected %0d", value[7:0], when, expected));
+  endtask
+
+  // A transmit reset alone holds the count until the FIFO runs again, also with tx_clk stopped
+  // after the release, when the read waits for DRAIN_TIMEOUT
+  task automatic underflow_tx_reset(real dry, bit stop_clock);
+    logic [7:0]  earlier;
+    logic [31:0] value;
+    bit          ok;
+    int          tag;
+    make_underflows(dry, earlier);
+    if (stop_clock) reg_write(REG_DRAIN_TIMEOUT, 32'd200);
+    #(random_real(0.0, TX_PERIOD));
+    set_reset(1, 0);
+
+    // The register holds through the reset, and counts from 0 once the FIFO runs again
+    fillers_seen = 0;
+    #(random_real(minimum_reset(1), 40.0));
+    expect_underflow(earlier, "during a transmit reset");
+    if (stop_clock) begin
+      tx_running = 0;
+      if (tx_clk) @(negedge tx_clk);
+      #(random_real(0.5, 5.0));
+      set_reset(1, 1);
+      tag = send_config(REG_TX_UNDERFLOW, 0, 32'h0, 1);
+      wait_ack(tag, value, ok);
+      if (ok && value[7:0] != earlier)
+        fail($sformatf("TX_UNDERFLOW %0d after a transmit reset with tx_clk stopped, expected %0d", value[7:0], earlier));
+      #(random_real(5.0, 50.0));
+      tx_running = 1;
+      reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
+    end else begin
+      set_reset(1, 1);
+    end
+    wait_fifo_runs("a transmit reset");
+    expect_underflow(8'(fillers_seen), "once the FIFO runs again after a transmit reset");
+  endtask
+
+  task automatic underflow_core_reset(real dry);
+    logic [7:0] earlier;
+    make_underflows(dry, earlier);
+    #(random_real(0.0, TX_PERIOD));
+    pulse_reset(0, random_real(minimum_reset(0), 20.0));
+    expect_underflow(8'h0, "after a core reset");
+    core_reset_checks();
+    wait_fifo_runs("a core reset");
+    expect_underflow(8'(fillers_seen), "once the FIFO runs again after a core reset");
+  endtask
+
+  // Both resets, either first. The count reads 0 from the core reset on, while tx_rst_n is still low.
+  task automatic underflow_both_resets(real dry, bit core_first);
+    logic [7:0] earlier;
+    make_underflows(dry, earlier);
+    #(random_real(0.0, TX_PERIOD));
+    if (core_first) begin
+      set_reset(0, 0);
+      #(random_real(0.5, minimum_reset(0)));
+      set_reset(1, 0);
+      #(minimum_reset(0));
+      set_reset(0, 1);
+    end else begin
+      set_reset(1, 0);
+      #(random_real(0.5, 10.0));
+      pulse_reset(0, random_real(minimum_reset(0), 20.0));
+    end
+    expect_underflow(8'h0, "after both resets, transmit reset still low");
+    core_reset_checks();
+    #(random_real(0.0, 40.0));
+    set_reset(1, 1);
+    wait_fifo_runs("both resets");
+    expect_underflow(8'(fillers_seen), "once the FIFO runs again after both resets");
+  endtask
+
+  task automatic test_underflow_resets();
+    int saturate;
+    watchdog_ns = 40000.0;
+    configure_lanes(-300.0, 300.0, 4);
+    bring_up();
+
+    // One case runs dry long enough to saturate the count
+    saturate = random_below(5);
+    underflow_tx_reset(saturate == 0 ? 600.0 : random_real(60.0, 200.0), 0);
+    underflow_tx_reset(saturate == 1 ? 600.0 : random_real(60.0, 200.0), 1);
+    underflow_core_reset(saturate == 2 ? 600.0 : random_real(60.0, 200.0));
+    underflow_both_resets(saturate == 3 ? 600.0 : random_real(60.0, 200.0), 0);
+    underflow_both_resets(saturate == 4 ? 600.0 : random_real(60.0, 200.0), 1);
+    wait_quiet();
+    check_counters(1);
   endtask
 
   task automatic test_reset_tx_stopped();
@@ -3503,6 +3661,7 @@ module totana_psx_tb;
       "reset_core":       test_reset_core();
       "reset_tx":         test_reset_tx();
       "reset_tx_stopped": test_reset_tx_stopped();
+      "underflow_resets": test_underflow_resets();
       "reset_rx":         test_reset_rx();
       "reset_all":        test_reset_all();
       default:            fail($sformatf("unknown test %s", test_name));

@@ -210,8 +210,11 @@ module fifo_ctrl_tb;
 
   // Scoreboard
   // Every word carries the writer run (epoch) that wrote it and a running number. Each writer run
-  // records the reader run current when it began, and a reader run may read only words of a
-  // writer run that began within it, from that run's first word on, in order.
+  // records the reader run that it belongs to, and a reader run may read only words of its own
+  // writer runs, from that run's first word on, in order. A writer run that begins while the
+  // reader runs belongs to that reader run. The reader waits one cycle at phase 3 before it runs,
+  // so the writer can begin first, and its run then belongs to the reader's next run, or to none
+  // if the reader is seen away from phase 3 before that run begins.
   int unsigned slot_value [DEPTH];
   int unsigned slot_epoch [DEPTH];
   bit          slot_full  [DEPTH];
@@ -233,10 +236,20 @@ module fifo_ctrl_tb;
   real         wr_started = 0.0;
   real         rd_started = 0.0;
   int unsigned wr_started_reader = 0;
+  bit          reader_pending = 1'b0;
+  int unsigned pending_epoch = 0;
+
+  localparam int unsigned NO_RUN = 32'hFFFF_FFFF;
 
   always @(posedge wr_running) begin
     wr_started = $realtime;
-    wr_started_reader = rd_run + (rd_running && !rd_was_running);
+    pending_epoch = 0;
+    reader_pending = !rd_was_running;
+    wr_started_reader = rd_run + reader_pending;
+    if (reader_pending && !rd_running && phase_of(rd_phase) != 3) begin
+      wr_started_reader = NO_RUN;
+      reader_pending = 1'b0;
+    end
   end
 
   always @(posedge rd_running) begin
@@ -263,6 +276,7 @@ module fifo_ctrl_tb;
       wr_epoch++;
       wr_count = 0;
       epoch_reader[wr_epoch] = wr_started_reader;
+      if (reader_pending) pending_epoch = wr_epoch;
       if (checking && fill != 0) fail($sformatf("writer starts running with fill %0d", fill));
       if (checking && wr_gray != 0) fail($sformatf("writer starts running at Gray pointer %h", wr_gray));
     end
@@ -337,8 +351,14 @@ module fifo_ctrl_tb;
     if (rd_running && !rd_was_running) begin
       rd_run++;
       rd_count = 0;
+      reader_pending = 1'b0;
       if (checking && !empty) fail("reader starts running with a word to read");
       if (checking && rd_gray != 0) fail($sformatf("reader starts running at Gray pointer %h", rd_gray));
+    end
+    if (reader_pending && !rd_running && phase_of(rd_phase) != 3) begin
+      wr_started_reader = NO_RUN;
+      if (pending_epoch != 0) epoch_reader[pending_epoch] = NO_RUN;
+      reader_pending = 1'b0;
     end
     if (checking && !rd_running && rd_was_running && !restart_explained(rd_started))
       fail("reader stopped running with no reset and no overflow");

@@ -127,12 +127,14 @@ module fifo_replay_tb;
   );
 
   // Reference of one side's exchange
-  // The phase, whether the side has run since its last clear, and the two synchronizer stages of
-  // the partner's phase wires, stepped at each edge of the side's clock from its rst and from the
-  // wires that its first stage takes at that edge.
+  // The phase, whether the side has run since its last clear, whether a cycle has passed since
+  // its phase last changed, and the two synchronizer stages of the partner's phase wires, stepped
+  // at each edge of the side's clock from its rst and from the wires that its first stage takes
+  // at that edge.
   typedef struct packed {
     logic [1:0] phase;
     logic       ran;
+    logic       settled;
     logic [1:0] stage1;
     logic [1:0] stage2;
   } side_t;
@@ -153,6 +155,8 @@ module fifo_replay_tb;
     if (rst) begin
       next.phase = phase == 2 ? 2'd1 : 2'd0;
       clear = 1'b1;
+    end else if (!now.settled) begin
+      // One cycle of wait after every change
     end else if (phase == 3) begin
       // A writer that has not run waits for the reader at 2 to answer
       if (seen == 3) begin
@@ -168,6 +172,7 @@ module fifo_replay_tb;
       if (seen == phase + 1) next.phase = 2'(phase + 1);
       else if (seen < phase) next.phase = 2'(phase - 1);
     end
+    next.settled = !clear && next.phase == now.phase;
     if (clear) begin
       next.ran    = 1'b0;
       next.stage1 = VIEW_RESET;
@@ -180,7 +185,7 @@ module fifo_replay_tb;
   endfunction
 
   function automatic bit model_running(side_t side, logic rst);
-    return !rst && side.phase == 2'd3 && phase_of(side.stage2) == 3;
+    return !rst && side.settled && side.phase == 2'd3 && phase_of(side.stage2) == 3;
   endfunction
 
   // After a reported difference the reference takes the side's phase, and a fall from 3 to 0
@@ -189,8 +194,10 @@ module fifo_replay_tb;
     side_t next;
     next = now;
     next.phase = 2'(phase_of(wires));
+    next.settled = next.phase == earlier.phase;
     if (earlier.phase == 2'd3 && next.phase == 2'd0) begin
       next.ran    = 1'b0;
+      next.settled = 1'b0;
       next.stage1 = VIEW_RESET;
       next.stage2 = VIEW_RESET;
     end
@@ -245,8 +252,11 @@ module fifo_replay_tb;
 
   // Scoreboard
   // Words carry the writer run (epoch) and a running number. A writer run records the reader run
-  // current when it began, and a reader run may read only words of a writer run that began
-  // within it, from that run's first word on, in order.
+  // that it belongs to, and a reader run may read only words of its own writer runs, from that
+  // run's first word on, in order. A writer run that begins while the reader runs belongs to that
+  // reader run. The reader waits one cycle at phase 3 before it runs, so the writer can begin
+  // first, and its run then belongs to the reader's next run, or to none if the reader leaves
+  // phase 3 before that run begins.
   int unsigned slot_value [DEPTH];
   int unsigned slot_epoch [DEPTH];
   bit          slot_full  [DEPTH];
@@ -263,6 +273,9 @@ module fifo_replay_tb;
   bit          wr_was_running = 1'b0;
   bit          rd_was_running = 1'b0;
   bit          checking = 1'b0;
+  int unsigned pending_epoch = 0;
+
+  localparam int unsigned NO_RUN = 32'hFFFF_FFFF;
 
   // Edges
   // A step is one rising edge or one pin change, 1 ns apart. Every change of a crossing bus made
@@ -310,7 +323,7 @@ module fifo_replay_tb;
     if (modelled) begin
       next = model_next(1'b1, writer_model, rst_taken, taken);
       checked_steps++;
-      if (!rst_taken && writer_model.phase == 2'd3 && !writer_model.ran) begin
+      if (!rst_taken && writer_model.settled && writer_model.phase == 2'd3 && !writer_model.ran) begin
         if (phase_of(writer_model.stage2) == 2) unrun_waits++;
         else if (phase_of(writer_model.stage2) != 3) unrun_restarts++;
       end
@@ -337,6 +350,13 @@ module fifo_replay_tb;
       wr_epoch++;
       wr_count = 0;
       epoch_reader[wr_epoch] = rd_run;
+      pending_epoch = 0;
+      if (!rd_running && phase_of(rd_phase) == 3) begin
+        epoch_reader[wr_epoch] = rd_run + 1;
+        pending_epoch = wr_epoch;
+      end else if (!rd_running) begin
+        epoch_reader[wr_epoch] = NO_RUN;
+      end
       if (checking && (fill != 0 || wr_gray != 0)) fail($sformatf("writer starts running with fill %0d at %h", fill, wr_gray));
     end
     wr_was_running = wr_running;
@@ -416,9 +436,14 @@ module fifo_replay_tb;
       if (rd_gray != gray_before && !(accepted && binary_of(rd_gray) == binary_of(gray_before) + 1'b1) && rd_gray != 0)
         fail($sformatf("reader pointer moved from %h to %h", gray_before, rd_gray));
     end
+    if (pending_epoch != 0 && !rd_running && phase_of(rd_phase) != 3) begin
+      epoch_reader[pending_epoch] = NO_RUN;
+      pending_epoch = 0;
+    end
     if (rd_running && !rd_was_running) begin
       rd_run++;
       rd_count = 0;
+      pending_epoch = 0;
       if (checking && (!empty || rd_gray != 0)) fail($sformatf("reader starts running with empty %b at %h", empty, rd_gray));
     end
     rd_was_running = rd_running;
@@ -621,7 +646,7 @@ module fifo_replay_tb;
     if ($isunknown({wr_phase, rd_phase, wr_running, rd_running, full, empty, fill, wr_gray, rd_gray, wr_overflow, rd_overflow}))
       fail("output unknown at the end of the power-up reset");
     check_phases("end of the power-up reset", 0, 0);
-    writer_model = '{phase: 2'd0, ran: 1'b0, stage1: VIEW_RESET, stage2: VIEW_RESET};
+    writer_model = '{phase: 2'd0, ran: 1'b0, settled: 1'b0, stage1: VIEW_RESET, stage2: VIEW_RESET};
     reader_model = writer_model;
     modelled = 1'b1;
     checking = 1'b1;

@@ -55,6 +55,7 @@ module ingress_tb;
   logic         tx_cfg_toggle;
   logic         tx_cfg_echo = 1'b0;
   logic [7:0]   tx_underflow_gray = '0;
+  logic         txf_running = 1'b0;
   logic         rx_good = 1'b0;
   logic         rx_bad = 1'b0;
   logic         lane_event = 1'b0;
@@ -278,6 +279,45 @@ module ingress_tb;
     end
   end
 
+  // Transmit FIFO writer: it stops for a restart of the FIFO and during the core reset, and runs
+  // again once the restart exchange is over
+  bit writer_stop = 1'b0;
+  int writer_wait = 0;
+
+  always @(posedge clk) begin
+    if (rst || writer_stop) begin
+      txf_running <= 1'b0;
+      writer_wait <= 12;
+    end else if (writer_wait > 0) begin
+      writer_wait <= writer_wait - 1;
+    end else begin
+      txf_running <= 1'b1;
+    end
+  end
+
+  // TX_UNDERFLOW changes only in a cycle in which the writer runs, and reads 0 after the core reset
+  bit         underflow_watch = 1'b0;
+  logic       underflow_rst;
+  logic       underflow_running;
+  logic [7:0] underflow_before;
+
+  always @(posedge clk) begin
+    if (underflow_watch) begin
+      if (underflow_rst) begin
+        check(dut.underflow_count == 8'd0, $sformatf("TX_UNDERFLOW %0d after a core reset cycle",
+                                                     dut.underflow_count));
+      end else if (!underflow_running) begin
+        check(dut.underflow_count == underflow_before,
+              $sformatf("TX_UNDERFLOW went from %0d to %0d with the writer stopped", underflow_before,
+                        dut.underflow_count));
+      end
+    end
+    underflow_watch <= underflow_watch || rst;
+    underflow_rst <= rst;
+    underflow_running <= txf_running;
+    underflow_before <= dut.underflow_count;
+  end
+
   // Status: reservations and records
   int reserves = 0;
   logic [63:0] host_records [$];
@@ -459,6 +499,27 @@ module ingress_tb;
     host_records.delete();
   endtask
 
+  // Underflows counted on the transmit side, one Gray step at a time
+  logic [7:0] tx_count = '0;
+
+  task automatic set_tx_count(input logic [7:0] count);
+    tx_count = count;
+    tx_underflow_gray = count ^ (count >> 1);
+  endtask
+
+  task automatic count_underflows(input int n);
+    for (int i = 0; i < n; i++) begin
+      cycles($urandom_range(1, 3));
+      set_tx_count(tx_count + 8'd1);
+    end
+  endtask
+
+  task automatic wait_writer();
+    while (!txf_running) begin
+      cycles(1);
+    end
+  endtask
+
   task automatic quiet();
     for (int i = 0; i < 100000 && (templates.size() != 0 || exp_state != EXP_IDLE); i++) begin
       cycles(1);
@@ -542,7 +603,7 @@ module ingress_tb;
         rx_bad = i % 3 == 0;
         lane_event = i % 5 == 0;
         lane_event_mask = 4'(i);
-        tx_underflow_gray = 8'(i) ^ (8'(i) >> 1);
+        set_tx_count(8'(i));
       end
       @(posedge clk);
       #0.1;
@@ -746,10 +807,78 @@ module ingress_tb;
     templates.delete();
     model_write_ptr = '0;
     host_records.delete();
+
+    // The transmit side clears its count before the writer runs again
+    set_tx_count(8'd0);
     cycles(10);
     access(4'd14, 1'b0, 32'd0, 32'd0, 1'b0, "SCRATCH after reset");
     send_template(20, 0, 0);
     quiet();
+
+    // TX_UNDERFLOW across transmit FIFO restarts and a core reset
+    begin
+      int low_count;
+      int high_count;
+      int held_count;
+      wait_writer();
+      count_underflows($urandom_range(20, 60));
+      cycles(4);
+      access(4'd12, 1'b0, 32'd0, 32'(tx_count), 1'b0, "TX_UNDERFLOW while the writer runs");
+
+      // The transmit side may count a few more underflows before it stops, and its count jumps
+      // to 0 in the cycle in which the writer stops or one cycle earlier. The register then
+      // holds one of the counts it saw, whatever the transmit side shows.
+      for (int lead = 0; lead < 2; lead++) begin
+        low_count = int'(tx_count);
+        if ($urandom_range(0, 1) == 1) begin
+          count_underflows($urandom_range(1, 4));
+          cycles(1);
+        end
+        high_count = int'(tx_count);
+        set_tx_count(8'd0);
+        if (lead == 1) begin
+          cycles(1);
+        end
+        writer_stop = 1'b1;
+        for (int i = 0; i < 30; i++) begin
+          cycles(1);
+          tx_underflow_gray = ($urandom_range(0, 1) == 1) ? 8'($urandom) : tx_underflow_gray;
+        end
+        held_count = int'(dut.underflow_count);
+        check(held_count >= low_count && held_count <= high_count,
+              $sformatf("TX_UNDERFLOW held at %0d, not one of the counts %0d to %0d", held_count, low_count,
+                        high_count));
+        set_tx_count(8'd0);
+        access(4'd12, 1'b0, 32'd0, 32'(held_count), 1'b0, "TX_UNDERFLOW held while the FIFO restarts");
+
+        writer_stop = 1'b0;
+        wait_writer();
+        cycles(4);
+        access(4'd12, 1'b0, 32'd0, 32'd0, 1'b0, "TX_UNDERFLOW once the FIFO runs again");
+        count_underflows($urandom_range(5, 30));
+        cycles(4);
+        access(4'd12, 1'b0, 32'd0, 32'(tx_count), 1'b0, "TX_UNDERFLOW counting after the restart");
+      end
+
+      // Core reset with the transmit side's count still standing, and the writer kept stopped
+      writer_stop = 1'b1;
+      reset_request = 1'b1;
+      cycles(4);
+      reset_request = 1'b0;
+      while (rst) begin
+        cycles(1);
+      end
+      cycles(10);
+      access(4'd12, 1'b0, 32'd0, 32'd0, 1'b0, "TX_UNDERFLOW after a core reset");
+      set_tx_count(8'd0);
+      writer_stop = 1'b0;
+      wait_writer();
+      cycles(4);
+      access(4'd12, 1'b0, 32'd0, 32'd0, 1'b0, "TX_UNDERFLOW once the FIFO runs after a core reset");
+      count_underflows($urandom_range(5, 30));
+      cycles(4);
+      access(4'd12, 1'b0, 32'd0, 32'(tx_count), 1'b0, "TX_UNDERFLOW counting after a core reset");
+    end
 
     $display("ingress_tb: %0d passed, %0d failed", checks - failures, failures);
     if (failures != 0) begin

@@ -101,8 +101,8 @@ module tx_path_tb;
   logic tx_seen_rst;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  reset_sync u_tx_pin_reset (.clk(core_clk), .rst_n_in(tx_rst_n), .rst(tx_seen_rst), .rst_port());
-  /* verilator lint_on PINCONNECTEMPTY */
+  reset_sync u_tx_pin_reset (.clk(core_clk), .rst_n_in(tx_rst_n), .rst(tx_seen_rst), .rst_port(),
+                             .rst_hold());
 
   distributor u_dist (
     .clk            (core_clk),
@@ -127,9 +127,11 @@ module tx_path_tb;
     .txf_wr_phase   (txf_wr_phase),
     .txf_rd_gray    (txf_rd_gray),
     .txf_rd_phase   (txf_rd_phase),
+    .txf_running    (),
     .dist_drained   (dist_drained),
     .tx_packet_done (tx_packet_done)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   tx_fifo_mem u_fifo (
     .wclk  (core_clk),
@@ -157,10 +159,10 @@ module tx_path_tb;
     .cfg_toggle     (cfg_toggle),
     .cfg_echo       (cfg_echo),
     .underflow_gray (underflow_gray),
-    .tx_lane0_data  (tx_lane0_data),
-    .tx_lane1_data  (tx_lane1_data),
-    .tx_lane2_data  (tx_lane2_data),
-    .tx_lane3_data  (tx_lane3_data)
+    .lane0_word     (tx_lane0_data),
+    .lane1_word     (tx_lane1_data),
+    .lane2_word     (tx_lane2_data),
+    .lane3_word     (tx_lane3_data)
   );
 
   int errors = 0;
@@ -563,21 +565,106 @@ module tx_path_tb;
     return binary;
   endfunction
 
+  // Lane hold from the reset pins. A fall of tx_rst_n or core_rst_n switches the lanes to filler
+  // from the first tx_clk edge after it, and they show the pipeline again from the fifth edge
+  // after both pins are high. A pin that moves at the very instant of an edge may count on either
+  // side of it, so every edge is judged with such a change placed before it (view 0) and after it
+  // (view 1), and the pins may match either. Times are kept in steps of 100 fs, because the pins
+  // move on the half picosecond.
+  typedef struct {
+    longint at;
+    logic   fall;
+    logic   high;
+  } pin_change_t;
+
+  pin_change_t pin_changes [$];
+  logic        tx_pin_seen = 1'b0;
+  logic        core_pin_seen = 1'b0;
+  logic        pins_high [2] = '{1'b0, 1'b0};
+  logic        pins_fell [2] = '{1'b0, 1'b0};
+  int          edges_high [2] = '{-1, -1};
+  longint      last_edge = -1;
+
+  always @(tx_rst_n or core_rst) begin
+    pin_changes.push_back('{longint'($realtime * 10.0),
+                            (tx_pin_seen && !tx_rst_n) || (core_pin_seen && core_rst),
+                            tx_rst_n && !core_rst});
+    tx_pin_seen = tx_rst_n;
+    core_pin_seen = !core_rst;
+  end
+
+  task automatic apply_pin_change(input int view, input pin_change_t change);
+    pins_fell[view] = pins_fell[view] || change.fall;
+    pins_high[view] = change.high;
+    if (change.high && edges_high[view] < 0) begin
+      edges_high[view] = 0;
+    end
+  endtask
+
+  // Held state of one edge in a view, unknown until the pins first rise
+  function automatic logic hold_at_edge(input int view);
+    logic held;
+    if (edges_high[view] < 0) begin
+      held = 1'bx;
+    end else if (!pins_high[view]) begin
+      edges_high[view] = 0;
+      held = 1'b1;
+    end else begin
+      edges_high[view] = pins_fell[view] ? 1 : (edges_high[view] < 1000 ? edges_high[view] + 1 : 1000);
+      held = edges_high[view] < 5;
+    end
+    pins_fell[view] = 1'b0;
+    return held;
+  endfunction
+
   always @(posedge tx_clk) begin
     logic [127:0] pins;
     logic [127:0] expected;
+    logic [127:0] pipeline_word;
+    logic [127:0] hold_word;
+    logic         held [2];
+    int           at_edge;
     pins = {tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data};
 
-    if (settled > 6) begin
-      expected = read_delay[4][129] ? read_delay[4][127:0] : {4{FILLER}};
-      for (int lane = 0; lane < 4; lane++) begin
-        if (!enable_pins[lane]) begin
-          expected[32 * lane +: 32] = '0;
-        end
+    // Judge the edge that made the pins now, once every pin change at its instant has been seen
+    held = '{1'bx, 1'bx};
+    if (last_edge >= 0) begin
+      while (pin_changes.size() != 0 && pin_changes[0].at < last_edge) begin
+        apply_pin_change(0, pin_changes[0]);
+        apply_pin_change(1, pin_changes[0]);
+        void'(pin_changes.pop_front());
       end
-      if (pins !== expected) begin
+      at_edge = 0;
+      while (at_edge < pin_changes.size() && pin_changes[at_edge].at == last_edge) begin
+        apply_pin_change(0, pin_changes[at_edge]);
+        at_edge++;
+      end
+      held[0] = hold_at_edge(0);
+      held[1] = hold_at_edge(1);
+      repeat (at_edge) begin
+        apply_pin_change(1, pin_changes[0]);
+        void'(pin_changes.pop_front());
+      end
+    end
+    last_edge = longint'($realtime * 10.0);
+
+    // Filler or zero while held, else the pipeline's output
+    pipeline_word = read_delay[4][129] ? read_delay[4][127:0] : {4{FILLER}};
+    hold_word = {4{FILLER}};
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!enable_pins[lane]) begin
+        pipeline_word[32 * lane +: 32] = '0;
+        hold_word[32 * lane +: 32] = '0;
+      end
+    end
+    if (tx_reset_seen && !$isunknown({held[0], held[1]})) begin
+      expected = held[0] ? hold_word : pipeline_word;
+      if (pins !== expected && pins !== (held[1] ? hold_word : pipeline_word)) begin
         fail($sformatf("pins %h, expected %h", pins, expected));
       end
+    end
+
+    if (settled > 6) begin
       if (counting) begin
         pin_cycles++;
         if (read_delay[4][129] && read_delay[4][128]) begin
@@ -630,6 +717,13 @@ module tx_path_tb;
       end
       for (int s = 2; s <= 4; s++) begin
         read_delay[s] <= read_delay[s - 1];
+      end
+
+      // Beats read before the fall or during the hold never reach the lanes
+      if (held[0] === 1'b1 && held[1] === 1'b1) begin
+        for (int s = 1; s <= 4; s++) begin
+          read_delay[s] <= '0;
+        end
       end
     end
   end

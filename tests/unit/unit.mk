@@ -104,6 +104,14 @@ unit_files_tx_path = tests/unit/tx_reference_pkg.sv \
                      $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv expander.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
                      $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/tx_path_tb.sv
 
+# Transmit lanes under the transmit and core resets, with the FIFO's write side and the core's
+# count register beside them
+UNIT_BENCHES += tx_lane
+
+unit_top_tx_lane   = tx_lane_tb
+unit_files_tx_lane = $(addprefix $(UNIT_RTL)/,tx_lane.sv tx_fifo_mem.sv tx_underflow_sync.sv) $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v \
+                     tests/unit/tx_lane_tb.sv
+
 # Receive path: four deskew lanes and rx_check, at the planned and the built depth and at both ends
 # of its range
 UNIT_BENCHES += rx_check rx_check_d25 rx_check_d8 rx_check_d32
@@ -130,7 +138,19 @@ unit_top_trainer   = trainer_tb
 unit_files_trainer = $(UNIT_RTL)/trainer.sv tests/unit/trainer_tb.sv
 
 unit_top_ingress   = ingress_tb
-unit_files_ingress = $(addprefix $(UNIT_RTL)/,ingress.sv bit_sync.sv) tests/unit/ingress_tb.sv
+unit_files_ingress = $(addprefix $(UNIT_RTL)/,ingress.sv bit_sync.sv tx_underflow_sync.sv) tests/unit/ingress_tb.sv
 
 unit_top_status   = status_tb
 unit_files_status = $(UNIT_RTL)/status.sv tests/unit/status_tb.sv
+
+# Restart time of the FIFO control against the specification's bound, at the elastic buffer's
+# depth, with and without the overflow restart
+UNIT_BENCHES += fifo_bound fifo_bound_overflow
+
+unit_top_fifo_bound    = fifo_bound_tb
+unit_params_fifo_bound = AW=3
+unit_files_fifo_bound  = $(UNIT_FIFO) tests/unit/fifo_bound_tb.sv
+
+unit_top_fifo_bound_overflow    = fifo_bound_tb
+unit_params_fifo_bound_overflow = AW=3 OVERFLOW=1
+unit_files_fifo_bound_overflow  = $(UNIT_FIFO) tests/unit/fifo_bound_tb.sv
