@@ -340,9 +340,21 @@ Runs
    * - ``+test=reset_all``
      - All six resets together at their minimum lengths, from random states in mid-traffic, ten times.
      - R1, R4, case (e)
+   * - ``+test=reset_tx_stopped``
+     - ``tx_clk`` stopped, ``tx_rst_n`` pulsed while it is stopped, and the clock restarted, four times.
+       The lanes must not change while the clock is stopped, and must carry only the filler (zero on a
+       lane that may be disabled) until the restarted FIFO's ALIGN beat.
+     - N5
+   * - ``+test=underflow_resets`` (extra bench, not counted at a release)
+     - Underflows made with ``IDLE_LEVEL`` 0, one case saturated at 255, then ``TX_UNDERFLOW`` read
+       through a transmit reset alone (held while the FIFO restarts, also with ``tx_clk`` stopped
+       after the pin rises, and 0 once it runs), a core reset alone (0), and both in either order.
+     - N11
 
 The runs that test resets also check the first access after each reset: the host beat held on ``s_axis``,
-a record taken with ``m_axis_tready`` held high, and a word on the return lane.
+a record taken with ``m_axis_tready`` held high, and a word on the return lane. In every run the transmit
+monitor holds each lane to the filler (zero where it may be disabled) from the first ``tx_clk`` edge after
+``tx_rst_n`` or ``core_rst_n`` falls to the fourth edge after the later pin rises.
 
 Readings of the specification
 -----------------------------
@@ -384,7 +396,7 @@ plusargs, and it can also start the design from a random state. Its command line
 Unit testbenches of the two-clock FIFO
 --------------------------------------
 
-The reset rule of ``fifo_wr_ctrl``, ``fifo_rd_ctrl`` and ``fifo_phase`` has four unit benches in
+The reset rule of ``fifo_wr_ctrl``, ``fifo_rd_ctrl`` and ``fifo_phase`` has six unit benches in
 ``tests/unit``, written from the interface document. ``make unit`` runs each at eight seeds in
 Verilator, from a random start, and in the four-state simulator, from an unknown start. Each side's
 reset is driven as the block drives it: its own reset synchronizer OR a synchronizer, on the same
@@ -414,6 +426,15 @@ clock, of the partner's pin.
        reset seen 0 to 10 writer edges late, each phase change of the exchange arriving one edge
        late in turn, 150 random orders of late bits, the reader clock stopped while the writer
        resets and the reverse, and step-back scripts against a scripted partner.
+   * - ``fifo_bound``, ``fifo_bound_overflow`` (``fifo_bound_tb``, 3 address bits)
+     - The restart time against the bound of the interface document: from the later pin rise,
+       or from the edge of an overflow restart, until both sides run, in cycles of the slower
+       clock with stopped time taken out. Ratios 1:1, 9:5, 7:4 and 2:1 with either side faster,
+       the slower clock at +300 and -300 ppm, 32 evenly spread start phases and 4 random ones
+       for each case, each crossing bit within 700 ps. Cases: each pin alone, both with either
+       released last, each clock stopped while a pin is low and 0 to 40 cycles after the
+       release, the overflow restart and the power-up. After every trial the data must flow in
+       order with no word from before the reset.
    * - ``rx_lane`` (``rx_lane_tb``)
      - The lane with random overflows and resets: ``lane_overflow`` is high only while the lane
        is down and stays high until it is up, a stalled core raises it within 40 lane cycles, and
@@ -422,8 +443,8 @@ clock, of the partner's pin.
 
 The benches check that every word read is the next word written since both sides last restarted,
 in order and once, that both sides run again and a full drain comes out after every event, that the
-exchange ends within eight crossings of three cycles of the slower clock (about 20 cycles were
-seen), that no pointer changes before its side's phase has left 3, and that no side restarts
+exchange ends within eight crossings of three cycles of the slower clock (about 21 cycles were
+seen; the text's bound is 70), that no pointer changes before its side's phase has left 3, and that no side restarts
 without a reset or an overflow. ``fifo3``, ``fifo6``, ``fifo3_overflow`` and ``rx_lane`` also hold
 each side to rule 1 after every pin fall: from the third edge of its own clock after either pin
 falls until the fourth after it rises, the side's phase must step to 0 (from 2 through 1), it must
@@ -432,9 +453,74 @@ edges a run). Each bench was seen to fail on a bad input, on a copy: the
 partner's reset removed from both sides (``fifo3``: both sides not restarted by a pulse while a
 clock is stopped), a wrong next word in the scoreboard, the two phase wires crossed (the exchange
 never ends), a reference that steps the reader on the writer's own phase (``fifo_replay``, step 48
-of the first case), and the restart expected 1 us late (``rx_lane``). ``core_rst_n`` held high at
+of the first case), the restart expected 1 us late (``rx_lane``), and a wait of 16 cycles in
+place of rule 5's one (``fifo_bound``: 72.68 cycles against the bound). ``core_rst_n`` held high at
 one lane is not caught by ``rx_lane``, because the lane side then restarts through the exchange
 alone and nothing changes at the lane's ports.
+
+The largest restart times that ``fifo_bound`` measured over both simulators and eight seeds, in
+cycles of the slower clock (bound 70):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Ratio, faster side
+     - Pins, any order
+     - Clock stopped in a reset
+     - Clock stopped after
+     - Overflow restart
+   * - 1:1
+     - 24.00
+     - 38.99
+     - 24.25
+     - 23.35
+   * - 9:5, writer / reader
+     - 18.41 / 21.00
+     - 18.89 / 21.00
+     - 18.43 / 21.00
+     - 18.19 / 20.39
+   * - 7:4, writer / reader
+     - 18.65 / 21.00
+     - 20.01 / 20.89
+     - 18.72 / 21.25
+     - 18.52 / 20.41
+   * - 2:1, writer / reader
+     - 18.36 / 20.95
+     - 18.51 / 20.00
+     - 18.26 / 20.83
+     - 17.36 / 20.34
+
+The 38.99 comes from a writer clock that was stopped while the reader's pin was low: when it
+returned, the writer stepped on its second edge, before the reset that it had caught took effect,
+and the reader's answer cost a round of steps back and a restart. The bench does not tell release
+1.1's rule from release 1.2's: run on release 1.1's RTL it passes with the same figures, since
+fixed ratios with random wire delays do not reach the 7:4 cycle. The absence of cycles and the
+bound under unlucky edge patterns rest on the FIFO restart model.
+
+Unit testbenches of the transmit lanes
+--------------------------------------
+
+``tx_lane`` (``tx_lane_tb``) builds ``tx_lane`` with the transmit FIFO's write side as the
+distributor builds it, the FIFO's memory and ``tx_underflow_sync``. It runs 55 cases three times at
+random phases and 60 random ones: each of ``tx_rst_n`` and ``core_rst_n`` alone and both in every
+order and overlap, with ``tx_clk`` running, stopped inside the pulse, stopped across it, stopped
+from before the fall to after the rise, and stopped from before the fall to before the rise. The
+underflow count before each reset is zero, partial or saturated, and each bit of the Gray count
+reaches the core side with its own skew of up to 700 ps. At every edge each lane must carry a
+beat of the current session, the filler or zero on a disabled lane, with no beat written before
+the reset after the first edge that follows the fall, and the lanes must return to beats once the
+FIFO runs. The count as the core takes it must never move by more than one step, and
+``TX_UNDERFLOW`` must hold through a transmit reset alone and read 0 once the FIFO runs, and read 0
+after a core reset. On release 1.1's RTL it fails at every seed (for example "old beat: beat 99
+of session 179 at edge 5"). Before the core reset also cleared the read pipeline it found that
+defect: an old beat at the fifth edge after a stopped ``tx_clk`` returned from a core reset.
+``tx_path`` and ``ingress`` were brought to the new text: the pins are held from the first edge
+after either pin falls to the fifth after the later rise, and the count is taken only while the
+writer runs. Two weaknesses remain: a one-stage synchronizer in ``tx_underflow_sync`` behaves the
+same in simulation, and a release of the lane hold one edge late is not seen, because the cleared
+pipeline sends filler itself at that edge. ``ingress`` runs the same stimulus at every seed in the
+four-state simulator.
 
 Mutants and open weaknesses
 ---------------------------
@@ -481,13 +567,6 @@ sides; ``fifo_replay`` steps through it. Five mutants survive the top-level draw
        the word loaded during the flush is always replaced before it is used.
 
 Other weaknesses, found while the tests were written and not yet covered:
-
-* A failing test kept as a listed miss: ``+test=reset_tx_stopped`` stops ``tx_clk``, pulses
-  ``tx_rst_n`` while it is stopped and restarts it, four times, and expects only the filler or
-  zero until the restarted FIFO's ALIGN beat. At seeds 1 to 4 three words from before the reset
-  leave first, one of them matching no beat ("word launched at edge 3 after tx_clk restarted,
-  before the first ALIGN"; design review N5). It is not in ``bench.plusargs``, so the sign-off
-  command does not run it.
 
 * The fill cap in training mode is asserted directly only in the unit bench ``tx_path``, on the beats
   counted at the transmit FIFO's memory ports, the beat being written and the word in the output register
