@@ -498,6 +498,175 @@ foreach name [dict keys $new_cells] {
     }
 }
 place_new $unplaced
+
+# A new gate in front of a synchronizer's first stage (the stage's clear) sits beside it, as in
+# the start, so that the crossing bits keep their spread.
+foreach name $unplaced {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[string match {*_sync.stage1_q*} [[$load getInst] getName]] && [[$load getMTerm] getName] eq "D"} {
+                $inst setLocation {*}[[$load getInst] getLocation]
+            }
+        }
+    }
+}
+
+# Crossing launches
+# The wire from a flop that launches a bit toward another clock, through the few cells before
+# that clock's synchronizer, stays as light as in the start: new logic of the launching clock
+# that hangs on one of its nets goes behind a buffer beside the net's driver. Hung on the nets
+# themselves, that logic lengthened the crossing wires and slowed and spread the Gray buses.
+proc is_sequential {inst} {
+    [$inst getMaster] isSequential
+}
+
+# The clock port at the root of a flop's clock pin
+set clock_roots [dict create]
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set seen {}
+    while {$net ne "NULL" && [$net getName] ni $seen} {
+        lappend seen [$net getName]
+        if {[dict exists $::clock_roots [$net getName]]} {
+            return [dict get $::clock_roots [$net getName]]
+        }
+        foreach bterm [$net getBTerms] {
+            dict set ::clock_roots [lindex $seen 0] [$bterm getName]
+            return [$bterm getName]
+        }
+        set next NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                foreach input [[$iterm getInst] getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+                        set next [$input getNet]
+                    }
+                }
+            }
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Nets that reach a first stage within three cells, with the first stage's clock
+set to_first_stage [dict create]
+foreach inst [$block getInsts] {
+    if {![string match {*_sync.stage1_q*} [$inst getName]] || [$inst findITerm D] eq "NULL"} continue
+    set capture [clock_of $inst]
+    set pending [list [list [[$inst findITerm D] getNet] 0]]
+    set visited {}
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net depth
+        set pending [lrange $pending 1 end]
+        if {$net eq "NULL" || [$net getName] in $visited} continue
+        lappend visited [$net getName]
+        dict lappend to_first_stage [$net getName] $capture
+        if {$depth >= 3} continue
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            if {![$iterm isOutputSignal] || [is_sequential $driver]} continue
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend pending [list [$input getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+}
+
+proc crosses {net clock} {
+    if {$net eq "NULL" || ![dict exists $::to_first_stage [$net getName]]} {
+        return 0
+    }
+    foreach capture [dict get $::to_first_stage [$net getName]] {
+        if {$capture ne $clock} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc leads_across {load clock} {
+    set inst [$load getInst]
+    if {[is_sequential $inst]} {
+        return [expr {[string match {*_sync.stage1_q*} [$inst getName]] && [clock_of $inst] ne $clock}]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [crosses [$iterm getNet] $clock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set crossing_nets {}
+foreach inst [$block getInsts] {
+    set launch 0
+    foreach pattern $crossing_launches {
+        if {[string match $pattern [$inst getName]]} {
+            set launch 1
+        }
+    }
+    if {!$launch} continue
+    set clock [clock_of $inst]
+    set pending {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend pending [list [$iterm getNet] 0]
+        }
+    }
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net depth
+        set pending [lrange $pending 1 end]
+        if {![crosses $net $clock] || [lsearch -exact -index 0 $crossing_nets $net] >= 0} continue
+        lappend crossing_nets [list $net $clock]
+        if {$depth >= 2} continue
+        foreach load [$net getITerms] {
+            set cell [$load getInst]
+            if {![$load isInputSignal] || [is_sequential $cell]} continue
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [list [$output getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+}
+
+set launch_buffers 0
+foreach entry $crossing_nets {
+    lassign $entry net clock
+    set moved {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]
+                && ![leads_across $iterm $clock]} {
+            lappend moved $iterm
+        }
+    }
+    if {![llength $moved] || $driver eq "NULL"} continue
+    set buffer [new_inst $crossing_buffer "eco_launch_buffer_$launch_buffers"]
+    set behind [new_net "eco_launch_net_$launch_buffers"]
+    incr launch_buffers
+    foreach load $moved {
+        $load disconnect
+        $load connect $behind
+    }
+    [find_iterm $buffer A] connect $net
+    [find_iterm $buffer Y] connect $behind
+    touch $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    # Repair would take the buffer out again to speed up the logic behind it
+    $buffer setDoNotTouch 1
+}
+puts "eco: [llength $crossing_nets] crossing nets, $launch_buffers of them keep their new loads behind a buffer"
+
 legalize
 check_start_places "the first placement"
 

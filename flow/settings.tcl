@@ -96,6 +96,12 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DEC
                 DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
+# Functional ECO
+# Flops whose output crosses to another clock: the Gray pointers and count, the restart phases
+# and the overflow bits. The ECO hangs new logic on them behind a buffer of this kind.
+set crossing_launches {*.gray_q* *.u_phase.phase_q* u_tx_lane.underflow_gray* *.u_wr_ctrl.overflow_q*}
+set crossing_buffer BUFx2_ASAP7_75t_R
+
 # Final database
 # The last routed stage, which final.tcl reads: the functional ECO on release 1.1's routed
 # block. FINAL_SOURCE=3_detail_route on make's command line takes the block routed from
