@@ -79,10 +79,19 @@ $(ROUTE_DIR)/reports/eco_figures.txt: scripts/eco_patch $(START_ROUTE)/final.def
         $(ROUTE_DIR)/reports/eco.txt
 	python3 scripts/eco_patch figures --start $(START_ROUTE)/final.def --final $(ROUTE_DIR)/final.def \
 	    --stage $(ROUTE_DIR)/reports/eco.txt --timing $(ROUTE_DIR)/reports/final_timing.txt \
-	    --start-timing $(START_ROUTE)/reports/final_timing.txt --out $@
+	    --start-timing $(START_ROUTE)/reports/final_timing.txt --out $@ --added $(ROUTE_DIR)/reports/eco_added.txt
+
+$(ROUTE_DIR)/reports/eco_added.txt: $(ROUTE_DIR)/reports/eco_figures.txt
+
+# Picture of the routed die with the cells that the ECO added marked in red
+$(ROUTE_DIR)/eco_marked.png: flow/eco_picture.tcl scripts/eco_marks $(ROUTE_DIR)/final.def $(ROUTE_DIR)/reports/eco_added.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTE_DIR)/final.def PNG=$(ROUTE_DIR)/eco_die.png \
+	    openroad -exit -no_init -threads $(THREADS) flow/eco_picture.tcl > $(ROUTE_DIR)/logs/eco_picture.log 2>&1
+	python3 scripts/eco_marks --def $(ROUTE_DIR)/final.def --added $(ROUTE_DIR)/reports/eco_added.txt \
+	    --picture $(ROUTE_DIR)/eco_die.png --out $@
 
 ifeq ($(FINAL_SOURCE),4_eco)
-route: $(ROUTE_DIR)/reports/eco_figures.txt
+route: $(ROUTE_DIR)/reports/eco_figures.txt $(ROUTE_DIR)/eco_marked.png
 endif
 
 include tools/eco.mk
