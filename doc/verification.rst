@@ -526,11 +526,13 @@ Mutants and open weaknesses
 ---------------------------
 
 The sign-off command's mutant check draws its mutants from the design as it stands, so the draw
-changed with the FIFO reset of release 1.1. On run 013 it catches 28 of 30 mutants over all
-modules and 17 of 20 in control logic (two more are proved equivalent), and coverage reaches
-98.7% of lines and 98.0% of branches. The uncovered lines include the step back of
+changed with the FIFO reset of release 1.1 and again with release 1.2. On run 015 it catches 29
+of 30 mutants over all modules and 17 of 20 in control logic, and coverage reaches 98.7% of lines
+and 98.1% of branches. The uncovered lines include the step back of
 ``fifo_phase.sv``, which no top-level run reaches, since every run starts from a reset of both
-sides; ``fifo_replay`` steps through it. Five mutants survive the top-level draw:
+sides; ``fifo_replay`` steps through it. Four mutants survive the top-level draw of run 015
+(release 1.1's draw also had ``desc_mem.sv``'s ``read_q`` stuck at 1, equivalent at its only use,
+which the new draw does not take):
 
 .. list-table::
    :header-rows: 1
@@ -538,11 +540,6 @@ sides; ``fifo_replay`` steps through it. Five mutants survive the top-level draw
 
    * - Survivor
      - Reason
-   * - ``desc_mem.sv``: ``read_q`` stuck at 1
-     - Equivalent at its only use. The output register then takes the macro's output in every
-       cycle, not only after a read. The expander takes ``desc_rdata`` only in the cycle
-       ``fetch_pipe[2]``, three cycles after its request, when both versions hold the word just
-       read; in every other cycle its queue ignores the value.
    * - ``reset_sync.sv``: lane 0's synchronizer of ``core_rst_n`` on ``rx_clk0`` stuck released
      - The lane side then restarts through the exchange, when it sees the core side leave phase 3,
        a few cycles later than through the reset, and nothing changes at the ports. The unit bench

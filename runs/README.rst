@@ -145,3 +145,12 @@ router's violations, and area is the core with its final utilization.
      - 0 edges
      - 0
      - 24,176 um2, 59.6%
+   * - `015 <015-clean-rebuild.rst>`_
+     - 2026-12-26
+     - release 1.2 clean rebuild: ECO on release 1.1's routed block, sign-off with --record
+     - +39.6
+     - 0
+     - +10.0
+     - not reported by the incremental route
+     - 0
+     - 24,176 um2, 59.7%

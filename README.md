@@ -10,21 +10,18 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off as release 1.1, commit 7962f22. On its release rebuild (run 014) the
-sign-off command gives SIGNOFF PASS with its release bars, and every project check passes, the
-four-state reset simulation of the routed netlist included. `signoff/pending` is empty. Open items
-outside those checks remain: one failing test kept as a listed miss (a transmit reset while
-`tx_clk` is stopped) and findings of the review of the FIFO reset rule, listed under Status.
+The block is release 1.2, carried out as a functional ECO on release 1.1's routed database. Its
+clean rebuild (run 015) passes every check of the sign-off command and every project check; its
+release rebuild is run 016. `signoff/pending` is empty. Open items outside those checks are
+listed under Status.
 
 The outline is fixed at RTL freeze: die 321.84 x 80.46 um (4:1), core 317.52 x 76.14 um. Any later
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from run 013, the clean rebuild of commit 4ab5491 (record in
-`runs/013-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 014, the
-release rebuild of commit 7962f22 (`runs/014-release.rst`), whose routed DEF is byte for byte
-run 013's. Setup and hold are the worst over
+Every figure comes from run 015, the clean rebuild of commit 9268f3c (record in
+`runs/015-clean-rebuild.rst`). Setup and hold are the worst over
 each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
 the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
 extraction, within a few ps of sign-off). The port budget rows come from
@@ -32,39 +29,83 @@ extraction, within a few ps of sign-off). The port budget rows come from
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, worst of all clocks, func SS | >= 0 (3% uncertainty, 5% OCV) | +41.6 ps | sign-off |
+| Setup, worst of all clocks, func SS | >= 0 (3% uncertainty, 5% OCV) | +39.6 ps | sign-off |
 | Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +10.0 ps | sign-off |
-| Setup / hold, core_clk, func | >= 0 | SS +39.1 / +34.9 ps, FF +214.9 / +11.2 ps | final report |
-| Setup / hold, tx_clk, func | >= 0 | SS +713.5 / +51.1 ps, FF +820.8 / +13.8 ps | final report |
-| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +761.0 / +37.3 ps, FF at least +838.5 / +11.3 ps | final report |
-| Setup / hold, shift (200 MHz), all clocks | >= 0 | SS at least +3393.1 / +34.9 ps, FF at least +3644.7 / +11.2 ps | final report |
+| Setup / hold, core_clk, func | >= 0 | SS +39.1 / +34.2 ps, FF +214.9 / +11.2 ps | final report |
+| Setup / hold, tx_clk, func | >= 0 | SS +405.1 / +50.7 ps, FF +652.9 / +13.6 ps | final report |
+| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +682.3 / +35.7 ps, FF at least +837.7 / +10.5 ps | final report |
 | Host inputs, 400 ps input delay | >= 0 | setup +39.1 ps, hold +44.1 ps at SS | port budgets |
-| Host outputs, 400 ps output delay | >= 0 | setup +158.4 ps, hold +122.3 ps at SS | port budgets |
-| Transmit lanes, 640 ps output delay | >= 0 | setup +713.5 ps, hold +102.1 ps at SS | port budgets |
-| Return lanes, 640 ps input delay | >= 0 | setup at least +761.0 ps, hold at least +37.3 ps at SS | port budgets |
-| Insertion delay, SS / FF | 350 ps | core_clk 274.1 / 162.2 ps, tx_clk 125.8 / 73.8 ps, rx clocks at most 112.2 / 71.0 ps | `scripts/clock_tree` |
-| Skew, SS / FF | 80 ps | core_clk 15.7 / 14.4 ps, tx_clk 9.4 / 5.1 ps, rx clocks at most 4.2 / 4.8 ps | `scripts/clock_tree` |
-| Gray buses, worst delay / spread | 700 ps / 120 ps | all 21 pass (11 pointer and count buses, 10 restart phases); worst 234.0 ps (transmit FIFO reader phase) and 68.3 ps (elastic buffer 3 reader phase), SS | `scripts/gray_buses` |
-| SLVT share | 35% of cells | 1.1% of 55,104 cells | `scripts/slvt_share` |
-| Starting utilization | 52% | 52.5% (59.6% routed) | `scripts/slvt_share` |
-| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 2.14%, VSS 1.85% (estimate: typical-only SRAM views) | sign-off |
-| Instances after scan insertion | about 50,000 | 50,990 (`DESKEW_DEPTH` 25) | `make count-cells` |
+| Host outputs, 400 ps output delay | >= 0 | setup +158.6 ps, hold +122.1 ps at SS | port budgets |
+| Transmit lanes, 640 ps output delay | >= 0 | setup +405.1 ps, hold +110.9 ps at SS | port budgets |
+| Return lanes, 640 ps input delay | >= 0 | setup at least +762.5 ps, hold at least +35.7 ps at SS | port budgets |
+| Reset pins to their synchronizers, 700 ps | >= 0 | +460.2 ps at SS | final report |
+| Insertion delay, SS / FF | 350 ps | core_clk 274.4 / 162.3 ps, tx_clk 127.1 / 74.7 ps, rx clocks at most 115.2 / 71.9 ps | `scripts/clock_tree` |
+| Skew, SS / FF | 80 ps | core_clk 15.5 / 14.3 ps, tx_clk 9.7 / 5.2 ps, rx clocks at most 4.3 / 4.8 ps | `scripts/clock_tree` |
+| Gray buses, worst delay / spread | 700 ps / 120 ps | all 21 pass; worst 197.1 ps (elastic buffer 1 write pointer) and 68.9 ps (transmit FIFO write pointer), SS | `scripts/gray_buses` |
+| FIFO restart, from the later pin release or a restart | 70 cycles of the slower clock (interface document) | proved at 69 for any edge pattern from 1:2 to 2:1; at most 38.99 measured | `make model`; unit bench `fifo_bound` |
+| SLVT share | 35% of cells | 1.0% of 55,306 cells | `scripts/slvt_share` |
+| Starting utilization | 52% | 52.4% (59.7% routed) | `scripts/slvt_share` |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 2.14% (estimate: typical-only SRAM views) | sign-off |
+| Instances | about 50,000 | 51,192: release 1.1's 50,990 after scan insertion, plus 2,474 cells added and less 2,272 removed by the ECO | `make count-cells` on release 1.1; ECO figures |
+| ECO against release 1.1 | no start cell moved | 2,474 cells added, 2,272 removed, 0 resized, 0 moved; 2,463 start nets rerouted | `build/route/reports/eco_figures.txt`; sign-off frozen |
 | Transmit beats per 9 core cycles | >= 5 | 5.000 | sign-off bench |
 | Receive beats per 9 core cycles | >= 5 | 5.001 | sign-off bench |
 | Training response | <= 36 ns | 25.9 ns | sign-off bench |
 | Die area (outline) | <= 25,940 um2, 4:1 | 25,895 um2, 321.84 x 80.46 um | sign-off |
 | Router violations, DRC beyond stock | 0 | 0, 0 | sign-off |
-| LVS (opens, shorts, ports) | 0 | 0 opens of 56,051 nets, 0 shorts | sign-off |
-| Power at TT, sustained workload | - | 83.4 mW (estimate: typical-only SRAM views) | sign-off |
-| Coverage, mutants | 90%, 85% / 70% | 98.7% lines, 98.0% branches; 93.3% of the draw (28 of 30), 85% of the control draw (17 of 20) | sign-off |
+| LVS (opens, shorts, ports) | 0 | 0 opens of 56,253 nets, 0 shorts, 0 of 518 ports unlabelled | sign-off |
+| Power at TT, sustained workload | - | 83.6 mW (estimate: typical-only SRAM views) | sign-off |
+| Coverage, mutants | 90%, 85% / 70% | 98.7% lines, 98.1% branches; 96.7% of the draw (29 of 30), 85% of the control draw (17 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
-| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 0.85 ps | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars) and every project check (run 014) | |
+| Hand-off views | SDC alone, abstract, models against the block | run 016 | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | every check passes; the views were renewed after the record run (`make handoff-views`) | |
+
+## Release 1.2
+
+Release 1.2 closes four findings of the review of the FIFO reset rule,
+which were the reasons for an RTL change after freeze (design review, Review of the FIFO reset
+rule, N2, N5, N6 and N11):
+
+- The FIFO restart had schedules of two clocks, a 7:4 pattern among them, that restarted for
+  ever (N2). A side now acts only on views sampled since its own latest change (interface
+  document, Two-clock FIFO resets, rule 5), and the restart model proves that both sides run
+  within 70 cycles of the slower clock for any pattern of edges from 1:2 to 2:1, with resets,
+  clock stops and power-up; the interface document states the bound. The model also bounds the
+  words that a writer can write into a stale session (N6).
+- Words from before a transmit reset left the lanes when a stopped `tx_clk` returned (N5). The
+  lanes now carry the filler from the first `tx_clk` edge after `tx_rst_n` or `core_rst_n` falls,
+  through one hold flop after the output registers, and the test `reset_tx_stopped` joins the
+  sign-off runs.
+- `TX_UNDERFLOW` could take a multi-bit jump of its Gray count across a transmit reset, and its
+  value after each reset was unspecified (N11). The count now clears with the transmit side's
+  FIFO pointer and the core takes it only while its side of the FIFO runs; the interface document
+  gives its value after each reset.
+
+The rule was model-checked first, reviewed again from the specification and the plan alone
+(design review, Review of the release 1.2 restart rule), and then built. It was carried out as a
+real block's late change: `make signoff` first rebuilds release 1.1 from its own commit and holds
+its routed DEF to run 014's, then applies a scripted ECO stage (`flow/eco.tcl`, with the patch
+from `scripts/eco_patch`) on that routed database. The stage adds 2,474 cells and removes 2,272,
+moves and resizes no start cell, makes the 19 new flops scan flops in the nearest chain on the
+nearest leaf of their clock tree, reroutes only the touched nets, and repairs only the new logic.
+The sign-off's frozen check holds the result to its start (`signoff/frozen.toml`). Paths through
+the new logic lose slack as expected; the worst setup path is release 1.1's, 2.0 ps lower because
+its input budget counts from the mean clock arrival, which the new clock sinks moved (record of
+run 015). At the ports the block behaves as release 1.1 except for the lanes under resets and
+`TX_UNDERFLOW`.
+
+The release rebuild, a fresh clone of the release commit with an empty `build/`
+(`make signoff SIGNOFF_FLAGS=--release`, then `make handoff handoff-checks`), is run 016. The chip
+team receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF, the
+SDC of each mode and the pin order (`build/handoff/`, described in `doc/integration.rst`); the LEF
+and models are also committed in `views/`. Figures that rest on the SRAMs' typical-only views are
+estimates. Release 1.1 stays rebuildable from its commit, and it is the start of every release
+1.2 build.
 
 ## Release 1.1
 
-Release 1.1 is commit 7962f22. It carries one functional change against release 1.0: both sides
+Release 1.1 is commit 7962f22, rebuilt in run 014 with SIGNOFF PASS and the release bars. It carries one functional change against release 1.0: both sides
 of each two-clock FIFO now reset together, on their own reset and on the partner's pin, the reset
 clears every register of the crossing, and the sides restart through an exchange of two-wire
 phases in which no pointer value is an answer (interface document, Two-clock FIFO resets). The
@@ -94,21 +135,15 @@ the release bars, but not signed off: its four-state reset simulation of the net
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review tables
 (`doc/design_review.rst`), the training handshake models and the FIFO restart model
-(`make model`), the full RTL with all ten macros, the testbench (eleven runs) and the unit
+(`make model`), the full RTL with all ten macros, the testbench (twelve runs and one extra) and the unit
 benches, both constraint modes, the layout from synthesis to GDS on the fixed outline, and the
 hand-off views with their checks (`make handoff-checks`).
 
-Open: the FIFO restart model finds schedules of two clocks at up to 2:1 in which the restart
-exchange starts again and again, although both sides can always still come to run (design
-review N2; none at equal speeds); three more findings of the review of the reset rule: three words from
-before a transmit reset that leave the lanes when a stopped `tx_clk` returns, which the test
-`+test=reset_tx_stopped` shows and which stays a listed miss outside the sign-off draw, an overflow
-on a stale session that is excluded only by reasoning, and `TX_UNDERFLOW` under each reset alone
-(N5, N6, N11); five mutants of the
-sign-off draw survive the top-level testbench (three are killed by the unit benches, two are
-equivalent at their use; `doc/verification.rst`); the ECO was carried out as a new implementation
-on the frozen outline rather than as a patch on release 1.0's database; every figure that rests
-on the SRAMs' typical-only views is an estimate.
+Open: four mutants of the sign-off draw survive the top-level testbench (three are killed by the
+unit benches, one is equivalent at its use; `doc/verification.rst`); the restart bench does not
+tell release 1.1's rule from 1.2's at fixed ratios, so the absence of restart cycles rests on the
+model; a pulse that clears only one flop of a synchronizer is modelled only in the review's own
+model; every figure that rests on the SRAMs' typical-only views is an estimate.
 
 ## Building and testing
 
@@ -120,7 +155,7 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make ci` | The landing checks (the test command): model self-test, generated cases, the bench and mutants through the sign-off command, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
 | `make place` | Synthesis to detailed placement, with a timing report and picture |
-| `make route` | Clock trees, routing, fill and GDS |
+| `make route` | The release: release 1.1 rebuilt from its commit (`make start`), the ECO patch (`make eco-patch`) and stage, final database and GDS; `FINAL_SOURCE=3_detail_route` builds the block from synthesis instead |
 | `make signoff` | Everything from a clean checkout to GDS, the hand-off views, the sign-off command, and the project's own checks (clock trees, Gray buses, SLVT share, scan shift and four-state reset simulations); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode and pin order in `build/handoff/` |
 | `make handoff-checks` | The hand-off views alone: each SDC read in a session of its own, the abstract's pins, obstructions and straps, and the models against the block's timing |
