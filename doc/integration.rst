@@ -104,7 +104,7 @@ arrival at the port registers, so the block's insertion delay is not part of a p
    * - Ports
      - Clock
      - Budget outside the block
-     - Worst slack at SS, setup and hold (run 013, release 1.1)
+     - Worst slack at SS, setup and hold (run 015, release 1.2)
    * - ``s_axis_*`` in, ``m_axis_tready``
      - ``core_clk``
      - 400 ps input delay
@@ -112,24 +112,26 @@ arrival at the port registers, so the block's insertion delay is not part of a p
    * - ``s_axis_tready``, ``m_axis_*`` out
      - ``core_clk``
      - 400 ps output delay
-     - +158.4 ps, +122.3 ps
+     - +158.6 ps, +122.1 ps
    * - ``tx_laneN_data``
      - ``tx_clk``
      - 640 ps output delay
-     - +713.5 ps, +102.1 ps
+     - +405.1 ps, +110.9 ps
    * - ``rx_laneN_data``
      - ``rx_clkN``
      - 640 ps input delay
-     - +761.0 ps, +37.3 ps (lane 1, the worst of the four)
+     - +762.5 ps, +35.7 ps (the worst of the four lanes)
 
 The slack figures are those of ``build/route/reports/port_budgets.txt`` on the routed
 database, on the router's extraction. The ``m_axis_tready`` input, which feeds the status unit's
-credit count, is the block's critical path at SS.
+credit count, is the block's critical path at SS. The transmit lanes pass a select after their
+output registers since release 1.2 (the lane hold under resets), which costs about 300 ps of
+their budget.
 
 The constraints take every input as driven by a ``BUFx4`` cell and every output as loaded with
 4 fF, one flop input and about 20 um of wire. The insertion delay of each clock is held to 350 ps,
 to match the other port engines on ``core_clk`` and ``tx_clk`` and to fit the PHY's receive budget
-on the recovered clocks. The figures of run 013, release 1.1
+on the recovered clocks. The figures of run 015, release 1.2
 (``scripts/clock_tree``, mean arrival at the registers and macros on the sign-off command's
 extraction):
 
@@ -142,17 +144,17 @@ extraction):
      - Skew SS / FF
      - Sinks
    * - ``core_clk``
-     - 274.1 / 162.2 ps
-     - 15.7 / 14.4 ps
-     - 11,492
+     - 274.4 / 162.3 ps
+     - 15.5 / 14.3 ps
+     - 11,497
    * - ``tx_clk``
-     - 125.8 / 73.8 ps
-     - 9.4 / 5.1 ps
-     - 327
+     - 127.1 / 74.7 ps
+     - 9.7 / 5.2 ps
+     - 329
    * - ``rx_clk0`` to ``rx_clk3``
-     - 97.6 to 112.2 / 59.4 to 71.0 ps
-     - at most 4.2 / 4.8 ps
-     - 316 each
+     - 98.1 to 115.2 / 59.7 to 71.9 ps
+     - at most 4.3 / 4.8 ps
+     - 317 each
 
 The other port engines must balance their own ``core_clk`` and ``tx_clk`` trees to these
 insertion delays, or the chip's clock tree must delay the earlier engines, so that transfers
@@ -197,8 +199,8 @@ pins rise. The four-state simulation of the routed netlist shows this (``make xc
 Power
 -----
 
-On the sustained workload run (``+test=workload``) the block draws 83.4 mW at TT (run 013,
-release 1.1), of which 50.2 mW is the SRAMs' and 1.3 mW leakage. The static IR drop, with each
+On the sustained workload run (``+test=workload``) the block draws 83.6 mW at TT (run 015,
+release 1.2), of which 50.2 mW is the SRAMs' and 1.3 mW leakage. The static IR drop, with each
 SRAM taken at 1.5 mW and the supply taken at the M9 straps, is 2.14% on VDD and 1.85% on VSS,
 against 3% per rail. Both figures are estimates, because the SRAMs have typical views only and
 their power is what Liberty and the sign-off configuration state. The drop inside the block adds

@@ -151,6 +151,6 @@ router's violations, and area is the core with its final utilization.
      - +39.6
      - 0
      - +10.0
-     - not reported by the incremental route
+     - 10 gcell edges over the adjusted capacity, with free tracks
      - 0
      - 24,176 um2, 59.7%
