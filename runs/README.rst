@@ -154,3 +154,12 @@ router's violations, and area is the core with its final utilization.
      - 10 gcell edges over the adjusted capacity, with free tracks
      - 0
      - 24,176 um2, 59.7%
+   * - `016 <016-release.rst>`_
+     - 2026-12-26
+     - release 1.2 rebuild; SIGNOFF PASS with the release bars and every project check
+     - +39.6
+     - 0
+     - +10.0
+     - 10 gcell edges over the adjusted capacity, with free tracks
+     - 0
+     - 24,176 um2, 59.7%

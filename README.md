@@ -10,10 +10,11 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-The block is release 1.2, carried out as a functional ECO on release 1.1's routed database. Its
-clean rebuild (run 015) passes every check of the sign-off command and every project check; its
-release rebuild is run 016. `signoff/pending` is empty. Open items outside those checks are
-listed under Status.
+The block is signed off as release 1.2, commit f822f23, carried out as a functional ECO on release
+1.1's routed database. On its release rebuild (run 016) the sign-off command gives SIGNOFF PASS
+with its release bars, and every project check passes, the four-state reset simulation of the
+routed netlist included. `signoff/pending` is empty. Open items outside those checks are listed
+under Status.
 
 The outline is fixed at RTL freeze: die 321.84 x 80.46 um (4:1), core 317.52 x 76.14 um. Any later
 RTL change needs a reason from a report, a review or a failing test.
@@ -21,7 +22,9 @@ RTL change needs a reason from a report, a review or a failing test.
 ## Targets and results
 
 Every figure comes from run 015, the clean rebuild of commit 9268f3c (record in
-`runs/015-clean-rebuild.rst`). Setup and hold are the worst over
+`runs/015-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 016, the
+release rebuild of commit f822f23 (`runs/016-release.rst`), whose routed DEF is byte for byte
+run 015's. Setup and hold are the worst over
 each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
 the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
 extraction, within a few ps of sign-off). The port budget rows come from
@@ -58,12 +61,12 @@ extraction, within a few ps of sign-off). The port budget rows come from
 | Coverage, mutants | 90%, 85% / 70% | 98.7% lines, 98.1% branches; 96.7% of the draw (29 of 30), 85% of the control draw (17 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
-| Hand-off views | SDC alone, abstract, models against the block | run 016 | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | every check passes; the views were renewed after the record run (`make handoff-views`) | |
+| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 0.96 ps (run 016) | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 016) | |
 
 ## Release 1.2
 
-Release 1.2 closes four findings of the review of the FIFO reset rule,
+Release 1.2 is commit f822f23. It closes four findings of the review of the FIFO reset rule,
 which were the reasons for an RTL change after freeze (design review, Review of the FIFO reset
 rule, N2, N5, N6 and N11):
 
@@ -95,9 +98,11 @@ its input budget counts from the mean clock arrival, which the new clock sinks m
 run 015). At the ports the block behaves as release 1.1 except for the lanes under resets and
 `TX_UNDERFLOW`.
 
-The release rebuild, a fresh clone of the release commit with an empty `build/`
-(`make signoff SIGNOFF_FLAGS=--release`, then `make handoff handoff-checks`), is run 016. The chip
-team receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF, the
+A fresh clone of f822f23 with an empty `build/` rebuilt the block in run 016:
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS (31 checks, the frozen check against the
+rebuilt release 1.1 and the record check comparing every figure with run 015 among them), every
+project check passed, and `make handoff handoff-checks` passed. `make ci` on a fresh clone of the
+same commit with an empty `HOME` passed 7 of 7. The chip team receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF, the
 SDC of each mode and the pin order (`build/handoff/`, described in `doc/integration.rst`); the LEF
 and models are also committed in `views/`. Figures that rest on the SRAMs' typical-only views are
 estimates. Release 1.1 stays rebuildable from its commit, and it is the start of every release
