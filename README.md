@@ -171,6 +171,10 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 The kit's ASAP7 platform folder is taken from `ASAP7_PLATFORM`, which defaults to the installed
 `/opt/orfs/flow/platforms/asap7`.
 
+`make route` and `make signoff` need a clone with its history: release 1.1, the start of the
+ECO, is taken from commit 7962f22 (`git archive`) and built in `build/start/src` with its own
+flow, and its routed DEF must hash as `flow/start.sha256` says.
+
 `build/` is a working folder and is never committed.
 
 ## Documents
