@@ -5,6 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/bit_sync.sv",
     "rtl/sync_clear.sv",
+    "rtl/clock_gate.sv",
     "rtl/fifo_phase.sv",
     "rtl/fifo_wr_ctrl.sv",
     "rtl/fifo_rd_ctrl.sv",

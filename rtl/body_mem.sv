@@ -1,6 +1,7 @@
 // Packet body memory, two independent banks of 256 x 128 bits, read latency 3
 module body_mem (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic [1:0]   req,
   input  logic [1:0]   we,
   input  logic [7:0]   addr0,
@@ -20,19 +21,55 @@ module body_mem (
   logic [127:0] wdata1_q;
 
   always_ff @(posedge clk) begin
-    req_q    <= req;
-    we_q     <= we;
-    addr0_q  <= addr0;
-    addr1_q  <= addr1;
-    wdata0_q <= wdata0;
-    wdata1_q <= wdata1;
+    req_q <= req;
+    if (req[0]) begin
+      we_q[0]  <= we[0];
+      addr0_q  <= addr0;
+      wdata0_q <= wdata0;
+    end
+    if (req[1]) begin
+      we_q[1]  <= we[1];
+      addr1_q  <= addr1;
+      wdata1_q <= wdata1;
+    end
   end
+
+  // Macro clocks, passed only in a cycle with an access to the bank
+  logic [3:0] ram_clk;
+
+  clock_gate u_ram0_gate (
+    .clk         (clk),
+    .enable      (req_q[0]),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk[0])
+  );
+
+  clock_gate u_ram1_gate (
+    .clk         (clk),
+    .enable      (req_q[0]),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk[1])
+  );
+
+  clock_gate u_ram2_gate (
+    .clk         (clk),
+    .enable      (req_q[1]),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk[2])
+  );
+
+  clock_gate u_ram3_gate (
+    .clk         (clk),
+    .enable      (req_q[1]),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk[3])
+  );
 
   // Bank 0
   logic [127:0] ram0_rdata;
 
   fakeram_256x64 u_body_ram0 (
-    .clk     (clk),
+    .clk     (ram_clk[0]),
     .ce_in   (req_q[0]),
     .we_in   (we_q[0]),
     .addr_in (addr0_q),
@@ -41,7 +78,7 @@ module body_mem (
   );
 
   fakeram_256x64 u_body_ram1 (
-    .clk     (clk),
+    .clk     (ram_clk[1]),
     .ce_in   (req_q[0]),
     .we_in   (we_q[0]),
     .addr_in (addr0_q),
@@ -53,7 +90,7 @@ module body_mem (
   logic [127:0] ram1_rdata;
 
   fakeram_256x64 u_body_ram2 (
-    .clk     (clk),
+    .clk     (ram_clk[2]),
     .ce_in   (req_q[1]),
     .we_in   (we_q[1]),
     .addr_in (addr1_q),
@@ -62,7 +99,7 @@ module body_mem (
   );
 
   fakeram_256x64 u_body_ram3 (
-    .clk     (clk),
+    .clk     (ram_clk[3]),
     .ce_in   (req_q[1]),
     .we_in   (we_q[1]),
     .addr_in (addr1_q),

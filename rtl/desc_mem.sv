@@ -1,6 +1,7 @@
 // Descriptor memory, 128 x 128 bits, read latency 3
 module desc_mem (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         req,
   input  logic         we,
   input  logic [6:0]   addr,
@@ -15,16 +16,36 @@ module desc_mem (
   logic [127:0] wdata_q;
 
   always_ff @(posedge clk) begin
-    req_q   <= req;
-    we_q    <= we;
-    addr_q  <= addr;
-    wdata_q <= wdata;
+    req_q <= req;
+    if (req) begin
+      we_q    <= we;
+      addr_q  <= addr;
+      wdata_q <= wdata;
+    end
   end
+
+  // Macro clocks, passed only in a cycle with an access
+  logic ram0_clk;
+  logic ram1_clk;
+
+  clock_gate u_ram0_gate (
+    .clk         (clk),
+    .enable      (req_q),
+    .test_enable (test_enable),
+    .gated_clk   (ram0_clk)
+  );
+
+  clock_gate u_ram1_gate (
+    .clk         (clk),
+    .enable      (req_q),
+    .test_enable (test_enable),
+    .gated_clk   (ram1_clk)
+  );
 
   logic [127:0] ram_rdata;
 
   fakeram7_128x64 u_desc_ram0 (
-    .clk     (clk),
+    .clk     (ram0_clk),
     .ce_in   (req_q),
     .we_in   (we_q),
     .addr_in (addr_q),
@@ -33,7 +54,7 @@ module desc_mem (
   );
 
   fakeram7_128x64 u_desc_ram1 (
-    .clk     (clk),
+    .clk     (ram1_clk),
     .ce_in   (req_q),
     .we_in   (we_q),
     .addr_in (addr_q),

@@ -247,33 +247,36 @@ module totana_psx #(
   );
 
   desc_mem u_desc_mem (
-    .clk   (core_clk),
-    .req   (desc_req),
-    .we    (desc_we),
-    .addr  (desc_addr),
-    .wdata (desc_wdata),
-    .rdata (desc_rdata)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .req         (desc_req),
+    .we          (desc_we),
+    .addr        (desc_addr),
+    .wdata       (desc_wdata),
+    .rdata       (desc_rdata)
   );
 
   body_mem u_body_mem (
-    .clk    (core_clk),
-    .req    (body_req),
-    .we     (body_we),
-    .addr0  (body_addr0),
-    .addr1  (body_addr1),
-    .wdata0 (body_wdata0),
-    .wdata1 (body_wdata1),
-    .rdata0 (body_rdata0),
-    .rdata1 (body_rdata1)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .req         (body_req),
+    .we          (body_we),
+    .addr0       (body_addr0),
+    .addr1       (body_addr1),
+    .wdata0      (body_wdata0),
+    .wdata1      (body_wdata1),
+    .rdata0      (body_rdata0),
+    .rdata1      (body_rdata1)
   );
 
   pattern_mem u_pattern_mem (
-    .clk   (core_clk),
-    .req   (pat_req),
-    .we    (pat_we),
-    .addr  (pat_addr),
-    .wdata (pat_wdata),
-    .rdata (pat_rdata)
+    .clk         (core_clk),
+    .test_enable (scan_en),
+    .req         (pat_req),
+    .we          (pat_we),
+    .addr        (pat_addr),
+    .wdata       (pat_wdata),
+    .rdata       (pat_rdata)
   );
 
   expander u_expander (
@@ -357,14 +360,15 @@ module totana_psx #(
   );
 
   tx_fifo_mem u_tx_fifo_mem (
-    .wclk  (core_clk),
-    .we    (txf_we),
-    .waddr (txf_waddr),
-    .wdata (txf_wdata),
-    .rclk  (tx_clk),
-    .re    (txf_re),
-    .raddr (txf_raddr),
-    .rdata (txf_rdata)
+    .test_enable (scan_en),
+    .wclk        (core_clk),
+    .we          (txf_we),
+    .waddr       (txf_waddr),
+    .wdata       (txf_wdata),
+    .rclk        (tx_clk),
+    .re          (txf_re),
+    .raddr       (txf_raddr),
+    .rdata       (txf_rdata)
   );
 
   tx_lane u_tx_lane (
