@@ -34,11 +34,13 @@ foreach macro $macro_masters {
 # Every flop must have a scan twin for the swap after the floorplan (DFFHQN to SDFH, DFFLQN
 # to SDFL), so the Q-output flops and the scan flops themselves are barred. The asynchronous-
 # clear flop stays usable for the reset synchronizers only, which the flop check at the end
-# enforces. Latches and clock gates come only from the RTL's own instances. The weak xp cells
-# are barred as in the platform, to ease routing. The full adder is barred because the timing
-# model writer drops its arcs from CON to SN, which made the hand-off models 11 ps optimistic
-# on m_axis_tready.
+# enforces. Latches come only from the RTL's own instances, and clock gates from the RTL and
+# from the gating below, which may use only clock_gate_cell. The weak xp cells are barred as in
+# the platform, to ease routing. The full adder is barred because the timing model writer drops
+# its arcs from CON to SN, which made the hand-off models 11 ps optimistic on m_axis_tready.
+set clock_gate_cell ICGx4_ASAP7_75t_R
 set_dont_use {*DFFHQx4_* *DFFLQx4_* *SDFH* *SDFL* *DHLx* *DLLx* *ICGx* *x1p*_ASAP7* *xp*_ASAP7* *FAx1_*}
+unset_dont_use $clock_gate_cell
 
 # Registers and macros
 # Registers keep their RTL names and polarity, and none is merged or dropped as constant, so
@@ -48,12 +50,22 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
+# Clock gating
+# Register enables of at least clock_gate_min_bits bits become kit clock gates, each driving at
+# most clock_gate_max_bits flops with no tree behind it, so that the layout can hang every gate
+# on the clock tree in place of a leaf buffer. The test enable is tied low here and joined to
+# scan_en in the layout's scan stage.
+set clock_gate_min_bits 8
+set clock_gate_max_bits 32
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits
+
 # Design
 set_thread_count 4
 read_rtl -top totana_psx {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
 
 # Netlist and reports
 write_netlist $out_dir/totana_psx.v

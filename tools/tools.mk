@@ -27,7 +27,7 @@ endef
 # Synthesis
 # --sdc-dir lets the constraints source /opt/signoff/sdc.tcl for the port budgets.
 $(FLOW_DIR)/synth/totana_psx.v: $(FLOW_DIR)/stamps/synth
-	@rm -rf $(FLOW_DIR)/synth/stages
+	@rm -rf $(FLOW_DIR)/synth/stages $(FLOW_DIR)/synth/hints
 	$(call logged,synth,$(SYNTHESIS) tools/synth.tcl $(FLOW_DIR)/synth constraints/func.sdc $(RTL_FILES))
 
 # Layout stages
@@ -63,7 +63,7 @@ $(FLOW_DIR)/equivalence/passed: $(FLOW_DIR)/stamps/equivalence $(FLOW_DIR)/5_sca
 	@rm -rf $(FLOW_DIR)/equivalence && mkdir -p $(FLOW_DIR)/equivalence/in
 	$(call logged,reference,$(SYNTHESIS) ref --top totana_psx $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) \
 	    --remove-port scan_out --findings $(FLOW_DIR)/equivalence/in/ref.findings -o $(FLOW_DIR)/equivalence/in/ref.v $(RTL_FILES))
-	cp -r $(FLOW_DIR)/synth/stages $(FLOW_DIR)/equivalence/in/stages
+	cp -r $(FLOW_DIR)/synth/hints $(FLOW_DIR)/equivalence/in/hints
 	sed -e '/^    scan_out,$$/d' -e 's/^ output \[15:0\] scan_out;$$/ wire [15:0] scan_out;/' \
 	    $(FLOW_DIR)/5_scan_stitch.v > $(FLOW_DIR)/equivalence/in/net.v
 	@grep -q '^ wire \[15:0\] scan_out;$$' $(FLOW_DIR)/equivalence/in/net.v || { echo "eqcheck: scan_out not taken off the netlist" >&2; exit 1; }
