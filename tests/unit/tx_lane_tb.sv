@@ -146,14 +146,15 @@ module tx_lane_tb;
   /* verilator lint_on PINCONNECTEMPTY */
 
   tx_fifo_mem u_memory (
-    .wclk  (core_clk),
-    .we    (push),
-    .waddr (waddr),
-    .wdata (push_data),
-    .rclk  (tx_clk),
-    .re    (txf_re),
-    .raddr (txf_raddr),
-    .rdata (txf_rdata)
+    .test_enable (1'b0),
+    .wclk        (core_clk),
+    .we          (push),
+    .waddr       (waddr),
+    .wdata       (push_data),
+    .rclk        (tx_clk),
+    .re          (txf_re),
+    .raddr       (txf_raddr),
+    .rdata       (txf_rdata)
   );
 
   tx_lane u_dut (

@@ -134,14 +134,15 @@ module tx_path_tb;
   /* verilator lint_on PINCONNECTEMPTY */
 
   tx_fifo_mem u_fifo (
-    .wclk  (core_clk),
-    .we    (txf_we),
-    .waddr (txf_waddr),
-    .wdata (txf_wdata),
-    .rclk  (tx_clk),
-    .re    (txf_re),
-    .raddr (txf_raddr),
-    .rdata (txf_rdata)
+    .test_enable (1'b0),
+    .wclk        (core_clk),
+    .we          (txf_we),
+    .waddr       (txf_waddr),
+    .wdata       (txf_wdata),
+    .rclk        (tx_clk),
+    .re          (txf_re),
+    .raddr       (txf_raddr),
+    .rdata       (txf_rdata)
   );
 
   tx_lane u_lane (

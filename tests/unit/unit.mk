@@ -18,6 +18,9 @@ VERILATOR   ?= verilator
 UNIT_FIFO = $(addprefix $(UNIT_RTL)/,fifo_phase.sv sync_clear.sv fifo_wr_ctrl.sv fifo_rd_ctrl.sv bit_sync.sv \
               reset_sync.sv)
 
+# Every memory wrapper clocks its macros through clock_gate, which is the kit's cell
+UNIT_GATE = $(UNIT_RTL)/clock_gate.sv
+
 UNIT_BENCHES += fifo3 fifo6 fifo3_overflow rx_lane mem primitives
 
 unit_top_fifo3    = fifo_ctrl_tb
@@ -44,12 +47,14 @@ unit_top_rx_lane   = rx_lane_tb
 unit_files_rx_lane = $(UNIT_RTL)/rx_lane.sv $(UNIT_FIFO) tests/unit/rx_lane_tb.sv
 
 unit_top_mem   = mem_tb
-unit_files_mem = $(addprefix $(UNIT_RTL)/,desc_mem.sv pattern_mem.sv body_mem.sv tx_fifo_mem.sv) \
+unit_files_mem = $(addprefix $(UNIT_RTL)/,desc_mem.sv pattern_mem.sv body_mem.sv tx_fifo_mem.sv) $(UNIT_GATE) \
                  $(addprefix $(UNIT_MACROS)/,fakeram7_128x64.v fakeram_256x64.v fakeregfile_64x64.v) \
                  tests/unit/mem_tb.sv
+unit_cells_mem = $(UNIT_CELLS)
 
 unit_top_primitives   = primitives_tb
-unit_files_primitives = $(addprefix $(UNIT_RTL)/,reset_sync.sv bit_sync.sv) tests/unit/primitives_tb.sv
+unit_files_primitives = $(addprefix $(UNIT_RTL)/,reset_sync.sv bit_sync.sv) $(UNIT_GATE) tests/unit/primitives_tb.sv
+unit_cells_primitives = $(UNIT_CELLS)
 
 # One line of a result file per run
 unit_record = if $(1) > $(2) 2>&1 && grep -q ' PASS$$' $(2); then echo "pass $(3)" >> $(4); \
@@ -102,15 +107,17 @@ unit_files_expander = tests/unit/tx_reference_pkg.sv $(addprefix $(UNIT_RTL)/,la
 unit_top_tx_path   = tx_path_tb
 unit_files_tx_path = tests/unit/tx_reference_pkg.sv \
                      $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv expander.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
-                     $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/tx_path_tb.sv
+                     $(UNIT_GATE) $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/tx_path_tb.sv
+unit_cells_tx_path = $(UNIT_CELLS)
 
 # Transmit lanes under the transmit and core resets, with the FIFO's write side and the core's
 # count register beside them
 UNIT_BENCHES += tx_lane
 
 unit_top_tx_lane   = tx_lane_tb
-unit_files_tx_lane = $(addprefix $(UNIT_RTL)/,tx_lane.sv tx_fifo_mem.sv tx_underflow_sync.sv) $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v \
-                     tests/unit/tx_lane_tb.sv
+unit_files_tx_lane = $(addprefix $(UNIT_RTL)/,tx_lane.sv tx_fifo_mem.sv tx_underflow_sync.sv) $(UNIT_GATE) $(UNIT_FIFO) \
+                     $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/tx_lane_tb.sv
+unit_cells_tx_lane = $(UNIT_CELLS)
 
 # Receive path: four deskew lanes and rx_check, at the planned and the built depth and at both ends
 # of its range
