@@ -55,9 +55,16 @@ set_design_rules -same_polarity -keep_macros
 # most clock_gate_max_bits flops with no tree behind it, so that the layout can hang every gate
 # on the clock tree in place of a leaf buffer. The test enable is tied low here and joined to
 # scan_en in the layout's scan stage.
+#
+# The registers on port paths stay on the free clock: the port budgets count from their mean
+# clock arrival, and one group of them behind gates and another beside them would spread that.
 set clock_gate_min_bits 8
 set clock_gate_max_bits 32
-set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits
+set port_registers {u_ingress.head_* u_ingress.spare_* u_ingress.ready_q u_ingress.first_beat_q
+                    u_status.out_* u_status.count_q u_status.read_ptr_q u_status.credit_q
+                    u_tx_lane.tx_lane*_data u_tx_lane.lane_en u_tx_lane.lane_hold}
+set_clock_gating -cells $clock_gate_cell -min_bits $clock_gate_min_bits -max_bits $clock_gate_max_bits \
+    -except $port_registers
 
 # Design
 set_thread_count 4
