@@ -7,6 +7,17 @@ THREADS := 4
 ASAP7_PLATFORM ?= /opt/orfs/flow/platforms/asap7
 export ASAP7_PLATFORM
 
+# Run-time copies of the kit's sequential views, in which a clock gate with its test enable held
+# high still passes the clock (scripts/gate_liberty). Every timing run of the layout reads them,
+# and the list holds their hashes, so that a stage reruns only when their content changes.
+GATE_LIB_DIR := build/lib
+GATE_LIBS := $(GATE_LIB_DIR)/views.sha256
+export GATE_LIB_DIR
+
+$(GATE_LIBS): scripts/gate_liberty
+	python3 scripts/gate_liberty --out $(GATE_LIB_DIR)
+	cd $(GATE_LIB_DIR) && sha256sum *.lib > views.sha256
+
 # RTL: design.json's file list where there is one, else every file in rtl/. The SRAM models
 # in macros/ are for simulation only; synthesis takes the macros from their Liberty views.
 RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
@@ -38,22 +49,23 @@ all: place
 synth: $(FLOW_DIR)/synth/totana_psx.v
 place: $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR)/placed.png
 ci-flow: $(FLOW_DIR)/checks/shift.txt $(FLOW_DIR)/checks/pin_order.txt check-floorplan $(FLOW_DIR)/equivalence/passed
-route: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/routed.png
+route: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/routed.png $(ROUTE_DIR)/spares.txt $(ROUTE_DIR)/marked.png
 
-# Sign-off: the whole layout from this checkout, the sign-off command, then the project's own
-# checks of what the command does not measure, and the scan and reset simulations of the final
-# netlist. Every part runs, and any failure fails the target. SIGNOFF_FLAGS passes --record or
-# --release to the sign-off command.
+# Sign-off: the whole layout from this checkout, release 1.2 rebuilt from its commit as the start
+# that the sign-off holds this layout to, the sign-off command, then the project's own checks of
+# what the command does not measure, and the scan and reset simulations of the final netlist.
+# Every part runs, and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to
+# the sign-off command.
 SIGNOFF_FLAGS ?=
-signoff: route
+signoff: route start
 	@status=0; \
 	signoff run signoff/totana_psx.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(ROUTE_DIR)/final.v SCAN_CHAINS=$(FINAL_SCAN_CHAINS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ROUTE_DIR)/final.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ROUTE_DIR)/final.v || status=1; \
 	exit $$status
 
-project-checks: $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final.def
+project-checks: $(GATE_LIBS) $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final.def
 	@mkdir -p $(ROUTE_DIR)/checks
 	@status=0; for check in $(PROJECT_CHECKS); do \
 	    python3 scripts/$$check --dir $(ROUTE_DIR) > $(ROUTE_DIR)/checks/$$check.txt 2>&1 || status=1; \
@@ -74,21 +86,21 @@ endef
 
 $(FLOW_DIR)/stamps/synth: tools/synth.tcl $(RTL_FILES) $(CONSTRAINTS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/1_floorplan: flow/floorplan.tcl flow/settings.tcl $(FLOW_DIR)/synth/totana_psx.v FORCE
+$(FLOW_DIR)/stamps/1_floorplan: flow/floorplan.tcl flow/settings.tcl $(FLOW_DIR)/synth/totana_psx.v $(GATE_LIBS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/2_pdn: flow/pdn.tcl flow/settings.tcl $(FLOW_DIR)/1_floorplan.odb FORCE
+$(FLOW_DIR)/stamps/2_pdn: flow/pdn.tcl flow/settings.tcl $(FLOW_DIR)/1_floorplan.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/3_scan_swap: flow/scan_swap.tcl flow/settings.tcl $(FLOW_DIR)/2_pdn.odb FORCE
+$(FLOW_DIR)/stamps/3_scan_swap: flow/scan_swap.tcl flow/settings.tcl $(FLOW_DIR)/2_pdn.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/4_place_global: flow/place_global.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/3_scan_swap.odb FORCE
+$(FLOW_DIR)/stamps/4_place_global: flow/place_global.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/3_scan_swap.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/5_scan_stitch: flow/scan_stitch.tcl flow/settings.tcl $(FLOW_DIR)/4_place_global.odb FORCE
+$(FLOW_DIR)/stamps/5_scan_stitch: flow/scan_stitch.tcl flow/settings.tcl $(FLOW_DIR)/4_place_global.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/6_place_detail: flow/place_detail.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/5_scan_stitch.odb FORCE
+$(FLOW_DIR)/stamps/6_place_detail: flow/place_detail.tcl flow/spares.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/5_scan_stitch.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/report: flow/report.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/6_place_detail.odb FORCE
+$(FLOW_DIR)/stamps/report: flow/report.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/6_place_detail.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/check_func: flow/check.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/5_scan_stitch.odb FORCE
+$(FLOW_DIR)/stamps/check_func: flow/check.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/5_scan_stitch.odb $(GATE_LIBS) FORCE
 	$(stamp)
 $(FLOW_DIR)/stamps/check_shift: $(FLOW_DIR)/stamps/check_func $(FLOW_DIR)/checks/func.txt FORCE
 	$(stamp)
@@ -97,22 +109,22 @@ $(FLOW_DIR)/stamps/equivalence: $(RTL_FILES) $(FLOW_DIR)/5_scan_stitch.odb FORCE
 $(FLOW_DIR)/stamps/picture: flow/picture.tcl $(FLOW_DIR)/6_place_detail.def FORCE
 	$(stamp)
 
-$(ROUTE_DIR)/stamps/1_cts: flow/cts.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/6_place_detail.odb FORCE
+$(ROUTE_DIR)/stamps/1_cts: flow/cts.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/6_place_detail.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(ROUTE_DIR)/stamps/2_global_route: flow/global_route.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/1_cts.odb FORCE
+$(ROUTE_DIR)/stamps/2_global_route: flow/global_route.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/1_cts.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(ROUTE_DIR)/stamps/3_detail_route: flow/detail_route.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/2_global_route.odb FORCE
+$(ROUTE_DIR)/stamps/3_detail_route: flow/detail_route.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/2_global_route.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(ROUTE_DIR)/stamps/final: flow/final.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/$(FINAL_SOURCE).odb FORCE
+$(ROUTE_DIR)/stamps/final: flow/final.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/$(FINAL_SOURCE).odb $(GATE_LIBS) FORCE
 	$(stamp)
 $(ROUTE_DIR)/stamps/gds: flow/gds.py $(ROUTE_DIR)/final.def FORCE
 	$(stamp)
 $(ROUTE_DIR)/stamps/picture: flow/picture.tcl $(ROUTE_DIR)/final.def FORCE
 	$(stamp)
-$(HANDOFF_DIR)/stamps/constraints: flow/handoff_sdc.tcl flow/settings.tcl $(CONSTRAINTS) $(ROUTE_DIR)/final.odb \
+$(HANDOFF_DIR)/stamps/constraints: flow/handoff_sdc.tcl flow/settings.tcl $(GATE_LIBS) $(CONSTRAINTS) $(ROUTE_DIR)/final.odb \
         $(ROUTE_DIR)/final.spef FORCE
 	$(stamp)
-$(HANDOFF_DIR)/stamps/abstract: flow/abstract.tcl flow/settings.tcl $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_RAW)/model_$(mode).sdc) \
+$(HANDOFF_DIR)/stamps/abstract: flow/abstract.tcl flow/settings.tcl $(GATE_LIBS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_RAW)/model_$(mode).sdc) \
         $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef FORCE
 	$(stamp)
 
@@ -141,6 +153,18 @@ $(ROUTE_DIR)/final.gds: $(ROUTE_DIR)/stamps/gds
 $(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/stamps/picture
 	QT_QPA_PLATFORM=offscreen DEF=$(ROUTE_DIR)/final.def PNG=$@ \
 	    openroad -exit -no_init -threads $(THREADS) flow/picture.tcl > $(ROUTE_DIR)/logs/picture.log 2>&1
+
+# Spare cells and the marked picture
+# The list of spares comes from the routed DEF and is also committed as views/spare_cells.txt.
+# The picture marks the clock gates and the spares on the routed die.
+$(ROUTE_DIR)/spares.txt: scripts/spare_list $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v
+	python3 scripts/spare_list --def $(ROUTE_DIR)/final.def --netlist $(ROUTE_DIR)/final.v --out $@
+
+$(ROUTE_DIR)/marked.png: flow/marks_picture.tcl scripts/layout_marks $(ROUTE_DIR)/final.def $(ROUTE_DIR)/spares.txt
+	QT_QPA_PLATFORM=offscreen DEF=$(ROUTE_DIR)/final.def PNG=$(ROUTE_DIR)/die.png \
+	    openroad -exit -no_init -threads $(THREADS) flow/marks_picture.tcl > $(ROUTE_DIR)/logs/marks_picture.log 2>&1
+	python3 scripts/layout_marks --def $(ROUTE_DIR)/final.def --picture $(ROUTE_DIR)/die.png --out $@ \
+	    --master-group 'clock gates=blue=ICGx*' --group 'spares=red=$(ROUTE_DIR)/spares.txt'
 
 # Hand-off views
 # The constraints are read on the routed layout and written out with the port budgets resolved,
@@ -199,7 +223,7 @@ handoff_check = start=$$(date +%s); \
     taskset -c $(HANDOFF_CPUS) python3 $(2) > $(HANDOFF_DIR)/checks/$(1).txt 2>&1 || status=1; \
     cat $(HANDOFF_DIR)/checks/$(1).txt; echo "$(1): $$(( $$(date +%s) - start )) s";
 
-handoff-checks: handoff
+handoff-checks: handoff $(GATE_LIBS)
 	@mkdir -p $(HANDOFF_DIR)/checks
 	@status=0; \
 	$(call handoff_check,handoff_sdc,scripts/check_handoff_sdc --dir $(HANDOFF_DIR)) \
@@ -223,7 +247,7 @@ clean-flow:
 	rm -rf $(FLOW_DIR)
 
 include tools/tools.mk
-include eco.mk
+include start.mk
 include verify.mk
 
 # ---------------------------------------------------------------------------------------------

@@ -35,20 +35,18 @@ proc new_buffer {name master x y input output} {
     return $inst
 }
 
-# SRAM clock pins
-# The tree builder would give the macros a tree of their own, clocked well before the registers
-# that talk to them. Their pins come off the clock nets here and are hung on the register tree
-# once it stands.
-set macro_clocks {}
-foreach clock {core_clk tx_clk} {
+# Clock gates
+# Every SRAM clock pin and most registers sit behind a kit clock gate, which drives them directly.
+# The gates' clock pins are sinks of the trees below, beside the free registers, and the nets
+# behind them get no tree of their own. A macro whose clock pin still hangs on a clock port would
+# get a tree of its own, clocked well before its registers, so the script stops on one.
+foreach clock {core_clk tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3} {
     foreach iterm [[port_net $clock] getITerms] {
         if {[[[$iterm getInst] getMaster] isBlock]} {
-            lappend macro_clocks [list $clock $iterm]
-            $iterm disconnect
+            error "cts: [[$iterm getInst] getName] takes $clock without a clock gate"
         }
     }
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins held back"
 
 # core_clk trunk
 # The registers are split in two by count at their median x, each half again, and so on down to
@@ -138,70 +136,69 @@ foreach net $trunk_nets {
 # Below each tap, and on the lane clocks from their ports. The skew bound leaves half of the
 # 80 ps budget to routing and the fast corner.
 set tree_nets [concat [lmap net $parents { $net getName }] {tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}]
+proc build_trees {} {
+    global tree_nets tree_buffers tree_max_skew tree_cluster_size tree_cluster_diameter
+    estimate_parasitics -placement
+    clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
+        -max_skew $tree_max_skew -sink_clustering_size $tree_cluster_size \
+        -sink_clustering_max_diameter $tree_cluster_diameter -apply_ndr none
+}
+build_trees
+
+# Clock gate sizes
+# A gate drives its registers directly, so its size sets their clock slew. Every gate whose
+# slowest register pin sees more than gate_max_slew at the slow corner takes the next larger
+# gate, round by round.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+proc gate_slew {gate} {
+    set worst 0.0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+    return $worst
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICGx* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+for {set round 0} {$round < [llength $gate_cells]} {incr round} {
+    estimate_parasitics -placement
+    set upsized 0
+    foreach gate $gates {
+        if {[gate_slew $gate] <= $gate_max_slew} continue
+        set next [expr {[lsearch -exact $gate_cells [[$gate getMaster] getName]] + 1}]
+        if {$next == 0 || $next >= [llength $gate_cells]} continue
+        $gate swapMaster [$db findMaster [lindex $gate_cells $next]]
+        incr upsized
+    }
+    puts "cts: gate sizes round $round, $upsized gates upsized"
+    if {!$upsized} break
+}
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_nets -buf_list $tree_buffers -root_buf [lindex $tree_buffers end] \
-    -max_skew $tree_max_skew -sink_clustering_size $tree_cluster_size \
-    -sink_clustering_max_diameter $tree_cluster_diameter -apply_ndr none
-
-# SRAM clock pins back on the register tree
-# Each macro pin gets a buffer of its own, fed from the same net as the leaf buffer nearest to the
-# pin, so that it sees about the latency of the registers around it.
-proc leaf_buffers {root} {
-    set found {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set output [$inst findITerm Y]
-            if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-            set leaf 0
-            foreach load [[$output getNet] getITerms] {
-                set master [[$load getInst] getMaster]
-                if {[$master isSequential] && ![$master isBlock]} {
-                    set leaf 1
-                    break
-                }
-            }
-            if {$leaf} {
-                lappend found $inst
-            } else {
-                lappend pending [$output getNet]
-            }
-        }
+set slow {}
+foreach gate $gates {
+    if {[gate_slew $gate] > $gate_max_slew} {
+        lappend slow [$gate getName]
     }
-    return $found
 }
-
-set index 0
-foreach entry $macro_clocks {
-    lassign $entry clock iterm
-    set pin_box [$iterm getBBox]
-    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf [leaf_buffers [port_net $clock]] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no leaf buffer of $clock for [[$iterm getInst] getName]"
-    }
-    set net [odb::dbNet_create $block "clock_macro_$index"]
-    $net setSigType CLOCK
-    $iterm connect $net
-    new_buffer "clock_macro_buffer_$index" [[$best getMaster] getName] $pin_x $pin_y [[$best findITerm A] getNet] $net
-    puts [format "cts: %s/%s beside %s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName]]
-    incr index
+set sizes {}
+foreach gate $gates {
+    dict incr sizes [[$gate getMaster] getName]
 }
-detailed_placement
+puts "cts: [llength $gates] clock gates: $sizes; [llength $slow] over $gate_max_slew ps: [lrange $slow 0 4]"
+
+# The trees were balanced against the gates' first sizes, so they are built again on the final
+# ones. A gate that is still too slow at the largest size gets a tree of its own behind it.
+foreach gate $slow {
+    lappend tree_nets [[[[$block findInst $gate] findITerm GCLK] getNet] getName]
+}
+build_trees
 
 # Tap balance
 # A tree that spreads wider gets a level more than its neighbours, which costs about 15 ps. Each
@@ -217,6 +214,9 @@ proc register_clock_pins {net} {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
             set output [$inst findITerm Y]
+            if {$output eq "NULL"} {
+                set output [$inst findITerm GCLK]
+            }
             if {$output ne "NULL" && [$output getNet] ne "NULL"} {
                 lappend pending [$output getNet]
             } else {

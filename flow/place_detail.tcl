@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] settings.tcl]
 read_libraries
 read_db $build_dir/5_scan_stitch.odb
+
+# Spare cells for later metal-only changes, placed before repair and legal placement
+source [file join [file dirname [info script]] spares.tcl]
+insert_spares
 read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
@@ -33,6 +37,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_spares
 
 write_db $build_dir/6_place_detail.odb
 write_def $build_dir/6_place_detail.def

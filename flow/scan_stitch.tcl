@@ -1,4 +1,5 @@
-# Scan chains: stitched by location after global placement, and a buffer tree on scan_en
+# Clock gates split by place, then scan chains stitched by location after global placement, and a
+# buffer tree on scan_en
 
 source [file join [file dirname [info script]] settings.tcl]
 read_libraries
@@ -7,6 +8,82 @@ read_db $build_dir/4_place_global.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Clock gate clones
+# A gate drives its registers directly, with no tree behind it, so their spread sets the slew
+# and delay of its net. The registers of a gate whose spread (half the perimeter of their box)
+# is over gate_spread are cut in two at the median of the longer side, again and again, and
+# each part beyond the first gets a copy of the gate, with the same clock, enable and test
+# enable, at the middle of its registers.
+proc spread {members} {
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_by_place {members limit} {
+    lassign [spread $members] width height
+    if {[llength $members] < 2 || $width + $height <= $limit} {
+        return [list $members]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $members]
+    set middle [expr {[llength $sorted] / 2}]
+    concat [split_by_place [lrange $sorted 0 [expr {$middle - 1}]] $limit] [split_by_place [lrange $sorted $middle end] $limit]
+}
+
+set limit [expr {round($gate_spread * $dbu)}]
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICGx* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clones 0
+foreach gate $gates {
+    set members {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set parts [split_by_place $members $limit]
+    set index 0
+    foreach part [lrange $parts 1 end] {
+        incr index
+        set name "[$gate getName]_clone$index"
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "${name}_gclk"]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach member $part {
+            lassign $member iterm x y
+            $iterm disconnect
+            $iterm connect $net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $clone setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
+        $clone setPlacementStatus PLACED
+        incr clones
+    }
+    if {[llength $parts] > 1} {
+        set sum_x 0
+        set sum_y 0
+        foreach member [lindex $parts 0] {
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
+        }
+        $gate setLocation [expr {$sum_x / [llength [lindex $parts 0]]}] [expr {$sum_y / [llength [lindex $parts 0]]}]
+    }
+}
+puts "scan_stitch: [llength $gates] clock gates, $clones clones for registers spread over $gate_spread um"
 
 # Clock of each scan flop
 # The clock pin's net is followed back through clock gates and buffers to a clock port.
@@ -151,6 +228,53 @@ foreach clock $chain_clocks {
 }
 close $report
 
+# Clock gate test enables
+# Every clock gate's test enable is on scan_en since the scan swap. They join the tree after the
+# flops, taken from west to east.
+set gate_loads {}
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    $test_enable disconnect
+    lappend gate_loads [list $test_enable {*}[centre $inst]]
+}
+lappend loads {*}[lsort -integer -index 1 $gate_loads]
+
+# Placement may have buffered scan_en while it held only the gates. Those buffers and inverters now drive
+# nothing and go, from the leaves up.
+proc scan_en_buffers {} {
+    set found {}
+    set pending [list [port_net scan_en]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+            lappend found $inst
+            set driven [[$inst findITerm Y] getNet]
+            if {$driven ne "NULL"} {
+                lappend pending $driven
+            }
+        }
+    }
+    return $found
+}
+
+set unloaded 1
+while {$unloaded} {
+    set unloaded 0
+    foreach inst [scan_en_buffers] {
+        set driven [[$inst findITerm Y] getNet]
+        if {$driven ne "NULL" && [llength [$driven getITerms]] > 1} continue
+        if {$driven ne "NULL"} {
+            odb::dbNet_destroy $driven
+        }
+        odb::dbInst_destroy $inst
+        incr unloaded
+    }
+}
+
 # scan_en tree
 # Flops are taken in chain order, so neighbours share a buffer. Each level drives at most
 # scan_en_fanout pins, placed at the middle of its loads, up to one buffer at the port.
@@ -186,7 +310,11 @@ while {1} {
 [lindex $loads 0 0] connect [port_net scan_en]
 global_connect
 
-puts "scan_stitch: [llength $chain_clocks] chains, scan_en tree of $level levels"
+set stray [lmap iterm [[port_net scan_en] getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+if {[llength $stray] != 1} {
+    error "scan_stitch: scan_en drives [join $stray {, }]; only its tree's root may be there"
+}
+puts "scan_stitch: [llength $chain_clocks] chains, scan_en tree of $level levels with [llength $gate_loads] clock gates"
 write_db $build_dir/5_scan_stitch.odb
 write_def $build_dir/5_scan_stitch.def
 write_verilog $build_dir/5_scan_stitch.v

@@ -45,4 +45,35 @@ if {[llength $strays]} {
 }
 puts "scan_swap: $swapped flops swapped, [llength $kept] asynchronous-clear flops kept"
 
+# Clock gate test enables
+# Synthesis ties the test enable of the gates that it infers low. Every gate takes scan_en
+# instead, so that shift clocks every register and SRAM; the RTL's own gates have it already.
+# A tie cell left with no load goes.
+set scan_en [[$block findBTerm scan_en] getNet]
+set joined 0
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    incr gates
+    set test_enable [$inst findITerm SE]
+    set tie [$test_enable getNet]
+    if {$tie eq $scan_en} continue
+    $test_enable disconnect
+    $test_enable connect $scan_en
+    incr joined
+    if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+        set driver [[lindex [$tie getITerms] 0] getInst]
+        if {[string match TIELO* [[$driver getMaster] getName]]} {
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $tie
+        }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match ICGx* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_en} {
+        error "scan_swap: [$inst getName] has its test enable off scan_en"
+    }
+}
+puts "scan_swap: $gates clock gates, $joined of them joined to scan_en"
+
 write_db $build_dir/3_scan_swap.odb

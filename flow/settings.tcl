@@ -52,6 +52,15 @@ set sram_strap_pitch 2.7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DHLx* *DLLx* *ICGx* *DFFHQx4_* *DFFLQx4_* *FAx1_*}
 set place_density 0.60
 
+# Clock gates
+# A gate whose registers spread over this half perimeter is split by place, as the tree builder's
+# clusters are held to a like diameter.
+set gate_spread 30
+# Gates from the smallest that synthesis may use upwards, and the slew at the slow corner that a
+# gate's registers may see, which keeps them near the free registers' slew.
+set gate_cells {ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
+set gate_max_slew 60
+
 # Scan
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk
                   core_clk core_clk core_clk tx_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}
@@ -96,32 +105,33 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DEC
                 DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
 set extraction_rules $platform_dir/rcx_patterns.rules
 
-# Functional ECO
-# Flops whose output crosses to another clock: the Gray pointers and count, the restart phases
-# and the overflow bits. The ECO hangs new logic on them behind a buffer of this kind.
-set crossing_launches {*.gray_q* *.u_phase.phase_q* u_tx_lane.underflow_gray* *.u_wr_ctrl.overflow_q*}
-set crossing_buffer BUFx2_ASAP7_75t_R
-
 # Final database
-# The last routed stage, which final.tcl reads: the functional ECO on release 1.1's routed
-# block. FINAL_SOURCE=3_detail_route on make's command line takes the block routed from
-# synthesis instead.
-set final_source 4_eco
+# The last routed stage, which final.tcl reads.
+set final_source 3_detail_route
 if {[info exists ::env(FINAL_SOURCE)]} {
     set final_source $::env(FINAL_SOURCE)
 }
 
 # Libraries
 # The SS views of all three flavours (or those of another corner), then the SRAMs' typical views.
+# The sequential views are the run-time copies of scripts/gate_liberty, in which the clock gates
+# pass a rising edge with their test enable held high.
+set gate_lib_dir [expr {[info exists ::env(GATE_LIB_DIR)] ? $::env(GATE_LIB_DIR) : "build/lib"}]
+
 proc corner_library_files {{stem SS}} {
-    global lib_dir flavours macro_libraries
+    global lib_dir gate_lib_dir flavours macro_libraries
     set files {}
     foreach flavour $flavours {
         set vt [dict get {R RVT L LVT SL SLVT} $flavour]
         foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+                       SIMPLE_%s_%s_nldm_211120.lib.gz} {
             lappend files $lib_dir/asap7sc7p5t_[format $group $vt $stem]
         }
+        set sequential $gate_lib_dir/asap7sc7p5t_SEQ_${vt}_${stem}_nldm_220123.lib
+        if {![file exists $sequential]} {
+            error "settings: $sequential is missing (scripts/gate_liberty writes it)"
+        }
+        lappend files $sequential
     }
     concat $files $macro_libraries
 }

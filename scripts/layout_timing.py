@@ -12,8 +12,10 @@ import tempfile
 PLATFORM = pathlib.Path(os.environ["ASAP7_PLATFORM"])
 MACROS = ("fakeram7_128x64", "fakeram_256x64", "fakeregfile_64x64")
 GROUPS = ("AO_{vt}_{stem}_nldm_211120.lib.gz", "INVBUF_{vt}_{stem}_nldm_220122.lib.gz",
-          "OA_{vt}_{stem}_nldm_211120.lib.gz", "SIMPLE_{vt}_{stem}_nldm_211120.lib.gz",
-          "SEQ_{vt}_{stem}_nldm_220123.lib")
+          "OA_{vt}_{stem}_nldm_211120.lib.gz", "SIMPLE_{vt}_{stem}_nldm_211120.lib.gz")
+# The sequential views are scripts/gate_liberty's copies, which time registers behind clock gates
+# with the test enable held high.
+GATE_LIB_DIR = pathlib.Path(os.environ.get("GATE_LIB_DIR", "build/lib"))
 CORNERS = {"slow": "SS", "fast": "FF"}
 MODES = {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc"}
 
@@ -24,8 +26,13 @@ class SessionError(Exception):
 
 def libraries(corner):
     stem = CORNERS[corner]
-    cells = [PLATFORM / "lib/NLDM" / ("asap7sc7p5t_" + group.format(vt=vt, stem=stem))
-             for vt in ("RVT", "LVT", "SLVT") for group in GROUPS]
+    cells = []
+    for vt in ("RVT", "LVT", "SLVT"):
+        cells += [PLATFORM / "lib/NLDM" / ("asap7sc7p5t_" + group.format(vt=vt, stem=stem)) for group in GROUPS]
+        sequential = GATE_LIB_DIR / f"asap7sc7p5t_SEQ_{vt}_{stem}_nldm_220123.lib"
+        if not sequential.is_file():
+            raise SessionError(f"{sequential} is missing (scripts/gate_liberty writes it)")
+        cells.append(sequential)
     # The SRAMs have typical views only, which serve every corner.
     return cells + [PLATFORM / f"lib/NLDM/{macro}.lib" for macro in MACROS]
 

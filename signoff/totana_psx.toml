@@ -3,10 +3,15 @@ include = ["signoff/totana_psx.limits.toml", "signoff/frozen.toml"]
 design = "design.json"
 patience = 3
 
+# Build folders; -D flow=... -D route=... judges a layout built elsewhere
+[vars]
+flow = "build/flow"
+route = "build/route"
+
 [files]
-synth = "build/flow/synth/totana_psx.v"
-def = "build/route/final.def"
-gds = "build/route/final.gds"
+synth = "$flow/synth/totana_psx.v"
+def = "$route/final.def"
+gds = "$route/final.gds"
 
 [[mode]]
 name = "func"
@@ -73,7 +78,7 @@ reason = "every status record is one beat, so tlast is high on every record (int
 [[allow]]
 what = "unread_input"
 names = ["scan_mode"]
-reason = "test mode pin of the port; every flop has a synchronous reset and there is no clock gate, so shift needs only scan_en"
+reason = "test mode pin of the port; every flop has a synchronous reset, and every clock gate takes its test enable from scan_en, so shift needs only scan_en"
 
 # Crossings
 [[crossing]]
@@ -109,6 +114,12 @@ reason = "elastic buffer words, read on core_clk only once the synchronized writ
 scheme = "reset"
 from = ["core_rst_n", "tx_rst_n", "rx_rst_n*"]
 reason = "each reset pin reaches only the asynchronous clears of two-flop reset synchronizers: its own domain's, and for a FIFO's two sides the partner domain's; the transmit lanes' hold flop samples the cleared stage of two of them on tx_clk"
+
+# Power on the sign-off's workload: 25% below release 1.2's 83.6 mW (run 016), the 15 mW that
+# the specification adds for the SRAMs included in both.
+[[goal]]
+figure = "power_mw"
+max = 62.7
 
 # Hand-off views: the committed LEF and models equal the ones that make handoff builds from this
 # layout (make handoff-views renews them).
