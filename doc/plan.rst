@@ -363,3 +363,289 @@ vertical edge facing the logic that they serve. Signal routing uses M1 to M7.
 The core clock is the known risk: a single tree from mid-north must reach all four elastic
 buffers and deskew lanes along the strip within 350 ps. The power grid uses followpin rails,
 straps over the macros that reach their M4 supply pins, and upper straps that feed the block.
+
+Clock gating
+------------
+
+Release 1.3 gates the clock of every SRAM and of most registers with the kit's integrated clock
+gate (``ICGx*``), a latch on the enable that is open while the clock is low and an AND with the
+clock. A gated register or macro sees a rising edge only in a cycle in which its enable was high
+at the end of the low phase before it, so it draws no clock power while it holds.
+
+The gates come from two places:
+
+============================  =====================================================  ==========================
+Gate                          Enable                                                 Made by
+============================  =====================================================  ==========================
+SRAM clock pins (12 gates)    the macro's registered request (``req_q``), and for    ``clock_gate`` in each
+                              the transmit FIFO the registered write enable on       memory wrapper
+                              ``core_clk`` and the registered read enable on
+                              ``tx_clk``
+Register banks                the bank's load condition (``rst`` or its enable),     synthesis, from banks of
+                              as synthesis finds it in the RTL                       at least 8 bits
+============================  =====================================================  ==========================
+
+Each memory macro has a gate of its own, so that the gate sits at the macro's clock pin. The
+enable is the same flop that drives the macro's chip enable, so the macro sees exactly the edges
+in which it reads or writes, and its read data stays at the last read while its clock is off.
+The wrapper's output register loads only one cycle after a read, so nothing downstream sees the
+difference. The wrapper's input registers load only with a request, which holds the macro's
+address and data pins still between accesses.
+
+Synthesis turns every register enable of at least 8 bits into a gate that drives at most 32
+flops. A register with a synchronous reset loads on ``rst`` as well as on its enable, so the
+reset holds its gate open and every gated register still sees the clock edges that reset it.
+Registers without an enable (those that load every cycle) stay on the free clock, and so do the
+registers on port paths (the host input and output registers of ``ingress`` and ``status`` and
+the transmit lane registers), because the port budgets count from the mean clock arrival at
+those registers and a mix of gated and free ones would spread it.
+
+Test enable
+~~~~~~~~~~~
+
+Every gate takes ``scan_en`` as its test enable. While the chains shift, ``scan_en`` is high and
+every gate passes every edge, so each flop shifts and each SRAM is clocked as before. During
+capture (``scan_en`` low) the gates follow their functional enables, so the enable logic itself
+is tested by the capture cycle. ``scan_mode`` stays unread. Synthesis ties the test enable of the
+gates it makes low, and the scan stage of the layout joins them to ``scan_en`` and its buffer
+tree.
+
+Gates in the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate drives its registers directly, with no tree behind it, in place of a leaf buffer. Its clock
+pin is a sink of the tree below a ``core_clk`` tap (or of a lane clock's tree), and the tree
+builder balances the time behind each gate against the free registers. After global placement,
+a gate whose registers are spread over more than 30 um (half the perimeter of their box) is
+split, and each part gets a copy of the gate next to it, so that no gate drives a long net.
+After the first tree each gate is sized, from ``ICGx4`` up to ``ICGx8DC``, until its registers'
+clock slew is below 60 ps at SS, and the trees are then built again on the final sizes. A gate
+that is still too slow at the largest size gets a small tree of its own behind it.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+The enable must settle before the rising edge at the gate's clock pin (the gate's setup check)
+and hold until it (the latch closes on that edge). The gate's clock pin sits one gate delay
+before its registers, and the gate's own setup is longer than a flop's: at SS about 67 ps for
+``ICGx4`` and ``ICGx5`` against 58 to 65 ps for the scan flops, and about 115 ps for the larger
+``DC`` sizes. An enable on ``core_clk`` therefore has about 888.9 - 26.7 - 40 - 67 = 755 ps from
+its launch, or about 700 ps behind a ``DC`` gate, where a register's D input has about 800 ps.
+Synthesis times the enables against its own estimate of the gate, and the layout repairs setup
+and hold after the gates have their final sizes, so the enable paths are repaired like every
+other path. Both checks are timed in both modes at SS and FF by the layout's timer and by the
+sign-off, and each run record gives the worst enable slack.
+
+The kit's Liberty views condition the gate's falling clock arc on ``ENA | SE``. The open-source
+timer then disables the gate's default arc wherever that is held at 1, so with ``scan_en`` held
+high in ``shift`` mode no rising edge would pass any gate and every gated register would go
+untimed. The layout and the project's timing scripts therefore read copies of the sequential views
+without that one condition (``scripts/gate_liberty``), so that they time the gated registers in
+``shift`` as the sign-off does.
+
+Power
+-----
+
+Release 1.2 (run 016, commit f822f23) draws 83.6 mW at TT on the sign-off's workload. The
+sign-off sums the power of every instance of the routed netlist, with extracted parasitics and
+the activity of a simulation of that netlist, to 68.6 mW, and adds the specification's 1.5 mW
+for each of the ten SRAMs. The figure and the target below both include those 15 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Almost all of it is spent on clock edges. The SRAMs draw 33.7 mW of internal power, and their
+Liberty views charge 1.345 pJ for both edges of every clock pin whether the macro is accessed or
+not. A single-port macro therefore costs 3.0 mW on ``core_clk`` even when it is idle, and a
+transmit FIFO macro costs 4.7 mW on its two clocks. The register clock pins take 16.7 mW and the
+clock tree 9.0 mW, of which 4.2 mW is the switching of the leaf nets at the register clock pins.
+Together that is 59.4 mW, or 87% of the instance sum. The data itself costs only 1.9 mW in the
+registers and 5.8 mW in the combinational logic. Leakage is 1.3 mW, and all but 0.02 mW of it
+comes from the SRAM views.
+
+Most of the register clock power sits in a few wide banks that seldom load. The status queue
+(``u_status.entry_q``), the four deskew stores, the expander's output store and the trainer's
+queue hold 5,508 flops and take 9.2 mW of clock power, yet each of their words loads in less than
+9% of the cycles. Among the units, ``u_rx_check`` (3.6 mW), ``u_expander`` (3.4 mW) and the four
+deskew lanes (6.4 mW together) lead, and the trainer draws 1.2 mW although it does nothing in
+this workload.
+
+What the workload exercises
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload is the testbench's run ``+test=workload +seed=1`` at the core period of 0.88889 ns,
+21.1 us of sustained packet traffic each way. After one bring-up the host streams templates, the
+transmit lanes carry 5.000 beats in nine core cycles and the return lanes 5.001. The sign-off
+configuration sets no power window, so the sign-off takes the whole run, and our activity table
+takes the whole run after the last reset is released (48.9 ns). The body SRAMs are accessed in
+35% of the core cycles (12% writes), the descriptor SRAMs in 2%, and the transmit FIFO is written
+in 56% of the core cycles and read in 99.8% of the ``tx_clk`` cycles.
+
+Training never runs. The pattern SRAMs see no access, the trainer's registers hold still, and the
+configuration registers load only at bring-up. The 83.6 mW are therefore the power of the block
+while it moves packets and must not be read as its power in training, when the pattern SRAMs are
+read (in 38% of the core cycles of the testbench's training run) and the trainer runs.
+
+Gating plan
+~~~~~~~~~~~
+
+Release 1.3 recovers power with clock gates, in four steps named P1 to P4 so that commits and
+run records can cite them. The savings come from the tables at the end of this section, at TT on
+the same workload, and each already pays for its own clock gates. The kit's ``ICGx1`` clocked at
+1.125 GHz and driving 32 flops draws 1.19 uW with its enable high and 0.78 uW with it low at TT
+(the timer's power report on a small test netlist), so we count 1.06 fJ per cycle for each
+gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 72 20
+
+   * - Row
+     - Change
+     - Expected saving (mW)
+   * - P1
+     - Each SRAM clock pin gets its own kit clock gate in the memory wrapper, enabled by that
+       macro's access flop, with ``scan_en`` as the test enable. The transmit FIFO macros gate
+       both their write clock (core) and their read clock (tx).
+     - 22.5
+   * - P2
+     - The wrappers' address, write data and write enable registers load only with an access
+       instead of in every cycle.
+     - 0.8
+   * - P3
+     - Register banks with an enable get clock gates inferred by synthesis, for banks of at
+       least eight flops, each gate driving at most 32 flops directly with no tree behind it.
+       The registers on port paths stay free (Clock gating below).
+     - 12.8
+   * - P4
+     - The banks listed below, which load in nearly every cycle but whose value is used only
+       with a valid, would get an enable in the RTL. Not done, see below.
+     - 0.25
+   * - Sum
+     - P1 to P3: on the sign-off's workload the block would draw about 47.2 mW.
+     - 36.4
+
+P1 gives 7.8 mW on the body SRAMs, 5.9 mW on the descriptor SRAMs, 6.1 mW on the pattern SRAMs
+and 2.7 mW on the transmit FIFO, almost all of it on the write clock, because the read side
+reads in every ``tx_clk`` cycle. An SRAM's internal power is almost all clock-pin energy, so
+each saving is close to its idle share. The pattern SRAMs save their 6.1 mW only while training
+is off. P1 rests entirely on the SRAMs' typical-only views and their flat clock-pin energy, so
+it is an estimate, and so are the sum and the margin below.
+
+P2 saves little, because its registers hold only 681 flops, but in release 1.2 the pattern and
+descriptor write data registers clock in every cycle for SRAMs that are almost never written.
+The saving is the table of the SRAM wrappers' registers summed over the address, write data and
+write enable registers.
+
+For P3 we take a minimum of eight flops. An ``ICGx1`` costs about as much as the clock pin of one
+flop (1.21 fJ per cycle), but the gates that the layout places are larger (``ICGx4`` and up, for
+the clock slew of up to 32 registers), draw up to 3.8 times that, and each adds a 2 to 6 fF clock
+pin to the tree. The width table shows what the minimum decides. Banks of one flop would save
+0.009 mW of their 0.083 mW, and banks of two or three 0.068 mW of 0.104 mW. From four flops up
+every class saves more than half of its clock power, and the 149 banks would need 510 gates;
+from eight flops up they need 67 gates fewer and give up 0.25 mW, which the larger gates would
+eat anyway. Seven banks carry 8.8 mW of the 13.1 mW. These are the status queue, the four deskew
+stores, the expander's output store and the trainer's queue.
+
+The P4 banks are the ones without an enable that load a new value in nearly every cycle, while
+the logic that reads them uses the value only when a valid is high. The valid's share of high
+cycles comes from the sign-off's activity. Together they would save 0.25 mW, under 0.5% of the
+block, so P4 was left out: P1 to P3 meet the target with a wide margin, and an RTL change after
+freeze would need its own tests for a gain below the figures' own uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 10 30 10 12
+
+   * - Bank
+     - Flops
+     - Loads
+     - Read only with
+     - Valid high
+     - Saving (mW)
+   * - ``u_rx_check.arrive_word``
+     - 136
+     - 90.7%
+     - ``arrive_valid`` of its lane
+     - 53%
+     - 0.10
+   * - ``u_expander.beat_body``
+     - 128
+     - 88.1%
+     - ``beat_valid``
+     - 53%
+     - 0.10
+   * - ``u_expander.beat_term``
+     - 16
+     - 82.4%
+     - ``beat_valid`` on a payload beat
+     - 53%
+     - 0.01
+   * - ``u_rx_check.event_1``, ``event_2``, ``event_3``
+     - 30
+     - 85.2%
+     - ``event_valid_1`` to ``event_valid_3``
+     - 0%
+     - 0.05
+
+Other banks also load in nearly every cycle, but their values are used in every cycle. These are
+the return lanes' pin registers, which the elastic buffers write at every ``rx_clkN`` edge, the
+transmit lanes' output registers, the pointer synchronizers, and ``u_rx_check.arrivals``, which
+the deskew window compares in every cycle. A second group has no enable either and is read only
+with a valid, but its values change less often. ``u_distributor.txf_wdata`` (128 flops, read
+with a FIFO write in 55% of the cycles) and the status input registers ``rx_data_q``,
+``trn_data_q`` and ``host_data_q`` (176 flops, valid in at most 2% of the cycles) would save
+another 0.38 mW with an enable.
+
+Every saving is an upper bound. A load in our activity table is an edge at which the bank takes a
+new value, and an enable can also be high in an edge where the value stays the same. The gates'
+enable logic and the rebuilt clock tree are not counted either.
+
+Target
+~~~~~~
+
+On the sign-off's workload ``power_mw`` must be at most 62.7 mW, 25% below release 1.2's
+83.6 mW. Both figures include the 15 mW that the specification adds for the SRAMs. That asks
+for 20.9 mW. P1 alone is expected to give 22.5 mW, which leaves a margin of only 1.6 mW against
+bounds that are optimistic, so P3 is part of the plan and P1 with P3 give 35.3 mW. The target
+is the block's own on this workload and stands as a goal on ``power_mw`` in the sign-off
+configuration.
+
+Leakage
+~~~~~~~
+
+The sign-off reports leakage at TT. At SS the standard cells leak 9.4 times as much, but the
+SRAM views dominate and are typical only, so their 1.289 mW stands at both corners and the SS
+total is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Corner
+     - Standard cells (mW)
+     - SRAMs (mW)
+     - Total (mW)
+   * - TT, the sign-off's figure
+     - 0.019
+     - 1.289
+     - 1.308
+   * - SS
+     - 0.176
+     - 1.289
+     - 1.465
+
+We computed the SS figure with OpenSTA's ``sta`` on the routed netlist of run 016. It read the
+kit's SS Liberty of the AO, INVBUF, OA, SEQ and SIMPLE cells in the RVT, LVT and SLVT flavours
+and the three SRAM views, took the sign-off's activity, and reported with ``report_power``. The
+activity matters a little because a cell's leakage depends on the state of its inputs, and
+without it the cells give 0.166 mW. The same script at TT gives 1.308 mW, the sign-off's figure.
+
+Tables
+~~~~~~
+
+The tables are generated by ``scripts/power_tables`` from the sign-off output of run 016 and the
+activity table that ``scripts/workload_activity`` writes from a Verilator trace of the RTL of
+f822f23 in the workload run.
+
+.. include:: power_tables.rst
