@@ -207,9 +207,11 @@ $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/totana_psx_$(corner).spef): $(ROUTE_D
 
 # The committed LEF and models in views/ are copies of the built ones, which sign-off compares
 # with each rebuild ([[rebuilt]]). handoff-views renews them.
-handoff-views: $(HANDOFF_DIR)/totana_psx.lef $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/totana_psx_$(corner).lib)
+handoff-views: $(HANDOFF_DIR)/totana_psx.lef $(foreach corner,$(CORNERS),$(HANDOFF_DIR)/totana_psx_$(corner).lib) \
+        $(ROUTE_DIR)/spares.txt
 	@mkdir -p $(VIEWS_DIR)
-	cp $^ $(VIEWS_DIR)/
+	cp $(filter-out %/spares.txt,$^) $(VIEWS_DIR)/
+	cp $(ROUTE_DIR)/spares.txt $(VIEWS_DIR)/spare_cells.txt
 
 # Sign-off holds the committed views to the ones built from its layout.
 signoff: handoff

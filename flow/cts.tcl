@@ -194,10 +194,7 @@ foreach gate $gates {
 puts "cts: [llength $gates] clock gates: $sizes; [llength $slow] over $gate_max_slew ps: [lrange $slow 0 4]"
 
 # The trees were balanced against the gates' first sizes, so they are built again on the final
-# ones. A gate that is still too slow at the largest size gets a tree of its own behind it.
-foreach gate $slow {
-    lappend tree_nets [[[[$block findInst $gate] findITerm GCLK] getNet] getName]
-}
+# ones.
 build_trees
 
 # Tap balance

@@ -14,7 +14,9 @@ set dbu [$block getDbUnitsPerMicron]
 # and delay of its net. The registers of a gate whose spread (half the perimeter of their box)
 # is over gate_spread are cut in two at the median of the longer side, again and again, and
 # each part beyond the first gets a copy of the gate, with the same clock, enable and test
-# enable, at the middle of its registers.
+# enable. Every gate then moves to the middle of its registers' clock pins (an SRAM gate to the
+# macro's pin): the placer had left some next to their clock port, 80 um from the registers that
+# they drive.
 proc spread {members} {
     set xs [lmap member $members { lindex $member 1 }]
     set ys [lmap member $members { lindex $member 2 }]
@@ -45,7 +47,7 @@ foreach gate $gates {
     set members {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set box [[$iterm getInst] getBBox]
+        set box [$iterm getBBox]
         lappend members [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     set parts [split_by_place $members $limit]
@@ -73,15 +75,13 @@ foreach gate $gates {
         $clone setPlacementStatus PLACED
         incr clones
     }
-    if {[llength $parts] > 1} {
-        set sum_x 0
-        set sum_y 0
-        foreach member [lindex $parts 0] {
-            incr sum_x [lindex $member 1]
-            incr sum_y [lindex $member 2]
-        }
-        $gate setLocation [expr {$sum_x / [llength [lindex $parts 0]]}] [expr {$sum_y / [llength [lindex $parts 0]]}]
+    set sum_x 0
+    set sum_y 0
+    foreach member [lindex $parts 0] {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
     }
+    $gate setLocation [expr {$sum_x / [llength [lindex $parts 0]]}] [expr {$sum_y / [llength [lindex $parts 0]]}]
 }
 puts "scan_stitch: [llength $gates] clock gates, $clones clones for registers spread over $gate_spread um"
 

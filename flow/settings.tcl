@@ -53,13 +53,14 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DHLx* *DLLx* *ICGx* *DFFHQx4_* *DFFLQx4_
 set place_density 0.60
 
 # Clock gates
-# A gate whose registers spread over this half perimeter is split by place, as the tree builder's
-# clusters are held to a like diameter.
-set gate_spread 30
+# A gate whose registers spread over this half perimeter (um) is split by place. At 30 um, a gate
+# of 32 transmit FIFO read registers along 22 um of the macro's edge gave them 87 ps of clock slew
+# at TT, over the sign-off's 60 ps, at the largest gate.
+set gate_spread 20
 # Gates from the smallest that synthesis may use upwards, and the slew at the slow corner that a
 # gate's registers may see, which keeps them near the free registers' slew.
 set gate_cells {ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R ICGx5p33DC_ASAP7_75t_R ICGx6p67DC_ASAP7_75t_R ICGx8DC_ASAP7_75t_R}
-set gate_max_slew 60
+set gate_max_slew 45
 
 # Scan
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk

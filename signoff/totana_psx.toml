@@ -130,3 +130,8 @@ built = "build/handoff/totana_psx.lef"
 [[rebuilt]]
 committed = "views/totana_psx_*.lib"
 built = "build/handoff/totana_psx_*.lib"
+
+# The list of spare cells for later metal-only changes
+[[rebuilt]]
+committed = "views/spare_cells.txt"
+built = "$route/spares.txt"
