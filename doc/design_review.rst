@@ -431,3 +431,88 @@ deadlock. The findings are in the text.
      - moderate
      - Corrected.
      - none needed
+
+Review of the release 1.3 clock gating
+--------------------------------------
+
+The Clock gating and Power sections of the plan were reviewed before the layout from the interface
+document and the plan alone, by a reader who had not written them and did not read the RTL or
+the scripts. It worked the gates through every reset alone and together with clocks running and
+stopped, power-up from unknown state, shift and capture, mode changes, the SRAMs' held read data
+and first access after idle, the transmit FIFO's two clocks, the enable timing and the tree, and
+timed a test netlist of one gate and 32 scan flops on the kit's SS views. All of those cases held
+except the nine below: none serious, two moderate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan said an enable has about one gate delay less than a D input. The larger ``DC``
+       gates need about 115 ps of enable setup against 67 ps for ``ICGx4`` and ``ICGx5``, so an
+       enable behind a ``DC`` gate on ``core_clk`` gets about 700 ps at SS, not 800 ps.
+     - moderate
+     - The plan gives the enable budget with the gate's own setup. The layout repairs the enable
+       paths after the gates have their final sizes.
+     - the enable slack in each run record; sign-off slack (gating and setup checks, both modes,
+       SS and FF)
+   * - G2
+     - The gates are sized for slew after the first tree. A larger gate is faster but needs more
+       setup, so an enable path closed before the tree can fail after it, when synthesis can no
+       longer rebuild it.
+     - moderate
+     - The trees are built again and setup and hold are repaired after the sizing, before
+       routing. A gate that its registers' spread would make slow is split by place instead of
+       getting a tree behind it (run 018 showed such trees raise insertion and skew).
+     - the enable slack in each run record; sign-off slack
+   * - G3
+     - ``scan_en`` is held by case analysis in both modes, so its edges at the gates' and scan
+       flops' SE pins are never timed (72 to 120 ps of SE setup at SS). An edge inside that window
+       before a clock edge could give a bank a short pulse.
+     - minor
+     - As for the scan flops since release 1.0, ``scan_en`` must settle with the clocks stopped or
+       at least one shift period before the next clock edge. The integration notes now say so.
+     - none; a tester condition, stated in the integration notes (Test)
+   * - G4
+     - The plan said the layout times gated registers in ``shift`` "as the sign-off does" without
+       showing that the sign-off reaches them with ``scan_en`` held high.
+     - minor
+     - The sign-off's ``shift`` timing reports paths that end at gated registers; the run record
+       of the release build quotes one.
+     - sign-off slack, ``shift`` mode
+   * - G5
+     - The Power section's P3 assumed banks from four flops, the Clock gating section eight.
+     - minor
+     - Both say eight; P3's saving is restated as 12.8 mW.
+     - the power tables after the release build
+   * - G6
+     - The rows charged each gate the power of ``ICGx1``, while the layout places ``ICGx4`` and
+       larger, with larger clock pins.
+     - minor
+     - The plan says so, and the figures after the release come from the sign-off's power of the
+       placed gates.
+     - sign-off power; the power tables after the release build
+   * - G7
+     - P1 rests entirely on the SRAMs' typical-only views and their flat clock-pin energy, yet was
+       presented as a saving like the others.
+     - minor
+     - P1, the sum and the margin are marked as estimates.
+     - none needed
+   * - G8
+     - The sum row gave the block's power without saying it holds only on the sign-off's
+       workload, where training is idle.
+     - minor
+     - Reworded; the integration notes give the power in training apart.
+     - the training figure in the integration notes
+   * - G9
+     - The power tables show each deskew store as 23 words, where the plan sizes a lane at
+       ``DESKEW_DEPTH`` + 3 = 28 words.
+     - not a fault
+     - The store and the queue in ``rx_check`` hold the 28 words together (five in the queue), as
+       the deskew module says.
+     - unit benches ``rx_check_d25``; bench ``lane_faults``

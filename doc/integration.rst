@@ -216,5 +216,15 @@ The block has 16 scan chains, each on one clock: chains 0 to 10 on ``core_clk``,
 and 12 to 15 on ``rx_clk0`` to ``rx_clk3``. In shift mode ``scan_mode`` and ``scan_en`` are high
 and every clock pin runs at up to 200 MHz. The scan flops have inverting outputs, so a pattern is
 inverted once for each flop of odd position along a chain, and the chain list in the build says
-where each flop sits. ``scan_mode`` is not used by the logic: every flop has a synchronous reset
-and the block has no clock gates.
+where each flop sits.
+
+Every SRAM and most registers sit behind a kit clock gate (``ICGx*``), and every gate takes
+``scan_en`` as its test enable: while ``scan_en`` is high each gate passes every clock edge, so
+every flop shifts and every SRAM is clocked, and during capture (``scan_en`` low) the gates
+follow their functional enables, so the enable logic is tested too. ``scan_en`` is held by case
+analysis in both modes and its own edges are not timed, so it must change with the clocks
+stopped, or settle at least one shift period (5 ns) before the next clock edge. ``scan_mode`` is
+not used by the logic: every flop has a synchronous reset.
+
+The spare flops (``spare_*``, listed in ``views/spare_cells.txt``) are clocked but belong to no
+chain.

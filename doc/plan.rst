@@ -416,11 +416,19 @@ Gates in the clock tree
 A gate drives its registers directly, with no tree behind it, in place of a leaf buffer. Its clock
 pin is a sink of the tree below a ``core_clk`` tap (or of a lane clock's tree), and the tree
 builder balances the time behind each gate against the free registers. After global placement,
-a gate whose registers are spread over more than 30 um (half the perimeter of their box) is
-split, and each part gets a copy of the gate next to it, so that no gate drives a long net.
-After the first tree each gate is sized, from ``ICGx4`` up to ``ICGx8DC``, until its registers'
-clock slew is below 60 ps at SS, and the trees are then built again on the final sizes. A gate
-that is still too slow at the largest size gets a small tree of its own behind it.
+a gate whose registers are spread over more than 20 um (half the perimeter of their box) is
+split, each part gets a copy of the gate, and every gate moves to the middle of its registers'
+clock pins, an SRAM's gate to the macro's pin. The placer tends to leave a gate near its clock
+port: one stood 80 um from the transmit FIFO's read registers that it drives, which saw 87 ps of
+clock slew at TT. After the first tree each gate is sized, from ``ICGx4`` up to ``ICGx8DC``, until
+its registers' clock slew is at most 45 ps at SS, and the trees are then built again on the final
+sizes. A small tree behind the slowest gates was tried and dropped: the builder did not balance
+it, and ``core_clk`` came out at 360 ps of insertion and 98 ps of skew.
+
+We chose the 20 um split over 30 um from two layouts: at 30 um there are 626 gates, but 129 of
+them need ``ICGx8DC`` and eight gate clock pins on ``rx_clk1`` saw 76 ps at SS; at 20 um there are
+949 gates, mostly ``ICGx4``, and no clock pin sees more than 60 ps at SS, for 0.8 mW more on the
+workload.
 
 Timing of the enables
 ~~~~~~~~~~~~~~~~~~~~~

@@ -522,6 +522,32 @@ same in simulation, and a release of the lane hold one edge late is not seen, be
 pipeline sends filler itself at that edge. ``ingress`` runs the same stimulus at every seed in the
 four-state simulator.
 
+Unit testbenches of the gated memories
+--------------------------------------
+
+From release 1.3 each SRAM's clock pin passes a kit clock gate in its memory wrapper (plan, Clock
+gating). ``mem`` (``mem_tb``) builds the four wrappers with the kit's cell model of the gate and
+counts the rising edges at all twelve macro clock pins. In functional mode a pin must see exactly
+one edge in each cycle with an access of its macro and none in any other, and with the test
+enable high it must see every edge. Each of 40 rounds ends with a read on every port and an idle
+stretch of 64 to 319 cycles, through which the read data must hold, and the first access after it
+alternates between a read of another address and a write with its read-back, on each bank and
+both sides of the transmit FIFO. Random traffic with gaps of 1 to 16 cycles runs against a
+reference memory, and the FIFO's read clock is drawn again from 0.3 to 1.5 ns in each stretch.
+``primitives`` holds ``clock_gate`` to a reference latch every 2 ps through 3,000 phases, with
+enable changes inside both phases and next to the edges, the test enable, and an unknown enable at
+the start that must give a known output from the first full low phase after it is driven.
+
+Each check failed on a broken copy of the RTL: a gate with its enable tied high (an edge in an
+idle cycle), a gate with its test enable tied low, input registers or output data that stop after
+an idle stretch, FIFO address registers that stop, input registers loaded a cycle late, a FIFO
+read gate on the write clock, a gate without its latch, and a gate with its test enable unused.
+A latch that never leaves an unknown value is seen only by the four-state simulator.
+
+``make unit`` passed 304 of 304 runs (19 benches, both simulators, eight seeds) on release 1.3's
+RTL. The benches see no gate delay; the hold between a gated clock and the macro's inputs is left
+to timing.
+
 Mutants and open weaknesses
 ---------------------------
 

@@ -160,27 +160,30 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make ci` | The landing checks (the test command): model self-test, generated cases, the bench and mutants through the sign-off command, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
 | `make place` | Synthesis to detailed placement, with a timing report and picture |
-| `make route` | The release: release 1.1 rebuilt from its commit (`make start`), the ECO patch (`make eco-patch`) and stage, final database and GDS; `FINAL_SOURCE=3_detail_route` builds the block from synthesis instead |
-| `make signoff` | Everything from a clean checkout to GDS, the hand-off views, the sign-off command, and the project's own checks (clock trees, Gray buses, SLVT share, scan shift and four-state reset simulations); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command |
+| `make route` | Synthesis to GDS, with the spare cells' list and the picture with gates and spares marked |
+| `make start` | Release 1.2 rebuilt from its own commit, the start that the sign-off holds ports, pins, pin order and outline to |
+| `make signoff` | Everything from a clean checkout to GDS, release 1.2's rebuild, the hand-off views, the sign-off command, and the project's own checks (clock trees, Gray buses, SLVT share, scan shift and four-state reset simulations); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode and pin order in `build/handoff/` |
 | `make handoff-checks` | The hand-off views alone: each SDC read in a session of its own, the abstract's pins, obstructions and straps, and the models against the block's timing |
-| `make handoff-views` | Copies the built LEF and models into `views/`, which the sign-off holds to every rebuild |
+| `make handoff-views` | Copies the built LEF, models and list of spare cells into `views/`, which the sign-off holds to every rebuild |
 | `make unit` | The unit testbenches, at several seeds in both simulators |
 | `make model` | The Murphi models of the training handshake and the FIFO restart model (outside CI) |
 
 The kit's ASAP7 platform folder is taken from `ASAP7_PLATFORM`, which defaults to the installed
 `/opt/orfs/flow/platforms/asap7`.
 
-`make route` and `make signoff` need a clone with its history: release 1.1, the start of the
-ECO, is taken from commit 7962f22 (`git archive`) and built in `build/start/src` with its own
-flow, and its routed DEF must hash as `flow/start.sha256` says.
+`make start` and `make signoff` need a clone with its history: release 1.2 is taken from commit
+f822f23 (`git archive`) and built in `build/start/src` with its own make, which in turn takes
+release 1.1 from commit 7962f22 and applies release 1.2's ECO. Its routed DEF must hash as
+`flow/start.sha256` says (run 016). The layout and the project's timing checks read run-time
+copies of the kit's sequential Liberty views from `build/lib` (`scripts/gate_liberty`).
 
 `build/` is a working folder and is never committed.
 
 ## Documents
 
 - `doc/interface.rst`: ports, registers, formats, training and resets, the specification to verify from
-- `doc/plan.rst`: clocks, crossings, units, memories, sizes and the floorplan
+- `doc/plan.rst`: clocks, crossings, units, memories, sizes, the floorplan, clock gating and power (its tables in `doc/power_tables.rst`)
 - `doc/design_review.rst`: review findings and what covers each
 - `doc/verification.rst`: the testbench, its runs and the reference model
 - `doc/integration.rst`: what the chip integrator receives
