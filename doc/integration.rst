@@ -104,23 +104,23 @@ arrival at the port registers, so the block's insertion delay is not part of a p
    * - Ports
      - Clock
      - Budget outside the block
-     - Worst slack at SS, setup and hold (run 015, release 1.2)
+     - Worst slack at SS, setup and hold (run 020, release 1.3)
    * - ``s_axis_*`` in, ``m_axis_tready``
      - ``core_clk``
      - 400 ps input delay
-     - +39.1 ps, +44.1 ps
+     - +29.6 ps, +34.3 ps
    * - ``s_axis_tready``, ``m_axis_*`` out
      - ``core_clk``
      - 400 ps output delay
-     - +158.6 ps, +122.1 ps
+     - +183.2 ps, +82.1 ps
    * - ``tx_laneN_data``
      - ``tx_clk``
      - 640 ps output delay
-     - +405.1 ps, +110.9 ps
+     - +483.7 ps, +104.1 ps
    * - ``rx_laneN_data``
      - ``rx_clkN``
      - 640 ps input delay
-     - +762.5 ps, +35.7 ps (the worst of the four lanes)
+     - +745.7 ps, +42.9 ps (the worst of the four lanes)
 
 The slack figures are those of ``build/route/reports/port_budgets.txt`` on the routed
 database, on the router's extraction. The ``m_axis_tready`` input, which feeds the status unit's

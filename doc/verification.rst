@@ -589,6 +589,30 @@ which the new draw does not take):
        and ``out_valid`` rises only together with a new load of ``out_word`` by the same ``send``, so
        the word loaded during the flush is always replaced before it is used.
 
+Release 1.3 changed the memory wrappers and added ``clock_gate.sv``, so the draw moved again. On
+the release 1.3 RTL the top-level bench catches 27 of 30 mutants over all modules and 17 of 20 in
+control logic, coverage stays at the bars, and six mutants survive. Three are rows two to four of
+the table above, and the descriptor memory's ``read_q`` stuck at 1, equivalent at its only use,
+is back in the draw. The other two are new to the draw, and a unit bench catches each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Reason
+   * - ``clock_gate.sv``: the clock pin of the transmit FIFO's first write gate inverted
+     - The macro then writes on the falling edge of ``core_clk`` instead of the rising one. Its
+       inputs come from flops of the rising edge and hold for the whole cycle, and the read side
+       reads on another clock much later, so in a simulation without delays nothing changes at
+       the ports. ``mem`` counts the edges at every macro clock pin and catches a copy with this
+       change at all four runs of two seeds ("u_tx_fifo0 wclk: 1 clock edges in a cycle without an
+       access").
+   * - ``reset_sync.sv``: lane 0's synchronizer of ``core_rst_n`` on ``rx_clk0`` stuck released
+       (stage two, where the table above has the whole synchronizer)
+     - As above. ``rx_lane`` catches a copy with this change at all four runs of two seeds ("lane
+       side not in reset at edge 4 after core_rst_n fell").
+
 Other weaknesses, found while the tests were written and not yet covered:
 
 * The fill cap in training mode is asserted directly only in the unit bench ``tx_path``, on the beats
