@@ -41,7 +41,7 @@ HANDOFF_DIR := build/handoff
 HANDOFF_RAW := $(HANDOFF_DIR)/raw
 HANDOFF_MODES := func shift
 CORNERS := slow fast
-PROJECT_CHECKS := gray_buses clock_tree slvt_share
+PROJECT_CHECKS := gray_buses clock_tree slvt_share gate_enables
 
 .PHONY: all synth place ci-flow route signoff handoff project-checks check-floorplan count-cells clean-flow FORCE
 all: place

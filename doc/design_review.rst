@@ -459,8 +459,8 @@ except the nine below: none serious, two moderate.
      - moderate
      - The plan gives the enable budget with the gate's own setup. The layout repairs the enable
        paths after the gates have their final sizes.
-     - the enable slack in each run record; sign-off slack (gating and setup checks, both modes,
-       SS and FF)
+     - ``scripts/gate_enables`` in ``make signoff`` (run 019: +34.6 ps setup at SS, +66.7 ps hold
+       at FF); sign-off slack
    * - G2
      - The gates are sized for slew after the first tree. A larger gate is faster but needs more
        setup, so an enable path closed before the tree can fail after it, when synthesis can no
@@ -469,7 +469,7 @@ except the nine below: none serious, two moderate.
      - The trees are built again and setup and hold are repaired after the sizing, before
        routing. A gate that its registers' spread would make slow is split by place instead of
        getting a tree behind it (run 018 showed such trees raise insertion and skew).
-     - the enable slack in each run record; sign-off slack
+     - ``scripts/gate_enables``; sign-off slack
    * - G3
      - ``scan_en`` is held by case analysis in both modes, so its edges at the gates' and scan
        flops' SE pins are never timed (72 to 120 ps of SE setup at SS). An edge inside that window
@@ -482,9 +482,10 @@ except the nine below: none serious, two moderate.
      - The plan said the layout times gated registers in ``shift`` "as the sign-off does" without
        showing that the sign-off reaches them with ``scan_en`` held high.
      - minor
-     - The sign-off's ``shift`` timing reports paths that end at gated registers; the run record
-       of the release build quotes one.
-     - sign-off slack, ``shift`` mode
+     - The sign-off's ``shift`` timing reports paths that end at gated registers; its worst
+       ``shift`` hold in run 019 runs from ``scan_in[9]`` to ``u_body_mem.wdata0_q[59]``, which sits
+       behind a clock gate.
+     - sign-off slack, ``shift`` mode (run 019 on)
    * - G5
      - The Power section's P3 assumed banks from four flops, the Clock gating section eight.
      - minor

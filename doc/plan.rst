@@ -649,6 +649,76 @@ and the three SRAM views, took the sign-off's activity, and reported with ``repo
 activity matters a little because a cell's leakage depends on the state of its inputs, and
 without it the cells give 0.166 mW. The same script at TT gives 1.308 mW, the sign-off's figure.
 
+Release 1.3 on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 draws 47.4 mW on the same workload (run 020), 43% below release 1.2 and 15.3 mW
+under the target. The SRAMs, the register clock pins and the clock tree all fell, the first two
+by far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Class, instance power at TT (mW)
+     - Release 1.2 (run 016)
+     - Release 1.3 (run 020)
+     - Saved
+     - Row
+   * - SRAMs
+     - 35.19
+     - 12.64
+     - 22.55
+     - P1
+   * - Register clock pins
+     - 16.69
+     - 5.31
+     - 11.38
+     - P2, P3
+   * - Clock tree, with the 949 clock gates (1.34 mW)
+     - 9.01
+     - 7.29
+     - 1.72
+     - P1, P3
+   * - Register data
+     - 1.87
+     - 3.23
+     - -1.36
+     - P3
+   * - Combinational logic
+     - 5.80
+     - 3.98
+     - 1.82
+     - P3
+   * - Sum over the instances
+     - 68.55
+     - 32.45
+     - 36.10
+     -
+   * - ``power_mw``, with the 15 mW for the SRAMs
+     - 83.55
+     - 47.45
+     - 36.10
+     -
+
+P1 came out as planned (22.6 mW against 22.5): a body SRAM now draws 1.2 mW, a descriptor SRAM
+0.2 mW, a pattern SRAM 0.13 mW (its leakage), and a transmit FIFO macro 3.6 mW, since its read
+side still reads in every ``tx_clk`` cycle. P2 and P3 together took 11.4 mW off the register
+clock pins, against 13.6 mW planned, because the registers on port paths stayed free and the
+larger gates cost more than ``ICGx1``. The register data line grew because the split between a
+flop's clock and data power (the tables' method) charges a gated flop's internal power in the
+cycles with an edge to its data; the sum over the registers fell from 18.56 to 8.54 mW. The
+combinational logic fell with the 13,000 enable multiplexers that the gates replaced. The 348
+spare cells draw 0.09 mW, the leakage of their tie cells and the clock pins of their flops.
+
+Leakage barely moved: 1.306 mW at TT and 1.451 mW at SS (standard cells 0.017 and 0.162 mW),
+against 1.308 and 1.465 mW, with the SRAM views' 1.289 mW in both. ``scripts/corner_leakage.tcl``
+gives both corners from the routed netlist and the sign-off's activity.
+
+In the testbench's training run (``signoff/training_power.toml`` on the layout of run 020) the
+block draws @TRAIN@ mW. That run brings the block up, plays patterns and answers feedback, so it is
+a mix of phases and not the power of sustained training.
+
 Tables
 ~~~~~~
 
@@ -657,3 +727,8 @@ activity table that ``scripts/workload_activity`` writes from a Verilator trace 
 f822f23 in the workload run.
 
 .. include:: power_tables.rst
+
+The same tables for release 1.3 come from the sign-off output of run 020 and a trace of its RTL,
+with the kit's cell models for the gates.
+
+.. include:: power_tables_release_1_3.rst

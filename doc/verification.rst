@@ -657,6 +657,23 @@ Each check that the project writes was run once on a bad input and seen to fail:
    * - ``scripts/xcheck_reset``
      - A netlist copy with the reset of ``u_ingress.head_valid_q`` tied off, and an RTL copy with
        that reset removed: ``s_axis_tready`` unknown from 31.08 ns
+   * - ``scripts/gate_enables``
+     - Release 1.2's routed block, which has no clock gate: "no clock gate enable was timed",
+       exit 2
+   * - ``scripts/gate_liberty``
+     - A platform folder without the sequential views: "... is missing", exit 1
+   * - ``scripts/spare_list``
+     - A DEF with one spare NAND2's input disconnected: "spare_g04_0_nand2_1/B is open", exit 1;
+       also an output on the tie net, a missing or unplaced spare, no spares, a flop clock cut off
+       its port, and a missing file
+   * - ``scripts/layout_marks``
+     - A gate group on a layout with no clock gate: "no placed cell has a master that matches
+       ICGx*", exit 1
+   * - ``scripts/power_tables``
+     - A missing ``instances.tsv``, a row reading ``nan``, a report without ``power_mw``, a missing
+       activity file and a bad activity header: each exits 1 and writes nothing
+   * - ``scripts/workload_activity``
+     - A missing source file: exit 1
    * - ``scripts/check_tools``
      - A PATH without the tool folder: every missing command is named, exit 1
    * - ``scripts/check_handoff_sdc``

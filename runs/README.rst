@@ -163,3 +163,32 @@ router's violations, and area is the core with its final utilization.
      - 10 gcell edges over the adjusted capacity, with free tracks
      - 0
      - 24,176 um2, 59.7%
+   * - `017 <017-first-gated-layout.rst>`_
+     - 2026-12-26
+     - release 1.3, first gated layout; sign-off slack and clocks failed (port register offset,
+       87 ps clock slew at TT)
+     - -0.1
+     - -0.1
+     - +3.8
+     - 0 gcell edges
+     - 0
+     - 24,176 um2
+   * - `018 <018-gate-placement.rst>`_
+     - 2026-12-26
+     - gates moved to their registers, split at 20 um; every tree within limits
+     - +29.6
+     - 0
+     - +10.4
+     - 0 gcell edges
+     - 0
+     - 24,176 um2, 55.5%
+   * - `019 <019-first-signoff.rst>`_
+     - 2026-12-26
+     - whole sign-off of release 1.3; every check but rebuilt and record, xcheck could not run on
+       the RTL (fixed)
+     - +29.6
+     - 0
+     - +2.2 (shift, sign-off)
+     - 0 gcell edges
+     - 0
+     - 24,176 um2, 55.5%

@@ -10,59 +10,104 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off as release 1.2, commit f822f23, carried out as a functional ECO on release
-1.1's routed database. On its release rebuild (run 016) the sign-off command gives SIGNOFF PASS
-with its release bars, and every project check passes, the four-state reset simulation of the
-routed netlist included. `signoff/pending` is empty. Open items outside those checks are listed
-under Status.
+The block is signed off as release 1.3, commit @REL@: the power recovery by clock gating, with
+spare cells, on release 1.2's outline, macro places, pins and port budgets. On its release rebuild
+(run 021) the sign-off command gives SIGNOFF PASS with its release bars, the power goal of at most
+62.7 mW among its checks, and every project check passes. `signoff/pending` is empty. Open items
+outside those checks are listed under Status.
 
 The outline is fixed at RTL freeze: die 321.84 x 80.46 um (4:1), core 317.52 x 76.14 um. Any later
 RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from run 015, the clean rebuild of commit 9268f3c (record in
-`runs/015-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 016, the
-release rebuild of commit f822f23 (`runs/016-release.rst`), whose routed DEF is byte for byte
-run 015's. Setup and hold are the worst over
+Every figure comes from run 020, the clean rebuild of commit @CLEAN@ (record in
+`runs/020-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 021, the
+release rebuild of commit @REL@ (`runs/021-release.rst`). Setup and hold are the worst over
 each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
 the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
-extraction, within a few ps of sign-off). The port budget rows come from
-`build/route/reports/port_budgets.txt`, which `flow/final.tcl` writes.
+extraction). The port budget rows come from `build/route/reports/port_budgets.txt`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, worst of all clocks, func SS | >= 0 (3% uncertainty, 5% OCV) | +39.6 ps | sign-off |
-| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +10.0 ps | sign-off |
-| Setup / hold, core_clk, func | >= 0 | SS +39.1 / +34.2 ps, FF +214.9 / +11.2 ps | final report |
-| Setup / hold, tx_clk, func | >= 0 | SS +405.1 / +50.7 ps, FF +652.9 / +13.6 ps | final report |
-| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +682.3 / +35.7 ps, FF at least +837.7 / +10.5 ps | final report |
-| Host inputs, 400 ps input delay | >= 0 | setup +39.1 ps, hold +44.1 ps at SS | port budgets |
-| Host outputs, 400 ps output delay | >= 0 | setup +158.6 ps, hold +122.1 ps at SS | port budgets |
-| Transmit lanes, 640 ps output delay | >= 0 | setup +405.1 ps, hold +110.9 ps at SS | port budgets |
-| Return lanes, 640 ps input delay | >= 0 | setup at least +762.5 ps, hold at least +35.7 ps at SS | port budgets |
-| Reset pins to their synchronizers, 700 ps | >= 0 | +460.2 ps at SS | final report |
-| Insertion delay, SS / FF | 350 ps | core_clk 274.4 / 162.3 ps, tx_clk 127.1 / 74.7 ps, rx clocks at most 115.2 / 71.9 ps | `scripts/clock_tree` |
-| Skew, SS / FF | 80 ps | core_clk 15.5 / 14.3 ps, tx_clk 9.7 / 5.2 ps, rx clocks at most 4.3 / 4.8 ps | `scripts/clock_tree` |
-| Gray buses, worst delay / spread | 700 ps / 120 ps | all 21 pass; worst 197.1 ps (elastic buffer 1 write pointer) and 68.9 ps (transmit FIFO write pointer), SS | `scripts/gray_buses` |
-| FIFO restart, from the later pin release or a restart | 70 cycles of the slower clock (interface document) | proved at 69 for any edge pattern from 1:2 to 2:1; at most 38.99 measured | `make model`; unit bench `fifo_bound` |
-| SLVT share | 35% of cells | 1.0% of 55,306 cells | `scripts/slvt_share` |
-| Starting utilization | 52% | 52.4% (59.7% routed) | `scripts/slvt_share` |
-| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 2.14% (estimate: typical-only SRAM views) | sign-off |
-| Instances | about 50,000 | 51,192: release 1.1's 50,990 after scan insertion, plus 2,474 cells added and less 2,272 removed by the ECO | `make count-cells` on release 1.1; ECO figures |
-| ECO against release 1.1 | no start cell moved | 2,474 cells added, 2,272 removed, 0 resized, 0 moved; 2,463 start nets rerouted | `build/route/reports/eco_figures.txt`; sign-off frozen |
+| Power at TT, sustained workload | <= 62.7 mW (the block's target, 25% below release 1.2) | 47.4 mW, against 83.6 mW for release 1.2 (estimate: typical-only SRAM views) | sign-off |
+| Setup, worst of all clocks, func SS | >= 0 (3% uncertainty, 5% OCV) | +40.9 ps | sign-off |
+| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +9.7 ps func, +2.2 ps shift | sign-off |
+| Setup / hold, core_clk, func | >= 0 | SS +29.6 / +27.0 ps, FF +217.4 / +10.4 ps | final report |
+| Setup / hold, tx_clk, func | >= 0 | SS +483.7 / +39.2 ps, FF +690.6 / +12.8 ps | final report |
+| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +745.7 / +39.9 ps, FF at least +833.6 / +10.4 ps | final report |
+| Clock gate enables, setup / hold | >= 0 | +34.6 ps at SS / +66.7 ps at FF, 949 gates | `scripts/gate_enables` |
+| Host inputs, 400 ps input delay | >= 0 | setup +29.6 ps, hold +34.3 ps at SS | port budgets |
+| Host outputs, 400 ps output delay | >= 0 | setup +183.2 ps, hold +82.1 ps at SS | port budgets |
+| Transmit lanes, 640 ps output delay | >= 0 | setup +483.7 ps, hold +104.1 ps at SS | port budgets |
+| Return lanes, 640 ps input delay | >= 0 | setup at least +745.7 ps, hold at least +42.9 ps at SS | port budgets |
+| Reset pins to their synchronizers, 700 ps | >= 0 | +521.8 ps at SS | final report |
+| Insertion delay, SS / FF, gated sinks and SRAM pins included | 350 ps | core_clk 308.2 / 178.2 ps (release 1.2: 274.4 / 162.3), tx_clk 158.3 / 94.3 ps, rx clocks at most 164.4 / 93.7 ps | `scripts/clock_tree` |
+| Skew, SS / FF | 80 ps | core_clk 40.7 / 29.8 ps, tx_clk 21.8 / 16.4 ps, rx clocks at most 14.9 / 9.5 ps | `scripts/clock_tree` |
+| Clock pin slew at TT | 60 ps | every register and SRAM clock pin within it | sign-off clocks |
+| Gray buses, worst delay / spread | 700 ps / 120 ps | all 21 pass; worst 243.9 ps (elastic buffer 1 reader phase) and 76.4 ps (transmit FIFO write pointer), SS | `scripts/gray_buses` |
+| SLVT share | 35% of cells | 1.3% of 41,557 cells | `scripts/slvt_share` |
+| Starting utilization | 52% | 47.4% (55.5% routed): not met, see below | `scripts/slvt_share` |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 1.67%, VSS 1.45% (estimate: typical-only SRAM views) | sign-off |
+| Instances after scan insertion | about 50,000 | 35,992 (release 1.1: 50,990), plus 348 spare cells | `make count-cells` |
+| Boundary against release 1.2 | ports, pins, pin order, outline kept | kept; the LEF is release 1.2's, byte for byte | sign-off frozen and rebuilt |
 | Transmit beats per 9 core cycles | >= 5 | 5.000 | sign-off bench |
 | Receive beats per 9 core cycles | >= 5 | 5.001 | sign-off bench |
 | Training response | <= 36 ns | 25.9 ns | sign-off bench |
 | Die area (outline) | <= 25,940 um2, 4:1 | 25,895 um2, 321.84 x 80.46 um | sign-off |
 | Router violations, DRC beyond stock | 0 | 0, 0 | sign-off |
-| LVS (opens, shorts, ports) | 0 | 0 opens of 56,253 nets, 0 shorts, 0 of 518 ports unlabelled | sign-off |
-| Power at TT, sustained workload | - | 83.6 mW (estimate: typical-only SRAM views) | sign-off |
-| Coverage, mutants | 90%, 85% / 70% | 98.7% lines, 98.1% branches; 96.7% of the draw (29 of 30), 85% of the control draw (17 of 20) | sign-off |
+| LVS (opens, shorts, ports) | 0 | 0 opens of 42,156 nets, 0 shorts, 0 of 518 ports unlabelled | sign-off |
+| Coverage, mutants | 90%, 85% / 70% | 98.7% lines, 98.1% branches; 90% of the draw (27 of 30), 85% of the control draw (17 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
-| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 0.96 ps (run 016) | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 016) | |
+| Hand-off views | SDC alone, abstract, models against the block | @HANDOFF@ | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | @VERDICT@ | |
+
+The starting utilization is the one target that release 1.3 does not meet. The outline was sized
+for 52% at RTL freeze and is frozen; the clock gates then replaced about 13,000 enable
+multiplexers, and the synthesized cells fell from 47,118 to 33,755. The block is not padded to
+reach 52%. The specification's power target has no figure of its own; 62.7 mW is the block's own
+target for release 1.3, a goal on `power_mw` in `signoff/totana_psx.toml`.
+
+## Release 1.3
+
+Release 1.3 is commit @REL@. It recovers power before the chip tapes out: clock gates where the
+workload leaves registers and SRAMs idle, and spare cells for later metal-only changes, on a new
+layout inside release 1.2's outline, macro places, pin order, pin shapes and port budgets. At the
+ports the block behaves as release 1.2.
+
+Why. Release 1.2 drew 83.6 mW at TT on the sign-off's workload (run 016), and almost nine tenths
+of it went on clock edges: 35.2 mW in the SRAMs, whose views charge every clock edge whether the
+macro is accessed or not, 16.7 mW in register clock pins and 9.0 mW in the clock tree (plan,
+Power). Every register and SRAM saw every edge.
+
+What changed, by the rows of the plan's gating plan:
+
+- P1: each SRAM clock pin passes its own kit clock gate (`ICGx4` and up) in its memory wrapper,
+  enabled by the registered access; the transmit FIFO macros gate their write and read clocks.
+- P2: the wrappers' address, data and write enable registers load only with an access.
+- P3: synthesis turns every register enable of 8 bits or more into a gate driving at most 32
+  flops; the registers on port paths stay free, since the port budgets count from their mean
+  clock arrival.
+- P4 (enables for four banks that load every cycle while unused) was left out: 0.25 mW.
+- Every gate takes `scan_en` as its test enable, so shift clocks every register and SRAM, and
+  capture tests the enables. `scan_mode` stays unread.
+- In the layout each gate moves to the middle of its registers after global placement, gates
+  whose registers spread over 20 um are split by place, and every gate is sized for 45 ps of
+  register clock slew before the trees are built again around it. The gates' clock pins are
+  sinks of the same trees as the free registers.
+- 348 spare cells in 28 groups (NAND2, NOR2, INV, BUF, AOI22, and scan flops on `core_clk` and
+  `tx_clk`), inputs tied, listed in `views/spare_cells.txt`.
+- The layout's timer reads copies of the kit's sequential views in which a gate held open by its
+  test enable still passes the clock (`scripts/gate_liberty`), as the sign-off does.
+
+How it was checked. The gating plan was reviewed from the specification and the plan alone before
+the layout (design review, Review of the release 1.3 clock gating). The unit bench `mem` counts
+the edges at every macro clock pin, and `primitives` holds the gate to a reference latch. The
+locked top-level bench passes unchanged with the same figures. `make signoff` first rebuilds
+release 1.2 from its commit, holds its routed DEF to run 016's byte for byte, and the sign-off's
+frozen check keeps ports, pins, pin order and outline to it. The committed LEF is release 1.2's,
+unchanged; the models are renewed. Runs 017 to 019 record the layout's steps.
 
 ## Release 1.2
 
@@ -89,7 +134,7 @@ The rule was model-checked first, reviewed again from the specification and the 
 (design review, Review of the release 1.2 restart rule), and then built. It was carried out as a
 real block's late change: `make signoff` first rebuilds release 1.1 from its own commit and holds
 its routed DEF to run 014's, then applies a scripted ECO stage (`flow/eco.tcl`, with the patch
-from `scripts/eco_patch`) on that routed database. The stage adds 2,474 cells and removes 2,272,
+from `scripts/eco_patch`, both in that commit) on that routed database. The stage adds 2,474 cells and removes 2,272,
 moves and resizes no start cell, makes the 19 new flops scan flops in the nearest chain on the
 nearest leaf of their clock tree, reroutes only the touched nets, and repairs only the new logic.
 The sign-off's frozen check holds the result to its start (`signoff/frozen.toml`). Paths through
@@ -106,7 +151,9 @@ same commit with an empty `HOME` passed 7 of 7. The chip team receives from that
 SDC of each mode and the pin order (`build/handoff/`, described in `doc/integration.rst`); the LEF
 and models are also committed in `views/`. Figures that rest on the SRAMs' typical-only views are
 estimates. Release 1.1 stays rebuildable from its commit, and it is the start of every release
-1.2 build.
+1.2 build. Release 1.2 drew 83.6 mW on the sign-off's workload (run 016), and its figures are in
+the records of runs 015 and 016; its routed DEF is the start that release 1.3's frozen check
+holds the boundary to.
 
 ## Release 1.1
 
@@ -140,15 +187,21 @@ the release bars, but not signed off: its four-state reset simulation of the net
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review tables
 (`doc/design_review.rst`), the training handshake models and the FIFO restart model
-(`make model`), the full RTL with all ten macros, the testbench (twelve runs and one extra) and the unit
-benches, both constraint modes, the layout from synthesis to GDS on the fixed outline, and the
-hand-off views with their checks (`make handoff-checks`).
+(`make model`), the full RTL with all ten macros and their clock gates, the testbench (twelve runs
+and one extra) and the unit benches, both constraint modes, the layout from synthesis to GDS on
+the fixed outline with 949 clock gates and 348 spare cells, the power target, and the hand-off
+views with their checks (`make handoff-checks`).
 
-Open: four mutants of the sign-off draw survive the top-level testbench (three are killed by the
-unit benches, one is equivalent at its use; `doc/verification.rst`); the restart bench does not
-tell release 1.1's rule from 1.2's at fixed ratios, so the absence of restart cycles rests on the
-model; a pulse that clears only one flop of a synchronizer is modelled only in the review's own
-model; every figure that rests on the SRAMs' typical-only views is an estimate.
+Open: the starting utilization is 47.4% against the specification's 52% on the frozen outline
+(above). Six mutants of the sign-off draw survive the top-level testbench: unit benches catch four
+(two of them new with release 1.3's draw) and two are equivalent at the ports
+(`doc/verification.rst`). The row P4 of the gating plan (enables for four banks that load every
+cycle while unused, 0.25 mW) was left out. The restart bench does not tell release 1.1's rule
+from 1.2's at fixed ratios, so the absence of restart cycles rests on the model; a pulse that
+clears only one flop of a synchronizer is modelled only in the review's own model. `scan_en` is
+held by case analysis in both modes, so its own edges at the gates and scan flops are not timed;
+the integration notes state the tester's condition. Every figure that rests on the SRAMs'
+typical-only views is an estimate, power and IR drop among them.
 
 ## Building and testing
 
