@@ -207,7 +207,7 @@ On the sustained workload run (``+test=workload``) the block draws 47.4 mW at TT
 release 1.3; release 1.2 drew 83.6 mW), of which 27.6 mW are the SRAMs', with the specification's
 1.5 mW for each, and 1.3 mW leakage (1.45 mW at SS). That run moves packets each way at the full
 rate and leaves training idle: the pattern SRAMs are never read, so their clocks stay off. In the
-testbench's training run the block draws @TRAIN@ mW on the same layout; that run brings the block
+testbench's training run the block draws 41.0 mW on the same layout; that run brings the block
 up, plays patterns and answers feedback, so the figure is a mix of phases and not the power of
 sustained training, in which the pattern SRAMs are read in about 38% of the core cycles (plan,
 Power). The static IR drop, with each SRAM taken at 1.5 mW and the supply taken at the M9

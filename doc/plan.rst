@@ -716,7 +716,7 @@ against 1.308 and 1.465 mW, with the SRAM views' 1.289 mW in both. ``scripts/cor
 gives both corners from the routed netlist and the sign-off's activity.
 
 In the testbench's training run (``signoff/training_power.toml`` on the layout of run 020) the
-block draws @TRAIN@ mW. That run brings the block up, plays patterns and answers feedback, so it is
+block draws 41.0 mW. That run brings the block up, plays patterns and answers feedback, so it is
 a mix of phases and not the power of sustained training.
 
 Tables

@@ -192,3 +192,12 @@ router's violations, and area is the core with its final utilization.
      - 0 gcell edges
      - 0
      - 24,176 um2, 55.5%
+   * - `020 <020-clean-rebuild.rst>`_
+     - 2026-12-26
+     - release 1.3 clean rebuild; every check but rebuilt (views renewed after it), record written
+     - +29.6
+     - 0
+     - +2.2 (shift, sign-off)
+     - 0 gcell edges
+     - 0
+     - 24,176 um2, 55.5%
