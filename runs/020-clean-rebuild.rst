@@ -37,6 +37,26 @@ for the start. Its routed DEF and netlist are byte for byte those of run 019.
 ``scripts/gate_enables``, added to the project checks after this commit, was run on the same
 routed database: +34.6 ps of setup at SS and +66.7 ps of hold at FF over 949 gate enables.
 
+The clock trees, with the sinks behind gates and the SRAM clock pins counted (``scripts/clock_tree``,
+functional mode; shift is the same; the slew column is the worst pin of the whole tree, a buffer's
+in ``core_clk``, and no register or SRAM clock pin exceeds 60 ps at SS):
+
+.. code-block:: text
+
+   mode   corner clock      sinks gates  gated insertion   skew   slew
+   func   slow   core_clk   11553   854   9492     308.2   40.7   82.2
+   func   slow   tx_clk       341    14    152     158.3   21.8   53.5
+   func   slow   rx_clk0      317    24    256     125.8    7.4   41.4
+   func   slow   rx_clk1      317    19    256     164.4   14.9   64.7
+   func   slow   rx_clk2      317    22    256     134.3   14.1   52.4
+   func   slow   rx_clk3      317    16    256     114.6    9.7   43.8
+   func   fast   core_clk   11553   854   9492     178.2   29.8   42.2
+   func   fast   tx_clk       341    14    152      94.3   16.4   40.0
+   func   fast   rx_clk0      317    24    256      73.2    6.5   32.8
+   func   fast   rx_clk1      317    19    256      93.7    6.2   36.3
+   func   fast   rx_clk2      317    22    256      77.0    9.5   39.6
+   func   fast   rx_clk3      317    16    256      64.9    6.9   22.1
+
 .. image:: 020-marked.png
 
 Blue marks the 949 clock gates and red the spare cells with their tie cells. The gates follow the

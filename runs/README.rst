@@ -201,3 +201,12 @@ router's violations, and area is the core with its final utilization.
      - 0 gcell edges
      - 0
      - 24,176 um2, 55.5%
+   * - `021 <021-release.rst>`_
+     - 2026-12-26
+     - release 1.3 rebuild; SIGNOFF PASS with the release bars and every project check
+     - +29.6
+     - 0
+     - +2.2 (shift, sign-off)
+     - 0 gcell edges
+     - 0
+     - 24,176 um2, 55.5%

@@ -10,7 +10,7 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off as release 1.3: the power recovery by clock gating, with
+The block is signed off as release 1.3, commit 3303999: the power recovery by clock gating, with
 spare cells, on release 1.2's outline, macro places, pins and port budgets. On its release rebuild
 (run 021) the sign-off command gives SIGNOFF PASS with its release bars, the power goal of at most
 62.7 mW among its checks, and every project check passes. `signoff/pending` is empty. Open items
@@ -23,7 +23,7 @@ RTL change needs a reason from a report, a review or a failing test.
 
 Every figure comes from run 020, the clean rebuild of commit cba983c (record in
 `runs/020-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 021, the
-release rebuild of the release commit (`runs/021-release.rst`). Setup and hold are the worst over
+release rebuild of commit 3303999 (`runs/021-release.rst`). Setup and hold are the worst over
 each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
 the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
 extraction). The port budget rows come from `build/route/reports/port_budgets.txt`.
@@ -60,8 +60,8 @@ extraction). The port budget rows come from `build/route/reports/port_budgets.tx
 | Coverage, mutants | 90%, 85% / 70% | 98.7% lines, 98.1% branches; 90% of the draw (27 of 30), 85% of the control draw (17 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
-| Hand-off views | SDC alone, abstract, models against the block | renewed from run 020; checked on the release rebuild (run 021) | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | run 020: every check but rebuilt (views renewed after it); release rebuild in run 021 | |
+| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 1.00 ps (run 021) | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 021) | |
 
 The starting utilization is the one target that release 1.3 does not meet. The outline was sized
 for 52% at RTL freeze and is frozen; the clock gates then replaced about 13,000 enable
@@ -71,7 +71,7 @@ target for release 1.3, a goal on `power_mw` in `signoff/totana_psx.toml`.
 
 ## Release 1.3
 
-Release 1.3 recovers power before the chip tapes out: clock gates where the
+Release 1.3 is commit 3303999. It recovers power before the chip tapes out: clock gates where the
 workload leaves registers and SRAMs idle, and spare cells for later metal-only changes, on a new
 layout inside release 1.2's outline, macro places, pin order, pin shapes and port budgets. At the
 ports the block behaves as release 1.2.
@@ -108,6 +108,16 @@ locked top-level bench passes unchanged with the same figures. `make signoff` fi
 release 1.2 from its commit, holds its routed DEF to run 016's byte for byte, and the sign-off's
 frozen check keeps ports, pins, pin order and outline to it. The committed LEF is release 1.2's,
 unchanged; the models are renewed. Runs 017 to 019 record the layout's steps.
+
+A fresh clone of 3303999 with an empty `build/` rebuilt the block in run 021:
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS (31 checks, the frozen check against the
+rebuilt release 1.2, the power goal and the record check comparing every figure with run 020 among
+them), every project check passed, and `make handoff handoff-checks` passed. `make ci` on a fresh
+clone of the same commit with an empty `HOME` passed 7 of 7, and `make model` passed. The chip
+team receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each
+mode and the pin order (`build/handoff/`, described in `doc/integration.rst`); the LEF, the
+models and the list of spare cells are also committed in `views/`. Releases 1.2, 1.1 and 1.0 stay
+rebuildable from their commits.
 
 ## Release 1.2
 
