@@ -435,9 +435,9 @@ deadlock. The findings are in the text.
 Review of the release 1.3 clock gating
 --------------------------------------
 
-The Clock gating and Power sections of the plan were reviewed before the layout from the interface
-document and the plan alone, by a reader who had not written them and did not read the RTL or
-the scripts. It worked the gates through every reset alone and together with clocks running and
+The Clock gating and Power sections of the plan were reviewed from the interface document and the
+plan alone, by a reader who had not written them and did not read the RTL or the scripts, while
+the first layouts were tried (runs 017 and 018) and before the layout that was signed off. It worked the gates through every reset alone and together with clocks running and
 stopped, power-up from unknown state, shift and capture, mode changes, the SRAMs' held read data
 and first access after idle, the transmit FIFO's two clocks, the enable timing and the tree, and
 timed a test netlist of one gate and 32 scan flops on the kit's SS views. All of those cases held

@@ -427,8 +427,8 @@ it, and ``core_clk`` came out at 360 ps of insertion and 98 ps of skew.
 
 We chose the 20 um split over 30 um from two layouts: at 30 um there are 626 gates, but 129 of
 them need ``ICGx8DC`` and eight gate clock pins on ``rx_clk1`` saw 76 ps at SS; at 20 um there are
-949 gates, mostly ``ICGx4``, and no clock pin sees more than 60 ps at SS, for 0.8 mW more on the
-workload.
+949 gates, mostly ``ICGx4``, and no clock pin sees more than 60 ps at SS. The block then draws
+47.4 mW on the workload, against 46.6 mW for the first layout with 626 gates (runs 017 and 018).
 
 Timing of the enables
 ~~~~~~~~~~~~~~~~~~~~~

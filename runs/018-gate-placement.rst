@@ -1,7 +1,8 @@
 018: where the clock gates stand
 ================================
 
-Two attempts on run 017's layout, built from the working tree of commit 84a70c0's parent.
+Two attempts on run 017's layout, built from the working tree before commit 84a70c0, which holds
+the result.
 
 A tree behind the slowest gates. The gates that stayed over the slew aim at the largest size got
 their nets listed for the tree builder, so that it would buffer behind them. It did, but it did
@@ -34,7 +35,7 @@ about 47.5 mW (instance sum 32.5 mW, gates 1.3 mW).
 
 The same flow with the split at 30 um gave 626 gates, 129 of them ``ICGx8DC``, and eight gate
 clock pins on ``rx_clk1`` at 76 ps at SS. Its power was not measured; run 017's layout, with as
-many gates, drew 46.6 mW. We keep 20 um: about 0.9 mW for clock edges that keep clear of the
+many gates, drew 46.6 mW. We keep 20 um: about 0.8 mW for clock edges that keep clear of the
 limit.
 
 .. list-table::

@@ -101,8 +101,9 @@ What changed, by the rows of the plan's gating plan:
 - The layout's timer reads copies of the kit's sequential views in which a gate held open by its
   test enable still passes the clock (`scripts/gate_liberty`), as the sign-off does.
 
-How it was checked. The gating plan was reviewed from the specification and the plan alone before
-the layout (design review, Review of the release 1.3 clock gating). The unit bench `mem` counts
+How it was checked. The gating plan was reviewed from the specification and the plan alone while
+the first layouts were tried, before the layout that was signed off (design review, Review of the
+release 1.3 clock gating). The unit bench `mem` counts
 the edges at every macro clock pin, and `primitives` holds the gate to a reference latch. The
 locked top-level bench passes unchanged with the same figures. `make signoff` first rebuilds
 release 1.2 from its commit, holds its routed DEF to run 016's byte for byte, and the sign-off's
