@@ -51,7 +51,7 @@ place: $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR)/placed.png
 ci-flow: $(FLOW_DIR)/checks/shift.txt $(FLOW_DIR)/checks/pin_order.txt check-floorplan $(FLOW_DIR)/equivalence/passed
 route: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/routed.png $(ROUTE_DIR)/spares.txt $(ROUTE_DIR)/marked.png
 
-# Sign-off: the whole layout from this checkout, release 1.2 rebuilt from its commit as the start
+# Sign-off: the whole layout from this checkout, release 1.3 rebuilt from its commit as the start
 # that the sign-off holds this layout to, the sign-off command, then the project's own checks of
 # what the command does not measure, and the scan and reset simulations of the final netlist.
 # Every part runs, and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to
@@ -94,9 +94,9 @@ $(FLOW_DIR)/stamps/3_scan_swap: flow/scan_swap.tcl flow/settings.tcl $(FLOW_DIR)
 	$(stamp)
 $(FLOW_DIR)/stamps/4_place_global: flow/place_global.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/3_scan_swap.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/5_scan_stitch: flow/scan_stitch.tcl flow/settings.tcl $(FLOW_DIR)/4_place_global.odb $(GATE_LIBS) FORCE
+$(FLOW_DIR)/stamps/5_scan_stitch: flow/scan_stitch.tcl flow/gate_clones.tcl flow/settings.tcl $(FLOW_DIR)/4_place_global.odb $(GATE_LIBS) FORCE
 	$(stamp)
-$(FLOW_DIR)/stamps/6_place_detail: flow/place_detail.tcl flow/spares.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/5_scan_stitch.odb $(GATE_LIBS) FORCE
+$(FLOW_DIR)/stamps/6_place_detail: flow/place_detail.tcl flow/gate_clones.tcl flow/spares.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/5_scan_stitch.odb $(GATE_LIBS) FORCE
 	$(stamp)
 $(FLOW_DIR)/stamps/report: flow/report.tcl flow/settings.tcl $(CONSTRAINTS) $(FLOW_DIR)/6_place_detail.odb $(GATE_LIBS) FORCE
 	$(stamp)

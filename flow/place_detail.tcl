@@ -35,6 +35,14 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 detailed_placement
+
+# Clock gates on legal places
+# Legalizing moved some registers out from over the macros into another pin channel, up to
+# 40 um from the gate that global placement had given them, so the gates are split and centred
+# again and placed legally.
+source [file join [file dirname [info script]] gate_clones.tcl]
+split_gates place_detail
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 check_spares
