@@ -18,10 +18,11 @@ set shift_sdc constraints/shift.sdc
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # Floorplan
-# The outline, fixed at RTL freeze: a 4:1 die at 52% starting utilization of its core. The die is
-# a whole number of rows and sites plus the core margin on each side (317.52 x 76.14 um core).
-set die_width 321.84
-set die_height 80.46
+# The outline of the derivative, frozen: a 4:1 die at 52% starting utilization of the gated
+# netlist's core. The core is 270 rows by 5,640 sites (304.56 x 72.90 um) inside the margin, an
+# even number of rows, so that the die width is a whole number of M5 and M9 pitches.
+set die_width 308.88
+set die_height 77.22
 set core_margin 2.16
 set utilization 0.52
 set macro_halo 1.08

@@ -1,9 +1,9 @@
-# Release 1.3 is laid out anew on release 1.2's outline, macro places, pin order and pin shapes.
-# The start is release 1.2's routed DEF, rebuilt from its own commit by make signoff (start.mk)
-# and held to run 016's by flow/start.sha256. Cells, placement, the clock tree and the wiring are
-# new, so only the block's boundary is kept.
+# Release 1.4 is a derivative on a smaller 4:1 outline: the same ports on the same edges in the
+# same order, with new pin shapes, die and core. The start is release 1.3's routed DEF, rebuilt
+# from its own commit by make signoff (start.mk) and held to runs 020 and 021 by
+# flow/start.sha256, so only the port list and the pin order are kept.
 
 [frozen]
 start = "build/start/src/build/route/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a new implementation of the power-recovered RTL inside release 1.2's boundary, which chip integration already holds"
+keep = ["ports", "pin_order"]
+reason = "a derivative outline for area recovery: the same ports on the same edges and in the same order, which the chip's wiring follows, on a new and smaller die with new pin shapes"

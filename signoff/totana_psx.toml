@@ -121,6 +121,12 @@ reason = "each reset pin reaches only the asynchronous clears of two-flop reset 
 figure = "power_mw"
 max = 62.7
 
+# Area recovery of release 1.4: the derivative's 308.88 x 77.22 um outline, sized for 52% starting
+# utilization of the gated netlist (the specification's bound of 25,940 um2 stays in the limits).
+[[goal]]
+figure = "die_area_um2"
+max = 23851.8
+
 # Hand-off views: the committed LEF and models equal the ones that make handoff builds from this
 # layout (make handoff-views renews them).
 [[rebuilt]]
