@@ -64,19 +64,13 @@ foreach {mode corner scene} {func slow slow func fast fast shift slow shift_slow
 }
 close $summary
 
-# Port budgets by group of ports, functional mode
+# Port budgets by group of ports
+# The scan ports are timed in shift mode, where the layout's hold repair also covers them.
 set budgets [open $reports/port_budgets.txt w]
-puts $budgets "Worst slack of the paths through each group of ports, functional mode (ps)"
+puts $budgets "Worst slack of the paths through each group of ports, functional mode, scan ports in shift mode (ps)"
 puts $budgets [format "%-22s %-6s %10s %10s" group corner setup hold]
-set port_groups [list \
-    "host inputs" from {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast m_axis_tready} \
-    "host outputs" to {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast} \
-    "transmit lanes" to {tx_lane*_data*}]
-foreach lane {0 1 2 3} {
-    lappend port_groups "return lane $lane" from [list rx_lane${lane}_data*]
-}
-foreach {group direction patterns} $port_groups {
-    foreach {corner scene} {slow slow fast fast} {
+proc budget_rows {budgets group direction patterns scenes} {
+    foreach {corner scene} $scenes {
         set row [list $group $corner]
         foreach side {max min} {
             set paths [find_timing_paths -$direction [get_ports $patterns] -path_delay $side -scenes $scene \
@@ -86,6 +80,19 @@ foreach {group direction patterns} $port_groups {
         puts $budgets [format "%-22s %-6s %10s %10s" {*}$row]
     }
 }
+
+set port_groups [list \
+    "host inputs" from {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast m_axis_tready} \
+    "host outputs" to {s_axis_tready m_axis_tvalid m_axis_tdata* m_axis_tlast} \
+    "transmit lanes" to {tx_lane*_data*}]
+foreach lane {0 1 2 3} {
+    lappend port_groups "return lane $lane" from [list rx_lane${lane}_data*]
+}
+foreach {group direction patterns} $port_groups {
+    budget_rows $budgets $group $direction $patterns {slow slow fast fast}
+}
+budget_rows $budgets "scan inputs" from {scan_in*} {slow shift_slow fast shift_fast}
+budget_rows $budgets "scan outputs" to {scan_out*} {slow shift_slow fast shift_fast}
 close $budgets
 
 with_output_to_variable paths {
