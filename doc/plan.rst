@@ -282,6 +282,15 @@ We build with 25. The counts come from the netlist after scan stitching
 (``scripts/count_cells``), macros included and taps and end caps left out, on the RTL of the
 commit that set the depth.
 
+The planned size is now 35,992 instances after scan insertion, the count of release 1.3 (same
+tool and rules). Clock gates replaced about 13,000 enable multiplexers, one in front of every
+register that loads only on an enable, so the same RTL at depth 25 fell from 49,639 to 35,992
+instances. That is a change of implementation, not of function, so ``DESKEW_DEPTH`` stays at 25:
+it is set by the 40 ns of lane skew that the deskew must absorb, and no report has given a
+functional reason to change it. Release 1.4 counts 36,075 (run 022), the 83 more being clock
+gate clones and buffers of its own placement. The design is neither padded nor cut to reach a
+count.
+
 Transmit FIFO fill in training mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -329,13 +338,105 @@ south and the tester fabric to the north. The macros take 5,403 um\ :sup:`2`. At
 utilization with about 7,700 um\ :sup:`2` of cells, the core needs about 25,200 um\ :sup:`2`,
 that is about 320 x 80 um.
 
-The outline is fixed, in the flow settings, and no change of the netlist moves it. It was derived
-once at RTL freeze from the synthesized area of run 008, about 12,600 um\ :sup:`2` of cells and
-macros, which at 52% needs a core of about 24,240 um\ :sup:`2`. The die is made exactly 4:1,
-because the integrator places the die: a core of 282 rows of 0.27 um (76.14 um) and 5,880 sites
-of 0.054 um (317.52 um) with the 2.16 um core margin on each side gives a die of 321.84 x 80.46 um (25,895 um\ :sup:`2`, within the specification's
-25,940). That core is 24,176 um\ :sup:`2`, and the netlist of run 009 (7,266 um\ :sup:`2` of
-cells and 5,404 um\ :sup:`2` of macros) starts at 52.4% of it.
+Release 1.4 is a derivative on a smaller outline, sized for the gated netlist of release 1.3.
+Clock gates took about 13,000 enable multiplexers out of that netlist, so release 1.2's core of
+24,176 um\ :sup:`2` started it at only 47.4%. The new outline is derived once from release
+1.3's synthesized netlist, as ``scripts/slvt_share`` counts the start: 6,059.5 um\ :sup:`2` of
+cells and 5,403.9 um\ :sup:`2` of macros, 11,463.4 um\ :sup:`2` in all, which at 52% needs a
+core of 22,045 um\ :sup:`2`.
+
+The core is a whole number of rows (0.27 um) and sites (0.054 um), with the same 2.16 um margin
+on each side, and the die must be exactly 4:1. A core of n rows and m sites gives a die of
+(0.054 m + 4.32) x (0.27 n + 4.32) um, so 4:1 holds exactly when m = 20 n + 240. The start is
+then 52.4% at 268 rows, 52.0% at 269 and 51.6% at 270. We take 270 rows, because with an even
+n the die width is a whole number of M5 and M9 pitches (0.048 and 0.080 um), so that engines
+stepped along the chip at the block's width keep their pins and supply straps on the chip's
+tracks. At 269 rows the width would be 6,412.5 M5 pitches. The core is then 5,640 sites by
+270 rows, 304.56 x 72.90 um = 22,202.4 um\ :sup:`2`, and the netlist starts at
+11,463.4 / 22,202.4 = 51.6% of it. The die is 308.88 x 77.22 um, 23,851.7 um\ :sup:`2`, which is
+2,043.5 um\ :sup:`2` (7.9%) less than release 1.2's 321.84 x 80.46 um and within the
+specification's 25,940 um\ :sup:`2`. The numbers stand in the flow settings, and the outline is
+frozen for this derivative.
+
+The starting utilization counts the synthesized netlist only. The placed block adds tap cells,
+spare cells, the scan flops' larger area, clock gate clones and repair buffers, so it starts
+legal placement at about 59% of the core (run 022).
+
+The outline of releases 1.0 to 1.3 came from the synthesized area of run 008 (about
+12,600 um\ :sup:`2` of cells and macros with the enable multiplexers), and release 1.4 keeps their
+floorplan. The same queries place the same regions on the smaller core, only closer together: the
+body pairs and descriptor macros flush with the north-west corner, the pattern pair flush with
+the north-east corner, and the transmit FIFO pair centred on the south edge. Each macro's origin
+is snapped down to the 2.16 um grid of rows and M4 tracks, so the body and pattern macros now
+stand at y = 32.40 um (release 1.3: 34.56 um), and the band below them for the ``expander``, the
+wrapper registers and the lane logic is 29.2 um high inside the halos, against 31.3 um before. The pin
+channels between facing macros stay 10.8 um wide, which holds the wrapper registers and the
+escape routing of about 140 pins a side, and the body reads leave each channel at its south end
+into that band.
+
+.. list-table:: Macros on the release 1.4 outline (lower-left corners on the 2.16 um grid)
+   :header-rows: 1
+   :widths: 28 12 30 30
+
+   * - Macros
+     - Orientation
+     - x (um)
+     - y (um)
+   * - ``u_body_ram0`` to ``u_body_ram3``
+     - MY, R0, MY, R0
+     - 2.16, 29.70, 48.55, 76.09
+     - 32.40 to 74.40
+   * - ``u_desc_ram0``, ``u_desc_ram1``
+     - MY
+     - 94.99 to 111.71
+     - 51.84 to 73.44, 28.08 to 49.68
+   * - ``u_pattern_ram0``, ``u_pattern_ram1``
+     - MY, R0
+     - 262.49, 289.98
+     - 32.40 to 74.40
+   * - ``u_tx_fifo0``, ``u_tx_fifo1``
+     - MY, R0
+     - 140.67, 159.84
+     - 2.16 to 30.16
+
+The descriptor macros stand one above the other, flush with the top of the body macros' band,
+with their pins on the east edge toward the centre. Between them and the transmit FIFO pair the
+core stays open for 29.0 um in x, where the ``expander``'s data passes to the ``distributor``.
+The host pins run from x = 126.0 um to 167.5 um, clear of both macro groups (the descriptor halo
+ends at 112.8 um and the pattern halo starts at 261.4 um).
+
+.. list-table:: Pins on the release 1.4 outline
+   :header-rows: 1
+   :widths: 16 34 25 25
+
+   * - Edge
+     - Pins
+     - Pitch
+     - Release 1.3
+   * - North
+     - Host streams on M5, centred on ``core_clk``
+     - 0.192 um
+     - 0.192 um
+   * - South
+     - Lane bundles on M5, ``tx_clk`` and ``tx_rst_n`` mid-south
+     - 0.96 um
+     - 0.96 um
+   * - West
+     - ``scan_en``, ``scan_mode`` and ``scan_in`` on M4, below the body macros
+     - 1.60 um on average, each pin on an M4 track
+     - 1.776 um
+   * - East
+     - ``scan_out`` on M4, below the pattern macros
+     - 1.60 um on average, each pin on an M4 track
+     - 1.776 um
+
+The rule is unchanged. Host pins stand four M5 pitches apart (0.192 um) between the north macros,
+and never closer than three (0.144 um). Each lane bundle is spread over a quarter of the south
+edge outside the FIFO macros at no more than 0.96 um. The scan pins share the height below the
+north macros, 28.74 um inside the halos, at no more than 1.92 um, which gives 28.74 / 18 =
+1.60 um on the west edge. The host and lane pitches stay where they were, because their rooms
+still exceed what the rule asks for, and the bundles only move closer to the centre. The pin order
+(``constraints/pin_order.txt``) is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -361,8 +462,18 @@ order file records it for the integrator. Macros keep R0 or MY, so their M4 pins
 vertical edge facing the logic that they serve. Signal routing uses M1 to M7.
 
 The core clock is the known risk: a single tree from mid-north must reach all four elastic
-buffers and deskew lanes along the strip within 350 ps. The power grid uses followpin rails,
-straps over the macros that reach their M4 supply pins, and upper straps that feed the block.
+buffers and deskew lanes along the strip within 350 ps. On the smaller outline the strip is 14 um
+shorter, so the trunk's ends come closer to ``core_clk``, but the same registers and gates sit in
+a band 2 um lower and the trees below the taps are denser. Release 1.3's tree had 308.2 ps of
+insertion and 40.7 ps of skew at SS (run 020), against the limits of 350 ps and 80 ps.
+
+The power grid uses followpin rails on M1 and M2, straps on M5 and M6 every 5.4 um, M7 straps
+every 21.6 um, and M8 and M9 straps every 10.8 um, with denser M5 straps over the macros that
+reach their M4 supply pins. The pitches are the ones that took release 1.2's static drop under
+3%, and the grid is generated afresh on the new core, so every strap count follows the outline
+(the M9 straps, which carry the block pins, go from 29 for VDD and 30 for VSS to 28 and 29). The same current now
+flows in a core 9% smaller, but no point of it lies further from a feed than before, so the
+drop should stay near release 1.3's 1.7%.
 
 Clock gating
 ------------
