@@ -517,3 +517,96 @@ except the nine below: none serious, two moderate.
      - The store and the queue in ``rx_check`` hold the 28 words together (five in the queue), as
        the deskew module says.
      - unit benches ``rx_check_d25``; bench ``lane_faults``
+
+Review of the release 1.4 floorplan
+-----------------------------------
+
+The Floorplan section of the plan for the derivative outline was reviewed from the
+specification, the architecture, the interface document, the limits and the plan alone, by a
+reader who had not written it and read no RTL, script or database. The section then gave the
+269-row outline of the first derivative layout. It worked through the area and the pin counts on
+the new outline, the tracks that the body reads need through their pin channels and the band
+below the macros, the reach of the ``core_clk`` tree to the four elastic buffers and deskew
+lanes, the Gray bus lengths and the static drop in the denser core. Those held: the body reads
+use 25 to 54% of the tracks at a channel's mouth and 19 to 46% in the band, the trunk's longest
+reach is 182 um (191 um on release 1.3), every Gray bus stays inside its own FIFO's region, and
+the drop was estimated at about 1.9% against 3%. The findings are below: none serious, five
+moderate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Taking the descriptor macros as a third facing pair in the north-west group, the host pin
+       row centred on ``core_clk`` would run 7 um over that group.
+     - not a fault
+     - The descriptor macros are stacked, so the group ends at 111.71 um and the host pins start
+       at 126.0 um. The plan now gives every macro's place and the host pins' extent.
+     - floorplan log and pin check in CI (run 022)
+   * - D2
+     - On the same reading, the corner between the north-west group and the transmit FIFO pair
+       would close to 0.94 um, leaving about 45 tracks for some 220 nets.
+     - not a fault
+     - The opening is 29.0 um (111.71 to 140.67 um), stated in the plan.
+     - global route without overflow (run 022)
+   * - D3
+     - On the same reading, the bundles of lanes 1 and 2 would be 0.29 um short of room at
+       0.96 um.
+     - not a fault
+     - Each bundle has 67.9 um and keeps 0.96 um. The integration notes give each bundle's
+       extent.
+     - pin check in CI; the integration notes' pin table
+   * - D4
+     - At 269 rows the die width is 6,412.5 M5 pitches and 3,847.5 M9 pitches, so an engine
+       stepped at the block's width along the chip has its pins and supply straps off the
+       chip's tracks.
+     - moderate
+     - 270 rows: 308.88 x 77.22 um, whole M5 and M9 pitches across, 51.6% start.
+     - floorplan check in CI; the hand-off LEF (run 022 on)
+   * - D5
+     - The plan stresses the unchanged pin order, but every physical fact of the abstract
+       changes: die, pin places, ``core_clk`` place and the count of M9 supply straps.
+     - moderate
+     - The integration notes have a section on what changes for release 1.4, with the old and
+       new extent of every pin group.
+     - the integration notes
+   * - D6
+     - A comment in the specification's limits gives the die at freeze as 316.008 x 82.08 um,
+       which is not 4:1, while the plan gives 321.84 x 80.46 um.
+     - minor
+     - Release 1.2's routed DEF, the frozen start of release 1.3, is 321.84 x 80.46 um. The
+       limit itself (25,940 um\ :sup:`2`) holds on both. The comment is in a locked file and
+       stays as it is.
+     - the sign-off's die area (every run)
+   * - D7
+     - The plan said each macro's top was snapped to the 2.16 um grid, which would not give the
+       stated 32.40 um, and gave no place for the descriptor macros.
+     - minor
+     - The plan says the lower-left corner is snapped and gives every macro's place.
+     - floorplan log
+   * - D8
+     - The host pitch was called three M5 tracks, which is 0.144 um, and the scan pitch could
+       not be derived.
+     - minor
+     - Four M5 pitches (0.192 um), three at least, and the scan pitch derived from the height
+       below the north macros.
+     - pin check in CI
+   * - D9
+     - The basis and tolerance of the 52% start were not stated, and the placed block adds
+       taps, spares and clones.
+     - minor
+     - The plan gives the basis (synthesized cells and macros over the core), the tolerance of
+       one point, and the placed figure.
+     - ``scripts/check_floorplan`` and ``scripts/slvt_share``, each seen to fail on release
+       1.3's 47.4% (run 022)
+   * - D10
+     - The core clock paragraph gave no measured baseline for release 1.3's insertion and skew.
+     - minor
+     - The plan gives release 1.3's 308.2 ps and 40.7 ps at SS beside release 1.4's.
+     - ``scripts/clock_tree`` (every run)

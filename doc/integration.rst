@@ -91,6 +91,69 @@ against the committed copy in ``constraints/pin_order.txt`` on every build.
 Signals are routed on M1 to M7. The power grid continues above M7 to straps on M8 and M9, of
 which the M9 straps are the block's supply pins.
 
+Changes in release 1.4
+----------------------
+
+Release 1.4 is the same block on a smaller outline. The ports, their edges, their order
+(``pin_order.txt``), the clocks, the constraints and the port budgets are those of release 1.3,
+but every physical fact of the abstract changes, so the chip's floorplan, the PHY's lane wiring
+and the supply hookup must be redone from the new LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Die (R0, PHY to the south)
+     - 321.84 x 80.46 um, 25,895 um\ :sup:`2`
+     - 308.88 x 77.22 um, 23,852 um\ :sup:`2`
+   * - ``s_axis_*`` (north, 0.192 um)
+     - x = 132.492 to 160.524 um
+     - x = 126.012 to 154.044 um
+   * - ``core_clk`` (north)
+     - x = 160.812 um
+     - x = 154.332 um
+   * - ``m_axis_*`` (north, 0.192 um)
+     - x = 161.292 to 173.964 um
+     - x = 154.812 to 167.484 um
+   * - Lane 0 bundle (south, 0.96 um)
+     - x = 6.684 to 69.084 um
+     - x = 5.052 to 67.452 um
+   * - Lane 1 bundle (south, 0.96 um)
+     - x = 78.108 to 140.508 um
+     - x = 73.212 to 135.612 um
+   * - ``tx_clk``, ``tx_rst_n`` (south)
+     - x = 160.428, 161.388 um
+     - x = 153.948, 154.908 um
+   * - Lane 2 bundle (south, 0.96 um)
+     - x = 181.356 to 243.756 um
+     - x = 173.244 to 235.644 um
+   * - Lane 3 bundle (south, 0.96 um)
+     - x = 252.780 to 315.180 um
+     - x = 241.452 to 303.852 um
+   * - ``scan_en``, ``scan_mode``, ``scan_in`` (west)
+     - y = 3.948 to 34.140 um, 1.776 um apart
+     - y = 3.756 to 30.924 um, 1.60 um apart on average
+   * - ``scan_out`` (east)
+     - y = 3.948 to 30.588 um, 1.776 um apart
+     - y = 3.756 to 27.708 um, 1.60 um apart on average
+   * - M9 supply straps, 1.6 um wide, 10.8 um apart a net
+     - 29 ``VDD`` from x = 6.76 um, 30 ``VSS`` from x = 4.16 um
+     - 28 ``VDD`` from x = 6.76 um, 29 ``VSS`` from x = 4.16 um
+
+Pin positions are the centres of the pin shapes in the routed DEF of run 022, equal to the LEF's.
+The die width is a whole number of M5 and M9 pitches, so four engines placed side by side at
+the block's width keep their pins and straps on the chip's tracks. The clock insertion delays
+below are those of release 1.4, and the other engines must be balanced to them again.
+
+The hand-off constraints of both modes differ from release 1.3's only in the register that each
+port budget counts from (``-reference_pin``), one for each of the six clocks, because the
+register nearest the mean clock arrival at the port registers is chosen again on the new layout.
+For ``core_clk`` it is now ``g_lane[3].u_deskew.store[11][22]`` in place of
+``u_status.trn_data_q[48]``. Every delay value, clock, uncertainty and exception is unchanged.
+
 Timing at the boundary
 ----------------------
 
@@ -104,23 +167,23 @@ arrival at the port registers, so the block's insertion delay is not part of a p
    * - Ports
      - Clock
      - Budget outside the block
-     - Worst slack at SS, setup and hold (run 020, release 1.3)
+     - Worst slack at SS, setup and hold (run 023, release 1.4)
    * - ``s_axis_*`` in, ``m_axis_tready``
      - ``core_clk``
      - 400 ps input delay
-     - +29.6 ps, +34.3 ps
+     - +38.7 ps, +37.7 ps
    * - ``s_axis_tready``, ``m_axis_*`` out
      - ``core_clk``
      - 400 ps output delay
-     - +183.2 ps, +82.1 ps
+     - +178.4 ps, +93.0 ps
    * - ``tx_laneN_data``
      - ``tx_clk``
      - 640 ps output delay
-     - +483.7 ps, +104.1 ps
+     - +509.9 ps, +104.9 ps
    * - ``rx_laneN_data``
      - ``rx_clkN``
      - 640 ps input delay
-     - +745.7 ps, +42.9 ps (the worst of the four lanes)
+     - +749.7 ps, +47.9 ps (the worst of the four lanes)
 
 The slack figures are those of ``build/route/reports/port_budgets.txt`` on the routed
 database, on the router's extraction. The ``m_axis_tready`` input, which feeds the status unit's
@@ -131,7 +194,7 @@ their budget.
 The constraints take every input as driven by a ``BUFx4`` cell and every output as loaded with
 4 fF, one flop input and about 20 um of wire. The insertion delay of each clock is held to 350 ps,
 to match the other port engines on ``core_clk`` and ``tx_clk`` and to fit the PHY's receive budget
-on the recovered clocks. The figures of run 020, release 1.3 (``scripts/clock_tree``, latest
+on the recovered clocks. The figures of run 023, release 1.4 (``scripts/clock_tree``, latest
 and earliest arrival at the register and SRAM clock pins, those behind the clock gates included,
 on the sign-off command's extraction):
 
@@ -144,21 +207,22 @@ on the sign-off command's extraction):
      - Skew SS / FF
      - Sinks (behind gates)
    * - ``core_clk``
-     - 308.2 / 178.2 ps
-     - 40.7 / 29.8 ps
-     - 11,553 (9,492 behind 854 gates)
+     - 301.1 / 172.9 ps
+     - 47.4 / 29.7 ps
+     - 11,553 (9,492 behind 868 gates)
    * - ``tx_clk``
-     - 158.3 / 94.3 ps
-     - 21.8 / 16.4 ps
-     - 341 (152 behind 14 gates)
+     - 151.8 / 89.5 ps
+     - 15.9 / 15.2 ps
+     - 341 (152 behind 16 gates)
    * - ``rx_clk0`` to ``rx_clk3``
-     - 114.6 to 164.4 / 64.9 to 93.7 ps
-     - at most 14.9 / 9.5 ps
-     - 317 each (256 behind 16 to 24 gates)
+     - 128.1 to 144.2 / 72.3 to 82.9 ps
+     - at most 15.3 / 12.0 ps
+     - 317 each (256 behind 16 to 21 gates)
 
-Release 1.2's ``core_clk`` tree had 274.4 ps of insertion at SS. The clock gates add a cell to
-most branches, and the tree builder balances the free registers against them, so release 1.3's
-tree is 33.8 ps later, within the 350 ps budget that the other port engines are matched to.
+Release 1.2's ``core_clk`` tree had 274.4 ps of insertion at SS and release 1.3's 308.2 ps. The
+clock gates add a cell to most branches, and the tree builder balances the free registers against
+them. Release 1.4's tree is 7.1 ps earlier than release 1.3's, within the 350 ps budget that the
+other port engines are matched to.
 
 The other port engines must balance their own ``core_clk`` and ``tx_clk`` trees to these
 insertion delays, or the chip's clock tree must delay the earlier engines, so that transfers
@@ -203,22 +267,22 @@ pins rise. The four-state simulation of the routed netlist shows this (``make xc
 Power
 -----
 
-On the sustained workload run (``+test=workload``) the block draws 47.4 mW at TT (run 020,
-release 1.3; release 1.2 drew 83.6 mW), of which 27.6 mW are the SRAMs', with the specification's
-1.5 mW for each, and 1.3 mW leakage (1.45 mW at SS). That run moves packets each way at the full
+On the sustained workload run (``+test=workload``) the block draws 47.3 mW at TT (run 023,
+release 1.4; release 1.3 drew 47.4 mW and release 1.2 83.6 mW), of which 27.6 mW are the SRAMs', with the specification's
+1.5 mW for each, and 1.3 mW leakage (1.45 mW at SS on release 1.3). That run moves packets each way at the full
 rate and leaves training idle: the pattern SRAMs are never read, so their clocks stay off. In the
 testbench's training run the block draws 41.0 mW on the same layout; that run brings the block
 up, plays patterns and answers feedback, so the figure is a mix of phases and not the power of
 sustained training, in which the pattern SRAMs are read in about 38% of the core cycles (plan,
-Power). The static IR drop, with each SRAM taken at 1.5 mW and the supply taken at the M9
-straps, is 1.67% on VDD and 1.45% on VSS, against 3% per rail. These figures are estimates,
+Power), measured on release 1.3's layout. The static IR drop, with each SRAM taken at 1.5 mW and
+the supply taken at the M9 straps, is 1.89% on VDD and 1.69% on VSS, against 3% per rail. These figures are estimates,
 because the SRAMs have typical views only and their power is what Liberty and the sign-off
 configuration state. The drop inside the block adds to the chip grid's drop down to the M9
 straps.
 
 The power comes down through clock gates: every SRAM clock pin passes its own gate, enabled by
 the macro's access, and synthesis gated every register bank of eight bits or more that has an
-enable, 949 gates in all after the layout split them by place. The registers on port paths stay
+enable, 957 gates in all after the layout split them by place. The registers on port paths stay
 on the free clock. The block's power therefore follows its traffic more closely than release
 1.2's did, and an idle block draws much less than the workload figure.
 

@@ -472,8 +472,8 @@ every 21.6 um, and M8 and M9 straps every 10.8 um, with denser M5 straps over th
 reach their M4 supply pins. The pitches are the ones that took release 1.2's static drop under
 3%, and the grid is generated afresh on the new core, so every strap count follows the outline
 (the M9 straps, which carry the block pins, go from 29 for VDD and 30 for VSS to 28 and 29). The same current now
-flows in a core 9% smaller, but no point of it lies further from a feed than before, so the
-drop should stay near release 1.3's 1.7%.
+flows in a core 8% smaller through one strap fewer on each net, so the drop was expected a little
+above release 1.3's 1.67%. It is 1.89% on VDD and 1.69% on VSS (run 022), against 3%.
 
 Clock gating
 ------------
@@ -535,6 +535,12 @@ clock slew at TT. After the first tree each gate is sized, from ``ICGx4`` up to 
 its registers' clock slew is at most 45 ps at SS, and the trees are then built again on the final
 sizes. A small tree behind the slowest gates was tried and dropped: the builder did not balance
 it, and ``core_clk`` came out at 360 ps of insertion and 98 ps of skew.
+
+Legal placement can move a register far from where global placement had it, out from over a
+macro into the next pin channel, so the split and the move are made once more on legal places
+before the tree. On the first layout of release 1.4 a clone whose registers had been split
+between two channels stood 25.8 um from them, and its tap's tree set every tap's latency: the
+``core_clk`` insertion was 338.4 ps at SS, and 301.1 ps with the second split (run 022).
 
 We chose the 20 um split over 30 um from two layouts: at 30 um there are 626 gates, but 129 of
 them need ``ICGx8DC`` and eight gate clock pins on ``rx_clk1`` saw 76 ps at SS; at 20 um there are
@@ -764,7 +770,8 @@ Release 1.3 on the workload
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 draws 47.4 mW on the same workload (run 020), 43% below release 1.2 and 15.3 mW
-under the target. The SRAMs, the register clock pins and the clock tree all fell, the first two
+under the target. Release 1.4, the same netlist on the smaller outline, draws 47.3 mW (run 023),
+every class within 0.15 mW of release 1.3's. The SRAMs, the register clock pins and the clock tree all fell, the first two
 by far:
 
 .. list-table::

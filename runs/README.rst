@@ -210,3 +210,14 @@ router's violations, and area is the core with its final utilization.
      - 0 gcell edges
      - 0
      - 24,176 um2, 55.5%
+   * - `022 <022-derivative-outline.rst>`_
+     - 2026-12-26
+     - release 1.4 on the derivative outline: 269 rows tried (338.4 ps of insertion, a misplaced
+       gate clone), then 270 rows with the gates split again after legalization; whole sign-off,
+       every check but rebuilt and record
+     - +35.6
+     - 0
+     - +8.7 (func and shift, sign-off)
+     - 0 gcell edges
+     - 0
+     - 22,202 um2, 60.3%
