@@ -221,3 +221,13 @@ router's violations, and area is the core with its final utilization.
      - 0 gcell edges
      - 0
      - 22,202 um2, 60.3%
+   * - `023 <023-clean-rebuild.rst>`_
+     - 2026-12-26
+     - release 1.4 clean rebuild; SIGNOFF PASS, every project check, record written, views
+       unchanged
+     - +35.6
+     - 0
+     - +8.7 (func and shift, sign-off)
+     - 0 gcell edges
+     - 0
+     - 22,202 um2, 60.3%

@@ -10,64 +10,102 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off as release 1.3, commit 3303999: the power recovery by clock gating, with
-spare cells, on release 1.2's outline, macro places, pins and port budgets. On its release rebuild
-(run 021) the sign-off command gives SIGNOFF PASS with its release bars, the power goal of at most
-62.7 mW among its checks, and every project check passes. `signoff/pending` is empty. Open items
-outside those checks are listed under Status.
+The block is signed off as release 1.4: release 1.3's clock-gated design on a
+smaller 4:1 outline sized for the specification's 52% starting utilization, with the same ports,
+pin order and port budgets. On its release rebuild (run 024) the sign-off command gives SIGNOFF
+PASS with its release bars, the power and die area goals among its checks, and every project
+check passes. `signoff/pending` is empty. Open items outside those checks are listed under Status.
 
-The outline is fixed at RTL freeze: die 321.84 x 80.46 um (4:1), core 317.52 x 76.14 um. Any later
-RTL change needs a reason from a report, a review or a failing test.
+The outline of this derivative is frozen: die 308.88 x 77.22 um (4:1), core 304.56 x 72.90 um.
+Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from run 020, the clean rebuild of commit cba983c (record in
-`runs/020-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 021, the
-release rebuild of commit 3303999 (`runs/021-release.rst`). Setup and hold are the worst over
+Every figure comes from run 023, the clean rebuild of commit d7dbec1 (record in
+`runs/023-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 024, the
+release rebuild of the release commit (`runs/024-release.rst`). Setup and hold are the worst over
 each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
 the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
 extraction). The port budget rows come from `build/route/reports/port_budgets.txt`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Power at TT, sustained workload | <= 62.7 mW (the block's target, 25% below release 1.2) | 47.4 mW, against 83.6 mW for release 1.2 (estimate: typical-only SRAM views) | sign-off |
+| Die area (outline) | <= 25,940 um2, 4:1; release 1.4's goal 23,851.8 um2 | 23,851.7 um2, 308.88 x 77.22 um (release 1.3: 25,895 um2) | sign-off |
+| Starting utilization | 52%, within one point | 51.6% (60.3% routed) | `scripts/slvt_share` |
+| Power at TT, sustained workload | <= 62.7 mW (the block's target, 25% below release 1.2) | 47.3 mW, against 83.6 mW for release 1.2 (estimate: typical-only SRAM views) | sign-off |
 | Setup, worst of all clocks, func SS | >= 0 (3% uncertainty, 5% OCV) | +40.9 ps | sign-off |
-| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +9.7 ps func, +2.2 ps shift | sign-off |
-| Setup / hold, core_clk, func | >= 0 | SS +29.6 / +27.0 ps, FF +217.4 / +10.4 ps | final report |
-| Setup / hold, tx_clk, func | >= 0 | SS +483.7 / +39.2 ps, FF +690.6 / +12.8 ps | final report |
-| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +745.7 / +39.9 ps, FF at least +833.6 / +10.4 ps | final report |
-| Clock gate enables, setup / hold | >= 0 | +34.6 ps at SS / +66.7 ps at FF, 949 gates | `scripts/gate_enables` |
-| Host inputs, 400 ps input delay | >= 0 | setup +29.6 ps, hold +34.3 ps at SS | port budgets |
-| Host outputs, 400 ps output delay | >= 0 | setup +183.2 ps, hold +82.1 ps at SS | port budgets |
-| Transmit lanes, 640 ps output delay | >= 0 | setup +483.7 ps, hold +104.1 ps at SS | port budgets |
-| Return lanes, 640 ps input delay | >= 0 | setup at least +745.7 ps, hold at least +42.9 ps at SS | port budgets |
-| Reset pins to their synchronizers, 700 ps | >= 0 | +521.8 ps at SS | final report |
-| Insertion delay, SS / FF, gated sinks and SRAM pins included | 350 ps | core_clk 308.2 / 178.2 ps (release 1.2: 274.4 / 162.3), tx_clk 158.3 / 94.3 ps, rx clocks at most 164.4 / 93.7 ps | `scripts/clock_tree` |
-| Skew, SS / FF | 80 ps | core_clk 40.7 / 29.8 ps, tx_clk 21.8 / 16.4 ps, rx clocks at most 14.9 / 9.5 ps | `scripts/clock_tree` |
+| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +8.7 ps func, +8.7 ps shift | sign-off |
+| Setup / hold, core_clk, func | >= 0 | SS +35.6 / +25.2 ps, FF +220.8 / +10.7 ps | final report |
+| Setup / hold, tx_clk, func | >= 0 | SS +509.9 / +40.6 ps, FF +696.1 / +12.7 ps | final report |
+| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +749.7 / +38.6 ps, FF at least +834.0 / +10.7 ps | final report |
+| Clock gate enables, setup / hold | >= 0 | +72.9 ps at SS / +60.9 ps at FF, 957 gates | `scripts/gate_enables` |
+| Host inputs, 400 ps input delay | >= 0 | setup +38.7 ps, hold +37.7 ps at SS | port budgets |
+| Host outputs, 400 ps output delay | >= 0 | setup +178.4 ps, hold +93.0 ps at SS | port budgets |
+| Transmit lanes, 640 ps output delay | >= 0 | setup +509.9 ps, hold +104.9 ps at SS | port budgets |
+| Return lanes, 640 ps input delay | >= 0 | setup at least +749.7 ps, hold at least +47.9 ps at SS | port budgets |
+| Scan inputs, shift mode | >= 0 | setup +3,615.2 ps at SS, hold +21.1 ps at FF | port budgets |
+| Reset pins to their synchronizers, 700 ps | >= 0 | +481.6 ps at SS | final report |
+| Insertion delay, SS / FF, gated sinks and SRAM pins included | 350 ps | core_clk 301.1 / 172.9 ps (release 1.3: 308.2 / 178.2), tx_clk 151.8 / 89.5 ps, rx clocks at most 144.2 / 82.9 ps | `scripts/clock_tree` |
+| Skew, SS / FF | 80 ps | core_clk 47.4 / 29.7 ps, tx_clk 15.9 / 15.2 ps, rx clocks at most 15.3 / 12.0 ps | `scripts/clock_tree` |
 | Clock pin slew at TT | 60 ps | every register and SRAM clock pin within it | sign-off clocks |
-| Gray buses, worst delay / spread | 700 ps / 120 ps | all 21 pass; worst 243.9 ps (elastic buffer 1 reader phase) and 76.4 ps (transmit FIFO write pointer), SS | `scripts/gray_buses` |
-| SLVT share | 35% of cells | 1.3% of 41,557 cells | `scripts/slvt_share` |
-| Starting utilization | 52% | 47.4% (55.5% routed): not met, see below | `scripts/slvt_share` |
-| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 1.67%, VSS 1.45% (estimate: typical-only SRAM views) | sign-off |
-| Instances after scan insertion | about 50,000 | 35,992 (release 1.1: 50,990), plus 348 spare cells | `make count-cells` |
-| Boundary against release 1.2 | ports, pins, pin order, outline kept | kept; the LEF is release 1.2's, byte for byte | sign-off frozen and rebuilt |
+| Gray buses, worst delay / spread | 700 ps / 120 ps | all 21 pass; worst 243.3 ps (elastic buffer 0 write pointer) and 75.7 ps (transmit FIFO writer phase), SS | `scripts/gray_buses` |
+| SLVT share | 35% of cells | 1.5% of 41,503 cells | `scripts/slvt_share` |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 1.89%, VSS 1.69% (estimate: typical-only SRAM views) | sign-off |
+| Instances after scan insertion | 35,992 planned (plan, Sizes and margins) | 36,075, plus 348 spare cells | `make count-cells` |
+| Boundary against release 1.3 | ports and pin order kept | kept | sign-off frozen |
 | Transmit beats per 9 core cycles | >= 5 | 5.000 | sign-off bench |
 | Receive beats per 9 core cycles | >= 5 | 5.001 | sign-off bench |
 | Training response | <= 36 ns | 25.9 ns | sign-off bench |
-| Die area (outline) | <= 25,940 um2, 4:1 | 25,895 um2, 321.84 x 80.46 um | sign-off |
 | Router violations, DRC beyond stock | 0 | 0, 0 | sign-off |
-| LVS (opens, shorts, ports) | 0 | 0 opens of 42,156 nets, 0 shorts, 0 of 518 ports unlabelled | sign-off |
+| LVS (opens, shorts, ports) | 0 | 0 opens of 42,102 nets, 0 shorts, 0 of 518 ports unlabelled | sign-off |
 | Coverage, mutants | 90%, 85% / 70% | 98.7% lines, 98.1% branches; 90% of the draw (27 of 30), 85% of the control draw (17 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
-| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 1.00 ps (run 021) | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 021) | |
+| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 1.02 ps (run 024) | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 024) | |
 
-The starting utilization is the one target that release 1.3 does not meet. The outline was sized
-for 52% at RTL freeze and is frozen; the clock gates then replaced about 13,000 enable
-multiplexers, and the synthesized cells fell from 47,118 to 33,755. The block is not padded to
-reach 52%. The specification's power target has no figure of its own; 62.7 mW is the block's own
-target for release 1.3, a goal on `power_mw` in `signoff/totana_psx.toml`.
+The specification's power target has no figure of its own; 62.7 mW is the block's own target
+since release 1.3, a goal on `power_mw` in `signoff/totana_psx.toml`, and the die area goal holds
+the derivative's outline.
+
+## Release 1.4
+
+Release 1.4 recovers area for the chip: the same RTL, ports, pin order
+and port budgets as release 1.3, laid out on a smaller 4:1 outline that the gated netlist fills
+to the specification's 52% at the start.
+
+Why. The clock gates of release 1.3 took about 13,000 enable multiplexers out of the netlist, so
+it started at only 47.4% of release 1.2's frozen core, about 2,100 um2 more than 52% needs.
+
+What changed:
+
+- The outline is derived from release 1.3's synthesized netlist (11,463.4 um2 of cells and
+  macros): 270 rows by 5,640 sites, 304.56 x 72.90 um of core inside the same 2.16 um margin, a
+  die of 308.88 x 77.22 um, exactly 4:1, and 2,043 um2 (7.9%) smaller. 269 rows would start at
+  52.0%, but its width is not a whole number of M5 and M9 pitches, which engines stepped along the
+  chip need (plan, Floorplan; design review D4).
+- The floorplan script places the same regions by the same queries, and the pins by the same
+  rule on the shorter edges: host pins 0.192 um apart, lane bundles 0.96 um, scan pins 1.60 um.
+  The pin order file is unchanged; every pin moves (integration notes, Changes in release 1.4).
+- The layout splits and centres the clock gates a second time after legal placement, which had
+  left one clone 25.8 um from its registers and set every tap's latency (run 022). The
+  `core_clk` insertion fell from 338.4 ps on the first try to 301.1 ps.
+- The utilization checks hold the start to a point around 52% on both sides again; each failed
+  on release 1.3's 47.4%.
+- The flow's port budget report now lists the scan ports in shift mode.
+- `make signoff` rebuilds release 1.3 by its own `make route` (nothing of earlier releases) and
+  holds its routed DEF to runs 020 and 021; the frozen check keeps the ports and the pin order.
+
+How it was checked. The derivative's Floorplan section was reviewed from the specification and
+the plan alone (design review, Review of the release 1.4 floorplan: ten findings, none serious,
+two moderate ones fixed in the layout and the integration notes). The RTL and the testbench are
+release 1.3's. A fresh clone of the release commit with an empty `build/` rebuilt the block in run 024:
+`make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS, every project check passed, and
+`make handoff handoff-checks` passed. `make ci` on a fresh clone with an empty `HOME` passed
+7 of 7. The chip team receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF,
+the SDC of each mode and the pin order (`build/handoff/`, described in `doc/integration.rst`);
+the LEF, the models and the list of spare cells are also committed in `views/`. Releases 1.3,
+1.2, 1.1 and 1.0 stay rebuildable from their commits.
 
 ## Release 1.3
 
@@ -200,11 +238,12 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review tabl
 (`doc/design_review.rst`), the training handshake models and the FIFO restart model
 (`make model`), the full RTL with all ten macros and their clock gates, the testbench (twelve runs
 and one extra) and the unit benches, both constraint modes, the layout from synthesis to GDS on
-the fixed outline with 949 clock gates and 348 spare cells, the power target, and the hand-off
-views with their checks (`make handoff-checks`).
+the derivative's outline at 51.6% starting utilization with 957 clock gates and 348 spare cells,
+the power and area targets, and the hand-off views with their checks (`make handoff-checks`).
 
-Open: the starting utilization is 47.4% against the specification's 52% on the frozen outline
-(above). Six mutants of the sign-off draw survive the top-level testbench: unit benches catch four
+Open: the specification's limits carry a comment with
+a frozen die of 316.008 x 82.08 um, which is not 4:1 and is neither release 1.2's nor this
+outline; the limit itself (25,940 um2) holds. Six mutants of the sign-off draw survive the top-level testbench: unit benches catch four
 (two of them new with release 1.3's draw) and two are equivalent at the ports
 (`doc/verification.rst`). The row P4 of the gating plan (enables for four banks that load every
 cycle while unused, 0.25 mW) was left out. The restart bench does not tell release 1.1's rule
@@ -225,8 +264,8 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 | `make ci` | The landing checks (the test command): model self-test, generated cases, the bench and mutants through the sign-off command, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
 | `make place` | Synthesis to detailed placement, with a timing report and picture |
 | `make route` | Synthesis to GDS, with the spare cells' list and the picture with gates and spares marked |
-| `make start` | Release 1.2 rebuilt from its own commit, the start that the sign-off holds ports, pins, pin order and outline to |
-| `make signoff` | Everything from a clean checkout to GDS, release 1.2's rebuild, the hand-off views, the sign-off command, and the project's own checks (clock trees, Gray buses, SLVT share, scan shift and four-state reset simulations); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command |
+| `make start` | Release 1.3 rebuilt from its own commit, the start that the sign-off holds the ports and pin order to |
+| `make signoff` | Everything from a clean checkout to GDS, release 1.3's rebuild, the hand-off views, the sign-off command, and the project's own checks (clock trees, Gray buses, SLVT share, scan shift and four-state reset simulations); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode and pin order in `build/handoff/` |
 | `make handoff-checks` | The hand-off views alone: each SDC read in a session of its own, the abstract's pins, obstructions and straps, and the models against the block's timing |
 | `make handoff-views` | Copies the built LEF, models and list of spare cells into `views/`, which the sign-off holds to every rebuild |
@@ -236,10 +275,10 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 The kit's ASAP7 platform folder is taken from `ASAP7_PLATFORM`, which defaults to the installed
 `/opt/orfs/flow/platforms/asap7`.
 
-`make start` and `make signoff` need a clone with its history: release 1.2 is taken from commit
-f822f23 (`git archive`) and built in `build/start/src` with its own make, which in turn takes
-release 1.1 from commit 7962f22 and applies release 1.2's ECO. Its routed DEF must hash as
-`flow/start.sha256` says (run 016). The layout and the project's timing checks read run-time
+`make start` and `make signoff` need a clone with its history: release 1.3 is taken from commit
+3303999 (`git archive`) and routed in `build/start/src` by its own `make route`, which needs
+nothing of earlier releases. Its routed DEF must hash as `flow/start.sha256` says (runs 020 and
+021). The layout and the project's timing checks read run-time
 copies of the kit's sequential Liberty views from `build/lib` (`scripts/gate_liberty`).
 
 `build/` is a working folder and is never committed.
