@@ -61,8 +61,8 @@ the block, and ``m_axis_tlast``, which is constant, carries none.
 
 The model writer leaves out paths that pass from one output of a cell to another. The only such
 cell in the kit's libraries that synthesis would use is the full adder (carry to sum), so
-synthesis leaves it out, and the models agree with the block's own timing within 0.96 ps at
-every port group, at SS and FF (``make handoff-checks`` on run 016, against a tolerance of 2 ps).
+synthesis leaves it out, and the models agree with the block's own timing within 1.02 ps at
+every port group, at SS and FF (``make handoff-checks`` on run 024, against a tolerance of 2 ps).
 
 Every figure that involves the SRAMs rests on their typical-only views, derated by 10%, and is an
 estimate.

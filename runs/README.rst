@@ -231,3 +231,12 @@ router's violations, and area is the core with its final utilization.
      - 0 gcell edges
      - 0
      - 22,202 um2, 60.3%
+   * - `024 <024-release.rst>`_
+     - 2026-12-26
+     - release 1.4 rebuild; SIGNOFF PASS with the release bars and every project check
+     - +35.6
+     - 0
+     - +8.7 (func and shift, sign-off)
+     - 0 gcell edges
+     - 0
+     - 22,202 um2, 60.3%

@@ -10,7 +10,7 @@ device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off as release 1.4: release 1.3's clock-gated design on a
+The block is signed off as release 1.4, commit c5390b2: release 1.3's clock-gated design on a
 smaller 4:1 outline sized for the specification's 52% starting utilization, with the same ports,
 pin order and port budgets. On its release rebuild (run 024) the sign-off command gives SIGNOFF
 PASS with its release bars, the power and die area goals among its checks, and every project
@@ -23,7 +23,7 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 
 Every figure comes from run 023, the clean rebuild of commit d7dbec1 (record in
 `runs/023-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 024, the
-release rebuild of the release commit (`runs/024-release.rst`). Setup and hold are the worst over
+release rebuild of commit c5390b2 (`runs/024-release.rst`). Setup and hold are the worst over
 each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
 the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
 extraction). The port budget rows come from `build/route/reports/port_budgets.txt`.
@@ -70,7 +70,7 @@ the derivative's outline.
 
 ## Release 1.4
 
-Release 1.4 recovers area for the chip: the same RTL, ports, pin order
+Release 1.4 is commit c5390b2. It recovers area for the chip: the same RTL, ports, pin order
 and port budgets as release 1.3, laid out on a smaller 4:1 outline that the gated netlist fills
 to the specification's 52% at the start.
 
@@ -99,7 +99,7 @@ What changed:
 How it was checked. The derivative's Floorplan section was reviewed from the specification and
 the plan alone (design review, Review of the release 1.4 floorplan: ten findings, none serious,
 two moderate ones fixed in the layout and the integration notes). The RTL and the testbench are
-release 1.3's. A fresh clone of the release commit with an empty `build/` rebuilt the block in run 024:
+release 1.3's. A fresh clone of c5390b2 with an empty `build/` rebuilt the block in run 024:
 `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS, every project check passed, and
 `make handoff handoff-checks` passed. `make ci` on a fresh clone with an empty `HOME` passed
 7 of 7. The chip team receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF,
