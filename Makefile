@@ -160,11 +160,15 @@ $(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/stamps/picture
 $(ROUTE_DIR)/spares.txt: scripts/spare_list $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v
 	python3 scripts/spare_list --def $(ROUTE_DIR)/final.def --netlist $(ROUTE_DIR)/final.v --out $@
 
+# The tie cells that hold the spares' inputs are counted and marked apart from the spares.
 $(ROUTE_DIR)/marked.png: flow/marks_picture.tcl scripts/layout_marks $(ROUTE_DIR)/final.def $(ROUTE_DIR)/spares.txt
 	QT_QPA_PLATFORM=offscreen DEF=$(ROUTE_DIR)/final.def PNG=$(ROUTE_DIR)/die.png \
 	    openroad -exit -no_init -threads $(THREADS) flow/marks_picture.tcl > $(ROUTE_DIR)/logs/marks_picture.log 2>&1
+	awk '!/^#/ && $$2 !~ /^TIE/' $(ROUTE_DIR)/spares.txt > $(ROUTE_DIR)/spare_cells.txt
+	awk '!/^#/ && $$2 ~ /^TIE/' $(ROUTE_DIR)/spares.txt > $(ROUTE_DIR)/spare_ties.txt
 	python3 scripts/layout_marks --def $(ROUTE_DIR)/final.def --picture $(ROUTE_DIR)/die.png --out $@ \
-	    --master-group 'clock gates=blue=ICGx*' --group 'spares=red=$(ROUTE_DIR)/spares.txt'
+	    --master-group 'clock gates=blue=ICGx*' --group 'spares=red=$(ROUTE_DIR)/spare_cells.txt' \
+	    --group 'spare ties=orange=$(ROUTE_DIR)/spare_ties.txt'
 
 # Hand-off views
 # The constraints are read on the routed layout and written out with the port budgets resolved,

@@ -59,7 +59,7 @@ in ``core_clk``, and no register or SRAM clock pin exceeds 60 ps at SS):
 
 .. image:: 020-marked.png
 
-Blue marks the 949 clock gates and red the spare cells with their tie cells. The gates follow the
+Blue marks the 949 clock gates, red the 348 spare cells and orange their 28 tie cells. The gates follow the
 registers: dense rows in the deskew stores and elastic buffers along the south edge, the expander
 below the body SRAMs, the status queue in the middle, and single gates beside each SRAM's clock
 pin. The 28 groups of spares sit on a 9 by 4 grid, clear of the macros and their channels.

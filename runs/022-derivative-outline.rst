@@ -68,6 +68,11 @@ build renews:
    check_handoff_sdc: 2 modes at 2 corners read alone, PASS
    check_abstract: totana_psx.lef, PASS
 
+.. image:: 022-marked.png
+
+Blue marks the 957 clock gates, red the 348 spare cells and orange their 28 tie cells (the
+picture was drawn again from the same DEF once the legend counted the tie cells apart).
+
 Shift hold
 ----------
 
