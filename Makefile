@@ -252,6 +252,26 @@ count-cells: $(FLOW_DIR)/5_scan_stitch.v
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
+# Census of a faster grade
+# The routed database timed at each grade's clocks in both modes and at both corners, one corner
+# a session, and the logic between each port and its first or last register.
+CENSUS_DIR := build/census
+CENSUS_GRADES := standard fast
+CENSUS_SESSIONS := $(foreach grade,$(CENSUS_GRADES),$(foreach mode,func shift,$(foreach corner,slow fast,$(grade)_$(mode)_$(corner))))
+
+.PHONY: census
+census: $(CENSUS_DIR)/census.txt $(CENSUS_DIR)/port_depth.txt
+	@cat $(CENSUS_DIR)/census.txt $(CENSUS_DIR)/port_depth.txt
+
+$(CENSUS_DIR)/stamps/census: flow/grade_census.tcl flow/port_depth.tcl flow/settings.tcl $(CONSTRAINTS) \
+        $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef $(GATE_LIBS) FORCE
+	$(stamp)
+
+$(CENSUS_DIR)/census.txt: scripts/grade_census $(foreach session,$(CENSUS_SESSIONS),$(CENSUS_DIR)/$(session)_groups.txt)
+	python3 scripts/grade_census --dir $(CENSUS_DIR) --grade fast > $@.new
+	python3 scripts/grade_census --dir $(CENSUS_DIR) --grade standard >> $@.new
+	mv $@.new $@
+
 include tools/tools.mk
 include start.mk
 include verify.mk
