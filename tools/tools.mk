@@ -125,3 +125,20 @@ $(HANDOFF_RAW)/totana_psx.lef: $(HANDOFF_RAW)/totana_psx_slow_func.lib
 # Scan shift and reset checks
 # Specify blocks are off, so the netlist runs on the functions of the kit's cells.
 check_sim = $(SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads $(THREADS) --top $(1)$(if $(2), +incdir+$(2))
+
+# Census sessions
+# One laypnr session for each grade, mode and corner (named grade_mode_corner), and one for the
+# port depths, each pinned to HANDOFF_CPUS.
+define census_logged
+	@mkdir -p $(CENSUS_DIR)/logs
+	@echo "$(1): log in $(CENSUS_DIR)/logs/$(1).log"
+	@FLOW_DIR=$(FLOW_DIR) ROUTE_DIR=$(ROUTE_DIR) CENSUS_DIR=$(CENSUS_DIR) THREADS=$(HANDOFF_THREADS) $(3) \
+	    taskset -c $(HANDOFF_CPUS) $(LAYOUT) -exit $(2) > $(CENSUS_DIR)/logs/$(1).log 2>&1 \
+	    || { tail -25 $(CENSUS_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(CENSUS_DIR)/%_groups.txt: $(CENSUS_DIR)/stamps/census
+	$(call census_logged,$*,flow/grade_census.tcl,GRADE=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) CORNER=$(word 3,$(subst _, ,$*)))
+
+$(CENSUS_DIR)/port_depth.txt: $(CENSUS_DIR)/stamps/census
+	$(call census_logged,port_depth,flow/port_depth.tcl)
