@@ -157,8 +157,54 @@ For ``core_clk`` it is now ``g_lane[3].u_deskew.store[11][22]`` in place of
 Timing at the boundary
 ----------------------
 
-Every host and lane port is registered at the boundary. Port budgets count from the mean clock
-arrival at the port registers, so the block's insertion delay is not part of a port path:
+Not every port meets a register at the boundary. The return lanes and the resets reach their
+first registers through buffers only, but three host inputs pass logic first, and the transmit
+lanes pass a select after their output registers. The table gives the logic cells on the deepest
+path of each group, with buffers, inverters and hold delay cells left out, as ``make census``
+lists them on release 1.4's routed database (run 025). No input reaches an output without a
+register in between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 48
+
+   * - Ports
+     - Direction
+     - Logic cells
+     - Deepest path
+   * - ``m_axis_tready``
+     - in
+     - 11
+     - Into the status unit's credit count (``u_status.credit_q``) through the record take and the
+       queue count. The port reaches 75 registers.
+   * - ``s_axis_tdata``
+     - in
+     - 7
+     - Bit 120 into ``u_ingress.ready_q``, because the packet type decides ``s_axis_tready``
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tkeep``
+     - in
+     - 3, 3, 2
+     - Into ``u_ingress.ready_q`` and the head registers
+   * - ``rx_laneN_data``, ``core_rst_n``, ``tx_rst_n``, ``rx_rst_nN``
+     - in
+     - 0
+     - Into the lane input registers and the reset synchronizers' clears
+   * - ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tdata``
+     - out
+     - 0
+     - From ``u_ingress.ready_q``, ``u_status.out_valid_q`` and ``out_data_q``
+   * - ``m_axis_tlast``
+     - out
+     - none
+     - Held high by a tie cell
+   * - ``tx_laneN_data``
+     - out
+     - 2
+     - The lane hold select after the output registers, from ``u_tx_lane.lane_hold`` and
+       ``lane_en``
+
+Port budgets count from the mean clock arrival at the port registers, so the block's insertion
+delay is not part of a port path:
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +233,7 @@ arrival at the port registers, so the block's insertion delay is not part of a p
 
 The slack figures are those of ``build/route/reports/port_budgets.txt`` on the routed
 database, on the router's extraction. The ``m_axis_tready`` input, which feeds the status unit's
-credit count, is the block's critical path at SS. The transmit lanes pass a select after their
+credit count through eleven logic cells, is the block's critical input path at SS. The transmit lanes pass a select after their
 output registers since release 1.2 (the lane hold under resets), which costs about 300 ps of
 their budget.
 

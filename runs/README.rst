@@ -240,3 +240,13 @@ router's violations, and area is the core with its final utilization.
      - 0 gcell edges
      - 0
      - 22,202 um2, 60.3%
+   * - `025 <025-grade-census.rst>`_
+     - 2026-12-26
+     - release 1.4's routed database timed at the 1.25 GHz grade's clocks (no new layout): 151
+       failing endpoints in 12 classes, all ``core_clk`` at SS
+     - -53.3
+     - -3,996
+     - +7.5 (func and shift, router extraction)
+     - no new routing
+     - no new routing
+     - 22,202 um2, 60.3%
