@@ -8,10 +8,9 @@ module totana_psx_tb;
   string       test_name = "workload";
   int unsigned seed = 1;
   real         core_period = 0.889;
+  real         tx_period = 1.6;
+  real         rx_nominal = 1.6;
   real         watchdog_ns = 100000.0;
-
-  localparam real TX_PERIOD  = 1.6;
-  localparam real RX_NOMINAL = 1.6;
 
   // Bounds of the checks, in core cycles or ns
   localparam int  ACK_CYCLES         = 48;
@@ -19,14 +18,25 @@ module totana_psx_tb;
   localparam int  TIMER_SLACK_CYCLES = 48;
   localparam real RESPONSE_NS        = 36.0;
   localparam real PATTERN_NS         = 36.0;
-  localparam real WINDOW_SLACK_NS    = 40.0;
-  localparam real REPORT_LATENCY_NS  = 120.0;
-  localparam real RECOVERY_NS        = 300.0;
-  localparam real OLD_PACKET_NS      = 12 * TX_PERIOD;
-  localparam real STOP_DRAIN_NS      = RESPONSE_NS + 10.0;
-  localparam real TRAIN_DRAIN_NS     = 2 * 257 * TX_PERIOD + STOP_DRAIN_NS;
-  localparam real STALE_NS           = 3000.0;
   localparam int  ANY_CAUSE          = (1 << 1) | (1 << 2) | (1 << 3);
+
+  // Bench times are written in ns at the standard clocks and scale with the clocks of the run,
+  // which keeps the order of edges when every period is scaled. The specified ns bounds above
+  // stay fixed.
+  localparam real STANDARD_CORE_PERIOD = 0.88889;
+  localparam real STANDARD_LANE_PERIOD = 1.6;
+
+  real core_scale = 1.0;
+  real tx_scale = 1.0;
+  real rx_scale = 1.0;
+  real slowest_scale = 1.0;
+  real window_slack_ns;
+  real report_latency_ns;
+  real recovery_ns;
+  real old_packet_ns;
+  real stop_drain_ns;
+  real train_drain_ns;
+  real stale_ns;
 
   // ---------------------------------------------------------------
   // Design under test
@@ -462,6 +472,42 @@ module totana_psx_tb;
   endfunction
 
   // ---------------------------------------------------------------
+  // Bench times
+
+  function automatic real core_ns(real ns);
+    return ns * core_scale;
+  endfunction
+
+  function automatic real tx_ns(real ns);
+    return ns * tx_scale;
+  endfunction
+
+  function automatic real rx_ns(real ns);
+    return ns * rx_scale;
+  endfunction
+
+  function automatic real slowest_ns(real ns);
+    return ns * slowest_scale;
+  endfunction
+
+  // The ratios are taken first, so that the standard clocks give exactly 1.0
+  function automatic void set_bench_times();
+    core_scale = core_period / STANDARD_CORE_PERIOD;
+    tx_scale = tx_period / STANDARD_LANE_PERIOD;
+    rx_scale = rx_nominal / STANDARD_LANE_PERIOD;
+    slowest_scale = core_scale;
+    if (tx_scale > slowest_scale) slowest_scale = tx_scale;
+    if (rx_scale > slowest_scale) slowest_scale = rx_scale;
+    window_slack_ns = core_ns(40.0);
+    report_latency_ns = core_ns(120.0);
+    recovery_ns = rx_ns(300.0);
+    old_packet_ns = 12 * tx_period;
+    stop_drain_ns = RESPONSE_NS + tx_ns(10.0);
+    train_drain_ns = 2 * 257 * tx_period + stop_drain_ns;
+    stale_ns = core_ns(3000.0);
+  endfunction
+
+  // ---------------------------------------------------------------
   // Cases from the reference model
 
   function automatic int t_bytes_m1(int t);
@@ -536,7 +582,7 @@ module totana_psx_tb;
 
   function automatic void set_rx_ppm(int lane, real ppm);
     rx_ppm[lane] = ppm;
-    rx_period[lane] = RX_NOMINAL * (1.0 + ppm * 1.0e-6);
+    rx_period[lane] = rx_nominal * (1.0 + ppm * 1.0e-6);
   endfunction
 
   initial begin : core_clock
@@ -561,11 +607,11 @@ module totana_psx_tb;
       #(next - $realtime);
       if (!tx_running && !tx_clk) begin
         wait (tx_running);
-        next = $realtime + TX_PERIOD / 2.0;
+        next = $realtime + tx_period / 2.0;
       end else begin
         tx_clk = ~tx_clk;
         tx_last_edge = $realtime;
-        next += TX_PERIOD / 2.0;
+        next += tx_period / 2.0;
       end
     end
   end
@@ -596,7 +642,7 @@ module totana_psx_tb;
 
   function automatic real domain_period(int domain);
     if (domain == 0) return core_period;
-    if (domain == 1) return TX_PERIOD;
+    if (domain == 1) return tx_period;
     return rx_period[domain - 2];
   endfunction
 
@@ -612,9 +658,9 @@ module totana_psx_tb;
     return rx_last_edge[domain - 2];
   endfunction
 
-  // Four cycles of the domain's own clock, and never less than the listed time
+  // Four cycles of the domain's own clock, and never less than the listed time, scaled to the run's clocks
   function automatic real minimum_reset(int domain);
-    real listed = domain == 0 ? 3.6 : 6.4;
+    real listed = domain == 0 ? 3.6 * core_scale : 6.4 * (domain == 1 ? tx_scale : rx_scale);
     real cycles = 4.0 * domain_period(domain);
     return (cycles > listed ? cycles : listed) + 0.002;
   endfunction
@@ -876,12 +922,13 @@ module totana_psx_tb;
   endfunction
 
   task automatic wait_ack(int tag, output logic [31:0] value, output bit ok, input real timeout = 30000.0);
-    real limit = $realtime + timeout;
+    real limit = $realtime + core_ns(timeout);
     int epoch = core_epoch;
     while (!ack_arrived[tag] && $realtime < limit && core_epoch == epoch) @(posedge core_clk);
     ok = ack_arrived[tag] && core_epoch == epoch;
     value = ack_value[tag];
-    if (!ok && core_epoch == epoch) fail($sformatf("no acknowledgement for tag %0d within %0.0f ns", tag, timeout));
+    if (!ok && core_epoch == epoch)
+      fail($sformatf("no acknowledgement for tag %0d within %0.0f ns", tag, core_ns(timeout)));
   endtask
 
   task automatic reg_write(int register, logic [31:0] value);
@@ -1073,7 +1120,7 @@ module totana_psx_tb;
   // Status records
 
   function automatic bit ready_steady();
-    return ready_mode == READY_HIGH && $realtime - ready_high_since > 200.0;
+    return ready_mode == READY_HIGH && $realtime - ready_high_since > core_ns(200.0);
   endfunction
 
   function automatic bit frame_may_lose(int index);
@@ -1162,7 +1209,8 @@ module totana_psx_tb;
 
   function automatic void check_lane_rules(bit all);
     for (int i = 0; i < lane_rules.size(); i++)
-      if (lane_rules[i].required && !lane_rules[i].seen && (all || $realtime > lane_rules[i].closes + 10.0)) begin
+      if (lane_rules[i].required && !lane_rules[i].seen
+          && (all || $realtime > lane_rules[i].closes + core_ns(10.0))) begin
         fail($sformatf("no lane event for %s (cause %0d, lanes %b) between %0.1f and %0.1f ns",
                        lane_rules[i].what, lane_rules[i].cause, lane_rules[i].lanes,
                        lane_rules[i].opens, lane_rules[i].closes));
@@ -1288,7 +1336,7 @@ module totana_psx_tb;
       pattern_tag = -1;
     end
     if (expected.tag == lanes_change_tag) begin
-      lanes_settle_at = now + 4 * TX_PERIOD;
+      lanes_settle_at = now + 4 * tx_period;
       lanes_change_tag = -1;
     end
 
@@ -1311,7 +1359,7 @@ module totana_psx_tb;
                      expected.tag, now - base));
     if (expected.drains) begin
       drain_check_t check;
-      check.due = now + 3 * TX_PERIOD;
+      check.due = now + 3 * tx_period;
       check.last_serial = expected.last_serial;
       check.tag = expected.tag;
       check.epoch = core_epoch;
@@ -1349,7 +1397,7 @@ module totana_psx_tb;
   // A frame sent long ago must have its report
   function automatic void stale_watch();
     if (!stale_check || !ready_steady()) return;
-    while (rx_expect.size() != 0 && rx_expect[0].last_end + STALE_NS < $realtime) begin
+    while (rx_expect.size() != 0 && rx_expect[0].last_end + stale_ns < $realtime) begin
       if (!frame_may_lose(0))
         fail($sformatf("no receive report for frame %0d (template %0d, number %0d) sent at %0.1f ns",
                        rx_expect[0].serial, rx_expect[0].template_id, rx_expect[0].number, rx_expect[0].first_start));
@@ -1473,7 +1521,7 @@ module totana_psx_tb;
     tx_end_time[tx_current.serial] = launched;
     tx_packets_seen++;
     if (loopback && tx_current.lanes == 4'hF)
-      void'(device_push(0, tx_current.template_id, tx_current.number, -1, launched + TX_PERIOD));
+      void'(device_push(0, tx_current.template_id, tx_current.number, -1, launched + tx_period));
   endfunction
 
   function automatic void tx_start_packet(logic [31:0] words [4], logic [3:0] starts, real launched);
@@ -1564,7 +1612,7 @@ module totana_psx_tb;
                      tx_may_on, tx_may_off));
     if (train_state != TRAIN_PLAYING) begin
       train_markers_left--;
-      if (train_markers_left < 0 || launched > train_stop_time + TRAIN_DRAIN_NS)
+      if (train_markers_left < 0 || launched > train_stop_time + train_drain_ns)
         fail($sformatf("training frame %0d starts after the trainer stopped", number));
     end
     if (train_frame_number >= 0 && number != (train_frame_number + 1) % 32)
@@ -1754,7 +1802,7 @@ module totana_psx_tb;
 
     // Playing frames follow one another with no idle beat, once the idle words queued before have left
     if (filler == 0 && !relaxed && !train_may_stop()
-        && $realtime > train_play_since + (reg_model[REG_IDLE_LEVEL][5:0] + 8) * TX_PERIOD + STOP_DRAIN_NS) begin
+        && $realtime > train_play_since + (reg_model[REG_IDLE_LEVEL][5:0] + 8) * tx_period + stop_drain_ns) begin
       if (!idle_while_playing_flagged) fail("idle word while the trainer plays");
       idle_while_playing_flagged = 1;
     end
@@ -1778,7 +1826,7 @@ module totana_psx_tb;
       trains[lane] = is_marker(words[lane], TRAIN_CODE);
     end
     if (lanes_settle_at > 0.0 && $realtime >= lanes_settle_at) lanes_settled();
-    if (eq_pending && launched > eq_deadline + 2 * TX_PERIOD) response_late();
+    if (eq_pending && launched > eq_deadline + 2 * tx_period) response_late();
 
     // While tx_rst_n is low no frame is followed, and check_hold judges the lanes
     if (!tx_rst_n || !released_once[1]) begin
@@ -1963,7 +2011,7 @@ module totana_psx_tb;
   // A lane with more skew than the reference lane follows that lane's start of the same frame
   function automatic bit device_may_start(int lane, int index, real now);
     real first = 1.0e12;
-    real period = RX_NOMINAL;
+    real period = rx_nominal;
     int  reference = lane == 0 ? 1 : 0;
     if (lane_hold[lane]) return 0;
     if (now < device_frames[index].ready + lane_skew[lane]) return 0;
@@ -2134,7 +2182,7 @@ module totana_psx_tb;
       host_abort_partial();
       tx_old = tx_expect;
       tx_expect.delete();
-      tx_old_until = now + OLD_PACKET_NS;
+      tx_old_until = now + old_packet_ns;
       align_armed = 1;
       if (tx_mode == TX_PACKET) tx_current_old = 1;
       tx_next_number = 0;
@@ -2157,7 +2205,7 @@ module totana_psx_tb;
       for (int i = 0; i < rx_expect.size(); i++) rx_expect[i].may_lose = 1;
       for (int i = 0; i < device_frames.size(); i++) device_frames[i].may_lose = 1;
       reset_disturbance[0] = disturbance_from.size();
-      add_disturbance(now, 1.0e12, REPORT_LATENCY_NS);
+      add_disturbance(now, 1.0e12, report_latency_ns);
       tx_packets_seen = 0;
       rx_good_seen = 0;
       rx_bad_seen = 0;
@@ -2177,7 +2225,7 @@ module totana_psx_tb;
       tx_reset_in_epoch = 1;
     end else begin
       reset_disturbance[domain] = disturbance_from.size();
-      add_disturbance(now, 1.0e12, REPORT_LATENCY_NS);
+      add_disturbance(now, 1.0e12, report_latency_ns);
       reset_rule[domain] = lane_rules.size();
       add_lane_rule(now, 1.0e12, CAUSE_DOWN, 4'b1 << (domain - 2), 1, 0, 0, ANY_CAUSE, 4'hF, "return lane reset");
     end
@@ -2187,18 +2235,18 @@ module totana_psx_tb;
     real now = $realtime;
     int  last = reset_disturbance[domain];
     if (domain == 0) begin
-      tx_relaxed_after = now > reset_fall[0] + OLD_PACKET_NS ? now : reset_fall[0] + OLD_PACKET_NS;
+      tx_relaxed_after = now > reset_fall[0] + old_packet_ns ? now : reset_fall[0] + old_packet_ns;
       if (!tx_rst_n) tx_relaxed_after = 1.0e12;
-      if (last >= 0) disturbance_until[last] = now + RECOVERY_NS;
+      if (last >= 0) disturbance_until[last] = now + recovery_ns;
       // Lanes down as the core leaves reset give no event, but the first hunt may lose a frame
-      add_lane_rule(now, now + RECOVERY_NS, CAUSE_LOST, 4'hF, 1, 0, 0, (1 << CAUSE_LOST) | (1 << CAUSE_MISMATCH), 4'hF,
+      add_lane_rule(now, now + recovery_ns, CAUSE_LOST, 4'hF, 1, 0, 0, (1 << CAUSE_LOST) | (1 << CAUSE_MISMATCH), 4'hF,
                     "core reset");
     end else if (domain == 1) begin
       if (core_rst_n && tx_relaxed_after > 1.0e11) tx_relaxed_after = now;
       else if (core_rst_n && now > tx_relaxed_after) tx_relaxed_after = now;
     end else begin
-      if (last >= 0) disturbance_until[last] = now + RECOVERY_NS;
-      if (reset_rule[domain] >= 0) lane_rules[reset_rule[domain]].closes = now + RECOVERY_NS;
+      if (last >= 0) disturbance_until[last] = now + recovery_ns;
+      if (reset_rule[domain] >= 0) lane_rules[reset_rule[domain]].closes = now + recovery_ns;
     end
   endfunction
 
@@ -2212,14 +2260,14 @@ module totana_psx_tb;
   task automatic configure_lanes(real ppm_low, real ppm_high, int skew_max);
     for (int lane = 0; lane < 4; lane++) begin
       set_rx_ppm(lane, random_real(ppm_low, ppm_high));
-      rx_phase[lane] = random_real(0.05, 1.55);
-      lane_skew[lane] = random_below(skew_max + 1) * RX_NOMINAL;
+      rx_phase[lane] = rx_ns(random_real(0.05, 1.55));
+      lane_skew[lane] = random_below(skew_max + 1) * rx_nominal;
     end
   endtask
 
   task automatic bring_up();
-    core_phase = random_real(0.05, 0.8);
-    tx_phase = random_real(0.05, 1.5);
+    core_phase = core_ns(random_real(0.05, 0.8));
+    tx_phase = tx_ns(random_real(0.05, 1.5));
     for (int lane = 0; lane < 4; lane++) begin
       rx_running[lane] = 1;
       lane_frame[lane] = 0;
@@ -2233,49 +2281,49 @@ module totana_psx_tb;
     tx_monitor_on = 1;
 
     // At power-up all six pins stay low together for 16 cycles of the slowest clock
-    #(random_real(30.0, 40.0));
+    #(slowest_ns(random_real(30.0, 40.0)));
     fork
       begin
-        #(random_real(0.0, 10.0));
+        #(slowest_ns(random_real(0.0, 10.0)));
         set_reset(1, 1);
       end
       begin
-        #(random_real(0.0, 10.0));
+        #(slowest_ns(random_real(0.0, 10.0)));
         set_reset(2, 1);
       end
       begin
-        #(random_real(0.0, 10.0));
+        #(slowest_ns(random_real(0.0, 10.0)));
         set_reset(3, 1);
       end
       begin
-        #(random_real(0.0, 10.0));
+        #(slowest_ns(random_real(0.0, 10.0)));
         set_reset(4, 1);
       end
       begin
-        #(random_real(0.0, 10.0));
+        #(slowest_ns(random_real(0.0, 10.0)));
         set_reset(5, 1);
       end
     join
-    #(random_real(0.0, 10.0));
+    #(slowest_ns(random_real(0.0, 10.0)));
     set_reset(0, 1);
-    add_disturbance(0.0, $realtime + RECOVERY_NS);
+    add_disturbance(0.0, $realtime + recovery_ns);
     cycles(8);
     if (s_axis_tready !== 1'b1) begin
-      real limit = $realtime + 500.0;
+      real limit = $realtime + core_ns(500.0);
       while (s_axis_tready !== 1'b1 && $realtime < limit) @(posedge core_clk);
-      if (s_axis_tready !== 1'b1) fail("s_axis_tready not high 500 ns after reset");
+      if (s_axis_tready !== 1'b1) fail($sformatf("s_axis_tready not high %0.0f ns after reset", core_ns(500.0)));
     end
     while ($realtime < disturbance_until[0]) cycles(8);
   endtask
 
   task automatic wait_host_idle(real timeout = 50000.0);
-    real limit = $realtime + timeout;
+    real limit = $realtime + core_ns(timeout);
     while (host_queue.size() != 0 && $realtime < limit) @(posedge core_clk);
     if (host_queue.size() != 0) fail($sformatf("host stream stalled with %0d beats queued", host_queue.size()));
   endtask
 
   task automatic wait_tx_drained(real timeout = 50000.0);
-    real limit = $realtime + timeout;
+    real limit = $realtime + tx_ns(timeout);
     wait_host_idle(timeout);
     while ((tx_expect.size() != 0 || tx_mode == TX_PACKET) && $realtime < limit) @(posedge tx_clk);
     if (tx_expect.size() != 0)
@@ -2284,14 +2332,14 @@ module totana_psx_tb;
   endtask
 
   task automatic wait_rx_drained(real timeout = 30000.0);
-    real limit = $realtime + timeout;
+    real limit = $realtime + rx_ns(timeout);
     while (device_frames.size() != 0 && $realtime < limit) @(posedge core_clk);
     if (device_frames.size() != 0) fail($sformatf("device still holds %0d frames", device_frames.size()));
-    limit = $realtime + REPORT_LATENCY_NS + 400.0;
+    limit = $realtime + report_latency_ns + core_ns(400.0);
     while (rx_expect.size() != 0 && $realtime < limit) begin
       @(posedge core_clk);
       while (!drops_expected && rx_expect.size() != 0 && frame_may_lose(0)
-             && rx_expect[0].last_end + REPORT_LATENCY_NS + 200.0 < $realtime)
+             && rx_expect[0].last_end + report_latency_ns + core_ns(200.0) < $realtime)
         void'(rx_expect.pop_front());
     end
     while (rx_expect.size() != 0) begin
@@ -2304,7 +2352,7 @@ module totana_psx_tb;
   endtask
 
   task automatic wait_status_drained(real timeout = 5000.0);
-    real limit = $realtime + timeout;
+    real limit = $realtime + core_ns(timeout);
     while ((ack_expect.size() != 0 || train_expect.size() != 0 || host_error_expect.size() != 0) && $realtime < limit)
       @(posedge core_clk);
     if (ack_expect.size() != 0) fail($sformatf("%0d acknowledgements missing, next tag %0d", ack_expect.size(),
@@ -2410,7 +2458,7 @@ module totana_psx_tb;
   endtask
 
   task automatic wait_device_frame_started(int serial, int lane, real timeout = 5000.0);
-    real limit = $realtime + timeout;
+    real limit = $realtime + rx_ns(timeout);
     while ($realtime < limit) begin
       int index = device_index(serial);
       if (index < 0) return;
@@ -2437,7 +2485,7 @@ module totana_psx_tb;
 
   // The device pauses every lane while a stopped one comes back, and that lane leaves out the frames begun
   task automatic restart_rx_clock(int lane);
-    real limit = $realtime + 500.0;
+    real limit = $realtime + rx_ns(500.0);
     bit  busy = 1;
     for (int other = 0; other < 4; other++) lane_hold[other] = 1;
     while (busy && $realtime < limit) begin
@@ -2456,7 +2504,7 @@ module totana_psx_tb;
     lane_resync[lane] = 1;
     lane_resync_before[lane] = 1.0e12;
     rx_running[lane] = 1;
-    #(24 * RX_NOMINAL);
+    #(24 * rx_nominal);
     lane_resync_before[lane] = $realtime;
     for (int other = 0; other < 4; other++) lane_hold[other] = 0;
   endtask
@@ -2490,10 +2538,10 @@ module totana_psx_tb;
 
     // The return lanes start with a backlog, each at its own skew, so that they run full
     wait (tx_packets_seen > 0);
-    #300.0;
+    #(tx_ns(300.0));
     for (int lane = 0; lane < 4; lane++) begin
       automatic int l = lane;
-      automatic real delay = random_below(7) * RX_NOMINAL;
+      automatic real delay = random_below(7) * rx_nominal;
       fork
         begin
           #(delay);
@@ -2501,20 +2549,20 @@ module totana_psx_tb;
         end
       join_none
     end
-    #1500.0;
+    #(rx_ns(1500.0));
 
     rx_measure_lane = slowest;
-    rx_measure_from = $realtime + 200.0;
-    rx_measure_to = rx_measure_from + 15000.0;
+    rx_measure_from = $realtime + rx_ns(200.0);
+    rx_measure_to = rx_measure_from + rx_ns(15000.0);
     measure_slots_wanted = 10000;
     measure_request = 1;
     wait (measuring);
     wait (!measuring);
-    while ($realtime < rx_measure_to + 100.0) cycles(16);
+    while ($realtime < rx_measure_to + rx_ns(100.0)) cycles(16);
     host_feeding = 0;
     wait_quiet();
 
-    tx_figure = 9.0 * measure_beats * core_period / (measure_slots_wanted * TX_PERIOD);
+    tx_figure = 9.0 * measure_beats * core_period / (measure_slots_wanted * tx_period);
     foreach (rx_frame_start[serial]) begin
       if (!any) first = serial;
       last = serial;
@@ -2567,36 +2615,36 @@ module totana_psx_tb;
     if ((kind == EXCHANGE_RANDOM || kind == EXCHANGE_STALE) && requests[0] == 3 && requests[1] == 3 && requests[2] == 3
         && requests[3] == 3)
       requests[random_below(4)] = 1;
-    #(random_real(0.0, 40.0));
+    #(rx_ns(random_real(0.0, 40.0)));
     serial = send_feedback(requests, kind == EXCHANGE_INVALID ? random_below(4) : -1,
                            kind == EXCHANGE_STALE ? random_below(4) : -1);
-    limit = $realtime + 2000.0;
+    limit = $realtime + rx_ns(2000.0);
     while (device_base <= serial && $realtime < limit) @(posedge core_clk);
     if (device_base <= serial) fail("feedback frame not sent");
-    limit = $realtime + RESPONSE_NS + 40.0;
+    limit = $realtime + RESPONSE_NS + tx_ns(40.0);
     while (eq_pending && $realtime < limit) @(posedge tx_clk);
-    if (kind == EXCHANGE_INVALID || kind == EXCHANGE_HOLD || kind == EXCHANGE_STALE) #(RESPONSE_NS + 20.0);
+    if (kind == EXCHANGE_INVALID || kind == EXCHANGE_HOLD || kind == EXCHANGE_STALE) #(RESPONSE_NS + tx_ns(20.0));
   endtask
 
   task automatic wait_timeouts(int count, real timeout);
-    real limit = $realtime + timeout;
+    real limit = $realtime + core_ns(timeout);
     while (train_timeouts < count && $realtime < limit) @(posedge core_clk);
     if (train_timeouts < count) fail($sformatf("no %0d trainer timeouts", count));
   endtask
 
   task automatic wait_train_state(int state, real timeout);
-    real limit = $realtime + timeout;
+    real limit = $realtime + core_ns(timeout);
     while (train_state != state && $realtime < limit) @(posedge core_clk);
     if (train_state != state) fail($sformatf("trainer did not reach state %0d", state));
   endtask
 
   task automatic wait_settings(real timeout = 300.0);
-    real limit = $realtime + timeout;
+    real limit = $realtime + tx_ns(timeout);
     while (eq_pending && $realtime < limit) @(posedge tx_clk);
   endtask
 
   task automatic wait_pattern_settled(real timeout = 3000.0);
-    real limit = $realtime + timeout;
+    real limit = $realtime + tx_ns(timeout);
     while (pattern_changing && $realtime < limit) @(posedge tx_clk);
     if (pattern_changing) fail("no training frame with the new BASE and LENGTH");
   endtask
@@ -2627,10 +2675,10 @@ module totana_psx_tb;
     // Both bits stop while playing and do nothing otherwise
     note("TRAIN_CMD with both bits");
     reg_write(REG_TRAIN_CMD, 32'h3);
-    #200.0;
+    #(core_ns(200.0));
     reg_expect(REG_TRAIN_CMD, {16'h0, 4'h0, 4'h0, 8'(TRAIN_IDLE)}, 32'h0007, "state after both bits while playing");
     reg_write(REG_TRAIN_CMD, 32'h3);
-    #100.0;
+    #(core_ns(100.0));
     reg_expect(REG_TRAIN_CMD, {16'h0, 4'h0, 4'h0, 8'(TRAIN_IDLE)}, 32'h0007, "state after both bits while idle");
 
     // BASE and LENGTH while playing, each frame whole with the old or the new values
@@ -2639,14 +2687,14 @@ module totana_psx_tb;
     reg_write(REG_TRAIN_CMD, 32'h1);
     for (int i = 0; i < 8; i++) begin
       int length = i % 4 == 0 ? 1 + random_below(3) : i % 4 == 1 ? 100 + random_below(157) : 4 + random_below(40);
-      #(random_real(5.0, 120.0));
+      #(tx_ns(random_real(5.0, 120.0)));
       reg_write(REG_TRAIN_PATTERN, {16'h0, 8'(length - 1), 8'(random_below(256))});
       if (i % 2 == 0) wait_pattern_settled();
       else train_exchange(EXCHANGE_RANDOM);
     end
     wait_pattern_settled();
     reg_write(REG_TRAIN_CMD, 32'h2);
-    #(TRAIN_DRAIN_NS);
+    #(train_drain_ns);
     if (pattern_lag_worst > -1.0e11)
       note($sformatf("latest frame with the old BASE and LENGTH left %0.3f ns after the acknowledgement",
                      pattern_lag_worst));
@@ -2658,9 +2706,9 @@ module totana_psx_tb;
     send_long_pattern(address);
     reg_write(REG_TRAIN_PATTERN, {16'h0, 8'd255, 8'(address + 200)});
     reg_write(REG_TRAIN_CMD, 32'h1);
-    #(2 * 257 * TX_PERIOD + 100.0);
+    #(2 * 257 * tx_period + tx_ns(100.0));
     reg_write(REG_TRAIN_CMD, 32'h2);
-    #(TRAIN_DRAIN_NS);
+    #(train_drain_ns);
     reg_write(REG_TRAIN_PATTERN, {16'h0, 8'(8 + random_below(24)), 8'(random_below(256))});
   endtask
 
@@ -2706,7 +2754,7 @@ module totana_psx_tb;
       fail($sformatf("TRAIN_CMD counts %0d feedback frames taken, %0d were sent",
                      16'(int'(value[31:16]) - taken_before), feedback_taken - model_taken_before));
     train_exchange(EXCHANGE_DONE);
-    #200.0;
+    #(core_ns(200.0));
     reg_expect(REG_TRAIN_CMD, {16'h0, 8'h0, 8'(TRAIN_DONE)}, 32'h0F07, "state after done");
     if (response_count < 20) fail($sformatf("only %0d responses measured", response_count));
     $display("FIGURE train_response_ns %0.3f", response_worst);
@@ -2718,14 +2766,14 @@ module totana_psx_tb;
     reg_write(REG_TRAIN_CMD, 32'h1);
     wait_train_state(TRAIN_FAILED, 3000.0);
     reg_expect(REG_TRAIN_CMD, {16'h0, 4'h0, 4'd3, 8'(TRAIN_FAILED)}, 32'h0F07, "state after failing");
-    #100.0;
+    #(core_ns(100.0));
 
     // A MAX_TIMEOUTS of zero counts as one
     note("one timeout");
     reg_write(REG_TRAIN_TIMER, {12'h0, 4'd0, 16'd200});
     reg_write(REG_TRAIN_CMD, 32'h1);
     wait_train_state(TRAIN_FAILED, 2000.0);
-    #100.0;
+    #(core_ns(100.0));
 
     // A valid frame clears the count and restarts the timer
     note("count cleared");
@@ -2735,7 +2783,7 @@ module totana_psx_tb;
     train_exchange(EXCHANGE_RANDOM);
     if (train_timeouts != 0) fail("a valid feedback frame did not clear the timeout count");
     wait_train_state(TRAIN_FAILED, 3000.0);
-    #100.0;
+    #(core_ns(100.0));
 
     // STOP ends playing
     note("STOP");
@@ -2743,9 +2791,9 @@ module totana_psx_tb;
     reg_write(REG_TRAIN_CMD, 32'h1);
     for (int i = 0; i < 3; i++) train_exchange(EXCHANGE_RANDOM);
     reg_write(REG_TRAIN_CMD, 32'h2);
-    #200.0;
+    #(core_ns(200.0));
     reg_expect(REG_TRAIN_CMD, 32'h0, 32'h0F07, "state after STOP");
-    #100.0;
+    #(core_ns(100.0));
 
     training_commands();
 
@@ -2754,13 +2802,13 @@ module totana_psx_tb;
     reg_write(REG_TRAIN_CMD, 32'h1);
     train_exchange(EXCHANGE_RANDOM);
     reg_write(REG_CTRL, 32'hF0);
-    #200.0;
+    #(core_ns(200.0));
 
     // Feedback while not playing is ignored
     note("feedback while stopped");
     earlier = eq_packed();
     train_exchange(EXCHANGE_RANDOM);
-    #100.0;
+    #(core_ns(100.0));
     reg_expect(REG_EQ_STATE, earlier, 32'hFFFFFFFF, "settings after feedback while stopped");
 
     // Packets flow again once training is over
@@ -2888,9 +2936,9 @@ module totana_psx_tb;
 
     // With no idle level the FIFO runs dry, and every filler beat is counted
     reg_write(REG_IDLE_LEVEL, 32'h0);
-    #100.0;
+    #(tx_ns(100.0));
     reg_write(REG_IDLE_LEVEL, 32'h10);
-    #200.0;
+    #(tx_ns(200.0));
     if (fillers_seen == 0) fail("IDLE_LEVEL 0 gave no underflow");
     check_counters(1);
 
@@ -2904,7 +2952,7 @@ module totana_psx_tb;
       int tag = send_config(REG_SCRATCH, 1, 32'h0BAD0BAD, 1);
       wait_ack(tag, value, ok);
     end
-    #(random_real(5.0, 50.0));
+    #(tx_ns(random_real(5.0, 50.0)));
     set_reset(1, 1);
     reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
     reg_expect(REG_SCRATCH, 32'h0BAD0BAD, 32'hFFFFFFFF, "SCRATCH after drain timeout");
@@ -2919,7 +2967,7 @@ module totana_psx_tb;
       int tag = send_config(REG_SCRATCH, 1, 32'h0EC40BAD, 1);
       wait_ack(tag, value, ok);
     end
-    #(random_real(5.0, 50.0));
+    #(tx_ns(random_real(5.0, 50.0)));
     tx_running = 1;
     reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
     reg_expect(REG_SCRATCH, 32'h0EC40BAD, 32'hFFFFFFFF, "SCRATCH after a transmit side that did not answer");
@@ -2949,7 +2997,7 @@ module totana_psx_tb;
     void'(send_config(REG_CTRL, 1, 32'hF1));
     send_template(9, 0);
     send_template(3, 0);
-    #600.0;
+    #(tx_ns(600.0));
     void'(send_config(REG_CTRL, 1, 32'hF0));
     send_template(10, 0);
     wait_quiet();
@@ -2966,7 +3014,7 @@ module totana_psx_tb;
     // Bodies written into the banks while the expander plays from them
     host_gaps = 1;
     start_host_feeder(MIXED_TEMPLATES, 3);
-    #5000.0;
+    #(tx_ns(5000.0));
     host_feeding = 0;
     host_gaps = 0;
     wait_quiet();
@@ -3008,8 +3056,8 @@ module totana_psx_tb;
     for (int i = 0; i < 2; i++) void'(device_push(0, 34 + random_below(3), random_below(32), -1, $realtime));
     wait_device_frame_started(serial, (lane + 1) % 4);
     first = device_frame_first_start(serial);
-    add_disturbance(first - 1.0, first + DESKEW_DEPTH * RX_NOMINAL + WINDOW_SLACK_NS);
-    add_lane_rule(first, first + (DESKEW_DEPTH + 1) * RX_NOMINAL + WINDOW_SLACK_NS, CAUSE_LOST, 4'b1 << lane, 0, 0, 1,
+    add_disturbance(first - rx_ns(1.0), first + DESKEW_DEPTH * rx_nominal + window_slack_ns);
+    add_lane_rule(first, first + (DESKEW_DEPTH + 1) * rx_nominal + window_slack_ns, CAUSE_LOST, 4'b1 << lane, 0, 0, 1,
                   0, 4'h0, $sformatf("destroyed START marker on lane %0d", lane));
     wait_rx_drained();
     check_lane_rules(0);
@@ -3020,9 +3068,9 @@ module totana_psx_tb;
   task automatic lane_fault_stopped(int lane, bit mid_frame);
     real stopped;
     int  last;
-    real bound = (DESKEW_DEPTH + 2) * RX_NOMINAL + WINDOW_SLACK_NS;
+    real bound = (DESKEW_DEPTH + 2) * rx_nominal + window_slack_ns;
     start_device_feeder(LONG_TEMPLATES, 3);
-    #400.0;
+    #(rx_ns(400.0));
     if (mid_frame) begin
       while (lane_word_index[lane] < 20) @(posedge rx_clk[lane]);
     end else begin
@@ -3038,11 +3086,11 @@ module totana_psx_tb;
                   $sformatf("lane %0d stopped %s", lane, mid_frame ? "inside a frame" : "between frames"));
     add_lane_rule(stopped, 1.0e12, CAUSE_LOST, 4'b1 << lane, 0, 0, 0, 1 << CAUSE_LOST, 4'b1 << lane,
                   "frames missed by the stopped lane");
-    #600.0;
+    #(rx_ns(600.0));
     restart_rx_clock(lane);
-    disturbance_until[last] = $realtime + RECOVERY_NS;
-    lane_rules[lane_rules.size() - 1].closes = $realtime + RECOVERY_NS;
-    #1000.0;
+    disturbance_until[last] = $realtime + recovery_ns;
+    lane_rules[lane_rules.size() - 1].closes = $realtime + recovery_ns;
+    #(rx_ns(1000.0));
     device_feeding = 0;
     wait_rx_drained();
     check_lane_rules(0);
@@ -3061,14 +3109,14 @@ module totana_psx_tb;
     add_lane_rule(fast, 1.0e12, CAUSE_DOWN, 4'b1 << lane, 0, 1, 1, 1 << CAUSE_DOWN, 4'b1 << lane,
                   $sformatf("overflow of lane %0d", lane));
     rx_period[lane] = nominal / 3.0;
-    #100.0;
+    #(rx_ns(100.0));
     rx_period[lane] = nominal;
     for (int other = 0; other < 4; other++) lane_hold[other] = 1;
-    #(48 * RX_NOMINAL);
+    #(48 * rx_nominal);
     for (int other = 0; other < 4; other++) lane_hold[other] = 0;
-    disturbance_until[last] = $realtime + RECOVERY_NS;
-    lane_rules[lane_rules.size() - 1].closes = $realtime + RECOVERY_NS;
-    for (int i = 0; i < 4; i++) void'(device_push(0, random_below(24), random_below(32), -1, $realtime + RECOVERY_NS));
+    disturbance_until[last] = $realtime + recovery_ns;
+    lane_rules[lane_rules.size() - 1].closes = $realtime + recovery_ns;
+    for (int i = 0; i < 4; i++) void'(device_push(0, random_below(24), random_below(32), -1, $realtime + recovery_ns));
     wait_rx_drained();
     check_lane_rules(0);
   endtask
@@ -3079,7 +3127,7 @@ module totana_psx_tb;
   int  stalls_left = 0;
 
   task automatic stall_lane(int lane, int serial, int runner, real words);
-    while (!(lane_frame[lane] == serial && lane_word_index[lane] >= 20)) #0.05;
+    while (!(lane_frame[lane] == serial && lane_word_index[lane] >= 20)) #(rx_ns(0.05));
     rx_running[lane] = 0;
     wait (runner_edge > 0.0);
     #(runner_edge + (words + 1.0) * rx_period[runner] - rx_period[lane] / 2.0 - $realtime);
@@ -3095,19 +3143,19 @@ module totana_psx_tb;
     real stopped;
     for (int lane = 3; lane >= 0; lane--) if (!stalled[lane]) runner = lane;
     wait_rx_drained();
-    #(random_real(10.0, 60.0));
+    #(rx_ns(random_real(10.0, 60.0)));
     serial = device_push(0, 34 + random_below(3), random_below(32), -1, $realtime);
     device_frames[device_index(serial)].may_lose = lost;
     wait_device_frame_started(serial, runner);
-    stopped = $realtime + 20 * RX_NOMINAL;
+    stopped = $realtime + 20 * rx_nominal;
     if (lost)
-      add_lane_rule(stopped, stopped + (DESKEW_DEPTH + 4) * RX_NOMINAL + WINDOW_SLACK_NS, CAUSE_LOST, stalled, 0, 0, 1,
+      add_lane_rule(stopped, stopped + (DESKEW_DEPTH + 4) * rx_nominal + window_slack_ns, CAUSE_LOST, stalled, 0, 0, 1,
                     0, 4'h0, $sformatf("lanes %b missing %0.1f words inside a frame", stalled, words));
     stalls_left = 0;
     runner_edge = 0;
     fork
       begin
-        while (!(lane_frame[runner] == serial && lane_word_index[runner] >= 20)) #0.05;
+        while (!(lane_frame[runner] == serial && lane_word_index[runner] >= 20)) #(rx_ns(0.05));
         runner_edge = rx_last_edge[runner];
       end
     join_none
@@ -3122,7 +3170,7 @@ module totana_psx_tb;
     end
     wait (stalls_left == 0);
     wait_rx_drained();
-    #100.0;
+    #(rx_ns(100.0));
     check_lane_rules(0);
   endtask
 
@@ -3151,7 +3199,7 @@ module totana_psx_tb;
     set_rx_ppm(2, -300.0);
     set_rx_ppm(3, 300.0);
     for (int lane = 0; lane < 4; lane++) lane_skew[lane] = 0;
-    #200.0;
+    #(rx_ns(200.0));
 
     // Exactly DESKEW_DEPTH words behind the first lane's marker passes
     for (int i = 0; i < 6; i++) begin
@@ -3164,7 +3212,7 @@ module totana_psx_tb;
         note($sformatf("lane 3 marker %0.3f ns after the first lane's",
                        device_frames[device_index(serial)].start_time[3] - device_frame_first_start(serial)));
       wait_rx_drained();
-      #(random_real(10.0, 60.0));
+      #(rx_ns(random_real(10.0, 60.0)));
     end
 
     // A word more, and a synchronizer cycle, gives the lost-lane event
@@ -3172,18 +3220,18 @@ module totana_psx_tb;
       serial = device_push(0, 34 + random_below(3), random_below(32), -1, $realtime);
       device_frames[device_index(serial)].lag_lane = 3;
       device_frames[device_index(serial)].lag_mode = 2;
-      device_frames[device_index(serial)].lag_words = DESKEW_DEPTH + 1.0 + core_period / RX_NOMINAL;
+      device_frames[device_index(serial)].lag_words = DESKEW_DEPTH + 1.0 + core_period / rx_nominal;
       wait_device_frame_started(serial, 0);
       first = device_frame_first_start(serial);
-      add_disturbance(first - 1.0, first + 200.0);
-      add_lane_rule(first, first + (DESKEW_DEPTH + 1) * RX_NOMINAL + WINDOW_SLACK_NS, CAUSE_LOST, 4'b1000, 0, 0, 1,
+      add_disturbance(first - rx_ns(1.0), first + rx_ns(200.0));
+      add_lane_rule(first, first + (DESKEW_DEPTH + 1) * rx_nominal + window_slack_ns, CAUSE_LOST, 4'b1000, 0, 0, 1,
                     0, 4'h0, "lane 3 more than DESKEW_DEPTH words late");
 
       // The late marker then opens a window of its own, which runs out on the other lanes
-      add_lane_rule(first, first + 200.0, CAUSE_LOST, 4'b0111, 0, 0, 0, 1 << CAUSE_LOST, 4'b0111,
+      add_lane_rule(first, first + rx_ns(200.0), CAUSE_LOST, 4'b0111, 0, 0, 0, 1 << CAUSE_LOST, 4'b0111,
                     "window of the late marker");
       wait_rx_drained();
-      #300.0;
+      #(rx_ns(300.0));
       check_lane_rules(0);
     end
     for (int i = 0; i < 3; i++) void'(device_push(0, random_below(24), random_below(32), -1, $realtime));
@@ -3229,7 +3277,7 @@ module totana_psx_tb;
       if (i == 60) tag = send_config(REG_SCRATCH, 0, 32'h0);
     end
     while (device_frames.size() != 0) cycles(8);
-    #200.0;
+    #(core_ns(200.0));
     set_ready(READY_HIGH);
     for (int i = 0; i < 3; i++) begin
       void'(device_push(0, 31, i, -1, $realtime));
@@ -3250,7 +3298,7 @@ module totana_psx_tb;
       sent++;
     end
     while (device_frames.size() != 0) cycles(8);
-    #200.0;
+    #(core_ns(200.0));
     set_ready(READY_HIGH);
     for (int i = 0; i < 3; i++) begin
       void'(device_push(0, 31, i, -1, $realtime));
@@ -3272,7 +3320,7 @@ module totana_psx_tb;
   // Waits for a packet to start at the transmit pins and returns that time
   task automatic wait_tx_start(output real when);
     int earlier = tx_starts;
-    real limit = $realtime + 5000.0;
+    real limit = $realtime + tx_ns(5000.0);
     while (tx_starts == earlier && $realtime < limit) @(posedge tx_clk);
     when = $realtime;
   endtask
@@ -3293,10 +3341,10 @@ module totana_psx_tb;
     reg_write(REG_SCRATCH, 32'h1234);
     start_host_feeder(PLAIN_TEMPLATES, 1);
     for (int i = 0; i < 16; i++) begin
-      #(random_real(300.0, 700.0));
+      #(tx_ns(random_real(300.0, 700.0)));
       wait_tx_start(reference);
-      #(i * 0.53);
-      pulse_reset(0, i % 3 == 2 ? random_real(3.6, 30.0) : minimum_reset(0));
+      #(tx_ns(i * 0.53));
+      pulse_reset(0, i % 3 == 2 ? core_ns(random_real(3.6, 30.0)) : minimum_reset(0));
       core_reset_checks();
     end
     host_feeding = 0;
@@ -3327,9 +3375,9 @@ module totana_psx_tb;
     stopped_words[1] = tx_lane1_data;
     stopped_words[2] = tx_lane2_data;
     stopped_words[3] = tx_lane3_data;
-    #(random_real(0.5, 5.0));
-    pulse_reset(1, minimum_reset(1) + random_real(0.0, 20.0));
-    #(random_real(5.0, 100.0));
+    #(tx_ns(random_real(0.5, 5.0)));
+    pulse_reset(1, minimum_reset(1) + tx_ns(random_real(0.0, 20.0)));
+    #(tx_ns(random_real(5.0, 100.0)));
 
     // The lanes switch only at an edge of tx_clk, so the reset leaves them as they were
     words[0] = tx_lane0_data;
@@ -3343,7 +3391,7 @@ module totana_psx_tb;
     restarted = $realtime;
 
     // The first sample after the restart shows the word launched before the stop
-    limit = restarted + 2000.0;
+    limit = restarted + tx_ns(2000.0);
     while (!delivered && $realtime < limit) begin
       @(posedge tx_clk);
       launch_edge++;
@@ -3382,10 +3430,10 @@ module totana_psx_tb;
     loopback = 1;
     start_host_feeder(PLAIN_TEMPLATES, 1);
     for (int i = 0; i < 20; i++) begin
-      #(random_real(200.0, 500.0));
+      #(tx_ns(random_real(200.0, 500.0)));
       wait_tx_start(reference);
-      #(i * 0.61);
-      pulse_reset(1, i % 4 == 3 ? random_real(6.4, 40.0) : minimum_reset(1));
+      #(tx_ns(i * 0.61));
+      pulse_reset(1, i % 4 == 3 ? tx_ns(random_real(6.4, 40.0)) : minimum_reset(1));
     end
     host_feeding = 0;
     wait_quiet();
@@ -3396,7 +3444,7 @@ module totana_psx_tb;
     reg_write(REG_CTRL, 32'hF1);
     reg_write(REG_TRAIN_CMD, 32'h1);
     for (int i = 0; i < 4; i++) begin
-      #(random_real(100.0, 300.0));
+      #(tx_ns(random_real(100.0, 300.0)));
       pulse_reset(1, minimum_reset(1));
       train_exchange(EXCHANGE_RANDOM);
     end
@@ -3413,9 +3461,9 @@ module totana_psx_tb;
   task automatic make_underflows(real dry, output logic [7:0] count);
     logic [31:0] value;
     reg_write(REG_IDLE_LEVEL, 32'h0);
-    #(dry);
+    #(tx_ns(dry));
     reg_write(REG_IDLE_LEVEL, 32'h10);
-    #200.0;
+    #(tx_ns(200.0));
     reg_read(REG_TX_UNDERFLOW, value);
     count = value[7:0];
     if (fillers_seen == 0) fail("IDLE_LEVEL 0 gave no underflow");
@@ -3426,9 +3474,9 @@ module totana_psx_tb;
   // The count starts again from 0 once the FIFO runs, which the first beat at the lanes after the
   // filler shows
   task automatic wait_fifo_runs(string after);
-    real limit = $realtime + 3000.0;
+    real limit = $realtime + tx_ns(3000.0);
     while (tx_relaxed && $realtime < limit) @(posedge core_clk);
-    if (tx_relaxed) fail($sformatf("no beat at the lanes 3000 ns after %s", after));
+    if (tx_relaxed) fail($sformatf("no beat at the lanes %0.0f ns after %s", tx_ns(3000.0), after));
   endtask
 
   task automatic expect_underflow(logic [7:0] expected, string when);
@@ -3446,23 +3494,23 @@ module totana_psx_tb;
     int          tag;
     make_underflows(dry, earlier);
     if (stop_clock) reg_write(REG_DRAIN_TIMEOUT, 32'd200);
-    #(random_real(0.0, TX_PERIOD));
+    #(random_real(0.0, tx_period));
     set_reset(1, 0);
 
     // The register holds through the reset, and counts from 0 once the FIFO runs again
     fillers_seen = 0;
-    #(random_real(minimum_reset(1), 40.0));
+    #(random_real(minimum_reset(1), tx_ns(40.0)));
     expect_underflow(earlier, "during a transmit reset");
     if (stop_clock) begin
       tx_running = 0;
       if (tx_clk) @(negedge tx_clk);
-      #(random_real(0.5, 5.0));
+      #(tx_ns(random_real(0.5, 5.0)));
       set_reset(1, 1);
       tag = send_config(REG_TX_UNDERFLOW, 0, 32'h0, 1);
       wait_ack(tag, value, ok);
       if (ok && value[7:0] != earlier)
         fail($sformatf("TX_UNDERFLOW %0d after a transmit reset with tx_clk stopped, expected %0d", value[7:0], earlier));
-      #(random_real(5.0, 50.0));
+      #(tx_ns(random_real(5.0, 50.0)));
       tx_running = 1;
       reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
     end else begin
@@ -3475,8 +3523,8 @@ module totana_psx_tb;
   task automatic underflow_core_reset(real dry);
     logic [7:0] earlier;
     make_underflows(dry, earlier);
-    #(random_real(0.0, TX_PERIOD));
-    pulse_reset(0, random_real(minimum_reset(0), 20.0));
+    #(random_real(0.0, tx_period));
+    pulse_reset(0, random_real(minimum_reset(0), core_ns(20.0)));
     expect_underflow(8'h0, "after a core reset");
     core_reset_checks();
     wait_fifo_runs("a core reset");
@@ -3487,21 +3535,21 @@ module totana_psx_tb;
   task automatic underflow_both_resets(real dry, bit core_first);
     logic [7:0] earlier;
     make_underflows(dry, earlier);
-    #(random_real(0.0, TX_PERIOD));
+    #(random_real(0.0, tx_period));
     if (core_first) begin
       set_reset(0, 0);
-      #(random_real(0.5, minimum_reset(0)));
+      #(random_real(core_ns(0.5), minimum_reset(0)));
       set_reset(1, 0);
       #(minimum_reset(0));
       set_reset(0, 1);
     end else begin
       set_reset(1, 0);
-      #(random_real(0.5, 10.0));
-      pulse_reset(0, random_real(minimum_reset(0), 20.0));
+      #(tx_ns(random_real(0.5, 10.0)));
+      pulse_reset(0, random_real(minimum_reset(0), core_ns(20.0)));
     end
     expect_underflow(8'h0, "after both resets, transmit reset still low");
     core_reset_checks();
-    #(random_real(0.0, 40.0));
+    #(tx_ns(random_real(0.0, 40.0)));
     set_reset(1, 1);
     wait_fifo_runs("both resets");
     expect_underflow(8'(fillers_seen), "once the FIFO runs again after both resets");
@@ -3532,8 +3580,8 @@ module totana_psx_tb;
     loopback = 1;
     start_host_feeder(PLAIN_TEMPLATES, 1);
     for (int i = 0; i < 4; i++) begin
-      #(random_real(200.0, 500.0));
-      tx_reset_clock_stopped(i * 1.9 + random_real(0.0, 1.6));
+      #(tx_ns(random_real(200.0, 500.0)));
+      tx_reset_clock_stopped(tx_ns(i * 1.9) + random_real(0.0, tx_period));
     end
     host_feeding = 0;
     wait_quiet();
@@ -3543,23 +3591,23 @@ module totana_psx_tb;
   // One lane's reset across the crossing of a marker; the next marker meets its first cycle out of reset
   task automatic rx_reset_alone(int lane, real offset, real width);
     int  serial;
-    real settle = $realtime + 5000.0;
+    real settle = $realtime + rx_ns(5000.0);
     device_feeding = 0;
     while (device_frames.size() != 0 && $realtime < settle) @(posedge core_clk);
     serial = device_push(0, 31 + random_below(3), device_number, -1, $realtime);
     device_number = (device_number + 1) % 32;
     wait_device_frame_started(serial, lane);
     #(offset);
-    add_lane_rule($realtime, $realtime + width + RECOVERY_NS, CAUSE_DOWN, 4'b1 << lane, 0, 0, 1, ANY_CAUSE, 4'hF,
+    add_lane_rule($realtime, $realtime + width + recovery_ns, CAUSE_DOWN, 4'b1 << lane, 0, 0, 1, ANY_CAUSE, 4'hF,
                   $sformatf("reset of lane %0d", lane));
     pulse_reset(2 + lane, width);
     serial = device_push(0, random_below(24), device_number, -1, $realtime);
     device_number = (device_number + 1) % 32;
     device_frames[device_index(serial)].lag_lane = lane;
     device_frames[device_index(serial)].lag_mode = 3;
-    device_frames[device_index(serial)].lag_words = reset_rise[2 + lane] + rx_period[lane] + 0.01;
+    device_frames[device_index(serial)].lag_words = reset_rise[2 + lane] + rx_period[lane] + rx_ns(0.01);
     start_device_feeder(PLAIN_TEMPLATES, 4);
-    #(RECOVERY_NS + 300.0);
+    #(recovery_ns + rx_ns(300.0));
     check_lane_rules(0);
   endtask
 
@@ -3571,26 +3619,26 @@ module totana_psx_tb;
     device_noise = 1;
     bring_up();
     start_device_feeder(PLAIN_TEMPLATES, 4);
-    #500.0;
+    #(rx_ns(500.0));
 
     // Each lane alone, swept across the crossing of a marker
     for (int i = 0; i < 16; i++)
-      rx_reset_alone(i % 4, i * 0.53, i % 4 == 1 ? random_real(6.4, 40.0) : minimum_reset(2 + i % 4));
+      rx_reset_alone(i % 4, rx_ns(i * 0.53), i % 4 == 1 ? rx_ns(random_real(6.4, 40.0)) : minimum_reset(2 + i % 4));
 
     // A lane whose clock stops during its reset: the release waits for the clock
     lane = random_below(4);
-    add_lane_rule($realtime, $realtime + 2000.0, CAUSE_DOWN, 4'b1 << lane, 0, 0, 1, 0, 4'h0,
+    add_lane_rule($realtime, $realtime + rx_ns(2000.0), CAUSE_DOWN, 4'b1 << lane, 0, 0, 1, 0, 4'h0,
                   $sformatf("reset of lane %0d with its clock stopped", lane));
     set_reset(2 + lane, 0);
-    #(2.0 * RX_NOMINAL);
+    #(2.0 * rx_nominal);
     stop_rx_clock(lane);
     #(minimum_reset(2 + lane));
     set_reset(2 + lane, 1);
-    #800.0;
+    #(rx_ns(800.0));
     restart_rx_clock(lane);
-    disturbance_until[reset_disturbance[2 + lane]] = $realtime + RECOVERY_NS;
-    lane_rules[lane_rules.size() - 1].closes = $realtime + RECOVERY_NS;
-    #(RECOVERY_NS + 500.0);
+    disturbance_until[reset_disturbance[2 + lane]] = $realtime + recovery_ns;
+    lane_rules[lane_rules.size() - 1].closes = $realtime + recovery_ns;
+    #(recovery_ns + rx_ns(500.0));
     check_lane_rules(0);
     device_feeding = 0;
     wait_rx_drained();
@@ -3598,19 +3646,19 @@ module totana_psx_tb;
     // Hunts after one lane's reset, that lane about ten words late, twenty-word packets back to back,
     // at four phases across a packet
     lane = random_below(4);
-    for (int other = 0; other < 4; other++) lane_skew[other] = other == lane ? (9 + random_below(3)) * RX_NOMINAL : 0.0;
+    for (int other = 0; other < 4; other++) lane_skew[other] = other == lane ? (9 + random_below(3)) * rx_nominal : 0.0;
     start_device_feeder(TWENTY_WORD_TEMPLATES, 6);
-    #600.0;
+    #(rx_ns(600.0));
     for (int i = 0; i < 4; i++) begin
       wait_device_frame_started(device_next - 1, lane);
-      #(i * 8.0 + random_real(0.0, 2.0));
-      add_lane_rule($realtime, $realtime + 1000.0, CAUSE_DOWN, 4'b1 << lane, 0, 0, 1,
+      #(rx_ns(i * 8.0 + random_real(0.0, 2.0)));
+      add_lane_rule($realtime, $realtime + rx_ns(1000.0), CAUSE_DOWN, 4'b1 << lane, 0, 0, 1,
                     (1 << CAUSE_LOST) | (1 << CAUSE_MISMATCH), 4'hF, $sformatf("reset of skewed lane %0d", lane));
       pulse_reset(2 + lane, minimum_reset(2 + lane));
       released = $realtime;
-      disturbance_until[reset_disturbance[2 + lane]] = released + 1000.0;
-      lane_rules[reset_rule[2 + lane]].closes = released + 1000.0;
-      #1500.0;
+      disturbance_until[reset_disturbance[2 + lane]] = released + rx_ns(1000.0);
+      lane_rules[reset_rule[2 + lane]].closes = released + rx_ns(1000.0);
+      #(rx_ns(1500.0));
     end
     device_feeding = 0;
     wait_rx_drained();
@@ -3628,12 +3676,12 @@ module totana_psx_tb;
     loopback = 1;
     start_host_feeder(PLAIN_TEMPLATES, 1);
     for (int i = 0; i < 10; i++) begin
-      #(random_real(300.0, 800.0));
+      #(tx_ns(random_real(300.0, 800.0)));
       wait_tx_start(reference);
-      #(i * 0.71);
+      #(tx_ns(i * 0.71));
       for (int domain = 0; domain < 6; domain++) begin
         automatic int d = domain;
-        automatic real delay = random_real(0.0, 2.0);
+        automatic real delay = slowest_ns(random_real(0.0, 2.0));
         fork
           begin
             #(delay);
@@ -3641,7 +3689,7 @@ module totana_psx_tb;
           end
         join_none
       end
-      #(12.0);
+      #(slowest_ns(12.0));
       core_reset_checks();
     end
     host_feeding = 0;
@@ -3675,12 +3723,16 @@ module totana_psx_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("period_ns=%f", core_period)) ;
+    if ($value$plusargs("tx_period_ns=%f", tx_period)) ;
+    if ($value$plusargs("rx_period_ns=%f", rx_nominal)) ;
     if ($value$plusargs("shown_errors=%d", shown_failures)) ;
     if ($value$plusargs("trace_from_ns=%f", trace_from)) ;
     if ($value$plusargs("trace_to_ns=%f", trace_to)) ;
     random_state = {32'h9E3779B9, seed} ^ 64'h5851F42D4C957F2D;
     repeat (8) void'(random32());
-    note($sformatf("test %s seed %0d core period %0.5f ns", test_name, seed, core_period));
+    set_bench_times();
+    note($sformatf("test %s seed %0d core period %0.5f ns, tx period %0.5f ns, recovered clocks %0.5f ns nominal",
+                   test_name, seed, core_period, tx_period, rx_nominal));
     load_cases();
     for (int lane = 0; lane < 4; lane++) begin
       set_rx_ppm(lane, 0.0);
@@ -3706,8 +3758,8 @@ module totana_psx_tb;
 
   initial begin : watchdog
     #1;
-    while ($realtime < watchdog_ns) #(1000.0);
-    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    while ($realtime < slowest_ns(watchdog_ns)) #(slowest_ns(1000.0));
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, slowest_ns(watchdog_ns)));
     finish_bench();
   end
 
