@@ -142,3 +142,6 @@ $(CENSUS_DIR)/%_groups.txt: $(CENSUS_DIR)/stamps/census
 
 $(CENSUS_DIR)/port_depth.txt: $(CENSUS_DIR)/stamps/census
 	$(call census_logged,port_depth,flow/port_depth.tcl)
+
+# Top-level bench in the four-state simulator
+bench_sim = $(SIMULATOR) sim $(1) --top $(2) --timescale 1ns/1ps $(3)
