@@ -1,6 +1,6 @@
 # Verification: the landing checks, the bench through the sign-off command, unit benches and models
 
-.PHONY: ci bench
+.PHONY: ci bench bench-clocks
 
 # Every check that runs on a landing; ends with 'N passed, N failed'
 ci:
@@ -8,6 +8,33 @@ ci:
 
 bench:
 	signoff run signoff/totana_psx.toml --only lock,design,bench --out build/signoff-bench
+
+# The top-level bench at any clocks
+# Every run of the sign-off's bench and the extra one, in the four-state simulator, with
+# BENCH_CLOCKS added last (the standard grade's by default). A run passes when it exits 0 and its
+# last line is BENCH PASS. The simulator's command line comes from the tools include as
+# $(call bench_sim,FILES,TOP,PLUSARGS).
+BENCH_CLOCKS ?= +period_ns=0.88889
+BENCH_DIR ?= build/bench
+BENCH_FILES = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))') \
+              $(RTL_FILES) macros/*.v $(UNIT_CELLS)
+
+bench-clocks:
+	@mkdir -p $(BENCH_DIR)
+	@python3 scripts/bench_runs > $(BENCH_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r run; do \
+	    name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \
+	    if $(call bench_sim,$(BENCH_FILES),totana_psx_tb,$$run $(BENCH_CLOCKS)) > $(BENCH_DIR)/$$name.log 2>&1 \
+	        && [ "$$(grep -v '^ *$$' $(BENCH_DIR)/$$name.log | tail -1)" = "BENCH PASS" ] \
+	        && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/$$name.log; then \
+	        passed=$$((passed + 1)); echo "pass  $$name  $$(grep -h '^FIGURE' $(BENCH_DIR)/$$name.log | tr '\n' ' ')"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL  $$name"; grep -h 'ERROR' $(BENCH_DIR)/$$name.log | head -3 | sed 's/^/      /'; \
+	    fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench-clocks ($(BENCH_CLOCKS)): $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 include tests/unit/unit.mk
 include model/model.mk
