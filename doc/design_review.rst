@@ -610,3 +610,128 @@ moderate.
      - minor
      - The plan gives release 1.3's 308.2 ps and 40.7 ps at SS beside release 1.4's.
      - ``scripts/clock_tree`` (every run)
+
+Review of the 1.25 GHz grade plan
+---------------------------------
+
+The plan's section Speed grade was reviewed from the plan, the interface document and the
+specification's limits alone, by a reader who had not written it and read no RTL, test, run
+record or database. The reader recomputed the budget of every class of the census at 800 ps
+(773.3 ps after uncertainty, about 625 ps for logic between registers and 313 ps inside the block
+for a host input), the crossings at the new periods with +/-300 ppm, the training response with
+the added cycles (29.5 ns), the SLVT share and the power and drop estimates. The census arithmetic,
+the rejection of register slices, the status unit's select on ``m_axis_tready``, the synchronizer
+and restart figures and the power sum held. The findings are below: one serious, seven moderate.
+The grade is not yet built, so most fixes stand in the plan until its layout and runs cover them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan said the deskew depth is set by 40 ns of lane skew, but 25 words absorb only
+       36.0 ns at 1.44 ns a word. A device skewed by 38 ns works at the standard grade and is lost
+       at the grade. The plan's 1,700 instances for three more words used the count before clock
+       gating.
+     - serious
+     - The depth stays at 25 words, which the interface document, the ``ID`` register and the
+       testbench give in words. The plan states the 36 ns, that more skew needs the standard
+       grade, and the gated cost (about 440 instances a word). The grade's integration notes
+       will give the window in ns.
+     - plan, Speed grade and Deskew depth; the bench's lane fault runs at the grade's clocks
+       (run 026)
+   * - G2
+     - The distributor's idle threshold was to move down by one word for a stale read pointer,
+       which runs the lanes drier. With ``IDLE_LEVEL`` at 1 no idle beat would ever be made.
+     - moderate
+     - The decision stays exact: a prefix XOR decode and the write side's share of the compare
+       registered, with no stale pointer.
+     - plan; ``IDLE_LEVEL`` tests at 1 and 8 planned for the grade
+   * - G3
+     - A registered read pointer would lengthen the training cap's round trip from 6.8 to 7.4
+       words.
+     - minor
+     - Falls away with G2: no pointer is delayed, and the cap's compare is unchanged.
+     - plan
+   * - G4
+     - About 30 ps from the balance is more than 47.4 to 20 ps can give, since the paths' skews
+       include up to 18 ps of derate; the gates' own delay stays. Gate enables were said to be
+       timed like register inputs at 800 ps.
+     - moderate
+     - The plan gives 10 to 25 ps a class and 10 to 15 at the gates, sizes every RTL fix to close
+       without the balance, balances at the registers behind each gate, and gives the enable's
+       budget at the gate's clock pin (666 ps behind an ``ICGx4``).
+     - plan; the grade's layout
+   * - G5
+     - The 7-level ``s_axis_tdata`` path into ``ready_q`` rested on the balance alone, which
+       leaves it at about -7 to -17 ps once the capture's early derate is counted.
+     - moderate
+     - ``ready_q`` and ``head_config_q`` are computed for both kinds of beat from registers and
+       selected with ``s_axis_tvalid``, the state and the type compare, about four levels.
+     - plan; host stream test at every cycle of a configuration packet planned
+   * - G6
+     - The status queue's gate enables cannot come from the stage before: they follow the count,
+       which follows the take, which is ``m_axis_tready``. The plan also said every other gate's
+       enable already comes from a register, which the Clock gating section contradicts.
+     - moderate
+     - The status gates' enables join the two-way select on ``m_axis_tready`` (about 80
+       registers behind it). Only the ingress gates take registered enables, and the wording on
+       the other gates is corrected.
+     - plan; census of the grade's layout
+   * - G7
+     - The bench was to run the recovered clocks at 1.44 ns while the constraints and goals use
+       1.43957 ns, which would leave the +300 ppm end unexercised.
+     - not a fault
+     - The bench takes 1.44 ns as the nominal and adds each lane's own offset within +/-300 ppm,
+       100 to 300 ppm fast in the workload, as it does at the standard grade. The plan says so.
+     - run 026 (rate 5.001 beats per nine cycles at both grades)
+   * - G8
+     - The standard grade was to be timed only, so the changed RTL would never run at 1.125 GHz;
+       no test was named for any RTL change; the period goals would fail in the standard grade's
+       run by construction.
+     - moderate
+     - The standard grade's partial run has its own configuration (design file at the standard
+       periods, no period goals) and runs the design, bench and timing checks. The plan names a
+       test for each RTL change.
+     - plan; the grade's sign-off
+   * - G9
+     - With the pointer changing 800 ps after the phase, a 700 ps phase wire leaves 100 ps for
+       skew and setup, against 189 ps at the standard grade.
+     - minor
+     - The grade's constraints bound every crossing at 500 ps (the limit stays 700 ps); the worst
+       bus measures 243.3 ps.
+     - plan; the grade's Gray bus check
+   * - G10
+     - Host inputs cannot keep over 300 ps of setup slack (313 ps at most with no logic); the
+       SLVT paragraph named long paths while short ones were likelier takers; the expander's
+       ``beat_tail`` to ``pkt_data`` paths had no fix.
+     - minor
+     - 220 to 260 ps after hold repair; SLVT after the RTL changes goes on paths of 8 levels or
+       more; ``beat_tail`` is kept as one-hot flags.
+     - plan
+   * - G11
+     - The held feedback frame named only START and STOP as winning; a timer that expires in the
+       hold cycle would fail training and drop a valid frame.
+     - minor
+     - The plan keeps the interface document's order: a ``TRAIN_MODE`` clear, STOP or START wins,
+       and the timer does not expire while a frame is held.
+     - plan; trainer unit test planned
+   * - G12
+     - The interface document and the limits' comment give only the standard grade's clocks,
+       and the plan did not say how the limits' periods are read.
+     - minor
+     - The limits give each clock's longest period, which the grade meets; the interface
+       document will give both grades' clocks and the window's time at each. The locked limits
+       stay as they are.
+     - plan, Specification
+   * - G13
+     - The counters' carry flag is exact only for one increment a cycle; ``RX_BAD`` has two
+       sources.
+     - minor
+     - Each counter takes one registered pulse a cycle at most; the plan states it.
+     - plan; counter unit test planned

@@ -286,8 +286,8 @@ The planned size is now 35,992 instances after scan insertion, the count of rele
 tool and rules). Clock gates replaced about 13,000 enable multiplexers, one in front of every
 register that loads only on an enable, so the same RTL at depth 25 fell from 49,639 to 35,992
 instances. That is a change of implementation, not of function, so ``DESKEW_DEPTH`` stays at 25:
-it is set by the 40 ns of lane skew that the deskew must absorb, and no report has given a
-functional reason to change it. Release 1.4 counts 36,075 (run 022), the 83 more being clock
+it is set by the 40 ns of lane skew that the deskew absorbs at the standard grade's 1.6 ns a word,
+and no report has given a functional reason to change it. Release 1.4 counts 36,075 (run 022), the 83 more being clock
 gate clones and buffers of its own placement. The design is neither padded nor cut to reach a
 count.
 
@@ -850,3 +850,342 @@ The same tables for release 1.3 come from the sign-off output of run 020 and a t
 with the kit's cell models for the gates.
 
 .. include:: power_tables_release_1_3.rst
+
+Speed grade
+-----------
+
+The block's next grade serves testers of faster devices. It runs every clock 10% faster, keeps
+the 9:5 ratio between the core and the lanes, and is laid out again on release 1.4's die, ports
+and pin shapes. Because all six clocks scale by the same factor, the order of clock edges in any
+run is that of the standard grade, and every figure that the specification gives in cycles or
+words is unchanged. This section plans the grade from release 1.4's routed database. Nothing of
+it is built yet, and release 1.4 stays the signed-off release.
+
+Clocks and targets
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock
+     - Standard grade
+     - 1.25 GHz grade
+     - Setup uncertainty
+   * - ``core_clk``
+     - 888.89 ps (1.125 GHz)
+     - 800.0 ps (1.25 GHz)
+     - 26.7 ps
+   * - ``tx_clk``
+     - 1600.0 ps (625 MHz)
+     - 1440.0 ps (694.44 MHz)
+     - 48 ps
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 1599.52 ps
+     - 1439.57 ps (694.44 MHz + 300 ppm)
+     - 48 ps
+
+The uncertainties stay at the limits' floors, which lie above 3% of the new periods (24.0 ps and
+43.2 ps). Everything else stays as the standard grade has it: 8 ps of hold uncertainty, 5% on-chip
+variation (10% on the SRAMs), the port budgets (400 ps in and out on the host streams, 640 ps on
+the transmit lanes out and on the return lanes in), 700 ps on the reset pins and on every Gray
+pointer bus with 120 ps of spread, 80 ps of skew and 350 ps of insertion on every clock, SLVT at
+most 35% of the cells, static drop at most 3% a rail with each SRAM taken at 1.5 mW, power at
+most 62.7 mW at TT on the workload run at the grade's clocks, the die area goal, release 1.4's
+pins, a start within one point of 52%, and scan shift at 200 MHz on every clock pin.
+
+Some figures of this plan are fixed in words and so shrink in time. ``DESKEW_DEPTH`` stays at
+25 words, which absorb 36.0 ns of lane skew at 1.44 ns a word instead of 40.0 ns. The interface
+document specifies the window in words, the ``ID`` register reports it, and the testbench checks
+it in words, so the grade changes none of them. A device whose lanes are skewed by more than 36 ns
+(26 words) is lost at the grade and needs the standard grade. Keeping 40 ns would take 28 words,
+about 1,300 more instances at the gated netlist's 440 or so a word, and the testbench's depth
+with them. The grade's integration notes give its window in ns.
+
+The timeouts and the FIFO restart bound, which are counted in cycles, are 10% shorter in time. The transmit FIFO's training cap of eight beats is unchanged, because the
+pointer round trip that sets it is 6.8 words at both grades. The training response, whose budget
+above is 31.9 ns, takes 28.7 ns at the grade, 29.5 ns with the trainer's extra cycle below, and
+the testbench measures 23.3 ns there on release 1.4's RTL (run 026), against 36 ns. At the
+standard grade the extra cycle takes the budget to 32.8 ns.
+
+Census of release 1.4 at the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make census`` times release 1.4's routed database with the router's extraction at both
+grades, in both modes, at SS and FF, one corner a session. At the standard grade it reproduces
+the final report (+35.6 ps of setup at SS). At the grade (run 025):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Mode and corner
+     - Setup failing
+     - Setup TNS, worst
+     - Hold failing
+     - Hold worst
+   * - ``func`` SS
+     - 151 endpoints
+     - -3,996 ps, -53.3 ps
+     - 0
+     - +25.2 ps
+   * - ``func`` FF
+     - 0
+     - 0, +133.7 ps
+     - 0
+     - +7.5 ps
+   * - ``shift`` SS and FF
+     - 0
+     - 0, +412.4 ps
+     - 0
+     - +7.5 ps
+
+Every failure is a ``core_clk`` path at SS. The lane clocks keep at least +342.7 ps, the
+crossings +412.4 ps against their 700 ps bounds, and the shift mode is untouched because its
+periods do not change. Another 153 endpoints lie between 0 and +25 ps. Hold does not depend on
+the period, and its 36 endpoints under +10 ps at FF are all ``s_axis_tdata`` and ``s_axis_tkeep``
+bits into ingress registers, which pass no logic.
+
+The failing endpoints fall into twelve classes by launching and capturing unit. Logic levels
+count cells other than buffers and inverters on each class's paths, and the clock columns give
+the arrival at the launching and capturing register of the worst path, counted from the ideal
+edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 9 10 13 34
+
+   * - Launch to capture
+     - Ends
+     - Worst (ps)
+     - Logic levels
+     - Clock launch / capture (ps)
+     - Paths
+   * - ``u_ingress`` to ``u_ingress``
+     - 15
+     - -53.3
+     - 12 to 21
+     - 301.2 / 254.7
+     - The 32-bit counters ``rx_good_q``, ``rx_bad_q`` and ``tx_packets_q`` into themselves, and
+       ``drain_timeout_q`` through the wait compare into ``cfg_q``
+   * - ``u_deskew`` to ``u_deskew``
+     - 2
+     - -49.6
+     - 9 to 13
+     - 276.1 / 236.1
+     - ``stored`` and ``word_valid`` into ``in_ready``
+   * - ``u_expander`` to ``u_expander``
+     - 21
+     - -48.2
+     - 10 to 12
+     - 295.6 / 255.0
+     - ``slot_bank`` and ``slot_tail`` through the body select and the CRC data rows into
+       ``beat_term``, and ``beat_tail`` into ``pkt_data``
+   * - ``m_axis_tready`` to ``u_status``
+     - 67
+     - -46.9
+     - 6 to 11
+     - 295.2 / 242.1
+     - The record take into ``out_data_q`` (64), ``count_q`` and ``credit_q``
+   * - ``u_rx_check`` to ``u_rx_check``
+     - 18
+     - -46.7
+     - 8 to 11
+     - 297.0 / 252.2
+     - ``beat`` through two padding steps into ``check`` (13), and the queue's frame decode into
+       ``dsk_flush``, ``slip_ready`` and ``fb_valid``
+   * - ``s_axis_tdata`` to ``u_ingress``
+     - 2
+     - -44.7
+     - 5 to 7
+     - 295.2 / 242.8
+     - The packet type into ``ready_q`` and ``head_config_q``
+   * - ``u_trainer`` to ``u_trainer``
+     - 18
+     - -42.8
+     - 10 to 13
+     - 286.6 / 247.3
+     - ``eq_q`` through the adaptation into ``eq_q``, ``out_high_q`` and ``rec_eq_q``
+   * - ``u_distributor`` to ``u_distributor``
+     - 1
+     - -38.4
+     - 18
+     - 284.3 / 241.7
+     - The synchronized read pointer (``stage2_q``) through Gray decode and fill compare into
+       ``idle_ok``
+   * - ``u_rx_check`` to ``u_deskew``
+     - 1
+     - -26.9
+     - 12
+     - 281.3 / 240.2
+     - ``dsk_flush`` across the strip into a lane's ``in_ready``
+   * - ``u_status`` to clock gates
+     - 3
+     - -16.7
+     - 6 to 7
+     - 286.3 / 214.5
+     - ``count_q`` into the enables of the status queue's gates
+   * - ``u_ingress`` to clock gates
+     - 2
+     - -12.6
+     - 9
+     - 293.6 / 215.1
+     - ``beats_left_q`` into the enables of the ingress gates
+   * - ``u_rx_lane`` to ``u_rx_lane``
+     - 1
+     - -1.9
+     - 11
+     - 276.6 / 236.2
+     - The FIFO phase (``phase_q``) into ``settled_q``
+
+Two causes run through the table. Every failing path captures on a register whose clock arrives
+38 to 65 ps before its launching register's, 40 to 53 ps in the median of each class, and 72 to
+78 ps at a clock gate, whose clock pin sits ahead of its own delay. That is ``core_clk``'s 47.4 ps
+of skew (run 024, sign-off extraction), taken in the worst direction and widened by the 5%
+derate on the clock paths, and it costs each class about as much as it misses by. On top of it, a few places put 10 to 21
+levels of logic in one cycle: a ripple-like 32-bit increment, a two-step CRC adjustment, and a
+select or compare ahead of a wide XOR tree. Two host inputs reach logic before their first
+register (integration notes, Timing at the boundary). ``m_axis_tready`` passes eleven logic
+cells into the credit count, and ``s_axis_tdata`` seven into ``ready_q``. Their capturing
+registers are clocked 52 ps before the mean arrival that the port budget counts from, so the
+400 ps budget loses that much inside the block.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Each class is fixed at its cause, in this order: RTL where the logic is deep, the clock tree
+where a capture clock arrives early, and cell choice last. Every RTL fix is sized to close its
+class with the skew as it is today, so that the balance below is margin and not a condition.
+
+RTL. None of these changes alters what any port sees, the throughput or the training response,
+except where stated.
+
+* The 32-bit counters of ``u_ingress`` become two 16-bit halves. A registered flag, set when the
+  low half's next value is all ones, lets the high half count on the next pulse, so every read
+  still returns the exact count. Each counter takes one registered pulse a cycle at most, which
+  makes the flag exact. Each increment is then about 10 levels.
+* ``drain_timeout_q`` against the wait count becomes a registered compare of the count's next
+  value, so ``cfg_q`` sees one flag.
+* ``in_ready`` of each deskew lane comes from two registered occupancy flags (below the depth,
+  and below the depth less one) selected by the take, instead of an add and compare.
+* The expander forms ``beat_term`` a stage later, from the registered body beat, and keeps the
+  last beat's byte count (``beat_tail``) as one-hot flags, so that each row of the CRC unwinding is
+  an OR of flags instead of a 4-bit decode ahead of ``pkt_data``. The CRC state update stays a
+  one-cycle loop over the state alone, as the specification fixes it. Packets leave one core
+  cycle later, which changes neither their order nor the rate.
+* ``u_rx_check`` applies the received CRC's padding steps one a cycle (8, then 4, then 2 and 1
+  bytes), so receive reports come one core cycle later, inside the 120 ns that the testbench
+  allows. The frame decode that sets ``dsk_flush``, ``slip_ready`` and ``fb_valid`` moves to the
+  queue's entry, where each word is decoded once as it is written.
+* ``u_status`` computes its next state for both values of ``m_axis_tready`` from registers alone,
+  the enables of its clock gates included, and the port selects between them. The port then
+  reaches one multiplexer level and a buffer tree to about 80 registers. No register slice is put
+  on either host stream. On ``s_axis`` a slice would accept a beat in the cycle after a
+  configuration packet, where the interface document requires ``s_axis_tready`` low, and on
+  ``m_axis`` its output register would still need ``m_axis_tready``, or it would hold a
+  seventeenth record outside the credit count, which reserves the last entry for an
+  acknowledgement.
+* ``u_ingress`` computes ``ready_q`` and ``head_config_q`` for a configuration beat and for any
+  other beat from registers, and selects with ``s_axis_tvalid``, its state and the compare of
+  ``s_axis_tdata[127:120]`` with the configuration type. That is about four levels from the port,
+  and ``s_axis_tready`` still falls in the cycle after a configuration packet is taken.
+* The trainer takes a feedback frame in two cycles. The first registers the frame's compare with
+  ``eq_q`` and each lane's stepped setting, saturated at ``EQ_MAX`` and zero, and the second
+  applies them. The events keep the interface document's order over the held frame: a clear of
+  ``TRAIN_MODE``, a STOP or a START in the second cycle wins over it, as over a frame in the same
+  cycle today, and the feedback timer does not expire while a frame is held, since a frame applied
+  in the cycle in which the timer expires wins. A feedback frame takes two lane words on each lane
+  (its marker and one word), at least three core cycles, so a second frame cannot arrive while one
+  is held. This adds one core cycle (0.8 ns) to the training response.
+* The distributor keeps its idle decision exact. The Gray decode of the synchronized read
+  pointer becomes a prefix XOR, and the write side's share of the compare (the write pointer less
+  ``IDLE_LEVEL``) is registered from the write pointer's next value, so ``stage2_q`` passes only
+  the decode and one compare. The training cap's compare is unchanged.
+* ``dsk_flush`` is registered once per lane, beside each deskew.
+* The enables of the ingress clock gates come straight from registers that hold each enable one
+  cycle ahead, computed from the previous cycle's state. The other gates take the load condition
+  as synthesis finds it in the RTL (Clock gating). Apart from the status and ingress gates, every
+  enable keeps more than +25 ps at the grade (run 025).
+
+Every change gets a test before the layout: the counters across 0xFFFF (unit bench of the
+ingress), ``in_ready`` at every occupancy and take (deskew), the CRC beat for every byte count
+(expander, against the model), the padding steps for every pad (receive check), the trainer's
+held frame against START, STOP, a ``TRAIN_MODE`` clear and an expiring timer in the hold cycle
+(trainer), ``IDLE_LEVEL`` at 1 and 8 in the workload (idle beats and no underflow), and both host
+streams at every cycle of a configuration packet under random ``m_axis_tready``. The top-level
+testbench runs at both grades' clocks on the changed RTL.
+
+Clock tree. The ``core_clk`` tree is balanced to 20 ps of skew at SS instead of 47.4 ps, by
+delaying the early branches to the latest one after the tree is built and before timing repair.
+The balance is taken at the registers behind each gate, not at the gates' own clock pins, which
+lead their registers by the gate's delay. The latest arrival, 301 ps today, stays under 350 ps.
+The paths' skews include up to 18 ps of derate on the clock paths, which the balance does not
+remove, so it gives back 10 to 25 ps a class and 10 to 15 ps at the gates, and the host input
+registers move to the mean arrival that their budgets count from. Their hold at FF, now +7.5 ps,
+falls by the same move to about -22 ps, so hold repair will add delay cells on those 36 input
+paths after their fan-out points. They pass no logic and keep about 220 to 260 ps of setup slack
+at the grade after that.
+
+Cell choice. Repair then swaps the cells of any path still short to LVT and SLVT and sizes them.
+The 1,680 cells on today's paths under +25 ps, 298 of them SLVT already, bound what it may touch.
+Even if all were swapped, SLVT would be 5% of about 42,000 cells, against the limit of 35%. After
+the RTL changes the short host input and gate enable paths have ample slack, so SLVT goes on the
+remaining register paths of 8 levels or more, whose hold slack is hundreds of ps, and more SLVT
+does not threaten hold at FF.
+
+Power, drop and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 draws 47.32 mW on the workload (run 024): the specification's 15 mW for the SRAMs,
+1.31 mW of leakage at TT, and 31.01 mW of internal and switching power. At the grade every clock
+runs 1/0.9 times as fast with the same activity per cycle, so the dynamic part becomes 34.46 mW.
+The RTL changes add about 300 registers, most of them loading every cycle, and the balance adds
+delay buffers, which we allow 1.5 mW. SLVT cells leak about 5 nW each at TT, so even 2,000 more
+add 0.01 mW. The estimate is 52.3 mW against 62.7 mW. It rests on the SRAMs' typical views, as
+every SRAM figure here does.
+
+The static drop was 1.89% (VDD) and 1.69% (VSS) in run 024. If every current of the block rose by
+1/0.9 and the allowance above came on top, the drop would reach 2.2% and 1.9%. The SRAMs' 1.5 mW
+each does not change, so the true figure lies below, against 3%.
+
+The crossings keep the specification's bounds, and the grade's constraints tighten them. A FIFO
+side's phase must reach the partner before any pointer bit that it precedes, and the pointer
+changes at the earliest one sender period after the phase: 800 ps on ``core_clk``, so a phase
+wire within 700 ps would leave only 100 ps for skew and setup. The grade's constraints therefore
+bound every crossing at 500 ps, which leaves 300 ps, and the worst Gray bus measures 243.3 ps
+with 75.7 ps of spread (run 024). At +/-300 ppm the recovered clocks stay between 1439.57 and
+1440.43 ps. The elastic buffer words settle for two core cycles (1.6 ns) before they are read,
+and the synchronizers' first stages get about 740 ps to resolve on ``core_clk`` instead of 830 ps.
+The FIFO restart bound of 70 cycles of the slower clock holds for any ratio from 1:2 to 2:1, which
+the grade keeps, and is 100.8 ns at 1.44 ns. A clock gate's enable is checked at the gate's own
+clock pin, which leads its registers by the gate's delay (about 40 ps): the enable has 800 - 26.7
+- 40 - 67 = 666 ps behind an ``ICGx4`` gate.
+
+Specification
+~~~~~~~~~~~~~
+
+The limits give each clock's longest period, so the grade's periods meet them as they stand, and
+the grade's own goals (below) hold the shorter ones. When the grade is built, the interface
+document gives the clocks of both grades and the deskew window in words with its time at each
+grade (40.0 and 36.0 ns). The testbench sets its lane clocks from plusargs (verification
+document, How the testbench works): the recovered clocks take 1.44 ns as their nominal period and
+each lane its own offset within +/-300 ppm, so the workload's lanes run at 100 to 300 ppm fast and
+the design check sees 1.43957 ns within its 1%.
+
+Sign-off of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+* The periods of both grades stand in one file of the constraints, which each mode's SDC reads
+  with the grade's name. The layout and the hand-off views are built at the 1.25 GHz grade.
+* ``signoff/totana_psx.toml`` gets goals on ``period_core_clk_ns`` (at most 0.8),
+  ``period_tx_clk_ns`` (1.44) and ``period_rx_clk0_ns`` to ``period_rx_clk3_ns`` (1.43957). Each is
+  first seen failing on release 1.4's build, where the report gives 0.88889, 1.6 and 1.59952.
+* ``design.json`` takes the grade's periods, and every bench run adds ``+tx_period_ns=1.44
+  +rx_period_ns=1.44``, so that the sign-off's design check sees each clock at its period and its
+  power check runs the workload at the grade's clocks.
+* The standard grade is judged on the same routed database by a partial sign-off run with its
+  own ``--out`` and a configuration of its own: a design file at the standard periods, the
+  standard grade's constraints and no period goals, and only the design, bench and timing checks.
+  The bench thus runs on the changed RTL at both grades.
+* ``[frozen]`` compares the layout with release 1.4's routed DEF and keeps ports, pins, pin order
+  and outline.

@@ -148,10 +148,23 @@ How the testbench works
 -----------------------
 
 The testbench drives the clocks as follows. ``core_clk`` takes its period from ``+period_ns`` (0.889 ns when
-it is absent). ``tx_clk`` runs at 1.6 ns. Each recovered clock runs at 1.6 ns with its own offset between -300
-and +300 ppm and a random phase. Edges are placed from an accumulated real time, so the offsets hold on
-average although the simulator resolves 1 ps. A run is chosen with ``+test=NAME`` and ``+seed=N``, and the
-seed sets every random choice of the run.
+it is absent), ``tx_clk`` from ``+tx_period_ns`` and the recovered clocks from ``+rx_period_ns`` (1.6 ns for
+both when absent). Each recovered clock runs at that nominal period with its own offset between -300 and
++300 ppm and a random phase. Edges are placed from an accumulated real time, so the offsets hold on average
+although the simulator resolves 1 ps. A run is chosen with ``+test=NAME`` and ``+seed=N``, and the seed sets
+every random choice of the run.
+
+Every time that the testbench chooses itself is written for the standard grade's clocks (0.88889 ns and
+1.6 ns) and scales with the clock that it waits on: phases, random delays, settling waits, the slack of the
+lost-lane windows, the report latency, the recovery after a disturbance and the minimum reset lengths,
+which the interface document gives as four cycles of each pin's own clock. Power-up waits and the watchdog
+follow the slowest clock. Waits in cycles or words follow their clock by themselves. Only the specified
+times stay absolute: the 36 ns of the training response, of the first word with ``EQ_INIT`` and of the
+frames with the old BASE and LENGTH. When all three periods are scaled by the same factor, the edges
+come in the same order as at the standard clocks, so every run gives the same verdict and the same
+figures per cycle. At 0.8, 1.44 and 1.44 ns (the 1.25 GHz grade) the workload measures 5.000 and 5.001
+beats per nine cycles, as at the standard clocks, and the training response is 23.161 ns, 0.894 times
+25.904 ns, since the training run's absolute 36 ns waits do not scale (run 026).
 
 The host driver sends templates, pattern packets, configuration packets and malformed packets on
 ``s_axis``. It keeps ``s_axis_tvalid`` high through a core reset, so that the first beat after the reset is taken
@@ -248,10 +261,15 @@ progress.
      - 300 ns (1000 ns in the skewed-lane hunts)
      - The end of a reset, or the restart of a stopped lane; later frames must all be reported, unchanged
 
+The bounds in ns other than the 36 ns ones are given at the standard grade's clocks and scale with
+the clock that they wait on: the 40 ns and the report latency with ``core_clk``, the 300 ns and 1000 ns
+of recovery with the recovered clocks.
+
 The figures are measured as follows. ``tx_beats_per_9_cycles`` counts packet beats (marker, header, payload and
 CRC) at the transmit pins over 10,000 consecutive ``tx_clk`` cycles, scaled to nine core cycles. A full lane gives
-5.000 at a core period of 0.88889 ns. ``rx_beats_per_9_cycles`` takes the frames whose START marker left the
-slowest return lane inside a 15 us window. It adds the words of those that were reported with a good CRC and
+5.000 when ``tx_clk``'s period is 1.8 core periods (0.88889 and 1.6 ns, or 0.8 and 1.44 ns), and 4.5 with the
+core at 0.8 ns and the lanes at 1.6 ns, which fails the rate check. ``rx_beats_per_9_cycles`` takes the frames
+whose START marker left the slowest return lane inside a window of 15 us at the standard clocks. It adds the words of those that were reported with a good CRC and
 good headers, and divides by the time between the first and the last marker on that lane. In the workload the
 recovered clocks run between 100 and 300 ppm fast, so that a device can offer a full lane. A lane slower than
 ``tx_clk`` could not carry the transmit rate back. ``train_response_ns`` is the worst response over the handshake
@@ -385,6 +403,11 @@ The sign-off command builds the testbench with Verilator and runs every entry of
    verilator --binary --timing -Wno-fatal --top-module totana_psx_tb -Mdir build/tb/obj \
        tb/psx_tb_pkg.sv tb/totana_psx_tb.sv rtl/*.sv macros/*.v
    build/tb/obj/Vtotana_psx_tb +test=workload +seed=1 +period_ns=0.88889
+
+The clocks of another speed grade are given with ``+tx_period_ns`` and ``+rx_period_ns`` before
+``+period_ns``, for example ``+tx_period_ns=1.44 +rx_period_ns=1.44 +period_ns=0.8``. ``make bench-clocks``
+runs the twelve runs and the extra one in the four-state simulator with ``BENCH_CLOCKS`` added last (the
+standard grade's ``+period_ns=0.88889`` by default), and fails if any run fails.
 
 Each failed check prints a line with ``ERROR``, and the run ends with one ``$error`` that gives their count.
 Verilator stops at that ``$error``, so a failing run ends with its message instead of ``BENCH FAIL``.

@@ -250,3 +250,13 @@ router's violations, and area is the core with its final utilization.
      - no new routing
      - no new routing
      - 22,202 um2, 60.3%
+   * - `026 <026-bench-clocks.rst>`_
+     - 2026-12-26
+     - the testbench with its lane clock periods as plusargs: run 024's figures at the defaults,
+       every run passing at the 1.25 GHz grade's clocks (no new layout)
+     - no new layout
+     - no new layout
+     - no new layout
+     - no new routing
+     - no new routing
+     - no new layout

@@ -68,6 +68,25 @@ The specification's power target has no figure of its own; 62.7 mW is the block'
 since release 1.3, a goal on `power_mw` in `signoff/totana_psx.toml`, and the die area goal holds
 the derivative's outline.
 
+## Since release 1.4
+
+Release 1.4 is still the signed-off release. Work since then prepares a 1.25 GHz speed grade and
+changes no RTL, constraint or layout:
+
+- The testbench takes the transmit and recovered clock periods from `+tx_period_ns` and
+  `+rx_period_ns` (1.6 ns when absent), as it takes the core clock's from `+period_ns`, and every
+  wait, window and bound that it derives from a lane period follows it (`doc/verification.rst`,
+  How the testbench works). At the defaults it gives run 024's verdicts and figures, and at the
+  grade's clocks every run passes with the same figures per cycle (run 026).
+- `make census` times a routed database at both grades' clocks, sorts the failing paths by unit,
+  logic depth and clock arrival, and lists the logic at each port. On release 1.4 the grade fails
+  151 endpoints at SS, worst -53.3 ps (run 025).
+- The plan has a section Speed grade, with the census, a fix for each class, the power and drop
+  estimates and how the grade will be signed off, and the design review a table of its fresh
+  review (G1 to G13).
+- The integration notes now say which ports pass logic before their first register, and the
+  marked layout picture counts the spares' tie cells apart from the 348 spares.
+
 ## Release 1.4
 
 Release 1.4 is commit c5390b2. It recovers area for the chip: the same RTL, ports, pin order
@@ -261,7 +280,7 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (the test command): model self-test, generated cases, the bench and mutants through the sign-off command, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
+| `make ci` | The landing checks (the test command): model self-test, generated cases, the bench and mutants through the sign-off command, the bench at the 1.25 GHz grade's clocks, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
 | `make place` | Synthesis to detailed placement, with a timing report and picture |
 | `make route` | Synthesis to GDS, with the spare cells' list and the picture with gates and spares marked |
 | `make start` | Release 1.3 rebuilt from its own commit, the start that the sign-off holds the ports and pin order to |
@@ -271,6 +290,7 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 | `make handoff-views` | Copies the built LEF, models and list of spare cells into `views/`, which the sign-off holds to every rebuild |
 | `make unit` | The unit testbenches, at several seeds in both simulators |
 | `make model` | The Murphi models of the training handshake and the FIFO restart model (outside CI) |
+| `make census` | The routed database timed at the standard and the 1.25 GHz grade's clocks, with the failing paths by class and the logic at each port |
 
 The kit's ASAP7 platform folder is taken from `ASAP7_PLATFORM`, which defaults to the installed
 `/opt/orfs/flow/platforms/asap7`.
