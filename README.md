@@ -260,6 +260,10 @@ and one extra) and the unit benches, both constraint modes, the layout from synt
 the derivative's outline at 51.6% starting utilization with 957 clock gates and 348 spare cells,
 the power and area targets, and the hand-off views with their checks (`make handoff-checks`).
 
+Planned, not built: the 1.25 GHz grade (plan, Speed grade). Release 1.4 fails 151 endpoints at
+its clocks (run 025), and the fixes, the grade's sign-off configuration and the tests of each RTL
+change are the next work. At the grade the deskew window is 36 ns of lane skew instead of 40 ns.
+
 Open: the specification's limits carry a comment with
 a frozen die of 316.008 x 82.08 um, which is not 4:1 and is neither release 1.2's nor this
 outline; the limit itself (25,940 um2) holds. Six mutants of the sign-off draw survive the top-level testbench: unit benches catch four
