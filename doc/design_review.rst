@@ -582,8 +582,9 @@ moderate.
      - minor
      - Release 1.2's routed DEF, the frozen start of release 1.3, is 321.84 x 80.46 um. The
        limit itself (25,940 um\ :sup:`2`) holds on both. The comment is in a locked file and
-       stays as it is.
-     - the sign-off's die area (every run)
+       stayed as it was until the limits were issued again with 321.84 x 80.46 um, which closes
+       the finding; no limit changed.
+     - the sign-off's die area (every run); the lock check
    * - D7
      - The plan said each macro's top was snapped to the 2.16 um grid, which would not give the
        stated 32.40 um, and gave no place for the descriptor macros.

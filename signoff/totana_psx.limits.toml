@@ -91,7 +91,7 @@ figure = "bench_train_response_ns"
 max = 36.0
 
 # Outline, fixed at RTL freeze: the strip at 52% starting utilization
-# (316.008 x 82.08 um die at freeze).
+# (321.84 x 80.46 um die at freeze).
 [[goal]]
 figure = "die_area_um2"
 max = 25940.0

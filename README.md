@@ -264,9 +264,7 @@ Planned, not built: the 1.25 GHz grade (plan, Speed grade). Release 1.4 fails 15
 its clocks (run 025), and the fixes, the grade's sign-off configuration and the tests of each RTL
 change are the next work. At the grade the deskew window is 36 ns of lane skew instead of 40 ns.
 
-Open: the specification's limits carry a comment with
-a frozen die of 316.008 x 82.08 um, which is not 4:1 and is neither release 1.2's nor this
-outline; the limit itself (25,940 um2) holds. Six mutants of the sign-off draw survive the top-level testbench: unit benches catch four
+Open: six mutants of the sign-off draw survive the top-level testbench: unit benches catch four
 (two of them new with release 1.3's draw) and two are equivalent at the ports
 (`doc/verification.rst`). The row P4 of the gating plan (enables for four banks that load every
 cycle while unused, 0.25 mW) was left out. The restart bench does not tell release 1.1's rule
