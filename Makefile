@@ -26,7 +26,8 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 endif
 RTL_FILES := $(filter-out macros/%,$(RTL_FILES))
 
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/common.sdc constraints/grades.sdc
+STANDARD_CONSTRAINTS := constraints/standard/func.sdc constraints/standard/shift.sdc
 STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_detail
 
 # Clock tree, routing and hand-off
@@ -42,6 +43,9 @@ HANDOFF_RAW := $(HANDOFF_DIR)/raw
 HANDOFF_MODES := func shift
 CORNERS := slow fast
 PROJECT_CHECKS := gray_buses clock_tree slvt_share gate_enables
+# At the standard grade the same layout is timed again; its Vt share is the same.
+STANDARD_CHECKS := gray_buses clock_tree gate_enables
+STANDARD_OUT := build/signoff-standard
 
 .PHONY: all synth place ci-flow route signoff handoff project-checks check-floorplan count-cells clean-flow FORCE
 all: place
@@ -51,11 +55,12 @@ place: $(FLOW_DIR)/reports/summary.txt $(FLOW_DIR)/placed.png
 ci-flow: $(FLOW_DIR)/checks/shift.txt $(FLOW_DIR)/checks/pin_order.txt check-floorplan $(FLOW_DIR)/equivalence/passed
 route: $(ROUTE_DIR)/final.gds $(ROUTE_DIR)/routed.png $(ROUTE_DIR)/spares.txt $(ROUTE_DIR)/marked.png
 
-# Sign-off: the whole layout from this checkout, release 1.3 rebuilt from its commit as the start
-# that the sign-off holds this layout to, the sign-off command, then the project's own checks of
-# what the command does not measure, and the scan and reset simulations of the final netlist.
-# Every part runs, and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to
-# the sign-off command.
+# Sign-off: the whole layout from this checkout, release 1.4 rebuilt from its commit as the start
+# that the sign-off holds this layout to, the sign-off command at the fast grade, then the
+# project's own checks of what the command does not measure, the scan and reset simulations of
+# the final netlist, and the standard grade's partial run on the same layout. Every part runs,
+# and any failure fails the target. SIGNOFF_FLAGS passes --record or --release to the fast
+# grade's run.
 SIGNOFF_FLAGS ?=
 signoff: route start
 	@status=0; \
@@ -63,7 +68,25 @@ signoff: route start
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift NETLIST=$(ROUTE_DIR)/final.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ROUTE_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory signoff-standard || status=1; \
 	exit $$status
+
+# The standard grade on the same layout: the design, bench and timing checks of the sign-off, and
+# the project's clock, crossing and gate enable checks, at the standard grade's constraints
+.PHONY: signoff-standard project-checks-standard
+signoff-standard: route
+	@status=0; \
+	signoff run signoff/standard_grade.toml --only design,bench,timing --out $(STANDARD_OUT) || status=1; \
+	$(MAKE) --no-print-directory project-checks-standard || status=1; \
+	exit $$status
+
+project-checks-standard: $(GATE_LIBS) $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final.def $(STANDARD_CONSTRAINTS)
+	@mkdir -p $(ROUTE_DIR)/checks/standard
+	@status=0; for check in $(STANDARD_CHECKS); do \
+	    CONSTRAINTS_DIR=constraints/standard python3 scripts/$$check --dir $(ROUTE_DIR) \
+	        > $(ROUTE_DIR)/checks/standard/$$check.txt 2>&1 || status=1; \
+	    cat $(ROUTE_DIR)/checks/standard/$$check.txt; \
+	done; exit $$status
 
 project-checks: $(GATE_LIBS) $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(ROUTE_DIR)/final.def
 	@mkdir -p $(ROUTE_DIR)/checks
@@ -73,7 +96,8 @@ project-checks: $(GATE_LIBS) $(ROUTE_DIR)/final.v $(ROUTE_DIR)/final.spef $(ROUT
 	done; exit $$status
 
 handoff: $(addprefix $(HANDOFF_DIR)/totana_psx,.gds .lef .v $(foreach corner,$(CORNERS),_$(corner).lib _$(corner).spef)) \
-         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc) $(HANDOFF_DIR)/pin_order.txt
+         $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/constraints/$(mode).sdc $(HANDOFF_DIR)/constraints/standard/$(mode).sdc) \
+         $(HANDOFF_DIR)/pin_order.txt
 
 # Stamps
 # A stamp lists the hashes of a step's inputs and is rewritten only when one of them changes,
@@ -121,7 +145,7 @@ $(ROUTE_DIR)/stamps/gds: flow/gds.py $(ROUTE_DIR)/final.def FORCE
 	$(stamp)
 $(ROUTE_DIR)/stamps/picture: flow/picture.tcl $(ROUTE_DIR)/final.def FORCE
 	$(stamp)
-$(HANDOFF_DIR)/stamps/constraints: flow/handoff_sdc.tcl flow/settings.tcl $(GATE_LIBS) $(CONSTRAINTS) $(ROUTE_DIR)/final.odb \
+$(HANDOFF_DIR)/stamps/constraints: flow/handoff_sdc.tcl flow/settings.tcl $(GATE_LIBS) $(CONSTRAINTS) $(STANDARD_CONSTRAINTS) $(ROUTE_DIR)/final.odb \
         $(ROUTE_DIR)/final.spef FORCE
 	$(stamp)
 $(HANDOFF_DIR)/stamps/abstract: flow/abstract.tcl flow/settings.tcl $(GATE_LIBS) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_RAW)/model_$(mode).sdc) \
@@ -184,10 +208,16 @@ VIEWS_DIR := views
 
 .PHONY: handoff-checks handoff-views
 .SECONDARY: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_RAW)/resolved_$(mode).sdc $(HANDOFF_RAW)/model_$(mode).sdc \
+              $(HANDOFF_RAW)/resolved_standard_$(mode).sdc \
               $(foreach corner,$(CORNERS),$(HANDOFF_RAW)/totana_psx_$(corner)_$(mode).lib))
 
 $(HANDOFF_DIR)/constraints/%.sdc $(HANDOFF_RAW)/model_%.sdc: $(HANDOFF_RAW)/resolved_%.sdc flow/handoff.py
 	python3 flow/handoff.py sdc --mode $* $< $(HANDOFF_DIR)/constraints/$*.sdc $(HANDOFF_RAW)/model_$*.sdc
+
+# The standard grade's constraints on the same layout; its timing models are not made.
+$(HANDOFF_DIR)/constraints/standard/%.sdc: $(HANDOFF_RAW)/resolved_standard_%.sdc flow/handoff.py
+	@mkdir -p $(dir $@)
+	python3 flow/handoff.py sdc --mode $* $< $@ $(HANDOFF_RAW)/model_standard_$*.sdc
 
 $(HANDOFF_DIR)/totana_psx_%.lib: $(HANDOFF_RAW)/totana_psx_%_func.lib $(HANDOFF_RAW)/totana_psx_%_shift.lib flow/handoff.py
 	python3 flow/handoff.py liberty --corner $(if $(filter slow,$*),SS,FF) $(addprefix --shift-port ,$(SHIFT_PORTS)) \
@@ -263,7 +293,7 @@ CENSUS_SESSIONS := $(foreach grade,$(CENSUS_GRADES),$(foreach mode,func shift,$(
 census: $(CENSUS_DIR)/census.txt $(CENSUS_DIR)/port_depth.txt
 	@cat $(CENSUS_DIR)/census.txt $(CENSUS_DIR)/port_depth.txt
 
-$(CENSUS_DIR)/stamps/census: flow/grade_census.tcl flow/port_depth.tcl flow/settings.tcl $(CONSTRAINTS) \
+$(CENSUS_DIR)/stamps/census: flow/grade_census.tcl flow/port_depth.tcl flow/settings.tcl $(CONSTRAINTS) $(STANDARD_CONSTRAINTS) \
         $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef $(GATE_LIBS) FORCE
 	$(stamp)
 

@@ -29,33 +29,33 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.88889,
-      "target_ns": 0.88889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     },
     {
       "port": "tx_clk",
-      "period_ns": 1.6,
-      "target_ns": 1.6
+      "period_ns": 1.44,
+      "target_ns": 1.44
     },
     {
       "port": "rx_clk0",
-      "period_ns": 1.59952,
-      "target_ns": 1.59952
+      "period_ns": 1.43957,
+      "target_ns": 1.43957
     },
     {
       "port": "rx_clk1",
-      "period_ns": 1.59952,
-      "target_ns": 1.59952
+      "period_ns": 1.43957,
+      "target_ns": 1.43957
     },
     {
       "port": "rx_clk2",
-      "period_ns": 1.59952,
-      "target_ns": 1.59952
+      "period_ns": 1.43957,
+      "target_ns": 1.43957
     },
     {
       "port": "rx_clk3",
-      "period_ns": 1.59952,
-      "target_ns": 1.59952
+      "period_ns": 1.43957,
+      "target_ns": 1.43957
     }
   ],
   "reset": {
@@ -103,18 +103,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=training +seed=1",
-      "+test=registers +seed=1",
-      "+test=ordering +seed=1",
-      "+test=rx_errors +seed=1",
-      "+test=lane_faults +seed=1",
-      "+test=backpressure +seed=1",
-      "+test=reset_core +seed=1",
-      "+test=reset_tx +seed=1",
-      "+test=reset_rx +seed=1",
-      "+test=reset_all +seed=1",
-      "+test=reset_tx_stopped +seed=1"
+      "+test=workload +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=training +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=registers +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=ordering +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=rx_errors +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=lane_faults +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=backpressure +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=reset_core +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=reset_tx +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=reset_rx +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=reset_all +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=reset_tx_stopped +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44"
     ]
   },
   "spec": "doc/interface.rst",

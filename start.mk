@@ -1,12 +1,12 @@
-# Release 1.3, the start of this layout
-# Release 1.4 is laid out on a smaller outline with release 1.3's ports and pin order, and the
-# sign-off holds its ports and pin order to release 1.3's routed DEF ([frozen] in
-# signoff/frozen.toml). That DEF is rebuilt here by release 1.3's own make route, which needs
-# nothing from earlier releases, and it must hash as flow/start.sha256 says (runs 020 and 021).
-# A copy of a release 1.3 build folder with its stamps, put in build/start/src/build, is taken
+# Release 1.4, the start of this layout
+# The 1.25 GHz grade is laid out again on release 1.4's die with its ports, pin shapes and pin
+# order, and the sign-off holds them to release 1.4's routed DEF ([frozen] in
+# signoff/frozen.toml). That DEF is rebuilt here by release 1.4's own make route, which needs
+# nothing from earlier releases, and it must hash as flow/start.sha256 says (runs 023 and 024).
+# A copy of a release 1.4 build folder with its stamps, put in build/start/src/build, is taken
 # as up to date.
 
-START_COMMIT := 33039995fc8733eb5e2c91c1e863477d102cbc1e
+START_COMMIT := c5390b2bd230762e4e2a95c29460343574c43b8d
 START_DIR := build/start
 START_SRC := $(START_DIR)/src
 START_ROUTE := $(START_SRC)/build/route
@@ -27,10 +27,10 @@ $(START_SRC)/commit.txt: $(START_DIR)/stamps/source
 
 # The start tree's own make decides what to redo.
 $(START_DIR)/checked: $(START_SRC)/commit.txt flow/start.sha256 FORCE
-	@echo "start: release 1.3 in $(START_SRC), log in $(START_DIR)/route.log"
+	@echo "start: release 1.4 in $(START_SRC), log in $(START_DIR)/route.log"
 	@$(MAKE) --no-print-directory -C $(START_SRC) route $(START_MAKE) > $(START_DIR)/route.log 2>&1 \
 	    || { tail -20 $(START_DIR)/route.log; exit 1; }
 	@cd $(START_SRC) && grep -v '^#' $(CURDIR)/flow/start.sha256 | sha256sum --check --strict --quiet \
-	    || { echo "start: $(START_ROUTE)/final.def is not release 1.3's routed DEF" >&2; exit 1; }
-	@echo "start: $(START_ROUTE)/final.def is release 1.3's"
+	    || { echo "start: $(START_ROUTE)/final.def is not release 1.4's routed DEF" >&2; exit 1; }
+	@echo "start: $(START_ROUTE)/final.def is release 1.4's"
 	@touch $@

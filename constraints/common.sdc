@@ -64,9 +64,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # Crossings
-# All six clocks are asynchronous. Each crossing is bounded at 700 ps from launch to capture
-# with clock latency left out, and its hold check is dropped because the two edges have no
-# fixed phase. The bound is what keeps a Gray pointer's bits within one word at the far side.
+# All six clocks are asynchronous. Each crossing is bounded at the grade's crossing_bound from
+# launch to capture with clock latency left out, and its hold check is dropped because the two
+# edges have no fixed phase. The bound is what keeps a Gray pointer's bits within one word at
+# the far side. The reset pins keep their 700 ps port budget at both grades.
 proc data_pins {pattern} {
     set pins {}
     foreach cell [get_cells -hierarchical $pattern] {
@@ -117,8 +118,8 @@ foreach capture [all_clocks] {
             lappend launch $clock
         }
     }
-    # A first stage takes another clock's bit within 700 ps, so Gray words arrive whole
-    set_max_delay 700.0 -ignore_clock_latency -from $launch -to $pins
+    # A first stage takes another clock's bit within the bound, so Gray words arrive whole
+    set_max_delay $crossing_bound -ignore_clock_latency -from $launch -to $pins
     # The launching and capturing edges have no fixed phase, so no hold check applies
     set_false_path -hold -from $launch -to $pins
     incr first_stage_count [llength $pins]
@@ -131,14 +132,14 @@ if {$first_stage_count != [llength [data_pins *_sync.stage1_q*]]} {
 # The core reads a lane's words only once the synchronized write pointer shows them, so the
 # words have settled for two core cycles by then. The bound matches the pointer's own.
 foreach lane {0 1 2 3} {
-    set_max_delay 700.0 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+    set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
 }
 
 # Configuration held on tx_clk
 # The lane enables are held still on core_clk and loaded on tx_clk one synchronized toggle
 # later, bounded like the toggle that qualifies them.
-set_max_delay 700.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 
 # Transmit FIFO macros

@@ -1,12 +1,12 @@
 # totana_psx functional mode (ps, fF)
 
 # Clocks
-create_clock -name core_clk -period 888.89 [get_ports core_clk]
-create_clock -name tx_clk -period 1600.0 [get_ports tx_clk]
-create_clock -name rx_clk0 -period 1599.52 [get_ports rx_clk0]
-create_clock -name rx_clk1 -period 1599.52 [get_ports rx_clk1]
-create_clock -name rx_clk2 -period 1599.52 [get_ports rx_clk2]
-create_clock -name rx_clk3 -period 1599.52 [get_ports rx_clk3]
+source [file join [file dirname [info script]] grades.sdc]
+create_clock -name core_clk -period [dict get $grade_clocks core_clk] [get_ports core_clk]
+create_clock -name tx_clk -period [dict get $grade_clocks tx_clk] [get_ports tx_clk]
+foreach lane {0 1 2 3} {
+    create_clock -name rx_clk$lane -period [dict get $grade_clocks rx_clk] [get_ports rx_clk$lane]
+}
 
 # Uncertainty
 set_clock_uncertainty -setup 26.7 [get_clocks core_clk]

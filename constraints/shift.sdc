@@ -1,7 +1,8 @@
 # totana_psx scan shift mode (ps, fF)
 
 # Clocks
-# Every clock pin runs at 200 MHz while the chains shift.
+# Every clock pin runs at 200 MHz while the chains shift, at either grade.
+source [file join [file dirname [info script]] grades.sdc]
 create_clock -name core_clk -period 5000.0 [get_ports core_clk]
 create_clock -name tx_clk -period 5000.0 [get_ports tx_clk]
 create_clock -name rx_clk0 -period 5000.0 [get_ports rx_clk0]

@@ -17,7 +17,9 @@ GROUPS = ("AO_{vt}_{stem}_nldm_211120.lib.gz", "INVBUF_{vt}_{stem}_nldm_220122.l
 # with the test enable held high.
 GATE_LIB_DIR = pathlib.Path(os.environ.get("GATE_LIB_DIR", "build/lib"))
 CORNERS = {"slow": "SS", "fast": "FF"}
-MODES = {"func": "constraints/func.sdc", "shift": "constraints/shift.sdc"}
+# CONSTRAINTS_DIR=constraints/standard times the layout at the standard grade.
+CONSTRAINTS_DIR = pathlib.Path(os.environ.get("CONSTRAINTS_DIR", "constraints"))
+MODES = {mode: CONSTRAINTS_DIR / f"{mode}.sdc" for mode in ("func", "shift")}
 
 
 class SessionError(Exception):

@@ -1,9 +1,9 @@
-# Release 1.4 is a derivative on a smaller 4:1 outline: the same ports on the same edges in the
-# same order, with new pin shapes, die and core. The start is release 1.3's routed DEF, rebuilt
-# from its own commit by make signoff (start.mk) and held to runs 020 and 021 by
-# flow/start.sha256, so only the port list and the pin order are kept.
+# The 1.25 GHz grade is a new layout on release 1.4's die: the same ports, pin shapes, pin order
+# and outline. The start is release 1.4's routed DEF, rebuilt from its own commit by make signoff
+# (start.mk) and held to runs 023 and 024 by flow/start.sha256. Cells, wires and the clock tree
+# are new.
 
 [frozen]
 start = "build/start/src/build/route/final.def"
-keep = ["ports", "pin_order"]
-reason = "a derivative outline for area recovery: the same ports on the same edges and in the same order, which the chip's wiring follows, on a new and smaller die with new pin shapes"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "a faster grade that drops into release 1.4's place on the chip: the same die, pins and pin order, which the chip's floorplan and wiring follow"
