@@ -293,8 +293,13 @@ CENSUS_SESSIONS := $(foreach grade,$(CENSUS_GRADES),$(foreach mode,func shift,$(
 census: $(CENSUS_DIR)/census.txt $(CENSUS_DIR)/port_depth.txt
 	@cat $(CENSUS_DIR)/census.txt $(CENSUS_DIR)/port_depth.txt
 
+# CENSUS_STAGE=1_cts or 2_global_route takes that stage's database on estimated wires, for judging
+# a layout before detailed routing.
+CENSUS_STAGE ?= final
+export CENSUS_STAGE
+CENSUS_INPUTS := $(if $(filter final,$(CENSUS_STAGE)),$(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef,$(ROUTE_DIR)/$(CENSUS_STAGE).odb)
 $(CENSUS_DIR)/stamps/census: flow/grade_census.tcl flow/port_depth.tcl flow/settings.tcl $(CONSTRAINTS) $(STANDARD_CONSTRAINTS) \
-        $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef $(GATE_LIBS) FORCE
+        $(CENSUS_INPUTS) $(GATE_LIBS) FORCE
 	$(stamp)
 
 $(CENSUS_DIR)/census.txt: scripts/grade_census $(foreach session,$(CENSUS_SESSIONS),$(CENSUS_DIR)/$(session)_groups.txt)

@@ -8,7 +8,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
 # Layers
-# Clock nets above the leaves, the core_clk trunk among them, keep to the top two signal layers.
+# Clock nets above the leaves keep to the top two signal layers.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_layers
 foreach {layer adjustment} $routing_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -10,8 +10,13 @@ file mkdir $out_dir
 set grade $::env(GRADE)
 
 read_libraries [dict get {slow SS fast FF} $corner]
-read_db $route_dir/final.odb
-read_spef $route_dir/final.spef
+# CENSUS_STAGE names an earlier database of the route folder (1_cts, 2_global_route), which is
+# timed on estimated wires instead of the router's extraction.
+set stage [expr {[info exists ::env(CENSUS_STAGE)] ? $::env(CENSUS_STAGE) : "final"}]
+read_db $route_dir/$stage.odb
+if {$stage eq "final"} {
+    read_spef $route_dir/final.spef
+}
 
 # Grade constraints
 # The mode's constraints with the grade named ahead of them (constraints/grades.sdc).
@@ -24,6 +29,11 @@ close $file
 
 set ::clock_tree_built 1
 read_sdc $grade_sdc
+if {$stage ne "final"} {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics [expr {$stage eq "1_cts" ? "-placement" : "-global_routing"}]
+}
 report_clock_properties
 
 # Paths

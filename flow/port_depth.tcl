@@ -6,10 +6,20 @@ set out_dir $::env(CENSUS_DIR)
 file mkdir $out_dir
 
 read_libraries SS
-read_db $route_dir/final.odb
-read_spef $route_dir/final.spef
+# CENSUS_STAGE names an earlier database of the route folder (1_cts, 2_global_route), which is
+# timed on estimated wires instead of the router's extraction.
+set stage [expr {[info exists ::env(CENSUS_STAGE)] ? $::env(CENSUS_STAGE) : "final"}]
+read_db $route_dir/$stage.odb
+if {$stage eq "final"} {
+    read_spef $route_dir/final.spef
+}
 set ::clock_tree_built 1
 read_sdc $func_sdc
+if {$stage ne "final"} {
+    source $platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics [expr {$stage eq "1_cts" ? "-placement" : "-global_routing"}]
+}
 
 # Depth of a path
 # Cells between the port and the register, and how many of them are logic rather than buffers,

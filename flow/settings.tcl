@@ -69,29 +69,13 @@ set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk
 set scan_en_fanout 24
 
 # Clock tree
-# core_clk runs from mid-north into a trunk of three levels along the strip, which ends in one tap
-# buffer for each eighth of the registers, taken in order along the strip. The tree builder
-# balances the registers below each tap, and the lane clocks get stock trees of their own.
-set trunk_taps 8
-set trunk_buffer BUFx16f_ASAP7_75t_L
+# Every clock gets the tree builder's own tree from its port. The skew bound is a fifth of the
+# 80 ps budget: routing, the derates and the fast corner take the rest.
 set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set tree_max_skew 40
+set tree_max_skew 15
 set tree_cluster_size 32
 set tree_cluster_diameter 30
-# Sizes that a tap may take to even out the trees below the taps, from the fastest to the hold
-# buffers, which repair may not use but which give a tap up to about 40 ps more. A tap never
-# ends more than 3 ps after the latest one.
-set tap_buffers {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-                 BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R
-                 BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_R HB4xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL
-                 HB1xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L
-                 HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set clock_layers M6-M7
-# The trunk's rule. The width table of M6 and M7 allows 32, 160, 288 nm and up, and the deck
-# forbids even multiples of 32 nm, so the trunk is 160 nm wide rather than twice the minimum,
-# at twice the 72 nm spacing of wide wires.
-set trunk_width 0.160
-set trunk_spacing 0.144
 
 # Timing repair after the tree
 # Margins are in ps and apply at both corners.
