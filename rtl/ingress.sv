@@ -105,6 +105,7 @@ module ingress #(
   logic         ready_q;
   logic         accept;
   logic         first_beat_q;
+  logic         config_type;
   logic         incoming_config;
   logic         pop;
 
@@ -121,21 +122,19 @@ module ingress #(
 
   logic         head_free;
   logic         head_valid_next;
-  logic         head_config_next;
   logic         spare_valid_next;
 
   assign accept          = s_axis_tvalid && ready_q;
-  assign incoming_config = first_beat_q && s_axis_tdata[127:120] == TYPE_CONFIG;
+  assign config_type     = s_axis_tdata[127:120] == TYPE_CONFIG;
+  assign incoming_config = first_beat_q && config_type;
   assign head_free       = !head_valid_q || pop;
 
   always_comb begin
     if (head_free) begin
       head_valid_next  = spare_valid_q || accept;
-      head_config_next = spare_valid_q ? spare_config_q : incoming_config;
       spare_valid_next = spare_valid_q && accept;
     end else begin
       head_valid_next  = head_valid_q;
-      head_config_next = head_config_q;
       spare_valid_next = spare_valid_q || accept;
     end
   end
@@ -157,15 +156,13 @@ module ingress #(
   always_ff @(posedge clk) begin
     if (head_free) begin
       if (spare_valid_q) begin
-        head_data_q   <= spare_data_q;
-        head_keep_q   <= spare_keep_q;
-        head_last_q   <= spare_last_q;
-        head_config_q <= spare_config_q;
+        head_data_q <= spare_data_q;
+        head_keep_q <= spare_keep_q;
+        head_last_q <= spare_last_q;
       end else begin
-        head_data_q   <= s_axis_tdata;
-        head_keep_q   <= s_axis_tkeep;
-        head_last_q   <= s_axis_tlast;
-        head_config_q <= incoming_config;
+        head_data_q <= s_axis_tdata;
+        head_keep_q <= s_axis_tkeep;
+        head_last_q <= s_axis_tlast;
       end
     end
     // The spare takes every beat while it is empty, and its valid flag tells whether it counts
@@ -177,13 +174,37 @@ module ingress #(
     end
   end
 
-  // The port stays closed while a configuration packet is held, so no beat follows it in
+  // The port stays closed while a configuration packet is held, so no beat follows it in.
+  // The host's tvalid and type byte arrive late in the cycle. The next tready and the head's
+  // configuration flag are therefore prepared from registers for each case, and the port only
+  // selects between them.
+  logic ready_idle;
+  logic ready_other;
+  logic ready_typed;
+  logic head_config_other;
+  logic head_config_typed;
+
+  // No beat, another beat, a beat of the configuration type
+  assign ready_idle  = head_free ? !(spare_valid_q && spare_config_q)
+                                 : !spare_valid_q && !(head_valid_q && head_config_q);
+  assign ready_other = ready_q ? head_free && !spare_valid_q : ready_idle;
+  assign ready_typed = (ready_q && first_beat_q) ? 1'b0 : ready_other;
+
+  assign head_config_other = head_free ? spare_valid_q && spare_config_q : head_config_q;
+  assign head_config_typed = (head_free && !spare_valid_q) ? first_beat_q : head_config_other;
+
   always_ff @(posedge clk) begin
     if (rst_port) begin
       ready_q <= 1'b0;
+    end else if (!s_axis_tvalid) begin
+      ready_q <= ready_idle;
     end else begin
-      ready_q <= !spare_valid_next && !(head_valid_next && head_config_next);
+      ready_q <= config_type ? ready_typed : ready_other;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_config_q <= config_type ? head_config_typed : head_config_other;
   end
 
   assign s_axis_tready = ready_q;
@@ -214,12 +235,14 @@ module ingress #(
   logic [7:0]  tpl_repeat_q;
   logic [9:0]  tpl_start_q;
   logic [6:0]  beats_left_q;
+  logic        body_last_q;
   logic [15:0] last_keep_q;
   logic [9:0]  write_ptr_q;
 
   // Pattern in progress
   logic [7:0]  pat_addr_q;
   logic [7:0]  pat_count_q;
+  logic        pat_count_full_q;
 
   // Descriptor ring
   logic [7:0]  desc_tail_q;
@@ -270,7 +293,7 @@ module ingress #(
   logic        pattern_late;
   logic        pattern_write;
 
-  assign body_last     = beats_left_q == 7'd1;
+  assign body_last     = body_last_q;
   assign body_early    = head_last_q && !body_last;
   assign body_late     = !head_last_q && body_last;
   assign body_keep_bad = head_keep_q != (body_last ? last_keep_q : 16'hFFFF);
@@ -278,7 +301,7 @@ module ingress #(
   assign body_write    = head_valid_q && parse_q == PARSE_BODY && !body_bad && !body_full
                       && !bank_busy;
 
-  assign pattern_late  = !head_last_q && pat_count_q == 8'd255;
+  assign pattern_late  = !head_last_q && pat_count_full_q;
   assign pattern_write = head_valid_q && parse_q == PARSE_PATTERN && !pattern_late && !trn_pat_req;
 
   // Configuration sequence
@@ -441,6 +464,28 @@ module ingress #(
     end
   end
 
+  // The last body beat and the 256th pattern beat are flagged a cycle ahead, to keep the count
+  // compares out of the clock gate enables that follow body_write and pattern_write. The flags
+  // are recomputed every cycle rather than held. Held, body_last_q would share beats_left_q's
+  // load enable and make it an 8-bit bank, which synthesis would gate on that enable.
+  always_ff @(posedge clk) begin
+    if (parse_q == PARSE_COMMAND && head_valid_q && template_ok) begin
+      body_last_q <= head_data_q[9:4] == 6'd0;
+    end else if (body_write) begin
+      body_last_q <= beats_left_q == 7'd2;
+    end else begin
+      body_last_q <= beats_left_q == 7'd1;
+    end
+
+    if (parse_q == PARSE_COMMAND && head_valid_q && pattern_ok) begin
+      pat_count_full_q <= 1'b0;
+    end else if (pattern_write) begin
+      pat_count_full_q <= pat_count_q == 8'd254;
+    end else begin
+      pat_count_full_q <= pat_count_q == 8'd255;
+    end
+  end
+
   // Memory ports: the expander's and the trainer's reads always go first
   logic read_bank1;
 
@@ -559,9 +604,18 @@ module ingress #(
   assign tx_cfg_lane_en   = lane_en_q;
 
   // Counters
-  logic [31:0] tx_packets_q;
-  logic [31:0] rx_good_q;
-  logic [31:0] rx_bad_q;
+  // We keep each 32-bit count in two 16-bit halves, so that no increment carries across 32
+  // bits. A flag beside the low half marks it all ones a cycle ahead, and the high half steps
+  // with the next pulse. The flag is exact because each count takes at most one pulse a cycle.
+  logic [15:0] tx_packets_low_q;
+  logic [15:0] tx_packets_high_q;
+  logic        tx_packets_carry_q;
+  logic [15:0] rx_good_low_q;
+  logic [15:0] rx_good_high_q;
+  logic        rx_good_carry_q;
+  logic [15:0] rx_bad_low_q;
+  logic [15:0] rx_bad_high_q;
+  logic        rx_bad_carry_q;
   logic [15:0] lane_events_q;
   logic [3:0]  lane_mask_q;
 
@@ -592,20 +646,38 @@ module ingress #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tx_packets_q  <= 32'd0;
-      rx_good_q     <= 32'd0;
-      rx_bad_q      <= 32'd0;
-      lane_events_q <= 16'd0;
-      lane_mask_q   <= 4'd0;
+      tx_packets_low_q   <= 16'd0;
+      tx_packets_high_q  <= 16'd0;
+      tx_packets_carry_q <= 1'b0;
+      rx_good_low_q      <= 16'd0;
+      rx_good_high_q     <= 16'd0;
+      rx_good_carry_q    <= 1'b0;
+      rx_bad_low_q       <= 16'd0;
+      rx_bad_high_q      <= 16'd0;
+      rx_bad_carry_q     <= 1'b0;
+      lane_events_q      <= 16'd0;
+      lane_mask_q        <= 4'd0;
     end else begin
       if (packet_pulse_q) begin
-        tx_packets_q <= tx_packets_q + 32'd1;
+        tx_packets_low_q   <= tx_packets_low_q + 16'd1;
+        tx_packets_carry_q <= tx_packets_low_q == 16'hFFFE;
+        if (tx_packets_carry_q) begin
+          tx_packets_high_q <= tx_packets_high_q + 16'd1;
+        end
       end
       if (good_pulse_q) begin
-        rx_good_q <= rx_good_q + 32'd1;
+        rx_good_low_q   <= rx_good_low_q + 16'd1;
+        rx_good_carry_q <= rx_good_low_q == 16'hFFFE;
+        if (rx_good_carry_q) begin
+          rx_good_high_q <= rx_good_high_q + 16'd1;
+        end
       end
       if (bad_pulse_q) begin
-        rx_bad_q <= rx_bad_q + 32'd1;
+        rx_bad_low_q   <= rx_bad_low_q + 16'd1;
+        rx_bad_carry_q <= rx_bad_low_q == 16'hFFFE;
+        if (rx_bad_carry_q) begin
+          rx_bad_high_q <= rx_bad_high_q + 16'd1;
+        end
       end
       if (event_pulse_q) begin
         lane_events_q <= lane_events_q + 16'd1;
@@ -643,13 +715,26 @@ module ingress #(
   logic        quiet;
   logic [2:0]  quiet_count_q;
   logic [15:0] wait_count_q;
-  logic        wait_expired;
+  logic        wait_restart;
+  logic        wait_reached;
+  logic        wait_expired_q;
   logic        timeout_q;
 
   // The expander, the distributor and the FIFO read pointer flag their state a cycle or
   // two apart, so the drain must be seen for several cycles in a row.
-  assign quiet        = desc_tail_q == desc_head_q && !desc_pending_q && !exp_busy && dist_drained;
-  assign wait_expired = wait_count_q >= drain_timeout_q;
+  assign quiet = desc_tail_q == desc_head_q && !desc_pending_q && !exp_busy && dist_drained;
+
+  // We register the wait's compare so that the state machine reads one flag. A restart sets it
+  // for a timeout of zero. Otherwise it is set in the cycle before the count reaches the
+  // timeout and held until the next restart. This equals count >= DRAIN_TIMEOUT in every cycle
+  // of a wait, because a wait ends at the timeout before the count can wrap, and the register
+  // is written only in CFG_APPLY, before the echo wait's restart.
+  assign wait_restart = cfg_q == CFG_IDLE || cfg_q == CFG_TOGGLE;
+
+  // Count plus one equals the timeout, without a carry chain. The sum differs from the count
+  // in bit 0 and in each bit above a one of the count that turns to zero.
+  assign wait_reached = (wait_count_q ^ drain_timeout_q)
+                     == {wait_count_q[14:0] & ~drain_timeout_q[14:0], 1'b1};
 
   always_ff @(posedge clk) begin
     if (rst || !quiet) begin
@@ -675,9 +760,9 @@ module ingress #(
       4'd5:    read_value = {16'd0, eq_max_q, eq_init_q};
       4'd6:    read_value = {16'd0, drain_timeout_q};
       4'd7:    read_value = eq_state;
-      4'd8:    read_value = tx_packets_q;
-      4'd9:    read_value = rx_good_q;
-      4'd10:   read_value = rx_bad_q;
+      4'd8:    read_value = {tx_packets_high_q, tx_packets_low_q};
+      4'd9:    read_value = {rx_good_high_q, rx_good_low_q};
+      4'd10:   read_value = {rx_bad_high_q, rx_bad_low_q};
       4'd11:   read_value = {12'd0, lane_mask_q, lane_events_q};
       4'd12:   read_value = {24'd0, underflow_count};
       4'd13:   read_value = {16'd0, dropped_total};
@@ -690,18 +775,24 @@ module ingress #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_q         <= CFG_IDLE;
-      toggle_q      <= 1'b0;
-      ack_reserve_q <= 1'b0;
-      timeout_q     <= 1'b0;
-      wait_count_q  <= 16'd0;
+      cfg_q          <= CFG_IDLE;
+      toggle_q       <= 1'b0;
+      ack_reserve_q  <= 1'b0;
+      timeout_q      <= 1'b0;
+      wait_count_q   <= 16'd0;
+      wait_expired_q <= 1'b0;
     end else begin
       ack_reserve_q <= 1'b0;
-      wait_count_q  <= wait_count_q + 16'd1;
+      if (wait_restart) begin
+        wait_count_q   <= 16'd0;
+        wait_expired_q <= drain_timeout_q == 16'd0;
+      end else begin
+        wait_count_q   <= wait_count_q + 16'd1;
+        wait_expired_q <= wait_expired_q || wait_reached;
+      end
       case (cfg_q)
         CFG_IDLE: begin
-          timeout_q    <= 1'b0;
-          wait_count_q <= 16'd0;
+          timeout_q <= 1'b0;
           if (config_start) begin
             cfg_q <= CFG_DRAIN;
           end
@@ -709,7 +800,7 @@ module ingress #(
         CFG_DRAIN: begin
           if (train_mode_q || quiet_count_q == QUIET_CYCLES) begin
             cfg_q <= CFG_RESERVE;
-          end else if (wait_expired) begin
+          end else if (wait_expired_q) begin
             timeout_q <= 1'b1;
             cfg_q     <= CFG_RESERVE;
           end
@@ -724,14 +815,13 @@ module ingress #(
           cfg_q <= CFG_TOGGLE;
         end
         CFG_TOGGLE: begin
-          toggle_q     <= !toggle_q;
-          wait_count_q <= 16'd0;
-          cfg_q        <= CFG_ECHO;
+          toggle_q <= !toggle_q;
+          cfg_q    <= CFG_ECHO;
         end
         CFG_ECHO: begin
           if (echo == toggle_q) begin
             cfg_q <= CFG_READ;
-          end else if (wait_expired) begin
+          end else if (wait_expired_q) begin
             timeout_q <= 1'b1;
             cfg_q     <= CFG_READ;
           end
