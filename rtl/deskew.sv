@@ -47,6 +47,19 @@ module deskew #(
   localparam logic [31:0] HEADER_KEY   = scrambler_key(SEED);
   localparam logic [30:0] PAYLOAD_SEED = scrambler_next(SEED);
 
+  // Flush
+  // rx_check sends its decision for the next cycle. The register sits here, in the lane, so that the
+  // paths from it into the store and in_ready stay local.
+  logic flushing;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      flushing <= 1'b1;
+    end else begin
+      flushing <= flush;
+    end
+  end
+
   // Input word
   // Every word is decoded as a header with the first key after a marker, because only the framing
   // stage knows which word is the header.
@@ -80,7 +93,7 @@ module deskew #(
   logic        word_parity;
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flushing) begin
       word_valid <= 1'b0;
     end else begin
       word_valid <= take;
@@ -174,7 +187,7 @@ module deskew #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flushing) begin
       frame <= HUNT;
     end else begin
       frame <= frame_next;
@@ -209,12 +222,11 @@ module deskew #(
   logic                    send;
   logic                    store_write;
   logic                    store_read;
-  logic [STORED_BITS:0]    stored_bound;
 
   assign stored_any = stored != '0;
-  assign store_read = !flush && credits != '0 && stored_any;
-  assign send = store_read || (!flush && credits != '0 && entry_valid);
-  assign store_write = !flush && entry_valid && (stored_any || credits == '0);
+  assign store_read = !flushing && credits != '0 && stored_any;
+  assign send = store_read || (!flushing && credits != '0 && entry_valid);
+  assign store_write = !flushing && entry_valid && (stored_any || credits == '0);
 
   always_ff @(posedge clk) begin
     if (store_write) begin
@@ -223,7 +235,7 @@ module deskew #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flushing) begin
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
@@ -234,20 +246,22 @@ module deskew #(
       if (store_read) begin
         read_pointer <= (read_pointer == POINTER_BITS'(STORE_DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
-      stored <= stored + STORED_BITS'(store_write) - STORED_BITS'(store_read);
+      if (store_write != store_read) begin
+        stored <= store_write ? stored + 1'b1 : stored - 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flushing) begin
       credits <= CREDIT_BITS'(CREDITS);
     end else begin
-      credits <= credits - CREDIT_BITS'(send) + CREDIT_BITS'(credit);
+      credits <= (send == credit) ? credits : (send ? credits - 1'b1 : credits + 1'b1);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || flush) begin
+    if (rst || flushing) begin
       out_valid <= 1'b0;
     end else begin
       out_valid <= send;
@@ -270,15 +284,65 @@ module deskew #(
   end
 
   // Input ready
-  // The bound counts the word in the framing stage as stored, whatever the framing makes of it,
-  // which keeps the framing decision off this path.
-  assign stored_bound = (STORED_BITS+1)'(stored) + (STORED_BITS+1)'(word_valid) - (STORED_BITS+1)'(store_read);
+  // The word in the framing stage counts as stored, whatever the framing makes of it, which keeps
+  // the framing decision off this path. Instead of adding the framing word, the take and the read
+  // to the count and comparing, we keep registered flags for a count below STORE_DEPTH and one and
+  // two below it, loaded from the count's next value, and pick one. The read settles last.
+  localparam int BOUND_BITS = STORED_BITS + 1;
+
+  logic below_depth;
+  logic below_depth_less_one;
+  logic below_depth_less_two;
+  logic within_depth;
+  logic ready_with_read;
+  logic ready_without_read;
+
+  always_ff @(posedge clk) begin
+    if (rst || flushing) begin
+      below_depth <= 1'b1;
+      below_depth_less_one <= 1'b1;
+      below_depth_less_two <= 1'b1;
+    end else if (store_write && !store_read) begin
+      below_depth <= BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH - 1);
+      below_depth_less_one <= BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH - 2);
+      below_depth_less_two <= BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH - 3);
+    end else if (store_read && !store_write) begin
+      below_depth <= BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH + 1);
+      below_depth_less_one <= BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH);
+      below_depth_less_two <= BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH - 1);
+    end else begin
+      below_depth <= BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH);
+      below_depth_less_one <= BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH - 1);
+      below_depth_less_two <= BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH - 2);
+    end
+  end
+
+  // The store never holds more than STORE_DEPTH words, so this is true in use. It covers a read with
+  // neither a framing word nor a take, and keeps the ready exact for any count.
+  assign within_depth = BOUND_BITS'(stored) < BOUND_BITS'(STORE_DEPTH + 1);
+
+  always_comb begin
+    case ({word_valid, take})
+      2'b00: begin
+        ready_with_read = within_depth;
+        ready_without_read = below_depth;
+      end
+      2'b11: begin
+        ready_with_read = below_depth_less_one;
+        ready_without_read = below_depth_less_two;
+      end
+      default: begin
+        ready_with_read = below_depth;
+        ready_without_read = below_depth_less_one;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_ready <= 1'b0;
     end else begin
-      in_ready <= flush || stored_bound + (STORED_BITS+1)'(take) < (STORED_BITS+1)'(STORE_DEPTH);
+      in_ready <= flushing || (store_read ? ready_with_read : ready_without_read);
     end
   end
 

@@ -5,7 +5,7 @@
 // within DESKEW_DEPTH words of another lane's, a disagreement, or a lane going down flushes all four
 // lanes for a new hunt and gives a lane event. Released feedback frames go to the trainer at once,
 // and each START frame gives a receive report after its header and CRC checks. Reports and events
-// leave exactly four cycles after the decision that made them, so at most one leaves per cycle.
+// leave exactly five cycles after the decision that made them, so at most one leaves per cycle.
 module rx_check #(
   parameter int DESKEW_DEPTH = 16,
   parameter int QUEUE_DEPTH  = 5
@@ -65,10 +65,21 @@ module rx_check #(
   localparam logic [15:0][15:0] ZEROS_2   = crc_zeros_rows(2);
   localparam logic [15:0][15:0] ZEROS_1   = crc_zeros_rows(1);
 
+  // Word decode
+  // Each word is decoded once, as it enters, and the result travels beside it through the queue.
+  // The key is a marker's kind and number, and zero for any other word.
+  typedef struct packed {
+    logic       marker;
+    logic       last;
+    logic       feedback;
+    logic [5:0] key;
+  } code_t;
+
   // Inputs from the lanes
   // These registers are the pipeline stage across the strip.
   logic [3:0]       arrive_valid;
   logic [3:0][33:0] arrive_word;
+  code_t [3:0]      arrive_code;
   logic [3:0][5:0]  arrivals;
   logic [3:0]       down;
   logic [3:0]       down_before;
@@ -92,6 +103,12 @@ module rx_check #(
     arrive_word <= dsk_word;
     arrivals <= dsk_arrivals;
     overflow <= lane_overflow;
+    for (int lane = 0; lane < 4; lane++) begin
+      arrive_code[lane].marker <= dsk_word[lane][33:32] == TAG_MARKER;
+      arrive_code[lane].last <= dsk_word[lane][33:32] == TAG_LAST;
+      arrive_code[lane].feedback <= dsk_word[lane][31:24] == 8'hFB;
+      arrive_code[lane].key <= dsk_word[lane][33:32] == TAG_MARKER ? dsk_word[lane][5:0] : 6'd0;
+    end
   end
 
   // Lane queues
@@ -99,16 +116,21 @@ module rx_check #(
   logic [3:0]                           pop;
   logic [3:0][QUEUE_DEPTH-1:0]          occupied;
   logic [3:0][QUEUE_DEPTH-1:0][33:0]    queue;
+  code_t [3:0][QUEUE_DEPTH-1:0]         queue_code;
   logic [3:0]                           head_valid;
   logic [3:0][33:0]                     head;
+  code_t [3:0]                          head_code;
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_queue
-    logic                 write;
-    logic [QUEUE_DEPTH:0] first_free;
+    logic                   write;
+    logic [QUEUE_DEPTH:0]   first_free;
+    logic [QUEUE_DEPTH-1:0] kept;
+    logic [QUEUE_DEPTH-1:0] moved;
 
     assign write = arrive_valid[lane] && !flushing;
     assign head_valid[lane] = occupied[lane][0];
     assign head[lane] = queue[lane][0];
+    assign head_code[lane] = queue_code[lane][0];
 
     always_comb begin
       first_free[0] = !occupied[lane][0];
@@ -118,31 +140,38 @@ module rx_check #(
       first_free[QUEUE_DEPTH] = occupied[lane][QUEUE_DEPTH-1];
     end
 
+    // The pop settles last, so it picks between the two outcomes.
+    assign kept = write ? {occupied[lane][QUEUE_DEPTH-2:0], 1'b1} : occupied[lane];
+    assign moved = write ? occupied[lane] : {1'b0, occupied[lane][QUEUE_DEPTH-1:1]};
+
     always_ff @(posedge clk) begin
       if (rst || flushing) begin
         occupied[lane] <= '0;
-      end else if (write && !pop[lane]) begin
-        occupied[lane] <= {occupied[lane][QUEUE_DEPTH-2:0], 1'b1};
-      end else if (pop[lane] && !write) begin
-        occupied[lane] <= {1'b0, occupied[lane][QUEUE_DEPTH-1:1]};
+      end else begin
+        occupied[lane] <= pop[lane] ? moved : kept;
       end
     end
 
     // On a pop every word moves one place toward the head.
     for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_entry
       logic [33:0] behind;
+      code_t       behind_code;
 
       if (k < QUEUE_DEPTH - 1) begin : g_behind
         assign behind = queue[lane][k+1];
+        assign behind_code = queue_code[lane][k+1];
       end else begin : g_tail
         assign behind = queue[lane][k];
+        assign behind_code = queue_code[lane][k];
       end
 
       always_ff @(posedge clk) begin
         if (pop[lane]) begin
           queue[lane][k] <= (write && first_free[k+1]) ? arrive_word[lane] : behind;
+          queue_code[lane][k] <= (write && first_free[k+1]) ? arrive_code[lane] : behind_code;
         end else if (write && first_free[k]) begin
           queue[lane][k] <= arrive_word[lane];
+          queue_code[lane][k] <= arrive_code[lane];
         end
       end
     end
@@ -158,9 +187,9 @@ module rx_check #(
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      head_marker[lane] = head[lane][33:32] == TAG_MARKER;
-      head_last[lane] = head[lane][33:32] == TAG_LAST;
-      signature[lane] = {head_marker[lane], head_last[lane], head_marker[lane] ? head[lane][5:0] : 6'd0};
+      head_marker[lane] = head_code[lane].marker;
+      head_last[lane] = head_code[lane].last;
+      signature[lane] = {head_marker[lane], head_last[lane], head_code[lane].key};
       differ[lane] = signature[lane] != signature[0];
     end
   end
@@ -178,12 +207,14 @@ module rx_check #(
   // A flush would start each new hunt at the same point of the frames, and in back-to-back traffic
   // it would never lock onto lanes that run several words apart. The hunt decides from registered
   // comparisons, to keep them off the release path: agreement is judged on the heads that the
-  // queues will show in the next cycle, and a drop on the heads of this cycle, which stay put.
+  // queues will show in the next cycle, and a drop on the heads of this cycle. Either holds only if
+  // no lane popped in between, which is checked where they are used, from popped, so that the pop
+  // stays off their inputs.
   logic             hunting;
   logic [3:0]       skip;
   logic [3:0]       present;
   logic             all_present;
-  logic [3:0][33:0] next_head;
+  code_t [3:0]      next_code;
   logic [3:0]       next_present;
   logic [3:0][7:0]  next_signature;
   logic [3:0]       next_differ;
@@ -199,11 +230,10 @@ module rx_check #(
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      next_head[lane] = occupied[lane][0] ? head[lane] : arrive_word[lane];
+      next_code[lane] = occupied[lane][0] ? head_code[lane] : arrive_code[lane];
       next_present[lane] = (occupied[lane][0] || (arrive_valid[lane] && !flushing))
                            && !(skip[lane] && !(head_valid[lane] && head_marker[lane]));
-      next_signature[lane] = {next_head[lane][33:32] == TAG_MARKER, next_head[lane][33:32] == TAG_LAST,
-                              next_head[lane][33:32] == TAG_MARKER ? next_head[lane][5:0] : 6'd0};
+      next_signature[lane] = {next_code[lane].marker, next_code[lane].last, next_code[lane].key};
       next_differ[lane] = next_signature[lane] != next_signature[0];
     end
   end
@@ -220,8 +250,11 @@ module rx_check #(
     end
   end
 
+  // Some lane is behind another exactly when the low four bits of the numbers are not all equal.
+  // Two numbers that agree there differ by 0 or 16, and of any other pair one is 1 to 15 behind.
   assign ordered = &head_marker && head[1][5] == head[0][5] && head[2][5] == head[0][5]
-                   && head[3][5] == head[0][5] && drop != '0;
+                   && head[3][5] == head[0][5] && (head[1][3:0] != head[0][3:0]
+                   || head[2][3:0] != head[0][3:0] || head[3][3:0] != head[0][3:0]);
 
   always_ff @(posedge clk) begin
     if (rst || flushing) begin
@@ -229,9 +262,9 @@ module rx_check #(
       slip_ready <= 1'b0;
       conflict <= 1'b0;
     end else begin
-      agree <= &next_present && pop == '0 && next_differ == '0;
-      slip_ready <= all_present && pop == '0 && mismatch && ordered;
-      conflict <= all_present && pop == '0 && mismatch && !ordered;
+      agree <= &next_present && next_differ == '0;
+      slip_ready <= all_present && mismatch && ordered;
+      conflict <= all_present && mismatch && !ordered;
     end
   end
 
@@ -244,7 +277,8 @@ module rx_check #(
   // The counts run one cycle ahead of the queues, so that a marker taken by its lane in the same
   // cycle as the first lane's word DESKEW_DEPTH + 1 is already outside the window.
   logic [3:0][5:0] wait_start;
-  logic [3:0][5:0] age;
+  logic [3:0][5:0] marker_age;
+  logic [3:0][5:0] wait_age;
   logic [3:0]      expired;
   logic [3:0]      popped;
   logic            advance;
@@ -252,7 +286,8 @@ module rx_check #(
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      age[lane] = arrivals[lane] - (head_marker[lane] ? head[lane][11:6] : wait_start[lane]);
+      marker_age[lane] = arrivals[lane] - head[lane][11:6];
+      wait_age[lane] = arrivals[lane] - wait_start[lane];
     end
   end
 
@@ -270,7 +305,8 @@ module rx_check #(
       popped <= '0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        expired[lane] <= present[lane] && age[lane] > 6'(DESKEW_DEPTH);
+        expired[lane] <= present[lane] && (head_marker[lane] ? marker_age[lane] > 6'(DESKEW_DEPTH)
+                                                            : wait_age[lane] > 6'(DESKEW_DEPTH));
       end
       popped <= pop;
     end
@@ -313,10 +349,11 @@ module rx_check #(
   logic       flush_young;
   logic       flushing_next;
 
-  assign advance = !flushing && !down_event && (hunting ? agree : all_present);
+  assign advance = !flushing && !down_event && (hunting ? agree && popped == '0 : all_present);
   assign release_beat = advance && !mismatch;
-  assign slip = !flushing && !down_event && hunting && slip_ready;
-  assign mismatch_event = !flushing && !down_event && (hunting ? conflict : all_present && mismatch);
+  assign slip = !flushing && !down_event && hunting && slip_ready && popped == '0;
+  assign mismatch_event = !flushing && !down_event
+                          && (hunting ? conflict && popped == '0 : all_present && mismatch);
   assign lost_event = !flushing && !down_event && !all_present && lost;
   assign hunt_lost = hunting && lost_event;
   assign any_event = down_event || mismatch_event || lost_event;
@@ -379,15 +416,17 @@ module rx_check #(
     if (rst) begin
       flushing <= 1'b1;
       flush_young <= 1'b1;
-      dsk_flush <= '1;
       dsk_credit <= '0;
     end else begin
       flushing <= flushing_next;
       flush_young <= flush_event;
-      dsk_flush <= {4{flushing_next}};
       dsk_credit <= pop;
     end
   end
+
+  // Each deskew lane registers the flush beside its own store, in step with flushing here, so that
+  // the path from that register into the lane's in_ready stays inside the lane.
+  assign dsk_flush = {4{flushing_next}};
 
   // Frame position of the released beats
   logic header_next;
@@ -403,7 +442,7 @@ module rx_check #(
   always_comb begin
     feedback_good = 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
-      feedback_good = feedback_good && head[lane][31:24] == 8'hFB;
+      feedback_good = feedback_good && head_code[lane].feedback;
     end
   end
 
@@ -549,25 +588,27 @@ module rx_check #(
   end
 
   // CRC beat
-  // The zero bytes that padded the last payload beat are applied to the received CRC too, in two
-  // steps, so that it can be compared with the loop's value.
+  // The zero bytes that padded the last payload beat are applied to the received CRC too, one step
+  // a cycle (8, then 4, then 2 and 1 bytes), so that it can be compared with the loop's value. The
+  // report fields wait here, since the next CRC beat comes four cycles later at the earliest.
   logic [4:0]  report_number;
   logic [18:0] report_header;
   logic [3:0]  report_corrected;
   logic [3:0]  report_uncorrectable;
   logic        report_headers_good;
-  logic        check_valid;
-  logic [15:0] check;
-  logic [1:0]  check_pad;
+  logic [3:0]  pad;
+  logic        check_8_valid;
+  logic [15:0] check_8;
+  logic [2:0]  check_8_pad;
+  logic        check_4_valid;
+  logic [15:0] check_4;
+  logic [1:0]  check_4_pad;
   logic        compare_valid;
   logic [15:0] compare;
-  logic [3:0]  pad;
-  logic [15:0] check_high;
   logic [15:0] compare_high;
 
   assign pad = ~header[3:0];
-  assign check_high = pad[3] ? times_state(ZEROS_8, beat[15:0]) : beat[15:0];
-  assign compare_high = check_pad[1] ? times_state(ZEROS_2, check) : check;
+  assign compare_high = check_4_pad[1] ? times_state(ZEROS_2, check_4) : check_4;
 
   always_ff @(posedge clk) begin
     if (beat_valid_crc) begin
@@ -576,21 +617,27 @@ module rx_check #(
       report_corrected <= corrected;
       report_uncorrectable <= uncorrectable;
       report_headers_good <= headers_good;
-      check <= pad[2] ? times_state(ZEROS_4, check_high) : check_high;
-      check_pad <= pad[1:0];
+      check_8 <= pad[3] ? times_state(ZEROS_8, beat[15:0]) : beat[15:0];
+      check_8_pad <= pad[2:0];
     end
-    if (check_valid) begin
-      compare <= check_pad[0] ? times_state(ZEROS_1, compare_high) : compare_high;
+    if (check_8_valid) begin
+      check_4 <= check_8_pad[2] ? times_state(ZEROS_4, check_8) : check_8;
+      check_4_pad <= check_8_pad[1:0];
+    end
+    if (check_4_valid) begin
+      compare <= check_4_pad[0] ? times_state(ZEROS_1, compare_high) : compare_high;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      check_valid <= 1'b0;
+      check_8_valid <= 1'b0;
+      check_4_valid <= 1'b0;
       compare_valid <= 1'b0;
     end else begin
-      check_valid <= beat_valid_crc;
-      compare_valid <= check_valid;
+      check_8_valid <= beat_valid_crc;
+      check_4_valid <= check_8_valid;
+      compare_valid <= check_4_valid;
     end
   end
 
@@ -598,28 +645,35 @@ module rx_check #(
   logic       event_valid_1;
   logic       event_valid_2;
   logic       event_valid_3;
+  logic       event_valid_4;
   logic       feedback_bad_1;
   logic       feedback_bad_2;
   logic       feedback_bad_3;
+  logic       feedback_bad_4;
   logic [9:0] event_1;
   logic [9:0] event_2;
   logic [9:0] event_3;
+  logic [9:0] event_4;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       event_valid_1 <= 1'b0;
       event_valid_2 <= 1'b0;
       event_valid_3 <= 1'b0;
+      event_valid_4 <= 1'b0;
       feedback_bad_1 <= 1'b0;
       feedback_bad_2 <= 1'b0;
       feedback_bad_3 <= 1'b0;
+      feedback_bad_4 <= 1'b0;
     end else begin
       event_valid_1 <= any_event;
       event_valid_2 <= event_valid_1;
       event_valid_3 <= event_valid_2;
+      event_valid_4 <= event_valid_3;
       feedback_bad_1 <= release_beat && feedback_next && !feedback_good;
       feedback_bad_2 <= feedback_bad_1;
       feedback_bad_3 <= feedback_bad_2;
+      feedback_bad_4 <= feedback_bad_3;
     end
   end
 
@@ -627,6 +681,7 @@ module rx_check #(
     event_1 <= {event_cause, event_lanes, event_overflow};
     event_2 <= event_1;
     event_3 <= event_2;
+    event_4 <= event_3;
   end
 
   // Records and counts
@@ -644,12 +699,12 @@ module rx_check #(
       lane_event <= 1'b0;
       lane_event_mask <= '0;
     end else begin
-      rx_rec_valid <= compare_valid || event_valid_3;
+      rx_rec_valid <= compare_valid || event_valid_4;
       rx_good <= compare_valid && packet_good;
-      rx_bad <= (compare_valid && !packet_good) || feedback_bad_3;
-      lane_event <= event_valid_3;
-      if (event_valid_3) begin
-        lane_event_mask <= event_3[7:4];
+      rx_bad <= (compare_valid && !packet_good) || feedback_bad_4;
+      lane_event <= event_valid_4;
+      if (event_valid_4) begin
+        lane_event_mask <= event_4[7:4];
       end
     end
   end
@@ -658,8 +713,8 @@ module rx_check #(
     if (compare_valid) begin
       rx_rec_data <= {4'd2, report_number, report_header, crc_good, report_headers_good,
                       report_corrected, report_uncorrectable, 26'd0};
-    end else if (event_valid_3) begin
-      rx_rec_data <= {4'd3, 2'd0, event_3, 48'd0};
+    end else if (event_valid_4) begin
+      rx_rec_data <= {4'd3, 2'd0, event_4, 48'd0};
     end
   end
 
