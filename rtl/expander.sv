@@ -2,9 +2,10 @@
 // Descriptors are prefetched two ahead, and each play issues one slot a cycle (START marker,
 // header, one body read per payload beat, CRC) while the output store has room for every slot in
 // flight, so a packet never bubbles once its START beat is offered. Body data returns three cycles
-// after its read and is masked past the payload, and its CRC data term is registered ahead of the
-// one-cycle CRC loop. The loop takes a partial last beat zero-padded, and the CRC beat takes the
-// padding bytes back out with the inverse of the byte step.
+// after its read and is masked past the payload and registered, and its CRC data term is formed
+// from that register in the next stage, ahead of the one-cycle CRC loop. The loop takes a partial
+// last beat zero-padded, and the CRC beat takes the padding bytes back out with the inverse of the
+// byte step, picked by one-hot flags of the last beat's byte count.
 module expander (
   input  logic         clk,
   input  logic         rst,
@@ -35,9 +36,9 @@ module expander (
 
   import lane_code_pkg::*;
 
-  // A slot reaches pkt_valid six cycles after it is issued, so seven credits keep one slot a cycle
-  // moving, and the store behind the output register holds the other six.
-  localparam int CREDITS = 7;
+  // A slot reaches pkt_valid seven cycles after it is issued, so eight credits keep one slot a
+  // cycle moving, and the store behind the output register holds the other seven.
+  localparam int CREDITS = 8;
   localparam int STORE = CREDITS - 1;
 
   typedef enum logic [1:0] {
@@ -131,8 +132,8 @@ module expander (
   logic [9:0]  pointer;
   logic [5:0]  beats_left;
   logic [4:0]  number;
-  logic [2:0]  outstanding;
-  logic [2:0]  outstanding_next;
+  logic [3:0]  outstanding;
+  logic [3:0]  outstanding_next;
   logic        credit;
   logic        issue;
   logic        last_play;
@@ -145,7 +146,7 @@ module expander (
   assign finish = issue && phase == SLOT_CRC && last_play;
   assign take_descriptor = queue_valid[0] && (!current_valid || finish);
   assign take = pkt_valid && pkt_ready;
-  assign outstanding_next = outstanding + 3'(issue) - 3'(take);
+  assign outstanding_next = outstanding + 4'(issue) - 4'(take);
 
   assign header = {current.kind, current.tag, number, current.bytes_m1};
   assign slot_word = (phase == SLOT_START) ? {START_CODE, 3'b000, number}
@@ -161,7 +162,7 @@ module expander (
       body_free <= '0;
     end else begin
       outstanding <= outstanding_next;
-      credit <= outstanding_next != 3'(CREDITS);
+      credit <= outstanding_next < 4'(CREDITS);
       if (take_descriptor) begin
         current_valid <= 1'b1;
       end else if (finish) begin
@@ -257,10 +258,9 @@ module expander (
     end
   end
 
-  // Stage 4: payload mask and CRC data term
+  // Stage 4: payload mask
   logic [127:0] body;
   logic [127:0] payload;
-  logic [15:0]  data_term;
 
   assign body = slot_bank[4] ? body_rdata1 : body_rdata0;
 
@@ -268,8 +268,37 @@ module expander (
     for (int k = 0; k < 16; k++) begin
       payload[8 * k +: 8] = (slot_final[4] && 4'(k) > slot_tail[4]) ? 8'h00 : body[8 * k +: 8];
     end
+  end
+
+  logic         masked_valid;
+  slot_t        masked_kind;
+  logic [127:0] masked_beat;
+  logic [3:0]   masked_tail;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      masked_valid <= 1'b0;
+    end else begin
+      masked_valid <= slot_valid[4];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    masked_kind <= slot_kind[4];
+    masked_tail <= slot_tail[4];
+    case (slot_kind[4])
+      SLOT_PAYLOAD: masked_beat <= payload;
+      SLOT_CRC:     masked_beat <= '0;
+      default:      masked_beat <= {4{slot_word_pipe[4]}};
+    endcase
+  end
+
+  // Stage 5: CRC data term
+  logic [15:0] data_term;
+
+  always_comb begin
     for (int i = 0; i < 16; i++) begin
-      data_term[i] = ^(payload & CRC_DATA_ROWS[i]);
+      data_term[i] = ^(masked_beat & CRC_DATA_ROWS[i]);
     end
   end
 
@@ -277,37 +306,41 @@ module expander (
   slot_t        beat_kind;
   logic [127:0] beat_body;
   logic [15:0]  beat_term;
-  logic [3:0]   beat_tail;
+  logic [15:0]  beat_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
     end else begin
-      beat_valid <= slot_valid[4];
+      beat_valid <= masked_valid;
     end
   end
 
+  // Tail flags only on the CRC beat
   always_ff @(posedge clk) begin
-    beat_kind <= slot_kind[4];
+    beat_kind <= masked_kind;
+    beat_body <= masked_beat;
     beat_term <= data_term;
-    beat_tail <= slot_tail[4];
-    case (slot_kind[4])
-      SLOT_PAYLOAD: beat_body <= payload;
-      SLOT_CRC:     beat_body <= '0;
-      default:      beat_body <= {4{slot_word_pipe[4]}};
-    endcase
+    beat_tail <= (masked_kind == SLOT_CRC) ? 16'd1 << masked_tail : '0;
   end
 
-  // Stage 5: CRC loop and CRC beat
-  logic [15:0]  crc_state;
-  logic [15:0]  state_term;
-  logic [15:0]  crc_value;
-  logic [127:0] beat;
+  // Stage 6: CRC loop and CRC beat
+  logic [15:0]       crc_state;
+  logic [15:0]       state_term;
+  logic [15:0][15:0] unwound;
+  logic [15:0]       crc_value;
+  logic [127:0]      beat;
 
+  // Every byte count gets its own unwound value, and the tail flags pick one with an AND-OR, so
+  // no decode of the count sits between crc_state and pkt_data.
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       state_term[i] = ^(crc_state & CRC_STATE_ROWS[i]);
-      crc_value[i] = ^(crc_state & CRC_UNWIND_ROWS[beat_tail][i]);
+      crc_value[i] = 1'b0;
+      for (int t = 0; t < 16; t++) begin
+        unwound[t][i] = ^(crc_state & CRC_UNWIND_ROWS[t][i]);
+        crc_value[i] = crc_value[i] || (beat_tail[t] && unwound[t][i]);
+      end
     end
   end
 
@@ -319,7 +352,9 @@ module expander (
     end
   end
 
-  assign beat = (beat_kind == SLOT_CRC) ? {112'd0, crc_value} : beat_body;
+  // The CRC beat's body is zero and every other beat's tail flags are zero, so an OR joins them
+  // without a select on the kind.
+  assign beat = beat_body | {112'd0, crc_value};
 
   // Output store and register
   logic [129:0] store [STORE];
@@ -331,7 +366,7 @@ module expander (
   logic         store_push;
   logic         store_pop;
 
-  // Six entries, so the head is picked by a select that never reads past the end
+  // Seven entries, so the head is picked by a select that never reads past the end
   logic [129:0] store_head;
 
   always_comb begin
