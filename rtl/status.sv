@@ -58,8 +58,10 @@ module status (
     host_ack_q  <= host_rec_data[63:60] == TYPE_ACK;
   end
 
-  // Admission against the records queued at the start of the cycle
-  logic [4:0]  count_q;
+  // Admission against the records queued at the start of the cycle. We keep the count as a
+  // thermometer (count_q[k] is set while more than k records are queued), so that every limit
+  // is a single flop and the next count is a shift, both off the m_axis_tready path.
+  logic [15:0] count_q;
   logic        rx_in;
   logic        host_in;
   logic        host_error_in;
@@ -69,17 +71,18 @@ module status (
   logic        trn_drop;
   logic [1:0]  ahead_of_trn;
   logic        trn_room;
+  logic [2:0]  admitted;
 
-  assign rx_in         = rx_valid_q && count_q < 5'd12;
-  assign host_error_in = host_valid_q && !host_ack_q && (rx_in ? count_q < 5'd11 : count_q < 5'd12);
+  assign rx_in         = rx_valid_q && !count_q[11];
+  assign host_error_in = host_valid_q && !host_ack_q && (rx_in ? !count_q[10] : !count_q[11]);
   assign host_in       = (host_valid_q && host_ack_q) || host_error_in;
   assign ahead_of_trn  = 2'(rx_in) + 2'(host_in);
 
   always_comb begin
     case (ahead_of_trn)
-      2'd0:    trn_room = count_q <= 5'd14;
-      2'd1:    trn_room = count_q <= 5'd13;
-      default: trn_room = count_q <= 5'd12;
+      2'd0:    trn_room = !count_q[14];
+      2'd1:    trn_room = !count_q[13];
+      default: trn_room = !count_q[12];
     endcase
   end
 
@@ -87,6 +90,18 @@ module status (
   assign rx_drop   = rx_valid_q && !rx_in;
   assign host_drop = host_valid_q && !host_ack_q && !host_error_in;
   assign trn_drop  = trn_valid_q && !trn_in;
+
+  // admitted[j] is set when more than j records go in, into consecutive entries from write_at_q
+  assign admitted[0] = rx_in || host_in || trn_in;
+  assign admitted[1] = (rx_in && host_in) || (trn_in && (rx_in || host_in));
+  assign admitted[2] = rx_in && host_in && trn_in;
+
+  function automatic logic [15:0] add_admitted(input logic [15:0] count, input logic [2:0] added);
+    return count
+         | ({16{added[0]}} & {count[14:0], 1'b1})
+         | ({16{added[1]}} & {count[13:0], 2'b11})
+         | ({16{added[2]}} & {count[12:0], 3'b111});
+  endfunction
 
   // Drops are carried a cycle in drops_q and added to the count pending from before, so the
   // saturating adders stay off the admission path and off the record writes. A dropped receive
@@ -167,7 +182,7 @@ module status (
   logic [63:0] entry_q [16];
   logic [15:0] write_at_q;
   logic [15:0] host_at;
-  logic [15:0] trn_at;
+  logic [15:0] write_en;
   logic [63:0] rx_word;
   logic [63:0] host_word;
 
@@ -175,22 +190,22 @@ module status (
   assign host_word = host_ack_q ? host_data_q : {host_data_q[63:16], host_carry};
   assign host_at   = rx_in ? {write_at_q[14:0], write_at_q[15]} : write_at_q;
 
-  always_comb begin
-    case (ahead_of_trn)
-      2'd0:    trn_at = write_at_q;
-      2'd1:    trn_at = {write_at_q[14:0], write_at_q[15]};
-      default: trn_at = {write_at_q[13:0], write_at_q[15:14]};
-    endcase
-  end
+  // Synthesis makes write_en the enables of the queue's clock gates, which must settle before the
+  // gates' early clock. Each entry's enable is one AND-OR of admitted and write_at_q.
+  assign write_en = ({16{admitted[0]}} & write_at_q)
+                  | ({16{admitted[1]}} & {write_at_q[14:0], write_at_q[15]})
+                  | ({16{admitted[2]}} & {write_at_q[13:0], write_at_q[15:14]});
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 16; e++) begin
-      if (rx_in && write_at_q[e]) begin
-        entry_q[e] <= rx_word;
-      end else if (host_in && host_at[e]) begin
-        entry_q[e] <= host_word;
-      end else if (trn_in && trn_at[e]) begin
-        entry_q[e] <= trn_data_q;
+      if (write_en[e]) begin
+        if (rx_in && write_at_q[e]) begin
+          entry_q[e] <= rx_word;
+        end else if (host_in && host_at[e]) begin
+          entry_q[e] <= host_word;
+        end else begin
+          entry_q[e] <= trn_data_q;
+        end
       end
     end
   end
@@ -199,35 +214,49 @@ module status (
   logic [3:0]  read_ptr_q;
   logic        out_valid_q;
   logic [63:0] out_data_q;
-  logic        take;
-  logic [4:0]  remaining;
-  logic [63:0] head_word;
-  logic [63:0] next_word;
+  logic [63:0] read_word;
 
-  logic [4:0]  count_next;
+  // A single read at an address from registers gives the oldest entry while the output register
+  // is empty and the one behind it otherwise. Synthesis merges two reads of entry_q into one and
+  // would put m_axis_tready on its address.
+  assign read_word = entry_q[read_ptr_q + 4'(out_valid_q)];
 
-  assign take       = out_valid_q && m_axis_tready;
-  assign remaining  = count_q - 5'(take);
-  assign count_next = remaining + 5'(ahead_of_trn) + 5'(trn_in);
-  assign head_word = entry_q[read_ptr_q];
-  assign next_word = entry_q[read_ptr_q + 4'd1];
+  // Every register behind m_axis_tready gets its next value for a ready and for a stalled host
+  // from registers alone, so that the port passes only the final select. A ready host takes a
+  // record whenever out_valid_q is set, which shifts the thermometer count right by one.
+  logic [15:0] remaining;
+  logic [15:0] count_stall;
+  logic [15:0] count_ready;
+  logic        valid_stall;
+  logic        valid_ready;
+  logic [63:0] data_stall;
+  logic [63:0] data_ready;
+
+  assign remaining   = out_valid_q ? {1'b0, count_q[15:1]} : count_q;
+  assign count_stall = add_admitted(count_q, admitted);
+  assign count_ready = add_admitted(remaining, admitted);
+
+  assign valid_stall = out_valid_q || count_q[0];
+  assign valid_ready = out_valid_q ? count_q[1] : count_q[0];
+  assign data_stall  = out_valid_q ? out_data_q : read_word;
+  assign data_ready  = read_word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_at_q <= 16'd1;
       read_ptr_q <= 4'd0;
-      count_q    <= 5'd0;
+      count_q    <= 16'd0;
     end else begin
-      if (trn_in) begin
-        write_at_q <= {trn_at[14:0], trn_at[15]};
-      end else if (host_in) begin
-        write_at_q <= {host_at[14:0], host_at[15]};
-      end else if (rx_in) begin
+      if (admitted[2]) begin
+        write_at_q <= {write_at_q[12:0], write_at_q[15:13]};
+      end else if (admitted[1]) begin
+        write_at_q <= {write_at_q[13:0], write_at_q[15:14]};
+      end else if (admitted[0]) begin
         write_at_q <= {write_at_q[14:0], write_at_q[15]};
       end
-      count_q <= count_next;
-      if (take) begin
-        read_ptr_q <= read_ptr_q + 4'd1;
+      count_q <= m_axis_tready ? count_ready : count_stall;
+      if (m_axis_tready) begin
+        read_ptr_q <= read_ptr_q + 4'(out_valid_q);
       end
     end
   end
@@ -235,17 +264,13 @@ module status (
   always_ff @(posedge clk) begin
     if (rst_port) begin
       out_valid_q <= 1'b0;
-    end else if (!out_valid_q || take) begin
-      out_valid_q <= remaining != 5'd0;
+    end else begin
+      out_valid_q <= m_axis_tready ? valid_ready : valid_stall;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!out_valid_q) begin
-      out_data_q <= head_word;
-    end else if (take) begin
-      out_data_q <= next_word;
-    end
+    out_data_q <= m_axis_tready ? data_ready : data_stall;
   end
 
   assign m_axis_tvalid = out_valid_q;
@@ -257,8 +282,12 @@ module status (
   logic claimed_q;
   logic claimed_next;
   logic credit_q;
+  logic credit_stall;
+  logic credit_ready;
 
   assign claimed_next = ack_reserve || (claimed_q && !(host_valid_q && host_ack_q));
+  assign credit_stall = !claimed_next && !count_stall[15];
+  assign credit_ready = !claimed_next && !count_ready[15];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -266,7 +295,7 @@ module status (
       credit_q  <= 1'b0;
     end else begin
       claimed_q <= claimed_next;
-      credit_q  <= !claimed_next && count_next < 5'd16;
+      credit_q  <= m_axis_tready ? credit_ready : credit_stall;
     end
   end
 
