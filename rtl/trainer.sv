@@ -2,10 +2,10 @@
 //
 // The trainer plays training frames (a TRAIN marker beat, then LENGTH pattern words) from the
 // pattern memory and adapts each lane's equalization setting to the device's feedback. Pattern
-// words are fetched ahead into a six-entry queue against credits, and the settings are inserted
-// in the output register, which follows every change, so a word handed over in the cycle after
-// a feedback frame already carries the new settings. Playing ends at a frame boundary on STOP,
-// done and failed, and at once when TRAIN_MODE is cleared. The feedback timer bounds every wait.
+// words are fetched ahead into a six-entry queue against credits. A feedback frame is held for
+// one cycle with its compare and stepped settings, and applied in the next, and the settings are
+// inserted in the output register, which follows every change. Playing ends at a frame boundary
+// on STOP, done and failed, and at once when TRAIN_MODE is cleared.
 module trainer (
   input  logic         clk,
   input  logic         rst,
@@ -82,6 +82,9 @@ module trainer (
   logic       fb_current;
   logic       fb_all_done;
   logic [7:0] eq_adapted [4];
+  logic       fb_held_q;
+  logic       fb_done_q;
+  logic [7:0] eq_adapted_q [4];
 
   always_comb begin
     fb_current  = 1'b1;
@@ -127,6 +130,7 @@ module trainer (
   // Events, one per cycle
   logic       stop_event;
   logic       start_event;
+  logic       fb_hold;
   logic       fb_event;
   logic       timer_expired;
   logic       timeout_event;
@@ -142,9 +146,45 @@ module trainer (
 
   assign stop_event    = (abort || train_stop) && playing;
   assign start_event   = !abort && !train_stop && train_start;
-  assign fb_event      = !abort && !train_stop && !train_start && playing && fb_valid && fb_current;
-  assign timeout_event = !abort && !train_stop && !train_start && playing && !fb_valid
+  assign fb_hold       = !abort && !train_stop && !train_start && playing && fb_valid && fb_current;
+  assign fb_event      = !abort && !train_stop && !train_start && fb_held_q;
+  assign timeout_event = !abort && !train_stop && !train_start && playing && !fb_valid && !fb_held_q
                       && timer_expired;
+
+  // Held feedback frame
+  // The frame is applied in the cycle after it arrives, so a clear of TRAIN_MODE, a STOP or a
+  // START in either cycle wins over it, and the timer cannot expire while it is held. Nothing
+  // else changes eq_q or run_q in the hold cycle, so the registered compare still holds when the
+  // frame is applied.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fb_held_q <= 1'b0;
+    end else begin
+      fb_held_q <= fb_hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fb_valid) begin
+      fb_done_q <= fb_all_done;
+      for (int lane = 0; lane < 4; lane++) begin
+        eq_adapted_q[lane] <= eq_adapted[lane];
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // A second frame in the hold cycle would be compared against the settings before the held
+  // one, so a repeated answer would be taken again instead of dropped as stale. The receive
+  // check cannot send one there, because it releases one beat a cycle at most and raises
+  // fb_valid only on the word beat that follows a FEEDBACK marker beat.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(fb_valid && fb_held_q))
+        else $error("trainer: feedback frame arrived while another was held");
+    end
+  end
+`endif
 
   logic [7:0] eq_next [4];
 
@@ -153,7 +193,7 @@ module trainer (
       if (start_event) begin
         eq_next[lane] = cfg_eq_init;
       end else if (fb_event) begin
-        eq_next[lane] = eq_adapted[lane];
+        eq_next[lane] = eq_adapted_q[lane];
       end else begin
         eq_next[lane] = eq_q[lane];
       end
@@ -177,7 +217,7 @@ module trainer (
       event_code    = EV_STARTED;
     end else if (fb_event) begin
       timeouts_next = 4'd0;
-      if (fb_all_done) begin
+      if (fb_done_q) begin
         run_next   = DONE;
         event_code = EV_DONE;
       end

@@ -157,8 +157,16 @@ module trainer_tb;
   logic [1:0] fb_request [4];
   logic [7:0] fb_seen [4];
 
+  // A frame is compared and stepped in the cycle it arrives and applied in the next, unless
+  // TRAIN_MODE, STOP or START comes first
+  bit         model_held = 1'b0;
+  logic [7:0] model_held_eq [4];
+
   task automatic update_model();
+    bit apply;
     after_adapt = 1'b0;
+    apply = model_held;
+    model_held = 1'b0;
     if (rst) begin
       for (int lane = 0; lane < 4; lane++) begin
         model_eq[lane] = 8'd0;
@@ -167,17 +175,25 @@ module trainer_tb;
       for (int lane = 0; lane < 4; lane++) begin
         model_eq[lane] = cfg_eq_init;
       end
-    end else if (mode_seen && !train_stop && fb_valid && train_state == 3'd1) begin
-      bit current;
-      current = 1'b1;
-      for (int lane = 0; lane < 4; lane++) begin
-        if (fb_seen[lane] != model_eq[lane]) begin
-          current = 1'b0;
+    end else if (mode_seen && !train_stop) begin
+      if (fb_valid && train_state == 3'd1) begin
+        bit current;
+        current = 1'b1;
+        for (int lane = 0; lane < 4; lane++) begin
+          if (fb_seen[lane] != model_eq[lane]) begin
+            current = 1'b0;
+          end
+        end
+        if (current) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            model_held_eq[lane] = stepped(model_eq[lane], fb_request[lane]);
+          end
+          model_held = 1'b1;
         end
       end
-      if (current) begin
+      if (apply) begin
         for (int lane = 0; lane < 4; lane++) begin
-          model_eq[lane] = stepped(model_eq[lane], fb_request[lane]);
+          model_eq[lane] = model_held_eq[lane];
         end
         after_adapt = 1'b1;
       end
@@ -351,7 +367,7 @@ module trainer_tb;
     pulse_start();
     expect_record(EV_STARTED, 4'd0, "started for feedback");
 
-    // Feedback, each request in force from the next cycle
+    // Feedback, each request in force from the second cycle
     clear_records();
     for (int n = 0; n < 200; n++) begin
       logic [1:0] r [4];
@@ -363,7 +379,7 @@ module trainer_tb;
     end
     cycles(5);
     check(records.size() == 0, "records from ordinary feedback");
-    check(adapted_words > 20, $sformatf("%0d words taken in the cycle after feedback", adapted_words));
+    check(adapted_words > 20, $sformatf("%0d words taken in the cycle after an applied frame", adapted_words));
     check(train_fb_count == 16'd200, $sformatf("feedback count %0d", train_fb_count));
     check(eq_state == packed_eq(), "EQ_STATE");
 
@@ -455,10 +471,10 @@ module trainer_tb;
       check(record_cycle - last == 40, $sformatf("second timeout after %0d cycles", record_cycle - last));
       cycles(10);
       send_feedback(feedback(2'd0, 2'd0, 2'd0, 2'd0, packed_eq()));
-      last = cycle;
+      last = cycle + 1;
       cycles(1);
       check(train_timeouts == 4'd0, "feedback left the timeout count");
-      cycles(36);
+      cycles(37);
       expect_record(EV_TIMEOUT, 4'd1, "timeout after feedback");
       check(record_cycle - last == 40, $sformatf("timeout %0d cycles after feedback", record_cycle - last));
       cycles(36);
