@@ -54,8 +54,26 @@ module distributor (
          || word[31:8] == FEEDBACK_CODE || word[31:8] == ALIGN_CODE);
   endfunction
 
+  // Gray to binary in three XOR steps
+  function automatic logic [6:0] gray_decode(input logic [6:0] gray);
+    logic [6:0] binary;
+
+    binary = gray;
+    for (int span = 1; span < 7; span = span * 2) begin
+      binary = binary ^ (binary >> span);
+    end
+    return binary;
+  endfunction
+
+  // Sign of mark less pointer, modulo 128
+  function automatic logic read_past(input logic [6:0] mark, input logic [6:0] pointer);
+    return mark[6] ^ pointer[6] ^ (mark[5:0] < pointer[5:0]);
+  endfunction
+
   // FIFO write side
   logic       push;
+  logic       full;
+  logic [6:0] rd_gray_seen;
   logic       running;
   logic [6:0] fill;
 
@@ -67,15 +85,16 @@ module distributor (
     .clk         (clk),
     .rst         (txf_rst),
     .push        (push),
-    .full        (),
+    .full        (full),
     .waddr       (txf_waddr),
     .fill        (fill),
     .running     (running),
     .wr_gray     (txf_wr_gray),
     .wr_phase    (txf_wr_phase),
-    .wr_overflow (),
-    .rd_gray     (txf_rd_gray),
-    .rd_phase    (txf_rd_phase)
+    .wr_overflow  (),
+    .rd_gray_seen (rd_gray_seen),
+    .rd_gray      (txf_rd_gray),
+    .rd_phase     (txf_rd_phase)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -121,7 +140,6 @@ module distributor (
   logic [7:0] ahead;
   logic       train_ok;
   logic       normal_ok;
-  logic       below_level;
   logic       limit_ok;
   logic       open;
 
@@ -135,10 +153,42 @@ module distributor (
   assign ahead = 8'(fill) + 8'(write_valid);
   assign train_ok = enter ? ahead < TRAIN_LIMIT : ahead <= TRAIN_LIMIT;
   assign normal_ok = enter ? ahead < NORMAL_LIMIT : ahead <= NORMAL_LIMIT;
-  assign below_level = enter ? ahead + 8'd1 < {2'b00, cfg_idle_level}
-                             : ahead < {2'b00, cfg_idle_level};
   assign limit_ok = source_train_next ? train_ok : normal_ok;
   assign open = discard_next || (running && limit_ok);
+
+  // Idle level
+  // The beats ahead are below IDLE_LEVEL once the read pointer has passed a mark, the write
+  // pointer plus the write stage less IDLE_LEVEL. The mark is registered from the pointer's next
+  // value, with a second copy for an entering beat, to keep the synchronized read pointer down to
+  // a decode and one compare. Wherever limit_ok holds, ahead plus the entering beat is at most 63,
+  // and the 7-bit sign of the difference is exact.
+  //
+  // A write of IDLE_LEVEL reaches the mark one cycle late. The host cannot tell, because the
+  // acknowledgement leaves several cycles after the write.
+  logic [6:0] read_binary;
+  logic [6:0] write_binary;
+  logic [6:0] level_base;
+  logic [1:0] level_steps;
+  logic [6:0] level_mark_q;
+  logic [6:0] level_mark_enter_q;
+  logic       below_level;
+
+  // The decode takes the write control's own synchronized pointer. A second synchronizer on
+  // txf_rd_gray could disagree with it by a step.
+  assign read_binary = gray_decode(rd_gray_seen);
+  assign below_level = enter ? read_past(level_mark_enter_q, read_binary)
+                             : read_past(level_mark_q, read_binary);
+
+  // The mark misses the pointer's return to zero in restart phase 0 for one cycle. We leave it,
+  // because the FIFO cannot run again until its phase has stepped back up to 3.
+  assign write_binary = gray_decode(txf_wr_gray);
+  assign level_base = write_binary - 7'(cfg_idle_level);
+  assign level_steps = 2'(push && !full) + 2'(!rst && enter);
+
+  always_ff @(posedge clk) begin
+    level_mark_q <= level_base + 7'(level_steps);
+    level_mark_enter_q <= level_base + 7'(level_steps) + 7'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -22,6 +22,7 @@ module fifo_wr_ctrl #(
   output logic [AW:0]   wr_gray,
   output logic [1:0]    wr_phase,
   output logic          wr_overflow,
+  output logic [AW:0]   rd_gray_seen,
   input  logic [AW:0]   rd_gray,
   input  logic [1:0]    rd_phase
 );
@@ -42,6 +43,8 @@ module fifo_wr_ctrl #(
     .d     (rd_gray),
     .q     (rd_gray_sync)
   );
+
+  assign rd_gray_seen = rd_gray_sync;
 
   sync_clear #(
     .WIDTH       (2),

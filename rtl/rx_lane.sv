@@ -82,6 +82,7 @@ module rx_lane (
     .wr_gray     (wr_gray),
     .wr_phase    (wr_phase),
     .wr_overflow (wr_overflow),
+    .rd_gray_seen (),
     .rd_gray     (rd_gray),
     .rd_phase    (rd_phase)
   );
