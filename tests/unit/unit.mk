@@ -161,3 +161,43 @@ unit_files_fifo_bound  = $(UNIT_FIFO) tests/unit/fifo_bound_tb.sv
 unit_top_fifo_bound_overflow    = fifo_bound_tb
 unit_params_fifo_bound_overflow = AW=3 OVERFLOW=1
 unit_files_fifo_bound_overflow  = $(UNIT_FIFO) tests/unit/fifo_bound_tb.sv
+
+# Benches for the 1.25 GHz grade's RTL changes: a deskew lane at three depths, the expander's CRC
+# beat, the receive check's padding and the trainer's held feedback frame
+UNIT_BENCHES += deskew_d8 deskew_d25 deskew_d32
+
+unit_files_deskew = tests/unit/tx_reference_pkg.sv $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv deskew.sv) \
+                    tests/unit/deskew_tb.sv
+
+unit_top_deskew_d8    = deskew_tb
+unit_params_deskew_d8 = DESKEW_DEPTH=8 LANE=1
+unit_files_deskew_d8  = $(unit_files_deskew)
+
+unit_top_deskew_d25    = deskew_tb
+unit_params_deskew_d25 = DESKEW_DEPTH=25 LANE=2
+unit_files_deskew_d25  = $(unit_files_deskew)
+
+unit_top_deskew_d32    = deskew_tb
+unit_params_deskew_d32 = DESKEW_DEPTH=32 LANE=3
+unit_files_deskew_d32  = $(unit_files_deskew)
+
+UNIT_BENCHES += expander_crc
+
+unit_top_expander_crc   = expander_crc_tb
+unit_files_expander_crc = tests/unit/tx_reference_pkg.sv $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv expander.sv) \
+                          tests/unit/expander_crc_tb.sv
+
+UNIT_BENCHES += rx_pad rx_pad_d8
+
+unit_top_rx_pad   = rx_pad_tb
+unit_files_rx_pad = tests/unit/tx_reference_pkg.sv $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv deskew.sv rx_check.sv) \
+                    tests/unit/rx_pad_tb.sv
+
+unit_top_rx_pad_d8    = rx_pad_tb
+unit_params_rx_pad_d8 = DESKEW_DEPTH=8
+unit_files_rx_pad_d8  = $(unit_files_rx_pad)
+
+UNIT_BENCHES += trainer_hold
+
+unit_top_trainer_hold   = trainer_hold_tb
+unit_files_trainer_hold = $(UNIT_RTL)/trainer.sv tests/unit/trainer_hold_tb.sv
