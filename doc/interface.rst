@@ -10,6 +10,35 @@ resets. A testbench written from this document alone must be able to check the b
 Bits are numbered from 0 at the least significant end. A beat is one transfer of a stream, or one
 32-bit word on each of the four lanes in the same lane clock cycle.
 
+Speed grades
+------------
+
+The block is built for two speed grades from the same RTL and the same layout. The fast grade
+runs every clock 10% faster than the standard grade and keeps the 9:5 ratio of the core to the
+lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock
+     - Standard grade
+     - Fast grade
+   * - ``core_clk``
+     - 1.125 GHz (888.89 ps)
+     - 1.25 GHz (800.0 ps)
+   * - ``tx_clk``
+     - 625 MHz (1.6 ns)
+     - 694.44 MHz (1.44 ns)
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 625 MHz +/-300 ppm
+     - 694.44 MHz +/-300 ppm
+
+Every figure that this document gives in cycles, words or beats holds at both grades, and so
+does every bound in ns unless it names a grade. A time derived from a count shrinks with the
+clock: the deskew window of 25 words is 40.0 ns of lane skew at the standard grade and 36.0 ns at
+the fast grade.
+
 Ports
 -----
 
@@ -24,7 +53,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - Core clock, 1.125 GHz
+     - Core clock, 1.125 GHz or 1.25 GHz (Speed grades)
    * - ``core_rst_n``
      - in
      - async
@@ -32,7 +61,7 @@ Ports
    * - ``tx_clk``
      - in
      -
-     - Transmit clock, 625 MHz, asynchronous to ``core_clk``
+     - Transmit clock, 625 MHz or 694.44 MHz, asynchronous to ``core_clk``
    * - ``tx_rst_n``
      - in
      - async
@@ -72,7 +101,7 @@ Ports
    * - ``rx_clkN``
      - in
      -
-     - Recovered clock of lane N, 625 MHz +/-300 ppm
+     - Recovered clock of lane N, 625 MHz or 694.44 MHz, +/-300 ppm
    * - ``rx_rst_nN``
      - in
      - async
@@ -203,7 +232,8 @@ are ignored. Counters wrap unless marked saturating.
      - ``IDLE_LEVEL``
      - RW
      - 0x00000010
-     - ``[5:0]`` idle beats are written while the transmit FIFO holds fewer beats than this
+     - ``[5:0]`` idle beats are written while the transmit FIFO holds fewer beats than this; the
+       idle decision uses the value that the register held in the previous core cycle
    * - 2
      - ``TRAIN_PATTERN``
      - RW
@@ -411,7 +441,8 @@ and one feedback word. The lanes may carry different numbers of idle words, so t
 lane model may add or drop idle words between frames to match rates.
 
 Frames are aligned across the lanes on their markers. The first lane to show a marker opens a
-window of ``DESKEW_DEPTH`` words (25 in this build, 40 ns), counted on that lane. Every lane
+window of ``DESKEW_DEPTH`` words (25 in this build, 40.0 ns at the standard grade and 36.0 ns at
+the fast grade), counted on that lane. Every lane
 must show a marker of the same kind and number inside the window, and the four frames are then
 released in lockstep. A lane event is reported and all four lanes are flushed, followed by a new
 hunt for markers, when:
@@ -518,6 +549,10 @@ setting. Any other frame answers a word sent before the last change, and is igno
 no setting, is not counted and does not restart the timer. A device can therefore never step a
 lane twice for one request, even when it answers every frame.
 
+The trainer takes a valid feedback frame in two core cycles: in the cycle in which the frame
+reaches the trainer it compares the frame with the current settings and steps them, and in the
+next it applies the result. Both cycles count as the frame's own in the order of causes below.
+
 On an applied feedback frame each lane's setting rises or falls by one, held between 0 and EQ_MAX
 (a decrease from above EQ_MAX gives EQ_MAX), and the timeout count is cleared. Every training word that the trainer sends from then on carries
 the new settings, in mid-frame too. The first beat with the new settings leaves the transmit pins
@@ -557,7 +592,9 @@ leave one gap of idle beats between the first two frames.
 
 When several causes meet in one cycle, clearing ``TRAIN_MODE`` goes first, then STOP, START,
 feedback and the timeout, so a ``TRAIN_CMD`` write with both bits set stops, and a feedback frame
-applied in the cycle in which the timer expires wins. While not playing, a write with both bits
+applied in the cycle in which the timer expires wins. A clear of ``TRAIN_MODE``, a STOP or a START
+in the cycle in which a frame reaches the trainer, or in the next, in which it would be applied,
+wins over that frame, which is then dropped. The timer does not expire in either cycle. While not playing, a write with both bits
 set does nothing. The timeout that brings the count to MAX_TIMEOUTS reports failed only.
 FEEDBACK_TIMEOUT counts from START, from every applied feedback frame and from every timeout,
 and 0 acts as 1.
@@ -583,9 +620,10 @@ so that every flop of the domain enters and leaves reset on the same edge. Count
 edges of the domain's clock after the pin falls, the handshake flop of a port is cleared at the
 second edge and all other flops at the third. Counting after the pin rises, all other flops run
 again from the fifth edge and the handshake flops from the sixth. Each pin must stay low for at least four cycles
-of its own clock (3.6 ns for ``core_rst_n``, 6.4 ns for the others). At power-up, when the flops
+of its own clock (3.6 ns for ``core_rst_n`` and 6.4 ns for the others at the standard grade, 3.2
+ns and 5.76 ns at the fast grade). At power-up, when the flops
 hold arbitrary values, all six pins must be low together, with every clock that is present running, for at least
-16 cycles of the slowest clock (25.6 ns), so that both sides of every two-clock FIFO are in reset
+16 cycles of the slowest clock (25.6 ns at the standard grade, 23.04 ns at the fast grade), so that both sides of every two-clock FIFO are in reset
 together and every register of their crossings is set. No port accepts or offers a
 transfer while the logic behind it is in reset: ``s_axis_tready`` and ``m_axis_tvalid`` are low
 from one cycle before the core logic enters reset until one cycle after it leaves. A beat that
@@ -641,7 +679,7 @@ fifth, until the restarted FIFO delivers its first beat (an ALIGN beat, or a fra
 We switch the lanes after their output registers, with one ``tx_clk`` flop that samples the
 asynchronously cleared stage of the two reset synchronizers. Its sample can be metastable only
 when a pin falls within a flop's aperture of an edge, and it then settles to one value for the
-whole word well within the 1.6 ns cycle.
+whole word well within the 1.44 ns cycle of the fast grade.
 
 Two-clock FIFO resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -739,6 +777,6 @@ The exchange has a bound. Counting the edges of whichever clock makes fewer of t
 moment the later of the two reset pins rises, or from the edge at which a running side restarts,
 until both sides have run, there are at most 70, for any pattern of edges in which neither clock
 makes more than two edges between two of the other (any ratio from 1:2 to 2:1, whether fixed
-such as 9:5 or 7:4, or drifting). A clock that stops adds the time it is stopped. At 625 MHz the
-bound is 112 ns. The FIFO restart model proves the bound for every
+such as 9:5 or 7:4, or drifting). A clock that stops adds the time it is stopped. The
+bound is 112 ns at 625 MHz and 100.8 ns at 694.44 MHz. The FIFO restart model proves the bound for every
 such pattern (verification document, FIFO restart model).
