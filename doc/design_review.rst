@@ -736,3 +736,65 @@ The grade is not yet built, so most fixes stand in the plan until its layout and
      - minor
      - Each counter takes one registered pulse a cycle at most; the plan states it.
      - plan; counter unit test planned
+
+Review of the grade's RTL changes
+---------------------------------
+
+The RTL changes of the 1.25 GHz grade were reviewed from the interface document, the plan's
+section Speed grade and the diff against release 1.4 alone, by a reader who had written none of
+them and read no test or run record. The reader looked for a cycle at the ports that the
+interface document does not state and for an exit of the trainer's hold that the extra cycle
+could lose, and ran each changed unit beside its release 1.4 version on random stimulus, compared
+every cycle (status, ingress, deskew, distributor, expander and the receive check with its four
+deskew lanes; 300,000 to 600,000 cycles a seed). Status, ingress, deskew and the distributor (with
+``IDLE_LEVEL`` one cycle late) matched exactly. The expander's packets and the receive check's
+records are the old ones one cycle later, with ``fb_valid``, ``in_ready`` and the credits in the
+same cycle. The trainer was checked by reading only. Nothing serious was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lane events, the ``LANE_EVENTS`` count and the ``RX_BAD`` count of invalid feedback frames
+       share the receive check's output pipe with the reports, so they too move one core cycle
+       later, which the plan did not say. The order on ``m_axis`` of a lane event against a
+       record of another source admitted a cycle apart can change.
+     - moderate
+     - The plan and the integration notes say that reports, lane events and those counts leave
+       one core cycle later. The interface document gives no latency for any of them.
+     - the review's side-by-side run; the padding bench (reports and events behind each other
+       at every pad); the locked bench (run 028)
+   * - R2
+     - The first wording of the trainer's hold spoke of "the cycle between" a frame's arrival and
+       its application, where there is none, so a bench written from it could test the wrong
+       cycle.
+     - minor
+     - The Training section names both cycles: the one in which the frame reaches the trainer and
+       the next, in which it would be applied.
+     - the held-frame bench, which sweeps each event from three cycles before to three after
+   * - R3
+     - The Resets section still gave the standard grade's times for four and sixteen cycles
+       while the new section Speed grades says every bound in ns holds at both grades.
+     - minor
+     - Both grades' times are given (3.2, 5.76 and 23.04 ns at the fast grade).
+     - the interface document
+   * - R4
+     - "A new value takes effect one core cycle after the register changes" gave no reference
+       point for ``IDLE_LEVEL``.
+     - minor
+     - The register table says that the idle decision uses the value held in the previous core
+       cycle.
+     - the distributor's side-by-side run; the idle level bench at 1 and 8
+   * - R5
+     - ``dsk_flush`` is now the receive check's decision for the next cycle, unregistered, and
+       crosses the strip into each lane's flush register, a path no census had measured.
+     - minor
+     - None needed unless it fails: the grade's census (run 028) has no endpoint under +25 ps,
+       this path included.
+     - run 028

@@ -858,8 +858,8 @@ The block's next grade serves testers of faster devices. It runs every clock 10%
 the 9:5 ratio between the core and the lanes, and is laid out again on release 1.4's die, ports
 and pin shapes. Because all six clocks scale by the same factor, the order of clock edges in any
 run is that of the standard grade, and every figure that the specification gives in cycles or
-words is unchanged. This section plans the grade from release 1.4's routed database. Nothing of
-it is built yet, and release 1.4 stays the signed-off release.
+words is unchanged. This section plans the grade from release 1.4's routed database, and its
+last subsection, As built, says where the build went another way.
 
 Clocks and targets
 ~~~~~~~~~~~~~~~~~~
@@ -1075,7 +1075,8 @@ except where stated.
   cycle later, which changes neither their order nor the rate.
 * ``u_rx_check`` applies the received CRC's padding steps one a cycle (8, then 4, then 2 and 1
   bytes), so receive reports come one core cycle later, inside the 120 ns that the testbench
-  allows. The frame decode that sets ``dsk_flush``, ``slip_ready`` and ``fb_valid`` moves to the
+  allows. Lane events and the counts of invalid feedback frames share that pipe and move with
+  them. The frame decode that sets ``dsk_flush``, ``slip_ready`` and ``fb_valid`` moves to the
   queue's entry, where each word is decoded once as it is written.
 * ``u_status`` computes its next state for both values of ``m_axis_tready`` from registers alone,
   the enables of its clock gates included, and the port selects between them. The port then
@@ -1189,3 +1190,49 @@ Sign-off of the grade
   The bench thus runs on the changed RTL at both grades.
 * ``[frozen]`` compares the layout with release 1.4's routed DEF and keeps ports, pins, pin order
   and outline.
+
+As built
+~~~~~~~~
+
+The grade was built in two layouts. Run 027 laid out release 1.4's RTL at the grade's
+constraints, and run 028 the changed RTL, both on a fresh build folder.
+
+Clock tree. The balance came from the tree builder rather than from delays added after it.
+Release 1.4's own trunk ended in eight taps, and the tree builder balances neither the trees that
+it is handed as a list of nets against each other nor the registers behind a gate against the
+free ones. Built from each clock's port with no list, it does both, and builds the nets behind
+the gates too. ``core_clk`` then reaches its registers between 244.7 and 278.5 ps at SS on
+placement estimates (run 027), against 272.6 to 323.4 ps for release 1.4's tree, so the latest
+arrival fell by about 40 ps and the spread from about 50 ps to 34 ps. With release 1.4's RTL
+that alone met 800 ps, with +22.4 ps at SS on the router's extraction. The RTL changes then
+gave +71.1 ps (run 028). No cells were swapped to SLVT for the grade beyond what repair chose
+(1.6% of the cells).
+
+RTL. Each change keeps to its class and its test, with these differences from the list above:
+
+* The deskew needs three registered flags, not two, to keep ``in_ready`` exact: a count below
+  the depth, below it less one and below it less two, picked by the framing word, the take and
+  the read.
+* ``dsk_flush`` is the receive check's decision for the next cycle, and each lane registers it
+  beside its deskew, so the flush keeps its cycle. A second register would have changed which
+  words a flush drops.
+* The status queue's count is a thermometer of 16 bits, so that each admission limit and each
+  gate enable reads one bit. ``m_axis_tready`` reaches 86 registers through one select.
+* The drain wait flag is set in the cycle in which the count reaches the timeout less one,
+  with an equality test that has no carry chain, and held until the next restart. It equals the
+  old compare in every cycle in which the wait is read.
+* Of the ingress gates, those of the pattern bank and the body write pointer take enables from
+  flags registered a cycle ahead. The descriptor and write pointer banks load on the head beat's
+  own check, which cannot be known a cycle ahead, so their enables stay in logic, at 6 to 7
+  levels instead of 9.
+* The distributor reads the synchronized read pointer through a new port of the FIFO write
+  control, and a new ``IDLE_LEVEL`` reaches the idle mark one core cycle late. The interface
+  document says so, and the host cannot see it, because the acknowledgement of the write leaves
+  several cycles later.
+* The expander keeps eight slots in flight instead of seven and its output store grows from six
+  to seven entries, so that one beat a cycle still moves. Under backpressure it may read a body
+  and free its space one slot earlier than before.
+* The trainer's first cycle has 9 levels of logic, the compare with ``EQ_MAX``.
+
+The RTL changes added 567 registers (13,082 to 13,649 after synthesis), about twice the plan's
+300, most of them in the expander's extra stage and store entry.
