@@ -416,7 +416,9 @@ comes first and reseeds them. In training mode idle
 beats are held to the same fill cap as training beats (below).
 
 If no beat is ready when the transmit side reads, every lane sends the filler word 0x0F0F0F0F
-(not scrambled) and ``TX_UNDERFLOW`` counts one. Filler sent while the FIFO restarts, and before
+(not scrambled) and ``TX_UNDERFLOW`` counts one. The distributor sees the transmit side's reads
+through a pointer synchronizer, about seven beats late, so an ``IDLE_LEVEL`` below 8 lets the
+FIFO run dry between packets and the lanes then send filler. Filler sent while the FIFO restarts, and before
 the first beat after a restart, is not counted. A lane whose ``TX_LANE_EN`` bit is 0 drives
 zero.
 

@@ -1,0 +1,402 @@
+// Idle beats against IDLE_LEVEL on the transmit path: distributor, transmit FIFO and lanes
+`timescale 1ns / 1ps
+
+module idle_level_tb #(
+  parameter int LEVEL = 8
+);
+
+  import tx_reference_pkg::*;
+
+  logic         core_clk = 1'b0;
+  logic         tx_clk = 1'b0;
+  logic         core_rst = 1'b1;
+  logic         tx_rst_n = 1'b0;
+
+  logic [5:0]   cfg_idle_level = 6'(LEVEL);
+  logic [3:0]   cfg_lane_en = 4'hF;
+  logic         cfg_echo;
+  logic [7:0]   underflow_gray;
+
+  logic         pkt_valid = 1'b0;
+  logic         pkt_ready;
+  logic [127:0] pkt_data = '0;
+  logic         pkt_marker = 1'b0;
+  logic         pkt_last = 1'b0;
+  logic         trn_ready;
+
+  logic         txf_we;
+  logic [5:0]   txf_waddr;
+  logic [127:0] txf_wdata;
+  logic         txf_re;
+  logic [5:0]   txf_raddr;
+  logic [127:0] txf_rdata;
+  logic [6:0]   txf_wr_gray;
+  logic [1:0]   txf_wr_phase;
+  logic [6:0]   txf_rd_gray;
+  logic [1:0]   txf_rd_phase;
+  logic         txf_running;
+  logic         dist_drained;
+  logic         tx_packet_done;
+  logic [31:0]  tx_lane0_data;
+  logic [31:0]  tx_lane1_data;
+  logic [31:0]  tx_lane2_data;
+  logic [31:0]  tx_lane3_data;
+
+  // Edges of the two clocks never meet: core edges fall on multiples of 4 ps, transmit edges
+  // one picosecond off them
+  always #0.444 core_clk = !core_clk;
+
+  bit tx_stop = 1'b0;
+
+  initial begin
+    #(0.001 * (4 * $urandom_range(0, 399) + 1));
+    forever begin
+      #0.8;
+      if (!tx_stop || tx_clk) begin
+        tx_clk = !tx_clk;
+      end
+    end
+  end
+
+  logic tx_seen_rst;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  reset_sync u_tx_pin_reset (.clk(core_clk), .rst_n_in(tx_rst_n), .rst(tx_seen_rst), .rst_port(),
+                             .rst_hold());
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  distributor u_dist (
+    .clk            (core_clk),
+    .rst            (core_rst),
+    .txf_rst        (core_rst | tx_seen_rst),
+    .cfg_train_mode (1'b0),
+    .cfg_idle_level (cfg_idle_level),
+    .pkt_valid      (pkt_valid),
+    .pkt_ready      (pkt_ready),
+    .pkt_data       (pkt_data),
+    .pkt_marker     (pkt_marker),
+    .pkt_last       (pkt_last),
+    .trn_valid      (1'b0),
+    .trn_ready      (trn_ready),
+    .trn_data       ('0),
+    .trn_marker     (1'b0),
+    .trn_last       (1'b0),
+    .txf_we         (txf_we),
+    .txf_waddr      (txf_waddr),
+    .txf_wdata      (txf_wdata),
+    .txf_wr_gray    (txf_wr_gray),
+    .txf_wr_phase   (txf_wr_phase),
+    .txf_rd_gray    (txf_rd_gray),
+    .txf_rd_phase   (txf_rd_phase),
+    .txf_running    (txf_running),
+    .dist_drained   (dist_drained),
+    .tx_packet_done (tx_packet_done)
+  );
+
+  tx_fifo_mem u_fifo (
+    .test_enable (1'b0),
+    .wclk        (core_clk),
+    .we          (txf_we),
+    .waddr       (txf_waddr),
+    .wdata       (txf_wdata),
+    .rclk        (tx_clk),
+    .re          (txf_re),
+    .raddr       (txf_raddr),
+    .rdata       (txf_rdata)
+  );
+
+  tx_lane u_lane (
+    .tx_clk         (tx_clk),
+    .tx_rst_n       (tx_rst_n),
+    .core_rst_n     (~core_rst),
+    .txf_re         (txf_re),
+    .txf_raddr      (txf_raddr),
+    .txf_rdata      (txf_rdata),
+    .txf_wr_gray    (txf_wr_gray),
+    .txf_wr_phase   (txf_wr_phase),
+    .txf_rd_gray    (txf_rd_gray),
+    .txf_rd_phase   (txf_rd_phase),
+    .cfg_lane_en    (cfg_lane_en),
+    .cfg_toggle     (1'b0),
+    .cfg_echo       (cfg_echo),
+    .underflow_gray (underflow_gray),
+    .lane0_word     (tx_lane0_data),
+    .lane1_word     (tx_lane1_data),
+    .lane2_word     (tx_lane2_data),
+    .lane3_word     (tx_lane3_data)
+  );
+
+  int failures = 0;
+  int checks = 0;
+
+  task automatic check(input bit ok, input string what);
+    checks++;
+    if (!ok) begin
+      failures++;
+      if (failures < 30) begin
+        $display("FAIL %0t: %s", $time, what);
+      end
+    end
+  endtask
+
+  // Packets offered, as beats before scrambling; the marker beat carries the START markers
+  typedef struct {
+    logic [127:0] data;
+    bit           marker;
+    bit           last;
+    int           gap;
+  } beat_t;
+
+  beat_t offered [$];
+  beat_t expected [$];
+  int    packet_number = 0;
+
+  function automatic void add_packet(input int length, input int gap);
+    beat_t beat;
+    for (int lane = 0; lane < 4; lane++) begin
+      beat.data[32 * lane +: 32] = marker_word(START_CODE, 5'(packet_number));
+    end
+    beat.marker = 1'b1;
+    beat.last = 1'b0;
+    beat.gap = gap;
+    offered.push_back(beat);
+    expected.push_back(beat);
+    for (int k = 0; k < length; k++) begin
+      beat.data = {$urandom, $urandom, $urandom, $urandom};
+      beat.marker = 1'b0;
+      beat.last = k == length - 1;
+      beat.gap = 0;
+      offered.push_back(beat);
+      expected.push_back(beat);
+    end
+    packet_number++;
+  endfunction
+
+  // Packet source: a frame's beats back to back, gaps only before a marker
+  int gap_left = 0;
+  bit pkt_ready_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    pkt_ready_seen <= pkt_valid && pkt_ready;
+  end
+
+  always @(negedge core_clk) begin
+    if (pkt_valid && pkt_ready_seen) begin
+      void'(offered.pop_front());
+      pkt_valid = 1'b0;
+      if (offered.size() != 0) begin
+        gap_left = offered[0].gap;
+      end
+    end
+    if (!pkt_valid && offered.size() != 0) begin
+      if (gap_left > 0) begin
+        gap_left--;
+      end else begin
+        pkt_valid = 1'b1;
+        pkt_data = offered[0].data;
+        pkt_marker = offered[0].marker;
+        pkt_last = offered[0].last;
+      end
+    end
+  end
+
+  // FIFO contents as the ports show them: beats published by the write side, less beats read
+  int written = 0;
+  int read = 0;
+  int idle_beats = 0;
+  int packet_beats = 0;
+  logic [127:0] fifo_beats [$];
+
+  always @(posedge tx_clk) begin
+    if (txf_re) begin
+      read++;
+    end
+  end
+
+  // Write side: every published beat is the next packet beat or, between frames, an idle beat.
+  // An idle beat is written only while the FIFO holds fewer than IDLE_LEVEL beats.
+  logic [30:0] state [4];
+  bit          realign = 1'b1;
+  bit          in_frame = 1'b0;
+
+  initial begin
+    for (int lane = 0; lane < 4; lane++) begin
+      state[lane] = scrambler_seed(lane);
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      realign = 1'b1;
+      in_frame = 1'b0;
+    end else if (txf_we && txf_running) begin
+      logic [127:0] idle;
+      logic [30:0]  idle_state [4];
+      logic [127:0] beat;
+      logic [30:0]  beat_state [4];
+      bit           is_idle;
+
+      for (int lane = 0; lane < 4; lane++) begin
+        idle_state[lane] = state[lane];
+        if (realign) begin
+          idle[32 * lane +: 32] = marker_word(ALIGN_CODE, 5'd0);
+          idle_state[lane] = scrambler_seed(lane);
+        end else begin
+          idle[32 * lane +: 32] = scramble_word(idle_state[lane], 32'd0);
+          if (is_marker_word(idle[32 * lane +: 32])) begin
+            idle[32 * lane +: 32] = marker_word(ALIGN_CODE, 5'd0);
+            idle_state[lane] = scrambler_seed(lane);
+          end
+        end
+      end
+      is_idle = !in_frame && txf_wdata == idle;
+
+      if (is_idle) begin
+        check(written - read < int'(cfg_idle_level), $sformatf(
+              "idle beat written with %0d beats in the FIFO at IDLE_LEVEL %0d", written - read, cfg_idle_level));
+        state = idle_state;
+        realign = 1'b0;
+        idle_beats++;
+      end else if (expected.size() == 0) begin
+        check(1'b0, $sformatf("beat %h written with no packet beat left", txf_wdata));
+      end else begin
+        for (int lane = 0; lane < 4; lane++) begin
+          beat_state[lane] = state[lane];
+          if (expected[0].marker) begin
+            beat[32 * lane +: 32] = expected[0].data[32 * lane +: 32];
+            beat_state[lane] = scrambler_seed(lane);
+          end else begin
+            beat[32 * lane +: 32] = scramble_word(beat_state[lane], expected[0].data[32 * lane +: 32]);
+          end
+        end
+        check(txf_wdata == beat && expected[0].marker == !in_frame, $sformatf(
+              "beat %h written, expected %h (%s)", txf_wdata, beat, in_frame ? "in a frame" : "idle or marker"));
+        if (expected[0].marker) begin
+          realign = 1'b0;
+        end
+        in_frame = !expected[0].last;
+        state = beat_state;
+        void'(expected.pop_front());
+        packet_beats++;
+      end
+      fifo_beats.push_back(txf_wdata);
+      written++;
+    end
+  end
+
+  // Pins: once the first beat is out, every transmit cycle carries the next FIFO beat, so filler
+  // there is an underflow
+  bit started = 1'b0;
+  int filler_words = 0;
+
+  always @(posedge tx_clk) begin
+    logic [127:0] pins;
+    pins = {tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data};
+    if (tx_rst_n && !core_rst) begin
+      if (fifo_beats.size() != 0 && pins == fifo_beats[0]) begin
+        void'(fifo_beats.pop_front());
+        started = 1'b1;
+      end else if (started) begin
+        if (pins == {4{FILLER}}) begin
+          filler_words++;
+        end
+        check(1'b0, $sformatf("pins %h, expected %h", pins, fifo_beats.size() ? fifo_beats[0] : 'x));
+      end
+      if (started) begin
+        check(underflow_gray == 8'd0, $sformatf("underflow count %h", underflow_gray));
+      end
+    end
+  end
+
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic run_traffic(input int packets, input int longest_gap);
+    for (int k = 0; k < packets; k++) begin
+      add_packet($urandom_range(1, 24), $urandom_range(0, 3) == 0 ? $urandom_range(0, 3)
+                                                                    : $urandom_range(0, longest_gap));
+    end
+    while (offered.size() != 0) begin
+      core_cycles(1);
+    end
+  endtask
+
+  // With the reads stopped the write side tops the FIFO up to exactly IDLE_LEVEL beats
+  task automatic stopped_fill(input string name);
+    int written_before;
+    core_cycles(200);
+    tx_stop = 1'b1;
+    core_cycles(80);
+    written_before = written;
+    core_cycles(20);
+    check(written == written_before && written - read == int'(cfg_idle_level),
+          $sformatf("%s: FIFO holds %0d beats with the reads stopped at IDLE_LEVEL %0d", name, written - read,
+          cfg_idle_level));
+    $display("idle_level_tb: %s, %0d beats held at IDLE_LEVEL %0d", name, written - read, cfg_idle_level);
+    tx_stop = 1'b0;
+    core_cycles(20);
+  endtask
+
+  initial begin
+    int seed;
+    int levels [$];
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+
+    #40;
+    @(negedge core_clk);
+    core_rst = 1'b0;
+    tx_rst_n = 1'b1;
+    while (!txf_running) begin
+      core_cycles(1);
+    end
+
+    levels = '{LEVEL, LEVEL};
+    foreach (levels[k]) begin
+      int idles_before;
+      cfg_idle_level = 6'(levels[k]);
+      idles_before = idle_beats;
+      stopped_fill("quiet");
+      repeat (4) begin
+        run_traffic(20, 60);
+        stopped_fill("after traffic");
+      end
+
+      // Reads stopped in a burst: the packets overfill the level and no idle follows them
+      run_traffic(3, 2);
+      core_cycles(200);
+      tx_stop = 1'b1;
+      add_packet(20, 0);
+      add_packet($urandom_range(1, 20), 0);
+      while (offered.size() != 0) begin
+        core_cycles(1);
+      end
+      core_cycles(60);
+      check(written - read > int'(cfg_idle_level), "burst left the FIFO at or below the level");
+      tx_stop = 1'b0;
+      run_traffic(10, 120);
+      check(idle_beats > idles_before, $sformatf("no idle beat at IDLE_LEVEL %0d", levels[k]));
+      $display("idle_level_tb: IDLE_LEVEL %0d, %0d idle beats", levels[k], idle_beats - idles_before);
+    end
+
+    core_cycles(400);
+    check(expected.size() == 0 && packet_beats > 0, $sformatf("%0d packet beats never written", expected.size()));
+    check(filler_words == 0, $sformatf("%0d filler words on the lanes", filler_words));
+    $display("idle_level_tb: %0d packet beats, %0d idle beats", packet_beats, idle_beats);
+    $display("idle_level_tb: %0d passed, %0d failed", checks - failures, failures);
+    if (failures != 0) begin
+      $fatal(1, "idle_level_tb failed");
+    end
+    $display("idle_level_tb PASS");
+    $finish;
+  end
+
+  initial begin
+    #2000000;
+    $fatal(1, "idle_level_tb watchdog");
+  end
+
+endmodule
