@@ -11,10 +11,12 @@ type
   lane_t: 0..LANES-1;
   eq_t: 0..EQ_MAX;
   count_t: 0..MAX_TIMEOUTS;
+  taken_t: 0..EQ_MAX+1;
   slot_t: 0..CHANNEL;
   run_t: enum { IDLE, PLAYING, DONE, FAILED };
   request_t: enum { HOLD, INCREASE, DECREASE, FINISH };
   event_t: enum { STARTED, TIMEOUT, FINISHED, FAILURE, STOPPED };
+  drop_t: enum { KEPT, STOP_WON, START_WON, MODE_CLEAR_WON };
 
   settings_t: array[lane_t] of eq_t;
 
@@ -35,6 +37,12 @@ var
   run: run_t;
   eq: settings_t;
   timeouts: count_t;
+  taken: taken_t;
+
+  -- feedback frame held between its compare and its application
+  held: boolean;
+  held_eq: settings_t;
+  held_done: boolean;
 
   -- lanes, one frame or feedback per slot
   frames: array[0..CHANNEL-1] of frame_t;
@@ -51,6 +59,9 @@ var
   done_seen: boolean;
   stale_ignored: boolean;
   stale_applied: boolean;
+  held_seen: settings_t;
+  held_stale: boolean;
+  last_drop: drop_t;
 
 -- Records in the order the status stream sees them
 procedure report(event: event_t);
@@ -60,6 +71,7 @@ begin
     run_open := true;
   case TIMEOUT:
     assert run_open "timeout reported outside a run";
+    assert !held "timeout reported while a feedback frame was held";
   case FINISHED, FAILURE, STOPPED:
     assert run_open "run ended twice";
     run_open := false;
@@ -76,6 +88,33 @@ begin
   else
     return value;
   endswitch;
+end;
+
+-- Setting of a lane after n applied frames, each one step towards the device's target
+function toward(start: eq_t; goal: eq_t; n: taken_t): eq_t;
+begin
+  if start < goal then
+    if goal - start < n then return goal; else return start + n; endif;
+  else
+    if start - goal < n then return goal; else return start - n; endif;
+  endif;
+end;
+
+procedure clear_held();
+begin
+  held := false;
+  undefine held_eq;
+  undefine held_done;
+  undefine held_seen;
+  undefine held_stale;
+end;
+
+procedure drop_held(cause: drop_t);
+begin
+  if held then
+    clear_held();
+    last_drop := cause;
+  endif;
 end;
 
 procedure send_answer(f: frame_t);
@@ -130,6 +169,8 @@ begin
   run := IDLE;
   for l: lane_t do eq[l] := EQ_INIT; endfor;
   timeouts := 0;
+  taken := 0;
+  clear_held();
   undefine frames;
   frame_count := 0;
   undefine answers;
@@ -141,6 +182,7 @@ begin
   done_seen := false;
   stale_ignored := false;
   stale_applied := false;
+  last_drop := KEPT;
 end;
 end;
 
@@ -154,6 +196,7 @@ end;
 rule "host clears TRAIN_MODE" !quiet & mode ==>
 begin
   mode := false;
+  drop_held(MODE_CLEAR_WON);
   if run = PLAYING then
     run := IDLE;
     report(STOPPED);
@@ -163,9 +206,11 @@ end;
 rule "host sends START" !quiet ==>
 begin
   if mode then
+    drop_held(START_WON);
     run := PLAYING;
     for l: lane_t do eq[l] := EQ_INIT; endfor;
     timeouts := 0;
+    taken := 0;
     mark_stale();
     report(STARTED);
   endif;
@@ -174,6 +219,7 @@ end;
 rule "host sends STOP" !quiet ==>
 begin
   if run = PLAYING then
+    drop_held(STOP_WON);
     run := IDLE;
     report(STOPPED);
   endif;
@@ -188,7 +234,7 @@ begin
   frame_count := frame_count + 1;
 end;
 
-rule "feedback timer expires" run = PLAYING ==>
+rule "feedback timer expires" run = PLAYING & !held ==>
 begin
   if timeouts + 1 >= MAX_TIMEOUTS then
     timeouts := MAX_TIMEOUTS;
@@ -200,7 +246,8 @@ begin
   endif;
 end;
 
-rule "trainer takes a feedback frame" answer_count > 0 ==>
+-- A feedback frame takes a marker beat and a word beat, so none arrives while another is held
+rule "trainer takes a feedback frame" answer_count > 0 & !held ==>
 var a: feedback_t;
 var all_done: boolean;
 var current: boolean;
@@ -220,24 +267,40 @@ begin
     endif;
     all_done := true;
     for l: lane_t do
-      eq[l] := step(eq[l], a.request[l]);
+      held_eq[l] := step(eq[l], a.request[l]);
       if a.request[l] != FINISH then all_done := false; endif;
     endfor;
-    timeouts := 0;
-    if a.stale then stale_applied := true; endif;
-    if all_done then
-      run := DONE;
-      report(FINISHED);
-      for l: lane_t do
-        assert eq[l] = target[l] "done with settings off the device's target";
-      endfor;
-      done_seen := true;
-    endif;
+    held := true;
+    held_done := all_done;
+    held_seen := a.seen;
+    held_stale := a.stale;
   case IDLE, DONE, FAILED:
     -- left over from a run that has ended
   else
     error "feedback in an unexpected trainer state";
   endswitch;
+end;
+
+-- Applied in the cycle after its compare unless a TRAIN_MODE clear, STOP or START comes first
+rule "trainer applies the held feedback frame" held ==>
+var complete: boolean;
+begin
+  assert run = PLAYING "feedback frame applied outside a run";
+  assert eq = held_seen "held feedback frame applied to settings it was not compared with";
+  eq := held_eq;
+  timeouts := 0;
+  taken := taken + 1;
+  if held_stale then stale_applied := true; endif;
+  complete := held_done;
+  clear_held();
+  if complete then
+    run := DONE;
+    report(FINISHED);
+    for l: lane_t do
+      assert eq[l] = target[l] "done with settings off the device's target";
+    endfor;
+    done_seen := true;
+  endif;
 end;
 
 -- Device
@@ -270,6 +333,8 @@ end;
 invariant "playing only in training mode" run = PLAYING -> mode;
 invariant "timeout count within its limit" run != FAILED -> timeouts < MAX_TIMEOUTS;
 invariant "run record open exactly while playing" run_open = (run = PLAYING);
+invariant "settings moved once for every feedback frame taken"
+  forall l: lane_t do eq[l] = toward(EQ_INIT, target[l], taken) endforall;
 
 liveness "playing has a timed exit" !(quiet & run = PLAYING);
 
@@ -277,3 +342,6 @@ cover "training finishes" done_seen;
 cover "training fails" run = FAILED;
 cover "left-over feedback ignored after START" stale_ignored;
 cover "left-over feedback that still fits is applied" stale_applied;
+cover "held feedback dropped by STOP" last_drop = STOP_WON;
+cover "held feedback dropped by START" last_drop = START_WON;
+cover "held feedback dropped by clearing TRAIN_MODE" last_drop = MODE_CLEAR_WON;
