@@ -406,7 +406,7 @@ The sign-off command builds the testbench with Verilator and runs every entry of
 
 The clocks of another speed grade are given with ``+tx_period_ns`` and ``+rx_period_ns`` before
 ``+period_ns``, for example ``+tx_period_ns=1.44 +rx_period_ns=1.44 +period_ns=0.8``. ``make bench-clocks``
-runs the twelve runs and the extra one in the four-state simulator with ``BENCH_CLOCKS`` added last (the
+runs the thirteen runs and the extra one in the four-state simulator with ``BENCH_CLOCKS`` added last (the
 standard grade's ``+period_ns=0.88889`` by default), and fails if any run fails.
 
 Each failed check prints a line with ``ERROR``, and the run ends with one ``$error`` that gives their count.
@@ -570,6 +570,77 @@ A latch that never leaves an unknown value is seen only by the four-state simula
 ``make unit`` passed 304 of 304 runs (19 benches, both simulators, eight seeds) on release 1.3's
 RTL. The benches see no gate delay; the hold between a gated clock and the macro's inputs is left
 to timing.
+
+Unit testbenches of the grade's RTL changes
+-------------------------------------------
+
+Each RTL change of the 1.25 GHz grade (plan, Speed grade) has a bench of its own, written from the
+interface document and the plan through the units' ports, before the layout. They pass on
+release 1.4's RTL, where the change keeps behaviour, and on the changed RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Bench
+     - What it checks
+     - Planted fault in the changed RTL and the first failure
+   * - ``ingress_count``
+     - TX_PACKETS, RX_GOOD and RX_BAD across 0xFFFF with a pulse every cycle, gaps of 1, 2 and at
+       random, a pulse right after the wrap, and a core reset at each count from four before the
+       wrap to three after; every read against an exact count. The drain wait at timeouts 0, 1,
+       2, random and 0xFFFF, and ``s_axis_tready`` exactly around each configuration packet.
+     - RX_GOOD's carry flag set one count late: "register 9 read 00000000 in cycle 788123,
+       expected 00010000"
+   * - ``host_stream``
+     - The whole block with configuration, pattern, malformed and template packets at random
+       gaps and six ``m_axis_tready`` patterns: ``s_axis_tready`` low in the cycle after a
+       configuration packet and never low otherwise in phases without templates, every record
+       once, in order and exact, AXI4-Stream holds, and the credit rule with ``m_axis`` stalled.
+     - The credit computed as if ``m_axis_tready`` were high: "26 packets taken with m_axis
+       stalled, expected 25"
+   * - ``idle_level8``, ``idle_level1``
+     - The transmit path with ``IDLE_LEVEL`` 8 and 1: every beat written is the next packet beat
+       or an idle or ALIGN beat between packets, an idle beat only below the level, exactly the
+       level held with the reads stopped, and no filler on the lanes.
+     - The idle mark one word high: "FIFO holds 7 beats with the reads stopped at IDLE_LEVEL 8"
+   * - ``deskew_d8``, ``_d25``, ``_d32``
+     - One deskew lane against an occupancy model: ``in_ready`` and the outputs every cycle, each
+       occupancy from empty to full with and without a take, a store write and a read, and a
+       flush at every occupancy.
+     - The flag for a count below the depth less one compared one lower: "flush in its own
+       cycle: cycle 62: out_valid 1, expected 0"
+   * - ``expander_crc``
+     - Every byte count of the last body beat (1 to 16) with every kind and six data patterns,
+       every beat and CRC word against the reference package, no bubble inside a packet.
+     - The one-hot tail flag of 5 bytes put in the row of 6: "beat 15892 (last beat of 6
+       bytes): got ...0dca1, expected ...089dc"
+   * - ``rx_pad``, ``rx_pad_d8``
+     - Every pad from 0 to 15 bytes, clean and with a flipped data, CRC or last byte, through the
+       receive check and four deskew lanes; every report, count and lane event against a
+       reference, with a report followed by an event at every pad.
+     - The 4-byte step skipped for a pad of 6 bytes: "record 12 is 21d3bf1400000000, expected
+       21d3bf1c00000000"
+   * - ``trainer_hold``
+     - START, STOP, a ``TRAIN_MODE`` clear and an expiring timer at every offset from three
+       cycles before to three after a feedback frame, for frames that step up, down, hold, finish
+       or are stale, at EQ 0 and ``EQ_MAX``; then 20,000 random cycles against the model.
+     - A held frame applied after STOP: "EVENT_START at offset -3 ... EQ_STATE 00000000,
+       expected 00010000" (the first of its mismatches)
+
+``idle_level1`` fails on release 1.4's RTL and on the grade's alike: at ``IDLE_LEVEL`` 1 an idle
+beat is made only when the write side sees the FIFO empty, which it learns about seven beats late
+through the pointer synchronizer, so the lanes send filler between packets (2,241 filler words
+against 512 idle beats in one seed). It stays in as a listed miss (``UNIT_MISSES``), which
+``make unit`` counts apart and which fails the target if it ever passes. The interface document
+now says that a level below 8 can underflow.
+
+RX_BAD's two sources are joined into one pulse inside the receive check, so the ingress bench can
+only drive that pulse back to back; that the two never share a cycle rests on the receive check's
+single output pipe, which the review's side-by-side run of the receive check covered (design
+review, R1). The 32-bit wrap at 0xFFFFFFFF is not reached in simulation. The trainer bench keeps
+feedback frames at least three cycles apart and does not test closer frames, which the trainer's
+assertion guards.
 
 Mutants and open weaknesses
 ---------------------------
