@@ -28,7 +28,7 @@ models are also committed in ``views/``, and the sign-off compares them with eve
      - Abstract: outline, pins, supply straps, and M1 to M8 blocked over the whole block
      - ``write_abstract_lef`` in ``flow/abstract.tcl``, M9 left open by ``flow/handoff.py``
    * - ``totana_psx_slow.lib``, ``totana_psx_fast.lib``
-     - Timing models at SS and FF
+     - Timing models at SS and FF, fast grade
      - ``write_timing_model`` in ``flow/abstract.tcl``, one session for each corner and mode,
        joined by ``flow/handoff.py``
    * - ``totana_psx.v``
@@ -39,8 +39,8 @@ models are also committed in ``views/``, and the sign-off compares them with eve
        extraction)
      - ``flow/final.tcl``
    * - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - The block's constraints by mode (ps and fF), plain SDC that needs only the netlist and
-       the libraries
+     - The block's constraints by mode at the fast grade (ps and fF), plain SDC that needs only
+       the netlist and the libraries; ``constraints/standard/`` holds the standard grade's
      - ``flow/handoff_sdc.tcl`` and ``flow/handoff.py``
    * - ``pin_order.txt``
      - Every pin with its edge, in order along each edge
@@ -154,6 +154,70 @@ register nearest the mean clock arrival at the port registers is chosen again on
 For ``core_clk`` it is now ``g_lane[3].u_deskew.store[11][22]`` in place of
 ``u_status.trn_data_q[48]``. Every delay value, clock, uncertainty and exception is unchanged.
 
+Changes in release 1.5
+----------------------
+
+Release 1.5 is the same block at two speed grades, on release 1.4's die, pins and supply straps:
+the LEF is release 1.4's, byte for byte, so the chip's floorplan and wiring stand. The layout,
+netlist, parasitics and timing models are new, built at the fast grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock
+     - Standard grade
+     - Fast grade
+   * - ``core_clk``
+     - 1.125 GHz (888.89 ps)
+     - 1.25 GHz (800.0 ps)
+   * - ``tx_clk``
+     - 625 MHz (1.6 ns)
+     - 694.44 MHz (1.44 ns)
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 625 MHz +/-300 ppm
+     - 694.44 MHz +/-300 ppm
+   * - Deskew window, 25 words
+     - 40.0 ns of lane skew
+     - 36.0 ns of lane skew
+
+A device whose lanes are skewed by more than 36 ns needs the standard grade. The hand-off
+constraints come for each grade, ``constraints/func.sdc`` and ``shift.sdc`` for the fast grade
+and ``constraints/standard/`` for the standard one, with the same budgets. At the fast grade every
+crossing inside the block is bounded at 500 ps instead of 700 ps; the reset pins keep 700 ps. The
+timing models are written at the fast grade, whose periods bound their arcs.
+
+Some ports see a changed cycle. The counts are core cycles against release 1.4, the same at both
+grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Port or behaviour
+     - Change
+   * - Transmit lanes
+     - Each packet leaves the expander one core cycle later, so it reaches the lanes up to one
+       lane word later. Content, order and rate are unchanged.
+   * - Status records of the receive path
+     - Receive reports and lane events enter the status queue one cycle later (five cycles after
+       the receive check decides instead of four), and the ``RX_GOOD``, ``RX_BAD`` and
+       ``LANE_EVENTS`` counts step one cycle later.
+   * - Training
+     - A feedback frame is applied one cycle after it reaches the trainer, so ``EQ_STATE``, the
+       done record and the new settings in the training words come one cycle later, the feedback
+       timer restarts one cycle later, and a STOP, START or ``TRAIN_MODE`` clear in that cycle
+       drops the frame (interface document, Training). The testbench measures a training response
+       of 24.494 ns at the fast grade's clocks (run 028), against 36 ns.
+   * - ``IDLE_LEVEL``
+     - A new value is used one cycle after the register changes.
+   * - ``s_axis_tready``
+     - Unchanged for the same history of the ports. Under backpressure from the lanes the
+       expander holds eight slots in flight instead of seven, so a body beat's space can be freed
+       one slot earlier.
+   * - ``m_axis``, register reads
+     - Unchanged in every cycle.
+
 Timing at the boundary
 ----------------------
 
@@ -161,8 +225,8 @@ Not every port meets a register at the boundary. The return lanes and the resets
 first registers through buffers only, but three host inputs pass logic first, and the transmit
 lanes pass a select after their output registers. The table gives the logic cells on the deepest
 path of each group, with buffers, inverters and hold delay cells left out, as ``make census``
-lists them on release 1.4's routed database (run 025). No input reaches an output without a
-register in between.
+lists them on release 1.5's routed database (run 028; release 1.4's figures of run 025 in
+brackets where they differ). No input reaches an output without a register in between.
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +238,17 @@ register in between.
      - Deepest path
    * - ``m_axis_tready``
      - in
-     - 11
-     - Into the status unit's credit count (``u_status.credit_q``) through the record take and the
-       queue count. The port reaches 75 registers.
+     - 3 (11)
+     - A select between the status unit's two next states, into ``u_status.count_q`` and the
+       other queue registers. The port reaches 86 registers (75).
    * - ``s_axis_tdata``
      - in
-     - 7
+     - 6 (7)
      - Bit 120 into ``u_ingress.ready_q``, because the packet type decides ``s_axis_tready``
    * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tkeep``
      - in
      - 3, 3, 2
-     - Into ``u_ingress.ready_q`` and the head registers
+     - Into the head registers
    * - ``rx_laneN_data``, ``core_rst_n``, ``tx_rst_n``, ``rx_rst_nN``
      - in
      - 0
@@ -213,34 +277,34 @@ delay is not part of a port path:
    * - Ports
      - Clock
      - Budget outside the block
-     - Worst slack at SS, setup and hold (run 023, release 1.4)
+     - Worst slack at SS, setup and hold, fast grade (run 028)
    * - ``s_axis_*`` in, ``m_axis_tready``
      - ``core_clk``
      - 400 ps input delay
-     - +38.7 ps, +37.7 ps
+     - +73.5 ps, +49.6 ps
    * - ``s_axis_tready``, ``m_axis_*`` out
      - ``core_clk``
      - 400 ps output delay
-     - +178.4 ps, +93.0 ps
+     - +93.7 ps, +100.9 ps
    * - ``tx_laneN_data``
      - ``tx_clk``
      - 640 ps output delay
-     - +509.9 ps, +104.9 ps
+     - +342.0 ps, +103.7 ps
    * - ``rx_laneN_data``
      - ``rx_clkN``
      - 640 ps input delay
-     - +749.7 ps, +47.9 ps (the worst of the four lanes)
+     - +574.0 ps, +44.4 ps (the worst of the four lanes)
 
 The slack figures are those of ``build/route/reports/port_budgets.txt`` on the routed
-database, on the router's extraction. The ``m_axis_tready`` input, which feeds the status unit's
-credit count through eleven logic cells, is the block's critical input path at SS. The transmit lanes pass a select after their
+database, on the router's extraction. At the fast grade every budget keeps its value, so the
+ports' slacks are smaller by the shorter period where a path spans a whole cycle. The transmit lanes pass a select after their
 output registers since release 1.2 (the lane hold under resets), which costs about 300 ps of
 their budget.
 
 The constraints take every input as driven by a ``BUFx4`` cell and every output as loaded with
 4 fF, one flop input and about 20 um of wire. The insertion delay of each clock is held to 350 ps,
 to match the other port engines on ``core_clk`` and ``tx_clk`` and to fit the PHY's receive budget
-on the recovered clocks. The figures of run 023, release 1.4 (``scripts/clock_tree``, latest
+on the recovered clocks. The figures of run 028, release 1.5 (``scripts/clock_tree``, latest
 and earliest arrival at the register and SRAM clock pins, those behind the clock gates included,
 on the sign-off command's extraction):
 
@@ -253,22 +317,23 @@ on the sign-off command's extraction):
      - Skew SS / FF
      - Sinks (behind gates)
    * - ``core_clk``
-     - 301.1 / 172.9 ps
-     - 47.4 / 29.7 ps
-     - 11,553 (9,492 behind 868 gates)
+     - 258.8 / 162.3 ps
+     - 34.5 / 26.9 ps
+     - 12,120 (9,827 behind 794 gates)
    * - ``tx_clk``
-     - 151.8 / 89.5 ps
-     - 15.9 / 15.2 ps
-     - 341 (152 behind 16 gates)
+     - 173.1 / 100.0 ps
+     - 15.1 / 6.5 ps
+     - 341 (152 behind 15 gates)
    * - ``rx_clk0`` to ``rx_clk3``
-     - 128.1 to 144.2 / 72.3 to 82.9 ps
-     - at most 15.3 / 12.0 ps
-     - 317 each (256 behind 16 to 21 gates)
+     - 128.6 to 163.2 / 73.6 to 95.4 ps
+     - at most 13.3 / 7.1 ps
+     - 317 each (256 behind 16 or 17 gates)
 
-Release 1.2's ``core_clk`` tree had 274.4 ps of insertion at SS and release 1.3's 308.2 ps. The
-clock gates add a cell to most branches, and the tree builder balances the free registers against
-them. Release 1.4's tree is 7.1 ps earlier than release 1.3's, within the 350 ps budget that the
-other port engines are matched to.
+Release 1.4's ``core_clk`` tree had 301.1 ps of insertion at SS and 47.4 ps of skew. Release 1.5
+builds every tree from its port with the tree builder's own balance, which takes the registers
+behind each gate into account, so ``core_clk`` arrives 42.3 ps earlier and ``tx_clk`` 21.3 ps
+later than in release 1.4, all within the 350 ps budget that the other port engines are matched
+to.
 
 The other port engines must balance their own ``core_clk`` and ``tx_clk`` trees to these
 insertion delays, or the chip's clock tree must delay the earlier engines, so that transfers
@@ -279,7 +344,8 @@ Clocks and resets
 -----------------
 
 All six clocks are asynchronous to one another and are not related at the chip level. Every
-crossing inside the block is synchronized and bounded at 700 ps. Each reset pin may be asserted
+crossing inside the block is synchronized and bounded at 700 ps, and at 500 ps in the fast
+grade's constraints. Each reset pin may be asserted
 at any time, asynchronously, for at least four cycles of its own clock.
 
 Both sides of each two-clock FIFO reset together. ``core_rst_n`` also resets the read side of
@@ -313,22 +379,25 @@ pins rise. The four-state simulation of the routed netlist shows this (``make xc
 Power
 -----
 
-On the sustained workload run (``+test=workload``) the block draws 47.3 mW at TT (run 023,
-release 1.4; release 1.3 drew 47.4 mW and release 1.2 83.6 mW), of which 27.6 mW are the SRAMs', with the specification's
-1.5 mW for each, and 1.3 mW leakage (1.45 mW at SS on release 1.3). That run moves packets each way at the full
-rate and leaves training idle: the pattern SRAMs are never read, so their clocks stay off. In the
-testbench's training run the block draws 41.0 mW on the same layout; that run brings the block
-up, plays patterns and answers feedback, so the figure is a mix of phases and not the power of
-sustained training, in which the pattern SRAMs are read in about 38% of the core cycles (plan,
-Power), measured on release 1.3's layout. The static IR drop, with each SRAM taken at 1.5 mW and
-the supply taken at the M9 straps, is 1.89% on VDD and 1.69% on VSS, against 3% per rail. These figures are estimates,
-because the SRAMs have typical views only and their power is what Liberty and the sign-off
-configuration state. The drop inside the block adds to the chip grid's drop down to the M9
-straps.
+On the sustained workload run (``+test=workload``) at the fast grade's clocks the block draws
+51.7 mW at TT (run 028; release 1.4 drew 47.3 mW at the standard grade's clocks, run 023), of which
+28.9 mW are the SRAMs', with the specification's 1.5 mW for each, and 1.3 mW leakage. The clocks
+run 10% faster on the same activity per cycle, and the grade's RTL adds 567 registers. That run
+moves packets each way at the full rate and leaves training idle: the pattern SRAMs are never
+read, so their clocks stay off. The training figure of 41.0 mW below was measured on release 1.3's
+layout at the standard grade and was not measured again. The static IR drop, with each SRAM taken
+at 1.5 mW and the supply taken at the M9 straps, is 2.01% on VDD and 2.85% on VSS (run 028),
+against 3% per rail; the worst VSS point lies under the root buffer of ``core_clk``'s tree. These
+figures are estimates, because the SRAMs have typical views only and their power is what Liberty
+and the sign-off configuration state. The drop inside the block adds to the chip grid's drop
+down to the M9 straps. In the testbench's training run release 1.3 drew 41.0 mW; that run brings
+the block up, plays patterns and answers feedback, so the figure is a mix of phases and not the
+power of sustained training, in which the pattern SRAMs are read in about 38% of the core cycles
+(plan, Power).
 
 The power comes down through clock gates: every SRAM clock pin passes its own gate, enabled by
 the macro's access, and synthesis gated every register bank of eight bits or more that has an
-enable, 957 gates in all after the layout split them by place. The registers on port paths stay
+enable, 874 gates in all after the layout split them by place (run 028). The registers on port paths stay
 on the free clock. The block's power therefore follows its traffic more closely than release
 1.2's did, and an idle block draws much less than the workload figure.
 
