@@ -406,7 +406,7 @@ The sign-off command builds the testbench with Verilator and runs every entry of
 
 The clocks of another speed grade are given with ``+tx_period_ns`` and ``+rx_period_ns`` before
 ``+period_ns``, for example ``+tx_period_ns=1.44 +rx_period_ns=1.44 +period_ns=0.8``. ``make bench-clocks``
-runs the thirteen runs and the extra one in the four-state simulator with ``BENCH_CLOCKS`` added last (the
+runs the twelve runs and the extra one in the four-state simulator with ``BENCH_CLOCKS`` added last (the
 standard grade's ``+period_ns=0.88889`` by default), and fails if any run fails.
 
 Each failed check prints a line with ``ERROR``, and the run ends with one ``$error`` that gives their count.
@@ -706,6 +706,41 @@ is back in the draw. The other two are new to the draw, and a unit bench catches
        (stage two, where the table above has the whole synchronizer)
      - As above. ``rx_lane`` catches a copy with this change at all four runs of two seeds ("lane
        side not in reset at edge 4 after core_rst_n fell").
+
+Release 1.5's RTL changes moved the draw once more (run 028). With the sign-off's runs as they
+were, the top-level bench caught 25 of 30 mutants over all modules, under the bar of 26. One of
+the five survivors, the reader's restart of elastic buffer 3 stuck at 0 in ``fifo_phase.sv``, was
+caught in release 1.4 by the lane fault run at seed 1: with the grade's RTL that run no longer
+drives lane 3's buffer to overflow, so the restart goes unexercised. The same run at seed 6 does,
+at both grades' clocks. The sign-off allows twelve runs at most, so the lane fault run takes seed 6
+in place of seed 1. A sweep of every test at seeds 1 to 16 found no run that catches the other new
+survivors. With that seed the bench catches 26 of 30 over all modules (86.7%) and 16 of 20 in
+control logic (80%), against bars of 85% and 70%. Six
+survivors remain, four of them in the changed RTL, and a unit bench catches each of those:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Reason and the bench that catches it
+   * - ``status.sv``: ``!claimed_next`` inverted in ``credit_stall``
+     - The credit for an acknowledgement is then wrong only while ``m_axis`` is stalled with the
+       queue nearly full, which the top-level bench never reaches. ``status`` and ``host_stream``
+       fail on it.
+   * - ``deskew.sv``: lane 3's ``below_depth`` flag loaded as if a write were no write
+     - The flag differs only in the deskew store's last words, which the top-level bench never
+       fills. ``deskew_d32``, which builds lane 3, fails on it.
+   * - ``rx_check.sv``: the load of lane 1's fifth queue entry's frame code inverted (control draw)
+     - The frame code of a word is read only once the word reaches the head, and the top-level
+       bench keeps lane 1's queue short. ``rx_check`` and ``rx_check_d25`` fail on a copy with this
+       change.
+   * - ``ingress.sv``: ``!spare_valid_q`` inverted in the type select of ``head_config_q`` (control
+       draw)
+     - ``ingress``, ``ingress_count`` and ``host_stream`` fail on it.
+   * - ``reset_sync.sv`` stage two and ``clock_gate.sv``, and in control logic the two ``rx_lane.sv``
+       survivors
+     - As in release 1.4, above.
 
 Other weaknesses, found while the tests were written and not yet covered:
 

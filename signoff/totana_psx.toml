@@ -11,8 +11,8 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# The bench's thirteen runs are all in design.json; the transmit underflow count across each reset
-# runs as a fourteenth, which the sign-off counts except at a release.
+# The bench's twelve runs are all in design.json; the transmit underflow count across each reset
+# runs as a thirteenth, which the sign-off counts except at a release.
 [[extra_bench]]
 top = "totana_psx_tb"
 files = ["tb/psx_tb_pkg.sv", "tb/totana_psx_tb.sv"]
