@@ -596,7 +596,9 @@ When several causes meet in one cycle, clearing ``TRAIN_MODE`` goes first, then 
 feedback and the timeout, so a ``TRAIN_CMD`` write with both bits set stops, and a feedback frame
 applied in the cycle in which the timer expires wins. A clear of ``TRAIN_MODE``, a STOP or a START
 in the cycle in which a frame reaches the trainer, or in the next, in which it would be applied,
-wins over that frame, which is then dropped. The timer does not expire in either cycle. While not playing, a write with both bits
+wins over that frame, which is then dropped. The timer does not expire in either cycle, and a
+stale feedback frame, which is otherwise ignored, also puts off by one cycle a timeout that falls
+in the cycle in which it arrives. While not playing, a write with both bits
 set does nothing. The timeout that brings the count to MAX_TIMEOUTS reports failed only.
 FEEDBACK_TIMEOUT counts from START, from every applied feedback frame and from every timeout,
 and 0 acts as 1.

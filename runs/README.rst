@@ -260,3 +260,23 @@ router's violations, and area is the core with its final utilization.
      - no new routing
      - no new routing
      - no new layout
+   * - `027 <027-grade-tree.rst>`_
+     - 2026-12-27
+     - release 1.4's RTL laid out at the 1.25 GHz grade's constraints with one tree a clock from
+       its port; the period goals seen failing on release 1.4
+     - +22.4
+     - 0
+     - +10.5 (func, router extraction)
+     - 3 tracks on 3 edges
+     - 0
+     - 22,202 um2
+   * - `028 <028-grade-layout.rst>`_
+     - 2026-12-27
+     - the grade's RTL laid out and signed off in full: every class of run 025 closed; mutants
+       under the bar until the lane fault run took seed 6
+     - +73.2
+     - 0
+     - +8.1 (shift FF, sign-off)
+     - 3 tracks on 3 edges
+     - 0
+     - 22,202 um2, 62.5%
