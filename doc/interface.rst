@@ -583,8 +583,9 @@ Each state that waits on the device has a timed exit:
        resets, below).
 
 A STOP command, or clearing ``TRAIN_MODE``, stops playing and reports stopped. STOP, done and
-failed end playing at a frame boundary: the frame on its way is sent whole, and so is the next
-one if its marker is already in the trainer's output register. Clearing ``TRAIN_MODE`` cuts the
+failed end playing at a frame boundary: the frames on their way, those already written to the
+transmit FIFO among them, are sent whole, and so is the next one if its marker is already in the
+trainer's output register. Clearing ``TRAIN_MODE`` cuts the
 frame at once. START while playing starts again without a break in the frames: the frame on its
 way goes on, the settings return to EQ_INIT, the counts of timeouts and feedback frames taken are
 cleared, and the event started is reported. The words change to EQ_INIT as after an applied

@@ -752,6 +752,28 @@ Other weaknesses, found while the tests were written and not yet covered:
   window one word longer on one lane is caught only where the phases fall right.
 * The receive figure is measured with the recovered clocks 100 to 300 ppm fast, because a lane slower than
   ``tx_clk`` cannot carry the full transmit rate back.
+* A sweep of every run at seeds 1 to 24 (run 028) found failures at seeds that the sign-off does not
+  run. ``reset_core`` fails at the fast grade's clocks at seed 2 on release 1.4's RTL and at seeds 3
+  and 10 on release 1.5's, each where ``core_rst_n`` rises or falls exactly on a ``core_clk`` edge:
+  at 0.8 ns the testbench's reset times fall on the core clock's grid, and in a simulation without
+  delays the testbench and the design then count the edges after the pin differently. ``training``
+  fails at some seeds of both RTLs and both grades. Traced on four of them at the standard grade,
+  the design keeps the interface document's rules and the testbench mispredicts in two ways. When
+  a second write of TRAIN_PATTERN is taken while the first frame with the first write's values is
+  still on the pins, the testbench forgets the first write's values, so a frame that legally
+  carries them fails (60 errors). After a STOP the testbench counts from the moment it hands the
+  STOP over, about four core cycles before the design applies it, and allows one frame between
+  the trainer and the pins, where frames of six beats or fewer can put two there (1 error).
+  Where an edge of a recovered clock falls on a ``core_clk`` edge, Verilator and the four-state
+  simulator order them differently, which moves the same fault to other seeds. The sign-off's
+  runs pass in both simulators at both grades. The testbench is locked, so these stay as they
+  are.
+* The trainer takes a second feedback frame in the cycle in which one is held as if the first had
+  not been applied. The receive check cannot release two frames in consecutive cycles, and an
+  assertion in the RTL checks it in simulation; no bench drives frames closer than three cycles.
+* The unit benches ``ingress_count``, ``host_stream``, ``deskew_*``, ``rx_pad`` and ``trainer_hold``
+  share their port declarations and instances with the older unit benches by copy rather than by
+  an include.
 
 Project checks and their failure cases
 --------------------------------------
