@@ -10,18 +10,19 @@ bench:
 	signoff run signoff/totana_psx.toml --only lock,design,bench --out build/signoff-bench
 
 # The top-level bench at any clocks
-# Every run of the sign-off's bench and the extra one, in the four-state simulator, with
-# BENCH_CLOCKS added last (the standard grade's by default). A run passes when it exits 0 and its
+# Every run of a sign-off configuration's bench and its extra one (BENCH_CONFIG, the fast grade's
+# by default), in the four-state simulator, with BENCH_CLOCKS added last. A run passes when it exits 0 and its
 # last line is BENCH PASS. The simulator's command line comes from the tools include as
 # $(call bench_sim,FILES,TOP,PLUSARGS).
-BENCH_CLOCKS ?= +period_ns=0.88889
+BENCH_CLOCKS ?= +period_ns=0.8
+BENCH_CONFIG ?= signoff/totana_psx.toml
 BENCH_DIR ?= build/bench
 BENCH_FILES = $(shell python3 -c 'import json; b = json.load(open("design.json"))["bench"]; print(" ".join(b["files"]))') \
               $(RTL_FILES) macros/*.v $(UNIT_CELLS)
 
 bench-clocks:
 	@mkdir -p $(BENCH_DIR)
-	@python3 scripts/bench_runs > $(BENCH_DIR)/runs.txt
+	@python3 scripts/bench_runs $(BENCH_CONFIG) > $(BENCH_DIR)/runs.txt
 	@passed=0; failed=0; \
 	while read -r run; do \
 	    name=$$(echo "$$run" | sed 's/+//g; s/ /,/g'); \

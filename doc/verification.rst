@@ -404,10 +404,12 @@ The sign-off command builds the testbench with Verilator and runs every entry of
        tb/psx_tb_pkg.sv tb/totana_psx_tb.sv rtl/*.sv macros/*.v
    build/tb/obj/Vtotana_psx_tb +test=workload +seed=1 +period_ns=0.88889
 
-The clocks of another speed grade are given with ``+tx_period_ns`` and ``+rx_period_ns`` before
-``+period_ns``, for example ``+tx_period_ns=1.44 +rx_period_ns=1.44 +period_ns=0.8``. ``make bench-clocks``
-runs the twelve runs and the extra one in the four-state simulator with ``BENCH_CLOCKS`` added last (the
-standard grade's ``+period_ns=0.88889`` by default), and fails if any run fails.
+The lane clocks are given with ``+tx_period_ns`` and ``+rx_period_ns`` before ``+period_ns``: the fast
+grade's runs in ``design.json`` carry ``+tx_period_ns=1.44 +rx_period_ns=1.44`` and get ``+period_ns=0.8``,
+and the standard grade's (``signoff/standard_design.json``) carry none and get ``+period_ns=0.88889``.
+``make bench-clocks`` runs the twelve runs and the extra one of a configuration (``BENCH_CONFIG``, the
+fast grade's by default) in the four-state simulator with ``BENCH_CLOCKS`` added last (``+period_ns=0.8`` by
+default), and fails if any run fails. ``make ci`` runs it at both grades.
 
 Each failed check prints a line with ``ERROR``, and the run ends with one ``$error`` that gives their count.
 Verilator stops at that ``$error``, so a failing run ends with its message instead of ``BENCH FAIL``.
