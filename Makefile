@@ -303,8 +303,8 @@ $(CENSUS_DIR)/stamps/census: flow/grade_census.tcl flow/port_depth.tcl flow/sett
 	$(stamp)
 
 $(CENSUS_DIR)/census.txt: scripts/grade_census $(foreach session,$(CENSUS_SESSIONS),$(CENSUS_DIR)/$(session)_groups.txt)
-	python3 scripts/grade_census --dir $(CENSUS_DIR) --grade fast > $@.new
-	python3 scripts/grade_census --dir $(CENSUS_DIR) --grade standard >> $@.new
+	python3 scripts/grade_census --dir $(CENSUS_DIR) --grade fast --stage $(CENSUS_STAGE) > $@.new
+	python3 scripts/grade_census --dir $(CENSUS_DIR) --grade standard --stage $(CENSUS_STAGE) >> $@.new
 	mv $@.new $@
 
 include tools/tools.mk

@@ -21,71 +21,93 @@ Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Every figure comes from run 023, the clean rebuild of commit d7dbec1 (record in
-`runs/023-clean-rebuild.rst`), and was measured again, equal to the last digit, by run 024, the
-release rebuild of commit c5390b2 (`runs/024-release.rst`). Setup and hold are the worst over
-each clock's paths on the sign-off command's extraction where the row names it, and otherwise on
-the flow's final timing report (`build/route/reports/final_timing.txt`, on the router's
-extraction). The port budget rows come from `build/route/reports/port_budgets.txt`.
+The table gives the 1.25 GHz grade, at which the layout is built. Every figure comes from run 029,
+the clean rebuild of commit 462658d (`runs/029-clean-rebuild.rst`), whose layout is run 028's to
+the byte, and was measured again by run 030, the release rebuild (`runs/030-release.rst`). Setup
+and hold are the worst over each clock's paths on the sign-off command's extraction where the row
+names it, and otherwise on the census (`make census`, the router's extraction). The port budget
+rows come from `build/route/reports/port_budgets.txt`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Die area (outline) | <= 25,940 um2, 4:1; release 1.4's goal 23,851.8 um2 | 23,851.7 um2, 308.88 x 77.22 um (release 1.3: 25,895 um2) | sign-off |
-| Starting utilization | 52%, within one point | 51.6% (60.3% routed) | `scripts/slvt_share` |
-| Power at TT, sustained workload | <= 62.7 mW (the block's target, 25% below release 1.2) | 47.3 mW, against 83.6 mW for release 1.2 (estimate: typical-only SRAM views) | sign-off |
-| Setup, worst of all clocks, func SS | >= 0 (3% uncertainty, 5% OCV) | +40.9 ps | sign-off |
-| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +8.7 ps func, +8.7 ps shift | sign-off |
-| Setup / hold, core_clk, func | >= 0 | SS +35.6 / +25.2 ps, FF +220.8 / +10.7 ps | final report |
-| Setup / hold, tx_clk, func | >= 0 | SS +509.9 / +40.6 ps, FF +696.1 / +12.7 ps | final report |
-| Setup / hold, rx_clk0 to rx_clk3, func | >= 0 | SS at least +749.7 / +38.6 ps, FF at least +834.0 / +10.7 ps | final report |
-| Clock gate enables, setup / hold | >= 0 | +72.9 ps at SS / +60.9 ps at FF, 957 gates | `scripts/gate_enables` |
-| Host inputs, 400 ps input delay | >= 0 | setup +38.7 ps, hold +37.7 ps at SS | port budgets |
-| Host outputs, 400 ps output delay | >= 0 | setup +178.4 ps, hold +93.0 ps at SS | port budgets |
-| Transmit lanes, 640 ps output delay | >= 0 | setup +509.9 ps, hold +104.9 ps at SS | port budgets |
-| Return lanes, 640 ps input delay | >= 0 | setup at least +749.7 ps, hold at least +47.9 ps at SS | port budgets |
-| Scan inputs, shift mode | >= 0 | setup +3,615.2 ps at SS, hold +21.1 ps at FF | port budgets |
-| Reset pins to their synchronizers, 700 ps | >= 0 | +481.6 ps at SS | final report |
-| Insertion delay, SS / FF, gated sinks and SRAM pins included | 350 ps | core_clk 301.1 / 172.9 ps (release 1.3: 308.2 / 178.2), tx_clk 151.8 / 89.5 ps, rx clocks at most 144.2 / 82.9 ps | `scripts/clock_tree` |
-| Skew, SS / FF | 80 ps | core_clk 47.4 / 29.7 ps, tx_clk 15.9 / 15.2 ps, rx clocks at most 15.3 / 12.0 ps | `scripts/clock_tree` |
-| Clock pin slew at TT | 60 ps | every register and SRAM clock pin within it | sign-off clocks |
-| Gray buses, worst delay / spread | 700 ps / 120 ps | all 21 pass; worst 243.3 ps (elastic buffer 0 write pointer) and 75.7 ps (transmit FIFO writer phase), SS | `scripts/gray_buses` |
-| SLVT share | 35% of cells | 1.5% of 41,503 cells | `scripts/slvt_share` |
-| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 1.89%, VSS 1.69% (estimate: typical-only SRAM views) | sign-off |
-| Instances after scan insertion | 35,992 planned (plan, Sizes and margins) | 36,075, plus 348 spare cells | `make count-cells` |
-| Boundary against release 1.3 | ports and pin order kept | kept | sign-off frozen |
-| Transmit beats per 9 core cycles | >= 5 | 5.000 | sign-off bench |
-| Receive beats per 9 core cycles | >= 5 | 5.001 | sign-off bench |
-| Training response | <= 36 ns | 25.9 ns | sign-off bench |
+| Clock periods | core_clk 0.8 ns, tx_clk 1.44 ns, rx_clk0 to 3 1.43957 ns (goals) | as the goals | sign-off goals |
+| Die area (outline) | <= 25,940 um2, 4:1; goal 23,851.8 um2 | 23,851.7 um2, 308.88 x 77.22 um, release 1.4's | sign-off |
+| Boundary against release 1.4 | ports, pins, pin order, outline kept | kept; LEF equal to release 1.4's | sign-off frozen, `views/` |
+| Starting utilization | 52%, within one point | 52.7% (62.5% routed) | `scripts/slvt_share` |
+| Power at TT, sustained workload at the grade's clocks | <= 62.7 mW | 51.7 mW (estimate: typical-only SRAM views) | sign-off |
+| Setup, worst of all clocks, func SS | >= 0 (5% OCV) | +73.2 ps (`s_axis_tdata` into `u_ingress.head_data_q`) | sign-off |
+| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +9.0 ps func, +8.1 ps shift | sign-off |
+| Setup / hold, core_clk, func | >= 0 (26.7 ps uncertainty) | SS +71.1 / +30.3 ps, FF +211.9 / +11.3 ps | census |
+| Setup, tx_clk / rx clocks, func SS | >= 0 (48 ps uncertainty) | +289.2 ps / at least +225.9 ps | census |
+| Endpoints within 5% of their period, SS | none asked | 0 (release 1.4 at the grade: 530) | census |
+| Clock gate enables, setup / hold | >= 0 | +125.0 ps at SS / +71.1 ps at FF, 874 gates | `scripts/gate_enables` |
+| Host inputs, 400 ps input delay | >= 0 | setup +73.5 ps, hold +49.6 ps at SS | port budgets |
+| Host outputs, 400 ps output delay | >= 0 | setup +93.7 ps, hold +100.9 ps at SS | port budgets |
+| Transmit lanes, 640 ps output delay | >= 0 | setup +342.0 ps, hold +103.7 ps at SS | port budgets |
+| Return lanes, 640 ps input delay | >= 0 | setup at least +574.0 ps, hold at least +44.4 ps at SS | port budgets |
+| Insertion delay, SS / FF | 350 ps | core_clk 258.8 / 162.3 ps, tx_clk 173.1 / 100.0 ps, rx clocks at most 163.2 / 95.4 ps | `scripts/clock_tree` |
+| Skew, SS / FF | 80 ps | core_clk 34.5 / 26.9 ps, tx_clk 15.1 / 6.5 ps, rx clocks at most 13.3 / 7.1 ps | `scripts/clock_tree` |
+| Gray buses, worst delay / spread | 700 ps / 120 ps (crossings bounded at 500 ps) | all 21 pass; worst 249.1 ps (transmit FIFO reader phase) and 54.2 ps (transmit FIFO write pointer), SS | `scripts/gray_buses` |
+| SLVT share | 35% of cells | 1.6% of 44,512 cells | `scripts/slvt_share` |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 2.01%, VSS 2.85% (estimate) | sign-off |
+| Transmit / receive beats per 9 core cycles | >= 5 | 5.000 / 5.001 at the grade's clocks | sign-off bench |
+| Training response | <= 36 ns | 24.5 ns at the grade's clocks | sign-off bench |
 | Router violations, DRC beyond stock | 0 | 0, 0 | sign-off |
-| LVS (opens, shorts, ports) | 0 | 0 opens of 42,102 nets, 0 shorts, 0 of 518 ports unlabelled | sign-off |
-| Coverage, mutants | 90%, 85% / 70% | 98.7% lines, 98.1% branches; 90% of the draw (27 of 30), 85% of the control draw (17 of 20) | sign-off |
+| Coverage, mutants | 90%, 85% / 70% | 98.4% lines, 98.0% branches; 86.7% of the draw (26 of 30), 80% of the control draw (16 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
-| Hand-off views | SDC alone, abstract, models against the block | all pass; models within 1.02 ps (run 024) | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 024) | |
+| Hand-off views | SDC alone (both grades), abstract, models against the block | see run 030 | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | see run 030 | |
+
+The standard grade on the same layout (run 029, `make signoff-standard`): see the run record.
 
 The specification's power target has no figure of its own; 62.7 mW is the block's own target
 since release 1.3, a goal on `power_mw` in `signoff/totana_psx.toml`, and the die area goal holds
 the derivative's outline.
 
-## Since release 1.4
+## Release 1.5
 
-Release 1.4 is still the signed-off release. Work since then prepares a 1.25 GHz speed grade and
-changes no RTL, constraint or layout:
+Release 1.5 is the 1.25 GHz speed grade: `core_clk` at 800 ps, `tx_clk` at 1,440 ps and the
+recovered clocks at 1,439.57 ps (694.44 MHz + 300 ppm), 10% faster than the standard grade, on
+release 1.4's die, pins and supply straps. The same layout also serves the standard grade.
 
-- The testbench takes the transmit and recovered clock periods from `+tx_period_ns` and
-  `+rx_period_ns` (1.6 ns when absent), as it takes the core clock's from `+period_ns`, and every
-  wait, window and bound that it derives from a lane period follows it (`doc/verification.rst`,
-  How the testbench works). At the defaults it gives run 024's verdicts and figures, and at the
-  grade's clocks every run passes with the same figures per cycle (run 026).
-- `make census` times a routed database at both grades' clocks, sorts the failing paths by unit,
-  logic depth and clock arrival, and lists the logic at each port. On release 1.4 the grade fails
-  151 endpoints at SS, worst -53.3 ps (run 025).
-- The plan has a section Speed grade, with the census, a fix for each class, the power and drop
-  estimates and how the grade will be signed off, and the design review a table of its fresh
-  review (G1 to G13).
-- The integration notes now say which ports pass logic before their first register, and the
-  marked layout picture counts the spares' tie cells apart from the 348 spares.
+Why. Testers of faster devices need every clock 10% faster. Timed at the grade's clocks, release
+1.4 failed 151 `core_clk` endpoints at SS by up to 53.3 ps, in twelve classes (run 025).
+
+What changed:
+
+- RTL, one commit a class of run 025, each with a unit bench that fails on a fault planted in the
+  change (`doc/verification.rst`, Unit testbenches of the grade's RTL changes): the ingress
+  counters in 16-bit halves with a registered carry, the drain wait as a registered flag, the
+  host input paths computed for both kinds of beat; the deskew's `in_ready` from registered
+  occupancy flags and a flush register in each lane; the receive CRC's padding a step a cycle;
+  the expander's CRC term a stage later with one-hot tail flags; the status queue's next state
+  for both values of `m_axis_tready`; the trainer's feedback frame in two cycles; the
+  distributor's idle decision through a prefix-XOR decode and a registered mark. Packets, receive
+  reports and the training response each take one core cycle more (integration notes, Changes in
+  release 1.5).
+- The clock trees are built from each clock's port by the tree builder, which balances the
+  registers behind the gates itself, in place of release 1.4's own trunk: `core_clk` skew 34.5 ps
+  and insertion 258.8 ps at SS, against 47.4 and 301.1 ps (run 027 and 028).
+- The constraints hold both grades' periods in `constraints/grades.sdc`, and the standard grade's
+  files in `constraints/standard/` name it. At the fast grade every crossing is bounded at 500 ps.
+- The sign-off configuration carries goals on the six periods, seen failing on release 1.4's
+  build (run 027); `design.json` and every bench run take the grade's clocks; the frozen start is
+  release 1.4's routed DEF, whose ports, pins, pin order and outline are kept. The standard grade
+  has its own configuration (`signoff/standard_grade.toml`), run by `make signoff-standard` on the
+  same layout: the design, bench and timing checks, and the project's clock, crossing and gate
+  enable checks at the standard constraints.
+- The testbench takes the lane clock periods from `+tx_period_ns` and `+rx_period_ns`, and every
+  wait and bound it derives from them follows (run 026); `make bench-clocks` runs it at any
+  clocks in the four-state simulator.
+- The lane fault run of the sign-off takes seed 6 in place of seed 1: with the grade's timing,
+  seed 1 no longer drives an elastic buffer to overflow, and a mutant of its restart survived.
+
+How it was checked. The RTL changes had a fresh review from the interface document, the plan and
+the diff alone (design review, Review of the grade's RTL changes, R1 to R5: nothing serious), and
+the training handshake model was extended to the held feedback frame (`model/murphi/README.rst`).
+Run 028 laid out and signed off the grade; run 029 rebuilt it from a fresh clone with an empty
+`build/` and wrote the record.
 
 ## Release 1.4
 
@@ -256,22 +278,23 @@ the release bars, but not signed off: its four-state reset simulation of the net
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review tables
 (`doc/design_review.rst`), the training handshake models and the FIFO restart model
 (`make model`), the full RTL with all ten macros and their clock gates, the testbench (twelve runs
-and one extra) and the unit benches, both constraint modes, the layout from synthesis to GDS on
-the derivative's outline at 51.6% starting utilization with 957 clock gates and 348 spare cells,
-the power and area targets, and the hand-off views with their checks (`make handoff-checks`).
+and one extra) at both grades' clocks and the unit benches, both constraint modes at both grades,
+the layout from synthesis to GDS on release 1.4's outline at 52.7% starting utilization with 874
+clock gates and 348 spare cells, the power and area targets, and the hand-off views with their
+checks (`make handoff-checks`).
 
-Planned, not built: the 1.25 GHz grade (plan, Speed grade). Release 1.4 fails 151 endpoints at
-its clocks (run 025), and the fixes, the grade's sign-off configuration and the tests of each RTL
-change are the next work. At the grade the deskew window is 36 ns of lane skew instead of 40 ns.
-
-Open: six mutants of the sign-off draw survive the top-level testbench: unit benches catch four
-(two of them new with release 1.3's draw) and two are equivalent at the ports
-(`doc/verification.rst`). The row P4 of the gating plan (enables for four banks that load every
-cycle while unused, 0.25 mW) was left out. The restart bench does not tell release 1.1's rule
-from 1.2's at fixed ratios, so the absence of restart cycles rests on the model; a pulse that
-clears only one flop of a synchronizer is modelled only in the review's own model. `scan_en` is
-held by case analysis in both modes, so its own edges at the gates and scan flops are not timed;
-the integration notes state the tester's condition. Every figure that rests on the SRAMs'
+Open: six mutants of the sign-off draw survive the top-level testbench, four of them in release
+1.5's changed RTL: a unit bench catches each of those four, and the other two are release 1.4's
+(`doc/verification.rst`). The bench `idle_level1` fails on release 1.4's RTL and on release 1.5's and stays in
+as a listed miss: at `IDLE_LEVEL` 1 the transmit FIFO runs dry between packets, which the interface
+document now states for any level below 8. Swept over seeds 1 to 24, the locked testbench fails
+runs that the sign-off does not make, on release 1.4's RTL as on release 1.5's: two
+mispredictions of the training run and, at the fast grade's clocks, a race where a reset pin
+changes on a `core_clk` edge (`doc/verification.rst`, Mutants and open weaknesses). The row P4 of
+the gating plan (0.25 mW) was left out. The restart bench does not tell release 1.1's rule from
+1.2's at fixed ratios, so the absence of restart cycles rests on the model. `scan_en` is held by
+case analysis in both modes, so its own edges at the gates and scan flops are not timed; the
+integration notes state the tester's condition. Every figure that rests on the SRAMs'
 typical-only views is an estimate, power and IR drop among them.
 
 ## Building and testing
@@ -285,22 +308,24 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 | `make ci` | The landing checks (the test command): model self-test, generated cases, the bench and mutants through the sign-off command, the bench at the 1.25 GHz grade's clocks, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
 | `make place` | Synthesis to detailed placement, with a timing report and picture |
 | `make route` | Synthesis to GDS, with the spare cells' list and the picture with gates and spares marked |
-| `make start` | Release 1.3 rebuilt from its own commit, the start that the sign-off holds the ports and pin order to |
-| `make signoff` | Everything from a clean checkout to GDS, release 1.3's rebuild, the hand-off views, the sign-off command, and the project's own checks (clock trees, Gray buses, SLVT share, scan shift and four-state reset simulations); `SIGNOFF_FLAGS=--record` or `--release` is passed to the sign-off command |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode and pin order in `build/handoff/` |
+| `make start` | Release 1.4 rebuilt from its own commit, the start that the sign-off holds the ports, pins, pin order and outline to |
+| `make signoff` | Everything from a clean checkout to GDS, release 1.4's rebuild, the hand-off views, the sign-off command at the 1.25 GHz grade, the project's own checks (clock trees, Gray buses, SLVT share, gate enables, scan shift and four-state reset simulations), and the standard grade's partial run; `SIGNOFF_FLAGS=--record` or `--release` is passed to the 1.25 GHz grade's sign-off |
+| `make signoff-standard` | The standard grade on the same layout: the sign-off's design, bench and timing checks with `signoff/standard_grade.toml` into `build/signoff-standard`, and the project's clock, crossing and gate enable checks at the standard constraints |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode for each grade, and pin order in `build/handoff/` |
 | `make handoff-checks` | The hand-off views alone: each SDC read in a session of its own, the abstract's pins, obstructions and straps, and the models against the block's timing |
 | `make handoff-views` | Copies the built LEF, models and list of spare cells into `views/`, which the sign-off holds to every rebuild |
 | `make unit` | The unit testbenches, at several seeds in both simulators |
 | `make model` | The Murphi models of the training handshake and the FIFO restart model (outside CI) |
-| `make census` | The routed database timed at the standard and the 1.25 GHz grade's clocks, with the failing paths by class and the logic at each port |
+| `make census` | The routed database timed at the standard and the 1.25 GHz grade's clocks, with the failing paths by class and the logic at each port; `CENSUS_STAGE=2_global_route` judges the global-route database on estimated wires |
+| `make bench-clocks` | Every run of the top-level bench in the four-state simulator at the clocks given in `BENCH_CLOCKS` |
 
 The kit's ASAP7 platform folder is taken from `ASAP7_PLATFORM`, which defaults to the installed
 `/opt/orfs/flow/platforms/asap7`.
 
-`make start` and `make signoff` need a clone with its history: release 1.3 is taken from commit
-3303999 (`git archive`) and routed in `build/start/src` by its own `make route`, which needs
-nothing of earlier releases. Its routed DEF must hash as `flow/start.sha256` says (runs 020 and
-021). The layout and the project's timing checks read run-time
+`make start` and `make signoff` need a clone with its history: release 1.4 is taken from commit
+c5390b2 (`git archive`) and routed in `build/start/src` by its own `make route`, which needs
+nothing of earlier releases. Its routed DEF must hash as `flow/start.sha256` says (runs 023 and
+024). The layout and the project's timing checks read run-time
 copies of the kit's sequential Liberty views from `build/lib` (`scripts/gate_liberty`).
 
 `build/` is a working folder and is never committed.
