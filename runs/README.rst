@@ -280,3 +280,13 @@ router's violations, and area is the core with its final utilization.
      - 3 tracks on 3 edges
      - 0
      - 22,202 um2, 62.5%
+   * - `029 <029-clean-rebuild.rst>`_
+     - 2026-12-27
+     - the grade's clean rebuild; SIGNOFF PASS, every project check, record written, views
+       unchanged; the standard grade's partial run passes on the same layout
+     - +73.2
+     - 0
+     - +8.1 (shift FF, sign-off)
+     - 3 tracks on 3 edges
+     - 0
+     - 22,202 um2, 62.5%

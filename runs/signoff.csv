@@ -1,17 +1,17 @@
 name,figure,value
 totana_psx,bench_rx_beats_per_9_cycles,5.001
-totana_psx,bench_train_response_ns,25.904
+totana_psx,bench_train_response_ns,24.494
 totana_psx,bench_tx_beats_per_9_cycles,5
-totana_psx,cell_area_um2,7890.62
+totana_psx,cell_area_um2,8380.18
 totana_psx,core_area_um2,22202.4
 totana_psx,die_area_um2,23851.7
 totana_psx,excepted_endpoints,1160
 totana_psx,exceptions,14
-totana_psx,hold_slack_ns,0.00869
-totana_psx,max_delays_ns,0.7
-totana_psx,period_ns,0.88889
-totana_psx,power_mw,47.3233
-totana_psx,setup_slack_ns,0.040932
-totana_psx,synth_cells,33755
-totana_psx,timed_endpoints,55792
-totana_psx,wire_length_um,313123
+totana_psx,hold_slack_ns,0.008137
+totana_psx,max_delays_ns,1.2
+totana_psx,period_ns,0.8
+totana_psx,power_mw,51.6849
+totana_psx,setup_slack_ns,0.073239
+totana_psx,synth_cells,35257
+totana_psx,timed_endpoints,57894
+totana_psx,wire_length_um,323930
