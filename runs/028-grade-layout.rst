@@ -26,7 +26,10 @@ lies within 5% of its period, and the worst ``core_clk`` path is now a host inpu
    shift  fast   setup         0        0.0    365.1       0
    shift  fast   hold          0        0.0      9.6       1
 
-At the standard grade's constraints the same database has +160.0 ps of setup at SS.
+At the standard grade's constraints the same database has +160.0 ps of setup at SS. On the
+global-route database of the same build, on estimated wires (``make census
+CENSUS_STAGE=2_global_route``), the fast grade read +64.3 ps at SS and +11.8 ps of hold at FF, with
+no endpoint under +25 ps, so detailed routing started with timing met and 3 tracks of overflow.
 
 .. list-table::
    :header-rows: 1
@@ -122,9 +125,13 @@ constraints. Setup and hold are the sign-off command's, on its own extraction; c
    * - Hold WNS, shift FF
      - +8.7 ps
      - +8.1 ps
-   * - Worst setup at SS by clock (census, SS)
-     - ``core_clk`` +35.6, ``tx_clk`` +427.4, ``rx_clk3`` +422.6 ps (standard grade)
-     - ``core_clk`` +71.1, ``tx_clk`` +289.2, ``rx_clk3`` +225.9 ps (fast grade)
+   * - Setup at SS by clock, func (router's extraction): ``core_clk``, ``tx_clk``, ``rx_clk0`` to
+       ``rx_clk3``
+     - +35.6, +427.4, +494.0, +504.8, +513.8, +422.6 ps (standard grade)
+     - +71.1, +289.2, +355.6, +310.3, +352.5, +225.9 ps (fast grade)
+   * - Hold at SS by clock, func, in the same order
+     - +25.2, +40.6, +45.2, +41.9, +38.6, +39.4 ps
+     - +30.3, +47.2, +46.8, +45.6, +45.4, +45.6 ps
    * - Endpoints within 5% of the period, SS
      - 7 (``core_clk``)
      - 0
