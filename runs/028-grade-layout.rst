@@ -175,8 +175,11 @@ constraints. Setup and hold are the sign-off command's, on its own extraction; c
      - 25.904 ns
      - 24.494 ns
 
-The worst setup paths of the lane clocks are FIFO phase wires into their first synchronizer
-stages, bounded at 500 ps in the fast grade's constraints. Detailed routing had no violations
+The worst setup path of each clock at SS: on ``core_clk`` the host input ``s_axis_tdata[121]``
+into ``u_ingress.head_config_q``, which spends the port's 400 ps budget outside the block; on
+``tx_clk`` the lane enables ``u_ingress.lane_en_q`` into ``u_tx_lane.lane_en``, a crossing bounded at
+500 ps; on each recovered clock a FIFO phase wire into its first synchronizer stage, bounded at
+500 ps in the fast grade's constraints. None is a path of logic between registers of one clock. Detailed routing had no violations
 despite the 3 tracks of overflow left after repair. The VSS drop now peaks under the root buffer
 of ``core_clk``'s tree, which the new tree places near the strip's middle; it passes with 0.15
 points to spare. The power rose with the 10% faster clocks and the 567 added registers, and lies
