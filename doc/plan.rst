@@ -1205,7 +1205,10 @@ the gates too. ``core_clk`` then reaches its registers between 244.7 and 278.5 p
 placement estimates (run 027), against 272.6 to 323.4 ps for release 1.4's tree, so the latest
 arrival fell by about 40 ps and the spread from about 50 ps to 34 ps. With release 1.4's RTL
 that alone met 800 ps, with +22.4 ps at SS on the router's extraction. The RTL changes then
-gave +71.1 ps (run 028). No cells were swapped to SLVT for the grade beyond what repair chose
+gave +71.1 ps (run 028). The skew after routing is 34.5 ps at SS on the sign-off's extraction, not
+the 20 ps aimed at: the tree builder's bound of 15 ps holds on its own estimates, and routing and
+the derates add the rest. With every class closed by 71 ps or more, no delay was added after the
+tree to narrow it further, and no ECO was needed after routing. No cells were swapped to SLVT for the grade beyond what repair chose
 (1.6% of the cells).
 
 RTL. Each change keeps to its class and its test, with these differences from the list above:
