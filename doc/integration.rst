@@ -61,8 +61,8 @@ the block, and ``m_axis_tlast``, which is constant, carries none.
 
 The model writer leaves out paths that pass from one output of a cell to another. The only such
 cell in the kit's libraries that synthesis would use is the full adder (carry to sum), so
-synthesis leaves it out, and the models agree with the block's own timing within 1.02 ps at
-every port group, at SS and FF (``make handoff-checks`` on run 024, against a tolerance of 2 ps).
+synthesis leaves it out, and the models agree with the block's own timing within 0.84 ps at
+every port group, at SS and FF (``make handoff-checks`` on run 030, against a tolerance of 2 ps).
 
 Every figure that involves the SRAMs rests on their typical-only views, derated by 10%, and is an
 estimate.
@@ -185,7 +185,11 @@ A device whose lanes are skewed by more than 36 ns needs the standard grade. The
 constraints come for each grade, ``constraints/func.sdc`` and ``shift.sdc`` for the fast grade
 and ``constraints/standard/`` for the standard one, with the same budgets. At the fast grade every
 crossing inside the block is bounded at 500 ps instead of 700 ps; the reset pins keep 700 ps. The
-timing models are written at the fast grade, whose periods bound their arcs.
+timing models are written at the fast grade, whose periods bound their arcs. Each port budget
+counts from a register chosen again on the new layout (``-reference_pin``): for ``core_clk``
+``u_trainer.queue_data_q[2][66]``, for ``tx_clk`` ``u_tx_fifo_mem.raddr_q[4]``, and a word of each
+elastic buffer for the recovered clocks, the same at both grades. The insertion delays below are
+release 1.5's, and the other engines must be balanced to them again.
 
 Some ports see a changed cycle. The counts are core cycles against release 1.4, the same at both
 grades:

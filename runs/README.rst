@@ -290,3 +290,13 @@ router's violations, and area is the core with its final utilization.
      - 3 tracks on 3 edges
      - 0
      - 22,202 um2, 62.5%
+   * - `030 <030-release.rst>`_
+     - 2026-12-27
+     - release 1.5 rebuild; SIGNOFF PASS with the release bars at the 1.25 GHz grade, every
+       project check, the standard grade's partial run, and the hand-off checks
+     - +73.2
+     - 0
+     - +8.1 (shift FF, sign-off)
+     - 3 tracks on 3 edges
+     - 0
+     - 22,202 um2, 62.5%

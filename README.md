@@ -5,25 +5,27 @@ expander and training engine. It takes packet templates, training patterns and c
 packets from the tester fabric on a 128-bit AXI4-Stream, sends packets with a Hamming-protected
 header and a CRC-16 on four scrambled 32-bit transmit lanes, checks what the device sends back on
 four return lanes with their own recovered clocks, and adapts equalization patterns to the
-device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7 at 1.125 GHz
-(SS, 0.63 V, 100 C), with ten SRAM macros and six asynchronous clocks.
+device's feedback in training mode. It is one flat block, `totana_psx`, in ASAP7 at 1.25 GHz
+(SS, 0.63 V, 100 C), with ten SRAM macros and six asynchronous clocks, and the same layout serves
+the standard grade at 1.125 GHz.
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off as release 1.4, commit c5390b2: release 1.3's clock-gated design on a
-smaller 4:1 outline sized for the specification's 52% starting utilization, with the same ports,
-pin order and port budgets. On its release rebuild (run 024) the sign-off command gives SIGNOFF
-PASS with its release bars, the power and die area goals among its checks, and every project
-check passes. `signoff/pending` is empty. Open items outside those checks are listed under Status.
+The block is signed off as release 1.5, commit 25ade70: the 1.25 GHz speed grade on release 1.4's
+die, pins and supply straps. On its release rebuild (run 030) the sign-off command gives SIGNOFF
+PASS with its release bars at the grade's clocks, the period, power and die area goals among its
+checks, and every project check passes; the standard grade's partial run passes on the same
+layout. `signoff/pending` is empty. Open items outside those checks are listed under Status.
 
-The outline of this derivative is frozen: die 308.88 x 77.22 um (4:1), core 304.56 x 72.90 um.
+The outline stays release 1.4's, frozen: die 308.88 x 77.22 um (4:1), core 304.56 x 72.90 um.
 Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 The table gives the 1.25 GHz grade, at which the layout is built. Every figure comes from run 029,
 the clean rebuild of commit 462658d (`runs/029-clean-rebuild.rst`), whose layout is run 028's to
-the byte, and was measured again by run 030, the release rebuild (`runs/030-release.rst`). Setup
+the byte, and was measured again by run 030, the release rebuild of commit 25ade70
+(`runs/030-release.rst`). Setup
 and hold are the worst over each clock's paths on the sign-off command's extraction where the row
 names it, and otherwise on the census (`make census`, the router's extraction). The port budget
 rows come from `build/route/reports/port_budgets.txt`.
@@ -56,10 +58,14 @@ rows come from `build/route/reports/port_budgets.txt`.
 | Coverage, mutants | 90%, 85% / 70% | 98.4% lines, 98.0% branches; 86.7% of the draw (26 of 30), 80% of the control draw (16 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
-| Hand-off views | SDC alone (both grades), abstract, models against the block | see run 030 | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | see run 030 | |
+| Hand-off views | SDC alone (both grades), abstract, models against the block | all pass; models within 0.84 ps (run 030) | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 030) | |
 
-The standard grade on the same layout (run 029, `make signoff-standard`): see the run record.
+The standard grade on the same layout (runs 029 and 030, `make signoff-standard`, a partial run of
+the design, bench and timing checks by design): setup +162.1 ps at SS and +303.5 ps at FF, hold
++9.0 ps func and +8.1 ps shift at FF, 5.000 and 5.001 beats per nine cycles, a training response
+of 25.981 ns (release 1.4: 25.904 ns), and the project's Gray bus, clock tree and gate enable checks
+passing at the standard constraints.
 
 The specification's power target has no figure of its own; 62.7 mW is the block's own target
 since release 1.3, a goal on `power_mw` in `signoff/totana_psx.toml`, and the die area goal holds
@@ -67,9 +73,9 @@ the derivative's outline.
 
 ## Release 1.5
 
-Release 1.5 is the 1.25 GHz speed grade: `core_clk` at 800 ps, `tx_clk` at 1,440 ps and the
-recovered clocks at 1,439.57 ps (694.44 MHz + 300 ppm), 10% faster than the standard grade, on
-release 1.4's die, pins and supply straps. The same layout also serves the standard grade.
+Release 1.5 is commit 25ade70, the 1.25 GHz speed grade: `core_clk` at 800 ps, `tx_clk` at
+1,440 ps and the recovered clocks at 1,439.57 ps (694.44 MHz + 300 ppm), 10% faster than the
+standard grade, on release 1.4's die, pins and supply straps. The same layout also serves the standard grade.
 
 Why. Testers of faster devices need every clock 10% faster. Timed at the grade's clocks, release
 1.4 failed 151 `core_clk` endpoints at SS by up to 53.3 ps, in twelve classes (run 025).
@@ -107,7 +113,13 @@ How it was checked. The RTL changes had a fresh review from the interface docume
 the diff alone (design review, Review of the grade's RTL changes, R1 to R5: nothing serious), and
 the training handshake model was extended to the held feedback frame (`model/murphi/README.rst`).
 Run 028 laid out and signed off the grade; run 029 rebuilt it from a fresh clone with an empty
-`build/` and wrote the record.
+`build/` and wrote the record. A fresh clone of 25ade70 with an empty `build/` rebuilt the block
+in run 030: `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS, every project check and the
+standard grade's partial run passed, and `make handoff handoff-checks` passed. `make ci` on a
+fresh clone with an empty `HOME` passed 9 of 9. The chip team receives from that build the GDS,
+LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode for each grade and the pin order
+(`build/handoff/`, described in `doc/integration.rst`). Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay
+rebuildable from their commits.
 
 ## Release 1.4
 
