@@ -1,0 +1,35 @@
+# Metal-only change for the IDLE_LEVEL erratum, on release 1.5's routed database
+# Release 1.5's RTL and scripts stay as they are. The RTL change is eco/idle_level.patch, applied
+# to a copy in build/eco/rtl. The gate change and its timing on estimated wires come from
+# flow/eco_idle_level.tcl, one session a corner, after the survey of flow/eco_survey.tcl.
+
+ECO_DIR := build/eco
+ECO_PATCH := eco/idle_level.patch
+ECO_RTL := $(ECO_DIR)/rtl
+ECO_CORNERS := slow fast
+
+.PHONY: eco-rtl eco-estimate eco-unit
+
+eco-rtl: $(ECO_RTL)/patched
+
+$(ECO_DIR)/stamps/rtl: $(ECO_PATCH) $(sort $(wildcard rtl/*.sv)) FORCE
+	$(stamp)
+
+$(ECO_RTL)/patched: $(ECO_DIR)/stamps/rtl
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_RTL)
+	patch -d $(ECO_DIR) -p0 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	touch $@
+
+# The unit benches on the patched copy, where no bench is a listed miss
+eco-unit: $(ECO_RTL)/patched
+	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_RTL=$(ECO_RTL) UNIT_BUILD=$(ECO_DIR)/unit UNIT_MISSES=
+
+# Survey and estimate at both corners, on the routed database with its extraction
+eco-estimate: $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/survey/$(corner).txt $(ECO_DIR)/survey/estimate_$(corner).txt)
+	@grep -h "^through\|^free\|^moved" $(ECO_DIR)/survey/estimate_*.txt
+
+$(ECO_DIR)/stamps/estimate: flow/eco_survey.tcl flow/eco_idle_level.tcl flow/settings.tcl $(CONSTRAINTS) \
+        $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef $(GATE_LIBS) FORCE
+	$(stamp)
