@@ -232,8 +232,9 @@ are ignored. Counters wrap unless marked saturating.
      - ``IDLE_LEVEL``
      - RW
      - 0x00000010
-     - ``[5:0]`` idle beats are written while the transmit FIFO holds fewer beats than this; the
-       idle decision uses the value that the register held in the previous core cycle
+     - ``[5:0]`` idle beats are written while the transmit FIFO holds fewer beats than the
+       level that this value gives (Revisions); the idle decision uses the value that the
+       register held in the previous core cycle. Reads return the value written.
    * - 2
      - ``TRAIN_PATTERN``
      - RW
@@ -303,8 +304,8 @@ are ignored. Counters wrap unless marked saturating.
    * - 15
      - ``ID``
      - RO
-     - 0x5053xx01
-     - ``[31:16]`` 0x5053, ``[15:8]`` DESKEW_DEPTH, ``[7:0]`` version 1
+     - 0x5053xx01 or 0x5053xx03
+     - ``[31:16]`` 0x5053, ``[15:8]`` DESKEW_DEPTH, ``[7:0]`` version (1 or 3, Revisions)
 
 ``TRAIN_CMD`` START is ignored while ``TRAIN_MODE`` is 0. A write of ``CTRL`` that clears
 ``TRAIN_MODE`` also stops the trainer.
@@ -416,10 +417,10 @@ comes first and reseeds them. In training mode idle
 beats are held to the same fill cap as training beats (below).
 
 If no beat is ready when the transmit side reads, every lane sends the filler word 0x0F0F0F0F
-(not scrambled) and ``TX_UNDERFLOW`` counts one. The distributor sees the transmit side's reads
-through a pointer synchronizer, about seven beats late, so an ``IDLE_LEVEL`` below 8 lets the
-FIFO run dry between packets and the lanes then send filler. Filler sent while the FIFO restarts, and before
-the first beat after a restart, is not counted. A lane whose ``TX_LANE_EN`` bit is 0 drives
+(not scrambled) and ``TX_UNDERFLOW`` counts one. Between frames the idle level keeps the FIFO
+from running dry at every ``IDLE_LEVEL`` value on revision 3 and from 8 up on revision 1
+(Revisions). Filler sent while the FIFO restarts, and before the first beat after a restart, is
+not counted. A lane whose ``TX_LANE_EN`` bit is 0 drives
 zero.
 
 The count lives on ``tx_clk`` and crosses to the core in Gray code. The transmit side clears it
@@ -615,6 +616,58 @@ While playing, the transmit FIFO holds at most eight beats, counting the trainin
 on their way through the trainer and distributor: the beats written to the FIFO and not yet
 read, the beat being written and the word waiting in the trainer's output register together
 never exceed eight. An adapted word therefore has at most seven ahead of it.
+
+Revisions
+---------
+
+Two revisions of the block exist, told apart by the version field of ``ID``. Revision 3 is
+revision 1 with a change in the metal layers only. They differ in the idle level alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - Revision
+     - ``ID``
+     - Level at ``IDLE_LEVEL`` 0 to 7
+     - Level at ``IDLE_LEVEL`` 8 to 63
+   * - 1
+     - 0x50531901
+     - the value (erratum)
+     - the value
+   * - 3
+     - 0x50531903
+     - the value plus 8
+     - the value
+
+Idle level
+~~~~~~~~~~
+
+The distributor writes an idle beat into the transmit FIFO in a cycle with no frame in progress
+and no beat offered when the FIFO holds fewer beats than the level. It counts the beats from its
+own write pointer and the transmit side's read pointer, which reaches it through a two-flop
+synchronizer on ``core_clk`` and a register, so the reads of the last seven beats or so are not
+yet counted. A level of 8 or more covers that delay: with the transmit side reading one beat a
+``tx_clk`` cycle, a beat is always waiting, so between frames the lanes send idle words and
+never filler, and ``TX_UNDERFLOW`` does not count, whether the packets come back to back or with
+gaps. With the reads stopped, the write side tops the FIFO up to exactly the level and waits
+there. The level applies only while ``TRAIN_MODE`` is 0. In training mode idle beats are held to
+the fill cap of training beats (Training).
+
+Revision 3 takes the level as the register's value from 8 to 63, and as the value plus 8 from 0
+to 7 (bit 3 is set while bits 5:4 are 0). A value of 0 therefore acts as 8 and a value of 7 as
+15, so no value lets the FIFO run dry between frames. The register reads back the value written
+on both revisions.
+
+Erratum of revision 1
+~~~~~~~~~~~~~~~~~~~~~
+
+Revision 1 takes the register's value itself as the level. From 1 to 7 the FIFO can run dry
+between packets, and the lanes then send filler and ``TX_UNDERFLOW`` counts. At 0 no idle beat is
+ever written: the lanes send filler whenever no frame beat is ready, and after a restart or a core
+reset the ALIGN beat is not sent until a frame's marker reseeds the scramblers. Software on
+revision 1 must keep ``IDLE_LEVEL`` at 8 or more (the reset value is 16). Software that reads 3 or
+more in the version field may use any value.
 
 Resets
 ------

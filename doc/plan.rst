@@ -1239,3 +1239,169 @@ RTL. Each change keeps to its class and its test, with these differences from th
 
 The RTL changes added 567 registers (13,082 to 13,649 after synthesis), about twice the plan's
 300, most of them in the expander's extra stage and store entry.
+
+Metal-only ECO
+--------------
+
+Release 1.5 has one erratum: at ``IDLE_LEVEL`` 0 to 7 the transmit FIFO can run dry between
+packets (interface document, Revisions). Revision 3 fixes it in the metal layers of release 1.5's
+die, on the spare cells placed since release 1.3, with every base layer unchanged. The change is
+small: the distributor takes the level with bit 3 set while bits 5:4 are 0, so that 0 to 7 act as
+8 to 15, and ``ID`` reads version 3.
+
+Form of the change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.5's RTL, constraints and scripts stay as they are, so that make rebuilds its routed
+database exactly (runs 029 and 030). The RTL change is ``eco/idle_level.patch``, which
+``make eco-rtl`` applies to a copy in ``build/eco/rtl``. ``make eco-unit`` runs the unit benches
+on that copy, where no bench is a listed miss. The gate change is a stage of its own on
+``build/route/final.odb``: ``flow/eco_idle_level.tcl`` finds the registers and loads by query,
+frees the spares from their ties and connects them, and the ECO adds routing, extraction and the
+hand-off views after it. The ECO gets its own sign-off configuration beside the release's: the
+same limits file and shared settings, a design file that names the patched copy and adds
+``+revision=3`` to every bench run, the fast grade's period goals, and the ``[frozen]`` table
+below, with release 1.5's routed DEF as its start.
+
+Patch in gates
+~~~~~~~~~~~~~~
+
+Every register drives its complement (``QN``), so the gates below work on complements. Bit 3 of
+the level, with bits 5:4 clear, is ``NAND2(QN3, NAND2(QN4, QN5))``. Two loads of
+``idle_level_q[3]``'s ``QN`` net reach the distributor's level marks (``_43412_/A`` and
+``_48508_/A2`` in release 1.5's netlist). They move to the inverse of the new bit, and the
+read-back keeps the register's own value. Register number 15 is ``head_data_q[107:104]`` all ones.
+Read-back bit 1 of release 1.5 ends in an inverter, so a NAND2 of that inverter's input and of
+"not register 15" stands in its place and sets the bit for ``ID`` alone. The old inverter is
+left without a load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Spare
+     - Function
+     - Inputs and loads
+   * - ``spare_g03_2_nand2_0``
+     - bit 4 or bit 5
+     - ``QN`` of ``idle_level_q[4]`` and ``[5]``
+   * - ``spare_g03_2_nand2_1``
+     - new level bit 3
+     - ``QN`` of ``idle_level_q[3]``, the gate above
+   * - ``spare_g03_2_inv_0``
+     - its inverse
+     - drives the two loads that reach the level marks
+   * - ``spare_g04_2_nor2_0``
+     - number bits 1:0 set
+     - ``QN`` of ``head_data_q[104]`` and ``[105]``
+   * - ``spare_g04_2_nor2_1``
+     - number bits 3:2 set
+     - ``QN`` of ``head_data_q[106]`` and ``[107]``
+   * - ``spare_g04_2_nand2_0``
+     - not register 15
+     - the two gates above
+   * - ``spare_g04_2_nand2_1``
+     - read-back bit 1
+     - input of the inverter that drove ``read_value_q[1]/D``, the gate above; drives
+       ``read_value_q[1]/D``
+
+The version is 3 rather than 2, because version 2 must also clear bit 0. That puts a gate and a
+return trip of about 26 um to the spare group into ``read_value_q[0]``'s path, the read-back bit
+with the least slack, and the estimate below gave +20.7 ps at SS for it against +91.4 ps for
+version 3.
+
+Spare groups
+~~~~~~~~~~~~
+
+Each group has three NAND2, two NOR2, two inverters, one AOI22, two buffers and two scan flops
+(``views/spare_cells.txt``). The two groups nearest to the logic that each part joins are
+taken, with distances from the group's centre (Manhattan, on release 1.5's placement):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 30 26
+
+   * - Part
+     - Group, centre (um)
+     - Distance to its pins, mean and largest
+     - Left in the group
+   * - Idle level
+     - ``spare_g03_2``, (120.5, 47.8)
+     - 15.7 and 21.6 um
+     - 1 NAND2, 2 NOR2, 1 inverter, AOI22, 2 buffers, 2 flops (and 2 transmit flops)
+   * - ``ID``
+     - ``spare_g04_2``, (154.2, 47.3)
+     - 23.2 and 30.0 um
+     - 1 NAND2, 2 inverters, AOI22, 2 buffers, 2 flops
+
+The next nearest are ``spare_g03_1`` (18.8 um mean) for the idle level and ``spare_g04_3``
+(24.1 um) for ``ID``. Seven of the 348 spares are used, and 341 remain.
+
+Timing
+~~~~~~
+
+``make eco-estimate`` makes the change on the routed database at each corner and times it on
+wires estimated from placement, before and after, in the functional mode at the fast grade
+(800 ps). The ECO's cost is the difference, which is added to the sign-off's figure where there
+is one. The idle level's paths have most room, and the read-back bits lose slack to the longer
+wires from the register number to the ``ID`` group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Endpoint
+     - SS setup before
+     - SS setup after
+     - FF hold after
+   * - Level marks, through the new bit 3
+     - 282.5 ps (sign-off extraction, through ``idle_level_q[3]``)
+     - 199.0 ps
+     - 79.0 ps
+   * - ``read_value_q[1]``
+     - 189.3 ps (188.0 estimated)
+     - 83.7 ps
+     - 64.9 ps
+   * - ``read_value_q[0]``
+     - 137.8 ps (125.3 estimated)
+     - 91.4 ps
+     - 53.4 ps
+
+The block's worst setup path stays elsewhere (+73.2 ps at SS, run 030). Hold only gains from the
+added gates and wire. The estimate does not see detours of the router around held wires, which
+the ECO's own sign-off measures.
+
+Frozen layers
+~~~~~~~~~~~~~
+
+The ECO's ``[frozen]`` table starts from release 1.5's routed DEF and keeps ``ports``, ``pins``,
+``pin_order``, ``outline``, ``placement``, ``clock_tree`` and ``base_layers``: the same cells in
+the same places, nothing added, removed or moved, so every mask below the first metal stays. It
+may change wires and vias on M1 to M5 and V1 to V4 only (``layers``). The touched nets run today
+on M1 to M4, except ``idle_level_q[3]``'s ``QN`` net, which climbs to M5, and the new nets are
+15 to 30 um long. The new and changed nets are routed on M2 to M4 with every other net held as
+special wiring, so that the router moves no neighbour. M6 and M7 (the clock trees and the long
+signal wires), M8 and M9 (the supply grid) and V5 to V8 stay. ``netlist`` and ``logic`` are not
+kept, because the spares join the logic.
+
+Masks and hand-off
+~~~~~~~~~~~~~~~~~~
+
+The masks that change are expected to be M1 to M5 and V1 to V4, nine in all.
+``scripts/gds_layers`` compares the two GDS files layer by layer, by the XOR of each layer's shapes
+with the top cell flattened, and fails when a layer outside the list given to it differs. Run on
+release 1.5's GDS against a copy with one NAND2 moved by one site (54 nm), it reported 13 of 43
+layers changed (well, fin, gate, gate cut, active, both selects, both local interconnects, V0, SDT
+and the cell boundary, with M1) and failed with exit 1. Against itself it passes. The hand-off that follows
+is a new GDS, netlist, SPEF and Liberty models, with the LEF, constraints and pin order unchanged
+and compared by the sign-off with release 1.5's, and ``views/spare_cells.txt`` seven entries
+shorter.
+
+If it cannot be done in metal
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If a new net cannot be routed on M2 to M4 around the held wires, it may take M5, which is already
+in the list, and then the other group named above. If a path misses timing, the read-back gate
+moves to the nearer group and the idle level gate keeps its own. If neither holds, revision 1
+stays in the field with its workaround (``IDLE_LEVEL`` at 8 or more), and the patch joins the RTL
+of the next full-mask release, where synthesis and layout build it like any other change.
