@@ -290,7 +290,7 @@ are ignored. Counters wrap unless marked saturating.
      - ``TX_UNDERFLOW``
      - RO
      - 0
-     - ``[7:0]`` transmit underflows, saturating at 255 (Transmitting)
+     - ``[7:0]`` transmit underflows, saturating at 255 (Idle words and ALIGN)
    * - 13
      - ``DROPPED``
      - RO
@@ -668,6 +668,21 @@ ever written: the lanes send filler whenever no frame beat is ready, and after a
 reset the ALIGN beat is not sent until a frame's marker reseeds the scramblers. Software on
 revision 1 must keep ``IDLE_LEVEL`` at 8 or more (the reset value is 16). Software that reads 3 or
 more in the version field may use any value.
+
+Erratum of both revisions: a full FIFO behind a stopped tx_clk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit side moves its read pointer at the edge that takes a beat, and the FIFO's memory
+delivers that beat at the next edge of ``tx_clk``. If ``tx_clk`` stops between the two, with both
+resets high, the slot counts as free although its beat has not been read. Idle beats alone fill
+the FIFO to 63 beats, but frame beats can take the 64th slot, and a frame beat written there while
+the clock is stopped overwrites the beat that is still due. When the clock returns, the lanes send
+that newer beat in place of the due one and then again in its own place. Every other case keeps
+the lane format: with the clock running the memory reads the slot long before the write side can
+see it free. Software cannot avoid the case, so the system must hold ``tx_rst_n`` low while
+``tx_clk`` is stopped (as for a PHY transmit PLL out of lock), which restarts the FIFO empty
+(Transmit lanes under resets). The unit testbench ``tx_stop_full`` shows the fault and stays in
+as a listed miss.
 
 Resets
 ------

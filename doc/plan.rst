@@ -1255,7 +1255,8 @@ Form of the change
 Release 1.5's RTL, constraints and scripts stay as they are, so that make rebuilds its routed
 database exactly (runs 029 and 030). The RTL change is ``eco/idle_level.patch``, which
 ``make eco-rtl`` applies to a copy in ``build/eco/rtl``. ``make eco-unit`` runs the unit benches
-on that copy, where no bench is a listed miss. The gate change is a stage of its own on
+on that copy, where every idle level entry passes and only ``tx_stop_full`` stays a listed miss
+(below). The gate change is a stage of its own on
 ``build/route/final.odb``: ``flow/eco_idle_level.tcl`` finds the registers and loads by query,
 frees the spares from their ties and connects them, and the ECO adds routing, extraction and the
 hand-off views after it. The ECO gets its own sign-off configuration beside the release's: the
@@ -1405,3 +1406,11 @@ in the list, and then the other group named above. If a path misses timing, the 
 moves to the nearer group and the idle level gate keeps its own. If neither holds, revision 1
 stays in the field with its workaround (``IDLE_LEVEL`` at 8 or more), and the patch joins the RTL
 of the next full-mask release, where synthesis and layout build it like any other change.
+
+Not in this change
+~~~~~~~~~~~~~~~~~~
+
+The second erratum, a full transmit FIFO behind a stopped ``tx_clk`` (interface document,
+Revisions), is left to its workaround. A fix would hold frame beats to 63 slots like idle beats,
+a change of the distributor's fill limit, and it needs its own survey of the limit's compare
+before it can be planned in metal.
