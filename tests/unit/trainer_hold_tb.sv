@@ -3,37 +3,17 @@
 
 module trainer_hold_tb;
 
-  logic         clk = 1'b0;
-  logic         rst = 1'b1;
-  logic         cfg_train_mode = 1'b0;
+  // Start configuration
   logic [7:0]   cfg_train_base = 8'h10;
   logic [7:0]   cfg_train_len_m1 = 8'd5;
   logic [15:0]  cfg_fb_timeout = 16'd1000;
   logic [3:0]   cfg_max_timeouts = 4'd4;
   logic [7:0]   cfg_eq_init = 8'd0;
   logic [7:0]   cfg_eq_max = 8'd63;
-  logic         train_start = 1'b0;
-  logic         train_stop = 1'b0;
-  logic [2:0]   train_state;
-  logic [3:0]   train_timeouts;
-  logic [15:0]  train_fb_count;
-  logic [31:0]  eq_state;
-  logic         trn_pat_req;
-  logic [7:0]   trn_pat_addr;
-  logic [127:0] pat_rdata;
-  logic         fb_valid = 1'b0;
-  logic [127:0] fb_words = '0;
-  logic         trn_valid;
-  logic         trn_ready = 1'b0;
-  logic [127:0] trn_data;
-  logic         trn_marker;
-  logic         trn_last;
-  logic         trn_rec_valid;
-  logic [63:0]  trn_rec_data;
+
+  `include "trainer_ports.svh"
 
   always #0.5 clk = !clk;
-
-  trainer dut (.*);
 
   int errors = 0;
   int cycle = 0;

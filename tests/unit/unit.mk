@@ -15,6 +15,9 @@ UNIT_MACROS ?= macros
 UNIT_CELLS  ?= $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR   ?= verilator
 
+# Port declarations and instances that benches share
+UNIT_INCLUDE = tests/unit
+
 UNIT_FIFO = $(addprefix $(UNIT_RTL)/,fifo_phase.sv sync_clear.sv fifo_wr_ctrl.sv fifo_rd_ctrl.sv bit_sync.sv \
               reset_sync.sv)
 
@@ -84,7 +87,7 @@ unit-verilator:
 	@touch $(UNIT_BUILD)/verilator.result
 	@$(foreach bench,$(UNIT_BENCHES), \
 	  if $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
-	      --build-jobs 4 -Mdir $(UNIT_BUILD)/verilator_$(bench) --top-module $(unit_top_$(bench)) \
+	      --build-jobs 4 -Mdir $(UNIT_BUILD)/verilator_$(bench) --top-module $(unit_top_$(bench)) -I$(UNIT_INCLUDE) \
 	      $(addprefix -G,$(unit_params_$(bench))) $(unit_files_$(bench)) $(unit_cells_$(bench)) -o sim \
 	      > $(UNIT_BUILD)/verilator_$(bench).build.log 2>&1; then \
 	    $(foreach seed,$(UNIT_SEEDS),$(call unit_record, \
@@ -103,7 +106,7 @@ ifeq ($(strip $(call unit_sim,x,x,,)),)
 	@echo "fail sim: unit_sim is not defined" | tee -a $(UNIT_BUILD)/sim.result
 else
 	@$(foreach bench,$(UNIT_BENCHES),$(foreach seed,$(UNIT_SEEDS),$(call unit_record, \
-	  $(call unit_sim,$(unit_files_$(bench)) $(unit_cells_$(bench)),$(unit_top_$(bench)),$(unit_params_$(bench)),+seed=$(seed)), \
+	  $(call unit_sim,+incdir+$(UNIT_INCLUDE) $(unit_files_$(bench)) $(unit_cells_$(bench)),$(unit_top_$(bench)),$(unit_params_$(bench)),+seed=$(seed)), \
 	  $(UNIT_BUILD)/sim_$(bench).$(seed).log,sim $(bench) $(seed),$(UNIT_BUILD)/sim.result)))
 endif
 
