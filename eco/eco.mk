@@ -27,7 +27,7 @@ $(ECO_RTL)/patched: $(ECO_DIR)/stamps/rtl
 ECO_UNIT_MISSES := tx_stop_full
 
 eco-unit: $(ECO_RTL)/patched
-	$(MAKE) --no-print-directory -f tests/unit/unit.mk unit UNIT_RTL=$(ECO_RTL) UNIT_BUILD=$(ECO_DIR)/unit \
+	$(MAKE) --no-print-directory unit UNIT_RTL=$(ECO_RTL) UNIT_BUILD=$(ECO_DIR)/unit \
 	    UNIT_MISSES="$(ECO_UNIT_MISSES)"
 
 # Survey and estimate at both corners, on the routed database with its extraction
