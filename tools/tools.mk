@@ -144,7 +144,8 @@ $(CENSUS_DIR)/port_depth.txt: $(CENSUS_DIR)/stamps/census
 	$(call census_logged,port_depth,flow/port_depth.tcl)
 
 # Top-level bench in the four-state simulator
-bench_sim = $(SIMULATOR) sim $(1) --top $(2) --timescale 1ns/1ps $(3)
+# A fourth argument caps the run's threads, for runs side by side.
+bench_sim = $(SIMULATOR) sim $(1) --top $(2) --timescale 1ns/1ps$(if $(4), --threads $(4) --build-threads $(4)) $(3)
 
 # Metal-only change sessions
 # One laypnr session for the survey and one for the estimate at each corner, pinned to HANDOFF_CPUS.
