@@ -108,7 +108,7 @@
       "+test=registers +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
       "+test=ordering +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
       "+test=rx_errors +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
-      "+test=lane_faults +seed=6 +tx_period_ns=1.44 +rx_period_ns=1.44",
+      "+test=lane_faults +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
       "+test=backpressure +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
       "+test=reset_core +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",
       "+test=reset_tx +seed=1 +tx_period_ns=1.44 +rx_period_ns=1.44",

@@ -215,6 +215,13 @@ module totana_psx_tb;
     real         last_end;
   } device_frame_t;
 
+  // A TRAIN_PATTERN value that frames may still carry after a write replaced it
+  typedef struct {
+    logic [31:0] value;
+    int          tag;            // the write that replaced it
+    real         deadline;       // no frame whose marker leaves later carries it
+  } pattern_value_t;
+
   // ---------------------------------------------------------------
   // State
 
@@ -289,6 +296,7 @@ module totana_psx_tb;
   int          train_timeouts = 0;
   int          feedback_taken = 0;
   real         train_stop_time = -1.0e9;
+  int          train_stop_tag = -1;
   real         train_play_since = 0;
   int          train_frame_number = -1;
   real         timer_low = 0;
@@ -388,15 +396,13 @@ module totana_psx_tb;
   real         tx_prev_edge = 0;
   bit          tx_monitor_on = 0;
   int          tx_starts = 0;
-  int          frame_base [2];
-  int          frame_length [2];
-  bit          frame_viable [2];
+  int          frame_base [$];
+  int          frame_length [$];
+  bit          frame_viable [$];
   real         frame_marker_time = 0;
   bit          frame_during_change = 0;
-  logic [31:0] pattern_old_value = 0;
+  pattern_value_t pattern_older [$];
   bit          pattern_changing = 0;
-  int          pattern_tag = -1;
-  real         pattern_deadline = 1.0e12;
   real         pattern_lag_worst = -1.0e12;
   bit          measuring = 0;
   bit          measure_request = 0;
@@ -665,15 +671,26 @@ module totana_psx_tb;
     return (cycles > listed ? cycles : listed) + 0.002;
   endfunction
 
-  // A pin change on an edge of its own clock is a race, so it moves by a few ps
-  task automatic avoid_edge(int domain);
+  // A pin that changes on a clock edge may be taken at that edge or at the next, as the synchronizer
+  // resolves it, so every pin change waits until it is EDGE_MARGIN clear of the edges of all six clocks.
+  localparam real EDGE_MARGIN = 0.02;
+
+  function automatic bit near_edge(int domain);
     real ahead = next_edge(domain) - $realtime;
-    real behind = $realtime - last_edge(domain);
-    if ((ahead >= 0.0 && ahead < 0.003) || behind < 0.003) #0.005;
+    return (ahead < EDGE_MARGIN && ahead > -EDGE_MARGIN) || $realtime - last_edge(domain) < EDGE_MARGIN;
+  endfunction
+
+  task automatic avoid_edge();
+    bit near = 1;
+    while (near) begin
+      near = 0;
+      for (int domain = 0; domain < 6; domain++) if (near_edge(domain)) near = 1;
+      if (near) #0.005;
+    end
   endtask
 
   task automatic set_reset(int domain, bit level);
-    avoid_edge(domain);
+    avoid_edge();
     if (domain == 0) core_rst_n = level;
     else if (domain == 1) tx_rst_n = level;
     else rx_rst_n[domain - 2] = level;
@@ -741,34 +758,54 @@ module totana_psx_tb;
     eq_pending = 0;
     restart_tag = -1;
     pattern_changing = 0;
-    pattern_tag = -1;
+    pattern_older.delete();
     train_timeouts = 0;
     train_frame_number = 31;
+    train_stop_tag = -1;
   endfunction
 
-  // STOP, done and failed end playing at a frame boundary, with at most the frame on its way and the next
-  // one still to leave; clearing TRAIN_MODE cuts the frame, and only what the FIFO holds still leaves
+  // Frames whose markers fit in the seven beats ahead of the trainer's output register, for the shortest
+  // frame that may be on its way
+  function automatic int frames_ahead();
+    int shortest = int'(reg_model[REG_TRAIN_PATTERN][15:8]) + 2;
+    foreach (pattern_older[i])
+      if (int'(pattern_older[i].value[15:8]) + 2 < shortest) shortest = int'(pattern_older[i].value[15:8]) + 2;
+    return (shortest + 6) / shortest;
+  endfunction
+
+  // STOP, done and failed end playing at a frame boundary: the frames ahead of the trainer's output register
+  // still leave, and so does the one whose marker waits there. Clearing TRAIN_MODE cuts the frame, and only
+  // what the FIFO holds still leaves.
   function automatic void train_ended(real now, bit cut);
     train_stop_time = now;
     train_cut_allowed = cut;
-    train_markers_left = cut ? 1 : 2;
+    train_markers_left = (cut ? 0 : 1) + frames_ahead();
     eq_pending = 0;
   endfunction
 
-  function automatic void stop_playing(real now, bit cut);
+  // A STOP or a clear of TRAIN_MODE takes effect some cycles after its packet is taken and before its
+  // stopped event and acknowledgement, so the frames after it are counted from whichever of the two comes first.
+  function automatic void stop_playing(int tag, bit cut);
     train_expect_t expected;
     expected.event_code = EVENT_STOPPED;
     expected.timeouts = train_timeouts;
     expected.eq = eq_packed();
     train_expect.push_back(expected);
     train_state = TRAIN_IDLE;
-    train_ended(now, cut);
+    train_ended(1.0e12, cut);
+    train_stop_tag = tag;
+  endfunction
+
+  function automatic void stop_applied(real now);
+    if (train_stop_tag < 0) return;
+    train_stop_time = now;
+    train_stop_tag = -1;
   endfunction
 
   // After STOP, done or failed the frames still leaving are cut too, and no marker beyond what the FIFO holds follows
   function automatic void cut_leaving_frames();
     train_cut_allowed = 1;
-    if (train_markers_left > 1) train_markers_left = 1;
+    if (train_markers_left > frames_ahead()) train_markers_left = frames_ahead();
   endfunction
 
   function automatic void start_playing(real now);
@@ -992,22 +1029,24 @@ module totana_psx_tb;
           lanes_change_tag = host_packets[id].tag;
         end
         if (old_mode && !train_mode()) begin
-          if (train_state == TRAIN_PLAYING) stop_playing($realtime, 1);
+          if (train_state == TRAIN_PLAYING) stop_playing(ack.tag, 1);
           else cut_leaving_frames();
         end
       end
       // STOP goes before START, so a write with both bits set only stops
       if (register == REG_TRAIN_CMD && value[1] && train_state == TRAIN_PLAYING) begin
-        stop_playing($realtime, 0);
+        stop_playing(ack.tag, 0);
       end else if (register == REG_TRAIN_CMD && value[0] && !value[1] && train_mode()) begin
         if (train_state == TRAIN_PLAYING) restart_playing($realtime, ack.tag);
         else start_playing($realtime);
       end
       if (register == REG_TRAIN_PATTERN && (value & write_mask(register)) != (old_pattern & write_mask(register))) begin
-        pattern_old_value = pattern_changing ? pattern_old_value : old_pattern;
+        pattern_value_t older;
+        older.value = old_pattern;
+        older.tag = ack.tag;
+        older.deadline = 1.0e12;
+        pattern_older.push_back(older);
         pattern_changing = 1;
-        pattern_tag = ack.tag;
-        pattern_deadline = 1.0e12;
       end
     end
 
@@ -1271,6 +1310,7 @@ module totana_psx_tb;
     if (code != train_expect[0].event_code || count != train_expect[0].timeouts % 16 || eq != train_expect[0].eq)
       fail($sformatf("training event %h, expected event %0d count %0d settings %h", record,
                      train_expect[0].event_code, train_expect[0].timeouts, train_expect[0].eq));
+    if (code == EVENT_STOPPED) stop_applied(now);
     void'(train_expect.pop_front());
   endfunction
 
@@ -1331,10 +1371,10 @@ module totana_psx_tb;
       eq_deadline = now + RESPONSE_NS;
       restart_tag = -1;
     end
-    if (expected.tag == pattern_tag) begin
-      pattern_deadline = now + PATTERN_NS;
-      pattern_tag = -1;
-    end
+    foreach (pattern_older[i])
+      if (pattern_older[i].tag == expected.tag && pattern_older[i].deadline > 1.0e11)
+        pattern_older[i].deadline = now + PATTERN_NS;
+    if (expected.tag == train_stop_tag) stop_applied(now);
     if (expected.tag == lanes_change_tag) begin
       lanes_settle_at = now + 4 * tx_period;
       lanes_change_tag = -1;
@@ -1610,7 +1650,7 @@ module totana_psx_tb;
     if ((trains & ~tx_may_on) != 4'h0 || (~trains & ~tx_may_off) != 4'h0)
       fail($sformatf("TRAIN marker on lanes %b, TX_LANE_EN %b (may be on %b, off %b)", trains, tx_enable_now,
                      tx_may_on, tx_may_off));
-    if (train_state != TRAIN_PLAYING) begin
+    if (train_state != TRAIN_PLAYING && launched > train_stop_time) begin
       train_markers_left--;
       if (train_markers_left < 0 || launched > train_stop_time + train_drain_ns)
         fail($sformatf("training frame %0d starts after the trainer stopped", number));
@@ -1618,15 +1658,20 @@ module totana_psx_tb;
     if (train_frame_number >= 0 && number != (train_frame_number + 1) % 32)
       fail($sformatf("training frame number %0d after %0d", number, train_frame_number));
     train_frame_number = number;
-    // A frame takes BASE and LENGTH of one moment, the old ones only until the bound after the acknowledgement
-    if (pattern_changing && launched > pattern_deadline) pattern_changing = 0;
-    frame_base[1] = int'(reg_model[REG_TRAIN_PATTERN][7:0]);
-    frame_length[1] = int'(reg_model[REG_TRAIN_PATTERN][15:8]) + 1;
-    frame_viable[1] = 1;
-    frame_base[0] = int'(pattern_old_value[7:0]);
-    frame_length[0] = int'(pattern_old_value[15:8]) + 1;
-    frame_viable[0] = pattern_changing && (frame_base[0] != frame_base[1] || frame_length[0] != frame_length[1]);
-    frame_during_change = frame_viable[0];
+    // A frame takes BASE and LENGTH of one moment. Every value that a write replaced stays a candidate,
+    // oldest first, until the bound after the acknowledgement of the write that replaced it.
+    while (pattern_older.size() != 0 && launched > pattern_older[0].deadline) void'(pattern_older.pop_front());
+    pattern_changing = pattern_older.size() != 0;
+    frame_base.delete();
+    frame_length.delete();
+    frame_viable.delete();
+    for (int c = 0; c <= pattern_older.size(); c++) begin
+      logic [31:0] value = c < pattern_older.size() ? pattern_older[c].value : reg_model[REG_TRAIN_PATTERN];
+      frame_base.push_back(int'(value[7:0]));
+      frame_length.push_back(int'(value[15:8]) + 1);
+      frame_viable.push_back(1);
+    end
+    frame_during_change = pattern_changing;
     frame_marker_time = launched;
     tx_mode = TX_TRAIN;
     tx_word = 0;
@@ -1654,19 +1699,19 @@ module totana_psx_tb;
   function automatic bit tx_training_beat(logic [31:0] words [4], logic [3:0] zero, logic [3:0] filler,
                                           bit relaxed, real launched);
     logic [3:0] on = tx_may_on;
-    bit         pattern_ok = 1;
+    bit         pattern_ok = 0;
     bit         old_ok = 1;
     bit         new_ok = 1;
-    bit         match [2];
-    int         address = (frame_base[1] + tx_word) % 256;
-    for (int c = 0; c < 2; c++) begin
+    bit         match [$];
+    int         address = (frame_base[frame_base.size() - 1] + tx_word) % 256;
+    for (int c = 0; c < frame_base.size(); c++) begin
       int at = (frame_base[c] + tx_word) % 256;
-      match[c] = frame_viable[c] && tx_word < frame_length[c];
+      match.push_back(frame_viable[c] && tx_word < frame_length[c]);
       for (int lane = 0; lane < 4; lane++)
         if (on[lane] && !(zero[lane] && tx_may_off[lane]) && words[lane][23:0] !== pattern_model[at][32 * lane +: 24])
           match[c] = 0;
+      if (match[c]) pattern_ok = 1;
     end
-    pattern_ok = match[0] || match[1];
     for (int lane = 0; lane < 4; lane++) begin
       if (!on[lane] || (zero[lane] && tx_may_off[lane])) continue;
       if (words[lane][31:24] !== eq_current[lane]) old_ok = 0;
@@ -1716,32 +1761,37 @@ module totana_psx_tb;
     end else if (eq_pending && launched > eq_deadline) begin
       response_late();
     end
-    frame_viable[0] = match[0];
-    frame_viable[1] = match[1];
+    frame_viable = match;
     tx_word++;
-    if ((!frame_viable[0] || tx_word == frame_length[0]) && (!frame_viable[1] || tx_word == frame_length[1]))
-      train_frame_ended();
+    foreach (frame_viable[c]) if (frame_viable[c] && tx_word != frame_length[c]) return 1;
+    train_frame_ended();
     return 1;
   endfunction
 
   // Where the two lengths differ the frame may end at the shorter one, which the next beat tells
   function automatic bit train_frame_may_end();
-    for (int c = 0; c < 2; c++) if (frame_viable[c] && tx_word == frame_length[c]) return 1;
+    foreach (frame_viable[c]) if (frame_viable[c] && tx_word == frame_length[c]) return 1;
     return 0;
   endfunction
 
   function automatic void train_frame_ended();
-    bit old_ended = frame_viable[0] && tx_word == frame_length[0];
-    bit new_ended = frame_viable[1] && tx_word == frame_length[1];
+    int first = -1;
+    int last = -1;
+    foreach (frame_viable[c])
+      if (frame_viable[c] && tx_word == frame_length[c]) begin
+        if (first < 0) first = c;
+        last = c;
+      end
     tx_mode = TX_IDLE;
-    if (!frame_during_change) return;
-    if (new_ended && !old_ended) begin
-      // Once a frame has the new values, no later frame may have the old ones
-      pattern_changing = 0;
-    end else if (old_ended && !new_ended && pattern_deadline < 1.0e11) begin
-      if (frame_marker_time - (pattern_deadline - PATTERN_NS) > pattern_lag_worst)
-        pattern_lag_worst = frame_marker_time - (pattern_deadline - PATTERN_NS);
+    if (!frame_during_change || first < 0) return;
+    if (last < frame_base.size() - 1 && last < pattern_older.size() && pattern_older[last].deadline < 1.0e11) begin
+      if (frame_marker_time - (pattern_older[last].deadline - PATTERN_NS) > pattern_lag_worst)
+        pattern_lag_worst = frame_marker_time - (pattern_older[last].deadline - PATTERN_NS);
     end
+
+    // Once a frame has a value, no later frame may have an older one
+    repeat (first) if (pattern_older.size() != 0) void'(pattern_older.pop_front());
+    pattern_changing = pattern_older.size() != 0;
   endfunction
 
   function automatic void tx_idle_beat(logic [31:0] words [4], logic [3:0] zero, logic [3:0] filler, bit relaxed);
@@ -3096,7 +3146,7 @@ module totana_psx_tb;
     check_lane_rules(0);
   endtask
 
-  // Overflow is a backstop that no lane within its rate can reach, so one lane's clock runs at three
+  // Overflow is a backstop that no lane within its rate can reach, so the lane's clock runs at three
   // times its rate, as a CDR fault would give, until its elastic buffer overflows
   task automatic lane_fault_overflow(int lane);
     real fast;
@@ -3245,7 +3295,7 @@ module totana_psx_tb;
     for (int lane = 0; lane < 4; lane++) lane_fault_destroyed_marker(lane);
     lane_fault_stopped(random_below(4), 0);
     lane_fault_stopped(random_below(4), 1);
-    lane_fault_overflow(random_below(4));
+    for (int lane = 0; lane < 4; lane++) lane_fault_overflow(lane);
     lane_fault_deskew_depth();
     lane_fault_stall_window();
     cycles(64);
