@@ -587,7 +587,12 @@ A STOP command, or clearing ``TRAIN_MODE``, stops playing and reports stopped. S
 failed end playing at a frame boundary: the frames on their way, those already written to the
 transmit FIFO among them, are sent whole, and so is the next one if its marker is already in the
 trainer's output register. Clearing ``TRAIN_MODE`` cuts the
-frame at once. START while playing starts again without a break in the frames: the frame on its
+frame at once. A STOP or a clear takes effect a few core cycles after its packet is taken, before
+its stopped record and its acknowledgement. Counted from that record, or from the acknowledgement
+if it leaves first, at most 1 + ceil(7/F) TRAIN markers leave the pins after a STOP, and at most
+ceil(7/F) after a clear, where F is the number of beats (the marker and the words) of the shortest
+frame that may be on its way. Done and failed are counted the same way from their records. For
+frames of seven words or more that is two frames and one. START while playing starts again without a break in the frames: the frame on its
 way goes on, the settings return to EQ_INIT, the counts of timeouts and feedback frames taken are
 cleared, and the event started is reported. The words change to EQ_INIT as after an applied
 feedback frame, on all four lanes in the same beat, and the first of them leaves the pins within

@@ -237,8 +237,9 @@ progress.
      - FEEDBACK_TIMEOUT - 2 to FEEDBACK_TIMEOUT + 48 core cycles
      - The START, the last applied feedback frame or the last timeout
    * - Training frames after the trainer stops
-     - Two whole frames after STOP, done or failed; one after ``TRAIN_MODE`` is cleared
-     - The stop
+     - 1 + ceil(7/F) TRAIN markers after STOP, done or failed, ceil(7/F) after ``TRAIN_MODE`` is cleared,
+       F the beats of the shortest frame that may be on its way (two and one for frames of 8 beats or more)
+     - The stopped record or the acknowledgement, whichever leaves first (done: the feedback word at the pins)
    * - Lost-lane event after a missing marker
      - DESKEW_DEPTH + 1 words + 40 ns
      - The first lane's marker at its pins
@@ -327,8 +328,9 @@ Runs
    * - ``+test=lane_faults``
      - A destroyed START marker on each lane, a lane that stops between frames and one that stops inside a
        frame, each giving lost events within the bound. An overflow, which no lane within its rate can reach,
-       is forced by running one lane's clock at three times its rate, as a CDR fault would, and must give a
-       lane-down event with the overflow mask. The frames after each fault are reported. A skew of exactly
+       is forced on each of the four lanes in turn by running its clock at three times its rate, as a CDR
+       fault would, and must give a lane-down event with that lane's overflow mask, so every elastic buffer
+       restarts at every seed. The frames after each fault are reported. A skew of exactly
        DESKEW_DEPTH words at -300 and +300 ppm passes, and one word more gives the lost-lane event.
        Twenty-four frames in which lanes stop inside the frame and resume, most with lane 3 alone running
        on: DESKEW_DEPTH words missed give no event and a clean report, DESKEW_DEPTH + 2.5 words give the
