@@ -7,6 +7,7 @@ module totana_psx_tb;
   // Run options
   string       test_name = "workload";
   int unsigned seed = 1;
+  int          revision = 1;
   real         core_period = 0.889;
   real         tx_period = 1.6;
   real         rx_nominal = 1.6;
@@ -1052,7 +1053,7 @@ module totana_psx_tb;
 
     ack.mask = 32'hFFFFFFFF;
     case (register)
-      REG_ID:        ack.value = ID_VALUE;
+      REG_ID:        ack.value = revision_id();
       REG_TRAIN_CMD: begin
         ack.value = {16'h0, 4'h0, 4'(train_timeouts), 5'h0, 3'(train_state)};
         ack.mask = trainer_stable() ? 32'h00000F07 : 32'h0;
@@ -1852,7 +1853,7 @@ module totana_psx_tb;
 
     // Playing frames follow one another with no idle beat, once the idle words queued before have left
     if (filler == 0 && !relaxed && !train_may_stop()
-        && $realtime > train_play_since + (reg_model[REG_IDLE_LEVEL][5:0] + 8) * tx_period + stop_drain_ns) begin
+        && $realtime > train_play_since + (effective_level(reg_model[REG_IDLE_LEVEL][5:0]) + 8) * tx_period + stop_drain_ns) begin
       if (!idle_while_playing_flagged) fail("idle word while the trainer plays");
       idle_while_playing_flagged = 1;
     end
@@ -2936,20 +2937,154 @@ module totana_psx_tb;
     send_long_pattern(17);
   endtask
 
+  // ID carries the revision in its version field: 1, or 3 with the idle level change
+  function automatic logic [31:0] revision_id();
+    return {16'h5053, 8'(DESKEW_DEPTH), 8'(revision)};
+  endfunction
+
+  // Idle beats on the lanes. At the falling edge of tx_clk the pins hold the beat that the monitor
+  // judges at the next rising edge, and its mode is still that of the beat before.
+  int idle_beats_seen = 0;
+
+  task automatic count_idle_beats();
+    forever begin
+      logic [31:0] words [4];
+      bit          idle;
+      @(negedge tx_clk);
+      words[0] = tx_lane0_data;
+      words[1] = tx_lane1_data;
+      words[2] = tx_lane2_data;
+      words[3] = tx_lane3_data;
+      idle = tx_mode == TX_IDLE && !tx_relaxed && tx_rst_n && core_rst_n;
+      for (int lane = 0; lane < 4; lane++)
+        if (words[lane] == FILLER || is_marker(words[lane], START_CODE) || is_marker(words[lane], TRAIN_CODE))
+          idle = 0;
+      if (idle) idle_beats_seen++;
+    end
+  endtask
+
+  // Level of the idle decision: revision 3 takes 0 to 7 as 8 to 15
+  function automatic int effective_level(int level);
+    return revision == 3 && level < 8 ? level + 8 : level;
+  endfunction
+
+  // With the reads stopped the write side tops the FIFO up to the level. The lanes show those idle
+  // beats, after the ones already read, ahead of a packet sent while tx_clk is stopped. The packet
+  // must leave the FIFO at 63 beats or fewer, since a frame beat in the 64th slot overwrites the beat
+  // that the stopped read side still owes, so with no room the probe is left out and beats is -1.
+  task automatic stopped_top_up(int room, output int beats);
+    int  fitting [$];
+    real limit;
+    int  idles_at_restart;
+    beats = -1;
+    for (int t = 0; t < 24; t++) if (t_words(t) <= room) fitting.push_back(t);
+    if (fitting.size() == 0) return;
+    #(tx_ns(200.0));
+    tx_running = 0;
+    if (tx_clk) @(negedge tx_clk);
+    #(core_ns(100.0));
+    send_template(fitting[random_below(fitting.size())], 0);
+    wait_host_idle();
+    #(core_ns(200.0));
+    idles_at_restart = idle_beats_seen;
+    tx_running = 1;
+    limit = $realtime + tx_ns(500.0);
+    while (tx_mode != TX_PACKET && $realtime < limit) @(posedge tx_clk);
+    if (tx_mode != TX_PACKET) fail("no packet after tx_clk restarted");
+    beats = idle_beats_seen - idles_at_restart;
+    wait_tx_drained();
+  endtask
+
+  // One IDLE_LEVEL value: it reads back as written, the FIFO tops up to the level, and with packets
+  // at full rate and then with gaps idle beats fill the gaps, no filler leaves and TX_UNDERFLOW does
+  // not count
+  task automatic idle_level_traffic(int level, int pipeline);
+    logic [31:0] value;
+    logic [31:0] underflows;
+    int          fillers_before;
+    int          idles_before;
+    int          beats;
+    int          t;
+    value = random32();
+    value[5:0] = 6'(level);
+    reg_write(REG_IDLE_LEVEL, value);
+    reg_expect(REG_IDLE_LEVEL, 32'(level), 32'hFFFFFFFF, $sformatf("IDLE_LEVEL written with %h", value));
+    #(tx_ns(100.0));
+    fillers_before = fillers_seen;
+    reg_read(REG_TX_UNDERFLOW, underflows);
+
+    stopped_top_up(63 - effective_level(level), beats);
+    if (beats < 0)
+      note($sformatf("IDLE_LEVEL %0d leaves no room for a packet behind the stopped tx_clk", level));
+    else if (beats - pipeline != effective_level(level))
+      fail($sformatf("IDLE_LEVEL %0d: FIFO topped up to %0d beats with the reads stopped, %0d expected", level,
+                     beats - pipeline, effective_level(level)));
+
+    // Full rate
+    for (int i = 0; i < 6; i++) send_template(random_below(24), random_below(2));
+    wait_tx_drained();
+
+    // Gaps from none to longer than the FIFO takes to drain
+    idles_before = idle_beats_seen;
+    for (int i = 0; i < 10; i++) begin
+      t = random_below(24);
+      send_template(t, 0);
+      #(tx_ns(random_below(3) == 0 ? random_real(0.0, 1.6 * t_words(t)) : random_real(20.0, 200.0)));
+    end
+    wait_tx_drained();
+    #(tx_ns(100.0));
+
+    if (idle_beats_seen == idles_before) fail($sformatf("IDLE_LEVEL %0d: no idle beat between packets", level));
+    if (fillers_seen != fillers_before)
+      fail($sformatf("IDLE_LEVEL %0d: %0d underflow filler beats between packets", level, fillers_seen - fillers_before));
+    reg_expect(REG_TX_UNDERFLOW, underflows, 32'hFF, $sformatf("TX_UNDERFLOW after traffic at IDLE_LEVEL %0d", level));
+  endtask
+
+  // IDLE_LEVEL from 0 to 8, 16 and 63 in a random order, below 8 only at revision 3, where the FIFO
+  // cannot run dry there. The beats already read at a stop are measured at the reset value 16.
+  task automatic idle_level_sweep();
+    int levels [$];
+    int chosen;
+    int pipeline;
+    int fillers_before = fillers_seen;
+    stopped_top_up(63 - 16, pipeline);
+    pipeline -= 16;
+    note($sformatf("%0d beats already read when tx_clk stops", pipeline));
+    if (revision == 3) for (int level = 0; level < 8; level++) levels.push_back(level);
+    levels.push_back(8);
+    levels.push_back(16);
+    levels.push_back(63);
+    while (levels.size() != 0) begin
+      chosen = random_below(levels.size());
+      idle_level_traffic(levels[chosen], pipeline);
+      levels.delete(chosen);
+    end
+    reg_write(REG_IDLE_LEVEL, 32'h10);
+    if (fillers_seen != fillers_before)
+      fail($sformatf("%0d underflow filler beats over the IDLE_LEVEL sweep", fillers_seen - fillers_before));
+  endtask
+
   task automatic test_registers();
     logic [31:0] value;
     logic [31:0] written;
     logic [31:0] earlier;
-    watchdog_ns = 40000.0;
+    int          fillers_before;
+    watchdog_ns = 80000.0;
     configure_lanes(-300.0, 300.0, 8);
     bring_up();
     loopback = 1;
+    fork
+      count_idle_beats();
+    join_none
 
     // Reset values of all sixteen registers
     for (int r = 0; r < 16; r++) begin
       reg_read(r, value);
       if (r == REG_LANE_EVENTS) begin
         if (value[15:0] != 16'(lane_events_seen)) fail($sformatf("LANE_EVENTS %h after reset", value));
+      end else if (r == REG_ID) begin
+        if (value != revision_id())
+          fail($sformatf("ID reads %h, expected %h at revision %0d", value, revision_id(), revision));
       end else if (value != reset_value(r)) begin
         fail($sformatf("register %0d resets to %h, expected %h", r, value, reset_value(r)));
       end
@@ -2984,12 +3119,19 @@ module totana_psx_tb;
     wait_quiet();
     check_counters(1);
 
-    // With no idle level the FIFO runs dry, and every filler beat is counted
+    idle_level_sweep();
+    check_counters(1);
+
+    // At revision 1 the FIFO runs dry with no idle level, and every filler beat is counted. At
+    // revision 3 the value 0 acts as 8, and no filler leaves.
+    fillers_before = fillers_seen;
     reg_write(REG_IDLE_LEVEL, 32'h0);
     #(tx_ns(100.0));
     reg_write(REG_IDLE_LEVEL, 32'h10);
     #(tx_ns(200.0));
-    if (fillers_seen == 0) fail("IDLE_LEVEL 0 gave no underflow");
+    if (revision == 1 && fillers_seen == 0) fail("IDLE_LEVEL 0 gave no underflow");
+    if (revision == 3 && fillers_seen != fillers_before)
+      fail($sformatf("IDLE_LEVEL 0 with no packets: %0d underflow filler beats", fillers_seen - fillers_before));
     check_counters(1);
 
     // A configuration held behind packets that cannot drain times out
@@ -3507,16 +3649,44 @@ module totana_psx_tb;
   // ---------------------------------------------------------------
   // Test: TX_UNDERFLOW across resets
 
-  // With IDLE_LEVEL at 0 the FIFO runs dry, and TX_UNDERFLOW must equal the filler beats seen
+  // The FIFO runs dry, and TX_UNDERFLOW must equal the filler beats seen. At revision 1 IDLE_LEVEL 0
+  // does it. At revision 3 no value does, so core_clk stops for a while with the resets high, and the
+  // transmit side reads the FIFO empty. The return lanes' elastic buffers overflow meanwhile, which
+  // gives a lane down event once the core runs again.
   task automatic make_underflows(real dry, output logic [7:0] count);
     logic [31:0] value;
-    reg_write(REG_IDLE_LEVEL, 32'h0);
-    #(tx_ns(dry));
-    reg_write(REG_IDLE_LEVEL, 32'h10);
+    if (revision == 1) begin
+      reg_write(REG_IDLE_LEVEL, 32'h0);
+      #(tx_ns(dry));
+      reg_write(REG_IDLE_LEVEL, 32'h10);
+    end else begin
+      int rule;
+      int disturbance;
+
+      // core_clk stops only once the write side waits at the level behind a stopped tx_clk. A beat
+      // written just before the stop would reach the memory at the next core_clk edge, after its
+      // pointer, and the transmit side would send the slot's old beat.
+      tx_running = 0;
+      if (tx_clk) @(negedge tx_clk);
+      #(core_ns(100.0));
+      @(negedge core_clk);
+      force core_clk = 1'b0;
+      disturbance = disturbance_until.size();
+      add_disturbance($realtime, 1.0e12);
+      rule = lane_rules.size();
+      add_lane_rule($realtime, 1.0e12, CAUSE_DOWN, 4'hF, 1, 1, 1, 1 << CAUSE_DOWN, 4'hF, "core_clk stopped");
+      tx_running = 1;
+
+      // The clock generator runs on, and its first edge after the release is a rise
+      #(64 * tx_period + tx_ns(dry));
+      release core_clk;
+      disturbance_until[disturbance] = $realtime + recovery_ns;
+      lane_rules[rule].closes = $realtime + recovery_ns;
+    end
     #(tx_ns(200.0));
     reg_read(REG_TX_UNDERFLOW, value);
     count = value[7:0];
-    if (fillers_seen == 0) fail("IDLE_LEVEL 0 gave no underflow");
+    if (fillers_seen == 0) fail("no underflow filler from the FIFO run dry");
     if (value[7:0] != 8'(fillers_seen > 255 ? 255 : fillers_seen))
       fail($sformatf("TX_UNDERFLOW %0d before the reset, %0d filler beats seen", value[7:0], fillers_seen));
   endtask
@@ -3772,6 +3942,11 @@ module totana_psx_tb;
   initial begin : run
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
+    if ($value$plusargs("revision=%d", revision)) ;
+    if (revision != 1 && revision != 3) begin
+      fail($sformatf("revision %0d does not exist, only 1 and 3", revision));
+      finish_bench();
+    end
     if ($value$plusargs("period_ns=%f", core_period)) ;
     if ($value$plusargs("tx_period_ns=%f", tx_period)) ;
     if ($value$plusargs("rx_period_ns=%f", rx_nominal)) ;

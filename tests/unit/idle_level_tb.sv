@@ -2,7 +2,10 @@
 `timescale 1ns / 1ps
 
 module idle_level_tb #(
-  parameter int LEVEL = 8
+  parameter int LEVEL = 8,
+  parameter int LAST = LEVEL,
+  parameter int REVISION = 3,
+  parameter bit STOP_FULL = 1'b0
 );
 
   import tx_reference_pkg::*;
@@ -12,7 +15,7 @@ module idle_level_tb #(
   logic         core_rst = 1'b1;
   logic         tx_rst_n = 1'b0;
 
-  logic [5:0]   cfg_idle_level = 6'(LEVEL);
+  logic [5:0]   cfg_idle_level = 6'd16;
   logic [3:0]   cfg_lane_en = 4'hF;
   logic         cfg_echo;
   logic [7:0]   underflow_gray;
@@ -213,11 +216,18 @@ module idle_level_tb #(
     end
   end
 
+  // Revision 3 takes 0 to 7 as 8 to 15
+  function automatic int effective_level(input int value);
+    return REVISION == 3 && value < 8 ? value + 8 : value;
+  endfunction
+
   // Write side: every published beat is the next packet beat or, between frames, an idle beat.
-  // An idle beat is written only while the FIFO holds fewer than IDLE_LEVEL beats.
+  // An idle beat is written only while the FIFO holds fewer beats than the level. The decision
+  // can trail a change of IDLE_LEVEL by two cycles, so the highest level of the last four counts.
   logic [30:0] state [4];
   bit          realign = 1'b1;
   bit          in_frame = 1'b0;
+  int          recent_levels [$];
 
   initial begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -226,6 +236,10 @@ module idle_level_tb #(
   end
 
   always @(posedge core_clk) begin
+    recent_levels.push_back(effective_level(cfg_idle_level));
+    if (recent_levels.size() > 4) begin
+      void'(recent_levels.pop_front());
+    end
     if (core_rst) begin
       realign = 1'b1;
       in_frame = 1'b0;
@@ -252,8 +266,9 @@ module idle_level_tb #(
       is_idle = !in_frame && txf_wdata == idle;
 
       if (is_idle) begin
-        check(written - read < int'(cfg_idle_level), $sformatf(
-              "idle beat written with %0d beats in the FIFO at IDLE_LEVEL %0d", written - read, cfg_idle_level));
+        check(written - read < recent_levels.max()[0], $sformatf(
+              "idle beat written with %0d beats in the FIFO at IDLE_LEVEL %0d (level %0d)", written - read,
+              cfg_idle_level, effective_level(cfg_idle_level)));
         state = idle_state;
         realign = 1'b0;
         idle_beats++;
@@ -285,9 +300,10 @@ module idle_level_tb #(
   end
 
   // Pins: once the first beat is out, every transmit cycle carries the next FIFO beat, so filler
-  // there is an underflow
-  bit started = 1'b0;
-  int filler_words = 0;
+  // there is an underflow. Any other wrong beat takes the place of the one due.
+  bit    started = 1'b0;
+  int    filler_words = 0;
+  string pin_context = "";
 
   always @(posedge tx_clk) begin
     logic [127:0] pins;
@@ -297,10 +313,12 @@ module idle_level_tb #(
         void'(fifo_beats.pop_front());
         started = 1'b1;
       end else if (started) begin
+        check(1'b0, $sformatf("pins %h, expected %h%s", pins, fifo_beats.size() ? fifo_beats[0] : 'x, pin_context));
         if (pins == {4{FILLER}}) begin
           filler_words++;
+        end else if (fifo_beats.size() != 0) begin
+          void'(fifo_beats.pop_front());
         end
-        check(1'b0, $sformatf("pins %h, expected %h", pins, fifo_beats.size() ? fifo_beats[0] : 'x));
       end
       if (started) begin
         check(underflow_gray == 8'd0, $sformatf("underflow count %h", underflow_gray));
@@ -310,6 +328,11 @@ module idle_level_tb #(
 
   task automatic core_cycles(input int count);
     repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic set_level(input int value);
+    @(negedge core_clk);
+    cfg_idle_level = 6'(value);
   endtask
 
   task automatic run_traffic(input int packets, input int longest_gap);
@@ -322,29 +345,91 @@ module idle_level_tb #(
     end
   endtask
 
-  // With the reads stopped the write side tops the FIFO up to exactly IDLE_LEVEL beats
+  // With the reads stopped the write side tops the FIFO up to exactly the level
   task automatic stopped_fill(input string name);
     int written_before;
+    int level = effective_level(cfg_idle_level);
     core_cycles(200);
     tx_stop = 1'b1;
     core_cycles(80);
     written_before = written;
     core_cycles(20);
-    check(written == written_before && written - read == int'(cfg_idle_level),
-          $sformatf("%s: FIFO holds %0d beats with the reads stopped at IDLE_LEVEL %0d", name, written - read,
-          cfg_idle_level));
+    check(written == written_before && written - read == level,
+          $sformatf("%s: FIFO holds %0d beats with the reads stopped at IDLE_LEVEL %0d, level %0d", name,
+          written - read, cfg_idle_level, level));
     $display("idle_level_tb: %s, %0d beats held at IDLE_LEVEL %0d", name, written - read, cfg_idle_level);
     tx_stop = 1'b0;
     core_cycles(20);
   endtask
 
+  // Reads stopped in a burst: the packets go above the level and no idle beat follows them. The
+  // FIFO stays at 63 beats or fewer, because a frame beat in the 64th slot overwrites the beat that
+  // the stopped read side still owes (tx_stop_full).
+  task automatic stopped_burst();
+    int level = effective_level(cfg_idle_level);
+    int beats = 0;
+    run_traffic(3, 2);
+    core_cycles(200);
+    tx_stop = 1'b1;
+    core_cycles(60);
+    for (int k = 0; k < 2 && 63 - level - beats >= 2; k++) begin
+      int length = $urandom_range(1, 63 - level - beats - 1 < 20 ? 63 - level - beats - 1 : 20);
+      add_packet(length, 0);
+      beats += length + 1;
+    end
+    while (offered.size() != 0) begin
+      core_cycles(1);
+    end
+    core_cycles(60);
+    check(written - read == level + beats, $sformatf("burst of %0d beats left %0d in the FIFO at IDLE_LEVEL %0d",
+          beats, written - read, cfg_idle_level));
+    tx_stop = 1'b0;
+  endtask
+
+  // One IDLE_LEVEL value: the top-up with the reads stopped, packets back to back and with gaps,
+  // and a burst with the reads stopped
+  task automatic check_level(input int value, input int rounds);
+    int idles_before = idle_beats;
+    set_level(value);
+    stopped_fill("quiet");
+    repeat (rounds) begin
+      run_traffic(20, 60);
+      stopped_fill("after traffic");
+    end
+    stopped_burst();
+    run_traffic(10, 120);
+    check(idle_beats > idles_before, $sformatf("no idle beat at IDLE_LEVEL %0d", value));
+    $display("idle_level_tb: IDLE_LEVEL %0d, %0d idle beats", value, idle_beats - idles_before);
+  endtask
+
+  // tx_clk stops at the level, and frame beats then fill all 64 slots. The last of them lands in
+  // the slot whose beat the read side has taken but not yet received from the memory.
+  task automatic stop_full();
+    int level = effective_level(cfg_idle_level);
+    run_traffic(5, 20);
+    core_cycles(200);
+    tx_stop = 1'b1;
+    core_cycles(60);
+    add_packet(64 - level, 0);
+    core_cycles(200);
+    $display("idle_level_tb: tx_clk stopped with %0d beats in the FIFO", written - read);
+    check(written - read == 64, $sformatf("%0d beats in the FIFO behind the stopped tx_clk, 64 expected",
+          written - read));
+    pin_context = " after tx_clk stopped with 64 beats in the FIFO";
+    tx_stop = 1'b0;
+    run_traffic(5, 60);
+  endtask
+
   initial begin
     int seed;
-    int levels [$];
+    int values [$];
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
     void'($urandom(seed));
+    if (REVISION != 1 && REVISION != 3) begin
+      $fatal(1, "idle_level_tb: REVISION %0d, only 1 and 3 exist", REVISION);
+    end
 
     #40;
     @(negedge core_clk);
@@ -354,32 +439,20 @@ module idle_level_tb #(
       core_cycles(1);
     end
 
-    levels = '{LEVEL, LEVEL};
-    foreach (levels[k]) begin
-      int idles_before;
-      cfg_idle_level = 6'(levels[k]);
-      idles_before = idle_beats;
-      stopped_fill("quiet");
-      repeat (4) begin
-        run_traffic(20, 60);
-        stopped_fill("after traffic");
+    if (STOP_FULL) begin
+      set_level(LEVEL);
+      stop_full();
+    end else if (LAST == LEVEL) begin
+      check_level(LEVEL, 4);
+      check_level(LEVEL, 4);
+    end else begin
+      for (int value = LEVEL; value <= LAST; value++) begin
+        values.push_back(value);
       end
-
-      // Reads stopped in a burst: the packets overfill the level and no idle follows them
-      run_traffic(3, 2);
-      core_cycles(200);
-      tx_stop = 1'b1;
-      add_packet(20, 0);
-      add_packet($urandom_range(1, 20), 0);
-      while (offered.size() != 0) begin
-        core_cycles(1);
+      values.shuffle();
+      foreach (values[k]) begin
+        check_level(values[k], 1);
       end
-      core_cycles(60);
-      check(written - read > int'(cfg_idle_level), "burst left the FIFO at or below the level");
-      tx_stop = 1'b0;
-      run_traffic(10, 120);
-      check(idle_beats > idles_before, $sformatf("no idle beat at IDLE_LEVEL %0d", levels[k]));
-      $display("idle_level_tb: IDLE_LEVEL %0d, %0d idle beats", levels[k], idle_beats - idles_before);
     end
 
     core_cycles(400);
@@ -395,7 +468,7 @@ module idle_level_tb #(
   end
 
   initial begin
-    #2000000;
+    #20000000;
     $fatal(1, "idle_level_tb watchdog");
   end
 

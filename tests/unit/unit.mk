@@ -68,7 +68,8 @@ unit_record = if $(1) > $(2) 2>&1 && grep -q ' PASS$$' $(2); then echo "pass $(3
 # A listed miss is a bench that fails on the design as it stands and stays in until the design
 # meets it. Its runs are counted apart, and one that passes fails the target, so that the list is
 # kept true.
-UNIT_MISSES ?= idle_level1
+UNIT_MISSES ?= idle_level0 idle_level1 idle_level2 idle_level3 idle_level4 idle_level5 idle_level6 idle_level7 \
+               tx_stop_full
 unit_space := $() $()
 unit_miss_pattern = $(if $(strip $(UNIT_MISSES)),^[a-z]+ [a-z]+ ($(subst $(unit_space),|,$(strip $(UNIT_MISSES))))( |$$),a^)
 
@@ -228,15 +229,29 @@ unit_files_host_stream = $(UNIT_RTL)/lane_code_pkg.sv $(filter-out $(UNIT_RTL)/l
                          $(wildcard $(UNIT_MACROS)/*.v) tests/unit/host_stream_tb.sv
 unit_cells_host_stream = $(UNIT_CELLS)
 
-# IDLE_LEVEL 1 underflows whenever no packet is offered, and stays in as a listed miss (UNIT_MISSES)
-unit_top_idle_level1    = idle_level_tb
-unit_params_idle_level1 = LEVEL=1
-unit_files_idle_level1  = tests/unit/tx_reference_pkg.sv \
-                          $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
-                          $(UNIT_GATE) $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/idle_level_tb.sv
-unit_cells_idle_level1  = $(UNIT_CELLS)
+# IDLE_LEVEL on the transmit path, checked against revision 3, where 0 to 7 act as 8 to 15. On
+# release 1.5's RTL (revision 1) the entries for 0 to 7 stay in as listed misses. On the patched copy
+# every idle level entry passes (make eco-unit).
+unit_files_idle_level = tests/unit/tx_reference_pkg.sv \
+                        $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
+                        $(UNIT_GATE) $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/idle_level_tb.sv
 
-unit_top_idle_level8    = idle_level_tb
-unit_params_idle_level8 = LEVEL=8
-unit_files_idle_level8  = $(unit_files_idle_level1)
-unit_cells_idle_level8  = $(UNIT_CELLS)
+define idle_level_entry
+unit_top_$(1)    = idle_level_tb
+unit_params_$(1) = $(2)
+unit_files_$(1)  = $$(unit_files_idle_level)
+unit_cells_$(1)  = $$(UNIT_CELLS)
+endef
+
+# idle_level1 and idle_level8 are named with the grade checks above
+UNIT_BENCHES += idle_level0 idle_level2 idle_level3 idle_level4 idle_level5 idle_level6 idle_level7 idle_level9_63
+
+$(foreach level,0 1 2 3 4 5 6 7 8,$(eval $(call idle_level_entry,idle_level$(level),LEVEL=$(level))))
+$(eval $(call idle_level_entry,idle_level9_63,LEVEL=9 LAST=63))
+
+# A frame beat written into the 64th slot behind a stopped tx_clk overwrites the beat still due, on
+# both revisions. The system holds tx_rst_n low while tx_clk is stopped, and this entry stays in as a
+# listed miss.
+UNIT_BENCHES += tx_stop_full
+
+$(eval $(call idle_level_entry,tx_stop_full,LEVEL=16 STOP_FULL=1))
