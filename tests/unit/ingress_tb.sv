@@ -1,7 +1,10 @@
 // Unit testbench of ingress
 `timescale 1ns / 1ps
 
-module ingress_tb;
+// REVISION is 1 for release 1.5 and 3 with the idle level change, which sets ID's version field
+module ingress_tb #(
+  parameter int REVISION = 1
+);
 
   // Status inputs, at values that the register reads can tell apart
   logic [2:0]   train_state = 3'd2;
@@ -472,7 +475,7 @@ module ingress_tb;
   initial begin
     reset_value = '{32'h000000F0, 32'h00000010, 32'h00000F00, 32'h00041000, 32'h12340302,
                     32'h00003F00, 32'h0000FFFF, 32'h0A0B0C0D, 32'h0, 32'h0, 32'h0, 32'h0,
-                    32'h0, 32'h0000004D, 32'h0, 32'h50531001};
+                    32'h0, 32'h0000004D, 32'h0, {24'h505310, 8'(REVISION)}};
     write_mask  = '{32'h000000F1, 32'h0000003F, 32'h0000FFFF, 32'h000FFFFF, 32'h0,
                     32'h0000FFFF, 32'h0000FFFF, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0,
                     32'h0, 32'h0, 32'hFFFFFFFF, 32'h0};

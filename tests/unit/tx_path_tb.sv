@@ -1,7 +1,10 @@
 // Transmit path testbench: expander, distributor, transmit FIFO and lanes
 `timescale 1ps / 100fs
 
-module tx_path_tb;
+// REVISION is 1 for release 1.5 and 3 with the idle level change, where no IDLE_LEVEL runs the FIFO dry
+module tx_path_tb #(
+  parameter int REVISION = 1
+);
 
   import tx_reference_pkg::*;
 
@@ -60,7 +63,10 @@ module tx_path_tb;
   logic [31:0]  tx_lane2_data;
   logic [31:0]  tx_lane3_data;
 
-  always #(CORE_PERIOD / 2.0) core_clk = !core_clk;
+  // core_stop holds core_clk low with the resets high, so that the write side stops
+  bit core_stop = 1'b0;
+
+  always #(CORE_PERIOD / 2.0) core_clk = !core_clk && !core_stop;
 
   // The transmit clock can be stopped low, to hold the FIFO reads
   logic tx_stop = 1'b0;
@@ -921,8 +927,21 @@ module tx_path_tb;
     $display("transmit resets: %0d packets written", packets_written);
 
     // Underflow count saturates at 255
-    cfg_idle_level = 6'd0;
-    repeat (800) @(negedge core_clk);
+    // Revision 3 keeps the FIFO from running dry at any level, so there the write side is stopped
+    // with core_clk. It stops while the reads are held and the write side waits at the level with
+    // no write in flight, and the count is read once the clock runs again.
+    if (REVISION == 3) begin
+      tx_stop = 1'b1;
+      repeat (200) @(negedge core_clk);
+      core_stop = 1'b1;
+      tx_stop = 1'b0;
+      #(400 * TX_PERIOD);
+      core_stop = 1'b0;
+      repeat (100) @(negedge core_clk);
+    end else begin
+      cfg_idle_level = 6'd0;
+      repeat (800) @(negedge core_clk);
+    end
     if (gray_to_binary(underflow_gray) != 8'd255) begin
       fail($sformatf("underflow count %0d after a long underflow", gray_to_binary(underflow_gray)));
     end

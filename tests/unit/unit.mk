@@ -11,6 +11,8 @@
 UNIT_BUILD  ?= build/unit
 UNIT_SEEDS  ?= 1 2 3 4 5 6 7 8
 UNIT_RTL    ?= rtl
+# The design's revision, for the benches that read ID or need the FIFO to run dry (3 on the patched copy)
+UNIT_REVISION ?= 1
 UNIT_MACROS ?= macros
 UNIT_CELLS  ?= $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR   ?= verilator
@@ -119,6 +121,7 @@ unit_files_expander = tests/unit/tx_reference_pkg.sv $(addprefix $(UNIT_RTL)/,la
                       tests/unit/expander_tb.sv
 
 unit_top_tx_path   = tx_path_tb
+unit_params_tx_path = REVISION=$(UNIT_REVISION)
 unit_files_tx_path = tests/unit/tx_reference_pkg.sv \
                      $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv expander.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
                      $(UNIT_GATE) $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/tx_path_tb.sv
@@ -159,6 +162,7 @@ unit_top_trainer   = trainer_tb
 unit_files_trainer = $(UNIT_RTL)/trainer.sv tests/unit/trainer_tb.sv
 
 unit_top_ingress   = ingress_tb
+unit_params_ingress = REVISION=$(UNIT_REVISION)
 unit_files_ingress = $(addprefix $(UNIT_RTL)/,ingress.sv bit_sync.sv tx_underflow_sync.sv) tests/unit/ingress_tb.sv
 
 unit_top_status   = status_tb
