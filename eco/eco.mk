@@ -28,7 +28,7 @@ ECO_UNIT_MISSES := tx_stop_full
 
 eco-unit: $(ECO_RTL)/patched
 	$(MAKE) --no-print-directory unit UNIT_RTL=$(ECO_RTL) UNIT_BUILD=$(ECO_DIR)/unit \
-	    UNIT_MISSES="$(ECO_UNIT_MISSES)"
+	    UNIT_REVISION=3 UNIT_MISSES="$(ECO_UNIT_MISSES)"
 
 # Survey and estimate at both corners, on the routed database with its extraction
 eco-estimate: $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/survey/$(corner).txt $(ECO_DIR)/survey/estimate_$(corner).txt)
