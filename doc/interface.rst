@@ -652,10 +652,10 @@ The distributor writes an idle beat into the transmit FIFO in a cycle with no fr
 and no beat offered when the FIFO holds fewer beats than the level. It counts the beats from its
 own write pointer and the transmit side's read pointer, which reaches it through a two-flop
 synchronizer on ``core_clk`` and a register, so the reads of the last seven beats or so are not
-yet counted. A level of 8 or more covers that delay: with the transmit side reading one beat a
-``tx_clk`` cycle, a beat is always waiting, so between frames the lanes send idle words and
-never filler, and ``TX_UNDERFLOW`` does not count, whether the packets come back to back or with
-gaps. With the reads stopped, the write side tops the FIFO up to exactly the level and waits
+yet counted. A level of 8 or more covers that delay: with both clocks running and the transmit
+side reading one beat a ``tx_clk`` cycle, a beat is always waiting, so between frames the lanes
+send idle words and never filler, and ``TX_UNDERFLOW`` does not count, whether the packets come
+back to back or with gaps. With the reads stopped, the write side tops the FIFO up to exactly the level and waits
 there. The level applies only while ``TRAIN_MODE`` is 0. In training mode idle beats are held to
 the fill cap of training beats (Training).
 
@@ -674,20 +674,30 @@ reset the ALIGN beat is not sent until a frame's marker reseeds the scramblers. 
 revision 1 must keep ``IDLE_LEVEL`` at 8 or more (the reset value is 16). Software that reads 3 or
 more in the version field may use any value.
 
-Erratum of both revisions: a full FIFO behind a stopped tx_clk
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Erratum of both revisions: a FIFO clock that stops with the resets high
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The transmit side moves its read pointer at the edge that takes a beat, and the FIFO's memory
-delivers that beat at the next edge of ``tx_clk``. If ``tx_clk`` stops between the two, with both
-resets high, the slot counts as free although its beat has not been read. Idle beats alone fill
-the FIFO to 63 beats, but frame beats can take the 64th slot, and a frame beat written there while
-the clock is stopped overwrites the beat that is still due. When the clock returns, the lanes send
-that newer beat in place of the due one and then again in its own place. Every other case keeps
-the lane format: with the clock running the memory reads the slot long before the write side can
-see it free. Software cannot avoid the case, so the system must hold ``tx_rst_n`` low while
-``tx_clk`` is stopped (as for a PHY transmit PLL out of lock), which restarts the FIFO empty
-(Transmit lanes under resets). The unit testbench ``tx_stop_full`` shows the fault and stays in
-as a listed miss.
+Each side of the transmit FIFO moves its pointer at one edge of its clock and moves the beat
+itself at the next: the transmit side's memory delivers a beat one ``tx_clk`` edge after the read
+pointer has passed it, and the write side's memory takes a beat one ``core_clk`` edge after the
+write pointer has published it. While both clocks run, the other side sees the pointer much later
+than that. A clock that stops between the two edges, with ``tx_rst_n`` and ``core_rst_n`` high,
+breaks the lane format in two ways:
+
+* ``tx_clk`` stopped: the slot whose beat is still due counts as free. Idle beats alone fill the
+  FIFO to 63 beats, but frame beats can take the 64th slot, and a frame beat written there
+  overwrites the due beat. When the clock returns, the lanes send the newer beat in its place and
+  then again in its own place. The unit testbench ``tx_stop_full`` shows it and stays in as a
+  listed miss.
+* ``core_clk`` stopped in the cycle after a beat was written: the transmit side reads that slot
+  before the memory has taken the beat and sends the slot's old content.
+
+The system must therefore hold a clock's own reset low while that clock is stopped (as for a PLL
+out of lock), which restarts the FIFO empty (Transmit lanes under resets). A ``core_clk`` that
+stops with its reset high while no beat is on its way into the memory (the write side waiting at
+the idle level behind a stopped ``tx_clk``, for example) is safe: the transmit side then sends what
+the FIFO holds and filler after it, which ``TX_UNDERFLOW`` counts and the register shows once
+``core_clk`` runs again.
 
 Resets
 ------

@@ -1410,7 +1410,7 @@ of the next full-mask release, where synthesis and layout build it like any othe
 Not in this change
 ~~~~~~~~~~~~~~~~~~
 
-The second erratum, a full transmit FIFO behind a stopped ``tx_clk`` (interface document,
-Revisions), is left to its workaround. A fix would hold frame beats to 63 slots like idle beats,
-a change of the distributor's fill limit, and it needs its own survey of the limit's compare
-before it can be planned in metal.
+The second erratum, a transmit FIFO clock that stops with the resets high (interface document,
+Revisions), is left to its workaround. Its fix would hold frame beats to 63 slots like idle beats
+and publish the write pointer an edge later, changes to the distributor's fill limit and to the
+FIFO write control that need their own survey before they can be planned in metal.
