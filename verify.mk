@@ -40,8 +40,8 @@ bench-clocks:
 # Seed regression of the top-level bench
 # Every run of both grades at the seeds of SEEDS, in Verilator and the four-state simulator, SEED_JOBS
 # at a time on SEED_CPUS. A run passes when it exits 0 within SEED_TIMEOUT seconds and its bench ends
-# in BENCH PASS. SEED_TESTS picks tests by name and is empty for all of them. The output is kept in
-# SEED_DIR/output.txt, each run's log in SEED_DIR/logs.
+# in BENCH PASS. SEED_TESTS picks tests by name and is empty for all of them, and SEED_PLUSARGS is
+# added to every run. The output is kept in SEED_DIR/output.txt, each run's log in SEED_DIR/logs.
 SEEDS ?= 1-24
 SEED_GRADES ?= fast standard
 SEED_SIMULATORS ?= verilator four-state
@@ -51,12 +51,13 @@ SEED_CPUS ?= 0-$(shell expr $(SEED_JOBS) - 1)
 SEED_TIMEOUT ?= 120
 SEED_DIR ?= build/seeds
 SEED_CXX_OPT ?=
+SEED_PLUSARGS ?=
 
 .PHONY: seeds
 seeds:
 	@python3 scripts/seed_regression --seeds "$(SEEDS)" --grades "$(SEED_GRADES)" --simulators "$(SEED_SIMULATORS)" \
 	    --tests "$(SEED_TESTS)" --jobs $(SEED_JOBS) --cpus $(SEED_CPUS) --timeout $(SEED_TIMEOUT) --out $(SEED_DIR) \
-	    --cxx-opt="$(SEED_CXX_OPT)" --verilator $(VERILATOR) --files "$(BENCH_FILES)" \
+	    --cxx-opt="$(SEED_CXX_OPT)" --plusargs="$(SEED_PLUSARGS)" --verilator $(VERILATOR) --files "$(BENCH_FILES)" \
 	    --four-state '$(call bench_sim,$(BENCH_FILES),totana_psx_tb,@PLUSARGS@,1)'
 
 include tests/unit/unit.mk

@@ -8,7 +8,7 @@ ECO_PATCH := eco/idle_level.patch
 ECO_RTL := $(ECO_DIR)/rtl
 ECO_CORNERS := slow fast
 
-.PHONY: eco-rtl eco-estimate eco-unit
+.PHONY: eco-rtl eco-estimate eco-unit eco-seeds
 
 eco-rtl: $(ECO_RTL)/patched
 
@@ -29,6 +29,13 @@ ECO_UNIT_MISSES := tx_stop_full
 eco-unit: $(ECO_RTL)/patched
 	$(MAKE) --no-print-directory unit UNIT_RTL=$(ECO_RTL) UNIT_BUILD=$(ECO_DIR)/unit \
 	    UNIT_REVISION=3 UNIT_MISSES="$(ECO_UNIT_MISSES)"
+
+# The top-level bench's seed regression on the patched copy at revision 3
+ECO_SEED_JOBS ?= 4
+
+eco-seeds: $(ECO_RTL)/patched
+	$(MAKE) --no-print-directory seeds RTL_FILES="$(patsubst rtl/%,$(ECO_RTL)/%,$(RTL_FILES))" \
+	    SEED_PLUSARGS=+revision=3 SEED_DIR=$(ECO_DIR)/seeds SEED_JOBS=$(ECO_SEED_JOBS)
 
 # Survey and estimate at both corners, on the routed database with its extraction
 eco-estimate: $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/survey/$(corner).txt $(ECO_DIR)/survey/estimate_$(corner).txt)
