@@ -3170,12 +3170,33 @@ module totana_psx_tb;
   // ---------------------------------------------------------------
   // Test: ordering of configuration with traffic, and the template rings
 
+  // A configuration packet is held at least until the last packet ahead of it has begun at the pins, and
+  // s_axis_tready must stay low meanwhile. The host driver checks the first edge after the take.
+  bit hold_watch = 0;
+
+  task automatic watch_config_hold();
+    while (hold_watch) begin
+      @(posedge core_clk);
+      foreach (ack_expect[i])
+        if (ack_expect[i].drains && $realtime > ack_expect[i].accept_time + 1.5 * core_period && tx_expect.size() != 0
+            && tx_expect[0].serial <= ack_expect[i].last_serial && s_axis_tready !== 1'b0) begin
+          fail($sformatf("s_axis_tready is %b while configuration tag %0d waits for packet serial %0d", s_axis_tready,
+                         ack_expect[i].tag, tx_expect[0].serial));
+          break;
+        end
+    end
+  endtask
+
   task automatic test_ordering();
     watchdog_ns = 60000.0;
     configure_lanes(-300.0, 300.0, 6);
     device_noise = 1;
     bring_up();
     loopback = 1;
+    hold_watch = 1;
+    fork
+      watch_config_hold();
+    join_none
 
     // Lane enables and mode change between back-to-back packets
     send_template(35, 1);
@@ -3210,11 +3231,45 @@ module totana_psx_tb;
     host_feeding = 0;
     host_gaps = 0;
     wait_quiet();
+    hold_watch = 0;
     check_counters(1);
   endtask
 
   // ---------------------------------------------------------------
   // Test: header and CRC errors on the return lanes
+
+  function automatic void lanes_follow(int lane, real words);
+    for (int other = 0; other < 4; other++) lane_skew[other] = other == lane ? 0.0 : words * rx_nominal;
+  endfunction
+
+  // Other lanes stopped inside a frame
+  task automatic rx_lead_and_stall(int lane, real lead, real missed);
+    int serial;
+    wait_rx_drained();
+    lanes_follow(lane, lead);
+    note($sformatf("lane %0d ahead by %0.0f words, the others stopped for %0.1f", lane, lead, missed));
+    serial = device_push(0, 34 + random_below(3), random_below(32), -1, $realtime);
+    for (int other = 0; other < 4; other++)
+      if (other != lane)
+        while (!(lane_frame[other] == serial && lane_word_index[other] >= 20)) @(posedge rx_clk[other]);
+    for (int other = 0; other < 4; other++) if (other != lane) rx_running[other] = 0;
+    #(missed * rx_nominal);
+    for (int other = 0; other < 4; other++) rx_running[other] = 1;
+    wait_rx_drained();
+  endtask
+
+  // Short frames with gaps
+  task automatic rx_lead_with_gaps(int lane, real lead, int frames);
+    wait_rx_drained();
+    lanes_follow(lane, lead);
+    for (int i = 0; i < frames; i++) begin
+      int serial = device_push(0, 31 + random_below(3), random_below(32), -1, $realtime);
+      wait_device_frame_started(serial, lane);
+      while (lane_frame[lane] == serial) @(posedge rx_clk[lane]);
+      repeat (1 + random_below(3)) @(posedge rx_clk[lane]);
+    end
+    wait_rx_drained();
+  endtask
 
   task automatic test_rx_errors();
     int order [$];
@@ -3230,6 +3285,19 @@ module totana_psx_tb;
       if (random_below(3) == 0) void'(device_push(0, 24 + random_below(4), random_below(32), -1, $realtime));
       if (random_below(3) == 0) void'(device_push(0, random_below(template_count), random_below(32), -1, $realtime));
       if (random_below(5) == 0) wait_rx_drained();
+    end
+    wait_rx_drained();
+
+    // Each lane ahead in turn. Lead and stop add up to 26 to 27 words, so the leading lane's deskew store
+    // fills while nothing is read and the backlog stays within the DESKEW_DEPTH + 3 words of the deskew.
+    // The stopped lanes miss fewer than DESKEW_DEPTH words, so no lane event may come. Gaps of one to
+    // three words refill its queue in the receive check just before the release goes on.
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int i = 0; i < 3; i++) begin
+        real lead = 3 + random_below(4);
+        rx_lead_and_stall(lane, lead, random_real(26.0, 27.0) - lead);
+      end
+      rx_lead_with_gaps(lane, 10 + random_below(6), 60);
     end
     wait_rx_drained();
     cycles(64);
@@ -3447,6 +3515,81 @@ module totana_psx_tb;
   // ---------------------------------------------------------------
   // Test: status backpressure and dropped records
 
+  function automatic bit config_was_taken(int tag);
+    if (ack_arrived[tag]) return 1;
+    foreach (ack_expect[i]) if (ack_expect[i].tag == tag) return 1;
+    return 0;
+  endfunction
+
+  function automatic real config_presented(int tag);
+    foreach (ack_expect[i]) if (ack_expect[i].tag == tag) return ack_expect[i].present_time;
+    return $realtime;
+  endfunction
+
+  task automatic wait_config_taken(int tag, real limit);
+    while (!config_was_taken(tag) && $realtime < limit) @(posedge core_clk);
+  endtask
+
+  // With m_axis stalled, twelve reports and four acknowledgements fill the sixteen entries of the status
+  // FIFO. A configuration packet is applied while an entry is free, so the next one is taken within the
+  // acknowledgement bound. The fifth finds no entry and keeps the port closed.
+  task automatic stalled_configs();
+    int          tags [6];
+    int          sent = 0;
+    int          reports_before;
+    int          dropped_before;
+    bit          ok;
+    logic [31:0] value;
+    wait_rx_drained();
+    cycles(64);
+    reports_before = reports_seen;
+    dropped_before = dropped_seen;
+    set_ready(READY_LOW);
+    for (int i = 0; i < 16; i++) begin
+      void'(device_push(0, 31 + random_below(3), random_below(32), -1, $realtime));
+      sent++;
+    end
+    while (device_frames.size() != 0) cycles(8);
+    #(report_latency_ns);
+
+    for (int i = 0; i < 6; i++) tags[i] = send_config(REG_SCRATCH, 1, random32());
+    wait_config_taken(tags[0], $realtime + ACK_CYCLES * core_period);
+    for (int i = 1; i < 5; i++) begin
+      wait_config_taken(tags[i], config_presented(tags[i - 1]) + ACK_CYCLES * core_period);
+      if (!config_was_taken(tags[i])) begin
+        fail($sformatf("configuration tag %0d held %0d core cycles with m_axis stalled and %0d records queued",
+                       tags[i - 1], ACK_CYCLES, 12 + i - 1));
+        break;
+      end
+    end
+
+    // Reports dropped while full
+    for (int i = 0; i < 4; i++) begin
+      void'(device_push(0, 31 + random_below(3), random_below(32), -1, $realtime));
+      sent++;
+    end
+    repeat (4 * ACK_CYCLES) begin
+      @(posedge core_clk);
+      if (config_was_taken(tags[5])) begin
+        fail($sformatf("configuration tag %0d taken while tag %0d had no free status entry", tags[5], tags[4]));
+        break;
+      end
+    end
+    while (device_frames.size() != 0) cycles(8);
+
+    set_ready(READY_HIGH);
+    for (int i = 0; i < 3; i++) begin
+      void'(device_push(0, 31, i, -1, $realtime));
+      sent++;
+    end
+    wait_ack(tags[5], value, ok);
+    wait_rx_drained();
+    cycles(64);
+    if (reports_seen - reports_before != 15 || dropped_seen - dropped_before != sent - 15)
+      fail($sformatf("%0d reports and %0d dropped for %0d frames, twelve of them queued while m_axis was stalled",
+                     reports_seen - reports_before, dropped_seen - dropped_before, sent));
+  endtask
+
   task automatic test_backpressure();
     int          sent = 0;
     int          reports_before;
@@ -3504,6 +3647,7 @@ module totana_psx_tb;
     if (value[15:0] != 16'(dropped_seen)) fail($sformatf("DROPPED %0d, records carry %0d", value[15:0], dropped_seen));
     reg_read(REG_RX_GOOD, value);
     if (value != sent) fail($sformatf("RX_GOOD %0d after %0d good frames", value, sent));
+    stalled_configs();
   endtask
 
   // ---------------------------------------------------------------
