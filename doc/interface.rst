@@ -468,15 +468,17 @@ If the release stalls inside a frame because a lane stops delivering words, the 
 counted from the release of the last beat, which can come up to two of their words after that
 beat reaches the pins. Counted at the pins, a lane that misses ``DESKEW_DEPTH`` words or fewer
 inside a frame therefore gives no event, and one that misses more than ``DESKEW_DEPTH`` + 2 words
-while the others deliver theirs gives the lost event. A lane down
+while the others deliver theirs gives the lost event. Both hold while the words that a delivering
+lane runs ahead of the missing ones and the words missed stay within ``DESKEW_DEPTH`` + 2 together
+(Revisions, erratum of skewed lanes). A lane down
 event is reported three cycles after the first lane goes down, so that lanes which follow it and
 the overflow flag are included. Lanes that are down as the core leaves reset give no event.
 Feedback frames reach the trainer only while ``TRAIN_MODE`` is 1.
 
 Each lane's elastic buffer holds 8 words. It overflows only when the core side stops taking the
-lane's words. The deskew holds ``DESKEW_DEPTH`` + 3 words of each lane and its window runs out
-first, so a lane that stops, or waits for a marker that never comes, gives a lost event and not an
-overflow. Overflow is a backstop: it loses the buffer's words and is reported as lane down with the
+lane's words. The deskew holds ``DESKEW_DEPTH`` + 3 words of each lane and, for lanes that were
+in step when one stopped, its window runs out first, so a lane that stops, or waits for a marker
+that never comes, gives a lost event and not an overflow. Overflow is a backstop: it loses the buffer's words and is reported as lane down with the
 overflow mask.
 
 Each released START frame gives one receive report: its header copies are decoded, compared and
@@ -698,6 +700,19 @@ stops with its reset high while no beat is on its way into the memory (the write
 the idle level behind a stopped ``tx_clk``, for example) is safe: the transmit side then sends what
 the FIFO holds and filler after it, which ``TX_UNDERFLOW`` counts and the register shows once
 ``core_clk`` runs again.
+
+Erratum of both revisions: skewed lanes that stop inside a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The wait for a stalled release counts the words from the release of the last beat, not the words
+that the delivering lanes already hold. When a lane runs X words ahead of the others and they stop
+inside a frame for S words, the leading lane's deskew store fills once X + S passes its
+``DESKEW_DEPTH`` + 3 words, before the window has run out, and its elastic buffer then overflows.
+The block reports lane down with the overflow mask on the leading lane and flushes, where the
+rules of Receiving give no event (S up to ``DESKEW_DEPTH``) or the lost event for the stopped
+lanes. In simulation every case with X + S up to 27.5 words passed, and 8 of 64 cases at 28
+overflowed (``DESKEW_DEPTH`` 25). Either way the frame is not reported, and every frame after the
+flush is. Lane skew within the window with no stop, and a stop of lanes in step, keep the rules.
 
 Resets
 ------
