@@ -711,8 +711,8 @@ inside a frame for S words, the leading lane's deskew store fills once X + S pas
 The block reports lane down with the overflow mask on the leading lane and flushes, where the
 rules of Receiving give no event (S up to ``DESKEW_DEPTH``) or the lost event for the stopped
 lanes. In simulation every case with X + S up to 27.5 words passed, and 8 of 64 cases at 28
-overflowed (``DESKEW_DEPTH`` 25). Either way the frame is not reported, and every frame after the
-flush is. Lane skew within the window with no stop, and a stop of lanes in step, keep the rules.
+overflowed (``DESKEW_DEPTH`` 25). The frame is then not reported, and every frame after the flush
+is. Lane skew within the window with no stop, and a stop of lanes in step, keep the rules.
 
 Resets
 ------
