@@ -310,7 +310,8 @@ Runs
        Malformed host packets (unknown type, tlast early and late, wrong tkeep, a configuration without tlast,
        a pattern packet without beats and one whose 256th beat has no tlast) give host errors and change
        nothing else. ``TX_UNDERFLOW`` counts every
-       filler beat with an IDLE_LEVEL of 0. A configuration behind packets that cannot drain is acknowledged
+       filler beat with an IDLE_LEVEL of 0 (at revision 1). ``ID`` against the revision, and the
+       ``IDLE_LEVEL`` sweep of Revisions and the idle level, above. A configuration behind packets that cannot drain is acknowledged
        with the timeout bit after DRAIN_TIMEOUT, and so is one with nothing ahead of it while ``tx_clk`` is
        stopped, since the transmit side never confirms it.
      -
@@ -318,12 +319,18 @@ Runs
      - ``TX_LANE_EN`` and ``TRAIN_MODE`` changed between back-to-back packets. Descriptors waiting behind a long
        packet while more templates fill both rings, with configuration packets among the templates that wait
        for the full descriptor ring. Templates written into the banks being played, with gaps
-       on ``s_axis``.
+       on ``s_axis``. Throughout, ``s_axis_tready`` must be low while a configuration packet waits
+       for a packet accepted ahead of it that has not begun at the pins.
      - R6, R9, case (c)
    * - ``+test=rx_errors``
      - The 49 cases of single header errors at every bit position, errors on all four lanes at once, double
        errors, unequal copies, a number that differs from the marker's, and payload and CRC errors, mixed with
-       clean frames and marker patterns in payloads, at skews of up to 12 words.
+       clean frames and marker patterns in payloads, at skews of up to 12 words. Then each lane in turn
+       3 to 6 words ahead while the other three stop inside a frame, 26 to 27 words of lead and stop
+       together, which fills its deskew store to the last word with nothing read and must give the
+       normal report and no event; and each lane 10 to 15 words ahead of the others with 60 short
+       frames and gaps of one to three words, which refills its queue in the receive check before
+       each release.
      - case (a)
    * - ``+test=lane_faults``
      - A destroyed START marker on each lane, a lane that stops between frames and one that stops inside a
@@ -339,7 +346,9 @@ Runs
    * - ``+test=backpressure``
      - ``m_axis_tready`` held low while 180 short frames return. The dropped count in the next report equals
        the reports lost, and ``DROPPED`` agrees. An acknowledgement is never dropped. Random backpressure
-       follows.
+       follows. Then, with ``m_axis`` stalled, twelve reports fill the status queue to their limit,
+       four configuration packets take the entries left, each within the acknowledgement bound of the
+       one before, and a sixth is not taken while all sixteen entries are full.
      - R5
    * - ``+test=reset_core``
      - Sixteen core resets in mid-traffic, most at the minimum length, swept in 0.53 ns steps after a packet
@@ -419,6 +428,95 @@ Verilator stops at that ``$error``, so a failing run ends with its message inste
 the lane words, host beats and status records of a window. The four-state simulator runs the same files and
 plusargs, and it can also start the design from a random state. Its command line is given in
 ``tools/README.rst``. A test that fails against the RTL and is kept open stands in ``signoff/pending`` with its reason.
+
+Seed regression
+---------------
+
+``make seeds`` runs every top-level run, the twelve of ``design.json`` and the extra one, at seeds
+1 to 24, at both grades' clocks, in Verilator and in the four-state simulator: 1,248 runs. It builds
+the Verilator model once, runs ``SEED_JOBS`` runs at a time pinned to ``SEED_CPUS``, each with a
+time limit, and prints one line a run (test, seed, grade, simulator, wall time and the first error
+line of a failure) and a total. A run passes only when it exits 0 and ends in ``BENCH PASS``; a
+missing simulator, a failed build, a time-out or an unreadable log fails. ``SEEDS``,
+``SEED_GRADES``, ``SEED_SIMULATORS`` and ``SEED_TESTS`` pick a slice, and ``make ci`` runs seeds 2
+and 3 of every run (104 runs, about two and a half minutes on four CPUs, with the Verilator model
+compiled at ``-O0``).
+
+On release 1.5 with its signed-off testbench the regression failed 16 of 1,248 runs, all in
+``training`` and ``reset_core`` (run 031). With the repairs below it passes 1,248 of 1,248.
+
+Repairs after release 1.5
+-------------------------
+
+The testbench was repaired after release 1.5 was signed off. No check was removed and no bound
+widened: the rates, the 36 ns training response, the reset times and the predictions hold at both
+grades' clocks as before. Each change, with the fault that it fixes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Fault and the run that showed it
+   * - Every ``TRAIN_PATTERN`` value that a write replaced stays a candidate for the frames until
+       36 ns after the acknowledgement of that write
+     - When a second write was taken while a frame with the first write's values was still on
+       the pins, the bench forgot the first values, and a frame that legally carried them failed:
+       ``training`` seed 11 at the standard grade in both simulators, "training frame 26 word 0
+       (address 224)" and 59 more, and seeds 13, 19 (standard) and 14, 24 (fast) alike
+   * - Frames after a STOP or a clear of ``TRAIN_MODE`` are counted from the stopped record or the
+       acknowledgement, whichever leaves first, with 1 + ceil(7/F) frames after a STOP and
+       ceil(7/F) after a clear for the shortest frame F that may be on its way (interface
+       document, Training)
+     - The bench counted from the moment it handed the STOP over, about four core cycles before
+       the design applies it, and allowed one frame where frames of six beats can put two
+       between the trainer and the pins: ``training`` seed 22 at the standard grade, "training
+       frame 18 starts after the trainer stopped", and seed 20 at the fast grade after a clear
+   * - Every reset pin changes at least 20 ps away from the edges of all six clocks
+     - A pin that changes on an edge may be taken at that edge or the next, and the bench
+       predicted one of them. It checked only the pin's own clock, by 3 ps, and missed an edge
+       that rounded onto the same picosecond (``core_rst_n`` rose at 19441.155 ns on the edge due
+       at 19441.1549 ns): ``reset_core`` seeds 3 and 10 at the fast grade and 18 at the standard
+       grade, "unexpected host error record 5301000000000000"
+   * - The lane fault run overflows each of the four elastic buffers in turn and requires each
+       lane-down event with its own overflow mask; the run is back on seed 1
+     - One lane, drawn by the seed, overflowed, so a buffer's restart was exercised only at some
+       seeds: the restart of elastic buffer 3 stuck at 0 survived seed 1 (run 028). It now fails
+       at seed 1 at both grades ("no receive report for frame 69")
+   * - ``+revision=N`` (1 by default, 3 for the metal change); ``ID`` is checked exactly against
+       it, and the registers run sweeps ``IDLE_LEVEL`` (Revisions, below)
+     - New checks of the erratum's fix. At revision 1 the sweep takes 8, 16 and 63, so release
+       1.5 passes its sign-off runs
+   * - ``underflow_resets`` makes its underflows at revision 3 by stopping ``core_clk`` while the
+       write side waits at the level behind a stopped ``tx_clk``; the training bound takes the
+       level that ``IDLE_LEVEL`` gives at the revision
+     - At revision 3 no ``IDLE_LEVEL`` runs the FIFO dry, so ``IDLE_LEVEL`` 0 gave no underflow
+   * - The registers run's watchdog is 80 us of simulated time instead of 40 us
+     - The sweep takes the run to about 29 us at revision 3; every run stays under 1 s of wall time
+       in Verilator
+
+Revisions and the idle level
+----------------------------
+
+The registers run writes ``IDLE_LEVEL`` with random upper bits and reads it back exactly, at 8, 16
+and 63 and, at revision 3, at 0 to 7 too, in a random order. At each value it stops ``tx_clk``,
+sends a packet short enough to leave the FIFO at 63 beats or fewer, and counts the idle beats ahead
+of the packet's START when the clock returns: less the beats already read at the stop (measured at
+the reset value 16), they must equal the level that the value gives. At 63 no packet fits and that
+probe is left out. It then sends packets at full rate and with gaps from none to longer than the
+FIFO takes to drain: idle beats must come between them, and no filler may leave and
+``TX_UNDERFLOW`` may not count.
+
+Run with ``+revision=3`` on release 1.5's RTL, at seed 1 at the fast grade in the four-state
+simulator, the registers run fails with 25 errors, as it should: ``ID`` ("ID reads 50531901,
+expected 50531903 at revision 3", and every acknowledgement of register 15), the top-up at each of
+0 to 7 ("IDLE_LEVEL 7: FIFO topped up to 7 beats with the reads stopped, 15 expected"), filler
+between packets at 0 to 4 ("IDLE_LEVEL 4: 134 underflow filler beats between packets"), "IDLE_LEVEL
+0: no idle beat between packets" and "IDLE_LEVEL 0 with no packets: 63 underflow filler beats". At
+5 to 7 release 1.5 never ran dry in any run, so those values fail on the top-up alone. The same
+holds at the standard grade and at seeds 1 to 8 in both simulators. On the patched copy
+(``make eco-rtl``) with ``+revision=3`` every run passes at seeds 1 to 8, both grades and both
+simulators.
 
 Unit testbenches of the two-clock FIFO
 --------------------------------------
@@ -603,10 +701,12 @@ release 1.4's RTL, where the change keeps behaviour, and on the changed RTL.
        once, in order and exact, AXI4-Stream holds, and the credit rule with ``m_axis`` stalled.
      - The credit computed as if ``m_axis_tready`` were high: "26 packets taken with m_axis
        stalled, expected 25"
-   * - ``idle_level8``, ``idle_level1``
-     - The transmit path with ``IDLE_LEVEL`` 8 and 1: every beat written is the next packet beat
-       or an idle or ALIGN beat between packets, an idle beat only below the level, exactly the
-       level held with the reads stopped, and no filler on the lanes.
+   * - ``idle_level0`` to ``idle_level8``, ``idle_level9_63``
+     - The transmit path at every ``IDLE_LEVEL`` from 0 to 63 against revision 3, where 0 to 7 act
+       as 8 to 15 (interface document, Revisions): every beat written is the next packet beat or
+       an idle or ALIGN beat between packets, an idle beat only below the level, exactly the level
+       held with the reads stopped (the FIFO kept at 63 beats or fewer), and no filler on the
+       lanes.
      - The idle mark one word high: "FIFO holds 7 beats with the reads stopped at IDLE_LEVEL 8"
    * - ``deskew_d8``, ``_d25``, ``_d32``
      - One deskew lane against an occupancy model: ``in_ready`` and the outputs every cycle, each
@@ -632,12 +732,28 @@ release 1.4's RTL, where the change keeps behaviour, and on the changed RTL.
      - A held frame applied after STOP: "EVENT_START at offset -3 ... EQ_STATE 00000000,
        expected 00010000" (the first of its mismatches)
 
-``idle_level1`` fails on release 1.4's RTL and on the grade's alike: at ``IDLE_LEVEL`` 1 an idle
-beat is made only when the write side sees the FIFO empty, which it learns about seven beats late
-through the pointer synchronizer, so the lanes send filler between packets (2,241 filler words
-against 512 idle beats in one seed). It stays in as a listed miss (``UNIT_MISSES``), which
-``make unit`` counts apart and which fails the target if it ever passes. The interface document
-now says that a level below 8 can underflow.
+On release 1.5's RTL (revision 1) the entries ``idle_level0`` to ``idle_level7`` fail, as they
+should: the level there is the value itself, so the FIFO is topped up to fewer beats than revision
+3 asks, and from 0 to 4 the lanes also send filler between packets. They stay in as listed misses
+(``UNIT_MISSES``), which ``make unit`` counts apart and which fail the target if one ever passes.
+``make eco-unit`` runs every unit bench on the patched copy (``eco/idle_level.patch``) with
+``UNIT_REVISION=3``, where every idle level entry passes. ``ingress`` and ``tx_path`` take the
+revision too: ``ID`` reads version 3, and since no value of ``IDLE_LEVEL`` runs the FIFO dry at
+revision 3, ``tx_path`` saturates the underflow count there by stopping ``core_clk`` while the
+write side waits behind a stopped ``tx_clk``.
+
+``tx_stop_full`` is the idle level bench with frame beats filling all 64 slots of the FIFO behind
+a stopped ``tx_clk``. It fails on both revisions ("pins ..., expected ... after tx_clk stopped with
+64 beats in the FIFO") and stays in as a listed miss of ``make unit`` and ``make eco-unit``: the
+slot whose beat is still due is overwritten (interface document, Revisions, the erratum of both
+revisions).
+
+The unit benches ``ingress`` and ``ingress_count``, ``trainer`` and ``trainer_hold``, and
+``rx_check`` and ``rx_pad`` share their port declarations and the instance of the unit under
+test through ``ingress_ports.svh``, ``trainer_ports.svh`` and ``rx_check_ports.svh``. Every run
+log of these six benches was the same before and after at eight seeds in both simulators, and
+each still fails on a fault planted in a copy of its unit. ``deskew_tb`` and ``host_stream_tb``
+copy no other bench's ports.
 
 RX_BAD's two sources are joined into one pulse inside the receive check, so the ingress bench can
 only drive that pulse back to back; that the two never share a cycle rests on the receive check's
@@ -756,28 +872,33 @@ Other weaknesses, found while the tests were written and not yet covered:
   window one word longer on one lane is caught only where the phases fall right.
 * The receive figure is measured with the recovered clocks 100 to 300 ppm fast, because a lane slower than
   ``tx_clk`` cannot carry the full transmit rate back.
-* A sweep of every run at seeds 1 to 24 (run 028) found failures at seeds that the sign-off does not
-  run. ``reset_core`` fails at the fast grade's clocks at seed 2 on release 1.4's RTL and at seeds 3
-  and 10 on release 1.5's, each where ``core_rst_n`` rises or falls exactly on a ``core_clk`` edge:
-  at 0.8 ns the testbench's reset times fall on the core clock's grid, and in a simulation without
-  delays the testbench and the design then count the edges after the pin differently. ``training``
-  fails at some seeds of both RTLs and both grades. Traced on four of them at the standard grade,
-  the design keeps the interface document's rules and the testbench mispredicts in two ways. When
-  a second write of TRAIN_PATTERN is taken while the first frame with the first write's values is
-  still on the pins, the testbench forgets the first write's values, so a frame that legally
-  carries them fails (60 errors). After a STOP the testbench counts from the moment it hands the
-  STOP over, about four core cycles before the design applies it, and allows one frame between
-  the trainer and the pins, where frames of six beats or fewer can put two there (1 error).
-  Where an edge of a recovered clock falls on a ``core_clk`` edge, Verilator and the four-state
-  simulator order them differently, which moves the same fault to other seeds. The sign-off's
-  runs pass in both simulators at both grades. The testbench is locked, so these stay as they
-  are.
 * The trainer takes a second feedback frame in the cycle in which one is held as if the first had
   not been applied. The receive check cannot release two frames in consecutive cycles, and an
   assertion in the RTL checks it in simulation; no bench drives frames closer than three cycles.
-* The unit benches ``ingress_count``, ``host_stream``, ``deskew_*``, ``rx_pad`` and ``trainer_hold``
-  share their port declarations and instances with the older unit benches by copy rather than by
-  an include.
+* Frames after a STOP or a clear of ``TRAIN_MODE`` are counted from the stopped record or the
+  acknowledgement, which leave about four core cycles after the trainer applies the command, so a
+  marker that leaves in those cycles is not counted. The cycle of application cannot be seen at the
+  ports, and the interface document gives the bound from the record.
+* Frames after done are counted from the feedback word at the pins, well before the trainer applies
+  it, which is stricter than the interface document. In training seeds 1 to 6 that used the whole
+  allowance of two frames of 13 beats, so a run with shorter frames at done could fail on a design
+  that keeps the document.
+* In ``reset_rx`` a pulse on a return lane at +300 ppm can come out up to 1.9 ps shorter than four
+  cycles of its clock, with a probability of about 6e-5 a draw.
+* The stall of ``rx_errors`` keeps lead and stop at 26 to 27 words together. At 28 the leading
+  lane's elastic buffer can overflow (interface document, Revisions, erratum of skewed lanes), one
+  word from the stimulus, and at 24.5 to 25.5 the deskew mutant of lane 3 escaped at seeds 4 and 6,
+  so the catch of that mutant and of the receive check's queue mutant rests on the alignment.
+* The backpressure run holds each configuration packet with ``m_axis`` stalled to the 48 cycles of
+  the acknowledgement bound, which the interface document gives for a free port; it gives no figure
+  for the stalled case.
+* The ordering run's hold check covers a configuration packet only until the last packet ahead of
+  it begins at the pins, not its whole hold.
+* The same seed gives different stimulus in Verilator and in the four-state simulator, where a
+  recovered clock's edge meets a ``core_clk`` edge.
+* ``make_underflows`` of ``+test=underflow_resets`` stops ``core_clk`` at revision 3, which the
+  interface document allows only while no beat is on its way into the FIFO's memory (Revisions); it
+  stops the clock after the write side has waited at the level behind a stopped ``tx_clk``.
 
 Project checks and their failure cases
 --------------------------------------
