@@ -829,38 +829,55 @@ is back in the draw. The other two are new to the draw, and a unit bench catches
 
 Release 1.5's RTL changes moved the draw once more (run 028). With the sign-off's runs as they
 were, the top-level bench caught 25 of 30 mutants over all modules, under the bar of 26. One of
-the five survivors, the reader's restart of elastic buffer 3 stuck at 0 in ``fifo_phase.sv``, was
+the survivors, the reader's restart of elastic buffer 3 stuck at 0 in ``fifo_phase.sv``, was
 caught in release 1.4 by the lane fault run at seed 1: with the grade's RTL that run no longer
-drives lane 3's buffer to overflow, so the restart goes unexercised. The same run at seed 6 does,
-at both grades' clocks. The sign-off allows twelve runs at most, so the lane fault run takes seed 6
-in place of seed 1. A sweep of every test at seeds 1 to 16 found no run that catches the other new
-survivors. With that seed the bench catches 26 of 30 over all modules (86.7%) and 16 of 20 in
-control logic (80%), against bars of 85% and 70%. Six
-survivors remain, four of them in the changed RTL, and a unit bench catches each of those:
+drove lane 3's buffer to overflow. Release 1.5 was signed off with the lane fault run at seed 6,
+which caught it, and with 26 of 30 over all modules (86.7%) and 16 of 20 in control logic (80%)
+against bars of 85% and 70%: eight survivors, four in each draw, four of them in the changed RTL
+(``status.sv``'s credit with ``m_axis`` stalled, lane 3's deskew flag for the store's last words,
+lane 1's fifth queue entry in the receive check, and ``ingress.sv``'s type select for a spare
+beat), which only unit benches caught.
+
+The repaired testbench reaches those states at the top level (Repairs after release 1.5): the
+lane fault run overflows every buffer and is back on seed 1, ``backpressure`` stalls ``m_axis``
+with the status queue full, ``rx_errors`` fills each lane's deskew store and receive check queue,
+and ``ordering`` checks ``s_axis_tready`` while a configuration packet waits. On release 1.5's
+RTL, in a partial sign-off run of the design, bench, coverage and mutant checks with its own
+output folder (run 031), it catches 28 of 30 mutants over all modules (93.3%) and 18 of 20 in
+control logic (90%), with coverage at 98.4% of lines and 98.2% of branches. The four new
+survivors fail their runs: the credit mutant in ``backpressure`` ("configuration tag 4 held 48 core
+cycles with m_axis stalled and 12 records queued"), the deskew and queue mutants in ``rx_errors``
+(a receive report that differs from the frame sent, for example "receive report 25f8bff4...,
+expected 25f8bffc..."), and the type select in ``ordering`` ("s_axis_tready is 1 while
+configuration tag 0 waits for packet serial 0") and ``backpressure``. Each is caught at seeds 1 to
+8 at both grades.
+
+Four mutants survive, all four of them release 1.4's and argued in the tables above: two of the
+draw over all modules and two of the control draw.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - Survivor
-     - Reason and the bench that catches it
-   * - ``status.sv``: ``!claimed_next`` inverted in ``credit_stall``
-     - The credit for an acknowledgement is then wrong only while ``m_axis`` is stalled with the
-       queue nearly full, which the top-level bench never reaches. ``status`` and ``host_stream``
-       fail on it.
-   * - ``deskew.sv``: lane 3's ``below_depth`` flag loaded as if a write were no write
-     - The flag differs only in the deskew store's last words, which the top-level bench never
-       fills. ``deskew_d32``, which builds lane 3, fails on it.
-   * - ``rx_check.sv``: the load of lane 1's fifth queue entry's frame code inverted (control draw)
-     - The frame code of a word is read only once the word reaches the head, and the top-level
-       bench keeps lane 1's queue short. ``rx_check`` and ``rx_check_d25`` fail on a copy with this
-       change.
-   * - ``ingress.sv``: ``!spare_valid_q`` inverted in the type select of ``head_config_q`` (control
-       draw)
-     - ``ingress``, ``ingress_count`` and ``host_stream`` fail on it.
-   * - ``reset_sync.sv`` stage two and ``clock_gate.sv``, and in control logic the two ``rx_lane.sv``
-       survivors
-     - As in release 1.4, above.
+   * - Survivor (run 031)
+     - Reason
+   * - 16: ``reset_sync.sv``, stage two of lane 0's synchronizer of ``core_rst_n`` on ``rx_clk0``
+       stuck released
+     - The lane side then restarts through the exchange a few cycles after the core side, instead
+       of with it. That can move which of lane 0's words that arrive across a core reset are kept,
+       but the interface document leaves frames in flight across a reset open (Receiving, Resets),
+       so no check follows from it. ``rx_lane`` checks rule 1 edge by edge and catches it.
+   * - 18: ``clock_gate.sv``, the clock pin of the transmit FIFO's first write gate inverted
+     - The macro writes half a cycle early with the same inputs, into a slot that the read side
+       cannot reach until the write pointer shows it, so no port changes in any run. ``mem`` catches
+       it.
+   * - 90 (control): ``rx_lane.sv``, a write of lane 1's buffer while full
+     - Not visible at the ports: the overwritten words all lie behind the deskew store's full
+       contents, and the flush after the overflow discards every one of them. ``rx_lane`` catches
+       it.
+   * - 91 (control): ``rx_lane.sv``, lane 1's core-side reset of the elastic buffer stuck at 0
+     - As 16, on the core side: it restarts through the exchange when the lane side stops.
+       ``rx_lane`` catches it.
 
 Other weaknesses, found while the tests were written and not yet covered:
 
