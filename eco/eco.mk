@@ -8,7 +8,7 @@ ECO_PATCH := eco/idle_level.patch
 ECO_RTL := $(ECO_DIR)/rtl
 ECO_CORNERS := slow fast
 
-.PHONY: eco-rtl eco-estimate eco-unit eco-seeds
+.PHONY: eco-rtl eco-estimate eco-unit eco-seeds eco-picture
 
 eco-rtl: $(ECO_RTL)/patched
 
@@ -44,3 +44,21 @@ eco-estimate: $(foreach corner,$(ECO_CORNERS),$(ECO_DIR)/survey/$(corner).txt $(
 $(ECO_DIR)/stamps/estimate: flow/eco_survey.tcl flow/eco_idle_level.tcl flow/settings.tcl $(CONSTRAINTS) \
         $(ROUTE_DIR)/final.odb $(ROUTE_DIR)/final.spef $(GATE_LIBS) FORCE
 	$(stamp)
+
+# Picture of the two spare groups and the registers that the change joins
+ECO_MARKS := $(ECO_DIR)/marks
+
+eco-picture: $(ECO_DIR)/spares.png
+
+$(ECO_DIR)/spares.png: scripts/layout_marks $(ROUTE_DIR)/final.def $(ROUTE_DIR)/marked.png
+	@mkdir -p $(ECO_MARKS)
+	awk '$$1 ~ /^spare_g03_2_/ && $$2 !~ /^TIE/ {print $$1}' views/spare_cells.txt > $(ECO_MARKS)/idle_spares.txt
+	awk '$$1 ~ /^spare_g04_2_/ && $$2 !~ /^TIE/ {print $$1}' views/spare_cells.txt > $(ECO_MARKS)/id_spares.txt
+	sed -n 's/^ *- \(u_ingress\.idle_level_q\\\[[0-5]\\\]\S*\) .*/\1/p' $(ROUTE_DIR)/final.def > $(ECO_MARKS)/idle_registers.txt
+	sed -n 's/^ *- \(u_ingress\.\(head_data_q\\\[10[4-7]\\\]\|read_value_q\\\[[01]\\\]\)\S*\) .*/\1/p' \
+	    $(ROUTE_DIR)/final.def > $(ECO_MARKS)/id_registers.txt
+	python3 scripts/layout_marks --def $(ROUTE_DIR)/final.def --picture $(ROUTE_DIR)/die.png --out $@ \
+	    --group 'idle level spares=red=$(ECO_MARKS)/idle_spares.txt' \
+	    --group 'IDLE_LEVEL registers=blue=$(ECO_MARKS)/idle_registers.txt' \
+	    --group 'ID spares=orange=$(ECO_MARKS)/id_spares.txt' \
+	    --group 'register number and read-back bits=green=$(ECO_MARKS)/id_registers.txt'
