@@ -196,8 +196,9 @@ one resource are settled as follows.
        used on ``tx_clk`` are in force before the acknowledgement is sent. While ``TRAIN_MODE`` is
        1 no template is sent, and a configuration packet does not wait for templates.
    * - Acknowledgements against receive reports in the status FIFO
-     - A configuration packet is taken only when a status entry is reserved for its
-       acknowledgement, so acknowledgements are never dropped. Receive reports, lane events and
+     - A configuration packet is applied only once a status entry is reserved for its
+       acknowledgement, so acknowledgements are never dropped. One that finds every entry taken
+       is taken from ``s_axis`` and held, with ``s_axis_tready`` low, until ``m_axis`` frees an entry. Receive reports, lane events and
        host errors never wait. When they find no room they are dropped and counted, and the next
        one delivered carries the count.
 
@@ -628,7 +629,8 @@ Revisions
 ---------
 
 Two revisions of the block exist, told apart by the version field of ``ID``. Revision 3 is
-revision 1 with a change in the metal layers only. They differ in the idle level alone.
+revision 1 with a change in the metal layers only. They differ in the idle level and in that
+field alone.
 
 .. list-table::
    :header-rows: 1

@@ -1243,8 +1243,8 @@ The RTL changes added 567 registers (13,082 to 13,649 after synthesis), about tw
 Metal-only ECO
 --------------
 
-Release 1.5 has one erratum: at ``IDLE_LEVEL`` 0 to 7 the transmit FIFO can run dry between
-packets (interface document, Revisions). Revision 3 fixes it in the metal layers of release 1.5's
+Release 1.5's first erratum is the idle level: at ``IDLE_LEVEL`` 0 to 7 the transmit FIFO can run
+dry between packets (interface document, Revisions). Revision 3 fixes it in the metal layers of release 1.5's
 die, on the spare cells placed since release 1.3, with every base layer unchanged. The change is
 small: the distributor takes the level with bit 3 set while bits 5:4 are 0, so that 0 to 7 act as
 8 to 15, and ``ID`` reads version 3.
@@ -1262,7 +1262,13 @@ frees the spares from their ties and connects them, and the ECO adds routing, ex
 hand-off views after it. The ECO gets its own sign-off configuration beside the release's: the
 same limits file and shared settings, a design file that names the patched copy and adds
 ``+revision=3`` to every bench run, the fast grade's period goals, and the ``[frozen]`` table
-below, with release 1.5's routed DEF as its start.
+below, with release 1.5's routed DEF as its start. Its ``rtl`` and ``equiv`` checks prove the routed
+netlist equal to the patched copy (``files.synth`` the patched copy synthesized), and its
+``gatesim`` check runs the bench on that netlist at revision 3. These are what catch a spare input
+left on its tie or a load left on the old net, which the frozen, layer and timing checks cannot
+see: a NAND2 of the idle level group with one input still tied turns values 32 to 39 into 40 to 47,
+or takes 8 from 24 to 31, 40 to 47 and 56 to 63. The standard grade gets its own partial run on the
+same layout, as release 1.5 had (Sign-off of the grade), with ``+revision=3`` in its bench runs.
 
 Patch in gates
 ~~~~~~~~~~~~~~
@@ -1343,29 +1349,40 @@ Timing
 
 ``make eco-estimate`` makes the change on the routed database at each corner and times it on
 wires estimated from placement, before and after, in the functional mode at the fast grade
-(800 ps). The ECO's cost is the difference, which is added to the sign-off's figure where there
-is one. The idle level's paths have most room, and the read-back bits lose slack to the longer
-wires from the register number to the ``ID`` group.
+(800 ps). The ECO's cost at an endpoint is the difference of the two estimates, which is added to
+the sign-off's figure for that endpoint (run 030). The idle level's new paths have most room: the
+level marks' worst paths come from the write pointer, and those through the new bit are 48 ps
+better. The read-back bits lose slack to the longer wires from the register number to the ``ID``
+group, which load the register number's flops on bit 0's path too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 30 17 17 18 18
 
    * - Endpoint
-     - SS setup before
-     - SS setup after
-     - FF hold after
-   * - Level marks, through the new bit 3
-     - 282.5 ps (sign-off extraction, through ``idle_level_q[3]``)
-     - 199.0 ps
+     - SS setup, estimate before and after
+     - SS setup, sign-off before
+     - SS setup, sign-off plus the cost
+     - FF hold after (estimate)
+   * - Level marks (worst of 14)
+     - 150.7 and 150.7 ps
+     - 
+     - unchanged
+     - 40.3 ps, as before
+   * - The same, through the new bit 3
+     - 199.0 ps after
+     - 
+     - 
      - 79.0 ps
    * - ``read_value_q[1]``
-     - 189.3 ps (188.0 estimated)
-     - 83.7 ps
+     - 188.0 and 83.7 ps
+     - 189.3 ps
+     - 85.0 ps
      - 64.9 ps
    * - ``read_value_q[0]``
-     - 137.8 ps (125.3 estimated)
-     - 91.4 ps
+     - 125.3 and 91.4 ps
+     - 137.8 ps
+     - 103.9 ps
      - 53.4 ps
 
 The block's worst setup path stays elsewhere (+73.2 ps at SS, run 030). Hold only gains from the
@@ -1402,8 +1419,10 @@ If it cannot be done in metal
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 If a new net cannot be routed on M2 to M4 around the held wires, it may take M5, which is already
-in the list, and then the other group named above. If a path misses timing, the read-back gate
-moves to the nearer group and the idle level gate keeps its own. If neither holds, revision 1
+in the list, and then the other group named above. The two groups are already the nearest to
+their logic, so a path that misses timing is met in metal by driving its longest new wire from a
+buffer of the same group, or by taking the register number from the inverters that the netlist
+already has beside its flops instead of loading the flops themselves. If neither holds, revision 1
 stays in the field with its workaround (``IDLE_LEVEL`` at 8 or more), and the patch joins the RTL
 of the next full-mask release, where synthesis and layout build it like any other change.
 
