@@ -15,7 +15,10 @@ The block is signed off as release 1.5, commit 25ade70: the 1.25 GHz speed grade
 die, pins and supply straps. On its release rebuild (run 030) the sign-off command gives SIGNOFF
 PASS with its release bars at the grade's clocks, the period, power and die area goals among its
 checks, and every project check passes; the standard grade's partial run passes on the same
-layout. `signoff/pending` is empty. Open items outside those checks are listed under Status.
+layout. `signoff/pending` is empty. Release 1.5 stays the signed-off release, and every figure of
+the table below is from its commit. Since then the testbench has been repaired and the
+`IDLE_LEVEL` erratum specified and planned as a metal-only change (below); release 1.5's RTL,
+constraints and layout are unchanged. Open items are listed under Status.
 
 The outline stays release 1.4's, frozen: die 308.88 x 77.22 um (4:1), core 304.56 x 72.90 um.
 Any later RTL change needs a reason from a report, a review or a failing test.
@@ -37,7 +40,7 @@ rows come from `build/route/reports/port_budgets.txt`.
 | Boundary against release 1.4 | ports, pins, pin order, outline kept | kept; LEF equal to release 1.4's | sign-off frozen, `views/` |
 | Starting utilization | 52%, within one point | 52.7% (62.5% routed) | `scripts/slvt_share` |
 | Power at TT, sustained workload at the grade's clocks | <= 62.7 mW | 51.7 mW (estimate: typical-only SRAM views) | sign-off |
-| Setup, worst of all clocks, func SS | >= 0 (5% OCV) | +73.2 ps (`s_axis_tdata` into `u_ingress.head_data_q`) | sign-off |
+| Setup, worst of all clocks, func SS | >= 0 (5% OCV) | +73.2 ps (`s_axis_tdata[2]` into `u_ingress.head_data_q[2]`, as the sign-off's report names it) | sign-off |
 | Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +9.0 ps func, +8.1 ps shift | sign-off |
 | Setup / hold, core_clk, func | >= 0 (26.7 ps uncertainty) | SS +71.1 / +30.3 ps, FF +211.9 / +11.3 ps | census |
 | Setup, tx_clk / rx clocks, func SS | >= 0 (48 ps uncertainty) | +289.2 ps / at least +225.9 ps | census |
@@ -68,8 +71,55 @@ of 25.981 ns (release 1.4: 25.904 ns), and the project's Gray bus, clock tree an
 passing at the standard constraints.
 
 The specification's power target has no figure of its own; 62.7 mW is the block's own target
-since release 1.3, a goal on `power_mw` in `signoff/totana_psx.toml`, and the die area goal holds
-the derivative's outline.
+since release 1.3, a goal on `power_mw` in `signoff/block.toml`, which both grades' configurations
+include, and the die area goal there holds the derivative's outline.
+
+## After release 1.5: the testbench repaired and the IDLE_LEVEL erratum planned
+
+Release 1.5's RTL, constraints, scripts and layout are unchanged; the figures above are its own.
+This work changes the testbench, the documents and the scripts around them.
+
+Why. A sweep of the signed-off testbench over seeds 1 to 24 failed 16 of 1,248 runs, all traced
+to the bench (run 031), and eight mutants of the sign-off's draw survived it, four of them in
+release 1.5's changed RTL that only unit benches caught. And `IDLE_LEVEL` accepts 0 to 63, but
+below 8 the transmit FIFO can run dry between packets: an erratum, to be fixed in metal on the
+spare cells.
+
+What changed:
+
+- The testbench (verification document, Repairs after release 1.5): every `TRAIN_PATTERN` value
+  is kept until its last frame has left the pins; frames after a STOP are counted from its
+  stopped record or acknowledgement with an allowance by frame length; reset pins change 20 ps
+  away from every clock's edges; the lane fault run overflows every lane's elastic buffer and is
+  back on seed 1; new stimulus reaches `m_axis` stalled with the status queue full, each lane's
+  deskew store filled to its last word, a full receive check queue, and `s_axis_tready` while a
+  configuration packet waits. `+revision=3` checks the fixed revision: `ID` exactly, and
+  `IDLE_LEVEL` swept with read-back, top-up, traffic at full rate and with gaps, and no filler.
+- `make seeds`: every top-level run at seeds 1 to 24, at both grades' clocks, in both simulators,
+  in parallel at a pinned count; `make ci` runs seeds 2 and 3.
+- The unit bench `idle_level` checks every value from 0 to 63 against the fixed revision; on
+  release 1.5 the values 0 to 7 are listed misses. The ingress, trainer and receive check bench
+  pairs share their ports through include files.
+- The interface document's section Revisions: revision 3 takes `IDLE_LEVEL` 0 to 7 as 8 to 15 and
+  reads `ID` version 3; the idle level erratum of revision 1 with its workaround (8 or more); and
+  two errata of both revisions found while the bench was repaired: a transmit FIFO clock that
+  stops with the resets high (the unit bench `tx_stop_full`, a listed miss), and skewed lanes
+  that stop inside a frame overflowing the leading lane's buffer.
+- The plan's section Metal-only ECO: the patch `eco/idle_level.patch` (`make eco-rtl`,
+  `make eco-unit`, `make eco-seeds`), seven gates on the spare groups `spare_g03_2` and
+  `spare_g04_2`, their timing on estimated wires (`make eco-estimate`: +85.0 ps at SS on the
+  tightest new path, `read_value_q[1]`), the frozen keep list and the metal layers M1 to M5 and
+  V1 to V4, the GDS comparison layer by layer (`scripts/gds_layers`), and the fallback. The
+  layout picture `runs/031-eco-spares.png` marks the two groups.
+
+How it was checked (run 031): the seed regression passes 1,248 of 1,248 runs on release 1.5 and on
+the patched copy at revision 3. A partial sign-off of release 1.5 with the repaired bench (design,
+bench, coverage and mutants, its own `--out`) passes: mutants 28 of 30 (93.3%) and 18 of 20 in
+control logic (90%), coverage 98.4% of lines and 98.2% of branches. The fixed-revision checks fail
+on release 1.5 as they should, at every value from 0 to 7 and at `ID`. `make unit` passes with
+the listed misses, and `make eco-unit` passes every idle level entry. The plan section and the
+bench diff had a fresh review (design review, Review of the metal-only ECO plan and the bench
+repair).
 
 ## Release 1.5
 
@@ -295,19 +345,17 @@ the layout from synthesis to GDS on release 1.4's outline at 52.7% starting util
 clock gates and 348 spare cells, the power and area targets, and the hand-off views with their
 checks (`make handoff-checks`).
 
-Open: six mutants of the sign-off draw survive the top-level testbench, four of them in release
-1.5's changed RTL: a unit bench catches each of those four, and the other two are release 1.4's
-(`doc/verification.rst`). The bench `idle_level1` fails on release 1.4's RTL and on release 1.5's and stays in
-as a listed miss: at `IDLE_LEVEL` 1 the transmit FIFO runs dry between packets, which the interface
-document now states for any level below 8. Swept over seeds 1 to 24, the locked testbench fails
-runs that the sign-off does not make, on release 1.4's RTL as on release 1.5's: two
-mispredictions of the training run and, at the fast grade's clocks, a race where a reset pin
-changes on a `core_clk` edge (`doc/verification.rst`, Mutants and open weaknesses). The row P4 of
-the gating plan (0.25 mW) was left out. The restart bench does not tell release 1.1's rule from
-1.2's at fixed ratios, so the absence of restart cycles rests on the model. `scan_en` is held by
-case analysis in both modes, so its own edges at the gates and scan flops are not timed; the
-integration notes state the tester's condition. Every figure that rests on the SRAMs'
-typical-only views is an estimate, power and IR drop among them.
+Open: four mutants of the sign-off draw survive the repaired testbench, all release 1.4's, each
+argued in the verification document and caught by a unit bench. Release 1.5 has three errata
+(interface document, Revisions): `IDLE_LEVEL` below 8, which the metal-only change of the plan
+fixes and whose unit entries stay listed misses until then; a transmit FIFO clock that stops with
+the resets high, whose unit bench `tx_stop_full` stays a listed miss, with the workaround of holding
+the clock's reset; and skewed lanes that stop inside a frame. The metal-only change itself is
+planned, not made. The row P4 of the gating plan (0.25 mW) was left out. The restart bench does
+not tell release 1.1's rule from 1.2's at fixed ratios, so the absence of restart cycles rests on
+the model. `scan_en` is held by case analysis in both modes, so its own edges at the gates and
+scan flops are not timed; the integration notes state the tester's condition. Every figure that
+rests on the SRAMs' typical-only views is an estimate, power and IR drop among them.
 
 ## Building and testing
 
@@ -317,7 +365,7 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks (the test command): model self-test, generated cases, the bench and mutants through the sign-off command, the bench at the 1.25 GHz grade's clocks, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
+| `make ci` | The landing checks (the test command): model self-test, generated cases, the bench, coverage and mutants through the sign-off command, the bench at both grades' clocks, a slice of the seed regression, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
 | `make place` | Synthesis to detailed placement, with a timing report and picture |
 | `make route` | Synthesis to GDS, with the spare cells' list and the picture with gates and spares marked |
 | `make start` | Release 1.4 rebuilt from its own commit, the start that the sign-off holds the ports, pins, pin order and outline to |
@@ -330,6 +378,9 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 | `make model` | The Murphi models of the training handshake and the FIFO restart model (outside CI) |
 | `make census` | The routed database timed at the standard and the 1.25 GHz grade's clocks, with the failing paths by class and the logic at each port; `CENSUS_STAGE=2_global_route` judges the global-route database on estimated wires |
 | `make bench-clocks` | Every run of the top-level bench in the four-state simulator at the clocks given in `BENCH_CLOCKS` |
+| `make seeds` | Every top-level run at seeds 1 to 24 (`SEEDS`), at both grades' clocks, in both simulators, `SEED_JOBS` at a time on `SEED_CPUS` |
+| `make eco-rtl`, `eco-unit`, `eco-seeds` | The `IDLE_LEVEL` patch applied to a copy of the RTL in `build/eco/rtl`, and the unit benches and the seed regression on it at revision 3 |
+| `make eco-estimate`, `eco-picture` | The metal-only change made on the routed database and timed on estimated wires at both corners, and the picture of its spare groups |
 
 The kit's ASAP7 platform folder is taken from `ASAP7_PLATFORM`, which defaults to the installed
 `/opt/orfs/flow/platforms/asap7`.
