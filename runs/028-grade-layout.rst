@@ -89,9 +89,11 @@ no endpoint under +25 ps, so detailed routing started with timing met and 3 trac
      - the tree (run 027)
 
 "Over +40" means that no endpoint of the class lies within 5% of the 800 ps period; the census
-lists no path above that margin. The worst path at SS is ``s_axis_tdata[121]`` into
-``u_ingress.head_config_q`` (+71.1 ps on the router's extraction, +73.2 ps at sign-off), a port
-path whose 400 ps budget leaves the block about 320 ps.
+lists no path above that margin. The worst path at SS on the router's extraction is
+``s_axis_tdata[121]`` into ``u_ingress.head_config_q`` (+71.1 ps), a port path whose 400 ps budget
+leaves the block about 320 ps. At sign-off the worst is another bit of the same port: the report
+names ``s_axis_tdata[2]`` into ``u_ingress.head_data_q[2]`` (+73.2 ps, ``setup/func/SS``; this
+sentence was corrected after run 030, whose report gives the same endpoint).
 
 Before and after
 ----------------
