@@ -2995,10 +2995,22 @@ module totana_psx_tb;
     wait_tx_drained();
   endtask
 
+  // A restart of the transmit FIFO with no packet queued, so the first beat after it is an idle beat, which
+  // the lane monitor must find to be ALIGN. No packet is lost, so TX_PACKETS stays exact.
+  task automatic idle_level_restart(int level);
+    bit packets_lost = tx_reset_in_epoch;
+    wait_tx_drained();
+    pulse_reset(1, minimum_reset(1));
+    wait_fifo_runs($sformatf("a transmit reset at IDLE_LEVEL %0d", level));
+    if (align_due || tx_mode != TX_IDLE)
+      fail($sformatf("first beat after a transmit reset at IDLE_LEVEL %0d is no idle beat", level));
+    tx_reset_in_epoch = packets_lost;
+  endtask
+
   // One IDLE_LEVEL value: it reads back as written, the FIFO tops up to the level, and with packets
   // at full rate and then with gaps idle beats fill the gaps, no filler leaves and TX_UNDERFLOW does
   // not count
-  task automatic idle_level_traffic(int level, int pipeline);
+  task automatic idle_level_traffic(int level, int pipeline, bit restart = 0);
     logic [31:0] value;
     logic [31:0] underflows;
     int          fillers_before;
@@ -3009,6 +3021,7 @@ module totana_psx_tb;
     value[5:0] = 6'(level);
     reg_write(REG_IDLE_LEVEL, value);
     reg_expect(REG_IDLE_LEVEL, 32'(level), 32'hFFFFFFFF, $sformatf("IDLE_LEVEL written with %h", value));
+    if (restart) idle_level_restart(level);
     #(tx_ns(100.0));
     fillers_before = fillers_seen;
     reg_read(REG_TX_UNDERFLOW, underflows);
@@ -3040,12 +3053,14 @@ module totana_psx_tb;
     reg_expect(REG_TX_UNDERFLOW, underflows, 32'hFF, $sformatf("TX_UNDERFLOW after traffic at IDLE_LEVEL %0d", level));
   endtask
 
-  // IDLE_LEVEL from 0 to 8, 16 and 63 in a random order, below 8 only at revision 3, where the FIFO
-  // cannot run dry there. The beats already read at a stop are measured at the reset value 16.
+  // IDLE_LEVEL from 0 to 8, 16, 32, 40 and 63 in a random order, below 8 only at revision 3, where the FIFO
+  // cannot run dry there. The beats already read at a stop are measured at the reset value 16. The
+  // top-ups at 32 and 40 check that bit 3 of the level follows the value once bits 5:4 are not 0.
   task automatic idle_level_sweep();
     int levels [$];
     int chosen;
     int pipeline;
+    int restart_level = revision == 3 ? random_below(8) : -1;
     int fillers_before = fillers_seen;
     stopped_top_up(63 - 16, pipeline);
     pipeline -= 16;
@@ -3053,10 +3068,12 @@ module totana_psx_tb;
     if (revision == 3) for (int level = 0; level < 8; level++) levels.push_back(level);
     levels.push_back(8);
     levels.push_back(16);
+    levels.push_back(32);
+    levels.push_back(40);
     levels.push_back(63);
     while (levels.size() != 0) begin
       chosen = random_below(levels.size());
-      idle_level_traffic(levels[chosen], pipeline);
+      idle_level_traffic(levels[chosen], pipeline, levels[chosen] == restart_level);
       levels.delete(chosen);
     end
     reg_write(REG_IDLE_LEVEL, 32'h10);
@@ -3242,18 +3259,36 @@ module totana_psx_tb;
     for (int other = 0; other < 4; other++) lane_skew[other] = other == lane ? 0.0 : words * rx_nominal;
   endfunction
 
-  // Other lanes stopped inside a frame
+  // Other lanes stopped inside a frame. A stopped clock loses between half a word less and half a word more
+  // than its stop, and a following lane starts anywhere within its cycle, so the restart is timed from the
+  // words at the pins: no word of the frame trails the leading lane's by more than lead plus missed words.
   task automatic rx_lead_and_stall(int lane, real lead, real missed);
     int serial;
+    int index;
+    real restart = 1.0e12;
     wait_rx_drained();
     lanes_follow(lane, lead);
-    note($sformatf("lane %0d ahead by %0.0f words, the others stopped for %0.1f", lane, lead, missed));
+    note($sformatf("lane %0d ahead by %0.0f words, the others stopped until they trail by %0.2f", lane, lead,
+                   lead + missed));
     serial = device_push(0, 34 + random_below(3), random_below(32), -1, $realtime);
     for (int other = 0; other < 4; other++)
       if (other != lane)
         while (!(lane_frame[other] == serial && lane_word_index[other] >= 20)) @(posedge rx_clk[other]);
     for (int other = 0; other < 4; other++) if (other != lane) rx_running[other] = 0;
-    #(missed * rx_nominal);
+
+    // The next word of a stopped lane leaves half a cycle after the restart, and the rest one a cycle. The
+    // margin covers the rounding of delays to 1 ps.
+    #(rx_nominal);
+    index = device_index(serial);
+    for (int other = 0; other < 4; other++)
+      if (other != lane)
+        for (int k = lane_word_index[other]; k < device_frames[index].length; k++) begin
+          real due = device_frames[index].start_time[lane] + (k + lead + missed) * rx_period[lane]
+                     - (k - lane_word_index[other] + 0.5) * rx_period[other];
+          if (due < restart) restart = due;
+        end
+    restart -= EDGE_MARGIN;
+    if (restart > $realtime) #(restart - $realtime);
     for (int other = 0; other < 4; other++) rx_running[other] = 1;
     wait_rx_drained();
   endtask
@@ -3288,7 +3323,7 @@ module totana_psx_tb;
     end
     wait_rx_drained();
 
-    // Each lane ahead in turn. Lead and stop add up to 26 to 27 words, so the leading lane's deskew store
+    // Each lane ahead in turn. Lead and stop add up to 26 to 27 words at the pins, so the leading lane's deskew store
     // fills while nothing is read and the backlog stays within the DESKEW_DEPTH + 3 words of the deskew.
     // The stopped lanes miss fewer than DESKEW_DEPTH words, so no lane event may come. Gaps of one to
     // three words refill its queue in the receive check just before the release goes on.

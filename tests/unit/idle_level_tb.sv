@@ -222,12 +222,13 @@ module idle_level_tb #(
   endfunction
 
   // Write side: every published beat is the next packet beat or, between frames, an idle beat.
-  // An idle beat is written only while the FIFO holds fewer beats than the level. The decision
-  // can trail a change of IDLE_LEVEL by two cycles, so the highest level of the last four counts.
+  // An idle beat is written only while the FIFO holds fewer beats than the level. The decision takes
+  // the value that IDLE_LEVEL held in the cycle before it, and its beat reaches the write port two
+  // cycles after it, so the level is that of the value sampled three edges before the write.
   logic [30:0] state [4];
   bit          realign = 1'b1;
   bit          in_frame = 1'b0;
-  int          recent_levels [$];
+  int          earlier_levels [$] = '{16, 16, 16};
 
   initial begin
     for (int lane = 0; lane < 4; lane++) begin
@@ -236,10 +237,9 @@ module idle_level_tb #(
   end
 
   always @(posedge core_clk) begin
-    recent_levels.push_back(effective_level(cfg_idle_level));
-    if (recent_levels.size() > 4) begin
-      void'(recent_levels.pop_front());
-    end
+    int level;
+    level = earlier_levels.pop_front();
+    earlier_levels.push_back(effective_level(cfg_idle_level));
     if (core_rst) begin
       realign = 1'b1;
       in_frame = 1'b0;
@@ -266,9 +266,9 @@ module idle_level_tb #(
       is_idle = !in_frame && txf_wdata == idle;
 
       if (is_idle) begin
-        check(written - read < recent_levels.max()[0], $sformatf(
-              "idle beat written with %0d beats in the FIFO at IDLE_LEVEL %0d (level %0d)", written - read,
-              cfg_idle_level, effective_level(cfg_idle_level)));
+        check(written - read < level, $sformatf(
+              "idle beat written with %0d beats in the FIFO at level %0d of the decision (IDLE_LEVEL now %0d)",
+              written - read, level, cfg_idle_level));
         state = idle_state;
         realign = 1'b0;
         idle_beats++;
