@@ -798,3 +798,102 @@ same cycle. The trainer was checked by reading only. Nothing serious was found.
      - None needed unless it fails: the grade's census (run 028) has no endpoint under +25 ps,
        this path included.
      - run 028
+
+Review of the metal-only ECO plan and the bench repair
+------------------------------------------------------
+
+The plan's section Metal-only ECO with ``eco/idle_level.patch``, and the whole diff of the
+testbench, the unit benches and the bench runs since release 1.5, were reviewed from the interface
+document, the plan and the diffs alone, by a reader who had written none of them. The reader worked
+the gate list through bit by bit on the registers' complements at all 64 values and all 16 register
+numbers (it matches the patch), recomputed the distances and slacks from the survey and the
+estimate, and ran wrong copies of the patched RTL against the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Nothing that the plan named compared the gates with the patch: the frozen, layer and timing
+       checks do not see connectivity, so a spare NAND2 with one input left on its tie (values 32
+       to 39 acting as 40 to 47, or 8 taken from 24 to 31, 40 to 47 and 56 to 63) would pass them.
+     - serious
+     - The plan names the ECO sign-off's ``rtl`` and ``equiv`` checks against the patched copy and
+       its ``gatesim`` run of the bench on the netlist at revision 3 as the checks that catch it.
+     - the ECO's own sign-off (not yet run); the unit entry ``idle_level9_63`` catches both wrong
+       copies in RTL
+   * - E2
+     - The plan said release 1.5 has one erratum, where the interface document now gives three.
+     - minor
+     - The plan names the idle level as the first erratum and leaves the second out by name.
+     - the plan
+   * - E3
+     - The timing table mixed a sign-off figure through ``idle_level_q[3]`` with an estimate of a
+       path from ``idle_level_q[5]``, and did not add the estimated cost to the sign-off figures
+       as the plan's own method says.
+     - minor
+     - The table gives both estimates, the sign-off figure and the sum for each endpoint:
+       ``read_value_q[1]`` +85.0 ps, ``read_value_q[0]`` +103.9 ps at SS.
+     - ``make eco-estimate`` (run 031)
+   * - E4
+     - The fallback moved the read-back gate "to the nearer group", but ``spare_g04_2`` is already
+       the nearest.
+     - minor
+     - The fallback drives the longest new wire from a buffer of the same group, or takes the
+       register number from the inverters beside its flops.
+     - the plan
+   * - E5
+     - The ECO's sign-off named the fast grade only, where release 1.5 also had the standard
+       grade's partial run.
+     - minor
+     - The plan adds the standard grade's partial run at revision 3.
+     - ``make eco-seeds`` at both grades (run 031); the ECO's sign-off
+   * - E6
+     - The interface document said the revisions differ in the idle level alone, though ``ID``
+       differs too.
+     - minor
+     - Reworded.
+     - the registers run's exact ``ID`` check
+   * - T1
+     - The registers run's sweep probed no value with bit 3 set and bits 5:4 non-zero, or with bit
+       5 set and bit 4 clear, and calibrated the beats already read at 16, so both wrong copies of
+       E1 passed it at revision 3.
+     - moderate
+     - Values with those bits join the probed sweep.
+     - the registers run at revision 3 fails on both wrong copies (run 031)
+   * - T2
+     - At revision 3 the transmit FIFO was never restarted while ``IDLE_LEVEL`` was below 8, so the
+       first idle beat after a restart, ALIGN on every lane, was never checked at such a value.
+     - moderate
+     - The sweep restarts the FIFO with a ``tx_rst_n`` pulse at one value from 0 to 7, and the
+       bench's ALIGN check judges the first idle beat.
+     - the registers run at revision 3 (run 031)
+   * - T3
+     - The interface document said a configuration packet is taken only when a status entry is
+       reserved, but the backpressure run requires the fifth packet to be taken with every entry
+       full, as release 1.5 does, so a design built to the sentence would fail the bench.
+     - moderate
+     - The interface document now says that such a packet is taken and held, with
+       ``s_axis_tready`` low, until an entry is free, and is applied only then.
+     - the backpressure run
+   * - T4
+     - The skewed-lane stall drew lead and stop from 26 to 27 words, but a stopped clock loses up
+       to half a word more, so the total reached 27.5 words, beyond the DESKEW_DEPTH + 2 that the
+       interface document promises.
+     - minor
+     - The draw keeps the total at 27 words or less at the pins.
+     - ``rx_errors`` (run 031)
+   * - T5
+     - The idle level unit bench accepted the largest level of the last four samples after a
+       change, where the interface document allows only the previous cycle's value.
+     - minor
+     - The bench takes exactly one level for each idle beat, the one sampled three core edges
+       before the beat reaches the write port: the decision's previous-cycle value and the two
+       cycles from the decision to the port, found at the unit's ports since the document does
+       not place the decision.
+     - ``idle_level0`` to ``idle_level9_63`` (run 031)

@@ -327,7 +327,7 @@ Runs
        errors, unequal copies, a number that differs from the marker's, and payload and CRC errors, mixed with
        clean frames and marker patterns in payloads, at skews of up to 12 words. Then each lane in turn
        3 to 6 words ahead while the other three stop inside a frame, 26 to 27 words of lead and stop
-       together, which fills its deskew store to the last word with nothing read and must give the
+       together at the pins, which fills its deskew store to the last word with nothing read and must give the
        normal report and no event; and each lane 10 to 15 words ahead of the others with 60 short
        frames and gaps of one to three words, which refills its queue in the receive check before
        each release.
@@ -443,7 +443,8 @@ and 3 of every run (104 runs, about two and a half minutes on four CPUs, with th
 compiled at ``-O0``).
 
 On release 1.5 with its signed-off testbench the regression failed 16 of 1,248 runs, all in
-``training`` and ``reset_core`` (run 031). With the repairs below it passes 1,248 of 1,248.
+``training`` and ``reset_core`` (run 031). With the repairs below it passes 1,248 of 1,248, and so
+does ``make eco-seeds``, the same regression on the patched copy with ``+revision=3``.
 
 Repairs after release 1.5
 -------------------------
@@ -491,6 +492,13 @@ grades' clocks as before. Each change, with the fault that it fixes:
        write side waits at the level behind a stopped ``tx_clk``; the training bound takes the
        level that ``IDLE_LEVEL`` gives at the revision
      - At revision 3 no ``IDLE_LEVEL`` runs the FIFO dry, so ``IDLE_LEVEL`` 0 gave no underflow
+   * - After a review: 32 and 40 join the sweep, one value below 8 restarts the FIFO at revision
+       3, the skewed-lane stall keeps lead and stop at 27 words or less at the pins, counting the
+       half word that a stopped clock may lose, and the idle level unit bench takes exactly one
+       level for each idle beat instead of the largest of four
+     - Wrong copies of the patched RTL passed the sweep, no restart was checked below 8, the stall
+       reached 27.5 words where the interface document promises 27, and the unit bench allowed
+       more lag than the document (design review, T1, T2, T4 and T5)
    * - The registers run's watchdog is 80 us of simulated time instead of 40 us
      - The sweep takes the run to about 29 us at revision 3; every run stays under 1 s of wall time
        in Verilator
@@ -498,14 +506,19 @@ grades' clocks as before. Each change, with the fault that it fixes:
 Revisions and the idle level
 ----------------------------
 
-The registers run writes ``IDLE_LEVEL`` with random upper bits and reads it back exactly, at 8, 16
-and 63 and, at revision 3, at 0 to 7 too, in a random order. At each value it stops ``tx_clk``,
+The registers run writes ``IDLE_LEVEL`` with random upper bits and reads it back exactly, at 8, 16,
+32, 40 and 63 and, at revision 3, at 0 to 7 too, in a random order. 32 and 40 set bits 5 and 4
+with and without bit 3, so a wrong bit 3 for the upper values shows (a copy with bit 3 made as
+``L3 | ~L4`` fails "IDLE_LEVEL 32: FIFO topped up to 40 beats with the reads stopped, 32 expected",
+one with ``~|L[5:4]`` fails at 40). At each value it stops ``tx_clk``,
 sends a packet short enough to leave the FIFO at 63 beats or fewer, and counts the idle beats ahead
 of the packet's START when the clock returns: less the beats already read at the stop (measured at
 the reset value 16), they must equal the level that the value gives. At 63 no packet fits and that
 probe is left out. It then sends packets at full rate and with gaps from none to longer than the
 FIFO takes to drain: idle beats must come between them, and no filler may leave and
-``TX_UNDERFLOW`` may not count.
+``TX_UNDERFLOW`` may not count. At revision 3 one value from 0 to 7, drawn by the seed, also
+restarts the transmit FIFO with a ``tx_rst_n`` pulse of the minimum length, and the first beat
+after the restart must be an idle beat, ALIGN on every lane.
 
 Run with ``+revision=3`` on release 1.5's RTL, at seed 1 at the fast grade in the four-state
 simulator, the registers run fails with 25 errors, as it should: ``ID`` ("ID reads 50531901,
@@ -902,10 +915,11 @@ Other weaknesses, found while the tests were written and not yet covered:
   that keeps the document.
 * In ``reset_rx`` a pulse on a return lane at +300 ppm can come out up to 1.9 ps shorter than four
   cycles of its clock, with a probability of about 6e-5 a draw.
-* The stall of ``rx_errors`` keeps lead and stop at 26 to 27 words together. At 28 the leading
-  lane's elastic buffer can overflow (interface document, Revisions, erratum of skewed lanes), one
-  word from the stimulus, and at 24.5 to 25.5 the deskew mutant of lane 3 escaped at seeds 4 and 6,
-  so the catch of that mutant and of the receive check's queue mutant rests on the alignment.
+* The stall of ``rx_errors`` keeps lead and stop at 26 to 27 words together at the pins. At 28 the
+  leading lane's elastic buffer can overflow (interface document, Revisions, erratum of skewed
+  lanes), one word from the stimulus, and at 24.5 to 25.5 the deskew mutant of lane 3 escaped at
+  seeds 4 and 6, so the catch of that mutant and of the receive check's queue mutant rests on the
+  alignment.
 * The backpressure run holds each configuration packet with ``m_axis`` stalled to the 48 cycles of
   the acknowledgement bound, which the interface document gives for a free port; it gives no figure
   for the stalled case.
@@ -913,6 +927,13 @@ Other weaknesses, found while the tests were written and not yet covered:
   it begins at the pins, not its whole hold.
 * The same seed gives different stimulus in Verilator and in the four-state simulator, where a
   recovered clock's edge meets a ``core_clk`` edge.
+* The idle level unit bench takes for each idle beat the level sampled three core edges before the
+  beat reaches the FIFO's write port. The interface document gives the cycle only relative to the
+  idle decision, which the ports do not show, so the three edges were found at the unit's ports:
+  two or four fail on both revisions, three never did in about 210,000 idle beats over six seeds.
+  The exact edge is met only a few times a seed, in ``idle_level9_63``.
+* ``IDLE_LEVEL`` 63 has no top-up probe in the registers run, since no packet fits behind a stopped
+  ``tx_clk``, and the restart below 8 takes one value a run.
 * ``make_underflows`` of ``+test=underflow_resets`` stops ``core_clk`` at revision 3, which the
   interface document allows only while no beat is on its way into the FIFO's memory (Revisions); it
   stops the clock after the write side has waited at the level behind a stopped ``tx_clk``.

@@ -300,3 +300,14 @@ router's violations, and area is the core with its final utilization.
      - 3 tracks on 3 edges
      - 0
      - 22,202 um2, 62.5%
+   * - `031 <031-bench-repair.rst>`_
+     - 2026-12-27
+     - release 1.5 unchanged: the testbench repaired (seed regression 1,248 of 1,248 at both
+       revisions, mutants 28 of 30 and 18 of 20 in a partial sign-off), the IDLE_LEVEL erratum
+       specified and its metal-only change estimated on the routed database
+     - +73.2 (run 030)
+     - 0
+     - +8.1 (run 030)
+     - as run 030
+     - 0
+     - 22,202 um2, 62.5%

@@ -156,8 +156,9 @@ What changed:
 - The testbench takes the lane clock periods from `+tx_period_ns` and `+rx_period_ns`, and every
   wait and bound it derives from them follows (run 026); `make bench-clocks` runs it at any
   clocks in the four-state simulator.
-- The lane fault run of the sign-off takes seed 6 in place of seed 1: with the grade's timing,
-  seed 1 no longer drives an elastic buffer to overflow, and a mutant of its restart survived.
+- The lane fault run of the sign-off took seed 6 in place of seed 1: with the grade's timing,
+  seed 1 no longer drove an elastic buffer to overflow, and a mutant of its restart survived. The
+  repaired bench overflows every buffer at any seed and is back on seed 1 (above).
 
 How it was checked. The RTL changes had a fresh review from the interface document, the plan and
 the diff alone (design review, Review of the grade's RTL changes, R1 to R5: nothing serious), and
