@@ -478,12 +478,21 @@ grades' clocks as before. Each change, with the fault that it fixes:
        predicted one of them. It checked only the pin's own clock, by 3 ps, and missed an edge
        that rounded onto the same picosecond (``core_rst_n`` rose at 19441.155 ns on the edge due
        at 19441.1549 ns): ``reset_core`` seeds 3 and 10 at the fast grade and 18 at the standard
-       grade, "unexpected host error record 5301000000000000"
+       grade, "unexpected host error record 5301000000000000", and seed 2 at the fast grade on
+       release 1.4's RTL, "s_axis_tready is 1 while core_rst_n is low (core_rst_n fell at
+       19701.056 ns ...)". All four pass with the change, release 1.4's in the four-state
+       simulator
    * - The lane fault run overflows each of the four elastic buffers in turn and requires each
        lane-down event with its own overflow mask; the run is back on seed 1
      - One lane, drawn by the seed, overflowed, so a buffer's restart was exercised only at some
        seeds: the restart of elastic buffer 3 stuck at 0 survived seed 1 (run 028). It now fails
        at seed 1 at both grades ("no receive report for frame 69")
+   * - New stimulus: ``s_axis_tready`` watched in ``ordering`` while a configuration packet waits,
+       each lane's deskew store and receive check queue filled in ``rx_errors``, and the status
+       queue filled with ``m_axis`` stalled in ``backpressure`` (the table of runs, above)
+     - Four mutants of release 1.5's changed RTL survived the top-level bench (run 030), because no
+       run reached those states. Each now fails its run at seeds 1 to 8 at both grades (Mutants
+       and open weaknesses)
    * - ``+revision=N`` (1 by default, 3 for the metal change); ``ID`` is checked exactly against
        it, and the registers run sweeps ``IDLE_LEVEL`` (Revisions, below)
      - New checks of the erratum's fix. At revision 1 the sweep takes 8, 16 and 63, so release

@@ -55,6 +55,9 @@ on the signed-off testbench failed 16 runs, each traced to the bench:
      - none
 
 The repairs are listed with their faults in the verification document (Repairs after release 1.5).
+On release 1.4's RTL (commit c5390b2), ``reset_core`` at seed 2 at the fast grade in the four-state
+simulator fails with the signed-off bench ("s_axis_tready is 1 while core_rst_n is low
+(core_rst_n fell at 19701.056 ns ...)") and passes with the repaired one, as seeds 3 and 10 do.
 
 Mutants and coverage
 --------------------
