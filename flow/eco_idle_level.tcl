@@ -54,6 +54,14 @@ proc new_net {name} {
     return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
+# A spare gate's inputs (pin and net pairs) and its output net
+proc spare_gate {group kind index inputs output} {
+    foreach {pin net} $inputs {
+        attach [spare_pin $group $kind $index $pin] $net
+    }
+    [spare_pin $group $kind $index Y] connect $output
+}
+
 # Endpoints that the change reaches, and their slack
 set level_marks [get_cells u_distributor.level_mark*]
 set read_back [list [get_cells -quiet {u_ingress.read_value_q[0]*}] [get_cells -quiet {u_ingress.read_value_q[1]*}]]
@@ -92,14 +100,9 @@ if {[llength $moved] == 0} {
 set upper_set [new_net eco_idle_level_upper]
 set level3 [new_net eco_idle_level_3]
 set level3_n [new_net eco_idle_level_3_n]
-attach [spare_pin $idle_group nand2 0 A] $level_n4
-attach [spare_pin $idle_group nand2 0 B] $level_n5
-[spare_pin $idle_group nand2 0 Y] connect $upper_set
-attach [spare_pin $idle_group nand2 1 A] $level_n3
-attach [spare_pin $idle_group nand2 1 B] $upper_set
-[spare_pin $idle_group nand2 1 Y] connect $level3
-attach [spare_pin $idle_group inv 0 A] $level3
-[spare_pin $idle_group inv 0 Y] connect $level3_n
+spare_gate $idle_group nand2 0 [list A $level_n4 B $level_n5] $upper_set
+spare_gate $idle_group nand2 1 [list A $level_n3 B $upper_set] $level3
+spare_gate $idle_group inv 0 [list A $level3] $level3_n
 foreach load $moved {
     puts $out "moved [[$load getInst] getName]/[[$load getMTerm] getName] to eco_idle_level_3_n"
     attach $load $level3_n
@@ -128,19 +131,10 @@ set high_bits [new_net eco_id_number_high]
 set number_15_n [new_net eco_id_number_15_n]
 set next1 [new_net eco_id_read_value_1]
 
-attach [spare_pin $id_group nor2 0 A] [lindex $number_n 0]
-attach [spare_pin $id_group nor2 0 B] [lindex $number_n 1]
-[spare_pin $id_group nor2 0 Y] connect $low_bits
-attach [spare_pin $id_group nor2 1 A] [lindex $number_n 2]
-attach [spare_pin $id_group nor2 1 B] [lindex $number_n 3]
-[spare_pin $id_group nor2 1 Y] connect $high_bits
-attach [spare_pin $id_group nand2 0 A] $low_bits
-attach [spare_pin $id_group nand2 0 B] $high_bits
-[spare_pin $id_group nand2 0 Y] connect $number_15_n
-
-attach [spare_pin $id_group nand2 1 A] $value1_n
-attach [spare_pin $id_group nand2 1 B] $number_15_n
-[spare_pin $id_group nand2 1 Y] connect $next1
+spare_gate $id_group nor2 0 [list A [lindex $number_n 0] B [lindex $number_n 1]] $low_bits
+spare_gate $id_group nor2 1 [list A [lindex $number_n 2] B [lindex $number_n 3]] $high_bits
+spare_gate $id_group nand2 0 [list A $low_bits B $high_bits] $number_15_n
+spare_gate $id_group nand2 1 [list A $value1_n B $number_15_n] $next1
 attach $read_d1 $next1
 
 estimate_parasitics -placement

@@ -35,14 +35,23 @@ set ends {u_ingress.read_value_q[0] u_ingress.read_value_q[1]}
 set level_marks [get_cells u_distributor.level_mark*]
 set read_back [get_cells u_ingress.read_value_q*]
 
-foreach name $taps {
+# A register by its RTL name, with its place; empty where it is missing
+proc placed_register {name} {
+    global out
     set inst [lindex [get_cells -quiet "${name}*"] 0]
     if {$inst eq ""} {
         puts $out "MISSING register $name"
+        return {}
+    }
+    return [list $inst {*}[inst_xy [sta::sta_to_db_inst $inst]]]
+}
+
+foreach name $taps {
+    set found [placed_register $name]
+    if {$found eq ""} {
         continue
     }
-    set db_inst [sta::sta_to_db_inst $inst]
-    lassign [inst_xy $db_inst] x y
+    lassign $found inst x y
     set q_pin [get_pins -of_objects $inst -filter "direction == output"]
     set net [get_nets -of_objects $q_pin]
     set worst [get_property $q_pin slack_max]
@@ -65,13 +74,11 @@ foreach name $taps {
 }
 
 foreach name $ends {
-    set inst [lindex [get_cells -quiet "${name}*"] 0]
-    if {$inst eq ""} {
-        puts $out "MISSING register $name"
+    set found [placed_register $name]
+    if {$found eq ""} {
         continue
     }
-    set db_inst [sta::sta_to_db_inst $inst]
-    lassign [inst_xy $db_inst] x y
+    lassign $found inst x y
     set d_pin [get_pins -of_objects $inst -filter "lib_pin_name == D"]
     set driver [lindex [get_pins -of_objects [get_nets -of_objects $d_pin] -filter "direction == output"] 0]
     puts $out [format "register %s at %.2f %.2f, D driven by %s, setup slack %.1f ps, hold slack %.1f ps" \
