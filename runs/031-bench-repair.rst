@@ -140,6 +140,15 @@ registers that they join (blue and green).
 
 and against itself "0 of 43 layers differ" and PASS.
 
+CI
+--
+
+``make ci`` on a fresh clone of commit 956647c with an empty ``HOME`` (``.ci/run``): "ci: 10 passed,
+0 failed" in 2,025 s, the seed regression's slice (seeds 2 and 3, 104 runs) taking 271 s and the
+unit benches 731 s. The commits after it change documents, run records and the two estimate
+scripts, whose outputs are byte for byte the same. ``make seeds`` on the final commit passed 1,248
+of 1,248 again (877 s on three CPUs).
+
 Found and not fixed
 -------------------
 

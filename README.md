@@ -117,8 +117,9 @@ the patched copy at revision 3. A partial sign-off of release 1.5 with the repai
 bench, coverage and mutants, its own `--out`) passes: mutants 28 of 30 (93.3%) and 18 of 20 in
 control logic (90%), coverage 98.4% of lines and 98.2% of branches. The fixed-revision checks fail
 on release 1.5 as they should, at every value from 0 to 7 and at `ID`. `make unit` passes with
-the listed misses, and `make eco-unit` passes every idle level entry. The plan section and the
-bench diff had a fresh review (design review, Review of the metal-only ECO plan and the bench
+the listed misses, and `make eco-unit` passes every idle level entry. `make ci` on a fresh clone
+with an empty `HOME` passed 10 of 10 in 34 minutes. The plan section and the bench diff had a
+fresh review (design review, Review of the metal-only ECO plan and the bench
 repair).
 
 ## Release 1.5
