@@ -5,7 +5,9 @@
 // into their memories, always giving way to the expander's and the trainer's reads. It holds
 // the sixteen registers and the counters. A configuration packet waits at the head until the
 // traffic ahead of it has drained, is applied once a status entry is held for it, waits until
-// the transmit clock has taken the lane enables, and is then acknowledged.
+// the transmit clock has taken the lane enables, and is then acknowledged. A template that waits
+// for room in the rings is refused when a configuration packet's wait behind it runs out, or
+// when the rings have not been able to drain for DRAIN_TIMEOUT core cycles.
 module ingress #(
   parameter int DESKEW_DEPTH = 16
 ) (
@@ -89,6 +91,7 @@ module ingress #(
   localparam logic [3:0] CAUSE_TYPE = 4'd1;
   localparam logic [3:0] CAUSE_LAST = 4'd2;
   localparam logic [3:0] CAUSE_KEEP = 4'd3;
+  localparam logic [3:0] CAUSE_ROOM = 4'd4;
 
   localparam logic [3:0] REG_CTRL          = 4'd0;
   localparam logic [3:0] REG_IDLE_LEVEL    = 4'd1;
@@ -290,6 +293,8 @@ module ingress #(
   logic        body_keep_bad;
   logic        body_bad;
   logic        body_write;
+  logic        body_refused;
+  logic        refuse_q;
   logic        pattern_late;
   logic        pattern_write;
 
@@ -300,6 +305,10 @@ module ingress #(
   assign body_bad      = body_early || body_late || body_keep_bad;
   assign body_write    = head_valid_q && parse_q == PARSE_BODY && !body_bad && !body_full
                       && !bank_busy;
+
+  // A body beat that finds the ring full is refused once refuse_q is set (below)
+  assign body_refused  = head_valid_q && parse_q == PARSE_BODY && !body_bad && body_full
+                      && refuse_q;
 
   assign pattern_late  = !head_last_q && pat_count_full_q;
   assign pattern_write = head_valid_q && parse_q == PARSE_PATTERN && !pattern_late && !trn_pat_req;
@@ -346,6 +355,11 @@ module ingress #(
             end else if (!desc_full && !desc_pending_q) begin
               pop        = 1'b1;
               parse_next = PARSE_BODY;
+            end else if (refuse_q) begin
+              pop         = 1'b1;
+              error_event = 1'b1;
+              error_cause = CAUSE_ROOM;
+              parse_next  = PARSE_DISCARD;
             end
           end else if (pattern_ok) begin
             pop = 1'b1;
@@ -385,6 +399,11 @@ module ingress #(
             if (body_last) begin
               parse_next = PARSE_COMMAND;
             end
+          end else if (body_refused) begin
+            pop         = 1'b1;
+            error_event = 1'b1;
+            error_cause = CAUSE_ROOM;
+            parse_next  = head_last_q ? PARSE_COMMAND : PARSE_DISCARD;
           end
         end
         PARSE_PATTERN: begin
@@ -420,8 +439,8 @@ module ingress #(
     end else begin
       parse_q <= parse_next;
 
-      // A malformed template leaves no trace in the body ring
-      if (parse_q == PARSE_BODY && head_valid_q && body_bad) begin
+      // A malformed or refused template leaves no trace in the body ring
+      if (parse_q == PARSE_BODY && head_valid_q && (body_bad || body_refused)) begin
         write_ptr_q <= tpl_start_q;
       end else if (body_write) begin
         write_ptr_q <= write_ptr_q + 10'd1;
@@ -711,30 +730,80 @@ module ingress #(
 
   assign tx_cfg_toggle = toggle_q;
 
-  // Drain and echo waits, each bounded by DRAIN_TIMEOUT
+  // Waits, each bounded by DRAIN_TIMEOUT
   logic        quiet;
   logic [2:0]  quiet_count_q;
+  logic        config_pop;
+  logic        cfg_held_q;
   logic [15:0] wait_count_q;
-  logic        wait_restart;
-  logic        wait_reached;
   logic        wait_expired_q;
+  logic        stuck;
+  logic [15:0] stuck_count_q;
+  logic        stuck_expired_q;
+  logic        room_refused;
   logic        timeout_q;
 
   // The expander, the distributor and the FIFO read pointer flag their state a cycle or
   // two apart, so the drain must be seen for several cycles in a row.
   assign quiet = desc_tail_q == desc_head_q && !desc_pending_q && !exp_busy && dist_drained;
 
-  // We register the wait's compare so that the state machine reads one flag. A restart sets it
-  // for a timeout of zero. Otherwise it is set in the cycle before the count reaches the
-  // timeout and held until the next restart. This equals count >= DRAIN_TIMEOUT in every cycle
-  // of a wait, because a wait ends at the timeout before the count can wrap, and the register
-  // is written only in CFG_APPLY, before the echo wait's restart.
-  assign wait_restart = cfg_q == CFG_IDLE || cfg_q == CFG_TOGGLE;
+  // A configuration packet is held from the cycle after its command beat is taken until it
+  // leaves the head. The port stays closed meanwhile, so at most one is held.
+  assign config_pop = head_valid_q && parse_q == PARSE_COMMAND && config_ok && pop;
 
-  // Count plus one equals the timeout, without a carry chain. The sum differs from the count
-  // in bit 0 and in each bit above a one of the count that turns to zero.
-  assign wait_reached = (wait_count_q ^ drain_timeout_q)
-                     == {wait_count_q[14:0] & ~drain_timeout_q[14:0], 1'b1};
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_held_q <= 1'b0;
+    end else if (accept && incoming_config) begin
+      cfg_held_q <= 1'b1;
+    end else if (config_pop) begin
+      cfg_held_q <= 1'b0;
+    end
+  end
+
+  // One wait for the held packet: behind the traffic at the head, for the drain, and for the
+  // transmit side's echo. It stands still while the packet waits for a status entry, which is
+  // the host's to free. The count stops at all ones, and the registered compare is sticky, so a
+  // write of DRAIN_TIMEOUT within the wait leaves it bounded by the old or the new value.
+  always_ff @(posedge clk) begin
+    if (rst || !cfg_held_q) begin
+      wait_count_q   <= 16'd0;
+      wait_expired_q <= 1'b0;
+    end else if (cfg_q != CFG_RESERVE) begin
+      if (wait_count_q != 16'hFFFF) begin
+        wait_count_q <= wait_count_q + 16'd1;
+      end
+      wait_expired_q <= wait_expired_q || wait_count_q >= drain_timeout_q;
+    end
+  end
+
+  // The rings cannot drain while no template is sent: in training mode, and while the transmit
+  // FIFO's write side is not running (the transmit side in reset or restarting).
+  assign stuck = train_mode_q || !txf_running;
+
+  always_ff @(posedge clk) begin
+    if (rst || !stuck) begin
+      stuck_count_q   <= 16'd0;
+      stuck_expired_q <= 1'b0;
+    end else begin
+      if (stuck_count_q != 16'hFFFF) begin
+        stuck_count_q <= stuck_count_q + 16'd1;
+      end
+      stuck_expired_q <= stuck_expired_q || stuck_count_q >= drain_timeout_q;
+    end
+  end
+
+  // A template that waits for room is refused when the held packet's wait has run out, and with
+  // no packet held when the rings have not been able to drain for DRAIN_TIMEOUT cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refuse_q <= 1'b0;
+    end else begin
+      refuse_q <= cfg_held_q ? wait_expired_q : stuck_expired_q;
+    end
+  end
+
+  assign room_refused = error_event && error_cause == CAUSE_ROOM;
 
   always_ff @(posedge clk) begin
     if (rst || !quiet) begin
@@ -767,7 +836,7 @@ module ingress #(
       4'd12:   read_value = {24'd0, underflow_count};
       4'd13:   read_value = {16'd0, dropped_total};
       4'd14:   read_value = scratch_q;
-      default: read_value = {16'h5053, 8'(DESKEW_DEPTH), 8'h01};
+      default: read_value = {16'h5053, 8'(DESKEW_DEPTH), 8'h03};
     endcase
   end
 
@@ -779,20 +848,16 @@ module ingress #(
       toggle_q       <= 1'b0;
       ack_reserve_q  <= 1'b0;
       timeout_q      <= 1'b0;
-      wait_count_q   <= 16'd0;
-      wait_expired_q <= 1'b0;
     end else begin
       ack_reserve_q <= 1'b0;
-      if (wait_restart) begin
-        wait_count_q   <= 16'd0;
-        wait_expired_q <= drain_timeout_q == 16'd0;
-      end else begin
-        wait_count_q   <= wait_count_q + 16'd1;
-        wait_expired_q <= wait_expired_q || wait_reached;
+      // The timeout bit also tells of a template ahead that was refused while the packet waited
+      if (!cfg_held_q) begin
+        timeout_q <= 1'b0;
+      end else if (room_refused) begin
+        timeout_q <= 1'b1;
       end
       case (cfg_q)
         CFG_IDLE: begin
-          timeout_q <= 1'b0;
           if (config_start) begin
             cfg_q <= CFG_DRAIN;
           end

@@ -2,8 +2,9 @@
 // The FIFO is read in every tx_clk cycle in which it holds a beat, and the beat reaches the lane
 // output registers three cycles later. A cycle without a beat sends the filler word, counted as an
 // underflow once the restarted FIFO has delivered its first beat. Lane enables cross from the core
-// as held data, taken when the synchronized update toggle differs from the echo. From the fall of
-// either reset pin until the pipeline has been cleared, the lanes send the filler word.
+// as held data, taken when the synchronized update toggle differs from the echo, and at every edge
+// while either reset is seen here. From the fall of either reset pin until the pipeline has been
+// cleared, the lanes send the filler word.
 module tx_lane (
   input  logic         tx_clk,
   input  logic         tx_rst_n,
@@ -142,9 +143,13 @@ module tx_lane (
     .q   (toggle_sync)
   );
 
-  // Reset takes the core's current value, since the core holds it between updates
+  // Either reset takes the core's current value, since the core holds it between updates and a
+  // core reset sets it to the reset value of TX_LANE_EN. A core reset also clears the toggle,
+  // which then no longer tells an update from the echo, so the copy and the echo follow the core
+  // for as long as the core's pin is seen low here. A value that the core changes in the last
+  // cycles of that reset is taken again when its toggle arrives, as the echo then differs.
   always_ff @(posedge tx_clk) begin
-    if (rst || toggle_sync != cfg_echo) begin
+    if (rst || core_seen_rst || toggle_sync != cfg_echo) begin
       lane_en <= cfg_lane_en;
       cfg_echo <= toggle_sync;
     end
