@@ -167,6 +167,21 @@ beat finds no free place, while a command beat finds the descriptor ring full, a
 configuration packet is held (below). Ingress writes a template's descriptor after all its body
 beats, so a template becomes eligible for sending only once its whole body is in memory.
 
+A template that waits for room has a timed exit, because the rings drain only while templates
+are sent: not while ``TRAIN_MODE`` is 1, and not while the transmit FIFO's core side is not
+running (the transmit side in reset or restarting, ``tx_clk`` stopped under its reset among
+them). The template is refused when either of these comes first:
+
+- a configuration packet behind it has waited ``DRAIN_TIMEOUT`` core cycles (Ordering);
+- with no configuration packet held, the rings have been unable to drain for ``DRAIN_TIMEOUT``
+  core cycles in a row, counted from the start of training mode or of the transmit side's
+  reset or restart. Once that count has run out, every template that finds no room while the
+  rings still cannot drain is refused at once.
+
+A refused template is handled as a malformed one: ingress discards its beats through ``tlast``,
+nothing of it is sent, the body beats it had written are freed, and a host error record with
+cause 4 (no room) and type byte 0x01 is sent. The packets behind it then go on in order.
+
 Ordering
 ~~~~~~~~
 
@@ -194,7 +209,9 @@ one resource are settled as follows.
      - A configuration packet (read or write) is held until every template accepted before it
        has completely left the transmit FIFO, then applied, and only then acknowledged. Values
        used on ``tx_clk`` are in force before the acknowledgement is sent. While ``TRAIN_MODE`` is
-       1 no template is sent, and a configuration packet does not wait for templates.
+       1 no template is sent, and a configuration packet does not wait for the templates in the
+       rings; one behind a template that waits for room waits until that template has entered or
+       been refused (Capacity and backpressure).
    * - Acknowledgements against receive reports in the status FIFO
      - A configuration packet is applied only once a status entry is reserved for its
        acknowledgement, so acknowledgements are never dropped. One that finds every entry taken
@@ -203,9 +220,18 @@ one resource are settled as follows.
        one delivered carries the count.
 
 The traffic counts as drained when the condition has held for four core cycles in a row. A held
-configuration packet has a timed exit. If the traffic ahead of it has not drained, or the
-transmit side has not confirmed the new values, within ``DRAIN_TIMEOUT`` core cycles, the access
-is applied anyway and its acknowledgement has the timeout bit set.
+configuration packet has a timed exit. Its wait counts core cycles from the cycle after
+``s_axis`` takes it, through the time behind the packets ahead of it at the parser, the drain and
+the transmit side's confirmation of the new values, as one count; it stands still only while the
+packet waits for a status entry, which ``m_axis`` frees. When the count reaches ``DRAIN_TIMEOUT``:
+
+- a template ahead of the packet that still waits for room is refused (Capacity and
+  backpressure);
+- if the traffic ahead has not drained, the access is applied anyway;
+- if the transmit side has not confirmed the new values, the acknowledgement is sent anyway.
+
+In each of these cases the acknowledgement has the timeout bit set. With no wait for a status
+entry, a timed-out acknowledgement leaves within ``DRAIN_TIMEOUT`` + 16 core cycles of the packet.
 
 Registers
 ---------
@@ -305,8 +331,9 @@ are ignored. Counters wrap unless marked saturating.
    * - 15
      - ``ID``
      - RO
-     - 0x5053xx01 or 0x5053xx03
-     - ``[31:16]`` 0x5053, ``[15:8]`` DESKEW_DEPTH, ``[7:0]`` version (1 or 3, Revisions)
+     - 0x5053xx03
+     - ``[31:16]`` 0x5053, ``[15:8]`` DESKEW_DEPTH, ``[7:0]`` version (3; 1 on earlier releases,
+       Revisions)
 
 ``TRAIN_CMD`` START is ignored while ``TRAIN_MODE`` is 0. A write of ``CTRL`` that clears
 ``TRAIN_MODE`` also stops the trainer.
@@ -521,8 +548,9 @@ Each record is one 64-bit beat with ``m_axis_tlast`` high. ``[63:60]`` gives its
        consecutive timeouts, ``[31:0]`` equalization settings as in ``EQ_STATE``
    * - 5
      - Host error
-     - ``[59:56]`` cause (1 unknown type, 2 tlast early or late, 3 tkeep), ``[55:48]`` type
-       byte, ``[15:0]`` records dropped before this one
+     - ``[59:56]`` cause (1 unknown type, 2 tlast early or late, 3 tkeep, 4 no room: a template
+       refused, Capacity and backpressure), ``[55:48]`` type byte, ``[15:0]`` records dropped
+       before this one
 
 The status FIFO holds 16 records. Receive reports, lane events and host errors enter only while
 fewer than 12 records are queued. Acknowledgements and training events may use any free entry,
@@ -581,7 +609,12 @@ Each state that waits on the device has a timed exit:
    * - Alignment of a frame across the lanes
      - ``DESKEW_DEPTH`` words on the first lane, then a lane event and a new hunt.
    * - Held configuration packet
-     - ``DRAIN_TIMEOUT`` core cycles, then applied with the timeout bit set.
+     - ``DRAIN_TIMEOUT`` core cycles from the packet, counted once across the drain and the
+       transmit side's confirmation, then applied and acknowledged with the timeout bit set.
+   * - Template waiting for room in the rings
+     - Refused with a host error (cause 4) when a configuration packet behind it times out, or
+       after the rings have been unable to drain for ``DRAIN_TIMEOUT`` core cycles (Capacity and
+       backpressure).
    * - Two-clock FIFO restart exchange
      - None by design: a partner whose clock has stopped delays the release (Two-clock FIFO
        resets, below).
@@ -628,26 +661,35 @@ never exceed eight. An adapted word therefore has at most seven ahead of it.
 Revisions
 ---------
 
-Two revisions of the block exist, told apart by the version field of ``ID``. Revision 3 is
-revision 1 with a change in the metal layers only. They differ in the idle level and in that
-field alone.
+Two revisions of the block exist, told apart by the version field of ``ID``; version 2 is not
+used. Revision 1 is releases 1.0 to 1.5, and revision 3 is release 1.6. Where this document gives
+one rule, it holds for both. They differ in these rows alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 18 30 38
+   :widths: 24 38 38
 
-   * - Revision
-     - ``ID``
-     - Level at ``IDLE_LEVEL`` 0 to 7
-     - Level at ``IDLE_LEVEL`` 8 to 63
-   * - 1
+   * - Behaviour
+     - Revision 1
+     - Revision 3
+   * - ``ID``
      - 0x50531901
-     - the value (erratum)
-     - the value
-   * - 3
      - 0x50531903
+   * - Level at ``IDLE_LEVEL`` 0 to 7 (Idle level, below)
+     - the value (erratum)
      - the value plus 8
-     - the value
+   * - ``TX_LANE_EN`` on the lanes after a core reset (Transmit lanes under resets)
+     - the value from before the reset until the next configuration packet, after an even
+       number of configuration packets since the previous reset (erratum)
+     - the reset value
+   * - A template that waits for room in the rings (Capacity and backpressure)
+     - waits while the rings cannot drain, without an exit; a configuration packet behind it is
+       neither applied nor acknowledged until it has entered (erratum)
+     - refused with a host error, cause 4
+   * - Wait of a held configuration packet (Ordering)
+     - counted from when the packet reaches the parser, and again for the transmit side's
+       confirmation: up to twice ``DRAIN_TIMEOUT`` (erratum)
+     - counted once from when ``s_axis`` takes the packet
 
 Idle level
 ~~~~~~~~~~
@@ -668,15 +710,26 @@ to 7 (bit 3 is set while bits 5:4 are 0). A value of 0 therefore acts as 8 and a
 15, so no value lets the FIFO run dry between frames. The register reads back the value written
 on both revisions.
 
-Erratum of revision 1
-~~~~~~~~~~~~~~~~~~~~~
+Errata of revision 1
+~~~~~~~~~~~~~~~~~~~~
 
 Revision 1 takes the register's value itself as the level. From 1 to 7 the FIFO can run dry
 between packets, and the lanes then send filler and ``TX_UNDERFLOW`` counts. At 0 no idle beat is
 ever written: the lanes send filler whenever no frame beat is ready, and after a restart or a core
 reset the ALIGN beat is not sent until a frame's marker reseeds the scramblers. Software on
-revision 1 must keep ``IDLE_LEVEL`` at 8 or more (the reset value is 16). Software that reads 3 or
-more in the version field may use any value.
+revision 1 must keep ``IDLE_LEVEL`` at 8 or more (the reset value is 16).
+
+On revision 1 the transmit lanes take ``TX_LANE_EN`` only when the core's update toggle changes.
+A core reset clears the toggle, so after an even number of configuration packets since the
+previous reset the lanes keep the enables from before the reset, though ``CTRL`` reads the reset
+value, until the next configuration packet. Software on revision 1 writes ``CTRL`` after every
+core reset.
+
+On revision 1 a template that waits for room while the rings cannot drain waits for ever, and so
+does a configuration packet behind it, which ends training mode only by a core reset. Software on
+revision 1 queues no more than the rings hold while ``TRAIN_MODE`` is 1 or the transmit side is in
+reset. Its held configuration packet can wait up to twice ``DRAIN_TIMEOUT`` before its
+acknowledgement.
 
 Erratum of both revisions: a FIFO clock that stops with the resets high
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -769,7 +822,14 @@ lane changes between these only as a whole word, at a rising edge of ``tx_clk``.
 
 When ``tx_rst_n`` or ``core_rst_n`` falls, every enabled lane sends the filler word, and every
 disabled lane zero, from the first rising edge of ``tx_clk`` after the fall. No word read from the
-transmit FIFO before the fall leaves the lanes after that edge. This holds whether ``tx_clk`` runs
+transmit FIFO before the fall leaves the lanes after that edge.
+
+A core reset returns ``TX_LANE_EN`` to its reset value, all four lanes on, and the lanes follow it
+from the third rising edge of ``tx_clk`` after ``core_rst_n`` falls, or from the second after the
+third rising edge of ``core_clk`` after the fall, whichever is later: from then on every lane sends
+filler during the reset and sends normally after it, the ALIGN beat after the restart included.
+Until that edge each lane keeps the enable it had before the reset. A transmit reset alone leaves
+``TX_LANE_EN`` as the core holds it. This holds whether ``tx_clk`` runs
 at the fall or is stopped and returns later, so after a reset while ``tx_clk`` is stopped the first
 word on every lane is filler or zero.
 
