@@ -156,16 +156,27 @@ K = bytes - 16 (B - 1) low bits set. ``s_axis_tkeep`` is not checked on command 
 A packet is malformed when its type is unknown, when ``tlast`` comes earlier or later than its
 format says, or when a body beat's ``tkeep`` is wrong. Ingress then discards the beats through
 ``tlast``, writes nothing that becomes visible (a template is not sent, a configuration is not
-applied; pattern beats already written stay written) and sends a host error record.
+applied; pattern beats already written stay written) and sends a host error record. A body beat
+with both a wrong ``tkeep`` and a wrong ``tlast`` reports cause 2.
 
 Capacity and backpressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Templates wait in two rings: 128 descriptors and 512 body beats. A template holds its body beats
-until its last play has been read from the body memory. ``s_axis_tready`` is low while a body
-beat finds no free place, while a command beat finds the descriptor ring full, and while a
-configuration packet is held (below). Ingress writes a template's descriptor after all its body
-beats, so a template becomes eligible for sending only once its whole body is in memory.
+until its last play has been read from the body memory. Ingress writes a template's descriptor
+after all its body beats, so a template becomes eligible for sending only once its whole body is
+in memory.
+
+Beyond the rings, ``s_axis`` fills the expander and the input buffer of ingress. The expander
+holds three descriptors outside the descriptor ring (the current one and two prefetched), and the
+input buffer holds two beats. A command beat that finds the descriptor ring full, or a body beat
+that finds no free place, waits at the head of the input buffer, and ``s_axis_tready`` falls once
+the next beat has taken the buffer's second place. In training mode, where nothing drains,
+``s_axis`` therefore takes 132 templates of one body beat (264 beats) before ``s_axis_tready``
+falls: 131 whole templates, then the command beat and the body beat of the next. With the body
+ring full, it takes the next template's command beat and two of its body beats. A template that
+then waits for room is refused as described below, so ``s_axis_tready`` does not stay low for
+ever. ``s_axis_tready`` is also low while a configuration packet is held (Ordering).
 
 A template that waits for room has a timed exit, because the rings drain only while templates
 are sent: not while ``TRAIN_MODE`` is 1, and not while the transmit FIFO's core side is not
@@ -211,7 +222,8 @@ one resource are settled as follows.
        used on ``tx_clk`` are in force before the acknowledgement is sent. While ``TRAIN_MODE`` is
        1 no template is sent, and a configuration packet does not wait for the templates in the
        rings; one behind a template that waits for room waits until that template has entered or
-       been refused (Capacity and backpressure).
+       been refused (Capacity and backpressure). Packets of templates accepted before a ``CTRL``
+       write leave the pins whole with the enables in force before it.
    * - Acknowledgements against receive reports in the status FIFO
      - A configuration packet is applied only once a status entry is reserved for its
        acknowledgement, so acknowledgements are never dropped. One that finds every entry taken
@@ -232,6 +244,7 @@ packet waits for a status entry, which ``m_axis`` frees. When the count reaches 
 
 In each of these cases the acknowledgement has the timeout bit set. With no wait for a status
 entry, a timed-out acknowledgement leaves within ``DRAIN_TIMEOUT`` + 16 core cycles of the packet.
+For a packet that writes ``DRAIN_TIMEOUT``, the old or the new value may bound its wait.
 
 Registers
 ---------
@@ -277,7 +290,8 @@ are ignored. Counters wrap unless marked saturating.
      - RW
      - 0
      - Write: ``[0]`` START, ``[1]`` STOP. Read: ``[2:0]`` state (0 idle, 1 playing, 2 done,
-       3 failed), ``[11:8]`` consecutive timeouts, ``[31:16]`` feedback frames taken
+       3 failed), ``[11:8]`` consecutive timeouts, ``[31:16]`` feedback frames taken. STOP and
+       a clear of ``TRAIN_MODE`` while playing return the state to 0 (idle).
    * - 5
      - ``EQ_LIMITS``
      - RW
@@ -291,7 +305,7 @@ are ignored. Counters wrap unless marked saturating.
    * - 7
      - ``EQ_STATE``
      - RO
-     - EQ_INIT
+     - 0
      - Lane N's equalization setting in ``[8N+7:8N]``
    * - 8
      - ``TX_PACKETS``
@@ -336,7 +350,8 @@ are ignored. Counters wrap unless marked saturating.
        Revisions)
 
 ``TRAIN_CMD`` START is ignored while ``TRAIN_MODE`` is 0. A write of ``CTRL`` that clears
-``TRAIN_MODE`` also stops the trainer.
+``TRAIN_MODE`` also stops the trainer. ``RX_GOOD``, ``RX_BAD`` and ``LANE_EVENTS`` count every
+frame and event, also those whose records were dropped.
 
 Lane format
 -----------
@@ -392,8 +407,9 @@ A packet of B payload beats takes B + 3 beats, sent back to back:
      - CRC beat: lane 0 ``[15:0]`` holds the CRC, all other bits are zero, scrambled
 
 The header is ``{kind[2:0], tag[5:0], number[4:0], bytes_m1[9:0]}``, where number equals the
-marker's number and bytes_m1 is the payload length in bytes minus 1. Packet numbers count every
-packet sent, from 0 after a core reset.
+marker's number and bytes_m1 is the payload length in bytes minus 1. Packet and TRAIN marker
+numbers count the frames made, from 0 after a core reset, so frames lost to a transmit reset leave
+gaps.
 
 Header ECC
 ~~~~~~~~~~
@@ -483,13 +499,17 @@ hunt for markers, when:
   mismatch);
 - a lane's elastic buffer is in reset or has overflowed (cause lane down).
 
-A flush discards everything buffered on all four lanes. The hunt that follows takes the first
-marker seen, which may lie inside a frame that was cut. Its frame is then confirmed by the four
-markers agreeing and by the header check. From a flush until the first frame is released, two
-rules let the hunt lock onto skewed lanes in back-to-back traffic: a lane whose marker number is
-1 to 15 behind another lane's drops that frame without an event, and when the window runs out
-the lost event is reported but the lanes that hold a marker drop only that frame. Once a frame
-has been released, every rule above applies as stated.
+Markers are compared only once every lane shows one, so a lane without a marker inside the window
+gives the lost event whatever the others show.
+
+A flush discards everything buffered on all four lanes behind their input registers. The hunt
+that follows takes the first marker seen, which may lie inside a frame that was cut. Its frame is
+then confirmed by the four markers agreeing and by the header check. From a flush until the first
+frame is released, two rules let the hunt lock onto skewed lanes in back-to-back traffic: a lane
+whose marker number is 1 to 15 behind another lane's drops that frame without an event, and when
+the window runs out the lost event is reported but the lanes that hold a marker drop only that
+frame. A core reset counts as a flush for these rules. Once a frame has been released, every rule
+above applies as stated.
 
 If the release stalls inside a frame because a lane stops delivering words, the other lanes wait
 ``DESKEW_DEPTH`` + 1 words, and a lost event is then reported for the missing lanes. The words are
@@ -506,12 +526,18 @@ Feedback frames reach the trainer only while ``TRAIN_MODE`` is 1.
 Each lane's elastic buffer holds 8 words. It overflows only when the core side stops taking the
 lane's words. The deskew holds ``DESKEW_DEPTH`` + 3 words of each lane and, for lanes that were
 in step when one stopped, its window runs out first, so a lane that stops, or waits for a marker
-that never comes, gives a lost event and not an overflow. Overflow is a backstop: it loses the buffer's words and is reported as lane down with the
-overflow mask.
+that never comes, gives a lost event and not an overflow. Overflow is a backstop: it loses the
+buffer's words and is reported as lane down with the overflow mask.
+
+A lane whose recovered clock stops right after the edge that takes a frame's marker, and stays
+stopped for more than ``DESKEW_DEPTH`` + 2 words, gives two lost events. During the stop the
+marker waits in the lane's input register, so the other lanes' window runs out and the first
+event names the stopped lane. When the clock returns, the marker reaches the deskew after the
+flush and opens a new window, and the second event names the other three lanes.
 
 Each released START frame gives one receive report: its header copies are decoded, compared and
-checked against the marker number, and its CRC is checked. Each released FEEDBACK frame goes to
-the trainer.
+checked against the marker number, and its CRC is checked. The CRC check takes the payload length
+from lane 0's header, corrected where it can be. Each released FEEDBACK frame goes to the trainer.
 
 Status records
 --------------
@@ -539,8 +565,9 @@ Each record is one 64-bit beat with ``m_axis_tlast`` high. ``[63:60]`` gives its
    * - 3
      - Lane event
      - ``[59:56]`` cause (1 lost, 2 mismatch, 3 lane down), ``[55:52]`` lanes (lost: the lanes
-       without a marker; mismatch: the lanes that differ from lane 0, or all four when lane 0
-       alone differs; lane down: the lanes down), ``[51:48]`` lanes down by overflow,
+       without a marker; mismatch: the lanes that differ from lane 0 in the first beat in which
+       the lanes disagree, or all four when lane 0 alone differs; lane down: the lanes down),
+       ``[51:48]`` lanes down by overflow,
        ``[15:0]`` records dropped before this one
    * - 4
      - Training event
@@ -553,12 +580,11 @@ Each record is one 64-bit beat with ``m_axis_tlast`` high. ``[63:60]`` gives its
        before this one
 
 The status FIFO holds 16 records. Receive reports, lane events and host errors enter only while
-fewer than 12 records are queued. Acknowledgements and training events may use any free entry,
-and one entry is always kept for the acknowledgement of the configuration packet being applied.
-A receive report, lane event or host error that finds no room is dropped. The dropped count in
-the next such record that is queued tells how many were dropped since the last one (saturating
-at 65535), and ``DROPPED`` counts them all. A training event that finds the FIFO full is dropped
-and counted the same way.
+fewer than 12 records are queued. Training events never take the last free entry, which is kept
+for acknowledgements at all times. A receive report, lane event or host error that finds no room
+is dropped. The dropped count in the next such record that is queued tells how many were dropped
+since the last one (saturating at 65535), and ``DROPPED`` counts them all. A training event that
+finds fewer than two free entries is dropped and counted the same way.
 
 Training
 --------
@@ -574,9 +600,9 @@ back: a TRAIN marker beat, then LENGTH words, word k being pattern memory addres
 
 A feedback frame is a FEEDBACK marker beat followed by one word per lane,
 ``{8'hFB, 8'h00, eq_seen[7:0], 6'b0, request[1:0]}``, unscrambled. Requests are 0 hold,
-1 increase, 2 decrease and 3 done. A frame in which any lane's top byte is not 0xFB is invalid,
-is counted in ``RX_BAD`` and is otherwise ignored, as are feedback frames while the trainer is not
-playing.
+1 increase, 2 decrease and 3 done. A frame in which any lane's top byte is not 0xFB is invalid.
+Invalid feedback frames are counted in ``RX_BAD`` in every state and mode and are otherwise
+ignored, as are valid ones while the trainer is not playing.
 
 A valid feedback frame is applied only when every lane's eq_seen equals that lane's current
 setting. Any other frame answers a word sent before the last change, and is ignored: it changes
@@ -587,12 +613,15 @@ The trainer takes a valid feedback frame in two core cycles: in the cycle in whi
 reaches the trainer it compares the frame with the current settings and steps them, and in the
 next it applies the result. Both cycles count as the frame's own in the order of causes below.
 
-On an applied feedback frame each lane's setting rises or falls by one, held between 0 and EQ_MAX
-(a decrease from above EQ_MAX gives EQ_MAX), and the timeout count is cleared. Every training word that the trainer sends from then on carries
-the new settings, in mid-frame too. The first beat with the new settings leaves the transmit pins
-within 36 ns of the feedback word's arrival at the pins of the latest lane, on all four lanes in
-the same beat. When all four requests are done, the trainer reports done and stops playing, and the
-lanes then carry idle beats.
+On an applied feedback frame each lane's setting rises or falls by one, held between 0 and EQ_MAX,
+and the timeout count is cleared. A decrease or an increase from above EQ_MAX gives EQ_MAX, and
+hold and done leave the setting as it is. The settings change only at START and at an applied
+feedback frame. Every training word that the trainer sends from then on carries the new settings,
+in mid-frame too. The first beat with the new settings leaves the transmit pins within 36 ns, on
+all four lanes in the same beat. The 36 ns count from the ``rx_clkN`` edge that takes the latest
+lane's feedback word to the ``tx_clk`` edge that launches the adapted word. When all four
+requests are done, the trainer reports done and stops playing, and the lanes then carry idle
+beats.
 
 Each state that waits on the device has a timed exit:
 
@@ -619,12 +648,13 @@ Each state that waits on the device has a timed exit:
      - None by design: a partner whose clock has stopped delays the release (Two-clock FIFO
        resets, below).
 
-A STOP command, or clearing ``TRAIN_MODE``, stops playing and reports stopped. STOP, done and
-failed end playing at a frame boundary: the frames on their way, those already written to the
-transmit FIFO among them, are sent whole, and so is the next one if its marker is already in the
-trainer's output register. Clearing ``TRAIN_MODE`` cuts the
-frame at once. A STOP or a clear takes effect a few core cycles after its packet is taken, before
-its stopped record and its acknowledgement. Counted from that record, or from the acknowledgement
+A STOP command, or clearing ``TRAIN_MODE``, stops playing and reports stopped. While not
+playing, STOP, a clear of ``TRAIN_MODE`` and a ``TRAIN_CMD`` write with both bits set do nothing.
+STOP, done and failed end playing at a frame boundary: the frames on their way, those already
+written to the transmit FIFO among them, are sent whole, and so is the next one if its marker is
+already in the trainer's output register. Clearing ``TRAIN_MODE`` cuts the frame at once. A STOP
+or a clear takes effect a few core cycles after its packet is taken, before its stopped record
+and its acknowledgement. Counted from that record, or from the acknowledgement
 if it leaves first, at most 1 + ceil(7/F) TRAIN markers leave the pins after a STOP, and at most
 ceil(7/F) after a clear, where F is the number of beats (the marker and the words) of the shortest
 frame that may be on its way. Done and failed are counted the same way from their records. For
@@ -641,17 +671,15 @@ applied in the cycle in which the timer expires wins. A clear of ``TRAIN_MODE``,
 in the cycle in which a frame reaches the trainer, or in the next, in which it would be applied,
 wins over that frame, which is then dropped. The timer does not expire in either cycle, and a
 stale feedback frame, which is otherwise ignored, also puts off by one cycle a timeout that falls
-in the cycle in which it arrives. While not playing, a write with both bits
-set does nothing. The timeout that brings the count to MAX_TIMEOUTS reports failed only.
-FEEDBACK_TIMEOUT counts from START, from every applied feedback frame and from every timeout,
-and 0 acts as 1.
+in the cycle in which it arrives. The timeout that brings the count to MAX_TIMEOUTS reports
+failed only. FEEDBACK_TIMEOUT counts from START, from every applied feedback frame and from
+every timeout, and 0 acts as 1.
 
 BASE and LENGTH are read as each frame starts, which the trainer does ahead of the frame leaving,
 so a write while playing never changes a frame in progress. Every frame has either the old or
 the new values throughout, no frame with the old values follows one with the new values, and
 every frame whose TRAIN marker leaves the pins 36 ns or more after the acknowledgement of the
-write has the new values. TRAIN marker numbers count the training frames sent since the core
-reset.
+write has the new values.
 
 While playing, the transmit FIFO holds at most eight beats, counting the training beats already
 on their way through the trainer and distributor: the beats written to the FIFO and not yet
@@ -750,11 +778,14 @@ breaks the lane format in two ways:
   before the memory has taken the beat and sends the slot's old content.
 
 The system must therefore hold a clock's own reset low while that clock is stopped (as for a PLL
-out of lock), which restarts the FIFO empty (Transmit lanes under resets). A ``core_clk`` that
-stops with its reset high while no beat is on its way into the memory (the write side waiting at
-the idle level behind a stopped ``tx_clk``, for example) is safe: the transmit side then sends what
-the FIFO holds and filler after it, which ``TX_UNDERFLOW`` counts and the register shows once
-``core_clk`` runs again.
+out of lock), which restarts the FIFO empty (Transmit lanes under resets). ``tx_clk`` may also
+stop with its reset high while no frame is on its way (no template queued or arriving, and the
+trainer not playing). This is a condition on the system, because a stopped ``tx_clk`` with its
+reset high counts as a running transmit side, also for the timed exit of a template that waits
+for room (Capacity and backpressure). A ``core_clk`` that stops with its reset high while no beat
+is on its way into the memory (the write side waiting at the idle level behind a stopped
+``tx_clk``, for example) is safe: the transmit side then sends what the FIFO holds and filler
+after it, which ``TX_UNDERFLOW`` counts and the register shows once ``core_clk`` runs again.
 
 Erratum of both revisions: skewed lanes that stop inside a frame
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -795,13 +826,14 @@ and is then cleared with everything else queued.
    * - Reset
      - What a reset of this domain alone does
    * - ``core_rst_n``
-     - Clears the registers, the template rings (queued templates are lost; memory contents are
-       kept), the host packet parser (the next beat taken is a command beat, so the rest of a
-       packet cut by the reset is taken as a new packet and is usually malformed), the status FIFO, the trainer and the deskew. The transmit FIFO and the four elastic
-       buffers restart empty, both sides together. The frame on the lanes is cut at the first
-       ``tx_clk`` edge after the fall, and the beats already read from the FIFO are not sent.
-       From that edge the lanes send the filler word until the FIFO runs again. Packet numbers
-       restart at 0.
+     - Clears the registers, the template rings (queued templates are lost), the host packet
+       parser (the next beat taken is a command beat, so the rest of a packet cut by the reset is
+       taken as a new packet and is usually malformed), the status FIFO, the trainer and the
+       deskew. The contents of every memory, the pattern memory's included, are kept. The
+       transmit FIFO and the four elastic buffers restart empty, both sides together. The frame
+       on the lanes is cut at the first ``tx_clk`` edge after the fall, and the beats already read
+       from the FIFO are not sent. From that edge the lanes send the filler word until the FIFO
+       runs again. Packet numbers restart at 0.
    * - ``tx_rst_n``
      - Clears the transmit side. The transmit FIFO restarts empty, losing the beats it held, and
        the beats already read from it are not sent. From the first ``tx_clk`` edge after the fall
@@ -944,4 +976,6 @@ until both sides have run, there are at most 70, for any pattern of edges in whi
 makes more than two edges between two of the other (any ratio from 1:2 to 2:1, whether fixed
 such as 9:5 or 7:4, or drifting). A clock that stops adds the time it is stopped. The
 bound is 112 ns at 625 MHz and 100.8 ns at 694.44 MHz. The FIFO restart model proves the bound for every
-such pattern (verification document, FIFO restart model).
+such pattern (verification document, FIFO restart model). Counted at the transmit pins, the first
+beat after a restart of the transmit FIFO leaves at most 16 ``tx_clk`` cycles after both sides
+have run.

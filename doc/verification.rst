@@ -390,18 +390,11 @@ Readings of the specification
 
 Where the specification leaves a choice, the testbench takes the following readings.
 
-* After a core reset the lanes give no lane-down event, but the first hunt may report lost or mismatch events.
-  These are accepted for 300 ns after the reset ends.
-* During a transmit reset the lane pins are not checked. Packets held in the transmit FIFO at the reset may be
-  lost, and the first packet after it may skip their numbers. Training frame numbers may jump there too.
-* The ALIGN beat after a restart is required only where an idle beat comes before the first marker, because a
-  marker loads the scramblers as well.
-* Invalid feedback frames are counted in ``RX_BAD`` only while ``TRAIN_MODE`` is 1, since only then do feedback
-  frames reach the trainer.
+* The first hunt after a core reset may report lost or mismatch events, and these are accepted for 300 ns
+  after the reset ends.
 * ``TRAIN_CMD`` bits 31 to 16 are checked as a difference between two reads in one training session, and as
-  zero right after a START while playing, with no feedback frame since.
-* A template's packets take the ``TX_LANE_EN`` in force when the template was accepted, and a lane that is
-  off drives zero for the whole packet. Only packets sent on all four lanes are looped back.
+  zero right after a START while playing, with no feedback frame since. The specification does not say whether
+  a START from idle, done or failed clears the count.
 
 Running
 -------
