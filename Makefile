@@ -307,7 +307,6 @@ $(CENSUS_DIR)/census.txt: scripts/grade_census $(foreach session,$(CENSUS_SESSIO
 	python3 scripts/grade_census --dir $(CENSUS_DIR) --grade standard --stage $(CENSUS_STAGE) >> $@.new
 	mv $@.new $@
 
-include eco/eco.mk
 include tools/tools.mk
 include start.mk
 include verify.mk

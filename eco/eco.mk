@@ -1,4 +1,6 @@
 # Metal-only change for the IDLE_LEVEL erratum, on release 1.5's routed database
+# Outside the build: revision 3 is a new layout. These rules run at commit 9a9ca88, where the
+# Makefile includes this file and the tools include holds the sessions now in tools/eco.mk.
 # Release 1.5's RTL and scripts stay as they are. The RTL change is eco/idle_level.patch, applied
 # to a copy in build/eco/rtl. The gate change and its timing on estimated wires come from
 # flow/eco_idle_level.tcl, one session a corner, after the survey of flow/eco_survey.tcl.
