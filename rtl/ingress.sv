@@ -355,7 +355,7 @@ module ingress #(
             end else if (!desc_full && !desc_pending_q) begin
               pop        = 1'b1;
               parse_next = PARSE_BODY;
-            end else if (refuse_q) begin
+            end else if (refuse_q && desc_full) begin
               pop         = 1'b1;
               error_event = 1'b1;
               error_cause = CAUSE_ROOM;
