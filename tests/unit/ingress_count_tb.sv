@@ -1,7 +1,11 @@
 // Unit testbench of the ingress counters across 0xFFFF and of the drain timeout
 `timescale 1ns / 1ps
 
-module ingress_count_tb;
+// At REVISION 1 the drain and the echo each have a wait of their own. From revision 3 the held
+// packet has one wait, counted from the take (interface document, Ordering).
+module ingress_count_tb #(
+  parameter int REVISION = 3
+);
 
   // Status inputs
   logic [2:0]   train_state = 3'd0;
@@ -127,13 +131,21 @@ module ingress_count_tb;
 
   // Expected acknowledgement cycle and timeout bit, from the drain and echo histories. The drain
   // wait starts two cycles after the beat is taken and ends when the quiet run reaches four or
-  // DRAIN_TIMEOUT cycles have passed. The echo wait starts as the toggle moves, sees the echo
-  // through two flops, and ends the same way. The record follows three cycles later.
+  // the wait has run out. The echo wait starts as the toggle moves, sees the echo through two
+  // flops, and ends the same way. The record follows three cycles later.
+  //
+  // At revision 1 the drain runs out DRAIN_TIMEOUT cycles after it starts, and the echo wait
+  // counts again from the toggle. From revision 3 one count runs from the cycle after the take.
+  // It stands still in the reservation cycle that follows the drain, and its compare is
+  // registered, so the wait has run out in cycle n once the count of an earlier cycle reached
+  // the DRAIN_TIMEOUT of that cycle. The new value of a write is in force from the cycle after
+  // the apply cycle, three cycles after the drain.
   task automatic expected_ack(input access_t access, input logic [15:0] drain_limit,
                               input logic [15:0] echo_limit, output int ack_cycle, output bit timeout);
     int start;
     int drained;
     int echoed;
+    bit expired;
     timeout = 1'b0;
     start = access.taken + 2;
     drained = start;
@@ -150,8 +162,19 @@ module ingress_count_tb;
     check(toggle_at == drained + 4, $sformatf("toggle moved in cycle %0d, expected %0d", toggle_at,
           drained + 4));
     echoed = toggle_at;
-    while (echo_history[echoed - 2] != toggle_history[echoed] && echoed < toggle_at + int'(echo_limit)) begin
-      echoed++;
+    if (REVISION >= 3) begin
+      expired = drained + 1 >= start + int'(drain_limit);
+      for (int n = drained + 2; n < echoed; n++) begin
+        expired = expired || n - start >= int'(n == drained + 2 ? drain_limit : echo_limit);
+      end
+      while (echo_history[echoed - 2] != toggle_history[echoed] && !expired) begin
+        expired = echoed - start >= int'(echo_limit);
+        echoed++;
+      end
+    end else begin
+      while (echo_history[echoed - 2] != toggle_history[echoed] && echoed < toggle_at + int'(echo_limit)) begin
+        echoed++;
+      end
     end
     if (echo_history[echoed - 2] != toggle_history[echoed]) begin
       timeout = 1'b1;
@@ -205,6 +228,15 @@ module ingress_count_tb;
           access.register, record[46], timeout, access.taken));
     if (record[46]) begin
       timeouts_seen++;
+    end
+
+    // A timed-out acknowledgement leaves within DRAIN_TIMEOUT + 16 cycles of the packet, by the
+    // old or the new value where the access writes it
+    if (REVISION >= 3 && record[46]) begin
+      int bound;
+      bound = int'(drain_limit > drain_timeout_model ? drain_limit : drain_timeout_model) + 16;
+      check(cycle - access.taken <= bound, $sformatf("register %0d timed out %0d cycles after the take, bound %0d",
+            access.register, cycle - access.taken, bound));
     end
 
     // The port stays closed from the cycle after the take until the acknowledgement
@@ -368,6 +400,7 @@ module ingress_count_tb;
     int seed;
     int rounds;
     int offsets [$];
+    int echo_lead;
     logic [15:0] limits [$];
     logic [15:0] limit;
 
@@ -432,7 +465,10 @@ module ingress_count_tb;
     $display("ingress_count_tb: counters done, %0d reads", acks);
 
     // Drain timeout: T = 0, 1, 2, small random values and 0xFFFF, the traffic draining or the echo
-    // arriving on either side of the expiry
+    // arriving on either side of the expiry. With the drain seen four cycles after the take, the
+    // echo wait runs out at the toggle plus T at revision 1, and at the take plus T + 3 from
+    // revision 3, five cycles before the toggle plus T.
+    echo_lead = REVISION >= 3 ? 7 : 2;
     limits = '{16'd0, 16'd1, 16'd2};
     repeat (3) limits.push_back(16'($urandom_range(3, 40)));
     foreach (limits[k]) begin
@@ -445,14 +481,15 @@ module ingress_count_tb;
         if (int'(limit) + edge_offset - 2 >= 0) begin
           timed_access(4'd14, 1'b1, $urandom, int'(limit) + edge_offset - 2, 0);
         end
-        // Echo seen in cycle toggle + limit + edge_offset
-        if (int'(limit) + edge_offset - 2 >= 0) begin
-          timed_access(4'd14, 1'b0, '0, 0, int'(limit) + edge_offset - 2);
+        // Echo seen on either side of the expiry
+        if (int'(limit) + edge_offset - echo_lead >= 0) begin
+          timed_access(4'd14, 1'b0, '0, 0, int'(limit) + edge_offset - echo_lead);
         end
       end
     end
 
-    // A write of DRAIN_TIMEOUT waits on the old value and then on the new one for the echo
+    // A write of DRAIN_TIMEOUT: the drain waits on the old value, and the echo on the new one at
+    // revision 1, and on the old or the new one from revision 3
     limits = '{16'hFFFF, 16'd0, 16'd5, 16'd1, 16'd30, 16'd2, 16'd0};
     timed_access(4'd6, 1'b1, 32'(limits[0]), 0, 0);
     for (int k = 1; k < limits.size(); k++) begin

@@ -1,9 +1,9 @@
 // Unit testbench of ingress
 `timescale 1ns / 1ps
 
-// REVISION is 1 for release 1.5 and 3 with the idle level change, which sets ID's version field
+// REVISION sets ID's version field, 1 for release 1.5 and 3 from release 1.6
 module ingress_tb #(
-  parameter int REVISION = 1
+  parameter int REVISION = 3
 );
 
   // Status inputs, at values that the register reads can tell apart
@@ -671,6 +671,13 @@ module ingress_tb #(
       access(4'd14, 1'b1, 32'h600D, 32'h600D, 1'b1, "drain timeout");
       check(cycle - t0 >= 60 && cycle - t0 < 110, $sformatf("drain timeout took %0d cycles", cycle - t0));
       release dist_drained;
+
+      // From revision 3 the drain's timeout also ends the echo wait, so the echo of that access
+      // can still be on its way. The transmit side stops only once it has answered, or the next
+      // access would find its own toggle already echoed.
+      while (tx_cfg_echo != tx_cfg_toggle) begin
+        cycles(1);
+      end
       echo_delay = -1;
       t0 = cycle;
       access(4'd14, 1'b0, 32'd0, 32'h600D, 1'b1, "echo timeout");

@@ -1,8 +1,14 @@
 // Transmit lanes and TX_UNDERFLOW under the transmit and core resets, with tx_clk running or stopped
+//
+// ENABLES 1 and 2 check TX_LANE_EN on the lanes across core resets instead, at tx_clk:core_clk
+// ratios from 1:2 to 2:1, with core_clk running (1) or stopped inside the reset (2). The core's
+// copy of TX_LANE_EN and its update toggle then return to their reset values with the core's
+// reset, as ingress holds them.
 module tx_lane_tb;
 
   parameter int SWEEPS = 3;
   parameter int RANDOM_SCENARIOS = 60;
+  parameter int ENABLES = 0;
 
   localparam real CORE_HALF    = 0.4445;
   localparam real TX_HALF      = 0.8;
@@ -54,9 +60,11 @@ module tx_lane_tb;
   bit   clocks_go = 1'b0;
   real  core_phase = 0.0;
   real  tx_phase = 0.0;
+  real  tx_half = TX_HALF;
   logic core_clk = 1'b0;
   logic tx_clk = 1'b0;
   bit   tx_on = 1'b1;
+  bit   core_on = 1'b1;
   real  core_last_rise = -10.0;
   real  tx_last_rise = -10.0;
   real  tx_next_rise = 0.0;
@@ -66,6 +74,10 @@ module tx_lane_tb;
     wait (clocks_go);
     #(core_phase);
     forever begin
+      if (!core_on) begin
+        wait (core_on);
+        #(CORE_HALF);
+      end
       core_clk = 1'b1;
       core_last_rise = $realtime;
       #(CORE_HALF);
@@ -79,14 +91,14 @@ module tx_lane_tb;
     #(tx_phase);
     forever begin
       if (!tx_on) wait (tx_on);
-      tx_next_rise = $realtime + TX_HALF;
+      tx_next_rise = $realtime + tx_half;
       tx_rise_pending = 1'b1;
-      #(TX_HALF);
+      #(tx_half);
       tx_rise_pending = 1'b0;
       if (tx_on) begin
         tx_clk = 1'b1;
         tx_last_rise = $realtime;
-        #(TX_HALF);
+        #(tx_half);
         tx_clk = 1'b0;
       end
     end
@@ -157,6 +169,24 @@ module tx_lane_tb;
     .rdata       (txf_rdata)
   );
 
+  // The core's register and toggle, which its reset returns to TX_LANE_EN's reset value and 0.
+  // An update asked for by core_update is taken at the next core edge.
+  logic [3:0] core_lane_en = 4'hF;
+  logic       core_toggle = 1'b0;
+  logic [3:0] update_enables = 4'hF;
+  bit         update_pending = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst) begin
+      core_lane_en <= 4'hF;
+      core_toggle <= 1'b0;
+    end else if (update_pending) begin
+      core_lane_en <= update_enables;
+      core_toggle <= !core_toggle;
+      update_pending = 1'b0;
+    end
+  end
+
   tx_lane u_dut (
     .tx_clk         (tx_clk),
     .tx_rst_n       (tx_rst_n),
@@ -168,8 +198,8 @@ module tx_lane_tb;
     .txf_wr_phase   (txf_wr_phase),
     .txf_rd_gray    (txf_rd_gray),
     .txf_rd_phase   (txf_rd_phase),
-    .cfg_lane_en    (cfg_lane_en),
-    .cfg_toggle     (cfg_toggle),
+    .cfg_lane_en    (ENABLES != 0 ? core_lane_en : cfg_lane_en),
+    .cfg_toggle     (ENABLES != 0 ? core_toggle : cfg_toggle),
     .cfg_echo       (cfg_echo),
     .underflow_gray (underflow_gray),
     .lane0_word     (tx_lane0_data),
@@ -254,7 +284,7 @@ module tx_lane_tb;
     real now = $realtime;
     if (now - tx_last_rise < SAMPLE_DELAY + 0.02) return 1'b1;
     if (tx_rise_pending && tx_next_rise >= now && tx_next_rise - now < 0.02) return 1'b1;
-    if (now - core_last_rise < 0.02 || core_last_rise + CORE_PERIOD - now < 0.02) return 1'b1;
+    if (now - core_last_rise < 0.02 || (core_on && core_last_rise + CORE_PERIOD - now < 0.02)) return 1'b1;
     return 1'b0;
   endfunction
 
@@ -270,6 +300,7 @@ module tx_lane_tb;
       int next_session = sessions + 1 + int'(writer_running === 1'b1 && !writer_was_running);
       fall_since_edge = 1'b1;
       if (next_session > pending_floor) pending_floor = next_session;
+      if (ENABLES != 0 && !transmit) track_core_reset();
     end else begin
       rise_since_edge = 1'b1;
     end
@@ -300,6 +331,60 @@ module tx_lane_tb;
   int         beats_seen = 0;
   int         held_words = 0;
   int         edges_checked = 0;
+
+  // Lane enables across a core reset
+  // The lanes keep their enables until the first tx_clk edge after the core's register has
+  // returned to its reset value, at the third core_clk edge after the fall, and follow it from
+  // the third tx_clk edge after the fall or the second after that core edge, whichever is later.
+  // The register crosses as held data, so the edge between may show either value.
+  bit         reset_tracked = 1'b0;
+  logic [3:0] enables_before = 4'hF;
+  int         tracked_tx_edges = 0;
+  int         tracked_core_edges = 0;
+  int         edges_after_core = 0;
+  real        core_reset_time = -1.0;
+  int         tracked_resets = 0;
+  int         early_edges = 0;
+
+  task automatic track_core_reset();
+    reset_tracked = 1'b1;
+    enables_before = lane_enabled;
+    tracked_tx_edges = 0;
+    tracked_core_edges = 0;
+    edges_after_core = 0;
+    core_reset_time = -1.0;
+    lane_changing = 4'hF;
+    tracked_resets++;
+  endtask
+
+  always @(posedge core_clk) begin
+    if (reset_tracked && tracked_core_edges < 3) begin
+      tracked_core_edges++;
+      if (tracked_core_edges == 3) core_reset_time = $realtime;
+    end
+  end
+
+  // Stage 0 keeps the enables from before the reset, 1 may show either, 2 has the reset value
+  task automatic check_reset_enables(int stage);
+    logic [3:0] sending;
+    string      where;
+    sending = {tx_lane3_data != 0, tx_lane2_data != 0, tx_lane1_data != 0, tx_lane0_data != 0};
+    where = $sformatf("tx_clk edge %0d after the fall, %0d after the third core_clk edge, tx_clk period %0.3f ns",
+                      tracked_tx_edges, edges_after_core, 2.0 * tx_half);
+    if (stage == 2) begin
+      if (sending != 4'hF)
+        fail("reset enables", $sformatf("lanes %b send at %s, all four expected", sending, where));
+      lane_enabled = 4'hF;
+      lane_changing = 4'h0;
+      reset_tracked = 1'b0;
+    end else if (stage == 1) begin
+      if ((enables_before & ~sending) != 0)
+        fail("enables kept", $sformatf("lanes %b send at %s, %b before the reset", sending, where, enables_before));
+      if ((sending & ~enables_before) != 0) early_edges++;
+    end else if (sending != enables_before) begin
+      fail("enables kept", $sformatf("lanes %b send at %s, %b before the reset", sending, where, enables_before));
+    end
+  endtask
 
   task automatic check_lanes(bit hold);
     logic [31:0] words [4];
@@ -394,6 +479,7 @@ module tx_lane_tb;
   always @(posedge tx_clk) begin
     bit fell;
     bit rose;
+    int stage;
     fell = fall_since_edge;
     rose = rise_since_edge;
     fall_since_edge = 1'b0;
@@ -403,7 +489,14 @@ module tx_lane_tb;
     if (!tx_rst_n || !core_rst_n) since_release = 0;
     else if (rose) since_release = 1;
     else if (since_release < 1000000) since_release++;
+    stage = -1;
+    if (reset_tracked) begin
+      tracked_tx_edges++;
+      if (core_reset_time >= 0.0 && $realtime > core_reset_time) edges_after_core++;
+      stage = tracked_tx_edges < 3 || edges_after_core == 0 ? 0 : edges_after_core == 1 ? 1 : 2;
+    end
     #(SAMPLE_DELAY);
+    if (stage >= 0) check_reset_enables(stage);
     if (lanes_checked) check_lanes(since_release <= 4);
   end
 
@@ -756,6 +849,74 @@ module tx_lane_tb;
     check_count("after the reset");
   endtask
 
+  // Lane enables across core resets
+  real ratios [5] = '{0.5, 2.0 / 3.0, 1.0, 1.5, 2.0};
+
+  task automatic core_update(logic [3:0] enables);
+    lane_changing = lane_enabled ^ enables;
+    update_enables = enables;
+    update_pending = 1'b1;
+    while (update_pending) @(posedge core_clk);
+    for (int n = 0; n < 200 && cfg_echo !== core_toggle; n++) @(posedge tx_clk);
+    if (cfg_echo !== core_toggle) fail("enables", "no echo of the lane enables");
+    repeat (3) @(posedge tx_clk);
+    #(SAMPLE_DELAY + 0.01);
+    lane_enabled = enables;
+    lane_changing = 4'h0;
+  endtask
+
+  // Ratio is tx_clk's frequency over core_clk's. A stretch at a nearby period first moves the
+  // clocks' phase. The half period is kept to whole picoseconds, the time precision, or the
+  // predicted edge that the pins keep clear of would differ from the real one.
+  function automatic real whole_ps(real time_ns);
+    return real'(longint'(time_ns * 1000.0)) / 1000.0;
+  endfunction
+
+  task automatic set_ratio(real ratio);
+    tx_half = whole_ps(CORE_HALF / ratio * random_real(0.85, 1.15));
+    #(random_real(5.0, 40.0));
+    tx_half = whole_ps(CORE_HALF / ratio);
+    #(random_real(10.0, 40.0));
+  endtask
+
+  task automatic enables_scenario(real ratio, int updates, bit stop_core);
+    string what;
+    set_ratio(ratio);
+    for (int n = 0; n < updates; n++) core_update(n == updates - 1 ? 4'(random_range(1, 14)) : 4'(random_range(1, 15)));
+    #(random_real(5.0, 30.0));
+    scenarios++;
+    what = $sformatf("core reset after %0d updates to %b, tx_clk:core_clk %0.3f", updates, lane_enabled, ratio);
+    if (stop_core) what = {what, ", core_clk stopped inside"};
+    $display("%0.3f ns: scenario %0d, %s", $realtime, scenarios, what);
+    set_pin(1'b0, 1'b0);
+
+    // A stopped core_clk rests low from the end of its cycle. It returns at least four cycles
+    // before the pin rises, so that the core's reset acts.
+    if (stop_core) begin
+      #(random_real(0.2, 3.0 * CORE_PERIOD + 0.5));
+      core_on = 1'b0;
+      #(random_real(2.0, 30.0));
+      core_on = 1'b1;
+      #(CORE_HALF + 4.0 * CORE_PERIOD + random_real(0.2, 12.0));
+    end else begin
+      #(4.0 * CORE_PERIOD + random_real(0.2, 30.0));
+    end
+    set_pin(1'b0, 1'b1);
+    wait_beats(what);
+    if (reset_tracked) fail("reset enables", $sformatf("%s: the lanes never reached the reset value", what));
+  endtask
+
+  // A transmit reset alone leaves the enables as the core holds them
+  task automatic enables_tx_reset();
+    core_update(4'(random_range(1, 14)));
+    scenarios++;
+    $display("%0.3f ns: scenario %0d, transmit reset with enables %b", $realtime, scenarios, lane_enabled);
+    set_pin(1'b1, 1'b0);
+    #(8.0 * tx_half + random_real(0.3, 20.0));
+    set_pin(1'b1, 1'b1);
+    wait_beats("transmit reset");
+  endtask
+
   // Run
   int seed;
 
@@ -785,8 +946,31 @@ module tx_lane_tb;
     end
     wait (writer_running === 1'b1);
     @(negedge core_clk);
-    count_checked = 1'b1;
+    count_checked = ENABLES == 0;
     wait_beats("power-up");
+
+    // Odd and even numbers of updates at each ratio, then random ratios. The count is not
+    // checked, because above 1:1 the transmit side counts faster than the core takes the count.
+    if (ENABLES != 0) begin
+      for (int sweep = 0; sweep < 2; sweep++)
+        foreach (ratios[r]) begin
+          for (int parity = 0; parity < 2; parity++)
+            enables_scenario(ratios[r], 2 - parity + 2 * random_range(0, 1), ENABLES == 2);
+          enables_tx_reset();
+        end
+      for (int n = 0; n < 20; n++) begin
+        enables_scenario(random_real(0.5, 2.0), random_range(1, 4), ENABLES == 2);
+        if (n % 5 == 4) enables_tx_reset();
+      end
+      $display("tx_lane_tb: %0d core resets tracked, reset value shown one edge early at %0d, %0d edges checked",
+               tracked_resets, early_edges, edges_checked);
+      if (errors != 0) begin
+        foreach (failures[check]) $display("tx_lane_tb: %0d failures of %s", failures[check], check);
+        $fatal(1, "tx_lane_tb FAIL: %0d errors", errors);
+      end
+      $display("tx_lane_tb PASS");
+      $finish;
+    end
     check_count("after power-up");
 
     // Every kind, order, overlap and clock case, then random ones

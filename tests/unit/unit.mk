@@ -11,11 +11,13 @@
 UNIT_BUILD  ?= build/unit
 UNIT_SEEDS  ?= 1 2 3 4 5 6 7 8
 UNIT_RTL    ?= rtl
-# The design's revision, for the benches that read ID or need the FIFO to run dry (3 on the patched copy)
-UNIT_REVISION ?= 1
+# The design's revision, for the benches whose rules differ between revisions (1 for release 1.5's RTL)
+UNIT_REVISION ?= 3
 UNIT_MACROS ?= macros
 UNIT_CELLS  ?= $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR   ?= verilator
+# Compile jobs of each Verilator build
+UNIT_JOBS   ?= 4
 
 # Port declarations and instances that benches share
 UNIT_INCLUDE = tests/unit
@@ -69,9 +71,11 @@ unit_record = if $(1) > $(2) 2>&1 && grep -q ' PASS$$' $(2); then echo "pass $(3
 
 # A listed miss is a bench that fails on the design as it stands and stays in until the design
 # meets it. Its runs are counted apart, and one that passes fails the target, so that the list is
-# kept true.
-UNIT_MISSES ?= idle_level0 idle_level1 idle_level2 idle_level3 idle_level4 idle_level5 idle_level6 idle_level7 \
-               tx_stop_full
+# kept true. Revision 1's errata are misses of its own.
+UNIT_MISSES_3 = tx_stop_full
+UNIT_MISSES_1 = $(UNIT_MISSES_3) idle_level0 idle_level1 idle_level2 idle_level3 idle_level4 idle_level5 idle_level6 \
+                idle_level7 ingress_room_held ingress_room_stuck ingress_room_wait tx_lane_enables tx_lane_enables_stop
+UNIT_MISSES ?= $(UNIT_MISSES_$(UNIT_REVISION))
 unit_space := $() $()
 unit_miss_pattern = $(if $(strip $(UNIT_MISSES)),^[a-z]+ [a-z]+ ($(subst $(unit_space),|,$(strip $(UNIT_MISSES))))( |$$),a^)
 
@@ -90,7 +94,7 @@ unit-verilator:
 	@touch $(UNIT_BUILD)/verilator.result
 	@$(foreach bench,$(UNIT_BENCHES), \
 	  if $(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
-	      --build-jobs 4 -Mdir $(UNIT_BUILD)/verilator_$(bench) --top-module $(unit_top_$(bench)) -I$(UNIT_INCLUDE) \
+	      --build-jobs $(UNIT_JOBS) -Mdir $(UNIT_BUILD)/verilator_$(bench) --top-module $(unit_top_$(bench)) -I$(UNIT_INCLUDE) \
 	      $(addprefix -G,$(unit_params_$(bench))) $(unit_files_$(bench)) $(unit_cells_$(bench)) -o sim \
 	      > $(UNIT_BUILD)/verilator_$(bench).build.log 2>&1; then \
 	    $(foreach seed,$(UNIT_SEEDS),$(call unit_record, \
@@ -136,6 +140,20 @@ unit_files_tx_lane = $(addprefix $(UNIT_RTL)/,tx_lane.sv tx_fifo_mem.sv tx_under
                      $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/tx_lane_tb.sv
 unit_cells_tx_lane = $(UNIT_CELLS)
 
+# TX_LANE_EN on the lanes across a core reset at tx_clk:core_clk ratios from 1:2 to 2:1, with
+# core_clk running and stopped inside the reset (revision 3)
+UNIT_BENCHES += tx_lane_enables tx_lane_enables_stop
+
+unit_top_tx_lane_enables    = tx_lane_tb
+unit_params_tx_lane_enables = ENABLES=1
+unit_files_tx_lane_enables  = $(unit_files_tx_lane)
+unit_cells_tx_lane_enables  = $(UNIT_CELLS)
+
+unit_top_tx_lane_enables_stop    = tx_lane_tb
+unit_params_tx_lane_enables_stop = ENABLES=2
+unit_files_tx_lane_enables_stop  = $(unit_files_tx_lane)
+unit_cells_tx_lane_enables_stop  = $(UNIT_CELLS)
+
 # Receive path: four deskew lanes and rx_check, at the planned and the built depth and at both ends
 # of its range
 UNIT_BENCHES += rx_check rx_check_d25 rx_check_d8 rx_check_d32
@@ -167,6 +185,25 @@ unit_files_ingress = $(addprefix $(UNIT_RTL)/,ingress.sv bit_sync.sv tx_underflo
 
 unit_top_status   = status_tb
 unit_files_status = $(UNIT_RTL)/status.sv tests/unit/status_tb.sv
+
+# A template refused for room behind a held configuration packet and while the rings cannot
+# drain, and the held packet's one wait from the take (revision 3)
+UNIT_BENCHES += ingress_room_held ingress_room_stuck ingress_room_wait
+
+unit_files_ingress_room = $(addprefix $(UNIT_RTL)/,ingress.sv bit_sync.sv tx_underflow_sync.sv) \
+                          tests/unit/ingress_room_tb.sv
+
+unit_top_ingress_room_held    = ingress_room_tb
+unit_params_ingress_room_held = CASE=0
+unit_files_ingress_room_held  = $(unit_files_ingress_room)
+
+unit_top_ingress_room_stuck    = ingress_room_tb
+unit_params_ingress_room_stuck = CASE=1
+unit_files_ingress_room_stuck  = $(unit_files_ingress_room)
+
+unit_top_ingress_room_wait    = ingress_room_tb
+unit_params_ingress_room_wait = CASE=2
+unit_files_ingress_room_wait  = $(unit_files_ingress_room)
 
 # Restart time of the FIFO control against the specification's bound, at the elastic buffer's
 # depth, with and without the overflow restart
@@ -225,6 +262,7 @@ unit_files_trainer_hold = $(UNIT_RTL)/trainer.sv tests/unit/trainer_hold_tb.sv
 UNIT_BENCHES += ingress_count host_stream idle_level1 idle_level8
 
 unit_top_ingress_count   = ingress_count_tb
+unit_params_ingress_count = REVISION=$(UNIT_REVISION)
 unit_files_ingress_count = $(addprefix $(UNIT_RTL)/,ingress.sv bit_sync.sv tx_underflow_sync.sv) \
                            tests/unit/ingress_count_tb.sv
 
@@ -234,8 +272,7 @@ unit_files_host_stream = $(UNIT_RTL)/lane_code_pkg.sv $(filter-out $(UNIT_RTL)/l
 unit_cells_host_stream = $(UNIT_CELLS)
 
 # IDLE_LEVEL on the transmit path, checked against revision 3, where 0 to 7 act as 8 to 15. On
-# release 1.5's RTL (revision 1) the entries for 0 to 7 stay in as listed misses. On the patched copy
-# every idle level entry passes (make eco-unit).
+# release 1.5's RTL (revision 1) the entries for 0 to 7 are listed misses.
 unit_files_idle_level = tests/unit/tx_reference_pkg.sv \
                         $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
                         $(UNIT_GATE) $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/idle_level_tb.sv
