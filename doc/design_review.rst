@@ -897,3 +897,7 @@ estimate, and ran wrong copies of the patched RTL against the bench.
        cycles from the decision to the port, found at the unit's ports since the document does
        not place the decision.
      - ``idle_level0`` to ``idle_level9_63`` (run 031)
+
+The metal-only change was not made: revision 3 took the same patch into a new layout with three
+further repairs (plan, Revision 3), so E1 to E6 bear on ``eco/`` at commit 9a9ca88 only, where
+the ECO's own sign-off named in E1 was never run. T1 to T5 stand in the testbench of release 1.6.

@@ -222,6 +222,39 @@ grades:
    * - ``m_axis``, register reads
      - Unchanged in every cycle.
 
+Changes in release 1.6
+----------------------
+
+Release 1.6 is revision 3 of the block (``ID`` 0x50531903), on release 1.4's die, pins and supply
+straps, so the LEF is release 1.4's, byte for byte. The layout, netlist, parasitics and timing
+models are new, built at the fast grade as for release 1.5, and both grades' constraints are
+unchanged. Each port budget counts from a register chosen again on the new layout: for
+``core_clk`` ``u_pattern_mem.wdata_q[91]``, for ``tx_clk`` ``u_tx_lane.tx_lane3_data[9]``, and a
+word of each elastic buffer for the recovered clocks.
+
+At the ports, revision 3 differs from revision 1 in four behaviours (interface document,
+Revisions). Software for revision 1 runs unchanged on it. What it must no longer do to work round
+revision 1 is listed beside each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Behaviour
+     - Change
+   * - ``IDLE_LEVEL`` 0 to 7
+     - Act as 8 to 15, so the transmit FIFO no longer runs dry between frames. Revision 1 software
+       kept the register at 8 or more.
+   * - ``TX_LANE_EN`` after a core reset
+     - The lanes take the reset value, all four on, within a few ``tx_clk`` edges after
+       ``core_rst_n`` falls (interface document, Transmit lanes under resets). Revision 1 software
+       wrote ``CTRL`` after every core reset.
+   * - A template that waits for room while the rings cannot drain
+     - Refused with a host error record, cause 4, instead of holding ``s_axis_tready`` low for
+       ever; a configuration packet behind it is applied within its ``DRAIN_TIMEOUT``.
+   * - Wait of a held configuration packet
+     - One ``DRAIN_TIMEOUT`` from the packet, where revision 1 could wait twice as long.
+
 Timing at the boundary
 ----------------------
 

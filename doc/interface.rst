@@ -856,12 +856,14 @@ When ``tx_rst_n`` or ``core_rst_n`` falls, every enabled lane sends the filler w
 disabled lane zero, from the first rising edge of ``tx_clk`` after the fall. No word read from the
 transmit FIFO before the fall leaves the lanes after that edge.
 
-A core reset returns ``TX_LANE_EN`` to its reset value, all four lanes on, and the lanes follow it
-from the third rising edge of ``tx_clk`` after ``core_rst_n`` falls, or from the second after the
-third rising edge of ``core_clk`` after the fall, whichever is later: from then on every lane sends
-filler during the reset and sends normally after it, the ALIGN beat after the restart included.
-Until that edge each lane keeps the enable it had before the reset. A transmit reset alone leaves
-``TX_LANE_EN`` as the core holds it. This holds whether ``tx_clk`` runs
+A core reset returns ``TX_LANE_EN`` to its reset value, all four lanes on, and the lanes follow
+it. Each lane keeps the enable it had before the reset at the first two rising edges of ``tx_clk``
+after ``core_rst_n`` falls, and at every ``tx_clk`` edge before the third rising edge of
+``core_clk`` after the fall. It follows the reset value from the third ``tx_clk`` edge after the
+fall or from the second ``tx_clk`` edge after that ``core_clk`` edge, whichever is later, and at
+the first ``tx_clk`` edge after that ``core_clk`` edge it may show either. From then on every lane
+sends filler during the reset and sends normally after it, the ALIGN beat after the restart
+included. A transmit reset alone leaves ``TX_LANE_EN`` as the core holds it. This holds whether ``tx_clk`` runs
 at the fall or is stopped and returns later, so after a reset while ``tx_clk`` is stopped the first
 word on every lane is filler or zero.
 
@@ -876,7 +878,9 @@ fifth, until the restarted FIFO delivers its first beat (an ALIGN beat, or a fra
 We switch the lanes after their output registers, with one ``tx_clk`` flop that samples the
 asynchronously cleared stage of the two reset synchronizers. Its sample can be metastable only
 when a pin falls within a flop's aperture of an edge, and it then settles to one value for the
-whole word well within the 1.44 ns cycle of the fast grade.
+whole word well within the 1.44 ns cycle of the fast grade. The lanes' copy of ``TX_LANE_EN`` is
+taken at every ``tx_clk`` edge during a reset, and the one edge at which the core's register
+changes under it is the edge at which either value is allowed; it settles in the same way.
 
 Two-clock FIFO resets
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1240,196 +1240,55 @@ RTL. Each change keeps to its class and its test, with these differences from th
 The RTL changes added 567 registers (13,082 to 13,649 after synthesis), about twice the plan's
 300, most of them in the expander's extra stage and store entry.
 
-Metal-only ECO
---------------
+Revision 3
+----------
 
-Release 1.5's first erratum is the idle level: at ``IDLE_LEVEL`` 0 to 7 the transmit FIFO can run
-dry between packets (interface document, Revisions). Revision 3 fixes it in the metal layers of release 1.5's
-die, on the spare cells placed since release 1.3, with every base layer unchanged. The change is
-small: the distributor takes the level with bit 3 set while bits 5:4 are 0, so that 0 to 7 act as
-8 to 15, and ``ID`` reads version 3.
+Revision 3 (release 1.6) mends three rules of the interface document that revision 1 broke at its
+ports, and takes the idle level repair that was planned as a metal-only change of release 1.5, in
+one new layout on release 1.4's outline, pins and pin order (interface document, Revisions).
 
-Form of the change
-~~~~~~~~~~~~~~~~~~
+RTL
+~~~
 
-Release 1.5's RTL, constraints and scripts stay as they are, so that make rebuilds its routed
-database exactly (runs 029 and 030). The RTL change is ``eco/idle_level.patch``, which
-``make eco-rtl`` applies to a copy in ``build/eco/rtl``. ``make eco-unit`` runs the unit benches
-on that copy, where every idle level entry passes and only ``tx_stop_full`` stays a listed miss
-(below). The gate change is a stage of its own on
-``build/route/final.odb``: ``flow/eco_idle_level.tcl`` finds the registers and loads by query,
-frees the spares from their ties and connects them, and the ECO adds routing, extraction and the
-hand-off views after it. The ECO gets its own sign-off configuration beside the release's: the
-same limits file and shared settings, a design file that names the patched copy and adds
-``+revision=3`` to every bench run, the fast grade's period goals, and the ``[frozen]`` table
-below, with release 1.5's routed DEF as its start. Its ``rtl`` and ``equiv`` checks prove the routed
-netlist equal to the patched copy (``files.synth`` the patched copy synthesized), and its
-``gatesim`` check runs the bench on that netlist at revision 3. These are what catch a spare input
-left on its tie or a load left on the old net, which the frozen, layer and timing checks cannot
-see: a NAND2 of the idle level group with one input still tied turns values 32 to 39 into 40 to 47,
-or takes 8 from 24 to 31, 40 to 47 and 56 to 63. The standard grade gets its own partial run on the
-same layout, as release 1.5 had (Sign-off of the grade), with ``+revision=3`` in its bench runs.
+* ``distributor``: the idle decision takes the level with bit 3 set while bits 5:4 are 0, so that
+  ``IDLE_LEVEL`` 0 to 7 act as 8 to 15.
+* ``ingress``: ``ID`` reads version 3 (version 2 is not used).
+* ``tx_lane``: the lanes' copy of ``TX_LANE_EN`` and its echo are loaded at every ``tx_clk`` edge
+  while the core's reset is seen there, as they already were under the transmit reset. A core
+  reset clears the update toggle, so after an even number of updates the toggle and the echo
+  agreed and the copy kept the old enables. A value that the core changes in the last cycles of
+  that reset is taken again when its toggle arrives, since the echo then differs.
+* ``ingress``, the held configuration packet: a flag marks the packet from the cycle after its
+  command beat is taken until it leaves the head, and one count runs while the flag is set,
+  through the time behind the packets ahead of it, the drain and the echo. It stands still while
+  the packet waits for a status entry. Revision 1 restarted the count at the parser and again for
+  the echo, and compared it for equality one cycle ahead, which a write of ``DRAIN_TIMEOUT``
+  within the wait could skip. The count now stops at all ones and a registered compare
+  (count >= ``DRAIN_TIMEOUT``) is sticky, so the old or the new value bounds such a wait.
+* ``ingress``, the template that waits for room: a second count runs while the rings cannot drain
+  (``TRAIN_MODE`` 1, or the transmit FIFO's write side not running), with the same compare. A
+  registered flag takes the held packet's expiry while a packet is held and this count's expiry
+  otherwise. With the flag set, a command beat that finds the descriptor ring full, or a body beat
+  that finds the body ring full, is refused like a malformed packet, with host error cause 4: the
+  write pointer returns to the template's start and the parser discards through ``tlast``.
 
-Patch in gates
-~~~~~~~~~~~~~~
+Synthesis gives 35,299 cells and 13,668 registers, against 35,257 and 13,649 for release 1.5: 19
+registers more (the held flag, the second count, its expiry and the refusal flag) and 42 cells,
+since the equality compare that went saved about as many gates as the new logic took.
 
-Every register drives its complement (``QN``), so the gates below work on complements. Bit 3 of
-the level, with bits 5:4 clear, is ``NAND2(QN3, NAND2(QN4, QN5))``. Two loads of
-``idle_level_q[3]``'s ``QN`` net reach the distributor's level marks (``_43412_/A`` and
-``_48508_/A2`` in release 1.5's netlist). They move to the inverse of the new bit, and the
-read-back keeps the register's own value. Register number 15 is ``head_data_q[107:104]`` all ones.
-Read-back bit 1 of release 1.5 ends in an inverter, so a NAND2 of that inverter's input and of
-"not register 15" stands in its place and sets the bit for ``ID`` alone. The old inverter is
-left without a load.
+Why a new layout
+~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 30 44
+The idle level and ``ID`` alone fit seven spare gates. The waits need 19 new registers and two
+16-bit compares beside the parser, and a second 16-bit counter. The 348 spares are 68 scan flops
+and 280 small gates in 28 groups spread over the die, and an incrementer and a magnitude compare of
+16 bits built from NAND2, NOR2 and AOI22 take well over a hundred gates, gathered from most of
+the groups onto paths of 800 ps. The block was therefore synthesized and laid out again from the
+same scripts and settings as release 1.5. The metal change planned for the idle level alone stays
+in ``eco/`` and ``flow/eco_*.tcl``; it is not part of the build, and it runs at commit 9a9ca88 on
+release 1.5's routed database (README).
 
-   * - Spare
-     - Function
-     - Inputs and loads
-   * - ``spare_g03_2_nand2_0``
-     - bit 4 or bit 5
-     - ``QN`` of ``idle_level_q[4]`` and ``[5]``
-   * - ``spare_g03_2_nand2_1``
-     - new level bit 3
-     - ``QN`` of ``idle_level_q[3]``, the gate above
-   * - ``spare_g03_2_inv_0``
-     - its inverse
-     - drives the two loads that reach the level marks
-   * - ``spare_g04_2_nor2_0``
-     - number bits 1:0 set
-     - ``QN`` of ``head_data_q[104]`` and ``[105]``
-   * - ``spare_g04_2_nor2_1``
-     - number bits 3:2 set
-     - ``QN`` of ``head_data_q[106]`` and ``[107]``
-   * - ``spare_g04_2_nand2_0``
-     - not register 15
-     - the two gates above
-   * - ``spare_g04_2_nand2_1``
-     - read-back bit 1
-     - input of the inverter that drove ``read_value_q[1]/D``, the gate above; drives
-       ``read_value_q[1]/D``
+As built
+~~~~~~~~
 
-The version is 3 rather than 2, because version 2 must also clear bit 0. That puts a gate and a
-return trip of about 26 um to the spare group into ``read_value_q[0]``'s path, the read-back bit
-with the least slack, and the estimate below gave +20.7 ps at SS for it against +91.4 ps for
-version 3.
-
-Spare groups
-~~~~~~~~~~~~
-
-Each group has three NAND2, two NOR2, two inverters, one AOI22, two buffers and two scan flops
-(``views/spare_cells.txt``). The two groups nearest to the logic that each part joins are
-taken, with distances from the group's centre (Manhattan, on release 1.5's placement):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 20 30 26
-
-   * - Part
-     - Group, centre (um)
-     - Distance to its pins, mean and largest
-     - Left in the group
-   * - Idle level
-     - ``spare_g03_2``, (120.5, 47.8)
-     - 15.7 and 21.6 um
-     - 1 NAND2, 2 NOR2, 1 inverter, AOI22, 2 buffers, 2 flops (and 2 transmit flops)
-   * - ``ID``
-     - ``spare_g04_2``, (154.2, 47.3)
-     - 23.2 and 30.0 um
-     - 1 NAND2, 2 inverters, AOI22, 2 buffers, 2 flops
-
-The next nearest are ``spare_g03_1`` (18.8 um mean) for the idle level and ``spare_g04_3``
-(24.1 um) for ``ID``. Seven of the 348 spares are used, and 341 remain.
-
-Timing
-~~~~~~
-
-``make eco-estimate`` makes the change on the routed database at each corner and times it on
-wires estimated from placement, before and after, in the functional mode at the fast grade
-(800 ps). The ECO's cost at an endpoint is the difference of the two estimates, which is added to
-the sign-off's figure for that endpoint (run 030). The idle level's new paths have most room: the
-level marks' worst paths come from the write pointer, and those through the new bit are 48 ps
-better. The read-back bits lose slack to the longer wires from the register number to the ``ID``
-group, which load the register number's flops on bit 0's path too.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 17 17 18 18
-
-   * - Endpoint
-     - SS setup, estimate before and after
-     - SS setup, sign-off before
-     - SS setup, sign-off plus the cost
-     - FF hold after (estimate)
-   * - Level marks (worst of 14)
-     - 150.7 and 150.7 ps
-     - 
-     - unchanged
-     - 40.3 ps, as before
-   * - The same, through the new bit 3
-     - 199.0 ps after
-     - 
-     - 
-     - 79.0 ps
-   * - ``read_value_q[1]``
-     - 188.0 and 83.7 ps
-     - 189.3 ps
-     - 85.0 ps
-     - 64.9 ps
-   * - ``read_value_q[0]``
-     - 125.3 and 91.4 ps
-     - 137.8 ps
-     - 103.9 ps
-     - 53.4 ps
-
-The block's worst setup path stays elsewhere (+73.2 ps at SS, run 030). Hold only gains from the
-added gates and wire. The estimate does not see detours of the router around held wires, which
-the ECO's own sign-off measures.
-
-Frozen layers
-~~~~~~~~~~~~~
-
-The ECO's ``[frozen]`` table starts from release 1.5's routed DEF and keeps ``ports``, ``pins``,
-``pin_order``, ``outline``, ``placement``, ``clock_tree`` and ``base_layers``: the same cells in
-the same places, nothing added, removed or moved, so every mask below the first metal stays. It
-may change wires and vias on M1 to M5 and V1 to V4 only (``layers``). The touched nets run today
-on M1 to M4, except ``idle_level_q[3]``'s ``QN`` net, which climbs to M5, and the new nets are
-15 to 30 um long. The new and changed nets are routed on M2 to M4 with every other net held as
-special wiring, so that the router moves no neighbour. M6 and M7 (the clock trees and the long
-signal wires), M8 and M9 (the supply grid) and V5 to V8 stay. ``netlist`` and ``logic`` are not
-kept, because the spares join the logic.
-
-Masks and hand-off
-~~~~~~~~~~~~~~~~~~
-
-The masks that change are expected to be M1 to M5 and V1 to V4, nine in all.
-``scripts/gds_layers`` compares the two GDS files layer by layer, by the XOR of each layer's shapes
-with the top cell flattened, and fails when a layer outside the list given to it differs. Run on
-release 1.5's GDS against a copy with one NAND2 moved by one site (54 nm), it reported 13 of 43
-layers changed (well, fin, gate, gate cut, active, both selects, both local interconnects, V0, SDT
-and the cell boundary, with M1) and failed with exit 1. Against itself it passes. The hand-off that follows
-is a new GDS, netlist, SPEF and Liberty models, with the LEF, constraints and pin order unchanged
-and compared by the sign-off with release 1.5's, and ``views/spare_cells.txt`` seven entries
-shorter.
-
-If it cannot be done in metal
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-If a new net cannot be routed on M2 to M4 around the held wires, it may take M5, which is already
-in the list, and then the other group named above. The two groups are already the nearest to
-their logic, so a path that misses timing is met in metal by driving its longest new wire from a
-buffer of the same group, or by taking the register number from the inverters that the netlist
-already has beside its flops instead of loading the flops themselves. If neither holds, revision 1
-stays in the field with its workaround (``IDLE_LEVEL`` at 8 or more), and the patch joins the RTL
-of the next full-mask release, where synthesis and layout build it like any other change.
-
-Not in this change
-~~~~~~~~~~~~~~~~~~
-
-The second erratum, a transmit FIFO clock that stops with the resets high (interface document,
-Revisions), is left to its workaround. Its fix would hold frame beats to 63 slots like idle beats
-and publish the write pointer an edge later, changes to the distributor's fill limit and to the
-FIFO write control that need their own survey before they can be planned in metal.
+@ASBUILT@

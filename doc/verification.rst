@@ -749,19 +749,83 @@ release 1.4's RTL, where the change keeps behaviour, and on the changed RTL.
 
 On release 1.5's RTL (revision 1) the entries ``idle_level0`` to ``idle_level7`` fail, as they
 should: the level there is the value itself, so the FIFO is topped up to fewer beats than revision
-3 asks, and from 0 to 4 the lanes also send filler between packets. They stay in as listed misses
-(``UNIT_MISSES``), which ``make unit`` counts apart and which fail the target if one ever passes.
-``make eco-unit`` runs every unit bench on the patched copy (``eco/idle_level.patch``) with
-``UNIT_REVISION=3``, where every idle level entry passes. ``ingress`` and ``tx_path`` take the
-revision too: ``ID`` reads version 3, and since no value of ``IDLE_LEVEL`` runs the FIFO dry at
-revision 3, ``tx_path`` saturates the underflow count there by stopping ``core_clk`` while the
-write side waits behind a stopped ``tx_clk``.
+3 asks, and from 0 to 4 the lanes also send filler between packets. They are listed misses
+(``UNIT_MISSES``) at ``UNIT_REVISION=1``, which ``make unit`` counts apart and which fail the target
+if one ever passes. ``ingress``, ``ingress_count`` and ``tx_path`` take the revision too: ``ID`` reads version 3, the
+held configuration packet has one wait at revision 3 (below), and since no value of
+``IDLE_LEVEL`` runs the FIFO dry at revision 3, ``tx_path`` saturates the underflow count there by
+stopping ``core_clk`` while the write side waits behind a stopped ``tx_clk``.
 
 ``tx_stop_full`` is the idle level bench with frame beats filling all 64 slots of the FIFO behind
 a stopped ``tx_clk``. It fails on both revisions ("pins ..., expected ... after tx_clk stopped with
-64 beats in the FIFO") and stays in as a listed miss of ``make unit`` and ``make eco-unit``: the
+64 beats in the FIFO") and stays in as a listed miss of ``make unit`` at both revisions: the
 slot whose beat is still due is overwritten (interface document, Revisions, the erratum of both
 revisions).
+
+Release 1.6 is revision 3, and ``make unit`` runs at ``UNIT_REVISION=3`` unless told otherwise.
+Release 1.5's RTL runs with ``UNIT_REVISION=1``, where revision 1's errata are listed misses:
+``idle_level0`` to ``idle_level7``, ``tx_stop_full`` and the five entries of the table below. At
+revision 3 only ``tx_stop_full`` is listed. ``ingress_count`` times the held packet's wait at
+revision 3 as one count from the cycle after the take, which stands still in the reservation
+cycle, and requires every timed-out acknowledgement within ``DRAIN_TIMEOUT`` + 16 cycles of the
+take, by the old or the new value where the access writes it. At revision 3 the drain's timeout
+also ends the echo wait, so that acknowledgement can leave before its echo, and ``ingress`` now
+stops the echo for its echo timeout only once the transmit side has answered the toggle before.
+Otherwise the next access finds its own toggle already echoed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - Bench
+     - What it checks
+     - First failure on release 1.5's RTL (seed 1, four-state simulator)
+   * - ``ingress_room_held``
+     - A template whose last body beat finds the body ring full, with a configuration packet held
+       behind it and a pattern, a template and a read behind that. The rings cannot drain because
+       the expander is held, in training mode, or with the writer stopped half a wait before the
+       packet, so that the count of the stuck rings would run out first. The host error (cause
+       4, type 0x01) leaves ``DRAIN_TIMEOUT`` to ``DRAIN_TIMEOUT`` + 8 cycles after the packet is
+       taken, the packet's acknowledgement has the timeout bit and leaves within
+       ``DRAIN_TIMEOUT`` + 16 cycles, also where it writes ``DRAIN_TIMEOUT`` lower or higher, and
+       the packets behind follow in order. Every descriptor and body beat played is checked
+       against the model, so nothing of the refused template is sent and its places are reused,
+       and a full ring of 512 beats is taken at the end.
+     - "round 0 (expander held), refusal: 0 records, expected 1"
+   * - ``ingress_room_stuck``
+     - Templates that find no room in the body or the descriptor ring with no configuration packet
+       held, in training mode and with the writer stopped. The first is refused ``DRAIN_TIMEOUT``
+       cycles after the rings stopped draining, or as soon as it finds no room if that count has
+       already run out, and the next one at once. None is refused while the rings can drain (the
+       expander held for twice the timeout), and templates that fit, sent back to back, are all
+       taken.
+     - "round 0 (training mode, body ring), refusal: 0 records, expected 1"
+   * - ``ingress_room_wait``
+     - The held packet's wait behind a pattern beat that the trainer's reads hold: no drain, a
+       late drain with no echo, a drain and an echo in time, a lower and a higher
+       ``DRAIN_TIMEOUT`` written by the packet itself, and a wait for a status entry longer than
+       the timeout, which is not counted.
+     - "round 0 (kind 1, DRAIN_TIMEOUT 113): acknowledged 209 cycles after the take, bound 129"
+   * - ``tx_lane_enables``, ``tx_lane_enables_stop``
+     - ``tx_lane`` across core resets after one to four updates of ``TX_LANE_EN``, at ``tx_clk`` to
+       ``core_clk`` ratios of 1:2, 2:3, 1:1, 3:2 and 2:1 and at random ones between, with
+       ``core_clk`` running or stopped inside the reset with its pin low. The core's register
+       and toggle return to their reset values with the core's reset. Each lane keeps its enable
+       until the first ``tx_clk`` edge after the third ``core_clk`` edge, all four lanes send
+       from the edge that the interface document gives (Transmit lanes under resets) and carry
+       beats after the reset, and a transmit reset alone changes no enable.
+     - "reset enables: lanes 0001 send at tx_clk edge 4 after the fall, 2 after the third
+       core_clk edge, tx_clk period 1.778 ns, all four expected"
+
+At the first ``tx_clk`` edge after the third ``core_clk`` edge the bench takes either enable, as
+the interface document allows, because the register crosses as held data. In simulation the lanes
+already show the reset value there in 33 to 40 of the 40 core resets of every run. Each check was
+also seen to fail on a planted fault: the write pointer left where
+the refusal found it, the stuck count deciding with a packet held, the stuck count counting only
+in training mode or never cleared, the wait counting through the reservation, the compare 12
+cycles late (``ingress_count``, "timed out 21 cycles after the take, bound 16"), and the lanes
+switched to all four at the first edge after the fall.
+
 
 The unit benches ``ingress`` and ``ingress_count``, ``trainer`` and ``trainer_hold``, and
 ``rx_check`` and ``rx_pad`` share their port declarations and the instance of the unit under
