@@ -719,6 +719,7 @@ module ingress #(
   // Lane enables to the transmit clock, held while the toggle crosses
   logic echo;
   logic toggle_q;
+  logic echo_stale_q;
 
   bit_sync #(
     .WIDTH (1)
@@ -729,6 +730,11 @@ module ingress #(
   );
 
   assign tx_cfg_toggle = toggle_q;
+
+  // An echo that differs from the toggle before it flips is stale: a core reset cleared the toggle
+  // while tx_clk was stopped, or an earlier access timed out. It confirms only after it has been
+  // seen at the old value, so that no access is acknowledged without the timeout bit on an echo
+  // that the transmit side gave for another one.
 
   // Waits, each bounded by DRAIN_TIMEOUT
   logic        quiet;
@@ -848,12 +854,13 @@ module ingress #(
       toggle_q       <= 1'b0;
       ack_reserve_q  <= 1'b0;
       timeout_q      <= 1'b0;
+      echo_stale_q   <= 1'b0;
     end else begin
       ack_reserve_q <= 1'b0;
-      // The timeout bit also tells of a template ahead that was refused while the packet waited
+      // The timeout bit also tells of a template ahead that was refused for the packet's wait
       if (!cfg_held_q) begin
         timeout_q <= 1'b0;
-      end else if (room_refused) begin
+      end else if (room_refused && wait_expired_q) begin
         timeout_q <= 1'b1;
       end
       case (cfg_q)
@@ -880,11 +887,15 @@ module ingress #(
           cfg_q <= CFG_TOGGLE;
         end
         CFG_TOGGLE: begin
-          toggle_q <= !toggle_q;
-          cfg_q    <= CFG_ECHO;
+          toggle_q     <= !toggle_q;
+          echo_stale_q <= echo != toggle_q;
+          cfg_q        <= CFG_ECHO;
         end
         CFG_ECHO: begin
-          if (echo == toggle_q) begin
+          if (echo != toggle_q) begin
+            echo_stale_q <= 1'b0;
+          end
+          if (echo == toggle_q && !echo_stale_q) begin
             cfg_q <= CFG_READ;
           end else if (wait_expired_q) begin
             timeout_q <= 1'b1;
