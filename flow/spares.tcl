@@ -26,8 +26,8 @@ set spare_local_flops 2
 set spare_pitch {35.28 19.035}
 set spare_clearance 2.16
 # A group takes free sites within this many rows and microns of its point.
-set spare_reach_rows 12
-set spare_reach 10.0
+set spare_reach_rows 24
+set spare_reach 20.0
 
 proc spare_master {cell} {
     set name ${cell}_ASAP7_75t_$::spare_flavour
