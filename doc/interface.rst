@@ -187,7 +187,10 @@ them). The template is refused when either of these comes first:
 - with no configuration packet held, the rings have been unable to drain for ``DRAIN_TIMEOUT``
   core cycles in a row, counted from the start of training mode or of the transmit side's
   reset or restart. Once that count has run out, every template that finds no room while the
-  rings still cannot drain is refused at once.
+  rings still cannot drain is refused at once. The count and the refusal follow the state of the
+  rings two core cycles late, so the first refusal comes ``DRAIN_TIMEOUT`` + 2 cycles after the
+  rings stop draining, and a template that finds no room in the two cycles after they can drain
+  again may still be refused.
 
 A refused template is handled as a malformed one: ingress discards its beats through ``tlast``,
 nothing of it is sent, the body beats it had written are freed, and a host error record with
@@ -234,17 +237,25 @@ one resource are settled as follows.
 The traffic counts as drained when the condition has held for four core cycles in a row. A held
 configuration packet has a timed exit. Its wait counts core cycles from the cycle after
 ``s_axis`` takes it, through the time behind the packets ahead of it at the parser, the drain and
-the transmit side's confirmation of the new values, as one count; it stands still only while the
-packet waits for a status entry, which ``m_axis`` frees. When the count reaches ``DRAIN_TIMEOUT``:
+the transmit side's confirmation of the new values, as one count. It stands still while the
+packet waits for a status entry, which ``m_axis`` frees, and in the one cycle in which the entry is
+reserved. When the count reaches ``DRAIN_TIMEOUT``:
 
 - a template ahead of the packet that still waits for room is refused (Capacity and
   backpressure);
 - if the traffic ahead has not drained, the access is applied anyway;
 - if the transmit side has not confirmed the new values, the acknowledgement is sent anyway.
 
-In each of these cases the acknowledgement has the timeout bit set. With no wait for a status
-entry, a timed-out acknowledgement leaves within ``DRAIN_TIMEOUT`` + 16 core cycles of the packet.
-For a packet that writes ``DRAIN_TIMEOUT``, the old or the new value may bound its wait.
+In each of these cases the acknowledgement has the timeout bit set. With the status FIFO empty
+and ``m_axis_tready`` high, a timed-out acknowledgement leaves within ``DRAIN_TIMEOUT`` + 16 core
+cycles of the packet. For a packet that writes ``DRAIN_TIMEOUT``, the old or the new value may
+bound its wait, so a write of a value below the cycles already waited is acknowledged with the
+timeout bit.
+
+The transmit side confirms new values by echoing the core's update toggle. An echo that already
+differed from the toggle before the access (after a core reset while ``tx_clk`` was stopped, or
+after an access that timed out) confirms only once it has first shown the toggle's old value, so an
+echo given for another access never confirms this one.
 
 Registers
 ---------
@@ -718,6 +729,10 @@ one rule, it holds for both. They differ in these rows alone.
      - counted from when the packet reaches the parser, and again for the transmit side's
        confirmation: up to twice ``DRAIN_TIMEOUT`` (erratum)
      - counted once from when ``s_axis`` takes the packet
+   * - Confirmation by an echo that was stale before the access (Ordering)
+     - taken at once, so the access is acknowledged without the timeout bit though the transmit
+       side has not taken it (erratum)
+     - taken only after the echo has shown the old value
 
 Idle level
 ~~~~~~~~~~
@@ -757,7 +772,8 @@ On revision 1 a template that waits for room while the rings cannot drain waits 
 does a configuration packet behind it, which ends training mode only by a core reset. Software on
 revision 1 queues no more than the rings hold while ``TRAIN_MODE`` is 1 or the transmit side is in
 reset. Its held configuration packet can wait up to twice ``DRAIN_TIMEOUT`` before its
-acknowledgement.
+acknowledgement. After a core reset while ``tx_clk`` is stopped, or after an access that timed out,
+its next access can be acknowledged without the timeout bit on an echo given for another access.
 
 Erratum of both revisions: a FIFO clock that stops with the resets high
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,8 +824,8 @@ whose two flops clear asynchronously, and reaches the rest of the domain through
 so that every flop of the domain enters and leaves reset on the same edge. Counting the rising
 edges of the domain's clock after the pin falls, the handshake flop of a port is cleared at the
 second edge and all other flops at the third. Counting after the pin rises, all other flops run
-again from the fifth edge and the handshake flops from the sixth. Each pin must stay low for at least four cycles
-of its own clock (3.6 ns for ``core_rst_n`` and 6.4 ns for the others at the standard grade, 3.2
+again from the fifth edge and the handshake flops from the sixth. Each pin must stay low for at least four rising
+edges of its own clock, with that clock running (3.6 ns for ``core_rst_n`` and 6.4 ns for the others at the standard grade, 3.2
 ns and 5.76 ns at the fast grade). At power-up, when the flops
 hold arbitrary values, all six pins must be low together, with every clock that is present running, for at least
 16 cycles of the slowest clock (25.6 ns at the standard grade, 23.04 ns at the fast grade), so that both sides of every two-clock FIFO are in reset
