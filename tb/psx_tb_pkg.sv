@@ -28,7 +28,7 @@ package psx_tb_pkg;
   localparam int REG_SCRATCH       = 14;
   localparam int REG_ID            = 15;
 
-  localparam logic [31:0] ID_VALUE = {16'h5053, 8'(DESKEW_DEPTH), 8'h01};
+  localparam logic [31:0] ID_VALUE = {16'h5053, 8'(DESKEW_DEPTH), 8'h03};
 
   function automatic logic [31:0] reset_value(int register);
     case (register)
@@ -81,6 +81,7 @@ package psx_tb_pkg;
   localparam int HOST_UNKNOWN = 1;
   localparam int HOST_TLAST   = 2;
   localparam int HOST_TKEEP   = 3;
+  localparam int HOST_NO_ROOM = 4;
 
   // Markers
   function automatic logic [31:0] marker(logic [23:0] code, int number);

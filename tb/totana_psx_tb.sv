@@ -7,7 +7,7 @@ module totana_psx_tb;
   // Run options
   string       test_name = "workload";
   int unsigned seed = 1;
-  int          revision = 1;
+  int          revision = 3;
   real         core_period = 0.889;
   real         tx_period = 1.6;
   real         rx_nominal = 1.6;
@@ -156,6 +156,8 @@ module totana_psx_tb;
     real         accept_time;
     int          last_serial;    // last packet accepted ahead of it
     bit          drains;         // waits for the packets ahead
+    int          drain_low;      // DRAIN_TIMEOUT before and after the access, the smaller
+    int          drain_high;     // and the larger
   } ack_expect_t;
 
   typedef struct {
@@ -990,9 +992,8 @@ module totana_psx_tb;
   endtask
 
   // Accepted host packets take effect in order
-  function automatic void template_accepted(int id);
-    int t = host_packets[id].template_id;
-    for (int play = 0; play <= host_packets[id].repeat_count; play++) begin
+  function automatic void queue_template(int t, int repeat_count);
+    for (int play = 0; play <= repeat_count; play++) begin
       tx_packet_t packet;
       packet.serial = tx_next_serial++;
       packet.template_id = t;
@@ -1005,6 +1006,31 @@ module totana_psx_tb;
     end
   endfunction
 
+  // Templates taken while the rings cannot drain wait here until the refusals among them are known
+  bit  template_deferring = 0;
+  int  deferred_templates [$];
+  int  deferred_repeats [$];
+  real deferred_commands [$];
+
+  function automatic void template_accepted(int id);
+    if (template_deferring) begin
+      deferred_templates.push_back(host_packets[id].template_id);
+      deferred_repeats.push_back(host_packets[id].repeat_count);
+    end else begin
+      queue_template(host_packets[id].template_id, host_packets[id].repeat_count);
+    end
+  endfunction
+
+  // The first count of them entered the rings and the rest were refused
+  function automatic void release_deferred(int count);
+    for (int i = 0; i < count && i < deferred_templates.size(); i++)
+      queue_template(deferred_templates[i], deferred_repeats[i]);
+    deferred_templates.delete();
+    deferred_repeats.delete();
+    deferred_commands.delete();
+    template_deferring = 0;
+  endfunction
+
   function automatic void config_accepted(int id);
     ack_expect_t ack;
     int          register = host_packets[id].register;
@@ -1012,6 +1038,8 @@ module totana_psx_tb;
     logic [3:0]  old_lanes = ctrl_lanes();
     bit          old_mode = train_mode();
     logic [31:0] old_pattern = reg_model[REG_TRAIN_PATTERN];
+    int          old_drain = int'(reg_model[REG_DRAIN_TIMEOUT][15:0]);
+    int          new_drain;
     ack.tag = host_packets[id].tag;
     ack.register = register;
     ack.write = host_packets[id].write;
@@ -1051,6 +1079,11 @@ module totana_psx_tb;
       end
     end
 
+    // The wait of an access that writes DRAIN_TIMEOUT may be bounded by the old or the new value
+    new_drain = int'(reg_model[REG_DRAIN_TIMEOUT][15:0]);
+    ack.drain_low = old_drain < new_drain ? old_drain : new_drain;
+    ack.drain_high = old_drain < new_drain ? new_drain : old_drain;
+
     ack.mask = 32'hFFFFFFFF;
     case (register)
       REG_ID:        ack.value = revision_id();
@@ -1086,6 +1119,8 @@ module totana_psx_tb;
     int id = beat.packet;
     if ($realtime >= trace_from && $realtime <= trace_to)
       note($sformatf("host beat %h keep %h last %b (packet %0d)", beat.data, beat.keep, beat.last, id));
+    if (template_deferring && host_packets[id].kind == HOST_TEMPLATE_PACKET && host_packets[id].beats_taken == 0)
+      deferred_commands.push_back($realtime);
     if (host_packets[id].kind == HOST_BAD_PACKET && host_packets[id].beats_taken == 0) begin
       host_error_t expected;
       expected.cause = host_packets[id].cause;
@@ -1337,8 +1372,32 @@ module totana_psx_tb;
     end
   endfunction
 
+  // A template that may be refused for want of room gives a host error of cause 4 without a listed packet
+  int  host_errors_seen = 0;
+  int  refusals_open = 0;
+  int  refusals_seen = 0;
+  int  unexpected_refusals = 0;
+  real first_refusal = -1.0;
+
   function automatic void take_host_error(logic [63:0] record);
     check_dropped(record[15:0], "host error");
+    host_errors_seen++;
+    if (int'(record[59:56]) == HOST_NO_ROOM) begin
+      refusals_seen++;
+      if (first_refusal < 0.0) first_refusal = $realtime;
+    end
+    if (refusals_open > 0 && int'(record[59:56]) == HOST_NO_ROOM
+        && (host_error_expect.size() == 0 || host_error_expect[0].cause != HOST_NO_ROOM)) begin
+      refusals_open--;
+      if (record[55:48] != TYPE_TEMPLATE) fail($sformatf("host error %h for a refused template, type byte %h", record,
+                                                         record[55:48]));
+      return;
+    end
+    if (host_error_expect.size() == 0 && int'(record[59:56]) == HOST_NO_ROOM) begin
+      fail($sformatf("unexpected host error record %h: a template refused while the rings had room", record));
+      unexpected_refusals++;
+      return;
+    end
     if (host_error_expect.size() == 0) begin
       fail($sformatf("unexpected host error record %h", record));
       return;
@@ -1347,6 +1406,23 @@ module totana_psx_tb;
       fail($sformatf("host error %h, expected cause %0d type %h", record, host_error_expect[0].cause,
                      host_error_expect[0].type_byte));
     void'(host_error_expect.pop_front());
+  endfunction
+
+  // At revision 3 a held packet's wait is one count from the edge at which s_axis took it, and a
+  // timed-out acknowledgement leaves within DRAIN_TIMEOUT + 16 core cycles of that edge
+  localparam int TIMEOUT_ACK_CYCLES = 16;
+
+  function automatic void check_timed_out_ack(ack_expect_t expected, real now);
+    real waited = (now - expected.accept_time) / core_period;
+    note($sformatf("acknowledgement of tag %0d with the timeout bit %0.1f core cycles after the packet was taken",
+                   expected.tag, waited));
+    if (!ready_steady()) return;
+    if (waited < expected.drain_low - 0.01)
+      fail($sformatf("timed-out acknowledgement of tag %0d %0.1f core cycles after its take, before DRAIN_TIMEOUT (%0d)",
+                     expected.tag, waited, expected.drain_low));
+    if (waited > expected.drain_high + TIMEOUT_ACK_CYCLES + 0.01)
+      fail($sformatf("timed-out acknowledgement of tag %0d %0.1f core cycles after its take, DRAIN_TIMEOUT + %0d is %0d",
+                     expected.tag, waited, TIMEOUT_ACK_CYCLES, expected.drain_high + TIMEOUT_ACK_CYCLES));
   endfunction
 
   function automatic void take_ack(logic [63:0] record);
@@ -1384,10 +1460,12 @@ module totana_psx_tb;
     // Bounded response: the acknowledgement follows the drain of the packets ahead
     if (expected.timeout != 0) begin
       waited = now - expected.present_time;
-      limit = reg_model[REG_DRAIN_TIMEOUT][15:0] * core_period;
-      if (waited < limit - 2 * core_period || waited > limit + (ACK_CYCLES + DRAIN_CYCLES) * core_period)
+      limit = expected.drain_high * core_period;
+      if (waited < expected.drain_low * core_period - 2 * core_period
+          || waited > limit + (ACK_CYCLES + DRAIN_CYCLES) * core_period)
         fail($sformatf("drain timeout acknowledged %0.1f ns after the packet, DRAIN_TIMEOUT is %0.1f ns",
                        waited, limit));
+      if (revision == 3) check_timed_out_ack(expected, now);
       return;
     end
     base = expected.present_time;
@@ -3185,6 +3263,212 @@ module totana_psx_tb;
   endtask
 
   // ---------------------------------------------------------------
+  // Templates refused for want of room, and held configuration packets
+
+  function automatic void template_set(int low_bytes, int high_bytes, bit plain, output int set [$]);
+    set.delete();
+    for (int t = 0; t < template_count; t++)
+      if (t_bytes_m1(t) + 1 >= low_bytes && t_bytes_m1(t) + 1 <= high_bytes && (!plain || t < 24 || t >= 28))
+        set.push_back(t);
+  endfunction
+
+  // A template that the design must refuse: its beats are taken and give a host error of cause 4
+  function automatic void send_refused_template(int t);
+    int packet = new_bad_packet(HOST_NO_ROOM, TYPE_TEMPLATE);
+    int beats = t_beats(t);
+    push_beat(packet, template_command(t, 0), 16'(random32()), 0);
+    for (int b = 0; b < beats; b++)
+      push_beat(packet, body_beat(t, b), b == beats - 1 ? last_keep(t) : 16'hFFFF, b == beats - 1);
+  endfunction
+
+  function automatic real config_accepted_at(int tag);
+    foreach (ack_expect[i]) if (ack_expect[i].tag == tag) return ack_expect[i].accept_time;
+    return -1.0;
+  endfunction
+
+  function automatic int config_drain_high(int tag);
+    foreach (ack_expect[i]) if (ack_expect[i].tag == tag) return ack_expect[i].drain_high;
+    return 0;
+  endfunction
+
+  real held_taken = 0.0;
+
+  function automatic void note_refusal(string what);
+    if (first_refusal >= 0.0)
+      note($sformatf("%s refused %0.1f core cycles after the configuration packet behind it was taken", what,
+                     (first_refusal - held_taken) / core_period));
+  endfunction
+
+  // A held configuration packet that times out is acknowledged within DRAIN_TIMEOUT + 16 core cycles of
+  // the edge at which s_axis took it. The acknowledgement itself is judged as it arrives.
+  task automatic wait_timed_out_ack(int tag, int take_cycles, output bit ok);
+    real limit = $realtime + take_cycles * core_period;
+    real taken;
+    ok = 0;
+    while (!config_was_taken(tag) && $realtime < limit) @(posedge core_clk);
+    if (!config_was_taken(tag)) begin
+      fail($sformatf("configuration tag %0d not taken from s_axis within %0d core cycles", tag, take_cycles));
+      return;
+    end
+    if (ack_arrived[tag]) begin
+      ok = 1;
+      return;
+    end
+    taken = config_accepted_at(tag);
+    held_taken = taken;
+    limit = taken + (config_drain_high(tag) + TIMEOUT_ACK_CYCLES + 1) * core_period;
+    while (!ack_arrived[tag] && $realtime < limit) @(posedge core_clk);
+    ok = ack_arrived[tag];
+    if (ok) return;
+    fail($sformatf("no acknowledgement of tag %0d within DRAIN_TIMEOUT + %0d = %0d core cycles of its take", tag,
+                   TIMEOUT_ACK_CYCLES, config_drain_high(tag) + TIMEOUT_ACK_CYCLES));
+
+    // Revision 1 may take twice DRAIN_TIMEOUT, which the acknowledgement then shows
+    limit = taken + (2 * config_drain_high(tag) + ACK_CYCLES) * core_period;
+    while (!ack_arrived[tag] && $realtime < limit) @(posedge core_clk);
+    ok = ack_arrived[tag];
+  endtask
+
+  // Release 1.5 holds s_axis for ever in these cases. A core reset clears the stream, so that the next
+  // case still runs.
+  task automatic clear_stalled_stream(string what);
+    note($sformatf("core reset to clear the stream after %s", what));
+    set_reset(0, 0);
+    host_queue.delete();
+    host_packets.delete();
+    host_head_loaded = 0;
+    deferred_templates.delete();
+    deferred_repeats.delete();
+    deferred_commands.delete();
+    template_deferring = 0;
+    refusals_open = 0;
+    #(minimum_reset(0));
+    set_reset(0, 1);
+    wait_fifo_runs(what);
+  endtask
+
+  // tx_rst_n low, then tx_clk stopped under it, and back. No packet is in the FIFO at the reset, so
+  // none may be skipped after it.
+  task automatic stop_tx_in_reset();
+    set_reset(1, 0);
+    tx_skip_allowed = 0;
+    #(tx_ns(random_real(5.0, 20.0)));
+    tx_running = 0;
+    if (tx_clk) @(negedge tx_clk);
+  endtask
+
+  task automatic restart_tx_from_reset();
+    #(tx_ns(random_real(1.0, 10.0)));
+    tx_running = 1;
+    #(tx_ns(random_real(10.0, 40.0)));
+    set_reset(1, 1);
+    tx_skip_allowed = 0;
+  endtask
+
+  // 140 templates of two beats in training mode, more than the 128 descriptors hold. Once the
+  // rings have been unable to drain for DRAIN_TIMEOUT core cycles from the start of training mode, every
+  // template that finds no room is refused. A few descriptors may wait beyond the ring, so the host
+  // errors tell how many entered, and those must be the first ones.
+  task automatic refused_in_training_mode();
+    int  timeout = 200 + random_below(1301);
+    int  shorts [$];
+    int  entered;
+    int  refused_before;
+    int  ahead = 0;
+    int  tag;
+    real earliest;
+    real latest;
+    real started;
+    real limit;
+    bit  ok;
+    logic [31:0] value;
+    template_set(1, 16, 0, shorts);
+    note($sformatf("140 templates in training mode, DRAIN_TIMEOUT %0d", timeout));
+    reg_write(REG_DRAIN_TIMEOUT, timeout);
+    tag = send_config(REG_CTRL, 1, 32'hF1);
+    wait_config_taken(tag, $realtime + core_ns(1000.0));
+    earliest = config_accepted_at(tag) + timeout * core_period;
+    wait_ack(tag, value, ok);
+    started = $realtime;
+    refused_before = refusals_seen;
+    first_refusal = -1.0;
+    template_deferring = 1;
+    refusals_open = 140;
+    for (int i = 0; i < 140; i++) send_template(shorts[random_below(shorts.size())], 0);
+    limit = started + (timeout + 4 * 140 + ACK_CYCLES) * core_period;
+    while (host_queue.size() != 0 && $realtime < limit) @(posedge core_clk);
+    if (host_queue.size() != 0) begin
+      fail($sformatf("s_axis holds %0d beats %0d core cycles into training mode, DRAIN_TIMEOUT %0d: no template refused",
+                     host_queue.size(), timeout + 4 * 140 + ACK_CYCLES, timeout));
+      clear_stalled_stream("templates that wait for room in training mode");
+      return;
+    end
+    cycles(ACK_CYCLES);
+
+    // No template is refused while the descriptor ring has room, and the refused ones are the last
+    entered = 140 - (refusals_seen - refused_before);
+    note($sformatf("%0d templates entered the rings in training mode and %0d were refused", entered, 140 - entered));
+    if (entered == 140) fail("no template refused in training mode after 140 were sent");
+    if (first_refusal >= 0.0) begin
+      foreach (deferred_commands[i]) if (deferred_commands[i] < first_refusal) ahead++;
+      if (ahead <= 128 || entered < 128) begin
+        fail($sformatf("template refused when %0d templates had begun in training mode, where 128 fit (%0d refused)",
+                       ahead, 140 - entered));
+        clear_stalled_stream("templates refused while the rings had room");
+        return;
+      end
+    end
+
+    // The count runs from the start of training mode, which comes between the take of the CTRL write and
+    // its acknowledgement. A template that finds no room after it is refused at once.
+    latest = started + timeout * core_period;
+    if (entered < deferred_commands.size() && deferred_commands[entered] > latest) latest = deferred_commands[entered];
+    latest += ACK_CYCLES * core_period;
+    if (first_refusal >= 0.0) begin
+      note($sformatf("first refusal %0.1f core cycles after the acknowledgement that began training mode",
+                     (first_refusal - started) / core_period));
+      if (first_refusal < earliest)
+        fail($sformatf("template refused %0.1f core cycles after the take of the CTRL write, DRAIN_TIMEOUT %0d",
+                       (first_refusal - earliest) / core_period + timeout, timeout));
+      if (first_refusal > latest)
+        fail($sformatf("first template refused %0.1f core cycles into training mode, DRAIN_TIMEOUT %0d",
+                       (first_refusal - started) / core_period, timeout));
+    end
+    release_deferred(entered);
+    refusals_open = 0;
+    tag = send_config(REG_CTRL, 1, 32'hF0);
+    send_template(shorts[random_below(shorts.size())], 0);
+    wait_ack(tag, value, ok);
+    wait_quiet();
+  endtask
+
+  // Eight templates of 64 body beats fill the 512 places of the body ring in training mode, and
+  // a ninth waits for room with a configuration packet behind it. When the packet has waited
+  // DRAIN_TIMEOUT core cycles the ninth is refused, and the packet is acknowledged with the timeout bit.
+  task automatic refused_behind_config_in_training_mode();
+    int  longs [$];
+    int  shorts [$];
+    int  tag;
+    bit  ok;
+    template_set(1009, 1024, 0, longs);
+    template_set(1, 16, 0, shorts);
+    reg_write(REG_DRAIN_TIMEOUT, 1000);
+    reg_write(REG_CTRL, 32'hF1);
+    first_refusal = -1.0;
+    for (int i = 0; i < 8; i++) send_template(longs[random_below(longs.size())], 0);
+    send_refused_template(shorts[random_below(shorts.size())]);
+    tag = send_config(REG_CTRL, 1, 32'hF0, 1);
+    send_template(shorts[random_below(shorts.size())], 0);
+    wait_timed_out_ack(tag, 2000, ok);
+    note_refusal("template behind the full body ring in training mode");
+    if (!ok) begin
+      clear_stalled_stream("a configuration packet behind a template that waits for room");
+      return;
+    end
+    wait_quiet();
+  endtask
+
+  // ---------------------------------------------------------------
   // Test: ordering of configuration with traffic, and the template rings
 
   // A configuration packet is held at least until the last packet ahead of it has begun at the pins, and
@@ -3248,6 +3532,15 @@ module totana_psx_tb;
     host_feeding = 0;
     host_gaps = 0;
     wait_quiet();
+
+    // Templates that wait for room while training mode keeps the rings from draining
+    if (revision == 3) begin
+      refused_in_training_mode();
+      refused_behind_config_in_training_mode();
+      reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
+    end else begin
+      note("templates waiting for room left out at revision 1 (erratum)");
+    end
     hold_watch = 0;
     check_counters(1);
   endtask
@@ -3696,6 +3989,186 @@ module totana_psx_tb;
     when = $realtime;
   endtask
 
+  // Lane enables through a core reset
+  // From the fall of core_rst_n every tx_clk edge is kept with the words launched at it, and every
+  // core_clk edge. The pins still show the word of the edge before while the edge is taken.
+  bit           enable_recording = 0;
+  real          enable_tx_edges [$];
+  logic [127:0] enable_words [$];
+  real          enable_core_edges [$];
+
+  always @(posedge tx_clk) begin : enable_recorder
+    if (enable_recording) begin
+      if (enable_tx_edges.size() != 0)
+        enable_words.push_back({tx_lane3_data, tx_lane2_data, tx_lane1_data, tx_lane0_data});
+      enable_tx_edges.push_back($realtime);
+    end
+  end
+
+  always @(posedge core_clk) if (enable_recording) enable_core_edges.push_back($realtime);
+
+  task automatic start_enable_record();
+    enable_tx_edges.delete();
+    enable_words.delete();
+    enable_core_edges.delete();
+    enable_recording = 1;
+  endtask
+
+  function automatic string packed_words(logic [127:0] words);
+    return $sformatf("%h %h %h %h", words[31:0], words[63:32], words[95:64], words[127:96]);
+  endfunction
+
+  // The lanes take the reset value of TX_LANE_EN, all four on, from the third tx_clk edge after the fall
+  // or the second after the third core_clk edge, whichever is later. They keep the enables of before the
+  // reset at the first two tx_clk edges and at every edge before that core_clk edge, and may show either
+  // at the first edge after it; under a transmit reset already in force they may show either until they
+  // must follow. Edges are numbered from 1, the first after the fall. A tx_clk edge within EDGE_MARGIN of
+  // that core_clk edge may be counted on either side of it.
+  localparam int ENABLE_TX_EDGE = 3;
+  localparam int ENABLE_EDGES_AFTER_CORE = 2;
+
+  function automatic void check_enable_record(logic [3:0] earlier, string what, bit tx_in_reset);
+    int  first_after = -1;
+    int  follow_low;
+    int  follow_high;
+    int  taken = -1;
+    real third;
+    bit  restarted = 0;
+    bit  early_flagged = 0;
+    bit  hold_flagged = 0;
+    int  zero_beats = 0;
+    if (enable_core_edges.size() < 3 || enable_tx_edges.size() < 8) begin
+      fail($sformatf("%s: %0d core_clk and %0d tx_clk edges after core_rst_n fell", what, enable_core_edges.size(),
+                     enable_tx_edges.size()));
+      return;
+    end
+    third = enable_core_edges[2];
+    for (int i = 0; i < enable_tx_edges.size(); i++)
+      if (enable_tx_edges[i] > third) begin
+        first_after = i;
+        break;
+      end
+    if (first_after < 0) begin
+      fail($sformatf("%s: no tx_clk edge after the third core_clk edge after core_rst_n fell", what));
+      return;
+    end
+    follow_low = first_after;
+    follow_high = first_after + ENABLE_EDGES_AFTER_CORE - 1;
+    if (enable_tx_edges[first_after] - third < EDGE_MARGIN) follow_high++;
+    if (first_after > 0 && third - enable_tx_edges[first_after - 1] < EDGE_MARGIN) follow_low--;
+    if (follow_low < ENABLE_TX_EDGE - 1) follow_low = ENABLE_TX_EDGE - 1;
+    if (follow_high < ENABLE_TX_EDGE - 1) follow_high = ENABLE_TX_EDGE - 1;
+    if (tx_in_reset) follow_low = 0;
+
+    for (int k = 0; k < enable_words.size(); k++) begin
+      logic [127:0] words;
+      logic [3:0]   zero;
+      logic [3:0]   filler;
+      logic [3:0]   aligns;
+      logic [3:0]   starts;
+      words = enable_words[k];
+      for (int lane = 0; lane < 4; lane++) begin
+        zero[lane] = words[32 * lane +: 32] === 32'h0;
+        filler[lane] = words[32 * lane +: 32] === FILLER;
+        aligns[lane] = words[32 * lane +: 32] === marker(ALIGN_CODE, 0);
+        starts[lane] = is_marker(words[32 * lane +: 32], START_CODE);
+      end
+      if (taken < 0 && filler == 4'hF) taken = k;
+
+      // Up to the edge, the filler on the lanes enabled before and zero on the others
+      if (k < follow_low) begin
+        if (((filler & earlier) | (zero & ~earlier)) != 4'hF && !early_flagged) begin
+          fail($sformatf("%s: %s launched at tx_clk edge %0d, where the lanes keep their earlier enables up to edge %0d",
+                         what, packed_words(words), k + 1, follow_low + 1));
+          early_flagged = 1;
+        end
+        continue;
+      end
+
+      // From it the filler on every lane, until the restarted FIFO's first beat
+      if (!restarted) begin
+        if (k < follow_high && (filler | (zero & ~earlier)) == 4'hF) continue;
+        if (filler == 4'hF) continue;
+        if ((filler | zero) == 4'hF) begin
+          if (!hold_flagged)
+            fail($sformatf("%s: %s launched at tx_clk edge %0d, where every lane sends the filler from edge %0d", what,
+                           packed_words(words), k + 1, follow_high + 1));
+          hold_flagged = 1;
+          continue;
+        end
+        restarted = 1;
+        if (aligns != 4'hF && starts != 4'hF)
+          fail($sformatf("%s: first beat after the restart, at tx_clk edge %0d, is %s, not ALIGN or START on every lane",
+                         what, k + 1, packed_words(words)));
+        continue;
+      end
+
+      // Then every lane sends
+      if (zero != 0) begin
+        if (zero_beats == 0)
+          fail($sformatf("%s: lanes %b drive zero at tx_clk edge %0d, after the restart (%s)", what, zero, k + 1,
+                         packed_words(words)));
+        zero_beats++;
+      end
+    end
+    note($sformatf("%s: every lane sends the filler from tx_clk edge %0d, the interface document allows edge %0d%s", what,
+                   taken + 1, follow_low + 1, follow_high > follow_low ? $sformatf(" to %0d", follow_high + 1) : ""));
+    if (!restarted) fail($sformatf("%s: no beat after the restart in %0d tx_clk edges", what, enable_words.size()));
+    if (zero_beats > 1) note($sformatf("%s: %0d beats with a lane at zero after the restart", what, zero_beats));
+  endfunction
+
+  // Lane 2 is switched off, and one more configuration packet brings the count since the last core reset
+  // to an even number, which release 1.5's lanes took as no change of TX_LANE_EN at the reset. The core
+  // reset comes with both clocks running (variant 0), with core_clk stopped low inside it after fewer than
+  // three edges (1), or with tx_clk stopped under tx_rst_n (2).
+  task automatic core_reset_lane_enables(int variant);
+    logic [31:0] value;
+    int          short_templates [$];
+    string       what;
+    case (variant)
+      0:       what = "core reset with lane 2 off";
+      1:       what = "core reset with lane 2 off and core_clk stopped";
+      default: what = "core reset with lane 2 off and tx_clk stopped under tx_rst_n";
+    endcase
+    for (int t = 0; t < 24; t++) if (t_bytes_m1(t) < 200) short_templates.push_back(t);
+    reg_write(REG_CTRL, 32'hB0);
+    reg_read(REG_SCRATCH, value);
+    cycles(300);
+    if (variant == 2) begin
+      stop_tx_in_reset();
+      #(tx_ns(random_real(1.0, 10.0)));
+    end
+
+    set_reset(0, 0);
+    start_enable_record();
+    if (variant == 1) begin
+      repeat (random_below(3)) @(posedge core_clk);
+      if (core_clk) @(negedge core_clk);
+      force core_clk = 1'b0;
+      #(tx_ns(random_real(20.0, 60.0)));
+
+      // The clock generator runs on, and its first edge after the release is a rise
+      release core_clk;
+      repeat (4) @(posedge core_clk);
+    end else begin
+      #(minimum_reset(0));
+    end
+    set_reset(0, 1);
+    if (variant == 2) begin
+      #(core_ns(random_real(20.0, 100.0)));
+      restart_tx_from_reset();
+    end
+
+    wait_fifo_runs(what);
+    reg_expect(REG_CTRL, 32'hF0, 32'hFFFFFFFF, $sformatf("CTRL after a %s", what));
+    send_template(short_templates[random_below(short_templates.size())], 0);
+    wait_tx_drained();
+    #(tx_ns(20.0));
+    enable_recording = 0;
+    check_enable_record(4'b1011, what, variant == 2);
+    reg_read(REG_SCRATCH, value);
+  endtask
+
   task automatic core_reset_checks();
     reg_expect(REG_SCRATCH, 32'h0, 32'hFFFFFFFF, "SCRATCH after core reset");
     reg_expect(REG_CTRL, 32'hF0, 32'hFFFFFFFF, "CTRL after core reset");
@@ -3709,6 +4182,8 @@ module totana_psx_tb;
     device_noise = 1;
     bring_up();
     loopback = 1;
+    if (revision == 3) for (int variant = 0; variant < 3; variant++) core_reset_lane_enables(variant);
+    else note("lane enables after a core reset left out at revision 1 (erratum)");
     reg_write(REG_SCRATCH, 32'h1234);
     start_host_feeder(PLAIN_TEMPLATES, 1);
     for (int i = 0; i < 16; i++) begin
@@ -3971,6 +4446,95 @@ module totana_psx_tb;
     check_counters(1);
   endtask
 
+  // A template refused on its way in, while the rings had room, leaves the bench's packets out of step,
+  // and a core reset clears them
+  task automatic clear_rings_in_transmit_reset();
+    note("core reset to clear the rings after a template refused while they had room");
+    pulse_reset(0, minimum_reset(0));
+    restart_tx_from_reset();
+    wait_quiet();
+  endtask
+
+  // With the transmit side in reset and tx_clk stopped, eight templates fill the body ring and a
+  // ninth waits for room with a configuration packet behind it. The ninth is refused, the packet is
+  // applied and acknowledged with the timeout bit, and a template sent then, which finds no room while
+  // the rings still cannot drain, is refused too. The eight leave once the transmit side runs again.
+  task automatic refused_in_transmit_reset();
+    int          timeout = 200 + random_below(1301);
+    int          longs [$];
+    int          shorts [$];
+    int          tag;
+    int          unexpected_before = unexpected_refusals;
+    int          errors_before;
+    bit          ok;
+    logic [31:0] value = random32();
+    real         sent;
+    template_set(1009, 1024, 1, longs);
+    template_set(1, 16, 1, shorts);
+    note($sformatf("body ring full in a transmit reset with tx_clk stopped, DRAIN_TIMEOUT %0d", timeout));
+    reg_write(REG_DRAIN_TIMEOUT, timeout);
+    stop_tx_in_reset();
+    first_refusal = -1.0;
+    for (int i = 0; i < 8; i++) send_template(longs[random_below(longs.size())], 0);
+    send_refused_template(shorts[random_below(shorts.size())]);
+    tag = send_config(REG_SCRATCH, 1, value, 1);
+    wait_timed_out_ack(tag, 2000, ok);
+    if (unexpected_refusals != unexpected_before) begin
+      clear_rings_in_transmit_reset();
+      return;
+    end
+    note_refusal("template behind the full body ring in a transmit reset");
+
+    // Refused at once, since the rings have long been unable to drain
+    if (ok) begin
+      wait_status_drained();
+      errors_before = host_errors_seen;
+      send_refused_template(shorts[random_below(shorts.size())]);
+      wait_host_idle();
+      sent = $realtime;
+      while (host_errors_seen == errors_before && $realtime < sent + ACK_CYCLES * core_period) @(posedge core_clk);
+      if (host_errors_seen == errors_before)
+        fail($sformatf("no host error %0d core cycles after a template that found no room in a transmit reset",
+                       ACK_CYCLES));
+      else
+        note($sformatf("template that found no room refused %0.1f core cycles after its last beat was taken",
+                       ($realtime - sent) / core_period));
+    end
+
+    // The template behind them waits only once the FIFO runs, since the rings can then drain
+    restart_tx_from_reset();
+    wait_fifo_runs("a transmit reset with the rings full");
+    send_template(shorts[random_below(shorts.size())], 0);
+    wait_quiet();
+    reg_expect(REG_SCRATCH, value, 32'hFFFFFFFF, "SCRATCH after a timed-out write with the rings full");
+  endtask
+
+  // One to three templates with the transmit side in reset and tx_clk stopped, then a configuration
+  // packet, which waits for them and for the transmit side as one count. An access that writes
+  // DRAIN_TIMEOUT may be bounded by the old or the new value.
+  task automatic held_config_in_transmit_reset(bit writes_timeout);
+    int          timeout = 100 + random_below(1901);
+    int          plain [$];
+    int          tag;
+    int          unexpected_before = unexpected_refusals;
+    bit          ok;
+    logic [31:0] value = writes_timeout ? 32'(100 + random_below(1901)) : random32();
+    template_set(1, 1024, 1, plain);
+    note($sformatf("held configuration packet in a transmit reset with tx_clk stopped, DRAIN_TIMEOUT %0d%s", timeout,
+                   writes_timeout ? $sformatf(", written to %0d", value) : ""));
+    reg_write(REG_DRAIN_TIMEOUT, timeout);
+    stop_tx_in_reset();
+    repeat (1 + random_below(3)) send_template(plain[random_below(plain.size())], 0);
+    tag = send_config(writes_timeout ? REG_DRAIN_TIMEOUT : REG_SCRATCH, 1, value, 1);
+    wait_timed_out_ack(tag, 2000, ok);
+    if (unexpected_refusals != unexpected_before) begin
+      clear_rings_in_transmit_reset();
+      return;
+    end
+    restart_tx_from_reset();
+    wait_quiet();
+  endtask
+
   task automatic test_reset_tx_stopped();
     watchdog_ns = 40000.0;
     configure_lanes(-300.0, 300.0, 4);
@@ -3984,6 +4548,16 @@ module totana_psx_tb;
     end
     host_feeding = 0;
     wait_quiet();
+
+    // Held configuration packets and full rings while the transmit side cannot drain them
+    if (revision == 3) begin
+      held_config_in_transmit_reset(0);
+      held_config_in_transmit_reset(1);
+      refused_in_transmit_reset();
+      reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
+    end else begin
+      note("held configuration packets in a transmit reset left out at revision 1 (erratum)");
+    end
     check_counters(0);
   endtask
 
