@@ -2,16 +2,16 @@ name,figure,value
 totana_psx,bench_rx_beats_per_9_cycles,5.001
 totana_psx,bench_train_response_ns,24.494
 totana_psx,bench_tx_beats_per_9_cycles,5
-totana_psx,cell_area_um2,8380.18
+totana_psx,cell_area_um2,8436.13
 totana_psx,core_area_um2,22202.4
 totana_psx,die_area_um2,23851.7
 totana_psx,excepted_endpoints,1160
 totana_psx,exceptions,14
-totana_psx,hold_slack_ns,0.008137
+totana_psx,hold_slack_ns,0.009021
 totana_psx,max_delays_ns,1.2
 totana_psx,period_ns,0.8
-totana_psx,power_mw,51.6849
-totana_psx,setup_slack_ns,0.073239
-totana_psx,synth_cells,35257
-totana_psx,timed_endpoints,57894
-totana_psx,wire_length_um,323930
+totana_psx,power_mw,52.3606
+totana_psx,setup_slack_ns,0.066009
+totana_psx,synth_cells,35267
+totana_psx,timed_endpoints,58186
+totana_psx,wire_length_um,327334
