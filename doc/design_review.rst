@@ -901,3 +901,72 @@ estimate, and ran wrong copies of the patched RTL against the bench.
 The metal-only change was not made: revision 3 took the same patch into a new layout with three
 further repairs (plan, Revision 3), so E1 to E6 bear on ``eco/`` at commit 9a9ca88 only, where
 the ECO's own sign-off named in E1 was never run. T1 to T5 stand in the testbench of release 1.6.
+
+Review of revision 3
+--------------------
+
+The RTL diff of revision 3 against release 1.5 (``ingress``, ``tx_lane``, ``distributor``) was
+reviewed from the interface document and the plan alone, by a reader who had written none of it.
+The reader worked the races between the new flags and the parser, the lane enable crossing under
+both resets, and the timing of the new terms, and ran a copy of ``ingress`` in a bench of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Once the stuck count had run out, a command beat that waited only for the previous
+       template's descriptor to be written was refused with cause 4, though both rings had room:
+       two of four back-to-back templates in a simulation of the copy.
+     - serious
+     - A command beat is refused for room only while the descriptor ring is full.
+     - ``ingress_room_stuck``; the ``ordering`` and ``reset_tx_stopped`` runs
+   * - V2
+     - After an odd number of accesses, a core reset while ``tx_clk`` is stopped clears the toggle
+       but not the echo, and the next ``CTRL`` write saw its echo at once and was acknowledged
+       without the timeout bit, though the transmit side had taken nothing. Revision 1 has it too.
+     - moderate
+     - An echo that differed from the toggle before the access confirms only after it has shown
+       the old value (interface document, Ordering).
+     - the unit entry of the stale echo (verification document)
+   * - V3
+     - ``refuse_q`` is registered, so in the first cycle of a held packet it still carried the
+       stuck count's expiry, and a template refused then set the packet's timeout bit.
+     - minor
+     - The timeout bit for a refused template needs the packet's own wait to have run out.
+     - reasoning; not separable at the ports, since the expired wait sets the bit anyway
+   * - V4
+     - The refusal follows the state of the rings two cycles late, at entry and at exit.
+     - minor
+     - The interface document states the two cycles (Capacity and backpressure).
+     - ``ingress_room_stuck``
+   * - V5
+     - The wait also stands still in the one cycle of the reservation, and the bound of
+       ``DRAIN_TIMEOUT`` + 16 needs an empty status FIFO; a write of a ``DRAIN_TIMEOUT`` below the
+       cycles already waited is always acknowledged with the timeout bit.
+     - minor
+     - The interface document states all three (Ordering).
+     - ``ingress_room_wait``; the bench's bound on every timed-out acknowledgement
+   * - V6
+     - During a core reset the lanes' copy of the enables samples the core's register at every
+       ``tx_clk`` edge, so at the edge at which the register changes a lane may switch one edge
+       early, from a sample that may be metastable.
+     - minor
+     - The interface document allows either value at that edge (Transmit lanes under resets); the
+       sample settles within the cycle as the lane hold does.
+     - ``tx_lane_enables``; the ``reset_core`` run
+   * - V7
+     - A ``core_rst_n`` that rises as a stopped ``core_clk`` returns can leave the core's reset
+       until after the transmit side's reset has ended, so the copy could keep the old enables.
+     - minor
+     - The interface document asks each reset pin to stay low for four rising edges of its running
+       clock (Resets).
+     - reasoning
+
+The reader found the idle level, ``ID``, the refusal of a partly written body, the held flag, the
+compare under a write of ``DRAIN_TIMEOUT`` and the timing of the new terms clean.

@@ -1291,4 +1291,13 @@ release 1.5's routed database (README).
 As built
 ~~~~~~~~
 
-@ASBUILT@
+The layout came from the same scripts and settings as release 1.5, with one change: on the new
+placement a spare group found no free site for its ``tx_clk`` flop within 12 rows and 10 um of its
+point beside the transmit FIFO, so a group now takes sites within 24 rows and 20 um (run 032). On
+the sign-off's extraction (run 032) setup has +66.0 ps at SS and hold +9.0 ps at FF, against +73.2
+and +8.1 ps for release 1.5. The worst setup path is still a host input of the configuration type
+byte, through the compare that prepares the next ``s_axis_tready`` and the head's configuration
+flag, and the new logic is not on it: ``refuse_q`` and both counts end in registers, and only
+their registered flags meet ``body_full`` and ``desc_full`` in ``pop``. The layout has 980 clock
+gates (874 in release 1.5), the 348 spares, a routed utilization of 62.7%, and 52.36 mW on the
+workload at TT.

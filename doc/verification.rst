@@ -152,7 +152,8 @@ it is absent), ``tx_clk`` from ``+tx_period_ns`` and the recovered clocks from `
 both when absent). Each recovered clock runs at that nominal period with its own offset between -300 and
 +300 ppm and a random phase. Edges are placed from an accumulated real time, so the offsets hold on average
 although the simulator resolves 1 ps. A run is chosen with ``+test=NAME`` and ``+seed=N``, and the seed sets
-every random choice of the run.
+every random choice of the run. ``+revision=N`` gives the revision whose rules the checks expect (interface
+document, Revisions): 3 by default, as on release 1.6, or 1 for releases 1.0 to 1.5.
 
 Every time that the testbench chooses itself is written for the standard grade's clocks (0.88889 ns and
 1.6 ns) and scales with the clock that it waits on: phases, random delays, settling waits, the slack of the
@@ -258,10 +259,27 @@ progress.
    * - Acknowledgement with the timeout bit
      - DRAIN_TIMEOUT - 2 to DRAIN_TIMEOUT + 96 core cycles
      - The packet's first cycle on ``s_axis``
+   * - Acknowledgement with the timeout bit, at revision 3
+     - DRAIN_TIMEOUT to DRAIN_TIMEOUT + 16 core cycles
+     - The edge at which ``s_axis`` took the packet
+   * - First template refused in training mode
+     - From DRAIN_TIMEOUT core cycles, to 48 core cycles after the later of DRAIN_TIMEOUT and the
+       command beat of the first template that finds no room
+     - The take of the ``CTRL`` write that starts training mode, and its acknowledgement
+   * - Template that finds no room once the rings have long been unable to drain
+     - 48 core cycles
+     - Its last beat on ``s_axis``
+   * - Lanes taking ``TX_LANE_EN``'s reset value after a core reset
+     - The third ``tx_clk`` edge, or the second after the third ``core_clk`` edge, whichever is
+       later; the earlier enables up to the second ``tx_clk`` edge and before the third
+       ``core_clk`` edge, unless a transmit reset is already in force
+     - The fall of ``core_rst_n``
    * - Receive reports after a disturbance
      - 300 ns (1000 ns in the skewed-lane hunts)
      - The end of a reset, or the restart of a stopped lane; later frames must all be reported, unchanged
 
+For a write of ``DRAIN_TIMEOUT`` both bounds on a timed-out acknowledgement take the smaller of the
+old and the new value at their low end and the larger at their high end.
 The bounds in ns other than the 36 ns ones are given at the standard grade's clocks and scale with
 the clock that they wait on: the 40 ns and the report latency with ``core_clk``, the 300 ns and 1000 ns
 of recovery with the recovered clocks.
@@ -320,7 +338,9 @@ Runs
        packet while more templates fill both rings, with configuration packets among the templates that wait
        for the full descriptor ring. Templates written into the banks being played, with gaps
        on ``s_axis``. Throughout, ``s_axis_tready`` must be low while a configuration packet waits
-       for a packet accepted ahead of it that has not begun at the pins.
+       for a packet accepted ahead of it that has not begun at the pins. At revision 3, templates that
+       wait for room in training mode, past the descriptor ring and past the body ring (Lane enables,
+       refused templates and held packets, below).
      - R6, R9, case (c)
    * - ``+test=rx_errors``
      - The 49 cases of single header errors at every bit position, errors on all four lanes at once, double
@@ -353,7 +373,8 @@ Runs
    * - ``+test=reset_core``
      - Sixteen core resets in mid-traffic, most at the minimum length, swept in 0.53 ns steps after a packet
        starts at the transmit pins. After each, registers read their reset values and packet numbers restart
-       at 0.
+       at 0. At revision 3 the run begins with three core resets with lane 2 switched off, after which every
+       lane must send again (below).
      - R1, R4, case (e)
    * - ``+test=reset_tx``
      - Twenty transmit resets in mid-traffic, swept in 0.61 ns steps, then resets while training frames play.
@@ -372,7 +393,9 @@ Runs
    * - ``+test=reset_tx_stopped``
      - ``tx_clk`` stopped, ``tx_rst_n`` pulsed while it is stopped, and the clock restarted, four times.
        The lanes must not change while the clock is stopped, and must carry only the filler (zero on a
-       lane that may be disabled) until the restarted FIFO's ALIGN beat.
+       lane that may be disabled) until the restarted FIFO's ALIGN beat. At revision 3, the body ring
+       filled while the transmit side is held in reset with ``tx_clk`` stopped, and two held
+       configuration packets there, one of them a write of ``DRAIN_TIMEOUT`` (below).
      - N5
    * - ``+test=underflow_resets`` (extra bench, not counted at a release)
      - Underflows made with ``IDLE_LEVEL`` 0, one case saturated at 255, then ``TX_UNDERFLOW`` read
@@ -436,8 +459,9 @@ and 3 of every run (104 runs, about two and a half minutes on four CPUs, with th
 compiled at ``-O0``).
 
 On release 1.5 with its signed-off testbench the regression failed 16 of 1,248 runs, all in
-``training`` and ``reset_core`` (run 031). With the repairs below it passes 1,248 of 1,248, and so
-does ``make eco-seeds``, the same regression on the patched copy with ``+revision=3``.
+``training`` and ``reset_core`` (run 031). With the repairs below it passed 1,248 of 1,248, and so
+did the same regression on release 1.5's RTL with the idle level patch at ``+revision=3``
+(``make eco-seeds`` at commit 9a9ca88, run 031). @SEEDS16@
 
 Repairs after release 1.5
 -------------------------
@@ -486,7 +510,7 @@ grades' clocks as before. Each change, with the fault that it fixes:
      - Four mutants of release 1.5's changed RTL survived the top-level bench (run 030), because no
        run reached those states. Each now fails its run at seeds 1 to 8 at both grades (Mutants
        and open weaknesses)
-   * - ``+revision=N`` (1 by default, 3 for the metal change); ``ID`` is checked exactly against
+   * - ``+revision=N`` (1 by default then, 3 for the metal change); ``ID`` is checked exactly against
        it, and the registers run sweeps ``IDLE_LEVEL`` (Revisions, below)
      - New checks of the erratum's fix. At revision 1 the sweep takes 8, 16 and 63, so release
        1.5 passes its sign-off runs
@@ -529,9 +553,152 @@ expected 50531903 at revision 3", and every acknowledgement of register 15), the
 between packets at 0 to 4 ("IDLE_LEVEL 4: 134 underflow filler beats between packets"), "IDLE_LEVEL
 0: no idle beat between packets" and "IDLE_LEVEL 0 with no packets: 63 underflow filler beats". At
 5 to 7 release 1.5 never ran dry in any run, so those values fail on the top-up alone. The same
-holds at the standard grade and at seeds 1 to 8 in both simulators. On the patched copy
-(``make eco-rtl``) with ``+revision=3`` every run passes at seeds 1 to 8, both grades and both
-simulators.
+holds at the standard grade and at seeds 1 to 8 in both simulators. On release 1.6 every run
+passes at ``+revision=3`` (Seed regression, above).
+
+Lane enables, refused templates and held packets
+------------------------------------------------
+
+Revision 3 changes three more rows of the revisions table (interface document, Revisions). After a
+core reset the lanes follow the reset value of ``TX_LANE_EN``, a template that waits for room in
+the rings is refused with a host error of cause 4, and a held configuration packet's wait is one
+count from its take. Each row has cases of its own inside an existing run. They run at revision 3
+only, since these rows are errata at revision 1, where the run prints a note that leaves them out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Case and run
+     - Input
+     - Checks
+   * - Lane enables after a core reset, at the start of ``reset_core``
+     - ``CTRL`` written to 0xB0 (lane 2 off) and one more configuration packet, so that the count
+       since the last core reset is even. About 300 idle cycles, then ``core_rst_n`` low for four
+       cycles, a read of ``CTRL`` once the FIFO runs again, and a template of 1 to 200 bytes. Three
+       times: with both clocks running, with ``core_clk`` stopped low inside the reset after fewer
+       than three of its edges, and with ``tx_clk`` stopped under ``tx_rst_n``.
+     - Counting the ``tx_clk`` edges after the fall, the lanes keep their earlier enables (filler on
+       lanes 0, 1 and 3, zero on lane 2) where Transmit lanes under resets says so, and every lane
+       sends the filler from the edge that it gives until the restarted FIFO's first beat, which is
+       ALIGN or START on all four lanes. No lane drives zero from then to the end of the packet.
+   * - Ring full in training mode, ``ordering``
+     - ``DRAIN_TIMEOUT`` of 200 to 1500, ``CTRL`` 0xF1, then 140 templates of 1 to 16 bytes back to
+       back, more than the 128 descriptors hold. Then ``CTRL`` 0xF0 and one more template.
+     - ``s_axis`` takes every beat. The host errors, each cause 4 with type byte 0x01, tell how many
+       templates entered. At least 128 enter, none is refused before 129 have begun, and the ones that
+       entered are the first, which leave in order once training mode ends. The first refusal comes
+       within the bound of the table above.
+   * - Body ring full in training mode, ``ordering``
+     - ``DRAIN_TIMEOUT`` 1000, ``CTRL`` 0xF1, eight templates of 1024 bytes (the 512 places of the
+       body ring), one of 1 to 16 bytes, a configuration packet writing ``CTRL`` 0xF0, and one more
+       template.
+     - The short template is refused with a host error, and the packet is acknowledged with the
+       timeout bit within the bound. The eight and the template behind leave in order.
+   * - Body ring full in a transmit reset, ``reset_tx_stopped``
+     - ``tx_rst_n`` low with ``tx_clk`` stopped, ``DRAIN_TIMEOUT`` of 200 to 1500, the same eight and
+       short templates, and a write of ``SCRATCH``. After the acknowledgement one more short template,
+       and once the FIFO runs again a last one.
+     - As in training mode, and ``SCRATCH`` holds the value written. The template sent after the
+       acknowledgement finds no room while the rings still cannot drain and is refused within 48
+       cycles. No packet may be skipped after the reset.
+   * - Held configuration packet in a transmit reset, ``reset_tx_stopped``
+     - ``tx_rst_n`` low with ``tx_clk`` stopped, ``DRAIN_TIMEOUT`` of 100 to 2000, one to three
+       templates and a configuration packet, twice. The second packet writes ``DRAIN_TIMEOUT`` with a
+       new value from 100 to 2000.
+     - The acknowledgement has the timeout bit and leaves within ``DRAIN_TIMEOUT`` + 16 core cycles
+       of the packet's take, the larger of the two values for the write.
+
+At revision 3 the ``DRAIN_TIMEOUT`` + 16 bound holds for every timed-out acknowledgement in every run,
+the registers run's and ``underflow_resets``'s among them. It is measured from the edge at which
+``s_axis`` took the packet, and is checked while ``m_axis_tready`` is steadily high, so that no wait
+for a status entry stands the count still.
+
+Where the interface document leaves a choice, these cases read it as follows.
+
+* A template with a held configuration packet behind it is refused by that packet's count only. The
+  rings' own count applies while no packet is held (Capacity and backpressure, "with no configuration
+  packet held"), so the packet's acknowledgement has the timeout bit.
+* The refusal once the rings' count has run out, "at once" in the document, is given no latency, so
+  the testbench allows 48 core cycles.
+* A few descriptors may wait beyond the 128 of the ring, so the number that enters in training mode
+  is taken from the host errors rather than fixed.
+* A held packet that writes ``DRAIN_TIMEOUT`` may be bounded by either value (Bounds, above), as
+  the document allows.
+
+On release 1.5's RTL every case fails, at seeds 1 and 2, both grades and both simulators (24 of 24
+runs fail):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Release 1.5 (seed 1, fast grade, four-state simulator)
+   * - Lane enables
+     - "core reset with lane 2 off: 0f0f0f0f 0f0f0f0f 00000000 0f0f0f0f launched at tx_clk edge 4, where
+       every lane sends the filler from edge 4", the ALIGN beat "5ca1c600 5ca1c600 00000000 5ca1c600",
+       and "lane 2 sends zero while enabled" until the read of ``CTRL`` switches lane 2 on. The same
+       with ``core_clk`` stopped. With ``tx_clk`` stopped under ``tx_rst_n`` the transmit reset takes
+       the core's value, and release 1.5 behaves as release 1.6 there.
+   * - Ring full in training mode
+     - "s_axis holds 16 beats 1348 core cycles into training mode, DRAIN_TIMEOUT 740: no template
+       refused", after 264 beats. A core reset clears the stream, so that the next case runs.
+   * - Body ring full in training mode
+     - "no acknowledgement of tag 11 within DRAIN_TIMEOUT + 16 = 1016 core cycles of its take", and
+       none later
+   * - Held configuration packet
+     - "timed-out acknowledgement of tag 1 2048.0 core cycles after its take, DRAIN_TIMEOUT + 16 is
+       1034", twice ``DRAIN_TIMEOUT`` (1018) and 12 cycles. The write of ``DRAIN_TIMEOUT`` from 1209
+       to 822 is acknowledged after 2043 cycles, the old value and the new one.
+   * - Body ring full in a transmit reset
+     - No acknowledgement within ``DRAIN_TIMEOUT`` + 16 (1149 cycles), the short template sent once
+       the transmit side runs, and the acknowledgement 3367 cycles after the take
+
+On release 1.6's RTL every case passes at seeds 1 and 2, both grades and both simulators (run 033
+lists the seed regression). At seed 1 at the fast grade in the four-state simulator:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Release 1.6
+   * - Lane enables
+     - Every lane sends the filler from ``tx_clk`` edge 3 with both clocks running (the document
+       allows 3 to 4), from edge 32 with ``core_clk`` stopped (32 to 33), and from the first edge
+       after ``tx_clk`` returns under ``tx_rst_n`` (1 to 3). The ALIGN beat and the packet leave on
+       all four lanes.
+   * - Ring full in training mode
+     - 131 templates enter and 9 are refused, the first 732 core cycles after the acknowledgement
+       that began training mode (``DRAIN_TIMEOUT`` 740)
+   * - Body ring full in training mode
+     - The short template is refused 1,007 core cycles after the configuration packet is taken, and
+       the packet is acknowledged with the timeout bit after 1,015 (``DRAIN_TIMEOUT`` 1000)
+   * - Held configuration packet
+     - Acknowledged with the timeout bit after ``DRAIN_TIMEOUT`` + 12 core cycles (1,030 for 1,018).
+       A write of ``DRAIN_TIMEOUT`` from 682 to 1,664 is bounded by the old value (694 cycles), and
+       so is one from 390 to 1,221 at seed 2.
+   * - Body ring full in a transmit reset
+     - Acknowledged with the timeout bit after ``DRAIN_TIMEOUT`` + 15 (1,215 for 1,200), and the
+       template sent after it refused 5 core cycles after its last beat
+
+These cases leave the following open:
+
+* The lane enable case switches lane 2 off alone (``CTRL`` 0xB0), and stops ``core_clk`` only before
+  its third edge inside the reset. The ratios from 1:2 to 2:1 are covered by the unit benches
+  ``tx_lane_enables`` and ``tx_lane_enables_stop``, not at the top level.
+* ``DRAIN_TIMEOUT`` is drawn at random, so a fault that shows only at some values, as the refusal of
+  templates with room did before it was fixed, shows only at some seeds.
+* The refusal's time is checked in the training mode case alone; the two body ring cases are judged
+  by the acknowledgement, and the bench's own allowance of 48 cycles bounds the refusal "at once".
+* The ``DRAIN_TIMEOUT`` + 16 bound is checked only while ``m_axis_tready`` has stayed high, and a
+  write of ``DRAIN_TIMEOUT`` passes when either value bounds it.
+* A confirmation by a stale echo (interface document, Ordering) has no top-level case, because the
+  transmit side's echo cannot be held apart from the lanes at the ports.
+* The lanes are sampled once a cycle, so a metastable sample of the enables is not simulated.
+* In the sign-off's coverage (run 033) three new branches of ``ingress`` are not reached: a refused
+  body beat that is not the template's last, and the two counts at all ones.
 
 Unit testbenches of the two-clock FIFO
 --------------------------------------
@@ -957,6 +1124,10 @@ draw over all modules and two of the control draw.
    * - 91 (control): ``rx_lane.sv``, lane 1's core-side reset of the elastic buffer stuck at 0
      - As 16, on the core side: it restarts through the exchange when the lane side stops.
        ``rx_lane`` catches it.
+
+On release 1.6's RTL with its testbench (run 033) the draw gives the same figures, 28 of 30
+(93.3%) and 18 of 20 in control logic (90%), with the same four survivors, 16, 18, 90 and 91;
+coverage is 98.4% of lines and 97.8% of branches.
 
 Other weaknesses, found while the tests were written and not yet covered:
 
