@@ -1,9 +1,9 @@
-// Unit testbench of ingress: templates refused for room, and the one wait of a held configuration packet
+// Unit testbench of ingress: templates refused for room, the one wait of a held configuration packet, and stale echoes
 `timescale 1ns / 1ps
 
 // CASE 0 refuses a template behind which a configuration packet is held, CASE 1 refuses templates
-// while the rings cannot drain, and CASE 2 times the held packet's wait behind a packet at the
-// parser, the drain and the echo.
+// while the rings cannot drain, CASE 2 times the held packet's wait behind a packet at the parser,
+// the drain and the echo, and CASE 3 gives accesses an echo that already differs from the toggle.
 module ingress_room_tb #(
   parameter int CASE = 0
 );
@@ -11,6 +11,7 @@ module ingress_room_tb #(
   localparam int HELD  = 0;
   localparam int STUCK = 1;
   localparam int WAIT  = 2;
+  localparam int ECHO  = 3;
 
   // A refusal's host error leaves a few cycles after its trigger, through the registered compare,
   // the refusal flag and the record register
@@ -230,6 +231,24 @@ module ingress_room_tb #(
     toggle_history <= {toggle_history[14:0], tx_cfg_toggle};
     if (echo_delay >= 0 && echo_delay < 16) begin
       tx_cfg_echo <= toggle_history[echo_delay];
+    end
+  end
+
+  // The echo seen by the access under watch: phase 1 once it has shown the toggle's value from
+  // before the access, and phase 2 once it has shown the other value after that
+  bit   echo_watch = 1'b0;
+  logic echo_old;
+  int   echo_phase;
+  int   echo_confirmed;
+
+  always @(posedge clk) begin
+    if (echo_watch) begin
+      if (echo_phase == 0 && tx_cfg_echo == echo_old) begin
+        echo_phase = 1;
+      end else if (echo_phase == 1 && tx_cfg_echo != echo_old) begin
+        echo_phase = 2;
+        echo_confirmed = cycle;
+      end
     end
   end
 
@@ -849,6 +868,165 @@ module ingress_room_tb #(
     quiet(what);
   endtask
 
+  // Release of a frozen echo while an access waits
+  localparam int RELEASE_DRAIN  = 0;
+  localparam int RELEASE_EARLY  = 1;
+  localparam int RELEASE_LATE   = 2;
+  localparam int RELEASE_NEVER  = 3;
+  localparam int ECHO_FOLLOWING = 4;
+
+  string release_names [5] = '{"released in the drain", "released early", "released late", "frozen",
+                               "following"};
+  string echo_names [2] = '{"timed out", "core reset"};
+
+  // An echo that shows the toggle's old value and then the new one confirms the access, which is
+  // then acknowledged within a few cycles. Without that the access times out. The echo is
+  // released in the drain, within its delay after the toggle flips (so that it still shows the
+  // old value first), well after the flip, or never, or it already follows the toggle.
+  localparam int CONFIRM_LATENCY = 8;
+
+  task automatic echo_access(input logic [3:0] register, input logic [31:0] value, input logic [31:0] expected,
+                             input int release_kind, input string what);
+    int      delay;
+    int      latest;
+    bit      timeout;
+    bit      confirmed_early;
+    bit      confirmed_late;
+    access_t a;
+    record_t r;
+
+    // The toggle must have stood still for the whole echo delay, so that the echo shows no
+    // earlier flip on its release
+    cycles(20);
+    delay = $urandom_range(3, 15);
+    if (release_kind == ECHO_FOLLOWING) begin
+      echo_delay = delay;
+    end
+    echo_old = tx_cfg_toggle;
+    echo_phase = 0;
+    echo_watch = 1'b1;
+    if (release_kind == RELEASE_DRAIN) begin
+      drain_block = 1'b1;
+    end
+    send_config(register, 1'b1, value, a);
+    fork
+      begin
+        if (release_kind == RELEASE_DRAIN) begin
+          cycles($urandom_range(10, 60));
+          echo_delay = delay;
+          cycles(delay + $urandom_range(5, 30));
+          drain_block = 1'b0;
+        end else if (release_kind == RELEASE_EARLY || release_kind == RELEASE_LATE) begin
+          while (tx_cfg_toggle == echo_old) begin
+            cycles(1);
+          end
+          cycles(release_kind == RELEASE_EARLY ? $urandom_range(0, delay - 2) : $urandom_range(delay + 2, delay + 40));
+          echo_delay = delay;
+        end
+      end
+    join_none
+
+    latest = a.taken + int'(drain_timeout) + ACK_MARGIN;
+    wait_records(1, latest - cycle + 100, what);
+    wait fork;
+    echo_watch = 1'b0;
+    if (records.size() == 0) begin
+      return;
+    end
+    r = records.pop_front();
+    timeout = r.data[46];
+    check(r.data == {4'h1, a.tag, register, 1'b1, timeout, 14'd0, expected},
+          $sformatf("%s: record %h, expected value %h", what, r.data, expected));
+    if (!timeout) begin
+      check(echo_phase == 2 && echo_confirmed < r.at,
+            $sformatf("%s: acknowledged without the timeout bit %0d cycles after the take, before the echo had shown %0d and then %0d",
+                      what, r.at - a.taken, echo_old, !echo_old));
+    end
+
+    // Near the end of the wait either outcome is right
+    confirmed_early = echo_phase == 2 && echo_confirmed < a.taken + int'(drain_timeout) - 2 * CONFIRM_LATENCY;
+    confirmed_late = echo_phase != 2 || echo_confirmed >= a.taken + int'(drain_timeout);
+    if (confirmed_early) begin
+      check(!timeout && r.at <= echo_confirmed + CONFIRM_LATENCY,
+            $sformatf("%s: echo confirmed %0d cycles after the take, acknowledged %0d cycles after it with timeout bit %0d",
+                      what, echo_confirmed - a.taken, r.at - a.taken, timeout));
+    end else if (confirmed_late) begin
+      check(timeout && r.at >= a.taken + int'(drain_timeout) && r.at <= latest,
+            $sformatf("%s: no echo confirmed, acknowledged %0d cycles after the take with timeout bit %0d, expected %0d to %0d with it",
+                      what, r.at - a.taken, timeout, drain_timeout, int'(drain_timeout) + ACK_MARGIN));
+    end
+    if (timeout) begin
+      timeouts++;
+    end
+  endtask
+
+  task automatic core_reset();
+    reset_request = 1'b1;
+    cycles(4);
+    reset_request = 1'b0;
+    while (rst || rst_port) begin
+      cycles(1);
+    end
+    templates.delete();
+    records.delete();
+    model_write_ptr = '0;
+    scratch = '0;
+    drain_timeout = 16'hFFFF;
+    cycles(4);
+  endtask
+
+  // Kinds 0 to 3 time out two or three accesses on a frozen echo, so that the echo differs from
+  // the toggle before the second, and then release it for one more access as release_names
+  // tells. Kinds 4 to 7 reset the core with the echo frozen at 1 after an odd number of
+  // accesses, as with tx_clk stopped, and write CTRL with the echo released in the same ways.
+  // Normal accesses with the echo following close every round.
+  task automatic echo_round(input int round, input int kind);
+    int          release_kind;
+    logic [31:0] value;
+    string       what;
+
+    release_kind = kind % 4;
+    what = $sformatf("round %0d (%s, %s)", round, echo_names[kind / 4], release_names[release_kind]);
+    release_echo();
+    set_drain_timeout($urandom_range(150, 400));
+
+    if (kind < 4) begin
+      int count;
+      count = $urandom_range(2, 3);
+      freeze_echo();
+      for (int i = 0; i < count; i++) begin
+        value = $urandom;
+        echo_access(4'd14, value, value, RELEASE_NEVER, $sformatf("%s, frozen access %0d", what, i + 1));
+        scratch = value;
+      end
+      value = $urandom;
+      echo_access(4'd14, value, value, release_kind, $sformatf("%s, access %0d", what, count + 1));
+      scratch = value;
+    end else begin
+      if (!tx_cfg_toggle) begin
+        access(4'd14, 1'b0, 32'd0, scratch, $sformatf("%s, read before the reset", what));
+      end
+      freeze_echo();
+      check(tx_cfg_toggle && tx_cfg_echo, $sformatf("%s: toggle %0d and echo %0d before the reset", what, tx_cfg_toggle,
+                                                   tx_cfg_echo));
+      quiet(what);
+      core_reset();
+      check(!tx_cfg_toggle && tx_cfg_echo, $sformatf("%s: toggle %0d and echo %0d after the reset", what, tx_cfg_toggle,
+                                                    tx_cfg_echo));
+      value = $urandom;
+      value[0] = 1'b0;
+      echo_access(4'd0, value, {24'd0, value[7:4], 4'd0}, release_kind, $sformatf("%s, CTRL write", what));
+    end
+
+    release_echo();
+    for (int i = 0; i < 2; i++) begin
+      value = $urandom;
+      echo_access(4'd14, value, value, ECHO_FOLLOWING, $sformatf("%s, echo following %0d", what, i + 1));
+      scratch = value;
+    end
+    quiet(what);
+  endtask
+
   initial begin
     int seed;
     int taken [$];
@@ -888,9 +1066,13 @@ module ingress_room_tb #(
         wait_first = cause == 1 && round >= 4;
         stuck_round(round, cause, ring, wait_first);
       end
-    end else begin
+    end else if (CASE == WAIT) begin
       for (int round = 0; round < 12; round++) begin
         wait_round(round, (round + seed) % 6);
+      end
+    end else if (CASE == ECHO) begin
+      for (int round = 0; round < 8; round++) begin
+        echo_round(round, (round + seed) % 8);
       end
     end
 

@@ -74,7 +74,8 @@ unit_record = if $(1) > $(2) 2>&1 && grep -q ' PASS$$' $(2); then echo "pass $(3
 # kept true. Revision 1's errata are misses of its own.
 UNIT_MISSES_3 = tx_stop_full
 UNIT_MISSES_1 = $(UNIT_MISSES_3) idle_level0 idle_level1 idle_level2 idle_level3 idle_level4 idle_level5 idle_level6 \
-                idle_level7 ingress_room_held ingress_room_stuck ingress_room_wait tx_lane_enables tx_lane_enables_stop
+                idle_level7 ingress_room_held ingress_room_stuck ingress_room_wait ingress_room_echo tx_lane_enables \
+                tx_lane_enables_stop
 UNIT_MISSES ?= $(UNIT_MISSES_$(UNIT_REVISION))
 unit_space := $() $()
 unit_miss_pattern = $(if $(strip $(UNIT_MISSES)),^[a-z]+ [a-z]+ ($(subst $(unit_space),|,$(strip $(UNIT_MISSES))))( |$$),a^)
@@ -187,8 +188,9 @@ unit_top_status   = status_tb
 unit_files_status = $(UNIT_RTL)/status.sv tests/unit/status_tb.sv
 
 # A template refused for room behind a held configuration packet and while the rings cannot
-# drain, and the held packet's one wait from the take (revision 3)
-UNIT_BENCHES += ingress_room_held ingress_room_stuck ingress_room_wait
+# drain, the held packet's one wait from the take, and accesses whose echo already differs from
+# the toggle (revision 3)
+UNIT_BENCHES += ingress_room_held ingress_room_stuck ingress_room_wait ingress_room_echo
 
 unit_files_ingress_room = $(addprefix $(UNIT_RTL)/,ingress.sv bit_sync.sv tx_underflow_sync.sv) \
                           tests/unit/ingress_room_tb.sv
@@ -204,6 +206,10 @@ unit_files_ingress_room_stuck  = $(unit_files_ingress_room)
 unit_top_ingress_room_wait    = ingress_room_tb
 unit_params_ingress_room_wait = CASE=2
 unit_files_ingress_room_wait  = $(unit_files_ingress_room)
+
+unit_top_ingress_room_echo    = ingress_room_tb
+unit_params_ingress_room_echo = CASE=3
+unit_files_ingress_room_echo  = $(unit_files_ingress_room)
 
 # Restart time of the FIFO control against the specification's bound, at the elastic buffer's
 # depth, with and without the overflow restart
