@@ -933,7 +933,7 @@ both resets, and the timing of the new terms, and ran a copy of ``ingress`` in a
      - moderate
      - An echo that differed from the toggle before the access confirms only after it has shown
        the old value (interface document, Ordering).
-     - the unit entry of the stale echo (verification document)
+     - ``ingress_room_echo``
    * - V3
      - ``refuse_q`` is registered, so in the first cycle of a held packet it still carried the
        stuck count's expiry, and a template refused then set the packet's timeout bit.

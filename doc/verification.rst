@@ -695,7 +695,8 @@ These cases leave the following open:
 * The ``DRAIN_TIMEOUT`` + 16 bound is checked only while ``m_axis_tready`` has stayed high, and a
   write of ``DRAIN_TIMEOUT`` passes when either value bounds it.
 * A confirmation by a stale echo (interface document, Ordering) has no top-level case, because the
-  transmit side's echo cannot be held apart from the lanes at the ports.
+  transmit side's echo cannot be held apart from the lanes at the ports; the unit bench
+  ``ingress_room_echo`` checks it.
 * The lanes are sampled once a cycle, so a metastable sample of the enables is not simulated.
 * In the sign-off's coverage (run 033) three new branches of ``ingress`` are not reached: a refused
   body beat that is not the template's last, and the two counts at all ones.
@@ -931,7 +932,7 @@ revisions).
 
 Release 1.6 is revision 3, and ``make unit`` runs at ``UNIT_REVISION=3`` unless told otherwise.
 Release 1.5's RTL runs with ``UNIT_REVISION=1``, where revision 1's errata are listed misses:
-``idle_level0`` to ``idle_level7``, ``tx_stop_full`` and the five entries of the table below. At
+``idle_level0`` to ``idle_level7``, ``tx_stop_full`` and the six entries of the table below. At
 revision 3 only ``tx_stop_full`` is listed. ``ingress_count`` times the held packet's wait at
 revision 3 as one count from the cycle after the take, which stands still in the reservation
 cycle, and requires every timed-out acknowledgement within ``DRAIN_TIMEOUT`` + 16 cycles of the
@@ -973,6 +974,20 @@ Otherwise the next access finds its own toggle already echoed.
        ``DRAIN_TIMEOUT`` written by the packet itself, and a wait for a status entry longer than
        the timeout, which is not counted.
      - "round 0 (kind 1, DRAIN_TIMEOUT 113): acknowledged 209 cycles after the take, bound 129"
+   * - ``ingress_room_echo``
+     - Accesses whose echo already differs from the toggle. Two or three accesses time out on a
+       frozen echo, so the second starts with the echo of the first still missing, and a core
+       reset with the echo frozen at 1 after an odd number of accesses (as with ``tx_clk``
+       stopped) is followed by a ``CTRL`` write. The echo is then released during the drain,
+       within its delay after the toggle flips, well after the flip, or not at all, and each
+       round ends with accesses whose echo follows 3 to 15 cycles late. An acknowledgement
+       without the timeout bit must come after the echo has shown the toggle's old value and
+       then the new one, and within 8 cycles of that where it comes well before the wait runs
+       out. Without such an echo the access is acknowledged with the timeout bit
+       ``DRAIN_TIMEOUT`` to ``DRAIN_TIMEOUT`` + 16 cycles after the take.
+     - On the RTL before the stale echo fix: "round 0 (timed out, released early), frozen access
+       2: acknowledged without the timeout bit 9 cycles after the take, before the echo had shown
+       0 and then 1"
    * - ``tx_lane_enables``, ``tx_lane_enables_stop``
      - ``tx_lane`` across core resets after one to four updates of ``TX_LANE_EN``, at ``tx_clk`` to
        ``core_clk`` ratios of 1:2, 2:3, 1:1, 3:2 and 2:1 and at random ones between, with
@@ -984,14 +999,19 @@ Otherwise the next access finds its own toggle already echoed.
      - "reset enables: lanes 0001 send at tx_clk edge 4 after the fall, 2 after the third
        core_clk edge, tx_clk period 1.778 ns, all four expected"
 
+Release 1.5's RTL fails ``ingress_room_echo`` with the same message as the RTL before the stale
+echo fix, because neither holds back an echo that differed from the toggle before the access.
+
 At the first ``tx_clk`` edge after the third ``core_clk`` edge the bench takes either enable, as
 the interface document allows, because the register crosses as held data. In simulation the lanes
 already show the reset value there in 33 to 40 of the 40 core resets of every run. Each check was
 also seen to fail on a planted fault: the write pointer left where
 the refusal found it, the stuck count deciding with a packet held, the stuck count counting only
 in training mode or never cleared, the wait counting through the reservation, the compare 12
-cycles late (``ingress_count``, "timed out 21 cycles after the take, bound 16"), and the lanes
-switched to all four at the first edge after the fall.
+cycles late (``ingress_count``, "timed out 21 cycles after the take, bound 16"), the stale echo
+never cleared once seen at the old value (``ingress_room_echo``, "echo confirmed 16 cycles after
+the take, acknowledged 193 cycles after it with timeout bit 1"), and the lanes switched to all
+four at the first edge after the fall.
 
 
 The unit benches ``ingress`` and ``ingress_count``, ``trainer`` and ``trainer_hold``, and
