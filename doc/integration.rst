@@ -188,8 +188,7 @@ crossing inside the block is bounded at 500 ps instead of 700 ps; the reset pins
 timing models are written at the fast grade, whose periods bound their arcs. Each port budget
 counts from a register chosen again on the new layout (``-reference_pin``): for ``core_clk``
 ``u_trainer.queue_data_q[2][66]``, for ``tx_clk`` ``u_tx_fifo_mem.raddr_q[4]``, and a word of each
-elastic buffer for the recovered clocks, the same at both grades. The insertion delays below are
-release 1.5's, and the other engines must be balanced to them again.
+elastic buffer for the recovered clocks, the same at both grades.
 
 Some ports see a changed cycle. The counts are core cycles against release 1.4, the same at both
 grades:
@@ -230,7 +229,8 @@ straps, so the LEF is release 1.4's, byte for byte. The layout, netlist, parasit
 models are new, built at the fast grade as for release 1.5, and both grades' constraints are
 unchanged. Each port budget counts from a register chosen again on the new layout: for
 ``core_clk`` ``u_pattern_mem.wdata_q[91]``, for ``tx_clk`` ``u_tx_lane.tx_lane3_data[9]``, and a
-word of each elastic buffer for the recovered clocks.
+word of each elastic buffer for the recovered clocks. The insertion delays below are release
+1.6's, and the other engines must be balanced to them again.
 
 At the ports, revision 3 differs from revision 1 in four behaviours (interface document,
 Revisions). Software for revision 1 runs unchanged on it. What it must no longer do to work round
@@ -262,7 +262,7 @@ Not every port meets a register at the boundary. The return lanes and the resets
 first registers through buffers only, but three host inputs pass logic first, and the transmit
 lanes pass a select after their output registers. The table gives the logic cells on the deepest
 path of each group, with buffers, inverters and hold delay cells left out, as ``make census``
-lists them on release 1.5's routed database (run 028; release 1.4's figures of run 025 in
+lists them on release 1.6's routed database (run 033; release 1.4's figures of run 025 in
 brackets where they differ). No input reaches an output without a register in between.
 
 .. list-table::
@@ -280,11 +280,12 @@ brackets where they differ). No input reaches an output without a register in be
        other queue registers. The port reaches 86 registers (75).
    * - ``s_axis_tdata``
      - in
-     - 6 (7)
-     - Bit 120 into ``u_ingress.ready_q``, because the packet type decides ``s_axis_tready``
+     - 5 (7)
+     - Bit 120 into ``u_ingress.head_config_q``, because the packet type decides the head's
+       configuration flag and ``s_axis_tready``
    * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tkeep``
      - in
-     - 3, 3, 2
+     - 4, 3, 2
      - Into the head registers
    * - ``rx_laneN_data``, ``core_rst_n``, ``tx_rst_n``, ``rx_rst_nN``
      - in
@@ -314,23 +315,23 @@ delay is not part of a port path:
    * - Ports
      - Clock
      - Budget outside the block
-     - Worst slack at SS, setup and hold, fast grade (run 028)
+     - Worst slack at SS, setup and hold, fast grade (run 033)
    * - ``s_axis_*`` in, ``m_axis_tready``
      - ``core_clk``
      - 400 ps input delay
-     - +73.5 ps, +49.6 ps
+     - +60.5 ps, +52.6 ps
    * - ``s_axis_tready``, ``m_axis_*`` out
      - ``core_clk``
      - 400 ps output delay
-     - +93.7 ps, +100.9 ps
+     - +102.6 ps, +88.5 ps
    * - ``tx_laneN_data``
      - ``tx_clk``
      - 640 ps output delay
-     - +342.0 ps, +103.7 ps
+     - +319.8 ps, +80.8 ps
    * - ``rx_laneN_data``
      - ``rx_clkN``
      - 640 ps input delay
-     - +574.0 ps, +44.4 ps (the worst of the four lanes)
+     - +573.9 ps, +41.8 ps (the worst of the four lanes)
 
 The slack figures are those of ``build/route/reports/port_budgets.txt`` on the routed
 database, on the router's extraction. At the fast grade every budget keeps its value, so the
@@ -341,7 +342,7 @@ their budget.
 The constraints take every input as driven by a ``BUFx4`` cell and every output as loaded with
 4 fF, one flop input and about 20 um of wire. The insertion delay of each clock is held to 350 ps,
 to match the other port engines on ``core_clk`` and ``tx_clk`` and to fit the PHY's receive budget
-on the recovered clocks. The figures of run 028, release 1.5 (``scripts/clock_tree``, latest
+on the recovered clocks. The figures of run 033, release 1.6 (``scripts/clock_tree``, latest
 and earliest arrival at the register and SRAM clock pins, those behind the clock gates included,
 on the sign-off command's extraction):
 
@@ -354,23 +355,24 @@ on the sign-off command's extraction):
      - Skew SS / FF
      - Sinks (behind gates)
    * - ``core_clk``
-     - 258.8 / 162.3 ps
-     - 34.5 / 26.9 ps
-     - 12,120 (9,827 behind 794 gates)
+     - 254.1 / 155.5 ps
+     - 34.0 / 25.8 ps
+     - 12,140 (9,859 behind 897 gates)
    * - ``tx_clk``
-     - 173.1 / 100.0 ps
-     - 15.1 / 6.5 ps
-     - 341 (152 behind 15 gates)
+     - 173.2 / 99.7 ps
+     - 15.7 / 7.3 ps
+     - 341 (152 behind 16 gates)
    * - ``rx_clk0`` to ``rx_clk3``
-     - 128.6 to 163.2 / 73.6 to 95.4 ps
-     - at most 13.3 / 7.1 ps
-     - 317 each (256 behind 16 or 17 gates)
+     - 126.2 to 167.6 / 72.5 to 98.0 ps
+     - at most 14.2 / 8.5 ps
+     - 317 each (256 behind 16 or 19 gates)
 
 Release 1.4's ``core_clk`` tree had 301.1 ps of insertion at SS and 47.4 ps of skew. Release 1.5
 builds every tree from its port with the tree builder's own balance, which takes the registers
 behind each gate into account, so ``core_clk`` arrives 42.3 ps earlier and ``tx_clk`` 21.3 ps
 later than in release 1.4, all within the 350 ps budget that the other port engines are matched
-to.
+to. Release 1.6 builds its trees the same way; against release 1.5 ``core_clk`` arrives 4.7 ps
+earlier and ``tx_clk`` 0.1 ps later at SS.
 
 The other port engines must balance their own ``core_clk`` and ``tx_clk`` trees to these
 insertion delays, or the chip's clock tree must delay the earlier engines, so that transfers
@@ -417,14 +419,14 @@ Power
 -----
 
 On the sustained workload run (``+test=workload``) at the fast grade's clocks the block draws
-51.7 mW at TT (run 028; release 1.4 drew 47.3 mW at the standard grade's clocks, run 023), of which
-28.9 mW are the SRAMs', with the specification's 1.5 mW for each, and 1.3 mW leakage. The clocks
-run 10% faster on the same activity per cycle, and the grade's RTL adds 567 registers. That run
+52.4 mW at TT (run 033; release 1.5 drew 51.7 mW, run 028, and release 1.4 47.3 mW at the standard
+grade's clocks, run 023), with the specification's 1.5 mW for each SRAM, and 1.3 mW leakage. The
+clocks run 10% faster than the standard grade's on the same activity per cycle. That run
 moves packets each way at the full rate and leaves training idle: the pattern SRAMs are never
 read, so their clocks stay off. The training figure of 41.0 mW below was measured on release 1.3's
 layout at the standard grade and was not measured again. The static IR drop, with each SRAM taken
-at 1.5 mW and the supply taken at the M9 straps, is 2.01% on VDD and 2.85% on VSS (run 028),
-against 3% per rail; the worst VSS point lies under the root buffer of ``core_clk``'s tree. These
+at 1.5 mW and the supply taken at the M9 straps, is 2.02% on VDD and 1.81% on VSS (run 033),
+against 3% per rail; the worst point of both rails lies at the first transmit FIFO macro. These
 figures are estimates, because the SRAMs have typical views only and their power is what Liberty
 and the sign-off configuration state. The drop inside the block adds to the chip grid's drop
 down to the M9 straps. In the testbench's training run release 1.3 drew 41.0 mW; that run brings
@@ -434,7 +436,7 @@ power of sustained training, in which the pattern SRAMs are read in about 38% of
 
 The power comes down through clock gates: every SRAM clock pin passes its own gate, enabled by
 the macro's access, and synthesis gated every register bank of eight bits or more that has an
-enable, 874 gates in all after the layout split them by place (run 028). The registers on port paths stay
+enable, 980 gates in all after the layout split them by place (run 033). The registers on port paths stay
 on the free clock. The block's power therefore follows its traffic more closely than release
 1.2's did, and an idle block draws much less than the workload figure.
 

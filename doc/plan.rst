@@ -1299,5 +1299,5 @@ and +8.1 ps for release 1.5. The worst setup path is still a host input of the c
 byte, through the compare that prepares the next ``s_axis_tready`` and the head's configuration
 flag, and the new logic is not on it: ``refuse_q`` and both counts end in registers, and only
 their registered flags meet ``body_full`` and ``desc_full`` in ``pop``. The layout has 980 clock
-gates (874 in release 1.5), the 348 spares, a routed utilization of 62.7%, and 52.36 mW on the
-workload at TT.
+gates (874 in release 1.5), the 348 spares, a routed utilization of 62.7% with 2.8% of its
+44,815 cells SLVT (1.6% in release 1.5), and 52.36 mW on the workload at TT.

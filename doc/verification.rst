@@ -461,7 +461,7 @@ compiled at ``-O0``).
 On release 1.5 with its signed-off testbench the regression failed 16 of 1,248 runs, all in
 ``training`` and ``reset_core`` (run 031). With the repairs below it passed 1,248 of 1,248, and so
 did the same regression on release 1.5's RTL with the idle level patch at ``+revision=3``
-(``make eco-seeds`` at commit 9a9ca88, run 031). @SEEDS16@
+(``make eco-seeds`` at commit 9a9ca88, run 031). On release 1.6's RTL with its testbench at revision 3, seeds 1 to 8 pass 416 of 416 runs at both grades in both simulators (run 033); seeds 9 to 24 were not run on release 1.6.
 
 Repairs after release 1.5
 -------------------------
@@ -1145,9 +1145,15 @@ draw over all modules and two of the control draw.
      - As 16, on the core side: it restarts through the exchange when the lane side stops.
        ``rx_lane`` catches it.
 
-On release 1.6's RTL with its testbench (run 033) the draw gives the same figures, 28 of 30
-(93.3%) and 18 of 20 in control logic (90%), with the same four survivors, 16, 18, 90 and 91;
-coverage is 98.4% of lines and 97.8% of branches.
+On release 1.6's RTL with every run of its testbench, the extra one included (a partial sign-off
+of the design, bench, coverage, mutants and gatesim checks on the layout of run 032), the draw gives
+the same figures, 28 of 30 (93.3%) and 18 of 20 in control logic (90%), with the same four
+survivors, 16, 18, 90 and 91, and coverage of 98.4% of lines and 97.8% of branches. At the release
+bars of run 033 only the design's own runs count, and mutant 17 survives as well: bit 5 of the
+core's copy of ``TX_UNDERFLOW`` stuck at 0 in ``tx_underflow_sync.sv``. No design run makes 32
+underflows at revision 3, where no ``IDLE_LEVEL`` runs the FIFO dry, and the extra run
+``underflow_resets``, which saturates the count by stopping ``core_clk``, catches it. That gives
+27 of 30 (90%) and 18 of 20 (90%), with coverage of 98.3% of lines and 97.7% of branches.
 
 Other weaknesses, found while the tests were written and not yet covered:
 
