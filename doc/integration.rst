@@ -62,7 +62,7 @@ the block, and ``m_axis_tlast``, which is constant, carries none.
 The model writer leaves out paths that pass from one output of a cell to another. The only such
 cell in the kit's libraries that synthesis would use is the full adder (carry to sum), so
 synthesis leaves it out, and the models agree with the block's own timing within 0.84 ps at
-every port group, at SS and FF (``make handoff-checks`` on run 030, against a tolerance of 2 ps).
+every port group, at SS and FF (``make handoff-checks`` on run 033, against a tolerance of 2 ps).
 
 Every figure that involves the SRAMs rests on their typical-only views, derated by 10%, and is an
 estimate.

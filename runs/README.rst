@@ -311,3 +311,24 @@ router's violations, and area is the core with its final utilization.
      - as run 030
      - 0
      - 22,202 um2, 62.5%
+   * - `032 <032-revision-3.rst>`_
+     - 2026-12-27
+     - revision 3 laid out twice on release 1.4's outline; sign-off of both layouts with the bench
+       still at revision 1 (bench, coverage, mutants and gatesim fail on its registers run), and
+       the record of the second layout
+     - +66.0
+     - 0
+     - +9.0 (FF, sign-off)
+     - 7 tracks on 7 edges
+     - 0
+     - 22,202 um2, 62.7%
+   * - `033 <033-release.rst>`_
+     - 2026-12-27
+     - release 1.6 rebuild; SIGNOFF PASS with the release bars at the 1.25 GHz grade, every
+       project check, the standard grade's partial run, and the hand-off checks
+     - +66.0
+     - 0
+     - +9.0 (FF, sign-off)
+     - 7 tracks on 7 edges
+     - 0
+     - 22,202 um2, 62.7%

@@ -11,116 +11,139 @@ the standard grade at 1.125 GHz.
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off as release 1.5, commit 25ade70: the 1.25 GHz speed grade on release 1.4's
-die, pins and supply straps. On its release rebuild (run 030) the sign-off command gives SIGNOFF
-PASS with its release bars at the grade's clocks, the period, power and die area goals among its
-checks, and every project check passes; the standard grade's partial run passes on the same
-layout. `signoff/pending` is empty. Release 1.5 stays the signed-off release, and every figure of
-the table below is from its commit. Since then the testbench has been repaired and the
-`IDLE_LEVEL` erratum specified and planned as a metal-only change (below); release 1.5's RTL,
-constraints and layout are unchanged. Open items are listed under Status.
+The block is signed off as release 1.6, commit ae41d01: revision 3 (`ID` 0x50531903), the 1.25 GHz
+grade on release 1.4's die, pins and supply straps. It mends three rules of the interface
+document that release 1.5 broke at its ports and the idle level erratum, in one new layout. On
+its release rebuild (run 033) the sign-off command gives SIGNOFF PASS with its release bars at the
+grade's clocks, the period, power and die area goals among its checks, and every project check
+passes; the standard grade's partial run passes on the same layout. `signoff/pending` is empty.
+Open items are listed under Status.
 
 The outline stays release 1.4's, frozen: die 308.88 x 77.22 um (4:1), core 304.56 x 72.90 um.
 Any later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The table gives the 1.25 GHz grade, at which the layout is built. Every figure comes from run 029,
-the clean rebuild of commit 462658d (`runs/029-clean-rebuild.rst`), whose layout is run 028's to
-the byte, and was measured again by run 030, the release rebuild of commit 25ade70
-(`runs/030-release.rst`). Setup
-and hold are the worst over each clock's paths on the sign-off command's extraction where the row
-names it, and otherwise on the census (`make census`, the router's extraction). The port budget
-rows come from `build/route/reports/port_budgets.txt`.
+The table gives the 1.25 GHz grade, at which the layout is built. Every figure comes from run 033,
+the release rebuild of commit ae41d01 (`runs/033-release.rst`), whose routed DEF is that of the
+second layout of run 032 (`runs/032-revision-3.rst`) to the byte; the census and port budget rows
+were taken on that layout. Setup and hold are the worst over each clock's paths on the sign-off command's extraction
+where the row names it, and otherwise on the census (`make census`, the router's extraction). The
+port budget rows come from `build/route/reports/port_budgets.txt`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock periods | core_clk 0.8 ns, tx_clk 1.44 ns, rx_clk0 to 3 1.43957 ns (goals) | as the goals | sign-off goals |
 | Die area (outline) | <= 25,940 um2, 4:1; goal 23,851.8 um2 | 23,851.7 um2, 308.88 x 77.22 um, release 1.4's | sign-off |
 | Boundary against release 1.4 | ports, pins, pin order, outline kept | kept; LEF equal to release 1.4's | sign-off frozen, `views/` |
-| Starting utilization | 52%, within one point | 52.7% (62.5% routed) | `scripts/slvt_share` |
-| Power at TT, sustained workload at the grade's clocks | <= 62.7 mW | 51.7 mW (estimate: typical-only SRAM views) | sign-off |
-| Setup, worst of all clocks, func SS | >= 0 (5% OCV) | +73.2 ps (`s_axis_tdata[2]` into `u_ingress.head_data_q[2]`, as the sign-off's report names it) | sign-off |
-| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +9.0 ps func, +8.1 ps shift | sign-off |
-| Setup / hold, core_clk, func | >= 0 (26.7 ps uncertainty) | SS +71.1 / +30.3 ps, FF +211.9 / +11.3 ps | census |
-| Setup, tx_clk / rx clocks, func SS | >= 0 (48 ps uncertainty) | +289.2 ps / at least +225.9 ps | census |
-| Endpoints within 5% of their period, SS | none asked | 0 (release 1.4 at the grade: 530) | census |
-| Clock gate enables, setup / hold | >= 0 | +125.0 ps at SS / +71.1 ps at FF, 874 gates | `scripts/gate_enables` |
-| Host inputs, 400 ps input delay | >= 0 | setup +73.5 ps, hold +49.6 ps at SS | port budgets |
-| Host outputs, 400 ps output delay | >= 0 | setup +93.7 ps, hold +100.9 ps at SS | port budgets |
-| Transmit lanes, 640 ps output delay | >= 0 | setup +342.0 ps, hold +103.7 ps at SS | port budgets |
-| Return lanes, 640 ps input delay | >= 0 | setup at least +574.0 ps, hold at least +44.4 ps at SS | port budgets |
-| Insertion delay, SS / FF | 350 ps | core_clk 258.8 / 162.3 ps, tx_clk 173.1 / 100.0 ps, rx clocks at most 163.2 / 95.4 ps | `scripts/clock_tree` |
-| Skew, SS / FF | 80 ps | core_clk 34.5 / 26.9 ps, tx_clk 15.1 / 6.5 ps, rx clocks at most 13.3 / 7.1 ps | `scripts/clock_tree` |
-| Gray buses, worst delay / spread | 700 ps / 120 ps (crossings bounded at 500 ps) | all 21 pass; worst 249.1 ps (transmit FIFO reader phase) and 54.2 ps (transmit FIFO write pointer), SS | `scripts/gray_buses` |
-| SLVT share | 35% of cells | 1.6% of 44,512 cells | `scripts/slvt_share` |
-| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 2.01%, VSS 2.85% (estimate) | sign-off |
+| Starting utilization | 52%, within one point | 52.7% (62.7% routed) | `scripts/slvt_share` |
+| Power at TT, sustained workload at the grade's clocks | <= 62.7 mW | 52.4 mW (estimate: typical-only SRAM views) | sign-off |
+| Setup, worst of all clocks, func SS | >= 0 (5% OCV) | +66.0 ps (`s_axis_tdata[120]` into `u_ingress.head_config_q`) | sign-off |
+| Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +9.0 ps func and shift (`u_pattern_mem.addr_q[7]` into an SRAM's address pin, on its typical view) | sign-off |
+| Setup / hold, core_clk, func | >= 0 (26.7 ps uncertainty) | SS +58.0 / +28.6 ps, FF +212.0 / +11.1 ps | census |
+| Setup, tx_clk / rx clocks, func SS | >= 0 (48 ps uncertainty) | +315.8 ps / at least +572.1 ps | census |
+| Endpoints within 5% of their period, SS | none asked | 0 | census |
+| Clock gate enables, setup / hold | >= 0 | +122.9 ps at SS / +66.6 ps at FF, 980 gates | `scripts/gate_enables` |
+| Host inputs, 400 ps input delay | >= 0 | setup +60.5 ps, hold +52.6 ps at SS | port budgets |
+| Host outputs, 400 ps output delay | >= 0 | setup +102.6 ps, hold +88.5 ps at SS | port budgets |
+| Transmit lanes, 640 ps output delay | >= 0 | setup +319.8 ps, hold +80.8 ps at SS | port budgets |
+| Return lanes, 640 ps input delay | >= 0 | setup at least +573.9 ps, hold at least +41.8 ps at SS | port budgets |
+| Insertion delay, SS / FF | 350 ps | core_clk 254.1 / 155.5 ps, tx_clk 173.2 / 99.7 ps, rx clocks at most 167.6 / 98.0 ps | `scripts/clock_tree` |
+| Skew, SS / FF | 80 ps | core_clk 34.0 / 25.8 ps, tx_clk 15.7 / 7.3 ps, rx clocks at most 14.2 / 8.5 ps | `scripts/clock_tree` |
+| Gray buses, worst delay / spread | 700 ps / 120 ps (crossings bounded at 500 ps) | all 21 pass; worst 243.8 ps (elastic buffer 3 reader phase) and 65.4 ps (elastic buffer 1 write pointer), SS | `scripts/gray_buses` |
+| SLVT share | 35% of cells | 2.8% of 44,815 cells | `scripts/slvt_share` |
+| Static IR drop, SRAMs at 1.5 mW | 3% per rail | VDD 2.02%, VSS 1.81% (estimate) | sign-off |
 | Transmit / receive beats per 9 core cycles | >= 5 | 5.000 / 5.001 at the grade's clocks | sign-off bench |
 | Training response | <= 36 ns | 24.5 ns at the grade's clocks | sign-off bench |
 | Router violations, DRC beyond stock | 0 | 0, 0 | sign-off |
-| Coverage, mutants | 90%, 85% / 70% | 98.4% lines, 98.0% branches; 86.7% of the draw (26 of 30), 80% of the control draw (16 of 20) | sign-off |
+| Coverage, mutants | 90%, 85% / 70% | 98.3% lines, 97.7% branches; 90% of the draw (27 of 30), 90% of the control draw (18 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
-| Hand-off views | SDC alone (both grades), abstract, models against the block | all pass; models within 0.84 ps (run 030) | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 030) | |
+| Hand-off views | SDC alone (both grades), abstract, models against the block | all pass; models within 0.84 ps (run 033) | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 033) | |
 
-The standard grade on the same layout (runs 029 and 030, `make signoff-standard`, a partial run of
-the design, bench and timing checks by design): setup +162.1 ps at SS and +303.5 ps at FF, hold
-+9.0 ps func and +8.1 ps shift at FF, 5.000 and 5.001 beats per nine cycles, a training response
-of 25.981 ns (release 1.4: 25.904 ns), and the project's Gray bus, clock tree and gate enable checks
-passing at the standard constraints.
+The standard grade on the same layout (run 033, `make signoff-standard`, a partial run of the
+design, bench and timing checks by design): setup +154.9 ps at SS and +305.8 ps at FF, hold +9.0 ps
+func and shift at FF, 5.000 and 5.001 beats per nine cycles, a training response of 25.981 ns, and
+the project's Gray bus, clock tree and gate enable checks passing at the standard constraints.
 
 The specification's power target has no figure of its own; 62.7 mW is the block's own target
 since release 1.3, a goal on `power_mw` in `signoff/block.toml`, which both grades' configurations
 include, and the die area goal there holds the derivative's outline.
 
-## After release 1.5: the testbench repaired and the IDLE_LEVEL erratum planned
+## Release 1.6
 
-Release 1.5's RTL, constraints, scripts and layout are unchanged; the figures above are its own.
-This work changes the testbench, the documents and the scripts around them.
+Release 1.6 is commit ae41d01, revision 3 of the block (`ID` 0x50531903), at both speed grades on
+release 1.4's die, pins and supply straps.
 
-Why. A sweep of the signed-off testbench over seeds 1 to 24 failed 16 of 1,248 runs, all traced
-to the bench (run 031), and eight mutants of the sign-off's draw survived it, four of them in
-release 1.5's changed RTL that only unit benches caught. And `IDLE_LEVEL` accepts 0 to 63, but
-below 8 the transmit FIFO can run dry between packets: an erratum, to be fixed in metal on the
-spare cells.
+Why. Release 1.5 broke three rules of the interface document at its ports. After a core reset the
+transmit lanes kept the `TX_LANE_EN` from before it when an even number of configuration packets
+had come since the previous reset. A template that waited for ring space while nothing drained
+(in training mode, or behind a transmit reset) had no timed exit, nor did a configuration packet
+behind it, so the write that ends training mode could never be applied. And a held configuration
+packet could wait twice `DRAIN_TIMEOUT`. Release 1.5 also carried the idle level erratum: below 8
+the transmit FIFO can run dry between frames.
 
 What changed:
 
-- The testbench (verification document, Repairs after release 1.5): every `TRAIN_PATTERN` value
-  is kept until its last frame has left the pins; frames after a STOP are counted from its
-  stopped record or acknowledgement with an allowance by frame length; reset pins change 20 ps
-  away from every clock's edges; the lane fault run overflows every lane's elastic buffer and is
-  back on seed 1; new stimulus reaches `m_axis` stalled with the status queue full, each lane's
-  deskew store filled to its last word, a full receive check queue, and `s_axis_tready` while a
-  configuration packet waits. `+revision=3` checks the fixed revision: `ID` exactly, and
-  `IDLE_LEVEL` swept with read-back, top-up, traffic at full rate and with gaps, and no filler.
-- `make seeds`: every top-level run at seeds 1 to 24, at both grades' clocks, in both simulators,
-  in parallel at a pinned count; `make ci` runs seeds 2 and 3.
-- The unit bench `idle_level` checks every value from 0 to 63 against the fixed revision; on
-  release 1.5 the values 0 to 7 are listed misses. The ingress, trainer and receive check bench
-  pairs share their ports through include files.
-- The interface document's section Revisions: revision 3 takes `IDLE_LEVEL` 0 to 7 as 8 to 15 and
-  reads `ID` version 3; the idle level erratum of revision 1 with its workaround (8 or more); and
-  two errata of both revisions found while the bench was repaired: a transmit FIFO clock that
-  stops with the resets high (the unit bench `tx_stop_full`, a listed miss), and skewed lanes
-  that stop inside a frame overflowing the leading lane's buffer.
-- The plan's section Metal-only ECO: the patch `eco/idle_level.patch` (`make eco-rtl`,
-  `make eco-unit`, `make eco-seeds`), seven gates on the spare groups `spare_g03_2` and
-  `spare_g04_2`, their timing on estimated wires (`make eco-estimate`: +85.0 ps at SS on the
-  tightest new path, `read_value_q[1]`), the frozen keep list and the metal layers M1 to M5 and
-  V1 to V4, the GDS comparison layer by layer (`scripts/gds_layers`), and the fallback. The
-  layout picture `runs/031-eco-spares.png` marks the two groups.
+- RTL (plan, Revision 3): the transmit lanes reload their copy of the enables and its echo while
+  the core's reset is seen on `tx_clk`; a template that waits for room is refused with host error
+  cause 4 when a held configuration packet behind it times out, or after the rings have been
+  unable to drain for `DRAIN_TIMEOUT` core cycles; a held configuration packet's wait is one count
+  from its acceptance, across the drain and the echo, against a sticky compare that a write of
+  `DRAIN_TIMEOUT` within the wait cannot skip; `IDLE_LEVEL` 0 to 7 act as 8 to 15; `ID` reads
+  version 3. Synthesis adds 19 registers.
+- A new layout from the same scripts and settings as release 1.5, on release 1.4's outline, pins
+  and pin order, which the frozen check holds to release 1.4's routed DEF. The spare cells could
+  not carry the repairs of the waits (plan, Revision 3), so the metal-only change planned for the
+  idle level alone was not made. Its patch and scripts (`eco/`, `flow/eco_survey.tcl`,
+  `flow/eco_idle_level.tcl`, `scripts/gds_layers`, `tools/eco.mk`) stay in the tree outside the
+  build and CI, and run at commit 9a9ca88 (`make eco-rtl`, `eco-unit`, `eco-seeds`,
+  `eco-estimate`, `eco-picture` there), on release 1.5's routed database.
+- The interface document: revision 3's rules and the errata of revision 1 (Revisions), the timed
+  exit of a template (Capacity and backpressure, Ordering, and the table of timed exits under
+  Training), host error cause 4 (Status records), the lane enables after a core reset (Transmit
+  lanes under resets), what `s_axis` takes beyond the rings, the two lost events of a recovered
+  clock that stops after a marker, and nineteen behaviours that it had left open.
+- The testbench (verification document, Lane enables, refused templates and held packets):
+  `+revision=3` by default, and three cases inside the existing runs, each seen failing on
+  release 1.5's RTL: `reset_core` begins with three core resets with lane 2 off
+  (both clocks running, `core_clk` stopped inside the reset, `tx_clk` stopped under its reset) and
+  checks the edges at which the lanes take the reset value; `ordering` fills the descriptor ring
+  with 140 templates and the body ring with 512 beats in training mode and checks the refused
+  templates, their host errors and the held packet's acknowledgement; `reset_tx_stopped` fills
+  the body ring under a transmit reset and holds two configuration packets there, one of them a
+  write of `DRAIN_TIMEOUT`. Every timed-out acknowledgement is held to `DRAIN_TIMEOUT` + 16 core
+  cycles of its take.
+- The unit benches follow revision 3: `UNIT_REVISION` defaults to 3, revision 1 keeps its errata
+  as listed misses, and the new entries `ingress_room_held`, `ingress_room_stuck`,
+  `ingress_room_wait`, `ingress_room_echo`, `tx_lane_enables` and `tx_lane_enables_stop` check the
+  refusal, the one wait, the stale echo and the lane enables at ratios from 1:2 to 2:1 at the
+  units' ports.
+- The testbench repairs made after release 1.5 are part of this release (verification document,
+  Repairs after release 1.5): every `TRAIN_PATTERN` value is kept until its last frame has left
+  the pins; frames after a STOP are counted from its stopped record or acknowledgement; reset pins
+  change 20 ps away from every clock's edges; the lane fault run overflows every lane's elastic
+  buffer; and new stimulus reaches `m_axis` stalled with the status queue full, each lane's deskew
+  store filled to its last word, a full receive check queue, and `s_axis_tready` while a
+  configuration packet waits. `make seeds` runs every top-level run at seeds 1 to 24, at both
+  grades' clocks, in both simulators.
 
-How it was checked (run 031): the seed regression passes 1,248 of 1,248 runs on release 1.5 and on
-the patched copy at revision 3. A partial sign-off of release 1.5 with the repaired bench (design,
-bench, coverage and mutants, its own `--out`) passes: mutants 28 of 30 (93.3%) and 18 of 20 in
-control logic (90%), coverage 98.4% of lines and 98.2% of branches. The fixed-revision checks fail
-on release 1.5 as they should, at every value from 0 to 7 and at `ID`. `make unit` passes with
-the listed misses, and `make eco-unit` passes every idle level entry. `make ci` on a fresh clone
-with an empty `HOME` passed 10 of 10 in 34 minutes. The plan section and the bench diff had a
-fresh review (design review, Review of the metal-only ECO plan and the bench
-repair).
+How it was checked. The RTL diff had a fresh review from the interface document and the plan
+alone, by a reader who had written none of it (design review, Review of revision 3). Its serious
+finding, a template with room refused once the stuck count had run out, had also been found by the
+unit bench `ingress_room_stuck` and by the new top-level cases. It was fixed, and so was a
+moderate one, a stale echo that confirmed an access without the timeout bit; the minor findings
+went into the interface document. Every new case and unit entry failed on release 1.5's RTL and
+passes on revision 3's. Run 032 laid out revision 3 and wrote the sign-off record. A fresh clone of ae41d01 with an empty
+`build/` and an empty `HOME` rebuilt the block in run 033: `make signoff SIGNOFF_FLAGS=--release`
+gave SIGNOFF PASS (31 checks, the record check 18 of 18 against run 032), every project check
+and the standard grade's partial run passed, and `make handoff handoff-checks` passed. The seed
+regression on revision 3 passed 416 of 416 runs at seeds 1 to 8, both grades and both simulators.
+`make ci` on a fresh clone with an empty `HOME` passed 10 of 10 in 47 minutes. The chip team
+receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each mode for each grade and the pin order
+(`build/handoff/`, described in `doc/integration.rst`, Changes in release 1.6). Releases 1.5, 1.4,
+1.3, 1.2, 1.1 and 1.0 stay rebuildable from their commits.
 
 ## Release 1.5
 
@@ -343,21 +366,23 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review tabl
 (`doc/design_review.rst`), the training handshake models and the FIFO restart model
 (`make model`), the full RTL with all ten macros and their clock gates, the testbench (twelve runs
 and one extra) at both grades' clocks and the unit benches, both constraint modes at both grades,
-the layout from synthesis to GDS on release 1.4's outline at 52.7% starting utilization with 874
+the layout from synthesis to GDS on release 1.4's outline at 52.7% starting utilization with 980
 clock gates and 348 spare cells, the power and area targets, and the hand-off views with their
 checks (`make handoff-checks`).
 
-Open: four mutants of the sign-off draw survive the repaired testbench, all release 1.4's, each
-argued in the verification document and caught by a unit bench. Release 1.5 has three errata
-(interface document, Revisions): `IDLE_LEVEL` below 8, which the metal-only change of the plan
-fixes and whose unit entries stay listed misses until then; a transmit FIFO clock that stops with
-the resets high, whose unit bench `tx_stop_full` stays a listed miss, with the workaround of holding
-the clock's reset; and skewed lanes that stop inside a frame. The metal-only change itself is
-planned, not made. The row P4 of the gating plan (0.25 mW) was left out. The restart bench does
-not tell release 1.1's rule from 1.2's at fixed ratios, so the absence of restart cycles rests on
-the model. `scan_en` is held by case analysis in both modes, so its own edges at the gates and
-scan flops are not timed; the integration notes state the tester's condition. Every figure that
-rests on the SRAMs' typical-only views is an estimate, power and IR drop among them.
+Open: five mutants of the sign-off draw survive at the release bars: four of release 1.4's, each
+argued in the verification document and caught by a unit bench, and one in the core's copy of
+`TX_UNDERFLOW`, caught only by the extra run `underflow_resets`, which the release bars do not
+count. Three new branches of `ingress` are not reached at the top level (verification document,
+Lane enables, refused templates and held packets), and seeds 9 to 24 were not run on release 1.6.
+Revision 3 keeps two errata of both revisions (interface document, Revisions): a transmit FIFO
+clock that stops with the resets high, whose unit bench `tx_stop_full` stays a
+listed miss, with the workaround of holding the clock's reset; and skewed lanes that stop inside a
+frame. The row P4 of the gating plan (0.25 mW) was left out. The restart bench does not tell
+release 1.1's rule from 1.2's at fixed ratios, so the absence of restart cycles rests on the model.
+`scan_en` is held by case analysis in both modes, so its own edges at the gates and scan flops are
+not timed; the integration notes state the tester's condition. Every figure that rests on the
+SRAMs' typical-only views is an estimate, power and IR drop among them.
 
 ## Building and testing
 
@@ -381,8 +406,6 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 | `make census` | The routed database timed at the standard and the 1.25 GHz grade's clocks, with the failing paths by class and the logic at each port; `CENSUS_STAGE=2_global_route` judges the global-route database on estimated wires |
 | `make bench-clocks` | Every run of the top-level bench in the four-state simulator at the clocks given in `BENCH_CLOCKS` |
 | `make seeds` | Every top-level run at seeds 1 to 24 (`SEEDS`), at both grades' clocks, in both simulators, `SEED_JOBS` at a time on `SEED_CPUS` |
-| `make eco-rtl`, `eco-unit`, `eco-seeds` | The `IDLE_LEVEL` patch applied to a copy of the RTL in `build/eco/rtl`, and the unit benches and the seed regression on it at revision 3 |
-| `make eco-estimate`, `eco-picture` | The metal-only change made on the routed database and timed on estimated wires at both corners, and the picture of its spare groups |
 
 The kit's ASAP7 platform folder is taken from `ASAP7_PLATFORM`, which defaults to the installed
 `/opt/orfs/flow/platforms/asap7`.
