@@ -74,7 +74,9 @@ include, and the die area goal there holds the derivative's outline.
 ## Release 1.6
 
 Release 1.6 is commit ae41d01, revision 3 of the block (`ID` 0x50531903), at both speed grades on
-release 1.4's die, pins and supply straps.
+release 1.4's die, pins and supply straps. The commits after it change documents and run records,
+and add the unit entry `ingress_room_echo`; the RTL, constraints, scripts and testbench are
+ae41d01's.
 
 Why. Release 1.5 broke three rules of the interface document at its ports. After a core reset the
 transmit lanes kept the `TX_LANE_EN` from before it when an even number of configuration packets
