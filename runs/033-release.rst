@@ -71,5 +71,6 @@ own timing within 0.84 ps at every port group, at SS and FF, against a tolerance
 
 The seed regression of the testbench on release 1.6's RTL, outside the sign-off: seeds 1 to 8, both
 grades, both simulators, 416 of 416 runs passed (``make seeds``). ``make ci`` on a fresh clone of
-ae41d01 with an empty ``HOME`` passed 10 of 10 in 47 minutes, with this sign-off running beside it.
+ae41d01 with an empty ``HOME`` passed 10 of 10 in 47 minutes, with this sign-off running beside it,
+and on a fresh clone of bffcb2c, with the unit entry ``ingress_room_echo``, 10 of 10 in 42 minutes.
 The seeds 9 to 24 were not run on release 1.6.
