@@ -719,7 +719,8 @@ module ingress #(
   // Lane enables to the transmit clock, held while the toggle crosses
   logic echo;
   logic toggle_q;
-  logic echo_stale_q;
+  logic flip_owed_q;
+  logic flip_wanted;
 
   bit_sync #(
     .WIDTH (1)
@@ -731,10 +732,13 @@ module ingress #(
 
   assign tx_cfg_toggle = toggle_q;
 
-  // An echo that differs from the toggle before it flips is stale: a core reset cleared the toggle
-  // while tx_clk was stopped, or an earlier access timed out. It confirms only after it has been
-  // seen at the old value, so that no access is acknowledged without the timeout bit on an echo
-  // that the transmit side gave for another one.
+  // Each access flips the toggle once the transmit side has echoed the previous flip, so that two
+  // flips can never cancel while tx_clk is stopped. An echo that still differs from the toggle
+  // (an earlier access timed out, or a core reset cleared the toggle while tx_clk was stopped)
+  // means that the transmit side has yet to take the values; the flip is then owed, and made when
+  // that echo arrives, after which the transmit side takes the values again. An access is
+  // confirmed only by the echo of its own flip.
+  assign flip_wanted = flip_owed_q || cfg_q == CFG_TOGGLE;
 
   // Waits, each bounded by DRAIN_TIMEOUT
   logic        quiet;
@@ -842,7 +846,7 @@ module ingress #(
       4'd12:   read_value = {24'd0, underflow_count};
       4'd13:   read_value = {16'd0, dropped_total};
       4'd14:   read_value = scratch_q;
-      default: read_value = {16'h5053, 8'(DESKEW_DEPTH), 8'h03};
+      default: read_value = {16'h5053, 8'(DESKEW_DEPTH), 8'h04};
     endcase
   end
 
@@ -854,9 +858,17 @@ module ingress #(
       toggle_q       <= 1'b0;
       ack_reserve_q  <= 1'b0;
       timeout_q      <= 1'b0;
-      echo_stale_q   <= 1'b0;
+      flip_owed_q    <= 1'b0;
     end else begin
       ack_reserve_q <= 1'b0;
+      if (flip_wanted) begin
+        if (echo == toggle_q) begin
+          toggle_q    <= !toggle_q;
+          flip_owed_q <= 1'b0;
+        end else begin
+          flip_owed_q <= 1'b1;
+        end
+      end
       // The timeout bit also tells of a template ahead that was refused for the packet's wait
       if (!cfg_held_q) begin
         timeout_q <= 1'b0;
@@ -887,15 +899,10 @@ module ingress #(
           cfg_q <= CFG_TOGGLE;
         end
         CFG_TOGGLE: begin
-          toggle_q     <= !toggle_q;
-          echo_stale_q <= echo != toggle_q;
-          cfg_q        <= CFG_ECHO;
+          cfg_q <= CFG_ECHO;
         end
         CFG_ECHO: begin
-          if (echo != toggle_q) begin
-            echo_stale_q <= 1'b0;
-          end
-          if (echo == toggle_q && !echo_stale_q) begin
+          if (echo == toggle_q && !flip_owed_q) begin
             cfg_q <= CFG_READ;
           end else if (wait_expired_q) begin
             timeout_q <= 1'b1;
