@@ -527,7 +527,8 @@ If the release stalls inside a frame because a lane stops delivering words, the 
 counted from the release of the last beat, which can come up to two of their words after that
 beat reaches the pins. Counted at the pins, a lane that misses ``DESKEW_DEPTH`` words or fewer
 inside a frame therefore gives no event, and one that misses more than ``DESKEW_DEPTH`` + 2 words
-while the others deliver theirs gives the lost event. Both hold while the words that a delivering
+while the others deliver theirs gives the lost event (a stop right after the marker's edge is
+given below). Both hold while the words that a delivering
 lane runs ahead of the missing ones and the words missed stay within ``DESKEW_DEPTH`` + 2 together
 (Revisions, erratum of skewed lanes). A lane down
 event is reported three cycles after the first lane goes down, so that lanes which follow it and
@@ -540,11 +541,30 @@ in step when one stopped, its window runs out first, so a lane that stops, or wa
 that never comes, gives a lost event and not an overflow. Overflow is a backstop: it loses the
 buffer's words and is reported as lane down with the overflow mask.
 
-A lane whose recovered clock stops right after the edge that takes a frame's marker, and stays
-stopped for more than ``DESKEW_DEPTH`` + 2 words, gives two lost events. During the stop the
-marker waits in the lane's input register, so the other lanes' window runs out and the first
-event names the stopped lane. When the clock returns, the marker reaches the deskew after the
-flush and opens a new window, and the second event names the other three lanes.
+A lane whose recovered clock stops right after the edge that takes a frame's marker waits with
+that marker in its input register, so the marker reaches the deskew late. For a stop of S words
+the outcome is as follows, while the other lanes deliver the whole frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Stop S
+     - Outcome
+   * - up to ``DESKEW_DEPTH`` - 1
+     - the receive report, no event
+   * - ``DESKEW_DEPTH`` and ``DESKEW_DEPTH`` + 1
+     - the receive report, or the lost event for that lane
+   * - ``DESKEW_DEPTH`` + 2 and ``DESKEW_DEPTH`` + 3
+     - the lost event for that lane
+   * - ``DESKEW_DEPTH`` + 4
+     - the lost event for that lane, which may be followed by a second lost event naming the
+       other three lanes
+   * - more than ``DESKEW_DEPTH`` + 4
+     - the lost event for that lane, then a second lost event naming the other three lanes
+
+The second event comes when the waiting marker reaches the deskew after the flush and opens a new
+window, which the other lanes cannot fill. Nothing is lost beyond the frame.
 
 Each released START frame gives one receive report: its header copies are decoded, compared and
 checked against the marker number, and its CRC is checked. The CRC check takes the payload length

@@ -105,7 +105,7 @@ What changed:
 - The interface document: revision 3's rules and the errata of revision 1 (Revisions), the timed
   exit of a template (Capacity and backpressure, Ordering, and the table of timed exits under
   Training), host error cause 4 (Status records), the lane enables after a core reset (Transmit
-  lanes under resets), what `s_axis` takes beyond the rings, the two lost events of a recovered
+  lanes under resets), what `s_axis` takes beyond the rings, the outcome of a recovered
   clock that stops after a marker, and nineteen behaviours that it had left open.
 - The testbench (verification document, Lane enables, refused templates and held packets):
   `+revision=3` by default, and three cases inside the existing runs, each seen failing on
