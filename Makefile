@@ -36,8 +36,15 @@ STAGES := 1_floorplan 2_pdn 3_scan_swap 4_place_global 5_scan_stitch 6_place_det
 ROUTE_DIR := build/route
 ROUTE_THREADS ?= 8
 ROUTE_CPUS ?= 0-$(shell expr $(ROUTE_THREADS) - 1)
-ROUTE_STAGES := 1_cts 2_global_route 3_detail_route
+ROUTE_STAGES := 1_cts 2_global_route 3_detail_route 4_eco
 FINAL_SOURCE ?= $(shell sed -n 's/^set final_source //p' flow/settings.tcl)
+
+# The metal-only change (4_eco) starts from release 1.6's routed database, which start.mk
+# rebuilds, and keeps its scan chains. The spare gates that it takes are listed beside it.
+ECO_START = $(START_ROUTE)/final.odb
+export ECO_START
+LAYOUT_SCAN_CHAINS = $(if $(filter 4_eco,$(FINAL_SOURCE)),$(START_SRC)/build/flow/scan_chains.txt,$(FLOW_DIR)/scan_chains.txt)
+SPARES_TAKEN = $(if $(filter 4_eco,$(FINAL_SOURCE)),$(ROUTE_DIR)/eco_spares.txt)
 HANDOFF_DIR := build/handoff
 HANDOFF_RAW := $(HANDOFF_DIR)/raw
 HANDOFF_MODES := func shift
@@ -66,7 +73,7 @@ signoff: route start
 	@status=0; \
 	signoff run signoff/totana_psx.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks || status=1; \
-	$(MAKE) --no-print-directory scan-shift NETLIST=$(ROUTE_DIR)/final.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.txt || status=1; \
+	$(MAKE) --no-print-directory scan-shift NETLIST=$(ROUTE_DIR)/final.v SCAN_CHAINS=$(LAYOUT_SCAN_CHAINS) || status=1; \
 	$(MAKE) --no-print-directory xcheck NETLIST=$(ROUTE_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory signoff-standard || status=1; \
 	exit $$status
@@ -180,19 +187,22 @@ $(ROUTE_DIR)/routed.png: $(ROUTE_DIR)/stamps/picture
 
 # Spare cells and the marked picture
 # The list of spares comes from the routed DEF and is also committed as views/spare_cells.txt.
-# The picture marks the clock gates and the spares on the routed die.
-$(ROUTE_DIR)/spares.txt: scripts/spare_list $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v
-	python3 scripts/spare_list --def $(ROUTE_DIR)/final.def --netlist $(ROUTE_DIR)/final.v --out $@
+# The picture marks the clock gates and the spares on the routed die, and the spare gates that
+# the metal-only change took.
+$(ROUTE_DIR)/spares.txt: scripts/spare_list $(ROUTE_DIR)/final.def $(ROUTE_DIR)/final.v $(SPARES_TAKEN)
+	python3 scripts/spare_list --def $(ROUTE_DIR)/final.def --netlist $(ROUTE_DIR)/final.v \
+	    $(addprefix --taken ,$(SPARES_TAKEN)) --out $@
 
 # The tie cells that hold the spares' inputs are counted and marked apart from the spares.
-$(ROUTE_DIR)/marked.png: flow/marks_picture.tcl scripts/layout_marks $(ROUTE_DIR)/final.def $(ROUTE_DIR)/spares.txt
+$(ROUTE_DIR)/marked.png: flow/marks_picture.tcl scripts/layout_marks $(ROUTE_DIR)/final.def $(ROUTE_DIR)/spares.txt $(SPARES_TAKEN)
 	QT_QPA_PLATFORM=offscreen DEF=$(ROUTE_DIR)/final.def PNG=$(ROUTE_DIR)/die.png \
 	    openroad -exit -no_init -threads $(THREADS) flow/marks_picture.tcl > $(ROUTE_DIR)/logs/marks_picture.log 2>&1
 	awk '!/^#/ && $$2 !~ /^TIE/' $(ROUTE_DIR)/spares.txt > $(ROUTE_DIR)/spare_cells.txt
 	awk '!/^#/ && $$2 ~ /^TIE/' $(ROUTE_DIR)/spares.txt > $(ROUTE_DIR)/spare_ties.txt
 	python3 scripts/layout_marks --def $(ROUTE_DIR)/final.def --picture $(ROUTE_DIR)/die.png --out $@ \
 	    --master-group 'clock gates=blue=ICGx*' --group 'spares=red=$(ROUTE_DIR)/spare_cells.txt' \
-	    --group 'spare ties=orange=$(ROUTE_DIR)/spare_ties.txt'
+	    --group 'spare ties=orange=$(ROUTE_DIR)/spare_ties.txt' \
+	    $(if $(SPARES_TAKEN),--group 'metal change=green=$(SPARES_TAKEN)')
 
 # Hand-off views
 # The constraints are read on the routed layout and written out with the port budgets resolved,
@@ -309,6 +319,11 @@ $(CENSUS_DIR)/census.txt: scripts/grade_census $(foreach session,$(CENSUS_SESSIO
 
 include tools/tools.mk
 include start.mk
+
+# The metal-only change, after start.mk, which names its start
+$(ROUTE_DIR)/stamps/4_eco: flow/eco.tcl flow/settings.tcl $(CONSTRAINTS) $(ECO_START) $(GATE_LIBS) FORCE
+	$(stamp)
+$(ROUTE_DIR)/eco_spares.txt: $(ROUTE_DIR)/4_eco.odb
 include verify.mk
 
 # ---------------------------------------------------------------------------------------------

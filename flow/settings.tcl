@@ -92,8 +92,9 @@ set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DEC
 set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Final database
-# The last routed stage, which final.tcl reads.
-set final_source 3_detail_route
+# The last routed stage, which final.tcl reads: the metal-only change on release 1.6's routed
+# database (flow/eco.tcl). 3_detail_route is this RTL's own layout from the stages above.
+set final_source 4_eco
 if {[info exists ::env(FINAL_SOURCE)]} {
     set final_source $::env(FINAL_SOURCE)
 }

@@ -1,9 +1,9 @@
-# The 1.25 GHz grade is a new layout on release 1.4's die: the same ports, pin shapes, pin order
-# and outline. The start is release 1.4's routed DEF, rebuilt from its own commit by make signoff
-# (start.mk) and held to runs 023 and 024 by flow/start.sha256. Cells, wires and the clock tree
-# are new.
+# Revision 4 is a metal-only change of release 1.6's routed block: every cell, fill included, in
+# its place, and the same ports, pin shapes, pin order and outline, which release 1.6 kept from
+# release 1.4. The start is release 1.6's routed DEF, rebuilt from its own commit by make signoff
+# (start.mk) and held to runs 032 and 033 by flow/start.sha256. Only wires change.
 
 [frozen]
 start = "build/start/src/build/route/final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "a faster grade that drops into release 1.4's place on the chip: the same die, pins and pin order, which the chip's floorplan and wiring follow"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+reason = "a metal-only change of release 1.6, which the chip's floorplan, wiring and base masks follow: spare gates take the change, and the base layers stay as they are"
