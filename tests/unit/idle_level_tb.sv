@@ -216,9 +216,9 @@ module idle_level_tb #(
     end
   end
 
-  // Revision 3 takes 0 to 7 as 8 to 15
+  // From revision 3, 0 to 7 are taken as 8 to 15
   function automatic int effective_level(input int value);
-    return REVISION == 3 && value < 8 ? value + 8 : value;
+    return REVISION >= 3 && value < 8 ? value + 8 : value;
   endfunction
 
   // Write side: every published beat is the next packet beat or, between frames, an idle beat.
@@ -427,8 +427,8 @@ module idle_level_tb #(
       seed = 1;
     end
     void'($urandom(seed));
-    if (REVISION != 1 && REVISION != 3) begin
-      $fatal(1, "idle_level_tb: REVISION %0d, only 1 and 3 exist", REVISION);
+    if (REVISION != 1 && REVISION != 3 && REVISION != 4) begin
+      $fatal(1, "idle_level_tb: REVISION %0d, only 1, 3 and 4 exist", REVISION);
     end
 
     #40;

@@ -3,15 +3,19 @@
 
 // CASE 0 refuses a template behind which a configuration packet is held, CASE 1 refuses templates
 // while the rings cannot drain, CASE 2 times the held packet's wait behind a packet at the parser,
-// the drain and the echo, and CASE 3 gives accesses an echo that already differs from the toggle.
+// the drain and the echo, CASE 3 gives accesses an echo that already differs from the toggle, and
+// CASE 4 checks that the transmit side takes the last lane enables after accesses on a stopped
+// tx_clk. From REVISION 4 the toggle flips only on an echo equal to it.
 module ingress_room_tb #(
-  parameter int CASE = 0
+  parameter int CASE = 0,
+  parameter int REVISION = 4
 );
 
   localparam int HELD  = 0;
   localparam int STUCK = 1;
   localparam int WAIT  = 2;
   localparam int ECHO  = 3;
+  localparam int OWED  = 4;
 
   // A refusal's host error leaves a few cycles after its trigger, through the registered compare,
   // the refusal flag and the record register
@@ -223,26 +227,43 @@ module ingress_room_tb #(
     trn_pat_addr <= 8'hC0;
   end
 
-  // Transmit side: the echo follows the toggle after some cycles, or stays where it is (-1)
+  // Transmit side: the echo follows the toggle after some cycles, or stays where it is (-1). As
+  // in the transmit lanes, the lane enables are taken at each edge that echoes a new toggle value.
   int          echo_delay = 6;
   logic [15:0] toggle_history = '0;
+  logic [3:0]  lanes_taken = 4'hF;
+  int          takes = 0;
+  int          take_at = -1;
 
   always @(posedge clk) begin
     toggle_history <= {toggle_history[14:0], tx_cfg_toggle};
     if (echo_delay >= 0 && echo_delay < 16) begin
       tx_cfg_echo <= toggle_history[echo_delay];
+      if (toggle_history[echo_delay] !== tx_cfg_echo) begin
+        lanes_taken <= tx_cfg_lane_en;
+        takes <= takes + 1;
+        take_at <= cycle;
+      end
     end
   end
 
-  // The echo seen by the access under watch: phase 1 once it has shown the toggle's value from
-  // before the access, and phase 2 once it has shown the other value after that
+  // The echo seen by the access under watch, for the toggle's latest flip: phase 1 once it has
+  // shown the toggle's value from before that flip, and phase 2 once it has shown the other value
+  // after that. Until the first flip the old value is the toggle's at the access. The phases
+  // start again at a second flip, which from revision 4 follows the echo of an owed one.
   bit   echo_watch = 1'b0;
   logic echo_old;
+  logic echo_toggle;
   int   echo_phase;
   int   echo_confirmed;
 
   always @(posedge clk) begin
     if (echo_watch) begin
+      if (tx_cfg_toggle != echo_toggle) begin
+        echo_old = echo_toggle;
+        echo_toggle = tx_cfg_toggle;
+        echo_phase = 0;
+      end
       if (echo_phase == 0 && tx_cfg_echo == echo_old) begin
         echo_phase = 1;
       end else if (echo_phase == 1 && tx_cfg_echo != echo_old) begin
@@ -250,6 +271,24 @@ module ingress_room_tb #(
         echo_confirmed = cycle;
       end
     end
+  end
+
+  // From revision 4 the toggle flips only on a synchronized echo equal to it, so the echo must
+  // have equalled the toggle in the three cycles before each flip. A core reset clears the
+  // toggle whatever the echo.
+  bit         flip_watch = 1'b0;
+  logic [2:0] echo_matched = '0;
+  logic       toggle_seen = 1'b0;
+  logic       reset_seen = 1'b1;
+
+  always @(posedge clk) begin
+    if (flip_watch && REVISION >= 4 && !reset_seen && tx_cfg_toggle !== toggle_seen) begin
+      check(echo_matched == 3'b111, $sformatf("toggle flipped to %0d in cycle %0d on an echo that differed from it (matches %b)",
+                                              tx_cfg_toggle, cycle - 1, echo_matched));
+    end
+    echo_matched <= {echo_matched[1:0], tx_cfg_echo === tx_cfg_toggle};
+    toggle_seen  <= tx_cfg_toggle;
+    reset_seen   <= rst;
   end
 
   // First cycle of the latest stretch in which the rings cannot drain, or -1
@@ -555,19 +594,36 @@ module ingress_room_tb #(
     end
   endtask
 
+  // The echo has settled once it has equalled the toggle for eight cycles in a row, because from
+  // revision 4 an owed flip is made three cycles after the echo arrives.
+  task automatic echo_settled();
+    int run;
+    run = 0;
+    while (run < 8) begin
+      cycles(1);
+      run = tx_cfg_echo === tx_cfg_toggle ? run + 1 : 0;
+    end
+  endtask
+
   task automatic release_echo();
     echo_delay = 6;
-    while (tx_cfg_echo != tx_cfg_toggle) begin
-      cycles(1);
-    end
+    echo_settled();
   endtask
 
   // The transmit side stops answering once it has answered the last toggle
   task automatic freeze_echo();
-    while (tx_cfg_echo != tx_cfg_toggle) begin
-      cycles(1);
-    end
+    echo_settled();
     echo_delay = -1;
+  endtask
+
+  // A release with the cycle and the count of takes at which it came
+  int released_at = -1;
+  int takes_released = 0;
+
+  task automatic release_now(input int delay);
+    echo_delay = delay;
+    released_at = cycle;
+    takes_released = takes;
   endtask
 
   logic [31:0] scratch = '0;
@@ -874,22 +930,28 @@ module ingress_room_tb #(
   localparam int RELEASE_LATE   = 2;
   localparam int RELEASE_NEVER  = 3;
   localparam int ECHO_FOLLOWING = 4;
+  localparam int RELEASE_WAIT   = 5;
 
-  string release_names [5] = '{"released in the drain", "released early", "released late", "frozen",
-                               "following"};
+  string release_names [6] = '{"released in the drain", "released early", "released late", "frozen",
+                               "following", "released in the wait"};
   string echo_names [2] = '{"timed out", "core reset"};
 
   // An echo that shows the toggle's old value and then the new one confirms the access, which is
   // then acknowledged within a few cycles. Without that the access times out. The echo is
   // released in the drain, within its delay after the toggle flips (so that it still shows the
-  // old value first), well after the flip, or never, or it already follows the toggle.
+  // old value first), well after the flip, or never, at a random point in the first half of the
+  // wait, or it already follows the toggle.
   localparam int CONFIRM_LATENCY = 8;
 
+  // The toggle flips about ten cycles after the take when the echo equals it. From revision 4 a
+  // flip that is owed waits for the echo, so an early or late release is timed from this many
+  // cycles after the take if the toggle has not flipped by then.
+  localparam int FLIP_BOUND = 40;
+
   task automatic echo_access(input logic [3:0] register, input logic [31:0] value, input logic [31:0] expected,
-                             input int release_kind, input string what);
+                             input int release_kind, input string what, output bit timeout);
     int      delay;
     int      latest;
-    bit      timeout;
     bit      confirmed_early;
     bit      confirmed_late;
     access_t a;
@@ -903,8 +965,10 @@ module ingress_room_tb #(
       echo_delay = delay;
     end
     echo_old = tx_cfg_toggle;
+    echo_toggle = tx_cfg_toggle;
     echo_phase = 0;
     echo_watch = 1'b1;
+    timeout = 1'b1;
     if (release_kind == RELEASE_DRAIN) begin
       drain_block = 1'b1;
     end
@@ -913,15 +977,18 @@ module ingress_room_tb #(
       begin
         if (release_kind == RELEASE_DRAIN) begin
           cycles($urandom_range(10, 60));
-          echo_delay = delay;
+          release_now(delay);
           cycles(delay + $urandom_range(5, 30));
           drain_block = 1'b0;
         end else if (release_kind == RELEASE_EARLY || release_kind == RELEASE_LATE) begin
-          while (tx_cfg_toggle == echo_old) begin
+          while (tx_cfg_toggle == echo_old && cycle < a.taken + FLIP_BOUND) begin
             cycles(1);
           end
           cycles(release_kind == RELEASE_EARLY ? $urandom_range(0, delay - 2) : $urandom_range(delay + 2, delay + 40));
-          echo_delay = delay;
+          release_now(delay);
+        end else if (release_kind == RELEASE_WAIT) begin
+          cycles($urandom_range(2, drain_timeout > 600 ? 300 : int'(drain_timeout) / 2));
+          release_now(delay);
         end
       end
     join_none
@@ -982,6 +1049,7 @@ module ingress_room_tb #(
   // Normal accesses with the echo following close every round.
   task automatic echo_round(input int round, input int kind);
     int          release_kind;
+    bit          timeout;
     logic [31:0] value;
     string       what;
 
@@ -996,11 +1064,11 @@ module ingress_room_tb #(
       freeze_echo();
       for (int i = 0; i < count; i++) begin
         value = $urandom;
-        echo_access(4'd14, value, value, RELEASE_NEVER, $sformatf("%s, frozen access %0d", what, i + 1));
+        echo_access(4'd14, value, value, RELEASE_NEVER, $sformatf("%s, frozen access %0d", what, i + 1), timeout);
         scratch = value;
       end
       value = $urandom;
-      echo_access(4'd14, value, value, release_kind, $sformatf("%s, access %0d", what, count + 1));
+      echo_access(4'd14, value, value, release_kind, $sformatf("%s, access %0d", what, count + 1), timeout);
       scratch = value;
     end else begin
       if (!tx_cfg_toggle) begin
@@ -1015,15 +1083,132 @@ module ingress_room_tb #(
                                                     tx_cfg_echo));
       value = $urandom;
       value[0] = 1'b0;
-      echo_access(4'd0, value, {24'd0, value[7:4], 4'd0}, release_kind, $sformatf("%s, CTRL write", what));
+      echo_access(4'd0, value, {24'd0, value[7:4], 4'd0}, release_kind, $sformatf("%s, CTRL write", what), timeout);
     end
 
     release_echo();
     for (int i = 0; i < 2; i++) begin
       value = $urandom;
-      echo_access(4'd14, value, value, ECHO_FOLLOWING, $sformatf("%s, echo following %0d", what, i + 1));
+      echo_access(4'd14, value, value, ECHO_FOLLOWING, $sformatf("%s, echo following %0d", what, i + 1), timeout);
       scratch = value;
     end
+    quiet(what);
+  endtask
+
+  // Accesses while tx_clk is stopped, after which the transmit side must hold the lane enables of
+  // the last CTRL write. Kind 0 times out two or four accesses on a frozen echo and kind 1 one or
+  // three, with at least one CTRL write of new enables among them, and the echo is released after
+  // the last. Kind 2 times out one access and releases the echo in the wait of a CTRL write after
+  // it. Kind 3 resets the core with the echo frozen at 1 and releases it in the wait of a CTRL
+  // write. Where an access found the echo differing from the toggle, the flip it owes is made
+  // after the release, so the transmit side takes the enables twice, and once otherwise.
+  // Two echo delays of up to 15 cycles, the synchronizer and the flip fit in TAKE_BOUND.
+  localparam int TAKE_BOUND = 48;
+
+  string owed_names [4] = '{"even count", "odd count", "released in the second access", "core reset"};
+
+  task automatic owed_round(input int round, input int kind);
+    int          count;
+    int          write_at;
+    int          release_kind;
+    int          expected_takes;
+    int          takes_settled;
+    bit          timeout;
+    logic        toggle_settled;
+    logic [3:0]  lanes_before;
+    logic [3:0]  lanes_written;
+    logic [31:0] value;
+    string       what;
+
+    what = $sformatf("round %0d (%s)", round, owed_names[kind]);
+    release_echo();
+    set_drain_timeout($urandom_range(150, 400));
+    lanes_before = lanes_taken;
+    lanes_written = lanes_before;
+
+    // Echo frozen as with tx_clk stopped
+    if (kind == 3) begin
+      if (!tx_cfg_toggle) begin
+        access(4'd14, 1'b0, 32'd0, scratch, $sformatf("%s, read before the reset", what));
+      end
+      freeze_echo();
+      quiet(what);
+      core_reset();
+      check(!tx_cfg_toggle && tx_cfg_echo, $sformatf("%s: toggle %0d and echo %0d after the reset", what, tx_cfg_toggle,
+                                                    tx_cfg_echo));
+      count = 1;
+      expected_takes = 2;
+    end else begin
+      freeze_echo();
+      case (kind)
+        0:       count = 2 * $urandom_range(1, 2);
+        1:       count = 2 * $urandom_range(0, 1) + 1;
+        default: count = 2;
+      endcase
+      expected_takes = count > 1 ? 2 : 1;
+    end
+    write_at = kind >= 2 ? count - 1 : $urandom_range(0, count - 1);
+
+    for (int i = 0; i < count; i++) begin
+      string access_what;
+      release_kind = kind >= 2 && i == count - 1 ? RELEASE_WAIT : RELEASE_NEVER;
+      if (i == write_at || $urandom_range(0, 2) == 0) begin
+        value = $urandom;
+        value[0] = 1'b0;
+        value[7:4] = lanes_before ^ 4'($urandom_range(1, 15));
+        lanes_written = value[7:4];
+        access_what = $sformatf("%s, CTRL write of %h, access %0d of %0d", what, value[7:4], i + 1, count);
+        echo_access(4'd0, value, {24'd0, value[7:4], 4'd0}, release_kind, access_what, timeout);
+      end else begin
+        value = $urandom;
+        access_what = $sformatf("%s, SCRATCH write, access %0d of %0d", what, i + 1, count);
+        echo_access(4'd14, value, value, release_kind, access_what, timeout);
+        scratch = value;
+      end
+      check(timeout == (release_kind == RELEASE_NEVER),
+            $sformatf("%s: timeout bit %0d, %s", access_what, timeout, release_names[release_kind]));
+    end
+
+    // The transmit side after the release
+    if (kind < 2) begin
+      cycles($urandom_range(0, 40));
+      release_now($urandom_range(3, 15));
+    end
+    while (cycle < released_at + TAKE_BOUND) begin
+      cycles(1);
+    end
+    check(lanes_taken == lanes_written,
+          $sformatf("%s: transmit side holds lane enables %h %0d cycles after the release, TX_LANE_EN written %h",
+                    what, lanes_taken, cycle - released_at, lanes_written));
+    check(takes - takes_released == expected_takes,
+          $sformatf("%s: transmit side took the lane enables %0d times after the release, expected %0d", what,
+                    takes - takes_released, expected_takes));
+    check(take_at <= released_at + TAKE_BOUND,
+          $sformatf("%s: transmit side took the lane enables %0d cycles after the release, bound %0d", what,
+                    take_at - released_at, TAKE_BOUND));
+    check(tx_cfg_echo == tx_cfg_toggle, $sformatf("%s: echo %0d and toggle %0d %0d cycles after the release", what,
+                                                  tx_cfg_echo, tx_cfg_toggle, cycle - released_at));
+
+    // Nothing left owed
+    toggle_settled = tx_cfg_toggle;
+    takes_settled = takes;
+    cycles(TAKE_BOUND);
+    check(tx_cfg_toggle == toggle_settled && takes == takes_settled,
+          $sformatf("%s: toggle flipped %0d cycles after the release", what, cycle - released_at));
+
+    // Normal accesses with the echo following
+    release_echo();
+    value = $urandom;
+    value[0] = 1'b0;
+    echo_access(4'd0, value, {24'd0, value[7:4], 4'd0}, ECHO_FOLLOWING, $sformatf("%s, CTRL write after", what),
+                timeout);
+    check(!timeout && lanes_taken == value[7:4],
+          $sformatf("%s: CTRL write of %h after the round, timeout bit %0d, transmit side holds %h", what, value[7:4],
+                    timeout, lanes_taken));
+    value = $urandom;
+    echo_access(4'd14, value, value, ECHO_FOLLOWING, $sformatf("%s, SCRATCH write after", what), timeout);
+    check(!timeout, $sformatf("%s: SCRATCH write after the round timed out", what));
+    scratch = value;
     quiet(what);
   endtask
 
@@ -1045,6 +1230,7 @@ module ingress_room_tb #(
       cycles(1);
     end
     cycles(4);
+    flip_watch = 1'b1;
 
     // Templates that fit are played in order
     for (int i = 0; i < 10; i++) begin
@@ -1073,6 +1259,10 @@ module ingress_room_tb #(
     end else if (CASE == ECHO) begin
       for (int round = 0; round < 8; round++) begin
         echo_round(round, (round + seed) % 8);
+      end
+    end else if (CASE == OWED) begin
+      for (int round = 0; round < 8; round++) begin
+        owed_round(round, (round + seed) % 4);
       end
     end
 

@@ -1,7 +1,7 @@
 // Unit testbench of ingress
 `timescale 1ns / 1ps
 
-// REVISION sets ID's version field, 1 for release 1.5 and 3 from release 1.6
+// REVISION sets ID's version field, which is 1 for release 1.5, 3 for release 1.6 and 4 after it
 module ingress_tb #(
   parameter int REVISION = 3
 );

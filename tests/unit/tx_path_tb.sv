@@ -1,7 +1,8 @@
 // Transmit path testbench: expander, distributor, transmit FIFO and lanes
 `timescale 1ps / 100fs
 
-// REVISION is 1 for release 1.5 and 3 with the idle level change, where no IDLE_LEVEL runs the FIFO dry
+// REVISION is 1 for release 1.5, and 3 or later with the idle level change, where no IDLE_LEVEL runs
+// the FIFO dry
 module tx_path_tb #(
   parameter int REVISION = 1
 );
@@ -927,10 +928,10 @@ module tx_path_tb #(
     $display("transmit resets: %0d packets written", packets_written);
 
     // Underflow count saturates at 255
-    // Revision 3 keeps the FIFO from running dry at any level, so there the write side is stopped
+    // From revision 3 the FIFO never runs dry at any level, so there the write side is stopped
     // with core_clk. It stops while the reads are held and the write side waits at the level with
     // no write in flight, and the count is read once the clock runs again.
-    if (REVISION == 3) begin
+    if (REVISION >= 3) begin
       tx_stop = 1'b1;
       repeat (200) @(negedge core_clk);
       core_stop = 1'b1;

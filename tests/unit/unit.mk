@@ -11,8 +11,9 @@
 UNIT_BUILD  ?= build/unit
 UNIT_SEEDS  ?= 1 2 3 4 5 6 7 8
 UNIT_RTL    ?= rtl
-# The design's revision, for the benches whose rules differ between revisions (1 for release 1.5's RTL)
-UNIT_REVISION ?= 3
+# The design's revision, for the benches whose rules differ between revisions. The RTL here is
+# revision 4, release 1.6's is 3 and release 1.5's is 1.
+UNIT_REVISION ?= 4
 UNIT_MACROS ?= macros
 UNIT_CELLS  ?= $(ASAP7_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 VERILATOR   ?= verilator
@@ -72,7 +73,8 @@ unit_record = if $(1) > $(2) 2>&1 && grep -q ' PASS$$' $(2); then echo "pass $(3
 # A listed miss is a bench that fails on the design as it stands and stays in until the design
 # meets it. Its runs are counted apart, and one that passes fails the target, so that the list is
 # kept true. Revision 1's errata are misses of its own.
-UNIT_MISSES_3 = tx_stop_full
+UNIT_MISSES_4 = tx_stop_full
+UNIT_MISSES_3 = $(UNIT_MISSES_4) ingress_toggle_owed
 UNIT_MISSES_1 = $(UNIT_MISSES_3) idle_level0 idle_level1 idle_level2 idle_level3 idle_level4 idle_level5 idle_level6 \
                 idle_level7 ingress_room_held ingress_room_stuck ingress_room_wait ingress_room_echo tx_lane_enables \
                 tx_lane_enables_stop
@@ -142,7 +144,7 @@ unit_files_tx_lane = $(addprefix $(UNIT_RTL)/,tx_lane.sv tx_fifo_mem.sv tx_under
 unit_cells_tx_lane = $(UNIT_CELLS)
 
 # TX_LANE_EN on the lanes across a core reset at tx_clk:core_clk ratios from 1:2 to 2:1, with
-# core_clk running and stopped inside the reset (revision 3)
+# core_clk running and stopped inside the reset (from revision 3)
 UNIT_BENCHES += tx_lane_enables tx_lane_enables_stop
 
 unit_top_tx_lane_enables    = tx_lane_tb
@@ -189,27 +191,33 @@ unit_files_status = $(UNIT_RTL)/status.sv tests/unit/status_tb.sv
 
 # A template refused for room behind a held configuration packet and while the rings cannot
 # drain, the held packet's one wait from the take, and accesses whose echo already differs from
-# the toggle (revision 3)
-UNIT_BENCHES += ingress_room_held ingress_room_stuck ingress_room_wait ingress_room_echo
+# the toggle (from revision 3). ingress_toggle_owed times out accesses while tx_clk is stopped
+# and checks that the transmit side takes the last lane enables once the echo returns, which
+# revision 3 misses when two flips cancel.
+UNIT_BENCHES += ingress_room_held ingress_room_stuck ingress_room_wait ingress_room_echo ingress_toggle_owed
 
 unit_files_ingress_room = $(addprefix $(UNIT_RTL)/,ingress.sv bit_sync.sv tx_underflow_sync.sv) \
                           tests/unit/ingress_room_tb.sv
 
 unit_top_ingress_room_held    = ingress_room_tb
-unit_params_ingress_room_held = CASE=0
+unit_params_ingress_room_held = CASE=0 REVISION=$(UNIT_REVISION)
 unit_files_ingress_room_held  = $(unit_files_ingress_room)
 
 unit_top_ingress_room_stuck    = ingress_room_tb
-unit_params_ingress_room_stuck = CASE=1
+unit_params_ingress_room_stuck = CASE=1 REVISION=$(UNIT_REVISION)
 unit_files_ingress_room_stuck  = $(unit_files_ingress_room)
 
 unit_top_ingress_room_wait    = ingress_room_tb
-unit_params_ingress_room_wait = CASE=2
+unit_params_ingress_room_wait = CASE=2 REVISION=$(UNIT_REVISION)
 unit_files_ingress_room_wait  = $(unit_files_ingress_room)
 
 unit_top_ingress_room_echo    = ingress_room_tb
-unit_params_ingress_room_echo = CASE=3
+unit_params_ingress_room_echo = CASE=3 REVISION=$(UNIT_REVISION)
 unit_files_ingress_room_echo  = $(unit_files_ingress_room)
+
+unit_top_ingress_toggle_owed    = ingress_room_tb
+unit_params_ingress_toggle_owed = CASE=4 REVISION=$(UNIT_REVISION)
+unit_files_ingress_toggle_owed  = $(unit_files_ingress_room)
 
 # Restart time of the FIFO control against the specification's bound, at the elastic buffer's
 # depth, with and without the overflow restart
@@ -277,8 +285,8 @@ unit_files_host_stream = $(UNIT_RTL)/lane_code_pkg.sv $(filter-out $(UNIT_RTL)/l
                          $(wildcard $(UNIT_MACROS)/*.v) tests/unit/host_stream_tb.sv
 unit_cells_host_stream = $(UNIT_CELLS)
 
-# IDLE_LEVEL on the transmit path, checked against revision 3, where 0 to 7 act as 8 to 15. On
-# release 1.5's RTL (revision 1) the entries for 0 to 7 are listed misses.
+# IDLE_LEVEL on the transmit path, checked against the rule from revision 3, where 0 to 7 act as
+# 8 to 15. On release 1.5's RTL (revision 1) the entries for 0 to 7 are listed misses.
 unit_files_idle_level = tests/unit/tx_reference_pkg.sv \
                         $(addprefix $(UNIT_RTL)/,lane_code_pkg.sv distributor.sv tx_lane.sv tx_fifo_mem.sv) \
                         $(UNIT_GATE) $(UNIT_FIFO) $(UNIT_MACROS)/fakeregfile_64x64.v tests/unit/idle_level_tb.sv
@@ -297,7 +305,7 @@ $(foreach level,0 1 2 3 4 5 6 7 8,$(eval $(call idle_level_entry,idle_level$(lev
 $(eval $(call idle_level_entry,idle_level9_63,LEVEL=9 LAST=63))
 
 # A frame beat written into the 64th slot behind a stopped tx_clk overwrites the beat still due, on
-# both revisions. The system holds tx_rst_n low while tx_clk is stopped, and this entry stays in as a
+# every revision. The system holds tx_rst_n low while tx_clk is stopped, and this entry stays in as a
 # listed miss.
 UNIT_BENCHES += tx_stop_full
 
