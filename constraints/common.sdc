@@ -137,8 +137,9 @@ foreach lane {0 1 2 3} {
 }
 
 # Configuration held on tx_clk
-# The lane enables are held still on core_clk and loaded on tx_clk one synchronized toggle
-# later, bounded like the toggle that qualifies them.
+# The lane enables change on core_clk only ahead of a flip of the update toggle, and tx_clk
+# loads them once the synchronized toggle changes. A load that meets a change is followed by
+# another after the next flip. The paths are bounded like the toggle that qualifies them.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 

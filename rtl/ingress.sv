@@ -716,7 +716,7 @@ module ingress #(
     .count   (underflow_count)
   );
 
-  // Lane enables to the transmit clock, held while the toggle crosses
+  // Lane enables to the transmit clock
   logic echo;
   logic toggle_q;
   logic flip_owed_q;
@@ -732,12 +732,9 @@ module ingress #(
 
   assign tx_cfg_toggle = toggle_q;
 
-  // Each access flips the toggle once the transmit side has echoed the previous flip, so that two
-  // flips can never cancel while tx_clk is stopped. An echo that still differs from the toggle
-  // (an earlier access timed out, or a core reset cleared the toggle while tx_clk was stopped)
-  // means that the transmit side has yet to take the values; the flip is then owed, and made when
-  // that echo arrives, after which the transmit side takes the values again. An access is
-  // confirmed only by the echo of its own flip.
+  // Each access flips the toggle only once the transmit side has echoed the previous flip, so two
+  // flips never cancel while tx_clk is stopped. Where the echo still differs, the flip is owed and
+  // made when that echo arrives, and the transmit side then takes the enables again.
   assign flip_wanted = flip_owed_q || cfg_q == CFG_TOGGLE;
 
   // Waits, each bounded by DRAIN_TIMEOUT
