@@ -28,7 +28,7 @@ package psx_tb_pkg;
   localparam int REG_SCRATCH       = 14;
   localparam int REG_ID            = 15;
 
-  localparam logic [31:0] ID_VALUE = {16'h5053, 8'(DESKEW_DEPTH), 8'h03};
+  localparam logic [31:0] ID_VALUE = {16'h5053, 8'(DESKEW_DEPTH), 8'h04};
 
   function automatic logic [31:0] reset_value(int register);
     case (register)

@@ -7,7 +7,7 @@ module totana_psx_tb;
   // Run options
   string       test_name = "workload";
   int unsigned seed = 1;
-  int          revision = 3;
+  int          revision = 4;
   real         core_period = 0.889;
   real         tx_period = 1.6;
   real         rx_nominal = 1.6;
@@ -262,6 +262,7 @@ module totana_psx_tb;
   real rx_period  [4];
   bit  rx_running [4];
   bit  tx_running = 1;
+  int  tx_returns = 0;
   real core_next_edge = 0;
   real tx_next_edge = 0;
   real rx_next_edge [4];
@@ -387,9 +388,13 @@ module totana_psx_tb;
   logic [3:0]  tx_enable_now = 4'hF;
   logic [3:0]  tx_may_on = 4'hF;
   logic [3:0]  tx_may_off = 4'h0;
+  logic [3:0]  enable_flagged = 4'h0;
   bit          tx_lanes_changing = 0;
   real         lanes_settle_at = 0;
   int          lanes_change_tag = -1;
+  int          lanes_settle_return = -1;
+  int          tx_returns_seen = 0;
+  int          tx_return_edge = 0;
   bit          tx_relaxed = 1;
   real         tx_relaxed_after = 0;
   bit          tx_skip_allowed = 1;
@@ -616,6 +621,7 @@ module totana_psx_tb;
       #(next - $realtime);
       if (!tx_running && !tx_clk) begin
         wait (tx_running);
+        tx_returns++;
         next = $realtime + tx_period / 2.0;
       end else begin
         tx_clk = ~tx_clk;
@@ -1408,8 +1414,8 @@ module totana_psx_tb;
     void'(host_error_expect.pop_front());
   endfunction
 
-  // At revision 3 a held packet's wait is one count from the edge at which s_axis took it, and a
-  // timed-out acknowledgement leaves within DRAIN_TIMEOUT + 16 core cycles of that edge
+  // From revision 3 on a held packet's wait is one count from the edge at which s_axis took it, and
+  // a timed-out acknowledgement leaves within DRAIN_TIMEOUT + 16 core cycles of that edge
   localparam int TIMEOUT_ACK_CYCLES = 16;
 
   function automatic void check_timed_out_ack(ack_expect_t expected, real now);
@@ -1453,7 +1459,8 @@ module totana_psx_tb;
         pattern_older[i].deadline = now + PATTERN_NS;
     if (expected.tag == train_stop_tag) stop_applied(now);
     if (expected.tag == lanes_change_tag) begin
-      lanes_settle_at = now + 4 * tx_period;
+      if (tx_running) lanes_settle_at = now + 4 * tx_period;
+      else lanes_settle_return = tx_returns + 1;
       lanes_change_tag = -1;
     end
 
@@ -1465,7 +1472,7 @@ module totana_psx_tb;
           || waited > limit + (ACK_CYCLES + DRAIN_CYCLES) * core_period)
         fail($sformatf("drain timeout acknowledged %0.1f ns after the packet, DRAIN_TIMEOUT is %0.1f ns",
                        waited, limit));
-      if (revision == 3) check_timed_out_ack(expected, now);
+      if (revision >= 3) check_timed_out_ack(expected, now);
       return;
     end
     base = expected.present_time;
@@ -1598,7 +1605,11 @@ module totana_psx_tb;
     return oldest;
   endfunction
 
-  // While a change of TX_LANE_EN travels to the transmit side, a lane may show either setting
+  // While a change of TX_LANE_EN travels to the transmit side, a lane may show either setting. A change
+  // acknowledged while tx_clk is stopped must be on the lanes from the fourth rising edge after the
+  // clock returns, and the monitor judges the word launched there at the fifth.
+  localparam int RETURN_ENABLE_EDGE = 4;
+
   function automatic void lanes_changing(logic [3:0] lanes);
     if (!tx_lanes_changing) begin
       tx_may_on = tx_enable_now;
@@ -1608,6 +1619,7 @@ module totana_psx_tb;
     tx_may_on |= lanes;
     tx_may_off |= ~lanes;
     tx_lanes_changing = 1;
+    enable_flagged = 0;
   endfunction
 
   function automatic void lanes_settled();
@@ -1615,6 +1627,8 @@ module totana_psx_tb;
     tx_may_off = ~tx_enable_now;
     tx_lanes_changing = 0;
     lanes_settle_at = 0;
+    lanes_settle_return = -1;
+    enable_flagged = 0;
   endfunction
 
   function automatic void unsync_lanes();
@@ -1888,13 +1902,18 @@ module totana_psx_tb;
       logic [31:0] key;
       logic [31:0] expected;
       logic [30:0] state;
+      // A lane at the wrong setting is reported once for each setting, so that it hides no later check
       if (zero[lane]) begin
-        if (!may_off[lane] && !relaxed) fail($sformatf("lane %0d sends zero while enabled", lane));
+        if (!may_off[lane] && !relaxed && !enable_flagged[lane]) begin
+          fail($sformatf("lane %0d sends zero while enabled", lane));
+          enable_flagged[lane] = 1;
+        end
         lane_synced[lane] = 0;
         continue;
       end
       if (!may_on[lane] && !relaxed) begin
-        fail($sformatf("lane %0d sends %h while TX_LANE_EN clears it", lane, words[lane]));
+        if (!enable_flagged[lane]) fail($sformatf("lane %0d sends %h while TX_LANE_EN clears it", lane, words[lane]));
+        enable_flagged[lane] = 1;
         continue;
       end
       if (filler[lane]) continue;
@@ -1955,6 +1974,7 @@ module totana_psx_tb;
       trains[lane] = is_marker(words[lane], TRAIN_CODE);
     end
     if (lanes_settle_at > 0.0 && $realtime >= lanes_settle_at) lanes_settled();
+    if (lanes_settle_return == tx_returns_seen && tx_return_edge > RETURN_ENABLE_EDGE) lanes_settled();
     if (eq_pending && launched > eq_deadline + 2 * tx_period) response_late();
 
     // While tx_rst_n is low no frame is followed, and check_hold judges the lanes
@@ -1985,7 +2005,8 @@ module totana_psx_tb;
     end
     if (tx_relaxed && tx_rst_n && core_rst_n && launched > tx_relaxed_after && filler == 0) begin
       tx_relaxed = 0;
-      if (tx_lanes_changing && lanes_settle_at == 0.0 && lanes_change_tag < 0) lanes_settled();
+      if (tx_lanes_changing && lanes_settle_at == 0.0 && lanes_change_tag < 0 && lanes_settle_return < 0)
+        lanes_settled();
     end
 
     if (tx_mode == TX_PACKET) begin
@@ -2041,6 +2062,12 @@ module totana_psx_tb;
     real launched;
     launched = tx_prev_edge;
     tx_prev_edge = $realtime;
+    if (tx_returns != tx_returns_seen) begin
+      tx_returns_seen = tx_returns;
+      tx_return_edge = 1;
+    end else if (tx_return_edge < 1000) begin
+      tx_return_edge++;
+    end
     if (tx_rst_n) edges_after_rise[1]++;
     else edges_after_rise[1] = 0;
     words[0] = tx_lane0_data;
@@ -2328,6 +2355,7 @@ module totana_psx_tb;
       lanes_change_tag = -1;
       lanes_changing(4'hF);
       lanes_settle_at = 0;
+      lanes_settle_return = -1;
       train_stop_time = now;
       train_cut_allowed = 1;
       train_markers_left = 1;
@@ -3015,7 +3043,7 @@ module totana_psx_tb;
     send_long_pattern(17);
   endtask
 
-  // ID carries the revision in its version field: 1, or 3 with the idle level change
+  // ID carries the revision in its version field: 1, 3 or 4
   function automatic logic [31:0] revision_id();
     return {16'h5053, 8'(DESKEW_DEPTH), 8'(revision)};
   endfunction
@@ -3041,9 +3069,9 @@ module totana_psx_tb;
     end
   endtask
 
-  // Level of the idle decision: revision 3 takes 0 to 7 as 8 to 15
+  // Level of the idle decision: from revision 3 on, 0 to 7 act as 8 to 15
   function automatic int effective_level(int level);
-    return revision == 3 && level < 8 ? level + 8 : level;
+    return revision >= 3 && level < 8 ? level + 8 : level;
   endfunction
 
   // With the reads stopped the write side tops the FIFO up to the level. The lanes show those idle
@@ -3131,19 +3159,20 @@ module totana_psx_tb;
     reg_expect(REG_TX_UNDERFLOW, underflows, 32'hFF, $sformatf("TX_UNDERFLOW after traffic at IDLE_LEVEL %0d", level));
   endtask
 
-  // IDLE_LEVEL from 0 to 8, 16, 32, 40 and 63 in a random order, below 8 only at revision 3, where the FIFO
-  // cannot run dry there. The beats already read at a stop are measured at the reset value 16. The
-  // top-ups at 32 and 40 check that bit 3 of the level follows the value once bits 5:4 are not 0.
+  // IDLE_LEVEL from 0 to 8, 16, 32, 40 and 63 in a random order, below 8 only from revision 3 on,
+  // where the FIFO cannot run dry there. The beats already read at a stop are measured at the reset
+  // value 16. The top-ups at 32 and 40 check that bit 3 of the level follows the value once bits 5:4
+  // are not 0.
   task automatic idle_level_sweep();
     int levels [$];
     int chosen;
     int pipeline;
-    int restart_level = revision == 3 ? random_below(8) : -1;
+    int restart_level = revision >= 3 ? random_below(8) : -1;
     int fillers_before = fillers_seen;
     stopped_top_up(63 - 16, pipeline);
     pipeline -= 16;
     note($sformatf("%0d beats already read when tx_clk stops", pipeline));
-    if (revision == 3) for (int level = 0; level < 8; level++) levels.push_back(level);
+    if (revision >= 3) for (int level = 0; level < 8; level++) levels.push_back(level);
     levels.push_back(8);
     levels.push_back(16);
     levels.push_back(32);
@@ -3217,15 +3246,15 @@ module totana_psx_tb;
     idle_level_sweep();
     check_counters(1);
 
-    // At revision 1 the FIFO runs dry with no idle level, and every filler beat is counted. At
-    // revision 3 the value 0 acts as 8, and no filler leaves.
+    // At revision 1 the FIFO runs dry with no idle level, and every filler beat is counted. From
+    // revision 3 on the value 0 acts as 8, and no filler leaves.
     fillers_before = fillers_seen;
     reg_write(REG_IDLE_LEVEL, 32'h0);
     #(tx_ns(100.0));
     reg_write(REG_IDLE_LEVEL, 32'h10);
     #(tx_ns(200.0));
     if (revision == 1 && fillers_seen == 0) fail("IDLE_LEVEL 0 gave no underflow");
-    if (revision == 3 && fillers_seen != fillers_before)
+    if (revision >= 3 && fillers_seen != fillers_before)
       fail($sformatf("IDLE_LEVEL 0 with no packets: %0d underflow filler beats", fillers_seen - fillers_before));
     check_counters(1);
 
@@ -3488,6 +3517,74 @@ module totana_psx_tb;
     end
   endtask
 
+  // Lane enables applied while tx_clk is stopped
+  // With the resets high and nothing on its way, tx_clk stops and one to four configuration packets
+  // follow, one of them a CTRL write. Each is acknowledged with the timeout bit, since the transmit
+  // side cannot confirm it, and the lane monitor holds every lane to CTRL from the fourth rising edge
+  // after the clock returns. Release 1.6 kept the old enables after an even count until the next
+  // packet, so the count is taken from the seed itself, which gives two at seed 1 at either grade and
+  // in either simulator.
+  task automatic lane_enables_while_tx_stopped();
+    int          count = 1 + int'(seed % 4);
+    int          ctrl_at = random_below(count);
+    logic [3:0]  lanes = 4'(1 + random_below(14));
+    int          gap = 20 + random_below(181);
+    int          reads [6] = '{REG_IDLE_LEVEL, REG_TRAIN_PATTERN, REG_TRAIN_TIMER, REG_EQ_LIMITS, REG_DRAIN_TIMEOUT,
+                               REG_SCRATCH};
+    int          short_templates [$];
+    int          tag;
+    int          followed = 1;
+    bit          ok;
+    string       what;
+    template_set(1, 300, 1, short_templates);
+    what = $sformatf("TX_LANE_EN %b written %s while tx_clk was stopped", lanes,
+                     count == 1 ? "alone" : $sformatf("among %0d configuration packets", count));
+    note(what);
+    reg_write(REG_DRAIN_TIMEOUT, 32'd220);
+    reg_write(REG_CTRL, 32'hF0);
+    wait_tx_drained();
+    #(tx_ns(100.0));
+
+    tx_running = 0;
+    if (tx_clk) @(negedge tx_clk);
+    #(tx_ns(random_real(5.0, 50.0)));
+    for (int i = 0; i < count; i++) begin
+      if (i == ctrl_at) tag = send_config(REG_CTRL, 1, {24'h0, lanes, 4'h0}, 1);
+      else if (random_below(3) == 0) tag = send_config(REG_SCRATCH, 1, random32(), 1);
+      else tag = send_config(reads[random_below(6)], 0, 32'h0, 1);
+      wait_timed_out_ack(tag, 2000, ok);
+    end
+    #(tx_ns(random_real(5.0, 200.0)));
+
+    // Lanes after the return, then one template behind the gap. At the falling edge of tx_clk the pins
+    // hold the word launched at the rising edge before it, and edges are numbered from 1, the first
+    // after the return.
+    tx_running = 1;
+    for (int cycle = 1; cycle <= gap; cycle++) begin
+      logic [31:0] words [4];
+      @(negedge tx_clk);
+      words[0] = tx_lane0_data;
+      words[1] = tx_lane1_data;
+      words[2] = tx_lane2_data;
+      words[3] = tx_lane3_data;
+      for (int lane = 0; lane < 4; lane++) if ((words[lane] === 32'h0) == lanes[lane]) followed = cycle + 1;
+    end
+    if (followed > gap)
+      fail($sformatf("%s: the lanes do not follow CTRL in %0d tx_clk edges after the clock returned", what, gap));
+    else if (followed > RETURN_ENABLE_EDGE)
+      fail($sformatf("%s: the lanes follow CTRL from tx_clk edge %0d after the clock returned, edge %0d at the latest",
+                     what, followed, RETURN_ENABLE_EDGE));
+    else
+      note($sformatf("%s: the lanes follow CTRL from tx_clk edge %0d after the clock returned", what, followed));
+
+    send_template(short_templates[random_below(short_templates.size())], 0);
+    wait_tx_drained();
+
+    reg_write(REG_CTRL, 32'hF0);
+    reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
+    wait_quiet();
+  endtask
+
   task automatic test_ordering();
     watchdog_ns = 60000.0;
     configure_lanes(-300.0, 300.0, 6);
@@ -3534,13 +3631,17 @@ module totana_psx_tb;
     wait_quiet();
 
     // Templates that wait for room while training mode keeps the rings from draining
-    if (revision == 3) begin
+    if (revision >= 3) begin
       refused_in_training_mode();
       refused_behind_config_in_training_mode();
       reg_write(REG_DRAIN_TIMEOUT, 32'hFFFF);
     end else begin
       note("templates waiting for room left out at revision 1 (erratum)");
     end
+
+    // Lane enables applied while tx_clk is stopped
+    if (revision >= 4) lane_enables_while_tx_stopped();
+    else note($sformatf("lane enables applied while tx_clk is stopped left out at revision %0d (erratum)", revision));
     hold_watch = 0;
     check_counters(1);
   endtask
@@ -4182,7 +4283,7 @@ module totana_psx_tb;
     device_noise = 1;
     bring_up();
     loopback = 1;
-    if (revision == 3) for (int variant = 0; variant < 3; variant++) core_reset_lane_enables(variant);
+    if (revision >= 3) for (int variant = 0; variant < 3; variant++) core_reset_lane_enables(variant);
     else note("lane enables after a core reset left out at revision 1 (erratum)");
     reg_write(REG_SCRATCH, 32'h1234);
     start_host_feeder(PLAIN_TEMPLATES, 1);
@@ -4304,9 +4405,9 @@ module totana_psx_tb;
   // Test: TX_UNDERFLOW across resets
 
   // The FIFO runs dry, and TX_UNDERFLOW must equal the filler beats seen. At revision 1 IDLE_LEVEL 0
-  // does it. At revision 3 no value does, so core_clk stops for a while with the resets high, and the
-  // transmit side reads the FIFO empty. The return lanes' elastic buffers overflow meanwhile, which
-  // gives a lane down event once the core runs again.
+  // does it. From revision 3 on no value does, so core_clk stops for a while with the resets high,
+  // and the transmit side reads the FIFO empty. The return lanes' elastic buffers overflow meanwhile,
+  // which gives a lane down event once the core runs again.
   task automatic make_underflows(real dry, output logic [7:0] count);
     logic [31:0] value;
     if (revision == 1) begin
@@ -4550,7 +4651,7 @@ module totana_psx_tb;
     wait_quiet();
 
     // Held configuration packets and full rings while the transmit side cannot drain them
-    if (revision == 3) begin
+    if (revision >= 3) begin
       held_config_in_transmit_reset(0);
       held_config_in_transmit_reset(1);
       refused_in_transmit_reset();
@@ -4696,8 +4797,8 @@ module totana_psx_tb;
     if ($value$plusargs("test=%s", test_name)) ;
     if ($value$plusargs("seed=%d", seed)) ;
     if ($value$plusargs("revision=%d", revision)) ;
-    if (revision != 1 && revision != 3) begin
-      fail($sformatf("revision %0d does not exist, only 1 and 3", revision));
+    if (revision != 1 && revision != 3 && revision != 4) begin
+      fail($sformatf("revision %0d does not exist, only 1, 3 and 4", revision));
       finish_bench();
     end
     if ($value$plusargs("period_ns=%f", core_period)) ;
