@@ -970,3 +970,48 @@ both resets, and the timing of the new terms, and ran a copy of ``ingress`` in a
 
 The reader found the idle level, ``ID``, the refusal of a partly written body, the held flag, the
 compare under a write of ``DRAIN_TIMEOUT`` and the timing of the new terms clean.
+
+Review of revision 4
+--------------------
+
+The RTL diff of revision 4 against release 1.6 (``ingress``) was reviewed from the interface
+document alone, by a reader who had written none of it. The reader worked the flips and echoes
+under stopped clocks, both resets and clock ratios from 1:2 to 2:1, and ran the real ``ingress``
+and ``tx_lane`` in a Verilator bench of its own, whose synchronizer model resolves a sample taken
+within 25 ps of a change at random. Revision 4 passed 2,400 random seeds, 1,300 seeds that stop
+``tx_clk`` with a flip inside the synchronizer and return it within 3 ns of an access, and a sweep
+of the return time in 7 ps steps. Release 1.6 failed 283 of 300 random seeds with the cancelled
+flips, and a copy that confirms with a flip still owed failed the acknowledgement check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The rule of the fourth ``tx_clk`` edge was stated for any value applied while ``tx_clk`` is
+       stopped. An access applied just before the clock returns but toggled after it is confirmed
+       normally, and reaches the lanes at the fifth edge or later (the sixth at a ratio of 554 to
+       800 ps in one seed).
+     - minor
+     - The rule names values whose access was acknowledged with the timeout bit during the stop
+       (interface document, Ordering).
+     - the ``ordering`` run's stopped ``tx_clk`` case
+   * - W2
+     - Comments in ``ingress`` and the constraints called the enables held while the toggle
+       crosses, which is not so after a timed-out access.
+     - minor
+     - The comments say that every change is followed by a flip, so a load that meets a change is
+       followed by a clean one.
+     - none needed
+
+The reader found no way for two flips to cancel, no acknowledgement without the timeout bit before
+the transmit side had taken the access's values, and the acknowledgements of the normal case
+equal to release 1.6's cycle for cycle (100 seeds of 300 packets). Of 28,000 loads that met a
+change of the enables, none was the last. Not covered by the review: a stopped ``core_clk``,
+metastability inside the reset synchronizers, the four-state simulator, and the gate-level change,
+which the sign-off's equivalence and RTL checks prove.

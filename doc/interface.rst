@@ -252,10 +252,19 @@ cycles of the packet. For a packet that writes ``DRAIN_TIMEOUT``, the old or the
 bound its wait, so a write of a value below the cycles already waited is acknowledged with the
 timeout bit.
 
-The transmit side confirms new values by echoing the core's update toggle. An echo that already
-differed from the toggle before the access (after a core reset while ``tx_clk`` was stopped, or
-after an access that timed out) confirms only once it has first shown the toggle's old value, so an
-echo given for another access never confirms this one.
+The transmit side takes new values when the core's update toggle changes, and confirms them by
+echoing the toggle. Each access changes the toggle once the echo has caught up with its previous
+change. An echo that still differs when an access is applied (after an access that timed out, or
+after a core reset while ``tx_clk`` was stopped) means that the transmit side has yet to take the
+values, so the change waits for that echo and the transmit side then takes the values once more.
+Only the echo of the access's own change confirms it.
+
+A value whose access was acknowledged with the timeout bit while ``tx_clk`` was stopped with its
+reset high is on the lanes from the fourth rising edge of ``tx_clk`` after the clock returns,
+however many configuration packets were applied during the stop. At the first three edges a lane
+may show the old or the new enable. For example, after a ``CTRL`` write of 0x00000020 and a read
+of any register while ``tx_clk`` is stopped, both acknowledged with the timeout bit, only lane 1
+sends from the fourth edge after the clock returns.
 
 Registers
 ---------
@@ -356,9 +365,9 @@ are ignored. Counters wrap unless marked saturating.
    * - 15
      - ``ID``
      - RO
-     - 0x5053xx03
-     - ``[31:16]`` 0x5053, ``[15:8]`` DESKEW_DEPTH, ``[7:0]`` version (3; 1 on earlier releases,
-       Revisions)
+     - 0x5053xx04
+     - ``[31:16]`` 0x5053, ``[15:8]`` DESKEW_DEPTH, ``[7:0]`` version (4; 3 or 1 on earlier
+       releases, Revisions)
 
 ``TRAIN_CMD`` START is ignored while ``TRAIN_MODE`` is 0. A write of ``CTRL`` that clears
 ``TRAIN_MODE`` also stops the trainer. ``RX_GOOD``, ``RX_BAD`` and ``LANE_EVENTS`` count every
@@ -473,7 +482,7 @@ beats are held to the same fill cap as training beats (below).
 
 If no beat is ready when the transmit side reads, every lane sends the filler word 0x0F0F0F0F
 (not scrambled) and ``TX_UNDERFLOW`` counts one. Between frames the idle level keeps the FIFO
-from running dry at every ``IDLE_LEVEL`` value on revision 3 and from 8 up on revision 1
+from running dry at every ``IDLE_LEVEL`` value on revisions 3 and 4 and from 8 up on revision 1
 (Revisions). Filler sent while the FIFO restarts, and before the first beat after a restart, is
 not counted. A lane whose ``TX_LANE_EN`` bit is 0 drives
 zero.
@@ -720,39 +729,53 @@ never exceed eight. An adapted word therefore has at most seven ahead of it.
 Revisions
 ---------
 
-Two revisions of the block exist, told apart by the version field of ``ID``; version 2 is not
-used. Revision 1 is releases 1.0 to 1.5, and revision 3 is release 1.6. Where this document gives
-one rule, it holds for both. They differ in these rows alone.
+Three revisions of the block exist, told apart by the version field of ``ID``; version 2 is not
+used. Revision 1 is releases 1.0 to 1.5, revision 3 is release 1.6, and revision 4 is release 1.7.
+Where this document gives one rule, it holds for all three. They differ in these rows alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 38 38
+   :widths: 22 26 26 26
 
    * - Behaviour
      - Revision 1
      - Revision 3
+     - Revision 4
    * - ``ID``
      - 0x50531901
      - 0x50531903
+     - 0x50531904
    * - Level at ``IDLE_LEVEL`` 0 to 7 (Idle level, below)
      - the value (erratum)
+     - the value plus 8
      - the value plus 8
    * - ``TX_LANE_EN`` on the lanes after a core reset (Transmit lanes under resets)
      - the value from before the reset until the next configuration packet, after an even
        number of configuration packets since the previous reset (erratum)
      - the reset value
+     - the reset value
    * - A template that waits for room in the rings (Capacity and backpressure)
      - waits while the rings cannot drain, without an exit; a configuration packet behind it is
        neither applied nor acknowledged until it has entered (erratum)
+     - refused with a host error, cause 4
      - refused with a host error, cause 4
    * - Wait of a held configuration packet (Ordering)
      - counted from when the packet reaches the parser, and again for the transmit side's
        confirmation: up to twice ``DRAIN_TIMEOUT`` (erratum)
      - counted once from when ``s_axis`` takes the packet
+     - counted once from when ``s_axis`` takes the packet
    * - Confirmation by an echo that was stale before the access (Ordering)
      - taken at once, so the access is acknowledged without the timeout bit though the transmit
        side has not taken it (erratum)
      - taken only after the echo has shown the old value
+     - the toggle changes once the echo has caught up, and only the echo of that change confirms
+   * - ``TX_LANE_EN`` on the lanes after configuration packets applied without confirmation
+       while ``tx_clk`` is stopped (Ordering)
+     - the value from before them until the next configuration packet, after an even number of
+       them (erratum)
+     - the value from before them until the next configuration packet, after an even number of
+       them (erratum)
+     - the value that ``CTRL`` holds, from the fourth ``tx_clk`` edge after the clock returns
 
 Idle level
 ~~~~~~~~~~
@@ -768,10 +791,10 @@ back to back or with gaps. With the reads stopped, the write side tops the FIFO 
 there. The level applies only while ``TRAIN_MODE`` is 0. In training mode idle beats are held to
 the fill cap of training beats (Training).
 
-Revision 3 takes the level as the register's value from 8 to 63, and as the value plus 8 from 0
-to 7 (bit 3 is set while bits 5:4 are 0). A value of 0 therefore acts as 8 and a value of 7 as
-15, so no value lets the FIFO run dry between frames. The register reads back the value written
-on both revisions.
+Revisions 3 and 4 take the level as the register's value from 8 to 63, and as the value plus 8
+from 0 to 7 (bit 3 is set while bits 5:4 are 0). A value of 0 therefore acts as 8 and a value of 7
+as 15, so no value lets the FIFO run dry between frames. The register reads back the value written
+on every revision.
 
 Errata of revision 1
 ~~~~~~~~~~~~~~~~~~~~
@@ -795,8 +818,19 @@ reset. Its held configuration packet can wait up to twice ``DRAIN_TIMEOUT`` befo
 acknowledgement. After a core reset while ``tx_clk`` is stopped, or after an access that timed out,
 its next access can be acknowledged without the timeout bit on an echo given for another access.
 
-Erratum of both revisions: a FIFO clock that stops with the resets high
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Erratum of revisions 1 and 3: lane enables applied while ``tx_clk`` is stopped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On revisions 1 and 3 every access changes the core's update toggle, also when the transmit side
+has not yet echoed the previous change. Two changes that a stopped ``tx_clk`` never sees cancel,
+so after an even number of configuration packets applied while ``tx_clk`` was stopped with its
+reset high, the lanes keep the enables from before them, though ``CTRL`` reads the new value,
+until the next configuration packet. After an odd number the lanes follow ``CTRL`` within a few
+``tx_clk`` edges of its return. Software on these revisions writes ``CTRL`` again once ``tx_clk``
+runs.
+
+Erratum of all revisions: a FIFO clock that stops with the resets high
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each side of the transmit FIFO moves its pointer at one edge of its clock and moves the beat
 itself at the next: the transmit side's memory delivers a beat one ``tx_clk`` edge after the read
@@ -823,8 +857,8 @@ is on its way into the memory (the write side waiting at the idle level behind a
 ``tx_clk``, for example) is safe: the transmit side then sends what the FIFO holds and filler
 after it, which ``TX_UNDERFLOW`` counts and the register shows once ``core_clk`` runs again.
 
-Erratum of both revisions: skewed lanes that stop inside a frame
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Erratum of all revisions: skewed lanes that stop inside a frame
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The wait for a stalled release counts the words from the release of the last beat, not the words
 that the delivering lanes already hold. When a lane runs X words ahead of the others and they stop

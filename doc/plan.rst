@@ -1301,3 +1301,80 @@ flag, and the new logic is not on it: ``refuse_q`` and both counts end in regist
 their registered flags meet ``body_full`` and ``desc_full`` in ``pop``. The layout has 980 clock
 gates (874 in release 1.5), the 348 spares, a routed utilization of 62.7% with 2.8% of its
 44,815 cells SLVT (1.6% in release 1.5), and 52.36 mW on the workload at TT.
+
+Revision 4
+----------
+
+Revision 4 (release 1.7) mends one rule of the interface document that revisions 1 and 3 broke at
+their ports: the lane enables after configuration packets that time out while ``tx_clk`` is stopped
+(interface document, Revisions). It is a metal-only change of release 1.6's routed block.
+
+RTL
+~~~
+
+* ``ingress``: the update toggle flips only when the synchronized echo equals it. Otherwise the
+  flip is owed, in the register that held the stale echo flag (now ``flip_owed_q``), and made as
+  soon as the echo arrives, whatever the configuration state machine is doing. The transmit side
+  then takes the enables once more, after the last access. An access is confirmed only when the
+  echo equals the toggle and no flip is owed. With the echo equal to the toggle when an access
+  reaches ``CFG_TOGGLE``, which is the normal case, the timing is that of revision 3.
+* ``ingress``: ``ID`` reads version 4.
+
+A change of ``TX_LANE_EN`` that lands within a few core cycles of a transmit-side reload could be
+taken half old and half new. It is always taken again: a reload whose echo reaches the core before
+``CFG_TOGGLE`` happened before the register changed, and one whose echo comes later leaves the flip
+owed, so the next flip follows it.
+
+Synthesis of revision 4 gives 35,279 cells against 35,277 for revision 3 in the synthesis report,
+and the same registers, with ``echo_stale_q`` renamed ``flip_owed_q``. The metal-only change below
+keeps release 1.6's cells, where the flop keeps its old name, and the sign-off's equivalence check
+matches it to the renamed one.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+The new next-state logic of ``toggle_q`` and ``flip_owed_q`` and the three low bits of the
+read-back fit 16 spare gates. With E the net of release 1.6 that is high in ``CFG_TOGGLE`` or in
+reset, and ``differ`` its compare of the echo with the toggle:
+
+* want = ``flip_owed_q`` | E;
+* ``flip_owed_q`` next = !rst & want & differ;
+* ``toggle_q`` next = !rst & (``toggle_q`` ^ (want & !differ));
+* select = (``head_data_q[107:104]`` == 15); read-back bits 0 and 1 are cleared and bit 2 is set
+  while select is high, so ``ID`` reads 0x5053xx04.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - Spare group
+     - Gates taken
+     - Function
+   * - ``spare_g03_3``
+     - 2 NAND2, 2 NOR2, 2 INV, AOI22
+     - want, the owed flip and the flip, 11 um from the configuration registers
+   * - ``spare_g03_2``
+     - NOR2
+     - the toggle's next state with the reset
+   * - ``spare_g04_3``
+     - 2 NOR2, NAND2, INV
+     - select, beside ``head_data_q[107:104]``
+   * - ``spare_g04_2``
+     - 2 NOR2, NAND2, INV
+     - the three read-back bits, 18 um from ``read_value_q``
+
+Bits 0 and 2 take the read value ahead of its last inverter, to keep the read-back path as short
+as before. The two old next-state gates and those two inverters are left without load, and stay in
+place with open outputs. Every net whose pins changed (33) loses its wires and is routed again by
+incremental global and detailed routing (``flow/eco.tcl``), and the cells, fill included, keep
+their places, which the sign-off's frozen check holds to release 1.6's routed DEF.
+
+As built
+~~~~~~~~
+
+On the sign-off's extraction (run 034) setup has +66.5 ps at SS and hold +9.0 ps at FF, against
++66.0 and +9.0 ps for release 1.6, on the same worst paths. The read-back path through the new
+gates has +60.5 ps on the flow's extraction, as much as release 1.6 left on its worst path, and
+the sign-off's frozen check finds no change of the base layers, ports, pins, pin order or outline
+against release 1.6's routed DEF. The power (52.36 mW), IR drop, clock trees and 980 clock gates
+are release 1.6's, and 332 spare gates and flops remain for later changes.

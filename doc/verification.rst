@@ -153,7 +153,8 @@ both when absent). Each recovered clock runs at that nominal period with its own
 +300 ppm and a random phase. Edges are placed from an accumulated real time, so the offsets hold on average
 although the simulator resolves 1 ps. A run is chosen with ``+test=NAME`` and ``+seed=N``, and the seed sets
 every random choice of the run. ``+revision=N`` gives the revision whose rules the checks expect (interface
-document, Revisions): 3 by default, as on release 1.6, or 1 for releases 1.0 to 1.5.
+document, Revisions): 4 by default, 3 for release 1.6, or 1 for releases 1.0 to 1.5. ``ID`` must
+carry the revision in its version field, and any other N ends the run with an error.
 
 Every time that the testbench chooses itself is written for the standard grade's clocks (0.88889 ns and
 1.6 ns) and scales with the clock that it waits on: phases, random delays, settling waits, the slack of the
@@ -259,7 +260,7 @@ progress.
    * - Acknowledgement with the timeout bit
      - DRAIN_TIMEOUT - 2 to DRAIN_TIMEOUT + 96 core cycles
      - The packet's first cycle on ``s_axis``
-   * - Acknowledgement with the timeout bit, at revision 3
+   * - Acknowledgement with the timeout bit, from revision 3 on
      - DRAIN_TIMEOUT to DRAIN_TIMEOUT + 16 core cycles
      - The edge at which ``s_axis`` took the packet
    * - First template refused in training mode
@@ -274,6 +275,9 @@ progress.
        later; the earlier enables up to the second ``tx_clk`` edge and before the third
        ``core_clk`` edge, unless a transmit reset is already in force
      - The fall of ``core_rst_n``
+   * - Lanes taking a ``TX_LANE_EN`` acknowledged while ``tx_clk`` was stopped (revision 4)
+     - The fourth rising ``tx_clk`` edge, with either setting allowed before it
+     - The return of ``tx_clk``
    * - Receive reports after a disturbance
      - 300 ns (1000 ns in the skewed-lane hunts)
      - The end of a reset, or the restart of a stopped lane; later frames must all be reported, unchanged
@@ -338,9 +342,11 @@ Runs
        packet while more templates fill both rings, with configuration packets among the templates that wait
        for the full descriptor ring. Templates written into the banks being played, with gaps
        on ``s_axis``. Throughout, ``s_axis_tready`` must be low while a configuration packet waits
-       for a packet accepted ahead of it that has not begun at the pins. At revision 3, templates that
-       wait for room in training mode, past the descriptor ring and past the body ring (Lane enables,
-       refused templates and held packets, below).
+       for a packet accepted ahead of it that has not begun at the pins. From revision 3 on, templates
+       that wait for room in training mode, past the descriptor ring and past the body ring (Lane
+       enables, refused templates and held packets, below). At revision 4, a ``CTRL`` write among one
+       to four configuration packets while ``tx_clk`` is stopped (Lane enables applied while tx_clk
+       is stopped, below).
      - R6, R9, case (c)
    * - ``+test=rx_errors``
      - The 49 cases of single header errors at every bit position, errors on all four lanes at once, double
@@ -373,8 +379,8 @@ Runs
    * - ``+test=reset_core``
      - Sixteen core resets in mid-traffic, most at the minimum length, swept in 0.53 ns steps after a packet
        starts at the transmit pins. After each, registers read their reset values and packet numbers restart
-       at 0. At revision 3 the run begins with three core resets with lane 2 switched off, after which every
-       lane must send again (below).
+       at 0. From revision 3 on the run begins with three core resets with lane 2 switched off, after
+       which every lane must send again (below).
      - R1, R4, case (e)
    * - ``+test=reset_tx``
      - Twenty transmit resets in mid-traffic, swept in 0.61 ns steps, then resets while training frames play.
@@ -393,8 +399,8 @@ Runs
    * - ``+test=reset_tx_stopped``
      - ``tx_clk`` stopped, ``tx_rst_n`` pulsed while it is stopped, and the clock restarted, four times.
        The lanes must not change while the clock is stopped, and must carry only the filler (zero on a
-       lane that may be disabled) until the restarted FIFO's ALIGN beat. At revision 3, the body ring
-       filled while the transmit side is held in reset with ``tx_clk`` stopped, and two held
+       lane that may be disabled) until the restarted FIFO's ALIGN beat. From revision 3 on, the body
+       ring filled while the transmit side is held in reset with ``tx_clk`` stopped, and two held
        configuration packets there, one of them a write of ``DRAIN_TIMEOUT`` (below).
      - N5
    * - ``+test=underflow_resets`` (extra bench, not counted at a release)
@@ -461,7 +467,11 @@ compiled at ``-O0``).
 On release 1.5 with its signed-off testbench the regression failed 16 of 1,248 runs, all in
 ``training`` and ``reset_core`` (run 031). With the repairs below it passed 1,248 of 1,248, and so
 did the same regression on release 1.5's RTL with the idle level patch at ``+revision=3``
-(``make eco-seeds`` at commit 9a9ca88, run 031). On release 1.6's RTL with its testbench at revision 3, seeds 1 to 8 pass 416 of 416 runs at both grades in both simulators (run 033); seeds 9 to 24 were not run on release 1.6.
+(``make eco-seeds`` at commit 9a9ca88, run 031). On release 1.6's RTL with its testbench at
+revision 3, seeds 1 to 8 passed 416 of 416 runs at both grades in both simulators (run 033); seeds 9
+to 24 were not run on release 1.6. On revision 4 with the testbench at revision 4 the whole
+regression passes, 1,248 of 1,248 runs: 416 at seeds 1 to 8 in 16 minutes and 832 at seeds 9 to 24
+in 17 minutes, four runs at a time (run 034).
 
 Repairs after release 1.5
 -------------------------
@@ -562,8 +572,8 @@ Lane enables, refused templates and held packets
 Revision 3 changes three more rows of the revisions table (interface document, Revisions). After a
 core reset the lanes follow the reset value of ``TX_LANE_EN``, a template that waits for room in
 the rings is refused with a host error of cause 4, and a held configuration packet's wait is one
-count from its take. Each row has cases of its own inside an existing run. They run at revision 3
-only, since these rows are errata at revision 1, where the run prints a note that leaves them out.
+count from its take. Each row has cases of its own inside an existing run. They run from revision 3
+on, since these rows are errata at revision 1, where the run prints a note that leaves them out.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +619,7 @@ only, since these rows are errata at revision 1, where the run prints a note tha
      - The acknowledgement has the timeout bit and leaves within ``DRAIN_TIMEOUT`` + 16 core cycles
        of the packet's take, the larger of the two values for the write.
 
-At revision 3 the ``DRAIN_TIMEOUT`` + 16 bound holds for every timed-out acknowledgement in every run,
+From revision 3 on the ``DRAIN_TIMEOUT`` + 16 bound holds for every timed-out acknowledgement in every run,
 the registers run's and ``underflow_resets``'s among them. It is measured from the edge at which
 ``s_axis`` took the packet, and is checked while ``m_axis_tready`` is steadily high, so that no wait
 for a status entry stands the count still.
@@ -698,8 +708,81 @@ These cases leave the following open:
   transmit side's echo cannot be held apart from the lanes at the ports; the unit bench
   ``ingress_room_echo`` checks it.
 * The lanes are sampled once a cycle, so a metastable sample of the enables is not simulated.
-* In the sign-off's coverage (run 033) three new branches of ``ingress`` are not reached: a refused
-  body beat that is not the template's last, and the two counts at all ones.
+* In the sign-off's coverage (runs 033 and 034) three branches of ``ingress`` are not reached: a
+  refused body beat that is not the template's last, and the two counts at all ones.
+
+Lane enables applied while tx_clk is stopped
+--------------------------------------------
+
+Revision 4 differs from revision 3 in one behaviour. The transmit side takes ``TX_LANE_EN`` when it
+sees the core's update toggle change, and on release 1.6 every configuration packet flips that
+toggle. With ``tx_clk`` stopped and the resets high, an even number of packets leaves the toggle
+where the transmit side last saw it, so the lanes keep the enables from before the stop, though
+``CTRL`` reads the new value, until the next configuration packet. On revision 4 a value of
+``TX_LANE_EN`` whose access was acknowledged with the timeout bit while ``tx_clk`` was stopped is
+on the lanes from the fourth rising ``tx_clk`` edge after the clock returns, whatever the number of
+packets, and a lane may show either setting before that edge (interface document, Ordering).
+
+The case runs at the end of ``ordering`` at revision 4. At revisions 1 and 3 the run prints a note
+that leaves it out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 38 44
+
+   * - Case and run
+     - Input
+     - Checks
+   * - Lane enables applied while ``tx_clk`` is stopped, ``ordering``
+     - ``DRAIN_TIMEOUT`` 220 and ``CTRL`` 0xF0, with nothing queued. ``tx_clk`` stops with both
+       resets high, and one to four configuration packets follow, each once the one before has
+       been acknowledged. One of them, at a random place, writes ``CTRL`` with a ``TX_LANE_EN``
+       from 0001 to 1110 and ``TRAIN_MODE`` 0. The others read ``IDLE_LEVEL``,
+       ``TRAIN_PATTERN``, ``TRAIN_TIMER``, ``EQ_LIMITS``, ``DRAIN_TIMEOUT`` or ``SCRATCH``, or
+       write ``SCRATCH``. The clock returns 5 to 200 ns after the last acknowledgement, and a
+       template of 1 to 300 bytes is sent after 20 to 200 of its cycles. ``CTRL`` and
+       ``DRAIN_TIMEOUT`` are then written back with the clock running.
+     - Every acknowledgement has the timeout bit and leaves within ``DRAIN_TIMEOUT`` to
+       ``DRAIN_TIMEOUT`` + 16 core cycles of the take. The transmit monitor holds the lanes to the
+       new enables from the word launched at the fourth rising edge after the return: zero on a
+       disabled lane, idle, filler or frame words on an enabled one, and the template's marker and
+       header on the enabled lanes alone. The case prints the edge from which the lanes follow, and
+       fails when it is later than the fourth.
+
+The number of packets is 1 + (seed mod 4), so seeds 1, 3, 5 and 7 give the even counts at both
+grades and in both simulators. The other choices come from the random state, which differs
+between grades and simulators. A lane at the wrong setting is reported once for each setting of
+``TX_LANE_EN`` rather than at every idle word, so that the errors after it stay among the first 60
+printed.
+
+On revision 4's RTL every ``ordering`` run at seeds 1 to 8 passes at both grades in both
+simulators (32 of 32), and in every run the lanes follow from edge 4, the bound itself. On release
+1.6's RTL with ``+revision=4`` the case fails at seeds 1, 3, 5 and 7 (16 of 32 runs) and passes at
+seeds 2, 4, 6 and 8, where the count is odd. At seed 1 at the fast grade in the four-state
+simulator, with ``TX_LANE_EN`` 0100 written among two packets, the first errors are:
+
+* "lane 0 sends f011ccd1 while TX_LANE_EN clears it", and the same for lanes 1 and 3, at the fifth
+  rising edge after the return, which judges the word launched at the fourth
+* "TX_LANE_EN 0100 written among 2 configuration packets while tx_clk was stopped: the lanes do not
+  follow CTRL in 121 tx_clk edges after the clock returned"
+* "packet 0 starts on lanes 1111, TX_LANE_EN gives 0100", then "packet 0 (template 55) beat 1:
+  seen c2b3087e 92b30873 82b3087a f2b30875, expected 00000000 00000000 82b3087a 00000000", the
+  header beat on all four lanes, lane 0's among them
+
+The packet check then loses the frame, so the payload is reported as idle words that are wrong, and
+``TX_PACKETS`` reads one more packet than the lanes showed whole.
+
+This case leaves the following open:
+
+* Before the fourth edge each lane may show either setting on its own, so lanes that change at
+  different edges, or change back and forth, pass as long as they have settled by that edge.
+* One ``CTRL`` write is made per stop, and the packets are sent one at a time. Two ``CTRL`` writes
+  in one stop, a packet held behind another while the clock is stopped, and a stop under
+  ``tx_rst_n`` are not run.
+* The template is sent at least 20 cycles after the return, so no frame crosses the change of the
+  enables. The erratum of all revisions allows no frame on its way while ``tx_clk`` stops.
+* The monitor applies the fourth-edge rule to every ``CTRL`` write acknowledged while ``tx_clk`` is
+  stopped, at any revision, but only this case makes one.
 
 Unit testbenches of the two-clock FIFO
 --------------------------------------
@@ -919,24 +1002,26 @@ On release 1.5's RTL (revision 1) the entries ``idle_level0`` to ``idle_level7``
 should: the level there is the value itself, so the FIFO is topped up to fewer beats than revision
 3 asks, and from 0 to 4 the lanes also send filler between packets. They are listed misses
 (``UNIT_MISSES``) at ``UNIT_REVISION=1``, which ``make unit`` counts apart and which fail the target
-if one ever passes. ``ingress``, ``ingress_count`` and ``tx_path`` take the revision too: ``ID`` reads version 3, the
-held configuration packet has one wait at revision 3 (below), and since no value of
-``IDLE_LEVEL`` runs the FIFO dry at revision 3, ``tx_path`` saturates the underflow count there by
-stopping ``core_clk`` while the write side waits behind a stopped ``tx_clk``.
+if one ever passes. ``ingress``, ``ingress_count`` and ``tx_path`` take the revision too: ``ID`` reads the
+revision as its version, the held configuration packet has one wait from revision 3 on (below), and
+since no value of ``IDLE_LEVEL`` runs the FIFO dry from revision 3 on, ``tx_path`` saturates the
+underflow count there by stopping ``core_clk`` while the write side waits behind a stopped
+``tx_clk``.
 
 ``tx_stop_full`` is the idle level bench with frame beats filling all 64 slots of the FIFO behind
-a stopped ``tx_clk``. It fails on both revisions ("pins ..., expected ... after tx_clk stopped with
-64 beats in the FIFO") and stays in as a listed miss of ``make unit`` at both revisions: the
-slot whose beat is still due is overwritten (interface document, Revisions, the erratum of both
+a stopped ``tx_clk``. It fails on every revision ("pins ..., expected ... after tx_clk stopped with
+64 beats in the FIFO") and stays in as a listed miss of ``make unit`` at every revision: the
+slot whose beat is still due is overwritten (interface document, Revisions, the erratum of all
 revisions).
 
-Release 1.6 is revision 3, and ``make unit`` runs at ``UNIT_REVISION=3`` unless told otherwise.
-Release 1.5's RTL runs with ``UNIT_REVISION=1``, where revision 1's errata are listed misses:
-``idle_level0`` to ``idle_level7``, ``tx_stop_full`` and the six entries of the table below. At
-revision 3 only ``tx_stop_full`` is listed. ``ingress_count`` times the held packet's wait at
-revision 3 as one count from the cycle after the take, which stands still in the reservation
-cycle, and requires every timed-out acknowledgement within ``DRAIN_TIMEOUT`` + 16 cycles of the
-take, by the old or the new value where the access writes it. At revision 3 the drain's timeout
+Release 1.7 is revision 4, and ``make unit`` runs at ``UNIT_REVISION=4`` unless told otherwise,
+with ``tx_stop_full`` its only listed miss. Release 1.6's RTL runs with ``UNIT_REVISION=3``, where
+``ingress_toggle_owed`` is listed too, and release 1.5's with ``UNIT_REVISION=1``, where revision
+1's errata are listed misses: ``idle_level0`` to ``idle_level7``, ``tx_stop_full`` and the seven
+entries of the table below. ``ingress_count`` times the held packet's wait from revision 3 on as one
+count from the cycle after the take, which stands still in the reservation cycle, and requires
+every timed-out acknowledgement within ``DRAIN_TIMEOUT`` + 16 cycles of the take, by the old or the
+new value where the access writes it. From revision 3 on the drain's timeout
 also ends the echo wait, so that acknowledgement can leave before its echo, and ``ingress`` now
 stops the echo for its echo timeout only once the transmit side has answered the toggle before.
 Otherwise the next access finds its own toggle already echoed.
@@ -984,10 +1069,24 @@ Otherwise the next access finds its own toggle already echoed.
        without the timeout bit must come after the echo has shown the toggle's old value and
        then the new one, and within 8 cycles of that where it comes well before the wait runs
        out. Without such an echo the access is acknowledged with the timeout bit
-       ``DRAIN_TIMEOUT`` to ``DRAIN_TIMEOUT`` + 16 cycles after the take.
+       ``DRAIN_TIMEOUT`` to ``DRAIN_TIMEOUT`` + 16 cycles after the take. From revision 4 on the
+       toggle may flip only when the echo equalled it in the three cycles before (checked in every
+       ``ingress_room`` entry), the early and late releases wait for the flip or 40 cycles after
+       the take, whichever comes first, and the old and new values are judged from the latest flip.
      - On the RTL before the stale echo fix: "round 0 (timed out, released early), frozen access
        2: acknowledged without the timeout bit 9 cycles after the take, before the echo had shown
        0 and then 1"
+   * - ``ingress_toggle_owed``
+     - One to four accesses time out on a frozen echo, as with ``tx_clk`` stopped (even and odd
+       counts, at least one a ``CTRL`` write of new enables), then the echo is released after a
+       random delay. Other rounds release it inside the second access's wait, or reset the core
+       with the echo frozen at 1 and write ``CTRL``. The transmit model takes ``TX_LANE_EN`` at
+       each new echo, as ``tx_lane`` does. Within 48 cycles of the release the model must hold the
+       last ``TX_LANE_EN`` written, having taken it twice where a flip was owed and once
+       otherwise, the echo must equal the toggle, and a ``CTRL`` and a ``SCRATCH`` write after it
+       must be confirmed.
+     - On release 1.6's RTL (seed 3, Verilator): "round 1 (even count): transmit side holds lane
+       enables e 48 cycles after the release, TX_LANE_EN written d"
    * - ``tx_lane_enables``, ``tx_lane_enables_stop``
      - ``tx_lane`` across core resets after one to four updates of ``TX_LANE_EN``, at ``tx_clk`` to
        ``core_clk`` ratios of 1:2, 2:3, 1:1, 3:2 and 2:1 and at random ones between, with
@@ -1001,6 +1100,21 @@ Otherwise the next access finds its own toggle already echoed.
 
 Release 1.5's RTL fails ``ingress_room_echo`` with the same message as the RTL before the stale
 echo fix, because neither holds back an echo that differed from the toggle before the access.
+Release 1.6's RTL passes ``ingress_room_echo`` and fails ``ingress_toggle_owed`` in 16 of 16 runs
+at seeds 1 to 8 in both simulators. Two copies of revision 4's ``ingress``, one that flips the
+toggle whatever the echo and one that drops the owed flip, fail both entries in 32 of 32 runs
+("toggle flipped to 1 in cycle K on an echo that differed from it", and "took the lane enables 1
+times after the release, expected 2").
+
+These entries leave the following open. The check of the enables alone does not catch a dropped
+owed flip, since the model takes the live register when the late echo arrives; the count of takes
+and the acknowledgement checks catch it. The count of two takes after a release reads the
+interface document's "the transmit side then takes the values once more" strictly. The per-cycle
+check of the flips holds for this bench's echo, which only moves toward the toggle, and is not a
+property of the port. At revision 4 every early and late release of ``ingress_room_echo`` falls
+into the owed case, so its timeouts come only from the frozen accesses, a release before the
+access's toggle step happens in about 5% of the rounds, and the two cycles in which the echo lands
+at the toggle step are not aimed at. The new entry was not run at ``UNIT_REVISION=1``.
 
 At the first ``tx_clk`` edge after the third ``core_clk`` edge the bench takes either enable, as
 the interface document allows, because the register crosses as held data. In simulation the lanes
@@ -1154,6 +1268,9 @@ core's copy of ``TX_UNDERFLOW`` stuck at 0 in ``tx_underflow_sync.sv``. No desig
 underflows at revision 3, where no ``IDLE_LEVEL`` runs the FIFO dry, and the extra run
 ``underflow_resets``, which saturates the count by stopping ``core_clk``, catches it. That gives
 27 of 30 (90%) and 18 of 20 (90%), with coverage of 98.3% of lines and 97.7% of branches.
+Revision 4's sign-off gives the same figures (run 034): 28 of 30 with the extra run and 27 of 30
+at the release bars, 18 of 20 in control logic, the same survivors (16, 17, 18, 90 and 91, where 17
+falls to the extra run), and 98.3% of lines and 97.7% of branches by the design's own runs.
 
 Other weaknesses, found while the tests were written and not yet covered:
 

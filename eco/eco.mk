@@ -1,5 +1,6 @@
 # Metal-only change for the IDLE_LEVEL erratum, on release 1.5's routed database
-# Outside the build: revision 3 is a new layout. These rules run at commit 9a9ca88, where the
+# Outside the build, whose own metal change is revision 4's (flow/eco.tcl, on release 1.6's
+# routed database). These rules run at commit 9a9ca88, where the
 # Makefile includes this file and the tools include holds the sessions now in tools/eco.mk.
 # Release 1.5's RTL and scripts stay as they are. The RTL change is eco/idle_level.patch, applied
 # to a copy in build/eco/rtl. The gate change and its timing on estimated wires come from

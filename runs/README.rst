@@ -332,3 +332,14 @@ router's violations, and area is the core with its final utilization.
      - 7 tracks on 7 edges
      - 0
      - 22,202 um2, 62.7%
+   * - `034 <034-revision-4.rst>`_
+     - 2026-12-28
+     - revision 4 as a metal-only change of release 1.6's routed database (16 spare gates, 33 nets
+       routed again); SIGNOFF PASS with the record written, every project check and the standard
+       grade's partial run; seeds 1 to 24 at both grades in both simulators
+     - +66.5
+     - 0
+     - +9.0 (FF, sign-off)
+     - not reported (incremental)
+     - 0
+     - 22,202 um2, 62.7%

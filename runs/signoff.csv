@@ -7,11 +7,11 @@ totana_psx,core_area_um2,22202.4
 totana_psx,die_area_um2,23851.7
 totana_psx,excepted_endpoints,1160
 totana_psx,exceptions,14
-totana_psx,hold_slack_ns,0.009021
+totana_psx,hold_slack_ns,0.008981
 totana_psx,max_delays_ns,1.2
 totana_psx,period_ns,0.8
-totana_psx,power_mw,52.3606
-totana_psx,setup_slack_ns,0.066009
-totana_psx,synth_cells,35267
+totana_psx,power_mw,52.362
+totana_psx,setup_slack_ns,0.066493
+totana_psx,synth_cells,35269
 totana_psx,timed_endpoints,58186
-totana_psx,wire_length_um,327334
+totana_psx,wire_length_um,327703
