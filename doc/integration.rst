@@ -61,8 +61,8 @@ the block, and ``m_axis_tlast``, which is constant, carries none.
 
 The model writer leaves out paths that pass from one output of a cell to another. The only such
 cell in the kit's libraries that synthesis would use is the full adder (carry to sum), so
-synthesis leaves it out, and the models agree with the block's own timing within 0.84 ps at
-every port group, at SS and FF (``make handoff-checks`` on run 033, against a tolerance of 2 ps).
+synthesis leaves it out, and the models agree with the block's own timing within 0.85 ps at
+every port group, at SS and FF (``make handoff-checks`` on run 035, against a tolerance of 2 ps).
 
 Every figure that involves the SRAMs rests on their typical-only views, derated by 10%, and is an
 estimate.
@@ -260,7 +260,7 @@ Changes in release 1.7
 
 Release 1.7 is revision 4 of the block (``ID`` 0x50531904), a metal-only change of release 1.6.
 Every cell, fill included, keeps its master and place, so the GDS differs from release 1.6's only
-in its wires and vias, and the LEF is release 1.6's (and release 1.4's) byte for byte. Sixteen
+in the layers V1 to M7 (run 035), and the LEF is release 1.6's (and release 1.4's) byte for byte. Sixteen
 spare gates now carry logic, and the wires of 33 nets were routed again, the configuration
 registers' and read-back's among them. The netlist, parasitics and timing models are new, the
 clock trees are release 1.6's, and both grades' constraints are unchanged.
@@ -359,9 +359,9 @@ their budget.
 The constraints take every input as driven by a ``BUFx4`` cell and every output as loaded with
 4 fF, one flop input and about 20 um of wire. The insertion delay of each clock is held to 350 ps,
 to match the other port engines on ``core_clk`` and ``tx_clk`` and to fit the PHY's receive budget
-on the recovered clocks. The figures of run 033, release 1.6 (``scripts/clock_tree``, latest
-and earliest arrival at the register and SRAM clock pins, those behind the clock gates included,
-on the sign-off command's extraction):
+on the recovered clocks. The figures of run 035, release 1.7, which equal release 1.6's
+(``scripts/clock_tree``, latest and earliest arrival at the register and SRAM clock pins, those
+behind the clock gates included, on the sign-off command's extraction):
 
 .. list-table::
    :header-rows: 1
@@ -436,13 +436,13 @@ Power
 -----
 
 On the sustained workload run (``+test=workload``) at the fast grade's clocks the block draws
-52.4 mW at TT (run 033; release 1.5 drew 51.7 mW, run 028, and release 1.4 47.3 mW at the standard
+52.4 mW at TT (run 035, as release 1.6; release 1.5 drew 51.7 mW, run 028, and release 1.4 47.3 mW at the standard
 grade's clocks, run 023), with the specification's 1.5 mW for each SRAM, and 1.3 mW leakage. The
 clocks run 10% faster than the standard grade's on the same activity per cycle. That run
 moves packets each way at the full rate and leaves training idle: the pattern SRAMs are never
 read, so their clocks stay off. The training figure of 41.0 mW below was measured on release 1.3's
 layout at the standard grade and was not measured again. The static IR drop, with each SRAM taken
-at 1.5 mW and the supply taken at the M9 straps, is 2.02% on VDD and 1.81% on VSS (run 033),
+at 1.5 mW and the supply taken at the M9 straps, is 2.02% on VDD and 1.81% on VSS (run 035),
 against 3% per rail; the worst point of both rails lies at the first transmit FIFO macro. These
 figures are estimates, because the SRAMs have typical views only and their power is what Liberty
 and the sign-off configuration state. The drop inside the block adds to the chip grid's drop
@@ -453,7 +453,7 @@ power of sustained training, in which the pattern SRAMs are read in about 38% of
 
 The power comes down through clock gates: every SRAM clock pin passes its own gate, enabled by
 the macro's access, and synthesis gated every register bank of eight bits or more that has an
-enable, 980 gates in all after the layout split them by place (run 033). The registers on port paths stay
+enable, 980 gates in all after the layout split them by place (run 035). The registers on port paths stay
 on the free clock. The block's power therefore follows its traffic more closely than release
 1.2's did, and an idle block draws much less than the workload figure.
 

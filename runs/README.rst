@@ -343,3 +343,13 @@ router's violations, and area is the core with its final utilization.
      - not reported (incremental)
      - 0
      - 22,202 um2, 62.7%
+   * - `035 <035-release.rst>`_
+     - 2026-12-28
+     - release 1.7 rebuild; SIGNOFF PASS with the release bars at the 1.25 GHz grade, every
+       project check, the standard grade's partial run, the hand-off checks, and make ci
+     - +66.5
+     - 0
+     - +9.0 (FF, sign-off)
+     - not reported (incremental)
+     - 0
+     - 22,202 um2, 62.7%

@@ -11,23 +11,25 @@ the standard grade at 1.125 GHz.
 
 ![Routed layout](doc/layout.png)
 
-The block is signed off as release 1.6, commit ae41d01: revision 3 (`ID` 0x50531903), the 1.25 GHz
-grade on release 1.4's die, pins and supply straps. It mends three rules of the interface
-document that release 1.5 broke at its ports and the idle level erratum, in one new layout. On
-its release rebuild (run 033) the sign-off command gives SIGNOFF PASS with its release bars at the
-grade's clocks, the period, power and die area goals among its checks, and every project check
-passes; the standard grade's partial run passes on the same layout. `signoff/pending` is empty.
-Open items are listed under Status.
+The block is signed off as release 1.7, commit 752e381: revision 4 (`ID` 0x50531904), a
+metal-only change of release 1.6 at the 1.25 GHz grade, on release 1.4's die, pins and supply
+straps. It mends the lane enables after configuration packets that time out while `tx_clk` is
+stopped, on 16 of release 1.6's spare gates, with every cell in its place. On its release rebuild
+(run 035) the sign-off command gives SIGNOFF PASS with its release bars at the grade's clocks,
+the period, power and die area goals among its checks, and every project check passes; the
+standard grade's partial run passes on the same layout. `signoff/pending` is empty. Open items
+are listed under Status.
 
 The outline stays release 1.4's, frozen: die 308.88 x 77.22 um (4:1), core 304.56 x 72.90 um.
-Any later RTL change needs a reason from a report, a review or a failing test.
+Release 1.7 also keeps release 1.6's cells and places. Any later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
-The table gives the 1.25 GHz grade, at which the layout is built. Every figure comes from run 033,
-the release rebuild of commit ae41d01 (`runs/033-release.rst`), whose routed DEF is that of the
-second layout of run 032 (`runs/032-revision-3.rst`) to the byte; the census and port budget rows
-were taken on that layout. Setup and hold are the worst over each clock's paths on the sign-off command's extraction
+The table gives the 1.25 GHz grade, at which the layout is built. Every figure comes from run 035,
+the release rebuild of commit 752e381 (`runs/035-release.rst`), whose routed DEF is that of run
+034 (`runs/034-revision-4.rst`) to the byte; the census and port budget rows were taken on that
+layout. Setup and hold are the worst over each clock's paths on the sign-off command's extraction
 where the row names it, and otherwise on the census (`make census`, the router's extraction). The
 port budget rows come from `build/route/reports/port_budgets.txt`.
 
@@ -35,17 +37,17 @@ port budget rows come from `build/route/reports/port_budgets.txt`.
 |---|---|---|---|
 | Clock periods | core_clk 0.8 ns, tx_clk 1.44 ns, rx_clk0 to 3 1.43957 ns (goals) | as the goals | sign-off goals |
 | Die area (outline) | <= 25,940 um2, 4:1; goal 23,851.8 um2 | 23,851.7 um2, 308.88 x 77.22 um, release 1.4's | sign-off |
-| Boundary against release 1.4 | ports, pins, pin order, outline kept | kept; LEF equal to release 1.4's | sign-off frozen, `views/` |
+| Boundary against release 1.6 | every cell in its place (base layers), ports, pins, pin order, outline kept | 0 changes in each; LEF equal to release 1.6's and 1.4's | sign-off frozen, `views/` |
 | Starting utilization | 52%, within one point | 52.7% (62.7% routed) | `scripts/slvt_share` |
 | Power at TT, sustained workload at the grade's clocks | <= 62.7 mW | 52.4 mW (estimate: typical-only SRAM views) | sign-off |
-| Setup, worst of all clocks, func SS | >= 0 (5% OCV) | +66.0 ps (`s_axis_tdata[120]` into `u_ingress.head_config_q`) | sign-off |
+| Setup, worst of all clocks, func SS | >= 0 (5% OCV) | +66.5 ps (`s_axis_tdata[120]` into `u_ingress.head_config_q`) | sign-off |
 | Hold, worst of all clocks, FF (func and shift) | >= 0 (8 ps uncertainty) | +9.0 ps func and shift (`u_pattern_mem.addr_q[7]` into an SRAM's address pin, on its typical view) | sign-off |
-| Setup / hold, core_clk, func | >= 0 (26.7 ps uncertainty) | SS +58.0 / +28.6 ps, FF +212.0 / +11.1 ps | census |
+| Setup / hold, core_clk, func | >= 0 (26.7 ps uncertainty) | SS +57.8 / +28.6 ps, FF +212.5 / +11.1 ps | census |
 | Setup, tx_clk / rx clocks, func SS | >= 0 (48 ps uncertainty) | +315.8 ps / at least +572.1 ps | census |
 | Endpoints within 5% of their period, SS | none asked | 0 | census |
 | Clock gate enables, setup / hold | >= 0 | +122.9 ps at SS / +66.6 ps at FF, 980 gates | `scripts/gate_enables` |
 | Host inputs, 400 ps input delay | >= 0 | setup +60.5 ps, hold +52.6 ps at SS | port budgets |
-| Host outputs, 400 ps output delay | >= 0 | setup +102.6 ps, hold +88.5 ps at SS | port budgets |
+| Host outputs, 400 ps output delay | >= 0 | setup +102.6 ps, hold +88.4 ps at SS | port budgets |
 | Transmit lanes, 640 ps output delay | >= 0 | setup +319.8 ps, hold +80.8 ps at SS | port budgets |
 | Return lanes, 640 ps input delay | >= 0 | setup at least +573.9 ps, hold at least +41.8 ps at SS | port budgets |
 | Insertion delay, SS / FF | 350 ps | core_clk 254.1 / 155.5 ps, tx_clk 173.2 / 99.7 ps, rx clocks at most 167.6 / 98.0 ps | `scripts/clock_tree` |
@@ -59,17 +61,75 @@ port budget rows come from `build/route/reports/port_budgets.txt`.
 | Coverage, mutants | 90%, 85% / 70% | 98.3% lines, 97.7% branches; 90% of the draw (27 of 30), 90% of the control draw (18 of 20) | sign-off |
 | Scan shift, 16 chains | all | 16 of 16 | `make scan-shift` |
 | Four-state reset simulation, RTL and netlist | no control output unknown | 18 of 18 rows pass | `make xcheck` |
-| Hand-off views | SDC alone (both grades), abstract, models against the block | all pass; models within 0.84 ps (run 033) | `make handoff-checks` |
-| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 033) | |
+| Hand-off views | SDC alone (both grades), abstract, models against the block | all pass; models within 0.85 ps (run 035) | `make handoff-checks` |
+| Verdict | SIGNOFF PASS and every own check | SIGNOFF PASS (release bars, 31 checks) and every project check (run 035) | |
 
-The standard grade on the same layout (run 033, `make signoff-standard`, a partial run of the
-design, bench and timing checks by design): setup +154.9 ps at SS and +305.8 ps at FF, hold +9.0 ps
+The standard grade on the same layout (run 035, `make signoff-standard`, a partial run of the
+design, bench and timing checks by design): setup +155.4 ps at SS and +306.3 ps at FF, hold +9.0 ps
 func and shift at FF, 5.000 and 5.001 beats per nine cycles, a training response of 25.981 ns, and
 the project's Gray bus, clock tree and gate enable checks passing at the standard constraints.
 
 The specification's power target has no figure of its own; 62.7 mW is the block's own target
 since release 1.3, a goal on `power_mw` in `signoff/block.toml`, which both grades' configurations
 include, and the die area goal there holds the derivative's outline.
+
+## Release 1.7
+
+Release 1.7 is commit 752e381, revision 4 of the block (`ID` 0x50531904), a metal-only change
+of release 1.6 at both speed grades. The commits after it change documents and run records
+only.
+
+Why. Release 1.6 mended the lane enables after a core reset, but their cause remained in a second
+case. Each configuration packet flipped the update toggle that tells the transmit side to take
+`TX_LANE_EN`, also when the previous flip had not been echoed. With `tx_clk` stopped and the
+resets high, two packets (a `CTRL` write and any other access, each acknowledged with the timeout
+bit) cancelled, and after the clock returned every lane kept the old enables, lane 0 carrying a
+packet's header where `CTRL` switched it off, until the next configuration packet.
+
+What changed:
+
+- RTL (plan, Revision 4): `ingress` flips the toggle only once the previous flip has been
+  echoed. Otherwise the flip is owed, in the register that held the stale echo flag, and made as
+  soon as the echo arrives, so the transmit side takes the enables again after the last access.
+  `ID` reads version 4. The normal case keeps release 1.6's timing cycle for cycle.
+- The layout is release 1.6's routed database with the change made on 16 spare gates of four
+  groups (`flow/eco.tcl`, the stage `4_eco`): 33 nets routed again, every cell, fill included, in
+  its place. `make start` rebuilds release 1.6 from its commit, and the sign-off's frozen check
+  holds base layers, ports, pins, pin order and outline to its routed DEF (0 changes). `make
+  route FINAL_SOURCE=3_detail_route` still builds this RTL's own full layout from the flow's
+  stages, which is not signed off. `scripts/spare_list` leaves the gates taken out of the list
+  (`views/spare_cells.txt`, 332 spares), and the layout picture marks them.
+- The interface document: revision 4's row and the erratum of revisions 1 and 3 (Revisions), the
+  confirmation of an access and the edge from which the lanes follow a value acknowledged with the
+  timeout bit while `tx_clk` was stopped (Ordering), and the outcome of a recovered clock that
+  stops right after a frame's marker, by stop length (Receiving).
+- The testbench runs at `+revision=4` by default, and `ordering` ends with one to four
+  configuration packets while `tx_clk` is stopped, one a `CTRL` write, and checks that the lanes
+  follow `CTRL` from the fourth edge after the clock returns (verification document, Lane enables
+  applied while tx_clk is stopped). The unit benches run at `UNIT_REVISION=4`, with the new entry
+  `ingress_toggle_owed`.
+
+How it was checked. The RTL diff had a fresh review from the interface document, by a reader who
+had written none of it (design review, Review of revision 4: two minor findings, both taken). The
+new case fails on release 1.6's RTL at every seed with an even count of packets, and the new unit
+entry in 16 of 16 runs; both pass on revision 4. The sign-off's equivalence and RTL checks prove
+the changed netlist against the synthesized RTL and the RTL itself. Run 034 made the change and
+wrote the sign-off record; a fresh clone of 752e381 with an empty `build/` and an empty `HOME`
+rebuilt it in run 035, where `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS and `make
+handoff handoff-checks` passed. Against release 1.6's GDS only the layers V1 to M7 differ there
+(`scripts/gds_layers`, run by hand). The seed regression on revision 4 passed 416 of 416 runs at seeds
+1 to 8 and 832 of 832 at seeds 9 to 24 (run 034), both grades and both simulators. `make ci` on
+a fresh clone of 752e381 with an empty `HOME` passed 10 of 10 in 56 minutes (run 035). The chip
+team receives from that build the GDS, LEF, Liberty at SS and FF, netlist, SPEF, the SDC of each
+mode for each grade and the pin order (`build/handoff/`, described in `doc/integration.rst`,
+Changes in release 1.7).
+
+The metal-only change planned for the idle level of release 1.5 (`eco/`, `flow/eco_survey.tcl`,
+`flow/eco_idle_level.tcl`, `tools/eco.mk`) is not needed by this layout. It stays in the tree
+outside the build and CI, and runs at commit 9a9ca88 (`make eco-rtl`, `eco-unit`, `eco-seeds`,
+`eco-estimate`, `eco-picture` there), on release 1.5's routed database. Its GDS comparison,
+`scripts/gds_layers`, runs by hand with the kit's Python (`$PYTHON_EXE`) and compared release
+1.7 with release 1.6 in run 035.
 
 ## Release 1.6
 
@@ -369,18 +429,21 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the review tabl
 (`make model`), the full RTL with all ten macros and their clock gates, the testbench (twelve runs
 and one extra) at both grades' clocks and the unit benches, both constraint modes at both grades,
 the layout from synthesis to GDS on release 1.4's outline at 52.7% starting utilization with 980
-clock gates and 348 spare cells, the power and area targets, and the hand-off views with their
-checks (`make handoff-checks`).
+clock gates and 348 spare cells, revision 4's metal-only change on 16 of them, the power and area
+targets, and the hand-off views with their checks (`make handoff-checks`).
 
 Open: five mutants of the sign-off draw survive at the release bars: four of release 1.4's, each
 argued in the verification document and caught by a unit bench, and one in the core's copy of
 `TX_UNDERFLOW`, caught only by the extra run `underflow_resets`, which the release bars do not
-count. Three new branches of `ingress` are not reached at the top level (verification document,
-Lane enables, refused templates and held packets), and seeds 9 to 24 were not run on release 1.6.
-Revision 3 keeps two errata of both revisions (interface document, Revisions): a transmit FIFO
+count. Three branches of `ingress` are not reached at the top level (verification document,
+Lane enables, refused templates and held packets). The new top-level case makes one `CTRL` write
+per stop of `tx_clk` and sends no frame across the change, and a stop under `tx_rst_n` with
+packets held is not run (verification document, Lane enables applied while tx_clk is stopped).
+Revision 4 keeps two errata of all revisions (interface document, Revisions): a transmit FIFO
 clock that stops with the resets high, whose unit bench `tx_stop_full` stays a
 listed miss, with the workaround of holding the clock's reset; and skewed lanes that stop inside a
-frame. The row P4 of the gating plan (0.25 mW) was left out. The restart bench does not tell
+frame. `make ci`'s flow and early checks take this RTL's own placement (`make place`), not the
+signed-off metal change, which only `make signoff` builds. The row P4 of the gating plan (0.25 mW) was left out. The restart bench does not tell
 release 1.1's rule from 1.2's at fixed ratios, so the absence of restart cycles rests on the model.
 `scan_en` is held by case analysis in both modes, so its own edges at the gates and scan flops are
 not timed; the integration notes state the tester's condition. Every figure that rests on the
@@ -396,9 +459,9 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 |---|---|
 | `make ci` | The landing checks (the test command): model self-test, generated cases, the bench, coverage and mutants through the sign-off command, the bench at both grades' clocks, a slice of the seed regression, unit benches, the flow through global placement with its checks and equivalence proof, and the early sign-off |
 | `make place` | Synthesis to detailed placement, with a timing report and picture |
-| `make route` | Synthesis to GDS, with the spare cells' list and the picture with gates and spares marked |
-| `make start` | Release 1.4 rebuilt from its own commit, the start that the sign-off holds the ports, pins, pin order and outline to |
-| `make signoff` | Everything from a clean checkout to GDS, release 1.4's rebuild, the hand-off views, the sign-off command at the 1.25 GHz grade, the project's own checks (clock trees, Gray buses, SLVT share, gate enables, scan shift and four-state reset simulations), and the standard grade's partial run; `SIGNOFF_FLAGS=--record` or `--release` is passed to the 1.25 GHz grade's sign-off |
+| `make route` | Release 1.6's rebuild and revision 4's metal-only change on it (`4_eco`) to GDS, with the spare cells' list and the picture with gates, spares and the gates taken marked; `FINAL_SOURCE=3_detail_route` takes this RTL's own full layout instead |
+| `make start` | Release 1.6 rebuilt from its own commit, the routed database that the change starts from and that the sign-off holds every cell, place, port, pin, the pin order and the outline to |
+| `make signoff` | Everything from a clean checkout to GDS, release 1.6's rebuild, the hand-off views, the sign-off command at the 1.25 GHz grade, the project's own checks (clock trees, Gray buses, SLVT share, gate enables, scan shift and four-state reset simulations), and the standard grade's partial run; `SIGNOFF_FLAGS=--record` or `--release` is passed to the 1.25 GHz grade's sign-off |
 | `make signoff-standard` | The standard grade on the same layout: the sign-off's design, bench and timing checks with `signoff/standard_grade.toml` into `build/signoff-standard`, and the project's clock, crossing and gate enable checks at the standard constraints |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode for each grade, and pin order in `build/handoff/` |
 | `make handoff-checks` | The hand-off views alone: each SDC read in a session of its own, the abstract's pins, obstructions and straps, and the models against the block's timing |
@@ -412,10 +475,10 @@ which one runs each step, are described in [tools/README.rst](tools/README.rst).
 The kit's ASAP7 platform folder is taken from `ASAP7_PLATFORM`, which defaults to the installed
 `/opt/orfs/flow/platforms/asap7`.
 
-`make start` and `make signoff` need a clone with its history: release 1.4 is taken from commit
-c5390b2 (`git archive`) and routed in `build/start/src` by its own `make route`, which needs
-nothing of earlier releases. Its routed DEF must hash as `flow/start.sha256` says (runs 023 and
-024). The layout and the project's timing checks read run-time
+`make start`, `make route` and `make signoff` need a clone with its history: release 1.6 is taken
+from commit ae41d01 (`git archive`) and routed in `build/start/src` by its own `make route`,
+which needs nothing of earlier releases. Its routed DEF must hash as `flow/start.sha256` says
+(runs 032 and 033). The layout and the project's timing checks read run-time
 copies of the kit's sequential Liberty views from `build/lib` (`scripts/gate_liberty`).
 
 `build/` is a working folder and is never committed.
